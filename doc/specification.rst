@@ -924,6 +924,78 @@ At one completion a microsecond and an acknowledgement delay of about 10 us, the
 about 10 completion slots, and it has 32. The parked-lookup queue holds 16 lookups a port, which
 covers four refills of 30 to 60 cycles at the miss rate of the budget.
 
+Logic Budget
+============
+
+The device has 83,640 LUT sites, and the requirements estimate 51,800 LUTs for the engine, 62 % of
+them. The first full-device run used 92 % and did not route, so each unit has a budget below, and
+the design is measured against it after every structural change. Sizes count LUT4 cells, two for
+each carry cell (CCU2C) and six for each distributed-RAM block (TRELLIS_DPR16X4), and come from a
+synthesis with the hierarchy kept (``make area``). Keeping the hierarchy stops optimisation across
+unit boundaries, so the flattened design is smaller: 74,172 against 82,535 at commit 12a0bb3. The
+fill that decides routability is the packed count of combinational cells.
+
+The budgets follow from what each unit holds and compares. A 16-bit equality costs about 11 LUTs,
+a 16-bit range check two carry chains of 8 cells, a SECDED decoder of 64 bits about 165 LUTs and
+an encoder about 70. Storage deeper than a few entries is in block or distributed RAM, so a queue
+costs its read selection once, not once for each entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds and compares
+     - Budget
+   * - scheduler
+     - 256 queue contexts in block RAM, a 256-way round-robin, request fetch and dispatch decode
+     - 4,000
+   * - lanes and front end
+     - per lane the page-list checks, descriptor assembly, state checks and the compare of its
+       pending translation ranges against the other lanes (2,800 each); one commit path and one
+       translation-write path selected between the lanes (800)
+     - 12,000
+   * - descriptor cache
+     - eight decoders and four encoders (1,600), arbitration of two banks between four reads, a
+       probe, a write and a drop, four 128-bit result selections, the valid bits in block RAM
+     - 5,000
+   * - translation cache
+     - four decoders and four encoders (940), arbitration of eight banks between four reads and a
+       four-entry write, four 64-bit result selections from eight banks, the reset sweep
+     - 4,000
+   * - tracker
+     - 16 entries of region and block range, the compare of each allocation against all 16 (about
+       700), the age matrix, one shared lane query
+     - 5,500
+   * - lookup ports and generators
+     - per port the compare of stages D and T against the 16 entries (about 860), protection,
+       access and bounds checks, the translation index, the parked-lookup queue in distributed RAM
+       (2,000); per generator the key selection and address arithmetic (500)
+     - 10,000
+   * - refill unit
+     - four slots with merge compares, the refill gate against 16 entries, beats streamed to the
+       caches
+     - 1,200
+   * - lookup core glue
+     - probe and drop routing between the lanes, the ports and the caches, fault counting
+     - 1,000
+   * - DMA and SDRAM controller
+     - seven requesters in two classes, the read-after-write order check, replay log, crossing
+       FIFOs, the controller's bank state
+     - 6,300
+   * - bridge, host port and registers
+     - packet framing, sequence numbers, resend buffers, the register block and its counters
+     - 3,500
+   * - trace
+     - record assembly and trigger; the 2,048 records are in block RAM
+     - 500
+   * - top level
+     - reset controller, clock monitor, I/O registers
+     - 300
+
+The budgets add up to 53,300 in the hierarchical count, which corresponds to about 48,000 after
+flattening. The trace takes 2,000 less than the plan's line for it, because its window lies in
+block RAM, and the ports, generators and register block take that and 1,500 more.
+
 Protocol Models
 ===============
 

@@ -1,4 +1,5 @@
 fpga/fre_clock_monitor.v
+fpga/fre_global_buffer.v
 fpga/fre_pad_bidir.v
 fpga/fre_pad_clock.v
 fpga/fre_pad_input.v

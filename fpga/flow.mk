@@ -12,7 +12,7 @@ ecp5_cells = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
 device = --85k --package CABGA756 --speed 8
 stage = $(PYTHON) fpga/stage.py
 
-.PHONY: synth pinplan pins pack pnr bit
+.PHONY: synth area pinplan pins pack pnr bit
 
 synth:
 	@mkdir -p $(FPGA_BUILD)
@@ -21,6 +21,15 @@ synth:
 	  $(YOSYS) -q -l $(FPGA_BUILD)/synth.log -p "read_slang -v $(ecp5_cells) $(fpga_sources) --top fre_top; \
 	  synth_ecp5 -nowidelut -top fre_top -json $(FPGA_BUILD)/fre_top.json; \
 	  tee -q -o $(FPGA_BUILD)/synth_stat.txt stat"
+
+# unit sizes against the specification's logic budget, from a synthesis that keeps the hierarchy
+area:
+	@mkdir -p $(FPGA_BUILD)/area
+	@$(stage) --name area --stamp $(FPGA_BUILD)/area/synth.stamp \
+	  --inputs $(FPGA_FILES) $(fpga_sources) --outputs $(FPGA_BUILD)/area/stat.json -- \
+	  $(YOSYS) -q -l $(FPGA_BUILD)/area/synth.log -p "read_slang --keep-hierarchy -v $(ecp5_cells) $(fpga_sources) --top fre_top; \
+	  synth_ecp5 -nowidelut -noflatten -top fre_top; tee -q -o $(FPGA_BUILD)/area/stat.json stat -json"
+	$(PYTHON) fpga/area.py $(FPGA_BUILD)/area/stat.json --spec doc/specification.rst --out $(FPGA_BUILD)/area/area.md
 
 pinplan:
 	@$(PYTHON) fpga/pinplan.py --lpf $(FPGA_LPF) --doc doc/pin_plan.rst
@@ -36,9 +45,9 @@ pack: synth pins
 
 pnr: synth pins
 	@$(stage) --name pnr-$(SEED) --stamp $(FPGA_BUILD)/pnr-$(SEED).stamp \
-	  --inputs $(FPGA_BUILD)/fre_top.json $(FPGA_LPF) \
+	  --inputs $(FPGA_BUILD)/fre_top.json $(FPGA_LPF) fpga/floorplan.py \
 	  --outputs $(FPGA_BUILD)/fre_top-$(SEED).config $(FPGA_BUILD)/report-$(SEED).json -- \
-	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) \
+	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) --pre-place fpga/floorplan.py \
 	  --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config \
 	  --report $(FPGA_BUILD)/report-$(SEED).json --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
 	@$(PYTHON) fpga/pnr_report.py $(FPGA_BUILD)/report-$(SEED).json --lpf $(FPGA_LPF) \

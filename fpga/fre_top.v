@@ -92,8 +92,14 @@ module fre_top #(
         .sdram_arst_n(sdram_arst_n)
     );
 
-    fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n));
-    fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n));
+    wire rst_n_local;
+    wire sdr_rst_n_local;
+
+    // the engine and sdram resets reach thousands of flops, so they ride a global network
+    fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n_local));
+    fre_global_buffer engine_reset_buffer (.d(rst_n_local), .q(rst_n));
+    fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n_local));
+    fre_global_buffer sdram_reset_buffer (.d(sdr_rst_n_local), .q(sdr_rst_n));
     fre_reset_sync bridge_reset (.clk(brg_clk), .arst_n(system_rst_n && bridge_alive), .rst_n(brg_rst_n));
     fre_reset_sync monitor_reset (.clk(brg_clk), .arst_n(system_rst_n), .rst_n(brg_monitor_rst_n));
     fre_reset_sync oscillator_reset (.clk(clk_osc), .arst_n(system_rst_n), .rst_n(osc_rst_n));
