@@ -65,7 +65,9 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
 ====================  ============  ==============================================  ==================================================
 
 Each release passes through the two flops of ``fre_reset_sync`` in the domain it releases. The
-oscillator domain itself has no reset. Its few flops take their power-on state from
+engine and SDRAM resets then pass through a ``DCCA`` (``fre_global_buffer``) onto a global
+network, because each reaches thousands of flops and on fabric routing its fan-out limited the
+SDRAM side to 196.7 MHz out of context. The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
 on ``clk_osc``. The hold count is the parameter ``RESET_HOLD_CYCLES`` of ``fre_top``, which a
