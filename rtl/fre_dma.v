@@ -168,43 +168,42 @@ module fre_dma #(
     input write_done
 );
 
-    localparam RESPONSE_DEPTH = 64;
     localparam DATA_DEPTH = 32;
 
     integer slot;
-    integer held;
     integer entry;
     integer reader;
     integer writer;
+    integer held;
+    integer chosen;
     integer granted;
     integer source;
 
-    function automatic [4:0] pick;
-        input [4:0] requests;
-        input [4:0] last;
-        reg [4:0] later;
+    function automatic [5:0] pick;
+        input [5:0] requests;
+        input [5:0] last;
+        reg [5:0] later;
         begin
-            later = requests & ~((last << 1) - 5'd1);
+            later = requests & ~((last << 1) - 6'd1);
             if (|later)
-                pick = later & (~later + 5'd1);
+                pick = later & (~later + 6'd1);
             else
-                pick = requests & (~requests + 5'd1);
+                pick = requests & (~requests + 6'd1);
         end
     endfunction
 
+    // a read of more than one burst is compared by 128-byte group, and end_match tells whether the
+    // write lies in the group after the read's first one when the read runs into it
     function automatic overlap;
         input [20:0] read_unit;
         input [1:0] read_bursts;
         input [20:0] write_unit;
-        reg [2:0] low_end;
-        reg [20:2] read_end;
+        input end_match;
         begin
-            low_end = {1'b0, read_unit[1:0]} + {1'b0, read_bursts};
-            read_end = read_unit[20:2] + {18'd0, low_end[2]};
             if (read_bursts == 2'd0)
                 overlap = write_unit == read_unit;
             else
-                overlap = write_unit[20:2] == read_unit[20:2] || write_unit[20:2] == read_end;
+                overlap = write_unit[20:2] == read_unit[20:2] || end_match;
         end
     endfunction
 
@@ -225,19 +224,12 @@ module fre_dma #(
     // crossing resets; the link is down while either domain is in reset
     wire link_arst_n = rst_n & sdr_rst_n;
     wire link_rst_n;
-    wire sdr_link_rst_n;
     wire link_up;
 
     fre_reset_sync engine_link_reset (
         .clk(clk),
         .arst_n(link_arst_n),
         .rst_n(link_rst_n)
-    );
-
-    fre_reset_sync sdram_link_reset (
-        .clk(sdr_clk),
-        .arst_n(link_arst_n),
-        .rst_n(sdr_link_rst_n)
     );
 
     reg link_alive;
@@ -273,13 +265,6 @@ module fre_dma #(
             warm <= 1'b1;
     end
 
-    fre_sync warm_sync (
-        .clk(sdr_clk),
-        .rst_n(sdr_rst_n),
-        .d(warm),
-        .q(warm_start)
-    );
-
     // replay log, every command sent and not yet acknowledged
     reg [7:0] log_write;
     reg [15:0] log_bursts;
@@ -304,17 +289,23 @@ module fre_dma #(
     // arbitration state
     reg [2:0] sent_count;
     reg sent_recent;
-    reg [5:0] read_stable;
-    reg [5:0] read_blocked;
     reg guard_blocked;
     reg [4:0] class0_last;
     reg [4:0] write_last;
     reg class1_turn;
 
+    // order check state
+    reg [5:0] checked;
+    reg [5:0] check_last;
+    reg [5:0] command_seen;
+    reg [6*21-1:0] seen_unit;
+    reg [6*2-1:0] seen_bursts;
+
     // returns
     reg [4:0] response_beat;
     reg [4:0] delivered;
 
+    wire [2:0] taken_gray;
     wire [2:0] taken_gray_seen;
     reg [2:0] taken_seen;
     always @* begin
@@ -341,32 +332,65 @@ module fre_dma #(
         end
     end
 
-    // a read waits for every earlier write to its units that has not been sent
-    reg [5:0] read_blocked_next;
+    // a read is checked once, one requester a cycle, against every write that is presented or
+    // accepted and not yet sent; a read that has passed stays passed while its command is
+    // unchanged, because a write presented later may be ordered after it
+    reg [5:0] unchanged;
     always @* begin
-        for (reader = 0; reader < 6; reader = reader + 1) begin
-            read_blocked_next[reader] = 1'b0;
-            for (writer = 6; writer < 11; writer = writer + 1)
-                if (request_valid[writer] && overlap(request_unit[21*reader +: 21], request_bursts[2*reader +: 2], request_unit[21*writer +: 21]))
-                    read_blocked_next[reader] = 1'b1;
-            for (held = 0; held < 8; held = held + 1)
-                if (slot_unsent[held] && overlap(request_unit[21*reader +: 21], request_bursts[2*reader +: 2], slot_unit[21*held +: 21]))
-                    read_blocked_next[reader] = 1'b1;
-        end
+        for (reader = 0; reader < 6; reader = reader + 1)
+            unchanged[reader] = command_seen[reader] &&
+                                request_unit[21*reader +: 21] == seen_unit[21*reader +: 21] &&
+                                request_bursts[2*reader +: 2] == seen_bursts[2*reader +: 2];
+    end
+
+    wire [5:0] check_select = pick(request_valid[5:0] & ~checked, check_last);
+
+    reg [20:0] check_unit;
+    reg [1:0] check_bursts;
+    always @* begin
+        check_unit = 21'd0;
+        check_bursts = 2'd0;
+        for (chosen = 0; chosen < 6; chosen = chosen + 1)
+            if (check_select[chosen]) begin
+                check_unit = check_unit | request_unit[21*chosen +: 21];
+                check_bursts = check_bursts | request_bursts[2*chosen +: 2];
+            end
+    end
+
+    wire [2:0] check_low_end = {1'b0, check_unit[1:0]} + {1'b0, check_bursts};
+    wire [18:0] check_end_group = check_unit[20:2] + 19'd1;
+
+    reg check_hit;
+    always @* begin
+        check_hit = 1'b0;
+        for (writer = 6; writer < 11; writer = writer + 1)
+            if (request_valid[writer] &&
+                overlap(check_unit, check_bursts, request_unit[21*writer +: 21],
+                        check_low_end[2] && request_unit[21*writer+2 +: 19] == check_end_group))
+                check_hit = 1'b1;
+        for (held = 0; held < 8; held = held + 1)
+            if (slot_unsent[held] &&
+                overlap(check_unit, check_bursts, slot_unit[21*held +: 21],
+                        check_low_end[2] && slot_unit[21*held+2 +: 19] == check_end_group))
+                check_hit = 1'b1;
     end
 
     // a write waits for every earlier read of its units to return whole, so that a read reissued
     // after an SDRAM reset finds the data it found the first time
     reg guard_next;
     reg [2:0] log_distance;
+    reg [2:0] log_low_end;
     wire [3:0] log_count = log_tail - log_head;
     wire [20:0] staged_unit = slot_unit[21*ring_send[2:0] +: 21];
+    wire [18:0] staged_group_before = staged_unit[20:2] - 19'd1;
     always @* begin
         guard_next = 1'b0;
         for (entry = 0; entry < 8; entry = entry + 1) begin
             log_distance = entry[2:0] - log_head[2:0];
+            log_low_end = {1'b0, log_unit[21*entry +: 2]} + {1'b0, log_bursts[2*entry +: 2]};
             if ({1'b0, log_distance} < log_count && !log_write[entry] &&
-                overlap(log_unit[21*entry +: 21], log_bursts[2*entry +: 2], staged_unit))
+                overlap(log_unit[21*entry +: 21], log_bursts[2*entry +: 2], staged_unit,
+                        log_low_end[2] && staged_group_before == log_unit[21*entry+2 +: 19]))
                 guard_next = 1'b1;
         end
     end
@@ -383,8 +407,8 @@ module fre_dma #(
     wire replay_write = log_write[replay_index];
     wire replay_ready = !replay_write || write_data_pushed;
 
-    wire [5:0] read_eligible = request_valid[5:0] & read_stable & ~read_blocked;
-    wire [4:0] class0_pick = pick(read_eligible[4:0], class0_last);
+    wire [5:0] read_eligible = request_valid[5:0] & checked & unchanged;
+    wire [5:0] class0_pick = pick({1'b0, read_eligible[4:0]}, {1'b0, class0_last});
     wire class0_any = |read_eligible[4:0];
     wire staged_ready = ring_send != ring_staged && !guard_blocked && write_data_pushed;
     wire choose_staged = staged_ready && (!read_eligible[5] || class1_turn);
@@ -392,7 +416,7 @@ module fre_dma #(
     wire send_replay = send_ok && replaying && replay_ready;
     wire send_new = send_ok && !replaying && !log_full;
     wire [5:0] read_grant = !send_new ? 6'd0 :
-                            class0_any ? {1'b0, class0_pick} :
+                            class0_any ? class0_pick :
                             (read_eligible[5] && !choose_staged) ? 6'b100000 : 6'd0;
     wire send_staged = send_new && !class0_any && choose_staged;
 
@@ -434,8 +458,8 @@ module fre_dma #(
     wire collect_end = beat_take && collect_beat == 2'd3;
     wire [3:0] intake_slot = ring_staged + {3'd0, collect_end};
     wire ring_room = (intake_slot - ring_head) != 4'd8;
-    wire [4:0] write_pick = pick(request_valid[10:6], write_last);
-    wire [4:0] write_accept = ((!collecting || collect_end) && ring_room) ? write_pick : 5'd0;
+    wire [5:0] write_pick = pick({1'b0, request_valid[10:6]}, {1'b0, write_last});
+    wire [4:0] write_accept = ((!collecting || collect_end) && ring_room) ? write_pick[4:0] : 5'd0;
     wire [4:0] write_taken = write_accept & ready_out[10:6];
     wire accept = |write_taken;
 
@@ -485,59 +509,48 @@ module fre_dma #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            log_write <= 8'd0;
-            log_bursts <= 16'd0;
-            log_requester <= 32'd0;
-            log_unit <= {8*21{1'b0}};
             log_head <= 4'd0;
             log_send <= 4'd0;
             log_tail <= 4'd0;
-            slot_unit <= {8*21{1'b0}};
-            slot_requester <= 24'd0;
             ring_head <= 4'd0;
             ring_send <= 4'd0;
             ring_staged <= 4'd0;
             collecting <= 1'b0;
-            collect_select <= 5'd0;
-            collect_beat <= 2'd0;
             push_pointer <= 6'd0;
             push_pending <= 1'b0;
             sent_count <= 3'd0;
             sent_recent <= 1'b0;
-            read_stable <= 6'd0;
-            read_blocked <= 6'd0;
             guard_blocked <= 1'b0;
             class0_last <= 5'b10000;
             write_last <= 5'b10000;
             class1_turn <= 1'b0;
+            checked <= 6'd0;
+            check_last <= 6'b100000;
+            command_seen <= 6'd0;
             response_beat <= 5'd0;
             delivered <= 5'd0;
             deliver_valid <= 6'd0;
-            deliver_data <= 64'd0;
-            deliver_last <= 1'b0;
             ack_pulse <= 5'd0;
         end else begin
-            read_stable <= request_valid[5:0] & ~ready_out[5:0];
-            read_blocked <= read_blocked_next;
             guard_blocked <= guard_next;
             sent_recent <= send_any;
             deliver_valid <= 6'd0;
             ack_pulse <= 5'd0;
 
+            // order check
+            command_seen <= request_valid[5:0];
+            checked <= (checked & request_valid[5:0] & unchanged & ~read_taken) | (check_hit ? 6'd0 : check_select);
+            if (check_select != 6'd0)
+                check_last <= check_select;
+
             // intake
-            if (beat_take)
-                collect_beat <= collect_beat + 1'b1;
             if (collect_end) begin
                 collecting <= 1'b0;
                 ring_staged <= intake_slot;
             end
             if (accept) begin
                 collecting <= 1'b1;
-                collect_select <= write_taken;
-                collect_beat <= 2'd0;
                 write_last <= write_taken;
-                slot_unit[21*intake_slot[2:0] +: 21] <= accept_unit;
-                slot_requester[3*intake_slot[2:0] +: 3] <= accept_index;
             end
 
             // sends
@@ -546,20 +559,15 @@ module fre_dma #(
                 log_send <= log_send + 1'b1;
                 if (send_write)
                     ring_send <= ring_send + 1'b1;
-                if (!send_replay) begin
-                    log_write[log_tail[2:0]] <= send_write;
-                    log_bursts[2*log_tail[2:0] +: 2] <= send_bursts;
-                    log_requester[4*log_tail[2:0] +: 4] <= send_requester;
-                    log_unit[21*log_tail[2:0] +: 21] <= send_unit;
+                if (!send_replay)
                     log_tail <= log_tail + 1'b1;
-                end
             end
             if (send_read)
                 class1_turn <= class0_any ? class1_turn : 1'b1;
             if (send_staged)
                 class1_turn <= 1'b0;
             if (send_read && class0_any)
-                class0_last <= class0_pick;
+                class0_last <= class0_pick[4:0];
 
             // data pushes
             push_pending <= push_issue;
@@ -574,8 +582,6 @@ module fre_dma #(
                 end else begin
                     if (response_beat == delivered) begin
                         deliver_valid <= 6'b000001 << head_requester;
-                        deliver_data <= response_data[63:0];
-                        deliver_last <= response_beat == head_last_beat;
                         delivered <= delivered + 1'b1;
                     end
                     response_beat <= response_beat + 1'b1;
@@ -597,6 +603,31 @@ module fre_dma #(
                 response_beat <= 5'd0;
             end
         end
+    end
+
+    // data path, no reset
+    always @(posedge clk) begin
+        seen_unit <= request_unit[0 +: 6*21];
+        seen_bursts <= request_bursts[0 +: 6*2];
+
+        if (beat_take)
+            collect_beat <= collect_beat + 1'b1;
+        if (accept) begin
+            collect_select <= write_taken;
+            collect_beat <= 2'd0;
+            slot_unit[21*intake_slot[2:0] +: 21] <= accept_unit;
+            slot_requester[3*intake_slot[2:0] +: 3] <= accept_index;
+        end
+
+        if (send_any && !send_replay) begin
+            log_write[log_tail[2:0]] <= send_write;
+            log_bursts[2*log_tail[2:0] +: 2] <= send_bursts;
+            log_requester[4*log_tail[2:0] +: 4] <= send_requester;
+            log_unit[21*log_tail[2:0] +: 21] <= send_unit;
+        end
+
+        deliver_data <= response_data[63:0];
+        deliver_last <= response_beat == head_last_beat;
     end
 
     assign fetch_cmd_ready = request_ready[0];
@@ -666,164 +697,37 @@ module fre_dma #(
     assign landing_read_last = 1'b0;
     assign landing_ack = ack_pulse[4];
 
-    // SDRAM side: one waiting command, with its write data collected ahead
-    wire fifo_command_valid;
-    wire [23:0] fifo_command;
-    wire fifo_data_valid;
-    wire [63:0] fifo_data;
-    wire [6:0] response_level;
-    reg waiting_valid;
-    reg waiting_write;
-    reg [1:0] waiting_bursts;
-    reg [20:0] waiting_unit;
-    reg [255:0] waiting_data;
-    reg [2:0] data_count;
-    reg [6:0] reserved;
-    reg room_ok;
-    reg [6:0] level_seen;
-    reg [6:0] load_pending;
-    reg [6:0] committed;
-    reg [2:0] taken_count;
-    reg [2:0] taken_gray;
-    reg half_full;
-    reg [31:0] half_word;
-    reg push_valid;
-    reg [64:0] push_data;
-
-    wire load = !waiting_valid && fifo_command_valid && room_ok;
-    wire data_pop = fifo_data_valid && data_count != 3'd4;
-    wire take = command_valid && command_ready;
-    wire [2:0] taken_count_next = taken_count + 1'b1;
-    wire [2:0] taken_gray_next = taken_count_next ^ (taken_count_next >> 1);
-    wire [6:0] load_need = fifo_command[23] ? 7'd1 : {3'd0, fifo_command[22:21], 2'b00} + 7'd4;
-
-    assign command_present = waiting_valid;
-    assign command_valid = waiting_valid && (!waiting_write || data_count == 3'd4);
-    assign command_write = waiting_write;
-    assign command_address = waiting_unit;
-    assign command_bursts = waiting_bursts;
-    assign command_data = waiting_data;
-    assign sdram_idle = controller_idle && !waiting_valid;
-
-    always @(posedge sdr_clk or negedge sdr_link_rst_n) begin
-        if (!sdr_link_rst_n) begin
-            waiting_valid <= 1'b0;
-            waiting_write <= 1'b0;
-            waiting_bursts <= 2'd0;
-            waiting_unit <= 21'd0;
-            waiting_data <= 256'd0;
-            data_count <= 3'd0;
-            reserved <= 7'd0;
-            room_ok <= 1'b0;
-            level_seen <= 7'd0;
-            load_pending <= 7'd0;
-            committed <= 7'd0;
-            taken_count <= 3'd0;
-            taken_gray <= 3'd0;
-            half_full <= 1'b0;
-            half_word <= 32'd0;
-            push_valid <= 1'b0;
-            push_data <= 65'd0;
-        end else begin
-            // the sum is up to three cycles old, so it leaves room for the load still on its way
-            // into it, two more returns and the next load, each load at most a 128-byte read
-            level_seen <= response_level;
-            load_pending <= load ? load_need : 7'd0;
-            reserved <= reserved + load_pending - {6'd0, push_valid};
-            committed <= level_seen + reserved;
-            room_ok <= committed <= RESPONSE_DEPTH - 34;
-
-            if (load) begin
-                waiting_valid <= 1'b1;
-                waiting_write <= fifo_command[23];
-                waiting_bursts <= fifo_command[22:21];
-                waiting_unit <= fifo_command[20:0];
-            end
-            if (data_pop) begin
-                waiting_data[64*data_count +: 64] <= fifo_data;
-                data_count <= data_count + 1'b1;
-            end
-            if (take) begin
-                waiting_valid <= 1'b0;
-                if (waiting_write)
-                    data_count <= 3'd0;
-                taken_count <= taken_count + 1'b1;
-                taken_gray <= taken_gray_next;
-            end
-
-            // two words make one return beat
-            push_valid <= 1'b0;
-            if (write_done) begin
-                push_valid <= 1'b1;
-                push_data <= {1'b1, 64'd0};
-            end else if (read_valid) begin
-                half_word <= read_data;
-                half_full <= !half_full;
-                if (half_full) begin
-                    push_valid <= 1'b1;
-                    push_data <= {1'b0, read_data, half_word};
-                end
-            end
-        end
-    end
-
-    // the command FIFO never holds more than the credits, the data FIFO is filled by its level and
-    // the return FIFO by space reserved before each command is taken
-    /* verilator lint_off PINCONNECTEMPTY */
-
-    // engine to SDRAM
-    fre_async_fifo #(
-        .WIDTH(24),
-        .ADDR_WIDTH(2)
-    ) command_fifo (
-        .write_clk(clk),
-        .write_rst_n(link_rst_n),
-        .write_valid(send_any),
-        .write_ready(command_fifo_ready),
-        .write_data({send_write, send_bursts, send_unit}),
-        .read_clk(sdr_clk),
-        .read_rst_n(sdr_link_rst_n),
-        .read_valid(fifo_command_valid),
-        .read_ready(load),
-        .read_data(fifo_command),
-        .write_level()
+    // SDRAM side, kept in one instance so that it can be placed beside the controller and the pins
+    fre_dma_sdram sdram_side (
+        .clk(clk),
+        .link_rst_n(link_rst_n),
+        .sdr_clk(sdr_clk),
+        .sdr_rst_n(sdr_rst_n),
+        .link_arst_n(link_arst_n),
+        .command_push(send_any),
+        .command_room(command_fifo_ready),
+        .command_word({send_write, send_bursts, send_unit}),
+        .data_push(push_pending),
+        .data_word(ring_read_data),
+        .data_level(data_level),
+        .response_valid(response_valid),
+        .response_word(response_data),
+        .warm(warm),
+        .taken_gray(taken_gray),
+        .warm_start(warm_start),
+        .controller_idle(controller_idle),
+        .command_present(command_present),
+        .command_valid(command_valid),
+        .command_ready(command_ready),
+        .command_write(command_write),
+        .command_address(command_address),
+        .command_bursts(command_bursts),
+        .command_data(command_data),
+        .read_valid(read_valid),
+        .read_data(read_data),
+        .write_done(write_done),
+        .sdram_idle(sdram_idle)
     );
-
-    fre_async_fifo #(
-        .WIDTH(64),
-        .ADDR_WIDTH(5)
-    ) data_fifo (
-        .write_clk(clk),
-        .write_rst_n(link_rst_n),
-        .write_valid(push_pending),
-        .write_ready(),
-        .write_data(ring_read_data),
-        .read_clk(sdr_clk),
-        .read_rst_n(sdr_link_rst_n),
-        .read_valid(fifo_data_valid),
-        .read_ready(data_pop),
-        .read_data(fifo_data),
-        .write_level(data_level)
-    );
-
-    // SDRAM to engine
-    fre_async_fifo #(
-        .WIDTH(65),
-        .ADDR_WIDTH(6)
-    ) response_fifo (
-        .write_clk(sdr_clk),
-        .write_rst_n(sdr_link_rst_n),
-        .write_valid(push_valid),
-        .write_ready(),
-        .write_data(push_data),
-        .read_clk(clk),
-        .read_rst_n(link_rst_n),
-        .read_valid(response_valid),
-        .read_ready(1'b1),
-        .read_data(response_data),
-        .write_level(response_level)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     fre_sync #(.WIDTH(3)) taken_sync (
         .clk(clk),
