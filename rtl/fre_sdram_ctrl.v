@@ -73,6 +73,7 @@ module fre_sdram_ctrl #(
     localparam INIT_DONE = 3'd5;
 
     integer b;
+    integer c;
 
     // bank state
     reg [3:0] bank_open;
@@ -105,6 +106,7 @@ module fre_sdram_ctrl #(
 
     // initialization and refresh
     reg [2:0] init_state;
+    reg [2:0] start_wait;
     reg [14:0] init_count;
     reg [3:0] init_refreshes;
     reg [10:0] refresh_count;
@@ -138,10 +140,10 @@ module fre_sdram_ctrl #(
     reg [3:0] precharge_soon;
     reg [3:0] activate_soon;
     always @* begin
-        for (b = 0; b < 4; b = b + 1) begin
-            column_soon[b] = column_wait[b] <= 4'd1;
-            precharge_soon[b] = precharge_wait[b] <= 4'd1;
-            activate_soon[b] = activate_wait[b] <= 4'd1;
+        for (c = 0; c < 4; c = c + 1) begin
+            column_soon[c] = column_wait[c] <= 4'd1;
+            precharge_soon[c] = precharge_wait[c] <= 4'd1;
+            activate_soon[c] = activate_wait[c] <= 4'd1;
         end
     end
 
@@ -170,12 +172,23 @@ module fre_sdram_ctrl #(
     wire do_activate = go_activate || go_ahead_activate;
     wire do_precharge = go_precharge || go_ahead_precharge;
     wire [3:0] row_bank = current_row_wanted ? current_bank : next_bank;
+    wire [1:0] row_bank_index = current_row_wanted ? current_bank_index : next_bank_index;
     wire [12:0] activate_row = current_row_wanted ? current_row : next_row;
 
     wire last_burst = current_left == 2'd0;
     wire take = running && !refresh_due && command_valid && !current_valid;
     assign command_ready = take;
 
+    // initialization steps
+    wire init_precharge = init_state == INIT_WAIT && init_count == 15'd0;
+    wire init_step = busy_wait == 4'd0;
+    wire init_mode = init_state == INIT_REFRESH && init_step && init_refreshes == INIT_REFRESHES[3:0];
+    wire init_refresh = init_state == INIT_REFRESH && init_step && init_refreshes != INIT_REFRESHES[3:0];
+    wire init_done = init_state == INIT_MODE && init_step;
+    wire write_start = go_column && current_write;
+
+    // the reset reaches only the command pins, the sequencer and the valid bits; bank state and
+    // timers are cleared while the controller is not running, everything else is data
     always @(posedge sdr_clk or negedge sdr_rst_n) begin
         if (!sdr_rst_n) begin
             sdram_cke <= 1'b1;
@@ -183,22 +196,11 @@ module fre_sdram_ctrl #(
             sdram_ras_n <= 1'b1;
             sdram_cas_n <= 1'b1;
             sdram_we_n <= 1'b1;
-            sdram_ba <= 2'd0;
-            sdram_address <= 13'd0;
             sdram_dqm <= 4'hf;
-            sdram_dq_out <= 32'd0;
             sdram_dq_enable <= 1'b0;
             initialized <= 1'b0;
             init_state <= INIT_START;
-            init_count <= 15'd0;
-            init_refreshes <= 4'd0;
-            refresh_count <= 11'd0;
-            refresh_due <= 1'b0;
-            bank_open <= 4'd0;
-            rrd_wait <= 2'd0;
-            read_wait <= 4'd0;
-            write_wait <= 4'd0;
-            busy_wait <= 4'd0;
+            start_wait <= 3'd0;
             cooldown <= 1'b0;
             candidate_column <= 1'b0;
             candidate_precharge <= 1'b0;
@@ -208,46 +210,41 @@ module fre_sdram_ctrl #(
             candidate_refresh_precharge <= 1'b0;
             candidate_refresh <= 1'b0;
             current_valid <= 1'b0;
-            current_age <= 2'd0;
-            current_write <= 1'b0;
-            current_unit <= 21'd0;
-            current_left <= 2'd0;
-            current_data <= 256'd0;
-            current_bank <= 4'd1;
-            current_equal <= 4'd0;
-            next_age <= 2'd0;
-            next_equal <= 4'd0;
-            write_shift <= 224'd0;
-            write_beats <= 3'd0;
             write_active <= 1'b0;
-            write_done <= 1'b0;
             read_pipe <= {READ_PIPE{1'b0}};
             read_valid <= 1'b0;
-            read_data <= 32'd0;
-            for (b = 0; b < 4; b = b + 1) begin
-                bank_row[b] <= 13'd0;
-                activate_wait[b] <= 4'd0;
-                precharge_wait[b] <= 4'd0;
-                column_wait[b] <= 4'd0;
-            end
         end else begin
-            sdram_cs_n <= 1'b1;
-            sdram_ras_n <= 1'b1;
-            sdram_cas_n <= 1'b1;
-            sdram_we_n <= 1'b1;
-            write_done <= 1'b0;
+            sdram_cs_n <= !(init_precharge || init_refresh || init_mode || go_column || do_activate ||
+                            do_precharge || go_refresh_precharge || go_refresh);
+            sdram_ras_n <= !(init_precharge || init_refresh || init_mode || do_activate || do_precharge ||
+                             go_refresh_precharge || go_refresh);
+            sdram_cas_n <= !(init_refresh || init_mode || go_column || go_refresh);
+            sdram_we_n <= !(init_precharge || init_mode || write_start || do_precharge || go_refresh_precharge);
 
-            // row compares, one cycle behind
-            for (b = 0; b < 4; b = b + 1) begin
-                current_equal[b] <= bank_row[b] == current_row;
-                next_equal[b] <= bank_row[b] == next_row;
-            end
-            if (current_valid && !current_fresh)
-                current_age <= current_age + 1'b1;
-            if (!command_present || take)
-                next_age <= 2'd0;
-            else if (!next_fresh)
-                next_age <= next_age + 1'b1;
+            // initialization
+            case (init_state)
+                INIT_START: begin
+                    start_wait <= start_wait + 1'b1;
+                    if (start_wait[2])
+                        init_state <= INIT_WAIT;
+                end
+                INIT_WAIT:
+                    if (init_precharge)
+                        init_state <= INIT_PRECHARGE;
+                INIT_PRECHARGE:
+                    if (init_step)
+                        init_state <= INIT_REFRESH;
+                INIT_REFRESH:
+                    if (init_mode)
+                        init_state <= INIT_MODE;
+                INIT_MODE:
+                    if (init_done) begin
+                        init_state <= INIT_DONE;
+                        initialized <= 1'b1;
+                        sdram_dqm <= 4'h0;
+                    end
+                default: ;
+            endcase
 
             // candidates for the next cycle
             cooldown <= go_column || do_activate || do_precharge || go_refresh_precharge || go_refresh;
@@ -259,192 +256,192 @@ module fre_sdram_ctrl #(
             candidate_refresh_precharge <= refresh_base && (|bank_open) && (&precharge_soon);
             candidate_refresh <= refresh_base && !(|bank_open) && (&activate_soon);
 
-            // timers
-            for (b = 0; b < 4; b = b + 1) begin
-                if (activate_wait[b] != 4'd0)
-                    activate_wait[b] <= activate_wait[b] - 1'b1;
-                if (precharge_wait[b] != 4'd0)
-                    precharge_wait[b] <= precharge_wait[b] - 1'b1;
-                if (column_wait[b] != 4'd0)
-                    column_wait[b] <= column_wait[b] - 1'b1;
-            end
-            if (rrd_wait != 2'd0)
-                rrd_wait <= rrd_wait - 1'b1;
-            if (read_wait != 4'd0)
-                read_wait <= read_wait - 1'b1;
-            if (write_wait != 4'd0)
-                write_wait <= write_wait - 1'b1;
-            if (busy_wait != 4'd0)
-                busy_wait <= busy_wait - 1'b1;
-
-            // initialization
-            case (init_state)
-                INIT_START: begin
-                    init_count <= init_count + 1'b1;
-                    if (init_count[2]) begin
-                        init_state <= INIT_WAIT;
-                        init_count <= warm_start ? WARM_CYCLES[14:0] : POWER_UP_CYCLES[14:0];
-                    end
-                end
-                INIT_WAIT: begin
-                    init_count <= init_count - 1'b1;
-                    if (init_count == 15'd0) begin
-                        init_state <= INIT_PRECHARGE;
-                        sdram_cs_n <= 1'b0;
-                        sdram_ras_n <= 1'b0;
-                        sdram_we_n <= 1'b0;
-                        sdram_address <= 13'h0400;
-                        busy_wait <= WAIT_RP[3:0];
-                    end
-                end
-                INIT_PRECHARGE: begin
-                    if (busy_wait == 4'd0) begin
-                        init_state <= INIT_REFRESH;
-                        init_refreshes <= 4'd0;
-                    end
-                end
-                INIT_REFRESH: begin
-                    if (busy_wait == 4'd0) begin
-                        if (init_refreshes == INIT_REFRESHES[3:0]) begin
-                            init_state <= INIT_MODE;
-                            sdram_cs_n <= 1'b0;
-                            sdram_ras_n <= 1'b0;
-                            sdram_cas_n <= 1'b0;
-                            sdram_we_n <= 1'b0;
-                            sdram_ba <= 2'd0;
-                            sdram_address <= MODE;
-                            busy_wait <= WAIT_MRD[3:0];
-                        end else begin
-                            init_refreshes <= init_refreshes + 1'b1;
-                            sdram_cs_n <= 1'b0;
-                            sdram_ras_n <= 1'b0;
-                            sdram_cas_n <= 1'b0;
-                            busy_wait <= WAIT_RFC[3:0];
-                        end
-                    end
-                end
-                INIT_MODE: begin
-                    if (busy_wait == 4'd0) begin
-                        init_state <= INIT_DONE;
-                        initialized <= 1'b1;
-                        sdram_dqm <= 4'h0;
-                        refresh_count <= REFRESH_INTERVAL - REFRESH_LEAD - 1;
-                    end
-                end
-                default: ;
-            endcase
-
-            // refresh timing
-            if (running) begin
-                if (refresh_count != 11'd0)
-                    refresh_count <= refresh_count - 1'b1;
-                else
-                    refresh_due <= 1'b1;
-            end
-
-            // command intake
-            if (take) begin
+            if (take)
                 current_valid <= 1'b1;
-                current_age <= 2'd0;
-                current_write <= command_write;
-                current_unit <= command_address;
-                current_left <= command_write ? 2'd0 : command_bursts;
-                current_data <= command_data;
-                current_bank <= next_bank;
-            end
-
-            // column commands
-            if (go_column) begin
-                sdram_cs_n <= 1'b0;
-                sdram_cas_n <= 1'b0;
-                sdram_we_n <= !current_write;
-                sdram_ba <= current_bank_index;
-                sdram_address <= {4'd0, current_unit[5:0], 3'd0};
-                read_wait <= WAIT_BURST[3:0];
-                write_wait <= current_write ? WAIT_BURST[3:0] : WAIT_READ_WRITE[3:0];
-                for (b = 0; b < 4; b = b + 1)
-                    if (current_bank[b])
-                        precharge_wait[b] <= current_write ? WAIT_WRITE_PRECHARGE[3:0] : WAIT_READ_PRECHARGE[3:0];
-                if (last_burst)
-                    current_valid <= 1'b0;
-                current_unit <= current_unit + 1'b1;
-                current_bank <= 4'b0001 << (current_unit[20:19] + {1'b0, &current_unit[18:0]});
-                current_left <= current_left - 1'b1;
-                current_age <= 2'd0;
-            end
-
-            // row commands
-            if (do_activate) begin
-                sdram_cs_n <= 1'b0;
-                sdram_ras_n <= 1'b0;
-                sdram_address <= activate_row;
-                rrd_wait <= WAIT_RRD[1:0];
-                for (b = 0; b < 4; b = b + 1)
-                    if (row_bank[b]) begin
-                        sdram_ba <= b[1:0];
-                        bank_open[b] <= 1'b1;
-                        bank_row[b] <= activate_row;
-                        activate_wait[b] <= WAIT_RC[3:0];
-                        precharge_wait[b] <= WAIT_RAS[3:0];
-                        column_wait[b] <= WAIT_RCD[3:0];
-                    end
-            end
-            if (do_precharge) begin
-                sdram_cs_n <= 1'b0;
-                sdram_ras_n <= 1'b0;
-                sdram_we_n <= 1'b0;
-                sdram_address <= 13'd0;
-                for (b = 0; b < 4; b = b + 1)
-                    if (row_bank[b]) begin
-                        sdram_ba <= b[1:0];
-                        bank_open[b] <= 1'b0;
-                        activate_wait[b] <= WAIT_RP[3:0];
-                    end
-            end
-
-            // refresh
-            if (go_refresh_precharge) begin
-                sdram_cs_n <= 1'b0;
-                sdram_ras_n <= 1'b0;
-                sdram_we_n <= 1'b0;
-                sdram_address <= 13'h0400;
-                bank_open <= 4'd0;
-                for (b = 0; b < 4; b = b + 1)
-                    activate_wait[b] <= WAIT_RP[3:0];
-            end
-            if (go_refresh) begin
-                sdram_cs_n <= 1'b0;
-                sdram_ras_n <= 1'b0;
-                sdram_cas_n <= 1'b0;
-                busy_wait <= WAIT_RFC[3:0];
-                refresh_due <= 1'b0;
-                refresh_count <= REFRESH_INTERVAL - REFRESH_LEAD - 1;
-            end
+            if (go_column && last_burst)
+                current_valid <= 1'b0;
 
             // write data, word 0 leaves with the command
-            if (go_column && current_write) begin
-                sdram_dq_out <= current_data[31:0];
+            if (write_start) begin
                 sdram_dq_enable <= 1'b1;
-                write_shift <= current_data[255:32];
-                write_beats <= 3'd7;
                 write_active <= 1'b1;
             end else if (write_active) begin
-                sdram_dq_out <= write_shift[31:0];
-                write_shift <= write_shift >> 32;
-                write_beats <= write_beats - 1'b1;
-                if (write_beats == 3'd1) begin
+                if (write_beats == 3'd1)
                     write_active <= 1'b0;
-                    write_done <= 1'b1;
-                end
             end else begin
                 sdram_dq_enable <= 1'b0;
             end
 
-            // read capture
             read_pipe <= {read_pipe[READ_PIPE-2:0], go_column && !current_write};
             read_valid <= |read_pipe[READ_PIPE-1:SDRAM_READ_LATENCY];
-            read_data <= sdram_dq_in;
         end
+    end
+
+    always @(posedge sdr_clk) begin
+        write_done <= 1'b0;
+
+        // command address
+        if (init_precharge || go_refresh_precharge) begin
+            sdram_ba <= 2'd0;
+            sdram_address <= 13'h0400;
+        end
+        if (init_mode) begin
+            sdram_ba <= 2'd0;
+            sdram_address <= MODE;
+        end
+        if (go_column) begin
+            sdram_ba <= current_bank_index;
+            sdram_address <= {4'd0, current_unit[5:0], 3'd0};
+        end
+        if (do_activate) begin
+            sdram_ba <= row_bank_index;
+            sdram_address <= activate_row;
+        end
+        if (do_precharge) begin
+            sdram_ba <= row_bank_index;
+            sdram_address <= 13'd0;
+        end
+
+        // row compares, one cycle behind
+        for (b = 0; b < 4; b = b + 1) begin
+            current_equal[b] <= bank_row[b] == current_row;
+            next_equal[b] <= bank_row[b] == next_row;
+        end
+        if (current_valid && !current_fresh)
+            current_age <= current_age + 1'b1;
+        if (!command_present || take)
+            next_age <= 2'd0;
+        else if (!next_fresh)
+            next_age <= next_age + 1'b1;
+
+        // timers
+        for (b = 0; b < 4; b = b + 1) begin
+            if (activate_wait[b] != 4'd0)
+                activate_wait[b] <= activate_wait[b] - 1'b1;
+            if (precharge_wait[b] != 4'd0)
+                precharge_wait[b] <= precharge_wait[b] - 1'b1;
+            if (column_wait[b] != 4'd0)
+                column_wait[b] <= column_wait[b] - 1'b1;
+        end
+        if (rrd_wait != 2'd0)
+            rrd_wait <= rrd_wait - 1'b1;
+        if (read_wait != 4'd0)
+            read_wait <= read_wait - 1'b1;
+        if (write_wait != 4'd0)
+            write_wait <= write_wait - 1'b1;
+        if (busy_wait != 4'd0)
+            busy_wait <= busy_wait - 1'b1;
+
+        // initialization
+        if (init_state == INIT_START)
+            init_count <= warm_start ? WARM_CYCLES[14:0] : POWER_UP_CYCLES[14:0];
+        if (init_state == INIT_WAIT)
+            init_count <= init_count - 1'b1;
+        if (init_precharge)
+            busy_wait <= WAIT_RP[3:0];
+        if (init_state == INIT_PRECHARGE)
+            init_refreshes <= 4'd0;
+        if (init_refresh) begin
+            init_refreshes <= init_refreshes + 1'b1;
+            busy_wait <= WAIT_RFC[3:0];
+        end
+        if (init_mode)
+            busy_wait <= WAIT_MRD[3:0];
+        if (init_done)
+            refresh_count <= REFRESH_INTERVAL - REFRESH_LEAD - 1;
+
+        // refresh timing
+        if (running) begin
+            if (refresh_count != 11'd0)
+                refresh_count <= refresh_count - 1'b1;
+            else
+                refresh_due <= 1'b1;
+        end
+
+        // command intake
+        if (take) begin
+            current_age <= 2'd0;
+            current_write <= command_write;
+            current_unit <= command_address;
+            current_left <= command_write ? 2'd0 : command_bursts;
+            current_data <= command_data;
+            current_bank <= next_bank;
+        end
+
+        // column commands
+        if (go_column) begin
+            read_wait <= WAIT_BURST[3:0];
+            write_wait <= current_write ? WAIT_BURST[3:0] : WAIT_READ_WRITE[3:0];
+            for (b = 0; b < 4; b = b + 1)
+                if (current_bank[b])
+                    precharge_wait[b] <= current_write ? WAIT_WRITE_PRECHARGE[3:0] : WAIT_READ_PRECHARGE[3:0];
+            current_unit <= current_unit + 1'b1;
+            current_bank <= 4'b0001 << (current_unit[20:19] + {1'b0, &current_unit[18:0]});
+            current_left <= current_left - 1'b1;
+            current_age <= 2'd0;
+        end
+
+        // row commands
+        if (do_activate) begin
+            rrd_wait <= WAIT_RRD[1:0];
+            for (b = 0; b < 4; b = b + 1)
+                if (row_bank[b]) begin
+                    bank_open[b] <= 1'b1;
+                    bank_row[b] <= activate_row;
+                    activate_wait[b] <= WAIT_RC[3:0];
+                    precharge_wait[b] <= WAIT_RAS[3:0];
+                    column_wait[b] <= WAIT_RCD[3:0];
+                end
+        end
+        if (do_precharge) begin
+            for (b = 0; b < 4; b = b + 1)
+                if (row_bank[b]) begin
+                    bank_open[b] <= 1'b0;
+                    activate_wait[b] <= WAIT_RP[3:0];
+                end
+        end
+
+        // refresh
+        if (go_refresh_precharge) begin
+            bank_open <= 4'd0;
+            for (b = 0; b < 4; b = b + 1)
+                activate_wait[b] <= WAIT_RP[3:0];
+        end
+        if (go_refresh) begin
+            busy_wait <= WAIT_RFC[3:0];
+            refresh_due <= 1'b0;
+            refresh_count <= REFRESH_INTERVAL - REFRESH_LEAD - 1;
+        end
+
+        // the initialization sequence precharges every bank and outlasts every timer
+        if (!running) begin
+            bank_open <= 4'd0;
+            refresh_due <= 1'b0;
+            rrd_wait <= 2'd0;
+            read_wait <= 4'd0;
+            write_wait <= 4'd0;
+            for (b = 0; b < 4; b = b + 1) begin
+                activate_wait[b] <= 4'd0;
+                precharge_wait[b] <= 4'd0;
+                column_wait[b] <= 4'd0;
+            end
+        end
+
+        // write data, word 0 leaves with the command
+        if (write_start) begin
+            sdram_dq_out <= current_data[31:0];
+            write_shift <= current_data[255:32];
+            write_beats <= 3'd7;
+        end else if (write_active) begin
+            sdram_dq_out <= write_shift[31:0];
+            write_shift <= write_shift >> 32;
+            write_beats <= write_beats - 1'b1;
+            if (write_beats == 3'd1)
+                write_done <= 1'b1;
+        end
+
+        // read capture
+        read_data <= sdram_dq_in;
     end
 
     assign idle = !current_valid && !write_active && !sdram_dq_enable && !(|read_pipe) && !read_valid;
