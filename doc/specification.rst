@@ -32,7 +32,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - Main storage
    * - Queue scheduler and request fetch
      - ``fre_sched``
-     - queue context for 256 queues, has-work vector
+     - queue context for 256 queues, ring of queues with work
    * - Registration lanes (4)
      - ``fre_lane``
      - page-list double buffer (2 x 512 x 72), descriptor write buffer

@@ -84,7 +84,7 @@ module fre_sched (
     reg fetch_holdoff;
 
     // queue context, row: base, size log2, pd, enable, producer, consumer
-    reg [255:0] has_work;
+    reg [255:0] queued;
     reg [2:0] s1_kind;
     reg [7:0] s1_queue;
     reg [35:0] s1_config;
@@ -99,12 +99,14 @@ module fre_sched (
     reg ram_write;
     reg [67:0] ram_write_data;
 
-    // round-robin pick, two stages
-    reg [7:0] pick_pointer;
-    reg [15:0] group_any_masked, group_any;
-    reg [63:0] group_first_masked, group_first;
+    // queues with work in the order they are served; a queue is in the ring, at its head or
+    // being fetched exactly while its queued bit is set, so the ring never holds more than 256
     reg pick_valid;
-    reg [7:0] pick_queue;
+    wire [7:0] pick_queue;
+    reg [7:0] ring_write_pointer, ring_read_pointer;
+    reg [8:0] ring_count;
+    reg ring_loading;
+    wire ring_push;
 
     // fetch command
     reg command_valid;
@@ -190,6 +192,10 @@ module fre_sched (
     wire [15:0] size_mask = ~(16'hFFFF << row_size);
     wire row_work = row_enable && (row_producer != row_consumer);
     wire fetch_go = (s1_kind == OP_FETCH) && row_work;
+    wire doorbell_work = row_enable && (s1_producer != row_consumer);
+    wire fetch_more = row_work && (consumer_next != row_producer);
+    assign ring_push = (s1_kind == OP_DOORBELL && doorbell_work && !queued[s1_queue]) ||
+                       (s1_kind == OP_FETCH && fetch_more);
 
     // prefer an idle lane, then any lane with a free half
     reg [1:0] chosen_lane, candidate;
@@ -243,7 +249,7 @@ module fre_sched (
             last_write <= 1'b0;
             last_queue <= 8'd0;
             last_row <= 68'd0;
-            has_work <= 256'd0;
+            queued <= 256'd0;
             queue_status_producer <= 16'd0;
             queue_status_consumer <= 16'd0;
         end else begin
@@ -255,12 +261,11 @@ module fre_sched (
             last_queue <= s1_queue;
             last_row <= ram_write_data;
 
-            case (s1_kind)
-                OP_CONFIG: has_work[s1_queue] <= 1'b0;
-                OP_DOORBELL: has_work[s1_queue] <= row_enable && (s1_producer != row_consumer);
-                OP_FETCH: has_work[s1_queue] <= row_work && (consumer_next != row_producer);
-                default: ;
-            endcase
+            // a configured queue keeps its place in the ring and is dropped when it comes up empty
+            if (s1_kind == OP_DOORBELL && doorbell_work)
+                queued[s1_queue] <= 1'b1;
+            if (s1_kind == OP_FETCH)
+                queued[s1_queue] <= fetch_more;
 
             if (s1_kind != OP_NONE && s1_queue == queue_status_index) begin
                 queue_status_producer <= ram_write_data[51:36];
@@ -300,55 +305,37 @@ module fre_sched (
         end
     end
 
-    // round-robin pick over the has-work vector, first per group of 16, then across groups
-    wire [255:0] masked_work = has_work & ({256{1'b1}} << pick_pointer);
-    reg [15:0] group_any_masked_next, group_any_next;
-    reg [63:0] group_first_masked_next, group_first_next;
-    reg [7:0] pick_queue_next;
-    always @(*) begin : pick_groups
-        integer g, b;
-        group_any_masked_next = 16'd0;
-        group_any_next = 16'd0;
-        group_first_masked_next = 64'd0;
-        group_first_next = 64'd0;
-        for (g = 0; g < 16; g = g + 1) begin
-            group_any_masked_next[g] = |masked_work[16*g +: 16];
-            group_any_next[g] = |has_work[16*g +: 16];
-            for (b = 15; b >= 0; b = b - 1) begin
-                if (masked_work[16*g + b])
-                    group_first_masked_next[4*g +: 4] = b[3:0];
-                if (has_work[16*g + b])
-                    group_first_next[4*g +: 4] = b[3:0];
-            end
-        end
-    end
+    // ready ring, read ahead into the head register
+    wire ring_load = !pick_valid && !ring_loading && ring_count != 9'd0;
 
-    always @(*) begin : pick_across
-        integer g;
-        pick_queue_next = 8'd0;
-        for (g = 15; g >= 0; g = g - 1)
-            if (group_any[g])
-                pick_queue_next = {g[3:0], group_first[4*g +: 4]};
-        for (g = 15; g >= 0; g = g - 1)
-            if (group_any_masked[g])
-                pick_queue_next = {g[3:0], group_first_masked[4*g +: 4]};
-    end
+    fre_ram_sdp #(.WIDTH(8), .DEPTH(256), .ADDR_WIDTH(8)) ready_ring (
+        .clk(clk),
+        .write_enable(ring_push),
+        .write_address(ring_write_pointer),
+        .write_data(s1_queue),
+        .read_enable(ring_load),
+        .read_address(ring_read_pointer),
+        .read_data(pick_queue)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_any_masked <= 16'd0;
-            group_any <= 16'd0;
-            group_first_masked <= 64'd0;
-            group_first <= 64'd0;
             pick_valid <= 1'b0;
-            pick_queue <= 8'd0;
+            ring_loading <= 1'b0;
+            ring_write_pointer <= 8'd0;
+            ring_read_pointer <= 8'd0;
+            ring_count <= 9'd0;
         end else begin
-            group_any_masked <= group_any_masked_next;
-            group_any <= group_any_next;
-            group_first_masked <= group_first_masked_next;
-            group_first <= group_first_next;
-            pick_valid <= group_any != 16'd0;
-            pick_queue <= pick_queue_next;
+            ring_loading <= ring_load;
+            if (ring_loading)
+                pick_valid <= 1'b1;
+            if (s0_kind == OP_FETCH)
+                pick_valid <= 1'b0;
+            if (ring_push)
+                ring_write_pointer <= ring_write_pointer + 8'd1;
+            if (ring_load)
+                ring_read_pointer <= ring_read_pointer + 8'd1;
+            ring_count <= ring_count + {8'd0, ring_push} - {8'd0, ring_load};
         end
     end
 
@@ -386,7 +373,6 @@ module fre_sched (
             command_lane <= 2'd0;
             inflight <= 2'd0;
             lane_pointer <= 2'd0;
-            pick_pointer <= 8'd0;
             fetch_holdoff <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
                 lane_available[i] <= 2'd2;
@@ -407,8 +393,6 @@ module fre_sched (
             end else if (command_accept) begin
                 command_valid <= 1'b0;
             end
-            if (s0_kind == OP_FETCH)
-                pick_pointer <= s0_queue + 8'd1;
             if (command_accept)
                 lane_pointer <= command_lane + 2'd1;
 
