@@ -179,16 +179,32 @@ module fre_dma #(
     integer granted;
     integer source;
 
+    // round-robin pick without carry logic: the first request after the last grant, else the first
     function automatic [5:0] pick;
         input [5:0] requests;
         input [5:0] last;
         reg [5:0] later;
+        reg found_later;
+        reg found_any;
+        reg [5:0] first_later;
+        reg [5:0] first_any;
+        integer position;
         begin
-            later = requests & ~((last << 1) - 6'd1);
-            if (|later)
-                pick = later & (~later + 6'd1);
-            else
-                pick = requests & (~requests + 6'd1);
+            later[0] = 1'b0;
+            for (position = 1; position < 6; position = position + 1)
+                later[position] = later[position-1] | last[position-1];
+            later = later & requests;
+            found_later = 1'b0;
+            found_any = 1'b0;
+            first_later = 6'd0;
+            first_any = 6'd0;
+            for (position = 0; position < 6; position = position + 1) begin
+                first_later[position] = later[position] && !found_later;
+                first_any[position] = requests[position] && !found_any;
+                found_later = found_later | later[position];
+                found_any = found_any | requests[position];
+            end
+            pick = found_later ? first_later : first_any;
         end
     endfunction
 
@@ -335,30 +351,41 @@ module fre_dma #(
     // a read is checked once, one requester a cycle, against every write that is presented or
     // accepted and not yet sent; a read that has passed stays passed while its command is
     // unchanged, because a write presented later may be ordered after it
+    wire [5:0] check_select = pick(request_valid[5:0] & ~checked, check_last);
+
+    // the group after each read's first one is formed beside the pick, not behind it
     reg [5:0] unchanged;
+    reg [6*19-1:0] request_next_group;
+    reg [5:0] request_crosses;
+    reg [2:0] request_low_end;
     always @* begin
-        for (reader = 0; reader < 6; reader = reader + 1)
+        for (reader = 0; reader < 6; reader = reader + 1) begin
             unchanged[reader] = command_seen[reader] &&
                                 request_unit[21*reader +: 21] == seen_unit[21*reader +: 21] &&
                                 request_bursts[2*reader +: 2] == seen_bursts[2*reader +: 2];
+            request_low_end = {1'b0, request_unit[21*reader +: 2]} + {1'b0, request_bursts[2*reader +: 2]};
+            request_crosses[reader] = request_low_end[2];
+            request_next_group[19*reader +: 19] = request_unit[21*reader+2 +: 19] + 19'd1;
+        end
     end
-
-    wire [5:0] check_select = pick(request_valid[5:0] & ~checked, check_last);
 
     reg [20:0] check_unit;
     reg [1:0] check_bursts;
+    reg check_crosses;
+    reg [18:0] check_end_group;
     always @* begin
         check_unit = 21'd0;
         check_bursts = 2'd0;
+        check_crosses = 1'b0;
+        check_end_group = 19'd0;
         for (chosen = 0; chosen < 6; chosen = chosen + 1)
             if (check_select[chosen]) begin
                 check_unit = check_unit | request_unit[21*chosen +: 21];
                 check_bursts = check_bursts | request_bursts[2*chosen +: 2];
+                check_crosses = check_crosses | request_crosses[chosen];
+                check_end_group = check_end_group | request_next_group[19*chosen +: 19];
             end
     end
-
-    wire [2:0] check_low_end = {1'b0, check_unit[1:0]} + {1'b0, check_bursts};
-    wire [18:0] check_end_group = check_unit[20:2] + 19'd1;
 
     reg check_hit;
     always @* begin
@@ -366,12 +393,12 @@ module fre_dma #(
         for (writer = 6; writer < 11; writer = writer + 1)
             if (request_valid[writer] &&
                 overlap(check_unit, check_bursts, request_unit[21*writer +: 21],
-                        check_low_end[2] && request_unit[21*writer+2 +: 19] == check_end_group))
+                        check_crosses && request_unit[21*writer+2 +: 19] == check_end_group))
                 check_hit = 1'b1;
         for (held = 0; held < 8; held = held + 1)
             if (slot_unsent[held] &&
                 overlap(check_unit, check_bursts, slot_unit[21*held +: 21],
-                        check_low_end[2] && slot_unit[21*held+2 +: 19] == check_end_group))
+                        check_crosses && slot_unit[21*held+2 +: 19] == check_end_group))
                 check_hit = 1'b1;
     end
 
