@@ -637,8 +637,26 @@ A 128-byte page-list read is one command, four back-to-back bursts in one row, s
 do not break each other's row accesses.
 
 The DMA keeps reads and writes to one 32-byte unit in issue order across every requester and both
-classes: a read whose units overlap a write that is waiting or accepted but not yet sent waits for
-that write.
+classes. A read whose units overlap a write that is presented or accepted but not yet sent waits
+for that write. A read of more than one burst is compared by 128-byte group, so it can wait for a
+write in its group that it does not touch, but it never passes one that it does.
+
+The order check is made for one read requester a cycle, taken round-robin among those whose
+command has not yet passed, against the five write ports and the eight write slots. A read that
+passes stays passed until it is sent or its command changes, because a write presented after the
+check is later in issue order. A read that fails is checked again on its next turn. A read
+presented alone is checked in the cycle in which it appears and can be sent in the next, as with
+a compare of every read in every cycle. Reads presented in the same cycle are checked one after
+another, so the last of n waits n - 1 cycles, at most five, and a read held by a write is checked
+again within six cycles of that write being sent.
+
+In the case of the visibility budget at most three reads are presented together (the new request,
+the other request R and a refill), so a read waits at most two cycles for its check. In the worst
+case of the budget it waits far longer than that for the commands ahead of it, and the check
+overlaps that wait, so the budget is unchanged. None of the request's own reads overlaps a write that is not yet sent,
+because a doorbell is passed on only after its landing writes are acknowledged and a state read is
+issued only when no older entry on the region is live. The rate is unchanged as well, because a
+32-byte read is compared exactly and the longer hold applies only to reads held by a write.
 
 Write data are copied into a replay buffer in the engine domain (eight writes of four beats). Every
 command stays in the replay log until it is acknowledged (a write by its acknowledgement, a read
@@ -655,6 +673,14 @@ another requester waits behind at most one 128-byte read and one 32-byte read in
 visibility budget assumes. With four reads in flight a 16-page registration waited behind up to 46
 beats of a long registration's page list and was visible after 155 cycles. The SDRAM domain holds at most one waiting command beside the one
 executing.
+
+The SDRAM-clock part of the DMA is one instance (``sdram_side``, module ``fre_dma_sdram``), so
+that it can be placed beside the controller and the SDRAM pins. It holds the command FIFO, the
+write-data FIFO and the return FIFO whole, the waiting command with its write data, the return
+space reservation and the pairing of read words into 64-bit beats. Every cell of the SDRAM clock
+domain in the DMA and the controller has one of two hierarchical name prefixes after synthesis,
+``core.dma.sdram_side`` and ``core.sdram``, and the first also holds the engine halves of the
+crossing FIFOs.
 
 SDRAM Controller
 ================
@@ -691,6 +717,28 @@ loads the mode register (CAS latency 3, burst length 8, sequential). After a res
 domain alone it repeats the precharge, refresh and mode-register sequence without the power-up
 wait. Contents are kept, because the device itself is never reset and refresh resumes within one
 refresh interval.
+
+The SDRAM-domain reset reaches only the state that must be defined while the domain is held,
+listed below. Bank state, bank timers and the refresh request are cleared in every cycle in which
+the initialization sequence runs, which precharges every bank and outlasts every timer. Addresses,
+data, row compares and the running sums of the return space carry no reset and are loaded or
+recomputed before they are used. The reset is asserted asynchronously and released through the
+synchronizer of the domain, and the DMA's SDRAM side takes it through its own synchronizer
+together with the engine reset.
+
+.. list-table:: State cleared by the SDRAM-domain reset
+   :header-rows: 1
+
+   * - Unit
+     - State
+   * - controller
+     - command pins to no operation (CS_N, RAS_N, CAS_N and WE_N high), DQM high, data bus
+       released, initialization state and its start count, the registered command candidates,
+       the valid bit of the executing command, the write-burst and read-pipeline valid bits
+   * - DMA, SDRAM side
+     - valid bit and data count of the waiting command, return space reserved, count of commands
+       taken (Gray-coded to the engine side), read-word pairing bit, return push, and the
+       SDRAM-side pointers and synchronizers of the three crossing FIFOs
 
 Bridge Port
 ===========
@@ -1007,3 +1055,7 @@ The plan was changed in these places. The requirements are unchanged.
      - Both fit the lookup half and the cached translation entry with their tags.
    * - State-read traffic in the SDRAM budget (32 MB/s)
      - It was folded into the refill limit; the refill share is now 38 MB/s.
+   * - DMA order check made for one read requester a cycle
+     - Comparing all six read requesters with all thirteen waiting or unsent writes in every cycle
+       took 78 compares and about 2,900 LUTs, half of the DMA. The check keeps the rule exact and
+       leaves the visibility budget and the rate unchanged.
