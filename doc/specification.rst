@@ -646,12 +646,13 @@ command has not yet passed, against the five write ports and the eight write slo
 passes stays passed until it is sent or its command changes, because a write presented after the
 check is later in issue order. A read that fails is checked again on its next turn. A read
 presented alone is checked in the cycle in which it appears and can be sent in the next, as with
-a compare of every read in every cycle. Reads presented in the same cycle are checked one after
-another, so the last of n waits n - 1 cycles, at most five, and a read held by a write is checked
-again within six cycles of that write being sent.
+a compare of every read in every cycle. Otherwise it waits one cycle for each other requester
+checked ahead of it, at most five, and a read held by a write is checked again within six cycles
+of that write being sent.
 
-In the case of the visibility budget at most three reads are presented together (the new request,
-the other request R and a refill), so a read waits at most two cycles for its check. In the worst
+In the case of the visibility budget at most three requesters have reads waiting (the new
+request, the other request R and the refill unit), so a read waits at most two cycles for its
+check. In the worst
 case of the budget it waits far longer than that for the commands ahead of it, and the check
 overlaps that wait, so the budget is unchanged. None of the request's own reads overlaps a write that is not yet sent,
 because a doorbell is passed on only after its landing writes are acknowledged and a state read is
