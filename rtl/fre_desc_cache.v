@@ -37,6 +37,7 @@ module fre_desc_cache #(
     input  [71:0]  inject_mask,
     output reg     inject_done,
 
+    output         ready,
     output         stat_corrected,
     output         stat_uncorrectable
 );
@@ -56,13 +57,30 @@ module fre_desc_cache #(
         end
     endgenerate
 
+    // valid bits cleared after reset, two lookup rows a bank a cycle
+    reg       sweeping;
+    reg [7:0] sweep_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweeping  <= 1'b1;
+            sweep_row <= 8'd0;
+        end else if (sweeping) begin
+            sweep_row <= sweep_row + 8'd1;
+            if (&sweep_row)
+                sweeping <= 1'b0;
+        end
+    end
+
+    assign ready = !sweeping;
+
     // bank arbitration
     reg [1:0] reads_owed;
     reg       probe_owed;
     reg [3:0] pointer;
 
     reg [7:0] reads_here, reads_other;
-    reg [1:0] write_here, probe_here, reads_first;
+    reg [1:0] write_here, probe_here, drop_here, reads_first;
     reg [1:0] write_take, probe_take;
     reg [1:0] found_first, found_second;
     reg [3:0] first, second;
@@ -72,17 +90,20 @@ module fre_desc_cache #(
     always @(*) begin
         grant = 4'b0;
         for (b = 0; b < 2; b = b + 1) begin
-            write_here[b] = write_valid && write_region[0] == b[0];
-            probe_here[b] = probe_valid && probe_region[0] == b[0];
+            // a drop clears the valid bits of a lookup row through port b and is never refused
+            write_here[b] = ready && write_valid && write_region[0] == b[0];
+            probe_here[b] = ready && probe_valid && probe_region[0] == b[0];
+            drop_here[b]  = ready && drop_valid && drop_region[0] == b[0];
             for (p = 0; p < 4; p = p + 1) begin
-                reads_here[4*b+p]  = read_valid[p] && read_line[p][0] == b[0];
+                reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] &&
+                                     !(drop_here[b] && read_line[p] == drop_region[9:0]);
                 reads_other[4*b+p] = reads_here[4*b+p] && !(write_here[b] && read_line[p] == write_region[9:0]);
             end
 
             reads_first[b] = reads_owed[b] && |reads_other[4*b +: 4];
-            write_take[b]  = write_here[b] && !reads_first[b] &&
+            write_take[b]  = write_here[b] && !drop_here[b] && !reads_first[b] &&
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
-            probe_take[b]  = probe_here[b] && !reads_first[b] && !write_take[b];
+            probe_take[b]  = probe_here[b] && !drop_here[b] && !reads_first[b] && !write_take[b];
 
             found_first[b]  = 1'b0;
             found_second[b] = 1'b0;
@@ -94,7 +115,7 @@ module fre_desc_cache #(
                     if (!found_first[b]) begin
                         found_first[b] = 1'b1;
                         first[2*b +: 2] = slot;
-                    end else if (!found_second[b]) begin
+                    end else if (!found_second[b] && !drop_here[b]) begin
                         found_second[b] = 1'b1;
                         second[2*b +: 2] = slot;
                     end
@@ -163,45 +184,39 @@ module fre_desc_cache #(
         end
     end
 
-    // line valid bits
-    reg [1023:0] line_valid;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            line_valid <= 1024'b0;
-        else begin
-            if (drop_valid)
-                line_valid[drop_region[9:0]] <= 1'b0;
-            if (write_grant)
-                line_valid[write_region[9:0]] <= 1'b1;
-        end
-    end
-
     // banks, port a on even rows for writes and probes
     reg  [9:0]   address_a [0:1];
     reg  [9:0]   address_b [0:1];
     wire [143:0] read_data [0:3];
+    wire [1:0]   read_valid_bits [0:3];
 
     always @(*) begin
         for (b = 0; b < 2; b = b + 1) begin
-            if (write_take[b])
+            if (sweeping)
+                address_a[b] = {sweep_row, 2'b00};
+            else if (write_take[b])
                 address_a[b] = {write_region[9:1], 1'b0};
             else if (probe_take[b])
                 address_a[b] = {probe_region[9:1], 1'b0};
             else
                 address_a[b] = {read_line[first[2*b +: 2]][9:1], 1'b0};
 
-            if (write_take[b])
+            if (sweeping)
+                address_b[b] = {sweep_row, 2'b10};
+            else if (write_take[b])
                 address_b[b] = {write_region[9:1], 1'b1};
             else if (probe_take[b])
                 address_b[b] = {probe_region[9:1], 1'b1};
+            else if (drop_here[b])
+                address_b[b] = {drop_region[9:1], 1'b0};
             else
                 address_b[b] = {read_line[second[2*b +: 2]][9:1], 1'b0};
         end
     end
 
     // ram commands registered to keep the arbiter off the block ram inputs
-    reg [1:0]   command_a, command_b, command_write;
+    reg [1:0]   command_a, command_b, command_write, command_clear;
+    reg         command_sweep;
     reg [19:0]  command_address_a, command_address_b;
     reg [143:0] command_lookup_row, command_other_row;
 
@@ -210,6 +225,8 @@ module fre_desc_cache #(
             command_a          <= 2'b0;
             command_b          <= 2'b0;
             command_write      <= 2'b0;
+            command_clear      <= 2'b0;
+            command_sweep      <= 1'b0;
             command_address_a  <= 20'b0;
             command_address_b  <= 20'b0;
             command_lookup_row <= 144'b0;
@@ -222,13 +239,31 @@ module fre_desc_cache #(
                 command_address_b[10*b +: 10] <= address_b[b];
             end
             command_write      <= write_take;
+            command_clear      <= drop_here;
+            command_sweep      <= sweeping;
             command_lookup_row <= lookup_row;
             command_other_row  <= other_row;
         end
     end
 
+    // each valid bit is held twice and counts only when both copies are set, so a flipped copy
+    // reads as a miss
     generate
         for (g = 0; g < 2; g = g + 1) begin : banks
+            fre_ram_tdp #(.WIDTH(2), .DEPTH(1024), .ADDR_WIDTH(10)) valid_ram (
+                .clk(clk),
+                .a_enable(command_a[g] || command_sweep),
+                .a_write(command_write[g] || command_sweep),
+                .a_address(command_address_a[10*g +: 10]),
+                .a_write_data({2{command_write[g]}}),
+                .a_read_data(read_valid_bits[2*g]),
+                .b_enable(command_b[g] || command_clear[g] || command_sweep),
+                .b_write(command_write[g] || command_clear[g] || command_sweep),
+                .b_address(command_address_b[10*g +: 10]),
+                .b_write_data({2{command_write[g]}}),
+                .b_read_data(read_valid_bits[2*g+1])
+            );
+
             fre_ram_tdp #(.WIDTH(144), .DEPTH(1024), .ADDR_WIDTH(10)) ram (
                 .clk(clk),
                 .a_enable(command_a[g]),
@@ -249,7 +284,6 @@ module fre_desc_cache #(
     reg [3:0]  request_active, request_probe;
     reg [15:0] request_owner;
     reg [23:0] request_tag;
-    reg [35:0] request_line;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -257,7 +291,6 @@ module fre_desc_cache #(
             request_probe  <= 4'b0;
             request_owner  <= 16'b0;
             request_tag    <= 24'b0;
-            request_line   <= 36'b0;
         end else begin
             for (b = 0; b < 2; b = b + 1) begin
                 request_active[2*b]   <= probe_take[b] || found_first[b];
@@ -268,29 +301,26 @@ module fre_desc_cache #(
                 request_owner[8*b+4 +: 4] <= found_second[b] ? 4'b1 << second[2*b +: 2] : 4'b0;
                 request_tag[12*b +: 6]    <= probe_take[b] ? probe_region[15:10] : read_tag[first[2*b +: 2]];
                 request_tag[12*b+6 +: 6]  <= read_tag[second[2*b +: 2]];
-                request_line[18*b +: 9]   <= probe_take[b] ? probe_region[9:1] : read_line[first[2*b +: 2]][9:1];
-                request_line[18*b+9 +: 9] <= probe_take[b] ? probe_region[9:1] : read_line[second[2*b +: 2]][9:1];
             end
         end
     end
 
-    // stage 2, valid bit sampled while the ram works, so a write granted now is not seen
-    reg [3:0]  issued_probe, issued_valid;
+    // stage 2, while the ram works
+    reg [3:0]  issued_probe, issued_active;
     reg [15:0] issued_owner;
     reg [23:0] issued_tag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issued_probe <= 4'b0;
-            issued_valid <= 4'b0;
+            issued_probe  <= 4'b0;
+            issued_active <= 4'b0;
             issued_owner <= 16'b0;
             issued_tag   <= 24'b0;
         end else begin
-            issued_probe <= request_probe;
-            issued_owner <= request_owner;
-            issued_tag   <= request_tag;
-            for (k = 0; k < 4; k = k + 1)
-                issued_valid[k] <= request_active[k] && line_valid[{request_line[9*k +: 9], k[1]}];
+            issued_probe  <= request_probe;
+            issued_active <= request_active;
+            issued_owner  <= request_owner;
+            issued_tag    <= request_tag;
         end
     end
 
@@ -309,7 +339,9 @@ module fre_desc_cache #(
             stored_data  <= 576'b0;
         end else begin
             stored_probe <= issued_probe;
-            stored_valid <= issued_valid;
+            // a probe takes the valid bits of its lookup row for both rows
+            for (k = 0; k < 4; k = k + 1)
+                stored_valid[k] <= issued_active[k] && &read_valid_bits[issued_probe[k] ? k & 2 : k];
             stored_owner <= issued_owner;
             stored_tag   <= issued_tag;
             for (k = 0; k < 4; k = k + 1)

@@ -169,6 +169,7 @@ module fre_lookup_core #(
     reg          desc_drop_valid;
     reg  [15:0]  desc_drop_region;
     wire         desc_inject_done, xlat_inject_done;
+    wire         desc_ready, xlat_ready;
 
     fre_desc_cache #(.READ_LATENCY(DESC_LATENCY)) desc_cache (
         .clk(clk),
@@ -198,6 +199,7 @@ module fre_lookup_core #(
         .inject_arm(inject_arm && !inject_target),
         .inject_mask(inject_mask),
         .inject_done(desc_inject_done),
+        .ready(desc_ready),
         .stat_corrected(stat_desc_corrected),
         .stat_uncorrectable(stat_desc_uncorrectable)
     );
@@ -238,12 +240,13 @@ module fre_lookup_core #(
         .inject_arm(inject_arm && inject_target),
         .inject_mask(inject_mask),
         .inject_done(xlat_inject_done),
-        .ready(cache_ready),
+        .ready(xlat_ready),
         .stat_corrected(stat_xlat_corrected),
         .stat_uncorrectable(stat_xlat_uncorrectable)
     );
 
     assign inject_done = inject_target ? xlat_inject_done : desc_inject_done;
+    assign cache_ready = desc_ready && xlat_ready;
 
     // refill unit
     wire [3:0]   refill_request_valid, refill_request_kind, refill_request_ready;

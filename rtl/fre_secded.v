@@ -39,7 +39,6 @@ module fre_secded_decode (
     wire [7:0] recomputed;
     wire [7:0] syndrome = recomputed ^ check;
     reg  [63:0] flip;
-    reg         check_flip;
     integer i;
 
     fre_secded_encode encode (.data(data), .check(recomputed));
@@ -47,13 +46,15 @@ module fre_secded_decode (
     always @(*) begin
         for (i = 0; i < 64; i = i + 1)
             flip[i] = syndrome == {ROW7[i], ROW6[i], ROW5[i], ROW4[i], ROW3[i], ROW2[i], ROW1[i], ROW0[i]};
-        check_flip = 1'b0;
-        for (i = 0; i < 8; i = i + 1)
-            check_flip = check_flip | (syndrome == (8'd1 << i));
     end
 
+    // every syndrome of weight 1 or 3 names a bit, of weight 5 only the columns of bits 63:56
+    wire [2:0] low_weight  = {2'd0, syndrome[0]} + {2'd0, syndrome[1]} + {2'd0, syndrome[2]} + {2'd0, syndrome[3]};
+    wire [2:0] high_weight = {2'd0, syndrome[4]} + {2'd0, syndrome[5]} + {2'd0, syndrome[6]} + {2'd0, syndrome[7]};
+    wire [3:0] weight      = {1'b0, low_weight} + {1'b0, high_weight};
+
     assign corrected    = data ^ flip;
-    assign single_error = |flip | check_flip;
+    assign single_error = weight == 4'd1 || weight == 4'd3 || |flip[63:56];
     assign double_error = |syndrome & ~single_error;
 
 endmodule
