@@ -42,14 +42,15 @@ module fre_desc_cache #(
     output         stat_uncorrectable
 );
 
-    localparam OUTPUT_WIDTH = 4 + 4 + 512 + 4 + 4 + 1 + 1 + 256 + 1 + 1 + 1 + 1;
+    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 4 + 2;
+    localparam DATA_WIDTH    = 512 + 256;
 
-    integer b, k, p;
+    genvar g;
 
     // request fields
     wire [9:0] read_line [0:3];
     wire [5:0] read_tag  [0:3];
-    genvar g;
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : fields
             assign read_line[g] = read_region[16*g +: 10];
@@ -87,7 +88,8 @@ module fre_desc_cache #(
     reg [1:0] slot;
     reg [3:0] grant;
 
-    always @(*) begin
+    always @(*) begin : arbitration
+        integer b, p, k;
         grant = 4'b0;
         for (b = 0; b < 2; b = b + 1) begin
             // a drop clears the valid bits of a lookup row through port b and is never refused
@@ -133,19 +135,26 @@ module fre_desc_cache #(
     assign write_grant = |write_take;
     assign probe_grant = |probe_take;
 
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : arbiter_state
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    pointer[2*b +: 2] <= 2'd0;
+                else if (found_second[b])
+                    pointer[2*b +: 2] <= second[2*b +: 2] + 2'd1;
+                else if (found_first[b])
+                    pointer[2*b +: 2] <= first[2*b +: 2] + 2'd1;
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reads_owed <= 2'b0;
             probe_owed <= 1'b0;
-            pointer    <= 4'b0;
         end else begin
-            for (b = 0; b < 2; b = b + 1) begin
-                reads_owed[b] <= (write_take[b] || probe_take[b]) && |reads_here[4*b +: 4];
-                if (found_second[b])
-                    pointer[2*b +: 2] <= second[2*b +: 2] + 2'd1;
-                else if (found_first[b])
-                    pointer[2*b +: 2] <= first[2*b +: 2] + 2'd1;
-            end
+            reads_owed <= {(write_take[1] || probe_take[1]) && |reads_here[7:4],
+                           (write_take[0] || probe_take[0]) && |reads_here[3:0]};
             probe_owed <= probe_valid && !probe_grant;
         end
     end
@@ -167,10 +176,6 @@ module fre_desc_cache #(
         end
     endgenerate
 
-    wire [71:0]  word0_stored = {check[0], word[0]} ^ (inject_pending ? inject_mask : 72'd0);
-    wire [143:0] lookup_row   = {check[1], word[1], word0_stored};
-    wire [143:0] other_row    = {check[3], word[3], check[2], word[2]};
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             inject_used <= 1'b0;
@@ -184,37 +189,8 @@ module fre_desc_cache #(
         end
     end
 
-    // banks, port a on even rows for writes and probes
-    reg  [9:0]   address_a [0:1];
-    reg  [9:0]   address_b [0:1];
-    wire [143:0] read_data [0:3];
-    wire [1:0]   read_valid_bits [0:3];
-
-    always @(*) begin
-        for (b = 0; b < 2; b = b + 1) begin
-            if (sweeping)
-                address_a[b] = {sweep_row, 2'b00};
-            else if (write_take[b])
-                address_a[b] = {write_region[9:1], 1'b0};
-            else if (probe_take[b])
-                address_a[b] = {probe_region[9:1], 1'b0};
-            else
-                address_a[b] = {read_line[first[2*b +: 2]][9:1], 1'b0};
-
-            if (sweeping)
-                address_b[b] = {sweep_row, 2'b10};
-            else if (write_take[b])
-                address_b[b] = {write_region[9:1], 1'b1};
-            else if (probe_take[b])
-                address_b[b] = {probe_region[9:1], 1'b1};
-            else if (drop_here[b])
-                address_b[b] = {drop_region[9:1], 1'b0};
-            else
-                address_b[b] = {read_line[second[2*b +: 2]][9:1], 1'b0};
-        end
-    end
-
-    // ram commands registered to keep the arbiter off the block ram inputs
+    // ram commands registered to keep the arbiter off the block ram inputs; port a takes the
+    // lookup row of writes and probes, port b the other row or a drop
     reg [1:0]   command_a, command_b, command_write, command_clear;
     reg         command_sweep;
     reg [19:0]  command_address_a, command_address_b;
@@ -222,32 +198,56 @@ module fre_desc_cache #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            command_a          <= 2'b0;
-            command_b          <= 2'b0;
-            command_write      <= 2'b0;
-            command_clear      <= 2'b0;
-            command_sweep      <= 1'b0;
-            command_address_a  <= 20'b0;
-            command_address_b  <= 20'b0;
-            command_lookup_row <= 144'b0;
-            command_other_row  <= 144'b0;
+            command_a     <= 2'b0;
+            command_b     <= 2'b0;
+            command_write <= 2'b0;
+            command_clear <= 2'b0;
+            command_sweep <= 1'b0;
         end else begin
-            for (b = 0; b < 2; b = b + 1) begin
-                command_a[b] <= write_take[b] || probe_take[b] || found_first[b];
-                command_b[b] <= write_take[b] || probe_take[b] || found_second[b];
-                command_address_a[10*b +: 10] <= address_a[b];
-                command_address_b[10*b +: 10] <= address_b[b];
-            end
-            command_write      <= write_take;
-            command_clear      <= drop_here;
-            command_sweep      <= sweeping;
-            command_lookup_row <= lookup_row;
-            command_other_row  <= other_row;
+            command_a     <= write_take | probe_take | found_first;
+            command_b     <= write_take | probe_take | found_second;
+            command_write <= write_take;
+            command_clear <= drop_here;
+            command_sweep <= sweeping;
         end
+    end
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : addresses
+            always @(posedge clk) begin
+                if (sweeping)
+                    command_address_a[10*g +: 10] <= {sweep_row, 2'b00};
+                else if (write_take[g])
+                    command_address_a[10*g +: 10] <= {write_region[9:1], 1'b0};
+                else if (probe_take[g])
+                    command_address_a[10*g +: 10] <= {probe_region[9:1], 1'b0};
+                else
+                    command_address_a[10*g +: 10] <= {read_line[first[2*g +: 2]][9:1], 1'b0};
+
+                if (sweeping)
+                    command_address_b[10*g +: 10] <= {sweep_row, 2'b10};
+                else if (write_take[g])
+                    command_address_b[10*g +: 10] <= {write_region[9:1], 1'b1};
+                else if (probe_take[g])
+                    command_address_b[10*g +: 10] <= {probe_region[9:1], 1'b1};
+                else if (drop_here[g])
+                    command_address_b[10*g +: 10] <= {drop_region[9:1], 1'b0};
+                else
+                    command_address_b[10*g +: 10] <= {read_line[second[2*g +: 2]][9:1], 1'b0};
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        command_lookup_row <= {check[1], word[1], {check[0], word[0]} ^ (inject_pending ? inject_mask : 72'd0)};
+        command_other_row  <= {check[3], word[3], check[2], word[2]};
     end
 
     // each valid bit is held twice and counts only when both copies are set, so a flipped copy
     // reads as a miss
+    wire [143:0] read_data [0:3];
+    wire [1:0]   read_valid_bits [0:3];
+
     generate
         for (g = 0; g < 2; g = g + 1) begin : banks
             fre_ram_tdp #(.WIDTH(2), .DEPTH(1024), .ADDR_WIDTH(10)) valid_ram (
@@ -280,76 +280,60 @@ module fre_desc_cache #(
         end
     endgenerate
 
-    // stage 1, granted requests
-    reg [3:0]  request_active, request_probe;
-    reg [15:0] request_owner;
-    reg [23:0] request_tag;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request_active <= 4'b0;
-            request_probe  <= 4'b0;
-            request_owner  <= 16'b0;
-            request_tag    <= 24'b0;
-        end else begin
-            for (b = 0; b < 2; b = b + 1) begin
-                request_active[2*b]   <= probe_take[b] || found_first[b];
-                request_active[2*b+1] <= probe_take[b] || found_second[b];
-                request_probe[2*b]    <= probe_take[b];
-                request_probe[2*b+1]  <= probe_take[b];
-                request_owner[8*b +: 4]   <= found_first[b]  ? 4'b1 << first[2*b +: 2]  : 4'b0;
-                request_owner[8*b+4 +: 4] <= found_second[b] ? 4'b1 << second[2*b +: 2] : 4'b0;
-                request_tag[12*b +: 6]    <= probe_take[b] ? probe_region[15:10] : read_tag[first[2*b +: 2]];
-                request_tag[12*b+6 +: 6]  <= read_tag[second[2*b +: 2]];
-            end
-        end
-    end
-
-    // stage 2, while the ram works
-    reg [3:0]  issued_probe, issued_active;
-    reg [15:0] issued_owner;
-    reg [23:0] issued_tag;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            issued_probe  <= 4'b0;
-            issued_active <= 4'b0;
-            issued_owner <= 16'b0;
-            issued_tag   <= 24'b0;
-        end else begin
-            issued_probe  <= request_probe;
-            issued_active <= request_active;
-            issued_owner  <= request_owner;
-            issued_tag    <= request_tag;
-        end
-    end
-
-    // stage 3, ram data registered
-    reg [3:0]   stored_probe, stored_valid;
-    reg [15:0]  stored_owner;
-    reg [23:0]  stored_tag;
+    // granted reads through the ram, row 2b on port a and 2b + 1 on port b of bank b; owner bit
+    // 4k + p marks row k as the read of lookup port p
+    reg [3:0]  request_active, issued_active, stored_valid;
+    reg [1:0]  request_probe, issued_probe, stored_probe;
+    reg [15:0] request_owner, issued_owner, stored_owner;
+    reg [23:0] request_tag, issued_tag, stored_tag;
     reg [575:0] stored_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stored_probe <= 4'b0;
-            stored_valid <= 4'b0;
-            stored_owner <= 16'b0;
-            stored_tag   <= 24'b0;
-            stored_data  <= 576'b0;
+            request_active <= 4'b0;
+            request_probe  <= 2'b0;
+            request_owner  <= 16'b0;
+            issued_active  <= 4'b0;
+            issued_probe   <= 2'b0;
+            issued_owner   <= 16'b0;
+            stored_valid   <= 4'b0;
+            stored_probe   <= 2'b0;
+            stored_owner   <= 16'b0;
         end else begin
-            stored_probe <= issued_probe;
+            request_active <= {probe_take[1] | found_second[1], probe_take[1] | found_first[1],
+                               probe_take[0] | found_second[0], probe_take[0] | found_first[0]};
+            request_probe  <= probe_take;
+            request_owner  <= {found_second[1] ? 4'b1 << second[3:2] : 4'b0, found_first[1] ? 4'b1 << first[3:2] : 4'b0,
+                               found_second[0] ? 4'b1 << second[1:0] : 4'b0, found_first[0] ? 4'b1 << first[1:0] : 4'b0};
+
+            issued_active <= request_active;
+            issued_probe  <= request_probe;
+            issued_owner  <= request_owner;
+
             // a probe takes the valid bits of its lookup row for both rows
-            for (k = 0; k < 4; k = k + 1)
-                stored_valid[k] <= issued_active[k] && &read_valid_bits[issued_probe[k] ? k & 2 : k];
+            stored_valid <= issued_active & {&read_valid_bits[issued_probe[1] ? 2 : 3], &read_valid_bits[2],
+                                             &read_valid_bits[issued_probe[0] ? 0 : 1], &read_valid_bits[0]};
+            stored_probe <= issued_probe;
             stored_owner <= issued_owner;
-            stored_tag   <= issued_tag;
-            for (k = 0; k < 4; k = k + 1)
-                stored_data[144*k +: 144] <= read_data[k];
         end
     end
 
-    // stage 4, decode and steer
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : request_tags
+            always @(posedge clk) begin
+                request_tag[12*g +: 6]   <= probe_take[g] ? probe_region[15:10] : read_tag[first[2*g +: 2]];
+                request_tag[12*g+6 +: 6] <= read_tag[second[2*g +: 2]];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        issued_tag  <= request_tag;
+        stored_tag  <= issued_tag;
+        stored_data <= {read_data[3], read_data[2], read_data[1], read_data[0]};
+    end
+
+    // decode, tag check and steering
     wire [127:0] decoded [0:3];
     wire [3:0]   corrected_here, failed_here, tag_match;
 
@@ -376,9 +360,11 @@ module fre_desc_cache #(
     reg [511:0] next_data;
     reg         next_probe_valid, next_probe_hit, next_probe_corrected, next_probe_uncorrectable;
     reg [255:0] next_probe_data;
-    reg         probe_corrected_any, probe_failed_any;
 
-    always @(*) begin
+    always @(*) begin : steering
+        integer p, k;
+        reg [1:0] probe_bank;
+        reg       probe_failed;
         next_valid         = 4'b0;
         next_hit           = 4'b0;
         next_corrected     = 4'b0;
@@ -386,76 +372,81 @@ module fre_desc_cache #(
         next_data          = 512'b0;
         for (p = 0; p < 4; p = p + 1) begin
             for (k = 0; k < 4; k = k + 1) begin
-                if (stored_owner[4*k+p]) begin
-                    next_valid[p]         = 1'b1;
-                    next_hit[p]           = stored_valid[k] && tag_match[k] && !failed_here[k];
-                    next_corrected[p]     = corrected_here[k] && !failed_here[k];
-                    next_uncorrectable[p] = failed_here[k];
-                    next_data[128*p +: 128] = stored_valid[k] ? decoded[k] : 128'b0;
-                end
+                next_valid[p]         = next_valid[p] | stored_owner[4*k+p];
+                next_hit[p]           = next_hit[p] | (stored_owner[4*k+p] && stored_valid[k] && tag_match[k] && !failed_here[k]);
+                next_corrected[p]     = next_corrected[p] | (stored_owner[4*k+p] && corrected_here[k] && !failed_here[k]);
+                next_uncorrectable[p] = next_uncorrectable[p] | (stored_owner[4*k+p] && failed_here[k]);
+                next_data[128*p +: 128] = next_data[128*p +: 128] | (stored_owner[4*k+p] && stored_valid[k] ? decoded[k] : 128'b0);
             end
         end
 
-        next_probe_valid         = 1'b0;
-        next_probe_hit           = 1'b0;
-        next_probe_corrected     = 1'b0;
-        next_probe_uncorrectable = 1'b0;
-        next_probe_data          = 256'b0;
-        probe_corrected_any      = 1'b0;
-        probe_failed_any         = 1'b0;
-        for (b = 0; b < 2; b = b + 1) begin
-            if (stored_probe[2*b]) begin
-                probe_corrected_any      = corrected_here[2*b] || corrected_here[2*b+1];
-                probe_failed_any         = failed_here[2*b] || failed_here[2*b+1];
-                next_probe_valid         = 1'b1;
-                next_probe_hit           = stored_valid[2*b] && tag_match[2*b] && !probe_failed_any;
-                next_probe_corrected     = probe_corrected_any && !probe_failed_any;
-                next_probe_uncorrectable = probe_failed_any;
-                next_probe_data          = stored_valid[2*b] ? {decoded[2*b+1], decoded[2*b]} : 256'b0;
-            end
-        end
+        // the lookup row's valid bits qualify the whole probe, so both rows count together
+        probe_bank               = stored_probe[1] ? 2'd2 : 2'd0;
+        probe_failed             = failed_here[probe_bank] || failed_here[probe_bank+1];
+        next_probe_valid         = |stored_probe;
+        next_probe_hit           = next_probe_valid && stored_valid[probe_bank] && tag_match[probe_bank] && !probe_failed;
+        next_probe_corrected     = next_probe_valid && (corrected_here[probe_bank] || corrected_here[probe_bank+1]) &&
+                                   !probe_failed;
+        next_probe_uncorrectable = next_probe_valid && probe_failed;
+        next_probe_data          = next_probe_valid && stored_valid[probe_bank] ?
+                                   {decoded[probe_bank+1], decoded[probe_bank]} : 256'b0;
     end
 
-    // output registers, then any further delay
-    reg [OUTPUT_WIDTH-1:0] outputs;
+    // output registers, then any further delay; only the control half is reset
+    reg [CONTROL_WIDTH-1:0] control_out;
+    reg [DATA_WIDTH-1:0]    data_out;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            outputs <= {OUTPUT_WIDTH{1'b0}};
+            control_out <= {CONTROL_WIDTH{1'b0}};
         else
-            outputs <= {next_valid, next_hit, next_data, next_corrected, next_uncorrectable,
-                        next_probe_valid, next_probe_hit, next_probe_data,
-                        next_probe_corrected, next_probe_uncorrectable,
-                        |next_corrected || next_probe_corrected,
-                        |next_uncorrectable || next_probe_uncorrectable};
+            control_out <= {next_valid, next_hit, next_corrected, next_uncorrectable,
+                            next_probe_valid, next_probe_hit, next_probe_corrected, next_probe_uncorrectable,
+                            |next_corrected || next_probe_corrected,
+                            |next_uncorrectable || next_probe_uncorrectable};
     end
 
-    wire [OUTPUT_WIDTH-1:0] delayed;
+    always @(posedge clk)
+        data_out <= {next_data, next_probe_data};
+
+    wire [CONTROL_WIDTH-1:0] control_delayed;
+    wire [DATA_WIDTH-1:0]    data_delayed;
 
     generate
         if (READ_LATENCY > 4) begin : delay
-            reg [OUTPUT_WIDTH-1:0] stage [0:READ_LATENCY-5];
-            integer s;
+            reg [CONTROL_WIDTH-1:0] control_stage [0:READ_LATENCY-5];
+            reg [DATA_WIDTH-1:0]    data_stage [0:READ_LATENCY-5];
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge clk or negedge rst_n) begin : control_shift
+                integer s;
                 if (!rst_n)
                     for (s = 0; s < READ_LATENCY - 4; s = s + 1)
-                        stage[s] <= {OUTPUT_WIDTH{1'b0}};
+                        control_stage[s] <= {CONTROL_WIDTH{1'b0}};
                 else begin
-                    stage[0] <= outputs;
+                    control_stage[0] <= control_out;
                     for (s = 1; s < READ_LATENCY - 4; s = s + 1)
-                        stage[s] <= stage[s-1];
+                        control_stage[s] <= control_stage[s-1];
                 end
             end
 
-            assign delayed = stage[READ_LATENCY-5];
+            always @(posedge clk) begin : data_shift
+                integer s;
+                data_stage[0] <= data_out;
+                for (s = 1; s < READ_LATENCY - 4; s = s + 1)
+                    data_stage[s] <= data_stage[s-1];
+            end
+
+            assign control_delayed = control_stage[READ_LATENCY-5];
+            assign data_delayed    = data_stage[READ_LATENCY-5];
         end else begin : direct
-            assign delayed = outputs;
+            assign control_delayed = control_out;
+            assign data_delayed    = data_out;
         end
     endgenerate
 
-    assign {result_valid, result_hit, result_data, result_corrected, result_uncorrectable,
-            probe_result_valid, probe_hit, probe_data, probe_corrected, probe_uncorrectable,
-            stat_corrected, stat_uncorrectable} = delayed;
+    assign {result_valid, result_hit, result_corrected, result_uncorrectable,
+            probe_result_valid, probe_hit, probe_corrected, probe_uncorrectable,
+            stat_corrected, stat_uncorrectable} = control_delayed;
+    assign {result_data, probe_data} = data_delayed;
 
 endmodule

@@ -36,9 +36,8 @@ module fre_xlat_cache #(
     output         stat_uncorrectable
 );
 
-    localparam OUTPUT_WIDTH = 4 + 4 + 256 + 4 + 4 + 1 + 1;
+    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 2;
 
-    integer b, k, p;
     genvar g;
 
     // request fields
@@ -71,77 +70,46 @@ module fre_xlat_cache #(
 
     assign ready = !sweeping;
 
-    // write and drop, port a of each bank
+    // write and drop, port a of each bank; entry k of a write feeds banks k and k + 4 from one
+    // data register, so a drop also waits for a write to its partner bank
     reg        drop_owed;
-    wire [7:0] write_banks = {write_index[2] ? write_mask : 4'b0, write_index[2] ? 4'b0 : write_mask};
-    wire       drop_conflict = write_valid && write_banks[drop_index[2:0]];
-    wire       write_take = ready && write_valid && !(drop_owed && drop_valid && drop_conflict);
-    wire       drop_take  = ready && drop_valid && !(write_take && drop_conflict);
+    wire [7:0] write_banks   = {write_index[2] ? write_mask : 4'b0, write_index[2] ? 4'b0 : write_mask};
+    wire       drop_conflict = write_valid && write_mask[drop_index[1:0]];
+    wire       write_take    = ready && write_valid && !(drop_owed && drop_valid && drop_conflict);
+    wire       drop_take     = ready && drop_valid && !(write_take && drop_conflict);
+    wire [7:0] drop_banks    = drop_take ? 8'b1 << drop_index[2:0] : 8'b0;
+    wire [7:0] port_a_write  = {8{sweeping}} | (write_take ? write_banks : 8'b0) | drop_banks;
 
     assign write_grant = write_take;
     assign drop_grant  = drop_take;
 
-    reg [7:0] port_a_write;
+    // reads: ports 0 and 1 use port b of each bank, ports 2 and 3 port a when it is not writing;
+    // the two ports of a pair alternate on a bank they both want, and a pending write or drop
+    // holds a read of its own entry even when not granted
+    reg [3:0]  eligible, grant;
+    reg [15:0] favour;
 
-    always @(*) begin
-        for (b = 0; b < 8; b = b + 1)
-            port_a_write[b] = sweeping || (write_take && write_banks[b]) ||
-                              (drop_take && drop_index[2:0] == b[2:0]);
-    end
-
-    // read arbitration, round robin per bank, the write wins on its own row
-    reg [3:0]  eligible;
-    reg [15:0] pointer;
-    reg [7:0]  found_first, found_second;
-    reg [15:0] first, second;
-    reg [1:0]  slot;
-    reg [3:0]  grant;
-
-    always @(*) begin
-        // a pending write or drop holds a read of its own entry even when not granted
+    always @(*) begin : arbitration
+        integer p;
         for (p = 0; p < 4; p = p + 1)
             eligible[p] = ready && read_valid[p] &&
                           !(write_valid && write_banks[read_bank[p]] && read_row[p] == write_index[12:3]) &&
-                          !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]);
-
-        grant = 4'b0;
-        for (b = 0; b < 8; b = b + 1) begin
-            found_first[b]   = 1'b0;
-            found_second[b]  = 1'b0;
-            first[2*b +: 2]  = 2'd0;
-            second[2*b +: 2] = 2'd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                slot = pointer[2*b +: 2] + k[1:0];
-                if (eligible[slot] && read_bank[slot] == b[2:0]) begin
-                    if (!found_first[b]) begin
-                        found_first[b]  = 1'b1;
-                        first[2*b +: 2] = slot;
-                    end else if (!found_second[b] && !port_a_write[b]) begin
-                        found_second[b]  = 1'b1;
-                        second[2*b +: 2] = slot;
-                    end
-                end
-            end
-            if (found_first[b])
-                grant[first[2*b +: 2]] = 1'b1;
-            if (found_second[b])
-                grant[second[2*b +: 2]] = 1'b1;
-        end
+                          !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]) &&
+                          !(p >= 2 && port_a_write[read_bank[p]]);
+        for (p = 0; p < 4; p = p + 1)
+            grant[p] = eligible[p] && !(eligible[p^1] && read_bank[p^1] == read_bank[p] &&
+                                        favour[{p[1], read_bank[p]}] != p[0]);
     end
 
     assign read_grant = grant;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pointer   <= 16'b0;
+            favour    <= 16'b0;
             drop_owed <= 1'b0;
         end else begin
-            for (b = 0; b < 8; b = b + 1) begin
-                if (found_second[b])
-                    pointer[2*b +: 2] <= second[2*b +: 2] + 2'd1;
-                else if (found_first[b])
-                    pointer[2*b +: 2] <= first[2*b +: 2] + 2'd1;
-            end
+            favour    <= (favour | (grant[0] ? 16'b1 << read_bank[0] : 16'b0) | (grant[2] ? 16'h100 << read_bank[2] : 16'b0))
+                                 & ~(grant[1] ? 16'b1 << read_bank[1] : 16'b0) & ~(grant[3] ? 16'h100 << read_bank[3] : 16'b0);
             drop_owed <= drop_valid && !drop_take;
         end
     end
@@ -173,34 +141,48 @@ module fre_xlat_cache #(
         end
     end
 
-    // ram commands registered to keep the arbiter off the block ram inputs
-    reg [7:0]   command_a, command_write, command_entry, command_b;
+    // ram commands registered to keep the arbiter off the block ram inputs; an entry that is
+    // not written holds zero, which is what a drop and the sweep write
+    reg [7:0]   command_a, command_b, command_write;
     reg [79:0]  command_row_a, command_row_b;
     reg [287:0] command_data;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_a     <= 8'b0;
+        if (!rst_n)
             command_write <= 8'b0;
-            command_entry <= 8'b0;
-            command_b     <= 8'b0;
-            command_row_a <= 80'b0;
-            command_row_b <= 80'b0;
-            command_data  <= 288'b0;
-        end else begin
-            for (b = 0; b < 8; b = b + 1) begin
-                command_a[b]     <= port_a_write[b] || found_second[b];
-                command_write[b] <= port_a_write[b];
-                command_entry[b] <= write_take && write_banks[b] && !sweeping;
-                command_b[b]     <= found_first[b];
-                command_row_a[10*b +: 10] <= sweeping ? sweep_row : write_take && write_banks[b] ? write_index[12:3] :
-                                             found_second[b] ? read_row[second[2*b +: 2]] : drop_index[12:3];
-                command_row_b[10*b +: 10] <= read_row[first[2*b +: 2]];
-            end
-            for (k = 0; k < 4; k = k + 1)
-                command_data[72*k +: 72] <= {check[k], entry[k]} ^ (inject_pending && inject_select[k] ? inject_mask : 72'd0);
-        end
+        else
+            command_write <= port_a_write;
     end
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : commands
+            wire read_a = grant[2] && read_bank[2] == g || grant[3] && read_bank[3] == g;
+            wire read_b = grant[0] && read_bank[0] == g || grant[1] && read_bank[1] == g;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    command_a[g] <= 1'b0;
+                    command_b[g] <= 1'b0;
+                end else begin
+                    command_a[g] <= port_a_write[g] || read_a;
+                    command_b[g] <= read_b;
+                end
+            end
+
+            always @(posedge clk) begin
+                command_row_a[10*g +: 10] <= sweeping ? sweep_row : write_take && write_banks[g] ? write_index[12:3] :
+                                             drop_banks[g] ? drop_index[12:3] :
+                                             grant[3] && read_bank[3] == g ? read_row[3] : read_row[2];
+                command_row_b[10*g +: 10] <= grant[1] && read_bank[1] == g ? read_row[1] : read_row[0];
+            end
+        end
+
+        for (g = 0; g < 4; g = g + 1) begin : command_entries
+            always @(posedge clk)
+                command_data[72*g +: 72] <= !(write_take && write_mask[g]) ? 72'd0 :
+                                            {check[g], entry[g]} ^ (inject_pending && inject_select[g] ? inject_mask : 72'd0);
+        end
+    endgenerate
 
     wire [71:0] read_data_a [0:7];
     wire [71:0] read_data_b [0:7];
@@ -212,7 +194,7 @@ module fre_xlat_cache #(
                 .a_enable(command_a[g]),
                 .a_write(command_write[g]),
                 .a_address(command_row_a[10*g +: 10]),
-                .a_write_data(command_entry[g] ? command_data[72*(g % 4) +: 72] : 72'd0),
+                .a_write_data(command_data[72*(g % 4) +: 72]),
                 .a_read_data(read_data_a[g]),
                 .b_enable(command_b[g]),
                 .b_write(1'b0),
@@ -223,62 +205,35 @@ module fre_xlat_cache #(
         end
     endgenerate
 
-    // stage 1, granted reads
-    reg [3:0]  request_valid;
-    reg [15:0] request_source;
-    reg [27:0] request_tag;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request_valid  <= 4'b0;
-            request_source <= 16'b0;
-            request_tag    <= 28'b0;
-        end else begin
-            request_valid <= grant;
-            for (p = 0; p < 4; p = p + 1) begin
-                request_source[4*p +: 4] <= {read_bank[p], !found_first[read_bank[p]] || first[2*read_bank[p] +: 2] != p[1:0]};
-                request_tag[7*p +: 7]    <= read_tag[p];
-            end
-        end
-    end
-
-    // stage 2, while the ram works
-    reg [3:0]  issued_valid;
-    reg [15:0] issued_source;
-    reg [27:0] issued_tag;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            issued_valid  <= 4'b0;
-            issued_source <= 16'b0;
-            issued_tag    <= 28'b0;
-        end else begin
-            issued_valid  <= request_valid;
-            issued_source <= request_source;
-            issued_tag    <= request_tag;
-        end
-    end
-
-    // stage 3, steered ram word registered
-    reg [3:0]   stored_valid;
-    reg [27:0]  stored_tag;
+    // granted reads through the ram, each port's word taken from its own ram port
+    reg [3:0]   request_valid, issued_valid, stored_valid;
+    reg [11:0]  request_bank, issued_bank;
+    reg [27:0]  request_tag, issued_tag, stored_tag;
     reg [287:0] stored_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stored_valid <= 4'b0;
-            stored_tag   <= 28'b0;
-            stored_word  <= 288'b0;
+            request_valid <= 4'b0;
+            issued_valid  <= 4'b0;
+            stored_valid  <= 4'b0;
         end else begin
-            stored_valid <= issued_valid;
-            stored_tag   <= issued_tag;
-            for (p = 0; p < 4; p = p + 1)
-                stored_word[72*p +: 72] <= issued_source[4*p] ? read_data_a[issued_source[4*p+1 +: 3]]
-                                                              : read_data_b[issued_source[4*p+1 +: 3]];
+            request_valid <= grant;
+            issued_valid  <= request_valid;
+            stored_valid  <= issued_valid;
         end
     end
 
-    // stage 4, decode and tag check
+    always @(posedge clk) begin
+        request_bank <= {read_bank[3], read_bank[2], read_bank[1], read_bank[0]};
+        request_tag  <= {read_tag[3], read_tag[2], read_tag[1], read_tag[0]};
+        issued_bank  <= request_bank;
+        issued_tag   <= request_tag;
+        stored_tag   <= issued_tag;
+        stored_word  <= {read_data_a[issued_bank[9 +: 3]], read_data_a[issued_bank[6 +: 3]],
+                         read_data_b[issued_bank[3 +: 3]], read_data_b[issued_bank[0 +: 3]]};
+    end
+
+    // decode and tag check
     wire [3:0]   next_hit, next_corrected, next_uncorrectable;
     wire [255:0] next_entry;
 
@@ -302,42 +257,58 @@ module fre_xlat_cache #(
         end
     endgenerate
 
-    // output registers, then any further delay
-    reg [OUTPUT_WIDTH-1:0] outputs;
+    // output registers, then any further delay; only the control half is reset
+    reg [CONTROL_WIDTH-1:0] control_out;
+    reg [255:0]             entry_out;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            outputs <= {OUTPUT_WIDTH{1'b0}};
+            control_out <= {CONTROL_WIDTH{1'b0}};
         else
-            outputs <= {stored_valid, next_hit, next_entry, next_corrected, next_uncorrectable,
-                        |next_corrected, |next_uncorrectable};
+            control_out <= {stored_valid, next_hit, next_corrected, next_uncorrectable,
+                            |next_corrected, |next_uncorrectable};
     end
 
-    wire [OUTPUT_WIDTH-1:0] delayed;
+    always @(posedge clk)
+        entry_out <= next_entry;
+
+    wire [CONTROL_WIDTH-1:0] control_delayed;
+    wire [255:0]             entry_delayed;
 
     generate
         if (READ_LATENCY > 4) begin : delay
-            reg [OUTPUT_WIDTH-1:0] stage [0:READ_LATENCY-5];
-            integer s;
+            reg [CONTROL_WIDTH-1:0] control_stage [0:READ_LATENCY-5];
+            reg [255:0]             entry_stage [0:READ_LATENCY-5];
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge clk or negedge rst_n) begin : control_shift
+                integer s;
                 if (!rst_n)
                     for (s = 0; s < READ_LATENCY - 4; s = s + 1)
-                        stage[s] <= {OUTPUT_WIDTH{1'b0}};
+                        control_stage[s] <= {CONTROL_WIDTH{1'b0}};
                 else begin
-                    stage[0] <= outputs;
+                    control_stage[0] <= control_out;
                     for (s = 1; s < READ_LATENCY - 4; s = s + 1)
-                        stage[s] <= stage[s-1];
+                        control_stage[s] <= control_stage[s-1];
                 end
             end
 
-            assign delayed = stage[READ_LATENCY-5];
+            always @(posedge clk) begin : entry_shift
+                integer s;
+                entry_stage[0] <= entry_out;
+                for (s = 1; s < READ_LATENCY - 4; s = s + 1)
+                    entry_stage[s] <= entry_stage[s-1];
+            end
+
+            assign control_delayed = control_stage[READ_LATENCY-5];
+            assign entry_delayed   = entry_stage[READ_LATENCY-5];
         end else begin : direct
-            assign delayed = outputs;
+            assign control_delayed = control_out;
+            assign entry_delayed   = entry_out;
         end
     endgenerate
 
-    assign {result_valid, result_hit, result_entry, result_corrected, result_uncorrectable,
-            stat_corrected, stat_uncorrectable} = delayed;
+    assign {result_valid, result_hit, result_corrected, result_uncorrectable,
+            stat_corrected, stat_uncorrectable} = control_delayed;
+    assign result_entry = entry_delayed;
 
 endmodule
