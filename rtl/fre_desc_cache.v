@@ -38,11 +38,11 @@ module fre_desc_cache #(
     output reg     inject_done,
 
     output         ready,
-    output         stat_corrected,
-    output         stat_uncorrectable
+    output [2:0]   stat_corrected,
+    output [2:0]   stat_uncorrectable
 );
 
-    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 4 + 2;
+    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 4 + 3 + 3;
     localparam DATA_WIDTH    = 512 + 256;
 
     genvar g;
@@ -360,6 +360,7 @@ module fre_desc_cache #(
     reg [511:0] next_data;
     reg         next_probe_valid, next_probe_hit, next_probe_corrected, next_probe_uncorrectable;
     reg [255:0] next_probe_data;
+    reg [2:0]   count_corrected, count_uncorrectable;
 
     always @(*) begin : steering
         integer p, k;
@@ -390,6 +391,14 @@ module fre_desc_cache #(
         next_probe_uncorrectable = next_probe_valid && probe_failed;
         next_probe_data          = next_probe_valid && stored_valid[probe_bank] ?
                                    {decoded[probe_bank+1], decoded[probe_bank]} : 256'b0;
+
+        // at most four results a cycle, a probe taking two of the four rows
+        count_corrected     = {2'b0, next_probe_corrected};
+        count_uncorrectable = {2'b0, next_probe_uncorrectable};
+        for (p = 0; p < 4; p = p + 1) begin
+            count_corrected     = count_corrected + {2'b0, next_corrected[p]};
+            count_uncorrectable = count_uncorrectable + {2'b0, next_uncorrectable[p]};
+        end
     end
 
     // output registers, then any further delay; only the control half is reset
@@ -402,8 +411,7 @@ module fre_desc_cache #(
         else
             control_out <= {next_valid, next_hit, next_corrected, next_uncorrectable,
                             next_probe_valid, next_probe_hit, next_probe_corrected, next_probe_uncorrectable,
-                            |next_corrected || next_probe_corrected,
-                            |next_uncorrectable || next_probe_uncorrectable};
+                            count_corrected, count_uncorrectable};
     end
 
     always @(posedge clk)

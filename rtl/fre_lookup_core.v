@@ -70,10 +70,10 @@ module fre_lookup_core #(
     input  [71:0]      inject_mask,
     output             inject_done,
 
-    output             stat_desc_corrected,
-    output             stat_desc_uncorrectable,
-    output             stat_xlat_corrected,
-    output             stat_xlat_uncorrectable,
+    output [2:0]       stat_desc_corrected,
+    output [2:0]       stat_desc_uncorrectable,
+    output [2:0]       stat_xlat_corrected,
+    output [2:0]       stat_xlat_uncorrectable,
     output             stat_desc_refill,
     output             stat_xlat_refill,
     output reg         stat_translation_fault,
@@ -669,8 +669,8 @@ module fre_lookup_core #(
         end
     end
 
-    assign trigger_ecc   = stat_desc_corrected || stat_desc_uncorrectable ||
-                           stat_xlat_corrected || stat_xlat_uncorrectable;
+    assign trigger_ecc   = |stat_desc_corrected || |stat_desc_uncorrectable ||
+                           |stat_xlat_corrected || |stat_xlat_uncorrectable;
     assign trigger_fault = |fault_event;
 
 endmodule

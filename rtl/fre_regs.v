@@ -44,10 +44,10 @@ module fre_regs (
     output reg inject_target,
     output [71:0] inject_mask,
     input inject_done,
-    input stat_desc_corrected,
-    input stat_desc_uncorrectable,
-    input stat_xlat_corrected,
-    input stat_xlat_uncorrectable,
+    input [2:0] stat_desc_corrected,
+    input [2:0] stat_desc_uncorrectable,
+    input [2:0] stat_xlat_corrected,
+    input [2:0] stat_xlat_uncorrectable,
     input stat_desc_refill,
     input stat_xlat_refill,
     input stat_translation_fault,
@@ -208,9 +208,9 @@ module fre_regs (
     wire [1:0] key_word = generator_offset[3:2] - 2'd2;
     wire [3:0] key_slot = {generator_port, key_word};
     wire generator_write = write_strobe && generator_space;
-    integer port;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : generator_registers
+        integer port;
         if (!rst_n) begin
             for (port = 0; port < 4; port = port + 1) begin
                 generator_control[port] <= 16'd0;
@@ -273,7 +273,14 @@ module fre_regs (
     reg [15:0] visibility_max;
     wire visibility_clear = write_strobe && reg_address == ADDRESS_VISIBILITY_MAX;
 
-    always @(posedge clk or negedge rst_n) begin
+    // the error counters take up to four read results a cycle and stop at the top
+    wire [32:0] desc_corrected_sum     = {1'b0, count_desc_corrected} + {30'd0, stat_desc_corrected};
+    wire [32:0] desc_uncorrectable_sum = {1'b0, count_desc_uncorrectable} + {30'd0, stat_desc_uncorrectable};
+    wire [32:0] xlat_corrected_sum     = {1'b0, count_xlat_corrected} + {30'd0, stat_xlat_corrected};
+    wire [32:0] xlat_uncorrectable_sum = {1'b0, count_xlat_uncorrectable} + {30'd0, stat_xlat_uncorrectable};
+
+    always @(posedge clk or negedge rst_n) begin : event_counters
+        integer port;
         if (!rst_n) begin
             count_registered <= 32'd0;
             count_invalidated <= 32'd0;
@@ -294,10 +301,10 @@ module fre_regs (
             count_registered <= count_registered + {31'd0, stat_registered};
             count_invalidated <= count_invalidated + {31'd0, stat_invalidated};
             count_refused <= count_refused + {31'd0, stat_refused};
-            count_desc_corrected <= count_desc_corrected + {31'd0, stat_desc_corrected};
-            count_desc_uncorrectable <= count_desc_uncorrectable + {31'd0, stat_desc_uncorrectable};
-            count_xlat_corrected <= count_xlat_corrected + {31'd0, stat_xlat_corrected};
-            count_xlat_uncorrectable <= count_xlat_uncorrectable + {31'd0, stat_xlat_uncorrectable};
+            count_desc_corrected <= desc_corrected_sum[32] ? 32'hffff_ffff : desc_corrected_sum[31:0];
+            count_desc_uncorrectable <= desc_uncorrectable_sum[32] ? 32'hffff_ffff : desc_uncorrectable_sum[31:0];
+            count_xlat_corrected <= xlat_corrected_sum[32] ? 32'hffff_ffff : xlat_corrected_sum[31:0];
+            count_xlat_uncorrectable <= xlat_uncorrectable_sum[32] ? 32'hffff_ffff : xlat_uncorrectable_sum[31:0];
             count_desc_refill <= count_desc_refill + {31'd0, stat_desc_refill};
             count_xlat_refill <= count_xlat_refill + {31'd0, stat_xlat_refill};
             count_translation_fault <= count_translation_fault + {31'd0, stat_translation_fault};

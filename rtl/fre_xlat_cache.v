@@ -32,11 +32,11 @@ module fre_xlat_cache #(
     output reg     inject_done,
 
     output         ready,
-    output         stat_corrected,
-    output         stat_uncorrectable
+    output [2:0]   stat_corrected,
+    output [2:0]   stat_uncorrectable
 );
 
-    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 2;
+    localparam CONTROL_WIDTH = 4 + 4 + 4 + 4 + 3 + 3;
 
     genvar g;
 
@@ -257,6 +257,11 @@ module fre_xlat_cache #(
         end
     endgenerate
 
+    wire [2:0] count_corrected = {2'b0, next_corrected[0]} + {2'b0, next_corrected[1]} +
+                                 {2'b0, next_corrected[2]} + {2'b0, next_corrected[3]};
+    wire [2:0] count_uncorrectable = {2'b0, next_uncorrectable[0]} + {2'b0, next_uncorrectable[1]} +
+                                     {2'b0, next_uncorrectable[2]} + {2'b0, next_uncorrectable[3]};
+
     // output registers, then any further delay; only the control half is reset
     reg [CONTROL_WIDTH-1:0] control_out;
     reg [255:0]             entry_out;
@@ -266,7 +271,7 @@ module fre_xlat_cache #(
             control_out <= {CONTROL_WIDTH{1'b0}};
         else
             control_out <= {stored_valid, next_hit, next_corrected, next_uncorrectable,
-                            |next_corrected, |next_uncorrectable};
+                            count_corrected, count_uncorrectable};
     end
 
     always @(posedge clk)
