@@ -437,19 +437,24 @@ RO registers ignore writes.
    * - 0x04C
      - COUNT_DESC_CORRECTED
      - RO
-     - single-bit errors corrected in the descriptor cache
+     - descriptor-cache read results with a corrected single-bit error and no uncorrectable word: one
+       for each lookup read and one for each lane state probe, reads of a line that is not valid
+       excluded; stops at 0xFFFFFFFF
    * - 0x050
      - COUNT_DESC_UNCORRECTABLE
      - RO
-     - double-bit errors in the descriptor cache
+     - descriptor-cache read results with at least one uncorrectable word, counted like
+       COUNT_DESC_CORRECTED; stops at 0xFFFFFFFF
    * - 0x054
      - COUNT_XLAT_CORRECTED
      - RO
-     - single-bit errors corrected in the translation cache
+     - translation-cache lookup reads whose entry had a corrected single-bit error, one for each
+       read whatever index the entry holds; stops at 0xFFFFFFFF
    * - 0x058
      - COUNT_XLAT_UNCORRECTABLE
      - RO
-     - double-bit errors in the translation cache
+     - translation-cache lookup reads whose entry was uncorrectable, counted like
+       COUNT_XLAT_CORRECTED; stops at 0xFFFFFFFF
    * - 0x05C
      - COUNT_DESC_REFILL
      - RO

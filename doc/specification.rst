@@ -524,21 +524,78 @@ Descriptor cache
 The descriptor cache is direct-mapped on region index bits 9:0. Bank 0 holds even indices and bank
 1 odd ones. Each bank is 1,024 rows of 144 bits in true dual-port block RAM. Entry j of a bank
 occupies row 2j (the lookup half, words D0 and D1) and row 2j + 1 (words D2 and D3), each word with
-its check bits. The region-index tag lies in word D0, inside the protected data. Valid bits are
-held in 1,024 flip-flops, so an engine reset clears them in one cycle.
+its check bits. The region-index tag lies in word D0, inside the protected data.
 
-A lookup reads row 2j through one port of its bank. A commit or a refill install writes both rows
-through both ports of the bank in one cycle. A lane's state probe reads both rows through both
-ports. A lookup read of a row that is written in the same cycle is not granted.
+The valid bits lie in a second true dual-port RAM in each bank, 1,024 rows of 2 bits, which is
+enabled and addressed together with the data RAM. A read therefore returns the valid bits of its
+row in the cycle in which it returns the data. Only the bits of row 2j count, and the line is valid
+when both are set. A write sets both and a drop clears both, so a single flipped bit makes the line
+read as a miss, never as a hit.
+
+.. list-table:: Port use of a descriptor bank
+   :header-rows: 1
+
+   * - Access
+     - Port A
+     - Port B
+   * - lookup read
+     - row 2j and its valid bits
+     - row 2j and its valid bits, for a second lookup
+   * - commit or refill install
+     - writes row 2j and sets its valid bits
+     - writes row 2j + 1
+   * - lane state probe
+     - reads row 2j and its valid bits
+     - reads row 2j + 1
+   * - drop
+     -
+     - clears the valid bits of row 2j; the data RAM is not enabled
+   * - sweep, step i from 0 to 255
+     - clears the valid bits of row 4i
+     - clears the valid bits of row 4i + 2
+
+A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
+commit or install, and a probe, need both ports, so in that cycle they wait and lookups of the bank
+get port A only. A lookup read of a row that is written or dropped in the same cycle is not granted.
+A read granted in an earlier cycle than a drop still finds the line as it was, and a read granted
+in a later cycle finds it invalid. A drop and a write of the same line in one cycle therefore leave
+the line valid with the written data.
+
+A drop is sent by the lookup port or the probe path some cycles after the read that found the
+error, so a commit or a refill install of the same line can land in between. The drop then clears
+the valid bits of the new line. This causes a miss and nothing more. A drop never sets a line
+valid and never changes data, and the refetch goes through the refill gate (Lookup Pipeline),
+which holds a descriptor refill while any tracker entry on the region is live. The entry of a
+commit stays live until its descriptor-table write is acknowledged, so the refetch returns the
+committed descriptor or a later one. Ordering rule 3 is kept, because the lookup that misses is
+answered from a later instant of the committed tables, which still lies between its issue and its
+response.
+
+After an engine reset the cache clears the valid bits of every lookup row, two rows a bank a cycle,
+which takes 256 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants
+no lookup read, probe, commit or install, and discards drops, since every line is invalid at the
+end of the sweep anyway. A lane state probe presented during the sweep waits and is granted in the
+first cycle after it, so a probe only ever reads swept rows. The lookup ports accept no lookup
+while either cache is not ready (``cache_ready``, STATUS bit 0).
 
 Translation cache
 -----------------
 
 The translation cache is direct-mapped on translation index bits 12:0. Index bits 2:0 select one of
 eight banks of 1,024 x 72 in true dual-port block RAM. Four consecutive entries lie in four banks,
-so a lane writes four entries a cycle and a refill installs its four entries in one cycle. After an
-engine reset every row is written empty (1,024 cycles); the lookup ports accept no lookup until the
-sweep is done.
+so a lane writes four entries a cycle and a refill installs its four entries in one cycle.
+
+Writes, drops and the sweep use port A of each bank. Lookup ports 0 and 1 read through port B,
+and lookup ports 2 and 3 read through port A when it is not writing, so each lookup port reads one
+fixed port of every bank. When both ports of a pair want one bank in a cycle, the one that was not
+granted last on that bank goes first. A lookup read of an entry that a write or a drop presented
+in the same cycle addresses is not granted, whether or not the write or drop is granted. The word
+that a write puts in a bank with index bits 1:0 equal to k also feeds the bank with index bits 2:0
+equal to k + 4, so a drop waits while a write of entry k is granted in that cycle, and a drop that
+has waited goes before the write in the next cycle.
+
+After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
+lookup ports accept no lookup, until this sweep is done.
 
 Both caches are write-through and write-allocate. Nothing in a cache is newer than host memory
 once the writes that put it there have been acknowledged, so any line can be dropped and refetched.
@@ -552,11 +609,20 @@ Each 64-bit word is protected by a (72,64) Hsiao SECDED code.
   rewritten. A rewrite could put old data over a commit that lands between the read and the write.
 - A double-bit error is counted, the line is dropped, and the lookup refetches the line through the
   refill gate. A lane's state probe that finds a double-bit error treats it as a miss.
-- The error counters count cycles in which at least one read of that cache found an error, so one
-  injected error can be counted more than once when several lookups read the line before it is
-  dropped, and two errors in one cycle count once.
+- The counters count read results. Each lookup read (one port, one cycle) and each lane state probe
+  is one result, and it counts once at most: as uncorrectable when any word that it reads holds an
+  uncorrectable error, otherwise as corrected when any word holds a single-bit error. A descriptor
+  lookup read reads words D0 and D1, and a probe reads all four words of the line. A descriptor read
+  of a line whose valid bits are clear is not counted. Every translation read is counted, whether or
+  not its entry matches the index. An error stays in the RAM until its line is dropped or
+  rewritten, so every read that finds it before then counts again, including reads by several ports
+  in one cycle. Each cache passes its count of each kind to the registers every cycle (up to four
+  results), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE, COUNT_XLAT_CORRECTED and
+  COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset clears them. The trace
+  trigger on ECC errors fires in every cycle in which either count of either cache is not zero.
 - Error injection (INJECT registers) applies a 72-bit mask to the next write into the chosen cache,
-  word D0 of the descriptor or the translation entry, so later reads see the error.
+  word D0 of the descriptor or the translation entry, so later reads see the error. In the
+  translation cache the mask goes to the lowest entry of the write.
 
 Lookup Pipeline
 ===============
@@ -1007,3 +1073,14 @@ The plan was changed in these places. The requirements are unchanged.
      - Both fit the lookup half and the cached translation entry with their tags.
    * - State-read traffic in the SDRAM budget (32 MB/s)
      - It was folded into the refill limit; the refill share is now 38 MB/s.
+   * - Descriptor-cache valid bits in a 1,024 x 2 RAM beside each bank, two copies of each bit, a
+       drop taking port B ahead of every other access, and a 256-cycle sweep after reset
+     - The 1,024 valid flip-flops and their four 1,024-way read selections cost about 4,950 LUT4.
+       A drop has no grant at the cache, so it must never wait, and a commit that it delays by one
+       cycle loses nothing.
+   * - Translation-cache lookup ports in fixed pairs, ports 0 and 1 on port B and ports 2 and 3 on
+       port A of every bank
+     - With any lookup port on either port of a bank, each port's word came through a 16-way
+       selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
+       Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
+       0.5 lookups a cycle on every port.

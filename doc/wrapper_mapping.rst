@@ -53,7 +53,8 @@ read during write  ``fre_ram_sdp``: a read of the row written in the same cycle 
                    either, a mixture or garbage.
 read enable low    ``read_data`` holds its last value on every memory, in both implementations.
 reset              No memory wrapper has a reset. Neither the array nor the read register is cleared, so
-                   state that must clear on reset (valid bits) is held in flops outside the wrappers.
+                   state that must clear on reset is rewritten by a sweep of the rows after reset (both
+                   caches) or held in flops outside the wrappers.
 initial contents   Configuration clears every DP16KD and every flop, so the FPGA starts with zeros. A silicon
                    SRAM and an unreset flop start with random contents, and the simulation model with X.
                    The engine must not read a row before writing it, except where the result is discarded.
