@@ -589,10 +589,10 @@ Writes, drops and the sweep use port A of each bank. Lookup ports 0 and 1 read t
 and lookup ports 2 and 3 read through port A when it is not writing, so each lookup port reads one
 fixed port of every bank. When both ports of a pair want one bank in a cycle, the one that was not
 granted last on that bank goes first. A lookup read of an entry that a write or a drop presented
-in the same cycle addresses is not granted, whether or not the write or drop is granted. The word
-that a write puts in a bank with index bits 1:0 equal to k also feeds the bank with index bits 2:0
-equal to k + 4, so a drop waits while a write of entry k is granted in that cycle, and a drop that
-has waited goes before the write in the next cycle.
+in the same cycle addresses is not granted, whether or not the write or drop is granted. Banks k
+and k + 4 share one write-data register, so a drop in either waits while a write that holds an
+entry with index bits 1:0 equal to k is granted, and a drop that has waited goes before the write
+in the next cycle.
 
 After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
 lookup ports accept no lookup, until this sweep is done.
