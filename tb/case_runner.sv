@@ -389,6 +389,13 @@ module case_runner (
         end else if (data !== argument(2))
           case_error($sformatf("%s is %0d, expected %0d", word[1], data, argument(2)));
       end
+    end else if (command == "mem_write") begin
+      if (words < 6)
+        case_error("mem_write needs an address and four words");
+      else if (argument(1) % 32 != 0 || argument(1) < 0 || argument(1) >= 64'h4000000)
+        case_error("mem_write needs a 32-byte aligned address below 0x4000000");
+      else
+        tb_top.host.mem_write(argument(1), argument(2), argument(3), argument(4), argument(5));
     end else if (command == "reg_write") begin
       tb_top.host.reg_write(argument(1), argument(2));
     end else if (command == "reg_read") begin
