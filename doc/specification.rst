@@ -296,7 +296,7 @@ Normal Operation
 Registration
 ------------
 
-1. **Fetch.** The scheduler picks a queue with work by round-robin over the 256 queues. It issues
+1. **Fetch.** The scheduler serves the queues with work in turn, from a ring of their indices. It issues
    the fetch of one request slot when a lane has a free buffer half and no request of its own that
    is still staging, writing or committing, no fetched request waits for dispatch, a completion
    slot has been reserved, and fewer than two requests lie between fetch issue and commit. The visibility clock
@@ -1062,7 +1062,7 @@ costs its read selection once, not once for each entry.
      - Holds and compares
      - Budget
    * - scheduler
-     - 256 queue contexts in block RAM, a 256-way round-robin, request fetch and dispatch decode
+     - 256 queue contexts in block RAM, the ring of queues with work, request fetch and dispatch decode
      - 4,000
    * - lanes and front end
      - per lane the page-list checks, descriptor assembly, state checks and the compare of its
