@@ -71,19 +71,19 @@ module fre_lookup_port #(
     output [47:0]      trace
 );
 
-    localparam LW = 111;
+    // the stage shifts below need both latencies to be 3 or more
     localparam DL = DESC_LATENCY;
     localparam XL = XLAT_LATENCY;
 
-    // lookup record fields
-    localparam TAG      = 0;
-    localparam REGION   = 8;
-    localparam VARIANT  = 24;
-    localparam PD       = 32;
-    localparam VA       = 42;
-    localparam LENGTH   = 90;
-    localparam ACCESS   = 106;
-    localparam MISMATCH = 110;
+    // lookup record fields, held in the lookup store for the lookup's whole stay in the port
+    localparam LW      = 110;
+    localparam TAG     = 0;
+    localparam REGION  = 8;
+    localparam VARIANT = 24;
+    localparam PD      = 32;
+    localparam VA      = 42;
+    localparam LENGTH  = 90;
+    localparam ACCESS  = 106;
 
     // outcome after the descriptor stage
     localparam GO            = 2'd0;
@@ -97,139 +97,186 @@ module fre_lookup_port #(
     localparam SEEN_REFILL  = 2;
     localparam LEFT_RETIRED = 3;
 
-    integer i, k;
+    genvar e;
+
+    // a below b, from the borrow of a - b, which maps onto one carry chain
+    function below;
+        input [15:0] a, b;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [16:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            difference = {1'b0, a} - {1'b0, b};
+            below      = difference[16];
+        end
+    endfunction
 
     wire commit_any = |tracker_commit_event;
     wire retire_any = |tracker_retire_event;
+    wire [3:0] events_now = {1'b0, refill_done, retire_any, commit_any};
 
-    // input queue, two records
-    reg [1:0]    input_count;
-    reg [2*LW-1:0] input_queue;
-    reg [4:0]    owned;
+    // lookup identifiers: at most 16 lookups are in the port, so each owns one row of the store
+    // from acceptance to response, and only its identifier and region travel through the queues
+    reg  [15:0] in_use;
+    reg  [3:0]  free_id;
+    always @(*) begin : lowest_free
+        integer n;
+        free_id = 4'd0;
+        for (n = 15; n >= 0; n = n - 1)
+            if (!in_use[n])
+                free_id = n[3:0];
+    end
 
-    wire [LW-1:0] input_record = {1'b0, lookup_access, lookup_length, lookup_va, lookup_pd,
-                                  lookup_variant, lookup_region, lookup_tag};
+    // input queue, two entries of identifier and region
+    reg  [1:0]  input_count;
+    reg  [39:0] input_queue;
 
-    assign lookup_ready = cache_ready && input_count != 2'd2 && owned != 5'd16;
+    assign lookup_ready = cache_ready && input_count != 2'd2 && !(&in_use);
     wire   accept       = lookup_valid && lookup_ready;
+    wire [19:0] input_entry = {lookup_region, free_id};
 
-    // replay record, read from the parked store
-    reg           replay_valid;
-    wire [LW-1:0] replay_record;
+    wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
+                                   lookup_variant, lookup_region, lookup_tag};
 
-    // issue stage, two records so that a grant only moves the head
-    reg [1:0]      issue_held;
-    reg [2*LW-1:0] issue_slots;
-    reg            issue_head;
+    // replay, identifier and region of the parked lookup picked last
+    reg         replay_valid;
+    reg  [3:0]  replay_id;
+    wire [15:0] replay_region;
 
-    wire          issue_valid  = issue_held[issue_head];
-    wire [LW-1:0] issue_record = issue_head ? issue_slots[LW +: LW] : issue_slots[0 +: LW];
-    wire          issue_fire   = issue_valid && desc_read_grant;
+    // issue stage, two entries so that a grant only moves the head
+    reg  [1:0]  issue_held;
+    reg  [39:0] issue_slots;
+    reg         issue_head;
+
+    wire        issue_valid = issue_held[issue_head];
+    wire [19:0] issue_entry = issue_head ? issue_slots[20 +: 20] : issue_slots[0 +: 20];
+    wire [3:0]  issue_id    = issue_entry[3:0];
+    wire [15:0] issue_region = issue_entry[19:4];
+    wire        issue_fire  = issue_valid && desc_read_grant;
 
     // a free slot is filled from the input queue first, then from a replay
-    wire       issue_space = !(&issue_held);
-    wire       issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
-    wire       take_input  = issue_space && input_count != 2'd0;
-    wire       take_replay = issue_space && input_count == 2'd0 && replay_valid;
+    wire        issue_space = !(&issue_held);
+    wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
+    wire        take_input  = issue_space && input_count != 2'd0;
+    wire        take_replay = issue_space && input_count == 2'd0 && replay_valid;
+    wire [19:0] issue_load  = take_input ? input_queue[0 +: 20] : {replay_region, replay_id};
 
     assign desc_read_valid  = issue_valid;
-    assign desc_read_region = issue_record[REGION +: 16];
+    assign desc_read_region = issue_region;
 
-    reg [15:0] issue_match;
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1)
-            issue_match[i] = tracker_live[i] && tracker_region[16*i +: 16] == issue_record[REGION +: 16];
-    end
+    // the compares are registered bare and qualified a cycle later, which maps to far fewer LUTs
+    wire [15:0] issue_equal;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : issue_compare
+            assign issue_equal[e] = tracker_region[16*e +: 16] == issue_region;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_count  <= 2'd0;
-            input_queue  <= {2*LW{1'b0}};
-            issue_held   <= 2'b0;
-            issue_slots  <= {2*LW{1'b0}};
-            issue_head   <= 1'b0;
+            input_count <= 2'd0;
+            issue_held  <= 2'b0;
+            issue_head  <= 1'b0;
         end else begin
             case ({accept, take_input})
-                2'b10: begin
-                    input_count <= input_count + 2'd1;
-                    if (input_count == 2'd0)
-                        input_queue[0 +: LW] <= input_record;
-                    else
-                        input_queue[LW +: LW] <= input_record;
-                end
-                2'b01: begin
-                    input_count <= input_count - 2'd1;
-                    input_queue[0 +: LW] <= input_queue[LW +: LW];
-                end
-                2'b11: begin
-                    if (input_count == 2'd1)
-                        input_queue[0 +: LW] <= input_record;
-                    else begin
-                        input_queue[0 +: LW]  <= input_queue[LW +: LW];
-                        input_queue[LW +: LW] <= input_record;
-                    end
-                end
+                2'b10: input_count <= input_count + 2'd1;
+                2'b01: input_count <= input_count - 2'd1;
                 default: ;
             endcase
-
             if (issue_fire) begin
                 issue_held[issue_head] <= 1'b0;
                 issue_head             <= !issue_head;
             end
-            if (take_input || take_replay) begin
+            if (take_input || take_replay)
                 issue_held[issue_into] <= 1'b1;
-                if (issue_into)
-                    issue_slots[LW +: LW] <= take_input ? input_queue[0 +: LW] : replay_record;
+        end
+    end
+
+    always @(posedge clk) begin
+        case ({accept, take_input})
+            2'b10: begin
+                if (input_count == 2'd0)
+                    input_queue[0 +: 20] <= input_entry;
                 else
-                    issue_slots[0 +: LW]  <= take_input ? input_queue[0 +: LW] : replay_record;
+                    input_queue[20 +: 20] <= input_entry;
             end
+            2'b01: input_queue[0 +: 20] <= input_queue[20 +: 20];
+            2'b11: begin
+                if (input_count == 2'd1)
+                    input_queue[0 +: 20] <= input_entry;
+                else begin
+                    input_queue[0 +: 20]  <= input_queue[20 +: 20];
+                    input_queue[20 +: 20] <= input_entry;
+                end
+            end
+            default: ;
+        endcase
+        if (take_input || take_replay) begin
+            if (issue_into)
+                issue_slots[20 +: 20] <= issue_load;
+            else
+                issue_slots[0 +: 20]  <= issue_load;
         end
     end
 
     // descriptor stages, the result arrives in the last one
-    reg [DL-1:0]    d_valid;
-    reg [LW*DL-1:0] d_record;
-    reg [16*DL-1:0] d_uncommitted;
-    reg [4*DL-1:0]  d_flags;
-    reg [DL-1:0]    d_park;
-    reg [15:0]      d_match, d_writing;
+    reg  [DL-1:0]    d_valid;
+    reg  [4*DL-1:0]  d_id;
+    reg  [16*DL-1:0] d_uncommitted;
+    reg  [4*DL-1:0]  d_flags;
+    reg  [DL-1:1]    d_park;
+    reg  [15:0]      d_equal, d_live, d_writing;
+
+    wire [4*DL-1:0] d_flags_next;
+    assign d_flags_next[3:0] = events_now;
+    generate
+        for (e = 1; e < DL; e = e + 1) begin : d_events
+            assign d_flags_next[4*e +: 4] = d_flags[4*(e-1) +: 4] | events_now |
+                                            {|(d_uncommitted[16*(e-1) +: 16] & tracker_retire_event), 3'b0};
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            d_valid       <= {DL{1'b0}};
-            d_record      <= {LW*DL{1'b0}};
-            d_uncommitted <= {16*DL{1'b0}};
-            d_flags       <= {4*DL{1'b0}};
-            d_park        <= {DL{1'b0}};
-            d_match       <= 16'b0;
-            d_writing     <= 16'b0;
-        end else begin
-            d_valid[0]             <= issue_fire;
-            d_record[0 +: LW]      <= issue_record;
-            // free entries count too, so an entry allocated and committed between the two reads parks the lookup
-            d_uncommitted[0 +: 16] <= ~(tracker_live & tracker_committed);
-            d_flags[0 +: 4]        <= {1'b0, refill_done, retire_any, commit_any};
-            d_park[0]              <= 1'b0;
-            d_match                <= issue_match;
-            d_writing              <= tracker_writing;
-            for (k = 1; k < DL; k = k + 1) begin
-                d_valid[k]                 <= d_valid[k-1];
-                d_record[LW*k +: LW]       <= d_record[LW*(k-1) +: LW];
-                d_uncommitted[16*k +: 16]  <= d_uncommitted[16*(k-1) +: 16];
-                d_flags[4*k +: 4]          <= d_flags[4*(k-1) +: 4] |
-                                              {|(d_uncommitted[16*(k-1) +: 16] & tracker_retire_event),
-                                               refill_done, retire_any, commit_any};
-                d_park[k]                  <= k == 1 ? |(d_match & d_writing) : d_park[k-1];
-            end
-        end
+        if (!rst_n)
+            d_valid <= {DL{1'b0}};
+        else
+            d_valid <= {d_valid[DL-2:0], issue_fire};
     end
 
+    // free entries count too, so an entry allocated and committed between the two reads parks the lookup
+    always @(posedge clk) begin
+        d_id          <= {d_id[4*(DL-1)-1:0], issue_id};
+        d_uncommitted <= {d_uncommitted[16*(DL-1)-1:0], ~(tracker_live & tracker_committed)};
+        d_flags       <= d_flags_next;
+        d_park        <= {d_park[DL-2:1], |(d_equal & d_live & d_writing)};
+        d_equal       <= issue_equal;
+        d_live        <= tracker_live;
+        d_writing     <= tracker_writing;
+    end
+
+    // lookup store, written at acceptance and read one cycle before the descriptor result
+    wire [LW-1:0] dres_record;
+
+    fre_ram_sdp #(.WIDTH(LW), .DEPTH(16), .ADDR_WIDTH(4)) lookup_store (
+        .clk(clk),
+        .write_enable(accept),
+        .write_address(free_id),
+        .write_data(lookup_record),
+        .read_enable(d_valid[DL-2]),
+        .read_address(d_id[4*(DL-2) +: 4]),
+        .read_data(dres_record)
+    );
+
+    // a lookup that saw a translation mismatch keeps the mark while it is parked
+    reg  [15:0] mismatch_seen;
+
     // descriptor checks
-    wire          dres_valid  = d_valid[DL-1];
-    wire [LW-1:0] dres_record = d_record[LW*(DL-1) +: LW];
+    wire          dres_valid       = d_valid[DL-1];
+    wire [3:0]    dres_id          = d_id[4*(DL-1) +: 4];
+    wire          dres_mismatch    = mismatch_seen[dres_id];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
-    wire [3:0]    dres_flags  = d_flags[4*(DL-1) +: 4] |
-                                {|(dres_uncommitted & tracker_retire_event), refill_done, retire_any, commit_any};
+    wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
+                                     {|(dres_uncommitted & tracker_retire_event), 3'b0};
 
     // the region tag in word 0 is checked by the cache
     /* verilator lint_off UNUSEDSIGNAL */
@@ -237,9 +284,9 @@ module fre_lookup_port #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [63:0] word1 = desc_result_data[127:64];
 
-    wire        dres_hit    = desc_result_valid && desc_result_hit;
-    wire [2:0]  page_code   = word0[3:1];
-    wire [3:0]  granted     = word0[7:4];
+    wire        dres_hit      = desc_result_valid && desc_result_hit;
+    wire [2:0]  page_code     = word0[3:1];
+    wire [3:0]  granted       = word0[7:4];
     wire [31:0] region_length = word0[63:32];
     wire [47:0] region_start  = word1[47:0];
     wire [15:0] region_block  = word1[63:48];
@@ -288,9 +335,14 @@ module fre_lookup_port #(
             dres_outcome = GO;
     end
 
-    // translation issue stage
+    // translation issue stage; from here on a lookup carries only what the translation result,
+    // the response and a refill request use
+    localparam CW = 56;
+    wire [CW-1:0] dres_carried = {dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
+                                  dres_record[REGION +: 16], dres_record[TAG +: 8], dres_id};
+
     reg           t0_valid;
-    reg [LW-1:0]  t0_record;
+    reg [CW-1:0]  t0_carried;
     reg [15:0]    t0_uncommitted;
     reg [3:0]     t0_flags;
     reg [1:0]     t0_outcome;
@@ -299,126 +351,112 @@ module fre_lookup_port #(
     reg [2:0]     t0_code;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            t0_valid       <= 1'b0;
-            t0_record      <= {LW{1'b0}};
-            t0_uncommitted <= 16'b0;
-            t0_flags       <= 4'b0;
-            t0_outcome     <= GO;
-            t0_status      <= 3'd0;
-            t0_index       <= 20'd0;
-            t0_code        <= 3'd0;
-        end else begin
-            t0_valid       <= dres_valid;
-            t0_record      <= dres_record;
-            t0_uncommitted <= dres_uncommitted;
-            t0_flags       <= dres_flags;
-            t0_outcome     <= dres_outcome;
-            t0_status      <= dres_status;
-            t0_index       <= index;
-            t0_code        <= page_code;
-        end
+        if (!rst_n)
+            t0_valid <= 1'b0;
+        else
+            t0_valid <= dres_valid;
+    end
+
+    always @(posedge clk) begin
+        t0_carried     <= dres_carried;
+        t0_uncommitted <= dres_uncommitted;
+        t0_flags       <= dres_flags;
+        t0_outcome     <= dres_outcome;
+        t0_status      <= dres_status;
+        t0_index       <= index;
+        t0_code        <= page_code;
     end
 
     assign xlat_read_valid = t0_valid && t0_outcome == GO;
     assign xlat_read_index = t0_index;
 
-    reg [15:0] t0_region_match, t0_range_match;
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            t0_region_match[i] = tracker_live[i] && tracker_region[16*i +: 16] == t0_record[REGION +: 16];
-            t0_range_match[i]  = tracker_live[i] && tracker_range_known[i] &&
-                                 tracker_first_block[16*i +: 16] <= t0_index[19:4] &&
-                                 t0_index[19:4] <= tracker_last_block[16*i +: 16];
+    wire [15:0] t0_region = t0_carried[12 +: 16];
+    wire [15:0] t0_block  = t0_index[19:4];
+    wire [15:0] t0_equal, t0_below, t0_above;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : t0_compare
+            assign t0_equal[e] = tracker_region[16*e +: 16] == t0_region;
+            assign t0_below[e] = below(t0_block, tracker_first_block[16*e +: 16]);
+            assign t0_above[e] = below(tracker_last_block[16*e +: 16], t0_block);
         end
-    end
-
-    // region still live at the translation read, for the fault decision
-    reg [15:0] t_region_only;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            t_region_only <= 16'b0;
-        else
-            t_region_only <= t0_region_match;
-    end
-    wire t_region_live_next = |t_region_only;
+    endgenerate
 
     // translation stages
-    reg [XL-1:0]    t_valid;
-    reg [LW*XL-1:0] t_record;
-    reg [4*XL-1:0]  t_flags;
-    reg [2*XL-1:0]  t_outcome;
-    reg [3*XL-1:0]  t_status;
-    reg [20*XL-1:0] t_index;
-    reg [3*XL-1:0]  t_code;
-    reg [XL-1:0]    t_granted, t_park, t_region_live;
-    reg [15:0]      t_uncommitted, t_match, t_writing, t_committed;
+    reg  [XL-1:0]    t_valid;
+    reg  [CW*XL-1:0] t_carried;
+    reg  [4*XL-1:0]  t_flags;
+    reg  [2*XL-1:0]  t_outcome;
+    reg  [3*XL-1:0]  t_status;
+    reg  [20*XL-1:0] t_index;
+    reg  [3*XL-1:0]  t_code;
+    reg  [XL-1:0]    t_granted;
+    reg  [XL-1:1]    t_park, t_region_live;
+    reg  [15:0]      t_uncommitted, t_writing, t_committed;
+    reg  [15:0]      t_equal, t_below, t_above, t_live, t_known;
+
+    // region or block of a live entry at the translation read
+    wire [15:0] t_region_match = t_live & t_equal;
+    wire [15:0] t_match        = t_region_match | (t_live & t_known & ~t_below & ~t_above);
+
+    wire [4*XL-1:0] t_flags_next;
+    assign t_flags_next[3:0] = t0_flags | events_now | {|(t0_uncommitted & tracker_retire_event), 3'b0};
+    generate
+        for (e = 1; e < XL; e = e + 1) begin : t_events
+            assign t_flags_next[4*e +: 4] = t_flags[4*(e-1) +: 4] | events_now;
+        end
+    endgenerate
+
+    wire t_park_now = |(t_match & (t_writing | (t_uncommitted & t_committed))) || t_flags[LEFT_RETIRED];
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            t_valid       <= {XL{1'b0}};
-            t_record      <= {LW*XL{1'b0}};
-            t_flags       <= {4*XL{1'b0}};
-            t_outcome     <= {2*XL{1'b0}};
-            t_status      <= {3*XL{1'b0}};
-            t_index       <= {20*XL{1'b0}};
-            t_code        <= {3*XL{1'b0}};
-            t_granted     <= {XL{1'b0}};
-            t_park        <= {XL{1'b0}};
-            t_region_live <= {XL{1'b0}};
-            t_uncommitted <= 16'b0;
-            t_match       <= 16'b0;
-            t_writing     <= 16'b0;
-            t_committed   <= 16'b0;
-        end else begin
-            t_valid[0]          <= t0_valid;
-            t_record[0 +: LW]   <= t0_record;
-            t_flags[0 +: 4]     <= t0_flags | {|(t0_uncommitted & tracker_retire_event),
-                                               refill_done, retire_any, commit_any};
-            t_outcome[0 +: 2]   <= t0_outcome;
-            t_status[0 +: 3]    <= t0_status;
-            t_index[0 +: 20]    <= t0_index;
-            t_code[0 +: 3]      <= t0_code;
-            t_granted[0]        <= xlat_read_grant;
-            t_park[0]           <= 1'b0;
-            t_region_live[0]    <= 1'b0;
-            t_uncommitted       <= t0_uncommitted;
-            t_match             <= t0_region_match | t0_range_match;
-            t_writing           <= tracker_writing;
-            t_committed         <= tracker_committed;
-            for (k = 1; k < XL; k = k + 1) begin
-                t_valid[k]             <= t_valid[k-1];
-                t_record[LW*k +: LW]   <= t_record[LW*(k-1) +: LW];
-                t_flags[4*k +: 4]      <= t_flags[4*(k-1) +: 4] | {1'b0, refill_done, retire_any, commit_any};
-                t_outcome[2*k +: 2]    <= t_outcome[2*(k-1) +: 2];
-                t_status[3*k +: 3]     <= t_status[3*(k-1) +: 3];
-                t_index[20*k +: 20]    <= t_index[20*(k-1) +: 20];
-                t_code[3*k +: 3]       <= t_code[3*(k-1) +: 3];
-                t_granted[k]           <= t_granted[k-1];
-                t_park[k]              <= k == 1 ? |(t_match & (t_writing | (t_uncommitted & t_committed))) ||
-                                                   t_flags[LEFT_RETIRED]
-                                                 : t_park[k-1];
-                t_region_live[k]       <= k == 1 ? t_region_live_next : t_region_live[k-1];
-            end
-        end
+        if (!rst_n)
+            t_valid <= {XL{1'b0}};
+        else
+            t_valid <= {t_valid[XL-2:0], t0_valid};
+    end
+
+    always @(posedge clk) begin
+        t_carried     <= {t_carried[CW*(XL-1)-1:0], t0_carried};
+        t_flags       <= t_flags_next;
+        t_outcome     <= {t_outcome[2*(XL-1)-1:0], t0_outcome};
+        t_status      <= {t_status[3*(XL-1)-1:0], t0_status};
+        t_index       <= {t_index[20*(XL-1)-1:0], t0_index};
+        t_code        <= {t_code[3*(XL-1)-1:0], t0_code};
+        t_granted     <= {t_granted[XL-2:0], xlat_read_grant};
+        t_park        <= {t_park[XL-2:1], t_park_now};
+        t_region_live <= {t_region_live[XL-2:1], |t_region_match};
+        t_uncommitted <= t0_uncommitted;
+        t_writing     <= tracker_writing;
+        t_committed   <= tracker_committed;
+        t_equal       <= t0_equal;
+        t_below       <= t0_below;
+        t_above       <= t0_above;
+        t_live        <= tracker_live;
+        t_known       <= tracker_range_known;
     end
 
     // translation result
-    wire          tres_valid   = t_valid[XL-1];
-    wire [LW-1:0] tres_record  = t_record[LW*(XL-1) +: LW];
-    wire [3:0]    tres_flags   = t_flags[4*(XL-1) +: 4] | {1'b0, refill_done, retire_any, commit_any};
-    wire [1:0]    tres_outcome = t_outcome[2*(XL-1) +: 2];
-    wire [19:0]   tres_index   = t_index[20*(XL-1) +: 20];
-    wire [2:0]    tres_code    = t_code[3*(XL-1) +: 3];
-    wire          tres_granted = t_granted[XL-1];
-    wire          tres_read    = tres_valid && tres_outcome == GO && tres_granted;
-    wire          tres_hit     = xlat_result_valid && xlat_result_hit;
-    wire          mismatch     = xlat_result_entry[7:0] != tres_record[VARIANT +: 8];
+    wire          tres_valid    = t_valid[XL-1];
+    wire [CW-1:0] tres_carried  = t_carried[CW*(XL-1) +: CW];
+    wire [3:0]    tres_id       = tres_carried[3:0];
+    wire [7:0]    tres_tag      = tres_carried[4 +: 8];
+    wire [15:0]   tres_region   = tres_carried[12 +: 16];
+    wire [7:0]    tres_variant  = tres_carried[28 +: 8];
+    wire [18:0]   tres_va       = tres_carried[36 +: 19];
+    wire          tres_mismatch = tres_carried[CW-1];
+    wire [3:0]    tres_flags    = t_flags[4*(XL-1) +: 4] | events_now;
+    wire [1:0]    tres_outcome  = t_outcome[2*(XL-1) +: 2];
+    wire [19:0]   tres_index    = t_index[20*(XL-1) +: 20];
+    wire [2:0]    tres_code     = t_code[3*(XL-1) +: 3];
+    wire          tres_granted  = t_granted[XL-1];
+    wire          tres_read     = tres_valid && tres_outcome == GO && tres_granted;
+    wire          tres_hit      = xlat_result_valid && xlat_result_hit;
+    wire          mismatch      = xlat_result_entry[7:0] != tres_variant;
 
     wire [6:0]  offset_mask = ~(7'h7f << tres_code);
     wire [47:0] address = {xlat_result_entry[47:19],
-                           xlat_result_entry[18:12] | (tres_record[VA + 12 +: 7] & offset_mask),
-                           tres_record[VA +: 12]};
+                           xlat_result_entry[18:12] | (tres_va[18:12] & offset_mask),
+                           tres_va[11:0]};
 
     // final decision
     reg        final_respond, final_park, final_refill, final_woken, final_mismatch, final_kind;
@@ -429,7 +467,7 @@ module fre_lookup_port #(
         final_refill   = 1'b0;
         final_woken    = 1'b0;
         final_kind     = 1'b0;
-        final_mismatch = tres_record[MISMATCH];
+        final_mismatch = tres_mismatch;
         final_status   = t_status[3*(XL-1) +: 3];
         if (tres_valid) begin
             case (tres_outcome)
@@ -451,12 +489,12 @@ module fre_lookup_port #(
                     end else if (t_park[XL-1]) begin
                         final_park  = 1'b1;
                         final_woken = tres_flags[SEEN_COMMIT] || tres_flags[SEEN_RETIRE];
-                    end else if (!tres_hit || (mismatch && !(tres_record[MISMATCH] && !t_region_live[XL-1]))) begin
+                    end else if (!tres_hit || (mismatch && !(tres_mismatch && !t_region_live[XL-1]))) begin
                         final_park     = 1'b1;
                         final_refill   = 1'b1;
                         final_kind     = 1'b1;
                         final_woken    = tres_flags[SEEN_REFILL] || tres_flags[SEEN_RETIRE];
-                        final_mismatch = tres_record[MISMATCH] || (tres_hit && mismatch);
+                        final_mismatch = tres_mismatch || (tres_hit && mismatch);
                     end else begin
                         final_respond = 1'b1;
                         final_status  = mismatch ? 3'd5 : 3'd0;
@@ -467,180 +505,178 @@ module fre_lookup_port #(
     end
 
     // exit stage
-    reg           exit_park, exit_refill, exit_woken, exit_kind;
-    reg [LW-1:0]  exit_record;
-    reg [19:0]    exit_index;
+    reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch;
+    reg  [3:0]  exit_id, response_id;
+    reg  [15:0] exit_region;
+    reg  [19:0] exit_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            response_valid   <= 1'b0;
-            response_tag     <= 8'd0;
-            response_status  <= 3'd0;
-            response_address <= 48'd0;
-            exit_park        <= 1'b0;
-            exit_refill      <= 1'b0;
-            exit_woken       <= 1'b0;
-            exit_kind        <= 1'b0;
-            exit_record      <= {LW{1'b0}};
-            exit_index       <= 20'd0;
+            response_valid  <= 1'b0;
+            response_tag    <= 8'd0;
+            response_status <= 3'd0;
+            exit_park       <= 1'b0;
         end else begin
-            response_valid   <= final_respond;
-            response_tag     <= tres_record[TAG +: 8];
-            response_status  <= final_status;
-            response_address <= final_status == 3'd0 ? address : 48'd0;
-            exit_park        <= final_park;
-            exit_refill      <= final_refill;
-            exit_woken       <= final_woken;
-            exit_kind        <= final_kind;
-            exit_record      <= {final_mismatch, tres_record[LW-2:0]};
-            exit_index       <= tres_index;
+            response_valid  <= final_respond;
+            response_tag    <= tres_tag;
+            response_status <= final_status;
+            exit_park       <= final_park;
         end
+    end
+
+    always @(posedge clk) begin
+        response_address <= final_status == 3'd0 ? address : 48'd0;
+        response_id      <= tres_id;
+        exit_refill      <= final_refill;
+        exit_woken       <= final_woken;
+        exit_kind        <= final_kind;
+        exit_mismatch    <= final_mismatch;
+        exit_id          <= tres_id;
+        exit_region      <= tres_region;
+        exit_index       <= tres_index;
     end
 
     assign fault_event = response_valid && response_status == 3'd5;
 
-    // parked lookups
+    // parked lookups, one flag of each kind per identifier
     reg [15:0] parked, woken, waits_refill, request_pending;
     reg [4:0]  parked_count;
-
-    reg [3:0] park_slot;
-    always @(*) begin
-        park_slot = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (!parked[i])
-                park_slot = i[3:0];
-    end
 
     wire wake_tracker = commit_any || retire_any;
     wire wake_refill  = refill_done || retire_any;
 
+    // first set bit at or after the pointer, wrapping round
+    function [3:0] first_from;
+        input [15:0] candidates;
+        input [3:0]  pointer;
+        reg   [15:0] ahead;
+        integer      n;
+        begin
+            ahead      = candidates & ({16{1'b1}} << pointer);
+            first_from = 4'd0;
+            for (n = 15; n >= 0; n = n - 1)
+                if (candidates[n])
+                    first_from = n[3:0];
+            for (n = 15; n >= 0; n = n - 1)
+                if (ahead[n])
+                    first_from = n[3:0];
+        end
+    endfunction
+
     // replays and refill requests take slots in turn, so none waits for ever
     reg  [3:0]  replay_pointer, request_pointer;
     wire [15:0] replay_candidates = parked & woken & ~request_pending;
-    reg  [3:0]  replay_slot, replay_index;
-    always @(*) begin
-        replay_slot = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
-            replay_index = replay_pointer + i[3:0];
-            if (replay_candidates[replay_index])
-                replay_slot = replay_index;
-        end
-    end
-    wire replay_read = |replay_candidates && (!replay_valid || take_replay);
+    wire [3:0]  replay_pick = first_from(replay_candidates, replay_pointer);
+    wire        replay_read = |replay_candidates && (!replay_valid || take_replay);
 
-    fre_ram_sdp #(.WIDTH(LW), .DEPTH(16), .ADDR_WIDTH(4)) parked_store (
+    fre_ram_sdp #(.WIDTH(16), .DEPTH(16), .ADDR_WIDTH(4)) region_store (
         .clk(clk),
-        .write_enable(exit_park),
-        .write_address(park_slot),
-        .write_data(exit_record),
+        .write_enable(accept),
+        .write_address(free_id),
+        .write_data(lookup_region),
         .read_enable(replay_read),
-        .read_address(replay_slot),
-        .read_data(replay_record)
+        .read_address(replay_pick),
+        .read_data(replay_region)
     );
 
     // refill requests, one at a time from the parked lookups
-    reg  [3:0]  request_slot;
+    reg  [3:0]  request_id;
     wire        request_fire = refill_request_valid && refill_request_ready;
-    reg  [15:0] request_candidates;
-    reg  [3:0]  request_next, request_index;
-    always @(*) begin
-        request_candidates = request_pending;
-        if (refill_request_valid)
-            request_candidates[request_slot] = 1'b0;
-        request_next = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
-            request_index = request_pointer + i[3:0];
-            if (request_candidates[request_index])
-                request_next = request_index;
-        end
-    end
-    wire request_read = |request_candidates && (!refill_request_valid || request_fire);
+    wire [15:0] request_candidates = request_pending &
+                                     ~(refill_request_valid ? 16'b1 << request_id : 16'b0);
+    wire [3:0]  request_pick = first_from(request_candidates, request_pointer);
+    wire        request_read = |request_candidates && (!refill_request_valid || request_fire);
 
     fre_ram_sdp #(.WIDTH(37), .DEPTH(16), .ADDR_WIDTH(4)) request_store (
         .clk(clk),
         .write_enable(exit_park && exit_refill),
-        .write_address(park_slot),
-        .write_data({exit_kind, exit_record[REGION +: 16], exit_index}),
+        .write_address(exit_id),
+        .write_data({exit_kind, exit_region, exit_index}),
         .read_enable(request_read),
-        .read_address(request_next),
+        .read_address(request_pick),
         .read_data({refill_request_kind, refill_request_region, refill_request_index})
     );
 
+    wire [15:0] exit_bit     = exit_park ? 16'b1 << exit_id : 16'b0;
+    wire [15:0] replay_bit   = replay_read ? 16'b1 << replay_pick : 16'b0;
+    wire [15:0] fired_bit    = request_fire ? 16'b1 << request_id : 16'b0;
+    wire [15:0] accept_bit   = accept ? 16'b1 << free_id : 16'b0;
+    wire [15:0] response_bit = response_valid ? 16'b1 << response_id : 16'b0;
+    wire [15:0] wake         = parked & ((waits_refill & {16{wake_refill}}) | (~waits_refill & {16{wake_tracker}}));
+    wire        exit_awake   = exit_woken || (exit_refill ? wake_refill : wake_tracker);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            in_use               <= 16'b0;
             parked               <= 16'b0;
             woken                <= 16'b0;
-            waits_refill         <= 16'b0;
             request_pending      <= 16'b0;
             parked_count         <= 5'd0;
             replay_valid         <= 1'b0;
             refill_request_valid <= 1'b0;
-            request_slot         <= 4'd0;
-            owned                <= 5'd0;
             replay_pointer       <= 4'd0;
             request_pointer      <= 4'd0;
         end else begin
-            owned <= owned + {4'd0, accept} - {4'd0, response_valid};
-
-            for (i = 0; i < 16; i = i + 1)
-                if (parked[i] && (waits_refill[i] ? wake_refill : wake_tracker))
-                    woken[i] <= 1'b1;
+            in_use <= (in_use | accept_bit) & ~response_bit;
+            parked <= (parked | exit_bit) & ~replay_bit;
+            woken  <= ((woken | wake) & ~replay_bit & ~exit_bit) | (exit_awake ? exit_bit : 16'b0);
+            request_pending <= (request_pending & ~fired_bit) | (exit_refill ? exit_bit : 16'b0);
+            parked_count <= parked_count + {4'd0, exit_park} - {4'd0, replay_read};
 
             if (replay_read) begin
-                replay_pointer      <= replay_slot + 4'd1;
-                parked[replay_slot] <= 1'b0;
-                woken[replay_slot]  <= 1'b0;
-            end
-            if (replay_read)
-                replay_valid <= 1'b1;
-            else if (take_replay)
-                replay_valid <= 1'b0;
+                replay_pointer <= replay_pick + 4'd1;
+                replay_valid   <= 1'b1;
+            end else if (take_replay)
+                replay_valid   <= 1'b0;
 
-            if (request_fire)
-                request_pending[request_slot] <= 1'b0;
             if (request_read) begin
-                request_pointer      <= request_next + 4'd1;
+                request_pointer      <= request_pick + 4'd1;
                 refill_request_valid <= 1'b1;
-                request_slot         <= request_next;
             end else if (request_fire)
                 refill_request_valid <= 1'b0;
-
-            if (exit_park) begin
-                parked[park_slot]          <= 1'b1;
-                woken[park_slot]           <= exit_woken || (exit_refill ? wake_refill : wake_tracker);
-                waits_refill[park_slot]    <= exit_refill;
-                request_pending[park_slot] <= exit_refill;
-            end
-            parked_count <= parked_count + {4'd0, exit_park} - {4'd0, replay_read};
         end
+    end
+
+    always @(posedge clk) begin
+        if (replay_read)
+            replay_id <= replay_pick;
+        if (request_read)
+            request_id <= request_pick;
+        if (exit_park)
+            waits_refill[exit_id] <= exit_refill;
+        if (exit_park)
+            mismatch_seen[exit_id] <= exit_mismatch;
+        if (accept)
+            mismatch_seen[free_id] <= 1'b0;
     end
 
     // drops, a second drop while one waits is not kept
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_drop_valid  <= 1'b0;
-            desc_drop_region <= 16'd0;
-            xlat_drop_valid  <= 1'b0;
-            xlat_drop_index  <= 20'd0;
-            ecc_event        <= 1'b0;
+            desc_drop_valid <= 1'b0;
+            xlat_drop_valid <= 1'b0;
+            ecc_event       <= 1'b0;
         end else begin
             if (desc_drop_valid && desc_drop_grant)
                 desc_drop_valid <= 1'b0;
             if (dres_valid && (desc_result_corrected || desc_result_uncorrectable) &&
-                !(desc_drop_valid && !desc_drop_grant)) begin
-                desc_drop_valid  <= 1'b1;
-                desc_drop_region <= dres_record[REGION +: 16];
-            end
+                !(desc_drop_valid && !desc_drop_grant))
+                desc_drop_valid <= 1'b1;
             if (xlat_drop_valid && xlat_drop_grant)
                 xlat_drop_valid <= 1'b0;
             if (tres_read && (xlat_result_corrected || xlat_result_uncorrectable || (tres_hit && mismatch)) &&
-                !(xlat_drop_valid && !xlat_drop_grant)) begin
+                !(xlat_drop_valid && !xlat_drop_grant))
                 xlat_drop_valid <= 1'b1;
-                xlat_drop_index <= tres_index;
-            end
             ecc_event <= (dres_valid && (desc_result_corrected || desc_result_uncorrectable)) ||
                          (tres_read && (xlat_result_corrected || xlat_result_uncorrectable));
         end
+    end
+
+    always @(posedge clk) begin
+        if (!(desc_drop_valid && !desc_drop_grant))
+            desc_drop_region <= dres_carried[12 +: 16];
+        if (!(xlat_drop_valid && !xlat_drop_grant))
+            xlat_drop_index <= tres_index;
     end
 
     assign trace = {accept, lookup_tag, lookup_region,
