@@ -55,24 +55,37 @@ module fre_refill (
     output reg         stat_xlat_refill
 );
 
-    integer i, s;
+    genvar e;
 
-    // slots
-    reg [3:0]    busy, xlat, discard, loaded;
-    reg [71:0]   key;
-    reg [1023:0] data;
+    // a below b, from the borrow of a - b, which maps onto one carry chain
+    function below;
+        input [15:0] a, b;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [16:0] difference;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            difference = {1'b0, a} - {1'b0, b};
+            below      = difference[16];
+        end
+    endfunction
+
+    // slots, each with its key: translation index bits 19:2, or the region
+    reg [3:0]  busy, xlat, discard, loaded;
+    reg [71:0] key;
 
     // intake, round robin over the ports
     reg [1:0] pointer;
     reg       check_valid, gate_valid, issue_valid;
 
     reg       take_found;
-    reg [1:0] take_port, candidate;
-    always @(*) begin
+    reg [1:0] take_port;
+    always @(*) begin : intake_pick
+        integer n;
+        reg [1:0] candidate;
         take_found = 1'b0;
         take_port  = 2'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            candidate = pointer + i[1:0];
+        for (n = 0; n < 4; n = n + 1) begin
+            candidate = pointer + n[1:0];
             if (!take_found && request_valid[candidate]) begin
                 take_found = 1'b1;
                 take_port  = candidate;
@@ -84,50 +97,47 @@ module fre_refill (
 
     assign request_ready = intake ? 4'b1 << take_port : 4'b0;
 
-    // gate check, compare then decide
-    reg        check_xlat;
-    reg [15:0] check_region;
-    reg [19:2] check_index;
+    // the request stays in one register through the compare and the gate, since intake waits for both
+    reg        request_xlat;
+    reg [15:0] request_region_held;
+    reg [19:2] request_index_held;
 
-    wire [15:0] check_block = check_index[19:4];
+    wire [15:0] request_block = request_index_held[19:4];
+    wire [17:0] request_key   = request_xlat ? request_index_held : {2'b0, request_region_held};
 
-    reg [15:0] check_match;
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1)
-            check_match[i] = tracker_region[16*i +: 16] == check_region ||
-                             (check_xlat && tracker_register[i] && tracker_range_known[i] &&
-                              tracker_first_block[16*i +: 16] <= check_block &&
-                              check_block <= tracker_last_block[16*i +: 16]);
-    end
+    // compare with every tracker entry; the bare results are registered and qualified at the gate
+    wire [15:0] check_equal, check_below, check_above;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : tracker_compare
+            assign check_equal[e] = tracker_region[16*e +: 16] == request_region_held;
+            assign check_below[e] = below(request_block, tracker_first_block[16*e +: 16]);
+            assign check_above[e] = below(tracker_last_block[16*e +: 16], request_block);
+        end
+    endgenerate
 
-    wire check_alloc_hit = alloc_fire && (alloc_region == check_region ||
-                           (check_xlat && !alloc_op && alloc_range_known &&
-                            alloc_first_block <= check_block && check_block <= alloc_last_block));
+    // an allocation in the compare cycle or in the gate cycle closes the gate as well
+    wire alloc_match = alloc_fire && (alloc_region == request_region_held ||
+                       (request_xlat && !alloc_op && alloc_range_known &&
+                        !below(request_block, alloc_first_block) && !below(alloc_last_block, request_block)));
 
-    reg        gate_xlat;
-    reg [15:0] gate_region;
-    reg [19:2] gate_index;
-    reg [15:0] gate_match;
+    reg [15:0] gate_equal, gate_below, gate_above, gate_ranged;
     reg        gate_alloc_hit;
 
-    wire [15:0] gate_block = gate_index[19:4];
-    wire [17:0] gate_key   = gate_xlat ? gate_index : {2'b0, gate_region};
-
-    wire gate_alloc_now = alloc_fire && (alloc_region == gate_region ||
-                          (gate_xlat && !alloc_op && alloc_range_known &&
-                           alloc_first_block <= gate_block && gate_block <= alloc_last_block));
-    wire gate_open = !(|(gate_match & tracker_live)) && !gate_alloc_hit && !gate_alloc_now;
+    wire [15:0] gate_match = gate_equal | (request_xlat ? gate_ranged & ~gate_below & ~gate_above : 16'b0);
+    wire        gate_open  = !(|(gate_match & tracker_live)) && !gate_alloc_hit && !alloc_match;
 
     reg gate_merge;
-    always @(*) begin
+    always @(*) begin : merge
+        integer s;
         gate_merge = 1'b0;
         for (s = 0; s < 4; s = s + 1)
-            if (busy[s] && xlat[s] == gate_xlat && key[18*s +: 18] == gate_key)
+            if (busy[s] && xlat[s] == request_xlat && key[18*s +: 18] == request_key)
                 gate_merge = 1'b1;
     end
 
     reg [1:0] free_slot;
-    always @(*) begin
+    always @(*) begin : lowest_free
+        integer s;
         free_slot = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
             if (!busy[s])
@@ -136,9 +146,13 @@ module fre_refill (
 
     wire gate_allocate = gate_valid && gate_open && !gate_merge;
 
-    // command issue
-    reg [1:0] issue_slot;
+    // command, formed when the slot is allocated
+    reg        issue_xlat;
+    reg [1:0]  issue_slot;
+    reg [25:5] issue_address;
+
     assign refill_cmd_valid   = issue_valid;
+    assign refill_cmd_address = issue_address;
     assign refill_cmd_write   = 1'b0;
     assign refill_cmd_bursts  = 2'd0;
     assign refill_write_valid = 1'b0;
@@ -146,156 +160,186 @@ module fre_refill (
 
     wire issue_fire = issue_valid && refill_cmd_ready;
 
-    // read order, slots in issue order
-    reg [7:0] order;
-    reg [2:0] order_count;
-    reg [1:0] beat;
-    wire [1:0] read_slot = order[1:0];
+    // slots in issue order, since read data return in that order
+    reg  [7:0] order;
+    reg  [1:0] order_head, order_tail;
+    reg  [1:0] beat;
+    wire [1:0] read_slot = order[2*order_head +: 2];
+    wire       read_done = refill_read_valid && refill_read_last;
 
-    // installs
-    reg       install_found;
-    reg [1:0] install_slot;
-    always @(*) begin
-        install_found = 1'b0;
-        install_slot  = 2'd0;
+    // the beats land in a small ram and are read back into the install line one a cycle
+    reg        stage_active, staged, stage_xlat;
+    reg [1:0]  stage_slot, stage_beat;
+    reg [2:0]  stage_count;
+    reg [17:0] stage_key;
+    reg [255:0] line;
+    wire [63:0] stage_data;
+
+    fre_ram_sdp #(.WIDTH(64), .DEPTH(16), .ADDR_WIDTH(4)) beats (
+        .clk(clk),
+        .write_enable(refill_read_valid),
+        .write_address({read_slot, beat}),
+        .write_data(refill_read_data),
+        .read_enable(stage_active),
+        .read_address({stage_slot, stage_beat}),
+        .read_data(stage_data)
+    );
+
+    wire [3:0] ready_slots = busy & loaded & ~discard;
+    wire [3:0] dropped     = busy & loaded & discard;
+
+    reg [1:0] ready_slot;
+    always @(*) begin : lowest_ready
+        integer s;
+        ready_slot = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
-            if (busy[s] && loaded[s] && !discard[s]) begin
-                install_found = 1'b1;
-                install_slot  = s[1:0];
-            end
+            if (ready_slots[s])
+                ready_slot = s[1:0];
     end
 
-    reg [17:0] issue_key, install_key;
-    always @(*) begin
-        issue_key   = 18'd0;
-        install_key = 18'd0;
-        for (s = 0; s < 4; s = s + 1) begin
-            if (issue_slot == s[1:0])
-                issue_key = key[18*s +: 18];
-            if (install_slot == s[1:0])
-                install_key = key[18*s +: 18];
-        end
-    end
+    wire stage_start = !stage_active && !staged && |ready_slots;
+    wire stage_lost  = dropped[stage_slot] && (stage_active || staged);
 
-    assign refill_cmd_address = xlat[issue_slot] ? {3'b010, issue_key} : {5'b0, issue_key[15:0]};
-
-    assign desc_install_valid  = install_found && !xlat[install_slot];
-    assign desc_install_region = install_key[15:0];
-    assign desc_install_data   = data[256*install_slot +: 256];
-    assign xlat_install_valid  = install_found && xlat[install_slot];
-    assign xlat_install_index  = install_key;
-    assign xlat_install_data   = data[256*install_slot +: 256];
+    assign desc_install_valid  = staged && !discard[stage_slot] && !stage_xlat;
+    assign desc_install_region = stage_key[15:0];
+    assign desc_install_data   = line;
+    assign xlat_install_valid  = staged && !discard[stage_slot] && stage_xlat;
+    assign xlat_install_index  = stage_key;
+    assign xlat_install_data   = line;
 
     wire install_fire = desc_install_valid && desc_install_grant || xlat_install_valid && xlat_install_grant;
-    wire read_done    = refill_read_valid && refill_read_last;
-    wire [3:0] dropped = busy & loaded & discard;
 
     assign done = install_fire || |dropped;
 
     // discard marking on every allocation
-    reg [3:0] alloc_hit;
-    always @(*) begin
-        for (s = 0; s < 4; s = s + 1)
-            alloc_hit[s] = alloc_fire && busy[s] &&
-                           (xlat[s] ? alloc_range_known &&
-                                      alloc_first_block <= key[18*s + 2 +: 16] &&
-                                      key[18*s + 2 +: 16] <= alloc_last_block
-                                    : alloc_region == key[18*s +: 16]);
-    end
+    wire [3:0] alloc_hit;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : slot_compare
+            wire [15:0] block = key[18*e + 2 +: 16];
+            assign alloc_hit[e] = alloc_fire && busy[e] &&
+                                  (xlat[e] ? alloc_range_known && !below(block, alloc_first_block) &&
+                                             !below(alloc_last_block, block)
+                                           : alloc_region == key[18*e +: 16]);
+        end
+    endgenerate
+
+    wire [3:0] allocate_bit = gate_allocate ? 4'b1 << free_slot : 4'b0;
+    wire [3:0] install_bit  = install_fire ? 4'b1 << stage_slot : 4'b0;
+    wire [3:0] loaded_bit   = read_done ? 4'b1 << read_slot : 4'b0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy             <= 4'b0;
-            xlat             <= 4'b0;
             discard          <= 4'b0;
             loaded           <= 4'b0;
-            key              <= 72'b0;
-            data             <= 1024'b0;
             pointer          <= 2'd0;
             check_valid      <= 1'b0;
-            check_xlat       <= 1'b0;
-            check_region     <= 16'd0;
-            check_index      <= 18'd0;
             gate_valid       <= 1'b0;
-            gate_xlat        <= 1'b0;
-            gate_region      <= 16'd0;
-            gate_index       <= 18'd0;
-            gate_match       <= 16'b0;
-            gate_alloc_hit   <= 1'b0;
             issue_valid      <= 1'b0;
-            issue_slot       <= 2'd0;
-            order            <= 8'd0;
-            order_count      <= 3'd0;
+            order_head       <= 2'd0;
+            order_tail       <= 2'd0;
             beat             <= 2'd0;
+            stage_active     <= 1'b0;
+            staged           <= 1'b0;
             stat_desc_refill <= 1'b0;
             stat_xlat_refill <= 1'b0;
         end else begin
-            // intake
+            // intake, compare, gate
             check_valid <= intake;
-            if (intake) begin
-                pointer      <= take_port + 2'd1;
-                check_xlat   <= request_kind[take_port];
-                check_region <= request_region[16*take_port +: 16];
-                for (i = 0; i < 4; i = i + 1)
-                    if (take_port == i[1:0])
-                        check_index <= request_index[20*i + 2 +: 18];
-            end
+            gate_valid  <= check_valid;
+            if (intake)
+                pointer <= take_port + 2'd1;
 
-            // compare
-            gate_valid     <= check_valid;
-            gate_xlat      <= check_xlat;
-            gate_region    <= check_region;
-            gate_index     <= check_index;
-            gate_match     <= check_match;
-            gate_alloc_hit <= check_alloc_hit;
+            // slots
+            busy    <= (busy | allocate_bit) & ~install_bit & ~dropped;
+            discard <= (discard & ~allocate_bit) | alloc_hit;
+            loaded  <= (loaded & ~allocate_bit) | loaded_bit;
 
-            // allocate a slot
-            if (gate_allocate) begin
-                busy[free_slot]             <= 1'b1;
-                xlat[free_slot]             <= gate_xlat;
-                discard[free_slot]          <= 1'b0;
-                loaded[free_slot]           <= 1'b0;
-                for (s = 0; s < 4; s = s + 1)
-                    if (free_slot == s[1:0])
-                        key[18*s +: 18] <= gate_key;
-                issue_valid                 <= 1'b1;
-                issue_slot                  <= free_slot;
-            end else if (issue_fire)
+            if (gate_allocate)
+                issue_valid <= 1'b1;
+            else if (issue_fire)
                 issue_valid <= 1'b0;
 
-            for (s = 0; s < 4; s = s + 1)
-                if (alloc_hit[s])
-                    discard[s] <= 1'b1;
+            stat_desc_refill <= issue_fire && !issue_xlat;
+            stat_xlat_refill <= issue_fire && issue_xlat;
 
-            // command accepted, remember the order
-            stat_desc_refill <= issue_fire && !xlat[issue_slot];
-            stat_xlat_refill <= issue_fire && xlat[issue_slot];
-            if (issue_fire && read_done) begin
-                order       <= {2'b0, order[7:2]} | ({6'b0, issue_slot} << {order_count - 3'd1, 1'b0});
-            end else if (issue_fire) begin
-                order       <= order | ({6'b0, issue_slot} << {order_count, 1'b0});
-                order_count <= order_count + 3'd1;
-            end else if (read_done) begin
-                order       <= {2'b0, order[7:2]};
-                order_count <= order_count - 3'd1;
-            end
-
-            // read data
-            for (s = 0; s < 16; s = s + 1)
-                if (refill_read_valid && read_slot == s[3:2] && beat == s[1:0])
-                    data[64*s +: 64] <= refill_read_data;
-            if (refill_read_valid) begin
+            // read order
+            if (issue_fire)
+                order_tail <= order_tail + 2'd1;
+            if (read_done)
+                order_head <= order_head + 2'd1;
+            if (refill_read_valid)
                 beat <= read_done ? 2'd0 : beat + 2'd1;
-                if (read_done)
-                    loaded[read_slot] <= 1'b1;
-            end
 
-            if (install_fire)
-                busy[install_slot] <= 1'b0;
-            for (s = 0; s < 4; s = s + 1)
-                if (dropped[s])
-                    busy[s] <= 1'b0;
+            // staging of one loaded line at a time
+            if (stage_lost) begin
+                stage_active <= 1'b0;
+                staged       <= 1'b0;
+            end else if (stage_start)
+                stage_active <= 1'b1;
+            else if (stage_active && stage_count == 3'd4) begin
+                stage_active <= 1'b0;
+                staged       <= 1'b1;
+            end else if (install_fire)
+                staged       <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        if (intake) begin
+            request_xlat <= request_kind[take_port];
+            case (take_port)
+                2'd0: begin request_region_held <= request_region[0 +: 16];  request_index_held <= request_index[2 +: 18];  end
+                2'd1: begin request_region_held <= request_region[16 +: 16]; request_index_held <= request_index[22 +: 18]; end
+                2'd2: begin request_region_held <= request_region[32 +: 16]; request_index_held <= request_index[42 +: 18]; end
+                default: begin request_region_held <= request_region[48 +: 16]; request_index_held <= request_index[62 +: 18]; end
+            endcase
+        end
+
+        gate_equal     <= check_equal;
+        gate_below     <= check_below;
+        gate_above     <= check_above;
+        gate_ranged    <= tracker_register & tracker_range_known;
+        gate_alloc_hit <= alloc_match;
+
+        if (gate_allocate) begin
+            xlat[free_slot]           <= request_xlat;
+            case (free_slot)
+                2'd0: key[0 +: 18]  <= request_key;
+                2'd1: key[18 +: 18] <= request_key;
+                2'd2: key[36 +: 18] <= request_key;
+                default: key[54 +: 18] <= request_key;
+            endcase
+            issue_xlat                <= request_xlat;
+            issue_slot                <= free_slot;
+            issue_address             <= request_xlat ? {3'b010, request_index_held} : {5'b0, request_region_held};
+        end
+
+        if (issue_fire)
+            case (order_tail)
+                2'd0: order[1:0] <= issue_slot;
+                2'd1: order[3:2] <= issue_slot;
+                2'd2: order[5:4] <= issue_slot;
+                default: order[7:6] <= issue_slot;
+            endcase
+
+        if (stage_start) begin
+            stage_slot  <= ready_slot;
+            stage_beat  <= 2'd0;
+            stage_count <= 3'd0;
+            stage_xlat  <= xlat[ready_slot];
+            case (ready_slot)
+                2'd0: stage_key <= key[0 +: 18];
+                2'd1: stage_key <= key[18 +: 18];
+                2'd2: stage_key <= key[36 +: 18];
+                default: stage_key <= key[54 +: 18];
+            endcase
+        end else if (stage_active) begin
+            stage_beat  <= stage_beat + 2'd1;
+            stage_count <= stage_count + 3'd1;
+        end
+        if (stage_active && stage_count != 3'd0)
+            line <= {stage_data, line[255:64]};
     end
 
 endmodule
