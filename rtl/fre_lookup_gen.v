@@ -41,20 +41,6 @@ module fre_lookup_gen #(
             random <= {1'b0, random[31:1]} ^ (random[0] ? 32'h80200003 : 32'h0);
     end
 
-    // key writes, with the width of the offset range added
-    wire [31:0] write_length = key_write_data[113:82];
-    wire [31:0] write_last   = write_length - 32'd1;
-    reg  [5:0]  write_span;
-    always @(*) begin : span
-        integer n;
-        write_span = 6'd0;
-        for (n = 0; n < 32; n = n + 1)
-            if (write_last[n])
-                write_span = n[5:0] + 6'd1;
-        if (write_length == 32'd0)
-            write_span = 6'd0;
-    end
-
     reg [6:0] key_count;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -77,7 +63,7 @@ module fre_lookup_gen #(
 
     // key read, then offset, then address and length
     reg          key_valid, offset_valid, output_valid;
-    wire [123:0] key_data;
+    wire [117:0] key_data;
     reg  [117:0] offset_key;
     reg  [31:0]  offset;
     reg  [7:0]   timer;
@@ -91,20 +77,24 @@ module fre_lookup_gen #(
     wire key_clash    = key_write_valid && key_write_index == draw_entry;
     wire key_read     = enable && key_count != 7'd0 && (!key_valid || key_move) && !key_clash;
 
-    fre_ram_sdp #(.WIDTH(124), .DEPTH(64), .ADDR_WIDTH(6)) key_table (
+    fre_ram_sdp #(.WIDTH(118), .DEPTH(64), .ADDR_WIDTH(6)) key_table (
         .clk(clk),
         .write_enable(key_write_valid),
         .write_address(key_write_index),
-        .write_data({write_span, key_write_data[117:0]}),
+        .write_data(key_write_data[117:0]),
         .read_enable(key_read),
         .read_address(draw_entry),
         .read_data(key_data)
     );
 
-    // an offset below the length: random bits under the span, less the length when they reach it
-    wire [31:0] key_length  = key_data[113:82];
-    wire [5:0]  key_span    = key_data[123:118];
-    wire [31:0] span_mask   = key_span[5] ? 32'hffffffff : ~(32'hffffffff << key_span[4:0]);
+    // an offset below the length: random bits under the length's top bit, less the length when they
+    // reach it
+    wire [31:0] key_length = key_data[113:82];
+    wire [31:0] smear_1   = key_length | key_length >> 1;
+    wire [31:0] smear_2   = smear_1 | smear_1 >> 2;
+    wire [31:0] smear_4   = smear_2 | smear_2 >> 4;
+    wire [31:0] smear_8   = smear_4 | smear_4 >> 8;
+    wire [31:0] span_mask = smear_8 | smear_8 >> 16;
     wire [31:0] offset_raw  = random[31:0] & span_mask;
     wire [32:0] offset_less = {1'b0, offset_raw} - {1'b0, key_length};
     wire [31:0] offset_next = offset_less[32] ? offset_raw : offset_less[31:0];
@@ -173,7 +163,7 @@ module fre_lookup_gen #(
 
     always @(posedge clk) begin
         if (key_move) begin
-            offset_key <= key_data[117:0];
+            offset_key <= key_data;
             offset     <= offset_next;
         end
         if (offset_move) begin

@@ -563,8 +563,8 @@ module fre_lookup_port #(
         end
     endfunction
 
-    // replays and refill requests take slots in turn, so none waits for ever
-    reg  [3:0]  replay_pointer, request_pointer;
+    // replays take the parked lookups in turn, so none waits for ever
+    reg  [3:0]  replay_pointer;
     wire [15:0] replay_candidates = parked & woken & ~request_pending;
     wire [3:0]  replay_pick = first_from(replay_candidates, replay_pointer);
     wire        replay_read = |replay_candidates && (!replay_valid || take_replay);
@@ -579,22 +579,20 @@ module fre_lookup_port #(
         .read_data(replay_region)
     );
 
-    // refill requests, one at a time from the parked lookups
-    reg  [3:0]  request_id;
+    // refill requests leave in the order the lookups parked, one at a time
+    reg  [4:0]  request_head, request_tail;
+    wire [3:0]  request_id;
     wire        request_fire = refill_request_valid && refill_request_ready;
-    wire [15:0] request_candidates = request_pending &
-                                     ~(refill_request_valid ? 16'b1 << request_id : 16'b0);
-    wire [3:0]  request_pick = first_from(request_candidates, request_pointer);
-    wire        request_read = |request_candidates && (!refill_request_valid || request_fire);
+    wire        request_read = request_head != request_tail && (!refill_request_valid || request_fire);
 
-    fre_ram_sdp #(.WIDTH(37), .DEPTH(16), .ADDR_WIDTH(4)) request_store (
+    fre_ram_sdp #(.WIDTH(41), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
         .clk(clk),
         .write_enable(exit_park && exit_refill),
-        .write_address(exit_id),
-        .write_data({exit_kind, exit_region, exit_index}),
+        .write_address(request_tail[3:0]),
+        .write_data({exit_id, exit_kind, exit_region, exit_index}),
         .read_enable(request_read),
-        .read_address(request_pick),
-        .read_data({refill_request_kind, refill_request_region, refill_request_index})
+        .read_address(request_head[3:0]),
+        .read_data({request_id, refill_request_kind, refill_request_region, refill_request_index})
     );
 
     wire [15:0] exit_bit     = exit_park ? 16'b1 << exit_id : 16'b0;
@@ -615,7 +613,8 @@ module fre_lookup_port #(
             replay_valid         <= 1'b0;
             refill_request_valid <= 1'b0;
             replay_pointer       <= 4'd0;
-            request_pointer      <= 4'd0;
+            request_head         <= 5'd0;
+            request_tail         <= 5'd0;
         end else begin
             in_use <= (in_use | accept_bit) & ~response_bit;
             parked <= (parked | exit_bit) & ~replay_bit;
@@ -629,8 +628,10 @@ module fre_lookup_port #(
             end else if (take_replay)
                 replay_valid   <= 1'b0;
 
+            if (exit_park && exit_refill)
+                request_tail <= request_tail + 5'd1;
             if (request_read) begin
-                request_pointer      <= request_pick + 4'd1;
+                request_head         <= request_head + 5'd1;
                 refill_request_valid <= 1'b1;
             end else if (request_fire)
                 refill_request_valid <= 1'b0;
@@ -640,8 +641,6 @@ module fre_lookup_port #(
     always @(posedge clk) begin
         if (replay_read)
             replay_id <= replay_pick;
-        if (request_read)
-            request_id <= request_pick;
         if (exit_park)
             waits_refill[exit_id] <= exit_refill;
         if (exit_park)

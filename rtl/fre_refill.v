@@ -126,14 +126,15 @@ module fre_refill (
     wire [15:0] gate_match = gate_equal | (request_xlat ? gate_ranged & ~gate_below & ~gate_above : 16'b0);
     wire        gate_open  = !(|(gate_match & tracker_live)) && !gate_alloc_hit && !alloc_match;
 
-    reg gate_merge;
-    always @(*) begin : merge
-        integer s;
-        gate_merge = 1'b0;
-        for (s = 0; s < 4; s = s + 1)
-            if (busy[s] && xlat[s] == request_xlat && key[18*s +: 18] == request_key)
-                gate_merge = 1'b1;
-    end
+    // slots do not change between the compare and the gate cycle, except by being freed
+    reg  [3:0] gate_same;
+    wire [3:0] check_same;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : slot_same
+            assign check_same[e] = xlat[e] == request_xlat && key[18*e +: 18] == request_key;
+        end
+    endgenerate
+    wire gate_merge = |(gate_same & busy);
 
     reg [1:0] free_slot;
     always @(*) begin : lowest_free
@@ -301,6 +302,7 @@ module fre_refill (
         gate_above     <= check_above;
         gate_ranged    <= tracker_register & tracker_range_known;
         gate_alloc_hit <= alloc_match;
+        gate_same      <= check_same;
 
         if (gate_allocate) begin
             xlat[free_slot]           <= request_xlat;
