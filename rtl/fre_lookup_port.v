@@ -127,29 +127,30 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue, two entries of identifier and region
+    // input queue, two entries of mismatch mark, region and identifier
     reg  [1:0]  input_count;
-    reg  [39:0] input_queue;
+    reg  [41:0] input_queue;
 
     assign lookup_ready = cache_ready && input_count != 2'd2 && !(&in_use);
     wire   accept       = lookup_valid && lookup_ready;
-    wire [19:0] input_entry = {lookup_region, free_id};
+    wire [20:0] input_entry = {1'b0, lookup_region, free_id};
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
                                    lookup_variant, lookup_region, lookup_tag};
 
-    // replay, identifier and region of the parked lookup picked last
+    // replay, the parked lookup picked last
     reg         replay_valid;
     reg  [3:0]  replay_id;
     wire [15:0] replay_region;
+    wire        replay_mismatch;
 
     // issue stage, two entries so that a grant only moves the head
     reg  [1:0]  issue_held;
-    reg  [39:0] issue_slots;
+    reg  [41:0] issue_slots;
     reg         issue_head;
 
     wire        issue_valid = issue_held[issue_head];
-    wire [19:0] issue_entry = issue_head ? issue_slots[20 +: 20] : issue_slots[0 +: 20];
+    wire [20:0] issue_entry = issue_head ? issue_slots[21 +: 21] : issue_slots[0 +: 21];
     wire [3:0]  issue_id    = issue_entry[3:0];
     wire [15:0] issue_region = issue_entry[19:4];
     wire        issue_fire  = issue_valid && desc_read_grant;
@@ -159,7 +160,7 @@ module fre_lookup_port #(
     wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
     wire        take_input  = issue_space && input_count != 2'd0;
     wire        take_replay = issue_space && input_count == 2'd0 && replay_valid;
-    wire [19:0] issue_load  = take_input ? input_queue[0 +: 20] : {replay_region, replay_id};
+    wire [20:0] issue_load  = take_input ? input_queue[0 +: 21] : {replay_mismatch, replay_region, replay_id};
 
     assign desc_read_valid  = issue_valid;
     assign desc_read_region = issue_region;
@@ -196,32 +197,33 @@ module fre_lookup_port #(
         case ({accept, take_input})
             2'b10: begin
                 if (input_count == 2'd0)
-                    input_queue[0 +: 20] <= input_entry;
+                    input_queue[0 +: 21] <= input_entry;
                 else
-                    input_queue[20 +: 20] <= input_entry;
+                    input_queue[21 +: 21] <= input_entry;
             end
-            2'b01: input_queue[0 +: 20] <= input_queue[20 +: 20];
+            2'b01: input_queue[0 +: 21] <= input_queue[21 +: 21];
             2'b11: begin
                 if (input_count == 2'd1)
-                    input_queue[0 +: 20] <= input_entry;
+                    input_queue[0 +: 21] <= input_entry;
                 else begin
-                    input_queue[0 +: 20]  <= input_queue[20 +: 20];
-                    input_queue[20 +: 20] <= input_entry;
+                    input_queue[0 +: 21]  <= input_queue[21 +: 21];
+                    input_queue[21 +: 21] <= input_entry;
                 end
             end
             default: ;
         endcase
         if (take_input || take_replay) begin
             if (issue_into)
-                issue_slots[20 +: 20] <= issue_load;
+                issue_slots[21 +: 21] <= issue_load;
             else
-                issue_slots[0 +: 20]  <= issue_load;
+                issue_slots[0 +: 21]  <= issue_load;
         end
     end
 
     // descriptor stages, the result arrives in the last one
     reg  [DL-1:0]    d_valid;
     reg  [4*DL-1:0]  d_id;
+    reg  [DL-1:0]    d_mismatch;
     reg  [16*DL-1:0] d_uncommitted;
     reg  [4*DL-1:0]  d_flags;
     reg  [DL-1:1]    d_park;
@@ -246,6 +248,7 @@ module fre_lookup_port #(
     // free entries count too, so an entry allocated and committed between the two reads parks the lookup
     always @(posedge clk) begin
         d_id          <= {d_id[4*(DL-1)-1:0], issue_id};
+        d_mismatch    <= {d_mismatch[DL-2:0], issue_entry[20]};
         d_uncommitted <= {d_uncommitted[16*(DL-1)-1:0], ~(tracker_live & tracker_committed)};
         d_flags       <= d_flags_next;
         d_park        <= {d_park[DL-2:1], |(d_equal & d_live & d_writing)};
@@ -267,13 +270,10 @@ module fre_lookup_port #(
         .read_data(dres_record)
     );
 
-    // a lookup that saw a translation mismatch keeps the mark while it is parked
-    reg  [15:0] mismatch_seen;
-
     // descriptor checks
     wire          dres_valid       = d_valid[DL-1];
     wire [3:0]    dres_id          = d_id[4*(DL-1) +: 4];
-    wire          dres_mismatch    = mismatch_seen[dres_id];
+    wire          dres_mismatch    = d_mismatch[DL-1];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
     wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
                                      {|(dres_uncommitted & tracker_retire_event), 3'b0};
@@ -569,14 +569,15 @@ module fre_lookup_port #(
     wire [3:0]  replay_pick = first_from(replay_candidates, replay_pointer);
     wire        replay_read = |replay_candidates && (!replay_valid || take_replay);
 
-    fre_ram_sdp #(.WIDTH(16), .DEPTH(16), .ADDR_WIDTH(4)) region_store (
+    // a parked lookup keeps its region and whether it saw a translation mismatch
+    fre_ram_sdp #(.WIDTH(17), .DEPTH(16), .ADDR_WIDTH(4)) park_store (
         .clk(clk),
-        .write_enable(accept),
-        .write_address(free_id),
-        .write_data(lookup_region),
+        .write_enable(exit_park),
+        .write_address(exit_id),
+        .write_data({exit_mismatch, exit_region}),
         .read_enable(replay_read),
         .read_address(replay_pick),
-        .read_data(replay_region)
+        .read_data({replay_mismatch, replay_region})
     );
 
     // refill requests leave in the order the lookups parked, one at a time
@@ -643,10 +644,6 @@ module fre_lookup_port #(
             replay_id <= replay_pick;
         if (exit_park)
             waits_refill[exit_id] <= exit_refill;
-        if (exit_park)
-            mismatch_seen[exit_id] <= exit_mismatch;
-        if (accept)
-            mismatch_seen[free_id] <= 1'b0;
     end
 
     // drops, a second drop while one waits is not kept
