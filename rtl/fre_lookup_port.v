@@ -518,9 +518,12 @@ module fre_lookup_port #(
             exit_park       <= 1'b0;
         end else begin
             response_valid  <= final_respond;
-            response_tag    <= tres_tag;
-            response_status <= final_status;
             exit_park       <= final_park;
+            // tag and status are traced, so they change only with a response
+            if (final_respond) begin
+                response_tag    <= tres_tag;
+                response_status <= final_status;
+            end
         end
     end
 
@@ -678,6 +681,6 @@ module fre_lookup_port #(
     assign trace = {accept, lookup_tag, lookup_region,
                     response_valid, response_tag, response_status,
                     exit_park, replay_read, parked_count, lookup_ready,
-                    request_fire, refill_request_kind, ecc_event};
+                    request_fire, refill_request_valid && refill_request_kind, ecc_event};
 
 endmodule
