@@ -596,11 +596,45 @@ allocated and commits between the two reads parks the lookup. An entry cannot re
 five cycles after its commit, because retirement waits for a host write acknowledgement, so a
 committed entry still holds its region and range at stage T.
 
+A port holds at most 16 lookups from acceptance to response. Each lookup takes a free 4-bit
+identifier when it is accepted, and its record stays in the row of the lookup store that belongs
+to that identifier until its response. The input queue (two entries), the issue stage (two
+entries) and the parked-lookup queue therefore hold only identifiers and regions, and the
+translation stages carry only what the translation result, the response and a refill request use.
+``lookup_ready`` is low while the input queue is full or all 16 identifiers are in use, so the
+parked-lookup queue never overflows.
+
+.. list-table:: Port storage
+   :header-rows: 1
+
+   * - Store
+     - Rows
+     - Written
+     - Read
+     - Contents
+   * - lookup store
+     - 16
+     - at acceptance
+     - at r + 3, for the descriptor result
+     - tag, key, protection domain, address, length, access
+   * - park store
+     - 16
+     - when the lookup parks
+     - when the lookup is picked for replay
+     - region, translation mismatch seen
+   * - refill request queue
+     - 16
+     - when a miss parks
+     - in park order, one request at a time
+     - kind, region, translation index, identifier
+
 A parked lookup, a descriptor or translation miss, and a lookup hit by an uncorrectable word leave
-the pipeline for the parked-lookup queue (16 entries a port). Parked lookups replay in free slots,
-oldest first, after a wake event: a tracker commit or retirement, or a refill return. A lookup that
-parks again goes to the back of the queue. When the queue is full the port deasserts
-``lookup_ready``. Later hits are not held back by parked lookups.
+the pipeline for the parked-lookup queue. Parked lookups replay in free slots after a wake event: a
+tracker commit or retirement, or a refill return. The replay is picked among the woken lookups by a
+round-robin pointer over the identifiers, starting after the lookup replayed last, so a woken
+lookup waits at most for the other 15 and a lookup that parks again comes after the others of the
+round. A miss replays only after its refill request has been taken. Later hits are not held back by
+parked lookups.
 
 A refill is issued for a parked miss only when the refill gate allows it. The gate compares
 against the entry being allocated in the same cycle as well as the live entries, so a refill can
@@ -610,6 +644,11 @@ has the lookup's region or any live registration's range holds the lookup's bloc
 always has a live entry holds its misses until it has none, so a lookup's latency has no fixed
 bound. A refill that
 returns marked for discard is not installed and its lookups replay.
+
+The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
+beat. One loaded slot at a time is read back, a beat a cycle, into the 256-bit install line, and is
+offered to its cache seven cycles after its last beat. An allocation that marks the slot for
+discard before the install is granted drops it.
 
 DMA
 ===
@@ -1007,3 +1046,9 @@ The plan was changed in these places. The requirements are unchanged.
      - Both fit the lookup half and the cached translation entry with their tags.
    * - State-read traffic in the SDRAM budget (32 MB/s)
      - It was folded into the refill limit; the refill share is now 38 MB/s.
+   * - Lookup records kept in a 16-row store per port with identifiers in its queues, and refill
+       beats in a 16-row beat store
+     - Records in flip-flops behind wide selections made the four ports with their generators
+       about 15,500 LUTs against the plan's 8,000, and the refill unit another 2,800. The stores
+       bring them to about 9,500 and 1,500. The rest is mostly the tracker compares of every
+       lookup and refill, which the plan requires.

@@ -15,7 +15,9 @@ Mapping
 Wrapper             FPGA prototype                                Silicon flow
 ==================  ============================================  ==============================================
 ``fre_ram_sdp``     DP16KD in 512 x 36 pseudo dual-port mode,     two-port register file or SRAM macro
-                    two blocks for 512 x 72                       (one read port, one write port)
+                    two blocks for 512 x 72; instances of 16 or   (one read port, one write port)
+                    32 rows in TRELLIS_DPR16X4 distributed RAM
+                    (16 x 4 each), read register in flip-flops
 ``fre_ram_tdp``     DP16KD in 1,024 x 18 true dual-port mode,     dual-port SRAM macro
                     four blocks for 1,024 x 72, READBEFOREWRITE
 ``fre_ram_dc``      DP16KD in 512 x 36 pseudo dual-port mode      two-port SRAM macro with independent read and
