@@ -87,8 +87,8 @@ module fre_lookup_gen #(
         .read_data(key_data)
     );
 
-    // an offset below the length: random bits under the length's top bit, less the length when they
-    // reach it
+    // offset below the length, from random bits under the length's top bit less the length when
+    // they reach it
     wire [31:0] key_length = key_data[113:82];
     wire [31:0] smear_1   = key_length | key_length >> 1;
     wire [31:0] smear_2   = smear_1 | smear_1 >> 2;
@@ -106,8 +106,8 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // tags in flight: tags are numbered in turn, and a tag waits while an earlier lookup whose tag
-    // has the same low four bits is unanswered, which also keeps every open tag distinct
+    // tags are numbered in turn, and a tag waits while an earlier lookup whose tag has the same
+    // low four bits is unanswered, which also keeps every open tag distinct
     reg  [15:0] tag_open;
     wire        tag_busy = tag_open[lookup_tag[3:0]];
     wire [15:0] tag_issued   = output_take ? 16'b1 << lookup_tag[3:0] : 16'b0;

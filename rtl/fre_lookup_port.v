@@ -115,8 +115,8 @@ module fre_lookup_port #(
     wire retire_any = |tracker_retire_event;
     wire [3:0] events_now = {1'b0, refill_done, retire_any, commit_any};
 
-    // lookup identifiers: at most 16 lookups are in the port, so each owns one row of the store
-    // from acceptance to response, and only its identifier and region travel through the queues
+    // at most 16 lookups are in the port, so each owns a store row from acceptance to response
+    // and only its identifier and region travel through the queues
     reg  [15:0] in_use;
     reg  [3:0]  free_id;
     always @(*) begin : lowest_free
@@ -165,7 +165,7 @@ module fre_lookup_port #(
     assign desc_read_valid  = issue_valid;
     assign desc_read_region = issue_region;
 
-    // the compares are registered bare and qualified a cycle later, which maps to far fewer LUTs
+    // compares are registered bare and qualified a cycle later, which maps to far fewer LUTs
     wire [15:0] issue_equal;
     generate
         for (e = 0; e < 16; e = e + 1) begin : issue_compare
@@ -335,8 +335,8 @@ module fre_lookup_port #(
             dres_outcome = GO;
     end
 
-    // translation issue stage; from here on a lookup carries only what the translation result,
-    // the response and a refill request use
+    // translation issue stage, carrying only what the translation result, the response and a
+    // refill request use
     localparam CW = 56;
     wire [CW-1:0] dres_carried = {dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
                                   dres_record[REGION +: 16], dres_record[TAG +: 8], dres_id};

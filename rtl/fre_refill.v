@@ -69,7 +69,7 @@ module fre_refill (
         end
     endfunction
 
-    // slots, each with its key: translation index bits 19:2, or the region
+    // slots, each keyed by translation index bits 19:2 or by the region
     reg [3:0]  busy, xlat, discard, loaded;
     reg [71:0] key;
 
@@ -105,7 +105,7 @@ module fre_refill (
     wire [15:0] request_block = request_index_held[19:4];
     wire [17:0] request_key   = request_xlat ? request_index_held : {2'b0, request_region_held};
 
-    // compare with every tracker entry; the bare results are registered and qualified at the gate
+    // compare with every tracker entry, registered bare and qualified at the gate
     wire [15:0] check_equal, check_below, check_above;
     generate
         for (e = 0; e < 16; e = e + 1) begin : tracker_compare
