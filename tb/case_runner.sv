@@ -249,6 +249,304 @@ module case_runner (
       register_address = 12'h10c;
   endfunction
 
+  // cache monitors, from the reads, writes and drops seen at the two caches
+`ifndef TB_CORE
+`define TB_CORE tb_top.dut.core
+`endif
+`define RUNNER_DESC `TB_CORE.lookup.desc_cache
+`define RUNNER_XLAT `TB_CORE.lookup.xlat_cache
+`define RUNNER_PORT(p) `TB_CORE.lookup.ports[p].port
+
+  // After an engine reset every descriptor line and translation entry stays invalid until it is
+  // written again, so every read of it before that write must miss. The epoch counts engine
+  // resets, the power-up reset being epoch 0.
+  integer reset_epoch;
+  reg engine_in_reset;
+  integer line_written [0:1023];
+  integer line_hit [0:1023];
+  reg [15:0] line_hit_region [0:1023];
+  integer entry_written [0:8191];
+  integer entry_hit [0:8191];
+  reg [19:0] entry_hit_index [0:8191];
+
+  // expectations in read order, one queue for each lookup port and one for the probe
+  reg desc_expect [0:4][0:15];
+  reg [15:0] desc_expect_region [0:4][0:15];
+  integer desc_head [0:4];
+  integer desc_tail [0:4];
+  reg xlat_expect [0:3][0:15];
+  reg [19:0] xlat_expect_index [0:3][0:15];
+  integer xlat_head [0:3];
+  integer xlat_tail [0:3];
+
+  // what the last reset left to check: lookups taken in the first ready cycle and reads of lines
+  // and entries that hit before it
+  longint first_ready_cycle;
+  reg [3:0] first_ready_ports;
+  reg [3:0] first_read_seen;
+  reg [3:0] first_read_stale;
+  integer stale_lines_read;
+  integer stale_entries_read;
+  integer reset_hits;
+
+  // injected errors as they stand in the rams, and the read results that find them
+  reg [1:0] line_error [0:1023];
+  reg line_valid [0:1023];
+  reg [1:0] entry_error [0:8191];
+  reg desc_inject_used;
+  reg xlat_inject_used;
+  longint tally_desc_corrected;
+  longint tally_desc_uncorrectable;
+  longint tally_xlat_corrected;
+  longint tally_xlat_uncorrectable;
+  integer tally_unknown;
+  integer peak [0:3];
+
+  initial begin : monitor_init
+    integer k;
+    reset_epoch = 0;
+    engine_in_reset = 1'b1;
+    for (k = 0; k < 1024; k = k + 1) begin
+      line_written[k] = -1;
+      line_hit[k] = -1;
+      line_error[k] = 2'd0;
+      line_valid[k] = 1'b0;
+    end
+    for (k = 0; k < 8192; k = k + 1) begin
+      entry_written[k] = -1;
+      entry_hit[k] = -1;
+      entry_error[k] = 2'd0;
+    end
+    for (k = 0; k < 5; k = k + 1) begin
+      desc_head[k] = 0;
+      desc_tail[k] = 0;
+    end
+    for (k = 0; k < 4; k = k + 1) begin
+      xlat_head[k] = 0;
+      xlat_tail[k] = 0;
+    end
+    first_ready_cycle = -1;
+    first_ready_ports = 4'b0;
+    first_read_seen = 4'b0;
+    first_read_stale = 4'b0;
+    stale_lines_read = 0;
+    stale_entries_read = 0;
+    reset_hits = 0;
+    desc_inject_used = 1'b0;
+    xlat_inject_used = 1'b0;
+    tally_desc_corrected = 0;
+    tally_desc_uncorrectable = 0;
+    tally_xlat_corrected = 0;
+    tally_xlat_uncorrectable = 0;
+    tally_unknown = 0;
+    for (k = 0; k < 4; k = k + 1)
+      peak[k] = 0;
+  end
+
+  // 0 no error, 1 one bit (corrected), 2 two bits (uncorrectable), 3 more
+  function automatic [1:0] error_kind(input [71:0] mask);
+    integer k;
+    integer weight;
+    weight = 0;
+    for (k = 0; k < 72; k = k + 1)
+      weight = weight + mask[k];
+    error_kind = weight > 2 ? 2'd3 : weight[1:0];
+  endfunction
+
+  task automatic reset_error(input string text);
+    reset_hits = reset_hits + 1;
+    if (reset_hits <= 10)
+      case_error(text);
+  endtask
+
+  // reads are taken before the writes and drops of their cycle, since a read of the row that is
+  // written or dropped in that cycle is never granted
+  always @(posedge engine_clock) begin : cache_monitor
+    integer p;
+    integer k;
+    integer line;
+    integer entry;
+    integer corrected_now;
+    integer uncorrectable_now;
+    reg [15:0] region;
+    reg [19:0] index;
+    reg [1:0] kind;
+    reg [3:0] mask;
+    reg injected;
+    reg [3:0] lowest;
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      if (!engine_in_reset) begin
+        reset_epoch = reset_epoch + 1;
+        engine_in_reset = 1'b1;
+        first_ready_cycle = -1;
+        first_ready_ports = 4'b0;
+        first_read_seen = 4'b0;
+        first_read_stale = 4'b0;
+        stale_lines_read = 0;
+        stale_entries_read = 0;
+        for (k = 0; k < 5; k = k + 1)
+          desc_tail[k] = desc_head[k];
+        for (k = 0; k < 4; k = k + 1)
+          xlat_tail[k] = xlat_head[k];
+        for (k = 0; k < 1024; k = k + 1)
+          line_valid[k] = 1'b0;
+        for (k = 0; k < 8192; k = k + 1)
+          entry_error[k] = 2'd0;
+        desc_inject_used = 1'b0;
+        xlat_inject_used = 1'b0;
+        tally_desc_corrected = 0;
+        tally_desc_uncorrectable = 0;
+        tally_xlat_corrected = 0;
+        tally_xlat_uncorrectable = 0;
+        for (k = 0; k < 4; k = k + 1)
+          peak[k] = 0;
+      end
+    end else begin
+      engine_in_reset = 1'b0;
+
+      // the first cycle in which the lookup ports are ready
+      if (first_ready_cycle < 0 && `TB_CORE.lookup.cache_ready === 1'b1) begin
+        first_ready_cycle = tb_top.cycle;
+        first_ready_ports = {`RUNNER_PORT(3).lookup_valid === 1'b1 && `RUNNER_PORT(3).lookup_ready === 1'b1,
+                             `RUNNER_PORT(2).lookup_valid === 1'b1 && `RUNNER_PORT(2).lookup_ready === 1'b1,
+                             `RUNNER_PORT(1).lookup_valid === 1'b1 && `RUNNER_PORT(1).lookup_ready === 1'b1,
+                             `RUNNER_PORT(0).lookup_valid === 1'b1 && `RUNNER_PORT(0).lookup_ready === 1'b1};
+      end
+
+      // descriptor reads and results
+      corrected_now = 0;
+      uncorrectable_now = 0;
+      for (p = 0; p < 5; p = p + 1) begin
+        if (p < 4) begin
+          region = `RUNNER_DESC.read_region[16*p +: 16];
+          k = `RUNNER_DESC.read_valid[p] === 1'b1 && `RUNNER_DESC.read_grant[p] === 1'b1;
+        end else begin
+          region = `RUNNER_DESC.probe_region;
+          k = `RUNNER_DESC.probe_valid === 1'b1 && `RUNNER_DESC.probe_grant === 1'b1;
+        end
+        if (k != 0) begin
+          line = region[9:0];
+          desc_expect[p][desc_tail[p] % 16] = line_written[line] < reset_epoch;
+          desc_expect_region[p][desc_tail[p] % 16] = region;
+          desc_tail[p] = desc_tail[p] + 1;
+          if (line_written[line] < reset_epoch && line_hit[line] >= 0 && line_hit[line] < reset_epoch &&
+              line_hit_region[line] == region)
+            stale_lines_read = stale_lines_read + 1;
+          if (p < 4 && first_ready_ports[p] && !first_read_seen[p]) begin
+            first_read_seen[p] = 1'b1;
+            first_read_stale[p] = line_written[line] < reset_epoch && line_hit[line] >= 0 &&
+                                  line_hit[line] < reset_epoch && line_hit_region[line] == region;
+          end
+          if (line_valid[line] && line_error[line] == 2'd1)
+            corrected_now = corrected_now + 1;
+          if (line_valid[line] && line_error[line] == 2'd2)
+            uncorrectable_now = uncorrectable_now + 1;
+          if (line_valid[line] && line_error[line] == 2'd3)
+            tally_unknown = tally_unknown + 1;
+        end
+        if (p < 4)
+          k = `RUNNER_DESC.result_valid[p] === 1'b1;
+        else
+          k = `RUNNER_DESC.probe_result_valid === 1'b1;
+        if (k != 0 && desc_head[p] != desc_tail[p]) begin
+          region = desc_expect_region[p][desc_head[p] % 16];
+          if (p < 4)
+            k = `RUNNER_DESC.result_hit[p] === 1'b1;
+          else
+            k = `RUNNER_DESC.probe_hit === 1'b1;
+          if (k != 0 && desc_expect[p][desc_head[p] % 16])
+            reset_error($sformatf("%s hit region %h in descriptor line %0d, which has not been written since the engine reset",
+                                  p < 4 ? $sformatf("lookup port %0d", p) : "the lane probe", region, region[9:0]));
+          if (k != 0) begin
+            line_hit[region[9:0]] = reset_epoch;
+            line_hit_region[region[9:0]] = region;
+          end
+          desc_head[p] = desc_head[p] + 1;
+        end
+      end
+      tally_desc_corrected = tally_desc_corrected + corrected_now;
+      tally_desc_uncorrectable = tally_desc_uncorrectable + uncorrectable_now;
+      if (corrected_now > peak[0])
+        peak[0] = corrected_now;
+      if (uncorrectable_now > peak[1])
+        peak[1] = uncorrectable_now;
+
+      // descriptor writes and drops
+      if (`RUNNER_DESC.inject_arm !== 1'b1)
+        desc_inject_used = 1'b0;
+      if (`RUNNER_DESC.write_valid === 1'b1 && `RUNNER_DESC.write_grant === 1'b1) begin
+        line = `RUNNER_DESC.write_region[9:0];
+        injected = `RUNNER_DESC.inject_arm === 1'b1 && !desc_inject_used;
+        line_written[line] = reset_epoch;
+        line_valid[line] = 1'b1;
+        line_error[line] = injected ? error_kind(`RUNNER_DESC.inject_mask) : 2'd0;
+        if (injected)
+          desc_inject_used = 1'b1;
+      end
+      if (`RUNNER_DESC.drop_valid === 1'b1 && `RUNNER_DESC.ready === 1'b1)
+        line_valid[`RUNNER_DESC.drop_region[9:0]] = 1'b0;
+
+      // translation reads and results
+      corrected_now = 0;
+      uncorrectable_now = 0;
+      for (p = 0; p < 4; p = p + 1) begin
+        if (`RUNNER_XLAT.read_valid[p] === 1'b1 && `RUNNER_XLAT.read_grant[p] === 1'b1) begin
+          index = `RUNNER_XLAT.read_index[20*p +: 20];
+          entry = index[12:0];
+          xlat_expect[p][xlat_tail[p] % 16] = entry_written[entry] < reset_epoch;
+          xlat_expect_index[p][xlat_tail[p] % 16] = index;
+          xlat_tail[p] = xlat_tail[p] + 1;
+          if (entry_written[entry] < reset_epoch && entry_hit[entry] >= 0 && entry_hit[entry] < reset_epoch &&
+              entry_hit_index[entry] == index)
+            stale_entries_read = stale_entries_read + 1;
+          if (entry_error[entry] == 2'd1)
+            corrected_now = corrected_now + 1;
+          if (entry_error[entry] == 2'd2)
+            uncorrectable_now = uncorrectable_now + 1;
+          if (entry_error[entry] == 2'd3)
+            tally_unknown = tally_unknown + 1;
+        end
+        if (`RUNNER_XLAT.result_valid[p] === 1'b1 && xlat_head[p] != xlat_tail[p]) begin
+          index = xlat_expect_index[p][xlat_head[p] % 16];
+          if (`RUNNER_XLAT.result_hit[p] === 1'b1 && xlat_expect[p][xlat_head[p] % 16])
+            reset_error($sformatf("lookup port %0d hit translation %h in entry %0d, which has not been written since the engine reset",
+                                  p, index, index[12:0]));
+          if (`RUNNER_XLAT.result_hit[p] === 1'b1) begin
+            entry_hit[index[12:0]] = reset_epoch;
+            entry_hit_index[index[12:0]] = index;
+          end
+          xlat_head[p] = xlat_head[p] + 1;
+        end
+      end
+      tally_xlat_corrected = tally_xlat_corrected + corrected_now;
+      tally_xlat_uncorrectable = tally_xlat_uncorrectable + uncorrectable_now;
+      if (corrected_now > peak[2])
+        peak[2] = corrected_now;
+      if (uncorrectable_now > peak[3])
+        peak[3] = uncorrectable_now;
+
+      // translation writes and drops; an injection goes to the lowest entry of its write
+      if (`RUNNER_XLAT.inject_arm !== 1'b1)
+        xlat_inject_used = 1'b0;
+      mask = `RUNNER_XLAT.write_mask;
+      if (`RUNNER_XLAT.write_valid === 1'b1 && `RUNNER_XLAT.write_grant === 1'b1 && mask != 4'd0) begin
+        injected = `RUNNER_XLAT.inject_arm === 1'b1 && !xlat_inject_used;
+        kind = error_kind(`RUNNER_XLAT.inject_mask);
+        lowest = mask & ~(mask - 4'd1);
+        for (k = 0; k < 4; k = k + 1)
+          if (mask[k]) begin
+            entry = {`RUNNER_XLAT.write_index[12:2], k[1:0]};
+            entry_written[entry] = reset_epoch;
+            entry_error[entry] = injected && lowest[k] ? kind : 2'd0;
+          end
+        if (injected)
+          xlat_inject_used = 1'b1;
+      end
+      if (`RUNNER_XLAT.drop_valid === 1'b1 && `RUNNER_XLAT.drop_grant === 1'b1)
+        entry_error[`RUNNER_XLAT.drop_index[12:0]] = 2'd0;
+    end
+  end
+
   // commands
   integer tag;
   longint value;
@@ -389,6 +687,52 @@ module case_runner (
         end else if (data !== argument(2))
           case_error($sformatf("%s is %0d, expected %0d", word[1], data, argument(2)));
       end
+    end else if (command == "expect_reset_misses") begin
+      if (`TB_CORE.rst_n !== 1'b0)
+        case_error("expect_reset_misses needs an engine reset that still holds");
+      else begin
+        length = tb_top.cycle + option("limit", 20000);
+        wait (engine_in_reset);
+        while (first_ready_cycle < 0 && tb_top.cycle < length)
+          @(posedge engine_clock);
+        while (((first_read_seen & first_ready_ports) != first_ready_ports || stale_lines_read < option("lines", 1) ||
+                stale_entries_read < option("entries", 1)) && tb_top.cycle < length)
+          @(posedge engine_clock);
+        // the results of the last reads are checked by the monitor as they arrive
+        repeat (20) @(posedge engine_clock);
+        k = first_ready_ports[0] + first_ready_ports[1] + first_ready_ports[2] + first_ready_ports[3];
+        $display("case: reset: ready at cycle %0d, %0d lookups taken then, %0d reads of lines and %0d of entries that hit before the reset",
+                 first_ready_cycle, k, stale_lines_read, stale_entries_read);
+        if (first_ready_cycle < 0)
+          case_error("the lookup ports never became ready after the engine reset");
+        if (k < option("lookups", 1))
+          case_error($sformatf("%0d lookups taken in the first ready cycle, expected at least %0d", k, option("lookups", 1)));
+        for (port = 0; port < 4; port = port + 1)
+          if (first_ready_ports[port] && !(first_read_seen[port] && first_read_stale[port]))
+            case_error($sformatf("the lookup taken by port %0d in the first ready cycle did not read a line that hit before the reset",
+                                 port));
+        if (stale_lines_read < option("lines", 1) || stale_entries_read < option("entries", 1))
+          case_error($sformatf("too few reads of lines or entries that hit before the reset (%0d and %0d)", stale_lines_read,
+                               stale_entries_read));
+      end
+    end else if (command == "expect_error_counts") begin
+      for (k = 0; k < 4; k = k + 1) begin
+        text = k == 0 ? "COUNT_DESC_CORRECTED" : k == 1 ? "COUNT_DESC_UNCORRECTABLE" : k == 2 ? "COUNT_XLAT_CORRECTED" :
+               "COUNT_XLAT_UNCORRECTABLE";
+        value = k == 0 ? tally_desc_corrected : k == 1 ? tally_desc_uncorrectable : k == 2 ? tally_xlat_corrected :
+                tally_xlat_uncorrectable;
+        if (value > 64'hffffffff)
+          value = 64'hffffffff;
+        tb_top.host.reg_read(register_address(text), data);
+        $display("case: %s reads %0d, the reads seen give %0d, at most %0d in one cycle", text, data, value, peak[k]);
+        if (data !== value[31:0])
+          case_error($sformatf("%s is %0d, the reads seen give %0d", text, data, value));
+        if (peak[k] < option(k == 0 ? "desc_corrected_peak" : k == 1 ? "desc_uncorrectable_peak" :
+                             k == 2 ? "xlat_corrected_peak" : "xlat_uncorrectable_peak", 0))
+          case_error($sformatf("%s: at most %0d results in one cycle, fewer than the case asks for", text, peak[k]));
+      end
+      if (tally_unknown != 0)
+        case_error($sformatf("%0d reads found an injected error of more than two bits", tally_unknown));
     end else if (command == "reg_write") begin
       tb_top.host.reg_write(argument(1), argument(2));
     end else if (command == "reg_read") begin
