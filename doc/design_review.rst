@@ -183,3 +183,17 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        cycle.
      - none yet: the case that found it now stops its generators while it rewrites keys; a
        four-state case that rewrites keys under running generators is still to be written
+   * - D4
+     - Lookups on all four ports at one every two cycles, every one hitting, while 512-entry
+       registrations write the translation cache four entries a cycle for 128 cycles, the writes
+       going alternately to banks 0 to 3 and 4 to 7. With writes fixed on port A and ports 2 and 3
+       reading only through port A, a translation read of port 2 or 3 loses its bank in about half
+       of those cycles and replays from stage D. The replays fill the port's slots and its 16
+       lookups in flight, and ports 2 and 3 drop to 0.37 to 0.49 lookups a cycle in each write
+       phase (0.494 and 0.496 over the case) while ports 0 and 1 keep 0.500.
+     - serious
+     - A write or drop takes port B of a bank that no read of port 0 or 1 wants in that cycle,
+       and port A otherwise, so a read of port 2 or 3 waits only when both pairs want a bank that
+       is written. Each lookup port still reads one fixed RAM port; the translation cache grows by
+       36 LUT4 out of context (3,709 to 3,745).
+     - ``xlat_pair_write_stream`` (0.500 on every port)

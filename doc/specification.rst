@@ -585,10 +585,12 @@ The translation cache is direct-mapped on translation index bits 12:0. Index bit
 eight banks of 1,024 x 72 in true dual-port block RAM. Four consecutive entries lie in four banks,
 so a lane writes four entries a cycle and a refill installs its four entries in one cycle.
 
-Writes, drops and the sweep use port A of each bank. Lookup ports 0 and 1 read through port B,
-and lookup ports 2 and 3 read through port A when it is not writing, so each lookup port reads one
-fixed port of every bank. When both ports of a pair want one bank in a cycle, the one that was not
-granted last on that bank goes first. A lookup read of an entry that a write or a drop presented
+Lookup ports 0 and 1 read through port B and lookup ports 2 and 3 through port A, so each lookup
+port reads one fixed port of every bank. A write or a drop uses port B of a bank that no read of
+port 0 or 1 wants in that cycle, and port A otherwise, and the sweep uses port A. A read of port 2
+or 3 therefore waits only when a read of port 0 or 1 wants the same bank while it is written. When
+both ports of a pair want one bank in a cycle, the one that was not granted last on that bank goes
+first. A lookup read of an entry that a write or a drop presented
 in the same cycle addresses is not granted, whether or not the write or drop is granted. Banks k
 and k + 4 share one write-data register, so a drop in either waits while a write that holds an
 entry with index bits 1:0 equal to k is granted, and a drop that has waited goes before the write
@@ -1207,5 +1209,5 @@ The plan was changed in these places. The requirements are unchanged.
        port A of every bank
      - With any lookup port on either port of a bank, each port's word came through a 16-way
        selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
-       Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
-       0.5 lookups a cycle on every port.
+       Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
+       on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.

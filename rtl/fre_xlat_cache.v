@@ -70,23 +70,25 @@ module fre_xlat_cache #(
 
     assign ready = !sweeping;
 
-    // write and drop, port a of each bank; entry k of a write feeds banks k and k + 4 from one
-    // data register, so a drop also waits for a write to its partner bank
+    // write and drop; entry k of a write feeds banks k and k + 4 from one data register, so a drop
+    // also waits for a write to its partner bank
     reg        drop_owed;
     wire [7:0] write_banks   = {write_index[2] ? write_mask : 4'b0, write_index[2] ? 4'b0 : write_mask};
     wire       drop_conflict = write_valid && write_mask[drop_index[1:0]];
     wire       write_take    = ready && write_valid && !(drop_owed && drop_valid && drop_conflict);
     wire       drop_take     = ready && drop_valid && !(write_take && drop_conflict);
     wire [7:0] drop_banks    = drop_take ? 8'b1 << drop_index[2:0] : 8'b0;
-    wire [7:0] port_a_write  = {8{sweeping}} | (write_take ? write_banks : 8'b0) | drop_banks;
+    wire [7:0] bank_write    = (write_take ? write_banks : 8'b0) | drop_banks;
 
     assign write_grant = write_take;
     assign drop_grant  = drop_take;
 
-    // reads: ports 0 and 1 use port b of each bank, ports 2 and 3 port a when it is not writing;
-    // the two ports of a pair alternate on a bank they both want, and a pending write or drop
-    // holds a read of its own entry even when not granted
+    // reads: ports 0 and 1 use port b of each bank and ports 2 and 3 port a; a write or drop takes
+    // port b of a bank that ports 0 and 1 leave free, so ports 2 and 3 lose a bank only when both
+    // pairs want it while it is written; the two ports of a pair alternate on a bank they both want,
+    // and a pending write or drop holds a read of its own entry even when not granted
     reg [3:0]  eligible, grant;
+    reg [7:0]  b_taken, port_a_write, port_b_write;
     reg [15:0] favour;
 
     always @(*) begin : arbitration
@@ -94,11 +96,18 @@ module fre_xlat_cache #(
         for (p = 0; p < 4; p = p + 1)
             eligible[p] = ready && read_valid[p] &&
                           !(write_valid && write_banks[read_bank[p]] && read_row[p] == write_index[12:3]) &&
-                          !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]) &&
-                          !(p >= 2 && port_a_write[read_bank[p]]);
-        for (p = 0; p < 4; p = p + 1)
+                          !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]);
+        for (p = 0; p < 2; p = p + 1)
             grant[p] = eligible[p] && !(eligible[p^1] && read_bank[p^1] == read_bank[p] &&
-                                        favour[{p[1], read_bank[p]}] != p[0]);
+                                        favour[{1'b0, read_bank[p]}] != p[0]);
+        // an eligible port 0 or 1 read always gets port b of its bank
+        b_taken      = (eligible[0] ? 8'b1 << read_bank[0] : 8'b0) | (eligible[1] ? 8'b1 << read_bank[1] : 8'b0);
+        port_a_write = {8{sweeping}} | (bank_write & b_taken);
+        port_b_write = bank_write & ~b_taken;
+        for (p = 2; p < 4; p = p + 1)
+            grant[p] = eligible[p] && !port_a_write[read_bank[p]] &&
+                       !(eligible[p^1] && !port_a_write[read_bank[p^1]] && read_bank[p^1] == read_bank[p] &&
+                         favour[{1'b1, read_bank[p]}] != p[0]);
     end
 
     assign read_grant = grant;
@@ -143,15 +152,18 @@ module fre_xlat_cache #(
 
     // ram commands registered to keep the arbiter off the block ram inputs; an entry that is
     // not written holds zero, which is what a drop and the sweep write
-    reg [7:0]   command_a, command_b, command_write;
+    reg [7:0]   command_a, command_b, command_write, command_write_b;
     reg [79:0]  command_row_a, command_row_b;
     reg [287:0] command_data;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            command_write <= 8'b0;
-        else
-            command_write <= port_a_write;
+        if (!rst_n) begin
+            command_write   <= 8'b0;
+            command_write_b <= 8'b0;
+        end else begin
+            command_write   <= port_a_write;
+            command_write_b <= port_b_write;
+        end
     end
 
     generate
@@ -165,15 +177,16 @@ module fre_xlat_cache #(
                     command_b[g] <= 1'b0;
                 end else begin
                     command_a[g] <= port_a_write[g] || read_a;
-                    command_b[g] <= read_b;
+                    command_b[g] <= port_b_write[g] || read_b;
                 end
             end
 
             always @(posedge clk) begin
-                command_row_a[10*g +: 10] <= sweeping ? sweep_row : write_take && write_banks[g] ? write_index[12:3] :
-                                             drop_banks[g] ? drop_index[12:3] :
-                                             grant[3] && read_bank[3] == g ? read_row[3] : read_row[2];
-                command_row_b[10*g +: 10] <= grant[1] && read_bank[1] == g ? read_row[1] : read_row[0];
+                command_row_a[10*g +: 10] <= sweeping ? sweep_row : !port_a_write[g] ?
+                                             (grant[3] && read_bank[3] == g ? read_row[3] : read_row[2]) :
+                                             drop_banks[g] ? drop_index[12:3] : write_index[12:3];
+                command_row_b[10*g +: 10] <= !port_b_write[g] ? (grant[1] && read_bank[1] == g ? read_row[1] : read_row[0]) :
+                                             drop_banks[g] ? drop_index[12:3] : write_index[12:3];
             end
         end
 
@@ -197,9 +210,9 @@ module fre_xlat_cache #(
                 .a_write_data(command_data[72*(g % 4) +: 72]),
                 .a_read_data(read_data_a[g]),
                 .b_enable(command_b[g]),
-                .b_write(1'b0),
+                .b_write(command_write_b[g]),
                 .b_address(command_row_b[10*g +: 10]),
-                .b_write_data(72'd0),
+                .b_write_data(command_data[72*(g % 4) +: 72]),
                 .b_read_data(read_data_b[g])
             );
         end
