@@ -374,6 +374,7 @@ module case_runner (
     reg [3:0] mask;
     reg injected;
     reg [3:0] lowest;
+    string reader;
     if (`TB_CORE.rst_n !== 1'b1) begin
       if (!engine_in_reset) begin
         reset_epoch = reset_epoch + 1;
@@ -454,9 +455,13 @@ module case_runner (
             k = `RUNNER_DESC.result_hit[p] === 1'b1;
           else
             k = `RUNNER_DESC.probe_hit === 1'b1;
-          if (k != 0 && desc_expect[p][desc_head[p] % 16])
+          if (k != 0 && desc_expect[p][desc_head[p] % 16]) begin
+            reader = "the lane probe";
+            if (p < 4)
+              reader = $sformatf("lookup port %0d", p);
             reset_error($sformatf("%s hit region %h in descriptor line %0d, which has not been written since the engine reset",
-                                  p < 4 ? $sformatf("lookup port %0d", p) : "the lane probe", region, region[9:0]));
+                                  reader, region, region[9:0]));
+          end
           if (k != 0) begin
             line_hit[region[9:0]] = reset_epoch;
             line_hit_region[region[9:0]] = region;
