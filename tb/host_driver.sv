@@ -150,10 +150,11 @@ module host_driver (
     unwrap = base + difference;
   endfunction
 
-  // packet scratch, filled by the caller of send_packet
-  reg [31:0] payload [0:33];
+  // the payload travels by value: Icarus may run another process at the call of a task, so a
+  // payload left in a shared scratch array could be overwritten before it is copied
+  localparam integer PAYLOAD_WORDS = 33;
 
-  task automatic send_packet(input [7:0] kind, input integer length);
+  task automatic send_packet(input [7:0] kind, input integer length, input [32*PAYLOAD_WORDS-1:0] words);
     integer k;
     while (engine_down)
       @(posedge engine_clock);
@@ -164,7 +165,7 @@ module host_driver (
     packet_type[down_top & 16'hffff] = kind;
     packet_logged[down_top & 16'hffff] = 1'b0;
     for (k = 0; k < length; k = k + 1)
-      ring[(ring_top + k) % RING_WORDS] = payload[k];
+      ring[(ring_top + k) % RING_WORDS] = words[32 * k +: 32];
     ring_top = ring_top + length;
     down_top = down_top + 1;
   endtask
@@ -369,9 +370,7 @@ module host_driver (
 
   // registers
   task automatic reg_write(input [11:0] address, input [31:0] data);
-    payload[0] = {20'd0, address};
-    payload[1] = data;
-    send_packet(REG_WRITE, 2);
+    send_packet(REG_WRITE, 2, {data, 20'd0, address});
   endtask
 
   task automatic reg_read(input [11:0] address, output [31:0] data);
@@ -385,8 +384,7 @@ module host_driver (
       read_tag = (read_tag + 1) & 16'hffff;
       read_done[tag & 255] = 1'b0;
       read_epoch = epoch;
-      payload[0] = {tag[15:0], 4'd0, address};
-      send_packet(REG_READ, 1);
+      send_packet(REG_READ, 1, {tag[15:0], 4'd0, address});
       start = tb_top.cycle;
       while (!(read_done[tag & 255] && read_tag_of[tag & 255] == tag[15:0]) && tb_top.cycle - start < READ_TIMEOUT && read_epoch == epoch)
         @(posedge engine_clock);

@@ -349,6 +349,7 @@
     reg [63:0] q1;
     reg [63:0] q2;
     reg [63:0] q3;
+    reg [32*PAYLOAD_WORDS-1:0] words;
 
     while (engine_down || recovering)
       @(posedge engine_clock);
@@ -454,25 +455,17 @@
     // page list, then the slot
     if (opcode == 1 && list_override < 0) begin
       for (j = 0; j < chunks; j = j + 1) begin
-        payload[0] = list + 128 * j;
+        words[31:0] = list + 128 * j;
         for (k = 0; k < 16; k = k + 1) begin
           entry = 16 * j + k < pages ? list_entry(id, 16 * j + k) : 64'h0;
-          payload[1 + 2 * k] = entry[31:0];
-          payload[2 + 2 * k] = entry[63:32];
+          words[32 + 64 * k +: 64] = entry;
         end
-        send_packet(MEM_WRITE, 33);
+        send_packet(MEM_WRITE, 33, words);
       end
     end
-    payload[0] = q_base[q] + 32 * (slot & ((1 << q_size_log2[q]) - 1));
-    payload[1] = q0[31:0];
-    payload[2] = q0[63:32];
-    payload[3] = q1[31:0];
-    payload[4] = q1[63:32];
-    payload[5] = q2[31:0];
-    payload[6] = q2[63:32];
-    payload[7] = q3[31:0];
-    payload[8] = q3[63:32];
-    send_packet(MEM_WRITE, 9);
+    words = {q3, q2, q1, q0, 32'h0};
+    words[31:0] = q_base[q] + 32 * (slot & ((1 << q_size_log2[q]) - 1));
+    send_packet(MEM_WRITE, 9, words);
     post_id = id;
     if (!q_hold[q])
       ring_doorbell(q);
@@ -485,8 +478,7 @@
 
   task automatic ring_doorbell(input integer q);
     if (q_rung[q] != q_producer[q]) begin
-      payload[0] = {q_producer[q][15:0], 8'h0, q[7:0]};
-      send_packet(DOORBELL, 1);
+      send_packet(DOORBELL, 1, {q_producer[q][15:0], 8'h0, q[7:0]});
       q_rung[q] = q_producer[q];
     end
   endtask
