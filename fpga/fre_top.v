@@ -209,7 +209,8 @@ module fre_top #(
         .pad({bridge_rd_n, bridge_wr_n, bridge_oe_n, bridge_wakeup_n})
     );
 
-    // the bridge chip leaves reset with the system, on the oscillator clock
+    // the bridge chip is reset with the system only, never at a cable return: its clock may stop
+    // while it is in reset, and the bridge PHY discards whatever the chip kept over a pull
     fre_pad_output bridge_reset_pad (.clk(clk_osc), .d(osc_rst_n), .pad(bridge_reset_n));
 
     // board

@@ -35,9 +35,14 @@ module fre_bridge_phy #(
 
     localparam STAGE_ADDR_WIDTH = 7;
     localparam [STAGE_ADDR_WIDTH:0] STAGE_DEPTH = 1 << STAGE_ADDR_WIDTH;
-    localparam [STAGE_ADDR_WIDTH:0] STAGE_MARGIN = 5 + INPUT_LATENCY;
-    localparam [15:0] MAX_PAYLOAD = 33;
+    localparam [STAGE_ADDR_WIDTH:0] STAGE_MARGIN = 7 + INPUT_LATENCY;
+    localparam [STAGE_ADDR_WIDTH:0] HUNT_SLOTS = 2;
     localparam READ_BUDGET = 63;
+
+    localparam [31:0] SYNC_HEADER = 32'h0000_0005;
+    localparam [31:0] SYNC_CHECK_BASE = 32'h0000_000a;
+    // one word that the host port reads as a report of a dropped frame; it never comes from the bridge
+    localparam [31:0] LINK_ERROR = 32'h0000_0007;
 
     localparam BUS_IDLE = 2'd0;
     localparam BUS_READ_START = 2'd1;
@@ -71,41 +76,105 @@ module fre_bridge_phy #(
     wire word_arrived = read_pipe[INPUT_LATENCY] && !bridge_rxf_n;
 
     // packet framing into the staging buffer
+    // a frame is staged word by word and committed only when its check word matches. After a bad
+    // header or check, and after every reset, the framer hunts until three words in a row form a
+    // whole SYNC. While hunting each word is kept in the second slot past the committed words, and
+    // the constant SYNC header is written into the first slot when the SYNC completes.
     reg [STAGE_ADDR_WIDTH:0] stage_write;
     reg [STAGE_ADDR_WIDTH:0] stage_commit;
     reg [STAGE_ADDR_WIDTH:0] stage_drain;
+    reg hunting;
     reg frame_active;
-    reg frame_drop;
-    reg [16:0] frame_left;
+    reg [5:0] frame_left;
+    reg [31:0] frame_check;
+    reg [31:0] previous_word;
+    reg previous_held;
+    reg earlier_sync;
 
+    wire [7:0] header_type = bridge_data_in[7:0];
     wire [15:0] header_length = bridge_data_in[31:16];
-    wire header_fits = header_length <= MAX_PAYLOAD;
-    wire stage_enable = word_arrived && (frame_active ? !frame_drop : header_fits);
-    wire frame_last = frame_active && frame_left == 17'd1;
+    wire header_valid = bridge_data_in[15:8] == 8'd0 && (
+        (header_type == 8'h01 && (header_length == 16'd9 || header_length == 16'd33)) ||
+        (header_type == 8'h02 && header_length == 16'd1) ||
+        (header_type == 8'h03 && header_length == 16'd2) ||
+        (header_type == 8'h04 && header_length == 16'd1) ||
+        ((header_type == 8'h05 || header_type == 8'h06) && header_length == 16'd0));
+
+    wire check_word = frame_active && frame_left == 6'd1;
+    wire check_good = bridge_data_in == frame_check;
+    wire sync_complete = earlier_sync && previous_held && bridge_data_in == previous_word + SYNC_CHECK_BASE;
+
+    wire frame_word = word_arrived && !hunting && (frame_active ? !check_word : header_valid);
+    wire frame_good = word_arrived && !hunting && check_word && check_good;
+    wire frame_error = word_arrived && !hunting && (frame_active ? check_word && !check_good : !header_valid);
+    wire sync_found = word_arrived && hunting && sync_complete;
+    wire hunt_word = word_arrived && hunting && !sync_complete;
+
     wire [STAGE_ADDR_WIDTH:0] stage_used = stage_write - stage_drain;
     wire stage_room = stage_used <= STAGE_DEPTH - STAGE_MARGIN;
+    wire stage_enable = frame_word || frame_error || sync_found || hunt_word;
+    reg [STAGE_ADDR_WIDTH-1:0] stage_address;
+    reg [31:0] stage_data;
+
+    always @(*) begin
+        stage_address = stage_write[STAGE_ADDR_WIDTH-1:0];
+        stage_data = bridge_data_in;
+        if (frame_error) begin
+            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0];
+            stage_data = LINK_ERROR;
+        end else if (sync_found) begin
+            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0];
+            stage_data = SYNC_HEADER;
+        end else if (hunt_word) begin
+            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0] + 1'b1;
+        end
+    end
 
     always @(posedge brg_clk or negedge phy_rst_n) begin
         if (!phy_rst_n) begin
+            hunting <= 1'b1;
             frame_active <= 1'b0;
-            frame_drop <= 1'b0;
-            frame_left <= 17'd0;
-            stage_write <= 0;
+            frame_left <= 6'd0;
+            frame_check <= 32'd0;
+            previous_word <= 32'd0;
+            previous_held <= 1'b0;
+            earlier_sync <= 1'b0;
+            stage_write <= HUNT_SLOTS;
             stage_commit <= 0;
         end else if (word_arrived) begin
-            if (!frame_active) begin
-                frame_active <= 1'b1;
-                frame_drop <= !header_fits;
-                frame_left <= {1'b0, header_length} + 17'd1;
-            end else begin
-                frame_left <= frame_left - 17'd1;
-                if (frame_last)
-                    frame_active <= 1'b0;
-            end
-            if (stage_enable)
+            previous_word <= bridge_data_in;
+            previous_held <= hunt_word;
+            earlier_sync <= previous_word == SYNC_HEADER;
+
+            if (frame_word) begin
                 stage_write <= stage_write + 1'b1;
-            if (frame_last && !frame_drop)
-                stage_commit <= stage_write + 1'b1;
+                if (frame_active) begin
+                    frame_left <= frame_left - 6'd1;
+                    frame_check <= {frame_check[30:0], frame_check[31]} + bridge_data_in;
+                end else begin
+                    frame_active <= 1'b1;
+                    frame_left <= header_length[5:0] + 6'd2;
+                    frame_check <= bridge_data_in;
+                end
+            end
+
+            if (frame_good) begin
+                frame_active <= 1'b0;
+                stage_commit <= stage_write;
+            end
+
+            // the error word is committed in place of the frame, two hunting slots follow it
+            if (frame_error) begin
+                hunting <= 1'b1;
+                frame_active <= 1'b0;
+                stage_commit <= stage_commit + 1'b1;
+                stage_write <= stage_commit + HUNT_SLOTS + 1'b1;
+            end
+
+            if (sync_found) begin
+                hunting <= 1'b0;
+                stage_commit <= stage_commit + HUNT_SLOTS;
+            end
         end
     end
 
@@ -122,8 +191,8 @@ module fre_bridge_phy #(
     ) stage (
         .clk(brg_clk),
         .write_enable(stage_enable),
-        .write_address(stage_write[STAGE_ADDR_WIDTH-1:0]),
-        .write_data(bridge_data_in),
+        .write_address(stage_address),
+        .write_data(stage_data),
         .read_enable(drain_load),
         .read_address(stage_drain[STAGE_ADDR_WIDTH-1:0]),
         .read_data(stage_read_data)

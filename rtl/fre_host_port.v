@@ -65,6 +65,9 @@ module fre_host_port #(
     localparam [31:0] HEADER_COMPLETION = 32'h0004_0081;
     localparam [31:0] HEADER_REG_DATA = 32'h0002_0084;
     localparam [31:0] HEADER_SYNC_REPLY = 32'h0001_0085;
+    localparam [31:0] HEADER_NAK = 32'h0001_0086;
+    // stands in the packet stream where the bridge PHY dropped a frame
+    localparam [31:0] LINK_ERROR = 32'h0000_0007;
 
     localparam DECODE_HEADER = 4'd0;
     localparam DECODE_SEQUENCE = 4'd1;
@@ -125,6 +128,7 @@ module fre_host_port #(
     reg ack_seen;
     reg [15:0] ack_value;
     reg sync_request;
+    reg nak_request;
 
     reg [3:0] reply_pending;
     wire reply_pool_full = reply_pending == REPLY_SLOTS;
@@ -145,6 +149,8 @@ module fre_host_port #(
 
     wire packet_sequenced = packet_type != TYPE_SYNC && packet_type != TYPE_ACK;
     wire sequence_match = down_data[15:0] == sequence_expected;
+    wire [15:0] sequence_offset = down_data[15:0] - sequence_expected;
+    wire sequence_ahead = packet_well_formed && packet_sequenced && sequence_offset != 16'd0 && !sequence_offset[15];
     wire packet_wanted = packet_well_formed && packet_sequenced && sequence_match &&
         !(packet_type == TYPE_REG_READ && reply_pool_full);
     wire address_aligned = packet_length == 16'd9 ? down_data[4:0] == 5'd0 : down_data[6:0] == 7'd0;
@@ -254,6 +260,7 @@ module fre_host_port #(
             ack_seen <= 1'b0;
             ack_value <= 16'd0;
             sync_request <= 1'b0;
+            nak_request <= 1'b0;
             landing_address <= 21'd0;
             burst_words <= 3'd0;
             low_word <= 32'd0;
@@ -273,6 +280,7 @@ module fre_host_port #(
         end else begin
             ack_seen <= 1'b0;
             sync_request <= 1'b0;
+            nak_request <= 1'b0;
             reply_reserve <= 1'b0;
             link_lost <= !link_live || (link_lost && decode_state != DECODE_HEADER);
 
@@ -289,7 +297,9 @@ module fre_host_port #(
 
             case (decode_state)
                 DECODE_HEADER: begin
-                    if (take) begin
+                    if (take && down_data == LINK_ERROR) begin
+                        nak_request <= 1'b1;
+                    end else if (take) begin
                         packet_type <= header_type;
                         packet_length <= header_length;
                         packet_well_formed <= header_well_formed;
@@ -304,6 +314,7 @@ module fre_host_port #(
                         ack_seen <= packet_well_formed;
                         ack_value <= down_data[31:16];
                         sync_request <= packet_well_formed && packet_type == TYPE_SYNC;
+                        nak_request <= sequence_ahead;
                         words_left <= packet_length;
                         if (!packet_wanted)
                             decode_state <= packet_length == 16'd0 ? DECODE_HEADER : DECODE_DISCARD;
@@ -595,9 +606,16 @@ module fre_host_port #(
     // upstream emission
     reg emit_active;
     reg emit_sync;
+    reg emit_nak;
     reg emit_register;
     reg [2:0] emit_index;
     reg sync_pending;
+
+    // one NAK for each expected number, and again after a SYNC
+    reg nak_pending;
+    reg nak_sent;
+    reg [15:0] nak_sequence;
+    wire nak_allowed = !nak_sent || nak_sequence != sequence_reported;
     wire [2:0] emit_last = emit_sync ? 3'd2 : (emit_register ? 3'd3 : 3'd5);
     wire emit_accept = emit_active && up_ready;
     wire emit_end = emit_accept && emit_index == emit_last;
@@ -611,9 +629,10 @@ module fre_host_port #(
 
     always @(*) begin
         case (emit_index)
-            3'd0: up_data = emit_sync ? HEADER_SYNC_REPLY : (emit_register ? HEADER_REG_DATA : HEADER_COMPLETION);
+            3'd0: up_data = emit_sync ? (emit_nak ? HEADER_NAK : HEADER_SYNC_REPLY) :
+                (emit_register ? HEADER_REG_DATA : HEADER_COMPLETION);
             3'd1: up_data = {sequence_reported - 16'd1, emit_sync ? 16'd0 : send_pointer};
-            default: up_data = emit_sync ? {ack_target, sequence_reported} : ring_read_data;
+            default: up_data = emit_sync ? {emit_nak ? 16'd0 : ack_target, sequence_reported} : ring_read_data;
         endcase
     end
 
@@ -621,15 +640,27 @@ module fre_host_port #(
         if (!rst_n) begin
             emit_active <= 1'b0;
             emit_sync <= 1'b0;
+            emit_nak <= 1'b0;
             emit_register <= 1'b0;
             emit_index <= 3'd0;
             sync_pending <= 1'b0;
+            nak_pending <= 1'b0;
+            nak_sent <= 1'b0;
+            nak_sequence <= 16'd0;
             send_pointer <= 16'd0;
         end else begin
             if (!link_live)
                 sync_pending <= 1'b0;
             else if (sync_request)
                 sync_pending <= 1'b1;
+
+            // a SYNC reply makes a waiting NAK pointless
+            if (!link_live || sync_request)
+                nak_pending <= 1'b0;
+            else if (nak_request && nak_allowed)
+                nak_pending <= 1'b1;
+            if (sync_request)
+                nak_sent <= 1'b0;
 
             if (emit_active) begin
                 if (!link_live) begin
@@ -638,7 +669,8 @@ module fre_host_port #(
                     emit_index <= emit_index + 3'd1;
                     if (emit_end) begin
                         emit_active <= 1'b0;
-                        send_pointer <= emit_sync ? ack_target : send_pointer + 16'd1;
+                        if (!emit_nak)
+                            send_pointer <= emit_sync ? ack_target : send_pointer + 16'd1;
                     end
                 end
             end else if (send_offset > send_span) begin
@@ -648,11 +680,20 @@ module fre_host_port #(
                 if (sync_pending) begin
                     emit_active <= 1'b1;
                     emit_sync <= 1'b1;
+                    emit_nak <= 1'b0;
                     if (!sync_request)
                         sync_pending <= 1'b0;
+                end else if (nak_pending && !sync_request) begin
+                    emit_active <= 1'b1;
+                    emit_sync <= 1'b1;
+                    emit_nak <= 1'b1;
+                    nak_pending <= 1'b0;
+                    nak_sent <= 1'b1;
+                    nak_sequence <= sequence_reported;
                 end else if (send_pointer != next_sequence) begin
                     emit_active <= 1'b1;
                     emit_sync <= 1'b0;
+                    emit_nak <= 1'b0;
                     emit_register <= entry_register[send_pointer[5:0]];
                 end
             end

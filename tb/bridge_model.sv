@@ -52,6 +52,28 @@ module bridge_model #(
   integer seed;
 
   reg full_hold;
+
+  // downstream packets as the host writes them, header length plus three words each
+  integer push_left;
+  integer push_index;
+  reg [7:0] push_type;
+
+  // one lost downstream word: the next word that matches, after skipping drop_skip matches
+  reg drop_armed;
+  integer drop_type;
+  integer drop_word;
+  integer drop_skip;
+  longint dropped_words;
+
+  // partial packet over a cable pull: the engine reads nothing once the chosen packet starts, the
+  // host writes its first hold_words words, and the next pull keeps the receive buffer
+  reg hold_armed;
+  integer hold_words;
+  integer held_words;
+  reg hold_reads;
+  reg hold_full;
+  reg keep_receive;
+
   reg drive;
   reg [31:0] bus_data;
   reg [3:0] bus_be;
@@ -82,6 +104,26 @@ module bridge_model #(
     seed = 1;
     drive = 1'b0;
     full_hold = 1'b0;
+    push_left = 0;
+    push_index = 0;
+    push_type = 8'h0;
+    drop_armed = 1'b0;
+    drop_type = -1;
+    drop_word = -1;
+    drop_skip = 0;
+    dropped_words = 0;
+    hold_armed = 1'b0;
+    hold_words = 0;
+    held_words = 0;
+    hold_reads = 1'b0;
+    hold_full = 1'b0;
+    keep_receive = 1'b0;
+    if ($value$plusargs("bridge_drop_word=%d", drop_skip)) begin
+      if (drop_skip < 1)
+        violation("+bridge_drop_word counts from 1");
+      drop_skip = drop_skip - 1;
+      drop_armed = 1'b1;
+    end
     bus_data = 32'h0;
     bus_be = 4'h0;
   end
@@ -132,17 +174,58 @@ module bridge_model #(
     up_count = 0;
     drive = 1'b0;
     rxf_n = 1'b1;
+    push_left = 0;
   endtask
 
+  // the host starts afresh after a pull, so the framing of its writes restarts as well
   task automatic stop_clock;
     running = 1'b0;
-    flush();
+    if (keep_receive) begin
+      $display("bridge: cable pulled at %0t ns holding %0d received words, the last %0d of them from a cut packet of type %h",
+               $realtime, down_count, held_words, push_type);
+      flushed_words = flushed_words + up_count;
+      up_count = 0;
+      drive = 1'b0;
+      push_left = 0;
+    end else
+      flush();
     rxf_n = 1'b1;
     txe_n = 1'b1;
   endtask
 
   task automatic start_clock;
+    hold_armed = 1'b0;
+    hold_reads = 1'b0;
+    hold_full = 1'b0;
+    keep_receive = 1'b0;
     running = 1'b1;
+  endtask
+
+  task automatic arm_drop(input integer packet_type, input integer word_index, input integer skip);
+    drop_type = packet_type;
+    drop_word = word_index;
+    drop_skip = skip;
+    drop_armed = 1'b1;
+  endtask
+
+  // returns once the chip holds the first words of a packet and takes no more from the host
+  task automatic hold_partial(input integer words);
+    integer waited;
+    hold_words = words;
+    held_words = 0;
+    hold_armed = 1'b1;
+    keep_receive = 1'b1;
+    waited = 0;
+    while (!hold_full && waited < 1000000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (!hold_full) begin
+      violation($sformatf("no packet longer than %0d words was written while a partial hold was armed", words));
+      hold_armed = 1'b0;
+      hold_reads = 1'b0;
+      keep_receive = 1'b0;
+    end
   endtask
 
   task automatic set_stalls(input integer percent, input integer length);
@@ -152,16 +235,47 @@ module bridge_model #(
 
   // host side, non-blocking
   function automatic integer down_space;
-    down_space = running && reset_n === 1'b1 ? DOWN_DEPTH - down_count : 0;
+    down_space = running && reset_n === 1'b1 && !hold_full ? DOWN_DEPTH - down_count : 0;
   endfunction
 
   task automatic host_push(input [31:0] word);
-    if (down_count >= DOWN_DEPTH)
+    reg lost;
+    if (push_left == 0) begin
+      push_type = word[7:0];
+      push_left = word[31:16] + 3;
+      push_index = 0;
+      if (hold_armed && push_left > hold_words) begin
+        hold_armed = 1'b0;
+        hold_reads = 1'b1;
+      end
+    end
+
+    lost = 1'b0;
+    if (drop_armed && (drop_type < 0 || drop_type == push_type) && (drop_word < 0 || drop_word == push_index)) begin
+      if (drop_skip > 0)
+        drop_skip = drop_skip - 1;
+      else begin
+        lost = 1'b1;
+        drop_armed = 1'b0;
+        dropped_words = dropped_words + 1;
+        $display("bridge: downstream word %0d of a packet of type %h lost at %0t ns", push_index, push_type, $realtime);
+      end
+    end
+
+    if (lost) begin
+    end else if (down_count >= DOWN_DEPTH)
       violation("host pushed into a full receive buffer");
     else begin
       down_data[(down_head + down_count) % DOWN_DEPTH] = word;
       down_count = down_count + 1;
     end
+
+    if (hold_reads && !hold_full) begin
+      held_words = held_words + 1;
+      hold_full = held_words >= hold_words;
+    end
+    push_index = push_index + 1;
+    push_left = push_left - 1;
   endtask
 
   function automatic integer up_available;
@@ -234,7 +348,7 @@ module bridge_model #(
 
     #(OUTPUT_DELAY);
     if (running) begin
-      rxf_n = !(reset_n === 1'b1 && down_count > 0 && read_stall == 0);
+      rxf_n = !(reset_n === 1'b1 && down_count > 0 && read_stall == 0 && !hold_reads);
       txe_n = !(reset_n === 1'b1 && !full_hold && write_stall == 0);
       drive = down_count > 0;
       bus_data = down_data[down_head];

@@ -350,7 +350,15 @@ module case_runner (
       else
         tb_top.start_action(word[1] == "engine" ? 6 : word[1] == "sdram" ? 7 : 8, option("cycles", 20));
     end else if (command == "cable") begin
+      if (has_option("hold")) begin
+        if (option("hold", 0) < 1)
+          case_error("hold= takes one word or more");
+        else
+          tb_top.bridge.hold_partial(option("hold", 0));
+      end
       tb_top.start_action(9, argument(1));
+    end else if (command == "drop_word") begin
+      tb_top.bridge.arm_drop(option("type", -1), option("word", -1), option("skip", 0));
     end else if (command == "drift") begin
       if (words < 2)
         case_error("drift needs a ppm value");

@@ -23,6 +23,7 @@ module host_driver (
   localparam [7:0] COMPLETION = 8'h81;
   localparam [7:0] REG_DATA = 8'h84;
   localparam [7:0] SYNC_REPLY = 8'h85;
+  localparam [7:0] NAK = 8'h86;
 
   integer errors;
   integer messages;
@@ -70,6 +71,7 @@ module host_driver (
   integer up_needed;
   longint duplicates;
   longint gaps;
+  longint naks;
 
   // link control
   reg sync_needed;
@@ -95,6 +97,8 @@ module host_driver (
   integer tx_length;
   reg [31:0] tx_header0;
   reg [31:0] tx_header1;
+  reg [31:0] tx_word;
+  reg [31:0] tx_check;
   longint packets_sent;
   longint words_sent;
   longint words_received;
@@ -120,6 +124,7 @@ module host_driver (
     up_needed = 0;
     duplicates = 0;
     gaps = 0;
+    naks = 0;
     sync_needed = 1'b0;
     sync_waiting = 1'b0;
     sync_sent_cycle = 0;
@@ -193,7 +198,7 @@ module host_driver (
           tx_kind = 1;
           tx_header0 = {16'd0, 8'd0, SYNC};
           tx_header1 = ack_word();
-          tx_length = 2;
+          tx_length = 3;
           tx_active = 1'b1;
           sync_waiting = 1'b1;
           sync_needed = 1'b0;
@@ -201,7 +206,7 @@ module host_driver (
         end else if (!sync_waiting && down_next < down_top && tb_top.bridge.DOWN_DEPTH - tb_top.bridge.down_space() < DOWN_WINDOW) begin
           tx_kind = 0;
           tx_seq = down_next;
-          tx_length = packet_length[tx_seq & 16'hffff] + 2;
+          tx_length = packet_length[tx_seq & 16'hffff] + 3;
           tx_header0 = {packet_length[tx_seq & 16'hffff][15:0], 8'd0, packet_type[tx_seq & 16'hffff]};
           tx_header1 = ack_word() | tx_seq[15:0];
           tx_active = 1'b1;
@@ -219,7 +224,7 @@ module host_driver (
           tx_kind = 2;
           tx_header0 = {16'd0, 8'd0, ACK};
           tx_header1 = ack_word();
-          tx_length = 2;
+          tx_length = 3;
           tx_active = 1'b1;
           ack_pending = 1'b0;
         end
@@ -227,13 +232,18 @@ module host_driver (
         if (tx_active && trace)
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
+      // the check word closes every packet: each word is added to the check rotated left by one
       if (tx_active && tb_top.bridge.down_space() > 0 && random_below(100) >= down_gap_percent) begin
         if (tx_position == 0)
-          tb_top.bridge.host_push(tx_header0);
+          tx_word = tx_header0;
         else if (tx_position == 1)
-          tb_top.bridge.host_push(tx_header1);
+          tx_word = tx_header1;
+        else if (tx_position == tx_length - 1)
+          tx_word = tx_check;
         else
-          tb_top.bridge.host_push(ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS]);
+          tx_word = ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS];
+        tx_check = tx_position == 0 ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
+        tb_top.bridge.host_push(tx_word);
         words_sent = words_sent + 1;
         tx_position = tx_position + 1;
         if (tx_position == tx_length)
@@ -257,7 +267,8 @@ module host_driver (
       if (word[15:8] != 8'h0 ||
           !((word[7:0] == COMPLETION && word[31:16] == 16'd4) ||
             (word[7:0] == REG_DATA && word[31:16] == 16'd2) ||
-            (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1))) begin
+            (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1) ||
+            (word[7:0] == NAK && word[31:16] == 16'd1))) begin
         error($sformatf("upstream word %h is not a packet header", word));
         sync_needed = 1'b1;
       end else begin
@@ -308,6 +319,13 @@ module host_driver (
       if (unwrap(up_expected, up_words[2][31:16]) > up_expected)
         error($sformatf("sync reply names upstream packet %h as unacknowledged, beyond the packets received", up_words[2][31:16]));
       sync_waiting = 1'b0;
+    end else if (up_words[0][7:0] == NAK) begin
+      // a NAK only asks for a SYNC, whose reply then gives the number to resend from
+      naks = naks + 1;
+      if (up_words[1][15:0] != 16'h0 || up_words[2][31:16] != 16'h0)
+        error("NAK with a nonzero sequence or reserved field");
+      if (!sync_waiting)
+        sync_needed = 1'b1;
     end else begin
       take_acknowledgement(up_words[1][31:16]);
       sequence_number = unwrap(up_expected, up_words[1][15:0]);
