@@ -62,14 +62,15 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
 ``sdr_rst_n``         ``sdr_clk``   system reset                                    with the system reset
 ``brg_rst_n``         ``brg_clk``   system reset, or the clock monitor finding      after the monitor has seen the bridge clock
                                     ``brg_clk`` stopped                             toggle steadily for 256 engine cycles
+``bridge_reset_n``    bridge chip   system reset only                               with the system reset, retimed on ``clk_osc``
 ====================  ============  ==============================================  ==================================================
 
 Each release passes through the two flops of ``fre_reset_sync`` in the domain it releases. The
 oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
-on ``clk_osc``. The hold count is the parameter ``RESET_HOLD_CYCLES`` of ``fre_top``, which a
-testbench can shorten.
+on ``clk_osc``, and nothing else drives it low. The hold count is the parameter
+``RESET_HOLD_CYCLES`` of ``fre_top``, which a testbench can shorten.
 
 At the top level the resets act as follows:
 
@@ -81,7 +82,10 @@ At the top level the resets act as follows:
   has been seen steady again.
 - The SDRAM reset is only asserted together with the system reset.
 - The bridge reset is asserted alone when the bridge clock stops. The engine and SDRAM
-  domains keep running. The behaviour of the core under each reset is given in the
+  domains keep running. The bridge chip is not reset, neither then nor when the clock returns,
+  because its clock need not run while it is in reset and the monitor would see a second pull.
+  Words that the chip kept over the pull are discarded by the bridge PHY, which hunts for the
+  host's SYNC after every reset. The behaviour of the core under each reset is given in the
   specification.
 
 Bridge clock monitor

@@ -183,3 +183,23 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        cycle.
      - none yet: the case that found it now stops its generators while it rewrites keys; a
        four-state case that rewrites keys under running generators is still to be written
+   * - D4
+     - One word of a page-list packet is lost in the bridge chip. The PHY frames by the header's
+       length, so the packet takes the next packet's header as its last word and is accepted with
+       its data shifted by a word. The next packet's sequence word is then read as a header of up
+       to 65,535 words, which swallows every later packet and the host's SYNCs, and the link hangs.
+     - serious
+     - Every downstream packet ends with a check word. A frame with a bad header or check word is
+       dropped, the PHY discards words until a whole SYNC, and the engine sends a NAK so that the
+       host resynchronizes at once.
+     - none yet: a lost-word case with ``drop_word`` is to be written from the specification's
+       Bridge Port section
+   * - D5
+     - The chip keeps the first words of a packet over a cable pull. After the return the PHY
+       frames them with the host's SYNC as one packet, which is accepted when its number is the
+       next expected one, with the SYNC's words as its data.
+     - serious
+     - The PHY hunts for a whole SYNC after every reset of the link, and the check word rejects a
+       partial frame on its own.
+     - none yet: a case with ``cable hold=`` is to be written from the specification's Bridge
+       Port section

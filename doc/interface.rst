@@ -100,7 +100,7 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - out
      - 1
      - async
-     - chip reset, driven high once the oscillator PLLs lock
+     - chip reset, low only during the system reset (Clock and Reset Plan)
 
 Engine Core
 ===========
@@ -290,9 +290,16 @@ address is the entry's start address plus a random offset below the entry's leng
 Bridge Packets
 ==============
 
-Packets are sequences of 32-bit words on the bridge FIFO. Word 0 holds the type in bits 7:0 and the
-payload length in words in bits 31:16. Word 1 holds the packet's sequence number in bits 15:0 and
-the acknowledged sequence number of the other direction in bits 31:16. The payload follows.
+Packets are sequences of 32-bit words on the bridge FIFO. Word 0 holds the type in bits 7:0, zero in
+bits 15:8 and the payload length in words in bits 31:16. Word 1 holds the packet's sequence number
+in bits 15:0 and the acknowledged sequence number of the other direction in bits 31:16. The
+payload follows. Every downstream packet then ends with a check word, which the length does not
+count. Upstream packets have no check word.
+
+The check word is a rotating sum of the words before it (header, word 1 and payload). With
+c = 0 at the header, each word w in turn gives c = (c rotated left by one bit) + w, modulo 2^32,
+and the check word is the final c. A SYNC with acknowledgement word a therefore ends with
+0x0000000A + a, for example 0xFFFF000A after the host's first SYNC (a = 0xFFFF0000).
 
 .. list-table:: Downstream packets (host to engine)
    :header-rows: 1
@@ -335,6 +342,10 @@ the acknowledged sequence number of the other direction in bits 31:16. The paylo
      - SYNC_REPLY
      - P0: next expected downstream sequence in bits 15:0, oldest unacknowledged upstream
        sequence in bits 31:16. Its own sequence field is zero and it is never resent.
+   * - 0x86
+     - NAK
+     - P0: next expected downstream sequence in bits 15:0, zero in bits 31:16. Its own sequence
+       field is zero and it is never resent.
 
 .. list-table:: Sequence rules
    :header-rows: 1
@@ -343,17 +354,40 @@ the acknowledged sequence number of the other direction in bits 31:16. The paylo
      - Detail
    * - downstream numbering
      - 0, 1, 2 and on, modulo 65,536, one number a packet; SYNC and ACK take no number
+   * - framing
+     - the word after a packet's check word is the next header; a header is valid when bits 15:8
+       are zero and the type has its listed length (MEM_WRITE 9 or 33, DOORBELL 1, REG_WRITE 2,
+       REG_READ 1, SYNC and ACK 0)
+   * - dropped frame
+     - a frame with an invalid header or a check word that does not match is dropped whole; the
+       engine then discards every word until it has read a whole SYNC (header, acknowledgement
+       word, matching check word) and takes that SYNC
+   * - after a reset
+     - after every reset of the bridge or engine domain (a cable return among them) the engine
+       discards words as after a dropped frame, until a whole SYNC
    * - acceptance
-     - a packet is accepted only if it arrived whole and its number is the next expected one;
-       any other packet is dropped without a reply
+     - a packet is accepted only if its frame was taken whole with a matching check word and its
+       number is the next expected one; any other packet is dropped
+   * - NAK
+     - sent for a dropped frame, and for a dropped packet whose number is 1 to 32,767 ahead of the
+       next expected one; after a NAK no other is sent until the next expected number changes or a
+       SYNC has been answered, and a SYNC that arrives while a NAK waits cancels it
    * - upstream numbering
-     - every packet except SYNC_REPLY, from 0
+     - every packet except SYNC_REPLY and NAK, from 0
    * - acknowledgement
      - word 1 bits 31:16 of any downstream packet acknowledges every upstream packet up to that
        number; the host starts with 0xFFFF, meaning none
    * - resynchronization
      - after SYNC the engine sends SYNC_REPLY and then every unacknowledged upstream packet in order;
        the host resends downstream from the reported number
+   * - host duties
+     - the host sends SYNC first after power-up, after every return of the link and after an engine
+       reset; on a NAK unless a SYNC is unanswered; when a numbered packet stays unacknowledged
+       for its acknowledgement time-out; and again when a SYNC stays unanswered for its reply
+       time-out. It starts no numbered packet while a SYNC is unanswered.
+   * - upstream order
+     - a waiting SYNC_REPLY is sent before a waiting NAK, and a NAK before any COMPLETION or
+       REG_DATA that has not started
    * - after an engine reset
      - both numbers restart at 0 and the resend buffer is empty
 

@@ -697,26 +697,25 @@ Bridge Port
 
 The bridge PHY runs the synchronous FIFO protocol of the bridge chip in the bridge clock domain,
 with every pin registered in its I/O cell. Downstream it reads words while the chip reports data,
-frames packets and passes only whole packets into the crossing FIFO. Upstream it sends whole
-packets and sends again any word that the chip did not take.
+frames and checks packets, and passes only whole, checked packets into the crossing FIFO.
+Upstream it sends whole packets and sends again any word that the chip did not take.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
-doorbells, masters the register bus and sends completions and register data. The packet formats
-and the register map are in the Interface Specification.
+doorbells, masters the register bus and sends completions and register data. The packet formats,
+the check word and the sequence rules are in the Interface Specification.
 
 Downstream packets are numbered. The engine accepts a packet only when its number is the next
 expected one, and drops every other packet. A packet is accepted when the engine domain has taken
-all of it, and for a landing write when the DMA has accepted every burst. The host port assembles each 32-byte burst of a
-landing write before it presents the burst's command, so the DMA collects the four beats in four
-cycles. A burst that a lost link cuts short is not written. Until the DMA has taken the last beat of
-a landing write, the acknowledged number and the number in the synchronization reply stay below
-that packet. Upstream packets are
-numbered and kept in the resend buffer until acknowledged. After a bridge reset the host sends a
-synchronization packet. The engine answers with the next expected downstream number and the oldest
-unacknowledged upstream number, then sends every unacknowledged upstream packet again. The host
-resends every downstream packet from the reported number and discards upstream duplicates. A
-packet that was lost in the crossing FIFO is therefore sent again before anything that follows it
-is used.
+all of it, and for a landing write when the DMA has accepted every burst. The host port assembles
+each 32-byte burst of a landing write before it presents the burst's command, so the DMA collects
+the four beats in four cycles. A burst that a lost link cuts short is not written. Until the DMA
+has taken the last beat of a landing write, the acknowledged number and the number in the
+synchronization reply stay below that packet. Upstream packets are numbered and kept in the resend
+buffer until acknowledged. After a bridge reset the host sends a synchronization packet. The engine
+answers with the next expected downstream number and the oldest unacknowledged upstream number,
+then sends every unacknowledged upstream packet again. The host resends every downstream packet
+from the reported number and discards upstream duplicates. A packet that was lost in the crossing
+FIFO is therefore sent again before anything that follows it is used.
 
 A doorbell is passed to the scheduler only after every earlier landing write has been acknowledged
 by the DMA and every earlier register write has completed, so the request fetch and the page-list
@@ -727,6 +726,77 @@ slot is released when the host acknowledges the completion. Every request in fli
 slot, its tracker entry always retires, and lookups keep being served while the cable is out.
 Register read data use a separate pool of eight resend entries, and a register read is not
 accepted while that pool is full.
+
+Framing and check
+-----------------
+
+The PHY takes the word after each packet's check word as the next header. A header starts a frame
+when it is valid (Interface Specification, Sequence rules). The frame's words are written into a
+staging buffer as they arrive, and the frame is committed to the crossing FIFO when its check word
+matches, without the check word. A frame whose check word does not match, and a word that is not a
+valid header, are dropped: the frame's words are removed from the staging buffer and the PHY
+starts to hunt. A frame that lost, gained or changed a word is accepted only if its check word
+matches by chance, about once in 2^32 such frames.
+
+While hunting, the PHY discards every word until the last three words read form a whole SYNC (the
+SYNC header, any acknowledgement word, and 0x0000000A plus that word). It then passes the SYNC on
+and frames normally again. The PHY hunts from every reset of the link, so after a cable return, a
+reset of the bridge domain and an engine reset it takes nothing before the host's first SYNC. A
+SYNC that starts before the word that made the PHY hunt is not found, and the host's next SYNC is.
+
+When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
+passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
+drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
+whole. After a NAK the host port sends no other until its next expected number has changed or it
+has answered a SYNC. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
+goes before any completion or register data not yet started.
+
+Link recovery
+-------------
+
+The link recovers from a lost, damaged or partial downstream packet without an engine reset,
+provided that the host keeps to its duties in the Interface Specification: it sends SYNC on a NAK,
+when a numbered packet stays unacknowledged for its acknowledgement time-out, and again when a
+SYNC stays unanswered for its reply time-out. The testbench host uses 6,000 and 4,000 engine
+cycles. The engine accepts every packet exactly once and in number order in every case below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - Recovery
+   * - one word of a packet, with more packets behind it
+     - The frame takes the next packet's first word as its check word and is dropped, with every
+       frame after it until a SYNC. The NAK leaves once the host port has taken the packets that
+       were ahead of the marker (at most the 128-word staging buffer and the 512-word crossing
+       FIFO). The host sends SYNC, the PHY finds it behind the discarded words, and the host
+       resends from the number in SYNC_REPLY, which is that of the damaged packet.
+   * - one word of the last packet before the host falls silent
+     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose first word
+       completes and fails the frame, and the PHY then finds the SYNC from its own words. The NAK
+       for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
+       unanswered, and is ignored, or is cancelled by the SYNC.
+   * - a header
+     - The next word is not a valid header; as for a lost word.
+   * - a whole packet
+     - The next packet is ahead of the expected number and gets a NAK, then as above.
+   * - part of a packet, or whole packets, left in the chip over a cable pull
+     - Discarded while the PHY hunts after the bridge reset. Whole packets among them are not
+       taken either; the host resends them after SYNC_REPLY.
+   * - a NAK or a SYNC_REPLY
+     - The host's time-outs send another SYNC.
+
+Bridge chip reset
+-----------------
+
+The chip's RESET_N is low only during the system reset (power-up, reset button, loss of lock of
+either PLL), retimed on the oscillator clock, and is high otherwise. The engine never resets the
+chip at a cable return, at a reset of the bridge domain or at an engine reset. The chip drives the
+bridge clock, which need not run while the chip is in reset, so a chip reset would look like a
+second cable pull to the clock monitor and would restart the host's connection in the middle of its
+resynchronization. The hunt already discards whatever the chip kept over the pull. A self-powered
+chip can therefore hold any part of the host's last writes when the cable returns, and the engine
+takes none of it.
 
 Register Bus
 ============
@@ -775,9 +845,11 @@ its sides is in reset, and no port accepts a transfer while the logic behind it 
        being served, and misses wait.
    * - bridge
      - Asserted by the clock monitor when the bridge clock stops (cable pulled) and released when
-       it runs again. Partial packets are discarded on both sides. The engine keeps its sequence
-       numbers, resend buffer and completion slots, keeps serving lookups, and keeps fetching while
-       completion slots are free. The host resynchronizes as described in the Bridge Port section.
+       it runs again. Partial packets are discarded on both sides, and the bridge PHY hunts for the
+       host's SYNC, so words that the chip kept over the pull are discarded too. The bridge chip is
+       not reset. The engine keeps its sequence numbers, resend buffer and completion slots, keeps
+       serving lookups, and keeps fetching while completion slots are free. The host
+       resynchronizes as described in the Bridge Port section.
 
 Rates and Budgets
 =================
@@ -839,9 +911,9 @@ more. The rate runs report the traffic by stream and whether the rate was held.
 Bridge bandwidth
 ----------------
 
-Downstream the bridge carries the slot and page list of each registration (160 bytes plus two
-packet headers and a doorbell, about 190 bytes) and the slot of each invalidate (about 60 bytes),
-about 125 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
+Downstream the bridge carries the slot and page list of each registration (160 bytes plus the
+headers and check words of two packets and a doorbell, 208 bytes) and the slot and doorbell of each
+invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
 request, 24 MB/s. The bridge gives 400 MB/s raw each way, shared in time between the directions.
 
 Visibility bound
@@ -995,6 +1067,11 @@ The plan was changed in these places. The requirements are unchanged.
    * - Downstream packets numbered and resent after resynchronization
      - Otherwise a complete packet lost in the crossing FIFO at a cable pull is never noticed, and a
        later request uses an old page list.
+   * - Downstream packets end with a check word; the PHY hunts for a SYNC after a dropped frame
+       and after every reset, and the engine sends NAK
+     - Otherwise one lost word shifts a landing write by a word and is accepted, the header of
+       the next packet is then read as a frame of up to 65,536 words and the link hangs, and words
+       that the chip kept over a cable pull are taken for a packet.
    * - Completion slot reserved before each fetch
      - Otherwise with the cable out requests in flight cannot retire, their entries stay live and
        their lookups fill the parked-lookup queues.
