@@ -364,14 +364,14 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
        word, matching check word) and takes that SYNC
    * - after a reset
      - after every reset of the bridge or engine domain (a cable return among them) the engine
-       discards words as after a dropped frame, until a whole SYNC
+       discards every word until a whole SYNC, and sends no NAK for them
    * - acceptance
      - a packet is accepted only if its frame was taken whole with a matching check word and its
        number is the next expected one; any other packet is dropped
    * - NAK
      - sent for a dropped frame, and for a dropped packet whose number is 1 to 32,767 ahead of the
-       next expected one; after a NAK no other is sent until the next expected number changes or a
-       SYNC has been answered, and a SYNC that arrives while a NAK waits cancels it
+       next expected one; after a NAK no other is sent until the reported next expected number
+       changes or a SYNC arrives, and a SYNC that arrives while a NAK waits cancels it
    * - upstream numbering
      - every packet except SYNC_REPLY and NAK, from 0
    * - acknowledgement

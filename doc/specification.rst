@@ -747,8 +747,8 @@ SYNC that starts before the word that made the PHY hunt is not found, and the ho
 When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
 passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
 drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
-whole. After a NAK the host port sends no other until its next expected number has changed or it
-has answered a SYNC. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
+whole. After a NAK the host port sends no other until the expected number that it reports has
+changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
 goes before any completion or register data not yet started.
 
 Link recovery
