@@ -203,3 +203,12 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        partial frame on its own.
      - none yet: a case with ``cable hold=`` is to be written from the specification's Bridge
        Port section
+   * - D6
+     - A reset of the SDRAM domain lands between a write command and its second beat. The
+       reset released the data pins at once, while the unreset command and mask registers still
+       presented an unmasked beat, so the SDRAM took a beat from a floating bus. The DMA reissues
+       the write, but the four-state run reports unknown write data.
+     - minor
+     - The SDRAM data pins are released at the first clock edge of the reset, through the output
+       enable that the reset clears, the same edge that masks the next beat.
+     - ``domain_resets`` in Icarus

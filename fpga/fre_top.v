@@ -178,7 +178,7 @@ module fre_top #(
         .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
     );
 
-    fre_pad_bidir #(.WIDTH(32)) sdram_data_pads (
+    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0)) sdram_data_pads (
         .clk(sdr_clk),
         .rst_n(sdr_rst_n),
         .d(sdram_dq_out),
