@@ -74,15 +74,15 @@ Figures name their run record; the commit of each run is given there.
    budget's 0.6 % of lookups has not been run at the target rate.
 5. **Release checks not built yet:** line coverage, the smoke test on the synthesized netlist,
    routed clock-crossing delays, hold analysis, three further seeds and the bitstream. The
-   four-state check of control outputs after reset is in the testbench and passes in the smoke
+   four-state check of control outputs after reset is in the testbench and passes in every short
    case in Icarus. The full frames have been run in Verilator only.
-6. **Two short frames stall in Icarus.** In the four-state simulator `r8_visibility` and
-   `random_mixed` stop fetching after about 13,000 cycles: the host port discards the downstream
-   packets that follow, as out of sequence, and the host driver resends only after a
-   resynchronization, so the stream never recovers. Both pass in Verilator, and the other 36 short
-   cases pass in Icarus. Whether a word is lost in the bridge model under Icarus's event order or in
-   the design has not been traced; a host driver that resynchronizes when acknowledgements stop
-   would also hide it, so it has not been added.
+6. **Link recovery has its knobs but no cases yet.** A lost downstream word and a packet cut by a
+   cable pull are recovered as the specification's Bridge Port section describes (check word, hunt
+   for SYNC, NAK). The bridge model can lose one word (`drop_word`, `+bridge_drop_word`) and keep a
+   cut packet over a pull (`cable hold=`), but no committed case uses them yet (review rows D4 and
+   D5). Upstream packets carry no check word, so a word lost on the way to the host is caught only
+   by the host's own framing, and the model always empties its transmit buffer at a pull. The link
+   protocol has no Murphi model.
 7. **Error counters count cycles, not errors.** A correction is counted in each cycle in which a
    read finds it, so several lookups on one line before the drop count more than once, and two
    errors in one cycle count once. The specification states this; exact per-error counts are not
