@@ -184,7 +184,7 @@ module fre_top #(
         .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
     );
 
-    fre_pad_bidir #(.WIDTH(32)) sdram_data_pads (
+    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0)) sdram_data_pads (
         .clk(sdr_clk),
         .rst_n(sdr_rst_n),
         .d(sdram_dq_out),
@@ -215,7 +215,8 @@ module fre_top #(
         .pad({bridge_rd_n, bridge_wr_n, bridge_oe_n, bridge_wakeup_n})
     );
 
-    // the bridge chip leaves reset with the system, on the oscillator clock
+    // the bridge chip is reset with the system only, never at a cable return: its clock may stop
+    // while it is in reset, and the bridge PHY discards whatever the chip kept over a pull
     fre_pad_output bridge_reset_pad (.clk(clk_osc), .d(osc_rst_n), .pad(bridge_reset_n));
 
     // board
