@@ -51,6 +51,8 @@ module bridge_model #(
   integer write_open;
   integer seed;
 
+  event host_turn;
+
   reg full_hold;
   reg drive;
   reg [31:0] bus_data;
@@ -231,6 +233,9 @@ module bridge_model #(
       full_hold = 1'b1;
     else if (up_count <= UP_DEPTH - TXE_RESUME)
       full_hold = 1'b0;
+
+    // the host side moves words only after this edge's own work, so their order never depends on the simulator
+    -> host_turn;
 
     #(OUTPUT_DELAY);
     if (running) begin

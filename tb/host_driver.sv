@@ -48,6 +48,12 @@ module host_driver (
     random_below = limit <= 1 ? 0 : $unsigned($random(random_seed)) % limit;
   endfunction
 
+  // the link draws its gaps from its own stream, so that link timing never changes the traffic
+  integer link_seed;
+  function automatic integer link_below(input integer limit);
+    link_below = limit <= 1 ? 0 : $unsigned($random(link_seed)) % limit;
+  endfunction
+
   // downstream packets, kept until acknowledged
   reg [31:0] ring [0:RING_WORDS-1];
   integer packet_start [0:65535];
@@ -98,6 +104,7 @@ module host_driver (
   longint packets_sent;
   longint words_sent;
   longint words_received;
+  longint words_discarded;
 
   integer i;
   reg trace;
@@ -107,6 +114,7 @@ module host_driver (
     errors = 0;
     messages = 0;
     random_seed = 1;
+    link_seed = 7;
     ring_top = 0;
     down_top = 0;
     down_acked = 0;
@@ -133,6 +141,7 @@ module host_driver (
     packets_sent = 0;
     words_sent = 0;
     words_received = 0;
+    words_discarded = 0;
     for (i = 0; i < 256; i = i + 1) begin
       read_done[i] = 1'b0;
       read_tag_of[i] = 16'h0;
@@ -155,6 +164,10 @@ module host_driver (
 
   task automatic send_packet(input [7:0] kind, input integer length);
     integer k;
+    reg [31:0] words [0:33];
+    // another process may fill the scratch while this one waits for room
+    for (k = 0; k < length; k = k + 1)
+      words[k] = payload[k];
     while (engine_down)
       @(posedge engine_clock);
     while (down_top - down_acked >= 30000 || ring_top - packet_start[down_acked & 16'hffff] + length + 2 >= RING_WORDS && down_top != down_acked)
@@ -164,7 +177,7 @@ module host_driver (
     packet_type[down_top & 16'hffff] = kind;
     packet_logged[down_top & 16'hffff] = 1'b0;
     for (k = 0; k < length; k = k + 1)
-      ring[(ring_top + k) % RING_WORDS] = payload[k];
+      ring[(ring_top + k) % RING_WORDS] = words[k];
     ring_top = ring_top + length;
     down_top = down_top + 1;
   endtask
@@ -182,8 +195,15 @@ module host_driver (
     acks_enabled = enable;
   endtask
 
+  // the bridge side runs once per chip edge, after the chip has moved its own words, receiving
+  // before sending
+  always @(tb_top.bridge.host_turn) begin
+    receive_step();
+    transmit_step();
+  end
+
   // transmitter: one word a bridge cycle at most, nothing while the link is lost
-  always @(posedge bridge_clock) begin
+  task automatic transmit_step;
     if (!tb_top.bridge.running || engine_down || link_down || tb_top.bridge.reset_n !== 1'b1) begin
       tx_active = 1'b0;
     end else begin
@@ -226,7 +246,7 @@ module host_driver (
         if (tx_active && trace)
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
-      if (tx_active && tb_top.bridge.down_space() > 0 && random_below(100) >= down_gap_percent) begin
+      if (tx_active && tb_top.bridge.down_space() > 0 && link_below(100) >= down_gap_percent) begin
         if (tx_position == 0)
           tb_top.bridge.host_push(tx_header0);
         else if (tx_position == 1)
@@ -239,17 +259,20 @@ module host_driver (
           tx_active = 1'b0;
       end
     end
-  end
+  endtask
 
   // receiver
   reg [31:0] word_in;
-  always @(posedge bridge_clock) begin
-    if (tb_top.bridge.up_available() > 0 && !engine_down && random_below(100) >= up_gap_percent) begin
+  task automatic receive_step;
+    if (tb_top.bridge.up_available() > 0 && !engine_down && link_down) begin
+      tb_top.bridge.host_pop(word_in);
+      words_discarded = words_discarded + 1;
+    end else if (tb_top.bridge.up_available() > 0 && !engine_down && link_below(100) >= up_gap_percent) begin
       tb_top.bridge.host_pop(word_in);
       words_received = words_received + 1;
       receive_word(word_in);
     end
-  end
+  endtask
 
   task automatic receive_word(input [31:0] word);
     if (up_count == 0) begin
@@ -257,8 +280,13 @@ module host_driver (
           !((word[7:0] == COMPLETION && word[31:16] == 16'd4) ||
             (word[7:0] == REG_DATA && word[31:16] == 16'd2) ||
             (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1))) begin
-        error($sformatf("upstream word %h is not a packet header", word));
-        sync_needed = 1'b1;
+        // the tail of a packet cut by a link loss is expected until the resynchronization
+        if (sync_needed || sync_waiting)
+          words_discarded = words_discarded + 1;
+        else
+          error($sformatf("upstream word %h is not a packet header", word));
+        if (!sync_waiting)
+          sync_needed = 1'b1;
       end else begin
         up_words[0] = word;
         up_count = 1;

@@ -127,10 +127,12 @@
     end
   end
 
+  // key updates go out between the edges, so their packets never race the requests that the traffic
+  // and the case runner post on the rising edge
   initial begin : key_writer
     reg [127:0] entry;
     forever begin
-      @(posedge engine_clock);
+      @(negedge engine_clock);
       if (key_queue_count > 0 && !engine_down && !recovering) begin
         entry = key_queue[key_queue_head];
         key_queue_head = (key_queue_head + 1) % 256;

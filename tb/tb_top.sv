@@ -55,9 +55,10 @@ module tb_top;
     forever #20 clk_osc = ~clk_osc;
   end
 
+  // released between the edges of every clock, so that no flop sees it change in its own edge
   initial begin
     reset_button_n = 1'b0;
-    #1000 reset_button_n = 1'b1;
+    #1010.5 reset_button_n = 1'b1;
   end
 
 `ifndef TB_TOP_PARAMETERS
@@ -421,14 +422,14 @@ module tb_top;
       if (`TB_CORE.sdram_idle !== 1'b1)
         error("sdram_idle never rose during an engine reset");
       @(posedge engine_clock);
-      #1;
+      #1.5;
       release `TB_CORE.rst_n;
       disturb(start, cycle + 2000);
       host.engine_reset_end();
     end else if (domain == "sdram") begin
       force `TB_CORE.sdr_rst_n = 1'b0;
       repeat (cycles) @(posedge sdram_clock);
-      #1;
+      #1.5;
       release `TB_CORE.sdr_rst_n;
       disturb(start, cycle + 200);
     end else if (domain == "bridge") begin
@@ -436,7 +437,7 @@ module tb_top;
       bridge.flush();
       force `TB_CORE.brg_rst_n = 1'b0;
       repeat (cycles) @(posedge bridge_clk);
-      #1;
+      #1.5;
       release `TB_CORE.brg_rst_n;
       @(posedge bridge_clk);
       host.link_restored();
@@ -455,28 +456,30 @@ module tb_top;
     host.link_restored();
   endtask
 
-  // stalls hold the ready of a DMA requester low, as seen by both sides
+  // stalls hold the ready of a DMA requester low, as seen by both sides; they are forced and released
+  // on the falling edge, so that the design sees the whole stall from the next rising edge on
   task automatic stall(input string point, input integer cycles);
     longint start;
     start = cycle;
+    $fdisplay(events, "Y %0d %s start", cycle, point);
     if (point == "refill") begin
       force `TB_DMA.refill_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.refill_cmd_ready;
     end else if (point == "fetch") begin
       force `TB_DMA.fetch_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.fetch_cmd_ready;
     end else if (point == "landing") begin
       force `TB_DMA.landing_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.landing_cmd_ready;
     end else if (point == "lane_read") begin
       force `TB_DMA.lane0_read_cmd_ready = 1'b0;
       force `TB_DMA.lane1_read_cmd_ready = 1'b0;
       force `TB_DMA.lane2_read_cmd_ready = 1'b0;
       force `TB_DMA.lane3_read_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.lane0_read_cmd_ready;
       release `TB_DMA.lane1_read_cmd_ready;
       release `TB_DMA.lane2_read_cmd_ready;
@@ -486,7 +489,7 @@ module tb_top;
       force `TB_DMA.lane1_write_cmd_ready = 1'b0;
       force `TB_DMA.lane2_write_cmd_ready = 1'b0;
       force `TB_DMA.lane3_write_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.lane0_write_cmd_ready;
       release `TB_DMA.lane1_write_cmd_ready;
       release `TB_DMA.lane2_write_cmd_ready;
@@ -503,7 +506,7 @@ module tb_top;
       force `TB_DMA.lane3_write_cmd_ready = 1'b0;
       force `TB_DMA.refill_cmd_ready = 1'b0;
       force `TB_DMA.landing_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.fetch_cmd_ready;
       release `TB_DMA.lane0_read_cmd_ready;
       release `TB_DMA.lane1_read_cmd_ready;
@@ -517,22 +520,23 @@ module tb_top;
       release `TB_DMA.landing_cmd_ready;
     end else if (point == "lookup_descriptor0") begin
       force `TB_PORT0.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT0.desc_read_grant;
     end else if (point == "lookup_descriptor1") begin
       force `TB_PORT1.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT1.desc_read_grant;
     end else if (point == "lookup_descriptor2") begin
       force `TB_PORT2.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT2.desc_read_grant;
     end else if (point == "lookup_descriptor3") begin
       force `TB_PORT3.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT3.desc_read_grant;
     end else
       error($sformatf("unknown stall point %s", point));
+    $fdisplay(events, "Y %0d %s end", cycle, point);
     disturb(start, cycle);
   endtask
 
@@ -559,8 +563,9 @@ module tb_top;
   endtask
 
   task automatic perform(input integer action, input integer cycles);
-    // an engine reset lands between two edges, so that no monitor sees a transfer in the cycle it lands
-    if (action == 6)
+    // an engine reset or a stall lands between two edges, so that no monitor sees a transfer in the cycle
+    // it lands and the design sees it from a whole edge
+    if (action <= 6 || action >= 10)
       @(negedge engine_clock);
     action_started[action] = 1'b1;
     case (action)

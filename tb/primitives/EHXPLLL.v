@@ -86,6 +86,7 @@ module EHXPLLL #(
   assign CLKINTFB = CLKOP;
 
   realtime input_edge;
+  realtime start_time;
   realtime input_period;
   realtime vco_period;
   integer input_edges;
@@ -103,6 +104,7 @@ module EHXPLLL #(
     lock_count = 0;
     running = 1'b0;
     input_edge = 0;
+    start_time = 0;
     input_period = 0;
     vco_period = 0;
   end
@@ -125,8 +127,10 @@ module EHXPLLL #(
       input_edge = $realtime;
       if (input_edges < 3)
         input_edges = input_edges + 1;
+      // the start edge is set before running rises, because the outputs read it as they wake on running
       if (input_edges >= 3 && !running) begin
         vco_period = input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
+        start_time = input_edge;
         running = 1'b1;
       end
       if (running && lock_count < LOCK_CYCLES)
@@ -137,9 +141,6 @@ module EHXPLLL #(
   end
 
   // each output runs from the reference edge at which the PLL started, so the edges never drift
-  realtime start_time;
-  always @(posedge running)
-    start_time = input_edge;
 
   task automatic run_output(input integer output_index, input integer div, input integer cphase, input integer fphase);
     real period;

@@ -32,6 +32,7 @@ FIELDS = {
     'K': [('name',), ('hex', 32)],
     'X': [('word', 'engine', 'sdram', 'bridge'), ('word', 'assert', 'release')],
     'I': [('word', 'desc', 'xlat'), ('hex', 72)],
+    'Y': [('name',), ('word', 'start', 'end')],
     'E': [('word', 'end')],
 }
 
@@ -108,6 +109,8 @@ class Checker:
         self.engine_in_reset = False
         self.reset_windows = []
         self.open_resets = {}
+        self.open_stalls = {}
+        self.stall_windows = []
         self.last_release = -1
 
         self.status_counts = collections.Counter()
@@ -189,7 +192,7 @@ class Checker:
         handlers = {'P': self.on_post, 'L': self.on_list, 'D': self.on_doorbell, 'F': self.on_fetch,
                     'M': self.on_decision, 'C': self.on_completion, 'X': self.on_reset, 'I': self.on_inject,
                     'S': self.on_traffic, 'T': self.on_table, 'U': self.on_entry, 'K': self.on_counter,
-                    'E': self.on_end}
+                    'Y': self.on_stall, 'E': self.on_end}
         for number, line in enumerate(stream, 1):
             fields = line.split()
             kind = fields[0] if fields else b''
@@ -618,6 +621,16 @@ class Checker:
         if values[0] in self.entries:
             raise LogError(number, 'repeated U line', line)
         self.entries[values[0]] = (values[1], line)
+
+    def on_stall(self, cycle, values, line, number):
+        point, edge = values
+        if edge == 'start':
+            self.open_stalls.setdefault(point, cycle)
+        else:
+            start = self.open_stalls.pop(point, None)
+            if start is None:
+                raise LogError(number, 'stall end without a start', line)
+            self.stall_windows.append((point, start, cycle))
 
     def on_counter(self, cycle, values, line, number):
         self.counters[values[0]] = values[1]
