@@ -420,6 +420,8 @@ module case_runner (
       if (frame != "full")
         k = option("live_full", 0);
       tb_top.host.tr_stale_percent = option("stale", 100);
+      tb_top.host.tr_exclusive = option("exclusive", 0);
+      tb_top.host.tr_key_span = option("key_span", 0);
       tb_top.host.live_head = 0;
       tb_top.host.live_tail = 0;
       tb_top.host.random_seed = option("seed", tb_top.host.random_seed);
@@ -509,6 +511,7 @@ module case_runner (
     real rate;
     real per_cycle;
     real metric;
+    longint lookups;
     longint start;
     reg [63:0] word0;
     reg [63:0] word1;
@@ -522,6 +525,9 @@ module case_runner (
 
     // lookups a cycle on each port, from its first accepted lookup to its last
     per_cycle = 0;
+    lookups = tb_top.lookups_total[0] + tb_top.lookups_total[1] + tb_top.lookups_total[2] + tb_top.lookups_total[3];
+    $display("tb: %0d of %0d lookups missed a cache (%0.2f per mille)", tb_top.lookups_missed, lookups,
+             lookups == 0 ? 0.0 : 1000.0 * tb_top.lookups_missed / lookups);
     for (port = 0; port < 4; port = port + 1) begin
       metric = tb_top.port_first[port] < 0 ? 0.0 :
                1.0 * (tb_top.lookups_total[port] - 1) / (tb_top.port_last[port] - tb_top.port_first[port] + 1e-9);
@@ -629,6 +635,8 @@ module case_runner (
         metric = tb_top.host.done_registrations;
       else if (require_metric[k] == "completions")
         metric = tb_top.host.completions;
+      else if (require_metric[k] == "misses_per_mille")
+        metric = lookups == 0 ? 0.0 : 1000.0 * tb_top.lookups_missed / lookups;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;

@@ -34,9 +34,17 @@ def read_list(path):
             seen.add((name, frame))
             if options.get('rate', 'no') not in ('yes', 'no'):
                 raise SystemExit('%s line %d: rate= takes yes or no' % (path, number))
+            # a known miss may name the reference-model checks it fails (check=a+b); any other failure
+            # of that entry then counts as a failure
+            checks = [item for item in options.get('check', '').split('+') if item]
+            if checks and options['expect'] != 'miss':
+                raise SystemExit('%s line %d: check= belongs to a known miss' % (path, number))
+            unknown = set(options) - {'expect', 'reason', 'plusargs', 'rate', 'check'}
+            if unknown:
+                raise SystemExit('%s line %d: unknown option %s' % (path, number, ', '.join(sorted(unknown))))
             entries.append({'name': name, 'frame': frame, 'expect': options['expect'],
                             'reason': options.get('reason', ''), 'plusargs': options.get('plusargs', ''),
-                            'rate': options.get('rate', 'no') == 'yes'})
+                            'rate': options.get('rate', 'no') == 'yes', 'checks': checks})
     return entries
 
 
@@ -104,6 +112,8 @@ def run_one(entry, simulator, binary, build, timeout):
         result['reference'] = 'fail'
         lines = [line for line in text.splitlines() if line.strip() and not line.startswith(' ')]
         result['note'] = 'reference: ' + (lines[0][:90] if lines else 'exit %d' % check.returncode)
+        result['failed_checks'] = sorted(line.split('=', 1)[0][len('failures_'):] for line in text.splitlines()
+                                         if line.startswith('failures_'))
         return result
     result['reference'] = 'pass'
     result['status'] = 'pass'
@@ -124,7 +134,14 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.case:
-        entries = [{'name': name, 'frame': arguments.frame, 'expect': 'pass', 'reason': '', 'plusargs': ''}
+        # a case named on the command line keeps the options of its list entry for that frame, so that
+        # a rate frame run alone is still held to the rate targets
+        listed = {}
+        if os.path.exists(arguments.list):
+            listed = {(entry['name'], entry['frame']): entry for entry in read_list(arguments.list)}
+        entries = [dict(listed.get((name, arguments.frame),
+                                   {'name': name, 'frame': arguments.frame, 'expect': 'pass', 'reason': '',
+                                    'plusargs': '', 'rate': False, 'checks': []}))
                    for name in arguments.case]
     else:
         entries = [entry for entry in read_list(arguments.list) if entry['frame'] == arguments.frame]
@@ -156,7 +173,12 @@ def main():
         entry = result['entry']
         rate = result['cycles'] / result['seconds'] if result['seconds'] > 0 else 0
         shown = result['status']
-        if entry['expect'] == 'miss':
+        pinned = entry.get('checks')
+        other = pinned and (not result.get('failed_checks') or set(result['failed_checks']) - set(pinned))
+        if entry['expect'] == 'miss' and result['status'] == 'fail' and other:
+            failed += 1
+            result['note'] = 'fails beyond its known miss (%s): %s' % ('+'.join(pinned), result['note'])
+        elif entry['expect'] == 'miss':
             if result['status'] == 'fail':
                 shown = 'miss'
                 misses.append(result)

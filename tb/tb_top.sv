@@ -18,6 +18,18 @@
 `define TB_PORT2 `TB_CORE.lookup.ports[2].port
 `define TB_PORT3 `TB_CORE.lookup.ports[3].port
 `endif
+`ifndef TB_GEN0
+`define TB_GEN0 `TB_CORE.lookup.ports[0].generator
+`define TB_GEN1 `TB_CORE.lookup.ports[1].generator
+`define TB_GEN2 `TB_CORE.lookup.ports[2].generator
+`define TB_GEN3 `TB_CORE.lookup.ports[3].generator
+`endif
+`ifndef TB_REFILL
+`define TB_REFILL `TB_CORE.lookup.refill
+`endif
+`ifndef TB_DESC
+`define TB_DESC `TB_CORE.lookup.desc_cache
+`endif
 
 module tb_top;
 
@@ -340,6 +352,7 @@ module tb_top;
     else if (status == 3'd0 || status == 3'd5)
       check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
     lookup_open[port * 256 + tag] = 1'b0;
+    lookup_missed[port * 256 + tag] = 1'b0;
     lookups_done[port] = lookups_done[port] + 1;
     lookups_total[port] = lookups_total[port] + 1;
     lookup_last_cycle = cycle;
@@ -360,6 +373,205 @@ module tb_top;
   `TB_LOOKUP_MONITOR(1, `TB_PORT1)
   `TB_LOOKUP_MONITOR(2, `TB_PORT2)
   `TB_LOOKUP_MONITOR(3, `TB_PORT3)
+
+  // a lookup leaving its pipeline to wait for a refill, which marks it as a miss
+  reg lookup_missed [0:1023];
+  longint lookups_missed;
+  initial begin
+    lookups_missed = 0;
+    for (k_init = 0; k_init < 1024; k_init = k_init + 1)
+      lookup_missed[k_init] = 1'b0;
+  end
+
+  task automatic lookup_miss(input integer port, input [7:0] tag, input integer kind);
+    $fdisplay(events, "W %0d %0d %h %0d", cycle, port, tag, kind);
+    if (lookup_open[port * 256 + tag] && !lookup_missed[port * 256 + tag]) begin
+      lookup_missed[port * 256 + tag] = 1'b1;
+      lookups_missed = lookups_missed + 1;
+    end
+  endtask
+
+`define TB_MISS_MONITOR(port, path) \
+  always @(posedge engine_clock) \
+    if (path.exit_park === 1'b1 && path.exit_refill === 1'b1) \
+      lookup_miss(port, path.exit_record[7:0], path.exit_kind);
+
+  `TB_MISS_MONITOR(0, `TB_PORT0)
+  `TB_MISS_MONITOR(1, `TB_PORT1)
+  `TB_MISS_MONITOR(2, `TB_PORT2)
+  `TB_MISS_MONITOR(3, `TB_PORT3)
+
+  // key table writes as each generator receives them
+`define TB_KEY_MONITOR(port, path) \
+  always @(posedge engine_clock) \
+    if (path.key_write_valid === 1'b1) \
+      $fdisplay(events, "G %0d %0d %h %h", cycle, port, path.key_write_index, path.key_write_data[117:0]);
+
+  `TB_KEY_MONITOR(0, `TB_GEN0)
+  `TB_KEY_MONITOR(1, `TB_GEN1)
+  `TB_KEY_MONITOR(2, `TB_GEN2)
+  `TB_KEY_MONITOR(3, `TB_GEN3)
+
+  // refills that pass the gate, allocated or merged, and refills installed or discarded; within a
+  // cycle the gate is logged first, so a merge in the cycle of an install still sees its refill
+  always @(posedge engine_clock) begin : refills
+    integer slot;
+    if (`TB_REFILL.gate_valid === 1'b1 && `TB_REFILL.gate_open === 1'b1)
+      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.gate_xlat, `TB_REFILL.gate_key, `TB_REFILL.gate_merge);
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.install_slot == slot)
+        $fdisplay(events, "N %0d %0d %h 0", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+      if (`TB_REFILL.dropped[slot] === 1'b1)
+        $fdisplay(events, "N %0d %0d %h 1", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+    end
+  end
+
+  // descriptor read arbitration between the ports: while a port waits for a bank, every other port
+  // is granted on that bank at most once, and no wait is longer than DESC_WAIT_LIMIT cycles. A
+  // cycle in which a write to the waiting port's own line is pending does not count, because the
+  // write wins that row.
+  localparam integer DESC_WAIT_LIMIT = 3;
+  longint fair_requests [0:3];
+  longint fair_grants [0:3];
+  longint fair_waits [0:3];
+  longint fair_contended [0:3];
+  longint fair_won [0:3];
+  integer fair_waited [0:3];
+  integer fair_wait_max [0:3];
+  integer fair_overtake_max [0:3];
+  integer fair_overtaken [0:15];
+  integer fair_reports;
+  integer fair_init;
+  initial begin
+    for (fair_init = 0; fair_init < 4; fair_init = fair_init + 1) begin
+      fair_requests[fair_init] = 0;
+      fair_grants[fair_init] = 0;
+      fair_waits[fair_init] = 0;
+      fair_contended[fair_init] = 0;
+      fair_won[fair_init] = 0;
+      fair_waited[fair_init] = 0;
+      fair_wait_max[fair_init] = 0;
+      fair_overtake_max[fair_init] = 0;
+    end
+    for (fair_init = 0; fair_init < 16; fair_init = fair_init + 1)
+      fair_overtaken[fair_init] = 0;
+    fair_reports = 0;
+  end
+
+  always @(posedge engine_clock) begin : fairness
+    integer p;
+    integer q;
+    integer bank;
+    integer wanting [0:1];
+    integer granted [0:1];
+    reg [3:0] valid;
+    reg [3:0] grant;
+    reg [9:0] line [0:3];
+    reg own_write;
+    valid = `TB_DESC.read_valid;
+    grant = `TB_DESC.read_grant;
+    wanting[0] = 0;
+    wanting[1] = 0;
+    granted[0] = 0;
+    granted[1] = 0;
+    for (p = 0; p < 4; p = p + 1) begin
+      line[p] = `TB_DESC.read_region[16*p +: 10];
+      if (valid[p] === 1'b1) begin
+        wanting[line[p][0]] = wanting[line[p][0]] + 1;
+        if (grant[p] === 1'b1)
+          granted[line[p][0]] = granted[line[p][0]] + 1;
+      end
+    end
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        fair_waited[p] = 0;
+        for (q = 0; q < 4; q = q + 1)
+          fair_overtaken[4 * p + q] = 0;
+      end
+    end else
+      for (p = 0; p < 4; p = p + 1)
+        if (valid[p] === 1'b1) begin
+          bank = line[p][0];
+          fair_requests[p] = fair_requests[p] + 1;
+          if (wanting[bank] > granted[bank]) begin
+            fair_contended[p] = fair_contended[p] + 1;
+            if (grant[p] === 1'b1)
+              fair_won[p] = fair_won[p] + 1;
+          end
+          own_write = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p];
+          if (grant[p] === 1'b1) begin
+            fair_grants[p] = fair_grants[p] + 1;
+            fair_waited[p] = 0;
+            for (q = 0; q < 4; q = q + 1)
+              fair_overtaken[4 * p + q] = 0;
+          end else if (!own_write) begin
+            fair_waits[p] = fair_waits[p] + 1;
+            fair_waited[p] = fair_waited[p] + 1;
+            if (fair_waited[p] > fair_wait_max[p])
+              fair_wait_max[p] = fair_waited[p];
+            if (fair_waited[p] == DESC_WAIT_LIMIT + 1 && fair_reports < 20) begin
+              fair_reports = fair_reports + 1;
+              $fdisplay(events, "O %0d %0d %0d %0d wait", cycle, p, p, bank);
+            end
+            for (q = 0; q < 4; q = q + 1)
+              if (q != p && valid[q] === 1'b1 && grant[q] === 1'b1 && line[q][0] == bank) begin
+                fair_overtaken[4 * p + q] = fair_overtaken[4 * p + q] + 1;
+                if (fair_overtaken[4 * p + q] > fair_overtake_max[p])
+                  fair_overtake_max[p] = fair_overtaken[4 * p + q];
+                if (fair_overtaken[4 * p + q] == 2 && fair_reports < 20) begin
+                  fair_reports = fair_reports + 1;
+                  $fdisplay(events, "O %0d %0d %0d %0d overtaken", cycle, p, q, bank);
+                end
+              end
+          end
+        end
+  end
+
+  // a woken parked lookup must reach its replay within REPLAY_LIMIT cycles; the wait counts from the
+  // first cycle in which it is woken and has no refill request left to hand over, and a stall of
+  // the port's descriptor grant restarts it
+  localparam integer REPLAY_LIMIT = 128;
+  longint replay_since [0:63];
+  integer replay_wait_max [0:3];
+  reg lookup_stalled [0:3];
+  integer replay_init;
+  initial begin
+    for (replay_init = 0; replay_init < 64; replay_init = replay_init + 1)
+      replay_since[replay_init] = -1;
+    for (replay_init = 0; replay_init < 4; replay_init = replay_init + 1) begin
+      replay_wait_max[replay_init] = 0;
+      lookup_stalled[replay_init] = 1'b0;
+    end
+  end
+
+  task automatic note_replays(input integer port, input [15:0] candidates, input reg replayed, input [3:0] slot);
+    integer k;
+    longint waited;
+    for (k = 0; k < 16; k = k + 1) begin
+      if (`TB_CORE.rst_n !== 1'b1 || lookup_stalled[port] || candidates[k] !== 1'b1)
+        replay_since[16 * port + k] = -1;
+      else if (replay_since[16 * port + k] < 0)
+        replay_since[16 * port + k] = cycle;
+    end
+    if (replayed === 1'b1 && replay_since[16 * port + slot] >= 0) begin
+      waited = cycle - replay_since[16 * port + slot];
+      if (waited > replay_wait_max[port])
+        replay_wait_max[port] = waited;
+      if (waited > REPLAY_LIMIT && fair_reports < 20) begin
+        fair_reports = fair_reports + 1;
+        $fdisplay(events, "O %0d %0d %0d %0d replay", cycle, port, port, waited);
+      end
+    end
+  endtask
+
+`define TB_REPLAY_MONITOR(port, path) \
+  always @(posedge engine_clock) \
+    note_replays(port, path.replay_candidates, path.replay_read, path.replay_slot);
+
+  `TB_REPLAY_MONITOR(0, `TB_PORT0)
+  `TB_REPLAY_MONITOR(1, `TB_PORT1)
+  `TB_REPLAY_MONITOR(2, `TB_PORT2)
+  `TB_REPLAY_MONITOR(3, `TB_PORT3)
 
   // an engine reset abandons the lookups in flight and clears the generator counters
   longint lookups_abandoned;
@@ -520,20 +732,28 @@ module tb_top;
       release `TB_DMA.landing_cmd_ready;
     end else if (point == "lookup_descriptor0") begin
       force `TB_PORT0.desc_read_grant = 1'b0;
+      lookup_stalled[0] = 1'b1;
       repeat (cycles) @(negedge engine_clock);
       release `TB_PORT0.desc_read_grant;
+      lookup_stalled[0] = 1'b0;
     end else if (point == "lookup_descriptor1") begin
       force `TB_PORT1.desc_read_grant = 1'b0;
+      lookup_stalled[1] = 1'b1;
       repeat (cycles) @(negedge engine_clock);
       release `TB_PORT1.desc_read_grant;
+      lookup_stalled[1] = 1'b0;
     end else if (point == "lookup_descriptor2") begin
       force `TB_PORT2.desc_read_grant = 1'b0;
+      lookup_stalled[2] = 1'b1;
       repeat (cycles) @(negedge engine_clock);
       release `TB_PORT2.desc_read_grant;
+      lookup_stalled[2] = 1'b0;
     end else if (point == "lookup_descriptor3") begin
       force `TB_PORT3.desc_read_grant = 1'b0;
+      lookup_stalled[3] = 1'b1;
       repeat (cycles) @(negedge engine_clock);
       release `TB_PORT3.desc_read_grant;
+      lookup_stalled[3] = 1'b0;
     end else
       error($sformatf("unknown stall point %s", point));
     $fdisplay(events, "Y %0d %s end", cycle, point);
@@ -643,6 +863,7 @@ module tb_top;
 
   task automatic finish_run;
     integer total;
+    integer port;
     if (!finishing) begin
       finishing = 1'b1;
       total = errors + host.errors + sdram.errors + bridge.errors + runner.errors;
@@ -653,6 +874,10 @@ module tb_top;
                host.sync_waiting ? ", sync unanswered" : "", host.engine_down ? ", engine down" : "");
       $display("tb: errors: testbench %0d, host %0d, sdram %0d, bridge %0d, case %0d", errors, host.errors,
                sdram.errors, bridge.errors, runner.errors);
+      for (port = 0; port < 4; port = port + 1)
+        $fdisplay(events, "A %0d %0d %h %h %h %h %h %h %h %h", cycle, port, fair_requests[port], fair_grants[port],
+                  fair_waits[port], fair_wait_max[port], fair_overtake_max[port], fair_contended[port],
+                  fair_won[port], replay_wait_max[port]);
       $fdisplay(events, "E %0d end", cycle);
       $fclose(events);
       if (total == 0)

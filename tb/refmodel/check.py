@@ -19,6 +19,18 @@ STREAMS = ('descriptors', 'translations', 'page_lists', 'rings')
 # excuse windows for the visibility bound around domain resets: (before assert, after release)
 RESET_EXCUSE = {'sdram': (150, 300), 'engine': (150, 1100)}
 
+# bounds of the Lookup Pipeline section: refill from gate to install, wait for a descriptor read
+# grant, overtakes of a waiting port, wait of a woken parked lookup, and a lookup whose region and
+# block have no request in flight
+REFILL_LIMIT = 170
+DESC_WAIT_LIMIT = 3
+OVERTAKE_LIMIT = 1
+REPLAY_LIMIT = 128
+CLEAR_LOOKUP_LIMIT = 5750
+GENERATOR_DEPTH = 3
+REFILL_BYTES = 32
+ADDRESS_MASK = (1 << 48) - 1
+
 FIELDS = {
     'P': [('hex', 64)] * 13,
     'L': [('hex', 8), ('hex', 16), ('hex', 10), ('hex', 64)],
@@ -33,6 +45,12 @@ FIELDS = {
     'X': [('word', 'engine', 'sdram', 'bridge'), ('word', 'assert', 'release')],
     'I': [('word', 'desc', 'xlat'), ('hex', 72)],
     'Y': [('name',), ('word', 'start', 'end')],
+    'B': [('dec', 1), ('hex', 18), ('dec', 1)],
+    'N': [('dec', 1), ('hex', 18), ('dec', 1)],
+    'W': [('dec', 2), ('hex', 8), ('dec', 1)],
+    'G': [('dec', 2), ('hex', 6), ('hex', 118)],
+    'A': [('dec', 2)] + [('hex', 64)] * 8,
+    'O': [('dec', 2), ('dec', 2), ('dec', 32), ('word', 'wait', 'overtaken', 'replay')],
     'E': [('word', 'end')],
 }
 
@@ -111,6 +129,31 @@ class Checker:
         self.open_resets = {}
         self.open_stalls = {}
         self.stall_windows = []
+
+        self.refills = {}
+        self.long_windows = []
+        self.refill_counts = collections.Counter()
+        self.refill_latency = collections.Counter()
+        self.refill_excused = 0
+        self.missed = {}
+        self.misses = collections.Counter()
+        self.lookups_missed = 0
+        self.region_busy = collections.Counter()
+        self.region_idle_since = {}
+        self.block_busy = collections.Counter()
+        self.block_idle_since = {}
+        self.line_installs = {}
+        self.latency_clear_max = 0
+        self.latency_conflict_max = 0
+        self.latency_live_max = 0
+        self.latency_live_missed_max = 0
+        self.latency_counts = collections.Counter()
+        self.latency_excused = 0
+        self.key_versions = [{} for _ in range(4)]
+        self.key_lookup = [{} for _ in range(4)]
+        self.key_writes = [0] * 4
+        self.recent_accepts = [collections.deque(maxlen=GENERATOR_DEPTH) for _ in range(4)]
+        self.arbitration = {}
         self.last_release = -1
 
         self.status_counts = collections.Counter()
@@ -192,7 +235,8 @@ class Checker:
         handlers = {'P': self.on_post, 'L': self.on_list, 'D': self.on_doorbell, 'F': self.on_fetch,
                     'M': self.on_decision, 'C': self.on_completion, 'X': self.on_reset, 'I': self.on_inject,
                     'S': self.on_traffic, 'T': self.on_table, 'U': self.on_entry, 'K': self.on_counter,
-                    'Y': self.on_stall, 'E': self.on_end}
+                    'Y': self.on_stall, 'B': self.on_gate, 'N': self.on_install, 'W': self.on_miss,
+                    'G': self.on_key, 'A': self.on_arbitration, 'O': self.on_overrun, 'E': self.on_end}
         for number, line in enumerate(stream, 1):
             fields = line.split()
             kind = fields[0] if fields else b''
@@ -216,6 +260,7 @@ class Checker:
                     raise LogError(number, 'cycle or field out of range', line)
                 last_cycle = cycle
                 record = (cycle, region, variant, pd, va, length, access, line)
+                self.check_key(port, record)
                 key = port << 8 | tag
                 waiting = outstanding.get(key)
                 if waiting is None:
@@ -252,6 +297,7 @@ class Checker:
                 if not waiting:
                     del outstanding[key]
                 lookup_status[status] += 1
+                self.check_latency(key, record, cycle)
 
                 # the usual case: one state over the whole lookup
                 issue = record[0]
@@ -424,6 +470,7 @@ class Checker:
                 self.long_live.append(request)
         self.fetched[(queue, slot)] = request
         self.region_live[request.region].append(request)
+        self.request_busy(request, 1, cycle)
 
     def on_decision(self, cycle, values, line, number):
         queue, slot, region = values
@@ -451,6 +498,9 @@ class Checker:
             live.remove(request)
         if request in self.long_live:
             self.long_live.remove(request)
+            self.long_windows.append((request.fetch, cycle))
+            if len(self.long_windows) > 64:
+                del self.long_windows[0]
 
         history = self.history(request.region)
         candidates = []
@@ -462,6 +512,11 @@ class Checker:
         if len(candidates) > 1:
             candidates = list(dict.fromkeys(candidates))
         request.allowed = frozenset(allowed)
+        if engine.DONE in allowed:
+            self.note_install(('descriptor', request.region & 0x3FF), request.region, cycle)
+            if request.opcode == engine.OPCODE_REGISTER:
+                for index in range(16 * request.block, 16 * request.block + request.pages, 4):
+                    self.note_install(('translation', (index >> 2) & 0x7FF), index >> 2, cycle)
         self.pending_regions.add(request.region)
         self.advance(request.region, cycle, candidates, line)
 
@@ -489,6 +544,7 @@ class Checker:
             self.decide(request, cycle, None)
         request.completion = cycle
         self.last_completion = cycle
+        self.request_busy(request, -1, cycle)
         self.check_completion_fields(request, values)
         if self.by_slot.get((queue, slot)) is request:
             del self.by_slot[(queue, slot)]
@@ -588,8 +644,14 @@ class Checker:
             self.abandoned_requests += 1
             if request.decision is not None:
                 self.abandoned_decided[key] = request
+        for request in self.fetched.values():
+            self.request_busy(request, -1, cycle)
         self.fetched.clear()
         self.region_live.clear()
+        self.refills.clear()
+        self.missed.clear()
+        for recent in self.recent_accepts:
+            recent.clear()
         self.long_live.clear()
         for region in self.pending_regions:
             candidates = {}
@@ -632,6 +694,224 @@ class Checker:
                 raise LogError(number, 'stall end without a start', line)
             self.stall_windows.append((point, start, cycle))
 
+    # refills: every refill that passes the gate installs or discards its line within REFILL_LIMIT
+    # cycles, and a merge joins a refill of its own line
+
+    def on_gate(self, cycle, values, line, number):
+        kind, key, merge = values
+        if kind > 1 or merge > 1:
+            raise LogError(number, 'bad refill kind or merge flag', line)
+        refill = self.refills.get((kind, key))
+        if merge:
+            self.refill_counts['merge'] += 1
+            if refill is None:
+                self.fail('refill merge', '%s refill of line %05x merged with no refill of that line in flight'
+                          % (('descriptor', 'translation')[kind], key), [line])
+        elif refill is not None:
+            self.fail('refill merge', 'second %s refill of line %05x while one is in flight'
+                      % (('descriptor', 'translation')[kind], key), [refill[1], line])
+        else:
+            self.refill_counts[('descriptor', 'translation')[kind]] += 1
+            self.refills[(kind, key)] = (cycle, line)
+
+    def on_install(self, cycle, values, line, number):
+        kind, key, dropped = values
+        if kind > 1 or dropped > 1:
+            raise LogError(number, 'bad refill kind or drop flag', line)
+        refill = self.refills.pop((kind, key), None)
+        if refill is None:
+            self.fail('refill install', 'line %05x installed with no refill in flight' % key, [line])
+            return
+        if dropped:
+            self.refill_counts['discarded'] += 1
+        elif kind:
+            self.note_install(('translation', key & 0x7FF), key, cycle)
+        else:
+            self.note_install(('descriptor', key & 0x3FF), key, cycle)
+        self.check_refill(refill[0], cycle, [refill[1], line])
+
+    def long_list_active(self, first, last):
+        # the bound assumes page lists of up to 16 entries; a longer list adds page-list reads
+        for request in self.long_live:
+            if request.fetch <= last:
+                return True
+        for fetch, decision in self.long_windows:
+            if fetch <= last and first <= decision:
+                return True
+        return False
+
+    def check_refill(self, start, finish, lines):
+        latency = finish - start
+        self.refill_latency[latency] += 1
+        if latency > REFILL_LIMIT:
+            if self.disturbed(start, finish) or self.long_list_active(start, finish):
+                self.refill_excused += 1
+            else:
+                self.fail('refill latency', 'refill took %d cycles from the gate, limit %d' % (latency, REFILL_LIMIT),
+                          lines)
+
+    def disturbed(self, first, last):
+        # a stall or a domain reset overlapping the span, as far as the log has shown it
+        for _, start, finish in self.stall_windows:
+            if start <= last and first <= finish:
+                return True
+        for start in self.open_stalls.values():
+            if start <= last:
+                return True
+        for domain, start, release in self.reset_windows:
+            if domain != 'bridge' and start <= last and first <= release + 50:
+                return True
+        for domain, start in self.open_resets.items():
+            if domain != 'bridge' and start <= last:
+                return True
+        return False
+
+    def on_miss(self, cycle, values, line, number):
+        port, tag, kind = values
+        key = port << 8 | tag
+        if not self.outstanding.get(key):
+            self.fail('miss without lookup', 'port %d tag %02x missed with no lookup outstanding' % (port, tag), [line])
+            return
+        self.misses[kind] += 1
+        self.missed[key] = self.missed.get(key, 0) + 1
+
+    # lookup latency: a lookup whose region and translation block have no request in flight from
+    # its acceptance to its response is answered within CLEAR_LOOKUP_LIMIT cycles; others are
+    # reported, because no bound holds while a region stays live
+
+    def request_busy(self, request, step, cycle):
+        region = request.region
+        self.region_busy[region] += step
+        if self.region_busy[region] <= 0:
+            del self.region_busy[region]
+            self.region_idle_since[region] = cycle
+        if request.opcode == engine.OPCODE_REGISTER and 1 <= request.pages <= 512:
+            first, last = request.blocks()
+            for block in range(first, min(last, 65535) + 1):
+                self.block_busy[block] += step
+                if self.block_busy[block] <= 0:
+                    del self.block_busy[block]
+                    self.block_idle_since[block] = cycle
+
+    def note_install(self, line, owner, cycle):
+        installs = self.line_installs.setdefault(line, collections.deque(maxlen=8))
+        installs.append((cycle, owner))
+
+    def replaced(self, line, owner, issue):
+        # another region's line installed over this one while the lookup waited
+        for cycle, other in self.line_installs.get(line, ()):
+            if cycle >= issue and other != owner:
+                return True
+        return False
+
+    def touched(self, region, block, issue):
+        if region in self.region_busy or self.region_idle_since.get(region, -1) >= issue:
+            return True
+        if block is not None and (block in self.block_busy or self.block_idle_since.get(block, -1) >= issue):
+            return True
+        return False
+
+    def check_latency(self, key, record, cycle):
+        issue, region = record[0], record[1]
+        missed = self.missed.pop(key, 0)
+        if missed:
+            self.lookups_missed += 1
+        latency = cycle - issue
+        block = None
+        translation = None
+        history = self.histories.get(region)
+        if history is not None:
+            state = history[-1].states[0]
+            if state[VALID] and state[engine.VARIANT] == record[2]:
+                shift = 12 + state[engine.CODE]
+                index = 16 * state[engine.BLOCK] + (record[4] >> shift) - (state[engine.START] >> shift)
+                block = index >> 4
+                translation = index >> 2
+        if self.touched(region, block, issue):
+            self.latency_counts['live'] += 1
+            if missed:
+                self.latency_live_missed_max = max(self.latency_live_missed_max, latency)
+            else:
+                self.latency_live_max = max(self.latency_live_max, latency)
+            return
+        if (self.replaced(('descriptor', region & 0x3FF), region, issue)
+                or translation is not None and self.replaced(('translation', translation & 0x7FF), translation, issue)):
+            self.latency_counts['conflict'] += 1
+            self.latency_conflict_max = max(self.latency_conflict_max, latency)
+            return
+        self.latency_counts['clear'] += 1
+        if latency > CLEAR_LOOKUP_LIMIT:
+            if self.disturbed(issue, cycle):
+                self.latency_excused += 1
+                return
+            self.fail('lookup latency', 'region %04x: lookup answered %d cycles after its acceptance, limit %d, with '
+                      'no request on its region or block in flight' % (region, latency, CLEAR_LOOKUP_LIMIT),
+                      [record[7]])
+        self.latency_clear_max = max(self.latency_clear_max, latency)
+
+    # generator key tables: every lookup is built from one entry that its port's table held when it
+    # was drawn, which is no earlier than the acceptance of the lookup GENERATOR_DEPTH before it
+
+    def on_key(self, cycle, values, line, number):
+        port, index, entry = values
+        if port > 3 or index > 63:
+            raise LogError(number, 'bad key table port or index', line)
+        self.key_writes[port] += 1
+        fields = (entry & 0xFFFF, (entry >> 16) & 0xFF, (entry >> 24) & 0x3FF, (entry >> 114) & 0xF)
+        version = [cycle, None, (entry >> 34) & ADDRESS_MASK, (entry >> 82) & 0xFFFFFFFF]
+        old = self.key_versions[port].get(index)
+        if old is not None:
+            old[1] = cycle
+        self.key_versions[port][index] = version
+        self.key_lookup[port].setdefault(fields, []).append(version)
+
+    def check_key(self, port, record):
+        cycle, region, variant, pd, va, length, access = record[:7]
+        recent = self.recent_accepts[port]
+        drawn = recent[0] if len(recent) == GENERATOR_DEPTH else -1
+        recent.append(cycle)
+        versions = self.key_lookup[port].get((region, variant, pd, access))
+        if versions:
+            kept = [version for version in versions if version[1] is None or version[1] + 1 >= drawn]
+            if len(kept) != len(versions):
+                versions[:] = kept
+            for written, replaced, start, entry_length in versions:
+                if written < cycle and (va - start) & ADDRESS_MASK < max(entry_length, 1):
+                    return
+        self.fail('key table', 'port %d: lookup on region %04x variant %02x pd %03x access %x va %012x matches no '
+                  'key-table entry held from cycle %d on' % (port, region, variant, pd, access, va, drawn),
+                  [record[7]])
+
+    # descriptor read arbitration and replays, measured by the testbench
+
+    def on_arbitration(self, cycle, values, line, number):
+        port = values[0]
+        if port > 3 or port in self.arbitration:
+            raise LogError(number, 'bad or repeated A line', line)
+        requests, grants, waits, wait_max, overtake_max, contended, won, replay_max = values[1:]
+        self.arbitration[port] = values[1:]
+        if wait_max > DESC_WAIT_LIMIT:
+            self.fail('port fairness', 'port %d waited %d cycles for a descriptor read grant, limit %d'
+                      % (port, wait_max, DESC_WAIT_LIMIT), [line])
+        if overtake_max > OVERTAKE_LIMIT:
+            self.fail('port fairness', 'port %d was overtaken %d times by one port while it waited, limit %d'
+                      % (port, overtake_max, OVERTAKE_LIMIT), [line])
+        if replay_max > REPLAY_LIMIT:
+            self.fail('replay wait', 'a woken lookup on port %d waited %d cycles for its replay, limit %d'
+                      % (port, replay_max, REPLAY_LIMIT), [line])
+
+    def on_overrun(self, cycle, values, line, number):
+        port, other, amount, kind = values
+        if kind == 'overtaken':
+            self.fail('port fairness', 'port %d overtaken twice by port %d on bank %d while it waited'
+                      % (port, other, amount), [line])
+        elif kind == 'wait':
+            self.fail('port fairness', 'port %d waited more than %d cycles on bank %d' % (port, DESC_WAIT_LIMIT, amount),
+                      [line])
+        else:
+            self.fail('replay wait', 'a woken lookup on port %d waited %d cycles for its replay' % (port, amount),
+                      [line])
+
     def on_counter(self, cycle, values, line, number):
         self.counters[values[0]] = values[1]
 
@@ -656,6 +936,14 @@ class Checker:
                 if record[0] < self.end - LOOKUP_TIMEOUT:
                     self.fail('lookup without response', 'no response in %d cycles' % (self.end - record[0]),
                               [record[7]])
+        for kind, key in list(self.refills):
+            start, line = self.refills[(kind, key)]
+            if start < self.end - REFILL_LIMIT and not (self.disturbed(start, self.end)
+                                                          or self.long_list_active(start, self.end)):
+                self.fail('refill latency', 'line %05x never installed or discarded in %d cycles'
+                          % (key, self.end - start), [line])
+        if sum(self.lookups) and len(self.arbitration) != 4:
+            self.fail('port fairness', 'no arbitration summary for every port, so fairness and replay waits are unchecked')
         self.check_visibility()
         self.check_tables()
         self.check_counters()
@@ -783,6 +1071,34 @@ class Checker:
         figures['lookups_abandoned'] = self.abandoned_lookups
         figures['translation_faults'] = self.lookup_status[5]
         figures['translation_faults_accepted'] = self.lookup_faults
+        total_lookups = sum(self.lookups)
+        figures['lookups_missed'] = self.lookups_missed
+        figures['lookups_missed_percent'] = '%.3f' % (100.0 * self.lookups_missed / total_lookups if total_lookups else 0)
+        figures['misses_descriptor'] = self.misses[0]
+        figures['misses_translation'] = self.misses[1]
+        figures['lookup_latency_clear_count'] = self.latency_counts['clear']
+        figures['lookup_latency_clear_max'] = self.latency_clear_max
+        figures['lookup_latency_live_count'] = self.latency_counts['live']
+        figures['lookup_latency_live_max'] = self.latency_live_max
+        figures['lookup_latency_live_missed_max'] = self.latency_live_missed_max
+        figures['lookup_latency_conflict_count'] = self.latency_counts['conflict']
+        figures['lookup_latency_conflict_max'] = self.latency_conflict_max
+        figures['lookup_latency_excused'] = self.latency_excused
+        figures['refills_descriptor'] = self.refill_counts['descriptor']
+        figures['refills_translation'] = self.refill_counts['translation']
+        figures['refills_merged'] = self.refill_counts['merge']
+        figures['refills_discarded'] = self.refill_counts['discarded']
+        figures['refill_latency_max'] = max(self.refill_latency) if self.refill_latency else 0
+        figures['refill_latency_excused'] = self.refill_excused
+        for port in range(4):
+            values = self.arbitration.get(port)
+            if values:
+                requests, grants, waits, wait_max, overtake_max, contended, won, replay_max = values
+                figures['arbitration_port%d_wait_max' % port] = wait_max
+                figures['arbitration_port%d_overtake_max' % port] = overtake_max
+                figures['arbitration_port%d_contended' % port] = contended
+                figures['arbitration_port%d_share' % port] = '%.3f' % (won / contended if contended else 1.0)
+                figures['replay_port%d_wait_max' % port] = replay_max
         total = sum(self.visibility.values())
         figures['visibility_count'] = total
         figures['visibility_max'] = max(self.visibility) if total else 0
@@ -797,6 +1113,19 @@ class Checker:
                 figures['sdram_%s_%s_bytes' % (stream, direction)] = count
                 figures['sdram_%s_%s_mbps' % (stream, direction)] = '%.1f' % (count / seconds / 1e6 if seconds
                                                                               else 0.0)
+        # the streams of the SDRAM budget; bank 0 reads are state reads and descriptor refills
+        refill_bytes = REFILL_BYTES * (self.refill_counts['descriptor'] + self.refill_counts['translation'])
+        streams = collections.OrderedDict()
+        streams['fetch'] = self.traffic.get((3, 'read'), 0)
+        streams['landing'] = self.traffic.get((2, 'write'), 0) + self.traffic.get((3, 'write'), 0)
+        streams['page_list_read'] = self.traffic.get((2, 'read'), 0)
+        streams['translation_write'] = self.traffic.get((1, 'write'), 0)
+        streams['descriptor_write'] = self.traffic.get((0, 'write'), 0)
+        streams['state_read'] = self.traffic.get((0, 'read'), 0) - REFILL_BYTES * self.refill_counts['descriptor']
+        streams['refill'] = refill_bytes
+        streams['total'] = sum(self.traffic.values())
+        for name, count in streams.items():
+            figures['stream_%s_mbps' % name] = '%.1f' % (count / seconds / 1e6 if seconds else 0.0)
         for name, value in sorted(self.counters.items()):
             figures['counter_%s' % name] = value
         for target, count in sorted(self.injections.items()):

@@ -122,17 +122,20 @@ class Generator:
 
     def lookup(self, now, port):
         rand = self.random
-        entry = self.regions[rand.getrandbits(6)]
-        state = entry['state']
-        variant = entry['variant'] if rand.getrandbits(4) else (entry['variant'] - 1) & 0xFF
-        pd = entry['queue'] + 1 if rand.getrandbits(5) else 0x3FF
+        region = self.regions[rand.getrandbits(6)]
+        state = region['state']
+        variant = region['variant'] if rand.getrandbits(4) else (region['variant'] - 1) & 0xFF
+        pd = region['queue'] + 1 if rand.getrandbits(5) else 0x3FF
         start = state[engine.START] or 0x10000
         length = state[engine.LENGTH] or 4096
         va = start + rand.getrandbits(20) % length - (8 if not rand.getrandbits(6) else 0)
         tag = self.tags[port]
         self.tags[port] = (tag + 1) & 0xFF
-        self.emit('Q %d %d %02x %04x %02x %03x %012x %04x %x'
-                  % (now, port, tag, entry['region'], variant, pd, va, 8, 1))
+        # every lookup draws its own key-table entry, written the cycle before
+        key = region['region'] | variant << 16 | pd << 24 | va << 34 | 1 << 82 | 1 << 114
+        self.keys.append('G %d %d %02x %030x' % (now - 1, port, tag & 63, key))
+        self.queries.append('Q %d %d %02x %04x %02x %03x %012x %04x %x'
+                            % (now, port, tag, region['region'], variant, pd, va, 8, 1))
         status, address = engine.lookup_result(state, variant, pd, va, 8, 1)
         response = now + 4 + rand.getrandbits(4)
         self.schedule(response, lambda later: self.emit('R %d %d %02x %x %012x' % (later, port, tag, status, address)))
@@ -146,8 +149,12 @@ class Generator:
             cycle += 1
             if self.issued < self.lookups_wanted:
                 if cycle & 1:
+                    self.keys = []
+                    self.queries = []
                     for port in range(4):
                         self.lookup(cycle, port)
+                    for line in self.keys + self.queries:
+                        self.emit(line)
                 if cycle % REQUEST_INTERVAL == 0:
                     self.post(cycle)
             for action in events.pop(cycle, ()):
@@ -167,6 +174,8 @@ class Generator:
         for index in sorted(self.translations):
             if self.translations[index]:
                 self.emit('U %d %05x %016x' % (cycle, index, self.translations[index]))
+        for port in range(4):
+            self.emit('A %d %d 0 0 0 0 0 0 0 0' % (cycle, port))
         self.emit('E %d end' % cycle)
         self.flush()
 

@@ -192,5 +192,220 @@ class SyntheticLogs(unittest.TestCase):
         self.assertIn('FAIL lookup without response:', text)
 
 
+def write_log(folder, lines):
+    path = os.path.join(folder, 'edited.log')
+    with open(path, 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+    return path
+
+
+def clean_lines():
+    with open(case('clean')) as stream:
+        return stream.read().splitlines()
+
+
+def insert_before(lines, prefix, new):
+    index = next(index for index, line in enumerate(lines) if line.startswith(prefix))
+    return lines[:index] + new + lines[index:]
+
+
+def small_log(body, end=1200):
+    # one free region, the key the lookups use, and the closing lines that every log needs
+    lines = ['X 0 engine release', 'G 1 0 00 %030x' % (0x0007 | 0x01 << 16 | 0x001 << 24 | 0x10000 << 34 | 64 << 82 | 1 << 114)]
+    lines += body
+    lines += ['S %d %d %s 0' % (end, bank, direction) for bank in range(4) for direction in ('read', 'write')]
+    lines += ['A %d %d 0 0 0 0 0 0 0 0' % (end, port) for port in range(4)]
+    lines += ['E %d end' % end]
+    return lines
+
+
+class RefillChecks(unittest.TestCase):
+    def run_edited(self, lines):
+        with tempfile.TemporaryDirectory() as folder:
+            return run(write_log(folder, lines))
+
+    def test_refill_in_time(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 0 00900 0', 'B 600 0 00900 1'])
+        lines = insert_before(lines, 'M 710', ['N 700 0 00900 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 0, text)
+        self.assertIn('refills_descriptor=1', text)
+        self.assertIn('refills_merged=1', text)
+        self.assertIn('refill_latency_max=100', text)
+
+    def test_refill_too_slow(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 0 00900 0'])
+        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL refill latency:', text)
+
+    def test_refill_stall_excused(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['Y 590 refill start', 'B 600 0 00900 0'])
+        lines = insert_before(lines, 'Q 650', ['Y 645 refill end'])
+        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 0, text)
+        self.assertIn('refill_latency_excused=1', text)
+
+    def test_refill_never_installed(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL refill latency:', text)
+
+    def test_merge_onto_other_line(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0', 'B 600 1 04002 1'])
+        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL refill merge:', text)
+
+    def test_second_refill_of_line(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0', 'B 600 1 04001 0'])
+        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL refill merge:', text)
+
+
+class ArbitrationChecks(unittest.TestCase):
+    def run_replaced(self, old, new):
+        lines = [new if line == old else line for line in clean_lines()]
+        with tempfile.TemporaryDirectory() as folder:
+            return run(write_log(folder, lines))
+
+    def test_shares_reported(self):
+        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0', 'A 1100 2 10 8 2 2 1 8 4 5')
+        self.assertEqual(code, 0, text)
+        self.assertIn('arbitration_port2_share=0.500', text)
+        self.assertIn('replay_port2_wait_max=5', text)
+
+    def test_overtaken_twice(self):
+        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0', 'A 1100 2 10 8 2 2 2 8 4 5')
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL port fairness:', text)
+
+    def test_wait_too_long(self):
+        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0', 'A 1100 2 10 8 2 4 1 8 4 5')
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL port fairness:', text)
+
+    def test_replay_too_late(self):
+        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0', 'A 1100 2 10 8 2 2 1 8 4 c8')
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL replay wait:', text)
+
+    def test_overrun_line(self):
+        lines = insert_before(clean_lines(), 'Q 1000', ['O 1000 1 2 0 overtaken'])
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = run(write_log(folder, lines))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL port fairness:', text)
+
+    def test_summary_missing(self):
+        lines = [line for line in clean_lines() if not line.startswith('A ')]
+        with tempfile.TemporaryDirectory() as folder:
+            code, text = run(write_log(folder, lines))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL port fairness:', text)
+
+
+class KeyTableChecks(unittest.TestCase):
+    def run_lines(self, lines):
+        with tempfile.TemporaryDirectory() as folder:
+            return run(write_log(folder, lines))
+
+    def lookups(self, first, count, va=0x10008):
+        lines = []
+        for number in range(count):
+            cycle = first + 20 * number
+            lines.append('Q %d 0 %02x 0007 01 001 %012x 0008 1' % (cycle, number, va))
+            lines.append('R %d 0 %02x 1 000000000000' % (cycle + 12, number))
+        return lines
+
+    def test_entry_used(self):
+        code, text = self.run_lines(small_log(self.lookups(100, 4)))
+        self.assertEqual(code, 0, text)
+
+    def test_address_outside_entry(self):
+        code, text = self.run_lines(small_log(self.lookups(100, 1, va=0x10040)))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL key table:', text)
+
+    def test_fields_of_two_entries(self):
+        # an entry of region 8 at another address: the lookup takes the region of one and the address of the other
+        other = 'G 2 0 01 %030x' % (0x0008 | 0x01 << 16 | 0x001 << 24 | 0x50000 << 34 | 64 << 82 | 1 << 114)
+        body = [other, 'Q 100 0 00 0008 01 001 000000010008 0008 1', 'R 112 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL key table:', text)
+
+    def test_entry_replaced_long_before(self):
+        # the entry is replaced at cycle 50; three lookups later no draw can still see it
+        replace = 'G 50 0 00 %030x' % (0x0009 | 0x01 << 16 | 0x001 << 24 | 0x10000 << 34 | 64 << 82 | 1 << 114)
+        body = [replace]
+        for number in range(3):
+            body += ['Q %d 0 %02x 0009 01 001 000000010008 0008 1' % (100 + 20 * number, number),
+                     'R %d 0 %02x 1 000000000000' % (112 + 20 * number, number)]
+        body += ['Q 200 0 10 0007 01 001 000000010008 0008 1', 'R 212 0 10 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL key table:', text)
+
+    def test_entry_replaced_just_before(self):
+        replace = 'G 95 0 00 %030x' % (0x0009 | 0x01 << 16 | 0x001 << 24 | 0x10000 << 34 | 64 << 82 | 1 << 114)
+        body = [replace, 'Q 100 0 00 0007 01 001 000000010008 0008 1', 'R 112 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 0, text)
+
+    def test_port_without_table(self):
+        body = ['Q 100 1 00 0007 01 001 000000010008 0008 1', 'R 112 1 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL key table:', text)
+
+
+class LatencyChecks(unittest.TestCase):
+    def run_lines(self, lines):
+        with tempfile.TemporaryDirectory() as folder:
+            return run(write_log(folder, lines))
+
+    def test_clear_lookup_too_slow(self):
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'R 5900 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body, end=6000))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL lookup latency:', text)
+
+    def test_clear_lookup_stalled(self):
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'Y 200 lookup_descriptor0 start',
+                'Y 300 lookup_descriptor0 end', 'R 5900 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body, end=6000))
+        self.assertEqual(code, 0, text)
+        self.assertIn('lookup_latency_excused=1', text)
+
+    def test_live_lookup_reported(self):
+        # an invalidate on the region is in flight while the lookup waits, so no bound applies
+        body = ['P 50 00 0000 02 0007 01 0001 0000 000 001 0 0 000000000000 00000000', 'D 52 00 0001', 'F 60 00 0000',
+                'Q 100 0 00 0007 01 001 000000010008 0008 1', 'M 120 00 0000 0007',
+                'C 200 00 0000 02 02 0001 0007 01 003c', 'R 1150 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 0, text)
+        self.assertIn('lookup_latency_live_max=1050', text)
+
+    def test_miss_counted(self):
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'W 110 0 00 0', 'R 150 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 0, text)
+        self.assertIn('lookups_missed=1', text)
+        self.assertIn('misses_descriptor=1', text)
+
+    def test_miss_without_lookup(self):
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'W 110 0 01 0', 'R 150 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body))
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL miss without lookup:', text)
+
+
 if __name__ == '__main__':
     unittest.main()
