@@ -17,6 +17,8 @@
   integer tr_page_size_percent;
   integer tr_live;
   integer tr_stale_percent;
+  integer tr_exclusive;
+  integer tr_key_span;
   integer live_region [0:65535];
   integer live_head;
   integer live_tail;
@@ -30,6 +32,8 @@
 
   // key updates wait here for the key writer
   reg [127:0] key_queue [0:255];
+  integer key_queue_block [0:255];
+  longint key_skipped;
   integer key_queue_head;
   integer key_queue_count;
   longint key_updates;
@@ -139,7 +143,17 @@
 
   task automatic request_init;
     integer k;
+    key_block_next = -1;
+    for (k = 0; k < 1024; k = k + 1) begin
+      key_line_region[k] = -1;
+      key_line_count[k] = 0;
+    end
+    for (k = 0; k < 512; k = k + 1) begin
+      key_block_region[k] = -1;
+      key_block_count[k] = 0;
+    end
     for (k = 0; k < 256; k = k + 1) begin
+      key_slot_block[k] = -1;
       q_configured[k] = 1'b0;
       q_size_log2[k] = 0;
       q_pd[k] = 0;
@@ -212,6 +226,7 @@
     recovering = 1'b0;
     key_queue_count = 0;
     key_queue_head = 0;
+    key_skipped = 0;
   endtask
 
   function automatic [47:0] page_address(input integer uid, input integer index, input integer page_size);
@@ -310,7 +325,34 @@
       set_control(control_value | 32'h2);
   endtask
 
+  // descriptor lines and translation blocks (modulo the 512 that the translation cache holds) that
+  // the key tables use, so that traffic can keep the lookup working set free of conflicts
+  integer key_line_region [0:1023];
+  integer key_line_count [0:1023];
+  integer key_block_region [0:511];
+  integer key_block_count [0:511];
+  integer key_slot_block [0:255];
+  integer key_block_next;
+
   task automatic write_key(input integer port, input integer index, input [127:0] entry);
+    integer slot;
+    integer region;
+    slot = port * 64 + index;
+    if (key_written[slot]) begin
+      region = key_entry[slot][15:0];
+      key_line_count[region % 1024] = key_line_count[region % 1024] - 1;
+      if (key_slot_block[slot] >= 0)
+        key_block_count[key_slot_block[slot] % 512] = key_block_count[key_slot_block[slot] % 512] - 1;
+    end
+    region = entry[15:0];
+    key_line_region[region % 1024] = region;
+    key_line_count[region % 1024] = key_line_count[region % 1024] + 1;
+    key_slot_block[slot] = key_block_next;
+    if (key_block_next >= 0) begin
+      key_block_region[key_block_next % 512] = region;
+      key_block_count[key_block_next % 512] = key_block_count[key_block_next % 512] + 1;
+    end
+    key_block_next = -1;
     key_entry[port * 64 + index] = entry;
     key_written[port * 64 + index] = 1'b1;
     reg_write(12'h084 + 32 * port, index);
@@ -857,8 +899,10 @@
       if (q_configured[q])
         configure_queue(q, q_size_log2[q], q_pd[q]);
     for (k = 0; k < 256; k = k + 1)
-      if (key_written[k])
+      if (key_written[k]) begin
+        key_block_next = key_slot_block[k];
         write_key(k / 64, k % 64, key_entry[k]);
+      end
     for (k = 0; k < 4; k = k + 1)
       if (generator_interval[k] != 0)
         set_generator(k, generator_interval[k]);

@@ -17,6 +17,8 @@
     tr_page_size_percent = 10;
     tr_live = 0;
     tr_stale_percent = 100;
+    tr_exclusive = 0;
+    tr_key_span = 0;
     live_head = 0;
     live_tail = 0;
     tr_posted = 0;
@@ -73,9 +75,17 @@
     traffic_va = 64'h100000000000 + (longint'(region) << 24);
   endfunction
 
-  task automatic queue_key(input [127:0] entry);
-    if (key_queue_count < 256) begin
+  // with exclusive keys, a key whose descriptor line or translation block another region's key
+  // already uses is dropped
+  task automatic queue_key(input [127:0] entry, input integer block);
+    integer region;
+    region = entry[15:0];
+    if (tr_exclusive != 0 && ((key_line_count[region % 1024] > 0 && key_line_region[region % 1024] != region) ||
+        (block >= 0 && key_block_count[block % 512] > 0 && key_block_region[block % 512] != region)))
+      key_skipped = key_skipped + 1;
+    else if (key_queue_count < 256) begin
       key_queue[(key_queue_head + key_queue_count) % 256] = entry;
+      key_queue_block[(key_queue_head + key_queue_count) % 256] = block;
       key_queue_count = key_queue_count + 1;
     end
   endtask
@@ -94,7 +104,7 @@
       roll = random_below(100);
       if (rq_opcode[id] == 1) begin
         span = rq_length[id];
-        length = 1 + random_below(64);
+        length = tr_key_span != 0 ? span : 1 + random_below(64);
         if (length > span)
           length = span;
         offset = random_below(span > 32'h7fffffff ? 32'h7fffffff : span - length + 1);
@@ -108,11 +118,11 @@
           access = 15;
         else if (roll < 15)
           offset = span - length + 1 + random_below(4096);
-        queue_key(key_value(region, rq_variant[id], pd, rq_va[id] + offset, length, access));
+        queue_key(key_value(region, rq_variant[id], pd, rq_va[id] + offset, length, access), rq_block[id]);
       end else if (random_below(100) < tr_stale_percent) begin
-        queue_key(key_value(region, rq_variant[id], q_pd[rq_queue[id]], traffic_va(region) + random_below(4096), 8, 1));
+        queue_key(key_value(region, rq_variant[id], q_pd[rq_queue[id]], traffic_va(region) + random_below(4096), 8, 1), -1);
         if (roll < 50)
-          queue_key(key_value(region, (rq_variant[id] + 1) & 255, q_pd[rq_queue[id]], traffic_va(region) + 4096 + random_below(4096), 8, 1));
+          queue_key(key_value(region, (rq_variant[id] + 1) & 255, q_pd[rq_queue[id]], traffic_va(region) + 4096 + random_below(4096), 8, 1), -1);
       end
     end
   endtask
@@ -135,6 +145,7 @@
       @(negedge engine_clock);
       if (key_queue_count > 0 && !engine_down && !recovering) begin
         entry = key_queue[key_queue_head];
+        key_block_next = key_queue_block[key_queue_head];
         key_queue_head = (key_queue_head + 1) % 256;
         key_queue_count = key_queue_count - 1;
         append_key(key_port, entry);
