@@ -30,6 +30,15 @@
   integer block_search;
   integer key_port;
 
+  // descriptor lines and translation blocks (modulo the 512 that the translation cache holds) that
+  // the key tables use, so that traffic can keep the lookup working set free of conflicts
+  integer key_line_region [0:1023];
+  integer key_line_count [0:1023];
+  integer key_block_region [0:511];
+  integer key_block_count [0:511];
+  integer key_slot_block [0:255];
+  integer key_block_next;
+
   // key updates wait here for the key writer
   reg [127:0] key_queue [0:255];
   integer key_queue_block [0:255];
@@ -324,15 +333,6 @@
     if (interval != 0 && !control_value[1])
       set_control(control_value | 32'h2);
   endtask
-
-  // descriptor lines and translation blocks (modulo the 512 that the translation cache holds) that
-  // the key tables use, so that traffic can keep the lookup working set free of conflicts
-  integer key_line_region [0:1023];
-  integer key_line_count [0:1023];
-  integer key_block_region [0:511];
-  integer key_block_count [0:511];
-  integer key_slot_block [0:255];
-  integer key_block_next;
 
   task automatic write_key(input integer port, input integer index, input [127:0] entry);
     integer slot;

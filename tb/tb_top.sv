@@ -312,6 +312,8 @@ module tb_top;
   longint port_first [0:3];
   longint port_last [0:3];
   reg lookup_open [0:1023];
+  reg lookup_missed [0:1023];
+  longint lookups_missed;
   reg [15:0] lookup_open_region [0:1023];
   integer k_init;
   initial begin
@@ -320,8 +322,11 @@ module tb_top;
       lookups_done[k_init] = 0;
       lookups_total[k_init] = 0;
     end
-    for (k_init = 0; k_init < 1024; k_init = k_init + 1)
+    lookups_missed = 0;
+    for (k_init = 0; k_init < 1024; k_init = k_init + 1) begin
       lookup_open[k_init] = 1'b0;
+      lookup_missed[k_init] = 1'b0;
+    end
     lookup_first_cycle = -1;
     lookup_last_cycle = 0;
     for (k_init = 0; k_init < 4; k_init = k_init + 1) begin
@@ -375,13 +380,6 @@ module tb_top;
   `TB_LOOKUP_MONITOR(3, `TB_PORT3)
 
   // a lookup leaving its pipeline to wait for a refill, which marks it as a miss
-  reg lookup_missed [0:1023];
-  longint lookups_missed;
-  initial begin
-    lookups_missed = 0;
-    for (k_init = 0; k_init < 1024; k_init = k_init + 1)
-      lookup_missed[k_init] = 1'b0;
-  end
 
   task automatic lookup_miss(input integer port, input [7:0] tag, input integer kind);
     $fdisplay(events, "W %0d %0d %h %0d", cycle, port, tag, kind);
