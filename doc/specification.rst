@@ -607,9 +607,139 @@ against the entry being allocated in the same cycle as well as the live entries,
 never slip past an allocation. A descriptor refill
 waits while any live entry has the lookup's region. A translation refill waits while any live entry
 has the lookup's region or any live registration's range holds the lookup's block. A region that
-always has a live entry holds its misses until it has none, so a lookup's latency has no fixed
-bound. A refill that
+always has a live entry holds its misses until it has none (see Lookup latency). A refill that
 returns marked for discard is not installed and its lookups replay.
+
+Descriptor read arbitration
+---------------------------
+
+Each descriptor bank grants up to two lookup reads a cycle. The ports are taken round robin from a
+pointer for each bank, which moves past the last port granted. A commit, a refill install or a lane
+probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
+first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
+pending write holds waits for the write.
+
+A port that presents a read is therefore granted within four cycles, and while it waits no other
+port is granted twice on that bank. In the worst case the first and third cycles are writes, the
+second grants two other ports, and the fourth grants the waiting port, because the pointer has
+moved past both ports granted in the second. A read held by a write to its own row is outside the
+bound. The testbench checks both figures on every descriptor read and reports, for each port, the
+share of its contended cycles (more reads presented to a bank than it grants) in which it was
+granted.
+
+The bound guarantees a port one grant every two cycles while it presents reads, and no more. With
+three ports on one bank, one port can be held to exactly that rate: the other two present in the
+same cycles and are granted, and the pointer, moved past the lone port in the cycles between, puts
+it last whenever all three present. Its grants then match its generator's rate and leave no slot
+for replays (see Replay wait).
+
+Refill latency
+--------------
+
+A refill that passes the gate installs its line, or is discarded, within 170 cycles. A refill that
+merges joins a refill of its own line that passed the gate earlier, so it is inside the same bound,
+and a second refill of a line already in flight is an error. The figure assumes the page lists of
+at most 16 entries of the rate budget and the SDRAM figures of the visibility budget (a 32-byte
+command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an engine cycle).
+
+.. list-table:: Refill latency (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - gate to command
+     - 1
+     - the slot is free, because the intake waits while all four are busy
+   * - SDRAM domain ahead
+     - 31
+     - an executing and a waiting 128-byte read and a refresh, 89 SDRAM cycles
+   * - class 0 ahead
+     - 69
+     - fetch, state read and page-list read of the two requests between fetch and commit and of
+       one request fetched behind a commit, 198 SDRAM cycles
+   * - class 1 ahead
+     - 25
+     - one 32-byte write of each other class-1 requester (four lanes, landing), 70 SDRAM cycles
+   * - own read
+     - 5
+     - 14 SDRAM cycles
+   * - return
+     - 29
+     - one 128-byte and one 32-byte read ahead in the return buffer (20 beats), its own four beats
+       and the crossing
+   * - install
+     - 10
+     - behind up to eight translation writes of two registrations, or two commits and the read
+       cycles they owe
+   * - total
+     - 170
+     -
+
+A registration of more than 16 pages keeps its lane presenting 128-byte reads, about one every 34
+cycles, so refills that overlap one are not held to the figure.
+
+Replay wait
+-----------
+
+A port owns at most 16 lookups, and its stage D takes one at least every four cycles. If woken
+replays receive at least every other stage D slot, a woken lookup reaches stage D within
+16 x 2 x 4 = 128 cycles. The testbench measures, for every replay, the cycles from the first cycle
+in which the lookup is woken and has no refill request left to hand over.
+
+The port takes a replay only when its input queue is empty. While its grants come as fast as its
+generator issues, and no faster, the queue never empties, and woken lookups wait until the port
+owns 16 lookups and stops accepting. This happens whenever three or four ports look up regions on
+one descriptor bank (808 cycles in ``reregister_one_region``, 23,056 in ``cable_out_completions``),
+so the bound does not hold as designed. It holds once a woken replay is given the next slot after
+it has waited, for example by alternating replays and new lookups while any replay is woken.
+
+Lookup latency
+--------------
+
+A lookup is clear when no request on its region or on its translation block lies between fetch
+and completion during the lookup, and no other region's line is installed over its descriptor or
+translation line while it waits. A clear lookup is answered within 5,750 cycles.
+
+.. list-table:: Latency of a clear lookup (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - first pass
+     - 28
+     - behind one new lookup and two issue slots, each granted within four cycles, then 12
+   * - descriptor refill
+     - 2,720
+     - the port's other 15 lookups and the 48 of the other ports may each need a refill first;
+       four slots, each within 170 cycles, give 16 x 170
+   * - replay and second pass
+     - 140
+     - 128 and 12
+   * - translation refill, replay and third pass
+     - 2,860
+     - as above
+   * - total
+     - 5,748
+     -
+
+No bound holds for the other lookups, for three reasons.
+
+- A miss on a region that stays live waits at the gate until the region has no live entry. A commit
+  installs the line, but a refused request installs nothing, so a host that keeps posting requests
+  that are refused keeps the region live and the line missing. A lookup parked for a refill also
+  wakes only on a refill return or a retirement, not on the commit that installs its line, so the
+  line can be replaced again before it replays.
+- Two regions that share a descriptor or translation line and are looked up together evict each
+  other, and a lookup woken by its own refill can find the other region's refill installed before
+  it replays. ``random_mixed`` has lookups that wait 14,741 cycles this way.
+- Replays wait behind new lookups without limit, as described under Replay wait.
+
+The reference model applies the clear bound, the refill bound and the replay bound, and reports
+the largest latency of the other lookups. A bound for every lookup on a region whose requests all
+commit needs a replay share for woken lookups, a wake on commits for lookups parked on a refill,
+and a line that stays installed until the lookups woken by its install have replayed.
 
 DMA
 ===
@@ -911,6 +1041,27 @@ Four ports at one lookup every two cycles make 100 million lookups a second. The
 offers four port-cycles a cycle (two banks of two ports) and lookups use two. The translation cache
 offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
+
+The half holds while the lookups spread over both descriptor banks. A bank grants two reads a
+cycle, less the cycles that commits, installs and probes take, which are at most every other cycle
+while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
+on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle, so
+the bank is saturated. The arbitration bound then gives each port one grant every two cycles,
+exactly its generator's rate, and at least one port gets no more, so it keeps the rate but has no
+slot for replays, which then wait as described under Replay wait.
+
+Refills at the budget
+---------------------
+
+The refill line of the budget allows 0.6 % of lookups to miss. A working set that reaches it has
+more live regions than the caches hold, while the lookups stay on a set that fits, so that misses
+come from registrations evicting lines in use rather than from lookups of two regions that share a
+line. The miss-rate frame keeps 1,536 live regions of 16 pages over 2,048 region indices and 2,048
+translation blocks (1.5 times the 1,024 descriptor lines and three times the 8,192 translation
+entries) and keys on at most one region per descriptor line and per translation block modulo 512.
+Every commit then installs a line that a key uses about one time in four, and every registration
+writes a block that a key uses about one time in two. The frame must reach at least 6 misses per
+1,000 lookups, and reports refill traffic beside the other streams of the SDRAM budget.
 
 Tracker and buffer depths
 -------------------------
