@@ -635,15 +635,17 @@ module case_runner (
         metric = tb_top.host.done_registrations;
       else if (require_metric[k] == "completions")
         metric = tb_top.host.completions;
+      else if (require_metric[k] == "lookup_latency_max")
+        metric = -1.0 * tb_top.lookup_latency_max;
       else if (require_metric[k] == "misses_per_mille")
         metric = lookups == 0 ? 0.0 : 1000.0 * tb_top.lookups_missed / lookups;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;
       end
-      if (require_metric[k] == "visibility_max") begin
+      if (require_metric[k] == "visibility_max" || require_metric[k] == "lookup_latency_max") begin
         if (-metric > require_value[k])
-          case_error($sformatf("visibility_max %0d above %0.0f", tb_top.host.visibility_max, require_value[k]));
+          case_error($sformatf("%s %0.0f above %0.0f", require_metric[k], -metric, require_value[k]));
       end else if (metric < require_value[k])
         case_error($sformatf("%s %0.3f below %0.3f", require_metric[k], metric, require_value[k]));
     end

@@ -312,6 +312,8 @@ module tb_top;
   longint port_first [0:3];
   longint port_last [0:3];
   reg lookup_open [0:1023];
+  longint lookup_open_cycle [0:1023];
+  longint lookup_latency_max;
   reg lookup_missed [0:1023];
   longint lookups_missed;
   reg [15:0] lookup_open_region [0:1023];
@@ -323,6 +325,7 @@ module tb_top;
       lookups_total[k_init] = 0;
     end
     lookups_missed = 0;
+    lookup_latency_max = 0;
     for (k_init = 0; k_init < 1024; k_init = k_init + 1) begin
       lookup_open[k_init] = 1'b0;
       lookup_missed[k_init] = 1'b0;
@@ -341,6 +344,7 @@ module tb_top;
     if (lookup_open[port * 256 + tag])
       error($sformatf("port %0d accepted tag %h while a lookup with that tag is open", port, tag));
     lookup_open[port * 256 + tag] = 1'b1;
+    lookup_open_cycle[port * 256 + tag] = cycle;
     lookup_open_region[port * 256 + tag] = region;
     lookups_issued[port] = lookups_issued[port] + 1;
     if (lookup_first_cycle < 0)
@@ -354,8 +358,12 @@ module tb_top;
     $fdisplay(events, "R %0d %0d %h %h %h", cycle, port, tag, status, address);
     if (!lookup_open[port * 256 + tag])
       error($sformatf("port %0d answered tag %h, which is not open", port, tag));
-    else if (status == 3'd0 || status == 3'd5)
-      check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
+    else begin
+      if (status == 3'd0 || status == 3'd5)
+        check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
+      if (cycle - lookup_open_cycle[port * 256 + tag] > lookup_latency_max)
+        lookup_latency_max = cycle - lookup_open_cycle[port * 256 + tag];
+    end
     lookup_open[port * 256 + tag] = 1'b0;
     lookup_missed[port * 256 + tag] = 1'b0;
     lookups_done[port] = lookups_done[port] + 1;
