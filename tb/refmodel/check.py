@@ -1034,8 +1034,10 @@ class Checker:
             self.fail('rate', '%.0f registrations a second, target %d' % (rate, RATE_REGISTRATIONS))
         for port in range(4):
             if self.lookup_rate(port) < RATE_LOOKUPS:
-                self.fail('rate', 'port %d issued %.4f lookups a cycle, target %.1f'
-                          % (port, self.lookup_rate(port), RATE_LOOKUPS))
+                first, last = self.lookup_first[port], self.lookup_last[port]
+                self.fail('rate', 'port %d accepted %d lookups in %d cycles (%.6f a cycle), target %.1f'
+                          % (port, self.lookups[port], last - first + 1 if first is not None else 0,
+                             self.lookup_rate(port), RATE_LOOKUPS))
 
     # figures
 
@@ -1064,7 +1066,7 @@ class Checker:
         figures['registrations_per_second'] = round(self.registration_rate())
         for port in range(4):
             figures['lookups_port%d' % port] = self.lookups[port]
-            figures['lookups_per_cycle_port%d' % port] = '%.4f' % self.lookup_rate(port)
+            figures['lookups_per_cycle_port%d' % port] = '%.6f' % self.lookup_rate(port)
         for status in range(8):
             if self.lookup_status[status]:
                 figures['lookups_status_%d' % status] = self.lookup_status[status]
