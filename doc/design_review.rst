@@ -181,5 +181,7 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - minor
      - The generator skips a draw that falls on the entry being written and draws again the next
        cycle.
-     - none yet: the case that found it now stops its generators while it rewrites keys; a
-       four-state case that rewrites keys under running generators is still to be written
+     - ``generator_key_rewrite``, in Verilator and Icarus: every key-table entry flips between two
+       keys that differ in every field while the generators run, and the reference model's key-table
+       check fails any lookup not built from one entry. With the fix removed, the case fails in both
+       (lookups on region 0 in Verilator, lookups left unanswered in Icarus).
