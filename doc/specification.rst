@@ -690,7 +690,7 @@ in which the lookup is woken and has no refill request left to hand over.
 The port takes a replay only when its input queue is empty. While its grants come as fast as its
 generator issues, and no faster, the queue never empties, and woken lookups wait until the port
 owns 16 lookups and stops accepting. This happens whenever three or four ports look up regions on
-one descriptor bank (808 cycles in ``reregister_one_region``, 23,056 in ``cable_out_completions``),
+one descriptor bank (808 cycles in ``reregister_one_region``, 23,064 in ``cable_out_completions``),
 so the bound does not hold as designed. It holds once a woken replay is given the next slot after
 it has waited, for example by alternating replays and new lookups while any replay is woken.
 

@@ -53,7 +53,7 @@ Figures name their run record; the commit of each run is given there.
 | Units a third faster than their clocks out of context | not met for the lookup core and the DMA's SDRAM side | lookup core 43.1 MHz placed, DMA SDRAM side 196.7 MHz | `runs/ooc-units.md` |
 | Every clock met after place and route | not met | routing did not converge; placement estimates 22.75 MHz engine, 69.55 MHz SDRAM | `runs/pnr-first.md` |
 | Logic within the device | fits, too full to route | 92 % of combinational cells (77,030), 57 % of block RAM (119) at commit 52c12df | `runs/pnr-first.md` |
-| Planted faults caught by the checks | met for the CI rows | rows 7, 10, 16 and 19 caught in CI; 21 rows drawn, 14 caught, 4 shown equivalent, 2 missed, 1 removed (line gone) | `faults/table.csv` |
+| Planted faults caught by the checks | met for the CI rows | rows 7, 10, 16 and 19 caught in CI; 21 rows drawn, 16 caught, 4 shown equivalent, 1 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
@@ -65,13 +65,12 @@ Figures name their run record; the commit of each run is given there.
    51,800), mainly the lookup side (about 43,000 against 24,500). The descriptor cache's 1,024
    valid flops alone cost about 4,950 LUTs and must move into block RAM; the 1,024-bit buses between
    the lanes and the lookup core and the tracker's four lane query selections come next.
-3. **Test gaps shown by planted faults.** Rows 4 and 5 of `faults/table.csv` are missed by every
-   case: no check bounds the latency of merged refills or measures fairness between lookup ports.
-   Row 3 is caught only in the four-state run, because Verilator wraps an out-of-range part-select.
-   The generator's key-table fix (review row D3) has no case that rewrites keys under running
-   generators yet.
-4. **Rate frames run without refills.** They keep every key cached, so refill traffic up to the
-   budget's 0.6 % of lookups has not been run at the target rate.
+3. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
+   out-of-range part-select.
+4. **Lookup rate with refills.** The miss-rate frame (1.02 % of lookups missing, 542,913
+   registrations a second) loses 11 to 20 single cycles of `lookup_ready` on every port in 1.84
+   million, so no port holds one lookup every two cycles; the lost cycles follow descriptor refill
+   installs and commits. It is listed as a known miss of the rate check.
 5. **Release checks not built yet:** line coverage, the smoke test on the synthesized netlist,
    routed clock-crossing delays, hold analysis, three further seeds and the bitstream. The
    four-state check of control outputs after reset is in the testbench and passes in the smoke
@@ -90,10 +89,10 @@ Figures name their run record; the commit of each run is given there.
 8. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
    input path rest on an assumed alignment stage in the IDDRX1F input register, and the interface
    budgets use typical device figures, marked as assumed.
-9. **Lookup latency has no fixed bound.** A region that always has a live tracker entry holds its
-   misses until it has none.
+9. **Lookup latency has no fixed bound** (Engine Specification, Lookup latency). Woken replays wait
+   behind new lookups while three or four ports share a descriptor bank (up to 23,064 cycles; six
+   short cases are known misses of the replay bound), a region kept live by refused requests holds
+   its misses at the refill gate (9,957 cycles in `live_region_refusals`), and two regions on one
+   line looked up together evict each other (14,741 cycles in `random_mixed`).
 10. **yosys warnings** of conflicting drivers on loop variables shared between always blocks in
    several units; synthesis is not affected, but the warnings hide others.
-11. **Testbench timing sensitivity.** Adding a passive debug module to the testbench top shifts a
-    long run by 42 cycles from the first post, which points to a scheduling race in the testbench;
-    not traced.
