@@ -75,13 +75,11 @@ Figures name their run record; the commit of each run is given there.
    routed clock-crossing delays, hold analysis, three further seeds and the bitstream. The
    four-state check of control outputs after reset is in the testbench and passes in the smoke
    case in Icarus. The full frames have been run in Verilator only.
-6. **Two short frames stall in Icarus.** In the four-state simulator `r8_visibility` and
-   `random_mixed` stop fetching after about 13,000 cycles: the host port discards the downstream
-   packets that follow, as out of sequence, and the host driver resends only after a
-   resynchronization, so the stream never recovers. Both pass in Verilator, and the other 36 short
-   cases pass in Icarus. Whether a word is lost in the bridge model under Icarus's event order or in
-   the design has not been traced; a host driver that resynchronizes when acknowledgements stop
-   would also hide it, so it has not been added.
+6. **Short frames in Icarus not rerun in full.** `r8_visibility` and `random_mixed`, which stopped
+   fetching after about 13,000 cycles in Icarus, pass there since the host moves bridge words after
+   the chip model's own edge work (`runs/testbench-race.md`), which points to a word lost in the
+   bridge model under Icarus's event order. Of the short frames only these two, `smoke` and
+   `generator_key_rewrite` have been run in Icarus since.
 7. **Error counters count cycles, not errors.** A correction is counted in each cycle in which a
    read finds it, so several lookups on one line before the drop count more than once, and two
    errors in one cycle count once. The specification states this; exact per-error counts are not
