@@ -49,6 +49,12 @@ module host_driver (
     random_below = limit <= 1 ? 0 : $unsigned($random(random_seed)) % limit;
   endfunction
 
+  // the link draws its gaps from its own stream, so that link timing never changes the traffic
+  integer link_seed;
+  function automatic integer link_below(input integer limit);
+    link_below = limit <= 1 ? 0 : $unsigned($random(link_seed)) % limit;
+  endfunction
+
   // downstream packets, kept until acknowledged
   reg [31:0] ring [0:RING_WORDS-1];
   integer packet_start [0:65535];
@@ -102,6 +108,7 @@ module host_driver (
   longint packets_sent;
   longint words_sent;
   longint words_received;
+  longint words_discarded;
 
   integer i;
   reg trace;
@@ -111,6 +118,7 @@ module host_driver (
     errors = 0;
     messages = 0;
     random_seed = 1;
+    link_seed = 7;
     ring_top = 0;
     down_top = 0;
     down_acked = 0;
@@ -138,6 +146,7 @@ module host_driver (
     packets_sent = 0;
     words_sent = 0;
     words_received = 0;
+    words_discarded = 0;
     for (i = 0; i < 256; i = i + 1) begin
       read_done[i] = 1'b0;
       read_tag_of[i] = 16'h0;
@@ -188,8 +197,15 @@ module host_driver (
     acks_enabled = enable;
   endtask
 
+  // the bridge side runs once per chip edge, after the chip has moved its own words, receiving
+  // before sending
+  always @(tb_top.bridge.host_turn) begin
+    receive_step();
+    transmit_step();
+  end
+
   // transmitter: one word a bridge cycle at most, nothing while the link is lost
-  always @(posedge bridge_clock) begin
+  task automatic transmit_step;
     if (!tb_top.bridge.running || engine_down || link_down || tb_top.bridge.reset_n !== 1'b1) begin
       tx_active = 1'b0;
     end else begin
@@ -233,7 +249,7 @@ module host_driver (
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
       // the check word closes every packet: each word is added to the check rotated left by one
-      if (tx_active && tb_top.bridge.down_space() > 0 && random_below(100) >= down_gap_percent) begin
+      if (tx_active && tb_top.bridge.down_space() > 0 && link_below(100) >= down_gap_percent) begin
         if (tx_position == 0)
           tx_word = tx_header0;
         else if (tx_position == 1)
@@ -250,17 +266,20 @@ module host_driver (
           tx_active = 1'b0;
       end
     end
-  end
+  endtask
 
   // receiver
   reg [31:0] word_in;
-  always @(posedge bridge_clock) begin
-    if (tb_top.bridge.up_available() > 0 && !engine_down && random_below(100) >= up_gap_percent) begin
+  task automatic receive_step;
+    if (tb_top.bridge.up_available() > 0 && !engine_down && link_down) begin
+      tb_top.bridge.host_pop(word_in);
+      words_discarded = words_discarded + 1;
+    end else if (tb_top.bridge.up_available() > 0 && !engine_down && link_below(100) >= up_gap_percent) begin
       tb_top.bridge.host_pop(word_in);
       words_received = words_received + 1;
       receive_word(word_in);
     end
-  end
+  endtask
 
   task automatic receive_word(input [31:0] word);
     if (up_count == 0) begin
@@ -269,8 +288,13 @@ module host_driver (
             (word[7:0] == REG_DATA && word[31:16] == 16'd2) ||
             (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1) ||
             (word[7:0] == NAK && word[31:16] == 16'd1))) begin
-        error($sformatf("upstream word %h is not a packet header", word));
-        sync_needed = 1'b1;
+        // the tail of a packet cut by a link loss is expected until the resynchronization
+        if (sync_needed || sync_waiting)
+          words_discarded = words_discarded + 1;
+        else
+          error($sformatf("upstream word %h is not a packet header", word));
+        if (!sync_waiting)
+          sync_needed = 1'b1;
       end else begin
         up_words[0] = word;
         up_count = 1;
@@ -394,16 +418,7 @@ module host_driver (
   // one raw 32-byte landing write, outside the request flow
   task automatic mem_write(input [25:0] address, input [63:0] word0, input [63:0] word1, input [63:0] word2,
                            input [63:0] word3);
-    payload[0] = {6'd0, address};
-    payload[1] = word0[31:0];
-    payload[2] = word0[63:32];
-    payload[3] = word1[31:0];
-    payload[4] = word1[63:32];
-    payload[5] = word2[31:0];
-    payload[6] = word2[63:32];
-    payload[7] = word3[31:0];
-    payload[8] = word3[63:32];
-    send_packet(MEM_WRITE, 9);
+    send_packet(MEM_WRITE, 9, {word3, word2, word1, word0, 6'd0, address});
   endtask
 
   task automatic reg_read(input [11:0] address, output [31:0] data);
