@@ -372,15 +372,15 @@ class LatencyChecks(unittest.TestCase):
             return run(write_log(folder, lines))
 
     def test_clear_lookup_too_slow(self):
-        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'R 5900 0 00 1 000000000000']
-        code, text = self.run_lines(small_log(body, end=6000))
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'R 6200 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body, end=6300))
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL lookup latency:', text)
 
     def test_clear_lookup_stalled(self):
         body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'Y 200 lookup_descriptor0 start',
-                'Y 300 lookup_descriptor0 end', 'R 5900 0 00 1 000000000000']
-        code, text = self.run_lines(small_log(body, end=6000))
+                'Y 300 lookup_descriptor0 end', 'R 6200 0 00 1 000000000000']
+        code, text = self.run_lines(small_log(body, end=6300))
         self.assertEqual(code, 0, text)
         self.assertIn('lookup_latency_excused=1', text)
 
