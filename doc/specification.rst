@@ -729,7 +729,8 @@ A port that presents a read is therefore granted within four cycles, and while i
 port is granted twice on that bank. In the worst case the first and third cycles are writes, the
 second grants two other ports, and the fourth grants the waiting port, because the pointer has
 moved past both ports granted in the second. A read held by a write to its own row is outside the
-bound. The testbench checks both figures on every descriptor read and reports, for each port, the
+bound, and so is a cycle in which a drop takes port B of the bank, because a drop is never refused
+and follows only a read that found an error in the line. The testbench checks both figures on every descriptor read and reports, for each port, the
 share of its contended cycles (more reads presented to a bank than it grants) in which it was
 granted.
 

@@ -397,10 +397,15 @@ module tb_top;
     end
   endtask
 
+  // the exit stage keeps no tag, so the tag seen at the translation result is held for one cycle
+  reg [7:0] miss_tag [0:3];
+
 `define TB_MISS_MONITOR(port, path) \
-  always @(posedge engine_clock) \
+  always @(posedge engine_clock) begin \
     if (path.exit_park === 1'b1 && path.exit_refill === 1'b1) \
-      lookup_miss(port, path.exit_record[7:0], path.exit_kind);
+      lookup_miss(port, miss_tag[port], path.exit_kind); \
+    miss_tag[port] <= path.tres_tag; \
+  end
 
   `TB_MISS_MONITOR(0, `TB_PORT0)
   `TB_MISS_MONITOR(1, `TB_PORT1)
@@ -423,9 +428,9 @@ module tb_top;
   always @(posedge engine_clock) begin : refills
     integer slot;
     if (`TB_REFILL.gate_valid === 1'b1 && `TB_REFILL.gate_open === 1'b1)
-      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.gate_xlat, `TB_REFILL.gate_key, `TB_REFILL.gate_merge);
+      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.request_xlat, `TB_REFILL.request_key, `TB_REFILL.gate_merge);
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.install_slot == slot)
+      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.stage_slot == slot)
         $fdisplay(events, "N %0d %0d %h 0", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
       if (`TB_REFILL.dropped[slot] === 1'b1)
         $fdisplay(events, "N %0d %0d %h 1", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
@@ -435,7 +440,7 @@ module tb_top;
   // descriptor read arbitration between the ports: while a port waits for a bank, every other port
   // is granted on that bank at most once, and no wait is longer than DESC_WAIT_LIMIT cycles. A
   // cycle in which a write to the waiting port's own line is pending does not count, because the
-  // write wins that row.
+  // write wins that row, and neither does a cycle in which a drop takes the bank.
   localparam integer DESC_WAIT_LIMIT = 3;
   longint fair_requests [0:3];
   longint fair_grants [0:3];
@@ -504,7 +509,8 @@ module tb_top;
             if (grant[p] === 1'b1)
               fair_won[p] = fair_won[p] + 1;
           end
-          own_write = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p];
+          own_write = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p] ||
+                      `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] == bank[0];
           if (grant[p] === 1'b1) begin
             fair_grants[p] = fair_grants[p] + 1;
             fair_waited[p] = 0;
@@ -572,7 +578,7 @@ module tb_top;
 
 `define TB_REPLAY_MONITOR(port, path) \
   always @(posedge engine_clock) \
-    note_replays(port, path.replay_candidates, path.replay_read, path.replay_slot);
+    note_replays(port, path.replay_candidates, path.replay_read, path.replay_pick);
 
   `TB_REPLAY_MONITOR(0, `TB_PORT0)
   `TB_REPLAY_MONITOR(1, `TB_PORT1)
