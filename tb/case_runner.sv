@@ -249,6 +249,52 @@ module case_runner (
       register_address = 12'h10c;
   endfunction
 
+  // generator draws checked against the port's key table: every lookup lies inside one entry's
+  // range, and with cover the draws reach every offset of a short entry and both halves of a long one
+  reg range_active;
+  integer range_port;
+  integer range_left;
+  reg [63:0] range_seen [0:63];
+  reg range_low [0:63];
+  reg range_high [0:63];
+  integer range_reports;
+  initial begin
+    range_active = 1'b0;
+    range_reports = 0;
+  end
+
+  task automatic note_lookup(input integer port, input [15:0] region, input [7:0] variant, input [9:0] pd,
+                             input [47:0] va, input [3:0] access);
+    integer k;
+    reg found;
+    reg [127:0] entry;
+    longint span;
+    longint offset;
+    if (range_active && port == range_port && range_left > 0) begin
+      found = 1'b0;
+      for (k = 0; k < 64; k = k + 1) begin
+        entry = tb_top.host.key_entry[port * 64 + k];
+        span = entry[113:82] == 32'd0 ? 1 : longint'(entry[113:82]);
+        offset = longint'(va) - longint'(entry[81:34]);
+        if (tb_top.host.key_written[port * 64 + k] && entry[15:0] == region && entry[23:16] == variant &&
+            entry[33:24] == pd && entry[117:114] == access && offset >= 0 && offset < span) begin
+          found = 1'b1;
+          if (span <= 64)
+            range_seen[k][offset] = 1'b1;
+          else if (offset < span / 2)
+            range_low[k] = 1'b1;
+          else
+            range_high[k] = 1'b1;
+        end
+      end
+      if (!found && range_reports < 10) begin
+        range_reports = range_reports + 1;
+        case_error($sformatf("port %0d lookup on region %h at %h lies outside every key entry", port, region, va));
+      end
+      range_left = range_left - 1;
+    end
+  endtask
+
   // commands
   integer tag;
   longint value;
@@ -317,6 +363,54 @@ module case_runner (
         tb_top.host.append_key(port, key);
     end else if (command == "generator") begin
       tb_top.host.set_generator(argument(1), argument(2));
+    end else if (command == "lookups_open") begin
+      port = argument(1) & 3;
+      k = argument(2);
+      value = option("hold", 0);
+      length = tb_top.cycle + option("limit", 2000);
+      while (!(tb_top.lookups_issued[port] - tb_top.lookups_done[port] == k && tb_top.port_ready[port] === 1'b0) &&
+             tb_top.cycle < length)
+        @(posedge engine_clock);
+      if (tb_top.cycle >= length)
+        case_error($sformatf("port %0d never held %0d lookups with lookup_ready low (%0d open)", port, k,
+                             tb_top.lookups_issued[port] - tb_top.lookups_done[port]));
+      else begin
+        length = tb_top.cycle + value;
+        while (tb_top.cycle < length && tb_top.lookups_issued[port] - tb_top.lookups_done[port] == k &&
+               tb_top.port_ready[port] === 1'b0)
+          @(posedge engine_clock);
+        if (tb_top.cycle < length)
+          case_error($sformatf("port %0d held %0d lookups with lookup_ready %b", port,
+                               tb_top.lookups_issued[port] - tb_top.lookups_done[port], tb_top.port_ready[port]));
+      end
+    end else if (command == "lookup_range") begin
+      port = argument(1) & 3;
+      for (k = 0; k < 64; k = k + 1) begin
+        range_seen[k] = 64'd0;
+        range_low[k] = 1'b0;
+        range_high[k] = 1'b0;
+      end
+      range_port = port;
+      range_left = argument(2);
+      range_active = 1'b1;
+      length = tb_top.cycle + option("limit", 100000);
+      while (range_left > 0 && tb_top.cycle < length)
+        @(posedge engine_clock);
+      range_active = 1'b0;
+      if (range_left > 0)
+        case_error($sformatf("port %0d accepted %0d lookups of %0d", port, argument(2) - range_left, argument(2)));
+      else if (option("cover", 1) != 0)
+        for (k = 0; k < 64; k = k + 1)
+          if (tb_top.host.key_written[port * 64 + k]) begin
+            key = tb_top.host.key_entry[port * 64 + k];
+            value = key[113:82] == 32'd0 ? 1 : longint'(key[113:82]);
+            if (value <= 64 && range_seen[k] != (value == 64 ? ~64'd0 : (64'd1 << value) - 64'd1))
+              case_error($sformatf("port %0d key entry %0d of length %0d drew offsets %b only", port, k, value,
+                                   range_seen[k]));
+            if (value > 64 && !(range_low[k] && range_high[k]))
+              case_error($sformatf("port %0d key entry %0d of length %0d drew offsets in %s half only", port, k,
+                                   value, range_low[k] ? "the lower" : range_high[k] ? "the upper" : "neither"));
+          end
     end else if (command == "stall") begin
       if (words < 3)
         case_error("stall needs a point and a length");
@@ -621,6 +715,8 @@ module case_runner (
     for (k = 0; k < 4; k = k + 1)
       $display("tb: sdram bank %0d: %0d bytes read, %0d bytes written", k, tb_top.sdram.read_bytes[k],
                tb_top.sdram.write_bytes[k]);
+    $display("tb: refills: %0d issued, %0d installed, %0d marked for discard before their data and %0d after",
+             tb_top.refill_issued, tb_top.refill_installs, tb_top.refill_marks, tb_top.refill_late_marks);
     $display("tb: bridge: %0d words down, %0d up, %0d flushed; host saw %0d duplicates, %0d gaps",
              tb_top.bridge.words_down, tb_top.bridge.words_up, tb_top.bridge.flushed_words, tb_top.host.duplicates,
              tb_top.host.gaps);
@@ -636,6 +732,8 @@ module case_runner (
         metric = tb_top.host.done_registrations;
       else if (require_metric[k] == "completions")
         metric = tb_top.host.completions;
+      else if (require_metric[k] == "late_discards")
+        metric = tb_top.refill_late_marks;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;

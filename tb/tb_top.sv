@@ -18,6 +18,9 @@
 `define TB_PORT2 `TB_CORE.lookup.ports[2].port
 `define TB_PORT3 `TB_CORE.lookup.ports[3].port
 `endif
+`ifndef TB_REFILL
+`define TB_REFILL `TB_CORE.lookup.refill
+`endif
 
 module tb_top;
 
@@ -322,6 +325,7 @@ module tb_top;
     $fdisplay(events, "Q %0d %0d %h %h %h %h %h %h %h", cycle, port, tag, region, variant, pd, va, length, access);
     if (lookup_open[port * 256 + tag])
       error($sformatf("port %0d accepted tag %h while a lookup with that tag is open", port, tag));
+    runner.note_lookup(port, region, variant, pd, va, access);
     lookup_open[port * 256 + tag] = 1'b1;
     lookup_open_region[port * 256 + tag] = region;
     lookups_issued[port] = lookups_issued[port] + 1;
@@ -355,10 +359,117 @@ module tb_top;
       lookup_answered(port, path.response_tag, path.response_status, path.response_address); \
   end
 
+  wire [3:0] port_ready = {`TB_PORT3.lookup_ready, `TB_PORT2.lookup_ready, `TB_PORT1.lookup_ready,
+                           `TB_PORT0.lookup_ready};
+
   `TB_LOOKUP_MONITOR(0, `TB_PORT0)
   `TB_LOOKUP_MONITOR(1, `TB_PORT1)
   `TB_LOOKUP_MONITOR(2, `TB_PORT2)
   `TB_LOOKUP_MONITOR(3, `TB_PORT3)
+
+  // refills against allocations: an allocation on a refill's region, or on a range that holds its
+  // block, after the refill's command was issued and before its install is granted must drop it, so
+  // every install matches an outstanding refill that no allocation has marked
+  localparam integer REFILLS = 16;
+  reg refill_open [0:REFILLS-1];
+  reg refill_xlat [0:REFILLS-1];
+  reg [17:0] refill_key [0:REFILLS-1];
+  reg refill_marked [0:REFILLS-1];
+  reg refill_returned [0:REFILLS-1];
+  longint refill_order [0:REFILLS-1];
+  longint refill_issued;
+  longint refill_installs;
+  longint refill_marks;
+  longint refill_late_marks;
+  initial begin
+    for (k_init = 0; k_init < REFILLS; k_init = k_init + 1)
+      refill_open[k_init] = 1'b0;
+    refill_issued = 0;
+    refill_installs = 0;
+    refill_marks = 0;
+    refill_late_marks = 0;
+  end
+
+  task automatic refill_install(input reg xlat, input [17:0] key);
+    integer k;
+    integer found;
+    found = -1;
+    for (k = 0; k < REFILLS; k = k + 1)
+      if (refill_open[k] && refill_returned[k] && refill_xlat[k] == xlat && refill_key[k] == key)
+        found = k;
+    if (found < 0)
+      error($sformatf("%s refill of %h installed with no unmarked refill returned for it", xlat ? "translation" : "descriptor",
+                      xlat ? {key, 2'b00} : {4'h0, key[15:0]}));
+    else
+      refill_open[found] = 1'b0;
+    refill_installs = refill_installs + 1;
+  endtask
+
+  // sampled mid-cycle, since a stall is released at the rising edge
+  always @(negedge engine_clock) begin : refill_monitor
+    integer k;
+    integer oldest;
+    reg [17:0] key;
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      for (k = 0; k < REFILLS; k = k + 1)
+        refill_open[k] = 1'b0;
+    end else begin
+      // an install granted in the cycle of an allocation goes ahead
+      if (`TB_REFILL.desc_install_valid === 1'b1 && `TB_REFILL.desc_install_grant === 1'b1)
+        refill_install(1'b0, {2'b00, `TB_REFILL.desc_install_region});
+      if (`TB_REFILL.xlat_install_valid === 1'b1 && `TB_REFILL.xlat_install_grant === 1'b1)
+        refill_install(1'b1, `TB_REFILL.xlat_install_index);
+
+      // data return in issue order
+      if (`TB_REFILL.refill_read_valid === 1'b1 && `TB_REFILL.refill_read_last === 1'b1) begin
+        oldest = -1;
+        for (k = 0; k < REFILLS; k = k + 1)
+          if (refill_open[k] && !refill_returned[k] && (oldest < 0 || refill_order[k] < refill_order[oldest]))
+            oldest = k;
+        if (oldest < 0)
+          error("refill data returned with no refill outstanding");
+        else begin
+          refill_returned[oldest] = 1'b1;
+          if (refill_marked[oldest])
+            refill_open[oldest] = 1'b0;
+        end
+      end
+
+      if (`TB_REFILL.alloc_fire === 1'b1)
+        for (k = 0; k < REFILLS; k = k + 1)
+          if (refill_open[k] && (refill_xlat[k] ?
+                `TB_REFILL.alloc_range_known === 1'b1 && `TB_REFILL.alloc_first_block <= refill_key[k][17:2] &&
+                refill_key[k][17:2] <= `TB_REFILL.alloc_last_block :
+                `TB_REFILL.alloc_region == refill_key[k][15:0])) begin
+            if (refill_returned[k]) begin
+              refill_late_marks = refill_late_marks + 1;
+              refill_open[k] = 1'b0;
+            end else if (!refill_marked[k]) begin
+              refill_marks = refill_marks + 1;
+              refill_marked[k] = 1'b1;
+            end
+          end
+
+      if (`TB_REFILL.refill_cmd_valid === 1'b1 && `TB_REFILL.refill_cmd_ready === 1'b1) begin
+        key = `TB_REFILL.refill_cmd_address[24] ? `TB_REFILL.refill_cmd_address[22:5] :
+                                                  {2'b00, `TB_REFILL.refill_cmd_address[20:5]};
+        k = 0;
+        while (k < REFILLS && refill_open[k])
+          k = k + 1;
+        if (k == REFILLS)
+          error("more refills outstanding than the monitor holds");
+        else begin
+          refill_open[k] = 1'b1;
+          refill_xlat[k] = `TB_REFILL.refill_cmd_address[24];
+          refill_key[k] = key;
+          refill_marked[k] = 1'b0;
+          refill_returned[k] = 1'b0;
+          refill_order[k] = refill_issued;
+        end
+        refill_issued = refill_issued + 1;
+      end
+    end
+  end
 
   // an engine reset abandons the lookups in flight and clears the generator counters
   longint lookups_abandoned;
