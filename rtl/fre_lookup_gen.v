@@ -32,13 +32,17 @@ module fre_lookup_gen #(
     output             issued
 );
 
-    // random source
-    reg [31:0] random;
+    // the offset draws from a register of its own, because bits of one shift register taken a
+    // cycle or two apart are shifted copies, which tied each key entry to a few of its offsets
+    reg [31:0] random, offset_random;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            random <= SEED;
-        else
-            random <= {1'b0, random[31:1]} ^ (random[0] ? 32'h80200003 : 32'h0);
+        if (!rst_n) begin
+            random        <= SEED;
+            offset_random <= {SEED[15:0], SEED[31:16]};
+        end else begin
+            random        <= {1'b0, random[31:1]} ^ (random[0] ? 32'h80200003 : 32'h0);
+            offset_random <= {1'b0, offset_random[31:1]} ^ (offset_random[0] ? 32'h80200003 : 32'h0);
+        end
     end
 
     reg [6:0] key_count;
@@ -95,7 +99,7 @@ module fre_lookup_gen #(
     wire [31:0] smear_4   = smear_2 | smear_2 >> 4;
     wire [31:0] smear_8   = smear_4 | smear_4 >> 8;
     wire [31:0] span_mask = smear_8 | smear_8 >> 16;
-    wire [31:0] offset_raw  = random[31:0] & span_mask;
+    wire [31:0] offset_raw  = offset_random & span_mask;
     wire [32:0] offset_less = {1'b0, offset_raw} - {1'b0, key_length};
     wire [31:0] offset_next = offset_less[32] ? offset_raw : offset_less[31:0];
 
@@ -106,8 +110,8 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // tags are numbered in turn, and a tag waits while an earlier lookup whose tag has the same
-    // low four bits is unanswered, which also keeps every open tag distinct
+    // tags are numbered in turn, skipping a tag whose low four bits belong to an unanswered
+    // lookup, so open tags stay distinct and at most 16 are open
     reg  [15:0] tag_open;
     wire        tag_busy = tag_open[lookup_tag[3:0]];
     wire [15:0] tag_issued   = output_take ? 16'b1 << lookup_tag[3:0] : 16'b0;
