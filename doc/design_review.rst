@@ -183,3 +183,29 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        cycle.
      - none yet: the case that found it now stops its generators while it rewrites keys; a
        four-state case that rewrites keys under running generators is still to be written
+   * - D8
+     - A key entry of 3 bytes gets only offset 1 and one of 8 bytes only offsets 0 and 5, and one
+       of 64 bytes 16 of its 64 offsets, over 8,000 lookups of one generator. The entry was drawn
+       from the low bits of the generator's shift register and the offset a cycle or two later
+       from the same register, whose bits are then shifted copies of the draw bits, so most
+       addresses of a key's range, often its last bytes, were never looked up. This was so before
+       the lookup store change as well.
+     - minor
+     - The offset comes from a second shift register of its own, with its own start value.
+     - ``generator_key_bounds`` (11 entries short of offsets on the old generator)
+   * - D9
+     - The Interface Specification says ``lookup_ready`` is low while the parked-lookup queue is
+       full. In ``lookup_input_queue`` it falls with the input queue full and few lookups parked,
+       and a port with 16 lookups held, parked or not, takes no more.
+     - minor
+     - The signal table gives the rule of the specification: low while the input queue is full
+       or the port holds 16 lookups, as well as during an engine reset and the sweep.
+     - ``lookup_identifiers_full`` (``lookups_open``); ``lookup_input_queue``
+   * - D10
+     - The specification's Changes to the Plan gives the refill unit about 1,500 LUT4 after the
+       beat store, against 1,200 in its own Logic Budget, so the unit is over its line by 300
+       by the specification's figures.
+     - minor
+     - None made here. The unit has to be measured with the hierarchy kept and brought under its
+       line, or the miss listed in the known issues. The budget is not eased.
+     - none yet: the ``make area`` target that the Logic Budget names is not in the Makefile
