@@ -46,6 +46,40 @@ module fre_core #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [3:0] alloc_entry;
+    wire alloc_older_same_region;
+    wire [15:0] entry_write_ok;
+    wire [15:0] entry_older_same;
+    wire [15:0] entry_stream_ok;
+    wire query_valid;
+    wire [1:0] query_lane;
+    wire [3:0] query_entry;
+    wire answer_valid;
+    wire [1:0] answer_lane;
+    wire answer_found;
+    wire answer_state;
+    wire [7:0] answer_variant;
+    wire [15:0] answer_first_block;
+    wire [15:0] answer_last_block;
+    wire [3:0] acked_valid;
+    wire [15:0] acked_entry;
+    wire probe_valid;
+    wire [1:0] probe_lane;
+    wire [15:0] probe_region;
+    wire probe_grant;
+    wire probe_result_valid;
+    wire [1:0] probe_result_lane;
+    wire probe_result_hit;
+    wire [255:0] probe_result_data;
+    wire commit_valid;
+    wire [3:0] commit_entry;
+    wire [15:0] commit_region;
+    wire [255:0] commit_data;
+    wire commit_grant;
+    wire xlat_write_valid;
+    wire [19:2] xlat_write_index;
+    wire [3:0] xlat_write_mask;
+    wire [255:0] xlat_write_data;
+    wire xlat_write_grant;
     wire [15:0] alloc_first_block;
     wire [15:0] alloc_last_block;
     wire alloc_op;
@@ -62,11 +96,6 @@ module fre_core #(
     wire command_ready;
     wire command_valid;
     wire command_write;
-    wire [1023:0] commit_data;
-    wire [15:0] commit_entry;
-    wire [3:0] commit_grant;
-    wire [63:0] commit_region;
-    wire [3:0] commit_valid;
     wire [127:0] completion_data;
     wire completion_ready;
     wire completion_reserve;
@@ -212,20 +241,6 @@ module fre_core #(
     wire lane3_write_write_valid;
     wire link_rst_n;
     wire link_up;
-    wire [1023:0] probe_data;
-    wire [3:0] probe_grant;
-    wire [3:0] probe_hit;
-    wire [63:0] probe_region;
-    wire [3:0] probe_response_valid;
-    wire [3:0] probe_valid;
-    wire [3:0] query_descriptor_write_ok;
-    wire [15:0] query_entry;
-    wire [63:0] query_forward_first_block;
-    wire [63:0] query_forward_last_block;
-    wire [3:0] query_forward_valid;
-    wire [31:0] query_forward_variant;
-    wire [3:0] query_older_same_region;
-    wire [3:0] query_write_ok;
     wire [25:5] queue_config_base;
     wire queue_config_enable;
     wire [7:0] queue_config_index;
@@ -305,11 +320,6 @@ module fre_core #(
     wire warm_start;
     wire [15:0] write_start_entry;
     wire [3:0] write_start_valid;
-    wire [1023:0] xlat_write_data;
-    wire [3:0] xlat_write_grant;
-    wire [71:0] xlat_write_index;
-    wire [15:0] xlat_write_mask;
-    wire [3:0] xlat_write_valid;
 
     fre_clkdiv register_clock (
         .clk(clk),
@@ -352,14 +362,20 @@ module fre_core #(
         .alloc_range_known(alloc_range_known),
         .alloc_first_block(alloc_first_block),
         .alloc_last_block(alloc_last_block),
+        .alloc_older_same_region(alloc_older_same_region),
+        .entry_write_ok(entry_write_ok),
+        .entry_older_same(entry_older_same),
+        .entry_stream_ok(entry_stream_ok),
+        .query_valid(query_valid),
+        .query_lane(query_lane),
         .query_entry(query_entry),
-        .query_older_same_region(query_older_same_region),
-        .query_forward_valid(query_forward_valid),
-        .query_forward_variant(query_forward_variant),
-        .query_forward_first_block(query_forward_first_block),
-        .query_forward_last_block(query_forward_last_block),
-        .query_write_ok(query_write_ok),
-        .query_descriptor_write_ok(query_descriptor_write_ok),
+        .answer_valid(answer_valid),
+        .answer_lane(answer_lane),
+        .answer_found(answer_found),
+        .answer_state(answer_state),
+        .answer_variant(answer_variant),
+        .answer_first_block(answer_first_block),
+        .answer_last_block(answer_last_block),
         .state_known_valid(state_known_valid),
         .state_known_entry(state_known_entry),
         .state_known_state(state_known_state),
@@ -370,12 +386,16 @@ module fre_core #(
         .write_start_entry(write_start_entry),
         .retire_valid(retire_valid),
         .retire_entry(retire_entry),
+        .acked_valid(acked_valid),
+        .acked_entry(acked_entry),
         .probe_valid(probe_valid),
+        .probe_lane(probe_lane),
         .probe_region(probe_region),
         .probe_grant(probe_grant),
-        .probe_response_valid(probe_response_valid),
-        .probe_hit(probe_hit),
-        .probe_data(probe_data),
+        .probe_result_valid(probe_result_valid),
+        .probe_result_lane(probe_result_lane),
+        .probe_result_hit(probe_result_hit),
+        .probe_result_data(probe_result_data),
         .commit_valid(commit_valid),
         .commit_entry(commit_entry),
         .commit_region(commit_region),
@@ -517,14 +537,20 @@ module fre_core #(
         .alloc_range_known(alloc_range_known),
         .alloc_first_block(alloc_first_block),
         .alloc_last_block(alloc_last_block),
+        .alloc_older_same_region(alloc_older_same_region),
+        .entry_write_ok(entry_write_ok),
+        .entry_older_same(entry_older_same),
+        .entry_stream_ok(entry_stream_ok),
+        .query_valid(query_valid),
+        .query_lane(query_lane),
         .query_entry(query_entry),
-        .query_older_same_region(query_older_same_region),
-        .query_forward_valid(query_forward_valid),
-        .query_forward_variant(query_forward_variant),
-        .query_forward_first_block(query_forward_first_block),
-        .query_forward_last_block(query_forward_last_block),
-        .query_write_ok(query_write_ok),
-        .query_descriptor_write_ok(query_descriptor_write_ok),
+        .answer_valid(answer_valid),
+        .answer_lane(answer_lane),
+        .answer_found(answer_found),
+        .answer_state(answer_state),
+        .answer_variant(answer_variant),
+        .answer_first_block(answer_first_block),
+        .answer_last_block(answer_last_block),
         .state_known_valid(state_known_valid),
         .state_known_entry(state_known_entry),
         .state_known_state(state_known_state),
@@ -535,12 +561,16 @@ module fre_core #(
         .write_start_entry(write_start_entry),
         .retire_valid(retire_valid),
         .retire_entry(retire_entry),
+        .acked_valid(acked_valid),
+        .acked_entry(acked_entry),
         .probe_valid(probe_valid),
+        .probe_lane(probe_lane),
         .probe_region(probe_region),
         .probe_grant(probe_grant),
-        .probe_response_valid(probe_response_valid),
-        .probe_hit(probe_hit),
-        .probe_data(probe_data),
+        .probe_result_valid(probe_result_valid),
+        .probe_result_lane(probe_result_lane),
+        .probe_result_hit(probe_result_hit),
+        .probe_result_data(probe_result_data),
         .commit_valid(commit_valid),
         .commit_entry(commit_entry),
         .commit_region(commit_region),

@@ -40,15 +40,22 @@ module fre_front (
     output [15:0] alloc_first_block,
     output [15:0] alloc_last_block,
 
-    // per-lane tracker and cache buses
-    output [15:0] query_entry,
-    input [3:0] query_older_same_region,
-    input [3:0] query_forward_valid,
-    input [31:0] query_forward_variant,
-    input [63:0] query_forward_first_block,
-    input [63:0] query_forward_last_block,
-    input [3:0] query_write_ok,
-    input [3:0] query_descriptor_write_ok,
+
+    // tracker, one query and one answer shared by the lanes
+    input alloc_older_same_region,
+    input [15:0] entry_write_ok,
+    input [15:0] entry_older_same,
+    input [15:0] entry_stream_ok,
+    output query_valid,
+    output [1:0] query_lane,
+    output [3:0] query_entry,
+    input answer_valid,
+    input [1:0] answer_lane,
+    input answer_found,
+    input answer_state,
+    input [7:0] answer_variant,
+    input [15:0] answer_first_block,
+    input [15:0] answer_last_block,
     output [3:0] state_known_valid,
     output [15:0] state_known_entry,
     output [3:0] state_known_state,
@@ -59,22 +66,31 @@ module fre_front (
     output [15:0] write_start_entry,
     output [3:0] retire_valid,
     output [15:0] retire_entry,
-    output [3:0] probe_valid,
-    output [63:0] probe_region,
-    input [3:0] probe_grant,
-    input [3:0] probe_response_valid,
-    input [3:0] probe_hit,
-    input [1023:0] probe_data,
-    output [3:0] commit_valid,
-    output [15:0] commit_entry,
-    output [63:0] commit_region,
-    output [1023:0] commit_data,
-    input [3:0] commit_grant,
-    output [3:0] xlat_write_valid,
-    output [71:0] xlat_write_index,
-    output [15:0] xlat_write_mask,
-    output [1023:0] xlat_write_data,
-    input [3:0] xlat_write_grant,
+    output [3:0] acked_valid,
+    output [15:0] acked_entry,
+
+    // caches, one probe, one commit and one translation write shared by the lanes
+    output probe_valid,
+    output [1:0] probe_lane,
+    output [15:0] probe_region,
+    input probe_grant,
+    input probe_result_valid,
+    input [1:0] probe_result_lane,
+    input probe_result_hit,
+    // only state, variant and range of the old descriptor are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [255:0] probe_result_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output commit_valid,
+    output [3:0] commit_entry,
+    output [15:0] commit_region,
+    output [255:0] commit_data,
+    input commit_grant,
+    output xlat_write_valid,
+    output [19:2] xlat_write_index,
+    output [3:0] xlat_write_mask,
+    output [255:0] xlat_write_data,
+    input xlat_write_grant,
 
     // request fetch
     output fetch_cmd_valid,
@@ -181,7 +197,10 @@ module fre_front (
     wire [9:0] dispatch_pd;
     wire [3:0] dispatch_entry;
     wire [15:0] dispatch_age;
+    // the lanes no longer order their writes by fetch sequence
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] dispatch_sequence;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0] lane_released;
     wire [3:0] lane_unsettled;
     wire [3:0] lane_decision;
@@ -253,11 +272,34 @@ module fre_front (
     wire [63:0] decision_latency;
     wire [3:0] lane_completion_valid;
     wire [511:0] lane_completion_data;
-    wire [15:0] pending_valid;
-    wire [255:0] pending_first;
-    wire [255:0] pending_last;
-    wire [127:0] pending_sequence;
     reg [3:0] lane_completion_ready;
+
+    wire [3:0] lane_forward_request;
+    wire [15:0] lane_forward_entry;
+    reg [3:0] lane_forward_grant;
+    wire [3:0] lane_probe_valid;
+    wire [63:0] lane_probe_region;
+    reg [3:0] lane_probe_grant;
+    wire [3:0] lane_commit_valid;
+    reg [3:0] commit_select;
+    wire [15:0] lane_commit_entry;
+    wire [63:0] lane_commit_region;
+    wire [1023:0] lane_commit_data;
+    wire [3:0] lane_commit_grant;
+    wire [3:0] lane_xlat_request;
+    wire [71:0] lane_xlat_index;
+    wire [15:0] lane_xlat_mask;
+    wire [31:0] lane_xlat_variant;
+    wire [575:0] lane_xlat_frames;
+    reg [3:0] lane_xlat_grant;
+
+    // old descriptor of a probe, decoded once for every lane
+    wire probe_state = probe_result_data[0];
+    wire [7:0] probe_variant = probe_result_data[15:8];
+    wire [15:0] probe_first_block = probe_result_data[127:112];
+    wire [9:0] probe_pages = probe_result_data[137:128];
+    wire [15:0] probe_last_block = (probe_pages == 10'd0) ? probe_first_block :
+                                   probe_first_block + {10'd0, probe_pages[9:4]} + {15'd0, probe_pages[3:0] != 4'd0} - 16'd1;
 
     genvar l;
     generate
@@ -273,15 +315,7 @@ module fre_front (
                 .dispatch_pd(dispatch_pd),
                 .dispatch_entry(dispatch_entry),
                 .dispatch_age(dispatch_age),
-                .dispatch_sequence(dispatch_sequence),
-                .pending_valid(pending_valid[4*l +: 4]),
-                .pending_first(pending_first[64*l +: 64]),
-                .pending_last(pending_last[64*l +: 64]),
-                .pending_sequence(pending_sequence[32*l +: 32]),
-                .other_valid({pending_valid[4*((l+3)%4) +: 4], pending_valid[4*((l+2)%4) +: 4], pending_valid[4*((l+1)%4) +: 4]}),
-                .other_first({pending_first[64*((l+3)%4) +: 64], pending_first[64*((l+2)%4) +: 64], pending_first[64*((l+1)%4) +: 64]}),
-                .other_last({pending_last[64*((l+3)%4) +: 64], pending_last[64*((l+2)%4) +: 64], pending_last[64*((l+1)%4) +: 64]}),
-                .other_sequence({pending_sequence[32*((l+3)%4) +: 32], pending_sequence[32*((l+2)%4) +: 32], pending_sequence[32*((l+1)%4) +: 32]}),
+                .dispatch_older_same_region(alloc_older_same_region),
                 .released(lane_released[2*l +: 2]),
                 .unsettled(lane_unsettled[l]),
                 .decision_valid(lane_decision[l]),
@@ -290,14 +324,18 @@ module fre_front (
                 .decision_slot(decision_slot[16*l +: 16]),
                 .decision_region(decision_region[16*l +: 16]),
                 .decision_latency(decision_latency[16*l +: 16]),
-                .query_entry(query_entry[4*l +: 4]),
-                .query_older_same_region(query_older_same_region[l]),
-                .query_forward_valid(query_forward_valid[l]),
-                .query_forward_variant(query_forward_variant[8*l +: 8]),
-                .query_forward_first_block(query_forward_first_block[16*l +: 16]),
-                .query_forward_last_block(query_forward_last_block[16*l +: 16]),
-                .query_write_ok(query_write_ok[l]),
-                .query_descriptor_write_ok(query_descriptor_write_ok[l]),
+                .entry_write_ok(entry_write_ok),
+                .entry_older_same(entry_older_same),
+                .entry_stream_ok(entry_stream_ok),
+                .forward_request(lane_forward_request[l]),
+                .forward_entry(lane_forward_entry[4*l +: 4]),
+                .forward_grant(lane_forward_grant[l]),
+                .answer_valid(answer_valid && answer_lane == l),
+                .answer_found(answer_found),
+                .answer_state(answer_state),
+                .answer_variant(answer_variant),
+                .answer_first_block(answer_first_block),
+                .answer_last_block(answer_last_block),
                 .state_known_valid(state_known_valid[l]),
                 .state_known_entry(state_known_entry[4*l +: 4]),
                 .state_known_state(state_known_state[l]),
@@ -308,22 +346,29 @@ module fre_front (
                 .write_start_entry(write_start_entry[4*l +: 4]),
                 .retire_valid(retire_valid[l]),
                 .retire_entry(retire_entry[4*l +: 4]),
-                .probe_valid(probe_valid[l]),
-                .probe_region(probe_region[16*l +: 16]),
-                .probe_grant(probe_grant[l]),
-                .probe_response_valid(probe_response_valid[l]),
-                .probe_hit(probe_hit[l]),
-                .probe_data(probe_data[256*l +: 256]),
-                .commit_valid(commit_valid[l]),
-                .commit_entry(commit_entry[4*l +: 4]),
-                .commit_region(commit_region[16*l +: 16]),
-                .commit_data(commit_data[256*l +: 256]),
-                .commit_grant(commit_grant[l]),
-                .xlat_write_valid(xlat_write_valid[l]),
-                .xlat_write_index(xlat_write_index[18*l +: 18]),
-                .xlat_write_mask(xlat_write_mask[4*l +: 4]),
-                .xlat_write_data(xlat_write_data[256*l +: 256]),
-                .xlat_write_grant(xlat_write_grant[l]),
+                .acked_valid(acked_valid[l]),
+                .acked_entry(acked_entry[4*l +: 4]),
+                .probe_valid(lane_probe_valid[l]),
+                .probe_region(lane_probe_region[16*l +: 16]),
+                .probe_grant(lane_probe_grant[l]),
+                .probe_result_valid(probe_result_valid && probe_result_lane == l),
+                .probe_hit(probe_result_hit),
+                .probe_state(probe_state),
+                .probe_variant(probe_variant),
+                .probe_first_block(probe_first_block),
+                .probe_last_block(probe_last_block),
+                .commit_valid(lane_commit_valid[l]),
+                .commit_select(commit_select[l]),
+                .commit_entry(lane_commit_entry[4*l +: 4]),
+                .commit_region(lane_commit_region[16*l +: 16]),
+                .commit_data(lane_commit_data[256*l +: 256]),
+                .commit_grant(lane_commit_grant[l]),
+                .xlat_request(lane_xlat_request[l]),
+                .xlat_index(lane_xlat_index[18*l +: 18]),
+                .xlat_mask(lane_xlat_mask[4*l +: 4]),
+                .xlat_variant(lane_xlat_variant[8*l +: 8]),
+                .xlat_frames(lane_xlat_frames[144*l +: 144]),
+                .xlat_grant(lane_xlat_grant[l]),
                 .read_cmd_valid(read_cmd_valid[l]),
                 .read_cmd_ready(read_cmd_ready[l]),
                 .read_cmd_address(read_cmd_address[21*l +: 21]),
@@ -344,6 +389,218 @@ module fre_front (
             );
         end
     endgenerate
+
+    // forwarded-state queries, round robin, straight into the tracker's query register
+    reg [1:0] forward_pointer;
+    reg [1:0] forward_lane;
+    reg forward_found;
+    always @(*) begin : forward_select
+        integer i;
+        reg [1:0] candidate;
+        forward_lane = 2'd0;
+        forward_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = forward_pointer + i[1:0];
+            if (lane_forward_request[candidate]) begin
+                forward_lane = candidate;
+                forward_found = 1'b1;
+            end
+        end
+        lane_forward_grant = forward_found ? 4'b1 << forward_lane : 4'b0;
+    end
+    assign query_valid = forward_found;
+    assign query_lane = forward_lane;
+    assign query_entry = lane_forward_entry[4*forward_lane +: 4];
+
+    // probes, round robin into one register that the descriptor cache serves
+    reg [1:0] probe_pointer;
+    reg probe_held;
+    reg [1:0] probe_held_lane;
+    reg [15:0] probe_held_region;
+    reg [1:0] probe_pick;
+    reg probe_found;
+    always @(*) begin : probe_select
+        integer i;
+        reg [1:0] candidate;
+        probe_pick = 2'd0;
+        probe_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = probe_pointer + i[1:0];
+            if (lane_probe_valid[candidate]) begin
+                probe_pick = candidate;
+                probe_found = 1'b1;
+            end
+        end
+        lane_probe_grant = probe_found && !probe_held ? 4'b1 << probe_pick : 4'b0;
+    end
+    assign probe_valid = probe_held;
+    assign probe_lane = probe_held_lane;
+    assign probe_region = probe_held_region;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_pointer <= 2'd0;
+            probe_pointer <= 2'd0;
+            probe_held <= 1'b0;
+        end else begin
+            if (forward_found)
+                forward_pointer <= forward_lane + 2'd1;
+            if (!probe_held && probe_found) begin
+                probe_held <= 1'b1;
+                probe_pointer <= probe_pick + 2'd1;
+            end else if (probe_grant) begin
+                probe_held <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!probe_held) begin
+            probe_held_lane <= probe_pick;
+            probe_held_region <= lane_probe_region[16*probe_pick +: 16];
+        end
+    end
+
+    // translation writes: the lane on offer is taken straight from its page-list buffer into
+    // a two-entry queue; a lane is granted only while an entry is free, so the grant never
+    // depends on the cache in the same cycle
+    reg [1:0] xlat_pointer;
+    reg [1:0] xlat_pick;
+    reg xlat_found;
+    reg [1:0] queue_valid;
+    reg queue_write, queue_read;
+    (* ram_style = "logic" *)
+    reg [1:0] queue_lane [0:1];
+    (* ram_style = "logic" *)
+    reg [173:0] queue_data [0:1];
+    wire queue_space = !(queue_valid[0] && queue_valid[1]);
+    always @(*) begin : xlat_select
+        integer i;
+        reg [1:0] candidate;
+        xlat_pick = 2'd0;
+        xlat_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = xlat_pointer + i[1:0];
+            if (lane_xlat_request[candidate]) begin
+                xlat_pick = candidate;
+                xlat_found = 1'b1;
+            end
+        end
+        lane_xlat_grant = xlat_found && queue_space ? 4'b1 << xlat_pick : 4'b0;
+    end
+
+    reg [173:0] xlat_taken;
+    always @(*) begin : xlat_merge
+        integer i;
+        xlat_taken = 174'd0;
+        for (i = 0; i < 4; i = i + 1)
+            if (lane_xlat_grant[i])
+                xlat_taken = xlat_taken | {lane_xlat_index[18*i +: 18], lane_xlat_mask[4*i +: 4],
+                                           lane_xlat_variant[8*i +: 8], lane_xlat_frames[144*i +: 144]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xlat_pointer <= 2'd0;
+            queue_valid <= 2'b00;
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+        end else begin
+            if (|lane_xlat_grant) begin
+                xlat_pointer <= xlat_pick + 2'd1;
+                queue_write <= !queue_write;
+            end
+            if (xlat_write_grant) begin
+                queue_read <= !queue_read;
+            end
+            if (|lane_xlat_grant)
+                queue_valid[queue_write] <= 1'b1;
+            if (xlat_write_grant)
+                queue_valid[queue_read] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|lane_xlat_grant) begin
+            queue_lane[queue_write] <= xlat_pick;
+            queue_data[queue_write] <= xlat_taken;
+        end
+    end
+
+    wire [173:0] queue_head = queue_data[queue_read];
+    wire [143:0] queue_frames = queue_head[143:0];
+    wire [7:0] queue_variant = queue_head[151:144];
+    assign xlat_write_valid = queue_valid[queue_read];
+    assign {xlat_write_index, xlat_write_mask} = queue_head[173:152];
+    assign xlat_write_data = {16'd0, queue_frames[143:108], 4'd0, queue_variant,
+                              16'd0, queue_frames[107:72], 4'd0, queue_variant,
+                              16'd0, queue_frames[71:36], 4'd0, queue_variant,
+                              16'd0, queue_frames[35:0], 4'd0, queue_variant};
+
+    // lanes whose translation writes have not all reached the cache
+    reg [3:0] xlat_pending;
+    always @(*) begin : pending_lanes
+        integer k;
+        xlat_pending = 4'd0;
+        for (k = 0; k < 2; k = k + 1)
+            if (queue_valid[k])
+                xlat_pending[queue_lane[k]] = 1'b1;
+    end
+
+    // commits share the descriptor write port with refill installs. A lane commits only once
+    // its translation writes have reached the cache. The lane is chosen a cycle ahead, so the
+    // cache sees registered selects and the lanes drive their fields only when chosen; the
+    // commit itself happens in the grant cycle.
+    reg [1:0] commit_pointer;
+    reg pick_valid;
+    reg [1:0] pick_lane;
+    wire [3:0] commit_ready = lane_commit_valid & ~xlat_pending;
+    wire commit_go = pick_valid && commit_ready[pick_lane];
+    assign lane_commit_grant = commit_go && commit_grant ? 4'b1 << pick_lane : 4'b0;
+
+    reg [3:0] commit_next;
+    reg commit_found;
+    reg [1:0] commit_lane;
+    always @(*) begin : commit_select_next
+        integer i;
+        reg [1:0] candidate;
+        commit_next = commit_ready & ~lane_commit_grant;
+        commit_found = 1'b0;
+        commit_lane = 2'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = commit_pointer + i[1:0];
+            if (commit_next[candidate]) begin
+                commit_found = 1'b1;
+                commit_lane = candidate;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_pointer <= 2'd0;
+            pick_valid <= 1'b0;
+            pick_lane <= 2'd0;
+            commit_select <= 4'd0;
+        end else begin
+            if (|lane_commit_grant)
+                commit_pointer <= pick_lane + 2'd1;
+            if (!commit_go || commit_grant) begin
+                pick_valid <= commit_found;
+                pick_lane <= commit_lane;
+                commit_select <= commit_found ? 4'b1 << commit_lane : 4'd0;
+            end
+        end
+    end
+
+    // only the chosen lane drives its commit fields
+    assign commit_valid = commit_go;
+    assign commit_entry = lane_commit_entry[3:0] | lane_commit_entry[7:4] |
+                          lane_commit_entry[11:8] | lane_commit_entry[15:12];
+    assign commit_region = lane_commit_region[15:0] | lane_commit_region[31:16] |
+                           lane_commit_region[47:32] | lane_commit_region[63:48];
+    assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
+                         lane_commit_data[767:512] | lane_commit_data[1023:768];
 
     // completions, round robin over lanes
     reg [1:0] completion_pointer;
@@ -474,7 +731,7 @@ module fre_front (
             trace_front[27:26] <= {dispatch_valid[3] | dispatch_valid[2], dispatch_valid[3] | dispatch_valid[1]};
             trace_front[31:28] <= dispatch_entry;
             trace_front[35:32] <= write_start_valid;
-            trace_front[39:36] <= commit_valid & commit_grant;
+            trace_front[39:36] <= lane_commit_grant;
             trace_front[43:40] <= retire_valid;
             trace_front[47:44] <= state_known_valid;
             trace_front[48] <= probe_decision;
@@ -485,8 +742,8 @@ module fre_front (
             trace_front[84] <= completion_fire;
             trace_front[92:85] <= completion_data[7:0];
             trace_front[93] <= alloc_valid && !alloc_ready;
-            trace_front[94] <= (xlat_write_valid & xlat_write_grant) != 4'd0;
-            trace_front[95] <= (probe_valid & probe_grant) != 4'd0;
+            trace_front[94] <= |lane_xlat_grant;
+            trace_front[95] <= |lane_probe_grant;
         end
     end
 

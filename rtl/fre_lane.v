@@ -13,19 +13,9 @@ module fre_lane (
     input [9:0] dispatch_pd,
     input [3:0] dispatch_entry,
     input [15:0] dispatch_age,
-    input [7:0] dispatch_sequence,
+    input dispatch_older_same_region,
     output reg [1:0] released,
     output unsettled,
-
-    // translation-table writes still unacknowledged, here and in the other lanes
-    output reg [3:0] pending_valid,
-    output reg [63:0] pending_first,
-    output reg [63:0] pending_last,
-    output reg [31:0] pending_sequence,
-    input [11:0] other_valid,
-    input [191:0] other_first,
-    input [191:0] other_last,
-    input [95:0] other_sequence,
 
     output decision_valid,
     output decision_commit,
@@ -34,14 +24,19 @@ module fre_lane (
     output [15:0] decision_region,
     output [15:0] decision_latency,
 
-    output reg [3:0] query_entry,
-    input query_older_same_region,
-    input query_forward_valid,
-    input [7:0] query_forward_variant,
-    input [15:0] query_forward_first_block,
-    input [15:0] query_forward_last_block,
-    input query_write_ok,
-    input query_descriptor_write_ok,
+    // tracker flags by entry, and the forwarded state of an older entry on the region
+    input [15:0] entry_write_ok,
+    input [15:0] entry_older_same,
+    input [15:0] entry_stream_ok,
+    output reg forward_request,
+    output reg [3:0] forward_entry,
+    input forward_grant,
+    input answer_valid,
+    input answer_found,
+    input answer_state,
+    input [7:0] answer_variant,
+    input [15:0] answer_first_block,
+    input [15:0] answer_last_block,
 
     output reg state_known_valid,
     output reg [3:0] state_known_entry,
@@ -53,28 +48,33 @@ module fre_lane (
     output reg [3:0] write_start_entry,
     output reg retire_valid,
     output reg [3:0] retire_entry,
+    output reg acked_valid,
+    output reg [3:0] acked_entry,
 
     output probe_valid,
     output [15:0] probe_region,
     input probe_grant,
-    input probe_response_valid,
+    input probe_result_valid,
     input probe_hit,
-    // only state, variant and range of the old descriptor are used
-    /* verilator lint_off UNUSEDSIGNAL */
-    input [255:0] probe_data,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input probe_state,
+    input [7:0] probe_variant,
+    input [15:0] probe_first_block,
+    input [15:0] probe_last_block,
 
+    // commit fields are zero unless the front has selected this lane
     output commit_valid,
+    input commit_select,
     output [3:0] commit_entry,
     output [15:0] commit_region,
     output [255:0] commit_data,
     input commit_grant,
 
-    output xlat_write_valid,
-    output [19:2] xlat_write_index,
-    output [3:0] xlat_write_mask,
-    output [255:0] xlat_write_data,
-    input xlat_write_grant,
+    output xlat_request,
+    output [19:2] xlat_index,
+    output [3:0] xlat_mask,
+    output [7:0] xlat_variant,
+    output [143:0] xlat_frames,
+    input xlat_grant,
 
     output read_cmd_valid,
     input read_cmd_ready,
@@ -101,7 +101,6 @@ module fre_lane (
                PHASE_STREAM = 3'd4, PHASE_TAIL = 3'd5, PHASE_REFUSE = 3'd6;
     localparam STATUS_DONE = 8'h00, STATUS_NOT_FREE = 8'h01, STATUS_KEY = 8'h02,
                STATUS_MALFORMED = 8'h03, STATUS_BAD_ENTRY = 8'h04;
-    localparam QUERY_DISPATCH = 2'd0, QUERY_WRITE = 2'd1, QUERY_DESCRIPTOR = 2'd2;
 
     function [15:0] last_block;
         input [15:0] first;
@@ -151,6 +150,7 @@ module fre_lane (
     reg [47:0] start [0:1];
     reg [31:0] length [0:1];
     reg [9:0] pages [0:1];
+    (* ram_style = "logic" *)
     reg [25:7] list [0:1];
     reg [15:0] block [0:1];
     reg [7:0] queue [0:1];
@@ -158,14 +158,13 @@ module fre_lane (
     reg [9:0] pd [0:1];
     reg [3:0] entry [0:1];
     reg [15:0] age [0:1];
-    reg [7:0] fetch_order [0:1];
     reg [7:0] status [0:1];
     reg [15:0] latency [0:1];
 
     // per-half state source and staging
-    reg query_pending [0:1];
     reg older_at_dispatch [0:1];
     reg write_ok_seen [0:1];
+    reg forward_wanted [0:1];
     reg state_requested [0:1];
     reg probe_want [0:1];
     reg host_want [0:1];
@@ -210,24 +209,41 @@ module fre_lane (
 
     // tail (descriptor write buffer)
     reg tail_valid [0:1];
+    reg tail_reported [0:1];
     reg tail_pointer;
+    (* ram_style = "logic" *)
     reg [3:0] tail_entry [0:1];
+    (* ram_style = "logic" *)
     reg tail_invalidate [0:1];
+    (* ram_style = "logic" *)
     reg [7:0] tail_opcode [0:1];
+    (* ram_style = "logic" *)
     reg [7:0] tail_variant [0:1];
+    (* ram_style = "logic" *)
     reg [15:0] tail_region [0:1];
+    (* ram_style = "logic" *)
     reg [15:0] tail_tag [0:1];
+    (* ram_style = "logic" *)
     reg [3:0] tail_access [0:1];
+    (* ram_style = "logic" *)
     reg [2:0] tail_page_size [0:1];
+    (* ram_style = "logic" *)
     reg [47:0] tail_start [0:1];
+    (* ram_style = "logic" *)
     reg [31:0] tail_length [0:1];
+    (* ram_style = "logic" *)
     reg [9:0] tail_pages [0:1];
+    (* ram_style = "logic" *)
     reg [15:0] tail_block [0:1];
+    (* ram_style = "logic" *)
     reg [7:0] tail_queue [0:1];
+    (* ram_style = "logic" *)
     reg [15:0] tail_slot [0:1];
+    (* ram_style = "logic" *)
     reg [9:0] tail_pd [0:1];
+    (* ram_style = "logic" *)
     reg [15:0] tail_latency [0:1];
-    reg [7:0] tail_sequence [0:1];
+    (* ram_style = "logic" *)
     reg [7:0] tail_end [0:1];
     reg tail_ok;
     reg tail_written;
@@ -236,37 +252,40 @@ module fre_lane (
     wire tail_free_index = tail_valid[tail_pointer] ? !tail_pointer : tail_pointer;
     wire tail_head_valid = tail_valid[tail_pointer];
 
-    // write port bookkeeping
+    // write port bookkeeping; counters wrap, so only the sign of a distance is used
     reg [7:0] xlat_issued;
     reg [7:0] xlat_acked;
     reg [15:0] owner_descriptor;
     reg [4:0] owner_count;
-    // counters wrap, so only the sign of the distance is used
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] tail_ack_distance = xlat_acked - tail_end[tail_pointer];
+    wire [7:0] tail_distance0 = xlat_acked - tail_end[0];
+    wire [7:0] tail_distance1 = xlat_acked - tail_end[1];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire tail_xlat_done = !tail_ack_distance[7];
+    wire tail_xlat_done = tail_pointer ? !tail_distance1[7] : !tail_distance0[7];
+
+    // translation-table writes acknowledged, reported once per registration in the tail
+    wire acked_ready0 = tail_valid[0] && !tail_invalidate[0] && !tail_distance0[7] && !tail_reported[0];
+    wire acked_ready1 = tail_valid[1] && !tail_invalidate[1] && !tail_distance1[7] && !tail_reported[1];
 
     // completion queue
+    (* ram_style = "logic" *)
     reg [95:0] completion_queue [0:1];
     reg completion_write_pointer, completion_read_pointer;
     reg [1:0] completion_count;
     reg completion_reserved;
     wire completion_room = ({1'b0, completion_count} + {2'd0, completion_reserved}) < 3'd2;
 
-    // query sequencer
-    reg query_active;
-    reg [1:0] query_kind;
-    reg query_half;
-    reg query_last_write;
+    // forwarded-state fetch
+    reg forward_waiting;
+    reg forward_half;
 
     // probe sequencer
     reg probe_active;
     reg probe_waiting;
     reg probe_half;
-    reg probe_keep;
 
     // read sequencer
+    (* ram_style = "logic" *)
     reg [6:0] read_owner [0:3];
     reg [1:0] read_owner_write, read_owner_read;
     reg [2:0] read_owner_count;
@@ -278,13 +297,14 @@ module fre_lane (
     reg [15:0] read_state_first;
 
     // write phase and streaming
-    reg [1:0] xlat_step;
+    reg xlat_loaded;
     reg [7:0] xlat_group;
-    reg [143:0] xlat_buffer;
     reg stream_reading;
     reg stream_loaded;
     reg [7:0] stream_group;
     reg [143:0] stream_buffer;
+    reg stream_allowed;
+    reg stream_allowed_half;
     reg [1:0] write_state;
     reg write_descriptor;
     reg [1:0] write_beat;
@@ -297,61 +317,14 @@ module fre_lane (
     reg [35:0] list_write_data;
     wire xlat_active = phase[work_half] == PHASE_WRITE && !invalidate[work_half];
     wire [7:0] work_groups = work_half ? groups1 : groups0;
-    // the buffer holds group g while the banks already hold group g + 1
-    wire xlat_read = xlat_active &&
-                     (xlat_step == 2'd0 || (xlat_step == 2'd1 && work_groups != 8'd1) ||
-                      (xlat_step == 2'd2 && xlat_write_grant && xlat_group + 8'd2 < work_groups));
-    wire [6:0] xlat_read_group = (xlat_step == 2'd0) ? 7'd0 : (xlat_step == 2'd1) ? 7'd1 : xlat_group[6:0] + 7'd2;
+    // the read register holds the group on offer until the front takes it
+    wire xlat_last = xlat_group == work_groups - 8'd1;
+    wire xlat_read = xlat_active && (!xlat_loaded || (xlat_grant && !xlat_last));
+    wire [6:0] xlat_read_group = xlat_loaded ? xlat_group[6:0] + 7'd1 : 7'd0;
     wire stream_candidate = phase[oldest] == PHASE_STREAM;
-    // one lane's translation-table writes land in command order but two lanes' can overtake,
-    // so a registration waits until every older overlapping one in another lane is acknowledged
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] tail_distance0 = xlat_acked - tail_end[0];
-    wire [7:0] tail_distance1 = xlat_acked - tail_end[1];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0] last0 = last_block(block[0], pages[0]);
-    wire [15:0] last1 = last_block(block[1], pages[1]);
-    // both registered: an older overlapping registration is pending for many cycles before
-    // a younger one can have committed and started to stream
-    reg blocked_next;
-    reg [7:0] sequence_distance;
-    always @(*) begin : overlap
-        integer k;
-        blocked_next = 1'b0;
-        sequence_distance = 8'd0;
-        for (k = 0; k < 12; k = k + 1) begin
-            sequence_distance = fetch_order[oldest] - other_sequence[8*k +: 8];
-            if (other_valid[k] && sequence_distance != 8'd0 && !sequence_distance[7] &&
-                !(other_last[16*k +: 16] < block[oldest] || (oldest ? last1 : last0) < other_first[16*k +: 16]))
-                blocked_next = 1'b1;
-        end
-    end
-
-    reg stream_blocked;
-    reg stream_blocked_half;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pending_valid <= 4'd0;
-            pending_first <= 64'd0;
-            pending_last <= 64'd0;
-            pending_sequence <= 32'd0;
-            stream_blocked <= 1'b1;
-            stream_blocked_half <= 1'b0;
-        end else begin
-            pending_valid <= {tail_valid[1] && !tail_invalidate[1] && tail_distance1[7],
-                              tail_valid[0] && !tail_invalidate[0] && tail_distance0[7],
-                              !invalidate[1] && phase[1] >= PHASE_WRITE && phase[1] <= PHASE_TAIL,
-                              !invalidate[0] && phase[0] >= PHASE_WRITE && phase[0] <= PHASE_TAIL};
-            pending_first <= {tail_block[1], tail_block[0], block[1], block[0]};
-            pending_last <= {last_block(tail_block[1], tail_pages[1]), last_block(tail_block[0], tail_pages[0]), last1, last0};
-            pending_sequence <= {tail_sequence[1], tail_sequence[0], fetch_order[1], fetch_order[0]};
-            stream_blocked <= blocked_next;
-            stream_blocked_half <= oldest;
-        end
-    end
 
     wire stream_read = stream_candidate && !stream_reading && !stream_loaded && !xlat_active &&
-                       !stream_blocked && stream_blocked_half == oldest;
+                       stream_allowed && stream_allowed_half == oldest;
     wire [7:0] list_read_address = xlat_read ? {work_half, xlat_read_group} : {oldest, stream_group[6:0]};
 
     genvar bank;
@@ -368,6 +341,11 @@ module fre_lane (
             );
         end
     endgenerate
+
+    // tracker flags of the head, the oldest half and the tail
+    wire head_write_ok = entry_write_ok[entry[head]];
+    wire oldest_stream_ok = entry_stream_ok[entry[oldest]];
+    wire tail_older_same = entry_older_same[tail_entry[tail_pointer]];
 
     // decision
     wire head_ready = head_exists &&
@@ -388,7 +366,6 @@ module fre_lane (
     end
     wire decide = head_ready;
     wire [15:0] head_last = last_block(block[head], pages[head]);
-    wire [15:0] probe_last = last_block(probe_data[127:112], probe_data[137:128]);
     wire [15:0] read_last_block = last_block(read_state_first, read_data[9:0]);
     wire refuse_now = decide && head_status != STATUS_DONE;
     // a refusal is reported one cycle after it is decided, and its latency counts to the report
@@ -403,20 +380,18 @@ module fre_lane (
     reg [15:0] refused_region;
     reg [15:0] refused_latency;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             refused <= 1'b0;
-            refused_queue <= 8'd0;
-            refused_slot <= 16'd0;
-            refused_region <= 16'd0;
-            refused_latency <= 16'd0;
-        end else begin
+        else
             refused <= refuse_now;
-            if (refuse_now) begin
-                refused_queue <= queue[head];
-                refused_slot <= slot[head];
-                refused_region <= region[head];
-                refused_latency <= refuse_latency;
-            end
+    end
+
+    always @(posedge clk) begin
+        if (refuse_now) begin
+            refused_queue <= queue[head];
+            refused_slot <= slot[head];
+            refused_region <= region[head];
+            refused_latency <= refuse_latency;
         end
     end
 
@@ -427,24 +402,24 @@ module fre_lane (
     assign decision_region = commit_fire ? region[work_half] : refused_region;
     assign decision_latency = commit_fire ? age[work_half] : refused_latency;
 
-    // commit and translation-cache writes
+    // commit, gated by the front's selection so that the lanes' buses can be merged with an or
     assign commit_valid = phase[work_half] == PHASE_COMMIT;
-    assign commit_entry = entry[commit_half];
-    assign commit_region = region[commit_half];
-    assign commit_data = descriptor(!invalidate[commit_half], page_size[commit_half], access[commit_half],
+    assign commit_entry = commit_select ? entry[commit_half] : 4'd0;
+    assign commit_region = commit_select ? region[commit_half] : 16'd0;
+    assign commit_data = commit_select ?
+                         descriptor(!invalidate[commit_half], page_size[commit_half], access[commit_half],
                                     variant[commit_half], region[commit_half][15:10], pd[commit_half],
                                     length[commit_half], start[commit_half], block[commit_half],
-                                    pages[commit_half], queue[commit_half], tag[commit_half]);
+                                    pages[commit_half], queue[commit_half], tag[commit_half]) : 256'd0;
 
+    // translation-cache writes, one group of four entries on offer at a time
     wire [9:0] xlat_base_index = {xlat_group, 2'b00};
-    assign xlat_write_valid = xlat_active && xlat_step == 2'd2;
-    assign xlat_write_index = {block[work_half], 2'b00} + {10'd0, xlat_group};
-    assign xlat_write_mask = {(xlat_base_index + 10'd3) < pages[work_half], (xlat_base_index + 10'd2) < pages[work_half],
-                              (xlat_base_index + 10'd1) < pages[work_half], xlat_base_index < pages[work_half]};
-    assign xlat_write_data = {16'd0, xlat_buffer[143:108], 4'd0, variant[work_half],
-                              16'd0, xlat_buffer[107:72], 4'd0, variant[work_half],
-                              16'd0, xlat_buffer[71:36], 4'd0, variant[work_half],
-                              16'd0, xlat_buffer[35:0], 4'd0, variant[work_half]};
+    assign xlat_request = xlat_active && xlat_loaded;
+    assign xlat_index = {block[work_half], 2'b00} + {10'd0, xlat_group};
+    assign xlat_mask = {(xlat_base_index + 10'd3) < pages[work_half], (xlat_base_index + 10'd2) < pages[work_half],
+                        (xlat_base_index + 10'd1) < pages[work_half], xlat_base_index < pages[work_half]};
+    assign xlat_variant = variant[work_half];
+    assign xlat_frames = list_read_data;
 
     // probe bus
     assign probe_valid = probe_active;
@@ -470,12 +445,12 @@ module fre_lane (
         for (i = 1; i >= 0; i = i - 1) begin
             candidate_half = i[0] ? youngest : oldest;
             if (phase[candidate_half] != PHASE_FREE) begin
-                if (host_want[candidate_half] && !host_issued[candidate_half] && !query_pending[candidate_half]) begin
+                if (host_want[candidate_half] && !host_issued[candidate_half]) begin
                     read_pick_valid = 1'b1;
                     read_pick_half = candidate_half;
                     read_pick_state = 1'b1;
                 end else if (phase[candidate_half] == PHASE_STAGE && !malformed[candidate_half] &&
-                             !invalidate[candidate_half] && !query_pending[candidate_half] && !list_reading &&
+                             !invalidate[candidate_half] && !list_reading &&
                              (older_at_dispatch[candidate_half] || state_have[candidate_half] ||
                               host_issued[candidate_half]) &&
                              chunks_issued[candidate_half] != (candidate_half ? chunks_total1 : chunks_total0)) begin
@@ -539,7 +514,9 @@ module fre_lane (
     wire refuse_half = phase[1] == PHASE_REFUSE;
     wire refuse_finish = refuse_half_exists && !ack_descriptor && completion_room;
 
+    // a registration's acknowledgements are reported before its descriptor-table write is posted
     wire descriptor_write_ready = tail_head_valid && !tail_written && tail_ok && tail_xlat_done &&
+                                  (tail_invalidate[tail_pointer] || tail_reported[tail_pointer]) &&
                                   completion_room && !refuse_half_exists && owner_count != 5'd16;
     wire stream_write_ready = stream_loaded && owner_count != 5'd16;
 
@@ -555,76 +532,38 @@ module fre_lane (
     assign unsettled = (phase[0] != PHASE_FREE && phase[0] != PHASE_STREAM && phase[0] != PHASE_TAIL) ||
                        (phase[1] != PHASE_FREE && phase[1] != PHASE_STREAM && phase[1] != PHASE_TAIL);
 
-    // query selection
-    reg query_pick_valid;
-    reg [1:0] query_pick_kind;
-    reg query_pick_half;
-    always @(*) begin
-        query_pick_valid = 1'b0;
-        query_pick_kind = QUERY_DISPATCH;
-        query_pick_half = oldest;
-        if (query_pending[oldest] && phase[oldest] != PHASE_FREE) begin
-            query_pick_valid = 1'b1;
-        end else if (query_pending[youngest] && phase[youngest] != PHASE_FREE) begin
-            query_pick_valid = 1'b1;
-            query_pick_half = youngest;
-        end else begin
-            if (head_exists && !malformed[head] && !write_ok_seen[head] &&
-                (!query_last_write || !(tail_head_valid && !tail_ok))) begin
-                query_pick_valid = 1'b1;
-                query_pick_kind = QUERY_WRITE;
-                query_pick_half = head;
-            end else if (tail_head_valid && !tail_ok) begin
-                query_pick_valid = 1'b1;
-                query_pick_kind = QUERY_DESCRIPTOR;
-            end
-        end
-    end
+    // write-phase permission seen for the head; with an older entry on the region the state
+    // is then fetched from the tracker
+    wire write_ok_now = head_exists && !malformed[head] && !write_ok_seen[head] && head_write_ok;
+    wire forward_answer = forward_waiting && answer_valid;
 
-    // the probe issued at dispatch is dropped when an older entry on the region exists
-    wire dispatch_older = query_active && query_kind == QUERY_DISPATCH && query_older_same_region;
-    wire probe_discard = dispatch_older && (probe_active || probe_waiting) && probe_half == query_half;
-
-    always @(posedge clk or negedge rst_n) begin : sequencer
+    // control
+    always @(posedge clk or negedge rst_n) begin : control
         integer i;
         if (!rst_n) begin
             older_half <= 1'b0;
             work_half <= 1'b0;
             released <= 2'd0;
             state_known_valid <= 1'b0;
-            state_known_entry <= 4'd0;
-            state_known_state <= 1'b0;
-            state_known_variant <= 8'd0;
-            state_known_first_block <= 16'd0;
-            state_known_last_block <= 16'd0;
             write_start_valid <= 1'b0;
-            write_start_entry <= 4'd0;
             retire_valid <= 1'b0;
-            retire_entry <= 4'd0;
-            query_entry <= 4'd0;
-            query_active <= 1'b0;
-            query_kind <= QUERY_DISPATCH;
-            query_half <= 1'b0;
-            query_last_write <= 1'b0;
+            acked_valid <= 1'b0;
+            forward_request <= 1'b0;
+            forward_waiting <= 1'b0;
+            forward_half <= 1'b0;
             probe_active <= 1'b0;
             probe_waiting <= 1'b0;
             probe_half <= 1'b0;
-            probe_keep <= 1'b0;
             read_owner_write <= 2'd0;
             read_owner_read <= 2'd0;
             read_owner_count <= 3'd0;
             list_reading <= 1'b0;
             read_beat <= 4'd0;
-            read_state_value <= 1'b0;
-            read_state_variant <= 8'd0;
-            read_state_first <= 16'd0;
-            xlat_step <= 2'd0;
-            xlat_group <= 8'd0;
-            xlat_buffer <= 144'd0;
+            xlat_loaded <= 1'b0;
             stream_reading <= 1'b0;
             stream_loaded <= 1'b0;
             stream_group <= 8'd0;
-            stream_buffer <= 144'd0;
+            stream_allowed <= 1'b0;
             write_state <= 2'd0;
             write_descriptor <= 1'b0;
             write_beat <= 2'd0;
@@ -639,155 +578,82 @@ module fre_lane (
             completion_read_pointer <= 1'b0;
             completion_count <= 2'd0;
             completion_reserved <= 1'b0;
-            for (i = 0; i < 4; i = i + 1)
-                read_owner[i] <= 7'd0;
             for (i = 0; i < 2; i = i + 1) begin
                 phase[i] <= PHASE_FREE;
-                malformed[i] <= 1'b0;
-                invalidate[i] <= 1'b0;
-                opcode[i] <= 8'd0;
-                variant[i] <= 8'd0;
-                region[i] <= 16'd0;
-                tag[i] <= 16'd0;
-                access[i] <= 4'd0;
-                page_size[i] <= 3'd0;
-                start[i] <= 48'd0;
-                length[i] <= 32'd0;
-                pages[i] <= 10'd0;
-                list[i] <= 19'd0;
-                block[i] <= 16'd0;
-                queue[i] <= 8'd0;
-                slot[i] <= 16'd0;
-                pd[i] <= 10'd0;
-                entry[i] <= 4'd0;
-                age[i] <= 16'd0;
-                fetch_order[i] <= 8'd0;
-                status[i] <= 8'd0;
-                latency[i] <= 16'd0;
-                query_pending[i] <= 1'b0;
                 older_at_dispatch[i] <= 1'b0;
                 write_ok_seen[i] <= 1'b0;
+                forward_wanted[i] <= 1'b0;
                 state_requested[i] <= 1'b0;
                 probe_want[i] <= 1'b0;
                 host_want[i] <= 1'b0;
                 host_issued[i] <= 1'b0;
                 state_have[i] <= 1'b0;
-                state_valid[i] <= 1'b0;
-                state_variant[i] <= 8'd0;
-                state_first[i] <= 16'd0;
-                state_last[i] <= 16'd0;
-                chunks_issued[i] <= 6'd0;
                 staged[i] <= 1'b0;
                 bad_entry[i] <= 1'b0;
                 tail_valid[i] <= 1'b0;
-                tail_entry[i] <= 4'd0;
-                tail_invalidate[i] <= 1'b0;
-                tail_opcode[i] <= 8'd0;
-                tail_variant[i] <= 8'd0;
-                tail_region[i] <= 16'd0;
-                tail_tag[i] <= 16'd0;
-                tail_access[i] <= 4'd0;
-                tail_page_size[i] <= 3'd0;
-                tail_start[i] <= 48'd0;
-                tail_length[i] <= 32'd0;
-                tail_pages[i] <= 10'd0;
-                tail_block[i] <= 16'd0;
-                tail_queue[i] <= 8'd0;
-                tail_slot[i] <= 16'd0;
-                tail_pd[i] <= 10'd0;
-                tail_latency[i] <= 16'd0;
-                tail_sequence[i] <= 8'd0;
-                tail_end[i] <= 8'd0;
-                completion_queue[i] <= 96'd0;
+                tail_reported[i] <= 1'b0;
             end
         end else begin
             released <= 2'd0;
-            state_known_valid <= 1'b0;
             write_start_valid <= 1'b0;
             retire_valid <= 1'b0;
+            acked_valid <= 1'b0;
 
-            for (i = 0; i < 2; i = i + 1)
-                if (phase[i] != PHASE_FREE && age[i] != 16'hFFFF)
-                    age[i] <= age[i] + 16'd1;
+            state_known_valid <= 1'b0;
 
             // dispatch into the free half
             if (dispatch_valid) begin
                 phase[dispatch_half] <= PHASE_STAGE;
                 older_half <= valid0 || valid1 ? !dispatch_half : dispatch_half;
-                malformed[dispatch_half] <= dispatch_malformed;
-                invalidate[dispatch_half] <= dispatch_request[7:0] == 8'h02;
-                opcode[dispatch_half] <= dispatch_request[7:0];
-                variant[dispatch_half] <= dispatch_request[15:8];
-                region[dispatch_half] <= dispatch_request[31:16];
-                tag[dispatch_half] <= dispatch_request[47:32];
-                access[dispatch_half] <= dispatch_request[51:48];
-                page_size[dispatch_half] <= dispatch_request[54:52];
-                start[dispatch_half] <= dispatch_request[111:64];
-                length[dispatch_half] <= dispatch_request[159:128];
-                pages[dispatch_half] <= dispatch_request[169:160];
-                list[dispatch_half] <= dispatch_request[217:199];
-                block[dispatch_half] <= dispatch_request[239:224];
-                queue[dispatch_half] <= dispatch_queue;
-                slot[dispatch_half] <= dispatch_slot;
-                pd[dispatch_half] <= dispatch_pd;
-                entry[dispatch_half] <= dispatch_entry;
-                age[dispatch_half] <= (dispatch_age == 16'hFFFF) ? 16'hFFFF : dispatch_age + 16'd1;
-                fetch_order[dispatch_half] <= dispatch_sequence;
-                query_pending[dispatch_half] <= !dispatch_malformed;
-                older_at_dispatch[dispatch_half] <= 1'b0;
+                older_at_dispatch[dispatch_half] <= !dispatch_malformed && dispatch_older_same_region;
                 write_ok_seen[dispatch_half] <= 1'b0;
-                state_requested[dispatch_half] <= !dispatch_malformed;
-                probe_want[dispatch_half] <= !dispatch_malformed;
+                forward_wanted[dispatch_half] <= 1'b0;
+                state_requested[dispatch_half] <= !dispatch_malformed && !dispatch_older_same_region;
+                probe_want[dispatch_half] <= !dispatch_malformed && !dispatch_older_same_region;
                 host_want[dispatch_half] <= 1'b0;
                 host_issued[dispatch_half] <= 1'b0;
                 state_have[dispatch_half] <= 1'b0;
-                chunks_issued[dispatch_half] <= 6'd0;
                 staged[dispatch_half] <= 1'b0;
                 bad_entry[dispatch_half] <= 1'b0;
             end
 
-            // tracker queries, answered in the cycle after selection
-            if (query_active) begin
-                query_active <= 1'b0;
-                case (query_kind)
-                    QUERY_DISPATCH: begin
-                        query_pending[query_half] <= 1'b0;
-                        older_at_dispatch[query_half] <= query_older_same_region;
-                        if (query_older_same_region) begin
-                            probe_want[query_half] <= 1'b0;
-                            state_requested[query_half] <= 1'b0;
-                            state_have[query_half] <= 1'b0;
-                            host_want[query_half] <= 1'b0;
-                        end
-                    end
-                    QUERY_WRITE: begin
-                        if (query_write_ok) begin
-                            write_ok_seen[query_half] <= 1'b1;
-                            if (query_older_same_region) begin
-                                state_have[query_half] <= 1'b1;
-                                state_valid[query_half] <= query_forward_valid;
-                                state_variant[query_half] <= query_forward_variant;
-                                state_first[query_half] <= query_forward_first_block;
-                                state_last[query_half] <= query_forward_last_block;
-                            end else if (!state_requested[query_half]) begin
-                                probe_want[query_half] <= 1'b1;
-                                state_requested[query_half] <= 1'b1;
-                            end
-                        end
-                    end
-                    default: begin
-                        if (query_descriptor_write_ok)
-                            tail_ok <= 1'b1;
-                    end
-                endcase
-            end else if (query_pick_valid) begin
-                query_active <= 1'b1;
-                query_kind <= query_pick_kind;
-                query_half <= query_pick_half;
-                query_entry <= (query_pick_kind == QUERY_DESCRIPTOR) ? tail_entry[tail_pointer] : entry[query_pick_half];
-                if (query_pick_kind != QUERY_DISPATCH)
-                    query_last_write <= query_pick_kind == QUERY_WRITE;
+            // write-phase permission of the head
+            if (write_ok_now) begin
+                write_ok_seen[head] <= 1'b1;
+                if (older_at_dispatch[head])
+                    forward_wanted[head] <= 1'b1;
             end
+
+            // forwarded state, one fetch at a time
+            if (forward_request) begin
+                if (forward_grant) begin
+                    forward_request <= 1'b0;
+                    forward_waiting <= 1'b1;
+                end
+            end else if (!forward_waiting) begin
+                if (forward_wanted[oldest] && phase[oldest] == PHASE_STAGE) begin
+                    forward_request <= 1'b1;
+                    forward_half <= oldest;
+                    forward_wanted[oldest] <= 1'b0;
+                end else if (forward_wanted[youngest] && phase[youngest] == PHASE_STAGE) begin
+                    forward_request <= 1'b1;
+                    forward_half <= youngest;
+                    forward_wanted[youngest] <= 1'b0;
+                end
+            end
+            if (forward_answer) begin
+                forward_waiting <= 1'b0;
+                if (answer_found) begin
+                    state_have[forward_half] <= 1'b1;
+                end else if (!state_requested[forward_half]) begin
+                    probe_want[forward_half] <= 1'b1;
+                    state_requested[forward_half] <= 1'b1;
+                end
+            end
+
+            // descriptor-table write permission of the tail
+            if (tail_head_valid && !tail_ok && !tail_older_same)
+                tail_ok <= 1'b1;
 
             // descriptor probe, one outstanding
             if (probe_active) begin
@@ -796,63 +662,37 @@ module fre_lane (
                     probe_waiting <= 1'b1;
                 end
             end else if (!probe_waiting) begin
-                if (probe_want[oldest] && phase[oldest] != PHASE_FREE && !(dispatch_older && query_half == oldest)) begin
+                if (probe_want[oldest] && phase[oldest] != PHASE_FREE) begin
                     probe_active <= 1'b1;
-                    probe_keep <= 1'b1;
                     probe_half <= oldest;
                     probe_want[oldest] <= 1'b0;
-                end else if (probe_want[youngest] && phase[youngest] != PHASE_FREE &&
-                             !(dispatch_older && query_half == youngest)) begin
+                end else if (probe_want[youngest] && phase[youngest] != PHASE_FREE) begin
                     probe_active <= 1'b1;
-                    probe_keep <= 1'b1;
                     probe_half <= youngest;
                     probe_want[youngest] <= 1'b0;
                 end
             end
-            if (probe_discard)
-                probe_keep <= 1'b0;
-            if (probe_waiting && probe_response_valid) begin
+            if (probe_waiting && probe_result_valid) begin
                 probe_waiting <= 1'b0;
-                if (probe_keep && !probe_discard) begin
-                    if (probe_hit) begin
-                        state_have[probe_half] <= 1'b1;
-                        state_valid[probe_half] <= probe_data[0];
-                        state_variant[probe_half] <= probe_data[15:8];
-                        state_first[probe_half] <= probe_data[127:112];
-                        state_last[probe_half] <= probe_last;
-                    end else begin
-                        host_want[probe_half] <= 1'b1;
-                    end
-                end
+                if (probe_hit)
+                    state_have[probe_half] <= 1'b1;
+                else
+                    host_want[probe_half] <= 1'b1;
             end
 
             // read commands
             if (read_fire) begin
-                read_owner[read_owner_write] <= {read_pick_half, read_pick_state, read_pick_chunk};
                 read_owner_write <= read_owner_write + 2'd1;
                 if (read_pick_state)
                     host_issued[read_pick_half] <= 1'b1;
-                else
-                    chunks_issued[read_pick_half] <= chunks_issued[read_pick_half] + 6'd1;
             end
 
             // read data
             if (read_valid) begin
                 read_beat <= read_beat + 4'd1;
                 if (read_head_state) begin
-                    if (read_beat == 4'd0) begin
-                        read_state_value <= read_data[0];
-                        read_state_variant <= read_data[15:8];
-                    end
-                    if (read_beat == 4'd1)
-                        read_state_first <= read_data[63:48];
-                    if (read_beat == 4'd2) begin
+                    if (read_beat == 4'd2)
                         state_have[read_head_half] <= 1'b1;
-                        state_valid[read_head_half] <= read_state_value;
-                        state_variant[read_head_half] <= read_state_variant;
-                        state_first[read_head_half] <= read_state_first;
-                        state_last[read_head_half] <= read_last_block;
-                    end
                 end else if (read_entry_live && read_entry_bad) begin
                     bad_entry[read_head_half] <= 1'b1;
                 end
@@ -872,32 +712,15 @@ module fre_lane (
 
             // decision
             if (decide) begin
-                status[head] <= head_status;
-                if (!malformed[head]) begin
+                if (!malformed[head])
                     state_known_valid <= 1'b1;
-                    state_known_entry <= entry[head];
-                    if (head_status == STATUS_DONE) begin
-                        state_known_state <= !invalidate[head];
-                        state_known_variant <= variant[head];
-                        state_known_first_block <= invalidate[head] ? state_first[head] : block[head];
-                        state_known_last_block <= invalidate[head] ? state_last[head] : head_last;
-                    end else begin
-                        state_known_state <= state_valid[head];
-                        state_known_variant <= state_variant[head];
-                        state_known_first_block <= state_first[head];
-                        state_known_last_block <= state_last[head];
-                    end
-                end
                 if (head_status == STATUS_DONE) begin
                     write_start_valid <= 1'b1;
-                    write_start_entry <= entry[head];
                     phase[head] <= PHASE_WRITE;
                     work_half <= head;
-                    xlat_step <= 2'd0;
-                    xlat_group <= 8'd0;
+                    xlat_loaded <= 1'b0;
                 end else begin
                     phase[head] <= PHASE_REFUSE;
-                    latency[head] <= refuse_latency;
                 end
             end
 
@@ -905,37 +728,21 @@ module fre_lane (
             if (phase[work_half] == PHASE_WRITE && invalidate[work_half])
                 phase[work_half] <= PHASE_COMMIT;
             if (xlat_active) begin
-                case (xlat_step)
-                    2'd0: xlat_step <= 2'd1;
-                    2'd1: begin
-                        xlat_buffer <= list_read_data;
-                        xlat_step <= 2'd2;
-                    end
-                    default: begin
-                        if (xlat_write_grant) begin
-                            if (xlat_group == work_groups - 8'd1) begin
-                                phase[work_half] <= PHASE_COMMIT;
-                            end else begin
-                                xlat_group <= xlat_group + 8'd1;
-                                xlat_buffer <= list_read_data;
-                            end
-                        end
-                    end
-                endcase
+                if (!xlat_loaded)
+                    xlat_loaded <= 1'b1;
+                else if (xlat_grant && xlat_last)
+                    phase[work_half] <= PHASE_COMMIT;
             end
 
             // commit
-            if (commit_fire) begin
-                latency[commit_half] <= age[commit_half];
+            if (commit_fire)
                 phase[commit_half] <= invalidate[commit_half] ? PHASE_TAIL : PHASE_STREAM;
-            end
 
             // translation-table writes from the page-list buffer
             stream_reading <= stream_read;
-            if (stream_reading) begin
-                stream_buffer <= list_read_data;
+            if (stream_reading)
                 stream_loaded <= 1'b1;
-            end
+            stream_allowed <= oldest_stream_ok;
 
             case (write_state)
                 2'd0: begin
@@ -986,28 +793,20 @@ module fre_lane (
                 owner_descriptor[owner_count[3:0] - {3'd0, write_ack}] <= write_descriptor;
             owner_count <= owner_count + {4'd0, write_command_fire} - {4'd0, write_ack};
 
+            // acknowledged translation-table writes
+            if (acked_ready0 && (!acked_ready1 || !tail_pointer)) begin
+                acked_valid <= 1'b1;
+                tail_reported[0] <= 1'b1;
+            end else if (acked_ready1) begin
+                acked_valid <= 1'b1;
+                tail_reported[1] <= 1'b1;
+            end
+
             // committed request into the descriptor write buffer
             if (tail_move) begin
                 phase[oldest] <= PHASE_FREE;
                 tail_valid[tail_free_index] <= 1'b1;
-                tail_entry[tail_free_index] <= entry[oldest];
-                tail_invalidate[tail_free_index] <= invalidate[oldest];
-                tail_opcode[tail_free_index] <= opcode[oldest];
-                tail_variant[tail_free_index] <= variant[oldest];
-                tail_region[tail_free_index] <= region[oldest];
-                tail_tag[tail_free_index] <= tag[oldest];
-                tail_access[tail_free_index] <= access[oldest];
-                tail_page_size[tail_free_index] <= page_size[oldest];
-                tail_start[tail_free_index] <= start[oldest];
-                tail_length[tail_free_index] <= length[oldest];
-                tail_pages[tail_free_index] <= pages[oldest];
-                tail_block[tail_free_index] <= block[oldest];
-                tail_queue[tail_free_index] <= queue[oldest];
-                tail_slot[tail_free_index] <= slot[oldest];
-                tail_pd[tail_free_index] <= pd[oldest];
-                tail_latency[tail_free_index] <= latency[oldest];
-                tail_sequence[tail_free_index] <= fetch_order[oldest];
-                tail_end[tail_free_index] <= xlat_issued;
+                tail_reported[tail_free_index] <= 1'b0;
             end
 
             // descriptor acknowledged: retire and complete
@@ -1018,19 +817,9 @@ module fre_lane (
                 tail_written <= 1'b0;
                 completion_reserved <= 1'b0;
                 retire_valid <= 1'b1;
-                retire_entry <= tail_entry[tail_pointer];
-                completion_queue[completion_write_pointer] <=
-                    {tail_latency[tail_pointer], tail_variant[tail_pointer], tail_region[tail_pointer],
-                     tail_slot[tail_pointer], tail_queue[tail_pointer],
-                     tail_tag[tail_pointer], tail_opcode[tail_pointer], STATUS_DONE};
             end else if (refuse_finish) begin
                 phase[refuse_half] <= PHASE_FREE;
                 retire_valid <= !malformed[refuse_half];
-                retire_entry <= entry[refuse_half];
-                completion_queue[completion_write_pointer] <=
-                    {latency[refuse_half], variant[refuse_half], region[refuse_half],
-                     slot[refuse_half], queue[refuse_half],
-                     tag[refuse_half], opcode[refuse_half], status[refuse_half]};
             end
             if (ack_descriptor || refuse_finish)
                 completion_write_pointer <= !completion_write_pointer;
@@ -1039,6 +828,142 @@ module fre_lane (
             completion_count <= completion_count + {1'b0, ack_descriptor || refuse_finish} -
                                 {1'b0, completion_valid && completion_ready};
             released <= {1'b0, tail_move} + {1'b0, refuse_finish && !ack_descriptor};
+        end
+    end
+
+    // data, written only where the control above says so
+    always @(posedge clk) begin : data
+        integer i;
+        for (i = 0; i < 2; i = i + 1)
+            if (phase[i] != PHASE_FREE && age[i] != 16'hFFFF)
+                age[i] <= age[i] + 16'd1;
+
+        if (dispatch_valid) begin
+            malformed[dispatch_half] <= dispatch_malformed;
+            invalidate[dispatch_half] <= dispatch_request[7:0] == 8'h02;
+            opcode[dispatch_half] <= dispatch_request[7:0];
+            variant[dispatch_half] <= dispatch_request[15:8];
+            region[dispatch_half] <= dispatch_request[31:16];
+            tag[dispatch_half] <= dispatch_request[47:32];
+            access[dispatch_half] <= dispatch_request[51:48];
+            page_size[dispatch_half] <= dispatch_request[54:52];
+            start[dispatch_half] <= dispatch_request[111:64];
+            length[dispatch_half] <= dispatch_request[159:128];
+            pages[dispatch_half] <= dispatch_request[169:160];
+            list[dispatch_half] <= dispatch_request[217:199];
+            block[dispatch_half] <= dispatch_request[239:224];
+            queue[dispatch_half] <= dispatch_queue;
+            slot[dispatch_half] <= dispatch_slot;
+            pd[dispatch_half] <= dispatch_pd;
+            entry[dispatch_half] <= dispatch_entry;
+            age[dispatch_half] <= (dispatch_age == 16'hFFFF) ? 16'hFFFF : dispatch_age + 16'd1;
+            chunks_issued[dispatch_half] <= 6'd0;
+        end
+
+        if (forward_answer && answer_found) begin
+            state_valid[forward_half] <= answer_state;
+            state_variant[forward_half] <= answer_variant;
+            state_first[forward_half] <= answer_first_block;
+            state_last[forward_half] <= answer_last_block;
+        end
+
+        if (probe_waiting && probe_result_valid && probe_hit) begin
+            state_valid[probe_half] <= probe_state;
+            state_variant[probe_half] <= probe_variant;
+            state_first[probe_half] <= probe_first_block;
+            state_last[probe_half] <= probe_last_block;
+        end
+
+        if (read_fire) begin
+            read_owner[read_owner_write] <= {read_pick_half, read_pick_state, read_pick_chunk};
+            if (!read_pick_state)
+                chunks_issued[read_pick_half] <= chunks_issued[read_pick_half] + 6'd1;
+        end
+
+        if (read_valid && read_head_state) begin
+            if (read_beat == 4'd0) begin
+                read_state_value <= read_data[0];
+                read_state_variant <= read_data[15:8];
+            end
+            if (read_beat == 4'd1)
+                read_state_first <= read_data[63:48];
+            if (read_beat == 4'd2) begin
+                state_valid[read_head_half] <= read_state_value;
+                state_variant[read_head_half] <= read_state_variant;
+                state_first[read_head_half] <= read_state_first;
+                state_last[read_head_half] <= read_last_block;
+            end
+        end
+
+        if (decide) begin
+            status[head] <= head_status;
+            state_known_entry <= entry[head];
+            write_start_entry <= entry[head];
+            if (head_status == STATUS_DONE) begin
+                state_known_state <= !invalidate[head];
+                state_known_variant <= variant[head];
+                state_known_first_block <= invalidate[head] ? state_first[head] : block[head];
+                state_known_last_block <= invalidate[head] ? state_last[head] : head_last;
+                xlat_group <= 8'd0;
+            end else begin
+                state_known_state <= state_valid[head];
+                state_known_variant <= state_variant[head];
+                state_known_first_block <= state_first[head];
+                state_known_last_block <= state_last[head];
+                latency[head] <= refuse_latency;
+            end
+        end
+
+        if (xlat_active && xlat_loaded && xlat_grant && !xlat_last)
+            xlat_group <= xlat_group + 8'd1;
+
+        if (commit_fire)
+            latency[commit_half] <= age[commit_half];
+
+        if (stream_reading)
+            stream_buffer <= list_read_data;
+        stream_allowed_half <= oldest;
+
+        if (acked_ready0 && (!acked_ready1 || !tail_pointer))
+            acked_entry <= tail_entry[0];
+        else if (acked_ready1)
+            acked_entry <= tail_entry[1];
+
+        if (forward_request == 1'b0 && !forward_waiting)
+            forward_entry <= entry[(forward_wanted[oldest] && phase[oldest] == PHASE_STAGE) ? oldest : youngest];
+
+        if (tail_move) begin
+            tail_entry[tail_free_index] <= entry[oldest];
+            tail_invalidate[tail_free_index] <= invalidate[oldest];
+            tail_opcode[tail_free_index] <= opcode[oldest];
+            tail_variant[tail_free_index] <= variant[oldest];
+            tail_region[tail_free_index] <= region[oldest];
+            tail_tag[tail_free_index] <= tag[oldest];
+            tail_access[tail_free_index] <= access[oldest];
+            tail_page_size[tail_free_index] <= page_size[oldest];
+            tail_start[tail_free_index] <= start[oldest];
+            tail_length[tail_free_index] <= length[oldest];
+            tail_pages[tail_free_index] <= pages[oldest];
+            tail_block[tail_free_index] <= block[oldest];
+            tail_queue[tail_free_index] <= queue[oldest];
+            tail_slot[tail_free_index] <= slot[oldest];
+            tail_pd[tail_free_index] <= pd[oldest];
+            tail_latency[tail_free_index] <= latency[oldest];
+            tail_end[tail_free_index] <= xlat_issued;
+        end
+
+        if (ack_descriptor) begin
+            retire_entry <= tail_entry[tail_pointer];
+            completion_queue[completion_write_pointer] <=
+                {tail_latency[tail_pointer], tail_variant[tail_pointer], tail_region[tail_pointer],
+                 tail_slot[tail_pointer], tail_queue[tail_pointer],
+                 tail_tag[tail_pointer], tail_opcode[tail_pointer], STATUS_DONE};
+        end else if (refuse_finish) begin
+            retire_entry <= entry[refuse_half];
+            completion_queue[completion_write_pointer] <=
+                {latency[refuse_half], variant[refuse_half], region[refuse_half],
+                 slot[refuse_half], queue[refuse_half],
+                 tag[refuse_half], opcode[refuse_half], status[refuse_half]};
         end
     end
 

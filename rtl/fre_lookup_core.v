@@ -18,14 +18,22 @@ module fre_lookup_core #(
     input  [15:0]      alloc_first_block,
     input  [15:0]      alloc_last_block,
 
-    input  [15:0]      query_entry,
-    output [3:0]       query_older_same_region,
-    output [3:0]       query_forward_valid,
-    output [31:0]      query_forward_variant,
-    output [63:0]      query_forward_first_block,
-    output [63:0]      query_forward_last_block,
-    output [3:0]       query_write_ok,
-    output [3:0]       query_descriptor_write_ok,
+    output             alloc_older_same_region,
+
+    output [15:0]      entry_write_ok,
+    output [15:0]      entry_older_same,
+    output [15:0]      entry_stream_ok,
+
+    input              query_valid,
+    input  [1:0]       query_lane,
+    input  [3:0]       query_entry,
+    output             answer_valid,
+    output [1:0]       answer_lane,
+    output             answer_found,
+    output             answer_state,
+    output [7:0]       answer_variant,
+    output [15:0]      answer_first_block,
+    output [15:0]      answer_last_block,
 
     input  [3:0]       state_known_valid,
     input  [15:0]      state_known_entry,
@@ -38,25 +46,29 @@ module fre_lookup_core #(
     input  [15:0]      write_start_entry,
     input  [3:0]       retire_valid,
     input  [15:0]      retire_entry,
+    input  [3:0]       acked_valid,
+    input  [15:0]      acked_entry,
 
-    input  [3:0]       probe_valid,
-    input  [63:0]      probe_region,
-    output [3:0]       probe_grant,
-    output [3:0]       probe_response_valid,
-    output [3:0]       probe_hit,
-    output [1023:0]    probe_data,
+    input              probe_valid,
+    input  [1:0]       probe_lane,
+    input  [15:0]      probe_region,
+    output             probe_grant,
+    output             probe_result_valid,
+    output [1:0]       probe_result_lane,
+    output             probe_result_hit,
+    output [255:0]     probe_result_data,
 
-    input  [3:0]       commit_valid,
-    input  [15:0]      commit_entry,
-    input  [63:0]      commit_region,
-    input  [1023:0]    commit_data,
-    output [3:0]       commit_grant,
+    input              commit_valid,
+    input  [3:0]       commit_entry,
+    input  [15:0]      commit_region,
+    input  [255:0]     commit_data,
+    output             commit_grant,
 
-    input  [3:0]       xlat_write_valid,
-    input  [71:0]      xlat_write_index,
-    input  [15:0]      xlat_write_mask,
-    input  [1023:0]    xlat_write_data,
-    output [3:0]       xlat_write_grant,
+    input              xlat_write_valid,
+    input  [19:2]      xlat_write_index,
+    input  [3:0]       xlat_write_mask,
+    input  [255:0]     xlat_write_data,
+    output             xlat_write_grant,
 
     input  [3:0]       generator_enable,
     input  [31:0]      generator_interval,
@@ -99,7 +111,6 @@ module fre_lookup_core #(
     output             trigger_fault
 );
 
-    integer l;
     genvar g;
 
     // tracker state seen by the ports and the refill unit
@@ -120,14 +131,20 @@ module fre_lookup_core #(
         .alloc_range_known(alloc_range_known),
         .alloc_first_block(alloc_first_block),
         .alloc_last_block(alloc_last_block),
+        .alloc_older_same_region(alloc_older_same_region),
+        .query_valid(query_valid),
+        .query_lane(query_lane),
         .query_entry(query_entry),
-        .query_older_same_region(query_older_same_region),
-        .query_forward_valid(query_forward_valid),
-        .query_forward_variant(query_forward_variant),
-        .query_forward_first_block(query_forward_first_block),
-        .query_forward_last_block(query_forward_last_block),
-        .query_write_ok(query_write_ok),
-        .query_descriptor_write_ok(query_descriptor_write_ok),
+        .answer_valid(answer_valid),
+        .answer_lane(answer_lane),
+        .answer_found(answer_found),
+        .answer_state(answer_state),
+        .answer_variant(answer_variant),
+        .answer_first_block(answer_first_block),
+        .answer_last_block(answer_last_block),
+        .entry_write_ok(entry_write_ok),
+        .entry_older_same(entry_older_same),
+        .entry_stream_ok(entry_stream_ok),
         .state_known_valid(state_known_valid),
         .state_known_entry(state_known_entry),
         .state_known_state(state_known_state),
@@ -138,6 +155,8 @@ module fre_lookup_core #(
         .write_start_entry(write_start_entry),
         .retire_valid(retire_valid),
         .retire_entry(retire_entry),
+        .acked_valid(acked_valid),
+        .acked_entry(acked_entry),
         .commit_fire(commit_grant),
         .commit_entry(commit_entry),
         .entry_live(entry_live),
@@ -409,247 +428,89 @@ module fre_lookup_core #(
 
     assign stat_lookup_done = port_response_valid;
 
-    // probes, one buffered per lane, answered in grant order
-    reg [3:0]  probe_buffered;
-    reg [63:0] probe_buffer;
-    reg [1:0]  probe_pointer;
-    reg [1:0]  probe_lane;
-    reg        probe_found;
-    reg [1:0]  probe_candidate;
-
-    always @(*) begin
-        probe_found = 1'b0;
-        probe_lane  = 2'd0;
-        for (l = 0; l < 4; l = l + 1) begin
-            probe_candidate = probe_pointer + l[1:0];
-            if (!probe_found && probe_buffered[probe_candidate]) begin
-                probe_found = 1'b1;
-                probe_lane  = probe_candidate;
-            end
-        end
-        desc_probe_valid  = probe_found;
-        desc_probe_region = probe_buffer[16*probe_lane +: 16];
-    end
-
-    assign probe_grant = ~probe_buffered;
-
+    // lane probe, presented from the front's register; the lane rides along with the read
     reg [2*DESC_LATENCY-1:0]  probe_owner;
     reg [16*DESC_LATENCY-1:0] probe_owner_region;
     reg                       probe_drop_valid;
     reg [15:0]                probe_drop_region;
-    wire [1:0]                probe_result_lane   = probe_owner[2*(DESC_LATENCY-1) +: 2];
-    wire [15:0]               probe_result_region = probe_owner_region[16*(DESC_LATENCY-1) +: 16];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            probe_buffered     <= 4'b0;
-            probe_buffer       <= 64'd0;
-            probe_pointer      <= 2'd0;
-            probe_owner        <= {2*DESC_LATENCY{1'b0}};
-            probe_owner_region <= {16*DESC_LATENCY{1'b0}};
-        end else begin
-            for (l = 0; l < 4; l = l + 1) begin
-                if (probe_valid[l] && !probe_buffered[l]) begin
-                    probe_buffered[l]        <= 1'b1;
-                    probe_buffer[16*l +: 16] <= probe_region[16*l +: 16];
-                end
-            end
-            if (desc_probe_grant) begin
-                probe_buffered[probe_lane] <= 1'b0;
-                probe_pointer              <= probe_lane + 2'd1;
-            end
-            probe_owner        <= {probe_owner[0 +: 2*(DESC_LATENCY-1)], probe_lane};
-            probe_owner_region <= {probe_owner_region[0 +: 16*(DESC_LATENCY-1)], desc_probe_region};
-        end
+    always @(*) begin
+        desc_probe_valid  = probe_valid;
+        desc_probe_region = probe_region;
     end
 
-    assign probe_response_valid = desc_probe_result_valid ? 4'b1 << probe_result_lane : 4'b0;
-    assign probe_hit            = desc_probe_hit ? 4'b1111 : 4'b0;
-    assign probe_data           = {4{desc_probe_data}};
+    assign probe_grant = desc_probe_grant;
+
+    always @(posedge clk) begin
+        probe_owner        <= {probe_owner[0 +: 2*(DESC_LATENCY-1)], probe_lane};
+        probe_owner_region <= {probe_owner_region[0 +: 16*(DESC_LATENCY-1)], probe_region};
+    end
+
+    assign probe_result_valid = desc_probe_result_valid;
+    assign probe_result_lane  = probe_owner[2*(DESC_LATENCY-1) +: 2];
+    assign probe_result_hit   = desc_probe_hit;
+    assign probe_result_data  = desc_probe_data;
 
     // descriptor drops, the probe first
-    always @(*) begin
+    always @(*) begin : desc_drops
+        integer p;
         port_desc_drop_grant = 4'b0;
         desc_drop_valid      = probe_drop_valid || |port_desc_drop_valid;
         desc_drop_region     = probe_drop_region;
         if (!probe_drop_valid) begin
-            for (l = 3; l >= 0; l = l - 1)
-                if (port_desc_drop_valid[l])
-                    desc_drop_region = port_desc_drop_region[16*l +: 16];
-            for (l = 0; l < 4; l = l + 1)
-                if (port_desc_drop_valid[l] && !(|(port_desc_drop_valid & ((4'b1 << l) - 4'b1))))
-                    port_desc_drop_grant[l] = 1'b1;
+            for (p = 3; p >= 0; p = p - 1)
+                if (port_desc_drop_valid[p])
+                    desc_drop_region = port_desc_drop_region[16*p +: 16];
+            for (p = 0; p < 4; p = p + 1)
+                if (port_desc_drop_valid[p] && !(|(port_desc_drop_valid & ((4'b1 << p) - 4'b1))))
+                    port_desc_drop_grant[p] = 1'b1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            probe_drop_valid  <= 1'b0;
-            probe_drop_region <= 16'd0;
-        end else if (desc_probe_result_valid && (desc_probe_corrected || desc_probe_uncorrectable)) begin
-            probe_drop_valid  <= 1'b1;
-            probe_drop_region <= probe_result_region;
-        end else
-            probe_drop_valid  <= 1'b0;
+        if (!rst_n)
+            probe_drop_valid <= 1'b0;
+        else
+            probe_drop_valid <= desc_probe_result_valid && (desc_probe_corrected || desc_probe_uncorrectable);
     end
 
+    always @(posedge clk)
+        probe_drop_region <= probe_owner_region[16*(DESC_LATENCY-1) +: 16];
+
     // translation drops
-    always @(*) begin
+    always @(*) begin : xlat_drops
+        integer p;
         port_xlat_drop_grant = 4'b0;
         xlat_drop_valid      = |port_xlat_drop_valid;
         xlat_drop_index      = 20'd0;
-        for (l = 3; l >= 0; l = l - 1)
-            if (port_xlat_drop_valid[l])
-                xlat_drop_index = port_xlat_drop_index[20*l +: 20];
-        for (l = 0; l < 4; l = l + 1)
-            if (port_xlat_drop_valid[l] && !(|(port_xlat_drop_valid & ((4'b1 << l) - 4'b1))))
-                port_xlat_drop_grant[l] = xlat_drop_grant;
+        for (p = 3; p >= 0; p = p - 1)
+            if (port_xlat_drop_valid[p])
+                xlat_drop_index = port_xlat_drop_index[20*p +: 20];
+        for (p = 0; p < 4; p = p + 1)
+            if (port_xlat_drop_valid[p] && !(|(port_xlat_drop_valid & ((4'b1 << p) - 4'b1))))
+                port_xlat_drop_grant[p] = xlat_drop_grant;
     end
 
-    // lane translation writes, two buffered per lane
-    reg [7:0]    lane_count;
-    reg [2*4*278-1:0] lane_buffer;
-    reg [1:0]    lane_pointer;
-    reg          lane_found;
-    reg [1:0]    lane_pick, lane_candidate;
-    reg [277:0]  lane_head;
-    reg          write_held;
-    reg [2:0]    write_source;
-    reg [277:0]  write_entry;
-    wire         write_load = !write_held || xlat_cache_write_grant;
-
-    assign xlat_write_grant = {lane_count[7:6] != 2'd2, lane_count[5:4] != 2'd2,
-                               lane_count[3:2] != 2'd2, lane_count[1:0] != 2'd2};
-
+    // the front's translation write goes first, a refill install takes the port when it is idle
     always @(*) begin
-        lane_found = 1'b0;
-        lane_pick  = 2'd0;
-        for (l = 0; l < 4; l = l + 1) begin
-            lane_candidate = lane_pointer + l[1:0];
-            if (!lane_found && lane_count[2*lane_candidate +: 2] != 2'd0) begin
-                lane_found = 1'b1;
-                lane_pick  = lane_candidate;
-            end
-        end
-        lane_head = {xlat_install_index, 4'b1111, xlat_install_data};
-        for (l = 0; l < 4; l = l + 1)
-            if (lane_found && lane_pick == l[1:0])
-                lane_head = lane_buffer[2*278*l +: 278];
-        xlat_cache_write_valid = write_held;
-        {xlat_cache_write_index, xlat_cache_write_mask, xlat_cache_write_data} = write_entry;
-        xlat_install_grant = write_load && !lane_found;
+        xlat_cache_write_valid = xlat_write_valid || xlat_install_valid;
+        xlat_cache_write_index = xlat_write_valid ? xlat_write_index : xlat_install_index;
+        xlat_cache_write_mask  = xlat_write_valid ? xlat_write_mask : 4'b1111;
+        xlat_cache_write_data  = xlat_write_valid ? xlat_write_data : xlat_install_data;
+        xlat_install_grant     = !xlat_write_valid && xlat_cache_write_grant;
     end
 
-    wire [3:0] lane_pop = write_load && lane_found ? 4'b1 << lane_pick : 4'b0;
+    assign xlat_write_grant = xlat_write_valid && xlat_cache_write_grant;
 
-    // the write to the cache leaves a register, the source is freed when loaded
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_held   <= 1'b0;
-            write_source <= 3'd0;
-            write_entry  <= 278'd0;
-        end else if (write_load) begin
-            write_held   <= lane_found || xlat_install_valid;
-            write_source <= lane_found ? {1'b0, lane_pick} : 3'd4;
-            write_entry  <= lane_head;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lane_count   <= 8'd0;
-            lane_buffer  <= {2*4*278{1'b0}};
-            lane_pointer <= 2'd0;
-        end else begin
-            if (|lane_pop)
-                lane_pointer <= lane_pick + 2'd1;
-            for (l = 0; l < 4; l = l + 1) begin
-                case ({xlat_write_valid[l] && xlat_write_grant[l], lane_pop[l]})
-                    2'b10: begin
-                        lane_count[2*l +: 2] <= lane_count[2*l +: 2] + 2'd1;
-                        if (lane_count[2*l +: 2] == 2'd0)
-                            lane_buffer[2*278*l +: 278] <= {xlat_write_index[18*l +: 18], xlat_write_mask[4*l +: 4],
-                                                           xlat_write_data[256*l +: 256]};
-                        else
-                            lane_buffer[2*278*l + 278 +: 278] <= {xlat_write_index[18*l +: 18], xlat_write_mask[4*l +: 4],
-                                                                 xlat_write_data[256*l +: 256]};
-                    end
-                    2'b01: begin
-                        lane_count[2*l +: 2] <= lane_count[2*l +: 2] - 2'd1;
-                        lane_buffer[2*278*l +: 278] <= lane_buffer[2*278*l + 278 +: 278];
-                    end
-                    2'b11: begin
-                        if (lane_count[2*l +: 2] == 2'd1)
-                            lane_buffer[2*278*l +: 278] <= {xlat_write_index[18*l +: 18], xlat_write_mask[4*l +: 4],
-                                                           xlat_write_data[256*l +: 256]};
-                        else begin
-                            lane_buffer[2*278*l +: 278] <= lane_buffer[2*278*l + 278 +: 278];
-                            lane_buffer[2*278*l + 278 +: 278] <= {xlat_write_index[18*l +: 18], xlat_write_mask[4*l +: 4],
-                                                                 xlat_write_data[256*l +: 256]};
-                        end
-                    end
-                    default: ;
-                endcase
-            end
-        end
-    end
-
-    // commits and refill installs share the descriptor write port; a lane
-    // commits only once its buffered translation writes have reached the cache.
-    // The lane is chosen a cycle ahead so that the cache sees its request from
-    // registered selects; the commit itself still happens in the grant cycle.
-    reg [1:0] commit_pointer;
-    reg       commit_found;
-    reg [1:0] commit_lane, commit_candidate;
-    reg [3:0] commit_ready, commit_next;
-    reg       pick_valid;
-    reg [1:0] pick_lane;
-    reg       commit_go;
-
+    // the front's commit goes first, a refill install takes the port when it is idle
     always @(*) begin
-        for (l = 0; l < 4; l = l + 1)
-            commit_ready[l] = commit_valid[l] && lane_count[2*l +: 2] == 2'd0 && !xlat_write_valid[l] &&
-                              !(write_held && write_source == {1'b0, l[1:0]});
-        commit_go = pick_valid && commit_ready[pick_lane];
-
-        desc_write_valid   = commit_go || desc_install_valid;
-        desc_write_region  = desc_install_region;
-        desc_write_data    = desc_install_data;
-        for (l = 0; l < 4; l = l + 1)
-            if (commit_go && pick_lane == l[1:0]) begin
-                desc_write_region = commit_region[16*l +: 16];
-                desc_write_data   = commit_data[256*l +: 256];
-            end
-        desc_install_grant = !commit_go && desc_write_grant;
-
-        commit_next = commit_ready & ~(commit_go && desc_write_grant ? 4'b1 << pick_lane : 4'b0);
-        commit_found = 1'b0;
-        commit_lane  = 2'd0;
-        for (l = 0; l < 4; l = l + 1) begin
-            commit_candidate = commit_pointer + l[1:0];
-            if (!commit_found && commit_next[commit_candidate]) begin
-                commit_found = 1'b1;
-                commit_lane  = commit_candidate;
-            end
-        end
+        desc_write_valid   = commit_valid || desc_install_valid;
+        desc_write_region  = commit_valid ? commit_region : desc_install_region;
+        desc_write_data    = commit_valid ? commit_data : desc_install_data;
+        desc_install_grant = !commit_valid && desc_write_grant;
     end
 
-    assign commit_grant = commit_go && desc_write_grant ? 4'b1 << pick_lane : 4'b0;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            commit_pointer <= 2'd0;
-            pick_valid     <= 1'b0;
-            pick_lane      <= 2'd0;
-        end else begin
-            if (|commit_grant)
-                commit_pointer <= pick_lane + 2'd1;
-            if (!commit_go || desc_write_grant) begin
-                pick_valid <= commit_found;
-                pick_lane  <= commit_lane;
-            end
-        end
-    end
+    assign commit_grant = commit_valid && desc_write_grant;
 
     // fault count, one pulse per fault even when ports fault together
     reg [3:0] fault_owed;

@@ -10,15 +10,22 @@ module fre_tracker (
     input              alloc_range_known,
     input  [15:0]      alloc_first_block,
     input  [15:0]      alloc_last_block,
+    output reg         alloc_older_same_region,
 
-    input  [15:0]      query_entry,
-    output reg [3:0]   query_older_same_region,
-    output reg [3:0]   query_forward_valid,
-    output reg [31:0]  query_forward_variant,
-    output reg [63:0]  query_forward_first_block,
-    output reg [63:0]  query_forward_last_block,
-    output reg [3:0]   query_write_ok,
-    output reg [3:0]   query_descriptor_write_ok,
+    input              query_valid,
+    input  [1:0]       query_lane,
+    input  [3:0]       query_entry,
+    output             answer_valid,
+    output [1:0]       answer_lane,
+    output             answer_found,
+    output             answer_state,
+    output [7:0]       answer_variant,
+    output [15:0]      answer_first_block,
+    output [15:0]      answer_last_block,
+
+    output [15:0]      entry_write_ok,
+    output reg [15:0]  entry_older_same,
+    output reg [15:0]  entry_stream_ok,
 
     input  [3:0]       state_known_valid,
     input  [15:0]      state_known_entry,
@@ -31,8 +38,10 @@ module fre_tracker (
     input  [15:0]      write_start_entry,
     input  [3:0]       retire_valid,
     input  [15:0]      retire_entry,
-    input  [3:0]       commit_fire,
-    input  [15:0]      commit_entry,
+    input  [3:0]       acked_valid,
+    input  [15:0]      acked_entry,
+    input              commit_fire,
+    input  [3:0]       commit_entry,
 
     output [15:0]      entry_live,
     output [15:0]      entry_writing,
@@ -42,7 +51,7 @@ module fre_tracker (
     output [255:0]     entry_region,
     output [255:0]     entry_first_block,
     output [255:0]     entry_last_block,
-    output reg [15:0]  commit_event,
+    output [15:0]      commit_event,
     output reg [15:0]  retire_event
 );
 
@@ -50,27 +59,27 @@ module fre_tracker (
     localparam WRITING   = 2'd1;
     localparam COMMITTED = 2'd2;
 
-    integer i, j, l;
+    genvar e, g;
 
     // entry state
-    reg [15:0]  live, invalidate, range_known, pending;
+    reg [15:0]  live, invalidate, range_known, pending, acked;
     reg [31:0]  phase;
     reg [255:0] region, first_block, last_block;
 
     // older[16*i+j]: entry j is older than entry i
     reg [255:0] older, same_region, overlap;
 
-    // result state after each entry, and the state forwarded to it
-    reg [15:0]  result_state, forward_state;
-    reg [127:0] result_variant, forward_variant;
-    reg [255:0] result_first, result_last, forward_first, forward_last;
+    // descriptor state after each entry, set by its state check
+    reg [15:0]  result_state;
+    reg [127:0] result_variant;
+    reg [255:0] result_first, result_last;
 
-    // registered per-entry answers
-    reg [15:0]  older_same_table, write_ok_table;
+    reg [15:0]  write_ok_table;
 
     // allocation
     reg [3:0] free_entry;
-    always @(*) begin
+    always @(*) begin : free_select
+        integer i;
         free_entry = 4'd0;
         for (i = 15; i >= 0; i = i - 1)
             if (!live[i])
@@ -82,30 +91,38 @@ module fre_tracker (
 
     wire alloc_fire = alloc_valid && alloc_ready;
 
-    reg [15:0] alloc_match;
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1)
-            alloc_match[i] = region[16*i +: 16] == alloc_region;
-    end
+    wire [15:0] alloc_match;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : region_matches
+            assign alloc_match[e] = region[16*e +: 16] == alloc_region;
+        end
+    endgenerate
 
     // lane events as vectors
-    reg [15:0] start_vector;
-    always @(*) begin
+    reg [15:0] start_vector, acked_vector, arrival_mask;
+    always @(*) begin : events
+        integer l;
         start_vector = 16'b0;
-        commit_event = 16'b0;
+        acked_vector = 16'b0;
+        arrival_mask = 16'b0;
         retire_event = 16'b0;
         for (l = 0; l < 4; l = l + 1) begin
             if (write_start_valid[l])
                 start_vector[write_start_entry[4*l +: 4]] = 1'b1;
-            if (commit_fire[l])
-                commit_event[commit_entry[4*l +: 4]] = 1'b1;
+            if (acked_valid[l])
+                acked_vector[acked_entry[4*l +: 4]] = 1'b1;
+            if (state_known_valid[l])
+                arrival_mask[state_known_entry[4*l +: 4]] = 1'b1;
             if (retire_valid[l])
                 retire_event[retire_entry[4*l +: 4]] = 1'b1;
         end
     end
 
+    assign commit_event = commit_fire ? 16'b1 << commit_entry : 16'b0;
+
     reg [15:0] writing_vector, committed_vector;
-    always @(*) begin
+    always @(*) begin : phases
+        integer i;
         for (i = 0; i < 16; i = i + 1) begin
             writing_vector[i]   = live[i] && phase[2*i +: 2] == WRITING;
             committed_vector[i] = live[i] && phase[2*i +: 2] == COMMITTED;
@@ -130,60 +147,56 @@ module fre_tracker (
 
     reg        take_valid;
     reg [1:0]  take_lane;
-    reg [15:0] held_mask, arrival_mask;
-    always @(*) begin
-        take_valid   = |held;
-        take_lane    = 2'd0;
-        held_mask    = known_valid ? 16'b1 << known_entry : 16'b0;
-        arrival_mask = 16'b0;
-        for (l = 3; l >= 0; l = l - 1) begin
+    reg [15:0] held_mask;
+    always @(*) begin : take_select
+        integer l;
+        take_valid = |held;
+        take_lane  = 2'd0;
+        held_mask  = known_onehot;
+        for (l = 3; l >= 0; l = l - 1)
             if (held[l]) begin
                 take_lane = l[1:0];
                 held_mask[held_entry[4*l +: 4]] = 1'b1;
             end
-            if (state_known_valid[l])
-                arrival_mask[state_known_entry[4*l +: 4]] = 1'b1;
-        end
     end
 
-
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            held          <= 4'b0;
-            known_valid   <= 1'b0;
-            known_entry   <= 4'd0;
-            known_state   <= 1'b0;
-            known_variant <= 8'd0;
-            known_first   <= 16'd0;
-            known_last    <= 16'd0;
-            held_entry   <= 16'b0;
-            held_state   <= 4'b0;
-            held_variant <= 32'b0;
-            held_first   <= 64'b0;
-            held_last    <= 64'b0;
-        end else begin
-            known_valid   <= take_valid;
-            known_entry   <= held_entry[4*take_lane +: 4];
-            known_state   <= held_state[take_lane];
-            known_variant <= held_variant[8*take_lane +: 8];
-            known_first   <= held_first[16*take_lane +: 16];
-            known_last    <= held_last[16*take_lane +: 16];
-            if (take_valid)
-                held[take_lane] <= 1'b0;
-            for (l = 0; l < 4; l = l + 1) begin
-                if (alloc_fire && held_entry[4*l +: 4] == free_entry)
-                    held[l] <= 1'b0;
-                if (state_known_valid[l]) begin
-                    held[l]                   <= 1'b1;
-                    held_entry[4*l +: 4]      <= state_known_entry[4*l +: 4];
-                    held_state[l]             <= state_known_state[l];
-                    held_variant[8*l +: 8]    <= state_known_variant[8*l +: 8];
-                    held_first[16*l +: 16]    <= state_known_first_block[16*l +: 16];
-                    held_last[16*l +: 16]     <= state_known_last_block[16*l +: 16];
+        if (!rst_n)
+            known_valid <= 1'b0;
+        else
+            known_valid <= take_valid;
+    end
+
+    always @(posedge clk) begin
+        known_entry   <= held_entry[4*take_lane +: 4];
+        known_state   <= held_state[take_lane];
+        known_variant <= held_variant[8*take_lane +: 8];
+        known_first   <= held_first[16*take_lane +: 16];
+        known_last    <= held_last[16*take_lane +: 16];
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : holds
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    held[g] <= 1'b0;
+                else if (state_known_valid[g])
+                    held[g] <= 1'b1;
+                else if ((take_valid && take_lane == g) || (alloc_fire && held_entry[4*g +: 4] == free_entry))
+                    held[g] <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (state_known_valid[g]) begin
+                    held_entry[4*g +: 4]   <= state_known_entry[4*g +: 4];
+                    held_state[g]          <= state_known_state[g];
+                    held_variant[8*g +: 8] <= state_known_variant[8*g +: 8];
+                    held_first[16*g +: 16] <= state_known_first_block[16*g +: 16];
+                    held_last[16*g +: 16]  <= state_known_last_block[16*g +: 16];
                 end
             end
         end
-    end
+    endgenerate
 
     // ranges written this cycle, their overlap rows are stale until recomputed
     reg [15:0] range_write;
@@ -204,7 +217,8 @@ module fre_tracker (
     reg [15:0] refresh_candidates;
     reg        select_found;
     reg [3:0]  select_entry;
-    always @(*) begin
+    always @(*) begin : refresh_select
+        integer i;
         refresh_candidates = pending & ~held_mask;
         if (refresh_valid)
             refresh_candidates[refresh_entry] = 1'b0;
@@ -215,50 +229,36 @@ module fre_tracker (
                 select_entry = i[3:0];
     end
 
-    reg [15:0] refresh_overlap;
-    always @(*) begin
-        for (i = 0; i < 16; i = i + 1)
-            refresh_overlap[i] = refresh_first <= last_block[16*i +: 16] &&
-                                 first_block[16*i +: 16] <= refresh_last;
+    wire [15:0] refresh_overlap;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : overlaps
+            assign refresh_overlap[e] = refresh_first <= last_block[16*e +: 16] &&
+                                        first_block[16*e +: 16] <= refresh_last;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            refresh_valid <= 1'b0;
+        else
+            refresh_valid <= select_found;
     end
 
-    // youngest older entry on the region of the entry allocated last cycle
-    reg        seed_valid;
-    reg [3:0]  seed_entry;
-    reg [15:0] seed_set;
-
-    reg [15:0] seed_live, youngest;
-    reg        seed_state;
-    reg [7:0]  seed_variant;
-    reg [15:0] seed_first, seed_last;
-    reg [15:0] younger_column;
-    always @(*) begin
-        seed_live = seed_set & live;
-        for (j = 0; j < 16; j = j + 1) begin
-            for (i = 0; i < 16; i = i + 1)
-                younger_column[i] = older[16*i + j];
-            youngest[j] = seed_live[j] && !(|(seed_live & younger_column));
-        end
-        seed_state   = 1'b0;
-        seed_variant = 8'd0;
-        seed_first   = 16'd0;
-        seed_last    = 16'd0;
-        for (j = 0; j < 16; j = j + 1) begin
-            seed_state   = seed_state   | (youngest[j] & result_state[j]);
-            seed_variant = seed_variant | ({8{youngest[j]}} & result_variant[8*j +: 8]);
-            seed_first   = seed_first   | ({16{youngest[j]}} & result_first[16*j +: 16]);
-            seed_last    = seed_last    | ({16{youngest[j]}} & result_last[16*j +: 16]);
-        end
+    always @(posedge clk) begin
+        refresh_entry <= select_entry;
+        refresh_first <= first_block[16*select_entry +: 16];
+        refresh_last  <= last_block[16*select_entry +: 16];
+        refresh_dirty <= range_write[select_entry];
     end
 
-    // one-hot decodes
     wire [15:0] alloc_onehot   = alloc_fire ? 16'b1 << free_entry : 16'b0;
-    wire [15:0] refresh_onehot = 16'b1 << refresh_entry;
-    wire [15:0] seed_onehot    = 16'b1 << seed_entry;
+    wire [15:0] refresh_onehot = refresh_valid ? 16'b1 << refresh_entry : 16'b0;
 
-    // per-entry answers, registered
-    reg [15:0] older_same_next, write_ok_next, row_older, row_same, row_overlap, blockers;
-    always @(*) begin
+    // per-entry answers
+    reg [15:0] older_same_next, write_ok_next, stream_ok_next;
+    always @(*) begin : answers
+        integer i;
+        reg [15:0] row_older, row_same, row_overlap, blockers;
         for (i = 0; i < 16; i = i + 1) begin
             row_older   = older[16*i +: 16] & live;
             row_same    = same_region[16*i +: 16];
@@ -267,144 +267,169 @@ module fre_tracker (
                                        (invalidate[i] ? 16'b0 : invalidate & (~range_known | pending)));
             older_same_next[i] = |(row_older & row_same);
             write_ok_next[i]   = live[i] && !pending[i] && !(|blockers);
+            // translation-table writes wait for every older overlapping registration's acknowledgements
+            stream_ok_next[i]  = live[i] && !pending[i] &&
+                                 !(|(row_older & row_overlap & ~invalidate & ~acked));
         end
         if (alloc_fire)
             older_same_next[free_entry] = |(live & alloc_match);
     end
 
-    // entry updates
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            live             <= 16'b0;
-            invalidate       <= 16'b0;
-            range_known      <= 16'b0;
-            pending          <= 16'b0;
-            phase            <= 32'b0;
-            region           <= 256'b0;
-            first_block      <= 256'b0;
-            last_block       <= 256'b0;
-            older            <= 256'b0;
-            same_region      <= 256'b0;
-            overlap          <= 256'b0;
-            result_state     <= 16'b0;
-            result_variant   <= 128'b0;
-            result_first     <= 256'b0;
-            result_last      <= 256'b0;
-            forward_state    <= 16'b0;
-            forward_variant  <= 128'b0;
-            forward_first    <= 256'b0;
-            forward_last     <= 256'b0;
-            older_same_table <= 16'b0;
-            write_ok_table   <= 16'b0;
-            refresh_valid    <= 1'b0;
-            refresh_entry    <= 4'd0;
-            refresh_first    <= 16'd0;
-            refresh_last     <= 16'd0;
-            refresh_dirty    <= 1'b0;
-            seed_valid       <= 1'b0;
-            seed_entry       <= 4'd0;
-            seed_set         <= 16'b0;
+            entry_older_same        <= 16'b0;
+            write_ok_table          <= 16'b0;
+            entry_stream_ok         <= 16'b0;
+            alloc_older_same_region <= 1'b0;
         end else begin
-            older_same_table <= older_same_next;
-            write_ok_table   <= write_ok_next;
+            entry_older_same        <= older_same_next;
+            write_ok_table          <= write_ok_next;
+            entry_stream_ok         <= stream_ok_next;
+            alloc_older_same_region <= |(live & alloc_match);
+        end
+    end
 
-            for (i = 0; i < 16; i = i + 1) begin
-                // phase
-                if (start_vector[i] && phase[2*i +: 2] == STAGING)
-                    phase[2*i +: 2] <= WRITING;
-                if (commit_event[i])
-                    phase[2*i +: 2] <= COMMITTED;
-                if (retire_event[i])
-                    live[i] <= 1'b0;
+    // an entry whose row is being refreshed answers no
+    assign entry_write_ok = write_ok_table & ~pending;
 
-                // overlap refresh, row and column
-                for (j = 0; j < 16; j = j + 1) begin
-                    if (refresh_valid && refresh_onehot[i])
-                        overlap[16*i + j] <= refresh_overlap[j];
-                    if (refresh_valid && refresh_onehot[j])
-                        overlap[16*i + j] <= refresh_overlap[i];
-                end
-                if (refresh_valid && refresh_onehot[i] && !refresh_dirty)
-                    pending[i] <= 1'b0;
+    // entry updates
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : entries
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    live[e]                 <= 1'b0;
+                    invalidate[e]           <= 1'b0;
+                    range_known[e]          <= 1'b0;
+                    pending[e]              <= 1'b0;
+                    acked[e]                <= 1'b0;
+                    phase[2*e +: 2]         <= STAGING;
+                    older[16*e +: 16]       <= 16'b0;
+                    same_region[16*e +: 16] <= 16'b0;
+                    overlap[16*e +: 16]     <= 16'b0;
+                end else begin
+                    if (start_vector[e] && phase[2*e +: 2] == STAGING)
+                        phase[2*e +: 2] <= WRITING;
+                    if (commit_event[e])
+                        phase[2*e +: 2] <= COMMITTED;
+                    if (retire_event[e])
+                        live[e] <= 1'b0;
+                    if (acked_vector[e])
+                        acked[e] <= 1'b1;
 
-                // forwarded state of a new entry, one cycle after allocation
-                if (seed_valid && seed_onehot[i]) begin
-                    forward_state[i]          <= seed_state;
-                    forward_variant[8*i +: 8] <= seed_variant;
-                    forward_first[16*i +: 16] <= seed_first;
-                    forward_last[16*i +: 16]  <= seed_last;
-                end
+                    // overlap refresh, row and column
+                    if (refresh_onehot[e])
+                        overlap[16*e +: 16] <= refresh_overlap;
+                    else
+                        overlap[16*e +: 16] <= (overlap[16*e +: 16] & ~refresh_onehot) |
+                                               (refresh_onehot & {16{refresh_overlap[e]}});
+                    if (refresh_onehot[e] && !refresh_dirty)
+                        pending[e] <= 1'b0;
+                    if (known_onehot[e] && invalidate[e])
+                        range_known[e] <= 1'b1;
+                    if (range_write[e] || arrival_mask[e])
+                        pending[e] <= 1'b1;
 
-                // result states, forwarded to younger entries on the region
-                if (known_onehot[i]) begin
-                    result_state[i]          <= known_state;
-                    result_variant[8*i +: 8] <= known_variant;
-                    result_first[16*i +: 16] <= known_first;
-                    result_last[16*i +: 16]  <= known_last;
-                    if (invalidate[i]) begin
-                        range_known[i]          <= 1'b1;
-                        first_block[16*i +: 16] <= known_first;
-                        last_block[16*i +: 16]  <= known_last;
-                    end
-                end
-                if (live[i] && |(older[16*i +: 16] & same_region[16*i +: 16] & known_onehot)) begin
-                    forward_state[i]          <= known_state;
-                    forward_variant[8*i +: 8] <= known_variant;
-                    forward_first[16*i +: 16] <= known_first;
-                    forward_last[16*i +: 16]  <= known_last;
-                end
-                if (range_write[i] || arrival_mask[i])
-                    pending[i] <= 1'b1;
-
-                // new entry, younger than every live entry
-                if (alloc_onehot[i]) begin
-                    live[i]                 <= 1'b1;
-                    invalidate[i]           <= alloc_op;
-                    range_known[i]          <= alloc_range_known;
-                    phase[2*i +: 2]         <= STAGING;
-                    region[16*i +: 16]      <= alloc_region;
-                    first_block[16*i +: 16] <= alloc_first_block;
-                    last_block[16*i +: 16]  <= alloc_last_block;
-                    older[16*i +: 16]       <= live;
-                    same_region[16*i +: 16] <= alloc_match;
-                    if (!alloc_range_known)
-                        pending[i] <= 1'b0;
-                end
-                for (j = 0; j < 16; j = j + 1) begin
-                    if (alloc_onehot[j]) begin
-                        older[16*i + j]       <= 1'b0;
-                        same_region[16*i + j] <= alloc_match[i];
+                    // new entry, younger than every live entry
+                    if (alloc_onehot[e]) begin
+                        live[e]                 <= 1'b1;
+                        invalidate[e]           <= alloc_op;
+                        range_known[e]          <= alloc_range_known;
+                        acked[e]                <= 1'b0;
+                        phase[2*e +: 2]         <= STAGING;
+                        older[16*e +: 16]       <= live;
+                        same_region[16*e +: 16] <= alloc_match;
+                        if (!alloc_range_known)
+                            pending[e] <= 1'b0;
+                    end else begin
+                        older[16*e +: 16]       <= older[16*e +: 16] & ~alloc_onehot;
+                        same_region[16*e +: 16] <= (same_region[16*e +: 16] & ~alloc_onehot) |
+                                                   (alloc_onehot & {16{alloc_match[e]}});
                     end
                 end
             end
 
-            // overlap refresh selection
-            refresh_valid <= select_found;
-            refresh_entry <= select_entry;
-            refresh_first <= first_block[16*select_entry +: 16];
-            refresh_last  <= last_block[16*select_entry +: 16];
-            refresh_dirty <= range_write[select_entry];
+            always @(posedge clk) begin
+                if (known_onehot[e]) begin
+                    result_state[e]          <= known_state;
+                    result_variant[8*e +: 8] <= known_variant;
+                    result_first[16*e +: 16] <= known_first;
+                    result_last[16*e +: 16]  <= known_last;
+                    if (invalidate[e]) begin
+                        first_block[16*e +: 16] <= known_first;
+                        last_block[16*e +: 16]  <= known_last;
+                    end
+                end
+                if (alloc_onehot[e]) begin
+                    region[16*e +: 16]      <= alloc_region;
+                    first_block[16*e +: 16] <= alloc_first_block;
+                    last_block[16*e +: 16]  <= alloc_last_block;
+                end
+            end
+        end
+    endgenerate
 
-            seed_valid <= alloc_fire;
-            seed_entry <= free_entry;
-            seed_set   <= live & alloc_match;
+    // forwarded state, one shared selection: the query is registered, then the youngest
+    // older live entry on its region is found and registered, then its result is read
+    reg        query_held;
+    reg [1:0]  query_held_lane;
+    reg [3:0]  query_held_entry;
+    reg        source_valid;
+    reg [1:0]  source_lane;
+    reg [15:0] source;
+
+    wire [15:0] candidates = older[16*query_held_entry +: 16] & same_region[16*query_held_entry +: 16] & live;
+    reg  [15:0] youngest;
+    always @(*) begin : youngest_select
+        integer i, j;
+        reg [15:0] younger;
+        for (j = 0; j < 16; j = j + 1) begin
+            for (i = 0; i < 16; i = i + 1)
+                younger[i] = older[16*i + j];
+            youngest[j] = candidates[j] && !(|(candidates & younger));
         end
     end
 
-    // lane queries, selected from registered per-entry answers
-    reg [3:0] query;
-    always @(*) begin
-        for (l = 0; l < 4; l = l + 1) begin
-            query = query_entry[4*l +: 4];
-            query_older_same_region[l]         = older_same_table[query];
-            query_descriptor_write_ok[l]       = !older_same_table[query];
-            query_write_ok[l]                  = write_ok_table[query] && !pending[query];
-            query_forward_valid[l]             = forward_state[query];
-            query_forward_variant[8*l +: 8]    = forward_variant[8*query +: 8];
-            query_forward_first_block[16*l +: 16] = forward_first[16*query +: 16];
-            query_forward_last_block[16*l +: 16]  = forward_last[16*query +: 16];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            query_held   <= 1'b0;
+            source_valid <= 1'b0;
+        end else begin
+            query_held   <= query_valid;
+            source_valid <= query_held;
         end
     end
+
+    always @(posedge clk) begin
+        query_held_lane  <= query_lane;
+        query_held_entry <= query_entry;
+        source_lane      <= query_held_lane;
+        source           <= youngest;
+    end
+
+    reg        source_state;
+    reg [7:0]  source_variant;
+    reg [15:0] source_first, source_last;
+    always @(*) begin : source_read
+        integer j;
+        source_state   = 1'b0;
+        source_variant = 8'd0;
+        source_first   = 16'd0;
+        source_last    = 16'd0;
+        for (j = 0; j < 16; j = j + 1) begin
+            source_state   = source_state   | (source[j] & result_state[j]);
+            source_variant = source_variant | ({8{source[j]}} & result_variant[8*j +: 8]);
+            source_first   = source_first   | ({16{source[j]}} & result_first[16*j +: 16]);
+            source_last    = source_last    | ({16{source[j]}} & result_last[16*j +: 16]);
+        end
+    end
+
+    assign answer_valid       = source_valid;
+    assign answer_lane        = source_lane;
+    assign answer_found       = |source;
+    assign answer_state       = source_state;
+    assign answer_variant     = source_variant;
+    assign answer_first_block = source_first;
+    assign answer_last_block  = source_last;
 
     assign entry_live        = live;
     assign entry_writing     = writing_vector;
