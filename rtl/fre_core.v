@@ -47,15 +47,14 @@ module fre_core #(
 
     wire [3:0] alloc_entry;
     wire alloc_older_same_region;
-    wire [15:0] entry_write_ok;
-    wire [15:0] entry_older_same;
-    wire [15:0] entry_stream_ok;
     wire query_valid;
     wire [1:0] query_lane;
     wire [3:0] query_entry;
     wire answer_valid;
     wire [1:0] answer_lane;
-    wire answer_found;
+    wire answer_write_ok;
+    wire answer_stream_ok;
+    wire answer_older_same;
     wire answer_state;
     wire [7:0] answer_variant;
     wire [15:0] answer_first_block;
@@ -363,15 +362,14 @@ module fre_core #(
         .alloc_first_block(alloc_first_block),
         .alloc_last_block(alloc_last_block),
         .alloc_older_same_region(alloc_older_same_region),
-        .entry_write_ok(entry_write_ok),
-        .entry_older_same(entry_older_same),
-        .entry_stream_ok(entry_stream_ok),
         .query_valid(query_valid),
         .query_lane(query_lane),
         .query_entry(query_entry),
         .answer_valid(answer_valid),
         .answer_lane(answer_lane),
-        .answer_found(answer_found),
+        .answer_write_ok(answer_write_ok),
+        .answer_stream_ok(answer_stream_ok),
+        .answer_older_same(answer_older_same),
         .answer_state(answer_state),
         .answer_variant(answer_variant),
         .answer_first_block(answer_first_block),
@@ -538,15 +536,14 @@ module fre_core #(
         .alloc_first_block(alloc_first_block),
         .alloc_last_block(alloc_last_block),
         .alloc_older_same_region(alloc_older_same_region),
-        .entry_write_ok(entry_write_ok),
-        .entry_older_same(entry_older_same),
-        .entry_stream_ok(entry_stream_ok),
         .query_valid(query_valid),
         .query_lane(query_lane),
         .query_entry(query_entry),
         .answer_valid(answer_valid),
         .answer_lane(answer_lane),
-        .answer_found(answer_found),
+        .answer_write_ok(answer_write_ok),
+        .answer_stream_ok(answer_stream_ok),
+        .answer_older_same(answer_older_same),
         .answer_state(answer_state),
         .answer_variant(answer_variant),
         .answer_first_block(answer_first_block),

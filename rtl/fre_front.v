@@ -43,15 +43,14 @@ module fre_front (
 
     // tracker, one query and one answer shared by the lanes
     input alloc_older_same_region,
-    input [15:0] entry_write_ok,
-    input [15:0] entry_older_same,
-    input [15:0] entry_stream_ok,
     output query_valid,
     output [1:0] query_lane,
     output [3:0] query_entry,
     input answer_valid,
     input [1:0] answer_lane,
-    input answer_found,
+    input answer_write_ok,
+    input answer_stream_ok,
+    input answer_older_same,
     input answer_state,
     input [7:0] answer_variant,
     input [15:0] answer_first_block,
@@ -274,9 +273,9 @@ module fre_front (
     wire [511:0] lane_completion_data;
     reg [3:0] lane_completion_ready;
 
-    wire [3:0] lane_forward_request;
-    wire [15:0] lane_forward_entry;
-    reg [3:0] lane_forward_grant;
+    wire [3:0] lane_query_request;
+    wire [15:0] lane_query_entry;
+    reg [3:0] lane_query_grant;
     wire [3:0] lane_probe_valid;
     wire [63:0] lane_probe_region;
     reg [3:0] lane_probe_grant;
@@ -324,14 +323,13 @@ module fre_front (
                 .decision_slot(decision_slot[16*l +: 16]),
                 .decision_region(decision_region[16*l +: 16]),
                 .decision_latency(decision_latency[16*l +: 16]),
-                .entry_write_ok(entry_write_ok),
-                .entry_older_same(entry_older_same),
-                .entry_stream_ok(entry_stream_ok),
-                .forward_request(lane_forward_request[l]),
-                .forward_entry(lane_forward_entry[4*l +: 4]),
-                .forward_grant(lane_forward_grant[l]),
+                .query_request(lane_query_request[l]),
+                .query_entry(lane_query_entry[4*l +: 4]),
+                .query_grant(lane_query_grant[l]),
                 .answer_valid(answer_valid && answer_lane == l),
-                .answer_found(answer_found),
+                .answer_write_ok(answer_write_ok),
+                .answer_stream_ok(answer_stream_ok),
+                .answer_older_same(answer_older_same),
                 .answer_state(answer_state),
                 .answer_variant(answer_variant),
                 .answer_first_block(answer_first_block),
@@ -390,27 +388,27 @@ module fre_front (
         end
     endgenerate
 
-    // forwarded-state queries, round robin, straight into the tracker's query register
-    reg [1:0] forward_pointer;
-    reg [1:0] forward_lane;
-    reg forward_found;
-    always @(*) begin : forward_select
+    // tracker queries, round robin, straight into the tracker's query register
+    reg [1:0] query_pointer;
+    reg [1:0] query_pick;
+    reg query_found;
+    always @(*) begin : query_select
         integer i;
         reg [1:0] candidate;
-        forward_lane = 2'd0;
-        forward_found = 1'b0;
+        query_pick = 2'd0;
+        query_found = 1'b0;
         for (i = 3; i >= 0; i = i - 1) begin
-            candidate = forward_pointer + i[1:0];
-            if (lane_forward_request[candidate]) begin
-                forward_lane = candidate;
-                forward_found = 1'b1;
+            candidate = query_pointer + i[1:0];
+            if (lane_query_request[candidate]) begin
+                query_pick = candidate;
+                query_found = 1'b1;
             end
         end
-        lane_forward_grant = forward_found ? 4'b1 << forward_lane : 4'b0;
+        lane_query_grant = query_found ? 4'b1 << query_pick : 4'b0;
     end
-    assign query_valid = forward_found;
-    assign query_lane = forward_lane;
-    assign query_entry = lane_forward_entry[4*forward_lane +: 4];
+    assign query_valid = query_found;
+    assign query_lane = query_pick;
+    assign query_entry = lane_query_entry[4*query_pick +: 4];
 
     // probes, round robin into one register that the descriptor cache serves
     reg [1:0] probe_pointer;
@@ -439,12 +437,12 @@ module fre_front (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            forward_pointer <= 2'd0;
+            query_pointer <= 2'd0;
             probe_pointer <= 2'd0;
             probe_held <= 1'b0;
         end else begin
-            if (forward_found)
-                forward_pointer <= forward_lane + 2'd1;
+            if (query_found)
+                query_pointer <= query_pick + 2'd1;
             if (!probe_held && probe_found) begin
                 probe_held <= 1'b1;
                 probe_pointer <= probe_pick + 2'd1;

@@ -24,15 +24,14 @@ module fre_lane (
     output [15:0] decision_region,
     output [15:0] decision_latency,
 
-    // tracker flags by entry, and the forwarded state of an older entry on the region
-    input [15:0] entry_write_ok,
-    input [15:0] entry_older_same,
-    input [15:0] entry_stream_ok,
-    output reg forward_request,
-    output reg [3:0] forward_entry,
-    input forward_grant,
+    // tracker query, answered two cycles after its grant
+    output reg query_request,
+    output reg [3:0] query_entry,
+    input query_grant,
     input answer_valid,
-    input answer_found,
+    input answer_write_ok,
+    input answer_stream_ok,
+    input answer_older_same,
     input answer_state,
     input [7:0] answer_variant,
     input [15:0] answer_first_block,
@@ -99,6 +98,7 @@ module fre_lane (
 
     localparam PHASE_FREE = 3'd0, PHASE_STAGE = 3'd1, PHASE_WRITE = 3'd2, PHASE_COMMIT = 3'd3,
                PHASE_STREAM = 3'd4, PHASE_TAIL = 3'd5, PHASE_REFUSE = 3'd6;
+    localparam QUERY_WRITE = 2'd0, QUERY_DESCRIPTOR = 2'd1, QUERY_STREAM = 2'd2;
     localparam STATUS_DONE = 8'h00, STATUS_NOT_FREE = 8'h01, STATUS_KEY = 8'h02,
                STATUS_MALFORMED = 8'h03, STATUS_BAD_ENTRY = 8'h04;
 
@@ -164,7 +164,7 @@ module fre_lane (
     // per-half state source and staging
     reg older_at_dispatch [0:1];
     reg write_ok_seen [0:1];
-    reg forward_wanted [0:1];
+    reg stream_ok_seen [0:1];
     reg state_requested [0:1];
     reg probe_want [0:1];
     reg host_want [0:1];
@@ -275,9 +275,11 @@ module fre_lane (
     reg completion_reserved;
     wire completion_room = ({1'b0, completion_count} + {2'd0, completion_reserved}) < 3'd2;
 
-    // forwarded-state fetch
-    reg forward_waiting;
-    reg forward_half;
+    // query sequencer
+    reg query_waiting;
+    reg [1:0] query_kind;
+    reg [1:0] query_last;
+    reg query_half;
 
     // probe sequencer
     reg probe_active;
@@ -303,8 +305,6 @@ module fre_lane (
     reg stream_loaded;
     reg [7:0] stream_group;
     reg [143:0] stream_buffer;
-    reg stream_allowed;
-    reg stream_allowed_half;
     reg [1:0] write_state;
     reg write_descriptor;
     reg [1:0] write_beat;
@@ -324,7 +324,7 @@ module fre_lane (
     wire stream_candidate = phase[oldest] == PHASE_STREAM;
 
     wire stream_read = stream_candidate && !stream_reading && !stream_loaded && !xlat_active &&
-                       stream_allowed && stream_allowed_half == oldest;
+                       stream_ok_seen[oldest];
     wire [7:0] list_read_address = xlat_read ? {work_half, xlat_read_group} : {oldest, stream_group[6:0]};
 
     genvar bank;
@@ -341,11 +341,6 @@ module fre_lane (
             );
         end
     endgenerate
-
-    // tracker flags of the head, the oldest half and the tail
-    wire head_write_ok = entry_write_ok[entry[head]];
-    wire oldest_stream_ok = entry_stream_ok[entry[oldest]];
-    wire tail_older_same = entry_older_same[tail_entry[tail_pointer]];
 
     // decision
     wire head_ready = head_exists &&
@@ -532,10 +527,30 @@ module fre_lane (
     assign unsettled = (phase[0] != PHASE_FREE && phase[0] != PHASE_STREAM && phase[0] != PHASE_TAIL) ||
                        (phase[1] != PHASE_FREE && phase[1] != PHASE_STREAM && phase[1] != PHASE_TAIL);
 
-    // write-phase permission seen for the head; with an older entry on the region the state
-    // is then fetched from the tracker
-    wire write_ok_now = head_exists && !malformed[head] && !write_ok_seen[head] && head_write_ok;
-    wire forward_answer = forward_waiting && answer_valid;
+    // tracker queries: write-phase permission of the head, descriptor-table write permission
+    // of the tail, translation-table write permission of the oldest half; taken in turn
+    wire [2:0] query_needed = {phase[oldest] == PHASE_STREAM && !stream_ok_seen[oldest],
+                               tail_head_valid && !tail_ok,
+                               head_exists && !malformed[head] && !write_ok_seen[head]};
+    reg query_pick_valid;
+    reg [1:0] query_pick_kind;
+    always @(*) begin : query_select
+        integer i;
+        reg [2:0] candidate;
+        query_pick_valid = 1'b0;
+        query_pick_kind = QUERY_WRITE;
+        for (i = 3; i >= 1; i = i - 1) begin
+            candidate = {1'b0, query_last} + i[2:0];
+            if (candidate >= 3'd3)
+                candidate = candidate - 3'd3;
+            if (query_needed[candidate[1:0]]) begin
+                query_pick_valid = 1'b1;
+                query_pick_kind = candidate[1:0];
+            end
+        end
+    end
+    wire query_pick_half = query_pick_kind == QUERY_WRITE ? head : oldest;
+    wire query_answer = query_waiting && answer_valid;
 
     // control
     always @(posedge clk or negedge rst_n) begin : control
@@ -548,9 +563,11 @@ module fre_lane (
             write_start_valid <= 1'b0;
             retire_valid <= 1'b0;
             acked_valid <= 1'b0;
-            forward_request <= 1'b0;
-            forward_waiting <= 1'b0;
-            forward_half <= 1'b0;
+            query_request <= 1'b0;
+            query_waiting <= 1'b0;
+            query_kind <= QUERY_WRITE;
+            query_last <= QUERY_WRITE;
+            query_half <= 1'b0;
             probe_active <= 1'b0;
             probe_waiting <= 1'b0;
             probe_half <= 1'b0;
@@ -563,7 +580,6 @@ module fre_lane (
             stream_reading <= 1'b0;
             stream_loaded <= 1'b0;
             stream_group <= 8'd0;
-            stream_allowed <= 1'b0;
             write_state <= 2'd0;
             write_descriptor <= 1'b0;
             write_beat <= 2'd0;
@@ -582,7 +598,7 @@ module fre_lane (
                 phase[i] <= PHASE_FREE;
                 older_at_dispatch[i] <= 1'b0;
                 write_ok_seen[i] <= 1'b0;
-                forward_wanted[i] <= 1'b0;
+                stream_ok_seen[i] <= 1'b0;
                 state_requested[i] <= 1'b0;
                 probe_want[i] <= 1'b0;
                 host_want[i] <= 1'b0;
@@ -607,7 +623,7 @@ module fre_lane (
                 older_half <= valid0 || valid1 ? !dispatch_half : dispatch_half;
                 older_at_dispatch[dispatch_half] <= !dispatch_malformed && dispatch_older_same_region;
                 write_ok_seen[dispatch_half] <= 1'b0;
-                forward_wanted[dispatch_half] <= 1'b0;
+                stream_ok_seen[dispatch_half] <= 1'b0;
                 state_requested[dispatch_half] <= !dispatch_malformed && !dispatch_older_same_region;
                 probe_want[dispatch_half] <= !dispatch_malformed && !dispatch_older_same_region;
                 host_want[dispatch_half] <= 1'b0;
@@ -617,43 +633,44 @@ module fre_lane (
                 bad_entry[dispatch_half] <= 1'b0;
             end
 
-            // write-phase permission of the head
-            if (write_ok_now) begin
-                write_ok_seen[head] <= 1'b1;
-                if (older_at_dispatch[head])
-                    forward_wanted[head] <= 1'b1;
-            end
-
-            // forwarded state, one fetch at a time
-            if (forward_request) begin
-                if (forward_grant) begin
-                    forward_request <= 1'b0;
-                    forward_waiting <= 1'b1;
+            // tracker queries, one outstanding
+            if (query_request) begin
+                if (query_grant) begin
+                    query_request <= 1'b0;
+                    query_waiting <= 1'b1;
                 end
-            end else if (!forward_waiting) begin
-                if (forward_wanted[oldest] && phase[oldest] == PHASE_STAGE) begin
-                    forward_request <= 1'b1;
-                    forward_half <= oldest;
-                    forward_wanted[oldest] <= 1'b0;
-                end else if (forward_wanted[youngest] && phase[youngest] == PHASE_STAGE) begin
-                    forward_request <= 1'b1;
-                    forward_half <= youngest;
-                    forward_wanted[youngest] <= 1'b0;
+            end else if (query_waiting) begin
+                if (answer_valid) begin
+                    query_waiting <= 1'b0;
+                    case (query_kind)
+                        QUERY_WRITE: begin
+                            if (answer_write_ok) begin
+                                write_ok_seen[query_half] <= 1'b1;
+                                if (answer_older_same) begin
+                                    state_have[query_half] <= 1'b1;
+                                end else if (!state_requested[query_half]) begin
+                                    probe_want[query_half] <= 1'b1;
+                                    state_requested[query_half] <= 1'b1;
+                                end
+                            end
+                        end
+                        QUERY_DESCRIPTOR: begin
+                            if (!answer_older_same)
+                                tail_ok <= 1'b1;
+                        end
+                        QUERY_STREAM: begin
+                            if (answer_stream_ok)
+                                stream_ok_seen[query_half] <= 1'b1;
+                        end
+                        default: ;
+                    endcase
                 end
+            end else if (query_pick_valid) begin
+                query_request <= 1'b1;
+                query_kind <= query_pick_kind;
+                query_last <= query_pick_kind;
+                query_half <= query_pick_half;
             end
-            if (forward_answer) begin
-                forward_waiting <= 1'b0;
-                if (answer_found) begin
-                    state_have[forward_half] <= 1'b1;
-                end else if (!state_requested[forward_half]) begin
-                    probe_want[forward_half] <= 1'b1;
-                    state_requested[forward_half] <= 1'b1;
-                end
-            end
-
-            // descriptor-table write permission of the tail
-            if (tail_head_valid && !tail_ok && !tail_older_same)
-                tail_ok <= 1'b1;
 
             // descriptor probe, one outstanding
             if (probe_active) begin
@@ -742,7 +759,6 @@ module fre_lane (
             stream_reading <= stream_read;
             if (stream_reading)
                 stream_loaded <= 1'b1;
-            stream_allowed <= oldest_stream_ok;
 
             case (write_state)
                 2'd0: begin
@@ -860,11 +876,11 @@ module fre_lane (
             chunks_issued[dispatch_half] <= 6'd0;
         end
 
-        if (forward_answer && answer_found) begin
-            state_valid[forward_half] <= answer_state;
-            state_variant[forward_half] <= answer_variant;
-            state_first[forward_half] <= answer_first_block;
-            state_last[forward_half] <= answer_last_block;
+        if (query_answer && query_kind == QUERY_WRITE && answer_write_ok && answer_older_same) begin
+            state_valid[query_half] <= answer_state;
+            state_variant[query_half] <= answer_variant;
+            state_first[query_half] <= answer_first_block;
+            state_last[query_half] <= answer_last_block;
         end
 
         if (probe_waiting && probe_result_valid && probe_hit) begin
@@ -922,15 +938,14 @@ module fre_lane (
 
         if (stream_reading)
             stream_buffer <= list_read_data;
-        stream_allowed_half <= oldest;
 
         if (acked_ready0 && (!acked_ready1 || !tail_pointer))
             acked_entry <= tail_entry[0];
         else if (acked_ready1)
             acked_entry <= tail_entry[1];
 
-        if (forward_request == 1'b0 && !forward_waiting)
-            forward_entry <= entry[(forward_wanted[oldest] && phase[oldest] == PHASE_STAGE) ? oldest : youngest];
+        if (!query_request && !query_waiting)
+            query_entry <= query_pick_kind == QUERY_DESCRIPTOR ? tail_entry[tail_pointer] : entry[query_pick_half];
 
         if (tail_move) begin
             tail_entry[tail_free_index] <= entry[oldest];

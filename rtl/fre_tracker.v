@@ -17,15 +17,13 @@ module fre_tracker (
     input  [3:0]       query_entry,
     output             answer_valid,
     output [1:0]       answer_lane,
-    output             answer_found,
+    output             answer_write_ok,
+    output             answer_stream_ok,
+    output             answer_older_same,
     output             answer_state,
     output [7:0]       answer_variant,
     output [15:0]      answer_first_block,
     output [15:0]      answer_last_block,
-
-    output [15:0]      entry_write_ok,
-    output reg [15:0]  entry_older_same,
-    output reg [15:0]  entry_stream_ok,
 
     input  [3:0]       state_known_valid,
     input  [15:0]      state_known_entry,
@@ -67,14 +65,7 @@ module fre_tracker (
     reg [255:0] region, first_block, last_block;
 
     // older[16*i+j]: entry j is older than entry i
-    reg [255:0] older, same_region, overlap;
-
-    // descriptor state after each entry, set by its state check
-    reg [15:0]  result_state;
-    reg [127:0] result_variant;
-    reg [255:0] result_first, result_last;
-
-    reg [15:0]  write_ok_table;
+    reg [255:0] older, overlap;
 
     // allocation
     reg [3:0] free_entry;
@@ -254,43 +245,12 @@ module fre_tracker (
     wire [15:0] alloc_onehot   = alloc_fire ? 16'b1 << free_entry : 16'b0;
     wire [15:0] refresh_onehot = refresh_valid ? 16'b1 << refresh_entry : 16'b0;
 
-    // per-entry answers
-    reg [15:0] older_same_next, write_ok_next, stream_ok_next;
-    always @(*) begin : answers
-        integer i;
-        reg [15:0] row_older, row_same, row_overlap, blockers;
-        for (i = 0; i < 16; i = i + 1) begin
-            row_older   = older[16*i +: 16] & live;
-            row_same    = same_region[16*i +: 16];
-            row_overlap = overlap[16*i +: 16] & range_known & {16{range_known[i]}};
-            blockers    = row_older & (((row_same | row_overlap) & ~committed_vector) | pending |
-                                       (invalidate[i] ? 16'b0 : invalidate & (~range_known | pending)));
-            older_same_next[i] = |(row_older & row_same);
-            write_ok_next[i]   = live[i] && !pending[i] && !(|blockers);
-            // translation-table writes wait for every older overlapping registration's acknowledgements
-            stream_ok_next[i]  = live[i] && !pending[i] &&
-                                 !(|(row_older & row_overlap & ~invalidate & ~acked));
-        end
-        if (alloc_fire)
-            older_same_next[free_entry] = |(live & alloc_match);
-    end
-
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            entry_older_same        <= 16'b0;
-            write_ok_table          <= 16'b0;
-            entry_stream_ok         <= 16'b0;
+        if (!rst_n)
             alloc_older_same_region <= 1'b0;
-        end else begin
-            entry_older_same        <= older_same_next;
-            write_ok_table          <= write_ok_next;
-            entry_stream_ok         <= stream_ok_next;
+        else
             alloc_older_same_region <= |(live & alloc_match);
-        end
     end
-
-    // an entry whose row is being refreshed answers no
-    assign entry_write_ok = write_ok_table & ~pending;
 
     // entry updates
     generate
@@ -304,7 +264,6 @@ module fre_tracker (
                     acked[e]                <= 1'b0;
                     phase[2*e +: 2]         <= STAGING;
                     older[16*e +: 16]       <= 16'b0;
-                    same_region[16*e +: 16] <= 16'b0;
                     overlap[16*e +: 16]     <= 16'b0;
                 end else begin
                     if (start_vector[e] && phase[2*e +: 2] == STAGING)
@@ -337,27 +296,18 @@ module fre_tracker (
                         acked[e]                <= 1'b0;
                         phase[2*e +: 2]         <= STAGING;
                         older[16*e +: 16]       <= live;
-                        same_region[16*e +: 16] <= alloc_match;
                         if (!alloc_range_known)
                             pending[e] <= 1'b0;
                     end else begin
-                        older[16*e +: 16]       <= older[16*e +: 16] & ~alloc_onehot;
-                        same_region[16*e +: 16] <= (same_region[16*e +: 16] & ~alloc_onehot) |
-                                                   (alloc_onehot & {16{alloc_match[e]}});
+                        older[16*e +: 16] <= older[16*e +: 16] & ~alloc_onehot;
                     end
                 end
             end
 
             always @(posedge clk) begin
-                if (known_onehot[e]) begin
-                    result_state[e]          <= known_state;
-                    result_variant[8*e +: 8] <= known_variant;
-                    result_first[16*e +: 16] <= known_first;
-                    result_last[16*e +: 16]  <= known_last;
-                    if (invalidate[e]) begin
-                        first_block[16*e +: 16] <= known_first;
-                        last_block[16*e +: 16]  <= known_last;
-                    end
+                if (known_onehot[e] && invalidate[e]) begin
+                    first_block[16*e +: 16] <= known_first;
+                    last_block[16*e +: 16]  <= known_last;
                 end
                 if (alloc_onehot[e]) begin
                     region[16*e +: 16]      <= alloc_region;
@@ -368,68 +318,96 @@ module fre_tracker (
         end
     endgenerate
 
-    // forwarded state, one shared selection: the query is registered, then the youngest
-    // older live entry on its region is found and registered, then its result is read
+    // lane queries, one shared selection: the query and its entry's region are registered,
+    // then the answer for the entry is computed and registered, while the result state of the
+    // youngest older live entry on the region is read from the result store
     reg        query_held;
     reg [1:0]  query_held_lane;
     reg [3:0]  query_held_entry;
-    reg        source_valid;
-    reg [1:0]  source_lane;
-    reg [15:0] source;
-
-    wire [15:0] candidates = older[16*query_held_entry +: 16] & same_region[16*query_held_entry +: 16] & live;
-    reg  [15:0] youngest;
-    always @(*) begin : youngest_select
-        integer i, j;
-        reg [15:0] younger;
-        for (j = 0; j < 16; j = j + 1) begin
-            for (i = 0; i < 16; i = i + 1)
-                younger[i] = older[16*i + j];
-            youngest[j] = candidates[j] && !(|(candidates & younger));
-        end
-    end
+    reg [15:0] query_held_region;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            query_held   <= 1'b0;
-            source_valid <= 1'b0;
-        end else begin
-            query_held   <= query_valid;
-            source_valid <= query_held;
-        end
+        if (!rst_n)
+            query_held <= 1'b0;
+        else
+            query_held <= query_valid;
     end
 
     always @(posedge clk) begin
-        query_held_lane  <= query_lane;
-        query_held_entry <= query_entry;
-        source_lane      <= query_held_lane;
-        source           <= youngest;
+        query_held_lane   <= query_lane;
+        query_held_entry  <= query_entry;
+        query_held_region <= region[16*query_entry +: 16];
     end
 
-    reg        source_state;
-    reg [7:0]  source_variant;
-    reg [15:0] source_first, source_last;
-    always @(*) begin : source_read
-        integer j;
-        source_state   = 1'b0;
-        source_variant = 8'd0;
-        source_first   = 16'd0;
-        source_last    = 16'd0;
+    wire [15:0] row_same;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : query_matches
+            assign row_same[e] = region[16*e +: 16] == query_held_region;
+        end
+    endgenerate
+
+    wire [15:0] row_older   = older[16*query_held_entry +: 16] & live;
+    wire        row_known   = range_known[query_held_entry];
+    wire [15:0] row_overlap = overlap[16*query_held_entry +: 16] & range_known & {16{row_known}};
+    wire        row_live    = live[query_held_entry] && !pending[query_held_entry];
+    wire [15:0] candidates  = row_older & row_same;
+    wire [15:0] blockers    = row_older & (((row_same | row_overlap) & ~committed_vector) | pending |
+                                           (invalidate[query_held_entry] ? 16'b0 :
+                                            invalidate & (~range_known | pending)));
+
+    // translation-table writes wait for every older overlapping registration's acknowledgements
+    wire [15:0] unacked = row_older & row_overlap & ~invalidate & ~acked;
+
+    // youngest candidate, as an index into the result store
+    reg [3:0] youngest;
+    always @(*) begin : youngest_select
+        integer i, j;
+        reg [15:0] younger;
+        youngest = 4'd0;
         for (j = 0; j < 16; j = j + 1) begin
-            source_state   = source_state   | (source[j] & result_state[j]);
-            source_variant = source_variant | ({8{source[j]}} & result_variant[8*j +: 8]);
-            source_first   = source_first   | ({16{source[j]}} & result_first[16*j +: 16]);
-            source_last    = source_last    | ({16{source[j]}} & result_last[16*j +: 16]);
+            for (i = 0; i < 16; i = i + 1)
+                younger[i] = older[16*i + j];
+            if (candidates[j] && !(|(candidates & younger)))
+                youngest = youngest | j[3:0];
         end
     end
 
+    reg       source_valid;
+    reg [1:0] source_lane;
+    reg       source_write_ok, source_stream_ok, source_found;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            source_valid <= 1'b0;
+        else
+            source_valid <= query_held;
+    end
+
+    always @(posedge clk) begin
+        source_lane      <= query_held_lane;
+        source_write_ok  <= row_live && !(|blockers);
+        source_stream_ok <= row_live && !(|unacked);
+        source_found     <= |candidates;
+    end
+
+    // descriptor state after each entry, written by its state check
+    wire [40:0] source_result;
+    fre_ram_sdp #(.WIDTH(41), .DEPTH(16), .ADDR_WIDTH(4)) result_store (
+        .clk(clk),
+        .write_enable(known_valid),
+        .write_address(known_entry),
+        .write_data({known_state, known_variant, known_first, known_last}),
+        .read_enable(query_held),
+        .read_address(youngest),
+        .read_data(source_result)
+    );
+
     assign answer_valid       = source_valid;
     assign answer_lane        = source_lane;
-    assign answer_found       = |source;
-    assign answer_state       = source_state;
-    assign answer_variant     = source_variant;
-    assign answer_first_block = source_first;
-    assign answer_last_block  = source_last;
+    assign answer_write_ok    = source_write_ok;
+    assign answer_stream_ok   = source_stream_ok;
+    assign answer_older_same  = source_found;
+    assign {answer_state, answer_variant, answer_first_block, answer_last_block} = source_result;
 
     assign entry_live        = live;
     assign entry_writing     = writing_vector;
