@@ -141,6 +141,7 @@ module fre_lane (
     reg [2:0] phase [0:1];
     reg malformed [0:1];
     reg invalidate [0:1];
+    (* ram_style = "logic" *)
     reg [7:0] opcode [0:1];
     reg [7:0] variant [0:1];
     reg [15:0] region [0:1];
@@ -207,7 +208,7 @@ module fre_lane (
         end
     end
 
-    // tail (descriptor write buffer)
+    // tail (descriptor write buffer), one entry for the request that each half last held
     reg tail_valid [0:1];
     reg tail_reported [0:1];
     reg tail_pointer;
@@ -215,8 +216,6 @@ module fre_lane (
     reg [3:0] tail_entry [0:1];
     (* ram_style = "logic" *)
     reg tail_invalidate [0:1];
-    (* ram_style = "logic" *)
-    reg [7:0] tail_opcode [0:1];
     (* ram_style = "logic" *)
     reg [7:0] tail_variant [0:1];
     (* ram_style = "logic" *)
@@ -248,8 +247,6 @@ module fre_lane (
     reg tail_ok;
     reg tail_written;
 
-    wire tail_full = tail_valid[0] && tail_valid[1];
-    wire tail_free_index = tail_valid[tail_pointer] ? !tail_pointer : tail_pointer;
     wire tail_head_valid = tail_valid[tail_pointer];
 
     // write port bookkeeping; counters wrap, so only the sign of a distance is used
@@ -521,7 +518,7 @@ module fre_lane (
     assign completion_data = {16'd0, completion_head[95:80], 8'd0, completion_head[79:56],
                               completion_head[55:40], 8'd0, completion_head[39:32], completion_head[31:0]};
 
-    wire tail_move = phase[oldest] == PHASE_TAIL && !tail_full;
+    wire tail_move = phase[oldest] == PHASE_TAIL && !tail_valid[oldest];
 
     // a half that a younger request would wait for
     assign unsettled = (phase[0] != PHASE_FREE && phase[0] != PHASE_STREAM && phase[0] != PHASE_TAIL) ||
@@ -821,14 +818,13 @@ module fre_lane (
             // committed request into the descriptor write buffer
             if (tail_move) begin
                 phase[oldest] <= PHASE_FREE;
-                tail_valid[tail_free_index] <= 1'b1;
-                tail_reported[tail_free_index] <= 1'b0;
+                tail_valid[oldest] <= 1'b1;
+                tail_reported[oldest] <= 1'b0;
             end
 
             // descriptor acknowledged: retire and complete
             if (ack_descriptor) begin
                 tail_valid[tail_pointer] <= 1'b0;
-                tail_pointer <= !tail_pointer;
                 tail_ok <= 1'b0;
                 tail_written <= 1'b0;
                 completion_reserved <= 1'b0;
@@ -837,6 +833,10 @@ module fre_lane (
                 phase[refuse_half] <= PHASE_FREE;
                 retire_valid <= !malformed[refuse_half];
             end
+            if (ack_descriptor)
+                tail_pointer <= !tail_pointer;
+            else if (tail_move && !tail_valid[tail_pointer])
+                tail_pointer <= oldest;
             if (ack_descriptor || refuse_finish)
                 completion_write_pointer <= !completion_write_pointer;
             if (completion_valid && completion_ready)
@@ -947,32 +947,32 @@ module fre_lane (
         if (!query_request && !query_waiting)
             query_entry <= query_pick_kind == QUERY_DESCRIPTOR ? tail_entry[tail_pointer] : entry[query_pick_half];
 
-        if (tail_move) begin
-            tail_entry[tail_free_index] <= entry[oldest];
-            tail_invalidate[tail_free_index] <= invalidate[oldest];
-            tail_opcode[tail_free_index] <= opcode[oldest];
-            tail_variant[tail_free_index] <= variant[oldest];
-            tail_region[tail_free_index] <= region[oldest];
-            tail_tag[tail_free_index] <= tag[oldest];
-            tail_access[tail_free_index] <= access[oldest];
-            tail_page_size[tail_free_index] <= page_size[oldest];
-            tail_start[tail_free_index] <= start[oldest];
-            tail_length[tail_free_index] <= length[oldest];
-            tail_pages[tail_free_index] <= pages[oldest];
-            tail_block[tail_free_index] <= block[oldest];
-            tail_queue[tail_free_index] <= queue[oldest];
-            tail_slot[tail_free_index] <= slot[oldest];
-            tail_pd[tail_free_index] <= pd[oldest];
-            tail_latency[tail_free_index] <= latency[oldest];
-            tail_end[tail_free_index] <= xlat_issued;
-        end
+        for (i = 0; i < 2; i = i + 1)
+            if (tail_move && oldest == i[0]) begin
+                tail_entry[i] <= entry[i];
+                tail_invalidate[i] <= invalidate[i];
+                tail_variant[i] <= variant[i];
+                tail_region[i] <= region[i];
+                tail_tag[i] <= tag[i];
+                tail_access[i] <= access[i];
+                tail_page_size[i] <= page_size[i];
+                tail_start[i] <= start[i];
+                tail_length[i] <= length[i];
+                tail_pages[i] <= pages[i];
+                tail_block[i] <= block[i];
+                tail_queue[i] <= queue[i];
+                tail_slot[i] <= slot[i];
+                tail_pd[i] <= pd[i];
+                tail_latency[i] <= latency[i];
+                tail_end[i] <= xlat_issued;
+            end
 
         if (ack_descriptor) begin
             retire_entry <= tail_entry[tail_pointer];
             completion_queue[completion_write_pointer] <=
                 {tail_latency[tail_pointer], tail_variant[tail_pointer], tail_region[tail_pointer],
                  tail_slot[tail_pointer], tail_queue[tail_pointer],
-                 tail_tag[tail_pointer], tail_opcode[tail_pointer], STATUS_DONE};
+                 tail_tag[tail_pointer], tail_invalidate[tail_pointer] ? 8'h02 : 8'h01, STATUS_DONE};
         end else if (refuse_finish) begin
             retire_entry <= entry[refuse_half];
             completion_queue[completion_write_pointer] <=
