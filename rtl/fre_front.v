@@ -272,6 +272,7 @@ module fre_front (
     wire [3:0] lane_completion_valid;
     wire [511:0] lane_completion_data;
     reg [3:0] lane_completion_ready;
+    reg [3:0] completion_select;
 
     wire [3:0] lane_query_request;
     wire [15:0] lane_query_entry;
@@ -382,6 +383,7 @@ module fre_front (
                 .write_data(write_data[64*l +: 64]),
                 .write_ack(write_ack[l]),
                 .completion_valid(lane_completion_valid[l]),
+                .completion_select(completion_select[l]),
                 .completion_data(lane_completion_data[128*l +: 128]),
                 .completion_ready(lane_completion_ready[l])
             );
@@ -600,29 +602,49 @@ module fre_front (
     assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
                          lane_commit_data[767:512] | lane_commit_data[1023:768];
 
-    // completions, round robin over lanes
+    // completions, round robin over lanes; the lane on offer is registered and only it drives
+    // its record, which stays offered until taken because the host port copies it a word a cycle
     reg [1:0] completion_pointer;
+    reg completion_offer;
     reg [1:0] completion_lane;
+    reg [1:0] completion_pick;
     reg completion_found;
-    reg [1:0] candidate;
-    always @(*) begin : completion_select
+    always @(*) begin : completion_choice
         integer i;
-        completion_lane = completion_pointer;
+        reg [1:0] candidate;
+        completion_pick = 2'd0;
         completion_found = 1'b0;
-        candidate = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
             candidate = completion_pointer + i[1:0];
             if (lane_completion_valid[candidate]) begin
-                completion_lane = candidate;
+                completion_pick = candidate;
                 completion_found = 1'b1;
             end
         end
-        lane_completion_ready = 4'd0;
-        lane_completion_ready[completion_lane] = completion_found && completion_ready;
+        lane_completion_ready = completion_offer && completion_ready ? 4'b1 << completion_lane : 4'd0;
     end
-    assign completion_valid = completion_found;
-    assign completion_data = lane_completion_data[128*completion_lane +: 128];
+    assign completion_valid = completion_offer;
+    assign completion_data = lane_completion_data[127:0] | lane_completion_data[255:128] |
+                             lane_completion_data[383:256] | lane_completion_data[511:384];
     wire completion_fire = completion_valid && completion_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            completion_pointer <= 2'd0;
+            completion_offer <= 1'b0;
+            completion_lane <= 2'd0;
+            completion_select <= 4'd0;
+        end else if (!completion_offer) begin
+            completion_offer <= completion_found;
+            completion_lane <= completion_pick;
+            completion_select <= completion_found ? 4'b1 << completion_pick : 4'd0;
+            if (completion_found)
+                completion_pointer <= completion_pick + 2'd1;
+        end else if (completion_ready) begin
+            completion_offer <= 1'b0;
+            completion_select <= 4'd0;
+        end
+    end
 
     // decisions, one a cycle; a decision that loses waits in its lane's holding register
     reg [3:0] held_valid;
@@ -669,7 +691,6 @@ module fre_front (
             held_valid <= 4'd0;
             held_commit <= 4'd0;
             decision_pointer <= 2'd0;
-            completion_pointer <= 2'd0;
             for (i = 0; i < 4; i = i + 1) begin
                 held_queue[i] <= 8'd0;
                 held_slot[i] <= 16'd0;
@@ -679,11 +700,6 @@ module fre_front (
         end else begin
             if (decision_found)
                 decision_pointer <= decision_lane + 2'd1;
-            // an offered record stays offered until taken, because the host port copies it a word a cycle
-            if (completion_fire)
-                completion_pointer <= completion_lane + 2'd1;
-            else if (completion_found)
-                completion_pointer <= completion_lane;
             for (i = 0; i < 4; i = i + 1) begin
                 if (decision_found && decision_lane == i[1:0] && held_valid[i])
                     held_valid[i] <= 1'b0;

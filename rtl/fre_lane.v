@@ -91,7 +91,9 @@ module fre_lane (
     output [63:0] write_data,
     input write_ack,
 
+    // the record is zero unless the front offers this lane's completion
     output completion_valid,
+    input completion_select,
     output [127:0] completion_data,
     input completion_ready
 );
@@ -405,11 +407,11 @@ module fre_lane (
                                     pages[commit_half], queue[commit_half], tag[commit_half]) : 256'd0;
 
     // translation-cache writes, one group of four entries on offer at a time
-    wire [9:0] xlat_base_index = {xlat_group, 2'b00};
     assign xlat_request = xlat_active && xlat_loaded;
     assign xlat_index = {block[work_half], 2'b00} + {10'd0, xlat_group};
-    assign xlat_mask = {(xlat_base_index + 10'd3) < pages[work_half], (xlat_base_index + 10'd2) < pages[work_half],
-                        (xlat_base_index + 10'd1) < pages[work_half], xlat_base_index < pages[work_half]};
+    wire [1:0] work_tail = pages[work_half][1:0];
+    assign xlat_mask = (!xlat_last || work_tail == 2'd0) ? 4'b1111 :
+                       {1'b0, work_tail == 2'd3, work_tail != 2'd1, 1'b1};
     assign xlat_variant = variant[work_half];
     assign xlat_frames = list_read_data;
 
@@ -482,7 +484,9 @@ module fre_lane (
 
     // write port data
     wire [1:0] stream_word = write_beat;
-    wire [9:0] stream_index = {stream_group, stream_word};
+    wire [1:0] stream_tail = pages[oldest][1:0];
+    wire stream_entry_live = stream_group != (oldest ? groups1 : groups0) - 8'd1 || stream_tail == 2'd0 ||
+                             stream_word < stream_tail;
     wire [35:0] stream_frame = stream_buffer[36*stream_word +: 36];
     wire [255:0] tail_descriptor = descriptor(!tail_invalidate[tail_pointer], tail_page_size[tail_pointer],
                                               tail_access[tail_pointer], tail_variant[tail_pointer],
@@ -495,7 +499,7 @@ module fre_lane (
                                21'h080000 + {3'd0, block[oldest], 2'b00} + {13'd0, stream_group};
     assign write_valid = write_state == 2'd2;
     assign write_data = write_descriptor ? tail_descriptor[64*write_beat +: 64] :
-                        (stream_index < pages[oldest]) ? {16'd0, stream_frame, 4'd0, variant[oldest]} : 64'd0;
+                        stream_entry_live ? {16'd0, stream_frame, 4'd0, variant[oldest]} : 64'd0;
     wire write_command_fire = write_cmd_valid && write_cmd_ready;
     wire write_beat_fire = write_valid && write_ready;
     wire owner_ack_descriptor = owner_descriptor[0];
@@ -515,8 +519,9 @@ module fre_lane (
     // completion output
     wire [95:0] completion_head = completion_queue[completion_read_pointer];
     assign completion_valid = completion_count != 2'd0;
-    assign completion_data = {16'd0, completion_head[95:80], 8'd0, completion_head[79:56],
-                              completion_head[55:40], 8'd0, completion_head[39:32], completion_head[31:0]};
+    assign completion_data = completion_select ?
+                             {16'd0, completion_head[95:80], 8'd0, completion_head[79:56],
+                              completion_head[55:40], 8'd0, completion_head[39:32], completion_head[31:0]} : 128'd0;
 
     wire tail_move = phase[oldest] == PHASE_TAIL && !tail_valid[oldest];
 
