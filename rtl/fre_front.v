@@ -649,9 +649,13 @@ module fre_front (
     // decisions, one a cycle; a decision that loses waits in its lane's holding register
     reg [3:0] held_valid;
     reg [3:0] held_commit;
+    (* ram_style = "logic" *)
     reg [7:0] held_queue [0:3];
+    (* ram_style = "logic" *)
     reg [15:0] held_slot [0:3];
+    (* ram_style = "logic" *)
     reg [15:0] held_region [0:3];
+    (* ram_style = "logic" *)
     reg [15:0] held_latency [0:3];
     reg [1:0] decision_pointer;
 
@@ -685,34 +689,38 @@ module fre_front (
     assign trigger_commit_region = probe_decision_region;
     assign trigger_refusal = probe_decision && !probe_decision_commit;
 
-    always @(posedge clk or negedge rst_n) begin : decision_hold
-        integer i;
-        if (!rst_n) begin
-            held_valid <= 4'd0;
-            held_commit <= 4'd0;
-            decision_pointer <= 2'd0;
-            for (i = 0; i < 4; i = i + 1) begin
-                held_queue[i] <= 8'd0;
-                held_slot[i] <= 16'd0;
-                held_region[i] <= 16'd0;
-                held_latency[i] <= 16'd0;
+    wire [3:0] decision_wait;
+    genvar d;
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : decision_holds
+            assign decision_wait[d] = lane_decision[d] && !(decision_found && decision_lane == d && !held_valid[d]);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    held_valid[d] <= 1'b0;
+                else if (decision_wait[d])
+                    held_valid[d] <= 1'b1;
+                else if (decision_found && decision_lane == d)
+                    held_valid[d] <= 1'b0;
             end
-        end else begin
-            if (decision_found)
-                decision_pointer <= decision_lane + 2'd1;
-            for (i = 0; i < 4; i = i + 1) begin
-                if (decision_found && decision_lane == i[1:0] && held_valid[i])
-                    held_valid[i] <= 1'b0;
-                if (lane_decision[i] && !(decision_found && decision_lane == i[1:0] && !held_valid[i])) begin
-                    held_valid[i] <= 1'b1;
-                    held_commit[i] <= decision_commit[i];
-                    held_queue[i] <= decision_queue[8*i +: 8];
-                    held_slot[i] <= decision_slot[16*i +: 16];
-                    held_region[i] <= decision_region[16*i +: 16];
-                    held_latency[i] <= decision_latency[16*i +: 16];
+
+            always @(posedge clk) begin
+                if (decision_wait[d]) begin
+                    held_commit[d] <= decision_commit[d];
+                    held_queue[d] <= decision_queue[8*d +: 8];
+                    held_slot[d] <= decision_slot[16*d +: 16];
+                    held_region[d] <= decision_region[16*d +: 16];
+                    held_latency[d] <= decision_latency[16*d +: 16];
                 end
             end
         end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            decision_pointer <= 2'd0;
+        else if (decision_found)
+            decision_pointer <= decision_lane + 2'd1;
     end
 
     // event pulses

@@ -278,6 +278,7 @@ module fre_lane (
     reg query_waiting;
     reg [1:0] query_kind;
     reg [1:0] query_last;
+    reg [1:0] query_last_other;
     reg query_half;
 
     // probe sequencer
@@ -396,13 +397,14 @@ module fre_lane (
     assign decision_region = commit_fire ? region[work_half] : refused_region;
     assign decision_latency = commit_fire ? age[work_half] : refused_latency;
 
-    // commit, gated by the front's selection so that the lanes' buses can be merged with an or
+    // commit, gated by the front's selection so that the lanes' buses can be merged with an or;
+    // the cache fills in the region tag itself
     assign commit_valid = phase[work_half] == PHASE_COMMIT;
     assign commit_entry = commit_select ? entry[commit_half] : 4'd0;
     assign commit_region = commit_select ? region[commit_half] : 16'd0;
     assign commit_data = commit_select ?
                          descriptor(!invalidate[commit_half], page_size[commit_half], access[commit_half],
-                                    variant[commit_half], region[commit_half][15:10], pd[commit_half],
+                                    variant[commit_half], 6'd0, pd[commit_half],
                                     length[commit_half], start[commit_half], block[commit_half],
                                     pages[commit_half], queue[commit_half], tag[commit_half]) : 256'd0;
 
@@ -534,23 +536,14 @@ module fre_lane (
     wire [2:0] query_needed = {phase[oldest] == PHASE_STREAM && !stream_ok_seen[oldest],
                                tail_head_valid && !tail_ok,
                                head_exists && !malformed[head] && !write_ok_seen[head]};
-    reg query_pick_valid;
-    reg [1:0] query_pick_kind;
-    always @(*) begin : query_select
-        integer i;
-        reg [2:0] candidate;
-        query_pick_valid = 1'b0;
-        query_pick_kind = QUERY_WRITE;
-        for (i = 3; i >= 1; i = i - 1) begin
-            candidate = {1'b0, query_last} + i[2:0];
-            if (candidate >= 3'd3)
-                candidate = candidate - 3'd3;
-            if (query_needed[candidate[1:0]]) begin
-                query_pick_valid = 1'b1;
-                query_pick_kind = candidate[1:0];
-            end
-        end
-    end
+    // the head is asked at least every other query, the other two kinds take turns
+    wire query_write_first = query_needed[QUERY_WRITE] &&
+                             (query_last != QUERY_WRITE || !(query_needed[QUERY_DESCRIPTOR] || query_needed[QUERY_STREAM]));
+    wire query_stream_first = query_needed[QUERY_STREAM] &&
+                              (!query_needed[QUERY_DESCRIPTOR] || query_last_other == QUERY_DESCRIPTOR);
+    wire query_pick_valid = |query_needed;
+    wire [1:0] query_pick_kind = query_write_first ? QUERY_WRITE :
+                                 query_stream_first ? QUERY_STREAM : QUERY_DESCRIPTOR;
     wire query_pick_half = query_pick_kind == QUERY_WRITE ? head : oldest;
     wire query_answer = query_waiting && answer_valid;
 
@@ -569,6 +562,7 @@ module fre_lane (
             query_waiting <= 1'b0;
             query_kind <= QUERY_WRITE;
             query_last <= QUERY_WRITE;
+            query_last_other <= QUERY_DESCRIPTOR;
             query_half <= 1'b0;
             probe_active <= 1'b0;
             probe_waiting <= 1'b0;
@@ -671,6 +665,8 @@ module fre_lane (
                 query_request <= 1'b1;
                 query_kind <= query_pick_kind;
                 query_last <= query_pick_kind;
+                if (query_pick_kind != QUERY_WRITE)
+                    query_last_other <= query_pick_kind;
                 query_half <= query_pick_half;
             end
 
