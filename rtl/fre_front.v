@@ -730,16 +730,17 @@ module fre_front (
             stat_invalidated <= 1'b0;
             stat_refused <= 1'b0;
             visibility_latency_valid <= 1'b0;
-            visibility_latency <= 16'd0;
         end else begin
             stat_registered <= completion_fire && completion_data[7:0] == 8'h00 && completion_data[15:8] == 8'h01;
             stat_invalidated <= completion_fire && completion_data[7:0] == 8'h00 && completion_data[15:8] == 8'h02;
             stat_refused <= completion_fire && completion_data[7:0] != 8'h00;
             visibility_latency_valid <= probe_decision && probe_decision_commit;
-            if (probe_decision && probe_decision_commit)
-                visibility_latency <= probe_decision_latency;
         end
     end
+
+    always @(posedge clk)
+        if (probe_decision && probe_decision_commit)
+            visibility_latency <= probe_decision_latency;
 
     // trace record
     always @(posedge clk or negedge rst_n) begin
