@@ -33,9 +33,10 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
    * - Queue scheduler and request fetch
      - ``fre_sched``
      - queue context for 256 queues, has-work vector
-   * - Registration lanes (4)
-     - ``fre_lane``
-     - page-list double buffer (2 x 512 x 72), descriptor write buffer
+   * - Registration lanes (4) and their shared paths
+     - ``fre_lane``, ``fre_front``
+     - page-list double buffer (2 x 512 x 72), descriptor write buffer, two-entry translation-write
+       queue
    * - Descriptor cache
      - ``fre_desc_cache``
      - 1,024 x 288 with SECDED, two banks
@@ -44,7 +45,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - 8,192 x 72 with SECDED, eight banks
    * - In-flight key tracker
      - ``fre_tracker``
-     - 16 entries in flip-flops
+     - 16 entries in flip-flops, result store in distributed RAM
    * - Lookup ports and generators (4)
      - ``fre_lookup_port``, ``fre_lookup_gen``
      - key table, parked-lookup queue
@@ -305,22 +306,27 @@ Registration
 2. **Dispatch.** The fetched slot is decoded and a tracker entry is allocated in fetch order with
    the region index, the new key variant and the translation block range. Allocation marks every
    outstanding refill on that region or inside that range to be discarded on arrival. The request
-   goes to the lane half that was reserved at fetch issue.
+   goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
+   allocation whether an older live entry has the same region.
 3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
-   flight at a time, and checks each entry. If no older live entry has the same region, the lane probes the descriptor cache at once,
-   and on a miss it reads the descriptor from host memory before the first page-list read.
+   flight at a time, and checks each entry. If no older live entry had the same region at
+   allocation, the lane probes the descriptor cache at once, and on a miss it reads the descriptor
+   from host memory before the first page-list read. Otherwise the state comes from the tracker
+   at write phase start, and the page-list read starts at once.
 4. **Write phase start.** The write phase starts when the page list is staged, the state is known,
-   and the tracker reports that no older live entry blocks it (see Ordering). The state check is
-   then final. A refused request records the state it read, retires its tracker entry at once and
-   queues an error completion.
+   and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
+   check is then final. A refused request records the state it read, retires its tracker entry at
+   once and queues an error completion.
 5. **Translations.** The tracker entry enters the writing phase. The lane writes every translation
-   into the translation cache, four entries a cycle, tagged with the new key variant, and queues the
-   translation-table writes as 32-byte bursts. They go to the DMA after the commit, and only once
-   every older registration in another lane whose range overlaps has had all its translation-table
-   writes acknowledged, because the DMA does not order writes from different lanes.
-6. **Commit.** In one cycle the lane writes all four descriptor words into the descriptor cache,
-   and in that same cycle the tracker entry becomes committed. The registration is visible to
-   every lookup from the next cycle.
+   into the translation cache, four entries a cycle, tagged with the new key variant, through the
+   front's translation-write path (see Lane Paths), and queues the translation-table writes as
+   32-byte bursts. They go to the DMA after the commit, and only once every older registration
+   whose range overlaps has had all its translation-table writes acknowledged, because the DMA does
+   not order writes from different lanes.
+6. **Commit.** Once every translation write of the lane has reached the translation cache, the
+   lane writes all four descriptor words into the descriptor cache in one cycle through the front's
+   commit path, and in that same cycle the tracker entry becomes committed. The registration is
+   visible to every lookup from the next cycle.
 7. **Host descriptor write.** When every translation-table write has been acknowledged and every
    older live entry on the region has retired, the lane posts the descriptor-table write. When it
    is acknowledged, the tracker entry retires and the completion is queued to the bridge.
@@ -334,6 +340,70 @@ Invalidate
 An invalidate follows the same steps without a page list or translations. Its state check needs a
 valid descriptor with the request's key variant, and it learns the translation range of the
 region from that descriptor. Its commit writes the free descriptor.
+
+Lane Paths
+----------
+
+The four lanes reach the caches through one path of each kind, and the front chooses between them.
+Every choice is round robin: the pointer moves past the lane that was served, so a waiting lane is
+served within four grants of its path. Refill installs share the descriptor and translation write
+ports with the lanes and take each port only in cycles in which no lane uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Carries
+     - Choice
+     - Timing
+   * - probe
+     - region, tagged with the lane
+     - one lane into a register while it is free; the register waits for the descriptor cache
+     - result four cycles after the cache's grant, tagged with the lane
+   * - translation write
+     - index, mask and four entries
+     - one lane with a group on offer, while the two-entry queue has a free entry
+     - the queue's oldest entry goes to the cache from the next cycle
+   * - commit
+     - entry, region and descriptor
+     - one lane with a commit on offer and no entry in the queue, chosen a cycle ahead
+     - the commit happens in the cycle the cache grants it
+   * - tracker query
+     - entry, tagged with the lane
+     - one lane with a query
+     - answer two cycles after the grant (see Tracker queries)
+   * - completion
+     - completion record
+     - one lane with a completion, registered
+     - offered from the next cycle until the host port takes it
+
+A lane offers one group of four translations at a time, straight from the read register of its
+page-list buffer. The front takes the group of the lane it chooses into the queue in the grant
+cycle, and the lane reads its next group in the same cycle, so a lane that is chosen every cycle
+writes four entries a cycle. A lane is chosen only while the queue has a free entry. The grant
+therefore never depends on the cache in the same cycle, and the queue's two entries let one group
+wait for the cache while the next one is taken. The queue records which lane each entry came from.
+
+A lane offers its commit once the front has taken its last group. The front chooses the lane for
+the next cycle among lanes that offer a commit and have no group left in the queue, and registers
+the choice. Only the chosen lane drives its entry, region and descriptor onto the shared bus, and
+the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache if
+the lane still has no group in the queue. The commit happens in the cycle in which the cache grants
+the write port, which is the cycle in which the tracker entry becomes committed and the lane reports
+its decision. When the cache refuses the port, the choice is kept for the next cycle. At most one
+commit happens a cycle.
+
+A group leaves the queue in the cycle in which the translation cache grants its write. A lane's
+commit is therefore granted at least one cycle after the grant of its last translation write, so
+every translation of a registration is in the cache before a lookup can read the new descriptor.
+Two lanes' groups can alternate in the queue, but never on one translation block, because a
+registration starts its write phase only after every older overlapping registration has committed.
+
+A lane probes at most one descriptor at a time, so the lane tag of a probe result is enough to
+route it. The front decodes the state, variant and translation range of the probed descriptor once
+for all lanes. The front likewise offers one lane's completion record at a time. Only the chosen
+lane drives its record, the record stays offered until the host port takes it, and the next choice
+is made in the cycle after.
 
 Lookup
 ------
@@ -414,10 +484,12 @@ in some cycle from the lookup's acceptance to its response.
 Tracker
 -------
 
-The tracker holds 16 entries in flip-flops. An entry is allocated at dispatch, in fetch order,
-and retires at the acknowledgement of its descriptor-table write or at its refusal. An age matrix
-records the fetch order. At most one entry is allocated a cycle, and every compare made for an
-entry sees every entry allocated in an earlier cycle.
+The tracker holds 16 entries in flip-flops, and the result state of each entry in a 16-entry
+distributed RAM (the result store). An entry is allocated at dispatch, in fetch order, and retires
+at the acknowledgement of its descriptor-table write or at its refusal. An age matrix records the
+fetch order, and an overlap matrix records which known ranges overlap. At most one entry is
+allocated a cycle, and every compare made for an entry sees every entry allocated in an earlier
+cycle.
 
 .. list-table:: Tracker entry
    :header-rows: 1
@@ -433,6 +505,8 @@ entry sees every entry allocated in an earlier cycle.
        invalidate it becomes known when its state check has read the old descriptor.
    * - phase
      - staging, writing, committed
+   * - acknowledged
+     - a registration's lane has had all its translation-table writes acknowledged
    * - result state
      - the descriptor state that holds after this entry (valid or free, variant, range), set by the
        state check; for a refused entry the state it read
@@ -449,11 +523,14 @@ region counts.
      - Against
      - Used for
    * - region of a new entry
+     - every live entry
+     - state source, reported with the dispatch
+   * - range of a new entry, or of an invalidate once known
+     - every entry with a known range, one entry's row a cycle
+     - overlap matrix
+   * - region and range of a queried entry
      - every older live entry
-     - state source, write-phase start, descriptor-table write
-   * - range of a new entry
-     - every older live entry with a known range, and older invalidates with unknown range
-     - write-phase start
+     - write-phase start, forwarded state, descriptor-table write, translation-table writes
    * - lookup region, stage D
      - entries in the writing phase
      - parking
@@ -466,6 +543,48 @@ region counts.
    * - new entry region and range
      - every outstanding refill
      - discard marking
+
+Tracker queries
+---------------
+
+Lanes learn everything else from the tracker through one shared query. A lane asks about one of its
+entries at a time, and the front grants one lane a cycle, round robin. The tracker registers the
+granted query in the grant cycle t, computes the answer for that entry from its tables in cycle
+t + 1 and registers it, and the lane receives the answer in cycle t + 2. The answer holds every
+flag below for the queried entry and, read from the result store in the same cycle, the result
+state of the youngest older live entry on its region.
+
+.. list-table:: Query answer
+   :header-rows: 1
+
+   * - Flag
+     - Holds when
+     - Asked for
+   * - write permission
+     - the entry is live and its row is not being refreshed, and no older live entry conflicts
+       with it without having committed, is being refreshed, or is an invalidate with an unknown
+       range (a registration only)
+     - the head, before its write phase
+   * - older on region
+     - an older live entry has the same region; its result state comes with the answer
+     - the head (forwarded state) and the oldest tail entry (descriptor-table write permission)
+   * - table-write permission
+     - the entry is live and its row is not being refreshed, and every older live registration
+       whose range overlaps has reported its translation-table writes acknowledged
+     - the oldest half, once committed, before its translation-table writes
+
+A lane has at most one query in flight. It registers its next query in the cycle after an answer,
+so it presents a query at most every four cycles, and it asks about its head at least every other
+time while the head needs permission. The round robin delays a grant by at most three cycles. The lane
+keeps a permission once given. It stays valid because the conflicting older entries it depends on
+have committed, or have acknowledged their translation-table writes, and an older entry that starts
+a refresh later cannot conflict with the queried one: its range is already known, and an
+invalidate with an unknown range would have withheld the permission. Older on region only changes
+from yes to no while the tail entry is live.
+
+No query is made at dispatch. The tracker reports at allocation whether an older live entry has
+the same region, and the lane receives that with the request. The effect of the query latency on
+the visibility bound is derived in Rates and Budgets.
 
 Mechanisms
 ----------
@@ -506,8 +625,11 @@ Mechanisms
    * - host-table read overtaking a host-table write
      - the DMA keeps reads and writes to one 32-byte unit in issue order across its classes
    * - translation-table writes of two registrations on one block landing out of order
-     - a lane sends its translation-table writes only after every older overlapping registration
-       in another lane has had its writes acknowledged
+     - a lane sends its translation-table writes only after every older overlapping registration,
+       in any lane, has reported its writes acknowledged to the tracker
+   * - translation written after the commit that makes it visible
+     - a lane commits only in a cycle after the translation cache has taken its last translation
+       write (see Lane Paths)
 
 Outcomes where requests meet
 ----------------------------
@@ -881,7 +1003,8 @@ other fetch is presented.
        16 beats of the page list drained at one a cycle
    * - write phase
      - 20
-     - four translation-cache writes, arbitration, commit request
+     - decision, four translation-cache writes through the queue, commit choice (9); R's groups in
+       the queue, writes refused for pending drops, owed descriptor reads (11)
    * - commit
      - 1
      -
@@ -899,6 +1022,23 @@ ranges only to a region that has been invalidated. Registrations fetched within 
 a reset of the SDRAM or engine domain, or while its replay runs, are outside the bound as well.
 The figures above are computed from the controller and DMA design; the full-length runs report the
 largest fetch-to-commit value seen.
+
+From A's last page-list beat, the decision takes one cycle, the lane offers its first group one
+cycle later, the front takes the four groups in four cycles, the last group reaches the cache in
+the cycle after, the commit is chosen in the next cycle and happens in the one after that, nine
+cycles in all. R's groups alternating with A's in the translation-write queue add at most four
+cycles, a write refused because a pending drop conflicts with it at most one cycle a group, and
+reads owed at the descriptor write port at most three cycles, for 20.
+
+A's write permission comes from a tracker query (see Tracker queries). Compared with a selection
+per lane answered in the cycle after the query, the shared query answers two cycles later, and its
+grant can wait three cycles for other lanes. With the head asked at least every other query, a
+permission that holds in some cycle is seen by the lane at most 15 cycles later. That latency stays
+outside the budget. Without a conflict, A's permission holds once the overlap row of its entry is
+refreshed, a few cycles after dispatch and long before its page list is staged. With a conflict,
+R has committed before A's page-list read begins, at least 60 cycles before A is staged. A query at
+dispatch is no longer needed, so a request with an older entry on its region starts its page-list
+read two cycles earlier than with one.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
@@ -919,7 +1059,12 @@ A registration stays in the tracker from dispatch to the acknowledgement of its 
 write, about 150 to 400 cycles at full load, because its class-1 writes wait behind class-0 reads.
 At one request every 50 cycles that is 3 to 8 live entries, so 16 entries leave a factor of two.
 Each lane has two buffer halves of 512 entries, which hold the longest page list and let one
-request stage while the other writes. A half is free once the DMA has taken its translation writes.
+request stage while the other writes. A half is free once the DMA has taken its translation writes
+and the request moves into the half's entry of the descriptor write buffer. That entry holds the
+half's previous request until its descriptor-table write is acknowledged, so at full load a half
+waits there only when its previous request takes longer than the staging and write phases of the
+next one. The translation-write queue in the front holds two groups, one waiting for the cache
+and one taken in the same cycle, which is what a lane that writes every cycle needs.
 At one completion a microsecond and an acknowledgement delay of about 10 us, the host port needs
 about 10 completion slots, and it has 32. The parked-lookup queue holds 16 lookups a port, which
 covers four refills of 30 to 60 cycles at the miss rate of the budget.
@@ -1007,3 +1152,17 @@ The plan was changed in these places. The requirements are unchanged.
      - Both fit the lookup half and the cached translation entry with their tags.
    * - State-read traffic in the SDRAM budget (32 MB/s)
      - It was folded into the refill limit; the refill share is now 38 MB/s.
+   * - One probe, one commit and one translation-write path from the lanes to the caches, chosen
+       round robin in the front; no per-lane buffers in front of the caches
+     - Four 256-bit buses each way, with two 278-bit buffers per lane, cost about 6,800 LUTs and
+       helped fill 92 % of the device. The caches take one descriptor write and one translation
+       write a cycle in any case.
+   * - Lane queries answered by one shared, pipelined tracker selection; the older entry on the
+       region reported with the dispatch
+     - A full selection per lane, and every entry's answers computed in parallel, cost about 4,000
+       LUTs. The query adds two cycles and up to three of arbitration, outside the visibility
+       budget.
+   * - Translation-table writes wait for every older overlapping registration, in the same lane too,
+       to report its writes acknowledged to the tracker
+     - The tracker already holds the ordering and overlap of every entry, which replaced twelve range
+       compares in each lane. Within one lane the added wait applies only to overlapping ranges.
