@@ -461,9 +461,9 @@ module fre_front (
         end
     end
 
-    // translation writes: the lane on offer is taken straight from its page-list buffer into
-    // a two-entry queue; a lane is granted only while an entry is free, so the grant never
-    // depends on the cache in the same cycle
+    // translation writes go straight from the chosen lane's page-list buffer into a two-entry
+    // queue. A lane is granted only while an entry is free, so the grant never depends on the
+    // cache in the same cycle.
     reg [1:0] xlat_pointer;
     reg [1:0] xlat_pick;
     reg xlat_found;
@@ -602,8 +602,8 @@ module fre_front (
     assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
                          lane_commit_data[767:512] | lane_commit_data[1023:768];
 
-    // completions, round robin over lanes; the lane on offer is registered and only it drives
-    // its record, which stays offered until taken because the host port copies it a word a cycle
+    // completions, round robin over lanes. The lane on offer is registered and only it drives its
+    // record, which stays offered until taken because the host port copies it a word a cycle.
     reg [1:0] completion_pointer;
     reg completion_offer;
     reg [1:0] completion_lane;

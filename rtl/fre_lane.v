@@ -251,7 +251,7 @@ module fre_lane (
 
     wire tail_head_valid = tail_valid[tail_pointer];
 
-    // write port bookkeeping; counters wrap, so only the sign of a distance is used
+    // write port bookkeeping. The counters wrap, so only the sign of a distance is used.
     reg [7:0] xlat_issued;
     reg [7:0] xlat_acked;
     reg [15:0] owner_descriptor;
@@ -397,8 +397,8 @@ module fre_lane (
     assign decision_region = commit_fire ? region[work_half] : refused_region;
     assign decision_latency = commit_fire ? age[work_half] : refused_latency;
 
-    // commit, gated by the front's selection so that the lanes' buses can be merged with an or;
-    // the cache fills in the region tag itself
+    // commit fields are gated by the front's choice so that the lanes' buses merge with an or.
+    // The cache fills in the region tag itself.
     assign commit_valid = phase[work_half] == PHASE_COMMIT;
     assign commit_entry = commit_select ? entry[commit_half] : 4'd0;
     assign commit_region = commit_select ? region[commit_half] : 16'd0;
@@ -531,8 +531,8 @@ module fre_lane (
     assign unsettled = (phase[0] != PHASE_FREE && phase[0] != PHASE_STREAM && phase[0] != PHASE_TAIL) ||
                        (phase[1] != PHASE_FREE && phase[1] != PHASE_STREAM && phase[1] != PHASE_TAIL);
 
-    // tracker queries: write-phase permission of the head, descriptor-table write permission
-    // of the tail, translation-table write permission of the oldest half; taken in turn
+    // tracker queries for the head's write phase, the tail's descriptor-table write and the
+    // oldest half's translation-table writes
     wire [2:0] query_needed = {phase[oldest] == PHASE_STREAM && !stream_ok_seen[oldest],
                                tail_head_valid && !tail_ok,
                                head_exists && !malformed[head] && !write_ok_seen[head]};
