@@ -547,12 +547,12 @@ region counts.
 Tracker queries
 ---------------
 
-Lanes learn everything else from the tracker through one shared query. A lane asks about one of its
-entries at a time, and the front grants one lane a cycle, round robin. The tracker registers the
-granted query in the grant cycle t, computes the answer for that entry from its tables in cycle
-t + 1 and registers it, and the lane receives the answer in cycle t + 2. The answer holds every
-flag below for the queried entry and, read from the result store in the same cycle, the result
-state of the youngest older live entry on its region.
+Lanes ask the tracker through one shared query. A lane asks about one of its entries at a time,
+and the front grants one lane a cycle, round robin. The tracker registers the granted query in the
+grant cycle t, computes the answer for that entry from its tables in cycle t + 1 and registers it,
+and the lane receives the answer in cycle t + 2. The answer holds every flag below for the queried
+entry and, read from the result store in the same cycle, the result state of the youngest older
+live entry on its region.
 
 .. list-table:: Query answer
    :header-rows: 1
@@ -561,26 +561,27 @@ state of the youngest older live entry on its region.
      - Holds when
      - Asked for
    * - write permission
-     - the entry is live and its row is not being refreshed, and no older live entry conflicts
-       with it without having committed, is being refreshed, or is an invalidate with an unknown
-       range (a registration only)
+     - the entry is live and not being refreshed, and every older live entry has committed if it
+       conflicts, is not being refreshed, and is not an invalidate with an unknown range when the
+       entry is a registration
      - the head, before its write phase
    * - older on region
      - an older live entry has the same region; its result state comes with the answer
      - the head (forwarded state) and the oldest tail entry (descriptor-table write permission)
    * - table-write permission
-     - the entry is live and its row is not being refreshed, and every older live registration
-       whose range overlaps has reported its translation-table writes acknowledged
+     - the entry is live and not being refreshed, and every older live registration whose range
+       overlaps has reported its translation-table writes acknowledged
      - the oldest half, once committed, before its translation-table writes
 
 A lane has at most one query in flight. It registers its next query in the cycle after an answer,
 so it presents a query at most every four cycles, and it asks about its head at least every other
-time while the head needs permission. The round robin delays a grant by at most three cycles. The lane
-keeps a permission once given. It stays valid because the conflicting older entries it depends on
-have committed, or have acknowledged their translation-table writes, and an older entry that starts
-a refresh later cannot conflict with the queried one: its range is already known, and an
-invalidate with an unknown range would have withheld the permission. Older on region only changes
-from yes to no while the tail entry is live.
+time while the head needs permission. The round robin delays a grant by at most three cycles.
+
+The lane keeps a permission once given. It stays valid because the conflicting older entries it
+depends on have committed, or have acknowledged their translation-table writes. An older entry that
+starts a refresh later cannot conflict with the queried entry, because its range was known when the
+permission was given, and an invalidate with an unknown range would have withheld it. Older on
+region only changes from yes to no while the tail entry is live.
 
 No query is made at dispatch. The tracker reports at allocation whether an older live entry has
 the same region, and the lane receives that with the request. The effect of the query latency on
@@ -1159,9 +1160,9 @@ The plan was changed in these places. The requirements are unchanged.
        write a cycle in any case.
    * - Lane queries answered by one shared, pipelined tracker selection; the older entry on the
        region reported with the dispatch
-     - A full selection per lane, and every entry's answers computed in parallel, cost about 4,000
-       LUTs. The query adds two cycles and up to three of arbitration, outside the visibility
-       budget.
+     - With a full selection per lane, and every entry's answers and forwarded state kept in
+       parallel, the tracker needed about 9,000 LUTs, against about 5,300 with the shared query. The
+       query adds two cycles and up to three of arbitration, outside the visibility budget.
    * - Translation-table writes wait for every older overlapping registration, in the same lane too,
        to report its writes acknowledged to the tracker
      - The tracker already holds the ordering and overlap of every entry, which replaced twelve range

@@ -264,11 +264,17 @@ module fre_front (
     );
 
     // lanes
+    // the lanes' decisions as they are taken, read by the testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0] decision_commit;
+    wire [63:0] decision_region;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] decision_queue;
     wire [63:0] decision_slot;
-    wire [63:0] decision_region;
-    wire [63:0] decision_latency;
+    wire [3:0] lane_refusal;
+    wire [63:0] lane_refusal_region;
+    wire [63:0] lane_refusal_latency;
+    wire [63:0] lane_commit_latency;
     wire [3:0] lane_completion_valid;
     wire [511:0] lane_completion_data;
     reg [3:0] lane_completion_ready;
@@ -323,7 +329,9 @@ module fre_front (
                 .decision_queue(decision_queue[8*l +: 8]),
                 .decision_slot(decision_slot[16*l +: 16]),
                 .decision_region(decision_region[16*l +: 16]),
-                .decision_latency(decision_latency[16*l +: 16]),
+                .refusal_valid(lane_refusal[l]),
+                .refusal_region(lane_refusal_region[16*l +: 16]),
+                .refusal_latency(lane_refusal_latency[16*l +: 16]),
                 .query_request(lane_query_request[l]),
                 .query_entry(lane_query_entry[4*l +: 4]),
                 .query_grant(lane_query_grant[l]),
@@ -360,6 +368,7 @@ module fre_front (
                 .commit_select(commit_select[l]),
                 .commit_entry(lane_commit_entry[4*l +: 4]),
                 .commit_region(lane_commit_region[16*l +: 16]),
+                .commit_latency(lane_commit_latency[16*l +: 16]),
                 .commit_data(lane_commit_data[256*l +: 256]),
                 .commit_grant(lane_commit_grant[l]),
                 .xlat_request(lane_xlat_request[l]),
@@ -554,8 +563,9 @@ module fre_front (
     reg [1:0] commit_pointer;
     reg pick_valid;
     reg [1:0] pick_lane;
+    // the chosen lane was ready when chosen and cannot gain a group while it offers its commit
     wire [3:0] commit_ready = lane_commit_valid & ~xlat_pending;
-    wire commit_go = pick_valid && commit_ready[pick_lane];
+    wire commit_go = pick_valid;
     assign lane_commit_grant = commit_go && commit_grant ? 4'b1 << pick_lane : 4'b0;
 
     reg [3:0] commit_next;
@@ -601,6 +611,8 @@ module fre_front (
                            lane_commit_region[47:32] | lane_commit_region[63:48];
     assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
                          lane_commit_data[767:512] | lane_commit_data[1023:768];
+    wire [15:0] commit_latency = lane_commit_latency[15:0] | lane_commit_latency[31:16] |
+                                 lane_commit_latency[47:32] | lane_commit_latency[63:48];
 
     // completions, round robin over lanes. The lane on offer is registered and only it drives its
     // record, which stays offered until taken because the host port copies it a word a cycle.
@@ -646,55 +658,55 @@ module fre_front (
         end
     end
 
-    // decisions, one a cycle; a decision that loses waits in its lane's holding register
+    // decisions for the trace and the visibility register, one a cycle; a decision that loses
+    // waits in its lane's holding register. A commit is known here from the grant, so the lanes'
+    // decision outputs are left to the testbench.
     reg [3:0] held_valid;
     reg [3:0] held_commit;
-    (* ram_style = "logic" *)
-    reg [7:0] held_queue [0:3];
-    (* ram_style = "logic" *)
-    reg [15:0] held_slot [0:3];
     (* ram_style = "logic" *)
     reg [15:0] held_region [0:3];
     (* ram_style = "logic" *)
     reg [15:0] held_latency [0:3];
     reg [1:0] decision_pointer;
 
-    wire [3:0] offer_valid = held_valid | lane_decision;
+    wire [3:0] offer_valid = held_valid | lane_refusal | lane_commit_grant;
     reg [1:0] decision_lane;
     reg decision_found;
-    reg [1:0] decision_candidate;
     always @(*) begin : decision_select
         integer i;
+        reg [1:0] candidate;
         decision_lane = decision_pointer;
         decision_found = 1'b0;
-        decision_candidate = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
-            decision_candidate = decision_pointer + i[1:0];
-            if (offer_valid[decision_candidate]) begin
-                decision_lane = decision_candidate;
+            candidate = decision_pointer + i[1:0];
+            if (offer_valid[candidate]) begin
+                decision_lane = candidate;
                 decision_found = 1'b1;
             end
         end
     end
 
     wire chosen_held = held_valid[decision_lane];
+    wire chosen_commit = lane_commit_grant[decision_lane];
     assign probe_decision = decision_found;
-    assign probe_decision_commit = chosen_held ? held_commit[decision_lane] : decision_commit[decision_lane];
-    assign probe_decision_queue = chosen_held ? held_queue[decision_lane] : decision_queue[8*decision_lane +: 8];
-    assign probe_decision_slot = chosen_held ? held_slot[decision_lane] : decision_slot[16*decision_lane +: 16];
-    assign probe_decision_region = chosen_held ? held_region[decision_lane] : decision_region[16*decision_lane +: 16];
+    assign probe_decision_commit = chosen_held ? held_commit[decision_lane] : chosen_commit;
+    assign probe_decision_region = chosen_held ? held_region[decision_lane] :
+                                   chosen_commit ? commit_region : lane_refusal_region[16*decision_lane +: 16];
     wire [15:0] probe_decision_latency = chosen_held ? held_latency[decision_lane] :
-                                         decision_latency[16*decision_lane +: 16];
+                                         chosen_commit ? commit_latency : lane_refusal_latency[16*decision_lane +: 16];
     assign trigger_commit_valid = probe_decision && probe_decision_commit;
     assign trigger_commit_region = probe_decision_region;
     assign trigger_refusal = probe_decision && !probe_decision_commit;
 
-    wire [3:0] decision_wait;
+    // queue and slot of the decision, for the testbench only
+    assign probe_decision_queue = decision_queue[8*decision_lane +: 8];
+    assign probe_decision_slot = decision_slot[16*decision_lane +: 16];
+
+    wire [3:0] decision_wait = (lane_refusal | lane_commit_grant) &
+                               ~(decision_found && !chosen_held ? 4'b1 << decision_lane : 4'b0);
     genvar d;
     generate
         for (d = 0; d < 4; d = d + 1) begin : decision_holds
-            assign decision_wait[d] = lane_decision[d] && !(decision_found && decision_lane == d && !held_valid[d]);
-
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     held_valid[d] <= 1'b0;
@@ -706,11 +718,9 @@ module fre_front (
 
             always @(posedge clk) begin
                 if (decision_wait[d]) begin
-                    held_commit[d] <= decision_commit[d];
-                    held_queue[d] <= decision_queue[8*d +: 8];
-                    held_slot[d] <= decision_slot[16*d +: 16];
-                    held_region[d] <= decision_region[16*d +: 16];
-                    held_latency[d] <= decision_latency[16*d +: 16];
+                    held_commit[d] <= lane_commit_grant[d];
+                    held_region[d] <= lane_commit_grant[d] ? commit_region : lane_refusal_region[16*d +: 16];
+                    held_latency[d] <= lane_commit_grant[d] ? commit_latency : lane_refusal_latency[16*d +: 16];
                 end
             end
         end

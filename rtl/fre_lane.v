@@ -22,7 +22,9 @@ module fre_lane (
     output [7:0] decision_queue,
     output [15:0] decision_slot,
     output [15:0] decision_region,
-    output [15:0] decision_latency,
+    output refusal_valid,
+    output [15:0] refusal_region,
+    output [15:0] refusal_latency,
 
     // tracker query, answered two cycles after its grant
     output reg query_request,
@@ -65,6 +67,7 @@ module fre_lane (
     input commit_select,
     output [3:0] commit_entry,
     output [15:0] commit_region,
+    output [15:0] commit_latency,
     output [255:0] commit_data,
     input commit_grant,
 
@@ -395,13 +398,16 @@ module fre_lane (
     assign decision_queue = commit_fire ? queue[work_half] : refused_queue;
     assign decision_slot = commit_fire ? slot[work_half] : refused_slot;
     assign decision_region = commit_fire ? region[work_half] : refused_region;
-    assign decision_latency = commit_fire ? age[work_half] : refused_latency;
+    assign refusal_valid = refused;
+    assign refusal_region = refused_region;
+    assign refusal_latency = refused_latency;
 
     // commit fields are gated by the front's choice so that the lanes' buses merge with an or.
     // The cache fills in the region tag itself.
     assign commit_valid = phase[work_half] == PHASE_COMMIT;
     assign commit_entry = commit_select ? entry[commit_half] : 4'd0;
     assign commit_region = commit_select ? region[commit_half] : 16'd0;
+    assign commit_latency = commit_select ? age[commit_half] : 16'd0;
     assign commit_data = commit_select ?
                          descriptor(!invalidate[commit_half], page_size[commit_half], access[commit_half],
                                     variant[commit_half], 6'd0, pd[commit_half],
