@@ -387,11 +387,11 @@ wait for the cache while the next one is taken. The queue records which lane eac
 A lane offers its commit once the front has taken its last group. The front chooses the lane for
 the next cycle among lanes that offer a commit and have no group left in the queue, and registers
 the choice. Only the chosen lane drives its entry, region and descriptor onto the shared bus, and
-the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache if
-the lane still has no group in the queue. The commit happens in the cycle in which the cache grants
-the write port, which is the cycle in which the tracker entry becomes committed and the lane reports
-its decision. When the cache refuses the port, the choice is kept for the next cycle. At most one
-commit happens a cycle.
+the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache. The
+chosen lane cannot have gained a group meanwhile, because a lane that offers its commit offers no
+groups. The commit happens in the cycle in which the cache grants the write port, which is the
+cycle in which the tracker entry becomes committed and the lane reports its decision. When the
+cache refuses the port, the choice is kept for the next cycle. At most one commit happens a cycle.
 
 A group leaves the queue in the cycle in which the translation cache grants its write. A lane's
 commit is therefore granted at least one cycle after the grant of its last translation write, so
