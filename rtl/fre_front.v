@@ -272,6 +272,7 @@ module fre_front (
     wire [31:0] decision_queue;
     wire [63:0] decision_slot;
     wire [3:0] lane_refusal;
+    wire [3:0] lane_refusal_taken;
     wire [63:0] lane_refusal_region;
     wire [63:0] lane_refusal_latency;
     wire [63:0] lane_commit_latency;
@@ -332,6 +333,7 @@ module fre_front (
                 .refusal_valid(lane_refusal[l]),
                 .refusal_region(lane_refusal_region[16*l +: 16]),
                 .refusal_latency(lane_refusal_latency[16*l +: 16]),
+                .refusal_taken(lane_refusal_taken[l]),
                 .query_request(lane_query_request[l]),
                 .query_entry(lane_query_entry[4*l +: 4]),
                 .query_grant(lane_query_grant[l]),
@@ -658,79 +660,45 @@ module fre_front (
         end
     end
 
-    // decisions for the trace and the visibility register, one a cycle; a decision that loses
-    // waits in its lane's holding register. A commit is known here from the grant, so the lanes'
-    // decision outputs are left to the testbench.
-    reg [3:0] held_valid;
-    reg [3:0] held_commit;
-    (* ram_style = "logic" *)
-    reg [15:0] held_region [0:3];
-    (* ram_style = "logic" *)
-    reg [15:0] held_latency [0:3];
+    // decisions for the trace and the visibility register, one a cycle. A commit is reported in
+    // its grant cycle, known here from the grant; a refusal waits in its lane until reported.
+    wire commit_now = |lane_commit_grant;
     reg [1:0] decision_pointer;
-
-    wire [3:0] offer_valid = held_valid | lane_refusal | lane_commit_grant;
-    reg [1:0] decision_lane;
-    reg decision_found;
+    reg [1:0] refusal_lane;
+    reg refusal_found;
     always @(*) begin : decision_select
         integer i;
         reg [1:0] candidate;
-        decision_lane = decision_pointer;
-        decision_found = 1'b0;
+        refusal_lane = 2'd0;
+        refusal_found = 1'b0;
         for (i = 3; i >= 0; i = i - 1) begin
             candidate = decision_pointer + i[1:0];
-            if (offer_valid[candidate]) begin
-                decision_lane = candidate;
-                decision_found = 1'b1;
+            if (lane_refusal[candidate]) begin
+                refusal_lane = candidate;
+                refusal_found = 1'b1;
             end
         end
     end
 
-    wire chosen_held = held_valid[decision_lane];
-    wire chosen_commit = lane_commit_grant[decision_lane];
-    assign probe_decision = decision_found;
-    assign probe_decision_commit = chosen_held ? held_commit[decision_lane] : chosen_commit;
-    assign probe_decision_region = chosen_held ? held_region[decision_lane] :
-                                   chosen_commit ? commit_region : lane_refusal_region[16*decision_lane +: 16];
-    wire [15:0] probe_decision_latency = chosen_held ? held_latency[decision_lane] :
-                                         chosen_commit ? commit_latency : lane_refusal_latency[16*decision_lane +: 16];
-    assign trigger_commit_valid = probe_decision && probe_decision_commit;
-    assign trigger_commit_region = probe_decision_region;
-    assign trigger_refusal = probe_decision && !probe_decision_commit;
+    assign lane_refusal_taken = !commit_now && refusal_found ? 4'b1 << refusal_lane : 4'b0;
+    wire [1:0] decision_lane = commit_now ? pick_lane : refusal_lane;
+    assign probe_decision = commit_now || refusal_found;
+    assign probe_decision_commit = commit_now;
+    assign probe_decision_region = commit_now ? commit_region : lane_refusal_region[16*refusal_lane +: 16];
+    wire [15:0] probe_decision_latency = commit_now ? commit_latency : lane_refusal_latency[16*refusal_lane +: 16];
+    assign trigger_commit_valid = commit_now;
+    assign trigger_commit_region = commit_region;
+    assign trigger_refusal = probe_decision && !commit_now;
 
     // queue and slot of the decision, for the testbench only
     assign probe_decision_queue = decision_queue[8*decision_lane +: 8];
     assign probe_decision_slot = decision_slot[16*decision_lane +: 16];
 
-    wire [3:0] decision_wait = (lane_refusal | lane_commit_grant) &
-                               ~(decision_found && !chosen_held ? 4'b1 << decision_lane : 4'b0);
-    genvar d;
-    generate
-        for (d = 0; d < 4; d = d + 1) begin : decision_holds
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    held_valid[d] <= 1'b0;
-                else if (decision_wait[d])
-                    held_valid[d] <= 1'b1;
-                else if (decision_found && decision_lane == d)
-                    held_valid[d] <= 1'b0;
-            end
-
-            always @(posedge clk) begin
-                if (decision_wait[d]) begin
-                    held_commit[d] <= lane_commit_grant[d];
-                    held_region[d] <= lane_commit_grant[d] ? commit_region : lane_refusal_region[16*d +: 16];
-                    held_latency[d] <= lane_commit_grant[d] ? commit_latency : lane_refusal_latency[16*d +: 16];
-                end
-            end
-        end
-    endgenerate
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             decision_pointer <= 2'd0;
-        else if (decision_found)
-            decision_pointer <= decision_lane + 2'd1;
+        else if (|lane_refusal_taken)
+            decision_pointer <= refusal_lane + 2'd1;
     end
 
     // event pulses

@@ -22,9 +22,11 @@ module fre_lane (
     output [7:0] decision_queue,
     output [15:0] decision_slot,
     output [15:0] decision_region,
-    output refusal_valid,
+    // a refusal stays offered to the front's report until taken
+    output reg refusal_valid,
     output [15:0] refusal_region,
     output [15:0] refusal_latency,
+    input refusal_taken,
 
     // tracker query, answered two cycles after its grant
     output reg query_request,
@@ -362,7 +364,7 @@ module fre_lane (
         else
             head_status = STATUS_DONE;
     end
-    wire decide = head_ready;
+    wire decide = head_ready && (head_status == STATUS_DONE || !refusal_valid);
     wire [15:0] head_last = last_block(block[head], pages[head]);
     wire [15:0] read_last_block = last_block(read_state_first, read_data[9:0]);
     wire refuse_now = decide && head_status != STATUS_DONE;
@@ -378,10 +380,16 @@ module fre_lane (
     reg [15:0] refused_region;
     reg [15:0] refused_latency;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             refused <= 1'b0;
-        else
+            refusal_valid <= 1'b0;
+        end else begin
             refused <= refuse_now;
+            if (refuse_now)
+                refusal_valid <= 1'b1;
+            else if (refusal_taken)
+                refusal_valid <= 1'b0;
+        end
     end
 
     always @(posedge clk) begin
@@ -398,7 +406,6 @@ module fre_lane (
     assign decision_queue = commit_fire ? queue[work_half] : refused_queue;
     assign decision_slot = commit_fire ? slot[work_half] : refused_slot;
     assign decision_region = commit_fire ? region[work_half] : refused_region;
-    assign refusal_valid = refused;
     assign refusal_region = refused_region;
     assign refusal_latency = refused_latency;
 
