@@ -376,6 +376,10 @@ ports with the lanes and take each port only in cycles in which no lane uses it.
      - completion record
      - one lane with a completion, registered
      - offered from the next cycle until the host port takes it
+   * - decision report
+     - region and fetch-to-decision cycles, for the trace and VISIBILITY_MAX
+     - the commit of the cycle, otherwise one lane's refusal
+     - a commit in its grant cycle, a refusal from the cycle after its decision
 
 A lane offers one group of four translations at a time, straight from the read register of its
 page-list buffer. The front takes the group of the lane it chooses into the queue in the grant
@@ -403,7 +407,8 @@ A lane probes at most one descriptor at a time, so the lane tag of a probe resul
 route it. The front decodes the state, variant and translation range of the probed descriptor once
 for all lanes. The front likewise offers one lane's completion record at a time. Only the chosen
 lane drives its record, the record stays offered until the host port takes it, and the next choice
-is made in the cycle after.
+is made in the cycle after. A refusal waits in its lane until the front reports it, and the lane
+takes no further refusal decision meanwhile.
 
 Lookup
 ------
