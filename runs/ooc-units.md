@@ -54,3 +54,26 @@ from a port's request through the cache bank arbiters to the grant and the wide 
 
 Hold time was not analysed out of context. Each unit ran on one seed. The lookup core's inputs from
 the lanes and the cache arbiters were not timed together until the full-device run.
+
+## After the area reduction
+
+The restructured units were timed again the same way, each on the commit named, with the SDRAM
+side at 5.25 ns (190.5 MHz, a third above 142.857 MHz). A unit changed after its run is marked.
+
+| unit | clock | Fmax | target | LUT4 | FF | EBR | commit | met |
+|---|---|---|---|---|---|---|---|---|
+| fre_desc_cache | clk | 84.35 MHz | 66.7 MHz | 4,469 + 4 CCU2C | 1,861 | 18 | 9cbfd66 | yes |
+| fre_xlat_cache | clk | 102.33 MHz | 66.7 MHz | 3,709 + 5 CCU2C | 1,124 | 32 | 9cbfd66, arbitration changed after (01661ca) | yes |
+| fre_lookup_port | clk | 94.7 MHz | 66.7 MHz | 1,963 with carry | 1,222 | 0 | 7d13551 | yes |
+| fre_lookup_gen | clk | 83.5 MHz | 66.7 MHz | 405 with carry | 319 | 4 | 7d13551, offset register added after (82540bb) | yes |
+| fre_refill | clk | 148.0 MHz | 66.7 MHz | 1,485 with carry | 582 | 0 | 7d13551 | yes |
+| fre_dma | clk | 79.9 MHz | 66.7 MHz | 3,167 with carry | 1,486 | 2 | 58b4978 | yes |
+| fre_dma_sdram | sdr_clk / clk | 213.5 / 251.8 MHz | 190.5 MHz | 488 with carry | 699 | 2 | 58b4978 | yes |
+| fre_sdram_ctrl | sdr_clk | 203.0 MHz | 190.5 MHz | 772 with carry | 792 | 0 | 6e08f7f | yes, 0.32 ns slack |
+| fre_sched | clk | 80.6 MHz | 66.7 MHz | 2,619 with carry | 1,735 | 3 | a228276 | yes |
+
+The SDRAM side now meets its target because the controller's reset reaches 40 flops instead of 789
+and the DMA's SDRAM side 115 instead of 511. `fre_dma` first fell to 65.5 MHz with the cheaper order
+check, on a path through the requester pick's carry chain and an adder behind it; a pick without
+carry logic fixed it. The controller's remaining slack lies on the path from a command candidate
+through `write_start` to `write_done`.
