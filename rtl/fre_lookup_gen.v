@@ -65,18 +65,20 @@ module fre_lookup_gen #(
     wire [5:0] draw_raw   = random[5:0] & count_mask;
     wire [5:0] draw_entry = {1'b0, draw_raw} >= key_count ? draw_raw - key_count[5:0] : draw_raw;
 
-    // key read, then offset, then address and length
-    reg          key_valid, offset_valid, output_valid;
+    // key read, then the masked draw, then offset, then address and length
+    reg          key_valid, mask_valid, offset_valid, output_valid;
     wire [117:0] key_data;
-    reg  [117:0] offset_key;
-    reg  [31:0]  offset;
+    reg  [117:0] mask_key, offset_key;
+    reg  [31:0]  mask_raw, offset;
     reg  [7:0]   timer;
 
     wire output_take  = lookup_valid && lookup_ready;
     wire output_free  = !output_valid || output_take;
     wire offset_move  = offset_valid && output_free;
     wire offset_free  = !offset_valid || offset_move;
-    wire key_move     = key_valid && offset_free;
+    wire mask_move    = mask_valid && offset_free;
+    wire mask_free    = !mask_valid || mask_move;
+    wire key_move     = key_valid && mask_free;
     // reading the entry written in the same cycle is undefined in the ram, so that draw waits a cycle
     wire key_clash    = key_write_valid && key_write_index == draw_entry;
     wire key_read     = enable && key_count != 7'd0 && (!key_valid || key_move) && !key_clash;
@@ -92,16 +94,16 @@ module fre_lookup_gen #(
     );
 
     // offset below the length, from random bits under the length's top bit less the length when
-    // they reach it
+    // they reach it; the mask and the subtraction sit in separate stages, because the key comes
+    // straight from block ram
     wire [31:0] key_length = key_data[113:82];
     wire [31:0] smear_1   = key_length | key_length >> 1;
     wire [31:0] smear_2   = smear_1 | smear_1 >> 2;
     wire [31:0] smear_4   = smear_2 | smear_2 >> 4;
     wire [31:0] smear_8   = smear_4 | smear_4 >> 8;
     wire [31:0] span_mask = smear_8 | smear_8 >> 16;
-    wire [31:0] offset_raw  = offset_random & span_mask;
-    wire [32:0] offset_less = {1'b0, offset_raw} - {1'b0, key_length};
-    wire [31:0] offset_next = offset_less[32] ? offset_raw : offset_less[31:0];
+    wire [32:0] offset_less = {1'b0, mask_raw} - {1'b0, mask_key[113:82]};
+    wire [31:0] offset_next = offset_less[32] ? mask_raw : offset_less[31:0];
 
     // a length of 1 to 256 bytes, cut at the end of the key's range
     wire [31:0] remaining   = offset_key[113:82] - offset;
@@ -123,6 +125,7 @@ module fre_lookup_gen #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             key_valid    <= 1'b0;
+            mask_valid   <= 1'b0;
             offset_valid <= 1'b0;
             output_valid <= 1'b0;
             lookup_tag   <= 8'd0;
@@ -136,6 +139,11 @@ module fre_lookup_gen #(
                 key_valid <= 1'b0;
 
             if (key_move)
+                mask_valid <= 1'b1;
+            else if (mask_move)
+                mask_valid <= 1'b0;
+
+            if (mask_move)
                 offset_valid <= 1'b1;
             else if (offset_move)
                 offset_valid <= 1'b0;
@@ -159,6 +167,7 @@ module fre_lookup_gen #(
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin
                 key_valid    <= 1'b0;
+                mask_valid   <= 1'b0;
                 offset_valid <= 1'b0;
                 output_valid <= 1'b0;
             end
@@ -167,7 +176,11 @@ module fre_lookup_gen #(
 
     always @(posedge clk) begin
         if (key_move) begin
-            offset_key <= key_data;
+            mask_key <= key_data;
+            mask_raw <= offset_random & span_mask;
+        end
+        if (mask_move) begin
+            offset_key <= mask_key;
             offset     <= offset_next;
         end
         if (offset_move) begin

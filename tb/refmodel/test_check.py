@@ -342,10 +342,10 @@ class KeyTableChecks(unittest.TestCase):
         self.assertIn('FAIL key table:', text)
 
     def test_entry_replaced_long_before(self):
-        # the entry is replaced at cycle 50; three lookups later no draw can still see it
+        # the entry is replaced at cycle 50; four lookups later no draw can still see it
         replace = 'G 50 0 00 %030x' % (0x0009 | 0x01 << 16 | 0x001 << 24 | 0x10000 << 34 | 64 << 82 | 1 << 114)
         body = [replace]
-        for number in range(3):
+        for number in range(4):
             body += ['Q %d 0 %02x 0009 01 001 000000010008 0008 1' % (100 + 20 * number, number),
                      'R %d 0 %02x 1 000000000000' % (112 + 20 * number, number)]
         body += ['Q 200 0 10 0007 01 001 000000010008 0008 1', 'R 212 0 10 1 000000000000']
