@@ -303,6 +303,81 @@ module tb_top;
       end
   end
 
+  // write permission of each lane's head against the tracker, as the Tracker queries section
+  // defines it; the lane must see a permission at most 15 cycles after it first holds
+`ifndef TB_TRACKER
+`define TB_TRACKER `TB_CORE.lookup.tracker
+`endif
+  longint permission_since [0:3];
+  reg [3:0] permission_entry [0:3];
+  reg permission_held [0:3];
+  longint permission_latency_max;
+  integer permission_reports;
+  initial begin
+    for (int lane = 0; lane < 4; lane++)
+      permission_held[lane] = 1'b0;
+    permission_latency_max = 0;
+    permission_reports = 0;
+  end
+
+  function automatic bit write_permission(input [3:0] queried);
+    reg [15:0] live, pending, committed, known, invalidate, blockers;
+    reg [15:0] first, last;
+    integer j;
+    live = `TB_TRACKER.live;
+    pending = `TB_TRACKER.pending;
+    committed = `TB_TRACKER.entry_committed;
+    known = `TB_TRACKER.range_known;
+    invalidate = `TB_TRACKER.invalidate;
+    first = `TB_TRACKER.first_block[16*queried +: 16];
+    last = `TB_TRACKER.last_block[16*queried +: 16];
+    blockers = 16'b0;
+    for (j = 0; j < 16; j = j + 1)
+      if (`TB_TRACKER.older[16*queried + j] && live[j]) begin
+        if (!committed[j] && (`TB_TRACKER.region[16*j +: 16] == `TB_TRACKER.region[16*queried +: 16] ||
+                              (known[j] && known[queried] && first <= `TB_TRACKER.last_block[16*j +: 16] &&
+                               `TB_TRACKER.first_block[16*j +: 16] <= last)))
+          blockers[j] = 1'b1;
+        if (pending[j] || (!invalidate[queried] && invalidate[j] && !known[j]))
+          blockers[j] = 1'b1;
+      end
+    return live[queried] && !pending[queried] && blockers == 16'b0;
+  endfunction
+
+  task automatic watch_permission(input integer lane, input bit waiting, input [3:0] entry, input bit seen);
+    if (!waiting || entry != permission_entry[lane]) begin
+      if (permission_held[lane] && seen && cycle - permission_since[lane] > permission_latency_max)
+        permission_latency_max = cycle - permission_since[lane];
+      permission_held[lane] = 1'b0;
+    end
+    permission_entry[lane] = entry;
+    if (waiting && !permission_held[lane] && write_permission(entry)) begin
+      permission_held[lane] = 1'b1;
+      permission_since[lane] = cycle;
+    end
+    if (waiting && permission_held[lane] && cycle - permission_since[lane] == 16 && permission_reports < 10) begin
+      permission_reports = permission_reports + 1;
+      error($sformatf("lane %0d has not seen the write permission of entry %0d that held from cycle %0d",
+                      lane, entry, permission_since[lane]));
+    end
+  endtask
+
+`define TB_PERMISSION_MONITOR(index) \
+  always @(posedge engine_clock) \
+    if (`TB_CORE.rst_n === 1'b1) \
+      watch_permission(index, `TB_FRONT.lanes[index].lane.head_exists && \
+                             !`TB_FRONT.lanes[index].lane.malformed[`TB_FRONT.lanes[index].lane.head] && \
+                             !`TB_FRONT.lanes[index].lane.write_ok_seen[`TB_FRONT.lanes[index].lane.head], \
+                       `TB_FRONT.lanes[index].lane.entry[`TB_FRONT.lanes[index].lane.head], \
+                       `TB_FRONT.lanes[index].lane.write_ok_seen[`TB_FRONT.lanes[index].lane.head]); \
+    else \
+      permission_held[index] = 1'b0;
+
+  `TB_PERMISSION_MONITOR(0)
+  `TB_PERMISSION_MONITOR(1)
+  `TB_PERMISSION_MONITOR(2)
+  `TB_PERMISSION_MONITOR(3)
+
   // lookups
   longint lookups_issued [0:3];
   longint lookups_done [0:3];
@@ -991,6 +1066,7 @@ module tb_top;
       $display("tb: link: %0d words sent, %0d received, packets %0d queued, %0d acknowledged, upstream %0d accepted%s%s",
                host.words_sent, host.words_received, host.down_top, host.down_acked, host.up_expected,
                host.sync_waiting ? ", sync unanswered" : "", host.engine_down ? ", engine down" : "");
+      $display("tb: write permission seen at most %0d cycles after it held", permission_latency_max);
       $display("tb: errors: testbench %0d, host %0d, sdram %0d, bridge %0d, case %0d", errors, host.errors,
                sdram.errors, bridge.errors, runner.errors);
       for (port = 0; port < 4; port = port + 1)
