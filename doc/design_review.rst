@@ -254,3 +254,25 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - None made here. The unit has to be measured with the hierarchy kept and brought under its
        line, or the miss listed in the known issues. The budget is not eased.
      - none yet: the ``make area`` target that the Logic Budget names is not in the Makefile
+   * - D11
+     - Invalidate 100 then register 100 again, fetched back to back, with line 100 of the
+       descriptor cache taken by region 1124 so that the invalidate's state read misses. The
+       re-registration has an older entry on its region, so its page-list read starts at dispatch
+       and reaches the DMA four cycles before the invalidate's state read. Its last page-list beat
+       arrives in cycle 11096, the invalidate's state in 11100, the invalidate commits in 11103,
+       and the re-registration sees its write permission in 11107 and commits in 11116, 20 cycles
+       after its last beat against the 9 of an uncontended write phase. The Visibility bound
+       derivation states that the conflicting request has committed before A's page-list read
+       begins and that an invalidate's state read ends before A's page list, and so leaves the
+       query latency out of the budget. Both statements are false in this order, and the state
+       read, decision and commit of the invalidate, its refresh and up to 15 cycles of query
+       latency then lie inside A's write phase.
+     - minor
+     - None made here. The derivation must be redone for a registration whose state is forwarded
+       from an invalidate that is still reading. Its page-list phase is 60 rather than 78, which
+       absorbs about 18 of the roughly 26 added cycles, so the worst case is estimated at about 147
+       of 150 cycles instead of 145. The bound is not shown to be broken. The sentences must be
+       corrected, and the tail of the invalidate's state read must be counted in the figure.
+     - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
+       Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
+       every case
