@@ -268,11 +268,10 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        read, decision and commit of the invalidate, its refresh and up to 15 cycles of query
        latency then lie inside A's write phase.
      - minor
-     - None made here. The derivation must be redone for a registration whose state is forwarded
-       from an invalidate that is still reading. Its page-list phase is 60 rather than 78, which
-       absorbs about 18 of the roughly 26 added cycles, so the worst case is estimated at about 147
-       of 150 cycles instead of 145. The bound is not shown to be broken. The sentences must be
-       corrected, and the tail of the invalidate's state read must be counted in the figure.
+     - The derivation is redone for a registration whose state is forwarded from an invalidate
+       that is still reading (Engine Specification, Visibility bound): 149 of 150 cycles, with the
+       page-list phase of 60 instead of 78 absorbing most of the invalidate's tail and the query
+       latency. The design is unchanged; the margin is one cycle.
      - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
        Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
        every case

@@ -1379,8 +1379,9 @@ other fetch is presented.
 The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
 (3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
 drops out and the page-list phase is 60, for a total of 127. A request that conflicts with A is
-older, so it is R, and A's write phase waits for R's commit. When R is an invalidate, its state
-read ends before A's page list, and the budget holds. A registration that waits on a long
+older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
+read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
+dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
 registration with an overlapping range is outside the bound, because the host gives overlapping
 ranges only to a region that has been invalidated. Registrations fetched within 150 cycles before
 a reset of the SDRAM or engine domain, or while its replay runs, are outside the bound as well.
@@ -1398,11 +1399,45 @@ A's write permission comes from a tracker query (see Tracker queries). Compared 
 per lane answered in the cycle after the query, the shared query answers two cycles later, and its
 grant can wait three cycles for other lanes. With the head asked at least every other query, a
 permission that holds in some cycle is seen by the lane at most 15 cycles later. That latency stays
-outside the budget. Without a conflict, A's permission holds once the overlap row of its entry is
-refreshed, a few cycles after dispatch and long before its page list is staged. With a conflict,
-R has committed before A's page-list read begins, at least 60 cycles before A is staged. A query at
-dispatch is no longer needed, so a request with an older entry on its region starts its page-list
-read two cycles earlier than with one.
+outside the budget when A has no conflict, because A's permission then holds once the overlap row
+of its entry is refreshed, a few cycles after dispatch and long before its page list is staged. A
+query at dispatch is no longer needed, so a request with an older entry on its region starts its
+page-list read two cycles earlier than with one.
+
+With a conflict the query latency is inside the budget. R is then an invalidate of A's region, A's
+state is forwarded, and R's state read can return behind A's page list (review row D11).
+
+.. list-table:: Visibility of a re-registration behind an invalidate's state read (engine cycles)
+   :header-rows: 1
+
+   * - Phase
+     - Worst case
+     - Derivation
+   * - request fetch and dispatch
+     - 46
+     - as above
+   * - page-list read, state forwarded
+     - 60
+     - as above
+   * - rest of R's state read
+     - 4
+     - R's 32-byte read behind A's 128-byte read in the controller and in the return buffer
+   * - R's decision and commit
+     - 3
+     - decision, commit choice, commit
+   * - A's permission seen
+     - 15
+     - the shared tracker query
+   * - A's write phase and commit
+     - 21
+     - as above
+   * - total
+     - 149
+     - 1 cycle of margin
+
+The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
+margin of one cycle rests on the derivation; the full-length runs have not produced this order
+under load.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
