@@ -269,9 +269,10 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        latency then lie inside A's write phase.
      - minor
      - The derivation is redone for a registration whose state is forwarded from an invalidate
-       that is still reading (Engine Specification, Visibility bound): 149 of 150 cycles, with the
-       page-list phase of 60 instead of 78 absorbing most of the invalidate's tail and the query
-       latency. The design is unchanged; the margin is one cycle.
+       that is still reading (Engine Specification, Visibility bound), with the page-list phase of
+       61 instead of 80 absorbing most of the invalidate's tail and the query latency. It gives 150
+       of 150 cycles, with the lane's read-command register that timing closure added. The bound
+       is met with no margin.
      - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
        Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
        every case

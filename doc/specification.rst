@@ -349,6 +349,11 @@ Every choice is round robin: the pointer moves past the lane that was served, so
 served within four grants of its path. Refill installs share the descriptor and translation write
 ports with the lanes and take each port only in cycles in which no lane uses it.
 
+A lane's reads to the DMA (state reads and page-list reads) leave a command register. The read is
+chosen in one cycle, counts as issued when it is loaded, and is presented from the register from
+the next cycle on, so the DMA's grant never reaches back into the lane's choice. The routed design
+needed this cut (see the place-and-route run records), and it adds one cycle to each read.
+
 .. list-table::
    :header-rows: 1
 
@@ -1362,9 +1367,10 @@ other fetch is presented.
      - 4
      - decode, allocation, lane start
    * - state read and page-list read
-     - 78
+     - 80
      - the state read and the four bursts of the page list, each behind one command of R, with the
-       16 beats of the page list drained at one a cycle
+       16 beats of the page list drained at one a cycle; each command leaves the lane's command
+       register one cycle after it is chosen
    * - write phase
      - 20
      - decision, four translation-cache writes through the queue, commit choice (9); R's groups in
@@ -1373,12 +1379,12 @@ other fetch is presented.
      - 1
      -
    * - total
-     - 145
-     - 5 cycles of margin
+     - 147
+     - 3 cycles of margin
 
 The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
 (3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
-drops out and the page-list phase is 60, for a total of 127. A request that conflicts with A is
+drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
 older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
 read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
 dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
@@ -1417,7 +1423,7 @@ state is forwarded, and R's state read can return behind A's page list (review r
      - 46
      - as above
    * - page-list read, state forwarded
-     - 60
+     - 61
      - as above
    * - rest of R's state read
      - 4
@@ -1432,12 +1438,12 @@ state is forwarded, and R's state read can return behind A's page list (review r
      - 21
      - as above
    * - total
-     - 149
-     - 1 cycle of margin
+     - 150
+     - no margin
 
 The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
-margin of one cycle rests on the derivation; the full-length runs have not produced this order
-under load.
+bound is met with no cycle to spare in this derivation; the full-length runs have not produced this
+order under load.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
@@ -1612,7 +1618,7 @@ The plan was changed in these places. The requirements are unchanged.
    * - At most two requests between fetch issue and commit
      - With four lanes staging together the page-list reads of the plan take 224 SDRAM cycles for
        one lane (78 engine cycles against 75), and the state read was missing from the budget. Two
-       requests bound the competition and the budget closes at 145.
+       requests bound the competition and the budget closes at 147.
    * - Page-list read as one 128-byte command; round-robin per command
      - A 32-byte round-robin broke each lane's row access into separate activates.
    * - State read issued at dispatch, state forwarded from the tracker

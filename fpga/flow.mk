@@ -48,7 +48,7 @@ pnr: synth pins
 	  --inputs $(FPGA_BUILD)/fre_top.json $(FPGA_LPF) fpga/floorplan.py \
 	  --outputs $(FPGA_BUILD)/fre_top-$(SEED).config $(FPGA_BUILD)/report-$(SEED).json -- \
 	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) --pre-place fpga/floorplan.py \
-	  --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config \
+	  --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config --write $(FPGA_BUILD)/routed-$(SEED).json \
 	  --report $(FPGA_BUILD)/report-$(SEED).json --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
 	@$(PYTHON) fpga/pnr_report.py $(FPGA_BUILD)/report-$(SEED).json --lpf $(FPGA_LPF) \
 	  --no-paths sdr_clk_shifted

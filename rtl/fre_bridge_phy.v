@@ -88,6 +88,7 @@ module fre_bridge_phy #(
     reg [5:0] frame_left;
     reg [31:0] frame_check;
     reg [31:0] previous_word;
+    reg [31:0] sync_expected;
     reg previous_held;
     reg earlier_sync;
 
@@ -102,7 +103,8 @@ module fre_bridge_phy #(
 
     wire check_word = frame_active && frame_left == 6'd1;
     wire check_good = bridge_data_in == frame_check;
-    wire sync_complete = earlier_sync && previous_held && bridge_data_in == previous_word + SYNC_CHECK_BASE;
+    // the sum is taken as the previous word arrives, which keeps the adder off the write path
+    wire sync_complete = earlier_sync && previous_held && bridge_data_in == sync_expected;
 
     wire frame_word = word_arrived && !hunting && (frame_active ? !check_word : header_valid);
     wire frame_good = word_arrived && !hunting && check_word && check_good;
@@ -137,12 +139,14 @@ module fre_bridge_phy #(
             frame_left <= 6'd0;
             frame_check <= 32'd0;
             previous_word <= 32'd0;
+            sync_expected <= SYNC_CHECK_BASE;
             previous_held <= 1'b0;
             earlier_sync <= 1'b0;
             stage_write <= HUNT_SLOTS;
             stage_commit <= 0;
         end else if (word_arrived) begin
             previous_word <= bridge_data_in;
+            sync_expected <= bridge_data_in + SYNC_CHECK_BASE;
             previous_held <= hunt_word;
             earlier_sync <= previous_word == SYNC_HEADER;
 

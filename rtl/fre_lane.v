@@ -476,10 +476,20 @@ module fre_lane (
         read_pick_bursts = read_pick_state ? 2'd0 :
                            (read_remaining >= 10'd16) ? 2'd3 : read_remaining[3:2] - {1'b0, read_remaining[1:0] == 2'd0};
     end
-    assign read_cmd_valid = read_pick_valid && read_owner_count != 3'd4;
-    assign read_cmd_address = read_pick_address;
-    assign read_cmd_bursts = read_pick_bursts;
+    // the chosen read waits in a register, so the dma sees flops and its grant does not reach back
+    // into the choice; the choice counts as issued when it is loaded
+    reg read_held;
+    reg read_held_half;
+    reg read_held_state;
+    reg [4:0] read_held_chunk;
+    reg [25:5] read_held_address;
+    reg [1:0] read_held_bursts;
+
+    assign read_cmd_valid = read_held && read_owner_count != 3'd4;
+    assign read_cmd_address = read_held_address;
+    assign read_cmd_bursts = read_held_bursts;
     wire read_fire = read_cmd_valid && read_cmd_ready;
+    wire read_load = read_pick_valid && (!read_held || read_fire);
 
     // read return
     wire [6:0] read_head = read_owner[read_owner_read];
@@ -583,6 +593,7 @@ module fre_lane (
             read_owner_write <= 2'd0;
             read_owner_read <= 2'd0;
             read_owner_count <= 3'd0;
+            read_held <= 1'b0;
             list_reading <= 1'b0;
             read_beat <= 4'd0;
             xlat_loaded <= 1'b0;
@@ -709,11 +720,14 @@ module fre_lane (
             end
 
             // read commands
-            if (read_fire) begin
+            if (read_fire)
                 read_owner_write <= read_owner_write + 2'd1;
+            if (read_load) begin
+                read_held <= 1'b1;
                 if (read_pick_state)
                     host_issued[read_pick_half] <= 1'b1;
-            end
+            end else if (read_fire)
+                read_held <= 1'b0;
 
             // read data
             if (read_valid) begin
@@ -733,7 +747,7 @@ module fre_lane (
                 end
             end
             read_owner_count <= read_owner_count + {2'd0, read_fire} - {2'd0, read_valid && read_last};
-            if (read_fire && !read_pick_state)
+            if (read_load && !read_pick_state)
                 list_reading <= 1'b1;
             else if (read_valid && read_last && !read_head_state)
                 list_reading <= 1'b0;
@@ -904,8 +918,14 @@ module fre_lane (
             state_last[probe_half] <= probe_last_block;
         end
 
-        if (read_fire) begin
-            read_owner[read_owner_write] <= {read_pick_half, read_pick_state, read_pick_chunk};
+        if (read_fire)
+            read_owner[read_owner_write] <= {read_held_half, read_held_state, read_held_chunk};
+        if (read_load) begin
+            read_held_half <= read_pick_half;
+            read_held_state <= read_pick_state;
+            read_held_chunk <= read_pick_chunk;
+            read_held_address <= read_pick_address;
+            read_held_bursts <= read_pick_bursts;
             if (!read_pick_state)
                 chunks_issued[read_pick_half] <= chunks_issued[read_pick_half] + 6'd1;
         end

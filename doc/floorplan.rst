@@ -1,0 +1,59 @@
+Floorplan
+=========
+
+The design is placed on the LFE5U-85F (CABGA756) by nextpnr with the static placer. Only the SDRAM
+side is constrained to a region; every other unit is placed freely around the block-RAM rows that
+its memories need. This page gives the fixed resources, the constraints and where the units land.
+
+Device resources
+----------------
+
+The logic array spans columns 2 to 124 and rows 2 to 93 in the tile coordinates of the Trellis
+database. Block RAM lies in four horizontal rows of tiles, at rows 22, 46, 70 and 82, and the DSP
+rows at 10, 34 and 58 are unused, because no unit uses multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Location
+     - Used by
+   * - I/O banks 6 and 7, left edge, rows 26 to 89
+     - column 0
+     - SDRAM clock, command, address, data and masks
+   * - I/O banks 2 and 3, right edge, rows 47 to 80
+     - column 126
+     - bridge clock, data, byte enables and control
+   * - I/O bank 7, oscillator ball C5
+     - column 0, row 11
+     - ``clk_osc`` into PLL A
+   * - I/O bank 0
+     - top edge
+     - reset button and status LEDs
+   * - PLL A (``EHXPLL_UL``)
+     - upper-left corner
+     - ``clk`` (50 MHz)
+   * - PLL B (``EHXPLL_LL``)
+     - lower-left corner
+     - ``sdr_clk`` and ``sdr_clk_shifted`` (142.857 MHz)
+   * - block-RAM rows
+     - rows 22, 46, 70, 82
+     - caches (66 blocks), lane page-list buffers (16), trace (32), scheduler, host port, DMA
+       return FIFO and generators' key tables
+   * - global networks
+     - centre spines
+     - the five clocks and the engine and SDRAM resets (``DCCA``), seven of 16
+
+Constraints
+-----------
+
+``fpga/floorplan.py`` runs in nextpnr before placement (``--pre-place``). It creates the region
+``sdram_side`` from column 1 to 18 and row 22 to 92, beside the SDRAM pins and PLL B, and confines
+to it the logic and flip-flop cells whose names begin with ``core.sdram.`` (the SDRAM controller)
+or ``core.dma.sdram_side.`` (the SDRAM-clock half of the DMA with the crossing FIFOs). Block RAMs
+are not confined, because the region holds no full block-RAM row of its own. Cell names come from
+yosys's flattening, which names a cell after a net it drives, so a few cells at the boundary of the
+two units can carry another unit's prefix. The script stops the run when no cell matches.
+
+The clock pins and PLLs are fixed by the pin plan (see the Pin and Bank Plan), and the I/O registers
+sit in the I/O cells of their pins. nextpnr's ``set_false_path`` has no effect and is not used.
