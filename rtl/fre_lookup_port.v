@@ -507,6 +507,7 @@ module fre_lookup_port #(
     // exit stage
     reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch;
     reg  [3:0]  exit_id, response_id;
+    reg  [7:0]  exit_tag;
     reg  [15:0] exit_region;
     reg  [19:0] exit_index;
 
@@ -535,6 +536,7 @@ module fre_lookup_port #(
         exit_kind        <= final_kind;
         exit_mismatch    <= final_mismatch;
         exit_id          <= tres_id;
+        exit_tag         <= tres_tag;
         exit_region      <= tres_region;
         exit_index       <= tres_index;
     end

@@ -400,7 +400,7 @@ module tb_top;
 `define TB_MISS_MONITOR(port, path) \
   always @(posedge engine_clock) \
     if (path.exit_park === 1'b1 && path.exit_refill === 1'b1) \
-      lookup_miss(port, path.exit_record[7:0], path.exit_kind);
+      lookup_miss(port, path.exit_tag, path.exit_kind);
 
   `TB_MISS_MONITOR(0, `TB_PORT0)
   `TB_MISS_MONITOR(1, `TB_PORT1)
@@ -423,9 +423,9 @@ module tb_top;
   always @(posedge engine_clock) begin : refills
     integer slot;
     if (`TB_REFILL.gate_valid === 1'b1 && `TB_REFILL.gate_open === 1'b1)
-      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.gate_xlat, `TB_REFILL.gate_key, `TB_REFILL.gate_merge);
+      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.request_xlat, `TB_REFILL.request_key, `TB_REFILL.gate_merge);
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.install_slot == slot)
+      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.stage_slot == slot)
         $fdisplay(events, "N %0d %0d %h 0", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
       if (`TB_REFILL.dropped[slot] === 1'b1)
         $fdisplay(events, "N %0d %0d %h 1", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
@@ -572,7 +572,7 @@ module tb_top;
 
 `define TB_REPLAY_MONITOR(port, path) \
   always @(posedge engine_clock) \
-    note_replays(port, path.replay_candidates, path.replay_read, path.replay_slot);
+    note_replays(port, path.replay_candidates, path.replay_read, path.replay_pick);
 
   `TB_REPLAY_MONITOR(0, `TB_PORT0)
   `TB_REPLAY_MONITOR(1, `TB_PORT1)
