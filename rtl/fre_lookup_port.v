@@ -127,13 +127,14 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue, two entries of mismatch mark, region and identifier
-    reg  [1:0]  input_count;
-    reg  [41:0] input_queue;
+    // input queue in distributed ram, as deep as the identifiers, so only identifiers limit acceptance
+    reg  [4:0]  input_write, input_read;
+    reg         input_head_valid;
+    wire [19:0] input_head;
 
-    assign lookup_ready = cache_ready && input_count != 2'd2 && !(&in_use);
+    assign lookup_ready = cache_ready && !(&in_use);
     wire   accept       = lookup_valid && lookup_ready;
-    wire [20:0] input_entry = {1'b0, lookup_region, free_id};
+    wire   input_empty  = !input_head_valid && input_write == input_read;
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
                                    lookup_variant, lookup_region, lookup_tag};
@@ -155,12 +156,30 @@ module fre_lookup_port #(
     wire [15:0] issue_region = issue_entry[19:4];
     wire        issue_fire  = issue_valid && desc_read_grant;
 
-    // a free slot is filled from the input queue first, then from a replay
-    wire        issue_space = !(&issue_held);
-    wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
-    wire        take_input  = issue_space && input_count != 2'd0;
-    wire        take_replay = issue_space && input_count == 2'd0 && replay_valid;
-    wire [20:0] issue_load  = take_input ? input_queue[0 +: 21] : {replay_mismatch, replay_region, replay_id};
+    // a free slot takes the queue head, or a lookup accepted into an empty queue, and a replay
+    // that has lost the slot once to a new lookup gets the next one
+    reg         replay_owed;
+    wire        issue_space  = !(&issue_held);
+    wire        issue_into   = issue_held[issue_head] ? !issue_head : issue_head;
+    wire        input_offer  = input_head_valid || (accept && input_empty);
+    wire        take_replay  = issue_space && replay_valid && (!input_offer || replay_owed);
+    wire        take_input   = issue_space && input_offer && !take_replay;
+    wire        input_bypass = take_input && !input_head_valid;
+    wire [20:0] issue_load   = take_replay      ? {replay_mismatch, replay_region, replay_id} :
+                               input_head_valid ? {1'b0, input_head} : {1'b0, lookup_region, free_id};
+
+    wire input_push = accept && !input_bypass;
+    wire input_pop  = input_write != input_read && (!input_head_valid || take_input);
+
+    fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
+        .clk(clk),
+        .write_enable(input_push),
+        .write_address(input_write[3:0]),
+        .write_data({lookup_region, free_id}),
+        .read_enable(input_pop),
+        .read_address(input_read[3:0]),
+        .read_data(input_head)
+    );
 
     assign desc_read_valid  = issue_valid;
     assign desc_read_region = issue_region;
@@ -175,15 +194,26 @@ module fre_lookup_port #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_count <= 2'd0;
-            issue_held  <= 2'b0;
-            issue_head  <= 1'b0;
+            input_write      <= 5'd0;
+            input_read       <= 5'd0;
+            input_head_valid <= 1'b0;
+            replay_owed      <= 1'b0;
+            issue_held       <= 2'b0;
+            issue_head       <= 1'b0;
         end else begin
-            case ({accept, take_input})
-                2'b10: input_count <= input_count + 2'd1;
-                2'b01: input_count <= input_count - 2'd1;
-                default: ;
-            endcase
+            if (input_push)
+                input_write <= input_write + 5'd1;
+            if (input_pop) begin
+                input_read       <= input_read + 5'd1;
+                input_head_valid <= 1'b1;
+            end else if (take_input)
+                input_head_valid <= 1'b0;
+
+            if (take_replay)
+                replay_owed <= 1'b0;
+            else if (take_input && replay_valid)
+                replay_owed <= 1'b1;
+
             if (issue_fire) begin
                 issue_held[issue_head] <= 1'b0;
                 issue_head             <= !issue_head;
@@ -194,24 +224,6 @@ module fre_lookup_port #(
     end
 
     always @(posedge clk) begin
-        case ({accept, take_input})
-            2'b10: begin
-                if (input_count == 2'd0)
-                    input_queue[0 +: 21] <= input_entry;
-                else
-                    input_queue[21 +: 21] <= input_entry;
-            end
-            2'b01: input_queue[0 +: 21] <= input_queue[21 +: 21];
-            2'b11: begin
-                if (input_count == 2'd1)
-                    input_queue[0 +: 21] <= input_entry;
-                else begin
-                    input_queue[0 +: 21]  <= input_queue[21 +: 21];
-                    input_queue[21 +: 21] <= input_entry;
-                end
-            end
-            default: ;
-        endcase
         if (take_input || take_replay) begin
             if (issue_into)
                 issue_slots[21 +: 21] <= issue_load;
@@ -507,7 +519,10 @@ module fre_lookup_port #(
     // exit stage
     reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch;
     reg  [3:0]  exit_id, response_id;
+    // tag of a lookup leaving the pipeline, read only by the testbench's miss monitor
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [7:0]  exit_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0] exit_region;
     reg  [19:0] exit_index;
 
