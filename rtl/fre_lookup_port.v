@@ -76,14 +76,14 @@ module fre_lookup_port #(
     localparam XL = XLAT_LATENCY;
 
     // lookup record fields, held in the lookup store for the lookup's whole stay in the port
-    localparam LW      = 110;
+    // the region travels with the identifier instead
+    localparam LW      = 94;
     localparam TAG     = 0;
-    localparam REGION  = 8;
-    localparam VARIANT = 24;
-    localparam PD      = 32;
-    localparam VA      = 42;
-    localparam LENGTH  = 90;
-    localparam ACCESS  = 106;
+    localparam VARIANT = 8;
+    localparam PD      = 16;
+    localparam VA      = 26;
+    localparam LENGTH  = 74;
+    localparam ACCESS  = 90;
 
     // outcome after the descriptor stage
     localparam GO            = 2'd0;
@@ -127,8 +127,9 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue in distributed ram, as deep as the identifiers, so only identifiers limit acceptance
-    reg  [4:0]  input_write, input_read;
+    // input queue in distributed ram, as deep as the identifiers, so only identifiers limit
+    // acceptance; it never holds more than 15 rows besides its head, so the pointers need no wrap bit
+    reg  [3:0]  input_write, input_read;
     reg         input_head_valid;
     wire [19:0] input_head;
 
@@ -137,7 +138,7 @@ module fre_lookup_port #(
     wire   input_empty  = !input_head_valid && input_write == input_read;
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
-                                   lookup_variant, lookup_region, lookup_tag};
+                                   lookup_variant, lookup_tag};
 
     // replay, the parked lookup picked last
     reg         replay_valid;
@@ -174,10 +175,10 @@ module fre_lookup_port #(
     fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
         .clk(clk),
         .write_enable(input_push),
-        .write_address(input_write[3:0]),
+        .write_address(input_write),
         .write_data({lookup_region, free_id}),
         .read_enable(input_pop),
-        .read_address(input_read[3:0]),
+        .read_address(input_read),
         .read_data(input_head)
     );
 
@@ -194,17 +195,17 @@ module fre_lookup_port #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_write      <= 5'd0;
-            input_read       <= 5'd0;
+            input_write      <= 4'd0;
+            input_read       <= 4'd0;
             input_head_valid <= 1'b0;
             replay_owed      <= 1'b0;
             issue_held       <= 2'b0;
             issue_head       <= 1'b0;
         end else begin
             if (input_push)
-                input_write <= input_write + 5'd1;
+                input_write <= input_write + 4'd1;
             if (input_pop) begin
-                input_read       <= input_read + 5'd1;
+                input_read       <= input_read + 4'd1;
                 input_head_valid <= 1'b1;
             end else if (take_input)
                 input_head_valid <= 1'b0;
@@ -235,6 +236,7 @@ module fre_lookup_port #(
     // descriptor stages, the result arrives in the last one
     reg  [DL-1:0]    d_valid;
     reg  [4*DL-1:0]  d_id;
+    reg  [16*DL-1:0] d_region;
     reg  [DL-1:0]    d_mismatch;
     reg  [16*DL-1:0] d_uncommitted;
     reg  [4*DL-1:0]  d_flags;
@@ -260,6 +262,7 @@ module fre_lookup_port #(
     // free entries count too, so an entry allocated and committed between the two reads parks the lookup
     always @(posedge clk) begin
         d_id          <= {d_id[4*(DL-1)-1:0], issue_id};
+        d_region      <= {d_region[16*(DL-1)-1:0], issue_region};
         d_mismatch    <= {d_mismatch[DL-2:0], issue_entry[20]};
         d_uncommitted <= {d_uncommitted[16*(DL-1)-1:0], ~(tracker_live & tracker_committed)};
         d_flags       <= d_flags_next;
@@ -285,6 +288,7 @@ module fre_lookup_port #(
     // descriptor checks
     wire          dres_valid       = d_valid[DL-1];
     wire [3:0]    dres_id          = d_id[4*(DL-1) +: 4];
+    wire [15:0]   dres_region      = d_region[16*(DL-1) +: 16];
     wire          dres_mismatch    = d_mismatch[DL-1];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
     wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
@@ -351,7 +355,7 @@ module fre_lookup_port #(
     // refill request use
     localparam CW = 56;
     wire [CW-1:0] dres_carried = {dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
-                                  dres_record[REGION +: 16], dres_record[TAG +: 8], dres_id};
+                                  dres_region, dres_record[TAG +: 8], dres_id};
 
     reg           t0_valid;
     reg [CW-1:0]  t0_carried;
