@@ -122,6 +122,7 @@ type
     refetched : boolean;
     replays : 0..REPLAYS;
     crossed : boolean;
+    woken : boolean;
     allowed : array [result_t] of boolean;
   end;
 
@@ -190,6 +191,11 @@ end;
 procedure note_commit(s : seq_t);
 begin
   for p : port_t do
+    -- any commit wakes a lookup that waits for a refill, or that may still leave for one
+    if lookup[p].state = stage_d | lookup[p].state = stage_t |
+       lookup[p].state = lookup_gated | lookup[p].state = lookup_refilling then
+      lookup[p].woken := true;
+    endif;
     if lookup[p].state = stage_t then
       if script[s].region = lookup[p].region |
          (entry[s].range_valid & entry[s].first = lookup[p].descriptor.block) then
@@ -680,6 +686,15 @@ begin
   assert lookup[p].replays < REPLAYS "lookup replays without bound";
   lookup[p].replays := lookup[p].replays + 1;
   lookup[p].state := stage_d;
+  lookup[p].woken := false;
+end;
+
+function may_replay(p : port_t) : boolean;
+begin
+  if lookup[p].state = lookup_gated | lookup[p].state = lookup_refilling then
+    return lookup[p].woken;
+  endif;
+  return false;
 end;
 
 procedure refill_cycle();
@@ -745,6 +760,7 @@ begin
     error "lookup result differs from the committed tables at every instant";
   endif;
   lookup[p].state := lookup_done;
+  undefine lookup[p].woken;
   undefine lookup[p].replays;
   undefine lookup[p].descriptor;
   undefine lookup[p].uncommitted;
@@ -771,6 +787,7 @@ begin
   if BUG_O7 = 0 & LITERAL_O7 = 0 & lookup[p].crossed then park := true; endif;
   if park then
     lookup[p].state := lookup_parked;
+    undefine lookup[p].woken;
     undefine lookup[p].descriptor;
     undefine lookup[p].uncommitted;
     lookup[p].crossed := false;
@@ -829,6 +846,7 @@ begin
   endfor;
   if park then
     lookup[p].state := lookup_parked;
+    undefine lookup[p].woken;
     return;
   endif;
   undefine lookup[p].parked_on;
@@ -886,6 +904,7 @@ begin
       lookup[p].state := stage_d;
       lookup[p].refetched := false;
       lookup[p].replays := 0;
+      lookup[p].woken := false;
       for k : result_t do lookup[p].allowed[k] := false; endfor;
       lookup[p].allowed[evaluate(r, lookup[p].variant)] := true;
     endif;
@@ -899,7 +918,11 @@ begin
       undefine lookup[p].parked_on;
     endif;
   case lookup_gated:
-    if !refill.busy & !region_live(lookup[p].region) &
+    if may_replay(p) then
+      replay(p);
+      undefine lookup[p].need;
+      undefine lookup[p].descriptor;
+    elsif !refill.busy & !region_live(lookup[p].region) &
        (lookup[p].need = descriptor_refill | !registration_holds(lookup[p].descriptor.block)) &
        (BUG_GATE = 1 | !allocating(lookup[p].region, lookup[p].need, lookup[p].descriptor)) then
       refill.busy := true;
@@ -916,6 +939,11 @@ begin
       post(c);
       lookup[p].state := lookup_refilling;
       undefine lookup[p].descriptor;
+    endif;
+  case lookup_refilling:
+    if may_replay(p) then
+      replay(p);
+      undefine lookup[p].need;
     endif;
   else
   endswitch;

@@ -496,7 +496,7 @@ module fre_lookup_port #(
                 PARK_REFILL: begin
                     final_park   = 1'b1;
                     final_refill = 1'b1;
-                    final_woken  = tres_flags[SEEN_REFILL] || tres_flags[SEEN_RETIRE];
+                    final_woken  = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
                 end
                 default: begin
                     if (!tres_granted) begin
@@ -509,7 +509,7 @@ module fre_lookup_port #(
                         final_park     = 1'b1;
                         final_refill   = 1'b1;
                         final_kind     = 1'b1;
-                        final_woken    = tres_flags[SEEN_REFILL] || tres_flags[SEEN_RETIRE];
+                        final_woken    = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
                         final_mismatch = tres_mismatch || (tres_hit && mismatch);
                     end else begin
                         final_respond = 1'b1;
@@ -567,7 +567,8 @@ module fre_lookup_port #(
     reg [4:0]  parked_count;
 
     wire wake_tracker = commit_any || retire_any;
-    wire wake_refill  = refill_done || retire_any;
+    // a commit also wakes a lookup that waits for a refill, because the commit may have installed its line
+    wire wake_refill  = refill_done || retire_any || commit_any;
 
     // first set bit at or after the pointer, wrapping round
     function [3:0] first_from;
