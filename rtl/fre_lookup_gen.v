@@ -106,12 +106,22 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // tags are numbered in turn, and a tag waits while an earlier lookup whose tag has the same
-    // low four bits is unanswered, which also keeps every open tag distinct
+    // the low four bits of a tag are the lowest that no open lookup holds, so open tags stay
+    // distinct and a lookup that waits long for its response never holds up the next one
     reg  [15:0] tag_open;
     wire        tag_busy = tag_open[lookup_tag[3:0]];
     wire [15:0] tag_issued   = output_take ? 16'b1 << lookup_tag[3:0] : 16'b0;
     wire [15:0] tag_answered = response_valid ? 16'b1 << response_tag[3:0] : 16'b0;
+    wire [15:0] tag_open_next = (tag_open & ~tag_answered) | tag_issued;
+
+    reg  [3:0]  tag_free;
+    always @(*) begin : lowest_free
+        integer n;
+        tag_free = 4'd0;
+        for (n = 15; n >= 0; n = n - 1)
+            if (!tag_open_next[n])
+                tag_free = n[3:0];
+    end
 
     assign lookup_valid = output_valid && timer == 8'd0 && enable && !tag_busy;
     assign issued       = output_take;
@@ -144,13 +154,13 @@ module fre_lookup_gen #(
                 output_valid <= 1'b0;
 
             if (output_take || tag_busy)
-                lookup_tag <= lookup_tag + 8'd1;
+                lookup_tag <= {lookup_tag[7:4] + 4'd1, tag_free};
             if (output_take)
                 timer <= interval - 8'd1;
             else if (timer != 8'd0)
                 timer <= timer - 8'd1;
 
-            tag_open <= (tag_open & ~tag_answered) | tag_issued;
+            tag_open <= tag_open_next;
 
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin
