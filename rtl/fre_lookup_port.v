@@ -127,15 +127,15 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue in distributed ram, as deep as the identifiers, so only identifiers limit
-    // acceptance; it never holds more than 15 rows besides its head, so the pointers need no wrap bit
+    // input queue: a head register, then the ram's read register, then up to 15 rows of distributed
+    // ram, so only the identifiers limit acceptance and the pointers need no wrap bit
     reg  [3:0]  input_write, input_read;
-    reg         input_head_valid;
-    wire [19:0] input_head;
+    reg         head_valid, spare_valid;
+    reg  [19:0] input_head;
+    wire [19:0] input_spare;
 
     assign lookup_ready = cache_ready && !(&in_use);
     wire   accept       = lookup_valid && lookup_ready;
-    wire   input_empty  = !input_head_valid && input_write == input_read;
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
                                    lookup_variant, lookup_tag};
@@ -157,20 +157,28 @@ module fre_lookup_port #(
     wire [15:0] issue_region = issue_entry[19:4];
     wire        issue_fire  = issue_valid && desc_read_grant;
 
-    // a free slot takes the queue head, or a lookup accepted into an empty queue, and a replay
-    // that has lost the slot once to a new lookup gets the next one
+    // a free slot takes the oldest queued lookup, and a replay that has lost a slot to a new lookup
+    // gets the next
     reg         replay_owed;
-    wire        issue_space  = !(&issue_held);
-    wire        issue_into   = issue_held[issue_head] ? !issue_head : issue_head;
-    wire        input_offer  = input_head_valid || (accept && input_empty);
-    wire        take_replay  = issue_space && replay_valid && (!input_offer || replay_owed);
-    wire        take_input   = issue_space && input_offer && !take_replay;
-    wire        input_bypass = take_input && !input_head_valid;
-    wire [20:0] issue_load   = take_replay      ? {replay_mismatch, replay_region, replay_id} :
-                               input_head_valid ? {1'b0, input_head} : {1'b0, lookup_region, free_id};
+    wire        input_valid = head_valid || spare_valid;
+    wire        issue_space = !(&issue_held);
+    wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
+    wire        take_replay = issue_space && replay_valid && (!input_valid || replay_owed);
+    wire        take_input  = issue_space && input_valid && !take_replay;
+    wire [20:0] issue_load  = take_replay ? {replay_mismatch, replay_region, replay_id} :
+                              head_valid  ? {1'b0, input_head} : {1'b0, input_spare};
 
-    wire input_push = accept && !input_bypass;
-    wire input_pop  = input_write != input_read && (!input_head_valid || take_input);
+    // the issue stage also takes the read register directly, so that a queue that has backed up into
+    // the ram drains back to the head register and new lookups stop passing through the ram
+    wire take_head   = take_input && head_valid;
+    wire take_spare  = take_input && !head_valid;
+    wire head_free   = !head_valid || take_head;
+    wire spare_move  = spare_valid && !take_spare && head_free;
+    wire spare_leave = take_spare || spare_move;
+    wire input_rows  = input_write != input_read;
+    wire accept_head = accept && head_free && !spare_move && (!spare_valid || spare_leave) && !input_rows;
+    wire input_push  = accept && !accept_head;
+    wire input_pop   = input_rows && (!spare_valid || spare_leave);
 
     fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
         .clk(clk),
@@ -179,7 +187,7 @@ module fre_lookup_port #(
         .write_data({lookup_region, free_id}),
         .read_enable(input_pop),
         .read_address(input_read),
-        .read_data(input_head)
+        .read_data(input_spare)
     );
 
     assign desc_read_valid  = issue_valid;
@@ -197,7 +205,8 @@ module fre_lookup_port #(
         if (!rst_n) begin
             input_write      <= 4'd0;
             input_read       <= 4'd0;
-            input_head_valid <= 1'b0;
+            head_valid       <= 1'b0;
+            spare_valid      <= 1'b0;
             replay_owed      <= 1'b0;
             issue_held       <= 2'b0;
             issue_head       <= 1'b0;
@@ -205,10 +214,11 @@ module fre_lookup_port #(
             if (input_push)
                 input_write <= input_write + 4'd1;
             if (input_pop) begin
-                input_read       <= input_read + 4'd1;
-                input_head_valid <= 1'b1;
-            end else if (take_input)
-                input_head_valid <= 1'b0;
+                input_read  <= input_read + 4'd1;
+                spare_valid <= 1'b1;
+            end else if (spare_leave)
+                spare_valid <= 1'b0;
+            head_valid <= (head_valid && !take_head) || spare_move || accept_head;
 
             if (take_replay)
                 replay_owed <= 1'b0;
@@ -225,6 +235,10 @@ module fre_lookup_port #(
     end
 
     always @(posedge clk) begin
+        if (spare_move)
+            input_head <= input_spare;
+        else if (accept_head)
+            input_head <= {lookup_region, free_id};
         if (take_input || take_replay) begin
             if (issue_into)
                 issue_slots[21 +: 21] <= issue_load;
