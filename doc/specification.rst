@@ -666,11 +666,18 @@ committed entry still holds its region and range at stage T.
 
 A port holds at most 16 lookups from acceptance to response. Each lookup takes a free 4-bit
 identifier when it is accepted, and its record stays in the row of the lookup store that belongs
-to that identifier until its response. The input queue (two entries), the issue stage (two
-entries) and the parked-lookup queue therefore hold only identifiers and regions, and the
-translation stages carry only what the translation result, the response and a refill request use.
-``lookup_ready`` is low while the input queue is full or all 16 identifiers are in use, so the
-parked-lookup queue never overflows.
+to that identifier until its response. The input queue, the issue stage (two entries) and the
+parked-lookup queue therefore hold only identifiers and regions, the region travels with the
+identifier through the descriptor stages, and the translation stages carry only what the
+translation result, the response and a refill request use.
+
+The input queue is a head register, the read register of a 16-row distributed RAM, and the RAM. A
+lookup accepted while no older lookup is queued is written to the head register, and any other to
+the RAM. A free slot of the issue stage takes the head register, or the read register when the
+head is empty, so a queue that has backed up drains back to the head register and a hit is again
+answered 12 cycles after acceptance. The queue can hold every lookup of the port, so
+``lookup_ready`` is low only while all 16 identifiers are in use, and the parked-lookup queue never
+overflows.
 
 .. list-table:: Port storage
    :header-rows: 1
@@ -684,7 +691,12 @@ parked-lookup queue never overflows.
      - 16
      - at acceptance
      - at r + 3, for the descriptor result
-     - tag, key, protection domain, address, length, access
+     - tag, key variant, protection domain, address, length, access
+   * - input queue
+     - 16
+     - at acceptance, while an older lookup is queued
+     - in acceptance order
+     - region, identifier
    * - park store
      - 16
      - when the lookup parks
@@ -697,12 +709,18 @@ parked-lookup queue never overflows.
      - kind, region, translation index, identifier
 
 A parked lookup, a descriptor or translation miss, and a lookup hit by an uncorrectable word leave
-the pipeline for the parked-lookup queue. Parked lookups replay in free slots after a wake event: a
-tracker commit or retirement, or a refill return. The replay is picked among the woken lookups by a
-round-robin pointer over the identifiers, starting after the lookup replayed last, so a woken
-lookup waits at most for the other 15 and a lookup that parks again comes after the others of the
-round. A miss replays only after its refill request has been taken. Later hits are not held back by
-parked lookups.
+the pipeline for the parked-lookup queue. A lookup parked on the tracker is woken by any tracker
+commit or retirement, and a lookup that waits for a refill by any commit, retirement or refill
+return. An event between the lookup's stage D and its exit counts as well. The commit wakes a
+refill wait because it may have installed the line that the lookup missed. The replay is picked
+among the woken lookups by a round-robin pointer over the identifiers, starting after the lookup
+replayed last, so a woken lookup waits at most for the other 15 and a lookup that parks again comes
+after the others of the round. A miss replays only after its refill request has been taken. Later
+hits are not held back by parked lookups.
+
+The picked replay waits in a replay register for a free slot of the issue stage. A free slot goes
+to the input queue unless the replay register holds a lookup that has already lost a slot to a new
+lookup, so replays and new lookups alternate while both wait.
 
 A refill is issued for a parked miss only when the refill gate allows it. The gate compares
 against the entry being allocated in the same cycle as well as the live entries, so a refill can
@@ -736,8 +754,8 @@ granted.
 The bound guarantees a port one grant every two cycles while it presents reads, and no more. With
 three ports on one bank, one port can be held to exactly that rate: the other two present in the
 same cycles and are granted, and the pointer, moved past the lone port in the cycles between, puts
-it last whenever all three present. Its grants then match its generator's rate and leave no slot
-for replays (see Replay wait).
+it last whenever all three present. Its grants then match its generator's rate, so every replay
+that it takes holds a new lookup back in the input queue (see Replay wait).
 
 Refill latency
 --------------
@@ -788,24 +806,30 @@ cycles, so refills that overlap one are not held to the figure.
 Replay wait
 -----------
 
-A port owns at most 16 lookups, and its stage D takes one at least every four cycles. If woken
-replays receive at least every other stage D slot, a woken lookup reaches stage D within
-16 x 2 x 4 = 128 cycles. The testbench measures, for every replay, the cycles from the first cycle
-in which the lookup is woken and has no refill request left to hand over.
+A woken lookup is picked for replay within 120 cycles and reaches stage D within 16 cycles more.
+The pointer moves past every pick, so before a woken lookup is picked each of the other 15 lookups
+of the port is picked at most once, counting the one already in the replay register. A picked
+lookup leaves the replay register after at most one new lookup has taken a slot ahead of it, so the
+15 picks need at most 30 slots. A slot is freed by each descriptor grant, and a port that presents
+a read is granted within four cycles, so the 30 slots come within 120 cycles. After its pick the
+lookup waits for one new lookup and for the entry ahead of it in the issue stage, which is four
+grants at most.
 
-The port takes a replay only when its input queue is empty. While its grants come as fast as its
-generator issues, and no faster, the queue never empties, and woken lookups wait until the port
-owns 16 lookups and stops accepting. This happens whenever three or four ports look up regions on
-one descriptor bank (808 cycles in ``reregister_one_region``, 23,064 in ``cable_out_completions``),
-so the bound does not hold as designed. It holds once a woken replay is given the next slot after
-it has waited, for example by alternating replays and new lookups while any replay is woken.
+The testbench measures, for every replay, the cycles from the first cycle in which the lookup is
+woken and has no refill request left to hand over to its pick, and the reference model fails a
+wait above 128 cycles.
+
+While three or four ports share a descriptor bank, a port's grants can match its generator's rate
+exactly (Descriptor read arbitration). Each replay then holds a new lookup back, the input queue
+grows, and the port accepts fewer lookups until its replays are done. When all 16 identifiers are in
+use, ``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
 
 Lookup latency
 --------------
 
 A lookup is clear when no request on its region or on its translation block lies between fetch
 and completion during the lookup, and no other region's line is installed over its descriptor or
-translation line while it waits. A clear lookup is answered within 5,972 cycles.
+translation line while it waits. A clear lookup is answered within 6,096 cycles.
 
 .. list-table:: Latency of a clear lookup (engine cycles)
    :header-rows: 1
@@ -814,38 +838,37 @@ translation line while it waits. A clear lookup is answered within 5,972 cycles.
      - Worst case
      - Derivation
    * - first pass
-     - 28
-     - behind one new lookup and two issue slots, each granted within four cycles, then 12
+     - 140
+     - behind the other 15 lookups of the port and a replay ahead of each of them and of itself,
+       32 grants with its own, each within four cycles, then 12
    * - descriptor refill
      - 2,832
      - the port's other 15 lookups and the 48 of the other ports may each need a refill first;
        four slots, each within 177 cycles, give 16 x 177
    * - replay and second pass
-     - 140
-     - 128 and 12
+     - 146
+     - 120 to the pick, 16 to stage D and 10 to the response
    * - translation refill, replay and third pass
-     - 2,972
+     - 2,978
      - as above
    * - total
-     - 5,972
+     - 6,096
      -
 
-No bound holds for the other lookups, for three reasons.
+No bound holds for the other lookups, for two reasons.
 
 - A miss on a region that stays live waits at the gate until the region has no live entry. A commit
-  installs the line, but a refused request installs nothing, so a host that keeps posting requests
-  that are refused keeps the region live and the line missing. A lookup parked for a refill also
-  wakes only on a refill return or a retirement, not on the commit that installs its line, so the
-  line can be replaced again before it replays.
-- Two regions that share a descriptor or translation line and are looked up together evict each
-  other, and a lookup woken by its own refill can find the other region's refill installed before
-  it replays. ``random_mixed`` has lookups that wait 14,741 cycles this way.
-- Replays wait behind new lookups without limit, as described under Replay wait.
+  installs the line and wakes the lookup, but a refused request installs nothing, so a host that
+  keeps posting requests that are refused keeps the region live and the line missing.
+- A line can be replaced before the lookups that its install woke have replayed. Two regions that
+  share a descriptor or translation line and are looked up together evict each other this way, and
+  ``random_mixed`` has lookups that wait 14,741 cycles. A line installed by a commit can be replaced
+  in the same way, although the lookups that it wakes replay within the replay wait.
 
 The reference model applies the clear bound, the refill bound and the replay bound, and reports
 the largest latency of the other lookups. A bound for every lookup on a region whose requests all
-commit needs a replay share for woken lookups, a wake on commits for lookups parked on a refill,
-and a line that stays installed until the lookups woken by its install have replayed.
+commit would also need a line that stays installed until the lookups woken by its install have
+replayed.
 
 DMA
 ===
@@ -1274,8 +1297,8 @@ cycle, less the cycles that commits, installs and probes take, which are at most
 while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
 on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle, so
 the bank is saturated. The arbitration bound then gives each port one grant every two cycles,
-exactly its generator's rate, and at least one port gets no more, so it keeps the rate but has no
-slot for replays, which then wait as described under Replay wait.
+exactly its generator's rate, and at least one port gets no more, so its replays, which take every
+other slot while they wait, hold its new lookups back (see Replay wait).
 
 Refills at the budget
 ---------------------
@@ -1403,12 +1426,14 @@ The models found three faults in the rules as first written, and the rules above
 
 Where the rules were silent the models decided, and this specification follows them: a parked
 lookup replays from stage D once every entry it parked on has retired, or when its refill returns,
-installed or discarded; a translation fault is answered only after one refetch with the descriptor
+installed or discarded, and a lookup that waits for a refill also replays in the cycle after a
+commit made while it waited or while it was between stage D and its exit; a translation fault is answered only after one refetch with the descriptor
 read again, while no entry on the region is live; an invalidate's range is known when its state is
 known, and a free old descriptor gives an empty range.
 
 The models leave out the lane double buffer, descriptor-cache conflict misses, the two descriptor
-halves as separate rows, tracker entry reuse, more than one lookup a port, resets, the visibility
+halves as separate rows, tracker entry reuse, more than one lookup a port (so a woken lookup
+replays in the next cycle, without the replay wait), resets, the visibility
 bound, the completion-slot limit, protection, access and bounds checks, and whole-burst translation
 writes. Those are covered by the testbench alone.
 
