@@ -127,8 +127,9 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue: a head register, then the ram's read register, then up to 15 rows of distributed
-    // ram, so only the identifiers limit acceptance and the pointers need no wrap bit
+    // input queue: a head register for a lookup that finds nothing older queued, and up to 15 rows of
+    // distributed ram behind the ram's read register, so only the identifiers limit acceptance and
+    // the pointers need no wrap bit
     reg  [3:0]  input_write, input_read;
     reg         head_valid, spare_valid;
     reg  [19:0] input_head;
@@ -168,17 +169,14 @@ module fre_lookup_port #(
     wire [20:0] issue_load  = take_replay ? {replay_mismatch, replay_region, replay_id} :
                               head_valid  ? {1'b0, input_head} : {1'b0, input_spare};
 
-    // the issue stage also takes the read register directly, so that a queue that has backed up into
-    // the ram drains back to the head register and new lookups stop passing through the ram
+    // the head register is older than the ram, and the issue stage takes the read register directly,
+    // so a queue that has backed up into the ram drains and new lookups stop passing through it
     wire take_head   = take_input && head_valid;
     wire take_spare  = take_input && !head_valid;
-    wire head_free   = !head_valid || take_head;
-    wire spare_move  = spare_valid && !take_spare && head_free;
-    wire spare_leave = take_spare || spare_move;
     wire input_rows  = input_write != input_read;
-    wire accept_head = accept && head_free && !spare_move && (!spare_valid || spare_leave) && !input_rows;
+    wire accept_head = accept && (!head_valid || take_head) && (!spare_valid || take_spare) && !input_rows;
     wire input_push  = accept && !accept_head;
-    wire input_pop   = input_rows && (!spare_valid || spare_leave);
+    wire input_pop   = input_rows && (!spare_valid || take_spare);
 
     fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
         .clk(clk),
@@ -216,9 +214,9 @@ module fre_lookup_port #(
             if (input_pop) begin
                 input_read  <= input_read + 4'd1;
                 spare_valid <= 1'b1;
-            end else if (spare_leave)
+            end else if (take_spare)
                 spare_valid <= 1'b0;
-            head_valid <= (head_valid && !take_head) || spare_move || accept_head;
+            head_valid <= (head_valid && !take_head) || accept_head;
 
             if (take_replay)
                 replay_owed <= 1'b0;
@@ -235,9 +233,7 @@ module fre_lookup_port #(
     end
 
     always @(posedge clk) begin
-        if (spare_move)
-            input_head <= input_spare;
-        else if (accept_head)
+        if (accept_head)
             input_head <= {lookup_region, free_id};
         if (take_input || take_replay) begin
             if (issue_into)
@@ -542,7 +538,7 @@ module fre_lookup_port #(
     reg  [7:0]  exit_tag;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0] exit_region;
-    reg  [19:0] exit_index;
+    reg  [19:2] exit_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -571,7 +567,7 @@ module fre_lookup_port #(
         exit_id          <= tres_id;
         exit_tag         <= tres_tag;
         exit_region      <= tres_region;
-        exit_index       <= tres_index;
+        exit_index       <= tres_index[19:2];
     end
 
     assign fault_event = response_valid && response_status == 3'd5;
@@ -625,15 +621,20 @@ module fre_lookup_port #(
     wire        request_fire = refill_request_valid && refill_request_ready;
     wire        request_read = request_head != request_tail && (!refill_request_valid || request_fire);
 
-    fre_ram_sdp #(.WIDTH(41), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
+    // a refill reads a whole line of four translations, so the low two index bits are not kept
+    wire [17:0] request_line;
+
+    fre_ram_sdp #(.WIDTH(39), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
         .clk(clk),
         .write_enable(exit_park && exit_refill),
         .write_address(request_tail[3:0]),
-        .write_data({exit_id, exit_kind, exit_region, exit_index}),
+        .write_data({exit_id, exit_kind, exit_region, exit_index[19:2]}),
         .read_enable(request_read),
         .read_address(request_head[3:0]),
-        .read_data({request_id, refill_request_kind, refill_request_region, refill_request_index})
+        .read_data({request_id, refill_request_kind, refill_request_region, request_line})
     );
+
+    assign refill_request_index = {request_line, 2'b00};
 
     wire [15:0] exit_bit     = exit_park ? 16'b1 << exit_id : 16'b0;
     wire [15:0] replay_bit   = replay_read ? 16'b1 << replay_pick : 16'b0;
