@@ -671,13 +671,14 @@ parked-lookup queue therefore hold only identifiers and regions, the region trav
 identifier through the descriptor stages, and the translation stages carry only what the
 translation result, the response and a refill request use.
 
-The input queue is a head register, the read register of a 16-row distributed RAM, and the RAM. A
-lookup accepted while no older lookup is queued is written to the head register, and any other to
-the RAM. A free slot of the issue stage takes the head register, or the read register when the
-head is empty, so a queue that has backed up drains back to the head register and a hit is again
-answered 12 cycles after acceptance. The queue can hold every lookup of the port, so
-``lookup_ready`` is low only while all 16 identifiers are in use, and the parked-lookup queue never
-overflows.
+The input queue is a head register and a 16-row distributed RAM with its read register. A lookup
+accepted while no older lookup is queued is written to the head register, and any other to the
+RAM, from which the oldest row is kept in the read register. A free slot of the issue stage takes
+the head register, or the read register when the head register is empty. A queue that has backed
+up therefore drains within one cycle of its last row, and later lookups again take the head
+register and are answered 12 cycles after acceptance when they hit. The queue can hold every
+lookup of the port, so ``lookup_ready`` is low only while all 16 identifiers are in use, and the
+parked-lookup queue never overflows.
 
 .. list-table:: Port storage
    :header-rows: 1
