@@ -674,9 +674,9 @@ translation result, the response and a refill request use.
 The input queue is a head register and a 16-row distributed RAM with its read register. A lookup
 accepted while no older lookup is queued is written to the head register, and any other to the
 RAM, from which the oldest row is kept in the read register. A free slot of the issue stage takes
-the head register, or the read register when the head register is empty. A queue that has backed
-up therefore drains within one cycle of its last row, and later lookups again take the head
-register and are answered 12 cycles after acceptance when they hit. The queue can hold every
+the head register, or the read register when the head register is empty. Once a queue that has
+backed up has no rows left and its read register is taken, the next lookup takes the head register
+again, and a hit is answered 12 cycles after acceptance. The queue can hold every
 lookup of the port, so ``lookup_ready`` is low only while all 16 identifiers are in use, and the
 parked-lookup queue never overflows.
 
