@@ -76,14 +76,14 @@ module fre_lookup_port #(
     localparam XL = XLAT_LATENCY;
 
     // lookup record fields, held in the lookup store for the lookup's whole stay in the port
-    localparam LW      = 110;
+    // the region travels with the identifier instead
+    localparam LW      = 94;
     localparam TAG     = 0;
-    localparam REGION  = 8;
-    localparam VARIANT = 24;
-    localparam PD      = 32;
-    localparam VA      = 42;
-    localparam LENGTH  = 90;
-    localparam ACCESS  = 106;
+    localparam VARIANT = 8;
+    localparam PD      = 16;
+    localparam VA      = 26;
+    localparam LENGTH  = 74;
+    localparam ACCESS  = 90;
 
     // outcome after the descriptor stage
     localparam GO            = 2'd0;
@@ -127,16 +127,19 @@ module fre_lookup_port #(
                 free_id = n[3:0];
     end
 
-    // input queue, two entries of mismatch mark, region and identifier
-    reg  [1:0]  input_count;
-    reg  [41:0] input_queue;
+    // input queue: a head register for a lookup that finds nothing older queued, and up to 15 rows of
+    // distributed ram behind the ram's read register, so only the identifiers limit acceptance and
+    // the pointers need no wrap bit
+    reg  [3:0]  input_write, input_read;
+    reg         head_valid, spare_valid;
+    reg  [19:0] input_head;
+    wire [19:0] input_spare;
 
-    assign lookup_ready = cache_ready && input_count != 2'd2 && !(&in_use);
+    assign lookup_ready = cache_ready && !(&in_use);
     wire   accept       = lookup_valid && lookup_ready;
-    wire [20:0] input_entry = {1'b0, lookup_region, free_id};
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
-                                   lookup_variant, lookup_region, lookup_tag};
+                                   lookup_variant, lookup_tag};
 
     // replay, the parked lookup picked last
     reg         replay_valid;
@@ -155,12 +158,35 @@ module fre_lookup_port #(
     wire [15:0] issue_region = issue_entry[19:4];
     wire        issue_fire  = issue_valid && desc_read_grant;
 
-    // a free slot is filled from the input queue first, then from a replay
+    // a free slot takes the oldest queued lookup, and a replay that has lost a slot to a new lookup
+    // gets the next
+    reg         replay_owed;
+    wire        input_valid = head_valid || spare_valid;
     wire        issue_space = !(&issue_held);
     wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
-    wire        take_input  = issue_space && input_count != 2'd0;
-    wire        take_replay = issue_space && input_count == 2'd0 && replay_valid;
-    wire [20:0] issue_load  = take_input ? input_queue[0 +: 21] : {replay_mismatch, replay_region, replay_id};
+    wire        take_replay = issue_space && replay_valid && (!input_valid || replay_owed);
+    wire        take_input  = issue_space && input_valid && !take_replay;
+    wire [20:0] issue_load  = take_replay ? {replay_mismatch, replay_region, replay_id} :
+                              head_valid  ? {1'b0, input_head} : {1'b0, input_spare};
+
+    // the head register is older than the ram, and the issue stage takes the read register directly,
+    // so a queue that has backed up into the ram drains and new lookups stop passing through it
+    wire take_head   = take_input && head_valid;
+    wire take_spare  = take_input && !head_valid;
+    wire input_rows  = input_write != input_read;
+    wire accept_head = accept && (!head_valid || take_head) && (!spare_valid || take_spare) && !input_rows;
+    wire input_push  = accept && !accept_head;
+    wire input_pop   = input_rows && (!spare_valid || take_spare);
+
+    fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
+        .clk(clk),
+        .write_enable(input_push),
+        .write_address(input_write),
+        .write_data({lookup_region, free_id}),
+        .read_enable(input_pop),
+        .read_address(input_read),
+        .read_data(input_spare)
+    );
 
     assign desc_read_valid  = issue_valid;
     assign desc_read_region = issue_region;
@@ -175,15 +201,28 @@ module fre_lookup_port #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_count <= 2'd0;
-            issue_held  <= 2'b0;
-            issue_head  <= 1'b0;
+            input_write      <= 4'd0;
+            input_read       <= 4'd0;
+            head_valid       <= 1'b0;
+            spare_valid      <= 1'b0;
+            replay_owed      <= 1'b0;
+            issue_held       <= 2'b0;
+            issue_head       <= 1'b0;
         end else begin
-            case ({accept, take_input})
-                2'b10: input_count <= input_count + 2'd1;
-                2'b01: input_count <= input_count - 2'd1;
-                default: ;
-            endcase
+            if (input_push)
+                input_write <= input_write + 4'd1;
+            if (input_pop) begin
+                input_read  <= input_read + 4'd1;
+                spare_valid <= 1'b1;
+            end else if (take_spare)
+                spare_valid <= 1'b0;
+            head_valid <= (head_valid && !take_head) || accept_head;
+
+            if (take_replay)
+                replay_owed <= 1'b0;
+            else if (take_input && replay_valid)
+                replay_owed <= 1'b1;
+
             if (issue_fire) begin
                 issue_held[issue_head] <= 1'b0;
                 issue_head             <= !issue_head;
@@ -194,24 +233,8 @@ module fre_lookup_port #(
     end
 
     always @(posedge clk) begin
-        case ({accept, take_input})
-            2'b10: begin
-                if (input_count == 2'd0)
-                    input_queue[0 +: 21] <= input_entry;
-                else
-                    input_queue[21 +: 21] <= input_entry;
-            end
-            2'b01: input_queue[0 +: 21] <= input_queue[21 +: 21];
-            2'b11: begin
-                if (input_count == 2'd1)
-                    input_queue[0 +: 21] <= input_entry;
-                else begin
-                    input_queue[0 +: 21]  <= input_queue[21 +: 21];
-                    input_queue[21 +: 21] <= input_entry;
-                end
-            end
-            default: ;
-        endcase
+        if (accept_head)
+            input_head <= {lookup_region, free_id};
         if (take_input || take_replay) begin
             if (issue_into)
                 issue_slots[21 +: 21] <= issue_load;
@@ -223,6 +246,7 @@ module fre_lookup_port #(
     // descriptor stages, the result arrives in the last one
     reg  [DL-1:0]    d_valid;
     reg  [4*DL-1:0]  d_id;
+    reg  [16*DL-1:0] d_region;
     reg  [DL-1:0]    d_mismatch;
     reg  [16*DL-1:0] d_uncommitted;
     reg  [4*DL-1:0]  d_flags;
@@ -248,6 +272,7 @@ module fre_lookup_port #(
     // free entries count too, so an entry allocated and committed between the two reads parks the lookup
     always @(posedge clk) begin
         d_id          <= {d_id[4*(DL-1)-1:0], issue_id};
+        d_region      <= {d_region[16*(DL-1)-1:0], issue_region};
         d_mismatch    <= {d_mismatch[DL-2:0], issue_entry[20]};
         d_uncommitted <= {d_uncommitted[16*(DL-1)-1:0], ~(tracker_live & tracker_committed)};
         d_flags       <= d_flags_next;
@@ -273,6 +298,7 @@ module fre_lookup_port #(
     // descriptor checks
     wire          dres_valid       = d_valid[DL-1];
     wire [3:0]    dres_id          = d_id[4*(DL-1) +: 4];
+    wire [15:0]   dres_region      = d_region[16*(DL-1) +: 16];
     wire          dres_mismatch    = d_mismatch[DL-1];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
     wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
@@ -339,7 +365,7 @@ module fre_lookup_port #(
     // refill request use
     localparam CW = 56;
     wire [CW-1:0] dres_carried = {dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
-                                  dres_record[REGION +: 16], dres_record[TAG +: 8], dres_id};
+                                  dres_region, dres_record[TAG +: 8], dres_id};
 
     reg           t0_valid;
     reg [CW-1:0]  t0_carried;
@@ -480,7 +506,7 @@ module fre_lookup_port #(
                 PARK_REFILL: begin
                     final_park   = 1'b1;
                     final_refill = 1'b1;
-                    final_woken  = tres_flags[SEEN_REFILL] || tres_flags[SEEN_RETIRE];
+                    final_woken  = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
                 end
                 default: begin
                     if (!tres_granted) begin
@@ -493,7 +519,7 @@ module fre_lookup_port #(
                         final_park     = 1'b1;
                         final_refill   = 1'b1;
                         final_kind     = 1'b1;
-                        final_woken    = tres_flags[SEEN_REFILL] || tres_flags[SEEN_RETIRE];
+                        final_woken    = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
                         final_mismatch = tres_mismatch || (tres_hit && mismatch);
                     end else begin
                         final_respond = 1'b1;
@@ -507,8 +533,12 @@ module fre_lookup_port #(
     // exit stage
     reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch;
     reg  [3:0]  exit_id, response_id;
+    // tag of a lookup leaving the pipeline, read only by the testbench's miss monitor
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [7:0]  exit_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0] exit_region;
-    reg  [19:0] exit_index;
+    reg  [19:2] exit_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -535,8 +565,9 @@ module fre_lookup_port #(
         exit_kind        <= final_kind;
         exit_mismatch    <= final_mismatch;
         exit_id          <= tres_id;
+        exit_tag         <= tres_tag;
         exit_region      <= tres_region;
-        exit_index       <= tres_index;
+        exit_index       <= tres_index[19:2];
     end
 
     assign fault_event = response_valid && response_status == 3'd5;
@@ -546,7 +577,8 @@ module fre_lookup_port #(
     reg [4:0]  parked_count;
 
     wire wake_tracker = commit_any || retire_any;
-    wire wake_refill  = refill_done || retire_any;
+    // a commit also wakes a lookup that waits for a refill, because the commit may have installed its line
+    wire wake_refill  = refill_done || retire_any || commit_any;
 
     // first set bit at or after the pointer, wrapping round
     function [3:0] first_from;
@@ -589,15 +621,20 @@ module fre_lookup_port #(
     wire        request_fire = refill_request_valid && refill_request_ready;
     wire        request_read = request_head != request_tail && (!refill_request_valid || request_fire);
 
-    fre_ram_sdp #(.WIDTH(41), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
+    // a refill reads a whole line of four translations, so the low two index bits are not kept
+    wire [17:0] request_line;
+
+    fre_ram_sdp #(.WIDTH(39), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
         .clk(clk),
         .write_enable(exit_park && exit_refill),
         .write_address(request_tail[3:0]),
-        .write_data({exit_id, exit_kind, exit_region, exit_index}),
+        .write_data({exit_id, exit_kind, exit_region, exit_index[19:2]}),
         .read_enable(request_read),
         .read_address(request_head[3:0]),
-        .read_data({request_id, refill_request_kind, refill_request_region, refill_request_index})
+        .read_data({request_id, refill_request_kind, refill_request_region, request_line})
     );
+
+    assign refill_request_index = {request_line, 2'b00};
 
     wire [15:0] exit_bit     = exit_park ? 16'b1 << exit_id : 16'b0;
     wire [15:0] replay_bit   = replay_read ? 16'b1 << replay_pick : 16'b0;

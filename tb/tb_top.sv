@@ -476,15 +476,10 @@ module tb_top;
     end
   endtask
 
-  // the exit stage keeps no tag, so the tag seen at the translation result is held for one cycle
-  reg [7:0] miss_tag [0:3];
-
 `define TB_MISS_MONITOR(port, path) \
-  always @(posedge engine_clock) begin \
+  always @(posedge engine_clock) \
     if (path.exit_park === 1'b1 && path.exit_refill === 1'b1) \
-      lookup_miss(port, miss_tag[port], path.exit_kind); \
-    miss_tag[port] <= path.tres_tag; \
-  end
+      lookup_miss(port, path.exit_tag, path.exit_kind);
 
   `TB_MISS_MONITOR(0, `TB_PORT0)
   `TB_MISS_MONITOR(1, `TB_PORT1)
