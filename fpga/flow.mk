@@ -21,6 +21,7 @@ synth:
 	  $(YOSYS) -q -l $(FPGA_BUILD)/synth.log -p "read_slang -v $(ecp5_cells) $(fpga_sources) --top fre_top; \
 	  synth_ecp5 -nowidelut -top fre_top -json $(FPGA_BUILD)/fre_top.json; \
 	  tee -q -o $(FPGA_BUILD)/synth_stat.txt stat"
+	@$(PYTHON) fpga/check_warnings.py $(FPGA_BUILD)/synth.log --waivers fpga/synth_warnings.txt
 
 # unit sizes against the specification's logic budget, from a synthesis that keeps the hierarchy
 area:
@@ -47,8 +48,8 @@ pnr: synth pins
 	@$(stage) --name pnr-$(SEED) --stamp $(FPGA_BUILD)/pnr-$(SEED).stamp \
 	  --inputs $(FPGA_BUILD)/fre_top.json $(FPGA_LPF) fpga/floorplan.py \
 	  --outputs $(FPGA_BUILD)/fre_top-$(SEED).config $(FPGA_BUILD)/report-$(SEED).json -- \
-	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) --pre-place fpga/floorplan.py \
-	  --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config --write $(FPGA_BUILD)/routed-$(SEED).json \
+	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) \
+	  --pre-place fpga/floorplan.py --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config --write $(FPGA_BUILD)/routed-$(SEED).json \
 	  --report $(FPGA_BUILD)/report-$(SEED).json --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
 	@$(PYTHON) fpga/pnr_report.py $(FPGA_BUILD)/report-$(SEED).json --lpf $(FPGA_LPF) \
 	  --no-paths sdr_clk_shifted
