@@ -1427,14 +1427,14 @@ The models found three faults in the rules as first written, and the rules above
 
 Where the rules were silent the models decided, and this specification follows them: a parked
 lookup replays from stage D once every entry it parked on has retired, or when its refill returns,
-installed or discarded, and a lookup that waits for a refill also replays in the cycle after a
+installed or discarded, and a lookup that waits for a refill may also replay in the cycle after a
 commit made while it waited or while it was between stage D and its exit; a translation fault is answered only after one refetch with the descriptor
 read again, while no entry on the region is live; an invalidate's range is known when its state is
 known, and a free old descriptor gives an empty range.
 
 The models leave out the lane double buffer, descriptor-cache conflict misses, the two descriptor
-halves as separate rows, tracker entry reuse, more than one lookup a port (so a woken lookup
-replays in the next cycle, without the replay wait), resets, the visibility
+halves as separate rows, tracker entry reuse, more than one lookup a port (so a lookup that a commit
+wakes replays in the next cycle or waits for its refill, and the replay wait is not modelled), resets, the visibility
 bound, the completion-slot limit, protection, access and bounds checks, and whole-burst translation
 writes. Those are covered by the testbench alone.
 

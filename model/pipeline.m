@@ -191,7 +191,8 @@ end;
 procedure note_commit(s : seq_t);
 begin
   for p : port_t do
-    -- any commit wakes a lookup that waits for a refill, or that may still leave for one
+    -- any commit wakes a lookup that waits for a refill, or that may still leave for one; the
+    -- lookup may replay in the next port cycle, and otherwise waits for its refill as before
     if lookup[p].state = stage_d | lookup[p].state = stage_t |
        lookup[p].state = lookup_gated | lookup[p].state = lookup_refilling then
       lookup[p].woken := true;
@@ -918,11 +919,14 @@ begin
       undefine lookup[p].parked_on;
     endif;
   case lookup_gated:
-    if may_replay(p) then
+    if may_replay(p) & issue then
       replay(p);
       undefine lookup[p].need;
       undefine lookup[p].descriptor;
-    elsif !refill.busy & !region_live(lookup[p].region) &
+    else
+      lookup[p].woken := false;
+    endif;
+    if lookup[p].state = lookup_gated & !refill.busy & !region_live(lookup[p].region) &
        (lookup[p].need = descriptor_refill | !registration_holds(lookup[p].descriptor.block)) &
        (BUG_GATE = 1 | !allocating(lookup[p].region, lookup[p].need, lookup[p].descriptor)) then
       refill.busy := true;
@@ -941,9 +945,11 @@ begin
       undefine lookup[p].descriptor;
     endif;
   case lookup_refilling:
-    if may_replay(p) then
+    if may_replay(p) & issue then
       replay(p);
       undefine lookup[p].need;
+    else
+      lookup[p].woken := false;
     endif;
   else
   endswitch;
