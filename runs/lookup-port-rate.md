@@ -58,7 +58,7 @@ generator alone (`synth_ecp5`, no place and route) is 259 LUT4 and 87 CCU2C agai
 The pipeline model lets a lookup that waits for a refill replay in the cycle after a commit, or
 wait for its refill as before. A first version that always replayed it in that cycle lost the
 paths on which the lookup waits, and `BUG_GATE` then passed. `make model LIMIT=900` (rumur, 15
-threads on a machine loaded about three times over, commit bb00041 plus the model change):
+threads on a machine loaded about three times over, commit eec00c3):
 
 | run | result | states | time |
 |---|---|---|---|
