@@ -34,7 +34,7 @@ module fre_sdram_ctrl #(
     output reg [31:0] read_data,
     output reg write_done,
 
-    output reg sdram_cke,
+    output sdram_cke,
     output reg sdram_cs_n,
     output reg sdram_ras_n,
     output reg sdram_cas_n,
@@ -187,11 +187,13 @@ module fre_sdram_ctrl #(
     wire init_done = init_state == INIT_MODE && init_step;
     wire write_start = go_column && current_write;
 
+    // clock enable stays high; a flop set only by its reset became an undefined constant in synthesis
+    assign sdram_cke = 1'b1;
+
     // the reset reaches only the command pins, the sequencer and the valid bits; bank state and
     // timers are cleared while the controller is not running, everything else is data
     always @(posedge sdr_clk or negedge sdr_rst_n) begin
         if (!sdr_rst_n) begin
-            sdram_cke <= 1'b1;
             sdram_cs_n <= 1'b1;
             sdram_ras_n <= 1'b1;
             sdram_cas_n <= 1'b1;
