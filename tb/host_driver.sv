@@ -394,16 +394,7 @@ module host_driver (
   // one raw 32-byte landing write, outside the request flow
   task automatic mem_write(input [25:0] address, input [63:0] word0, input [63:0] word1, input [63:0] word2,
                            input [63:0] word3);
-    payload[0] = {6'd0, address};
-    payload[1] = word0[31:0];
-    payload[2] = word0[63:32];
-    payload[3] = word1[31:0];
-    payload[4] = word1[63:32];
-    payload[5] = word2[31:0];
-    payload[6] = word2[63:32];
-    payload[7] = word3[31:0];
-    payload[8] = word3[63:32];
-    send_packet(MEM_WRITE, 9);
+    send_packet(MEM_WRITE, 9, {word3, word2, word1, word0, 6'd0, address});
   endtask
 
   task automatic reg_read(input [11:0] address, output [31:0] data);
