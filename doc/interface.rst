@@ -321,7 +321,7 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
      - P0 register address in bits 11:0, read tag in bits 31:16
    * - 0x05
      - SYNC
-     - none; the sequence field is ignored
+     - none; the sequence and acknowledgement fields are ignored
    * - 0x06
      - ACK
      - none; only the acknowledgement field is used
@@ -375,8 +375,8 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
    * - upstream numbering
      - every packet except SYNC_REPLY and NAK, from 0
    * - acknowledgement
-     - word 1 bits 31:16 of any downstream packet acknowledges every upstream packet up to that
-       number; the host starts with 0xFFFF, meaning none
+     - word 1 bits 31:16 of any downstream packet other than SYNC acknowledges every upstream
+       packet up to that number; the host starts with 0xFFFF, meaning none
    * - resynchronization
      - after SYNC the engine sends SYNC_REPLY and then every unacknowledged upstream packet in order;
        the host resends downstream from the reported number

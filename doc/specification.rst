@@ -900,6 +900,12 @@ and frames normally again. The PHY hunts from every reset of the link, so after 
 reset of the bridge domain and an engine reset it takes nothing before the host's first SYNC. A
 SYNC that starts before the word that made the PHY hunt is not found, and the host's next SYNC is.
 
+Three words of a landing write can form a whole SYNC (0x00000005, any word, and that word plus
+0x0000000A), and a hunt that reads them passes them on as a SYNC. The host port therefore takes no
+acknowledgement from a SYNC. Such a SYNC only brings a SYNC_REPLY and a resend of the unacknowledged
+upstream packets, which the host discards as duplicates. The words after it are framed, and the
+rest of the landing write fails its check and is hunted through again.
+
 When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
 passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
 drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
@@ -937,8 +943,10 @@ cycles. The engine accepts every packet exactly once and in number order in ever
    * - a whole packet
      - The next packet is ahead of the expected number and gets a NAK, then as above.
    * - part of a packet, or whole packets, left in the chip over a cable pull
-     - Discarded while the PHY hunts after the bridge reset. Whole packets among them are not
-       taken either; the host resends them after SYNC_REPLY.
+     - Discarded while the PHY hunts after the bridge reset, and the host resends the whole
+       packets among them after SYNC_REPLY. If three held words form a whole SYNC, the PHY frames
+       from there, and a whole packet behind them is accepted only when its number is the next
+       expected one.
    * - a NAK or a SYNC_REPLY
      - The host's time-outs send another SYNC.
 
@@ -952,7 +960,7 @@ bridge clock, which need not run while the chip is in reset, so a chip reset wou
 second cable pull to the clock monitor and would restart the host's connection in the middle of its
 resynchronization. The hunt already discards whatever the chip kept over the pull. A self-powered
 chip can therefore hold any part of the host's last writes when the cable returns, and the engine
-takes none of it.
+takes no partial packet from it.
 
 Register Bus
 ============

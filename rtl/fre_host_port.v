@@ -311,7 +311,9 @@ module fre_host_port #(
                     if (link_lost) begin
                         decode_state <= DECODE_HEADER;
                     end else if (take) begin
-                        ack_seen <= packet_well_formed;
+                        // a SYNC found by the hunt can be three words of landing data, so its
+                        // acknowledgement is never used
+                        ack_seen <= packet_well_formed && packet_type != TYPE_SYNC;
                         ack_value <= down_data[31:16];
                         sync_request <= packet_well_formed && packet_type == TYPE_SYNC;
                         nak_request <= sequence_ahead;
