@@ -20,6 +20,10 @@ module case_runner (
   reg option_used [0:31];
   integer options;
 
+  // lost words already waited for
+  longint drops_waited;
+  initial drops_waited = 0;
+
   // requirements checked at the end
   string require_metric [0:31];
   real require_value [0:31];
@@ -662,6 +666,17 @@ module case_runner (
       tb_top.start_action(9, argument(1));
     end else if (command == "drop_word") begin
       tb_top.bridge.arm_drop(option("type", -1), option("word", -1), option("skip", 0));
+    end else if (command == "wait_drop") begin
+      length = tb_top.cycle + option("limit", 100000);
+      while (tb_top.bridge.drop_armed && tb_top.cycle < length)
+        @(posedge engine_clock);
+      if (tb_top.bridge.drop_armed)
+        case_error("the armed drop_word never struck");
+      else if (tb_top.bridge.dropped_words == drops_waited)
+        case_error("wait_drop with no word lost since the last one");
+      drops_waited = tb_top.bridge.dropped_words;
+    end else if (command == "link_bound") begin
+      tb_top.host.recovery_limit = argument(1);
     end else if (command == "drift") begin
       if (words < 2)
         case_error("drift needs a ppm value");

@@ -83,6 +83,25 @@ module host_driver (
   integer down_gap_percent;
   integer up_gap_percent;
 
+  // recovery bound of a case, 0 for none
+  integer recovery_limit;
+  longint sync_replies;
+  longint drops_seen;
+  reg link_was_down;
+  reg recovery_open;
+  string recovery_event;
+  integer recovery_start;
+  integer recovery_target;
+  longint recovery_replies;
+
+  initial begin
+    recovery_limit = 0;
+    sync_replies = 0;
+    drops_seen = 0;
+    link_was_down = 1'b0;
+    recovery_open = 1'b0;
+  end
+
   // register reads
   reg [31:0] read_data [0:255];
   reg read_done [0:255];
@@ -319,6 +338,7 @@ module host_driver (
       if (unwrap(up_expected, up_words[2][31:16]) > up_expected)
         error($sformatf("sync reply names upstream packet %h as unacknowledged, beyond the packets received", up_words[2][31:16]));
       sync_waiting = 1'b0;
+      sync_replies = sync_replies + 1;
     end else if (up_words[0][7:0] == NAK) begin
       // a NAK only asks for a SYNC, whose reply then gives the number to resend from
       naks = naks + 1;
@@ -361,6 +381,34 @@ module host_driver (
         last_ack_progress = tb_top.cycle;
       end
     end
+  end
+
+  // after a lost downstream word or a return of the link, a SYNC_REPLY and the acknowledgement of
+  // every packet sent before the event must arrive within the case's bound
+  always @(posedge engine_clock) begin
+    if (engine_down)
+      recovery_open = 1'b0;
+    else if (tb_top.bridge.dropped_words != drops_seen || (link_was_down && !link_down)) begin
+      if (!recovery_open) begin
+        recovery_start = tb_top.cycle;
+        if (tb_top.bridge.dropped_words != drops_seen)
+          recovery_event = "a lost word";
+        else
+          recovery_event = "a return of the link";
+      end
+      recovery_open = recovery_limit > 0;
+      recovery_target = down_next;
+      recovery_replies = sync_replies;
+    end else if (recovery_open && sync_replies > recovery_replies && down_acked >= recovery_target) begin
+      recovery_open = 1'b0;
+      $display("host: link recovered %0d cycles after %s", tb_top.cycle - recovery_start, recovery_event);
+    end else if (recovery_open && tb_top.cycle - recovery_start > recovery_limit) begin
+      recovery_open = 1'b0;
+      error($sformatf("link not recovered within %0d cycles of %s at cycle %0d", recovery_limit, recovery_event,
+                      recovery_start));
+    end
+    drops_seen = tb_top.bridge.dropped_words;
+    link_was_down = link_down;
   end
 
   task automatic link_lost;
