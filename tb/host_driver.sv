@@ -401,7 +401,8 @@ module host_driver (
       recovery_replies = sync_replies;
     end else if (recovery_open && sync_replies > recovery_replies && down_acked >= recovery_target) begin
       recovery_open = 1'b0;
-      $display("host: link recovered %0d cycles after %s", tb_top.cycle - recovery_start, recovery_event);
+      $display("host: cycle %0d: link recovered %0d cycles after %s", tb_top.cycle, tb_top.cycle - recovery_start,
+               recovery_event);
     end else if (recovery_open && tb_top.cycle - recovery_start > recovery_limit) begin
       recovery_open = 1'b0;
       error($sformatf("link not recovered within %0d cycles of %s at cycle %0d", recovery_limit, recovery_event,
