@@ -206,8 +206,12 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - Every downstream packet ends with a check word. A frame with a bad header or check word is
        dropped, the PHY discards words until a whole SYNC, and the engine sends a NAK so that the
        host resynchronizes at once.
-     - none yet: a lost-word case with ``drop_word`` is to be written from the specification's
-       Bridge Port section
+     - ``link_lost_word`` and ``link_lost_word_count``, in Verilator and Icarus: words lost in a
+       page list, a header, a check word, a sequence word, a landing address, the SYNC that answers
+       a NAK and the last packet before the host falls silent, each recovered within its bound, with
+       the host tables checked. With the check word ignored, a shifted page list is accepted and
+       its registration refused as a bad entry. Without the NAK, or without the hunt after a dropped
+       frame, recovery misses its 4,000-cycle bound.
    * - D6
      - The chip keeps the first words of a packet over a cable pull. After the return the PHY
        frames them with the host's SYNC as one packet, which is accepted when its number is the
@@ -215,8 +219,12 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - serious
      - The PHY hunts for a whole SYNC after every reset of the link, and the check word rejects a
        partial frame on its own.
-     - none yet: a case with ``cable hold=`` is to be written from the specification's Bridge
-       Port section
+     - ``link_cable_hold``, in Verilator and Icarus: under traffic a flushing pull, then pulls
+       that hold a cut packet of 1, 2, 3, 11, 20 and 35 words, each answered within 4,000 cycles
+       with the host tables checked. Without the hunt after a reset, with or without the check
+       word, the cut frame swallows the host's first SYNC and the bound is missed.
+       ``link_cut_landing`` cuts a landing write inside a burst in the host port, and fails (a ring
+       slot read as malformed) when the cut burst is kept.
    * - D7
      - A reset of the SDRAM domain lands between a write command and its second beat. The
        reset released the data pins at once, while the unreset command and mask registers still
@@ -226,3 +234,16 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - The SDRAM data pins are released at the first clock edge of the reset, through the output
        enable that the reset clears, the same edge that masks the next beat.
      - ``domain_resets`` in Icarus
+   * - D8
+     - Four completions wait in the bridge chip's transmit buffer at a cable pull, so the host has
+       none of them, and the chip keeps the first 11 words of a landing write ending in 0x00000005,
+       0x00030000 and 0x0003000A. After the return the hunt takes these three words for a whole
+       SYNC, and its acknowledgement field releases upstream packets 0 to 3 from the resend buffer.
+       The SYNC_REPLY then names packet 4 as the oldest unacknowledged one, every later upstream
+       packet is a gap to the host, and the four requests never complete.
+     - serious
+     - The host port takes no acknowledgement from a SYNC. A SYNC found in landing data only
+       brings a SYNC_REPLY and a resend, whose duplicates the host discards.
+     - ``link_hold_sync_in_data``, in Verilator and Icarus. With the acknowledgement taken again,
+       the host reports the SYNC_REPLY as beyond the packets received and the watchdog stops the run
+       with four requests outstanding.

@@ -76,13 +76,13 @@ Figures name their run record; the commit of each run is given there.
    routed clock-crossing delays, hold analysis, three further seeds and the bitstream. The
    four-state check of control outputs after reset is in the testbench and passes in every short
    case in Icarus. The full frames have been run in Verilator only.
-6. **Link recovery has its knobs but no cases yet.** A lost downstream word and a packet cut by a
-   cable pull are recovered as the specification's Bridge Port section describes (check word, hunt
-   for SYNC, NAK). The bridge model can lose one word (`drop_word`, `+bridge_drop_word`) and keep a
-   cut packet over a pull (`cable hold=`), but no committed case uses them yet (review rows D5 and
-   D6). Upstream packets carry no check word, so a word lost on the way to the host is caught only
-   by the host's own framing, and the model always empties its transmit buffer at a pull. The link
-   protocol has no Murphi model.
+6. **Link recovery is tested downstream only.** A lost downstream word and a packet cut or kept
+   by a cable pull are recovered as the specification's Bridge Port section describes, and
+   `link_lost_word`, `link_lost_word_count`, `link_cable_hold`, `link_cut_landing` and
+   `link_hold_sync_in_data` bound each recovery (review rows D5, D6 and D8). Upstream packets carry
+   no check word, so a word lost on the way to the host is caught only by the host's own framing,
+   and the model always empties its transmit buffer at a pull. No case runs the sequence numbers
+   through a wrap at 65,536 packets. The link protocol has no Murphi model.
 7. **Error counters count cycles, not errors.** A correction is counted in each cycle in which a
    read finds it, so several lookups on one line before the drop count more than once, and two
    errors in one cycle count once. The specification states this; exact per-error counts are not
