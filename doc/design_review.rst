@@ -181,8 +181,10 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - minor
      - The generator skips a draw that falls on the entry being written and draws again the next
        cycle.
-     - none yet: the case that found it now stops its generators while it rewrites keys; a
-       four-state case that rewrites keys under running generators is still to be written
+     - ``generator_key_rewrite``, in Verilator and Icarus: every key-table entry flips between two
+       keys that differ in every field while the generators run, and the reference model's key-table
+       check fails any lookup not built from one entry. With the fix removed, the case fails in both
+       (lookups on region 0 in Verilator, lookups left unanswered in Icarus).
    * - D4
      - Lookups on all four ports at one every two cycles, every one hitting, while 512-entry
        registrations write the translation cache four entries a cycle for 128 cycles, the writes
@@ -235,6 +237,53 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        enable that the reset clears, the same edge that masks the next beat.
      - ``domain_resets`` in Icarus
    * - D8
+     - A key entry of 3 bytes gets only offset 1 and one of 8 bytes only offsets 0 and 5, and one
+       of 64 bytes 16 of its 64 offsets, over 8,000 lookups of one generator. The entry was drawn
+       from the low bits of the generator's shift register and the offset a cycle or two later
+       from the same register, whose bits are then shifted copies of the draw bits, so most
+       addresses of a key's range, often its last bytes, were never looked up. This was so before
+       the lookup store change as well.
+     - minor
+     - The offset comes from a second shift register of its own, with its own start value.
+     - ``generator_key_bounds`` (11 entries short of offsets on the old generator)
+   * - D9
+     - The Interface Specification says ``lookup_ready`` is low while the parked-lookup queue is
+       full. In ``lookup_input_queue`` it falls with the input queue full and few lookups parked,
+       and a port with 16 lookups held, parked or not, takes no more.
+     - minor
+     - The signal table gives the rule of the specification: low while the input queue is full
+       or the port holds 16 lookups, as well as during an engine reset and the sweep.
+     - ``lookup_identifiers_full`` (``lookups_open``); ``lookup_input_queue``
+   * - D10
+     - The specification's Changes to the Plan gives the refill unit about 1,500 LUT4 after the
+       beat store, against 1,200 in its own Logic Budget, so the unit is over its line by 300
+       by the specification's figures.
+     - minor
+     - None made here. The unit has to be measured with the hierarchy kept and brought under its
+       line, or the miss listed in the known issues. The budget is not eased.
+     - none yet: the ``make area`` target that the Logic Budget names is not in the Makefile
+   * - D11
+     - Invalidate 100 then register 100 again, fetched back to back, with line 100 of the
+       descriptor cache taken by region 1124 so that the invalidate's state read misses. The
+       re-registration has an older entry on its region, so its page-list read starts at dispatch
+       and reaches the DMA four cycles before the invalidate's state read. Its last page-list beat
+       arrives in cycle 11096, the invalidate's state in 11100, the invalidate commits in 11103,
+       and the re-registration sees its write permission in 11107 and commits in 11116, 20 cycles
+       after its last beat against the 9 of an uncontended write phase. The Visibility bound
+       derivation states that the conflicting request has committed before A's page-list read
+       begins and that an invalidate's state read ends before A's page list, and so leaves the
+       query latency out of the budget. Both statements are false in this order, and the state
+       read, decision and commit of the invalidate, its refresh and up to 15 cycles of query
+       latency then lie inside A's write phase.
+     - minor
+     - The derivation is redone for a registration whose state is forwarded from an invalidate
+       that is still reading (Engine Specification, Visibility bound): 149 of 150 cycles, with the
+       page-list phase of 60 instead of 78 absorbing most of the invalidate's tail and the query
+       latency. The design is unchanged; the margin is one cycle.
+     - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
+       Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
+       every case
+   * - D12
      - Four completions wait in the bridge chip's transmit buffer at a cable pull, so the host has
        none of them, and the chip keeps the first 11 words of a landing write ending in 0x00000005,
        0x00030000 and 0x0003000A. After the return the hunt takes these three words for a whole

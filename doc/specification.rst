@@ -33,9 +33,10 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
    * - Queue scheduler and request fetch
      - ``fre_sched``
      - queue context for 256 queues, ring of queues with work
-   * - Registration lanes (4)
-     - ``fre_lane``
-     - page-list double buffer (2 x 512 x 72), descriptor write buffer
+   * - Registration lanes (4) and their shared paths
+     - ``fre_lane``, ``fre_front``
+     - page-list double buffer (2 x 512 x 72), descriptor write buffer, two-entry translation-write
+       queue
    * - Descriptor cache
      - ``fre_desc_cache``
      - 1,024 x 288 with SECDED, two banks
@@ -44,7 +45,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - 8,192 x 72 with SECDED, eight banks
    * - In-flight key tracker
      - ``fre_tracker``
-     - 16 entries in flip-flops
+     - 16 entries in flip-flops, result store in distributed RAM
    * - Lookup ports and generators (4)
      - ``fre_lookup_port``, ``fre_lookup_gen``
      - key table, parked-lookup queue
@@ -305,22 +306,27 @@ Registration
 2. **Dispatch.** The fetched slot is decoded and a tracker entry is allocated in fetch order with
    the region index, the new key variant and the translation block range. Allocation marks every
    outstanding refill on that region or inside that range to be discarded on arrival. The request
-   goes to the lane half that was reserved at fetch issue.
+   goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
+   allocation whether an older live entry has the same region.
 3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
-   flight at a time, and checks each entry. If no older live entry has the same region, the lane probes the descriptor cache at once,
-   and on a miss it reads the descriptor from host memory before the first page-list read.
+   flight at a time, and checks each entry. If no older live entry had the same region at
+   allocation, the lane probes the descriptor cache at once, and on a miss it reads the descriptor
+   from host memory before the first page-list read. Otherwise the state comes from the tracker
+   at write phase start, and the page-list read starts at once.
 4. **Write phase start.** The write phase starts when the page list is staged, the state is known,
-   and the tracker reports that no older live entry blocks it (see Ordering). The state check is
-   then final. A refused request records the state it read, retires its tracker entry at once and
-   queues an error completion.
+   and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
+   check is then final. A refused request records the state it read, retires its tracker entry at
+   once and queues an error completion.
 5. **Translations.** The tracker entry enters the writing phase. The lane writes every translation
-   into the translation cache, four entries a cycle, tagged with the new key variant, and queues the
-   translation-table writes as 32-byte bursts. They go to the DMA after the commit, and only once
-   every older registration in another lane whose range overlaps has had all its translation-table
-   writes acknowledged, because the DMA does not order writes from different lanes.
-6. **Commit.** In one cycle the lane writes all four descriptor words into the descriptor cache,
-   and in that same cycle the tracker entry becomes committed. The registration is visible to
-   every lookup from the next cycle.
+   into the translation cache, four entries a cycle, tagged with the new key variant, through the
+   front's translation-write path (see Lane Paths), and queues the translation-table writes as
+   32-byte bursts. They go to the DMA after the commit, and only once every older registration
+   whose range overlaps has had all its translation-table writes acknowledged, because the DMA does
+   not order writes from different lanes.
+6. **Commit.** Once every translation write of the lane has reached the translation cache, the
+   lane writes all four descriptor words into the descriptor cache in one cycle through the front's
+   commit path, and in that same cycle the tracker entry becomes committed. The registration is
+   visible to every lookup from the next cycle.
 7. **Host descriptor write.** When every translation-table write has been acknowledged and every
    older live entry on the region has retired, the lane posts the descriptor-table write. When it
    is acknowledged, the tracker entry retires and the completion is queued to the bridge.
@@ -334,6 +340,75 @@ Invalidate
 An invalidate follows the same steps without a page list or translations. Its state check needs a
 valid descriptor with the request's key variant, and it learns the translation range of the
 region from that descriptor. Its commit writes the free descriptor.
+
+Lane Paths
+----------
+
+The four lanes reach the caches through one path of each kind, and the front chooses between them.
+Every choice is round robin: the pointer moves past the lane that was served, so a waiting lane is
+served within four grants of its path. Refill installs share the descriptor and translation write
+ports with the lanes and take each port only in cycles in which no lane uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Carries
+     - Choice
+     - Timing
+   * - probe
+     - region, tagged with the lane
+     - one lane into a register while it is free; the register waits for the descriptor cache
+     - result four cycles after the cache's grant, tagged with the lane
+   * - translation write
+     - index, mask and four entries
+     - one lane with a group on offer, while the two-entry queue has a free entry
+     - the queue's oldest entry goes to the cache from the next cycle
+   * - commit
+     - entry, region and descriptor
+     - one lane with a commit on offer and no entry in the queue, chosen a cycle ahead
+     - the commit happens in the cycle the cache grants it
+   * - tracker query
+     - entry, tagged with the lane
+     - one lane with a query
+     - answer two cycles after the grant (see Tracker queries)
+   * - completion
+     - completion record
+     - one lane with a completion, registered
+     - offered from the next cycle until the host port takes it
+   * - decision report
+     - region and fetch-to-decision cycles, for the trace and VISIBILITY_MAX
+     - the commit of the cycle, otherwise one lane's refusal
+     - a commit in its grant cycle, a refusal from the cycle after its decision
+
+A lane offers one group of four translations at a time, straight from the read register of its
+page-list buffer. The front takes the group of the lane it chooses into the queue in the grant
+cycle, and the lane reads its next group in the same cycle, so a lane that is chosen every cycle
+writes four entries a cycle. A lane is chosen only while the queue has a free entry. The grant
+therefore never depends on the cache in the same cycle, and the queue's two entries let one group
+wait for the cache while the next one is taken. The queue records which lane each entry came from.
+
+A lane offers its commit once the front has taken its last group. The front chooses the lane for
+the next cycle among lanes that offer a commit and have no group left in the queue, and registers
+the choice. Only the chosen lane drives its entry, region and descriptor onto the shared bus, and
+the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache. The
+chosen lane cannot have gained a group meanwhile, because a lane that offers its commit offers no
+groups. The commit happens in the cycle in which the cache grants the write port, which is the
+cycle in which the tracker entry becomes committed and the lane reports its decision. When the
+cache refuses the port, the choice is kept for the next cycle. At most one commit happens a cycle.
+
+A group leaves the queue in the cycle in which the translation cache grants its write. A lane's
+commit is therefore granted at least one cycle after the grant of its last translation write, so
+every translation of a registration is in the cache before a lookup can read the new descriptor.
+Two lanes' groups can alternate in the queue, but never on one translation block, because a
+registration starts its write phase only after every older overlapping registration has committed.
+
+A lane probes at most one descriptor at a time, so the lane tag of a probe result is enough to
+route it. The front decodes the state, variant and translation range of the probed descriptor once
+for all lanes. The front likewise offers one lane's completion record at a time. Only the chosen
+lane drives its record, the record stays offered until the host port takes it, and the next choice
+is made in the cycle after. A refusal waits in its lane until the front reports it, and the lane
+takes no further refusal decision meanwhile.
 
 Lookup
 ------
@@ -414,10 +489,12 @@ in some cycle from the lookup's acceptance to its response.
 Tracker
 -------
 
-The tracker holds 16 entries in flip-flops. An entry is allocated at dispatch, in fetch order,
-and retires at the acknowledgement of its descriptor-table write or at its refusal. An age matrix
-records the fetch order. At most one entry is allocated a cycle, and every compare made for an
-entry sees every entry allocated in an earlier cycle.
+The tracker holds 16 entries in flip-flops, and the result state of each entry in a 16-entry
+distributed RAM (the result store). An entry is allocated at dispatch, in fetch order, and retires
+at the acknowledgement of its descriptor-table write or at its refusal. An age matrix records the
+fetch order, and an overlap matrix records which known ranges overlap. At most one entry is
+allocated a cycle, and every compare made for an entry sees every entry allocated in an earlier
+cycle.
 
 .. list-table:: Tracker entry
    :header-rows: 1
@@ -433,6 +510,8 @@ entry sees every entry allocated in an earlier cycle.
        invalidate it becomes known when its state check has read the old descriptor.
    * - phase
      - staging, writing, committed
+   * - acknowledged
+     - a registration's lane has had all its translation-table writes acknowledged
    * - result state
      - the descriptor state that holds after this entry (valid or free, variant, range), set by the
        state check; for a refused entry the state it read
@@ -449,11 +528,14 @@ region counts.
      - Against
      - Used for
    * - region of a new entry
+     - every live entry
+     - state source, reported with the dispatch
+   * - range of a new entry, or of an invalidate once known
+     - every entry with a known range, one entry's row a cycle
+     - overlap matrix
+   * - region and range of a queried entry
      - every older live entry
-     - state source, write-phase start, descriptor-table write
-   * - range of a new entry
-     - every older live entry with a known range, and older invalidates with unknown range
-     - write-phase start
+     - write-phase start, forwarded state, descriptor-table write, translation-table writes
    * - lookup region, stage D
      - entries in the writing phase
      - parking
@@ -466,6 +548,49 @@ region counts.
    * - new entry region and range
      - every outstanding refill
      - discard marking
+
+Tracker queries
+---------------
+
+Lanes ask the tracker through one shared query. A lane asks about one of its entries at a time,
+and the front grants one lane a cycle, round robin. The tracker registers the granted query in the
+grant cycle t, computes the answer for that entry from its tables in cycle t + 1 and registers it,
+and the lane receives the answer in cycle t + 2. The answer holds every flag below for the queried
+entry and, read from the result store in the same cycle, the result state of the youngest older
+live entry on its region.
+
+.. list-table:: Query answer
+   :header-rows: 1
+
+   * - Flag
+     - Holds when
+     - Asked for
+   * - write permission
+     - the entry is live and not being refreshed, and every older live entry has committed if it
+       conflicts, is not being refreshed, and is not an invalidate with an unknown range when the
+       entry is a registration
+     - the head, before its write phase
+   * - older on region
+     - an older live entry has the same region; its result state comes with the answer
+     - the head (forwarded state) and the oldest tail entry (descriptor-table write permission)
+   * - table-write permission
+     - the entry is live and not being refreshed, and every older live registration whose range
+       overlaps has reported its translation-table writes acknowledged
+     - the oldest half, once committed, before its translation-table writes
+
+A lane has at most one query in flight. It registers its next query in the cycle after an answer,
+so it presents a query at most every four cycles, and it asks about its head at least every other
+time while the head needs permission. The round robin delays a grant by at most three cycles.
+
+The lane keeps a permission once given. It stays valid because the conflicting older entries it
+depends on have committed, or have acknowledged their translation-table writes. An older entry that
+starts a refresh later cannot conflict with the queried entry, because its range was known when the
+permission was given, and an invalidate with an unknown range would have withheld it. Older on
+region only changes from yes to no while the tail entry is live.
+
+No query is made at dispatch. The tracker reports at allocation whether an older live entry has
+the same region, and the lane receives that with the request. The effect of the query latency on
+the visibility bound is derived in Rates and Budgets.
 
 Mechanisms
 ----------
@@ -506,8 +631,11 @@ Mechanisms
    * - host-table read overtaking a host-table write
      - the DMA keeps reads and writes to one 32-byte unit in issue order across its classes
    * - translation-table writes of two registrations on one block landing out of order
-     - a lane sends its translation-table writes only after every older overlapping registration
-       in another lane has had its writes acknowledged
+     - a lane sends its translation-table writes only after every older overlapping registration,
+       in any lane, has reported its writes acknowledged to the tracker
+   * - translation written after the commit that makes it visible
+     - a lane commits only in a cycle after the translation cache has taken its last translation
+       write (see Lane Paths)
 
 Outcomes where requests meet
 ----------------------------
@@ -709,14 +837,144 @@ against the entry being allocated in the same cycle as well as the live entries,
 never slip past an allocation. A descriptor refill
 waits while any live entry has the lookup's region. A translation refill waits while any live entry
 has the lookup's region or any live registration's range holds the lookup's block. A region that
-always has a live entry holds its misses until it has none, so a lookup's latency has no fixed
-bound. A refill that
+always has a live entry holds its misses until it has none (see Lookup latency). A refill that
 returns marked for discard is not installed and its lookups replay.
 
 The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
 beat. One loaded slot at a time is read back, a beat a cycle, into the 256-bit install line, and is
 offered to its cache seven cycles after its last beat. An allocation that marks the slot for
 discard before the install is granted drops it.
+Descriptor read arbitration
+---------------------------
+
+Each descriptor bank grants up to two lookup reads a cycle. The ports are taken round robin from a
+pointer for each bank, which moves past the last port granted. A commit, a refill install or a lane
+probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
+first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
+pending write holds waits for the write.
+
+A port that presents a read is therefore granted within four cycles, and while it waits no other
+port is granted twice on that bank. In the worst case the first and third cycles are writes, the
+second grants two other ports, and the fourth grants the waiting port, because the pointer has
+moved past both ports granted in the second. A read held by a write to its own row is outside the
+bound, and so is a cycle in which a drop takes port B of the bank, because a drop is never refused
+and follows only a read that found an error in the line. The testbench checks both figures on every descriptor read and reports, for each port, the
+share of its contended cycles (more reads presented to a bank than it grants) in which it was
+granted.
+
+The bound guarantees a port one grant every two cycles while it presents reads, and no more. With
+three ports on one bank, one port can be held to exactly that rate: the other two present in the
+same cycles and are granted, and the pointer, moved past the lone port in the cycles between, puts
+it last whenever all three present. Its grants then match its generator's rate and leave no slot
+for replays (see Replay wait).
+
+Refill latency
+--------------
+
+A refill that passes the gate installs its line, or is discarded, within 177 cycles. A refill that
+merges joins a refill of its own line that passed the gate earlier, so it is inside the same bound,
+and a second refill of a line already in flight is an error. The figure assumes the page lists of
+at most 16 entries of the rate budget and the SDRAM figures of the visibility budget (a 32-byte
+command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an engine cycle).
+
+.. list-table:: Refill latency (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - gate to command
+     - 1
+     - the slot is free, because the intake waits while all four are busy
+   * - SDRAM domain ahead
+     - 31
+     - an executing and a waiting 128-byte read and a refresh, 89 SDRAM cycles
+   * - class 0 ahead
+     - 69
+     - fetch, state read and page-list read of the two requests between fetch and commit and of
+       one request fetched behind a commit, 198 SDRAM cycles
+   * - class 1 ahead
+     - 25
+     - one 32-byte write of each other class-1 requester (four lanes, landing), 70 SDRAM cycles
+   * - own read
+     - 5
+     - 14 SDRAM cycles
+   * - return
+     - 29
+     - one 128-byte and one 32-byte read ahead in the return buffer (20 beats), its own four beats
+       and the crossing
+   * - install
+     - 17
+     - seven cycles to read the line back from the beat store, then behind up to eight translation
+       writes of two registrations, or two commits and the read cycles they owe
+   * - total
+     - 177
+     -
+
+A registration of more than 16 pages keeps its lane presenting 128-byte reads, about one every 34
+cycles, so refills that overlap one are not held to the figure.
+
+Replay wait
+-----------
+
+A port owns at most 16 lookups, and its stage D takes one at least every four cycles. If woken
+replays receive at least every other stage D slot, a woken lookup reaches stage D within
+16 x 2 x 4 = 128 cycles. The testbench measures, for every replay, the cycles from the first cycle
+in which the lookup is woken and has no refill request left to hand over.
+
+The port takes a replay only when its input queue is empty. While its grants come as fast as its
+generator issues, and no faster, the queue never empties, and woken lookups wait until the port
+owns 16 lookups and stops accepting. This happens whenever three or four ports look up regions on
+one descriptor bank (808 cycles in ``reregister_one_region``, 23,064 in ``cable_out_completions``),
+so the bound does not hold as designed. It holds once a woken replay is given the next slot after
+it has waited, for example by alternating replays and new lookups while any replay is woken.
+
+Lookup latency
+--------------
+
+A lookup is clear when no request on its region or on its translation block lies between fetch
+and completion during the lookup, and no other region's line is installed over its descriptor or
+translation line while it waits. A clear lookup is answered within 5,972 cycles.
+
+.. list-table:: Latency of a clear lookup (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - first pass
+     - 28
+     - behind one new lookup and two issue slots, each granted within four cycles, then 12
+   * - descriptor refill
+     - 2,832
+     - the port's other 15 lookups and the 48 of the other ports may each need a refill first;
+       four slots, each within 177 cycles, give 16 x 177
+   * - replay and second pass
+     - 140
+     - 128 and 12
+   * - translation refill, replay and third pass
+     - 2,972
+     - as above
+   * - total
+     - 5,972
+     -
+
+No bound holds for the other lookups, for three reasons.
+
+- A miss on a region that stays live waits at the gate until the region has no live entry. A commit
+  installs the line, but a refused request installs nothing, so a host that keeps posting requests
+  that are refused keeps the region live and the line missing. A lookup parked for a refill also
+  wakes only on a refill return or a retirement, not on the commit that installs its line, so the
+  line can be replaced again before it replays.
+- Two regions that share a descriptor or translation line and are looked up together evict each
+  other, and a lookup woken by its own refill can find the other region's refill installed before
+  it replays. ``random_mixed`` has lookups that wait 14,741 cycles this way.
+- Replays wait behind new lookups without limit, as described under Replay wait.
+
+The reference model applies the clear bound, the refill bound and the replay bound, and reports
+the largest latency of the other lookups. A bound for every lookup on a region whose requests all
+commit needs a replay share for woken lookups, a wake on commits for lookups parked on a refill,
+and a line that stays installed until the lookups woken by its install have replayed.
 
 DMA
 ===
@@ -1117,7 +1375,8 @@ other fetch is presented.
        16 beats of the page list drained at one a cycle
    * - write phase
      - 20
-     - four translation-cache writes, arbitration, commit request
+     - decision, four translation-cache writes through the queue, commit choice (9); R's groups in
+       the queue, writes refused for pending drops, owed descriptor reads (11)
    * - commit
      - 1
      -
@@ -1128,13 +1387,65 @@ other fetch is presented.
 The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
 (3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
 drops out and the page-list phase is 60, for a total of 127. A request that conflicts with A is
-older, so it is R, and A's write phase waits for R's commit. When R is an invalidate, its state
-read ends before A's page list, and the budget holds. A registration that waits on a long
+older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
+read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
+dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
 registration with an overlapping range is outside the bound, because the host gives overlapping
 ranges only to a region that has been invalidated. Registrations fetched within 150 cycles before
 a reset of the SDRAM or engine domain, or while its replay runs, are outside the bound as well.
 The figures above are computed from the controller and DMA design; the full-length runs report the
 largest fetch-to-commit value seen.
+
+From A's last page-list beat, the decision takes one cycle, the lane offers its first group one
+cycle later, the front takes the four groups in four cycles, the last group reaches the cache in
+the cycle after, the commit is chosen in the next cycle and happens in the one after that, nine
+cycles in all. R's groups alternating with A's in the translation-write queue add at most four
+cycles, a write refused because a pending drop conflicts with it at most one cycle a group, and
+reads owed at the descriptor write port at most three cycles, for 20.
+
+A's write permission comes from a tracker query (see Tracker queries). Compared with a selection
+per lane answered in the cycle after the query, the shared query answers two cycles later, and its
+grant can wait three cycles for other lanes. With the head asked at least every other query, a
+permission that holds in some cycle is seen by the lane at most 15 cycles later. That latency stays
+outside the budget when A has no conflict, because A's permission then holds once the overlap row
+of its entry is refreshed, a few cycles after dispatch and long before its page list is staged. A
+query at dispatch is no longer needed, so a request with an older entry on its region starts its
+page-list read two cycles earlier than with one.
+
+With a conflict the query latency is inside the budget. R is then an invalidate of A's region, A's
+state is forwarded, and R's state read can return behind A's page list (review row D11).
+
+.. list-table:: Visibility of a re-registration behind an invalidate's state read (engine cycles)
+   :header-rows: 1
+
+   * - Phase
+     - Worst case
+     - Derivation
+   * - request fetch and dispatch
+     - 46
+     - as above
+   * - page-list read, state forwarded
+     - 60
+     - as above
+   * - rest of R's state read
+     - 4
+     - R's 32-byte read behind A's 128-byte read in the controller and in the return buffer
+   * - R's decision and commit
+     - 3
+     - decision, commit choice, commit
+   * - A's permission seen
+     - 15
+     - the shared tracker query
+   * - A's write phase and commit
+     - 21
+     - as above
+   * - total
+     - 149
+     - 1 cycle of margin
+
+The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
+margin of one cycle rests on the derivation; the full-length runs have not produced this order
+under load.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
@@ -1148,6 +1459,27 @@ offers four port-cycles a cycle (two banks of two ports) and lookups use two. Th
 offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
 
+The half holds while the lookups spread over both descriptor banks. A bank grants two reads a
+cycle, less the cycles that commits, installs and probes take, which are at most every other cycle
+while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
+on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle, so
+the bank is saturated. The arbitration bound then gives each port one grant every two cycles,
+exactly its generator's rate, and at least one port gets no more, so it keeps the rate but has no
+slot for replays, which then wait as described under Replay wait.
+
+Refills at the budget
+---------------------
+
+The refill line of the budget allows 0.6 % of lookups to miss. A working set that reaches it has
+more live regions than the caches hold, while the lookups stay on a set that fits, so that misses
+come from registrations evicting lines in use rather than from lookups of two regions that share a
+line. The miss-rate frame keeps 1,536 live regions of 16 pages over 2,048 region indices and 2,048
+translation blocks (1.5 times the 1,024 descriptor lines and three times the 8,192 translation
+entries) and keys on at most one region per descriptor line and per translation block modulo 512.
+Every commit then installs a line that a key uses about one time in four, and every registration
+writes a block that a key uses about one time in two. The frame must reach at least 6 misses per
+1,000 lookups, and reports refill traffic beside the other streams of the SDRAM budget.
+
 Tracker and buffer depths
 -------------------------
 
@@ -1155,7 +1487,12 @@ A registration stays in the tracker from dispatch to the acknowledgement of its 
 write, about 150 to 400 cycles at full load, because its class-1 writes wait behind class-0 reads.
 At one request every 50 cycles that is 3 to 8 live entries, so 16 entries leave a factor of two.
 Each lane has two buffer halves of 512 entries, which hold the longest page list and let one
-request stage while the other writes. A half is free once the DMA has taken its translation writes.
+request stage while the other writes. A half is free once the DMA has taken its translation writes
+and the request moves into the half's entry of the descriptor write buffer. That entry holds the
+half's previous request until its descriptor-table write is acknowledged, so at full load a half
+waits there only when its previous request takes longer than the staging and write phases of the
+next one. The translation-write queue in the front holds two groups, one waiting for the cache
+and one taken in the same cycle, which is what a lane that writes every cycle needs.
 At one completion a microsecond and an acknowledgement delay of about 10 us, the host port needs
 about 10 completion slots, and it has 32. The parked-lookup queue holds 16 lookups a port, which
 covers four refills of 30 to 60 cycles at the miss rate of the budget.
@@ -1335,11 +1672,25 @@ The plan was changed in these places. The requirements are unchanged.
        selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
        Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
        0.5 lookups a cycle on every port.
+       Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
+       on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
    * - Lookup records kept in a 16-row store per port with identifiers in its queues, and refill
        beats in a 16-row beat store
      - Records in flip-flops behind wide selections made the four ports with their generators
        about 15,500 LUTs against the plan's 8,000, and the refill unit another 2,800. The stores
        bring them to about 9,500 and 1,500. The rest is mostly the tracker compares of every
        lookup and refill, which the plan requires.
-       Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
-       on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
+   * - One probe, one commit and one translation-write path from the lanes to the caches, chosen
+       round robin in the front; no per-lane buffers in front of the caches
+     - Four 256-bit buses each way, with two 278-bit buffers per lane, cost about 6,800 LUTs and
+       helped fill 92 % of the device. The caches take one descriptor write and one translation
+       write a cycle in any case.
+   * - Lane queries answered by one shared, pipelined tracker selection; the older entry on the
+       region reported with the dispatch
+     - With a full selection per lane, and every entry's answers and forwarded state kept in
+       parallel, the tracker needed about 9,000 LUTs, against about 5,300 with the shared query. The
+       query adds two cycles and up to three of arbitration, outside the visibility budget.
+   * - Translation-table writes wait for every older overlapping registration, in the same lane too,
+       to report its writes acknowledged to the tracker
+     - The tracker already holds the ordering and overlap of every entry, which replaced twelve range
+       compares in each lane. Within one lane the added wait applies only to overlapping ranges.

@@ -40,15 +40,21 @@ module fre_front (
     output [15:0] alloc_first_block,
     output [15:0] alloc_last_block,
 
-    // per-lane tracker and cache buses
-    output [15:0] query_entry,
-    input [3:0] query_older_same_region,
-    input [3:0] query_forward_valid,
-    input [31:0] query_forward_variant,
-    input [63:0] query_forward_first_block,
-    input [63:0] query_forward_last_block,
-    input [3:0] query_write_ok,
-    input [3:0] query_descriptor_write_ok,
+
+    // tracker, one query and one answer shared by the lanes
+    input alloc_older_same_region,
+    output query_valid,
+    output [1:0] query_lane,
+    output [3:0] query_entry,
+    input answer_valid,
+    input [1:0] answer_lane,
+    input answer_write_ok,
+    input answer_stream_ok,
+    input answer_older_same,
+    input answer_state,
+    input [7:0] answer_variant,
+    input [15:0] answer_first_block,
+    input [15:0] answer_last_block,
     output [3:0] state_known_valid,
     output [15:0] state_known_entry,
     output [3:0] state_known_state,
@@ -59,22 +65,31 @@ module fre_front (
     output [15:0] write_start_entry,
     output [3:0] retire_valid,
     output [15:0] retire_entry,
-    output [3:0] probe_valid,
-    output [63:0] probe_region,
-    input [3:0] probe_grant,
-    input [3:0] probe_response_valid,
-    input [3:0] probe_hit,
-    input [1023:0] probe_data,
-    output [3:0] commit_valid,
-    output [15:0] commit_entry,
-    output [63:0] commit_region,
-    output [1023:0] commit_data,
-    input [3:0] commit_grant,
-    output [3:0] xlat_write_valid,
-    output [71:0] xlat_write_index,
-    output [15:0] xlat_write_mask,
-    output [1023:0] xlat_write_data,
-    input [3:0] xlat_write_grant,
+    output [3:0] acked_valid,
+    output [15:0] acked_entry,
+
+    // caches, one probe, one commit and one translation write shared by the lanes
+    output probe_valid,
+    output [1:0] probe_lane,
+    output [15:0] probe_region,
+    input probe_grant,
+    input probe_result_valid,
+    input [1:0] probe_result_lane,
+    input probe_result_hit,
+    // only state, variant and range of the old descriptor are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [255:0] probe_result_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output commit_valid,
+    output [3:0] commit_entry,
+    output [15:0] commit_region,
+    output [255:0] commit_data,
+    input commit_grant,
+    output xlat_write_valid,
+    output [19:2] xlat_write_index,
+    output [3:0] xlat_write_mask,
+    output [255:0] xlat_write_data,
+    input xlat_write_grant,
 
     // request fetch
     output fetch_cmd_valid,
@@ -181,7 +196,10 @@ module fre_front (
     wire [9:0] dispatch_pd;
     wire [3:0] dispatch_entry;
     wire [15:0] dispatch_age;
+    // the lanes no longer order their writes by fetch sequence
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] dispatch_sequence;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0] lane_released;
     wire [3:0] lane_unsettled;
     wire [3:0] lane_decision;
@@ -246,18 +264,49 @@ module fre_front (
     );
 
     // lanes
+    // the lanes' decisions as they are taken, read by the testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0] decision_commit;
+    wire [63:0] decision_region;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] decision_queue;
     wire [63:0] decision_slot;
-    wire [63:0] decision_region;
-    wire [63:0] decision_latency;
+    wire [3:0] lane_refusal;
+    wire [3:0] lane_refusal_taken;
+    wire [63:0] lane_refusal_region;
+    wire [63:0] lane_refusal_latency;
+    wire [63:0] lane_commit_latency;
     wire [3:0] lane_completion_valid;
     wire [511:0] lane_completion_data;
-    wire [15:0] pending_valid;
-    wire [255:0] pending_first;
-    wire [255:0] pending_last;
-    wire [127:0] pending_sequence;
     reg [3:0] lane_completion_ready;
+    reg [3:0] completion_select;
+
+    wire [3:0] lane_query_request;
+    wire [15:0] lane_query_entry;
+    reg [3:0] lane_query_grant;
+    wire [3:0] lane_probe_valid;
+    wire [63:0] lane_probe_region;
+    reg [3:0] lane_probe_grant;
+    wire [3:0] lane_commit_valid;
+    reg [3:0] commit_select;
+    wire [15:0] lane_commit_entry;
+    wire [63:0] lane_commit_region;
+    wire [1023:0] lane_commit_data;
+    wire [3:0] lane_commit_grant;
+    wire [3:0] lane_xlat_request;
+    wire [71:0] lane_xlat_index;
+    wire [15:0] lane_xlat_mask;
+    wire [31:0] lane_xlat_variant;
+    wire [575:0] lane_xlat_frames;
+    reg [3:0] lane_xlat_grant;
+
+    // old descriptor of a probe, decoded once for every lane
+    wire probe_state = probe_result_data[0];
+    wire [7:0] probe_variant = probe_result_data[15:8];
+    wire [15:0] probe_first_block = probe_result_data[127:112];
+    wire [9:0] probe_pages = probe_result_data[137:128];
+    wire [15:0] probe_last_block = (probe_pages == 10'd0) ? probe_first_block :
+                                   probe_first_block + {10'd0, probe_pages[9:4]} + {15'd0, probe_pages[3:0] != 4'd0} - 16'd1;
 
     genvar l;
     generate
@@ -273,15 +322,7 @@ module fre_front (
                 .dispatch_pd(dispatch_pd),
                 .dispatch_entry(dispatch_entry),
                 .dispatch_age(dispatch_age),
-                .dispatch_sequence(dispatch_sequence),
-                .pending_valid(pending_valid[4*l +: 4]),
-                .pending_first(pending_first[64*l +: 64]),
-                .pending_last(pending_last[64*l +: 64]),
-                .pending_sequence(pending_sequence[32*l +: 32]),
-                .other_valid({pending_valid[4*((l+3)%4) +: 4], pending_valid[4*((l+2)%4) +: 4], pending_valid[4*((l+1)%4) +: 4]}),
-                .other_first({pending_first[64*((l+3)%4) +: 64], pending_first[64*((l+2)%4) +: 64], pending_first[64*((l+1)%4) +: 64]}),
-                .other_last({pending_last[64*((l+3)%4) +: 64], pending_last[64*((l+2)%4) +: 64], pending_last[64*((l+1)%4) +: 64]}),
-                .other_sequence({pending_sequence[32*((l+3)%4) +: 32], pending_sequence[32*((l+2)%4) +: 32], pending_sequence[32*((l+1)%4) +: 32]}),
+                .dispatch_older_same_region(alloc_older_same_region),
                 .released(lane_released[2*l +: 2]),
                 .unsettled(lane_unsettled[l]),
                 .decision_valid(lane_decision[l]),
@@ -289,15 +330,21 @@ module fre_front (
                 .decision_queue(decision_queue[8*l +: 8]),
                 .decision_slot(decision_slot[16*l +: 16]),
                 .decision_region(decision_region[16*l +: 16]),
-                .decision_latency(decision_latency[16*l +: 16]),
-                .query_entry(query_entry[4*l +: 4]),
-                .query_older_same_region(query_older_same_region[l]),
-                .query_forward_valid(query_forward_valid[l]),
-                .query_forward_variant(query_forward_variant[8*l +: 8]),
-                .query_forward_first_block(query_forward_first_block[16*l +: 16]),
-                .query_forward_last_block(query_forward_last_block[16*l +: 16]),
-                .query_write_ok(query_write_ok[l]),
-                .query_descriptor_write_ok(query_descriptor_write_ok[l]),
+                .refusal_valid(lane_refusal[l]),
+                .refusal_region(lane_refusal_region[16*l +: 16]),
+                .refusal_latency(lane_refusal_latency[16*l +: 16]),
+                .refusal_taken(lane_refusal_taken[l]),
+                .query_request(lane_query_request[l]),
+                .query_entry(lane_query_entry[4*l +: 4]),
+                .query_grant(lane_query_grant[l]),
+                .answer_valid(answer_valid && answer_lane == l),
+                .answer_write_ok(answer_write_ok),
+                .answer_stream_ok(answer_stream_ok),
+                .answer_older_same(answer_older_same),
+                .answer_state(answer_state),
+                .answer_variant(answer_variant),
+                .answer_first_block(answer_first_block),
+                .answer_last_block(answer_last_block),
                 .state_known_valid(state_known_valid[l]),
                 .state_known_entry(state_known_entry[4*l +: 4]),
                 .state_known_state(state_known_state[l]),
@@ -308,22 +355,30 @@ module fre_front (
                 .write_start_entry(write_start_entry[4*l +: 4]),
                 .retire_valid(retire_valid[l]),
                 .retire_entry(retire_entry[4*l +: 4]),
-                .probe_valid(probe_valid[l]),
-                .probe_region(probe_region[16*l +: 16]),
-                .probe_grant(probe_grant[l]),
-                .probe_response_valid(probe_response_valid[l]),
-                .probe_hit(probe_hit[l]),
-                .probe_data(probe_data[256*l +: 256]),
-                .commit_valid(commit_valid[l]),
-                .commit_entry(commit_entry[4*l +: 4]),
-                .commit_region(commit_region[16*l +: 16]),
-                .commit_data(commit_data[256*l +: 256]),
-                .commit_grant(commit_grant[l]),
-                .xlat_write_valid(xlat_write_valid[l]),
-                .xlat_write_index(xlat_write_index[18*l +: 18]),
-                .xlat_write_mask(xlat_write_mask[4*l +: 4]),
-                .xlat_write_data(xlat_write_data[256*l +: 256]),
-                .xlat_write_grant(xlat_write_grant[l]),
+                .acked_valid(acked_valid[l]),
+                .acked_entry(acked_entry[4*l +: 4]),
+                .probe_valid(lane_probe_valid[l]),
+                .probe_region(lane_probe_region[16*l +: 16]),
+                .probe_grant(lane_probe_grant[l]),
+                .probe_result_valid(probe_result_valid && probe_result_lane == l),
+                .probe_hit(probe_result_hit),
+                .probe_state(probe_state),
+                .probe_variant(probe_variant),
+                .probe_first_block(probe_first_block),
+                .probe_last_block(probe_last_block),
+                .commit_valid(lane_commit_valid[l]),
+                .commit_select(commit_select[l]),
+                .commit_entry(lane_commit_entry[4*l +: 4]),
+                .commit_region(lane_commit_region[16*l +: 16]),
+                .commit_latency(lane_commit_latency[16*l +: 16]),
+                .commit_data(lane_commit_data[256*l +: 256]),
+                .commit_grant(lane_commit_grant[l]),
+                .xlat_request(lane_xlat_request[l]),
+                .xlat_index(lane_xlat_index[18*l +: 18]),
+                .xlat_mask(lane_xlat_mask[4*l +: 4]),
+                .xlat_variant(lane_xlat_variant[8*l +: 8]),
+                .xlat_frames(lane_xlat_frames[144*l +: 144]),
+                .xlat_grant(lane_xlat_grant[l]),
                 .read_cmd_valid(read_cmd_valid[l]),
                 .read_cmd_ready(read_cmd_ready[l]),
                 .read_cmd_address(read_cmd_address[21*l +: 21]),
@@ -339,109 +394,311 @@ module fre_front (
                 .write_data(write_data[64*l +: 64]),
                 .write_ack(write_ack[l]),
                 .completion_valid(lane_completion_valid[l]),
+                .completion_select(completion_select[l]),
                 .completion_data(lane_completion_data[128*l +: 128]),
                 .completion_ready(lane_completion_ready[l])
             );
         end
     endgenerate
 
-    // completions, round robin over lanes
-    reg [1:0] completion_pointer;
-    reg [1:0] completion_lane;
-    reg completion_found;
-    reg [1:0] candidate;
-    always @(*) begin : completion_select
+    // tracker queries, round robin, straight into the tracker's query register
+    reg [1:0] query_pointer;
+    reg [1:0] query_pick;
+    reg query_found;
+    always @(*) begin : query_select
         integer i;
-        completion_lane = completion_pointer;
+        reg [1:0] candidate;
+        query_pick = 2'd0;
+        query_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = query_pointer + i[1:0];
+            if (lane_query_request[candidate]) begin
+                query_pick = candidate;
+                query_found = 1'b1;
+            end
+        end
+        lane_query_grant = query_found ? 4'b1 << query_pick : 4'b0;
+    end
+    assign query_valid = query_found;
+    assign query_lane = query_pick;
+    assign query_entry = lane_query_entry[4*query_pick +: 4];
+
+    // probes, round robin into one register that the descriptor cache serves
+    reg [1:0] probe_pointer;
+    reg probe_held;
+    reg [1:0] probe_held_lane;
+    reg [15:0] probe_held_region;
+    reg [1:0] probe_pick;
+    reg probe_found;
+    always @(*) begin : probe_select
+        integer i;
+        reg [1:0] candidate;
+        probe_pick = 2'd0;
+        probe_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = probe_pointer + i[1:0];
+            if (lane_probe_valid[candidate]) begin
+                probe_pick = candidate;
+                probe_found = 1'b1;
+            end
+        end
+        lane_probe_grant = probe_found && !probe_held ? 4'b1 << probe_pick : 4'b0;
+    end
+    assign probe_valid = probe_held;
+    assign probe_lane = probe_held_lane;
+    assign probe_region = probe_held_region;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            query_pointer <= 2'd0;
+            probe_pointer <= 2'd0;
+            probe_held <= 1'b0;
+        end else begin
+            if (query_found)
+                query_pointer <= query_pick + 2'd1;
+            if (!probe_held && probe_found) begin
+                probe_held <= 1'b1;
+                probe_pointer <= probe_pick + 2'd1;
+            end else if (probe_grant) begin
+                probe_held <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!probe_held) begin
+            probe_held_lane <= probe_pick;
+            probe_held_region <= lane_probe_region[16*probe_pick +: 16];
+        end
+    end
+
+    // translation writes go straight from the chosen lane's page-list buffer into a two-entry
+    // queue. A lane is granted only while an entry is free, so the grant never depends on the
+    // cache in the same cycle.
+    reg [1:0] xlat_pointer;
+    reg [1:0] xlat_pick;
+    reg xlat_found;
+    reg [1:0] queue_valid;
+    reg queue_write, queue_read;
+    (* ram_style = "logic" *)
+    reg [1:0] queue_lane [0:1];
+    (* ram_style = "logic" *)
+    reg [173:0] queue_data [0:1];
+    wire queue_space = !(queue_valid[0] && queue_valid[1]);
+    always @(*) begin : xlat_select
+        integer i;
+        reg [1:0] candidate;
+        xlat_pick = 2'd0;
+        xlat_found = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = xlat_pointer + i[1:0];
+            if (lane_xlat_request[candidate]) begin
+                xlat_pick = candidate;
+                xlat_found = 1'b1;
+            end
+        end
+        lane_xlat_grant = xlat_found && queue_space ? 4'b1 << xlat_pick : 4'b0;
+    end
+
+    reg [173:0] xlat_taken;
+    always @(*) begin : xlat_merge
+        integer i;
+        xlat_taken = 174'd0;
+        for (i = 0; i < 4; i = i + 1)
+            if (lane_xlat_grant[i])
+                xlat_taken = xlat_taken | {lane_xlat_index[18*i +: 18], lane_xlat_mask[4*i +: 4],
+                                           lane_xlat_variant[8*i +: 8], lane_xlat_frames[144*i +: 144]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            xlat_pointer <= 2'd0;
+            queue_valid <= 2'b00;
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+        end else begin
+            if (|lane_xlat_grant) begin
+                xlat_pointer <= xlat_pick + 2'd1;
+                queue_write <= !queue_write;
+            end
+            if (xlat_write_grant) begin
+                queue_read <= !queue_read;
+            end
+            if (|lane_xlat_grant)
+                queue_valid[queue_write] <= 1'b1;
+            if (xlat_write_grant)
+                queue_valid[queue_read] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|lane_xlat_grant) begin
+            queue_lane[queue_write] <= xlat_pick;
+            queue_data[queue_write] <= xlat_taken;
+        end
+    end
+
+    wire [173:0] queue_head = queue_data[queue_read];
+    wire [143:0] queue_frames = queue_head[143:0];
+    wire [7:0] queue_variant = queue_head[151:144];
+    assign xlat_write_valid = queue_valid[queue_read];
+    assign {xlat_write_index, xlat_write_mask} = queue_head[173:152];
+    assign xlat_write_data = {16'd0, queue_frames[143:108], 4'd0, queue_variant,
+                              16'd0, queue_frames[107:72], 4'd0, queue_variant,
+                              16'd0, queue_frames[71:36], 4'd0, queue_variant,
+                              16'd0, queue_frames[35:0], 4'd0, queue_variant};
+
+    // lanes whose translation writes have not all reached the cache
+    reg [3:0] xlat_pending;
+    always @(*) begin : pending_lanes
+        integer k;
+        xlat_pending = 4'd0;
+        for (k = 0; k < 2; k = k + 1)
+            if (queue_valid[k])
+                xlat_pending[queue_lane[k]] = 1'b1;
+    end
+
+    // commits share the descriptor write port with refill installs. A lane commits only once
+    // its translation writes have reached the cache. The lane is chosen a cycle ahead, so the
+    // cache sees registered selects and the lanes drive their fields only when chosen; the
+    // commit itself happens in the grant cycle.
+    reg [1:0] commit_pointer;
+    reg pick_valid;
+    reg [1:0] pick_lane;
+    // the chosen lane was ready when chosen and cannot gain a group while it offers its commit
+    wire [3:0] commit_ready = lane_commit_valid & ~xlat_pending;
+    wire commit_go = pick_valid;
+    assign lane_commit_grant = commit_go && commit_grant ? 4'b1 << pick_lane : 4'b0;
+
+    reg [3:0] commit_next;
+    reg commit_found;
+    reg [1:0] commit_lane;
+    always @(*) begin : commit_select_next
+        integer i;
+        reg [1:0] candidate;
+        commit_next = commit_ready & ~lane_commit_grant;
+        commit_found = 1'b0;
+        commit_lane = 2'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            candidate = commit_pointer + i[1:0];
+            if (commit_next[candidate]) begin
+                commit_found = 1'b1;
+                commit_lane = candidate;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_pointer <= 2'd0;
+            pick_valid <= 1'b0;
+            pick_lane <= 2'd0;
+            commit_select <= 4'd0;
+        end else begin
+            if (|lane_commit_grant)
+                commit_pointer <= pick_lane + 2'd1;
+            if (!commit_go || commit_grant) begin
+                pick_valid <= commit_found;
+                pick_lane <= commit_lane;
+                commit_select <= commit_found ? 4'b1 << commit_lane : 4'd0;
+            end
+        end
+    end
+
+    // only the chosen lane drives its commit fields
+    assign commit_valid = commit_go;
+    assign commit_entry = lane_commit_entry[3:0] | lane_commit_entry[7:4] |
+                          lane_commit_entry[11:8] | lane_commit_entry[15:12];
+    assign commit_region = lane_commit_region[15:0] | lane_commit_region[31:16] |
+                           lane_commit_region[47:32] | lane_commit_region[63:48];
+    assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
+                         lane_commit_data[767:512] | lane_commit_data[1023:768];
+    wire [15:0] commit_latency = lane_commit_latency[15:0] | lane_commit_latency[31:16] |
+                                 lane_commit_latency[47:32] | lane_commit_latency[63:48];
+
+    // completions, round robin over lanes. The lane on offer is registered and only it drives its
+    // record, which stays offered until taken because the host port copies it a word a cycle.
+    reg [1:0] completion_pointer;
+    reg completion_offer;
+    reg [1:0] completion_lane;
+    reg [1:0] completion_pick;
+    reg completion_found;
+    always @(*) begin : completion_choice
+        integer i;
+        reg [1:0] candidate;
+        completion_pick = 2'd0;
         completion_found = 1'b0;
-        candidate = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
             candidate = completion_pointer + i[1:0];
             if (lane_completion_valid[candidate]) begin
-                completion_lane = candidate;
+                completion_pick = candidate;
                 completion_found = 1'b1;
             end
         end
-        lane_completion_ready = 4'd0;
-        lane_completion_ready[completion_lane] = completion_found && completion_ready;
+        lane_completion_ready = completion_offer && completion_ready ? 4'b1 << completion_lane : 4'd0;
     end
-    assign completion_valid = completion_found;
-    assign completion_data = lane_completion_data[128*completion_lane +: 128];
+    assign completion_valid = completion_offer;
+    assign completion_data = lane_completion_data[127:0] | lane_completion_data[255:128] |
+                             lane_completion_data[383:256] | lane_completion_data[511:384];
     wire completion_fire = completion_valid && completion_ready;
 
-    // decisions, one a cycle; a decision that loses waits in its lane's holding register
-    reg [3:0] held_valid;
-    reg [3:0] held_commit;
-    reg [7:0] held_queue [0:3];
-    reg [15:0] held_slot [0:3];
-    reg [15:0] held_region [0:3];
-    reg [15:0] held_latency [0:3];
-    reg [1:0] decision_pointer;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            completion_pointer <= 2'd0;
+            completion_offer <= 1'b0;
+            completion_lane <= 2'd0;
+            completion_select <= 4'd0;
+        end else if (!completion_offer) begin
+            completion_offer <= completion_found;
+            completion_lane <= completion_pick;
+            completion_select <= completion_found ? 4'b1 << completion_pick : 4'd0;
+            if (completion_found)
+                completion_pointer <= completion_pick + 2'd1;
+        end else if (completion_ready) begin
+            completion_offer <= 1'b0;
+            completion_select <= 4'd0;
+        end
+    end
 
-    wire [3:0] offer_valid = held_valid | lane_decision;
-    reg [1:0] decision_lane;
-    reg decision_found;
-    reg [1:0] decision_candidate;
+    // decisions for the trace and the visibility register, one a cycle. A commit is reported in
+    // its grant cycle, known here from the grant; a refusal waits in its lane until reported.
+    wire commit_now = |lane_commit_grant;
+    reg [1:0] decision_pointer;
+    reg [1:0] refusal_lane;
+    reg refusal_found;
     always @(*) begin : decision_select
         integer i;
-        decision_lane = decision_pointer;
-        decision_found = 1'b0;
-        decision_candidate = 2'd0;
+        reg [1:0] candidate;
+        refusal_lane = 2'd0;
+        refusal_found = 1'b0;
         for (i = 3; i >= 0; i = i - 1) begin
-            decision_candidate = decision_pointer + i[1:0];
-            if (offer_valid[decision_candidate]) begin
-                decision_lane = decision_candidate;
-                decision_found = 1'b1;
+            candidate = decision_pointer + i[1:0];
+            if (lane_refusal[candidate]) begin
+                refusal_lane = candidate;
+                refusal_found = 1'b1;
             end
         end
     end
 
-    wire chosen_held = held_valid[decision_lane];
-    assign probe_decision = decision_found;
-    assign probe_decision_commit = chosen_held ? held_commit[decision_lane] : decision_commit[decision_lane];
-    assign probe_decision_queue = chosen_held ? held_queue[decision_lane] : decision_queue[8*decision_lane +: 8];
-    assign probe_decision_slot = chosen_held ? held_slot[decision_lane] : decision_slot[16*decision_lane +: 16];
-    assign probe_decision_region = chosen_held ? held_region[decision_lane] : decision_region[16*decision_lane +: 16];
-    wire [15:0] probe_decision_latency = chosen_held ? held_latency[decision_lane] :
-                                         decision_latency[16*decision_lane +: 16];
-    assign trigger_commit_valid = probe_decision && probe_decision_commit;
-    assign trigger_commit_region = probe_decision_region;
-    assign trigger_refusal = probe_decision && !probe_decision_commit;
+    assign lane_refusal_taken = !commit_now && refusal_found ? 4'b1 << refusal_lane : 4'b0;
+    wire [1:0] decision_lane = commit_now ? pick_lane : refusal_lane;
+    assign probe_decision = commit_now || refusal_found;
+    assign probe_decision_commit = commit_now;
+    assign probe_decision_region = commit_now ? commit_region : lane_refusal_region[16*refusal_lane +: 16];
+    wire [15:0] probe_decision_latency = commit_now ? commit_latency : lane_refusal_latency[16*refusal_lane +: 16];
+    assign trigger_commit_valid = commit_now;
+    assign trigger_commit_region = commit_region;
+    assign trigger_refusal = probe_decision && !commit_now;
 
-    always @(posedge clk or negedge rst_n) begin : decision_hold
-        integer i;
-        if (!rst_n) begin
-            held_valid <= 4'd0;
-            held_commit <= 4'd0;
+    // queue and slot of the decision, for the testbench only
+    assign probe_decision_queue = decision_queue[8*decision_lane +: 8];
+    assign probe_decision_slot = decision_slot[16*decision_lane +: 16];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             decision_pointer <= 2'd0;
-            completion_pointer <= 2'd0;
-            for (i = 0; i < 4; i = i + 1) begin
-                held_queue[i] <= 8'd0;
-                held_slot[i] <= 16'd0;
-                held_region[i] <= 16'd0;
-                held_latency[i] <= 16'd0;
-            end
-        end else begin
-            if (decision_found)
-                decision_pointer <= decision_lane + 2'd1;
-            // an offered record stays offered until taken, because the host port copies it a word a cycle
-            if (completion_fire)
-                completion_pointer <= completion_lane + 2'd1;
-            else if (completion_found)
-                completion_pointer <= completion_lane;
-            for (i = 0; i < 4; i = i + 1) begin
-                if (decision_found && decision_lane == i[1:0] && held_valid[i])
-                    held_valid[i] <= 1'b0;
-                if (lane_decision[i] && !(decision_found && decision_lane == i[1:0] && !held_valid[i])) begin
-                    held_valid[i] <= 1'b1;
-                    held_commit[i] <= decision_commit[i];
-                    held_queue[i] <= decision_queue[8*i +: 8];
-                    held_slot[i] <= decision_slot[16*i +: 16];
-                    held_region[i] <= decision_region[16*i +: 16];
-                    held_latency[i] <= decision_latency[16*i +: 16];
-                end
-            end
-        end
+        else if (|lane_refusal_taken)
+            decision_pointer <= refusal_lane + 2'd1;
     end
 
     // event pulses
@@ -451,16 +708,17 @@ module fre_front (
             stat_invalidated <= 1'b0;
             stat_refused <= 1'b0;
             visibility_latency_valid <= 1'b0;
-            visibility_latency <= 16'd0;
         end else begin
             stat_registered <= completion_fire && completion_data[7:0] == 8'h00 && completion_data[15:8] == 8'h01;
             stat_invalidated <= completion_fire && completion_data[7:0] == 8'h00 && completion_data[15:8] == 8'h02;
             stat_refused <= completion_fire && completion_data[7:0] != 8'h00;
             visibility_latency_valid <= probe_decision && probe_decision_commit;
-            if (probe_decision && probe_decision_commit)
-                visibility_latency <= probe_decision_latency;
         end
     end
+
+    always @(posedge clk)
+        if (probe_decision && probe_decision_commit)
+            visibility_latency <= probe_decision_latency;
 
     // trace record
     always @(posedge clk or negedge rst_n) begin
@@ -474,7 +732,7 @@ module fre_front (
             trace_front[27:26] <= {dispatch_valid[3] | dispatch_valid[2], dispatch_valid[3] | dispatch_valid[1]};
             trace_front[31:28] <= dispatch_entry;
             trace_front[35:32] <= write_start_valid;
-            trace_front[39:36] <= commit_valid & commit_grant;
+            trace_front[39:36] <= lane_commit_grant;
             trace_front[43:40] <= retire_valid;
             trace_front[47:44] <= state_known_valid;
             trace_front[48] <= probe_decision;
@@ -485,8 +743,8 @@ module fre_front (
             trace_front[84] <= completion_fire;
             trace_front[92:85] <= completion_data[7:0];
             trace_front[93] <= alloc_valid && !alloc_ready;
-            trace_front[94] <= (xlat_write_valid & xlat_write_grant) != 4'd0;
-            trace_front[95] <= (probe_valid & probe_grant) != 4'd0;
+            trace_front[94] <= |lane_xlat_grant;
+            trace_front[95] <= |lane_probe_grant;
         end
     end
 

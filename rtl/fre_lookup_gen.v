@@ -32,13 +32,17 @@ module fre_lookup_gen #(
     output             issued
 );
 
-    // random source
-    reg [31:0] random;
+    // the offset draws from a register of its own, because bits of one shift register taken a
+    // cycle or two apart are shifted copies, which tied each key entry to a few of its offsets
+    reg [31:0] random, offset_random;
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            random <= SEED;
-        else
-            random <= {1'b0, random[31:1]} ^ (random[0] ? 32'h80200003 : 32'h0);
+        if (!rst_n) begin
+            random        <= SEED;
+            offset_random <= {SEED[15:0], SEED[31:16]};
+        end else begin
+            random        <= {1'b0, random[31:1]} ^ (random[0] ? 32'h80200003 : 32'h0);
+            offset_random <= {1'b0, offset_random[31:1]} ^ (offset_random[0] ? 32'h80200003 : 32'h0);
+        end
     end
 
     reg [6:0] key_count;
@@ -61,18 +65,20 @@ module fre_lookup_gen #(
     wire [5:0] draw_raw   = random[5:0] & count_mask;
     wire [5:0] draw_entry = {1'b0, draw_raw} >= key_count ? draw_raw - key_count[5:0] : draw_raw;
 
-    // key read, then offset, then address and length
-    reg          key_valid, offset_valid, output_valid;
+    // key read, then the masked draw, then offset, then address and length
+    reg          key_valid, mask_valid, offset_valid, output_valid;
     wire [117:0] key_data;
-    reg  [117:0] offset_key;
-    reg  [31:0]  offset;
+    reg  [117:0] mask_key, offset_key;
+    reg  [31:0]  mask_raw, offset;
     reg  [7:0]   timer;
 
     wire output_take  = lookup_valid && lookup_ready;
     wire output_free  = !output_valid || output_take;
     wire offset_move  = offset_valid && output_free;
     wire offset_free  = !offset_valid || offset_move;
-    wire key_move     = key_valid && offset_free;
+    wire mask_move    = mask_valid && offset_free;
+    wire mask_free    = !mask_valid || mask_move;
+    wire key_move     = key_valid && mask_free;
     // reading the entry written in the same cycle is undefined in the ram, so that draw waits a cycle
     wire key_clash    = key_write_valid && key_write_index == draw_entry;
     wire key_read     = enable && key_count != 7'd0 && (!key_valid || key_move) && !key_clash;
@@ -88,16 +94,16 @@ module fre_lookup_gen #(
     );
 
     // offset below the length, from random bits under the length's top bit less the length when
-    // they reach it
+    // they reach it; the mask and the subtraction sit in separate stages, because the key comes
+    // straight from block ram
     wire [31:0] key_length = key_data[113:82];
     wire [31:0] smear_1   = key_length | key_length >> 1;
     wire [31:0] smear_2   = smear_1 | smear_1 >> 2;
     wire [31:0] smear_4   = smear_2 | smear_2 >> 4;
     wire [31:0] smear_8   = smear_4 | smear_4 >> 8;
     wire [31:0] span_mask = smear_8 | smear_8 >> 16;
-    wire [31:0] offset_raw  = random[31:0] & span_mask;
-    wire [32:0] offset_less = {1'b0, offset_raw} - {1'b0, key_length};
-    wire [31:0] offset_next = offset_less[32] ? offset_raw : offset_less[31:0];
+    wire [32:0] offset_less = {1'b0, mask_raw} - {1'b0, mask_key[113:82]};
+    wire [31:0] offset_next = offset_less[32] ? mask_raw : offset_less[31:0];
 
     // a length of 1 to 256 bytes, cut at the end of the key's range
     wire [31:0] remaining   = offset_key[113:82] - offset;
@@ -106,8 +112,8 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // tags are numbered in turn, and a tag waits while an earlier lookup whose tag has the same
-    // low four bits is unanswered, which also keeps every open tag distinct
+    // tags are numbered in turn, skipping a tag whose low four bits belong to an unanswered
+    // lookup, so open tags stay distinct and at most 16 are open
     reg  [15:0] tag_open;
     wire        tag_busy = tag_open[lookup_tag[3:0]];
     wire [15:0] tag_issued   = output_take ? 16'b1 << lookup_tag[3:0] : 16'b0;
@@ -119,6 +125,7 @@ module fre_lookup_gen #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             key_valid    <= 1'b0;
+            mask_valid   <= 1'b0;
             offset_valid <= 1'b0;
             output_valid <= 1'b0;
             lookup_tag   <= 8'd0;
@@ -132,6 +139,11 @@ module fre_lookup_gen #(
                 key_valid <= 1'b0;
 
             if (key_move)
+                mask_valid <= 1'b1;
+            else if (mask_move)
+                mask_valid <= 1'b0;
+
+            if (mask_move)
                 offset_valid <= 1'b1;
             else if (offset_move)
                 offset_valid <= 1'b0;
@@ -155,6 +167,7 @@ module fre_lookup_gen #(
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin
                 key_valid    <= 1'b0;
+                mask_valid   <= 1'b0;
                 offset_valid <= 1'b0;
                 output_valid <= 1'b0;
             end
@@ -163,7 +176,11 @@ module fre_lookup_gen #(
 
     always @(posedge clk) begin
         if (key_move) begin
-            offset_key <= key_data;
+            mask_key <= key_data;
+            mask_raw <= offset_random & span_mask;
+        end
+        if (mask_move) begin
+            offset_key <= mask_key;
             offset     <= offset_next;
         end
         if (offset_move) begin

@@ -51,6 +51,8 @@ module bridge_model #(
   integer write_open;
   integer seed;
 
+  event host_turn;
+
   reg full_hold;
 
   // downstream packets as the host writes them, header length plus three words each
@@ -345,6 +347,9 @@ module bridge_model #(
       full_hold = 1'b1;
     else if (up_count <= UP_DEPTH - TXE_RESUME)
       full_hold = 1'b0;
+
+    // the host side moves words only after this edge's own work, so their order never depends on the simulator
+    -> host_turn;
 
     #(OUTPUT_DELAY);
     if (running) begin

@@ -18,6 +18,18 @@
 `define TB_PORT2 `TB_CORE.lookup.ports[2].port
 `define TB_PORT3 `TB_CORE.lookup.ports[3].port
 `endif
+`ifndef TB_GEN0
+`define TB_GEN0 `TB_CORE.lookup.ports[0].generator
+`define TB_GEN1 `TB_CORE.lookup.ports[1].generator
+`define TB_GEN2 `TB_CORE.lookup.ports[2].generator
+`define TB_GEN3 `TB_CORE.lookup.ports[3].generator
+`endif
+`ifndef TB_REFILL
+`define TB_REFILL `TB_CORE.lookup.refill
+`endif
+`ifndef TB_DESC
+`define TB_DESC `TB_CORE.lookup.desc_cache
+`endif
 
 module tb_top;
 
@@ -55,9 +67,10 @@ module tb_top;
     forever #20 clk_osc = ~clk_osc;
   end
 
+  // released between the edges of every clock, so that no flop sees it change in its own edge
   initial begin
     reset_button_n = 1'b0;
-    #1000 reset_button_n = 1'b1;
+    #1010.5 reset_button_n = 1'b1;
   end
 
 `ifndef TB_TOP_PARAMETERS
@@ -290,6 +303,81 @@ module tb_top;
       end
   end
 
+  // write permission of each lane's head against the tracker, as the Tracker queries section
+  // defines it; the lane must see a permission at most 15 cycles after it first holds
+`ifndef TB_TRACKER
+`define TB_TRACKER `TB_CORE.lookup.tracker
+`endif
+  longint permission_since [0:3];
+  reg [3:0] permission_entry [0:3];
+  reg permission_held [0:3];
+  longint permission_latency_max;
+  integer permission_reports;
+  initial begin
+    for (int lane = 0; lane < 4; lane++)
+      permission_held[lane] = 1'b0;
+    permission_latency_max = 0;
+    permission_reports = 0;
+  end
+
+  function automatic bit write_permission(input [3:0] queried);
+    reg [15:0] live, pending, committed, known, invalidate, blockers;
+    reg [15:0] first, last;
+    integer j;
+    live = `TB_TRACKER.live;
+    pending = `TB_TRACKER.pending;
+    committed = `TB_TRACKER.entry_committed;
+    known = `TB_TRACKER.range_known;
+    invalidate = `TB_TRACKER.invalidate;
+    first = `TB_TRACKER.first_block[16*queried +: 16];
+    last = `TB_TRACKER.last_block[16*queried +: 16];
+    blockers = 16'b0;
+    for (j = 0; j < 16; j = j + 1)
+      if (`TB_TRACKER.older[16*queried + j] && live[j]) begin
+        if (!committed[j] && (`TB_TRACKER.region[16*j +: 16] == `TB_TRACKER.region[16*queried +: 16] ||
+                              (known[j] && known[queried] && first <= `TB_TRACKER.last_block[16*j +: 16] &&
+                               `TB_TRACKER.first_block[16*j +: 16] <= last)))
+          blockers[j] = 1'b1;
+        if (pending[j] || (!invalidate[queried] && invalidate[j] && !known[j]))
+          blockers[j] = 1'b1;
+      end
+    return live[queried] && !pending[queried] && blockers == 16'b0;
+  endfunction
+
+  task automatic watch_permission(input integer lane, input bit waiting, input [3:0] entry, input bit seen);
+    if (!waiting || entry != permission_entry[lane]) begin
+      if (permission_held[lane] && seen && cycle - permission_since[lane] > permission_latency_max)
+        permission_latency_max = cycle - permission_since[lane];
+      permission_held[lane] = 1'b0;
+    end
+    permission_entry[lane] = entry;
+    if (waiting && !permission_held[lane] && write_permission(entry)) begin
+      permission_held[lane] = 1'b1;
+      permission_since[lane] = cycle;
+    end
+    if (waiting && permission_held[lane] && cycle - permission_since[lane] == 16 && permission_reports < 10) begin
+      permission_reports = permission_reports + 1;
+      error($sformatf("lane %0d has not seen the write permission of entry %0d that held from cycle %0d",
+                      lane, entry, permission_since[lane]));
+    end
+  endtask
+
+`define TB_PERMISSION_MONITOR(index) \
+  always @(posedge engine_clock) \
+    if (`TB_CORE.rst_n === 1'b1) \
+      watch_permission(index, `TB_FRONT.lanes[index].lane.head_exists && \
+                             !`TB_FRONT.lanes[index].lane.malformed[`TB_FRONT.lanes[index].lane.head] && \
+                             !`TB_FRONT.lanes[index].lane.write_ok_seen[`TB_FRONT.lanes[index].lane.head], \
+                       `TB_FRONT.lanes[index].lane.entry[`TB_FRONT.lanes[index].lane.head], \
+                       `TB_FRONT.lanes[index].lane.write_ok_seen[`TB_FRONT.lanes[index].lane.head]); \
+    else \
+      permission_held[index] = 1'b0;
+
+  `TB_PERMISSION_MONITOR(0)
+  `TB_PERMISSION_MONITOR(1)
+  `TB_PERMISSION_MONITOR(2)
+  `TB_PERMISSION_MONITOR(3)
+
   // lookups
   longint lookups_issued [0:3];
   longint lookups_done [0:3];
@@ -299,6 +387,10 @@ module tb_top;
   longint port_first [0:3];
   longint port_last [0:3];
   reg lookup_open [0:1023];
+  longint lookup_open_cycle [0:1023];
+  longint lookup_latency_max;
+  reg lookup_missed [0:1023];
+  longint lookups_missed;
   reg [15:0] lookup_open_region [0:1023];
   integer k_init;
   initial begin
@@ -307,8 +399,12 @@ module tb_top;
       lookups_done[k_init] = 0;
       lookups_total[k_init] = 0;
     end
-    for (k_init = 0; k_init < 1024; k_init = k_init + 1)
+    lookups_missed = 0;
+    lookup_latency_max = 0;
+    for (k_init = 0; k_init < 1024; k_init = k_init + 1) begin
       lookup_open[k_init] = 1'b0;
+      lookup_missed[k_init] = 1'b0;
+    end
     lookup_first_cycle = -1;
     lookup_last_cycle = 0;
     for (k_init = 0; k_init < 4; k_init = k_init + 1) begin
@@ -322,7 +418,9 @@ module tb_top;
     $fdisplay(events, "Q %0d %0d %h %h %h %h %h %h %h", cycle, port, tag, region, variant, pd, va, length, access);
     if (lookup_open[port * 256 + tag])
       error($sformatf("port %0d accepted tag %h while a lookup with that tag is open", port, tag));
+    runner.note_lookup(port, region, variant, pd, va, access);
     lookup_open[port * 256 + tag] = 1'b1;
+    lookup_open_cycle[port * 256 + tag] = cycle;
     lookup_open_region[port * 256 + tag] = region;
     lookups_issued[port] = lookups_issued[port] + 1;
     if (lookup_first_cycle < 0)
@@ -336,9 +434,14 @@ module tb_top;
     $fdisplay(events, "R %0d %0d %h %h %h", cycle, port, tag, status, address);
     if (!lookup_open[port * 256 + tag])
       error($sformatf("port %0d answered tag %h, which is not open", port, tag));
-    else if (status == 3'd0 || status == 3'd5)
-      check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
+    else begin
+      if (status == 3'd0 || status == 3'd5)
+        check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
+      if (cycle - lookup_open_cycle[port * 256 + tag] > lookup_latency_max)
+        lookup_latency_max = cycle - lookup_open_cycle[port * 256 + tag];
+    end
     lookup_open[port * 256 + tag] = 1'b0;
+    lookup_missed[port * 256 + tag] = 1'b0;
     lookups_done[port] = lookups_done[port] + 1;
     lookups_total[port] = lookups_total[port] + 1;
     lookup_last_cycle = cycle;
@@ -355,10 +458,314 @@ module tb_top;
       lookup_answered(port, path.response_tag, path.response_status, path.response_address); \
   end
 
+  wire [3:0] port_ready = {`TB_PORT3.lookup_ready, `TB_PORT2.lookup_ready, `TB_PORT1.lookup_ready,
+                           `TB_PORT0.lookup_ready};
+
   `TB_LOOKUP_MONITOR(0, `TB_PORT0)
   `TB_LOOKUP_MONITOR(1, `TB_PORT1)
   `TB_LOOKUP_MONITOR(2, `TB_PORT2)
   `TB_LOOKUP_MONITOR(3, `TB_PORT3)
+
+  // a lookup leaving its pipeline to wait for a refill, which marks it as a miss
+
+  task automatic lookup_miss(input integer port, input [7:0] tag, input integer kind);
+    $fdisplay(events, "W %0d %0d %h %0d", cycle, port, tag, kind);
+    if (lookup_open[port * 256 + tag] && !lookup_missed[port * 256 + tag]) begin
+      lookup_missed[port * 256 + tag] = 1'b1;
+      lookups_missed = lookups_missed + 1;
+    end
+  endtask
+
+  // the exit stage keeps no tag, so the tag seen at the translation result is held for one cycle
+  reg [7:0] miss_tag [0:3];
+
+`define TB_MISS_MONITOR(port, path) \
+  always @(posedge engine_clock) begin \
+    if (path.exit_park === 1'b1 && path.exit_refill === 1'b1) \
+      lookup_miss(port, miss_tag[port], path.exit_kind); \
+    miss_tag[port] <= path.tres_tag; \
+  end
+
+  `TB_MISS_MONITOR(0, `TB_PORT0)
+  `TB_MISS_MONITOR(1, `TB_PORT1)
+  `TB_MISS_MONITOR(2, `TB_PORT2)
+  `TB_MISS_MONITOR(3, `TB_PORT3)
+
+  // key table writes as each generator receives them
+`define TB_KEY_MONITOR(port, path) \
+  always @(posedge engine_clock) \
+    if (path.key_write_valid === 1'b1) \
+      $fdisplay(events, "G %0d %0d %h %h", cycle, port, path.key_write_index, path.key_write_data[117:0]);
+
+  `TB_KEY_MONITOR(0, `TB_GEN0)
+  `TB_KEY_MONITOR(1, `TB_GEN1)
+  `TB_KEY_MONITOR(2, `TB_GEN2)
+  `TB_KEY_MONITOR(3, `TB_GEN3)
+
+  // refills that pass the gate, allocated or merged, and refills installed or discarded; within a
+  // cycle the gate is logged first, so a merge in the cycle of an install still sees its refill
+  always @(posedge engine_clock) begin : refills
+    integer slot;
+    if (`TB_REFILL.gate_valid === 1'b1 && `TB_REFILL.gate_open === 1'b1)
+      $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.request_xlat, `TB_REFILL.request_key, `TB_REFILL.gate_merge);
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.stage_slot == slot)
+        $fdisplay(events, "N %0d %0d %h 0", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+      if (`TB_REFILL.dropped[slot] === 1'b1)
+        $fdisplay(events, "N %0d %0d %h 1", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+    end
+  end
+
+  // descriptor read arbitration between the ports: while a port waits for a bank, every other port
+  // is granted on that bank at most once, and no wait is longer than DESC_WAIT_LIMIT cycles. A
+  // cycle in which a write to the waiting port's own line is pending does not count, because the
+  // write wins that row, and neither does a cycle in which a drop takes the bank.
+  localparam integer DESC_WAIT_LIMIT = 3;
+  longint fair_requests [0:3];
+  longint fair_grants [0:3];
+  longint fair_waits [0:3];
+  longint fair_contended [0:3];
+  longint fair_won [0:3];
+  integer fair_waited [0:3];
+  integer fair_wait_max [0:3];
+  integer fair_overtake_max [0:3];
+  integer fair_overtaken [0:15];
+  integer fair_reports;
+  integer fair_init;
+  initial begin
+    for (fair_init = 0; fair_init < 4; fair_init = fair_init + 1) begin
+      fair_requests[fair_init] = 0;
+      fair_grants[fair_init] = 0;
+      fair_waits[fair_init] = 0;
+      fair_contended[fair_init] = 0;
+      fair_won[fair_init] = 0;
+      fair_waited[fair_init] = 0;
+      fair_wait_max[fair_init] = 0;
+      fair_overtake_max[fair_init] = 0;
+    end
+    for (fair_init = 0; fair_init < 16; fair_init = fair_init + 1)
+      fair_overtaken[fair_init] = 0;
+    fair_reports = 0;
+  end
+
+  always @(posedge engine_clock) begin : fairness
+    integer p;
+    integer q;
+    integer bank;
+    integer wanting [0:1];
+    integer granted [0:1];
+    reg [3:0] valid;
+    reg [3:0] grant;
+    reg [9:0] line [0:3];
+    reg own_write;
+    valid = `TB_DESC.read_valid;
+    grant = `TB_DESC.read_grant;
+    wanting[0] = 0;
+    wanting[1] = 0;
+    granted[0] = 0;
+    granted[1] = 0;
+    for (p = 0; p < 4; p = p + 1) begin
+      line[p] = `TB_DESC.read_region[16*p +: 10];
+      if (valid[p] === 1'b1) begin
+        wanting[line[p][0]] = wanting[line[p][0]] + 1;
+        if (grant[p] === 1'b1)
+          granted[line[p][0]] = granted[line[p][0]] + 1;
+      end
+    end
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        fair_waited[p] = 0;
+        for (q = 0; q < 4; q = q + 1)
+          fair_overtaken[4 * p + q] = 0;
+      end
+    end else
+      for (p = 0; p < 4; p = p + 1)
+        if (valid[p] === 1'b1) begin
+          bank = line[p][0];
+          fair_requests[p] = fair_requests[p] + 1;
+          if (wanting[bank] > granted[bank]) begin
+            fair_contended[p] = fair_contended[p] + 1;
+            if (grant[p] === 1'b1)
+              fair_won[p] = fair_won[p] + 1;
+          end
+          own_write = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p] ||
+                      `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] == bank[0];
+          if (grant[p] === 1'b1) begin
+            fair_grants[p] = fair_grants[p] + 1;
+            fair_waited[p] = 0;
+            for (q = 0; q < 4; q = q + 1)
+              fair_overtaken[4 * p + q] = 0;
+          end else if (!own_write) begin
+            fair_waits[p] = fair_waits[p] + 1;
+            fair_waited[p] = fair_waited[p] + 1;
+            if (fair_waited[p] > fair_wait_max[p])
+              fair_wait_max[p] = fair_waited[p];
+            if (fair_waited[p] == DESC_WAIT_LIMIT + 1 && fair_reports < 20) begin
+              fair_reports = fair_reports + 1;
+              $fdisplay(events, "O %0d %0d %0d %0d wait", cycle, p, p, bank);
+            end
+            for (q = 0; q < 4; q = q + 1)
+              if (q != p && valid[q] === 1'b1 && grant[q] === 1'b1 && line[q][0] == bank) begin
+                fair_overtaken[4 * p + q] = fair_overtaken[4 * p + q] + 1;
+                if (fair_overtaken[4 * p + q] > fair_overtake_max[p])
+                  fair_overtake_max[p] = fair_overtaken[4 * p + q];
+                if (fair_overtaken[4 * p + q] == 2 && fair_reports < 20) begin
+                  fair_reports = fair_reports + 1;
+                  $fdisplay(events, "O %0d %0d %0d %0d overtaken", cycle, p, q, bank);
+                end
+              end
+          end
+        end
+  end
+
+  // a woken parked lookup must reach its replay within REPLAY_LIMIT cycles; the wait counts from the
+  // first cycle in which it is woken and has no refill request left to hand over, and a stall of
+  // the port's descriptor grant restarts it
+  localparam integer REPLAY_LIMIT = 128;
+  longint replay_since [0:63];
+  integer replay_wait_max [0:3];
+  reg lookup_stalled [0:3];
+  integer replay_init;
+  initial begin
+    for (replay_init = 0; replay_init < 64; replay_init = replay_init + 1)
+      replay_since[replay_init] = -1;
+    for (replay_init = 0; replay_init < 4; replay_init = replay_init + 1) begin
+      replay_wait_max[replay_init] = 0;
+      lookup_stalled[replay_init] = 1'b0;
+    end
+  end
+
+  task automatic note_replays(input integer port, input [15:0] candidates, input reg replayed, input [3:0] slot);
+    integer k;
+    longint waited;
+    for (k = 0; k < 16; k = k + 1) begin
+      if (`TB_CORE.rst_n !== 1'b1 || lookup_stalled[port] || candidates[k] !== 1'b1)
+        replay_since[16 * port + k] = -1;
+      else if (replay_since[16 * port + k] < 0)
+        replay_since[16 * port + k] = cycle;
+    end
+    if (replayed === 1'b1 && replay_since[16 * port + slot] >= 0) begin
+      waited = cycle - replay_since[16 * port + slot];
+      if (waited > replay_wait_max[port])
+        replay_wait_max[port] = waited;
+      if (waited > REPLAY_LIMIT && fair_reports < 20) begin
+        fair_reports = fair_reports + 1;
+        $fdisplay(events, "O %0d %0d %0d %0d replay", cycle, port, port, waited);
+      end
+    end
+  endtask
+
+`define TB_REPLAY_MONITOR(port, path) \
+  always @(posedge engine_clock) \
+    note_replays(port, path.replay_candidates, path.replay_read, path.replay_pick);
+
+  `TB_REPLAY_MONITOR(0, `TB_PORT0)
+  `TB_REPLAY_MONITOR(1, `TB_PORT1)
+  `TB_REPLAY_MONITOR(2, `TB_PORT2)
+  `TB_REPLAY_MONITOR(3, `TB_PORT3)
+  // refills against allocations: an allocation on a refill's region, or on a range that holds its
+  // block, after the refill's command was issued and before its install is granted must drop it, so
+  // every install matches an outstanding refill that no allocation has marked
+  localparam integer REFILLS = 16;
+  reg refill_open [0:REFILLS-1];
+  reg refill_xlat [0:REFILLS-1];
+  reg [17:0] refill_key [0:REFILLS-1];
+  reg refill_marked [0:REFILLS-1];
+  reg refill_returned [0:REFILLS-1];
+  longint refill_order [0:REFILLS-1];
+  longint refill_issued;
+  longint refill_installs;
+  longint refill_marks;
+  longint refill_late_marks;
+  initial begin
+    for (k_init = 0; k_init < REFILLS; k_init = k_init + 1)
+      refill_open[k_init] = 1'b0;
+    refill_issued = 0;
+    refill_installs = 0;
+    refill_marks = 0;
+    refill_late_marks = 0;
+  end
+
+  task automatic refill_install(input reg xlat, input [17:0] key);
+    integer k;
+    integer found;
+    found = -1;
+    for (k = 0; k < REFILLS; k = k + 1)
+      if (refill_open[k] && refill_returned[k] && refill_xlat[k] == xlat && refill_key[k] == key)
+        found = k;
+    if (found < 0)
+      error($sformatf("%s refill of %h installed with no unmarked refill returned for it", xlat ? "translation" : "descriptor",
+                      xlat ? {key, 2'b00} : {4'h0, key[15:0]}));
+    else
+      refill_open[found] = 1'b0;
+    refill_installs = refill_installs + 1;
+  endtask
+
+  // sampled mid-cycle, since a stall is released at the rising edge
+  always @(negedge engine_clock) begin : refill_monitor
+    integer k;
+    integer oldest;
+    reg [17:0] key;
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      for (k = 0; k < REFILLS; k = k + 1)
+        refill_open[k] = 1'b0;
+    end else begin
+      // an install granted in the cycle of an allocation goes ahead
+      if (`TB_REFILL.desc_install_valid === 1'b1 && `TB_REFILL.desc_install_grant === 1'b1)
+        refill_install(1'b0, {2'b00, `TB_REFILL.desc_install_region});
+      if (`TB_REFILL.xlat_install_valid === 1'b1 && `TB_REFILL.xlat_install_grant === 1'b1)
+        refill_install(1'b1, `TB_REFILL.xlat_install_index);
+
+      // data return in issue order
+      if (`TB_REFILL.refill_read_valid === 1'b1 && `TB_REFILL.refill_read_last === 1'b1) begin
+        oldest = -1;
+        for (k = 0; k < REFILLS; k = k + 1)
+          if (refill_open[k] && !refill_returned[k] && (oldest < 0 || refill_order[k] < refill_order[oldest]))
+            oldest = k;
+        if (oldest < 0)
+          error("refill data returned with no refill outstanding");
+        else begin
+          refill_returned[oldest] = 1'b1;
+          if (refill_marked[oldest])
+            refill_open[oldest] = 1'b0;
+        end
+      end
+
+      if (`TB_REFILL.alloc_fire === 1'b1)
+        for (k = 0; k < REFILLS; k = k + 1)
+          if (refill_open[k] && (refill_xlat[k] ?
+                `TB_REFILL.alloc_range_known === 1'b1 && `TB_REFILL.alloc_first_block <= refill_key[k][17:2] &&
+                refill_key[k][17:2] <= `TB_REFILL.alloc_last_block :
+                `TB_REFILL.alloc_region == refill_key[k][15:0])) begin
+            if (refill_returned[k]) begin
+              refill_late_marks = refill_late_marks + 1;
+              refill_open[k] = 1'b0;
+            end else if (!refill_marked[k]) begin
+              refill_marks = refill_marks + 1;
+              refill_marked[k] = 1'b1;
+            end
+          end
+
+      if (`TB_REFILL.refill_cmd_valid === 1'b1 && `TB_REFILL.refill_cmd_ready === 1'b1) begin
+        key = `TB_REFILL.refill_cmd_address[24] ? `TB_REFILL.refill_cmd_address[22:5] :
+                                                  {2'b00, `TB_REFILL.refill_cmd_address[20:5]};
+        k = 0;
+        while (k < REFILLS && refill_open[k])
+          k = k + 1;
+        if (k == REFILLS)
+          error("more refills outstanding than the monitor holds");
+        else begin
+          refill_open[k] = 1'b1;
+          refill_xlat[k] = `TB_REFILL.refill_cmd_address[24];
+          refill_key[k] = key;
+          refill_marked[k] = 1'b0;
+          refill_returned[k] = 1'b0;
+          refill_order[k] = refill_issued;
+        end
+        refill_issued = refill_issued + 1;
+      end
+    end
+  end
 
   // an engine reset abandons the lookups in flight and clears the generator counters
   longint lookups_abandoned;
@@ -421,14 +828,14 @@ module tb_top;
       if (`TB_CORE.sdram_idle !== 1'b1)
         error("sdram_idle never rose during an engine reset");
       @(posedge engine_clock);
-      #1;
+      #1.5;
       release `TB_CORE.rst_n;
       disturb(start, cycle + 2000);
       host.engine_reset_end();
     end else if (domain == "sdram") begin
       force `TB_CORE.sdr_rst_n = 1'b0;
       repeat (cycles) @(posedge sdram_clock);
-      #1;
+      #1.5;
       release `TB_CORE.sdr_rst_n;
       disturb(start, cycle + 200);
     end else if (domain == "bridge") begin
@@ -436,7 +843,7 @@ module tb_top;
       bridge.flush();
       force `TB_CORE.brg_rst_n = 1'b0;
       repeat (cycles) @(posedge bridge_clk);
-      #1;
+      #1.5;
       release `TB_CORE.brg_rst_n;
       @(posedge bridge_clk);
       host.link_restored();
@@ -455,28 +862,30 @@ module tb_top;
     host.link_restored();
   endtask
 
-  // stalls hold the ready of a DMA requester low, as seen by both sides
+  // stalls hold the ready of a DMA requester low, as seen by both sides; they are forced and released
+  // on the falling edge, so that the design sees the whole stall from the next rising edge on
   task automatic stall(input string point, input integer cycles);
     longint start;
     start = cycle;
+    $fdisplay(events, "Y %0d %s start", cycle, point);
     if (point == "refill") begin
       force `TB_DMA.refill_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.refill_cmd_ready;
     end else if (point == "fetch") begin
       force `TB_DMA.fetch_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.fetch_cmd_ready;
     end else if (point == "landing") begin
       force `TB_DMA.landing_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.landing_cmd_ready;
     end else if (point == "lane_read") begin
       force `TB_DMA.lane0_read_cmd_ready = 1'b0;
       force `TB_DMA.lane1_read_cmd_ready = 1'b0;
       force `TB_DMA.lane2_read_cmd_ready = 1'b0;
       force `TB_DMA.lane3_read_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.lane0_read_cmd_ready;
       release `TB_DMA.lane1_read_cmd_ready;
       release `TB_DMA.lane2_read_cmd_ready;
@@ -486,7 +895,7 @@ module tb_top;
       force `TB_DMA.lane1_write_cmd_ready = 1'b0;
       force `TB_DMA.lane2_write_cmd_ready = 1'b0;
       force `TB_DMA.lane3_write_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.lane0_write_cmd_ready;
       release `TB_DMA.lane1_write_cmd_ready;
       release `TB_DMA.lane2_write_cmd_ready;
@@ -503,7 +912,7 @@ module tb_top;
       force `TB_DMA.lane3_write_cmd_ready = 1'b0;
       force `TB_DMA.refill_cmd_ready = 1'b0;
       force `TB_DMA.landing_cmd_ready = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      repeat (cycles) @(negedge engine_clock);
       release `TB_DMA.fetch_cmd_ready;
       release `TB_DMA.lane0_read_cmd_ready;
       release `TB_DMA.lane1_read_cmd_ready;
@@ -517,22 +926,31 @@ module tb_top;
       release `TB_DMA.landing_cmd_ready;
     end else if (point == "lookup_descriptor0") begin
       force `TB_PORT0.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      lookup_stalled[0] = 1'b1;
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT0.desc_read_grant;
+      lookup_stalled[0] = 1'b0;
     end else if (point == "lookup_descriptor1") begin
       force `TB_PORT1.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      lookup_stalled[1] = 1'b1;
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT1.desc_read_grant;
+      lookup_stalled[1] = 1'b0;
     end else if (point == "lookup_descriptor2") begin
       force `TB_PORT2.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      lookup_stalled[2] = 1'b1;
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT2.desc_read_grant;
+      lookup_stalled[2] = 1'b0;
     end else if (point == "lookup_descriptor3") begin
       force `TB_PORT3.desc_read_grant = 1'b0;
-      repeat (cycles) @(posedge engine_clock);
+      lookup_stalled[3] = 1'b1;
+      repeat (cycles) @(negedge engine_clock);
       release `TB_PORT3.desc_read_grant;
+      lookup_stalled[3] = 1'b0;
     end else
       error($sformatf("unknown stall point %s", point));
+    $fdisplay(events, "Y %0d %s end", cycle, point);
     disturb(start, cycle);
   endtask
 
@@ -559,8 +977,9 @@ module tb_top;
   endtask
 
   task automatic perform(input integer action, input integer cycles);
-    // an engine reset lands between two edges, so that no monitor sees a transfer in the cycle it lands
-    if (action == 6)
+    // an engine reset or a stall lands between two edges, so that no monitor sees a transfer in the cycle
+    // it lands and the design sees it from a whole edge
+    if (action <= 6 || action >= 10)
       @(negedge engine_clock);
     action_started[action] = 1'b1;
     case (action)
@@ -638,6 +1057,7 @@ module tb_top;
 
   task automatic finish_run;
     integer total;
+    integer port;
     if (!finishing) begin
       finishing = 1'b1;
       total = errors + host.errors + sdram.errors + bridge.errors + runner.errors;
@@ -646,8 +1066,13 @@ module tb_top;
       $display("tb: link: %0d words sent, %0d received, packets %0d queued, %0d acknowledged, upstream %0d accepted%s%s",
                host.words_sent, host.words_received, host.down_top, host.down_acked, host.up_expected,
                host.sync_waiting ? ", sync unanswered" : "", host.engine_down ? ", engine down" : "");
+      $display("tb: write permission seen at most %0d cycles after it held", permission_latency_max);
       $display("tb: errors: testbench %0d, host %0d, sdram %0d, bridge %0d, case %0d", errors, host.errors,
                sdram.errors, bridge.errors, runner.errors);
+      for (port = 0; port < 4; port = port + 1)
+        $fdisplay(events, "A %0d %0d %h %h %h %h %h %h %h %h", cycle, port, fair_requests[port], fair_grants[port],
+                  fair_waits[port], fair_wait_max[port], fair_overtake_max[port], fair_contended[port],
+                  fair_won[port], replay_wait_max[port]);
       $fdisplay(events, "E %0d end", cycle);
       $fclose(events);
       if (total == 0)
