@@ -212,8 +212,8 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        page list, a header, a check word, a sequence word, a landing address, the SYNC that answers
        a NAK and the last packet before the host falls silent, each recovered within its bound, with
        the host tables checked. With the check word ignored, a shifted page list is accepted and
-       its registration refused as a bad entry. Without the NAK, or without the hunt after a dropped
-       frame, recovery misses its 4,000-cycle bound.
+       its registration refused as a bad entry. Without the NAK, recovery misses its 4,000-cycle
+       bound, and without the hunt after a dropped frame the link does not recover at all.
    * - D6
      - The chip keeps the first words of a packet over a cable pull. After the return the PHY
        frames them with the host's SYNC as one packet, which is accepted when its number is the
