@@ -55,3 +55,32 @@ SIM ?= verilator
 tb-case: $(if $(filter icarus,$(SIM)),$(tb_icarus),$(tb_verilator))
 	$(PYTHON) tb/run_cases.py --simulator $(SIM) --binary $(if $(filter icarus,$(SIM)),$(tb_icarus),$(tb_verilator)) \
 	  --build $(TB_BUILD) --case $(CASE) --frame $(FRAME) --jobs 1
+
+# line coverage of the design over the case list, outside CI
+COVERAGE_FRAMES ?= short full
+COVERAGE_MIN ?= 90
+COVERAGE_BUILD = $(TB_BUILD)/coverage
+tb_coverage = $(COVERAGE_BUILD)/tb_top
+
+.PHONY: coverage tb-coverage
+
+tb-coverage: $(tb_coverage)
+
+$(tb_coverage): $(tb_sources) $(tb_headers) $(tb_design) $(TB_FILES) tb/coverage.vlt
+	@mkdir -p $(COVERAGE_BUILD)
+	$(VERILATOR) --binary --timing -O2 -j 0 --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb \
+	  $(TB_DEFINES) --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o ../tb_top tb/coverage.vlt $(tb_sources) \
+	  $(tb_design) > $(COVERAGE_BUILD)/build.log 2>&1 || (tail -30 $(COVERAGE_BUILD)/build.log; false)
+
+# each run leaves coverage.dat in its own folder; old ones are removed so that a run that writes
+# none is caught by the report
+coverage: $(tb_coverage)
+	rm -f $(COVERAGE_BUILD)/verilator/runs/*/coverage.dat
+	status=0; \
+	for frame in $(COVERAGE_FRAMES); do \
+	  $(PYTHON) tb/run_cases.py --simulator verilator --binary $(tb_coverage) --build $(COVERAGE_BUILD) \
+	    --list $(TB_CASES) --frame $$frame --jobs $(TB_JOBS) --timeout 36000 || status=1; \
+	done; \
+	$(PYTHON) tb/coverage.py --list $(TB_CASES) --frames $(COVERAGE_FRAMES) --runs $(COVERAGE_BUILD)/verilator/runs \
+	  --files $(TB_FILES) --minimum $(COVERAGE_MIN) --output $(COVERAGE_BUILD) || status=1; \
+	exit $$status
