@@ -84,3 +84,73 @@ coverage: $(tb_coverage)
 	$(PYTHON) tb/coverage.py --list $(TB_CASES) --frames $(COVERAGE_FRAMES) --runs $(COVERAGE_BUILD)/verilator/runs \
 	  --files $(TB_FILES) --minimum $(COVERAGE_MIN) --output $(COVERAGE_BUILD) || status=1; \
 	exit $$status
+
+# smoke case on the synthesized netlist, Icarus, outside CI
+NETLIST_BUILD = $(TB_BUILD)/netlist
+NETLIST_CASE ?= smoke
+NETLIST_TIMEOUT ?= 36000
+yosys_share = $(shell yosys-config --datdir)
+netlist_rtl = $(filter-out fpga/fre_top.v,$(tb_design))
+
+# the probes read an RTL copy of fre_top that runs beside the netlist, see tb/netlist_shadow.sv; the
+# netlist keeps the power-up hold of 65,536 oscillator cycles, so no parameter is passed
+NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_top.debug.shadow.core
+
+.PHONY: netlist-smoke tb-netlist
+
+# the I/O register models take no GSR parameter, which only selects the global set and reset
+$(NETLIST_BUILD)/fre_top_netlist.v: $(FPGA_BUILD)/fre_top.json
+	@mkdir -p $(NETLIST_BUILD)
+	$(YOSYS) -q -l $(NETLIST_BUILD)/write.log -p "read_json $<; setparam -unset GSR t:IDDRX1F t:ODDRX1F; \
+	  write_verilog -noattr $@"
+
+$(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
+	@mkdir -p $(NETLIST_BUILD)
+	sed 's/^module fre_top\b/module fre_top_shadow/' $< > $@
+
+$(NETLIST_BUILD)/tb_top.vvp: $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v tb/netlist_shadow.sv \
+  $(tb_sources) $(tb_headers) $(netlist_rtl)
+	$(IVERILOG) -g2012 -Itb -I$(yosys_share)/ecp5 $(NETLIST_DEFINES) -s tb_top -o $@ \
+	  $(yosys_share)/ecp5/cells_sim.v $(yosys_share)/simcells.v $(tb_sources) tb/netlist_shadow.sv \
+	  $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v $(netlist_rtl) \
+	  > $(NETLIST_BUILD)/compile.log 2>&1 || (tail -30 $(NETLIST_BUILD)/compile.log; false)
+
+tb-netlist: synth
+	$(MAKE) --no-print-directory $(NETLIST_BUILD)/tb_top.vvp
+
+# the pin comparison must have run and found no difference
+netlist-smoke: tb-netlist
+	$(PYTHON) tb/run_cases.py --simulator icarus --binary $(NETLIST_BUILD)/tb_top.vvp --build $(NETLIST_BUILD) \
+	  --case $(NETLIST_CASE) --frame short --jobs 1 --timeout $(NETLIST_TIMEOUT)
+	@grep -E '^netlist: [1-9][0-9]* pin samples compared with the RTL, 0 differ' \
+	  $(NETLIST_BUILD)/icarus/runs/$(NETLIST_CASE)-short/sim.log || \
+	  { echo "netlist-smoke: no clean pin comparison in the log"; false; }
+
+# four-state run of the short frames for a release: the testbench's check of unknown control
+# outputs must be present, must bite on a copy with an unknown LED, and must stay silent in every case
+FOURSTATE_BUILD = $(TB_BUILD)/fourstate
+FOURSTATE_MESSAGE = unknown value on a control output after reset
+tb_unknown = $(FOURSTATE_BUILD)/unknown_output.vvp
+
+.PHONY: fourstate
+
+$(tb_unknown): $(tb_sources) $(tb_headers) $(tb_design) $(TB_FILES) tb/unknown_output.sv
+	@mkdir -p $(FOURSTATE_BUILD)
+	$(IVERILOG) -g2012 -Itb $(TB_DEFINES) -DTB_DEBUG_MODULE=unknown_output -s tb_top -o $@ $(tb_sources) \
+	  tb/unknown_output.sv $(tb_design)
+
+fourstate: $(tb_icarus) $(tb_unknown)
+	@grep -q "$(FOURSTATE_MESSAGE)" tb/tb_top.sv || { echo "fourstate: the unknown-output check is gone from tb/tb_top.sv"; false; }
+	rm -rf $(FOURSTATE_BUILD)/control $(FOURSTATE_BUILD)/icarus
+	-$(PYTHON) tb/run_cases.py --simulator icarus --binary $(tb_unknown) --build $(FOURSTATE_BUILD)/control \
+	  --case smoke --frame short --jobs 1 --timeout 7200
+	@grep -q "$(FOURSTATE_MESSAGE)" $(FOURSTATE_BUILD)/control/icarus/runs/smoke-short/sim.log || \
+	  { echo "fourstate: an unknown LED went unnoticed"; false; }
+	@echo "fourstate: the check fails a copy with an unknown LED"
+	status=0; \
+	$(PYTHON) tb/run_cases.py --simulator icarus --binary $(tb_icarus) --build $(FOURSTATE_BUILD) --list $(TB_CASES) \
+	  --frame short --jobs $(TB_JOBS) --timeout 7200 || status=1; \
+	found=$$(grep -l "$(FOURSTATE_MESSAGE)" $(FOURSTATE_BUILD)/icarus/runs/*/sim.log); \
+	if [ -n "$$found" ]; then echo "fourstate: unknown control outputs in $$found"; status=1; \
+	else echo "fourstate: no unknown control output after reset in any short case"; fi; \
+	exit $$status
