@@ -2,6 +2,7 @@ FPGA_BUILD ?= $(BUILD)/fpga
 FPGA_FILES ?= fpga/files.f
 FPGA_LPF ?= fpga/fre_top.lpf
 SEED ?= 1
+SEEDS ?= $(SEED) 2 3 4
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 ECPPACK ?= ecppack
@@ -12,7 +13,7 @@ ecp5_cells = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
 device = --85k --package CABGA756 --speed 8
 stage = $(PYTHON) fpga/stage.py
 
-.PHONY: synth pinplan pins pack pnr bit
+.PHONY: synth pinplan pins pack pnr bit pnr-seeds io-check crossings crossings-selftest
 
 synth:
 	@mkdir -p $(FPGA_BUILD)
@@ -40,7 +41,7 @@ pnr: synth pins
 	  --outputs $(FPGA_BUILD)/fre_top-$(SEED).config $(FPGA_BUILD)/report-$(SEED).json -- \
 	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) \
 	  --placer static --seed $(SEED) --textcfg $(FPGA_BUILD)/fre_top-$(SEED).config \
-	  --report $(FPGA_BUILD)/report-$(SEED).json --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
+	  --report $(FPGA_BUILD)/report-$(SEED).json --detailed-timing-report --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
 	@$(PYTHON) fpga/pnr_report.py $(FPGA_BUILD)/report-$(SEED).json --lpf $(FPGA_LPF) \
 	  --no-paths sdr_clk_shifted
 
@@ -48,3 +49,30 @@ bit: pnr
 	@$(stage) --name bit --stamp $(FPGA_BUILD)/bit-$(SEED).stamp \
 	  --inputs $(FPGA_BUILD)/fre_top-$(SEED).config --outputs $(FPGA_BUILD)/fre_top-$(SEED).bit -- \
 	  $(ECPPACK) --compress $(FPGA_BUILD)/fre_top-$(SEED).config --bit $(FPGA_BUILD)/fre_top-$(SEED).bit
+
+# the committed seed and the others as parallel make processes, each reported whatever the others do
+pnr-seeds: synth pins
+	-$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
+	$(PYTHON) fpga/seeds.py --build $(FPGA_BUILD) --committed $(SEED) --output $(FPGA_BUILD)/seeds.txt $(SEEDS)
+
+pnr-seed-%:
+	@mkdir -p $(FPGA_BUILD) && rm -f $(FPGA_BUILD)/pnr-$*.status
+	@$(MAKE) --no-print-directory pnr SEED=$* > $(FPGA_BUILD)/pnr-$*.out 2>&1; status=$$?; \
+	  echo $$status > $(FPGA_BUILD)/pnr-$*.status; tail -20 $(FPGA_BUILD)/pnr-$*.out; exit $$status
+
+# every port on its constrained ball with its I/O standard, read from the packed design
+io-check: synth pins
+	@$(stage) --name pack-write --stamp $(FPGA_BUILD)/pack-write.stamp \
+	  --inputs $(FPGA_BUILD)/fre_top.json $(FPGA_LPF) --outputs $(FPGA_BUILD)/packed.json -- \
+	  $(NEXTPNR) $(device) --json $(FPGA_BUILD)/fre_top.json --lpf $(FPGA_LPF) --pack-only \
+	  --write $(FPGA_BUILD)/packed.json --log $(FPGA_BUILD)/pack-write.log --quiet
+	$(PYTHON) fpga/io_check.py $(FPGA_BUILD)/packed.json --lpf $(FPGA_LPF)
+
+# routed crossing delays of one seed against the clock and reset plan
+crossings:
+	$(PYTHON) fpga/crossings.py $(FPGA_BUILD)/report-$(SEED).json --netlist $(FPGA_BUILD)/fre_top.json \
+	  --plan doc/clock_reset.rst --output $(FPGA_BUILD)/crossings-$(SEED).txt
+
+# the crossing check on a small routed design, passing as built and failing on each broken input
+crossings-selftest:
+	$(PYTHON) fpga/crossings_selftest.py --build $(FPGA_BUILD)/crossings-selftest
