@@ -182,10 +182,21 @@ class Netlist:
             if instance is None:
                 raise CheckError("synchronizer flop %s belongs to no '<instance>.stage' register" % name)
             self.stages[name]["instance"] = instance
-            self.instance_module.setdefault(instance, self.module_of(
-                self.cells[name].get("attributes", {}).get("src", "")))
+            self.instance_module[instance] = self.module_of(self.cells[name].get("attributes", {}).get("src", ""))
         if not self.stages:
             raise CheckError("%s: no flop carries the fre_sync_stage attribute" % path)
+
+        # a small instance can lose the vote to its parent's net names, so an instance with both
+        # pointer synchronizers is taken for an asynchronous fifo
+        self.synchronizers = sorted({stage["instance"] for stage in self.stages.values()})
+        for instance in self.synchronizers:
+            parent, _, local = instance.rpartition(".")
+            if local == "write_pointer_sync" and parent + ".read_pointer_sync" in self.synchronizers:
+                self.instance_module[parent] = "fre_async_fifo"
+
+    def parent(self, instance):
+        parent = instance.rpartition(".")[0]
+        return parent, self.instance_module.get(parent)
 
     # pin inputs reach the fabric through their I/O registers, which the interface budgets cover
     def is_input(self, endpoint):
@@ -243,18 +254,32 @@ def read_report(path):
     return periods, endpoints
 
 
+def covers(row, netlist, instance):
+    module = netlist.instance_module.get(instance)
+    parent, parent_module = netlist.parent(instance)
+    if row["module"] == module and (not row["instances"] or instance in row["instances"]):
+        return True
+    return row["module"] == parent_module and (not row["instances"] or parent in row["instances"])
+
+
 def main():
     parser = argparse.ArgumentParser(description="check routed clock-domain crossings against the crossing table")
-    parser.add_argument("report", help="nextpnr --report output, written with --detailed-timing-report")
+    parser.add_argument("report", nargs="?", help="nextpnr --report output, written with --detailed-timing-report")
+    parser.add_argument("--static", action="store_true",
+                        help="compare the synchronizers of the netlist with the table only, without routed delays")
     parser.add_argument("--netlist", required=True, help="synthesized JSON netlist that was placed and routed")
     parser.add_argument("--plan", required=True, help="clock and reset plan with the crossing table")
     parser.add_argument("--output", help="file for the crossing table with its routed delays")
     arguments = parser.parse_args()
 
+    if not arguments.static and not arguments.report:
+        print("crossings: no report given; --static compares the netlist with the table only", file=sys.stderr)
+        return 1
     try:
         rows, aliases = read_plan(arguments.plan)
         netlist = Netlist(arguments.netlist)
-        periods, endpoints = read_report(arguments.report)
+        if not arguments.static:
+            periods, endpoints = read_report(arguments.report)
     except (OSError, ValueError, CheckError) as error:
         print("crossings: %s" % error, file=sys.stderr)
         return 1
@@ -264,11 +289,21 @@ def main():
     def clock(name):
         return aliases.get(name, name) if name else None
 
-    # every instance that the table names must exist
+    # every instance that the table names must exist, and every synchronizer must be in the table
     for row in rows:
         for instance in row["instances"]:
             if instance not in netlist.instance_module:
                 errors.append("row '%s': instance %s not found in the netlist" % (row["signal"], instance))
+    for instance in netlist.synchronizers:
+        if not any(covers(row, netlist, instance) for row in rows):
+            errors.append("synchronizer %s (%s) is in no row of the crossing table"
+                          % (instance, netlist.instance_module.get(instance)))
+    if arguments.static:
+        for error in errors:
+            print("crossings: %s" % error, file=sys.stderr)
+        print("crossings: %d synchronizers in the netlist, %d rows, %d problems"
+              % (len(netlist.synchronizers), len(rows), len(errors)))
+        return 1 if errors else 0
 
     # crossing endpoints, grouped by synchronizer instance; a reset may enter any stage of a
     # synchronizer, data only the first
@@ -298,10 +333,8 @@ def main():
 
     results = []
     for (instance, kind, launch, capture), group in sorted(groups.items(), key=lambda item: tuple(map(str, item[0]))):
-        module = netlist.instance_module.get(instance)
-        parent = instance.rsplit(".", 1)[0] if "." in instance else ""
-        parent_module = netlist.instance_module.get(parent)
-        local = instance.rsplit(".", 1)[-1]
+        parent, parent_module = netlist.parent(instance)
+        local = instance.rpartition(".")[2]
 
         # the data direction of a fifo is that of its write pointer
         direction = (launch, capture)
@@ -313,11 +346,7 @@ def main():
 
         matched = None
         for row in rows:
-            if row["module"] == module and (not row["instances"] or instance in row["instances"]):
-                pass
-            elif row["module"] == parent_module and (not row["instances"] or parent in row["instances"]):
-                pass
-            else:
+            if not covers(row, netlist, instance):
                 continue
             source_ok = not row["from"] or direction[0] in row["from"]
             destination_ok = not row["to"] or direction[1] in row["to"]

@@ -132,6 +132,15 @@ def main():
     write_json(path, data)
     broken.append(("netlist without synchronizer attributes", report, path, plan))
 
+    data = copy.deepcopy(netlist_data)
+    for module in data["modules"].values():
+        for cell_name, cell in module.get("cells", {}).items():
+            if cell_name.startswith("toggle_sync."):
+                cell.get("attributes", {}).pop("fre_sync_stage", None)
+    path = os.path.join(build, "netlist-plain-flop.json")
+    write_json(path, data)
+    broken.append(("crossing into a flop that is no synchronizer", report, path, plan))
+
     failures = 0
     status, text = check(build, report, netlist, plan, "good")
     print(text)

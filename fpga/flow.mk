@@ -13,7 +13,7 @@ ecp5_cells = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
 device = --85k --package CABGA756 --speed 8
 stage = $(PYTHON) fpga/stage.py
 
-.PHONY: synth pinplan pins pack pnr bit pnr-seeds io-check crossings crossings-selftest
+.PHONY: synth pinplan pins pack pnr bit pnr-seeds io-check crossings crossings-static crossings-selftest
 
 synth:
 	@mkdir -p $(FPGA_BUILD)
@@ -72,6 +72,10 @@ io-check: synth pins
 crossings:
 	$(PYTHON) fpga/crossings.py $(FPGA_BUILD)/report-$(SEED).json --netlist $(FPGA_BUILD)/fre_top.json \
 	  --plan doc/clock_reset.rst --output $(FPGA_BUILD)/crossings-$(SEED).txt
+
+# every synchronizer of the synthesized netlist in the crossing table, before any routing
+crossings-static: synth
+	$(PYTHON) fpga/crossings.py --static --netlist $(FPGA_BUILD)/fre_top.json --plan doc/clock_reset.rst
 
 # the crossing check on a small routed design, passing as built and failing on each broken input
 crossings-selftest:
