@@ -30,7 +30,9 @@ test: lint pins
 
 full: full-sim pnr-seeds
 
-release: full bit
+# every release check from a clean checkout into a fresh build folder, with a summary naming the commit
+release:
+	$(PYTHON) fpga/release.py --build $(BUILD) --seed $(SEED) --jobs $(TB_JOBS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -34,6 +34,15 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 | `make pnr SEED=n` | place and route on one seed |
 | `make full` | full-length runs and place and route, outside CI |
 | `make sim-icarus` | the short frames in Icarus |
+| `make release` | every release check below from a clean checkout into `build/release-<commit>/`, with `release/summary.md` naming the commit |
+| `make coverage` | line coverage of the design over the short and full frames, by unit, at least 90 % |
+| `make netlist-smoke` | the smoke case on the synthesized netlist in Icarus, checked by the reference model |
+| `make fourstate` | the short frames in Icarus with no unknown control output after reset |
+| `make pnr-seeds` | place and route on the committed seed and three others, side by side |
+| `make io-check` | every port of the packed design on its ball with its I/O standard |
+| `make crossings-static`, `make crossings SEED=n` | every synchronizer in the crossing table, and routed crossing delays within bounds |
+| `make crossings-selftest` | the crossing check on a routed two-clock test design and on broken inputs |
+| `make bit SEED=n` | bitstream from the routed design |
 
 ## Status
 
