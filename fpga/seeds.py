@@ -21,13 +21,15 @@ def read_seed(build, seed):
         for net, figures in report.get("fmax", {}).items():
             result["clocks"][net] = (float(figures["achieved"]), float(figures["constraint"]))
     except (OSError, ValueError, KeyError, TypeError) as error:
-        result["note"] = "report not read: %s" % str(error)[:60]
-    if result["status"] == "fail" and not result["note"]:
+        result["note"] = "no timing report (%s)" % type(error).__name__
+    if result["status"] == "fail":
         log_path = os.path.join(build, "pnr-%s.out" % seed)
+        lines = []
         if os.path.isfile(log_path):
             with open(log_path) as handle:
                 lines = [line.strip() for line in handle if "ERROR" in line or "pnr_report:" in line]
-            result["note"] = lines[-1][:90] if lines else "see %s" % log_path
+        if lines:
+            result["note"] = lines[-1][:90]
     return result
 
 
