@@ -105,8 +105,7 @@ def fourstate_figures(release):
     counts = last(r"^(\d+ passed, \d+ failed)$", text)
     control = "negative control fails" if "the check fails a copy with an unknown LED" in text else \
         "negative control did not fail"
-    unknown = last(r"^fourstate: (no unknown control output after reset in any short case|unknown control outputs"
-                   r" in .*)$", text)
+    unknown = last(r"^fourstate: (no unknown control output after reset in .*|unknown control outputs in .*)$", text)
     failed = re.findall(r"^(\w+)\s+short\s+icarus\s+fail\s+\S+\s+\d+\s+\S+\s+\S+\s+(.*)$", text, re.M)
     figure = "%s; %s; %s" % (counts, unknown, control)
     if failed:

@@ -22,14 +22,21 @@ module netlist_shadow;
   wire bridge_wakeup_n;
   wire bridge_reset_n;
 
-  // weak copies of the board buses, so that the copy reads what the board carries and its own
-  // drive shows on its side only
+  // the copy drives its own side of each bus and reads the board's side where it does not drive
   wire [31:0] sdram_dq;
   wire [31:0] bridge_data;
   wire [3:0] bridge_be;
-  assign (weak0, weak1) sdram_dq = tb_top.sdram_dq;
-  assign (weak0, weak1) bridge_data = tb_top.bridge_data;
-  assign (weak0, weak1) bridge_be = tb_top.bridge_be;
+
+  genvar i;
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : data_bits
+      assign sdram_dq[i] = shadow.sdram_data_pads.tristate[i] ? tb_top.sdram_dq[i] : 1'bz;
+      assign bridge_data[i] = shadow.bridge_data_pads.tristate[i] ? tb_top.bridge_data[i] : 1'bz;
+    end
+    for (i = 0; i < 4; i = i + 1) begin : enable_bits
+      assign bridge_be[i] = shadow.bridge_data_pads.tristate[32 + i] ? tb_top.bridge_be[i] : 1'bz;
+    end
+  endgenerate
   pullup (bridge_wakeup_n);
 
   fre_top_shadow shadow (
@@ -69,20 +76,60 @@ module netlist_shadow;
                             tb_top.bridge_data, tb_top.bridge_be, tb_top.bridge_rd_n, tb_top.bridge_wr_n,
                             tb_top.bridge_oe_n, tb_top.bridge_wakeup_n, tb_top.bridge_reset_n};
 
+  function automatic string pin_name(input integer k);
+    case (k)
+      96: return "sdram_cke";
+      95: return "sdram_cs_n";
+      94: return "sdram_ras_n";
+      93: return "sdram_cas_n";
+      92: return "sdram_we_n";
+      4: return "bridge_rd_n";
+      3: return "bridge_wr_n";
+      2: return "bridge_oe_n";
+      1: return "bridge_wakeup_n";
+      0: return "bridge_reset_n";
+      default: ;
+    endcase
+    if (k >= 97) return $sformatf("led[%0d]", k - 97);
+    if (k >= 90) return $sformatf("sdram_ba[%0d]", k - 90);
+    if (k >= 77) return $sformatf("sdram_a[%0d]", k - 77);
+    if (k >= 73) return $sformatf("sdram_dqm[%0d]", k - 73);
+    if (k >= 41) return $sformatf("sdram_dq[%0d]", k - 41);
+    if (k >= 9) return $sformatf("bridge_data[%0d]", k - 9);
+    return $sformatf("bridge_be[%0d]", k - 5);
+  endfunction
+
   longint compared;
   longint mismatches;
+  longint first_cycle [0:PINS-1];
+  longint differ_count [0:PINS-1];
+  integer init;
   initial begin
     compared = 0;
     mismatches = 0;
+    for (init = 0; init < PINS; init = init + 1) begin
+      first_cycle[init] = -1;
+      differ_count[init] = 0;
+    end
   end
+
+  // pins before reset follow power-up values, which a two-state simulator does not model, so the
+  // comparison starts once every domain of the copy is out of reset
+  wire running = shadow.rst_n === 1'b1 && shadow.sdr_rst_n === 1'b1 && shadow.brg_rst_n === 1'b1;
 
   task automatic compare(input string clock);
     reg [PINS-1:0] differ;
     integer k;
+    if (!running)
+      return;
     differ = {PINS{1'b0}};
     for (k = 0; k < PINS; k = k + 1)
-      if ((expected[k] === 1'b0 || expected[k] === 1'b1) && actual[k] !== expected[k])
+      if ((expected[k] === 1'b0 || expected[k] === 1'b1) && actual[k] !== expected[k]) begin
         differ[k] = 1'b1;
+        differ_count[k] = differ_count[k] + 1;
+        if (first_cycle[k] < 0)
+          first_cycle[k] = tb_top.cycle;
+      end
     compared = compared + 1;
     if (differ != {PINS{1'b0}}) begin
       mismatches = mismatches + 1;
@@ -98,7 +145,17 @@ module netlist_shadow;
   always @(negedge tb_top.bridge_clk) #0.1 compare("bridge");
   always @(negedge tb_top.clk_osc) #0.1 compare("oscillator");
 
-  final
+  // progress of long runs
+  always @(posedge shadow.clk)
+    if (tb_top.cycle % 20000 == 0 && tb_top.cycle > 0)
+      $display("netlist: cycle %0d, %0d of %0d pin samples differ", tb_top.cycle, mismatches, compared);
+
+  final begin
+    integer k;
+    for (k = PINS - 1; k >= 0; k = k - 1)
+      if (differ_count[k] > 0)
+        $display("netlist: %s differs in %0d samples from cycle %0d", pin_name(k), differ_count[k], first_cycle[k]);
     $display("netlist: %0d pin samples compared with the RTL, %0d differ", compared, mismatches);
+  end
 
 endmodule

@@ -98,11 +98,12 @@ NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_to
 
 .PHONY: netlist-smoke tb-netlist
 
-# the I/O register models take no GSR parameter, which only selects the global set and reset
+# the I/O register models take no GSR parameter, which only selects the global set and reset, and
+# write_verilog leaves tristate buffers as cells, which are replaced by their own model
 $(NETLIST_BUILD)/fre_top_netlist.v: $(FPGA_BUILD)/fre_top.json
 	@mkdir -p $(NETLIST_BUILD)
 	$(YOSYS) -q -l $(NETLIST_BUILD)/write.log -p "read_json $<; setparam -unset GSR t:IDDRX1F t:ODDRX1F; \
-	  write_verilog -noattr $@"
+	  techmap -map +/simcells.v t:\$$_TBUF_; write_verilog -noattr $@"
 
 $(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
 	@mkdir -p $(NETLIST_BUILD)
@@ -111,7 +112,7 @@ $(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
 $(NETLIST_BUILD)/tb_top.vvp: $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v tb/netlist_shadow.sv \
   $(tb_sources) $(tb_headers) $(netlist_rtl)
 	$(IVERILOG) -g2012 -Itb -I$(yosys_share)/ecp5 $(NETLIST_DEFINES) -s tb_top -o $@ \
-	  $(yosys_share)/ecp5/cells_sim.v $(yosys_share)/simcells.v $(tb_sources) tb/netlist_shadow.sv \
+	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv \
 	  $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v $(netlist_rtl) \
 	  > $(NETLIST_BUILD)/compile.log 2>&1 || (tail -30 $(NETLIST_BUILD)/compile.log; false)
 
@@ -151,6 +152,8 @@ fourstate: $(tb_icarus) $(tb_unknown)
 	$(PYTHON) tb/run_cases.py --simulator icarus --binary $(tb_icarus) --build $(FOURSTATE_BUILD) --list $(TB_CASES) \
 	  --frame short --jobs $(TB_JOBS) --timeout 7200 || status=1; \
 	found=$$(grep -l "$(FOURSTATE_MESSAGE)" $(FOURSTATE_BUILD)/icarus/runs/*/sim.log); \
+	complete=$$(grep -l -E '^tb: (PASS|FAIL)$$' $(FOURSTATE_BUILD)/icarus/runs/*/sim.log | wc -l); \
+	runs=$$(ls -d $(FOURSTATE_BUILD)/icarus/runs/*/ | wc -l); \
 	if [ -n "$$found" ]; then echo "fourstate: unknown control outputs in $$found"; status=1; \
-	else echo "fourstate: no unknown control output after reset in any short case"; fi; \
+	else echo "fourstate: no unknown control output after reset in $$complete complete logs of $$runs runs"; fi; \
 	exit $$status
