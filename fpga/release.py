@@ -84,13 +84,15 @@ def coverage_figures(release):
 
 
 def netlist_figures(release):
-    folder = os.path.join(release.build, "tb", "netlist", "icarus", "runs", "smoke-short")
+    folders = glob.glob(os.path.join(release.build, "tb", "netlist", "*", "runs", "smoke-short"))
+    folder = folders[0] if folders else ""
     sim = read(os.path.join(folder, "sim.log"))
     cycles = last(r"^tb: (\d+) engine cycles", sim)
     verdict = last(r"^tb: (PASS|FAIL)$", sim)
     pins = last(r"^netlist: (\d+ pin samples compared with the RTL, \d+ differ)", sim)
     errors = re.findall(r"^tb: error at cycle \d+: (.*)$", sim, re.M)
-    runner = last(r"^smoke\s+short\s+icarus\s+(.*)$", release.log("netlist-smoke"))
+    pins = "; ".join([pins] + re.findall(r"^netlist: (\S+ differs in \d+ samples from cycle \d+)$", sim, re.M)[:4])
+    runner = last(r"^smoke\s+short\s+(?:icarus|verilator)\s+(.*)$", release.log("netlist-smoke"))
     seconds = last(r"\s(\d+\.\d)\s+\d+\s", runner)
     reference = "reference model " + last(r"^result=(\w+)", read(os.path.join(folder, "summary.txt")), "not run")
     figure = "testbench %s, %s, %s engine cycles in %s s of simulation; %s" % (verdict, reference, cycles, seconds,
@@ -189,7 +191,7 @@ def main():
 
     rows = [
         ("Line coverage of the design, short and full frames", "coverage", coverage),
-        ("Smoke case on the synthesized netlist (Icarus)", "netlist-smoke", netlist_figures(release)),
+        ("Smoke case on the synthesized netlist", "netlist-smoke", netlist_figures(release)),
         ("Four-state run of the short frames (Icarus)", "fourstate", fourstate_figures(release)),
         ("Place and route, seeds %s" % " ".join(re.findall(r"^(\d+)\s", seeds, re.M)) if seeds else
          "Place and route, four seeds", "pnr-seeds", seeds_line),

@@ -85,12 +85,16 @@ coverage: $(tb_coverage)
 	  --files $(TB_FILES) --minimum $(COVERAGE_MIN) --output $(COVERAGE_BUILD) || status=1; \
 	exit $$status
 
-# smoke case on the synthesized netlist, Icarus, outside CI
+# smoke case on the synthesized netlist, outside CI; Verilator by default, NETLIST_SIM=icarus for
+# four-state values
 NETLIST_BUILD = $(TB_BUILD)/netlist
+NETLIST_SIM ?= verilator
 NETLIST_CASE ?= smoke
 NETLIST_TIMEOUT ?= 36000
 yosys_share = $(shell yosys-config --datdir)
 netlist_rtl = $(filter-out fpga/fre_top.v,$(tb_design))
+netlist_files = $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v
+netlist_binary = $(NETLIST_BUILD)/$(NETLIST_SIM)/$(if $(filter icarus,$(NETLIST_SIM)),tb_top.vvp,tb_top)
 
 # the probes read an RTL copy of fre_top that runs beside the netlist, see tb/netlist_shadow.sv; the
 # netlist keeps the power-up hold of 65,536 oscillator cycles, so no parameter is passed
@@ -109,22 +113,28 @@ $(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
 	@mkdir -p $(NETLIST_BUILD)
 	sed 's/^module fre_top\b/module fre_top_shadow/' $< > $@
 
-$(NETLIST_BUILD)/tb_top.vvp: $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v tb/netlist_shadow.sv \
-  $(tb_sources) $(tb_headers) $(netlist_rtl)
+$(NETLIST_BUILD)/icarus/tb_top.vvp: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+	@mkdir -p $(NETLIST_BUILD)/icarus
 	$(IVERILOG) -g2012 -Itb -I$(yosys_share)/ecp5 $(NETLIST_DEFINES) -s tb_top -o $@ \
-	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv \
-	  $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v $(netlist_rtl) \
-	  > $(NETLIST_BUILD)/compile.log 2>&1 || (tail -30 $(NETLIST_BUILD)/compile.log; false)
+	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  > $(NETLIST_BUILD)/icarus/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/icarus/build.log; false)
+
+$(NETLIST_BUILD)/verilator/tb_top: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+	@mkdir -p $(NETLIST_BUILD)/verilator
+	$(VERILATOR) --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb -I$(yosys_share)/ecp5 \
+	  $(NETLIST_DEFINES) --top-module tb_top -Mdir $(NETLIST_BUILD)/verilator/obj -o ../tb_top \
+	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  > $(NETLIST_BUILD)/verilator/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/verilator/build.log; false)
 
 tb-netlist: synth
-	$(MAKE) --no-print-directory $(NETLIST_BUILD)/tb_top.vvp
+	$(MAKE) --no-print-directory $(netlist_binary)
 
 # the pin comparison must have run and found no difference
 netlist-smoke: tb-netlist
-	$(PYTHON) tb/run_cases.py --simulator icarus --binary $(NETLIST_BUILD)/tb_top.vvp --build $(NETLIST_BUILD) \
+	$(PYTHON) tb/run_cases.py --simulator $(NETLIST_SIM) --binary $(netlist_binary) --build $(NETLIST_BUILD) \
 	  --case $(NETLIST_CASE) --frame short --jobs 1 --timeout $(NETLIST_TIMEOUT)
 	@grep -E '^netlist: [1-9][0-9]* pin samples compared with the RTL, 0 differ' \
-	  $(NETLIST_BUILD)/icarus/runs/$(NETLIST_CASE)-short/sim.log || \
+	  $(NETLIST_BUILD)/$(NETLIST_SIM)/runs/$(NETLIST_CASE)-short/sim.log || \
 	  { echo "netlist-smoke: no clean pin comparison in the log"; false; }
 
 # four-state run of the short frames for a release: the testbench's check of unknown control
