@@ -55,3 +55,115 @@ SIM ?= verilator
 tb-case: $(if $(filter icarus,$(SIM)),$(tb_icarus),$(tb_verilator))
 	$(PYTHON) tb/run_cases.py --simulator $(SIM) --binary $(if $(filter icarus,$(SIM)),$(tb_icarus),$(tb_verilator)) \
 	  --build $(TB_BUILD) --case $(CASE) --frame $(FRAME) --jobs 1
+
+# line coverage of the design over the case list, outside CI
+COVERAGE_FRAMES ?= short full
+COVERAGE_MIN ?= 90
+COVERAGE_BUILD = $(TB_BUILD)/coverage
+tb_coverage = $(COVERAGE_BUILD)/tb_top
+
+.PHONY: coverage tb-coverage
+
+tb-coverage: $(tb_coverage)
+
+$(tb_coverage): $(tb_sources) $(tb_headers) $(tb_design) $(TB_FILES) tb/coverage.vlt
+	@mkdir -p $(COVERAGE_BUILD)
+	$(VERILATOR) --binary --timing -O2 -j 0 --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb \
+	  $(TB_DEFINES) --top-module tb_top -Mdir $(COVERAGE_BUILD)/obj -o ../tb_top tb/coverage.vlt $(tb_sources) \
+	  $(tb_design) > $(COVERAGE_BUILD)/build.log 2>&1 || (tail -30 $(COVERAGE_BUILD)/build.log; false)
+
+# each run leaves coverage.dat in its own folder; old ones are removed so that a run that writes
+# none is caught by the report
+coverage: $(tb_coverage)
+	rm -f $(COVERAGE_BUILD)/verilator/runs/*/coverage.dat
+	status=0; \
+	for frame in $(COVERAGE_FRAMES); do \
+	  $(PYTHON) tb/run_cases.py --simulator verilator --binary $(tb_coverage) --build $(COVERAGE_BUILD) \
+	    --list $(TB_CASES) --frame $$frame --jobs $(TB_JOBS) --timeout 36000 || status=1; \
+	done; \
+	$(PYTHON) tb/coverage.py --list $(TB_CASES) --frames $(COVERAGE_FRAMES) --runs $(COVERAGE_BUILD)/verilator/runs \
+	  --files $(TB_FILES) --minimum $(COVERAGE_MIN) --output $(COVERAGE_BUILD) || status=1; \
+	exit $$status
+
+# smoke case on the synthesized netlist, outside CI; Verilator by default, NETLIST_SIM=icarus for
+# four-state values
+NETLIST_BUILD = $(TB_BUILD)/netlist
+NETLIST_SIM ?= verilator
+NETLIST_CASE ?= smoke
+NETLIST_TIMEOUT ?= 36000
+yosys_share = $(shell yosys-config --datdir)
+netlist_rtl = $(filter-out fpga/fre_top.v,$(tb_design))
+netlist_files = $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v
+netlist_binary = $(NETLIST_BUILD)/$(NETLIST_SIM)/$(if $(filter icarus,$(NETLIST_SIM)),tb_top.vvp,tb_top)
+
+# the probes read an RTL copy of fre_top that runs beside the netlist, see tb/netlist_shadow.sv; the
+# netlist keeps the power-up hold of 65,536 oscillator cycles, so no parameter is passed
+NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_top.debug.shadow.core
+
+.PHONY: netlist-smoke tb-netlist
+
+# the I/O register models take no GSR parameter, which only selects the global set and reset, and
+# write_verilog leaves tristate buffers as cells, which are replaced by their own model
+$(NETLIST_BUILD)/fre_top_netlist.v: $(FPGA_BUILD)/fre_top.json
+	@mkdir -p $(NETLIST_BUILD)
+	$(YOSYS) -q -l $(NETLIST_BUILD)/write.log -p "read_json $<; setparam -unset GSR t:IDDRX1F t:ODDRX1F; \
+	  techmap -map +/simcells.v t:\$$_TBUF_; write_verilog -noattr $@"
+
+$(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
+	@mkdir -p $(NETLIST_BUILD)
+	sed 's/^module fre_top\b/module fre_top_shadow/' $< > $@
+
+$(NETLIST_BUILD)/icarus/tb_top.vvp: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+	@mkdir -p $(NETLIST_BUILD)/icarus
+	$(IVERILOG) -g2012 -Itb -I$(yosys_share)/ecp5 $(NETLIST_DEFINES) -s tb_top -o $@ \
+	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  > $(NETLIST_BUILD)/icarus/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/icarus/build.log; false)
+
+$(NETLIST_BUILD)/verilator/tb_top: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+	@mkdir -p $(NETLIST_BUILD)/verilator
+	$(VERILATOR) --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb -I$(yosys_share)/ecp5 \
+	  $(NETLIST_DEFINES) --top-module tb_top -Mdir $(NETLIST_BUILD)/verilator/obj -o ../tb_top \
+	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  > $(NETLIST_BUILD)/verilator/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/verilator/build.log; false)
+
+tb-netlist: synth
+	$(MAKE) --no-print-directory $(netlist_binary)
+
+# the pin comparison must have run and found no difference
+netlist-smoke: tb-netlist
+	$(PYTHON) tb/run_cases.py --simulator $(NETLIST_SIM) --binary $(netlist_binary) --build $(NETLIST_BUILD) \
+	  --case $(NETLIST_CASE) --frame short --jobs 1 --timeout $(NETLIST_TIMEOUT)
+	@grep -E '^netlist: [1-9][0-9]* pin samples compared with the RTL, 0 differ' \
+	  $(NETLIST_BUILD)/$(NETLIST_SIM)/runs/$(NETLIST_CASE)-short/sim.log || \
+	  { echo "netlist-smoke: no clean pin comparison in the log"; false; }
+
+# four-state run of the short frames for a release: the testbench's check of unknown control
+# outputs must be present, must bite on a copy with an unknown LED, and must stay silent in every case
+FOURSTATE_BUILD = $(TB_BUILD)/fourstate
+FOURSTATE_MESSAGE = unknown value on a control output after reset
+tb_unknown = $(FOURSTATE_BUILD)/unknown_output.vvp
+
+.PHONY: fourstate
+
+$(tb_unknown): $(tb_sources) $(tb_headers) $(tb_design) $(TB_FILES) tb/unknown_output.sv
+	@mkdir -p $(FOURSTATE_BUILD)
+	$(IVERILOG) -g2012 -Itb $(TB_DEFINES) -DTB_DEBUG_MODULE=unknown_output -s tb_top -o $@ $(tb_sources) \
+	  tb/unknown_output.sv $(tb_design)
+
+fourstate: $(tb_icarus) $(tb_unknown)
+	@grep -q "$(FOURSTATE_MESSAGE)" tb/tb_top.sv || { echo "fourstate: the unknown-output check is gone from tb/tb_top.sv"; false; }
+	rm -rf $(FOURSTATE_BUILD)/control $(FOURSTATE_BUILD)/icarus
+	-$(PYTHON) tb/run_cases.py --simulator icarus --binary $(tb_unknown) --build $(FOURSTATE_BUILD)/control \
+	  --case smoke --frame short --jobs 1 --timeout 7200
+	@grep -q "$(FOURSTATE_MESSAGE)" $(FOURSTATE_BUILD)/control/icarus/runs/smoke-short/sim.log || \
+	  { echo "fourstate: an unknown LED went unnoticed"; false; }
+	@echo "fourstate: the check fails a copy with an unknown LED"
+	status=0; \
+	$(PYTHON) tb/run_cases.py --simulator icarus --binary $(tb_icarus) --build $(FOURSTATE_BUILD) --list $(TB_CASES) \
+	  --frame short --jobs $(TB_JOBS) --timeout 7200 || status=1; \
+	found=$$(grep -l "$(FOURSTATE_MESSAGE)" $(FOURSTATE_BUILD)/icarus/runs/*/sim.log); \
+	complete=$$(grep -l -E '^tb: (PASS|FAIL)$$' $(FOURSTATE_BUILD)/icarus/runs/*/sim.log | wc -l); \
+	runs=$$(ls -d $(FOURSTATE_BUILD)/icarus/runs/*/ | wc -l); \
+	if [ -n "$$found" ]; then echo "fourstate: unknown control outputs in $$found"; status=1; \
+	else echo "fourstate: no unknown control output after reset in $$complete complete logs of $$runs runs"; fi; \
+	exit $$status
