@@ -123,6 +123,16 @@ monitor toggle                  ``brg_clk``      ``clk``          ``fre_sync`` (
 DMA commands, write data        ``clk``          ``sdr_clk``      ``fre_async_fifo`` in the core
 SDRAM read data, acknowledges   ``sdr_clk``      ``clk``          ``fre_async_fifo`` in the core
 bridge packets, both ways       ``brg_clk``      ``clk``          ``fre_async_fifo`` in the core
+DMA link reset, engine end      ``sdr_clk``      ``clk``          ``fre_reset_sync`` (``core.dma.engine_link_reset``)
+DMA link alive                  ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.link_sync``), cleared by
+                                                                  the link reset
+SDRAM initialized               ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.ready_sync``)
+DMA link reset, SDRAM end       ``clk``          ``sdr_clk``      ``fre_reset_sync`` (``core.dma.sdram_side.link_reset``)
+warm start                      ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.warm_sync``)
+return space taken, Gray        ``sdr_clk``      ``clk``          ``fre_sync``, three bits (``core.dma.taken_sync``)
+host link reset                 ``brg_clk``      ``clk``          ``fre_reset_sync`` (``core.host.link_reset``)
+host link ready                 ``brg_clk``      ``clk``          ``fre_sync`` (``core.host.link_sync``)
+bridge PHY reset                ``clk``          ``brg_clk``      ``fre_reset_sync`` (``core.phy.reset_sync``)
 ==============================  ===============  ===============  ====================================================
 
 ``sdr_clk`` and ``sdr_clk_shifted`` come from one PLL, but nothing crosses between them. The
