@@ -46,62 +46,71 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 
 ## Status
 
-Figures name their run record; the commit of each run is given there.
+Figures name their run record, which gives the commit of each run. The RTL last changed in commit
+85c8a19.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 38 short cases and four full frames pass the reference model (5.9 million engine cycles of full frames) | `runs/full-length-rate.md` |
-| 500,000 registrations a second | met | 628,500 a second in the rate frame, 617,552 in the visibility frame | `runs/full-length-rate.md` |
-| Four ports at one lookup every two cycles | met | 0.500 a cycle on every port in both rate frames | `runs/full-length-rate.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 100 cycles | `runs/full-length-rate.md` |
-| Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases | `r4_corrected_error_commit`, `single_bit_before_write`, `ecc_double` | `runs/integration-bringup.md` |
+| Ordering: no stale, half-written or early result | met on every run | 54 short cases pass the reference model in Verilator at 85c8a19 (7 more are listed misses of other checks); five full frames pass its ordering checks | `runs/full-length-reduced.md` |
+| 500,000 registrations a second | met | 628,531 a second in the rate frame, 617,577 in the visibility frame, 535,086 in the miss-rate frame | `runs/full-length-reduced.md` |
+| Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500 on every port of both rate frames; 0.499998 and 0.499994 on two ports of the miss-rate frame (1.07 % of lookups missing) | `runs/full-length-reduced.md`, `runs/lookup-port-rate.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 102 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-reduced.md`, Engine Specification, Visibility bound |
+| Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases | exact counts in `ecc_exact_counts`, 18 of 18 and 6 of 6 | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
-| Each domain reset alone, in mid-traffic | met in the short cases | `domain_resets`, `r5_engine_reset_tables`, `cable_pull_page_list` | `runs/integration-bringup.md` |
-| Protocol models | met | both models pass, every broken variant fails | `runs/model-check.md` |
-| Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database | `doc/pin_plan.rst` |
-| Units a third faster than their clocks out of context | not met for the lookup core and the DMA's SDRAM side | lookup core 43.1 MHz placed, DMA SDRAM side 196.7 MHz | `runs/ooc-units.md` |
-| Every clock met after place and route | not met | routing did not converge; placement estimates 22.75 MHz engine, 69.55 MHz SDRAM | `runs/pnr-first.md` |
-| Logic within the device | fits, too full to route | 92 % of combinational cells (77,030), 57 % of block RAM (119) at commit 52c12df | `runs/pnr-first.md` |
-| Planted faults caught by the checks | met for the CI rows | rows 7, 10, 16 and 19 caught in CI; 21 rows drawn, 16 caught, 4 shown equivalent, 1 removed (line gone) | `faults/table.csv` |
+| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
+| Protocol models | met | both models pass, every broken variant fails, at eec00c3 | `runs/lookup-port-rate.md` |
+| Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
+| Logic within the plan's estimate | met in total, three units over their budgets | 50,325 of 53,300 budgeted LUT4 (hierarchy kept); 49,262 combinational cells, 59 % of the device | `runs/area-reduction.md`, `runs/pnr-reduced.md` |
+| Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches and the tracker 59.3 MHz routed against 66.7 at 54a995c; every other unit meets | `runs/ooc-units.md` |
+| Every clock met after place and route | not met | seed 3 at 54a995c: engine 44.27 MHz, bridge 89.65 MHz, SDRAM 150.33 MHz (met), oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
+| Release checks | partly built and run | line coverage 98.8 % at 12a0bb3; crossing table complete; netlist smoke case fails; bitstream not packed | `runs/release-checks-first.md` |
+| Planted faults caught by the checks | met | rows 7, 10, 16 and 19 caught in CI; 21 rows drawn, 16 caught, 4 shown equivalent, 1 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing not closed.** Neither nextpnr router converged on the whole design at 92 % of the
-   combinational cells. After placement the engine clock is estimated at 22.75 MHz and the SDRAM
-   clock at 69.55 MHz. The lookup core alone places at 43.1 MHz out of context, and the DMA's SDRAM
-   side reaches 196.7 MHz against 214.
-2. **Logic 42 % above the plan's estimate** (73,779 LUT4 with carry and distributed RAM against
-   51,800), mainly the lookup side (about 43,000 against 24,500). The descriptor cache's 1,024
-   valid flops alone cost about 4,950 LUTs and must move into block RAM; the 1,024-bit buses between
-   the lanes and the lookup core and the tracker's four lane query selections come next.
-3. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
+1. **Timing not closed.** After the area reduction the design routes (seed 3 of commit 54a995c,
+   52 minutes of router1) but misses the engine clock at 44.27 MHz and the bridge clock at
+   89.65 MHz; the SDRAM clock meets 142.857 MHz with 0.35 ns to spare. The two limiting paths
+   (a lane's read choice through the DMA's grant, the PHY's SYNC sum) were cut in commit 8dcaa32,
+   and a second run of four seeds on that netlist had not finished routing when this was written.
+   Seeds 1, 2 and 4 of the first run did not finish routing in 75 minutes, and router2 diverged.
+   The lookup core alone routes at 59.3 MHz against the 66.7 MHz target on a generator path that
+   was split afterwards and not re-timed.
+2. **Release checks incomplete.** The routed crossing check, the four seeds and the bitstream
+   wait for a routed design that meets its clocks. The smoke case on the synthesized netlist found
+   the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
+   bridge strobes still differ from the RTL's once every domain is out of reset, and the link
+   never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage
+   and the four-state run of every short case were last run on earlier commits (12a0bb3, and
+   7aa2cc3 for Icarus), not on the final RTL.
+3. **Three units over their logic budgets:** lookup ports with generators 10,550 against 10,000,
+   refill unit 1,586 against 1,200, bridge, host port and registers 4,554 against 3,500. The
+   total is within its budget.
+4. **Lookup rate with refills.** In the miss-rate frame a port that holds all 16 lookups while
+   they wait for translation refills leaves its generator no tag, so ports 0 and 3 lose a few
+   dozen cycles in 1.87 million (0.499998 and 0.499994 lookups a cycle). It is a listed miss of the
+   rate check. Refills there take 47.5 MB/s against the 38 MB/s line of the SDRAM budget, with
+   1.07 % of lookups missing instead of 0.6 %, and the total stays at 373.6 of 400 MB/s.
+5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). A
+   region kept live by refused requests holds its misses at the refill gate
+   (`live_region_refusals`, which also uses a `require` metric that the testbench does not know,
+   so it does not run), two regions on one line looked up together evict each other, and in
+   `cable_out_completions` three clear lookups take about 22,000 cycles while the cable is out,
+   because a translation read that loses to its pair port parks and replays into the same loss.
+   Both cases are listed misses.
+6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
+   from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
+   read-command register added a cycle; no run has produced that order under load.
+7. **Link.** Upstream packets carry no check word, so a word lost on the way to the host is caught
+   only by the host's own framing. No case runs the sequence numbers through a wrap. The link
+   protocol has no Murphi model. A lost header whose sequence word happens to form a valid
+   header can delay recovery by tens of thousands of cycles; this was not shown in a run.
+8. **Descriptor-cache valid bits are not protected.** Two flipped copies of one valid bit would
+   make a line left from before an engine reset read as a hit; fault injection reaches only the
+   data words.
+9. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
    out-of-range part-select.
-4. **Lookup rate with refills.** The miss-rate frame (1.02 % of lookups missing, 542,913
-   registrations a second) loses 11 to 20 single cycles of `lookup_ready` on every port in 1.84
-   million, so no port holds one lookup every two cycles; the lost cycles follow descriptor refill
-   installs and commits. It is listed as a known miss of the rate check.
-5. **Release checks not built yet:** line coverage, the smoke test on the synthesized netlist,
-   routed clock-crossing delays, hold analysis, three further seeds and the bitstream. The
-   four-state check of control outputs after reset is in the testbench and passes in every short
-   case in Icarus. The full frames have been run in Verilator only.
-6. **Link recovery is tested downstream only.** A lost downstream word and a packet cut or kept
-   by a cable pull are recovered as the specification's Bridge Port section describes, and
-   `link_lost_word`, `link_lost_word_count`, `link_cable_hold`, `link_cut_landing` and
-   `link_hold_sync_in_data` bound each recovery (review rows D5, D6 and D12). Upstream packets
-   carry no check word, so a word lost on the way to the host is caught only by the host's own
-   framing, and the model always empties its transmit buffer at a pull. No case runs the sequence
-   numbers through a wrap at 65,536 packets. The link protocol has no Murphi model.
-7. **Error counters count cycles, not errors.** A correction is counted in each cycle in which a
-   read finds it, so several lookups on one line before the drop count more than once, and two
-   errors in one cycle count once. The specification states this; exact per-error counts are not
-   provided.
-8. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
+10. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
    input path rest on an assumed alignment stage in the IDDRX1F input register, and the interface
    budgets use typical device figures, marked as assumed.
-9. **Lookup latency has no fixed bound** (Engine Specification, Lookup latency). Woken replays wait
-   behind new lookups while three or four ports share a descriptor bank (up to 23,064 cycles; six
-   short cases are known misses of the replay bound), a region kept live by refused requests holds
-   its misses at the refill gate (9,957 cycles in `live_region_refusals`), and two regions on one
-   line looked up together evict each other (14,741 cycles in `random_mixed`).
-10. **yosys warnings** of conflicting drivers on loop variables shared between always blocks in
-   several units; synthesis is not affected, but the warnings hide others.
+11. **Not built:** remote-access window binding (second release).
