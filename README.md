@@ -113,4 +113,14 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 10. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
    input path rest on an assumed alignment stage in the IDDRX1F input register, and the interface
    budgets use typical device figures, marked as assumed.
-11. **Not built:** remote-access window binding (second release).
+11. **Interface Specification gaps.** The case `register_effects` was written from the Interface
+   Specification alone and passes, but its writing found what the document leaves open: a host
+   landing write meeting a refill of the same table unit; what QUEUE_BASE and QUEUE_CONFIG read
+   back (the design returns the last values written, not the selected queue's); the range and
+   meaning of QUEUE_INDEX and of a doorbell index that moves backwards or past the ring; which
+   requests VISIBILITY_MAX counts and whether it saturates; whether the other counters saturate or
+   clear at an engine reset, and when a counter includes a completed request; what reserved bits
+   read, GEN_CONTROL intervals below 2, QUEUE_CONFIG sizes outside 1 to 12, QUEUE_BASE alignment
+   and how CONTROL bit 1 combines with each generator's enable; addresses that are not a multiple
+   of 4; and whether QUEUE_CONFIG on a queue with requests in flight has a guaranteed outcome.
+12. **Not built:** remote-access window binding (second release).
