@@ -93,8 +93,7 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    1.07 % of lookups missing instead of 0.6 %, and the total stays at 373.6 of 400 MB/s.
 5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). A
    region kept live by refused requests holds its misses at the refill gate
-   (`live_region_refusals`, which also uses a `require` metric that the testbench does not know,
-   so it does not run), two regions on one line looked up together evict each other, and in
+   (`live_region_refusals`, 10,683 cycles against the case's own limit of 5,750), two regions on one line looked up together evict each other, and in
    `cable_out_completions` three clear lookups take about 22,000 cycles while the cable is out,
    because a translation read that loses to its pair port parks and replays into the same loss.
    Both cases are listed misses.
