@@ -19,6 +19,7 @@ UNITS = [
     ('core.lookup.xlat_cache', (86, 180, 233)),
     ('core.lookup.refill', (204, 121, 167)),
     ('core.lookup', (0, 158, 115)),
+    ('core.dma.sdram_side', (160, 32, 32)),
     ('core.dma', (128, 64, 160)),
     ('core.sdram', (160, 32, 32)),
     ('core.host', (96, 96, 96)),

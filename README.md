@@ -64,7 +64,7 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 | Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches and the tracker 59.3 MHz routed against 66.7 at 54a995c; every other unit meets | `runs/ooc-units.md` |
 | Every clock met after place and route | not met | seed 3 at 54a995c: engine 44.27 MHz, bridge 89.65 MHz, SDRAM 150.33 MHz (met), oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
 | Release checks | partly built and run | line coverage 98.8 % at 12a0bb3; crossing table complete; netlist smoke case fails; bitstream not packed | `runs/release-checks-first.md` |
-| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow) and 19 caught in CI; 21 rows drawn, 15 caught, 4 shown equivalent, 2 removed (line gone) | `faults/table.csv` |
+| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 16 caught, 4 shown equivalent, 2 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
