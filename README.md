@@ -62,22 +62,26 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | met in total, three units over their budgets | 50,325 of 53,300 budgeted LUT4 (hierarchy kept); 49,262 combinational cells, 59 % of the device | `runs/area-reduction.md`, `runs/pnr-reduced.md` |
 | Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches and the tracker 59.3 MHz routed against 66.7 at 54a995c; every other unit meets | `runs/ooc-units.md` |
-| Every clock met after place and route | not met | seed 3 at 54a995c: engine 44.27 MHz, bridge 89.65 MHz, SDRAM 150.33 MHz (met), oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
-| Release checks | partly built and run | line coverage 98.8 % at 12a0bb3; crossing table complete; netlist smoke case fails; bitstream not packed | `runs/release-checks-first.md` |
+| Every clock met after place and route | not met | best, seed 1 at 64e0a64: engine 48.91 MHz (-0.44 ns), bridge 99.33 MHz (-0.07 ns), SDRAM 145.56 MHz and oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
+| Release checks | built, partly passing | line coverage 98.8 % at 12a0bb3; every synchronizer in the crossing table; netlist smoke case fails; routed configuration packs, bitstream not kept | `runs/release-checks-first.md`, `runs/pnr-reduced.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 16 caught, 4 shown equivalent, 2 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing not closed.** After the area reduction the design routes (seed 3 of commit 54a995c,
-   52 minutes of router1) but misses the engine clock at 44.27 MHz and the bridge clock at
-   89.65 MHz; the SDRAM clock meets 142.857 MHz with 0.35 ns to spare. The two limiting paths
-   (a lane's read choice through the DMA's grant, the PHY's SYNC sum) were cut in commit 8dcaa32,
-   and a second run of four seeds on that netlist had not finished routing when this was written.
-   Seeds 1, 2 and 4 of the first run did not finish routing in 75 minutes, and router2 diverged.
-   The lookup core alone routes at 59.3 MHz against the 66.7 MHz target on a generator path that
-   was split afterwards and not re-timed.
-2. **Release checks incomplete.** The routed crossing check, the four seeds and the bitstream
-   wait for a routed design that meets its clocks. The smoke case on the synthesized netlist found
+1. **Timing not closed.** After the area reduction the design routes in about 45 minutes of
+   router1 a seed. The best run (seed 1 of commit 64e0a64) misses the engine clock by 0.44 ns
+   (48.91 MHz) on the commit path, where the descriptor cache's bank arbitration grants a lane's
+   commit in the cycle it is presented, and the bridge clock by 0.07 ns (99.33 MHz) on the PHY's
+   check compare; the SDRAM clock meets 142.857 MHz by 0.13 ns. Two attempts are recorded (area
+   reduction with reset globals and the SDRAM-side region; then the lane read-command register and
+   the PHY's early SYNC sum); the third, a registered commit request and a registered check
+   compare, is described in the run record and not made. Seeds 3 and 4 of the second run had not
+   finished routing, seed 2 misses every clock but the oscillator, and router2 diverged. The
+   lookup core alone routes at 59.3 MHz against 66.7 MHz on a generator path that was split
+   afterwards and not re-timed.
+2. **Release checks incomplete.** The routed crossing check needs the detailed timing report,
+   which the recorded runs were started without, and the four seeds and a kept bitstream wait for
+   a routed design that meets its clocks. The smoke case on the synthesized netlist found
    the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
    bridge strobes still differ from the RTL's once every domain is out of reset, and the link
    never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage

@@ -57,7 +57,44 @@ the write data of its staging RAM. The SYNC check added a constant to the previo
 compared the sum with the incoming word in the same cycle. The sum is now taken as the previous
 word arrives and held in a register (commit 8dcaa32).
 
+## Second run, after the two cuts
+
+The netlist of commit 64e0a64 (the two cuts above, and the lookup port's input queue and replay
+share) went through the same flow on seeds 1 to 4 side by side. Seeds 1 and 2 routed, in 2,570 s
+and about 2,600 s of router1; seeds 3 and 4 were still routing when this record was written.
+
+| clock | target | seed 1 | seed 2 |
+|---|---|---|---|
+| `clk` (engine) | 50 MHz | 48.91 MHz (-0.44 ns) | 44.33 MHz |
+| `sdr_clk` (SDRAM) | 142.857 MHz | 145.56 MHz (+0.13 ns) | 133.85 MHz |
+| `brg_clk` (bridge) | 100 MHz | 99.33 MHz (-0.07 ns) | 93.75 MHz |
+| `clk_osc` | 25 MHz | 219.11 MHz | 238.89 MHz |
+
+nextpnr reported no hold violation on either seed. The routed configuration of seed 1 packs with
+`ecppack --compress` in 3 s; the bitstream is not kept, since the design misses two clocks.
+
+The engine clock is now limited by the commit path (20.44 ns, 33 steps): a lane's decision feeds
+the front's probe and commit selection, the descriptor cache's bank arbitration takes the write
+(`write_take`) in the same cycle, and its grant returns through the front's `commit_now` to the
+lanes' commit and decision logic.
+
+    clk-to-q  0.40 core.front.lanes[1].lane.decide ...
+    routing   3.57 ... core.front.probe_decision_region ...
+    routing   2.36 core.lookup.desc_cache.write_take ... -> core.front.commit_now
+    routing   2.11 core.front.commit_now -> core.front.lanes[2].lane.commit_grant ...
+    routing   1.30 ... -> core.front.lanes[1].lane.invalidate[1] ...
+
+Commits stay in their grant cycle by design (Engine Specification, Lane Paths), so the next cut is
+to present the chosen commit to the cache from a register and take the grant a cycle later, which
+moves the commit by one cycle and needs the visibility derivation and the protocol models again.
+The bridge clock misses by 0.07 ns on the path from a data input register through the PHY's check
+compare into the staging RAM's write data, which a registered compare result would remove.
+
+The placement of seed 1 is in `img/pnr-reduced-placement.png` (see the Floorplan).
+
 ## Not checked
 
-Three of the four seeds did not finish routing, so the seed requirement is not met by this run.
-The crossing delays were not checked against the Clock and Reset Plan, and no bitstream was packed.
+No seed meets every clock, so the seed requirement is not met. The routed crossing check needs
+the detailed timing report, which these runs were started without, so the crossing delays were
+not checked against the Clock and Reset Plan; `make crossings-static` finds every synchronizer in
+its table.
