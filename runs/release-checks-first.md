@@ -8,7 +8,7 @@ heavily loaded (load average 20 to 50 on 15 cores), so wall times are long.
 | Check | Result | Figure |
 |---|---|---|
 | Line coverage, short and full frames (`make coverage`) | pass | 98.8 % (3,219 of 3,259 lines, 42 runs); short frames alone 98.7 % |
-| Smoke case on the synthesized netlist | fail | `sdram_cke` is a constant unknown in the netlist |
+| Smoke case on the synthesized netlist (`make netlist-smoke`) | fail | `sdram_cke` is a constant unknown in the netlist, and the link never comes up |
 | Four-state run of the short frames (`make sim-icarus`) | fail | 36 passed, 2 timed out; no unknown control output in the 36 complete logs |
 | Negative control of the four-state check | pass | an LED forced unknown fails `smoke` at cycle 622 |
 | Crossing check on the routed test design (`make crossings-selftest`) | pass | passes as built, 10 of 10 broken inputs fail |
@@ -71,6 +71,16 @@ models of `IDDRX1F`, `ODDRX1F` and `DELAYG` are not the cause: the RTL with thos
 pads passes `smoke` in 11,550 cycles, as without them. Whether the bridge port of the netlist
 differs from its RTL, or a model of the ECP5 cells behaves differently in Verilator, has not been
 traced. An Icarus run of the same scratch netlist had not finished after 2 hours of CPU time.
+
+`make netlist-smoke` on the netlist as synthesized, at commit 8ba95b7, built in 26 minutes and ran
+231,223 engine cycles in 286 s before the watchdog ended it:
+
+```
+netlist: sdram_cke differs in 634214 samples from cycle 131460
+netlist: bridge_rd_n differs in 327680 samples from cycle 131480
+netlist: bridge_oe_n differs in 327639 samples from cycle 131480
+netlist: 634214 pin samples compared with the RTL, 634214 differ
+```
 
 | Simulator | Build | Run |
 |---|---|---|
