@@ -181,5 +181,119 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - minor
      - The generator skips a draw that falls on the entry being written and draws again the next
        cycle.
-     - none yet: the case that found it now stops its generators while it rewrites keys; a
-       four-state case that rewrites keys under running generators is still to be written
+     - ``generator_key_rewrite``, in Verilator and Icarus: every key-table entry flips between two
+       keys that differ in every field while the generators run, and the reference model's key-table
+       check fails any lookup not built from one entry. With the fix removed, the case fails in both
+       (lookups on region 0 in Verilator, lookups left unanswered in Icarus).
+   * - D4
+     - Lookups on all four ports at one every two cycles, every one hitting, while 512-entry
+       registrations write the translation cache four entries a cycle for 128 cycles, the writes
+       going alternately to banks 0 to 3 and 4 to 7. With writes fixed on port A and ports 2 and 3
+       reading only through port A, a translation read of port 2 or 3 loses its bank in about half
+       of those cycles and replays from stage D. The replays fill the port's slots and its 16
+       lookups in flight, and ports 2 and 3 drop to 0.37 to 0.49 lookups a cycle in each write
+       phase (0.494 and 0.496 over the case) while ports 0 and 1 keep 0.500.
+     - serious
+     - A write or drop takes port B of a bank that no read of port 0 or 1 wants in that cycle,
+       and port A otherwise, so a read of port 2 or 3 waits only when both pairs want a bank that
+       is written. Each lookup port still reads one fixed RAM port; the translation cache grows by
+       36 LUT4 out of context (3,709 to 3,745).
+     - ``xlat_pair_write_stream`` (0.500 on every port)
+   * - D5
+     - One word of a page-list packet is lost in the bridge chip. The PHY frames by the header's
+       length, so the packet takes the next packet's header as its last word and is accepted with
+       its data shifted by a word. The next packet's sequence word is then read as a header of up
+       to 65,535 words, which swallows every later packet and the host's SYNCs, and the link hangs.
+     - serious
+     - Every downstream packet ends with a check word. A frame with a bad header or check word is
+       dropped, the PHY discards words until a whole SYNC, and the engine sends a NAK so that the
+       host resynchronizes at once.
+     - ``link_lost_word`` and ``link_lost_word_count``, in Verilator and Icarus: words lost in a
+       page list, a header, a check word, a sequence word, a landing address, the SYNC that answers
+       a NAK and the last packet before the host falls silent, each recovered within its bound, with
+       the host tables checked. With the check word ignored, a shifted page list is accepted and
+       its registration refused as a bad entry. Without the NAK, recovery misses its 4,000-cycle
+       bound, and without the hunt after a dropped frame the link does not recover at all.
+   * - D6
+     - The chip keeps the first words of a packet over a cable pull. After the return the PHY
+       frames them with the host's SYNC as one packet, which is accepted when its number is the
+       next expected one, with the SYNC's words as its data.
+     - serious
+     - The PHY hunts for a whole SYNC after every reset of the link, and the check word rejects a
+       partial frame on its own.
+     - ``link_cable_hold``, in Verilator and Icarus: under traffic a flushing pull, then pulls
+       that hold a cut packet of 1, 2, 3, 11, 20 and 35 words, each answered within 4,000 cycles
+       with the host tables checked. Without the hunt after a reset, with or without the check
+       word, the cut frame swallows the host's first SYNC and the bound is missed.
+       ``link_cut_landing`` cuts a landing write inside a burst in the host port, and fails (a ring
+       slot read as malformed) when the cut burst is kept.
+   * - D7
+     - A reset of the SDRAM domain lands between a write command and its second beat. The
+       reset released the data pins at once, while the unreset command and mask registers still
+       presented an unmasked beat, so the SDRAM took a beat from a floating bus. The DMA reissues
+       the write, but the four-state run reports unknown write data.
+     - minor
+     - The SDRAM data pins are released at the first clock edge of the reset, through the output
+       enable that the reset clears, the same edge that masks the next beat.
+     - ``domain_resets`` in Icarus
+   * - D8
+     - A key entry of 3 bytes gets only offset 1 and one of 8 bytes only offsets 0 and 5, and one
+       of 64 bytes 16 of its 64 offsets, over 8,000 lookups of one generator. The entry was drawn
+       from the low bits of the generator's shift register and the offset a cycle or two later
+       from the same register, whose bits are then shifted copies of the draw bits, so most
+       addresses of a key's range, often its last bytes, were never looked up. This was so before
+       the lookup store change as well.
+     - minor
+     - The offset comes from a second shift register of its own, with its own start value.
+     - ``generator_key_bounds`` (11 entries short of offsets on the old generator)
+   * - D9
+     - The Interface Specification says ``lookup_ready`` is low while the parked-lookup queue is
+       full. In ``lookup_input_queue`` it falls with the input queue full and few lookups parked,
+       and a port with 16 lookups held, parked or not, takes no more.
+     - minor
+     - The signal table gives the rule of the specification: low while the input queue is full
+       or the port holds 16 lookups, as well as during an engine reset and the sweep.
+     - ``lookup_identifiers_full`` (``lookups_open``); ``lookup_input_queue``
+   * - D10
+     - The specification's Changes to the Plan gives the refill unit about 1,500 LUT4 after the
+       beat store, against 1,200 in its own Logic Budget, so the unit is over its line by 300
+       by the specification's figures.
+     - minor
+     - None made here. The unit has to be measured with the hierarchy kept and brought under its
+       line, or the miss listed in the known issues. The budget is not eased.
+     - none yet: the ``make area`` target that the Logic Budget names is not in the Makefile
+   * - D11
+     - Invalidate 100 then register 100 again, fetched back to back, with line 100 of the
+       descriptor cache taken by region 1124 so that the invalidate's state read misses. The
+       re-registration has an older entry on its region, so its page-list read starts at dispatch
+       and reaches the DMA four cycles before the invalidate's state read. Its last page-list beat
+       arrives in cycle 11096, the invalidate's state in 11100, the invalidate commits in 11103,
+       and the re-registration sees its write permission in 11107 and commits in 11116, 20 cycles
+       after its last beat against the 9 of an uncontended write phase. The Visibility bound
+       derivation states that the conflicting request has committed before A's page-list read
+       begins and that an invalidate's state read ends before A's page list, and so leaves the
+       query latency out of the budget. Both statements are false in this order, and the state
+       read, decision and commit of the invalidate, its refresh and up to 15 cycles of query
+       latency then lie inside A's write phase.
+     - minor
+     - The derivation is redone for a registration whose state is forwarded from an invalidate
+       that is still reading (Engine Specification, Visibility bound), with the page-list phase of
+       61 instead of 80 absorbing most of the invalidate's tail and the query latency. It gives 150
+       of 150 cycles, with the lane's read-command register that timing closure added. The bound
+       is met with no margin.
+     - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
+       Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
+       every case
+   * - D12
+     - Four completions wait in the bridge chip's transmit buffer at a cable pull, so the host has
+       none of them, and the chip keeps the first 11 words of a landing write ending in 0x00000005,
+       0x00030000 and 0x0003000A. After the return the hunt takes these three words for a whole
+       SYNC, and its acknowledgement field releases upstream packets 0 to 3 from the resend buffer.
+       The SYNC_REPLY then names packet 4 as the oldest unacknowledged one, every later upstream
+       packet is a gap to the host, and the four requests never complete.
+     - serious
+     - The host port takes no acknowledgement from a SYNC. A SYNC found in landing data only
+       brings a SYNC_REPLY and a resend, whose duplicates the host discards.
+     - ``link_hold_sync_in_data``, in Verilator and Icarus. With the acknowledgement taken again,
+       the host reports the SYNC_REPLY as beyond the packets received and the watchdog stops the run
+       with four requests outstanding.

@@ -32,10 +32,11 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - Main storage
    * - Queue scheduler and request fetch
      - ``fre_sched``
-     - queue context for 256 queues, has-work vector
-   * - Registration lanes (4)
-     - ``fre_lane``
-     - page-list double buffer (2 x 512 x 72), descriptor write buffer
+     - queue context for 256 queues, ring of queues with work
+   * - Registration lanes (4) and their shared paths
+     - ``fre_lane``, ``fre_front``
+     - page-list double buffer (2 x 512 x 72), descriptor write buffer, two-entry translation-write
+       queue
    * - Descriptor cache
      - ``fre_desc_cache``
      - 1,024 x 288 with SECDED, two banks
@@ -44,7 +45,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - 8,192 x 72 with SECDED, eight banks
    * - In-flight key tracker
      - ``fre_tracker``
-     - 16 entries in flip-flops
+     - 16 entries in flip-flops, result store in distributed RAM
    * - Lookup ports and generators (4)
      - ``fre_lookup_port``, ``fre_lookup_gen``
      - key table, parked-lookup queue
@@ -296,7 +297,7 @@ Normal Operation
 Registration
 ------------
 
-1. **Fetch.** The scheduler picks a queue with work by round-robin over the 256 queues. It issues
+1. **Fetch.** The scheduler serves the queues with work in turn, from a ring of their indices. It issues
    the fetch of one request slot when a lane has a free buffer half and no request of its own that
    is still staging, writing or committing, no fetched request waits for dispatch, a completion
    slot has been reserved, and fewer than two requests lie between fetch issue and commit. The visibility clock
@@ -305,22 +306,27 @@ Registration
 2. **Dispatch.** The fetched slot is decoded and a tracker entry is allocated in fetch order with
    the region index, the new key variant and the translation block range. Allocation marks every
    outstanding refill on that region or inside that range to be discarded on arrival. The request
-   goes to the lane half that was reserved at fetch issue.
+   goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
+   allocation whether an older live entry has the same region.
 3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
-   flight at a time, and checks each entry. If no older live entry has the same region, the lane probes the descriptor cache at once,
-   and on a miss it reads the descriptor from host memory before the first page-list read.
+   flight at a time, and checks each entry. If no older live entry had the same region at
+   allocation, the lane probes the descriptor cache at once, and on a miss it reads the descriptor
+   from host memory before the first page-list read. Otherwise the state comes from the tracker
+   at write phase start, and the page-list read starts at once.
 4. **Write phase start.** The write phase starts when the page list is staged, the state is known,
-   and the tracker reports that no older live entry blocks it (see Ordering). The state check is
-   then final. A refused request records the state it read, retires its tracker entry at once and
-   queues an error completion.
+   and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
+   check is then final. A refused request records the state it read, retires its tracker entry at
+   once and queues an error completion.
 5. **Translations.** The tracker entry enters the writing phase. The lane writes every translation
-   into the translation cache, four entries a cycle, tagged with the new key variant, and queues the
-   translation-table writes as 32-byte bursts. They go to the DMA after the commit, and only once
-   every older registration in another lane whose range overlaps has had all its translation-table
-   writes acknowledged, because the DMA does not order writes from different lanes.
-6. **Commit.** In one cycle the lane writes all four descriptor words into the descriptor cache,
-   and in that same cycle the tracker entry becomes committed. The registration is visible to
-   every lookup from the next cycle.
+   into the translation cache, four entries a cycle, tagged with the new key variant, through the
+   front's translation-write path (see Lane Paths), and queues the translation-table writes as
+   32-byte bursts. They go to the DMA after the commit, and only once every older registration
+   whose range overlaps has had all its translation-table writes acknowledged, because the DMA does
+   not order writes from different lanes.
+6. **Commit.** Once every translation write of the lane has reached the translation cache, the
+   lane writes all four descriptor words into the descriptor cache in one cycle through the front's
+   commit path, and in that same cycle the tracker entry becomes committed. The registration is
+   visible to every lookup from the next cycle.
 7. **Host descriptor write.** When every translation-table write has been acknowledged and every
    older live entry on the region has retired, the lane posts the descriptor-table write. When it
    is acknowledged, the tracker entry retires and the completion is queued to the bridge.
@@ -334,6 +340,80 @@ Invalidate
 An invalidate follows the same steps without a page list or translations. Its state check needs a
 valid descriptor with the request's key variant, and it learns the translation range of the
 region from that descriptor. Its commit writes the free descriptor.
+
+Lane Paths
+----------
+
+The four lanes reach the caches through one path of each kind, and the front chooses between them.
+Every choice is round robin: the pointer moves past the lane that was served, so a waiting lane is
+served within four grants of its path. Refill installs share the descriptor and translation write
+ports with the lanes and take each port only in cycles in which no lane uses it.
+
+A lane's reads to the DMA (state reads and page-list reads) leave a command register. The read is
+chosen in one cycle, counts as issued when it is loaded, and is presented from the register from
+the next cycle on, so the DMA's grant never reaches back into the lane's choice. The routed design
+needed this cut (see the place-and-route run records), and it adds one cycle to each read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Carries
+     - Choice
+     - Timing
+   * - probe
+     - region, tagged with the lane
+     - one lane into a register while it is free; the register waits for the descriptor cache
+     - result four cycles after the cache's grant, tagged with the lane
+   * - translation write
+     - index, mask and four entries
+     - one lane with a group on offer, while the two-entry queue has a free entry
+     - the queue's oldest entry goes to the cache from the next cycle
+   * - commit
+     - entry, region and descriptor
+     - one lane with a commit on offer and no entry in the queue, chosen a cycle ahead
+     - the commit happens in the cycle the cache grants it
+   * - tracker query
+     - entry, tagged with the lane
+     - one lane with a query
+     - answer two cycles after the grant (see Tracker queries)
+   * - completion
+     - completion record
+     - one lane with a completion, registered
+     - offered from the next cycle until the host port takes it
+   * - decision report
+     - region and fetch-to-decision cycles, for the trace and VISIBILITY_MAX
+     - the commit of the cycle, otherwise one lane's refusal
+     - a commit in its grant cycle, a refusal from the cycle after its decision
+
+A lane offers one group of four translations at a time, straight from the read register of its
+page-list buffer. The front takes the group of the lane it chooses into the queue in the grant
+cycle, and the lane reads its next group in the same cycle, so a lane that is chosen every cycle
+writes four entries a cycle. A lane is chosen only while the queue has a free entry. The grant
+therefore never depends on the cache in the same cycle, and the queue's two entries let one group
+wait for the cache while the next one is taken. The queue records which lane each entry came from.
+
+A lane offers its commit once the front has taken its last group. The front chooses the lane for
+the next cycle among lanes that offer a commit and have no group left in the queue, and registers
+the choice. Only the chosen lane drives its entry, region and descriptor onto the shared bus, and
+the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache. The
+chosen lane cannot have gained a group meanwhile, because a lane that offers its commit offers no
+groups. The commit happens in the cycle in which the cache grants the write port, which is the
+cycle in which the tracker entry becomes committed and the lane reports its decision. When the
+cache refuses the port, the choice is kept for the next cycle. At most one commit happens a cycle.
+
+A group leaves the queue in the cycle in which the translation cache grants its write. A lane's
+commit is therefore granted at least one cycle after the grant of its last translation write, so
+every translation of a registration is in the cache before a lookup can read the new descriptor.
+Two lanes' groups can alternate in the queue, but never on one translation block, because a
+registration starts its write phase only after every older overlapping registration has committed.
+
+A lane probes at most one descriptor at a time, so the lane tag of a probe result is enough to
+route it. The front decodes the state, variant and translation range of the probed descriptor once
+for all lanes. The front likewise offers one lane's completion record at a time. Only the chosen
+lane drives its record, the record stays offered until the host port takes it, and the next choice
+is made in the cycle after. A refusal waits in its lane until the front reports it, and the lane
+takes no further refusal decision meanwhile.
 
 Lookup
 ------
@@ -414,10 +494,12 @@ in some cycle from the lookup's acceptance to its response.
 Tracker
 -------
 
-The tracker holds 16 entries in flip-flops. An entry is allocated at dispatch, in fetch order,
-and retires at the acknowledgement of its descriptor-table write or at its refusal. An age matrix
-records the fetch order. At most one entry is allocated a cycle, and every compare made for an
-entry sees every entry allocated in an earlier cycle.
+The tracker holds 16 entries in flip-flops, and the result state of each entry in a 16-entry
+distributed RAM (the result store). An entry is allocated at dispatch, in fetch order, and retires
+at the acknowledgement of its descriptor-table write or at its refusal. An age matrix records the
+fetch order, and an overlap matrix records which known ranges overlap. At most one entry is
+allocated a cycle, and every compare made for an entry sees every entry allocated in an earlier
+cycle.
 
 .. list-table:: Tracker entry
    :header-rows: 1
@@ -433,6 +515,8 @@ entry sees every entry allocated in an earlier cycle.
        invalidate it becomes known when its state check has read the old descriptor.
    * - phase
      - staging, writing, committed
+   * - acknowledged
+     - a registration's lane has had all its translation-table writes acknowledged
    * - result state
      - the descriptor state that holds after this entry (valid or free, variant, range), set by the
        state check; for a refused entry the state it read
@@ -449,11 +533,14 @@ region counts.
      - Against
      - Used for
    * - region of a new entry
+     - every live entry
+     - state source, reported with the dispatch
+   * - range of a new entry, or of an invalidate once known
+     - every entry with a known range, one entry's row a cycle
+     - overlap matrix
+   * - region and range of a queried entry
      - every older live entry
-     - state source, write-phase start, descriptor-table write
-   * - range of a new entry
-     - every older live entry with a known range, and older invalidates with unknown range
-     - write-phase start
+     - write-phase start, forwarded state, descriptor-table write, translation-table writes
    * - lookup region, stage D
      - entries in the writing phase
      - parking
@@ -466,6 +553,49 @@ region counts.
    * - new entry region and range
      - every outstanding refill
      - discard marking
+
+Tracker queries
+---------------
+
+Lanes ask the tracker through one shared query. A lane asks about one of its entries at a time,
+and the front grants one lane a cycle, round robin. The tracker registers the granted query in the
+grant cycle t, computes the answer for that entry from its tables in cycle t + 1 and registers it,
+and the lane receives the answer in cycle t + 2. The answer holds every flag below for the queried
+entry and, read from the result store in the same cycle, the result state of the youngest older
+live entry on its region.
+
+.. list-table:: Query answer
+   :header-rows: 1
+
+   * - Flag
+     - Holds when
+     - Asked for
+   * - write permission
+     - the entry is live and not being refreshed, and every older live entry has committed if it
+       conflicts, is not being refreshed, and is not an invalidate with an unknown range when the
+       entry is a registration
+     - the head, before its write phase
+   * - older on region
+     - an older live entry has the same region; its result state comes with the answer
+     - the head (forwarded state) and the oldest tail entry (descriptor-table write permission)
+   * - table-write permission
+     - the entry is live and not being refreshed, and every older live registration whose range
+       overlaps has reported its translation-table writes acknowledged
+     - the oldest half, once committed, before its translation-table writes
+
+A lane has at most one query in flight. It registers its next query in the cycle after an answer,
+so it presents a query at most every four cycles, and it asks about its head at least every other
+time while the head needs permission. The round robin delays a grant by at most three cycles.
+
+The lane keeps a permission once given. It stays valid because the conflicting older entries it
+depends on have committed, or have acknowledged their translation-table writes. An older entry that
+starts a refresh later cannot conflict with the queried entry, because its range was known when the
+permission was given, and an invalidate with an unknown range would have withheld it. Older on
+region only changes from yes to no while the tail entry is live.
+
+No query is made at dispatch. The tracker reports at allocation whether an older live entry has
+the same region, and the lane receives that with the request. The effect of the query latency on
+the visibility bound is derived in Rates and Budgets.
 
 Mechanisms
 ----------
@@ -506,8 +636,11 @@ Mechanisms
    * - host-table read overtaking a host-table write
      - the DMA keeps reads and writes to one 32-byte unit in issue order across its classes
    * - translation-table writes of two registrations on one block landing out of order
-     - a lane sends its translation-table writes only after every older overlapping registration
-       in another lane has had its writes acknowledged
+     - a lane sends its translation-table writes only after every older overlapping registration,
+       in any lane, has reported its writes acknowledged to the tracker
+   * - translation written after the commit that makes it visible
+     - a lane commits only in a cycle after the translation cache has taken its last translation
+       write (see Lane Paths)
 
 Outcomes where requests meet
 ----------------------------
@@ -524,21 +657,80 @@ Descriptor cache
 The descriptor cache is direct-mapped on region index bits 9:0. Bank 0 holds even indices and bank
 1 odd ones. Each bank is 1,024 rows of 144 bits in true dual-port block RAM. Entry j of a bank
 occupies row 2j (the lookup half, words D0 and D1) and row 2j + 1 (words D2 and D3), each word with
-its check bits. The region-index tag lies in word D0, inside the protected data. Valid bits are
-held in 1,024 flip-flops, so an engine reset clears them in one cycle.
+its check bits. The region-index tag lies in word D0, inside the protected data.
 
-A lookup reads row 2j through one port of its bank. A commit or a refill install writes both rows
-through both ports of the bank in one cycle. A lane's state probe reads both rows through both
-ports. A lookup read of a row that is written in the same cycle is not granted.
+The valid bits lie in a second true dual-port RAM in each bank, 1,024 rows of 2 bits, which is
+enabled and addressed together with the data RAM. A read therefore returns the valid bits of its
+row in the cycle in which it returns the data. Only the bits of row 2j count, and the line is valid
+when both are set. A write sets both and a drop clears both, so a single flipped bit makes the line
+read as a miss, never as a hit.
+
+.. list-table:: Port use of a descriptor bank
+   :header-rows: 1
+
+   * - Access
+     - Port A
+     - Port B
+   * - lookup read
+     - row 2j and its valid bits
+     - row 2j and its valid bits, for a second lookup
+   * - commit or refill install
+     - writes row 2j and sets its valid bits
+     - writes row 2j + 1
+   * - lane state probe
+     - reads row 2j and its valid bits
+     - reads row 2j + 1
+   * - drop
+     -
+     - clears the valid bits of row 2j; the data RAM is not enabled
+   * - sweep, step i from 0 to 255
+     - clears the valid bits of row 4i
+     - clears the valid bits of row 4i + 2
+
+A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
+commit or install, and a probe, need both ports, so in that cycle they wait and lookups of the bank
+get port A only. A lookup read of a row that is written or dropped in the same cycle is not granted.
+A read granted in an earlier cycle than a drop still finds the line as it was, and a read granted
+in a later cycle finds it invalid. A drop and a write of the same line in one cycle therefore leave
+the line valid with the written data.
+
+A drop is sent by the lookup port or the probe path some cycles after the read that found the
+error, so a commit or a refill install of the same line can land in between. The drop then clears
+the valid bits of the new line. This causes a miss and nothing more. A drop never sets a line
+valid and never changes data, and the refetch goes through the refill gate (Lookup Pipeline),
+which holds a descriptor refill while any tracker entry on the region is live. The entry of a
+commit stays live until its descriptor-table write is acknowledged, so the refetch returns the
+committed descriptor or a later one. Ordering rule 3 is kept, because the lookup that misses is
+answered from a later instant of the committed tables, which still lies between its issue and its
+response.
+
+After an engine reset the cache clears the valid bits of every lookup row, two rows a bank a cycle,
+which takes 256 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants
+no lookup read, probe, commit or install, and discards drops, since every line is invalid at the
+end of the sweep anyway. A lane state probe presented during the sweep waits and is granted in the
+first cycle after it, so a probe only ever reads swept rows. The lookup ports accept no lookup
+while either cache is not ready (``cache_ready``, STATUS bit 0).
 
 Translation cache
 -----------------
 
 The translation cache is direct-mapped on translation index bits 12:0. Index bits 2:0 select one of
 eight banks of 1,024 x 72 in true dual-port block RAM. Four consecutive entries lie in four banks,
-so a lane writes four entries a cycle and a refill installs its four entries in one cycle. After an
-engine reset every row is written empty (1,024 cycles); the lookup ports accept no lookup until the
-sweep is done.
+so a lane writes four entries a cycle and a refill installs its four entries in one cycle.
+
+Lookup ports 0 and 1 read through port B and lookup ports 2 and 3 through port A, so each lookup
+port reads one fixed port of every bank. A write or a drop uses port B of a bank that no read of
+port 0 or 1 wants in that cycle, and port A otherwise, and the sweep uses port A. A read of port 2
+or 3 therefore waits only when a read of port 0 or 1 wants the same bank while it is written. When
+both ports of a pair want one bank in a cycle, the one that was not granted last on that bank goes
+first. A lookup read of an entry that a write or a drop presented
+in the same cycle addresses is not granted, whether or not the write or drop is granted. Banks k
+and k + 4 share one write-data register, so a drop in either waits while a write that holds an
+entry with index bits 1:0 equal to k is granted, and a drop that has waited goes before the write
+in the next cycle.
+
+After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
+lookup ports accept no lookup, until this sweep is done.
 
 Both caches are write-through and write-allocate. Nothing in a cache is newer than host memory
 once the writes that put it there have been acknowledged, so any line can be dropped and refetched.
@@ -552,11 +744,20 @@ Each 64-bit word is protected by a (72,64) Hsiao SECDED code.
   rewritten. A rewrite could put old data over a commit that lands between the read and the write.
 - A double-bit error is counted, the line is dropped, and the lookup refetches the line through the
   refill gate. A lane's state probe that finds a double-bit error treats it as a miss.
-- The error counters count cycles in which at least one read of that cache found an error, so one
-  injected error can be counted more than once when several lookups read the line before it is
-  dropped, and two errors in one cycle count once.
+- The counters count read results. Each lookup read (one port, one cycle) and each lane state probe
+  is one result, and it counts once at most: as uncorrectable when any word that it reads holds an
+  uncorrectable error, otherwise as corrected when any word holds a single-bit error. A descriptor
+  lookup read reads words D0 and D1, and a probe reads all four words of the line. A descriptor read
+  of a line whose valid bits are clear is not counted. Every translation read is counted, whether or
+  not its entry matches the index. An error stays in the RAM until its line is dropped or
+  rewritten, so every read that finds it before then counts again, including reads by several ports
+  in one cycle. Each cache passes its count of each kind to the registers every cycle (up to four
+  results), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE, COUNT_XLAT_CORRECTED and
+  COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset clears them. The trace
+  trigger on ECC errors fires in every cycle in which either count of either cache is not zero.
 - Error injection (INJECT registers) applies a 72-bit mask to the next write into the chosen cache,
-  word D0 of the descriptor or the translation entry, so later reads see the error.
+  word D0 of the descriptor or the translation entry, so later reads see the error. In the
+  translation cache the mask goes to the lowest entry of the write.
 
 Lookup Pipeline
 ===============
@@ -596,20 +797,213 @@ allocated and commits between the two reads parks the lookup. An entry cannot re
 five cycles after its commit, because retirement waits for a host write acknowledgement, so a
 committed entry still holds its region and range at stage T.
 
+A port holds at most 16 lookups from acceptance to response. Each lookup takes a free 4-bit
+identifier when it is accepted, and its record stays in the row of the lookup store that belongs
+to that identifier until its response. The input queue, the issue stage (two entries) and the
+parked-lookup queue therefore hold only identifiers and regions, the region travels with the
+identifier through the descriptor stages, and the translation stages carry only what the
+translation result, the response and a refill request use.
+
+The input queue is a head register and a 16-row distributed RAM with its read register. A lookup
+accepted while no older lookup is queued is written to the head register, and any other to the
+RAM, from which the oldest row is kept in the read register. A free slot of the issue stage takes
+the head register, or the read register when the head register is empty. Once a queue that has
+backed up has no rows left and its read register is taken, the next lookup takes the head register
+again, and a hit is answered 12 cycles after acceptance. The queue can hold every
+lookup of the port, so ``lookup_ready`` is low only while all 16 identifiers are in use, and the
+parked-lookup queue never overflows.
+
+.. list-table:: Port storage
+   :header-rows: 1
+
+   * - Store
+     - Rows
+     - Written
+     - Read
+     - Contents
+   * - lookup store
+     - 16
+     - at acceptance
+     - at r + 3, for the descriptor result
+     - tag, key variant, protection domain, address, length, access
+   * - input queue
+     - 16
+     - at acceptance, while an older lookup is queued
+     - in acceptance order
+     - region, identifier
+   * - park store
+     - 16
+     - when the lookup parks
+     - when the lookup is picked for replay
+     - region, translation mismatch seen
+   * - refill request queue
+     - 16
+     - when a miss parks
+     - in park order, one request at a time
+     - kind, region, translation index, identifier
+
 A parked lookup, a descriptor or translation miss, and a lookup hit by an uncorrectable word leave
-the pipeline for the parked-lookup queue (16 entries a port). Parked lookups replay in free slots,
-oldest first, after a wake event: a tracker commit or retirement, or a refill return. A lookup that
-parks again goes to the back of the queue. When the queue is full the port deasserts
-``lookup_ready``. Later hits are not held back by parked lookups.
+the pipeline for the parked-lookup queue. A lookup parked on the tracker is woken by any tracker
+commit or retirement, and a lookup that waits for a refill by any commit, retirement or refill
+return. An event between the lookup's stage D and its exit counts as well. The commit wakes a
+refill wait because it may have installed the line that the lookup missed. The replay is picked
+among the woken lookups by a round-robin pointer over the identifiers, starting after the lookup
+replayed last, so a woken lookup waits at most for the other 15 and a lookup that parks again comes
+after the others of the round. A miss replays only after its refill request has been taken. Later
+hits are not held back by parked lookups.
+
+The picked replay waits in a replay register for a free slot of the issue stage. A free slot goes
+to the input queue unless the replay register holds a lookup that has already lost a slot to a new
+lookup, so replays and new lookups alternate while both wait.
 
 A refill is issued for a parked miss only when the refill gate allows it. The gate compares
 against the entry being allocated in the same cycle as well as the live entries, so a refill can
 never slip past an allocation. A descriptor refill
 waits while any live entry has the lookup's region. A translation refill waits while any live entry
 has the lookup's region or any live registration's range holds the lookup's block. A region that
-always has a live entry holds its misses until it has none, so a lookup's latency has no fixed
-bound. A refill that
+always has a live entry holds its misses until it has none (see Lookup latency). A refill that
 returns marked for discard is not installed and its lookups replay.
+
+The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
+beat. One loaded slot at a time is read back, a beat a cycle, into the 256-bit install line, and is
+offered to its cache seven cycles after its last beat. An allocation that marks the slot for
+discard before the install is granted drops it.
+Descriptor read arbitration
+---------------------------
+
+Each descriptor bank grants up to two lookup reads a cycle. The ports are taken round robin from a
+pointer for each bank, which moves past the last port granted. A commit, a refill install or a lane
+probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
+first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
+pending write holds waits for the write.
+
+A port that presents a read is therefore granted within four cycles, and while it waits no other
+port is granted twice on that bank. In the worst case the first and third cycles are writes, the
+second grants two other ports, and the fourth grants the waiting port, because the pointer has
+moved past both ports granted in the second. A read held by a write to its own row is outside the
+bound, and so is a cycle in which a drop takes port B of the bank, because a drop is never refused
+and follows only a read that found an error in the line. The testbench checks both figures on every descriptor read and reports, for each port, the
+share of its contended cycles (more reads presented to a bank than it grants) in which it was
+granted.
+
+The bound guarantees a port one grant every two cycles while it presents reads, and no more. With
+three ports on one bank, one port can be held to exactly that rate: the other two present in the
+same cycles and are granted, and the pointer, moved past the lone port in the cycles between, puts
+it last whenever all three present. Its grants then match its generator's rate, so every replay
+that it takes holds a new lookup back in the input queue (see Replay wait).
+
+Refill latency
+--------------
+
+A refill that passes the gate installs its line, or is discarded, within 177 cycles. A refill that
+merges joins a refill of its own line that passed the gate earlier, so it is inside the same bound,
+and a second refill of a line already in flight is an error. The figure assumes the page lists of
+at most 16 entries of the rate budget and the SDRAM figures of the visibility budget (a 32-byte
+command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an engine cycle).
+
+.. list-table:: Refill latency (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - gate to command
+     - 1
+     - the slot is free, because the intake waits while all four are busy
+   * - SDRAM domain ahead
+     - 31
+     - an executing and a waiting 128-byte read and a refresh, 89 SDRAM cycles
+   * - class 0 ahead
+     - 69
+     - fetch, state read and page-list read of the two requests between fetch and commit and of
+       one request fetched behind a commit, 198 SDRAM cycles
+   * - class 1 ahead
+     - 25
+     - one 32-byte write of each other class-1 requester (four lanes, landing), 70 SDRAM cycles
+   * - own read
+     - 5
+     - 14 SDRAM cycles
+   * - return
+     - 29
+     - one 128-byte and one 32-byte read ahead in the return buffer (20 beats), its own four beats
+       and the crossing
+   * - install
+     - 17
+     - seven cycles to read the line back from the beat store, then behind up to eight translation
+       writes of two registrations, or two commits and the read cycles they owe
+   * - total
+     - 177
+     -
+
+A registration of more than 16 pages keeps its lane presenting 128-byte reads, about one every 34
+cycles, so refills that overlap one are not held to the figure.
+
+Replay wait
+-----------
+
+A woken lookup is picked for replay within 120 cycles and reaches stage D within 16 cycles more.
+The pointer moves past every pick, so before a woken lookup is picked each of the other 15 lookups
+of the port is picked at most once, counting the one already in the replay register. A picked
+lookup leaves the replay register after at most one new lookup has taken a slot ahead of it, so the
+15 picks need at most 30 slots. A slot is freed by each descriptor grant, and a port that presents
+a read is granted within four cycles, so the 30 slots come within 120 cycles. After its pick the
+lookup waits for one new lookup and for the entry ahead of it in the issue stage, which is four
+grants at most.
+
+The testbench measures, for every replay, the cycles from the first cycle in which the lookup is
+woken and has no refill request left to hand over to its pick, and the reference model fails a
+wait above 128 cycles.
+
+While three or four ports share a descriptor bank, a port's grants can match its generator's rate
+exactly (Descriptor read arbitration). Each replay then holds a new lookup back, the input queue
+grows, and the port accepts fewer lookups until its replays are done. When all 16 identifiers are in
+use, ``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
+
+Lookup latency
+--------------
+
+A lookup is clear when no request on its region or on its translation block lies between fetch
+and completion during the lookup, and no other region's line is installed over its descriptor or
+translation line while it waits. A clear lookup is answered within 6,096 cycles.
+
+.. list-table:: Latency of a clear lookup (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - first pass
+     - 140
+     - behind the other 15 lookups of the port and a replay ahead of each of them and of itself,
+       32 grants with its own, each within four cycles, then 12
+   * - descriptor refill
+     - 2,832
+     - the port's other 15 lookups and the 48 of the other ports may each need a refill first;
+       four slots, each within 177 cycles, give 16 x 177
+   * - replay and second pass
+     - 146
+     - 120 to the pick, 16 to stage D and 10 to the response
+   * - translation refill, replay and third pass
+     - 2,978
+     - as above
+   * - total
+     - 6,096
+     -
+
+No bound holds for the other lookups, for two reasons.
+
+- A miss on a region that stays live waits at the gate until the region has no live entry. A commit
+  installs the line and wakes the lookup, but a refused request installs nothing, so a host that
+  keeps posting requests that are refused keeps the region live and the line missing.
+- A line can be replaced before the lookups that its install woke have replayed. Two regions that
+  share a descriptor or translation line and are looked up together evict each other this way, and
+  ``random_mixed`` has lookups that wait 14,741 cycles. A line installed by a commit can be replaced
+  in the same way, although the lookups that it wakes replay within the replay wait.
+
+The reference model applies the clear bound, the refill bound and the replay bound, and reports
+the largest latency of the other lookups. A bound for every lookup on a region whose requests all
+commit would also need a line that stays installed until the lookups woken by its install have
+replayed.
 
 DMA
 ===
@@ -637,8 +1031,27 @@ A 128-byte page-list read is one command, four back-to-back bursts in one row, s
 do not break each other's row accesses.
 
 The DMA keeps reads and writes to one 32-byte unit in issue order across every requester and both
-classes: a read whose units overlap a write that is waiting or accepted but not yet sent waits for
-that write.
+classes. A read whose units overlap a write that is presented or accepted but not yet sent waits
+for that write. A read of more than one burst is compared by 128-byte group, so it can wait for a
+write in its group that it does not touch, but it never passes one that it does.
+
+The order check is made for one read requester a cycle, taken round-robin among those whose
+command has not yet passed, against the five write ports and the eight write slots. A read that
+passes stays passed until it is sent or its command changes, because a write presented after the
+check is later in issue order. A read that fails is checked again on its next turn. A read
+presented alone is checked in the cycle in which it appears and can be sent in the next, as with
+a compare of every read in every cycle. Otherwise it waits one cycle for each other requester
+checked ahead of it, at most five, and a read held by a write is checked again within six cycles
+of that write being sent.
+
+In the case of the visibility budget at most three requesters have reads waiting (the new
+request, the other request R and the refill unit), so a read waits at most two cycles for its
+check. In the worst
+case of the budget it waits far longer than that for the commands ahead of it, and the check
+overlaps that wait, so the budget is unchanged. None of the request's own reads overlaps a write that is not yet sent,
+because a doorbell is passed on only after its landing writes are acknowledged and a state read is
+issued only when no older entry on the region is live. The rate is unchanged as well, because a
+32-byte read is compared exactly and the longer hold applies only to reads held by a write.
 
 Write data are copied into a replay buffer in the engine domain (eight writes of four beats). Every
 command stays in the replay log until it is acknowledged (a write by its acknowledgement, a read
@@ -655,6 +1068,14 @@ another requester waits behind at most one 128-byte read and one 32-byte read in
 visibility budget assumes. With four reads in flight a 16-page registration waited behind up to 46
 beats of a long registration's page list and was visible after 155 cycles. The SDRAM domain holds at most one waiting command beside the one
 executing.
+
+The SDRAM-clock part of the DMA is one instance (``sdram_side``, module ``fre_dma_sdram``), so
+that it can be placed beside the controller and the SDRAM pins. It holds the command FIFO, the
+write-data FIFO and the return FIFO whole, the waiting command with its write data, the return
+space reservation and the pairing of read words into 64-bit beats. Every cell of the SDRAM clock
+domain in the DMA and the controller has one of two hierarchical name prefixes after synthesis,
+``core.dma.sdram_side`` and ``core.sdram``, and the first also holds the engine halves of the
+crossing FIFOs.
 
 SDRAM Controller
 ================
@@ -692,31 +1113,52 @@ domain alone it repeats the precharge, refresh and mode-register sequence withou
 wait. Contents are kept, because the device itself is never reset and refresh resumes within one
 refresh interval.
 
+The SDRAM-domain reset reaches only the state that must be defined while the domain is held,
+listed below. Bank state, bank timers and the refresh request are cleared in every cycle in which
+the initialization sequence runs, which precharges every bank and outlasts every timer. Addresses,
+data, row compares and the running sums of the return space carry no reset and are loaded or
+recomputed before they are used. The reset is asserted asynchronously and released through the
+synchronizer of the domain, and the DMA's SDRAM side takes it through its own synchronizer
+together with the engine reset.
+
+.. list-table:: State cleared by the SDRAM-domain reset
+   :header-rows: 1
+
+   * - Unit
+     - State
+   * - controller
+     - command pins to no operation (CS_N, RAS_N, CAS_N and WE_N high), DQM high, data bus
+       released, initialization state and its start count, the registered command candidates,
+       the valid bit of the executing command, the write-burst and read-pipeline valid bits
+   * - DMA, SDRAM side
+     - valid bit and data count of the waiting command, return space reserved, count of commands
+       taken (Gray-coded to the engine side), read-word pairing bit, return push, and the
+       SDRAM-side pointers and synchronizers of the three crossing FIFOs
+
 Bridge Port
 ===========
 
 The bridge PHY runs the synchronous FIFO protocol of the bridge chip in the bridge clock domain,
 with every pin registered in its I/O cell. Downstream it reads words while the chip reports data,
-frames packets and passes only whole packets into the crossing FIFO. Upstream it sends whole
-packets and sends again any word that the chip did not take.
+frames and checks packets, and passes only whole, checked packets into the crossing FIFO.
+Upstream it sends whole packets and sends again any word that the chip did not take.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
-doorbells, masters the register bus and sends completions and register data. The packet formats
-and the register map are in the Interface Specification.
+doorbells, masters the register bus and sends completions and register data. The packet formats,
+the check word and the sequence rules are in the Interface Specification.
 
 Downstream packets are numbered. The engine accepts a packet only when its number is the next
 expected one, and drops every other packet. A packet is accepted when the engine domain has taken
-all of it, and for a landing write when the DMA has accepted every burst. The host port assembles each 32-byte burst of a
-landing write before it presents the burst's command, so the DMA collects the four beats in four
-cycles. A burst that a lost link cuts short is not written. Until the DMA has taken the last beat of
-a landing write, the acknowledged number and the number in the synchronization reply stay below
-that packet. Upstream packets are
-numbered and kept in the resend buffer until acknowledged. After a bridge reset the host sends a
-synchronization packet. The engine answers with the next expected downstream number and the oldest
-unacknowledged upstream number, then sends every unacknowledged upstream packet again. The host
-resends every downstream packet from the reported number and discards upstream duplicates. A
-packet that was lost in the crossing FIFO is therefore sent again before anything that follows it
-is used.
+all of it, and for a landing write when the DMA has accepted every burst. The host port assembles
+each 32-byte burst of a landing write before it presents the burst's command, so the DMA collects
+the four beats in four cycles. A burst that a lost link cuts short is not written. Until the DMA
+has taken the last beat of a landing write, the acknowledged number and the number in the
+synchronization reply stay below that packet. Upstream packets are numbered and kept in the resend
+buffer until acknowledged. After a bridge reset the host sends a synchronization packet. The engine
+answers with the next expected downstream number and the oldest unacknowledged upstream number,
+then sends every unacknowledged upstream packet again. The host resends every downstream packet
+from the reported number and discards upstream duplicates. A packet that was lost in the crossing
+FIFO is therefore sent again before anything that follows it is used.
 
 A doorbell is passed to the scheduler only after every earlier landing write has been acknowledged
 by the DMA and every earlier register write has completed, so the request fetch and the page-list
@@ -727,6 +1169,85 @@ slot is released when the host acknowledges the completion. Every request in fli
 slot, its tracker entry always retires, and lookups keep being served while the cable is out.
 Register read data use a separate pool of eight resend entries, and a register read is not
 accepted while that pool is full.
+
+Framing and check
+-----------------
+
+The PHY takes the word after each packet's check word as the next header. A header starts a frame
+when it is valid (Interface Specification, Sequence rules). The frame's words are written into a
+staging buffer as they arrive, and the frame is committed to the crossing FIFO when its check word
+matches, without the check word. A frame whose check word does not match, and a word that is not a
+valid header, are dropped: the frame's words are removed from the staging buffer and the PHY
+starts to hunt. A frame that lost, gained or changed a word is accepted only if its check word
+matches by chance, about once in 2^32 such frames.
+
+While hunting, the PHY discards every word until the last three words read form a whole SYNC (the
+SYNC header, any acknowledgement word, and 0x0000000A plus that word). It then passes the SYNC on
+and frames normally again. The PHY hunts from every reset of the link, so after a cable return, a
+reset of the bridge domain and an engine reset it takes nothing before the host's first SYNC. A
+SYNC that starts before the word that made the PHY hunt is not found, and the host's next SYNC is.
+
+Three words of a landing write can form a whole SYNC (0x00000005, any word, and that word plus
+0x0000000A), and a hunt that reads them passes them on as a SYNC. The host port therefore takes no
+acknowledgement from a SYNC. Such a SYNC only brings a SYNC_REPLY and a resend of the unacknowledged
+upstream packets, which the host discards as duplicates. The words after it are framed, and the
+rest of the landing write fails its check and is hunted through again.
+
+When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
+passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
+drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
+whole. After a NAK the host port sends no other until the expected number that it reports has
+changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
+goes before any completion or register data not yet started.
+
+Link recovery
+-------------
+
+The link recovers from a lost, damaged or partial downstream packet without an engine reset,
+provided that the host keeps to its duties in the Interface Specification: it sends SYNC on a NAK,
+when a numbered packet stays unacknowledged for its acknowledgement time-out, and again when a
+SYNC stays unanswered for its reply time-out. The testbench host uses 6,000 and 4,000 engine
+cycles. The engine accepts every packet exactly once and in number order in every case below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - Recovery
+   * - one word of a packet, with more packets behind it
+     - The frame takes the next packet's first word as its check word and is dropped, with every
+       frame after it until a SYNC. The NAK leaves once the host port has taken the packets that
+       were ahead of the marker (at most the 128-word staging buffer and the 512-word crossing
+       FIFO). The host sends SYNC, the PHY finds it behind the discarded words, and the host
+       resends from the number in SYNC_REPLY, which is that of the damaged packet.
+   * - one word of the last packet before the host falls silent
+     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose first word
+       completes and fails the frame, and the PHY then finds the SYNC from its own words. The NAK
+       for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
+       unanswered, and is ignored, or is cancelled by the SYNC.
+   * - a header
+     - The next word is not a valid header; as for a lost word.
+   * - a whole packet
+     - The next packet is ahead of the expected number and gets a NAK, then as above.
+   * - part of a packet, or whole packets, left in the chip over a cable pull
+     - Discarded while the PHY hunts after the bridge reset, and the host resends the whole
+       packets among them after SYNC_REPLY. If three held words form a whole SYNC, the PHY frames
+       from there, and a whole packet behind them is accepted only when its number is the next
+       expected one.
+   * - a NAK or a SYNC_REPLY
+     - The host's time-outs send another SYNC.
+
+Bridge chip reset
+-----------------
+
+The chip's RESET_N is low only during the system reset (power-up, reset button, loss of lock of
+either PLL), retimed on the oscillator clock, and is high otherwise. The engine never resets the
+chip at a cable return, at a reset of the bridge domain or at an engine reset. The chip drives the
+bridge clock, which need not run while the chip is in reset, so a chip reset would look like a
+second cable pull to the clock monitor and would restart the host's connection in the middle of its
+resynchronization. The hunt already discards whatever the chip kept over the pull. A self-powered
+chip can therefore hold any part of the host's last writes when the cable returns, and the engine
+takes no partial packet from it.
 
 Register Bus
 ============
@@ -775,9 +1296,11 @@ its sides is in reset, and no port accepts a transfer while the logic behind it 
        being served, and misses wait.
    * - bridge
      - Asserted by the clock monitor when the bridge clock stops (cable pulled) and released when
-       it runs again. Partial packets are discarded on both sides. The engine keeps its sequence
-       numbers, resend buffer and completion slots, keeps serving lookups, and keeps fetching while
-       completion slots are free. The host resynchronizes as described in the Bridge Port section.
+       it runs again. Partial packets are discarded on both sides, and the bridge PHY hunts for the
+       host's SYNC, so words that the chip kept over the pull are discarded too. The bridge chip is
+       not reset. The engine keeps its sequence numbers, resend buffer and completion slots, keeps
+       serving lookups, and keeps fetching while completion slots are free. The host
+       resynchronizes as described in the Bridge Port section.
 
 Rates and Budgets
 =================
@@ -839,9 +1362,9 @@ more. The rate runs report the traffic by stream and whether the rate was held.
 Bridge bandwidth
 ----------------
 
-Downstream the bridge carries the slot and page list of each registration (160 bytes plus two
-packet headers and a doorbell, about 190 bytes) and the slot of each invalidate (about 60 bytes),
-about 125 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
+Downstream the bridge carries the slot and page list of each registration (160 bytes plus the
+headers and check words of two packets and a doorbell, 208 bytes) and the slot and doorbell of each
+invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
 request, 24 MB/s. The bridge gives 400 MB/s raw each way, shared in time between the directions.
 
 Visibility bound
@@ -876,29 +1399,83 @@ other fetch is presented.
      - 4
      - decode, allocation, lane start
    * - state read and page-list read
-     - 78
+     - 80
      - the state read and the four bursts of the page list, each behind one command of R, with the
-       16 beats of the page list drained at one a cycle
+       16 beats of the page list drained at one a cycle; each command leaves the lane's command
+       register one cycle after it is chosen
    * - write phase
      - 20
-     - four translation-cache writes, arbitration, commit request
+     - decision, four translation-cache writes through the queue, commit choice (9); R's groups in
+       the queue, writes refused for pending drops, owed descriptor reads (11)
    * - commit
      - 1
      -
    * - total
-     - 145
-     - 5 cycles of margin
+     - 147
+     - 3 cycles of margin
 
 The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
 (3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
-drops out and the page-list phase is 60, for a total of 127. A request that conflicts with A is
-older, so it is R, and A's write phase waits for R's commit. When R is an invalidate, its state
-read ends before A's page list, and the budget holds. A registration that waits on a long
+drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
+older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
+read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
+dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
 registration with an overlapping range is outside the bound, because the host gives overlapping
 ranges only to a region that has been invalidated. Registrations fetched within 150 cycles before
 a reset of the SDRAM or engine domain, or while its replay runs, are outside the bound as well.
 The figures above are computed from the controller and DMA design; the full-length runs report the
 largest fetch-to-commit value seen.
+
+From A's last page-list beat, the decision takes one cycle, the lane offers its first group one
+cycle later, the front takes the four groups in four cycles, the last group reaches the cache in
+the cycle after, the commit is chosen in the next cycle and happens in the one after that, nine
+cycles in all. R's groups alternating with A's in the translation-write queue add at most four
+cycles, a write refused because a pending drop conflicts with it at most one cycle a group, and
+reads owed at the descriptor write port at most three cycles, for 20.
+
+A's write permission comes from a tracker query (see Tracker queries). Compared with a selection
+per lane answered in the cycle after the query, the shared query answers two cycles later, and its
+grant can wait three cycles for other lanes. With the head asked at least every other query, a
+permission that holds in some cycle is seen by the lane at most 15 cycles later. That latency stays
+outside the budget when A has no conflict, because A's permission then holds once the overlap row
+of its entry is refreshed, a few cycles after dispatch and long before its page list is staged. A
+query at dispatch is no longer needed, so a request with an older entry on its region starts its
+page-list read two cycles earlier than with one.
+
+With a conflict the query latency is inside the budget. R is then an invalidate of A's region, A's
+state is forwarded, and R's state read can return behind A's page list (review row D11).
+
+.. list-table:: Visibility of a re-registration behind an invalidate's state read (engine cycles)
+   :header-rows: 1
+
+   * - Phase
+     - Worst case
+     - Derivation
+   * - request fetch and dispatch
+     - 46
+     - as above
+   * - page-list read, state forwarded
+     - 61
+     - as above
+   * - rest of R's state read
+     - 4
+     - R's 32-byte read behind A's 128-byte read in the controller and in the return buffer
+   * - R's decision and commit
+     - 3
+     - decision, commit choice, commit
+   * - A's permission seen
+     - 15
+     - the shared tracker query
+   * - A's write phase and commit
+     - 21
+     - as above
+   * - total
+     - 150
+     - no margin
+
+The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
+bound is met with no cycle to spare in this derivation; the full-length runs have not produced this
+order under load.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
@@ -912,6 +1489,27 @@ offers four port-cycles a cycle (two banks of two ports) and lookups use two. Th
 offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
 
+The half holds while the lookups spread over both descriptor banks. A bank grants two reads a
+cycle, less the cycles that commits, installs and probes take, which are at most every other cycle
+while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
+on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle, so
+the bank is saturated. The arbitration bound then gives each port one grant every two cycles,
+exactly its generator's rate, and at least one port gets no more, so its replays, which take every
+other slot while they wait, hold its new lookups back (see Replay wait).
+
+Refills at the budget
+---------------------
+
+The refill line of the budget allows 0.6 % of lookups to miss. A working set that reaches it has
+more live regions than the caches hold, while the lookups stay on a set that fits, so that misses
+come from registrations evicting lines in use rather than from lookups of two regions that share a
+line. The miss-rate frame keeps 1,536 live regions of 16 pages over 2,048 region indices and 2,048
+translation blocks (1.5 times the 1,024 descriptor lines and three times the 8,192 translation
+entries) and keys on at most one region per descriptor line and per translation block modulo 512.
+Every commit then installs a line that a key uses about one time in four, and every registration
+writes a block that a key uses about one time in two. The frame must reach at least 6 misses per
+1,000 lookups, and reports refill traffic beside the other streams of the SDRAM budget.
+
 Tracker and buffer depths
 -------------------------
 
@@ -919,10 +1517,87 @@ A registration stays in the tracker from dispatch to the acknowledgement of its 
 write, about 150 to 400 cycles at full load, because its class-1 writes wait behind class-0 reads.
 At one request every 50 cycles that is 3 to 8 live entries, so 16 entries leave a factor of two.
 Each lane has two buffer halves of 512 entries, which hold the longest page list and let one
-request stage while the other writes. A half is free once the DMA has taken its translation writes.
+request stage while the other writes. A half is free once the DMA has taken its translation writes
+and the request moves into the half's entry of the descriptor write buffer. That entry holds the
+half's previous request until its descriptor-table write is acknowledged, so at full load a half
+waits there only when its previous request takes longer than the staging and write phases of the
+next one. The translation-write queue in the front holds two groups, one waiting for the cache
+and one taken in the same cycle, which is what a lane that writes every cycle needs.
 At one completion a microsecond and an acknowledgement delay of about 10 us, the host port needs
 about 10 completion slots, and it has 32. The parked-lookup queue holds 16 lookups a port, which
 covers four refills of 30 to 60 cycles at the miss rate of the budget.
+
+Logic Budget
+============
+
+The device has 83,640 LUT sites, and the requirements estimate 51,800 LUTs for the engine, 62 % of
+them. The first full-device run used 92 % and did not route, so each unit has a budget below, and
+the design is measured against it after every structural change. Sizes count LUT4 cells, two for
+each carry cell (CCU2C) and six for each distributed-RAM block (TRELLIS_DPR16X4), and come from a
+synthesis with the hierarchy kept (``make area``). Keeping the hierarchy stops optimisation across
+unit boundaries, so the flattened design is smaller: 74,172 against 82,535 at commit 12a0bb3. The
+fill that decides routability is the packed count of combinational cells.
+
+The budgets follow from what each unit holds and compares. A 16-bit equality costs about 11 LUTs,
+a 16-bit range check two carry chains of 8 cells, a SECDED decoder of 64 bits about 165 LUTs and
+an encoder about 70. Storage deeper than a few entries is in block or distributed RAM, so a queue
+costs its read selection once, not once for each entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds and compares
+     - Budget
+   * - scheduler
+     - 256 queue contexts in block RAM, the ring of queues with work, request fetch and dispatch decode
+     - 4,000
+   * - lanes and front end
+     - per lane the page-list checks, descriptor assembly, state checks and the compare of its
+       pending translation ranges against the other lanes (2,800 each); one commit path and one
+       translation-write path selected between the lanes (800)
+     - 12,000
+   * - descriptor cache
+     - eight decoders and four encoders (1,600), arbitration of two banks between four reads, a
+       probe, a write and a drop, four 128-bit result selections, the valid bits in block RAM
+     - 5,000
+   * - translation cache
+     - four decoders and four encoders (940), arbitration of eight banks between four reads and a
+       four-entry write, four 64-bit result selections from eight banks, the reset sweep
+     - 4,000
+   * - tracker
+     - 16 entries of region and block range, the compare of each allocation against all 16 (about
+       700), the age matrix, one shared lane query
+     - 5,500
+   * - lookup ports and generators
+     - per port the compare of stages D and T against the 16 entries (about 860), protection,
+       access and bounds checks, the translation index, the parked-lookup queue in distributed RAM
+       (2,000); per generator the key selection and address arithmetic (500)
+     - 10,000
+   * - refill unit
+     - four slots with merge compares, the refill gate against 16 entries, beats streamed to the
+       caches
+     - 1,200
+   * - lookup core glue
+     - probe and drop routing between the lanes, the ports and the caches, fault counting
+     - 1,000
+   * - DMA and SDRAM controller
+     - seven requesters in two classes, the read-after-write order check, replay log, crossing
+       FIFOs, the controller's bank state
+     - 6,300
+   * - bridge, host port and registers
+     - packet framing, sequence numbers, resend buffers, the register block and its counters
+     - 3,500
+   * - trace
+     - record assembly and trigger; the 2,048 records are in block RAM
+     - 500
+   * - top level
+     - reset controller, clock monitor, I/O registers
+     - 300
+
+The budgets add up to 53,300 in the hierarchical count, which corresponds to about 48,000 after
+flattening. The trace takes 2,000 less than the plan's line for it, because its window lies in
+block RAM, and the ports, generators and register block take that and 1,500 more.
 
 Protocol Models
 ===============
@@ -953,12 +1628,14 @@ The models found three faults in the rules as first written, and the rules above
 
 Where the rules were silent the models decided, and this specification follows them: a parked
 lookup replays from stage D once every entry it parked on has retired, or when its refill returns,
-installed or discarded; a translation fault is answered only after one refetch with the descriptor
+installed or discarded, and a lookup that waits for a refill may also replay in the cycle after a
+commit made while it waited or while it was between stage D and its exit; a translation fault is answered only after one refetch with the descriptor
 read again, while no entry on the region is live; an invalidate's range is known when its state is
 known, and a free old descriptor gives an empty range.
 
 The models leave out the lane double buffer, descriptor-cache conflict misses, the two descriptor
-halves as separate rows, tracker entry reuse, more than one lookup a port, resets, the visibility
+halves as separate rows, tracker entry reuse, more than one lookup a port (so a lookup that a commit
+wakes replays in the next cycle or waits for its refill, and the replay wait is not modelled), resets, the visibility
 bound, the completion-slot limit, protection, access and bounds checks, and whole-burst translation
 writes. Those are covered by the testbench alone.
 
@@ -975,7 +1652,7 @@ The plan was changed in these places. The requirements are unchanged.
    * - At most two requests between fetch issue and commit
      - With four lanes staging together the page-list reads of the plan take 224 SDRAM cycles for
        one lane (78 engine cycles against 75), and the state read was missing from the budget. Two
-       requests bound the competition and the budget closes at 145.
+       requests bound the competition and the budget closes at 147.
    * - Page-list read as one 128-byte command; round-robin per command
      - A 32-byte round-robin broke each lane's row access into separate activates.
    * - State read issued at dispatch, state forwarded from the tracker
@@ -995,6 +1672,11 @@ The plan was changed in these places. The requirements are unchanged.
    * - Downstream packets numbered and resent after resynchronization
      - Otherwise a complete packet lost in the crossing FIFO at a cable pull is never noticed, and a
        later request uses an old page list.
+   * - Downstream packets end with a check word; the PHY hunts for a SYNC after a dropped frame
+       and after every reset, and the engine sends NAK
+     - Otherwise one lost word shifts a landing write by a word and is accepted, the header of
+       the next packet is then read as a frame of up to 65,536 words and the link hangs, and words
+       that the chip kept over a cable pull are taken for a packet.
    * - Completion slot reserved before each fetch
      - Otherwise with the cable out requests in flight cannot retire, their entries stay live and
        their lookups fill the parked-lookup queues.
@@ -1007,3 +1689,40 @@ The plan was changed in these places. The requirements are unchanged.
      - Both fit the lookup half and the cached translation entry with their tags.
    * - State-read traffic in the SDRAM budget (32 MB/s)
      - It was folded into the refill limit; the refill share is now 38 MB/s.
+   * - DMA order check made for one read requester a cycle
+     - Comparing all six read requesters with all thirteen waiting or unsent writes in every cycle
+       took 78 compares and about 2,900 LUTs, half of the DMA. The check keeps the rule exact and
+       leaves the visibility budget and the rate unchanged.
+   * - Descriptor-cache valid bits in a 1,024 x 2 RAM beside each bank, two copies of each bit, a
+       drop taking port B ahead of every other access, and a 256-cycle sweep after reset
+     - The 1,024 valid flip-flops and their four 1,024-way read selections cost about 4,950 LUT4.
+       A drop has no grant at the cache, so it must never wait, and a commit that it delays by one
+       cycle loses nothing.
+   * - Translation-cache lookup ports in fixed pairs, ports 0 and 1 on port B and ports 2 and 3 on
+       port A of every bank
+     - With any lookup port on either port of a bank, each port's word came through a 16-way
+       selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
+       Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
+       0.5 lookups a cycle on every port.
+       Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
+       on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
+   * - Lookup records kept in a 16-row store per port with identifiers in its queues, and refill
+       beats in a 16-row beat store
+     - Records in flip-flops behind wide selections made the four ports with their generators
+       about 15,500 LUTs against the plan's 8,000, and the refill unit another 2,800. The stores
+       bring them to about 9,500 and 1,500. The rest is mostly the tracker compares of every
+       lookup and refill, which the plan requires.
+   * - One probe, one commit and one translation-write path from the lanes to the caches, chosen
+       round robin in the front; no per-lane buffers in front of the caches
+     - Four 256-bit buses each way, with two 278-bit buffers per lane, cost about 6,800 LUTs and
+       helped fill 92 % of the device. The caches take one descriptor write and one translation
+       write a cycle in any case.
+   * - Lane queries answered by one shared, pipelined tracker selection; the older entry on the
+       region reported with the dispatch
+     - With a full selection per lane, and every entry's answers and forwarded state kept in
+       parallel, the tracker needed about 9,000 LUTs, against about 5,300 with the shared query. The
+       query adds two cycles and up to three of arbitration, outside the visibility budget.
+   * - Translation-table writes wait for every older overlapping registration, in the same lane too,
+       to report its writes acknowledged to the tracker
+     - The tracker already holds the ordering and overlap of every entry, which replaced twelve range
+       compares in each lane. Within one lane the added wait applies only to overlapping ranges.

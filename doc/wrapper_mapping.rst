@@ -15,7 +15,9 @@ Mapping
 Wrapper             FPGA prototype                                Silicon flow
 ==================  ============================================  ==============================================
 ``fre_ram_sdp``     DP16KD in 512 x 36 pseudo dual-port mode,     two-port register file or SRAM macro
-                    two blocks for 512 x 72                       (one read port, one write port)
+                    two blocks for 512 x 72; instances of 16 or   (one read port, one write port)
+                    32 rows in TRELLIS_DPR16X4 distributed RAM
+                    (16 x 4 each), read register in flip-flops
 ``fre_ram_tdp``     DP16KD in 1,024 x 18 true dual-port mode,     dual-port SRAM macro
                     four blocks for 1,024 x 72, READBEFOREWRITE
 ``fre_ram_dc``      DP16KD in 512 x 36 pseudo dual-port mode      two-port SRAM macro with independent read and
@@ -53,7 +55,8 @@ read during write  ``fre_ram_sdp``: a read of the row written in the same cycle 
                    either, a mixture or garbage.
 read enable low    ``read_data`` holds its last value on every memory, in both implementations.
 reset              No memory wrapper has a reset. Neither the array nor the read register is cleared, so
-                   state that must clear on reset (valid bits) is held in flops outside the wrappers.
+                   state that must clear on reset is rewritten by a sweep of the rows after reset (both
+                   caches) or held in flops outside the wrappers.
 initial contents   Configuration clears every DP16KD and every flop, so the FPGA starts with zeros. A silicon
                    SRAM and an unreset flop start with random contents, and the simulation model with X.
                    The engine must not read a row before writing it, except where the result is discarded.

@@ -1,4 +1,5 @@
 fpga/fre_clock_monitor.v
+fpga/fre_global_buffer.v
 fpga/fre_pad_bidir.v
 fpga/fre_pad_clock.v
 fpga/fre_pad_input.v
@@ -13,6 +14,7 @@ rtl/fre_clkgate.v
 rtl/fre_core.v
 rtl/fre_desc_cache.v
 rtl/fre_dma.v
+rtl/fre_dma_sdram.v
 rtl/fre_front.v
 rtl/fre_host_port.v
 rtl/fre_lane.v

@@ -92,8 +92,14 @@ module fre_top #(
         .sdram_arst_n(sdram_arst_n)
     );
 
-    fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n));
-    fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n));
+    wire rst_n_local;
+    wire sdr_rst_n_local;
+
+    // the engine and sdram resets reach thousands of flops, so they ride a global network
+    fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n_local));
+    fre_global_buffer engine_reset_buffer (.d(rst_n_local), .q(rst_n));
+    fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n_local));
+    fre_global_buffer sdram_reset_buffer (.d(sdr_rst_n_local), .q(sdr_rst_n));
     fre_reset_sync bridge_reset (.clk(brg_clk), .arst_n(system_rst_n && bridge_alive), .rst_n(brg_rst_n));
     fre_reset_sync monitor_reset (.clk(brg_clk), .arst_n(system_rst_n), .rst_n(brg_monitor_rst_n));
     fre_reset_sync oscillator_reset (.clk(clk_osc), .arst_n(system_rst_n), .rst_n(osc_rst_n));
@@ -178,7 +184,7 @@ module fre_top #(
         .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
     );
 
-    fre_pad_bidir #(.WIDTH(32)) sdram_data_pads (
+    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0)) sdram_data_pads (
         .clk(sdr_clk),
         .rst_n(sdr_rst_n),
         .d(sdram_dq_out),
@@ -209,7 +215,8 @@ module fre_top #(
         .pad({bridge_rd_n, bridge_wr_n, bridge_oe_n, bridge_wakeup_n})
     );
 
-    // the bridge chip leaves reset with the system, on the oscillator clock
+    // the bridge chip is reset with the system only, never at a cable return: its clock may stop
+    // while it is in reset, and the bridge PHY discards whatever the chip kept over a pull
     fre_pad_output bridge_reset_pad (.clk(clk_osc), .d(osc_rst_n), .pad(bridge_reset_n));
 
     // board

@@ -23,6 +23,7 @@ module host_driver (
   localparam [7:0] COMPLETION = 8'h81;
   localparam [7:0] REG_DATA = 8'h84;
   localparam [7:0] SYNC_REPLY = 8'h85;
+  localparam [7:0] NAK = 8'h86;
 
   integer errors;
   integer messages;
@@ -48,6 +49,12 @@ module host_driver (
     random_below = limit <= 1 ? 0 : $unsigned($random(random_seed)) % limit;
   endfunction
 
+  // the link draws its gaps from its own stream, so that link timing never changes the traffic
+  integer link_seed;
+  function automatic integer link_below(input integer limit);
+    link_below = limit <= 1 ? 0 : $unsigned($random(link_seed)) % limit;
+  endfunction
+
   // downstream packets, kept until acknowledged
   reg [31:0] ring [0:RING_WORDS-1];
   integer packet_start [0:65535];
@@ -70,6 +77,7 @@ module host_driver (
   integer up_needed;
   longint duplicates;
   longint gaps;
+  longint naks;
 
   // link control
   reg sync_needed;
@@ -80,6 +88,25 @@ module host_driver (
   integer epoch;
   integer down_gap_percent;
   integer up_gap_percent;
+
+  // recovery bound of a case, 0 for none
+  integer recovery_limit;
+  longint sync_replies;
+  longint drops_seen;
+  reg link_was_down;
+  reg recovery_open;
+  string recovery_event;
+  integer recovery_start;
+  integer recovery_target;
+  longint recovery_replies;
+
+  initial begin
+    recovery_limit = 0;
+    sync_replies = 0;
+    drops_seen = 0;
+    link_was_down = 1'b0;
+    recovery_open = 1'b0;
+  end
 
   // register reads
   reg [31:0] read_data [0:255];
@@ -95,9 +122,12 @@ module host_driver (
   integer tx_length;
   reg [31:0] tx_header0;
   reg [31:0] tx_header1;
+  reg [31:0] tx_word;
+  reg [31:0] tx_check;
   longint packets_sent;
   longint words_sent;
   longint words_received;
+  longint words_discarded;
 
   integer i;
   reg trace;
@@ -107,6 +137,7 @@ module host_driver (
     errors = 0;
     messages = 0;
     random_seed = 1;
+    link_seed = 7;
     ring_top = 0;
     down_top = 0;
     down_acked = 0;
@@ -120,6 +151,7 @@ module host_driver (
     up_needed = 0;
     duplicates = 0;
     gaps = 0;
+    naks = 0;
     sync_needed = 1'b0;
     sync_waiting = 1'b0;
     sync_sent_cycle = 0;
@@ -133,6 +165,7 @@ module host_driver (
     packets_sent = 0;
     words_sent = 0;
     words_received = 0;
+    words_discarded = 0;
     for (i = 0; i < 256; i = i + 1) begin
       read_done[i] = 1'b0;
       read_tag_of[i] = 16'h0;
@@ -150,10 +183,11 @@ module host_driver (
     unwrap = base + difference;
   endfunction
 
-  // packet scratch, filled by the caller of send_packet
-  reg [31:0] payload [0:33];
+  // the payload travels by value: Icarus may run another process at the call of a task, so a
+  // payload left in a shared scratch array could be overwritten before it is copied
+  localparam integer PAYLOAD_WORDS = 33;
 
-  task automatic send_packet(input [7:0] kind, input integer length);
+  task automatic send_packet(input [7:0] kind, input integer length, input [32*PAYLOAD_WORDS-1:0] words);
     integer k;
     while (engine_down)
       @(posedge engine_clock);
@@ -164,7 +198,7 @@ module host_driver (
     packet_type[down_top & 16'hffff] = kind;
     packet_logged[down_top & 16'hffff] = 1'b0;
     for (k = 0; k < length; k = k + 1)
-      ring[(ring_top + k) % RING_WORDS] = payload[k];
+      ring[(ring_top + k) % RING_WORDS] = words[32 * k +: 32];
     ring_top = ring_top + length;
     down_top = down_top + 1;
   endtask
@@ -182,8 +216,15 @@ module host_driver (
     acks_enabled = enable;
   endtask
 
+  // the bridge side runs once per chip edge, after the chip has moved its own words, receiving
+  // before sending
+  always @(tb_top.bridge.host_turn) begin
+    receive_step();
+    transmit_step();
+  end
+
   // transmitter: one word a bridge cycle at most, nothing while the link is lost
-  always @(posedge bridge_clock) begin
+  task automatic transmit_step;
     if (!tb_top.bridge.running || engine_down || link_down || tb_top.bridge.reset_n !== 1'b1) begin
       tx_active = 1'b0;
     end else begin
@@ -192,7 +233,7 @@ module host_driver (
           tx_kind = 1;
           tx_header0 = {16'd0, 8'd0, SYNC};
           tx_header1 = ack_word();
-          tx_length = 2;
+          tx_length = 3;
           tx_active = 1'b1;
           sync_waiting = 1'b1;
           sync_needed = 1'b0;
@@ -200,7 +241,7 @@ module host_driver (
         end else if (!sync_waiting && down_next < down_top && tb_top.bridge.DOWN_DEPTH - tb_top.bridge.down_space() < DOWN_WINDOW) begin
           tx_kind = 0;
           tx_seq = down_next;
-          tx_length = packet_length[tx_seq & 16'hffff] + 2;
+          tx_length = packet_length[tx_seq & 16'hffff] + 3;
           tx_header0 = {packet_length[tx_seq & 16'hffff][15:0], 8'd0, packet_type[tx_seq & 16'hffff]};
           tx_header1 = ack_word() | tx_seq[15:0];
           tx_active = 1'b1;
@@ -218,7 +259,7 @@ module host_driver (
           tx_kind = 2;
           tx_header0 = {16'd0, 8'd0, ACK};
           tx_header1 = ack_word();
-          tx_length = 2;
+          tx_length = 3;
           tx_active = 1'b1;
           ack_pending = 1'b0;
         end
@@ -226,39 +267,53 @@ module host_driver (
         if (tx_active && trace)
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
-      if (tx_active && tb_top.bridge.down_space() > 0 && random_below(100) >= down_gap_percent) begin
+      // the check word closes every packet: each word is added to the check rotated left by one
+      if (tx_active && tb_top.bridge.down_space() > 0 && link_below(100) >= down_gap_percent) begin
         if (tx_position == 0)
-          tb_top.bridge.host_push(tx_header0);
+          tx_word = tx_header0;
         else if (tx_position == 1)
-          tb_top.bridge.host_push(tx_header1);
+          tx_word = tx_header1;
+        else if (tx_position == tx_length - 1)
+          tx_word = tx_check;
         else
-          tb_top.bridge.host_push(ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS]);
+          tx_word = ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS];
+        tx_check = tx_position == 0 ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
+        tb_top.bridge.host_push(tx_word);
         words_sent = words_sent + 1;
         tx_position = tx_position + 1;
         if (tx_position == tx_length)
           tx_active = 1'b0;
       end
     end
-  end
+  endtask
 
   // receiver
   reg [31:0] word_in;
-  always @(posedge bridge_clock) begin
-    if (tb_top.bridge.up_available() > 0 && !engine_down && random_below(100) >= up_gap_percent) begin
+  task automatic receive_step;
+    if (tb_top.bridge.up_available() > 0 && !engine_down && link_down) begin
+      tb_top.bridge.host_pop(word_in);
+      words_discarded = words_discarded + 1;
+    end else if (tb_top.bridge.up_available() > 0 && !engine_down && link_below(100) >= up_gap_percent) begin
       tb_top.bridge.host_pop(word_in);
       words_received = words_received + 1;
       receive_word(word_in);
     end
-  end
+  endtask
 
   task automatic receive_word(input [31:0] word);
     if (up_count == 0) begin
       if (word[15:8] != 8'h0 ||
           !((word[7:0] == COMPLETION && word[31:16] == 16'd4) ||
             (word[7:0] == REG_DATA && word[31:16] == 16'd2) ||
-            (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1))) begin
-        error($sformatf("upstream word %h is not a packet header", word));
-        sync_needed = 1'b1;
+            (word[7:0] == SYNC_REPLY && word[31:16] == 16'd1) ||
+            (word[7:0] == NAK && word[31:16] == 16'd1))) begin
+        // the tail of a packet cut by a link loss is expected until the resynchronization
+        if (sync_needed || sync_waiting)
+          words_discarded = words_discarded + 1;
+        else
+          error($sformatf("upstream word %h is not a packet header", word));
+        if (!sync_waiting)
+          sync_needed = 1'b1;
       end else begin
         up_words[0] = word;
         up_count = 1;
@@ -307,6 +362,14 @@ module host_driver (
       if (unwrap(up_expected, up_words[2][31:16]) > up_expected)
         error($sformatf("sync reply names upstream packet %h as unacknowledged, beyond the packets received", up_words[2][31:16]));
       sync_waiting = 1'b0;
+      sync_replies = sync_replies + 1;
+    end else if (up_words[0][7:0] == NAK) begin
+      // a NAK only asks for a SYNC, whose reply then gives the number to resend from
+      naks = naks + 1;
+      if (up_words[1][15:0] != 16'h0 || up_words[2][31:16] != 16'h0)
+        error("NAK with a nonzero sequence or reserved field");
+      if (!sync_waiting)
+        sync_needed = 1'b1;
     end else begin
       take_acknowledgement(up_words[1][31:16]);
       sequence_number = unwrap(up_expected, up_words[1][15:0]);
@@ -344,6 +407,35 @@ module host_driver (
     end
   end
 
+  // after a lost downstream word or a return of the link, a SYNC_REPLY and the acknowledgement of
+  // every packet sent before the event must arrive within the case's bound
+  always @(posedge engine_clock) begin
+    if (engine_down)
+      recovery_open = 1'b0;
+    else if (tb_top.bridge.dropped_words != drops_seen || (link_was_down && !link_down)) begin
+      if (!recovery_open) begin
+        recovery_start = tb_top.cycle;
+        if (tb_top.bridge.dropped_words != drops_seen)
+          recovery_event = "a lost word";
+        else
+          recovery_event = "a return of the link";
+      end
+      recovery_open = recovery_limit > 0;
+      recovery_target = down_next;
+      recovery_replies = sync_replies;
+    end else if (recovery_open && sync_replies > recovery_replies && down_acked >= recovery_target) begin
+      recovery_open = 1'b0;
+      $display("host: cycle %0d: link recovered %0d cycles after %s", tb_top.cycle, tb_top.cycle - recovery_start,
+               recovery_event);
+    end else if (recovery_open && tb_top.cycle - recovery_start > recovery_limit) begin
+      recovery_open = 1'b0;
+      error($sformatf("link not recovered within %0d cycles of %s at cycle %0d", recovery_limit, recovery_event,
+                      recovery_start));
+    end
+    drops_seen = tb_top.bridge.dropped_words;
+    link_was_down = link_down;
+  end
+
   task automatic link_lost;
     link_down = 1'b1;
     tx_active = 1'b0;
@@ -369,9 +461,13 @@ module host_driver (
 
   // registers
   task automatic reg_write(input [11:0] address, input [31:0] data);
-    payload[0] = {20'd0, address};
-    payload[1] = data;
-    send_packet(REG_WRITE, 2);
+    send_packet(REG_WRITE, 2, {data, 20'd0, address});
+  endtask
+
+  // one raw 32-byte landing write, outside the request flow
+  task automatic mem_write(input [25:0] address, input [63:0] word0, input [63:0] word1, input [63:0] word2,
+                           input [63:0] word3);
+    send_packet(MEM_WRITE, 9, {word3, word2, word1, word0, 6'd0, address});
   endtask
 
   task automatic reg_read(input [11:0] address, output [31:0] data);
@@ -385,8 +481,7 @@ module host_driver (
       read_tag = (read_tag + 1) & 16'hffff;
       read_done[tag & 255] = 1'b0;
       read_epoch = epoch;
-      payload[0] = {tag[15:0], 4'd0, address};
-      send_packet(REG_READ, 1);
+      send_packet(REG_READ, 1, {tag[15:0], 4'd0, address});
       start = tb_top.cycle;
       while (!(read_done[tag & 255] && read_tag_of[tag & 255] == tag[15:0]) && tb_top.cycle - start < READ_TIMEOUT && read_epoch == epoch)
         @(posedge engine_clock);
