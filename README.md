@@ -63,7 +63,7 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 | Logic within the plan's estimate | met in total, three units over their budgets | 50,325 of 53,300 budgeted LUT4 (hierarchy kept); 49,262 combinational cells, 59 % of the device | `runs/area-reduction.md`, `runs/pnr-reduced.md` |
 | Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches and the tracker 59.3 MHz routed against 66.7 at 54a995c; every other unit meets | `runs/ooc-units.md` |
 | Every clock met after place and route | not met | best, seed 1 at 64e0a64: engine 48.91 MHz (-0.44 ns), bridge 99.33 MHz (-0.07 ns), SDRAM 145.56 MHz and oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
-| Release checks | built, partly passing | line coverage 98.8 % at 12a0bb3; every synchronizer in the crossing table; netlist smoke case fails; routed configuration packs, bitstream not kept | `runs/release-checks-first.md`, `runs/pnr-reduced.md` |
+| Release checks | built, partly passing | line coverage 99.2 % at b007285; every synchronizer in the crossing table; netlist smoke case fails; routed configuration packs, bitstream not kept | `runs/release-checks-first.md`, `runs/pnr-reduced.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 16 caught, 4 shown equivalent, 2 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
@@ -85,8 +85,8 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
    bridge strobes still differ from the RTL's once every domain is out of reset, and the link
    never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage
-   and the four-state run of every short case were last run on earlier commits (12a0bb3, and
-   7aa2cc3 for Icarus), not on the final RTL.
+   (99.2 % at b007285) and the four-state run of every short case (7aa2cc3) were last run before
+   the final RTL changes.
 3. **Three units over their logic budgets:** lookup ports with generators 10,550 against 10,000,
    refill unit 1,586 against 1,200, bridge, host port and registers 4,554 against 3,500. The
    total is within its budget.

@@ -131,3 +131,11 @@ and the bitstream were not run, since the design does not route yet. `make full-
 on its own; the four full frames ran in the coverage build and passed the reference model with
 the figures of the last full-length run (628,500 registrations a second in `r7_rate`, 0.500
 lookups a cycle on every port of both rate frames, largest visibility 100 cycles).
+
+## Re-run on the merged design
+
+At commit b007285 (after the area reduction and the new cases), line coverage over the short and
+full frames was 99.2 % (3,068 of 3,092 lines, 61 runs), `make crossings-static` found 28
+synchronizers in the 19 rows of the crossing table with no problem, and `make io-check` passed
+for all 107 port bits. The netlist smoke case failed as before on the bridge strobes; the four
+seeds, the routed crossing check and `make release` end to end were not run.
