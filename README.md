@@ -51,7 +51,7 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 54 short cases pass the reference model in Verilator at 85c8a19, and `register_effects` added after it passes alone (listed misses fail other checks only); five full frames pass its ordering checks | `runs/full-length-reduced.md` |
+| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator (a clean-clone CI run of d9ada5f); two of them were listed misses there and are now listed as passes, and the three listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-reduced.md` |
 | 500,000 registrations a second | met | 628,531 a second in the rate frame, 617,577 in the visibility frame, 535,086 in the miss-rate frame | `runs/full-length-reduced.md` |
 | Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500 on every port of both rate frames; 0.499998 and 0.499994 on two ports of the miss-rate frame (1.07 % of lookups missing) | `runs/full-length-reduced.md`, `runs/lookup-port-rate.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 102 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-reduced.md`, Engine Specification, Visibility bound |
