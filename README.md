@@ -75,8 +75,9 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    check compare; the SDRAM clock meets 142.857 MHz by 0.13 ns. Two attempts are recorded (area
    reduction with reset globals and the SDRAM-side region; then the lane read-command register and
    the PHY's early SYNC sum); the third, a registered commit request and a registered check
-   compare, is described in the run record and not made. Seeds 3 and 4 of the second run had not
-   finished routing, seed 2 misses every clock but the oscillator, and router2 diverged. The
+   compare, is described in the run record and not made. Seeds 2 and 3 of the second run miss
+   the engine, bridge and SDRAM clocks (44.33 and 45.76 MHz engine), seed 4 had not finished
+   routing, and router2 diverged. The
    lookup core alone routes at 59.3 MHz against 66.7 MHz on a generator path that was split
    afterwards and not re-timed.
 2. **Release checks incomplete.** The routed crossing check needs the detailed timing report,

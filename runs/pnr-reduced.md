@@ -60,17 +60,18 @@ word arrives and held in a register (commit 8dcaa32).
 ## Second run, after the two cuts
 
 The netlist of commit 64e0a64 (the two cuts above, and the lookup port's input queue and replay
-share) went through the same flow on seeds 1 to 4 side by side. Seeds 1 and 2 routed, in 2,570 s
-and about 2,600 s of router1; seeds 3 and 4 were still routing when this record was written.
+share) went through the same flow on seeds 1 to 4 side by side. Seeds 1, 2 and 3 routed, in 2,570
+s, about 2,600 s and about 3,400 s of router1; seed 4 was still routing when this record was
+written.
 
-| clock | target | seed 1 | seed 2 |
-|---|---|---|---|
-| `clk` (engine) | 50 MHz | 48.91 MHz (-0.44 ns) | 44.33 MHz |
-| `sdr_clk` (SDRAM) | 142.857 MHz | 145.56 MHz (+0.13 ns) | 133.85 MHz |
-| `brg_clk` (bridge) | 100 MHz | 99.33 MHz (-0.07 ns) | 93.75 MHz |
-| `clk_osc` | 25 MHz | 219.11 MHz | 238.89 MHz |
+| clock | target | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| `clk` (engine) | 50 MHz | 48.91 MHz (-0.44 ns) | 44.33 MHz | 45.76 MHz |
+| `sdr_clk` (SDRAM) | 142.857 MHz | 145.56 MHz (+0.13 ns) | 133.85 MHz | 142.13 MHz |
+| `brg_clk` (bridge) | 100 MHz | 99.33 MHz (-0.07 ns) | 93.75 MHz | 99.09 MHz |
+| `clk_osc` | 25 MHz | 219.11 MHz | 238.89 MHz | 224.52 MHz |
 
-nextpnr reported no hold violation on either seed. The routed configuration of seed 1 packs with
+nextpnr reported no hold violation on any of the three. The routed configuration of seed 1 packs with
 `ecppack --compress` in 3 s; the bitstream is not kept, since the design misses two clocks.
 
 The engine clock is now limited by the commit path (20.44 ns, 33 steps): a lane's decision feeds
