@@ -372,7 +372,7 @@ needed this cut (see the place-and-route run records), and it adds one cycle to 
    * - commit
      - entry, region and descriptor
      - one lane with a commit on offer and no entry in the queue, chosen a cycle ahead
-     - the commit happens in the cycle the cache grants it
+     - the commit happens in the cycle for which the cache reserved its bank
    * - tracker query
      - entry, tagged with the lane
      - one lane with a query
@@ -395,12 +395,21 @@ wait for the cache while the next one is taken. The queue records which lane eac
 
 A lane offers its commit once the front has taken its last group. The front chooses the lane for
 the next cycle among lanes that offer a commit and have no group left in the queue, and registers
-the choice. Only the chosen lane drives its entry, region and descriptor onto the shared bus, and
-the other lanes drive zero. In the next cycle the commit is presented to the descriptor cache. The
-chosen lane cannot have gained a group meanwhile, because a lane that offers its commit offers no
-groups. The commit happens in the cycle in which the cache grants the write port, which is the
-cycle in which the tracker entry becomes committed and the lane reports its decision. When the
-cache refuses the port, the choice is kept for the next cycle. At most one commit happens a cycle.
+the choice together with the lane's region. Only the chosen lane drives its entry and descriptor
+onto the shared bus, and the other lanes drive zero. In the next cycle the commit is presented to
+the descriptor cache. The chosen lane cannot have gained a group meanwhile, because a lane that
+offers its commit offers no groups.
+
+The cache decides whether it takes the commit one cycle ahead. In the cycle in which the front
+chooses a lane, or keeps a choice that was not taken, it gives the cache the line of the commit
+that it will present next, and the cache reserves that line's bank for the next cycle when nothing
+can refuse the write there (see Descriptor read arbitration). The commit happens in the reserved
+cycle, which is the cycle in which the tracker entry becomes committed and the lane reports its
+decision. Without a reservation the choice is kept for the next cycle. At most one commit happens a
+cycle. The grant that the lanes, the tracker and the lookup ports see therefore comes from a
+register, and no path runs from the lanes through the cache's arbitration and back in one cycle;
+the routed runs of the engine clock were limited by that path before the reservation was made
+(Place and route of the reduced design).
 
 A group leaves the queue in the cycle in which the translation cache grants its write. A lane's
 commit is therefore granted at least one cycle after the grant of its last translation write, so
@@ -688,8 +697,10 @@ read as a miss, never as a hit.
      - clears the valid bits of row 4i + 2
 
 A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
-commit or install, and a probe, need both ports, so in that cycle they wait and lookups of the bank
-get port A only. A lookup read of a row that is written or dropped in the same cycle is not granted.
+drop from a lookup port is presented only when no commit holds a reservation for its bank, and
+otherwise waits a cycle in its port; a drop from the probe path is never held, and no reservation is
+made for the bank that it takes in the next cycle. An install, and a probe, need both ports, so in a
+drop's cycle they wait and lookups of the bank get port A only. A lookup read of a row that is written or dropped in the same cycle is not granted.
 A read granted in an earlier cycle than a drop still finds the line as it was, and a read granted
 in a later cycle finds it invalid. A drop and a write of the same line in one cycle therefore leave
 the line valid with the written data.
@@ -876,6 +887,22 @@ pointer for each bank, which moves past the last port granted. A commit, a refil
 probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
 first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
 pending write holds waits for the write.
+
+A commit is taken only in a cycle reserved for it one cycle earlier. The reservation for bank b is
+made when the commit to be presented next lies in bank b and, in the cycle of the reservation:
+
+- the cache is ready;
+- no write or probe takes bank b while reads of bank b wait (the reads would be owed the next
+  cycle);
+- no probe waits on another line of bank b without being granted (it would be owed the next cycle);
+- no probe result with a corrected or uncorrectable error is returned from bank b (its drop takes
+  the bank the next cycle).
+
+These are the conditions that refused a commit in its own cycle before, evaluated one cycle
+earlier, except that owed reads now hold the commit even when none of them waits again, and a drop
+from a lookup port waits for the commit instead of holding it. A commit therefore waits no longer
+than before, and the waits of lookup reads are unchanged. Installs keep the arbitration in their
+own cycle, and none is presented while a commit is chosen.
 
 A port that presents a read is therefore granted within four cycles, and while it waits no other
 port is granted twice on that bank. In the worst case the first and third cycles are writes, the
@@ -1076,6 +1103,14 @@ space reservation and the pairing of read words into 64-bit beats. Every cell of
 domain in the DMA and the controller has one of two hierarchical name prefixes after synthesis,
 ``core.dma.sdram_side`` and ``core.sdram``, and the first also holds the engine halves of the
 crossing FIFOs.
+
+The controller takes the waiting command from its own state and the DMA's registered valid bit, and
+the DMA sees the take one SDRAM cycle later, when it frees the waiting register. The two halves
+lie up to 40 rows apart beside their pins, and a take that the DMA computed for the controller made
+a path from the controller through the DMA and back in one 7.0 ns cycle. The controller cannot take
+the stale command in the cycle between, because it then holds the command it took. The next
+command therefore waits one SDRAM cycle longer to be shown to the controller's bank look-ahead,
+which is still about ten cycles before the controller can take it.
 
 SDRAM Controller
 ================

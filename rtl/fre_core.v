@@ -74,6 +74,8 @@ module fre_core #(
     wire [15:0] commit_region;
     wire [255:0] commit_data;
     wire commit_grant;
+    wire commit_next_valid;
+    wire [9:0] commit_next_line;
     wire xlat_write_valid;
     wire [19:2] xlat_write_index;
     wire [3:0] xlat_write_mask;
@@ -399,6 +401,8 @@ module fre_core #(
         .commit_region(commit_region),
         .commit_data(commit_data),
         .commit_grant(commit_grant),
+        .commit_next_valid(commit_next_valid),
+        .commit_next_line(commit_next_line),
         .xlat_write_valid(xlat_write_valid),
         .xlat_write_index(xlat_write_index),
         .xlat_write_mask(xlat_write_mask),
@@ -573,6 +577,8 @@ module fre_core #(
         .commit_region(commit_region),
         .commit_data(commit_data),
         .commit_grant(commit_grant),
+        .commit_next_valid(commit_next_valid),
+        .commit_next_line(commit_next_line),
         .xlat_write_valid(xlat_write_valid),
         .xlat_write_index(xlat_write_index),
         .xlat_write_mask(xlat_write_mask),

@@ -33,6 +33,13 @@ module fre_desc_cache #(
     input  [15:0]  drop_region,
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // a commit is taken only on a bank reserved for it in the cycle before
+    input          write_commit,
+    input          reserve_valid,
+    input  [9:0]   reserve_line,
+    input  [1:0]   drop_next,
+    output reg [1:0] reserved,
+
     input          inject_arm,
     input  [71:0]  inject_mask,
     output reg     inject_done,
@@ -103,7 +110,8 @@ module fre_desc_cache #(
             end
 
             reads_first[b] = reads_owed[b] && |reads_other[4*b +: 4];
-            write_take[b]  = write_here[b] && !drop_here[b] && !reads_first[b] &&
+            write_take[b]  = write_commit ? reserved[b] :
+                             write_here[b] && !drop_here[b] && !reads_first[b] &&
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
             probe_take[b]  = probe_here[b] && !drop_here[b] && !reads_first[b] && !write_take[b];
 
@@ -148,14 +156,31 @@ module fre_desc_cache #(
         end
     endgenerate
 
+    wire [1:0] reads_owed_next = {(write_take[1] || probe_take[1]) && |reads_here[7:4],
+                                  (write_take[0] || probe_take[0]) && |reads_here[3:0]};
+    wire       probe_owed_next = probe_valid && !probe_grant;
+
+    // commit reservation for the next cycle. Everything that could refuse the commit then is known
+    // now: reads owed, a probe owed on another line of the bank, and a drop from the probe path.
+    // A drop from a lookup port waits instead, outside the cache.
+    reg [1:0] reserve_ok;
+    always @(*) begin : reservation
+        integer n;
+        for (n = 0; n < 2; n = n + 1)
+            reserve_ok[n] = ready && reserve_valid && reserve_line[0] == n[0] && !reads_owed_next[n] &&
+                            !drop_next[n] &&
+                            !(probe_owed_next && probe_region[0] == n[0] && probe_region[9:0] != reserve_line);
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reads_owed <= 2'b0;
             probe_owed <= 1'b0;
+            reserved   <= 2'b0;
         end else begin
-            reads_owed <= {(write_take[1] || probe_take[1]) && |reads_here[7:4],
-                           (write_take[0] || probe_take[0]) && |reads_here[3:0]};
-            probe_owed <= probe_valid && !probe_grant;
+            reads_owed <= reads_owed_next;
+            probe_owed <= probe_owed_next;
+            reserved   <= reserve_ok;
         end
     end
 

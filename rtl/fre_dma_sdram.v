@@ -76,7 +76,9 @@ module fre_dma_sdram #(
 
     wire load = !waiting_valid && fifo_command_valid && room_ok;
     wire data_pop = fifo_data_valid && data_count != 3'd4;
-    wire take = command_valid && command_ready;
+    // the controller's take is seen a cycle late, which keeps its intake off a round trip through
+    // this side; the controller holds the command from then on and cannot take the stale one
+    reg take;
     wire [2:0] taken_count_next = taken_count + 1'b1;
     wire [6:0] load_need = fifo_command[23] ? 7'd1 : {3'd0, fifo_command[22:21], 2'b00} + 7'd4;
 
@@ -91,6 +93,7 @@ module fre_dma_sdram #(
     always @(posedge sdr_clk or negedge sdr_link_rst_n) begin
         if (!sdr_link_rst_n) begin
             waiting_valid <= 1'b0;
+            take <= 1'b0;
             data_count <= 3'd0;
             reserved <= 7'd0;
             taken_count <= 3'd0;
@@ -99,6 +102,7 @@ module fre_dma_sdram #(
             push_valid <= 1'b0;
         end else begin
             reserved <= reserved + load_pending - {6'd0, push_valid};
+            take <= command_valid && command_ready;
 
             if (load)
                 waiting_valid <= 1'b1;

@@ -85,6 +85,8 @@ module fre_front (
     output [15:0] commit_region,
     output [255:0] commit_data,
     input commit_grant,
+    output commit_next_valid,
+    output [9:0] commit_next_line,
     output xlat_write_valid,
     output [19:2] xlat_write_index,
     output [3:0] xlat_write_mask,
@@ -559,12 +561,14 @@ module fre_front (
     end
 
     // commits share the descriptor write port with refill installs. A lane commits only once
-    // its translation writes have reached the cache. The lane is chosen a cycle ahead, so the
-    // cache sees registered selects and the lanes drive their fields only when chosen; the
-    // commit itself happens in the grant cycle.
+    // its translation writes have reached the cache. The lane is chosen a cycle ahead, and in that
+    // cycle the cache reserves its bank for the next one, so the grant comes from a register on
+    // both sides. The chosen lane drives its commit fields only when chosen; its region is kept
+    // here from the choice.
     reg [1:0] commit_pointer;
     reg pick_valid;
     reg [1:0] pick_lane;
+    reg [15:0] pick_region;
     // the chosen lane was ready when chosen and cannot gain a group while it offers its commit
     wire [3:0] commit_ready = lane_commit_valid & ~xlat_pending;
     wire commit_go = pick_valid;
@@ -588,6 +592,12 @@ module fre_front (
         end
     end
 
+    // the commit presented next cycle: the one held, or the one chosen now
+    wire commit_hold = commit_go && !commit_grant;
+    wire [15:0] commit_found_region = lane_commit_region[16*commit_lane +: 16];
+    assign commit_next_valid = commit_hold || commit_found;
+    assign commit_next_line = commit_hold ? pick_region[9:0] : commit_found_region[9:0];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_pointer <= 2'd0;
@@ -597,7 +607,7 @@ module fre_front (
         end else begin
             if (|lane_commit_grant)
                 commit_pointer <= pick_lane + 2'd1;
-            if (!commit_go || commit_grant) begin
+            if (!commit_hold) begin
                 pick_valid <= commit_found;
                 pick_lane <= commit_lane;
                 commit_select <= commit_found ? 4'b1 << commit_lane : 4'd0;
@@ -605,12 +615,15 @@ module fre_front (
         end
     end
 
+    always @(posedge clk)
+        if (!commit_hold)
+            pick_region <= commit_found_region;
+
     // only the chosen lane drives its commit fields
     assign commit_valid = commit_go;
     assign commit_entry = lane_commit_entry[3:0] | lane_commit_entry[7:4] |
                           lane_commit_entry[11:8] | lane_commit_entry[15:12];
-    assign commit_region = lane_commit_region[15:0] | lane_commit_region[31:16] |
-                           lane_commit_region[47:32] | lane_commit_region[63:48];
+    assign commit_region = pick_region;
     assign commit_data = lane_commit_data[255:0] | lane_commit_data[511:256] |
                          lane_commit_data[767:512] | lane_commit_data[1023:768];
     wire [15:0] commit_latency = lane_commit_latency[15:0] | lane_commit_latency[31:16] |

@@ -409,11 +409,12 @@ module fre_lane (
     assign refusal_region = refused_region;
     assign refusal_latency = refused_latency;
 
-    // commit fields are gated by the front's choice so that the lanes' buses merge with an or.
-    // The cache fills in the region tag itself.
+    // commit fields are gated by the front's choice so that the lanes' buses merge with an or;
+    // the region is not, because the front keeps it from the cycle of its choice. The cache fills
+    // in the region tag itself.
     assign commit_valid = phase[work_half] == PHASE_COMMIT;
     assign commit_entry = commit_select ? entry[commit_half] : 4'd0;
-    assign commit_region = commit_select ? region[commit_half] : 16'd0;
+    assign commit_region = region[commit_half];
     assign commit_latency = commit_select ? age[commit_half] : 16'd0;
     assign commit_data = commit_select ?
                          descriptor(!invalidate[commit_half], page_size[commit_half], access[commit_half],

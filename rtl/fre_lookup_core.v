@@ -61,6 +61,8 @@ module fre_lookup_core #(
     input  [15:0]      commit_region,
     input  [255:0]     commit_data,
     output             commit_grant,
+    input              commit_next_valid,
+    input  [9:0]       commit_next_line,
 
     input              xlat_write_valid,
     input  [19:2]      xlat_write_index,
@@ -186,6 +188,7 @@ module fre_lookup_core #(
     reg  [15:0]  desc_drop_region;
     wire         desc_inject_done, xlat_inject_done;
     wire         desc_ready, xlat_ready;
+    wire [1:0]   desc_reserved, probe_drop_next;
 
     fre_desc_cache #(.READ_LATENCY(DESC_LATENCY)) desc_cache (
         .clk(clk),
@@ -212,6 +215,11 @@ module fre_lookup_core #(
         .write_grant(desc_write_grant),
         .drop_valid(desc_drop_valid),
         .drop_region(desc_drop_region),
+        .write_commit(commit_valid),
+        .reserve_valid(commit_next_valid),
+        .reserve_line(commit_next_line),
+        .drop_next(probe_drop_next),
+        .reserved(desc_reserved),
         .inject_arm(inject_arm && !inject_target),
         .inject_mask(inject_mask),
         .inject_done(desc_inject_done),
@@ -451,27 +459,37 @@ module fre_lookup_core #(
     assign probe_result_hit   = desc_probe_hit;
     assign probe_result_data  = desc_probe_data;
 
-    // descriptor drops, the probe first
+    // descriptor drops, the probe first; a port's drop waits while a commit holds its bank
+    wire [3:0] port_desc_drop_open;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : drop_banks
+            assign port_desc_drop_open[g] = port_desc_drop_valid[g] && !desc_reserved[port_desc_drop_region[16*g]];
+        end
+    endgenerate
+
     always @(*) begin : desc_drops
         integer p;
         port_desc_drop_grant = 4'b0;
-        desc_drop_valid      = probe_drop_valid || |port_desc_drop_valid;
+        desc_drop_valid      = probe_drop_valid || |port_desc_drop_open;
         desc_drop_region     = probe_drop_region;
         if (!probe_drop_valid) begin
             for (p = 3; p >= 0; p = p - 1)
-                if (port_desc_drop_valid[p])
+                if (port_desc_drop_open[p])
                     desc_drop_region = port_desc_drop_region[16*p +: 16];
             for (p = 0; p < 4; p = p + 1)
-                if (port_desc_drop_valid[p] && !(|(port_desc_drop_valid & ((4'b1 << p) - 4'b1))))
+                if (port_desc_drop_open[p] && !(|(port_desc_drop_open & ((4'b1 << p) - 4'b1))))
                     port_desc_drop_grant[p] = 1'b1;
         end
     end
+
+    wire probe_drop_now = desc_probe_result_valid && (desc_probe_corrected || desc_probe_uncorrectable);
+    assign probe_drop_next = probe_drop_now ? 2'b1 << probe_owner_region[16*(DESC_LATENCY-1)] : 2'b00;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             probe_drop_valid <= 1'b0;
         else
-            probe_drop_valid <= desc_probe_result_valid && (desc_probe_corrected || desc_probe_uncorrectable);
+            probe_drop_valid <= probe_drop_now;
     end
 
     always @(posedge clk)

@@ -280,7 +280,6 @@ module fre_sdram_ctrl #(
     end
 
     always @(posedge sdr_clk) begin
-        write_done <= 1'b0;
 
         // command address
         if (init_precharge || go_refresh_precharge) begin
@@ -438,9 +437,10 @@ module fre_sdram_ctrl #(
             sdram_dq_out <= write_shift[31:0];
             write_shift <= write_shift >> 32;
             write_beats <= write_beats - 1'b1;
-            if (write_beats == 3'd1)
-                write_done <= 1'b1;
         end
+        // a write starts only once the previous burst has left (write_wait), so the last beat
+        // needs no term from the issue logic, which sits by the command pins
+        write_done <= write_active && write_beats == 3'd1;
 
         // read capture
         read_data <= sdram_dq_in;

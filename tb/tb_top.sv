@@ -613,6 +613,44 @@ module tb_top;
         end
   end
 
+  // the controller's write-done flag assumes that a write never starts while the previous burst is
+  // still leaving, and the DMA assumes that a command is never taken twice
+  integer sdram_order_reports;
+  initial sdram_order_reports = 0;
+  always @(posedge sdram_clock)
+    if (`TB_CORE.sdr_rst_n === 1'b1 && sdram_order_reports < 10) begin
+      if (`TB_CORE.sdram.write_start === 1'b1 && `TB_CORE.sdram.write_active === 1'b1) begin
+        sdram_order_reports = sdram_order_reports + 1;
+        error("SDRAM write started during the previous write burst");
+      end
+      if (`TB_CORE.command_ready === 1'b1 && `TB_CORE.dma.sdram_side.take === 1'b1) begin
+        sdram_order_reports = sdram_order_reports + 1;
+        error("SDRAM controller took a command that the DMA had already given");
+      end
+    end
+
+  // a bank reserved for a commit is written by the commit presented in the next cycle, on the line
+  // reserved, and no drop takes it
+  reg [9:0] reserve_line_seen;
+  reg reserve_asked;
+  integer reserve_reports;
+  initial reserve_reports = 0;
+  always @(posedge engine_clock) begin : commit_reservation
+    reg [1:0] held;
+    held = `TB_DESC.reserved;
+    if (`TB_CORE.rst_n === 1'b1 && held !== 2'b00 && reserve_reports < 10) begin
+      if (!reserve_asked || held !== 2'b01 << reserve_line_seen[0] || `TB_DESC.write_commit !== 1'b1 ||
+          `TB_DESC.write_region[9:0] !== reserve_line_seen || `TB_DESC.write_grant !== 1'b1 ||
+          `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] === reserve_line_seen[0]) begin
+        reserve_reports = reserve_reports + 1;
+        error($sformatf("descriptor bank reserved for line %0d but the next cycle presents commit %b line %0d, drop %b",
+                        reserve_line_seen, `TB_DESC.write_commit, `TB_DESC.write_region[9:0], `TB_DESC.drop_valid));
+      end
+    end
+    reserve_line_seen <= `TB_DESC.reserve_line;
+    reserve_asked <= `TB_DESC.reserve_valid === 1'b1;
+  end
+
   // a woken parked lookup must reach its replay within REPLAY_LIMIT cycles; the wait counts from the
   // first cycle in which it is woken and has no refill request left to hand over, and a stall of
   // the port's descriptor grant restarts it
