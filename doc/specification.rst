@@ -886,7 +886,11 @@ Each descriptor bank grants up to two lookup reads a cycle. The ports are taken 
 pointer for each bank, which moves past the last port granted. A commit, a refill install or a lane
 probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
 first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
-pending write holds waits for the write.
+pending write holds waits for the write. The owed cycle goes to reads whenever any read of the bank
+waits, even when the only reads waiting are for the row that a write holds or are held by a drop;
+the bank then idles for that cycle. Deciding the owed cycle from the waiting reads alone, without
+the row compares, shortens the path from the ports' requests to the write and probe grants, which
+limited the lookup core out of context.
 
 A commit is taken only in a cycle reserved for it one cycle earlier. The reservation for bank b is
 made when the commit to be presented next lies in bank b and, in the cycle of the reservation:

@@ -87,7 +87,7 @@ module fre_desc_cache #(
     reg       probe_owed;
     reg [3:0] pointer;
 
-    reg [7:0] reads_here, reads_other;
+    reg [7:0] reads_bank, reads_here, reads_other;
     reg [1:0] write_here, probe_here, drop_here, reads_first;
     reg [1:0] write_take, probe_take;
     reg [1:0] found_first, found_second;
@@ -104,12 +104,15 @@ module fre_desc_cache #(
             probe_here[b] = ready && probe_valid && probe_region[0] == b[0];
             drop_here[b]  = ready && drop_valid && drop_region[0] == b[0];
             for (p = 0; p < 4; p = p + 1) begin
+                reads_bank[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0];
                 reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] &&
                                      !(drop_here[b] && read_line[p] == drop_region[9:0]);
                 reads_other[4*b+p] = reads_here[4*b+p] && !(write_here[b] && read_line[p] == write_region[9:0]);
             end
 
-            reads_first[b] = reads_owed[b] && |reads_other[4*b +: 4];
+            // owed reads go first whenever any read of the bank waits, even one that this cycle
+            // cannot take, which keeps the row compares off the write and probe grants
+            reads_first[b] = reads_owed[b] && |reads_bank[4*b +: 4];
             write_take[b]  = write_commit ? reserved[b] :
                              write_here[b] && !drop_here[b] && !reads_first[b] &&
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);

@@ -580,7 +580,8 @@ module fre_front (
     always @(*) begin : commit_select_next
         integer i;
         reg [1:0] candidate;
-        commit_next = commit_ready & ~lane_commit_grant;
+        // the lane chosen now is never chosen again for the next cycle: it commits, or it is held
+        commit_next = commit_ready & ~(commit_go ? 4'b1 << pick_lane : 4'b0);
         commit_found = 1'b0;
         commit_lane = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin

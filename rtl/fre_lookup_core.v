@@ -528,7 +528,8 @@ module fre_lookup_core #(
         desc_install_grant = !commit_valid && desc_write_grant;
     end
 
-    assign commit_grant = commit_valid && desc_write_grant;
+    // a commit is taken exactly when its bank was reserved, so its grant skips the install arbitration
+    assign commit_grant = commit_valid && |desc_reserved;
 
     // fault count, one pulse per fault even when ports fault together
     reg [3:0] fault_owed;
