@@ -1200,6 +1200,30 @@ whole. After a NAK the host port sends no other until the expected number that i
 changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
 goes before any completion or register data not yet started.
 
+Staging and flow control
+------------------------
+
+The PHY registers every word read from the chip in the fabric before the framer tests it, so a
+word reaches the framer INPUT_LATENCY + 2 bridge cycles after the RD_N that read it leaves the core
+(one cycle to the chip, INPUT_LATENCY cycles of input registers and the PHY's own register). The
+framer's decisions end at registers, and its write into the 128-word staging buffer takes effect a
+cycle after the decision. A frame whose check word matches becomes visible to the drain in the next
+cycle, because its last word has been written by then. An error marker or a SYNC header is written
+a cycle after its commit, so the drain sees that commit a cycle later. The staging RAM gives no
+defined data for a row that is read in the cycle in which it is written, and the drain therefore
+never reads a row that a pending write may still change.
+
+The PHY stops reading while more than 128 - STAGE_MARGIN slots are in use, counting the staged
+words, the committed words not yet drained and the two hunting slots. STAGE_MARGIN is
+8 + INPUT_LATENCY, which is 10 in ``fre_top``. After the last count that lets reading go on,
+INPUT_LATENCY + 4 more words can arrive, because RD_N rises a cycle after the count stops it, the
+count follows the framer by a cycle, and a word takes INPUT_LATENCY + 2 cycles to reach the framer.
+A word adds at most one slot, except that a word that fails its test leaves three slots past the
+committed words (the error word and the two hunting slots) in place of its frame. A SYNC of three
+words must be found before the next failure, so n words never add more than n + 2 slots. Reading
+therefore stops safely with INPUT_LATENCY + 6 free slots, and the margin leaves two more, so the
+chip may deliver a word in every cycle.
+
 Link recovery
 -------------
 

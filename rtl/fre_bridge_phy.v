@@ -35,7 +35,9 @@ module fre_bridge_phy #(
 
     localparam STAGE_ADDR_WIDTH = 7;
     localparam [STAGE_ADDR_WIDTH:0] STAGE_DEPTH = 1 << STAGE_ADDR_WIDTH;
-    localparam [STAGE_ADDR_WIDTH:0] STAGE_MARGIN = 7 + INPUT_LATENCY;
+    // up to INPUT_LATENCY + 6 slots fill after the last count that lets reading go on, and two more
+    // are spare
+    localparam [STAGE_ADDR_WIDTH:0] STAGE_MARGIN = 8 + INPUT_LATENCY;
     localparam [STAGE_ADDR_WIDTH:0] HUNT_SLOTS = 2;
     localparam READ_BUDGET = 63;
 
@@ -43,6 +45,11 @@ module fre_bridge_phy #(
     localparam [31:0] SYNC_CHECK_BASE = 32'h0000_000a;
     // one word that the host port reads as a report of a dropped frame; it never comes from the bridge
     localparam [31:0] LINK_ERROR = 32'h0000_0007;
+
+    localparam TEST_NONE = 2'd0;
+    localparam TEST_HEADER = 2'd1;
+    localparam TEST_CHECK = 2'd2;
+    localparam TEST_SYNC = 2'd3;
 
     localparam BUS_IDLE = 2'd0;
     localparam BUS_READ_START = 2'd1;
@@ -75,6 +82,22 @@ module fre_bridge_phy #(
 
     wire word_arrived = read_pipe[INPUT_LATENCY] && !bridge_rxf_n;
 
+    // input stage
+    // every word is registered in the fabric before the framer compares it, because the route
+    // from the I/O cells takes most of a bridge cycle on the full device
+    reg [31:0] read_word;
+    reg read_valid;
+
+    always @(posedge brg_clk)
+        read_word <= bridge_data_in;
+
+    always @(posedge brg_clk or negedge phy_rst_n) begin
+        if (!phy_rst_n)
+            read_valid <= 1'b0;
+        else
+            read_valid <= word_arrived;
+    end
+
     // packet framing into the staging buffer
     // a frame is staged word by word and committed only when its check word matches. After a bad
     // header or check, and after every reset, the framer hunts until three words in a row form a
@@ -82,111 +105,211 @@ module fre_bridge_phy #(
     // the constant SYNC header is written into the first slot when the SYNC completes.
     reg [STAGE_ADDR_WIDTH:0] stage_write;
     reg [STAGE_ADDR_WIDTH:0] stage_commit;
+    reg [STAGE_ADDR_WIDTH-1:0] stage_next;
+    reg [STAGE_ADDR_WIDTH:0] stage_ready;
     reg [STAGE_ADDR_WIDTH:0] stage_drain;
+    reg [STAGE_ADDR_WIDTH:0] stage_limit;
     reg hunting;
     reg frame_active;
+    reg [1:0] word_test;
     reg [5:0] frame_left;
-    reg [31:0] frame_check;
-    reg [31:0] previous_word;
-    reg [31:0] sync_expected;
-    reg previous_held;
-    reg earlier_sync;
+    reg [31:0] expected;
+    reg previous_header;
 
-    wire [7:0] header_type = bridge_data_in[7:0];
-    wire [15:0] header_length = bridge_data_in[31:16];
-    wire header_valid = bridge_data_in[15:8] == 8'd0 && (
-        (header_type == 8'h01 && (header_length == 16'd9 || header_length == 16'd33)) ||
-        (header_type == 8'h02 && header_length == 16'd1) ||
-        (header_type == 8'h03 && header_length == 16'd2) ||
-        (header_type == 8'h04 && header_length == 16'd1) ||
-        ((header_type == 8'h05 || header_type == 8'h06) && header_length == 16'd0));
+    // compare trees
+    // each node of these trees is one LUT and is kept. Otherwise the LUT mapper stretches a path to
+    // the depth of the slowest path in the whole design, which is engine logic at half the clock
+    // rate, and builds the compares as chains.
+    // one 32-bit compare serves the check word and the last word of a SYNC, since the framer waits
+    // for at most one of them. While hunting, expected holds the previous word plus
+    // SYNC_CHECK_BASE, otherwise the running check of the frame.
+    wire [31:0] word_difference = read_word ^ expected;
+    (* keep = "true" *) wire [15:0] pair_expected;
+    (* keep = "true" *) wire [3:0] byte_expected;
+    (* keep = "true" *) wire word_expected;
 
-    wire check_word = frame_active && frame_left == 6'd1;
-    wire check_good = bridge_data_in == frame_check;
-    // the sum is taken as the previous word arrives, which keeps the adder off the write path
-    wire sync_complete = earlier_sync && previous_held && bridge_data_in == sync_expected;
+    // a valid header has type 1 to 6 and a length of 0, 1, 2, 9 or 33, so bits 31:22, 20, 18 and
+    // 15:3 are zero. Length bits 21, 19, 17 and 16 tell 1, 9 or 33 (odd) and 2, 9 or 33 (above
+    // one), and each type takes one combination of the two.
+    wire [2:0] header_type = read_word[2:0];
+    wire [3:0] header_length_bits = {read_word[21], read_word[19], read_word[17], read_word[16]};
+    wire [24:0] header_zero_bits = {read_word[31:22], read_word[20], read_word[18], read_word[15:3]};
+    wire header_odd_type = header_type == 3'd1 || header_type == 3'd2 || header_type == 3'd4;
+    wire header_even_type = header_type == 3'd3 || header_type == 3'd5 || header_type == 3'd6;
+    (* keep = "true" *) wire [5:0] header_zero_nibble;
+    (* keep = "true" *) wire header_length_listed;
+    (* keep = "true" *) wire header_length_odd;
+    (* keep = "true" *) wire header_length_above_one;
+    (* keep = "true" *) wire header_length_zero;
+    (* keep = "true" *) wire header_zero_low;
+    (* keep = "true" *) wire header_zero_high;
+    (* keep = "true" *) wire header_odd_fits;
+    (* keep = "true" *) wire header_above_fits;
+    (* keep = "true" *) wire header_valid;
+    (* keep = "true" *) wire sync_header;
 
-    wire frame_word = word_arrived && !hunting && (frame_active ? !check_word : header_valid);
-    wire frame_good = word_arrived && !hunting && check_word && check_good;
-    wire frame_error = word_arrived && !hunting && (frame_active ? check_word && !check_good : !header_valid);
-    wire sync_found = word_arrived && hunting && sync_complete;
-    wire hunt_word = word_arrived && hunting && !sync_complete;
+    genvar part;
+    generate
+        for (part = 0; part < 16; part = part + 1) begin : pairs
+            assign pair_expected[part] = word_difference[2*part +: 2] == 2'b00;
+        end
+        for (part = 0; part < 4; part = part + 1) begin : bytes
+            assign byte_expected[part] = &pair_expected[4*part +: 4];
+        end
+        for (part = 0; part < 6; part = part + 1) begin : nibbles
+            assign header_zero_nibble[part] = header_zero_bits[4*part +: 4] == 4'd0;
+        end
+    endgenerate
 
-    wire [STAGE_ADDR_WIDTH:0] stage_used = stage_write - stage_drain;
-    wire stage_room = stage_used <= STAGE_DEPTH - STAGE_MARGIN;
-    wire stage_enable = frame_word || frame_error || sync_found || hunt_word;
+    assign word_expected = &byte_expected;
+
+    // length bits 21, 19, 17, 16 of 0, 1, 2, 9 and 33
+    assign header_length_listed = header_length_bits == 4'b0000 || header_length_bits == 4'b0001 ||
+                                  header_length_bits == 4'b0010 || header_length_bits == 4'b0101 ||
+                                  header_length_bits == 4'b1001;
+    assign header_length_odd = header_length_bits[0];
+    assign header_length_above_one = |header_length_bits[3:1];
+    assign header_length_zero = header_length_bits == 4'b0000;
+    assign header_zero_low = &header_zero_nibble[3:0];
+    assign header_zero_high = &header_zero_nibble[5:4] && !header_zero_bits[24] && header_length_listed;
+    assign header_odd_fits = header_odd_type ? header_length_odd : header_even_type && !header_length_odd;
+    assign header_above_fits = header_type == 3'd1 || header_type == 3'd3 ? header_length_above_one :
+                               !header_length_above_one;
+    assign header_valid = header_zero_low && header_zero_high && header_odd_fits && header_above_fits;
+    assign sync_header = header_zero_low && &header_zero_nibble[5:4] && !header_zero_bits[24] &&
+                         header_length_zero && header_type == 3'd5;
+
+    // decisions
+    // word_test gives the test that the next word faces. A word that fails it is replaced by an
+    // error word in the first uncommitted slot, and the last word of a SYNC puts the SYNC header
+    // there; both are marks below.
+    wire check_due = word_test == TEST_CHECK;
+    (* keep = "true" *) wire commit_slot;
+    wire frame_good;
+    wire write_next;
+
+    assign commit_slot = word_test == TEST_HEADER ? !header_valid :
+                         word_test == TEST_CHECK ? !word_expected :
+                         word_test == TEST_SYNC && word_expected;
+    assign frame_good = read_valid && check_due && word_expected;
+    assign write_next = word_test == TEST_NONE || (word_test == TEST_SYNC && !word_expected);
+
+    // the framer's decisions end at the write port of the staging buffer
+    // a header is due only when stage_next equals stage_commit, and a check word is written only
+    // when it fails, so only the last word of a SYNC makes the address wait for the compare
+    reg stage_enable;
     reg [STAGE_ADDR_WIDTH-1:0] stage_address;
     reg [31:0] stage_data;
 
+    always @(posedge brg_clk or negedge phy_rst_n) begin
+        if (!phy_rst_n)
+            stage_enable <= 1'b0;
+        else
+            stage_enable <= read_valid && !frame_good;
+    end
+
+    always @(posedge brg_clk) begin
+        if (write_next)
+            stage_address <= stage_next;
+        else
+            stage_address <= stage_commit[STAGE_ADDR_WIDTH-1:0];
+        stage_data <= !commit_slot ? read_word : hunting ? SYNC_HEADER : LINK_ERROR;
+    end
+
+    // next test and pointers for either outcome
+    // these come from registers only and are kept, so that each pointer is one gate past commit_slot
+    (* keep = "true" *) reg [1:0] test_marked;
+    (* keep = "true" *) reg [1:0] test_plain;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH:0] commit_marked;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH:0] commit_plain;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH:0] write_marked;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH:0] write_plain;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH-1:0] next_marked;
+    (* keep = "true" *) reg [STAGE_ADDR_WIDTH-1:0] next_plain;
+
     always @(*) begin
-        stage_address = stage_write[STAGE_ADDR_WIDTH-1:0];
-        stage_data = bridge_data_in;
-        if (frame_error) begin
-            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0];
-            stage_data = LINK_ERROR;
-        end else if (sync_found) begin
-            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0];
-            stage_data = SYNC_HEADER;
-        end else if (hunt_word) begin
-            stage_address = stage_commit[STAGE_ADDR_WIDTH-1:0] + 1'b1;
+        // SYNC found
+        test_marked = TEST_HEADER;
+        commit_marked = stage_commit + HUNT_SLOTS;
+        write_marked = stage_write;
+        next_marked = stage_write[STAGE_ADDR_WIDTH-1:0];
+        // hunted word
+        test_plain = previous_header ? TEST_SYNC : TEST_NONE;
+        commit_plain = stage_commit;
+        write_plain = stage_write;
+        next_plain = stage_next;
+
+        if (!hunting) begin
+            // the error word is committed in place of the frame, two hunting slots follow it
+            test_marked = TEST_NONE;
+            commit_marked = stage_commit + 1'b1;
+            write_marked = stage_commit + HUNT_SLOTS + 1'b1;
+            next_marked = stage_commit[STAGE_ADDR_WIDTH-1:0] + HUNT_SLOTS[STAGE_ADDR_WIDTH-1:0];
+
+            if (check_due) begin
+                // good frame
+                test_plain = TEST_HEADER;
+                commit_plain = stage_write;
+            end else begin
+                // header or body word
+                test_plain = frame_active && frame_left == 6'd2 ? TEST_CHECK : TEST_NONE;
+                write_plain = stage_write + 1'b1;
+                next_plain = stage_write[STAGE_ADDR_WIDTH-1:0] + 1'b1;
+            end
         end
     end
 
+    // framer state
+    // stage_next is stage_write while framing and stage_commit + 1 while hunting, so that the write
+    // address picks between two registers only
     always @(posedge brg_clk or negedge phy_rst_n) begin
         if (!phy_rst_n) begin
             hunting <= 1'b1;
             frame_active <= 1'b0;
-            frame_left <= 6'd0;
-            frame_check <= 32'd0;
-            previous_word <= 32'd0;
-            sync_expected <= SYNC_CHECK_BASE;
-            previous_held <= 1'b0;
-            earlier_sync <= 1'b0;
+            word_test <= TEST_NONE;
             stage_write <= HUNT_SLOTS;
             stage_commit <= 0;
-        end else if (word_arrived) begin
-            previous_word <= bridge_data_in;
-            sync_expected <= bridge_data_in + SYNC_CHECK_BASE;
-            previous_held <= hunt_word;
-            earlier_sync <= previous_word == SYNC_HEADER;
+            stage_next <= 1;
+            frame_left <= 6'd0;
+            expected <= 32'd0;
+            previous_header <= 1'b0;
+        end else if (read_valid) begin
+            hunting <= hunting != commit_slot;
+            frame_active <= !hunting && !check_due && !commit_slot;
+            word_test <= commit_slot ? test_marked : test_plain;
+            stage_commit <= commit_slot ? commit_marked : commit_plain;
+            stage_write <= commit_slot ? write_marked : write_plain;
+            stage_next <= commit_slot ? next_marked : next_plain;
 
-            if (frame_word) begin
-                stage_write <= stage_write + 1'b1;
-                if (frame_active) begin
-                    frame_left <= frame_left - 6'd1;
-                    frame_check <= {frame_check[30:0], frame_check[31]} + bridge_data_in;
-                end else begin
-                    frame_active <= 1'b1;
-                    frame_left <= header_length[5:0] + 6'd2;
-                    frame_check <= bridge_data_in;
-                end
-            end
-
-            if (frame_good) begin
-                frame_active <= 1'b0;
-                stage_commit <= stage_write;
-            end
-
-            // the error word is committed in place of the frame, two hunting slots follow it
-            if (frame_error) begin
-                hunting <= 1'b1;
-                frame_active <= 1'b0;
-                stage_commit <= stage_commit + 1'b1;
-                stage_write <= stage_commit + HUNT_SLOTS + 1'b1;
-            end
-
-            if (sync_found) begin
-                hunting <= 1'b0;
-                stage_commit <= stage_commit + HUNT_SLOTS;
-            end
+            // a frame that ends or fails leaves nothing here that is read again
+            previous_header <= sync_header;
+            if (hunting)
+                expected <= read_word + SYNC_CHECK_BASE;
+            else if (frame_active)
+                expected <= {expected[30:0], expected[31]} + read_word;
+            else
+                expected <= read_word;
+            if (frame_active)
+                frame_left <= frame_left - 6'd1;
+            else
+                frame_left <= read_word[21:16] + 6'd2;
         end
     end
 
     // whole packets into the crossing FIFO
+    // the drain reads only up to stage_ready. A good frame's words are all in the RAM by the cycle
+    // of its check word, so its commit is shown at once. An error word or a SYNC header reaches the
+    // RAM a cycle after its commit, so that commit is shown a cycle late, because the RAM gives no
+    // defined data for a read of the row being written.
     wire [31:0] stage_read_data;
     wire down_write_ready;
     reg drain_full;
-    wire drain_load = stage_drain != stage_commit && (!drain_full || down_write_ready);
+    wire drain_load = stage_drain != stage_ready && (!drain_full || down_write_ready);
+
+    // reading stops once more than STAGE_DEPTH - STAGE_MARGIN slots are in use, which is the sign
+    // of stage_limit - stage_write with stage_limit kept that far ahead of the drain
+    wire [STAGE_ADDR_WIDTH:0] stage_room_left = stage_limit - stage_write;
+    wire stage_room = !stage_room_left[STAGE_ADDR_WIDTH];
 
     fre_ram_sdp #(
         .WIDTH(32),
@@ -204,11 +327,16 @@ module fre_bridge_phy #(
 
     always @(posedge brg_clk or negedge phy_rst_n) begin
         if (!phy_rst_n) begin
+            stage_ready <= 0;
             stage_drain <= 0;
+            stage_limit <= STAGE_DEPTH - STAGE_MARGIN;
             drain_full <= 1'b0;
         end else begin
-            if (drain_load)
+            stage_ready <= frame_good ? stage_write : stage_commit;
+            if (drain_load) begin
                 stage_drain <= stage_drain + 1'b1;
+                stage_limit <= stage_limit + 1'b1;
+            end
             drain_full <= drain_load || (drain_full && !down_write_ready);
         end
     end
@@ -236,7 +364,8 @@ module fre_bridge_phy #(
     // upstream word buffer: whole packets are committed before their first word goes out, and a
     // word leaves the buffer only once the chip has taken it
     localparam SEND_ADDR_WIDTH = 4;
-    localparam [15:0] WRITE_BUDGET = 16'd64;
+    // 64 words, a power of two so that the budget test needs no carry chain
+    localparam WRITE_BUDGET_BITS = 6;
 
     wire up_read_valid;
     wire [31:0] up_read_data;
@@ -318,9 +447,14 @@ module fre_bridge_phy #(
     reg prefer_write;
     wire chip_has_data = !bridge_rxf_n;
     wire read_stop = !stage_room || (packet_ready && (read_count == READ_BUDGET || !chip_has_data));
-    wire write_yield = chip_has_data && stage_room && (write_count >= WRITE_BUDGET || bridge_txe_n);
-    wire send_stop = send_pointer == commit_pointer || write_yield;
-    wire send_word = bus_state == BUS_WRITE && !send_stop && !bridge_txe_n && !word_refused;
+    wire send_empty = send_pointer == commit_pointer;
+
+    // a send waits for the room check only in its last term
+    wire send_open = bus_state == BUS_WRITE && !send_empty && !bridge_txe_n && !word_refused;
+    wire yield_wanted = chip_has_data && (write_count >> WRITE_BUDGET_BITS != 16'd0 || bridge_txe_n);
+    wire write_yield = yield_wanted && stage_room;
+    wire send_stop = send_empty || write_yield;
+    wire send_word = send_open && !write_yield;
     wire write_done = bus_state == BUS_WRITE && send_stop && !write_flight;
 
     always @(posedge brg_clk or negedge phy_rst_n) begin
