@@ -54,7 +54,7 @@ pnr: synth pins
 	  --write $(FPGA_BUILD)/routed-$(SEED).json \
 	  --report $(FPGA_BUILD)/report-$(SEED).json --detailed-timing-report --log $(FPGA_BUILD)/pnr-$(SEED).log --quiet
 	@$(PYTHON) fpga/pnr_report.py $(FPGA_BUILD)/report-$(SEED).json --lpf $(FPGA_LPF) \
-	  --no-paths sdr_clk_shifted
+	  --no-paths sdr_clk_shifted --log $(FPGA_BUILD)/pnr-$(SEED).log
 
 bit: pnr
 	@$(stage) --name bit --stamp $(FPGA_BUILD)/bit-$(SEED).stamp \

@@ -20,6 +20,33 @@ def base_name(net):
     return re.sub(r"\$TRELLIS_IO_IN$", "", net)
 
 
+def hold_check(path):
+    # nextpnr prints its min-delay violations after the last timing report and nothing when there
+    # are none, so the report itself must be found before no violation can count as a pass
+    try:
+        with open(path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return ["cannot read %s: %s" % (path, error)]
+    routed = [index for index, line in enumerate(lines) if "Routing complete" in line or "Router1 time" in line
+              or "Router2 time" in line]
+    if not routed:
+        return ["%s: no finished routing in the log" % path]
+    after = lines[routed[-1]:]
+    if not any("Max frequency for clock" in line for line in after):
+        return ["%s: no timing report after routing" % path]
+    errors = []
+    counted = [line for line in after if "Hold/min time violations" in line]
+    named = [line for line in after if "Hold/min time violation for" in line]
+    if counted or named:
+        errors.append("%s: %s" % (path, (counted or named)[0].strip()))
+        for line in named[:10]:
+            errors.append("hold: %s" % line.split("Hold/min time violation", 1)[1].strip())
+    else:
+        print("hold: no min-delay violation after routing (%s)" % path)
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -27,6 +54,8 @@ def main():
     parser.add_argument("--no-paths", action="append", default=[],
                         help="a constrained clock that only drives output registers with constant data")
     parser.add_argument("--out-of-context", action="store_true", help="print Fmax only, no utilization needed")
+    parser.add_argument("--log", help="nextpnr log of the run: its routed timing report must be there and "
+                                      "show no hold (min-delay) violation")
     arguments = parser.parse_args()
 
     try:
@@ -65,6 +94,9 @@ def main():
         for name, frequency in constraints_from_lpf(arguments.lpf).items():
             if name not in achieved and name not in arguments.no_paths:
                 errors.append("clock %s constrained in %s but not reported" % (name, arguments.lpf))
+
+    if arguments.log:
+        errors += hold_check(arguments.log)
 
     if not arguments.out_of_context:
         print()
