@@ -1095,6 +1095,7 @@ module case_runner (
                tb_top.sdram.write_bytes[k]);
     $display("tb: refills: %0d issued, %0d installed, %0d marked for discard before their data and %0d after",
              tb_top.refill_issued, tb_top.refill_installs, tb_top.refill_marks, tb_top.refill_late_marks);
+    $display("tb: descriptor drops of lookup ports held by a reserved bank: %0d port-cycles", tb_top.reserved_drop_waits);
     $display("tb: bridge: %0d words down, %0d up, %0d flushed; host saw %0d duplicates, %0d gaps",
              tb_top.bridge.words_down, tb_top.bridge.words_up, tb_top.bridge.flushed_words, tb_top.host.duplicates,
              tb_top.host.gaps);
@@ -1116,6 +1117,8 @@ module case_runner (
         metric = lookups == 0 ? 0.0 : 1000.0 * tb_top.lookups_missed / lookups;
       else if (require_metric[k] == "late_discards")
         metric = tb_top.refill_late_marks;
+      else if (require_metric[k] == "reserved_drop_waits")
+        metric = tb_top.reserved_drop_waits;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;

@@ -630,13 +630,16 @@ module tb_top;
     end
 
   // a bank reserved for a commit is written by the commit presented in the next cycle, on the line
-  // reserved, and no drop takes it
+  // reserved, and no drop takes it. The reservation itself is refused while a write or probe takes
+  // the bank with lookup reads of it presented, or while a probe of another line of the bank waits.
   reg [9:0] reserve_line_seen;
   reg reserve_asked;
+  reg [1:0] reserve_refused = 2'b00;
   integer reserve_reports;
   initial reserve_reports = 0;
   always @(posedge engine_clock) begin : commit_reservation
-    reg [1:0] held;
+    integer p;
+    reg [1:0] held, taken, reading, probe_waiting;
     held = `TB_DESC.reserved;
     if (`TB_CORE.rst_n === 1'b1 && held !== 2'b00 && reserve_reports < 10) begin
       if (!reserve_asked || held !== 2'b01 << reserve_line_seen[0] || `TB_DESC.write_commit !== 1'b1 ||
@@ -645,10 +648,42 @@ module tb_top;
         reserve_reports = reserve_reports + 1;
         error($sformatf("descriptor bank reserved for line %0d but the next cycle presents commit %b line %0d, drop %b",
                         reserve_line_seen, `TB_DESC.write_commit, `TB_DESC.write_region[9:0], `TB_DESC.drop_valid));
+      end else if ((held & reserve_refused) != 2'b00) begin
+        reserve_reports = reserve_reports + 1;
+        error($sformatf("descriptor bank reserved for line %0d in a cycle in which reads of the bank waited behind a write or probe, or a probe of another line waited",
+                        reserve_line_seen));
       end
     end
+    taken = 2'b00;
+    reading = 2'b00;
+    probe_waiting = 2'b00;
+    if (`TB_DESC.write_valid === 1'b1 && `TB_DESC.write_grant === 1'b1)
+      taken[`TB_DESC.write_region[0]] = 1'b1;
+    if (`TB_DESC.probe_valid === 1'b1 && `TB_DESC.probe_grant === 1'b1)
+      taken[`TB_DESC.probe_region[0]] = 1'b1;
+    if (`TB_DESC.probe_valid === 1'b1 && `TB_DESC.probe_grant !== 1'b1 &&
+        `TB_DESC.probe_region[9:0] !== `TB_DESC.reserve_line)
+      probe_waiting[`TB_DESC.probe_region[0]] = 1'b1;
+    for (p = 0; p < 4; p = p + 1)
+      if (`TB_DESC.read_valid[p] === 1'b1)
+        reading[`TB_DESC.read_region[16*p]] = 1'b1;
+    reserve_refused <= taken & reading | probe_waiting;
     reserve_line_seen <= `TB_DESC.reserve_line;
     reserve_asked <= `TB_DESC.reserve_valid === 1'b1;
+  end
+
+  // lookup-port drops held in their port by a reserved bank, for require reserved_drop_waits
+  integer reserved_drop_waits;
+  initial reserved_drop_waits = 0;
+  always @(posedge engine_clock) begin : reserved_drops
+    integer p;
+    reg [1:0] held;
+    held = `TB_DESC.reserved;
+    if (`TB_CORE.rst_n === 1'b1)
+      for (p = 0; p < 4; p = p + 1)
+        if (`TB_CORE.lookup.port_desc_drop_valid[p] === 1'b1 &&
+            held[`TB_CORE.lookup.port_desc_drop_region[16*p]] === 1'b1)
+          reserved_drop_waits = reserved_drop_waits + 1;
   end
 
   // a woken parked lookup must reach its replay within REPLAY_LIMIT cycles; the wait counts from the
