@@ -297,3 +297,57 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - ``link_hold_sync_in_data``, in Verilator and Icarus. With the acknowledgement taken again,
        the host reports the SYNC_REPLY as beyond the packets received and the watchdog stops the run
        with four requests outstanding.
+   * - D13
+     - The netlist of ``make synth`` at the commit reservation. The grant that the lanes see
+       (``core.front.lane_commit_grant``) is still 12 to 13 LUT levels behind 195 flip-flops,
+       among them the read requests, regions and drop registers of all four lookup ports, the
+       refill install, the probe register and the front's ``pick_region``, and only a few of them
+       are the reservation. Before the change it was 12 levels behind 271 flip-flops, the same
+       ones and the lanes. The cache computes ``write_take`` with its whole bank arbitration and
+       selects the reservation only in the last multiplexer, and the lookup core forms
+       ``commit_grant`` from ``write_grant``, so synthesis keeps the path from the ports and the
+       front through the arbitration to the lanes, the tracker and the ports' commit events. The
+       Engine Specification (Lane Paths) says that this grant comes from a register. Only the
+       lane-to-front leg of the limiting routed path is gone; the rest was not measured in a
+       routed run.
+     - serious
+     - Take the grant from the reservation, ``commit_grant = commit_valid && |desc_reserved`` in
+       the lookup core. It equals the present grant in every cycle, because a presented commit is
+       taken exactly when its bank is reserved. ``write_grant`` stays for installs and the
+       injection. Not made in this review.
+     - No testbench case can show a structural path. The fan-in of
+       ``core.front.lane_commit_grant`` in the netlist, walked back to flip-flops and RAM outputs,
+       must hold only the reservation and the front's choice; the next routed run names the
+       limiting path of the engine clock.
+   * - D14
+     - Cycle 1: a refill install of line 2 takes descriptor bank 0 while a lookup read of line 6
+       waits, and the front chooses a commit of line 6. Before the change the waiting read was of
+       the commit's own row and did not count as owed, so the commit was taken in cycle 2 and the
+       read granted in cycle 3. Now the install with a read of the bank waiting refuses the
+       reservation, the read is granted in cycle 2 and the commit is taken in cycle 3. The Engine
+       Specification (Descriptor read arbitration) says that a commit waits no longer than before
+       and that the waits of lookup reads are unchanged, and neither holds in this order. The
+       write-phase derivation still holds. In a cycle in which a commit is presented without a
+       reservation only a probe can take the bank, and the one other request between fetch and
+       commit has one probe, so without errors a commit waits at most three cycles.
+     - minor
+     - The sentence should say that a commit can wait one cycle longer than before when the reads
+       owed are of its own line, never more than three cycles without errors, and that such a read
+       is then granted before the commit. Not changed in this review.
+     - None at the ports, since the cycle lies inside the cache; the visibility bound of every case
+       covers the three cycles.
+   * - D15
+     - The Engine Specification's Changes to the Plan still gives, for the valid bits in block RAM,
+       that a drop has no grant at the cache, so it must never wait, and that a commit it delays by
+       one cycle loses nothing. Since the reservation a lookup port's drop waits in its port while
+       a commit holds its bank, and only a drop from the probe path holds back a commit. In
+       ``reserve_bank_contention`` the commit of region 200 that carries an injected error is taken
+       in cycle 11418, the ports' drops of line 200 follow from cycle 11424, and in cycle 11427 the
+       drops of ports 1 to 3 wait for the reserved commit of region 202.
+     - minor
+     - The row should say that a drop is never refused once presented, that a lookup port's drop
+       waits in its port while its bank is reserved, and that a drop from the probe path refuses
+       the reservation for the next cycle instead. Not changed in this review.
+     - ``reserve_bank_contention``: four lanes commit on bank 0 in pairs while all four ports read
+       line 200; it fails when a drop is presented on a reserved bank or when fewer than four
+       port-cycles of drops wait for a reservation (``require reserved_drop_waits``).
