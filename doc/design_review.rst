@@ -314,7 +314,8 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - Take the grant from the reservation, ``commit_grant = commit_valid && |desc_reserved`` in
        the lookup core. It equals the present grant in every cycle, because a presented commit is
        taken exactly when its bank is reserved. ``write_grant`` stays for installs and the
-       injection. Not made in this review.
+       injection. Made, together with a commit choice masked by the held choice instead of the
+       grant, so the grant and the next choice start at flip-flops.
      - No testbench case can show a structural path. The fan-in of
        ``core.front.lane_commit_grant`` in the netlist, walked back to flip-flops and RAM outputs,
        must hold only the reservation and the front's choice; the next routed run names the
@@ -333,7 +334,7 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - minor
      - The sentence should say that a commit can wait one cycle longer than before when the reads
        owed are of its own line, never more than three cycles without errors, and that such a read
-       is then granted before the commit. Not changed in this review.
+       is then granted before the commit. Changed in Descriptor read arbitration.
      - None at the ports, since the cycle lies inside the cache; the visibility bound of every case
        covers the three cycles.
    * - D15
@@ -347,7 +348,7 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - minor
      - The row should say that a drop is never refused once presented, that a lookup port's drop
        waits in its port while its bank is reserved, and that a drop from the probe path refuses
-       the reservation for the next cycle instead. Not changed in this review.
+       the reservation for the next cycle instead. Changed in Changes to the Plan.
      - ``reserve_bank_contention``: four lanes commit on bank 0 in pairs while all four ports read
        line 200; it fails when a drop is presented on a reserved bank or when fewer than four
        port-cycles of drops wait for a reservation (``require reserved_drop_waits``).

@@ -903,10 +903,14 @@ made when the commit to be presented next lies in bank b and, in the cycle of th
   the bank the next cycle).
 
 These are the conditions that refused a commit in its own cycle before, evaluated one cycle
-earlier, except that owed reads now hold the commit even when none of them waits again, and a drop
-from a lookup port waits for the commit instead of holding it. A commit therefore waits no longer
-than before, and the waits of lookup reads are unchanged. Installs keep the arbitration in their
-own cycle, and none is presented while a commit is chosen.
+earlier, with two differences. Owed reads hold the commit even when the only read waiting is of the
+commit's own row, which did not count before; that read is then granted first and the commit is
+taken a cycle later (review row D14). A drop from a lookup port waits for the commit instead of
+holding it. In a cycle in which a commit is presented without a reservation only a probe can take
+the bank, and the one other request between fetch and commit has one probe, so without errors a
+commit still waits at most three cycles, as the write-phase derivation of the Visibility bound
+allows. Installs keep the arbitration in their own cycle, and none is presented while a commit is
+chosen.
 
 A port that presents a read is therefore granted within four cycles, and while it waits no other
 port is granted twice on that bank. In the worst case the first and third cycles are writes, the
@@ -1759,8 +1763,10 @@ The plan was changed in these places. The requirements are unchanged.
    * - Descriptor-cache valid bits in a 1,024 x 2 RAM beside each bank, two copies of each bit, a
        drop taking port B ahead of every other access, and a 256-cycle sweep after reset
      - The 1,024 valid flip-flops and their four 1,024-way read selections cost about 4,950 LUT4.
-       A drop has no grant at the cache, so it must never wait, and a commit that it delays by one
-       cycle loses nothing.
+       A drop presented to the cache is never refused. A lookup port's drop waits in its port
+       while a commit holds a reservation for its bank, and a drop from the probe path, which
+       cannot wait, refuses the reservation for the next cycle instead; a commit that it delays
+       by one cycle loses nothing.
    * - Translation-cache lookup ports in fixed pairs, ports 0 and 1 on port B and ports 2 and 3 on
        port A of every bank
      - With any lookup port on either port of a bank, each port's word came through a 16-way
