@@ -699,11 +699,12 @@ read as a miss, never as a hit.
 A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
 drop from a lookup port is presented only when no commit holds a reservation for its bank, and
 otherwise waits a cycle in its port; a drop from the probe path is never held, and no reservation is
-made for the bank that it takes in the next cycle. An install, and a probe, need both ports, so in a
-drop's cycle they wait and lookups of the bank get port A only. A lookup read of a row that is written or dropped in the same cycle is not granted.
-A read granted in an earlier cycle than a drop still finds the line as it was, and a read granted
-in a later cycle finds it invalid. A drop and a write of the same line in one cycle therefore leave
-the line valid with the written data.
+made for the bank that it takes in the next cycle. In a drop's cycle an install, a probe and every
+lookup read of the bank wait; granting no read there keeps the drop's region compare off the read
+grants, which limited the lookup core out of context, and drops follow only errors. A lookup read
+of a row that is written in the same cycle is not granted. A read granted in an earlier cycle than
+a drop still finds the line as it was, and a read granted in a later cycle finds it invalid. A drop
+and a write never share a cycle on one bank.
 
 A drop is sent by the lookup port or the probe path some cycles after the read that found the
 error, so a commit or a refill install of the same line can land in between. The drop then clears

@@ -105,8 +105,8 @@ module fre_desc_cache #(
             drop_here[b]  = ready && drop_valid && drop_region[0] == b[0];
             for (p = 0; p < 4; p = p + 1) begin
                 reads_bank[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0];
-                reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] &&
-                                     !(drop_here[b] && read_line[p] == drop_region[9:0]);
+                // a drop's bank grants no read, which keeps its region compare off the read grants
+                reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] && !drop_here[b];
                 reads_other[4*b+p] = reads_here[4*b+p] && !(write_here[b] && read_line[p] == write_region[9:0]);
             end
 
