@@ -352,3 +352,23 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - ``reserve_bank_contention``: four lanes commit on bank 0 in pairs while all four ports read
        line 200; it fails when a drop is presented on a reserved bank or when fewer than four
        port-cycles of drops wait for a reservation (``require reserved_drop_waits``).
+   * - D16
+     - The full-length rate frame ``r7_rate`` met one lookup every two cycles on every port until the
+       bridge PHY took its input words through a register (one more bridge cycle from pin to
+       framer). With only that change port 2 accepted 794,899 lookups in 1,589,801 cycles
+       (0.499999), and with the commit reservation as well 804,920 in 1,609,855 (0.499995). The
+       frame's lookups were spread over both descriptor banks, but port 2 won 28.6 % of its
+       contended cycles against 78 % for port 0: the bank pointer moved past the last port granted,
+       so a port granted alone in the cycles between two contended ones was put last in each
+       contended cycle and held to exactly its generator's rate, and every replay then cost a
+       lookup. The Engine Specification (Replay wait) stated that the rate frames lose no cycle;
+       that held only for the host traffic's earlier timing.
+     - serious
+     - The pointer moves to the first read left waiting in a cycle that grants reads and otherwise
+       stays, so a port that loses a contended cycle is first in the next read cycle (Descriptor
+       read arbitration). The read-wait and overtake bounds hold as before. The testbench's
+       overtake count now starts afresh when a read is held by a write of its own row, which the
+       bound already excluded; ``miss_rate`` had reported such a read as overtaken twice.
+     - ``r7_rate`` (full frame): 0.500000 on every port, contended-cycle shares 0.588 to 0.590;
+       ``miss_rate`` keeps its listed miss on the rate only. Found by bisecting the full frame over
+       the commits of the change.

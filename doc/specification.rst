@@ -883,15 +883,13 @@ discard before the install is granted drops it.
 Descriptor read arbitration
 ---------------------------
 
-Each descriptor bank grants up to two lookup reads a cycle. The ports are taken round robin from a
-pointer for each bank, which moves past the last port granted. A commit, a refill install or a lane
+Each descriptor bank grants up to two lookup reads a cycle. The ports are taken in turn from a
+pointer for each bank. When a read is left waiting in a cycle that grants reads, the pointer moves
+to the first such read, so the ports left waiting come first in the next read cycle; otherwise it
+stays. A commit, a refill install or a lane
 probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
 first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
-pending write holds waits for the write. The owed cycle goes to reads whenever any read of the bank
-waits, even when the only reads waiting are for the row that a write holds or are held by a drop;
-the bank then idles for that cycle. Deciding the owed cycle from the waiting reads alone, without
-the row compares, shortens the path from the ports' requests to the write and probe grants, which
-limited the lookup core out of context.
+pending write holds waits for the write.
 
 A commit is taken only in a cycle reserved for it one cycle earlier. The reservation for bank b is
 made when the commit to be presented next lies in bank b and, in the cycle of the reservation:
@@ -916,17 +914,22 @@ chosen.
 A port that presents a read is therefore granted within four cycles, and while it waits no other
 port is granted twice on that bank. In the worst case the first and third cycles are writes, the
 second grants two other ports, and the fourth grants the waiting port, because the pointer has
-moved past both ports granted in the second. A read held by a write to its own row is outside the
-bound, and so is a cycle in which a drop takes port B of the bank, because a drop is never refused
+moved to it as the first read left waiting in the second. A read held by a write to its own row is outside the
+bound, since the pointer can move past it while it is held, and its wait counts afresh from the
+next cycle; so is a cycle in which a drop takes the bank, because a drop is never refused
 and follows only a read that found an error in the line. The testbench checks both figures on every descriptor read and reports, for each port, the
 share of its contended cycles (more reads presented to a bank than it grants) in which it was
 granted.
 
-The bound guarantees a port one grant every two cycles while it presents reads, and no more. With
-three ports on one bank, one port can be held to exactly that rate: the other two present in the
-same cycles and are granted, and the pointer, moved past the lone port in the cycles between, puts
-it last whenever all three present. Its grants then match its generator's rate, so every replay
-that it takes holds a new lookup back in the input queue (see Replay wait).
+The bound guarantees a port one grant every two cycles while it presents reads. With three ports
+on one bank, a port that is left waiting when all three present is first in the next read cycle,
+so two ports that present in the same cycles cannot hold the third to exactly that rate. With the
+earlier rule, where the pointer moved past the last port granted, the lone port was granted alone
+in the cycles between, the pointer then put it last whenever all three presented, and its grants
+matched its generator's rate; every replay that it took then held a new lookup back in the input
+queue (see Replay wait), and the rate frames lost a few cycles on one port when the timing of the
+host traffic moved (review row D16). With four ports on one bank the bank is saturated, and the
+bound is all that a port gets.
 
 Refill latency
 --------------
@@ -990,7 +993,7 @@ The testbench measures, for every replay, the cycles from the first cycle in whi
 woken and has no refill request left to hand over to its pick, and the reference model fails a
 wait above 128 cycles.
 
-While three or four ports share a descriptor bank, a port's grants can match its generator's rate
+While four ports share a descriptor bank, a port's grants can match its generator's rate
 exactly (Descriptor read arbitration). Each replay then holds a new lookup back, the input queue
 grows, and the port accepts fewer lookups until its replays are done. When all 16 identifiers are in
 use, ``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
@@ -1560,10 +1563,11 @@ remain for replays and bank waits.
 The half holds while the lookups spread over both descriptor banks. A bank grants two reads a
 cycle, less the cycles that commits, installs and probes take, which are at most every other cycle
 while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
-on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle, so
-the bank is saturated. The arbitration bound then gives each port one grant every two cycles,
-exactly its generator's rate, and at least one port gets no more, so its replays, which take every
-other slot while they wait, hold its new lookups back (see Replay wait).
+on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle.
+Three leave the bank half a read a cycle, less the write cycles, and a port left waiting goes first
+in the next read cycle. Four saturate it: the arbitration bound then gives each port one grant every
+two cycles, exactly its generator's rate, and at least one port gets no more, so its replays, which
+take every other slot while they wait, hold its new lookups back (see Replay wait).
 
 Refills at the budget
 ---------------------

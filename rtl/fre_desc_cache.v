@@ -87,11 +87,11 @@ module fre_desc_cache #(
     reg       probe_owed;
     reg [3:0] pointer;
 
-    reg [7:0] reads_bank, reads_here, reads_other;
+    reg [7:0] reads_here, reads_other;
     reg [1:0] write_here, probe_here, drop_here, reads_first;
     reg [1:0] write_take, probe_take;
-    reg [1:0] found_first, found_second;
-    reg [3:0] first, second;
+    reg [1:0] found_first, found_second, found_third;
+    reg [3:0] first, second, third;
     reg [1:0] slot;
     reg [3:0] grant;
 
@@ -104,15 +104,12 @@ module fre_desc_cache #(
             probe_here[b] = ready && probe_valid && probe_region[0] == b[0];
             drop_here[b]  = ready && drop_valid && drop_region[0] == b[0];
             for (p = 0; p < 4; p = p + 1) begin
-                reads_bank[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0];
                 // a drop's bank grants no read, which keeps its region compare off the read grants
                 reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] && !drop_here[b];
                 reads_other[4*b+p] = reads_here[4*b+p] && !(write_here[b] && read_line[p] == write_region[9:0]);
             end
 
-            // owed reads go first whenever any read of the bank waits, even one that this cycle
-            // cannot take, which keeps the row compares off the write and probe grants
-            reads_first[b] = reads_owed[b] && |reads_bank[4*b +: 4];
+            reads_first[b] = reads_owed[b] && |reads_other[4*b +: 4];
             write_take[b]  = write_commit ? reserved[b] :
                              write_here[b] && !drop_here[b] && !reads_first[b] &&
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
@@ -120,8 +117,10 @@ module fre_desc_cache #(
 
             found_first[b]  = 1'b0;
             found_second[b] = 1'b0;
+            found_third[b]  = 1'b0;
             first[2*b +: 2]  = 2'd0;
             second[2*b +: 2] = 2'd0;
+            third[2*b +: 2]  = 2'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 slot = pointer[2*b +: 2] + k[1:0];
                 if (reads_first[b] ? reads_other[{b[0], slot}] : !write_take[b] && !probe_take[b] && reads_here[{b[0], slot}]) begin
@@ -131,6 +130,9 @@ module fre_desc_cache #(
                     end else if (!found_second[b] && !drop_here[b]) begin
                         found_second[b] = 1'b1;
                         second[2*b +: 2] = slot;
+                    end else if (!found_third[b]) begin
+                        found_third[b] = 1'b1;
+                        third[2*b +: 2] = slot;
                     end
                 end
             end
@@ -149,13 +151,13 @@ module fre_desc_cache #(
     genvar b;
     generate
         for (b = 0; b < 2; b = b + 1) begin : arbiter_state
+            // the pointer goes to the first read left waiting and stays while none is, so a port
+            // that loses a read cycle is first in the next one
             always @(posedge clk or negedge rst_n)
                 if (!rst_n)
                     pointer[2*b +: 2] <= 2'd0;
-                else if (found_second[b])
-                    pointer[2*b +: 2] <= second[2*b +: 2] + 2'd1;
-                else if (found_first[b])
-                    pointer[2*b +: 2] <= first[2*b +: 2] + 2'd1;
+                else if (found_third[b])
+                    pointer[2*b +: 2] <= third[2*b +: 2];
         end
     endgenerate
 

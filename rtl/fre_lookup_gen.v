@@ -96,12 +96,30 @@ module fre_lookup_gen #(
     // offset below the length, from random bits under the length's top bit less the length when
     // they reach it; the mask and the subtraction sit in separate stages, because the key comes
     // straight from block ram
+    // span_mask bit i is set when the length has a bit at i or above. It is built as a tree of
+    // kept nibble and suffix terms, since the LUT mapper otherwise makes a chain of the shifts
+    // behind the block ram's output.
     wire [31:0] key_length = key_data[113:82];
-    wire [31:0] smear_1   = key_length | key_length >> 1;
-    wire [31:0] smear_2   = smear_1 | smear_1 >> 2;
-    wire [31:0] smear_4   = smear_2 | smear_2 >> 4;
-    wire [31:0] smear_8   = smear_4 | smear_4 >> 8;
-    wire [31:0] span_mask = smear_8 | smear_8 >> 16;
+    (* keep = "true" *) wire [7:1] nibble_any;
+    (* keep = "true" *) wire [7:0] nibbles_above;
+    (* keep = "true" *) wire [31:0] span_mask;
+    genvar nibble, bit_index;
+    generate
+        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin : nibbles
+            if (nibble != 0) begin : any
+                assign nibble_any[nibble] = |key_length[4*nibble +: 4];
+            end
+            if (nibble == 7) begin : top
+                assign nibbles_above[nibble] = 1'b0;
+            end else begin : lower
+                assign nibbles_above[nibble] = |nibble_any[7:nibble+1];
+            end
+            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : bits
+                assign span_mask[4*nibble + bit_index] = |key_length[4*nibble + 3 : 4*nibble + bit_index] ||
+                                                         nibbles_above[nibble];
+            end
+        end
+    endgenerate
     wire [32:0] offset_less = {1'b0, mask_raw} - {1'b0, mask_key[113:82]};
     wire [31:0] offset_next = offset_less[32] ? mask_raw : offset_less[31:0];
 

@@ -553,6 +553,7 @@ module tb_top;
     reg [3:0] grant;
     reg [9:0] line [0:3];
     reg own_write;
+    reg own_row;
     valid = `TB_DESC.read_valid;
     grant = `TB_DESC.read_grant;
     wanting[0] = 0;
@@ -583,10 +584,12 @@ module tb_top;
             if (grant[p] === 1'b1)
               fair_won[p] = fair_won[p] + 1;
           end
-          own_write = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p] ||
-                      `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] == bank[0];
-          if (grant[p] === 1'b1) begin
-            fair_grants[p] = fair_grants[p] + 1;
+          own_row = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p];
+          own_write = own_row || `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] == bank[0];
+          // a read held by a write of its own row leaves the bound, and its wait counts afresh
+          if (grant[p] === 1'b1 || own_row) begin
+            if (grant[p] === 1'b1)
+              fair_grants[p] = fair_grants[p] + 1;
             fair_waited[p] = 0;
             for (q = 0; q < 4; q = q + 1)
               fair_overtaken[4 * p + q] = 0;
