@@ -113,7 +113,7 @@ Signal                          From             To               Method
 ==============================  ===============  ===============  ====================================================
 ``reset_button_n``              pin              ``clk_osc``      ``fre_sync`` (``reset_control.button_sync``)
 PLL lock (A and B)              PLLs             ``clk_osc``      ``fre_sync`` (``reset_control.locked_sync``)
-``sdram_idle``                  core             ``clk_osc``      ``fre_sync`` (``reset_control.idle_sync``)
+``sdram_idle``                  ``sdr_clk``      ``clk_osc``      ``fre_sync`` (``reset_control.idle_sync``)
 system, engine, SDRAM reset     ``clk_osc``      each domain      ``fre_reset_sync`` (``engine_reset``,
                                                                   ``sdram_reset``, ``oscillator_reset``)
 bridge reset                    ``clk_osc``,     ``brg_clk``      asynchronous assertion, release by ``fre_reset_sync``
@@ -124,14 +124,15 @@ DMA commands, write data        ``clk``          ``sdr_clk``      ``fre_async_fi
 SDRAM read data, acknowledges   ``sdr_clk``      ``clk``          ``fre_async_fifo`` in the core
 bridge packets, both ways       ``brg_clk``      ``clk``          ``fre_async_fifo`` in the core
 DMA link reset, engine end      ``sdr_clk``      ``clk``          ``fre_reset_sync`` (``core.dma.engine_link_reset``)
-DMA link alive                  ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.link_sync``), cleared by
-                                                                  the link reset
+DMA link alive                  ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.link_sync``) on
+                                                                  ``link_alive``, which the link reset clears
 SDRAM initialized               ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.ready_sync``)
 DMA link reset, SDRAM end       ``clk``          ``sdr_clk``      ``fre_reset_sync`` (``core.dma.sdram_side.link_reset``)
 warm start                      ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.warm_sync``)
 return space taken, Gray        ``sdr_clk``      ``clk``          ``fre_sync``, three bits (``core.dma.taken_sync``)
 host link reset                 ``brg_clk``      ``clk``          ``fre_reset_sync`` (``core.host.link_reset``)
-host link ready                 ``brg_clk``      ``clk``          ``fre_sync`` (``core.host.link_sync``)
+host link ready                 ``brg_clk``      ``clk``          ``fre_sync`` (``core.host.link_sync``) on
+                                                                  ``link_ready``, which the link reset clears
 bridge PHY reset                ``clk``          ``brg_clk``      ``fre_reset_sync`` (``core.phy.reset_sync``)
 ==============================  ===============  ===============  ====================================================
 
@@ -139,16 +140,67 @@ bridge PHY reset                ``clk``          ``brg_clk``      ``fre_reset_sy
 only load of ``sdr_clk_shifted`` is the output register of ``sdram_clk``, whose data inputs are
 constant.
 
-Checking routed crossing delays
--------------------------------
+Crossing check
+--------------
 
 Every synchronizer flop carries the attribute ``fre_sync_stage`` (and ``keep``), which survives
-synthesis on the ``TRELLIS_FF`` cells, so the first stage of every crossing can be found in the
-routed netlist by attribute rather than by name. For each first-stage flop the routed delay
-from the launching flop in the other domain must be below one period of the faster of the two
-clocks (7.0 ns where ``sdr_clk`` is involved, 10.0 ns for bridge crossings, 20.0 ns for the
-oscillator crossings). For a Gray-coded pointer the delays of its bits must also differ by less
-than that period, so that at most one bit is in flight. A reset release into a domain is not a
-data crossing and is excluded. These delays are taken from the nextpnr report of the full
-place and route (``--report`` with ``--detailed-timing-report``). The check script and its
-figures are added by the place-and-route runs. It has not been run yet.
+synthesis on the ``TRELLIS_FF`` cells, so the stages of every synchronizer are found in the
+netlist by attribute rather than by name. ``make crossings SEED=n`` traces the input of each
+first stage back through the logic of the synthesized netlist to the flops, pins and hard-block
+outputs that drive it, and chooses the rule by what it finds. Routed delays come from the
+nextpnr report of the full place and route (``--report`` with ``--detailed-timing-report``).
+Each synchronizer must match a row of the crossing table by its module, instance and clocks, and
+each row must match at least one synchronizer. A row ends in a pass with its worst figure or in
+a failure that names the reason, and no crossing is skipped.
+
+=============  =============================================  ===============================================
+Rule           Input of the first stage                       Check
+=============  =============================================  ===============================================
+timed          flops of one other clock                       routed delay below one period of the faster
+                                                              clock, and for several bits the skew below the
+                                                              same period
+pin            a device pin                                   routed delay below one destination period
+own clock      a flop of the destination clock, cleared       routed delay below one destination period, and
+               asynchronously by a reset synchronizer of      the input of that reset synchronizer comes from
+               that clock which the synchronizer does not     the clock of the From column
+               share
+hard pin       ``LOCK`` outputs of the PLLs only              structural, these pins have no timing arc
+global buffer  a path through a ``DCCA``                      routed delay as for timed, given only when the
+                                                              report lists the buffer input net and the
+                                                              global net, and a failure otherwise
+reset          the asynchronous input of ``fre_reset_sync``   structural, as below
+=============  =============================================  ===============================================
+
+One period of the faster clock is never longer than a destination period, and it also keeps the
+skew of a Gray-coded pointer within one source period, so at most one bit is in flight at a
+destination edge. The bounds are 7.0 ns for the crossings with ``sdr_clk``, 10.0 ns for the
+bridge crossings, 20.0 ns for the two link flags and 40.0 ns for the reset button.
+
+A reset synchronizer has no routed bound, because its input is asserted asynchronously by design
+and only its release is retimed. It passes when both stages clear asynchronously (``SRMODE``
+``ASYNC``) from one net, the first stage takes a constant, that net reaches nothing but clear
+pins of reset synchronizers and flops of its own single source clock, and the clocks that drive
+it are those of the From column, apart from the destination clock itself. The system reset net
+also reaches the synchronous clear of ``idle_seen``, a flop of ``clk_osc`` like ``ready``, which
+is an ordinary path of that clock.
+
+The link flags ``link_alive`` and ``link_ready`` are flops of ``clk``. They change asynchronously
+only when the link reset asserts, which comes from the SDRAM or bridge domain, so the report
+shows their synchronizers as paths of ``clk`` and the row names the clock that asserts the
+clear. The PLL lock outputs are untimed in nextpnr, since every port of ``EHXPLLL`` has the
+timing class ``TMG_IGNORE``, and the report has no entry for ``reset_control.locked_sync``.
+A lock changes only at power-up and at a loss of lock, so its routing has no bearing on the
+crossing, and the check confirms that nothing else feeds that synchronizer.
+
+Three properties of the nextpnr report shape the check. The report names clocks after their
+global nets (``$glbnet$bridge_clk$TRELLIS_IO_IN``), which are mapped to the clock table through
+the names in its Clock column, and each constraint must equal the frequency given there. It
+gives one launch clock for each net, that of its first sink, and lists a sink reached from
+several clocks once for each clock without naming them. Launch clocks are therefore taken from
+the netlist, a launch that the report does name must agree with it, and the worst of the
+entries of a sink counts as its delay. The inputs of
+``core.dma.sdram_side.link_reset``, ``core.host.link_reset`` and ``core.phy.reset_sync`` are of
+this kind. Finally, a net is listed only where it ends at a register, which the input of a
+global buffer never does, and the paths of the report carry the global net at zero delay. The
+engine and SDRAM resets reach the link reset synchronizers through their ``DCCA`` buffers, which
+the reset rule covers, and no data synchronizer has a global buffer in its input.
