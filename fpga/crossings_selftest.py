@@ -102,7 +102,8 @@ def rename_clock(report, old, new):
 
 def main():
     parser = argparse.ArgumentParser(description="route the crossing test design and check that the crossing "
-                                                 "check passes on it and fails on each broken input")
+                                                 "check passes on it and on each reworked input that should pass, "
+                                                 "and fails on each broken input")
     parser.add_argument("--build", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--nextpnr", default="nextpnr-ecp5")
@@ -145,7 +146,7 @@ def main():
                    module["cells"][name].get("attributes", {}).get("fre_sync_stage")]
     reset_first = first_stage(module, "slow_reset")
     reset_line = module["cells"][reset_first]["connections"]["LSR"][0]
-    ready_flop = [name for name in cone_flops(module, reset_line)][0]
+    ready_flop = cone_flops(module, reset_line)[0]
     fast_bit = module["cells"][toggle_first]["connections"]["CLK"][0]
     slow_bit = module["cells"][toggle_flop]["connections"]["CLK"][0]
     spare = max(bit for cell in module["cells"].values() for bits in cell["connections"].values()
@@ -164,7 +165,7 @@ def main():
     path = os.path.join(build, "plan-extra.rst")
     write_text(path, edit(plan_text, "``toggle``      ``slow_clk``",
                           "spare words     ``slow_clk``  ``fast_clk``  ``fre_async_fifo``\n``toggle``      ``slow_clk``"))
-    case("listed crossing with no routed path", "fail", "row 'spare words' (fre_async_fifo) matches no",
+    case("listed crossing with no synchronizer", "fail", "row 'spare words' (fre_async_fifo) matches no",
          plan_path=path)
 
     path = os.path.join(build, "plan-no-section.rst")
