@@ -68,7 +68,13 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
 Each release passes through the two flops of ``fre_reset_sync`` in the domain it releases. The
 engine and SDRAM resets then pass through a ``DCCA`` (``fre_global_buffer``) onto a global
 network, because each reaches thousands of flops and on fabric routing its fan-out limited the
-SDRAM side to 196.7 MHz out of context. The oscillator domain itself has no reset. Its few flops take their power-on state from
+SDRAM side to 196.7 MHz out of context. In the synthesized netlist the buffer's output does not
+reach the flops itself: the flip-flops clear on an active-high ``LSR``, and yosys inverts the
+active-low reset after the buffer with one LUT, which then drives the clear pins on fabric routing
+(5,961 engine flops from one LUT; 43 SDRAM-side flops, since the SDRAM side's data path has no
+reset). The routed runs meet every clock with this, but the global network carries only the
+buffer's output to three LUTs; buffering the reset in the polarity that the clear pins take would
+put the clear pins on it. Not done. The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
 on ``clk_osc``, and nothing else drives it low. The hold count is the parameter

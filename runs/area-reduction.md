@@ -59,3 +59,27 @@ within its budget, and the flattened design fills 56 % of the device's LUT sites
 
 The units were not each re-timed out of context after the last merge; the figures in
 `runs/ooc-units.md` name the commits they come from.
+
+## At the timing cuts
+
+`make area` on commit 508ee94, after the commit reservation, the PHY's input register and the
+other cuts of the third routed attempt (`runs/pnr-third.md`). It exits with an error because three
+units stay over their budgets.
+
+| unit | budget | 508ee94 | within |
+|---|---|---|---|
+| scheduler | 4,000 | 2,641 | yes |
+| lanes and front end | 12,000 | 11,542 | yes |
+| descriptor cache | 5,000 | 4,473 | yes |
+| translation cache | 4,000 | 3,902 | yes |
+| tracker | 5,500 | 5,331 | yes |
+| lookup ports and generators | 10,000 | 10,759 | no |
+| refill unit | 1,200 | 1,587 | no |
+| lookup core glue | 1,000 | 762 | yes |
+| DMA and SDRAM controller | 6,300 | 4,371 | yes |
+| bridge, host port and registers | 3,500 | 4,535 | no |
+| trace | 500 | 91 | yes |
+| top level | 300 | 88 | yes |
+| total | 53,300 | 50,082 | yes |
+| flip-flops | | 26,228 | |
+| block RAM | | 122 | |

@@ -77,3 +77,29 @@ and the DMA's SDRAM side 115 instead of 511. `fre_dma` first fell to 65.5 MHz wi
 check, on a path through the requester pick's carry chain and an adder behind it; a pick without
 carry logic fixed it. The controller's remaining slack lies on the path from a command candidate
 through `write_start` to `write_done`.
+
+## After the timing cuts
+
+The units changed by the third routed attempt (`runs/pnr-third.md`) were timed again out of
+context, each alone with `fpga/ooc.sh` on seed 1, against a third above its clock.
+
+| unit | clock | Fmax | target | commit | met |
+|---|---|---|---|---|---|
+| fre_front (scheduler and four lanes) | clk | 69.56 MHz | 66.7 MHz | bb7c198 | yes, 0.62 ns slack |
+| fre_desc_cache | clk | 83.97 MHz | 66.7 MHz | 508ee94 | yes |
+| fre_lookup_gen | clk | 92.47 MHz | 66.7 MHz | 508ee94 | yes |
+| fre_sdram_ctrl | sdr_clk | 211.19 MHz | 190.5 MHz | 508ee94 | yes |
+| fre_dma_sdram | sdr_clk / clk | 216.26 / 298.69 MHz | 190.5 MHz | 508ee94 | yes |
+| fre_bridge_phy | brg_clk / clk | 161.60 / 233.54 MHz | 133.3 MHz | 508ee94 | yes |
+| fre_lookup_core (both caches, tracker, ports, generators, refill) | clk | 64.52 MHz | 66.7 MHz | 508ee94 | no, -0.50 ns |
+
+The lookup core ran at 59.35 MHz at bb7c198, on the commit grant through the cache's install
+arbitration (fixed in 28599ef), then at 61.59 and 64.65 MHz on the ports' read requests through the
+drop-region and row compares into the read grants and back into the ports' issue. Granting no read
+on a drop's bank (5c00d45) brought it to 71.67 MHz with owed reads decided without the row compares;
+with the row compares back (508ee94, review row D16) it runs at 64.52 MHz, limited by a generator:
+the key table's block-RAM output, which has no output register (4.10 ns clock to output), through
+the span mask into `mask_raw`, 15.50 ns. The span mask is built as a kept tree, but the LUT mapper
+still chains the nibble terms. Registering the key or storing the span's top bit with the key
+would remove the path; neither was made. In the whole device the lookup core's paths are not the
+limit (Run B of the third routed attempt, 17.71 ns against 20 ns at worst).
