@@ -63,19 +63,21 @@ sit in the I/O cells of their pins. nextpnr's ``set_false_path`` has no effect a
 Placement of the routed design
 ------------------------------
 
-.. image:: ../runs/img/pnr-reduced-placement.png
+.. image:: ../runs/img/pnr-third-placement.png
 
-The picture shows seed 1 of the second routed run (see the run record of the reduced design's
-place and route), drawn by ``fpga/placement_plot.py`` from the routed design, one colour a unit:
-scheduler orange, lanes and front end yellow, tracker vermilion, descriptor cache dark blue,
-translation cache light blue, refill pink, lookup ports and generators green, DMA purple, SDRAM
-controller and the DMA's SDRAM side red, bridge and host port dark grey, registers light grey,
-trace brown. The white lines are the block-RAM rows.
+The picture shows the committed seed (4) of commit 508ee94, the last RTL change, which meets every clock
+(see the run record of the third routed attempt), drawn by ``fpga/placement_plot.py`` from the
+routed design, one colour a unit: scheduler orange, lanes and front end yellow, tracker vermilion,
+descriptor cache dark blue, translation cache light blue, refill pink, lookup ports and generators
+green, DMA purple, SDRAM controller and the DMA's SDRAM side red, bridge and host port dark grey,
+registers light grey, trace brown. The white lines are the block-RAM rows.
 
 The SDRAM controller and the DMA's SDRAM side hold their region on the left edge, between the
 SDRAM pins, with the engine side of the DMA beside them. The lanes and the scheduler fill the
-lower left half around the page-list buffers. The descriptor cache sits in the right half across
-the block-RAM rows at 46 and 70, the translation cache in the upper left beside the DMA, and the
-tracker and the lookup ports take the top of the die and the right edge. The host port and the
-bridge PHY lie near the bridge pins on the right edge. This design does not meet the engine and
-bridge clocks yet, so the placement is not final.
+lower left half around the page-list buffers, and the translation cache sits above them beside the
+DMA. The lookup ports, their generators and the tracker take the top of the die and the right
+edge, the descriptor cache the right half across the block-RAM rows at 70 and 82, and the host
+port and the bridge PHY lie near the bridge pins on the right edge, with the registers in the
+middle. The limiting engine paths of the routed seeds cross between these groups: the front's
+chosen commit region (left) into the descriptor cache's read arbitration (right), a lane's read
+command into the DMA, and a lane's decision through the front's decision selection.

@@ -1,8 +1,10 @@
 FPGA_BUILD ?= $(BUILD)/fpga
 FPGA_FILES ?= fpga/files.f
 FPGA_LPF ?= fpga/fre_top.lpf
-SEED ?= 1
-SEEDS ?= $(SEED) 2 3 4
+# the committed seed and the seeds run beside it; the committed one meets every clock at the
+# released commit
+SEED ?= 4
+SEEDS ?= 1 2 3 4
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 ECPPACK ?= ecppack

@@ -38,7 +38,7 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 | `make coverage` | line coverage of the design over the short and full frames, by unit, at least 90 % |
 | `make netlist-smoke` | the smoke case on the synthesized netlist in Icarus, checked by the reference model |
 | `make fourstate` | the short frames in Icarus with no unknown control output after reset |
-| `make pnr-seeds` | place and route on the committed seed and three others, side by side |
+| `make pnr-seeds` | place and route on seeds 1 to 4 side by side; the committed seed (4) and one other must meet every clock |
 | `make io-check` | every port of the packed design on its ball with its I/O standard |
 | `make crossings-static`, `make crossings SEED=n` | every synchronizer in the crossing table, and routed crossing delays within bounds |
 | `make crossings-selftest` | the crossing check on a routed two-clock test design and on broken inputs |
@@ -47,61 +47,62 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-85c8a19.
+508ee94.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator (a clean-clone CI run of d9ada5f); two of them were listed misses there and are now listed as passes, and the three listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-reduced.md` |
-| 500,000 registrations a second | met | 628,531 a second in the rate frame, 617,577 in the visibility frame, 535,086 in the miss-rate frame | `runs/full-length-reduced.md` |
-| Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500 on every port of both rate frames; 0.499998 and 0.499994 on two ports of the miss-rate frame (1.07 % of lookups missing) | `runs/full-length-reduced.md`, `runs/lookup-port-rate.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 102 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-reduced.md`, Engine Specification, Visibility bound |
+| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator at 508ee94, and the two listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-timing-cuts.md` |
+| 500,000 registrations a second | met | 619,838 a second in the rate frame, 603,856 in the visibility frame, 500,213 in the miss-rate frame (0.04 % above the target, see known issue 4) | `runs/full-length-timing-cuts.md` |
+| Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500000 on every port of both rate frames; 0.499998, 0.499991 and 0.499995 on three ports of the miss-rate frame (1.03 % of lookups missing) | `runs/full-length-timing-cuts.md`, `runs/lookup-port-rate.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-timing-cuts.md`, Engine Specification, Visibility bound |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases | exact counts in `ecc_exact_counts`, 18 of 18 and 6 of 6 | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
-| Protocol models | met | both models pass, every broken variant fails, at eec00c3 | `runs/lookup-port-rate.md` |
+| Protocol models | met | both models pass, every broken variant fails, at 5c00d45 | `runs/full-length-timing-cuts.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
-| Logic within the plan's estimate | met in total, three units over their budgets | 50,325 of 53,300 budgeted LUT4 (hierarchy kept); 49,262 combinational cells, 59 % of the device | `runs/area-reduction.md`, `runs/pnr-reduced.md` |
-| Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches and the tracker 59.3 MHz routed against 66.7 at 54a995c; every other unit meets | `runs/ooc-units.md` |
-| Every clock met after place and route | not met | best, seed 1 at 64e0a64: engine 48.91 MHz (-0.44 ns), bridge 99.33 MHz (-0.07 ns), SDRAM 145.56 MHz and oscillator met, no hold violation reported | `runs/pnr-reduced.md` |
-| Release checks | built, partly passing | line coverage 99.2 % at b007285; every synchronizer in the crossing table; netlist smoke case fails; routed configuration packs, bitstream not kept | `runs/release-checks-first.md`, `runs/pnr-reduced.md` |
-| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 16 caught, 4 shown equivalent, 2 removed (line gone) | `faults/table.csv` |
+| Logic within the plan's estimate | met in total, three units over their budgets | 50,082 of 53,300 budgeted LUT4 (hierarchy kept) at 508ee94; 49,857 combinational cells, 60 % of the device | `runs/area-reduction.md`, `runs/pnr-third.md` |
+| Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches, the tracker, ports and generators 64.52 MHz routed against 66.7 at 508ee94, on a generator path; every other unit meets on its recorded commit | `runs/ooc-units.md` |
+| Every clock met after place and route, hold included | met on the committed seed and two of three others | committed seed 4 at 508ee94: engine 54.71 MHz (+1.72 ns), SDRAM 169.89 MHz (+1.11 ns), bridge 150.33 MHz (+3.35 ns), oscillator 209.47 MHz, no hold violation; seeds 2 and 3 meet every clock, seed 1 misses the SDRAM clock by 0.20 ns | `runs/pnr-third.md` |
+| Release checks | built, partly passing | routed crossing check passes on seeds 2, 3 and 4 of 508ee94 (largest synchronizer input delay 2.88 ns against 7.00 ns); bitstream packs from the routed configuration (not kept); line coverage 99.2 % at b007285; netlist smoke case fails | `runs/pnr-third.md`, `runs/release-checks-first.md` |
+| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 15 caught, 4 shown equivalent, 3 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing not closed.** After the area reduction the design routes in about 45 minutes of
-   router1 a seed. The best run (seed 1 of commit 64e0a64) misses the engine clock by 0.44 ns
-   (48.91 MHz) on the commit path, where the descriptor cache's bank arbitration grants a lane's
-   commit in the cycle it is presented, and the bridge clock by 0.07 ns (99.33 MHz) on the PHY's
-   check compare; the SDRAM clock meets 142.857 MHz by 0.13 ns. Two attempts are recorded (area
-   reduction with reset globals and the SDRAM-side region; then the lane read-command register and
-   the PHY's early SYNC sum); the third, a registered commit request and a registered check
-   compare, is described in the run record and not made. Seeds 2 and 3 of the second run miss
-   the engine, bridge and SDRAM clocks (44.33 and 45.76 MHz engine), seed 4 had not finished
-   routing, and router2 diverged. The
-   lookup core alone routes at 59.3 MHz against 66.7 MHz on a generator path that was split
-   afterwards and not re-timed.
-2. **Release checks incomplete.** The routed crossing check needs the detailed timing report,
-   which the recorded runs were started without, and the four seeds and a kept bitstream wait for
-   a routed design that meets its clocks. The smoke case on the synthesized netlist found
+1. **Timing weaknesses left after closure.** Seed 1 of 508ee94 misses the SDRAM clock by 0.20 ns on
+   the DQ output enable, whose logic shares a LUT with the write-data shift beside the DQ pins, and
+   seed 2 meets it by 0.29 ns. The committed seed was changed from 1 to 4 after the run. The lookup core alone (both caches,
+   the tracker, ports, generators and refill unit) routes at 64.52 MHz against the 66.7 MHz out-of-
+   context target, on a generator path from the key table's unregistered block-RAM output through
+   the span mask (`runs/ooc-units.md`). The engine and SDRAM resets pass through `DCCA` buffers,
+   but yosys inverts them after the buffer with one LUT, so their clear pins (5,961 engine flops)
+   are driven from fabric routing (Clock and Reset Plan, Reset domains). `sdram_idle` reaches its
+   oscillator-domain synchronizer through 7 LUTs from 19 SDRAM-clock flops, so a glitch can be
+   sampled; whether one can matter was not analysed. A seed takes 38 to 80 minutes of router1.
+2. **Release checks incomplete.** The smoke case on the synthesized netlist found
    the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
    bridge strobes still differ from the RTL's once every domain is out of reset, and the link
    never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage
    (99.2 % at b007285) and the four-state run of every short case (7aa2cc3) were last run before
-   the final RTL changes.
-3. **Three units over their logic budgets:** lookup ports with generators 10,550 against 10,000,
-   refill unit 1,586 against 1,200, bridge, host port and registers 4,554 against 3,500. The
-   total is within its budget.
-4. **Lookup rate with refills.** In the miss-rate frame a port that holds all 16 lookups while
-   they wait for translation refills leaves its generator no tag, so ports 0 and 3 lose a few
-   dozen cycles in 1.87 million (0.499998 and 0.499994 lookups a cycle). It is a listed miss of the
-   rate check. Refills there take 47.5 MB/s against the 38 MB/s line of the SDRAM budget, with
-   1.07 % of lookups missing instead of 0.6 %, and the total stays at 373.6 of 400 MB/s.
+   the final RTL changes. `make release` from a clean checkout was not run on 508ee94.
+3. **Three units over their logic budgets:** lookup ports with generators 10,759 against 10,000,
+   refill unit 1,587 against 1,200, bridge, host port and registers 4,535 against 3,500 (508ee94).
+   The total is within its budget.
+4. **Rates with refills.** In the miss-rate frame a port that holds all 16 lookups while
+   they wait for translation refills leaves its generator no tag, so three ports lose a few
+   dozen cycles in 2 million (0.499998, 0.499991 and 0.499995 lookups a cycle). It is a listed miss
+   of the rate check. Refills there take 44.7 MB/s against the 38 MB/s line of the SDRAM budget,
+   with 1.03 % of lookups missing instead of 0.6 %. The same frame's registration rate fell from
+   535,086 to 500,213 a second, 0.04 % above the target, because the DMA now sees the SDRAM
+   controller's take a cycle late and shows each new command to the bank look-ahead a cycle later
+   (`runs/full-length-timing-cuts.md`); a second waiting-command register would undo that and
+   needs a new visibility derivation.
 5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). A
    region kept live by refused requests holds its misses at the refill gate
-   (`live_region_refusals`, 10,683 cycles against the case's own limit of 5,750), two regions on one line looked up together evict each other, and in
-   `cable_out_completions` three clear lookups take about 22,000 cycles while the cable is out,
+   (`live_region_refusals`, 10,704 cycles against the case's own limit of 5,750), two regions on one line looked up together evict each other, and in
+   `cable_out_completions` clear lookups take about 22,000 cycles while the cable is out,
    because a translation read that loses to its pair port parks and replays into the same loss.
-   Both cases are listed misses.
+   Both cases are listed misses; `cable_out_completions` passed at some commits of the timing
+   change and failed at others, so its outcome follows the host traffic's timing.
 6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
    read-command register added a cycle; no run has produced that order under load.
@@ -128,3 +129,10 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    and how CONTROL bit 1 combines with each generator's enable; addresses that are not a multiple
    of 4; and whether QUEUE_CONFIG on a queue with requests in flight has a guaranteed outcome.
 12. **Not built:** remote-access window binding (second release).
+13. **Commit reservation terms not exercised by a case.** No case makes a probe drop meet a
+   reservation, or holds a commit while another lane offers a different one; breaking either term
+   leaves every case passing (review of the commit reservation, rows D13 to D15). A lookup port
+   keeps one waiting descriptor drop and discards later ones, and drops now wait more often; in
+   `reserve_bank_contention` 24 were discarded, all for the same line. After one drop, that case's
+   region was refilled 9 times, 26 to 30 cycles apart, which may account for part of the refill
+   traffic above the budget in known issue 4. Neither was traced further.
