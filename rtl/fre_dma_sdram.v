@@ -88,7 +88,12 @@ module fre_dma_sdram #(
     assign command_address = waiting_unit;
     assign command_bursts = waiting_bursts;
     assign command_data = waiting_data;
-    assign sdram_idle = controller_idle && !waiting_valid;
+    // registered before its synchronizer in the oscillator domain, so no glitch of the terms can be
+    // sampled; the flop has no reset, since the reset sequence waits on it
+    reg idle_held;
+    always @(posedge sdr_clk)
+        idle_held <= controller_idle && !waiting_valid;
+    assign sdram_idle = idle_held;
 
     always @(posedge sdr_clk or negedge sdr_link_rst_n) begin
         if (!sdr_link_rst_n) begin

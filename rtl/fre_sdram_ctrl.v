@@ -264,15 +264,13 @@ module fre_sdram_ctrl #(
                 current_valid <= 1'b0;
 
             // write data, word 0 leaves with the command
-            if (write_start) begin
-                sdram_dq_enable <= 1'b1;
+            if (write_start)
                 write_active <= 1'b1;
-            end else if (write_active) begin
-                if (write_beats == 3'd1)
-                    write_active <= 1'b0;
-            end else begin
-                sdram_dq_enable <= 1'b0;
-            end
+            else if (write_active && write_beats == 3'd1)
+                write_active <= 1'b0;
+            // the output enable is one gate from its inputs, so it shares no LUT with the
+            // write-data shift beside the DQ pins
+            sdram_dq_enable <= write_start || write_active;
 
             read_pipe <= {read_pipe[READ_PIPE-2:0], go_column && !current_write};
             read_valid <= |read_pipe[READ_PIPE-1:SDRAM_READ_LATENCY];
