@@ -65,7 +65,7 @@ Placement of the routed design
 
 .. image:: ../runs/img/pnr-third-placement.png
 
-The picture shows the committed seed (4) of commit 508ee94, the last RTL change, which meets every clock
+The picture shows the committed seed (4) of commit 3e9a0a5, the last RTL change, which meets every clock
 (see the run record of the third routed attempt), drawn by ``fpga/placement_plot.py`` from the
 routed design, one colour a unit: scheduler orange, lanes and front end yellow, tracker vermilion,
 descriptor cache dark blue, translation cache light blue, refill pink, lookup ports and generators
@@ -76,7 +76,7 @@ The SDRAM controller and the DMA's SDRAM side hold their region on the left edge
 SDRAM pins, with the engine side of the DMA beside them. The lanes and the scheduler fill the
 lower left half around the page-list buffers, and the translation cache sits above them beside the
 DMA. The lookup ports, their generators and the tracker take the top of the die and the right
-edge, the descriptor cache the right half across the block-RAM rows at 70 and 82, and the host
+edge, the descriptor cache the right half across the middle block-RAM rows, and the host
 port and the bridge PHY lie near the bridge pins on the right edge, with the registers in the
 middle. The limiting engine paths of the routed seeds cross between these groups: the front's
 chosen commit region (left) into the descriptor cache's read arbitration (right), a lane's read

@@ -47,11 +47,11 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-508ee94.
+3e9a0a5.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator at 508ee94, and the two listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-timing-cuts.md` |
+| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator at 3e9a0a5, and the two listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-timing-cuts.md` |
 | 500,000 registrations a second | met | 619,838 a second in the rate frame, 603,856 in the visibility frame, 500,213 in the miss-rate frame (0.04 % above the target, see known issue 4) | `runs/full-length-timing-cuts.md` |
 | Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500000 on every port of both rate frames; 0.499998, 0.499991 and 0.499995 on three ports of the miss-rate frame (1.03 % of lookups missing) | `runs/full-length-timing-cuts.md`, `runs/lookup-port-rate.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-timing-cuts.md`, Engine Specification, Visibility bound |
@@ -62,28 +62,26 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | met in total, three units over their budgets | 50,082 of 53,300 budgeted LUT4 (hierarchy kept) at 508ee94; 49,857 combinational cells, 60 % of the device | `runs/area-reduction.md`, `runs/pnr-third.md` |
 | Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches, the tracker, ports and generators 64.52 MHz routed against 66.7 at 508ee94, on a generator path; every other unit meets on its recorded commit | `runs/ooc-units.md` |
-| Every clock met after place and route, hold included | met on the committed seed and two of three others | committed seed 4 at 508ee94: engine 54.71 MHz (+1.72 ns), SDRAM 169.89 MHz (+1.11 ns), bridge 150.33 MHz (+3.35 ns), oscillator 209.47 MHz, no hold violation; seeds 2 and 3 meet every clock, seed 1 misses the SDRAM clock by 0.20 ns | `runs/pnr-third.md` |
-| Release checks | built, partly passing | routed crossing check passes on seeds 2, 3 and 4 of 508ee94 (largest synchronizer input delay 2.88 ns against 7.00 ns); bitstream packs from the routed configuration (not kept); line coverage 99.2 % at b007285; netlist smoke case fails | `runs/pnr-third.md`, `runs/release-checks-first.md` |
+| Every clock met after place and route, hold included | met on all four seeds | committed seed 4 at 3e9a0a5: engine 57.58 MHz (+2.63 ns), SDRAM 176.52 MHz (+1.33 ns), bridge 159.64 MHz (+3.74 ns), oscillator 202.10 MHz, no hold violation; seeds 1, 2 and 3 meet every clock as well (engine 57.98 to 60.35 MHz, SDRAM 173.16 to 184.67 MHz) | `runs/pnr-third.md` |
+| Release checks | built, partly passing | routed crossing check passes on all four seeds of 3e9a0a5 (largest synchronizer input delay 2.06 ns against 7.00 ns); bitstream packs from the routed configuration (not kept); line coverage 99.2 % at b007285; netlist smoke case fails | `runs/pnr-third.md`, `runs/release-checks-first.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 15 caught, 4 shown equivalent, 3 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing weaknesses left after closure.** Seed 1 of 508ee94 misses the SDRAM clock by 0.20 ns on
-   the DQ output enable, whose logic shares a LUT with the write-data shift beside the DQ pins, and
-   seed 2 meets it by 0.29 ns. The committed seed was changed from 1 to 4 after the run. The lookup core alone (both caches,
+1. **Timing weaknesses left after closure.** The committed seed was changed from 1 to 4 after the
+   run of 508ee94, in which seed 1 missed the SDRAM clock by 0.20 ns (fixed in 3e9a0a5). The lookup core alone (both caches,
    the tracker, ports, generators and refill unit) routes at 64.52 MHz against the 66.7 MHz out-of-
    context target, on a generator path from the key table's unregistered block-RAM output through
    the span mask (`runs/ooc-units.md`). The engine and SDRAM resets pass through `DCCA` buffers,
    but yosys inverts them after the buffer with one LUT, so their clear pins (5,961 engine flops)
-   are driven from fabric routing (Clock and Reset Plan, Reset domains). `sdram_idle` reaches its
-   oscillator-domain synchronizer through 7 LUTs from 19 SDRAM-clock flops, so a glitch can be
-   sampled; whether one can matter was not analysed. A seed takes 38 to 80 minutes of router1.
+   are driven from fabric routing (Clock and Reset Plan, Reset domains). A seed takes 35 to 80
+   minutes of router1.
 2. **Release checks incomplete.** The smoke case on the synthesized netlist found
    the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
    bridge strobes still differ from the RTL's once every domain is out of reset, and the link
    never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage
    (99.2 % at b007285) and the four-state run of every short case (7aa2cc3) were last run before
-   the final RTL changes. `make release` from a clean checkout was not run on 508ee94.
+   the final RTL changes. `make release` from a clean checkout was not run on 3e9a0a5.
 3. **Three units over their logic budgets:** lookup ports with generators 10,759 against 10,000,
    refill unit 1,587 against 1,200, bridge, host port and registers 4,535 against 3,500 (508ee94).
    The total is within its budget.

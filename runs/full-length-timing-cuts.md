@@ -47,3 +47,11 @@ early as before, at the price of a new visibility derivation, and was not made.
 The rate frame `r7_rate` had lost a few lookups on port 2 after the PHY change (0.499995); the bank
 pointer change of 508ee94 (review row D16) restored 0.500000, with every port winning 58.8 % to
 59.0 % of its contended cycles.
+
+## Commit 3e9a0a5
+
+After the DQ output-enable and `sdram_idle` changes of Run D (`runs/pnr-third.md`) the short cases
+and the five full frames were run again: 57 short cases pass with the same two listed misses, and
+every full frame gives the same cycle count, rates and visibility figures as at 508ee94, with the
+same listed miss of `miss_rate`.
+

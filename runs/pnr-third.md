@@ -120,16 +120,43 @@ Limiting paths:
 - SDRAM, seed 1, 7.20 ns: a bank timer through `write_start` to a LUT shared with the write-data
   shift, placed beside the DQ pins 32 rows away, and back to the DQ output-enable register's clock
   enable. Writing the output enable as `write_start || write_active` would take it off that shared
-  LUT; not made. On seeds 2 to 4 the SDRAM paths are 5.9 to 6.7 ns;
+  LUT; made in Run D. On seeds 2 to 4 the SDRAM paths are 5.9 to 6.7 ns;
 - bridge, 6.05 to 6.65 ns: the PHY's compare tree and its upstream strobes.
 
-The placement of seed 4 is in `img/pnr-third-placement.png` (see the Floorplan).
+The placement picture of Run C was replaced by that of Run D.
+
+## Run D: commit 3e9a0a5 (the DQ output enable and `sdram_idle`)
+
+Two changes after Run C: the SDRAM DQ output enable is written as `write_start || write_active`,
+which equals its earlier next state in every reachable state (a write never starts during the
+previous burst, which the testbench checks), and `sdram_idle` is registered in the SDRAM clock
+before its oscillator-domain synchronizer. The netlist has 49,694 combinational cells, 24,051
+flip-flops and 122 block RAMs.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 (committed) |
+|---|---|---|---|---|---|
+| `clk` (engine) | 50 MHz | 58.28 MHz (+2.84 ns) | 57.98 MHz (+2.75 ns) | 60.35 MHz (+3.43 ns) | 57.58 MHz (+2.63 ns) |
+| `sdr_clk` (SDRAM) | 142.857 MHz | 183.25 MHz (+1.54 ns) | 173.16 MHz (+1.22 ns) | 184.67 MHz (+1.58 ns) | 176.52 MHz (+1.33 ns) |
+| `bridge_clk` | 100 MHz | 169.78 MHz (+4.11 ns) | 169.09 MHz (+4.09 ns) | 158.05 MHz (+3.67 ns) | 159.64 MHz (+3.74 ns) |
+| `clk_osc` | 25 MHz | 182.25 MHz | 210.61 MHz | 200.08 MHz | 202.10 MHz |
+| hold | | no violation | no violation | no violation | no violation |
+| router1 | | 2,079 s | 4,382 s | 4,634 s | 2,314 s |
+
+The SDRAM clock now has 1.22 to 1.58 ns of slack, against 0.20 ns missing
+and 0.29 to 1.11 ns in Run C. The routed crossing check passes on all four seeds: largest synchronizer
+input delay 2.06 ns against 7.00 ns, largest Gray-pointer skew 0.88 ns. `make bit SEED=4` packs
+the routed configuration (not kept). Limiting paths: engine, seed 1, 17.16 ns from a lane's read
+choice into its commit logic, and seed 4, 17.37 ns from the host port's beat pointer into the
+DMA's slot address; SDRAM, 5.46 and 5.66 ns into clock enables of the write-data shift and the
+bank address; bridge, 5.89 and 6.26 ns in the PHY's compare tree.
+
+The placement of seed 4 of this run is in `img/pnr-third-placement.png` (see the Floorplan).
 
 ## Result
 
-The whole design routes on the committed seed with every clock met and no hold violation, and two
-of the three other seeds meet every clock as well. The lookup core alone misses its out-of-context
-target by 0.50 ns (`runs/ooc-units.md`).
+The whole design routes on the committed seed with every clock met and no hold violation, and the
+three other seeds meet every clock as well (Run D, commit 3e9a0a5). The lookup core alone misses
+its out-of-context target by 0.50 ns (`runs/ooc-units.md`).
 
 ## Out of context
 
