@@ -2,12 +2,9 @@
 import argparse
 import json
 import os
-import re
 import sys
 
-
-def clock_name(net):
-    return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", net))
+from pnr_report import base_name
 
 
 def read_seed(build, seed):
@@ -49,7 +46,7 @@ def main():
     results = [read_seed(arguments.build, seed) for seed in arguments.seeds]
     clocks = sorted({net for result in results for net in result["clocks"]})
     lines = ["%-6s %-10s %-7s %s  %s" % ("seed", "role", "result",
-                                          " ".join("%16s" % clock_name(net)[-16:] for net in clocks), "note")]
+                                          " ".join("%16s" % base_name(net)[-16:] for net in clocks), "note")]
     for result in results:
         role = "committed" if result["seed"] == arguments.committed else "other"
         figures = []
