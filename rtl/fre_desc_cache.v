@@ -127,7 +127,7 @@ module fre_desc_cache #(
                     if (!found_first[b]) begin
                         found_first[b] = 1'b1;
                         first[2*b +: 2] = slot;
-                    end else if (!found_second[b] && !drop_here[b]) begin
+                    end else if (!found_second[b]) begin
                         found_second[b] = 1'b1;
                         second[2*b +: 2] = slot;
                     end else if (!found_third[b]) begin
