@@ -127,7 +127,7 @@ module fre_core #(
     wire inject_arm;
     wire inject_done;
     wire [71:0] inject_mask;
-    wire inject_target;
+    wire [1:0] inject_target;
     wire [127:0] key_write_data;
     wire [5:0] key_write_index;
     wire [1:0] key_write_port;

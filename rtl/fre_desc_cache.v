@@ -41,6 +41,7 @@ module fre_desc_cache #(
     output reg [1:0] reserved,
 
     input          inject_arm,
+    input          inject_valid,
     input  [71:0]  inject_mask,
     output reg     inject_done,
 
@@ -194,6 +195,9 @@ module fre_desc_cache #(
     wire [7:0]  check [0:3];
     reg         inject_used;
     wire        inject_pending = inject_arm && !inject_used;
+    wire        inject_data    = inject_pending && !inject_valid;
+    wire        inject_word    = inject_pending && inject_valid;
+    wire        inject_taken   = write_grant || (inject_valid && |drop_here);
 
     assign word[0] = {write_data[63:22], write_region[15:10], write_data[15:0]};
     assign word[1] = write_data[127:64];
@@ -213,9 +217,9 @@ module fre_desc_cache #(
         end else begin
             if (!inject_arm)
                 inject_used <= 1'b0;
-            else if (write_grant)
+            else if (inject_taken)
                 inject_used <= 1'b1;
-            inject_done <= inject_pending && write_grant;
+            inject_done <= inject_pending && inject_taken;
         end
     end
 
@@ -225,6 +229,7 @@ module fre_desc_cache #(
     reg         command_sweep;
     reg [19:0]  command_address_a, command_address_b;
     reg [143:0] command_lookup_row, command_other_row;
+    reg [3:0]   command_valid_set, command_valid_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,29 +273,30 @@ module fre_desc_cache #(
         end
     endgenerate
 
+    // a write takes the valid injection before a drop on the other bank in the same cycle
     always @(posedge clk) begin
-        command_lookup_row <= {check[1], word[1], {check[0], word[0]} ^ (inject_pending ? inject_mask : 72'd0)};
-        command_other_row  <= {check[3], word[3], check[2], word[2]};
+        command_lookup_row  <= {check[1], word[1], {check[0], word[0]} ^ (inject_data ? inject_mask : 72'd0)};
+        command_other_row   <= {check[3], word[3], check[2], word[2]};
+        command_valid_set   <= sweeping ? 4'b0000 : 4'b1111 ^ (inject_word ? inject_mask[3:0] : 4'b0000);
+        command_valid_clear <= inject_word && ready && !write_grant ? inject_mask[3:0] : 4'b0000;
     end
 
-    // each valid bit is held twice and counts only when both copies are set, so a flipped copy
-    // reads as a miss
     wire [143:0] read_data [0:3];
-    wire [1:0]   read_valid_bits [0:3];
+    wire [3:0]   read_valid_bits [0:3];
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : banks
-            fre_ram_tdp #(.WIDTH(2), .DEPTH(1024), .ADDR_WIDTH(10)) valid_ram (
+            fre_ram_tdp #(.WIDTH(4), .DEPTH(1024), .ADDR_WIDTH(10)) valid_ram (
                 .clk(clk),
                 .a_enable(command_a[g] || command_sweep),
                 .a_write(command_write[g] || command_sweep),
                 .a_address(command_address_a[10*g +: 10]),
-                .a_write_data({2{command_write[g]}}),
+                .a_write_data(command_valid_set),
                 .a_read_data(read_valid_bits[2*g]),
                 .b_enable(command_b[g] || command_clear[g] || command_sweep),
-                .b_write(command_write[g] || command_clear[g] || command_sweep),
+                .b_write(command_clear[g] || command_sweep),
                 .b_address(command_address_b[10*g +: 10]),
-                .b_write_data({2{command_write[g]}}),
+                .b_write_data(command_valid_clear),
                 .b_read_data(read_valid_bits[2*g+1])
             );
 
@@ -312,11 +318,34 @@ module fre_desc_cache #(
 
     // granted reads through the ram, row 2b on port a and 2b + 1 on port b of bank b; owner bit
     // 4k + p marks row k as the read of lookup port p
-    reg [3:0]  request_active, issued_active, stored_valid;
+    reg [3:0]  request_active, issued_active, stored_valid, stored_valid_corrected, stored_valid_failed;
     reg [1:0]  request_probe, issued_probe, stored_probe;
     reg [15:0] request_owner, issued_owner, stored_owner;
     reg [23:0] request_tag, issued_tag, stored_tag;
     reg [575:0] stored_data;
+
+    // a valid word holds its line's valid bit four times, a code of distance 4: weight 3 or 4 reads
+    // as valid, 0 or 1 as not valid, and 2 is uncorrectable. A probe takes the word of its lookup
+    // row for both rows.
+    wire [3:0] port_set, port_corrected, port_failed;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : valid_decoders
+            wire [3:0] bits   = read_valid_bits[g];
+            wire [2:0] weight = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+
+            assign port_set[g]       = weight[2] || weight == 3'd3;
+            assign port_corrected[g] = weight[0];
+            assign port_failed[g]    = weight == 3'd2;
+        end
+    endgenerate
+
+    wire [3:0] valid_set       = {issued_probe[1] ? port_set[2] : port_set[3], port_set[2],
+                                  issued_probe[0] ? port_set[0] : port_set[1], port_set[0]};
+    wire [3:0] valid_corrected = {issued_probe[1] ? port_corrected[2] : port_corrected[3], port_corrected[2],
+                                  issued_probe[0] ? port_corrected[0] : port_corrected[1], port_corrected[0]};
+    wire [3:0] valid_failed    = {issued_probe[1] ? port_failed[2] : port_failed[3], port_failed[2],
+                                  issued_probe[0] ? port_failed[0] : port_failed[1], port_failed[0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -327,6 +356,8 @@ module fre_desc_cache #(
             issued_probe   <= 2'b0;
             issued_owner   <= 16'b0;
             stored_valid   <= 4'b0;
+            stored_valid_corrected <= 4'b0;
+            stored_valid_failed    <= 4'b0;
             stored_probe   <= 2'b0;
             stored_owner   <= 16'b0;
         end else begin
@@ -340,9 +371,9 @@ module fre_desc_cache #(
             issued_probe  <= request_probe;
             issued_owner  <= request_owner;
 
-            // a probe takes the valid bits of its lookup row for both rows
-            stored_valid <= issued_active & {&read_valid_bits[issued_probe[1] ? 2 : 3], &read_valid_bits[2],
-                                             &read_valid_bits[issued_probe[0] ? 0 : 1], &read_valid_bits[0]};
+            stored_valid           <= issued_active & valid_set;
+            stored_valid_corrected <= issued_active & valid_corrected;
+            stored_valid_failed    <= issued_active & valid_failed;
             stored_probe <= issued_probe;
             stored_owner <= issued_owner;
         end
@@ -380,8 +411,8 @@ module fre_desc_cache #(
                 .corrected(decoded[g][127:64]), .single_error(single[1]), .double_error(double[1])
             );
 
-            assign corrected_here[g] = stored_valid[g] && |single;
-            assign failed_here[g]    = stored_valid[g] && |double;
+            assign corrected_here[g] = stored_valid_corrected[g] || (stored_valid[g] && |single);
+            assign failed_here[g]    = stored_valid_failed[g] || (stored_valid[g] && |double);
             assign tag_match[g]      = decoded[g][21:16] == stored_tag[6*g +: 6];
         end
     endgenerate

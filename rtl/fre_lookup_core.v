@@ -78,7 +78,7 @@ module fre_lookup_core #(
     input  [127:0]     key_write_data,
 
     input              inject_arm,
-    input              inject_target,
+    input  [1:0]       inject_target,
     input  [71:0]      inject_mask,
     output             inject_done,
 
@@ -220,7 +220,8 @@ module fre_lookup_core #(
         .reserve_line(commit_next_line),
         .drop_next(probe_drop_next),
         .reserved(desc_reserved),
-        .inject_arm(inject_arm && !inject_target),
+        .inject_arm(inject_arm && !inject_target[0]),
+        .inject_valid(inject_target[1]),
         .inject_mask(inject_mask),
         .inject_done(desc_inject_done),
         .ready(desc_ready),
@@ -261,7 +262,7 @@ module fre_lookup_core #(
         .drop_valid(xlat_drop_valid),
         .drop_index(xlat_drop_index),
         .drop_grant(xlat_drop_grant),
-        .inject_arm(inject_arm && inject_target),
+        .inject_arm(inject_arm && inject_target[0]),
         .inject_mask(inject_mask),
         .inject_done(xlat_inject_done),
         .ready(xlat_ready),
@@ -269,7 +270,7 @@ module fre_lookup_core #(
         .stat_uncorrectable(stat_xlat_uncorrectable)
     );
 
-    assign inject_done = inject_target ? xlat_inject_done : desc_inject_done;
+    assign inject_done = inject_target[0] ? xlat_inject_done : desc_inject_done;
     assign cache_ready = desc_ready && xlat_ready;
 
     // refill unit

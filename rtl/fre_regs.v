@@ -41,7 +41,7 @@ module fre_regs (
     output reg [5:0] key_write_index,
     output reg [127:0] key_write_data,
     output reg inject_arm,
-    output reg inject_target,
+    output reg [1:0] inject_target,
     output [71:0] inject_mask,
     input inject_done,
     input [2:0] stat_desc_corrected,
@@ -147,7 +147,7 @@ module fre_regs (
             queue_config_pd <= 10'd0;
             queue_config_enable <= 1'b0;
             inject_arm <= 1'b0;
-            inject_target <= 1'b0;
+            inject_target <= 2'd0;
             inject_mask_low <= 32'd0;
             inject_mask_high <= 32'd0;
             inject_mask_check <= 8'd0;
@@ -181,7 +181,7 @@ module fre_regs (
                     end
                     ADDRESS_INJECT_CONTROL: begin
                         inject_arm <= reg_write_data[0];
-                        inject_target <= reg_write_data[1];
+                        inject_target <= reg_write_data[2:1];
                     end
                     ADDRESS_INJECT_MASK_LOW: inject_mask_low <= reg_write_data;
                     ADDRESS_INJECT_MASK_HIGH: inject_mask_high <= reg_write_data;
@@ -352,7 +352,7 @@ module fre_regs (
                 ADDRESS_QUEUE_BASE: read_value = {6'd0, queue_base, 5'd0};
                 ADDRESS_QUEUE_CONFIG: read_value = queue_config;
                 ADDRESS_QUEUE_INDEX: read_value = {queue_status_consumer, queue_status_producer};
-                ADDRESS_INJECT_CONTROL: read_value = {30'd0, inject_target, inject_arm};
+                ADDRESS_INJECT_CONTROL: read_value = {29'd0, inject_target, inject_arm};
                 ADDRESS_INJECT_MASK_LOW: read_value = inject_mask_low;
                 ADDRESS_INJECT_MASK_HIGH: read_value = inject_mask_high;
                 ADDRESS_INJECT_MASK_CHECK: read_value = {24'd0, inject_mask_check};
