@@ -443,12 +443,14 @@ RO registers ignore writes.
    * - 0x020
      - INJECT_CONTROL
      - RW
-     - bit 0 arm, cleared when the injection is done; bit 1 target, 0 descriptor cache,
-       1 translation cache
+     - bit 0 arm, cleared when the injection is done; bit 1 cache, 0 descriptor cache,
+       1 translation cache; bit 2 descriptor target, 0 word D0, 1 the line's valid word (Engine
+       Specification, Error handling), ignored with bit 1 set. Bits 2:1 read back as written.
    * - 0x024
      - INJECT_MASK_LOW
      - RW
-     - data mask bits 31:0
+     - data mask bits 31:0; for the valid word, bits 3:0 are its mask and the other bits of the
+       three mask registers are ignored
    * - 0x028
      - INJECT_MASK_HIGH
      - RW
@@ -473,8 +475,8 @@ RO registers ignore writes.
      - COUNT_DESC_CORRECTED
      - RO
      - descriptor-cache read results with a corrected single-bit error and no uncorrectable word: one
-       for each lookup read and one for each lane state probe, reads of a line that is not valid
-       excluded; stops at 0xFFFFFFFF
+       for each lookup read and one for each lane state probe; the line's valid word counts in every
+       read, its data words only when the valid word decodes as valid; stops at 0xFFFFFFFF
    * - 0x050
      - COUNT_DESC_UNCORRECTABLE
      - RO
@@ -599,7 +601,9 @@ Where Requests Meet
    * - a register write to GEN_KEY_DATA3 while its generator runs
      - the entry is replaced between two lookups; a lookup is never built from two entries
    * - an injection armed while writes run
-     - applied to exactly the next write into the chosen cache after the arm takes effect
+     - applied to exactly the next write into the chosen cache after the arm takes effect; for the
+       descriptor valid word a drop is such a write, and a commit or install in the same cycle as a
+       drop takes the injection
    * - a trace trigger while the trace is being read
      - reading a record while armed is allowed; a record being written in that cycle reads as
        either its old or its new value

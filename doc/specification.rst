@@ -668,11 +668,15 @@ The descriptor cache is direct-mapped on region index bits 9:0. Bank 0 holds eve
 occupies row 2j (the lookup half, words D0 and D1) and row 2j + 1 (words D2 and D3), each word with
 its check bits. The region-index tag lies in word D0, inside the protected data.
 
-The valid bits lie in a second true dual-port RAM in each bank, 1,024 rows of 2 bits, which is
-enabled and addressed together with the data RAM. A read therefore returns the valid bits of its
-row in the cycle in which it returns the data. Only the bits of row 2j count, and the line is valid
-when both are set. A write sets both and a drop clears both, so a single flipped bit makes the line
-read as a miss, never as a hit.
+The valid state lies in a second true dual-port RAM in each bank, 1,024 rows of 4 bits, which is
+enabled and addressed together with the data RAM. A read therefore returns the valid word of its
+row in the cycle in which it returns the data. Only the word of row 2j counts. It holds the line's
+valid bit four times, so a commit or a refill install writes 1111, and a drop or the sweep writes
+0000. Error handling gives the decoding. Every line has a word of its own, so each of these writes
+replaces the whole word in one port-cycle without reading it first, and no write can undo another
+line's write through the other port or by the sweep. A word shared by several lines under one
+check would need a read before every commit, install and drop. Each bank's valid RAM still fits
+one block.
 
 .. list-table:: Port use of a descriptor bank
    :header-rows: 1
@@ -681,20 +685,20 @@ read as a miss, never as a hit.
      - Port A
      - Port B
    * - lookup read
-     - row 2j and its valid bits
-     - row 2j and its valid bits, for a second lookup
+     - row 2j and its valid word
+     - row 2j and its valid word, for a second lookup
    * - commit or refill install
-     - writes row 2j and sets its valid bits
-     - writes row 2j + 1
+     - writes row 2j and writes 1111 to its valid word
+     - writes row 2j + 1; the valid RAM is not written
    * - lane state probe
-     - reads row 2j and its valid bits
+     - reads row 2j and its valid word
      - reads row 2j + 1
    * - drop
      -
-     - clears the valid bits of row 2j; the data RAM is not enabled
+     - writes 0000 to the valid word of row 2j; the data RAM is not enabled
    * - sweep, step i from 0 to 255
-     - clears the valid bits of row 4i
-     - clears the valid bits of row 4i + 2
+     - writes 0000 to the valid word of row 4i
+     - writes 0000 to the valid word of row 4i + 2
 
 A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
 drop from a lookup port is presented only when no commit holds a reservation for its bank, and
@@ -708,7 +712,7 @@ and a write never share a cycle on one bank.
 
 A drop is sent by the lookup port or the probe path some cycles after the read that found the
 error, so a commit or a refill install of the same line can land in between. The drop then clears
-the valid bits of the new line. This causes a miss and nothing more. A drop never sets a line
+the valid word of the new line. This causes a miss and nothing more. A drop never sets a line
 valid and never changes data, and the refetch goes through the refill gate (Lookup Pipeline),
 which holds a descriptor refill while any tracker entry on the region is live. The entry of a
 commit stays live until its descriptor-table write is acknowledged, so the refetch returns the
@@ -716,7 +720,7 @@ committed descriptor or a later one. Ordering rule 3 is kept, because the lookup
 answered from a later instant of the committed tables, which still lies between its issue and its
 response.
 
-After an engine reset the cache clears the valid bits of every lookup row, two rows a bank a cycle,
+After an engine reset the cache clears the valid word of every lookup row, two rows a bank a cycle,
 which takes 256 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants
 no lookup read, probe, commit or install, and discards drops, since every line is invalid at the
 end of the sweep anyway. A lane state probe presented during the sweep waits and is granted in the
@@ -750,26 +754,67 @@ once the writes that put it there have been acknowledged, so any line can be dro
 Error handling
 --------------
 
-Each 64-bit word is protected by a (72,64) Hsiao SECDED code.
+Each 64-bit word is protected by a (72,64) Hsiao SECDED code. The valid word of a descriptor line
+(Descriptor cache) is its valid bit repeated four times, a code of distance 4 that also corrects
+one flipped bit and detects two. A read decodes the valid word by its weight, the number of bits
+set.
+
+.. list-table:: Decoding of a valid word
+   :header-rows: 1
+
+   * - Weight
+     - Line
+     - Error
+   * - 4
+     - valid
+     - none
+   * - 3
+     - valid
+     - corrected
+   * - 2
+     - not valid
+     - uncorrectable
+   * - 1
+     - not valid
+     - corrected
+   * - 0
+     - not valid
+     - none
+
+A descriptor read hits when its valid word decodes as valid, the tag matches, and no data word
+that it reads is uncorrectable. A word that a drop or the sweep cleared needs three flipped bits
+to decode as valid, so no error of one or two bits makes a line left from before an engine reset,
+or a dropped line, read as a hit. Errors of three or more bits in one word, valid or data, are
+outside both codes.
 
 - A single-bit error is corrected in the returned data and counted, and the line is dropped, not
   rewritten. A rewrite could put old data over a commit that lands between the read and the write.
+  A corrected valid word is handled in the same way: the read hits or misses as the table gives,
+  and the line is dropped.
 - A double-bit error is counted, the line is dropped, and the lookup refetches the line through the
-  refill gate. A lane's state probe that finds a double-bit error treats it as a miss.
+  refill gate. A lane's state probe that finds a double-bit error treats it as a miss. An
+  uncorrectable valid word makes the read a miss whatever the data words hold.
 - The counters count read results. Each lookup read (one port, one cycle) and each lane state probe
-  is one result, and it counts once at most: as uncorrectable when any word that it reads holds an
-  uncorrectable error, otherwise as corrected when any word holds a single-bit error. A descriptor
-  lookup read reads words D0 and D1, and a probe reads all four words of the line. A descriptor read
-  of a line whose valid bits are clear is not counted. Every translation read is counted, whether or
-  not its entry matches the index. An error stays in the RAM until its line is dropped or
-  rewritten, so every read that finds it before then counts again, including reads by several ports
-  in one cycle. Each cache passes its count of each kind to the registers every cycle (up to four
-  results), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE, COUNT_XLAT_CORRECTED and
-  COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset clears them. The trace
-  trigger on ECC errors fires in every cycle in which either count of either cache is not zero.
-- Error injection (INJECT registers) applies a 72-bit mask to the next write into the chosen cache,
-  word D0 of the descriptor or the translation entry, so later reads see the error. In the
-  translation cache the mask goes to the lowest entry of the write.
+  is one result, and it counts once at most: as uncorrectable when the valid word or any data word
+  that it reads is uncorrectable, otherwise as corrected when the valid word or any data word holds
+  a single-bit error. A descriptor lookup read reads the valid word and words D0 and D1, and a
+  probe reads the valid word of row 2j and all four words of the line. The valid word counts in
+  every descriptor read, and the data words count only when the valid word decodes as valid. Every
+  translation read is counted, whether or not its entry matches the index. An error stays in the
+  RAM until its line is dropped or rewritten, so every read that finds it before then counts again,
+  including reads by several ports in one cycle. Each cache passes its count of each kind to the
+  registers every cycle (up to four results), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
+  COUNT_XLAT_CORRECTED and COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset
+  clears them. The trace trigger on ECC errors fires in every cycle in which either count of either
+  cache is not zero.
+- Error injection (INJECT registers) applies a mask to the next write into the chosen target, so
+  later reads see the error. For word D0 of the descriptor and for the translation entry the mask
+  has 72 bits and goes to the next write into that cache, in the translation cache to the lowest
+  entry of the write. For the descriptor valid word, mask bits 3:0 are XORed into the word written
+  by the next commit, refill install or drop that the cache takes, which is 1111 for a commit or an
+  install and 0000 for a drop. When a write and a drop on the other bank are taken in one cycle, the
+  write takes the mask. A drop discarded during the sweep takes nothing, and the sweep itself is
+  never injected, since it writes the same word as a drop.
 
 Lookup Pipeline
 ===============
