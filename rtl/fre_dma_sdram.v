@@ -76,8 +76,11 @@ module fre_dma_sdram #(
 
     wire load = !waiting_valid && fifo_command_valid && room_ok;
     wire data_pop = fifo_data_valid && data_count != 3'd4;
-    // the controller's take is seen a cycle late, which keeps its intake off a round trip through
-    // this side; the controller holds the command from then on and cannot take the stale one
+    // the waiting register is freed a cycle after the take, which keeps the controller's intake off a
+    // round trip through this side, and the controller cannot take the stale command because it holds
+    // the one it took. The taken count returns the engine's credit in the take cycle itself, since the
+    // take only enables its flops.
+    wire take_now = command_valid && command_ready;
     reg take;
     wire [2:0] taken_count_next = taken_count + 1'b1;
     wire [6:0] load_need = fifo_command[23] ? 7'd1 : {3'd0, fifo_command[22:21], 2'b00} + 7'd4;
@@ -107,7 +110,7 @@ module fre_dma_sdram #(
             push_valid <= 1'b0;
         end else begin
             reserved <= reserved + load_pending - {6'd0, push_valid};
-            take <= command_valid && command_ready;
+            take <= take_now;
 
             if (load)
                 waiting_valid <= 1'b1;
@@ -117,6 +120,8 @@ module fre_dma_sdram #(
                 waiting_valid <= 1'b0;
                 if (waiting_write)
                     data_count <= 3'd0;
+            end
+            if (take_now) begin
                 taken_count <= taken_count_next;
                 taken_gray <= taken_count_next ^ (taken_count_next >> 1);
             end
