@@ -1116,13 +1116,23 @@ domain in the DMA and the controller has one of two hierarchical name prefixes a
 ``core.dma.sdram_side`` and ``core.sdram``, and the first also holds the engine halves of the
 crossing FIFOs.
 
-The controller takes the waiting command from its own state and the DMA's registered valid bit, and
-the DMA sees the take one SDRAM cycle later, when it frees the waiting register. The two halves
-lie up to 40 rows apart beside their pins, and a take that the DMA computed for the controller made
-a path from the controller through the DMA and back in one 7.0 ns cycle. The controller cannot take
-the stale command in the cycle between, because it then holds the command it took. The next
-command therefore waits one SDRAM cycle longer to be shown to the controller's bank look-ahead,
-which is still about ten cycles before the controller can take it.
+The controller takes the waiting command from its own state and the DMA's registered valid bit.
+The DMA frees the waiting register one SDRAM cycle after the take, from a register of the take. The
+two halves lie up to 40 rows apart beside their pins, and a take that the DMA computed for its own
+state made a path from the DMA through the controller and back in one 7.0 ns cycle. The controller
+cannot take the stale command in the cycle between, because it then holds the command it took. The
+count of commands taken, which returns the engine's command credit, is enabled by the take itself
+and moves in the take cycle. In its own cycle the take therefore reaches only the take register and
+the count, and the count feeds nothing but the engine's synchronizer.
+
+The engine has one command credit, so each command is sent only after the previous one has been
+taken, and a 32-byte command is usually taken in the cycle in which it is shown, because the
+controller has finished the one before it. With a command ready in the engine, the loop from one
+take to the next runs through the count (one cycle), the engine's two-flop synchronizer and send,
+the command FIFO's crossing and the waiting register (one cycle). It lasts 11 to 14 SDRAM cycles in
+the testbench, depending on the phase of the two clocks, and a count moved by the registered take
+would add one SDRAM cycle to every loop. The Visibility bound counts 14 SDRAM cycles for a 32-byte
+command.
 
 SDRAM Controller
 ================
@@ -1447,10 +1457,10 @@ the wait for the DMA to accept it is inside the bound. An engine cycle is 20 ns,
 SDRAM cycles.
 
 The DMA accepts a read only when it can send it to the SDRAM domain, and at most one command waits
-there beside the one executing. The controller takes a new command about 14 SDRAM cycles (95 ns)
-after the previous one, and every command is assumed to miss its row in the bank that its
-predecessor left open. Read data return at one 64-bit beat an engine cycle, and the return
-crossing takes up to 5 engine cycles.
+there beside the one executing. The controller takes a new command at most 14 SDRAM cycles (98 ns)
+after a 32-byte command, the longest loop of the command credit (see DMA), and every command is
+assumed to miss its row in the bank that its predecessor left open. Read data return at one 64-bit
+beat an engine cycle, and the return crossing takes up to 5 engine cycles.
 
 Because at most two requests lie between fetch presentation and commit, a 16-entry registration A
 competes in class 0 with one other request R, one command at a time, and while R is in flight no
@@ -1547,6 +1557,13 @@ state is forwarded, and R's state read can return behind A's page list (review r
 The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
 bound is met with no cycle to spare in this derivation; the full-length runs have not produced this
 order under load.
+
+The chain of this order holds four 32-byte commands counted at 14 SDRAM cycles: the executing and
+the waiting write and A's own fetch in the fetch phase, and the command of R ahead of A's page-list
+read. While the DMA's count of taken commands moved a cycle after the take, each of these loops
+could last 15 cycles, 4 SDRAM cycles (1.4 engine cycles) more than the derivation counts, which
+this order had no margin to absorb. With the count moved in the take cycle the loop is again at
+most 14 cycles, and the order stays at 150 of 150 cycles with no margin.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
