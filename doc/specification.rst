@@ -1558,11 +1558,11 @@ The case ``reregister_behind_invalidate_read`` runs this order (69 cycles withou
 bound is met with no cycle to spare in this derivation; the full-length runs have not produced this
 order under load.
 
-The chain of this order holds four 32-byte commands counted at 14 SDRAM cycles: the executing and
-the waiting write and A's own fetch in the fetch phase, and the command of R ahead of A's page-list
-read. While the DMA's count of taken commands moved a cycle after the take, each of these loops
-could last 15 cycles, 4 SDRAM cycles (1.4 engine cycles) more than the derivation counts, which
-this order had no margin to absorb. With the count moved in the take cycle the loop is again at
+The chain of this order holds three 32-byte commands counted at 14 SDRAM cycles: the executing and
+the waiting write ahead of A's fetch, and the command of R ahead of A's page-list read. While the
+DMA's count of taken commands moved a cycle after the take, each of these loops could last 15
+cycles, 3 SDRAM cycles (1.05 engine cycles) more than the derivation counts, which this order had no
+margin to absorb. With the count moved in the take cycle the loop is again at
 most 14 cycles, and the order stays at 150 of 150 cycles with no margin.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
