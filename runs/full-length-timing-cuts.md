@@ -55,3 +55,71 @@ and the five full frames were run again: 57 short cases pass with the same two l
 every full frame gives the same cycle count, rates and visibility figures as at 508ee94, with the
 same listed miss of `miss_rate`.
 
+## Taken count in the take cycle
+
+The loss at bb7c198 came from the engine's command credit, not from the bank look-ahead. The DMA
+has one credit, so the engine sends a command only once it has seen the previous one taken, and at
+every take the command FIFO was empty. With the late take the Gray count of commands taken also
+moved a cycle late, and every command then reached the controller one SDRAM cycle later. A 32-byte
+command is taken in the cycle in which it is shown, because the controller has finished the one
+before, so the whole cycle was lost. This was found from a command trace of the short `miss_rate`
+frame: a copy of the testbench's SDRAM model, kept outside the repository, logged every take, SDRAM
+command, load of the waiting register, count change and engine send. The loop from one take to the
+next, with the engine's command ready:
+
+| SDRAM cycles | 11 | 12 | 13 | 14 | 15 |
+|---|---|---|---|---|---|
+| late count (df2053f) | 0 | 184 | 154 | 13,399 | 6,177 |
+| count in the take cycle (b9baf1a) | 293 | 7,705 | 312 | 11,667 | 0 |
+
+The late count lengthened the loop by 1.1 SDRAM cycles on average (from 13.17 to 14.28), because the
+engine's send moves by a whole engine cycle in some phases of the two clocks and not in others. The
+mean time from a take to the next take, by kind of the command taken:
+
+| command taken | commands | late count | count in the take cycle | lost a command |
+|---|---|---|---|---|
+| 32-byte read | 4,433 | 14.33 | 13.29 | 1.04 SDRAM cycles |
+| 32-byte write | 14,200 | 14.37 | 13.29 | 1.08 SDRAM cycles |
+| 128-byte read | 1,300 | 28.95 | 29.70 | none: the next command waits for the four bursts |
+
+In commit b9baf1a the count's flops are enabled by the controller's take itself and the waiting
+register is still freed from the registered take. The count only feeds the engine's synchronizer,
+so the controller's intake gains no round trip. In synthesis the count's enable lies two LUT levels
+from the controller's flops, as does the input of the registered take. The short frame's SDRAM
+commands are then the same, cycle for cycle, as those of a build whose DMA takes the command in the
+same cycle (111,749 engine cycles against 118,057 with the late count).
+
+Out of context, with `fpga/ooc.sh fre_dma_sdram 5.25` on seed 1, the DMA's SDRAM side reaches
+218.34 MHz on the SDRAM clock and 295.33 MHz on the engine clock, against 202.06 and 303.95 MHz
+for df2053f in the same run. The limiting path in both is the data FIFO's pop into the waiting
+data's clock enables, which the change does not touch. The path from the controller's take to
+the count lies outside a unit, so it was also timed in a wrapper of the controller and the DMA's
+SDRAM side made for this run (not kept): 203.75 MHz on the SDRAM clock, limited by the
+controller's initialization sequence. The whole device was not placed and routed.
+
+| frame | commit | cycles | registrations a second | lookups a cycle, ports 0 to 3 | largest 16-entry visibility |
+|---|---|---|---|---|---|
+| `miss_rate` short | df2053f | 118,057 | 608,643 | 0.500005, 0.499995, 0.500005, 0.500005 | 94 |
+| `miss_rate` short | b9baf1a | 111,749 | 647,088 | 0.500005 on every port | 95 |
+| `miss_rate` full | 3e9a0a5 | 2,010,581 | 500,213 | 0.500000, 0.499998, 0.499991, 0.499995 | 97 |
+| `miss_rate` full | b9baf1a | 1,869,963 | 538,025 | 0.499984, 0.500000, 0.500000, 0.499996 | 95 |
+| `r7_rate` full | 3e9a0a5 | 1,624,685 | 619,838 | 0.500000 on every port | 92 |
+| `r7_rate` full | b9baf1a | 1,602,233 | 628,555 | 0.500000, 0.500000, 0.500000, 0.499988 | 92 |
+
+The RTL of df2053f equals that of 3e9a0a5. `make sim` at b9baf1a gives 57 passes with the two
+listed misses failing only their listed checks (`cable_out_completions`, a lookup answered 22,134
+cycles after acceptance, and `live_region_refusals`, lookup latency 10,682). `miss_rate` keeps its
+listed miss on the rate, now on port 0. Its SDRAM traffic rose from 349.6 to 373.7 MB/s, of which
+refills 45.9 MB/s.
+
+`r7_rate` fails its rate check at b9baf1a: port 3 accepted 794,430 lookups in 1,588,899 cycles,
+19 short of one every two cycles. All of the loss lies early in the frame, in 37 gaps of three or
+four cycles between cycles 13,130 and 14,244, while the port holds all 16 of its lookups (every
+answer a hit). There is no gap after cycle 14,244, and each port wins 59.0 % to 59.2 % of its
+contended cycles. With the faster SDRAM side the ports start their lookups earlier (first lookups
+in cycles 11,062, 11,272, 11,738 and 12,644, against 11,392, 13,362, 14,136 and 14,208 in a run of
+df2053f, which gave the recorded figures again). Until cycle 14,500 the lookups of ports 2 and 3
+then take 23 to 32 cycles on average against 12 on ports 0 and 1, and with 16 lookups in flight a
+port whose lookups take more than 32 cycles leaves its generator without a tag. The cause of that
+latency in the lookup pipeline was not traced, and the frame is not made a listed miss here. The
+other full frames were not run.
