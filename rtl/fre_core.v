@@ -248,9 +248,16 @@ module fre_core #(
     wire [9:0] queue_config_pd;
     wire [3:0] queue_config_size_log2;
     wire queue_config_write;
+    wire [25:5] queue_status_base;
     wire [15:0] queue_status_consumer;
+    wire queue_status_enable;
     wire [7:0] queue_status_index;
+    wire queue_status_loaded;
+    wire [9:0] queue_status_pd;
     wire [15:0] queue_status_producer;
+    wire queue_status_refresh;
+    wire [3:0] queue_status_size_log2;
+    wire queue_ready;
     wire refill_ack;
     wire [25:5] refill_cmd_address;
     wire [1:0] refill_cmd_bursts;
@@ -338,8 +345,15 @@ module fre_core #(
         .queue_config_pd(queue_config_pd),
         .queue_config_enable(queue_config_enable),
         .queue_status_index(queue_status_index),
+        .queue_status_refresh(queue_status_refresh),
         .queue_status_producer(queue_status_producer),
         .queue_status_consumer(queue_status_consumer),
+        .queue_status_base(queue_status_base),
+        .queue_status_size_log2(queue_status_size_log2),
+        .queue_status_pd(queue_status_pd),
+        .queue_status_enable(queue_status_enable),
+        .queue_status_loaded(queue_status_loaded),
+        .queue_ready(queue_ready),
         .fetch_enable(fetch_enable),
         .stat_registered(stat_registered),
         .stat_invalidated(stat_invalidated),
@@ -893,8 +907,15 @@ module fre_core #(
         .queue_config_pd(queue_config_pd),
         .queue_config_enable(queue_config_enable),
         .queue_status_index(queue_status_index),
+        .queue_status_refresh(queue_status_refresh),
         .queue_status_producer(queue_status_producer),
         .queue_status_consumer(queue_status_consumer),
+        .queue_status_base(queue_status_base),
+        .queue_status_size_log2(queue_status_size_log2),
+        .queue_status_pd(queue_status_pd),
+        .queue_status_enable(queue_status_enable),
+        .queue_status_loaded(queue_status_loaded),
+        .queue_ready(queue_ready),
         .fetch_enable(fetch_enable),
         .stat_registered(stat_registered),
         .stat_invalidated(stat_invalidated),

@@ -24,8 +24,15 @@ module fre_regs (
     output reg [9:0] queue_config_pd,
     output reg queue_config_enable,
     output [7:0] queue_status_index,
+    output reg queue_status_refresh,
     input [15:0] queue_status_producer,
     input [15:0] queue_status_consumer,
+    input [25:5] queue_status_base,
+    input [3:0] queue_status_size_log2,
+    input [9:0] queue_status_pd,
+    input queue_status_enable,
+    input queue_status_loaded,
+    input queue_ready,
     output fetch_enable,
     input stat_registered,
     input stat_invalidated,
@@ -107,8 +114,9 @@ module fre_regs (
     localparam [4:0] GEN_COUNT_ISSUED = 5'h18;
     localparam [4:0] GEN_COUNT_DONE = 5'h1c;
 
-    // one access per bus handshake, in the tick that raises done
-    wire access = reg_tick && reg_valid && !reg_done;
+    // one access per bus handshake, in the tick that raises done; none while the queue contexts
+    // are being cleared, so no queue write meets the sweep
+    wire access = reg_tick && reg_valid && !reg_done && queue_ready;
     wire write_strobe = access && reg_write;
     wire generator_space = reg_address[11:7] == 5'b00001;
     wire [1:0] generator_port = reg_address[6:5];
@@ -118,7 +126,7 @@ module fre_regs (
         if (!rst_n)
             reg_done <= 1'b0;
         else if (reg_tick)
-            reg_done <= reg_valid && !reg_done;
+            reg_done <= reg_valid && !reg_done && queue_ready;
     end
 
     // control and queue registers
@@ -138,8 +146,6 @@ module fre_regs (
         if (!rst_n) begin
             control <= 2'd0;
             queue_select <= 8'd0;
-            queue_base <= 21'd0;
-            queue_config <= 32'd0;
             queue_config_write <= 1'b0;
             queue_config_index <= 8'd0;
             queue_config_base <= 21'd0;
@@ -169,9 +175,7 @@ module fre_regs (
                 case (reg_address)
                     ADDRESS_CONTROL: control <= reg_write_data[1:0];
                     ADDRESS_QUEUE_SELECT: queue_select <= reg_write_data[7:0];
-                    ADDRESS_QUEUE_BASE: queue_base <= reg_write_data[25:5];
                     ADDRESS_QUEUE_CONFIG: begin
-                        queue_config <= {reg_write_data[31], 5'd0, reg_write_data[25:16], 12'd0, reg_write_data[3:0]};
                         queue_config_write <= 1'b1;
                         queue_config_index <= queue_select;
                         queue_config_base <= queue_base;
@@ -198,6 +202,26 @@ module fre_regs (
                     default: ;
                 endcase
             end
+        end
+    end
+
+    // queue staging, loaded with the selected queue's context after every QUEUE_SELECT write; the
+    // load lands in the cycle before the next access can start
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_base <= 21'd0;
+            queue_config <= 32'd0;
+            queue_status_refresh <= 1'b0;
+        end else begin
+            queue_status_refresh <= write_strobe && reg_address == ADDRESS_QUEUE_SELECT;
+            if (queue_status_loaded) begin
+                queue_base <= queue_status_base;
+                queue_config <= {queue_status_enable, 5'd0, queue_status_pd, 12'd0, queue_status_size_log2};
+            end
+            if (write_strobe && reg_address == ADDRESS_QUEUE_BASE)
+                queue_base <= reg_write_data[25:5];
+            if (write_strobe && reg_address == ADDRESS_QUEUE_CONFIG)
+                queue_config <= {reg_write_data[31], 5'd0, reg_write_data[25:16], 12'd0, reg_write_data[3:0]};
         end
     end
 
@@ -313,7 +337,7 @@ module fre_regs (
                 count_done[port] <= count_done[port] + {31'd0, stat_lookup_done[port]};
             end
             if (visibility_clear)
-                visibility_max <= 16'd0;
+                visibility_max <= visibility_latency_valid ? visibility_latency : 16'd0;
             else if (visibility_latency_valid && visibility_latency > visibility_max)
                 visibility_max <= visibility_latency;
         end

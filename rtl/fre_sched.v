@@ -13,8 +13,15 @@ module fre_sched (
     input [9:0] queue_config_pd,
     input queue_config_enable,
     input [7:0] queue_status_index,
+    input queue_status_refresh,
     output reg [15:0] queue_status_producer,
     output reg [15:0] queue_status_consumer,
+    output reg [25:5] queue_status_base,
+    output reg [3:0] queue_status_size_log2,
+    output reg [9:0] queue_status_pd,
+    output reg queue_status_enable,
+    output reg queue_status_loaded,
+    output queue_ready,
     input fetch_enable,
 
     input completion_slot_free,
@@ -65,7 +72,25 @@ module fre_sched (
     output [15:0] probe_fetch_slot
 );
 
-    localparam OP_NONE = 3'd0, OP_CONFIG = 3'd1, OP_DOORBELL = 3'd2, OP_FETCH = 3'd3, OP_STATUS = 3'd4;
+    localparam OP_NONE = 3'd0, OP_CONFIG = 3'd1, OP_DOORBELL = 3'd2, OP_FETCH = 3'd3, OP_STATUS = 3'd4,
+               OP_CLEAR = 3'd5, OP_REFRESH = 3'd6;
+
+    // queue contexts cleared after reset, one row a cycle
+    reg sweeping;
+    reg [7:0] sweep_queue;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweeping <= 1'b1;
+            sweep_queue <= 8'd0;
+        end else if (sweeping) begin
+            sweep_queue <= sweep_queue + 8'd1;
+            if (sweep_queue == 8'hFF)
+                sweeping <= 1'b0;
+        end
+    end
+
+    assign queue_ready = !sweeping;
 
     // config write holding register
     reg config_pending;
@@ -89,6 +114,7 @@ module fre_sched (
     reg [7:0] s1_queue;
     reg [35:0] s1_config;
     reg [15:0] s1_producer;
+    reg [15:0] s1_producer_less;
     reg last_write;
     reg [7:0] last_queue;
     reg [67:0] last_row;
@@ -131,6 +157,7 @@ module fre_sched (
     reg [1:0] beat;
 
     wire doorbell_empty = (doorbell_count == 3'd0);
+    wire doorbell_push = doorbell_valid && !sweeping;
     wire command_accept = command_valid && fetch_cmd_ready;
     wire fetch_busy = command_valid || (s1_kind == OP_FETCH) || fetch_holdoff;
 
@@ -155,7 +182,13 @@ module fre_sched (
 
     // stage 0 select
     always @(*) begin
-        if (config_pending) begin
+        if (sweeping) begin
+            s0_kind = OP_CLEAR;
+            s0_queue = sweep_queue;
+        end else if (queue_status_refresh) begin
+            s0_kind = OP_REFRESH;
+            s0_queue = queue_status_index;
+        end else if (config_pending) begin
             s0_kind = OP_CONFIG;
             s0_queue = config_queue;
         end else if (!doorbell_empty) begin
@@ -192,7 +225,11 @@ module fre_sched (
     wire [15:0] size_mask = ~(16'hFFFF << row_size);
     wire row_work = row_enable && (row_producer != row_consumer);
     wire fetch_go = (s1_kind == OP_FETCH) && row_work;
-    wire doorbell_work = row_enable && (s1_producer != row_consumer);
+    // a doorbell is taken on an enabled queue when it leaves at most a ring of slots unfetched, so
+    // an index behind the consumer or past the ring is ignored instead of refetching old slots
+    wire [15:0] doorbell_distance_less = s1_producer_less - row_consumer;
+    wire doorbell_taken = row_enable && (s1_producer == row_consumer || (doorbell_distance_less & ~size_mask) == 16'd0);
+    wire doorbell_work = doorbell_taken && (s1_producer != row_consumer);
     wire fetch_more = row_work && (consumer_next != row_producer);
     assign ring_push = (s1_kind == OP_DOORBELL && doorbell_work && !queued[s1_queue]) ||
                        (s1_kind == OP_FETCH && fetch_more);
@@ -230,11 +267,15 @@ module fre_sched (
             end
             OP_DOORBELL: begin
                 ram_write = 1'b1;
-                ram_write_data = {row_consumer, s1_producer, row[35:0]};
+                ram_write_data = {row_consumer, doorbell_taken ? s1_producer : row_producer, row[35:0]};
             end
             OP_FETCH: begin
                 ram_write = row_work;
                 ram_write_data = {consumer_next, row[51:0]};
+            end
+            OP_CLEAR: begin
+                ram_write = 1'b1;
+                ram_write_data = 68'd0;
             end
             default: ;
         endcase
@@ -246,17 +287,24 @@ module fre_sched (
             s1_queue <= 8'd0;
             s1_config <= 36'd0;
             s1_producer <= 16'd0;
+            s1_producer_less <= 16'd0;
             last_write <= 1'b0;
             last_queue <= 8'd0;
             last_row <= 68'd0;
             queued <= 256'd0;
             queue_status_producer <= 16'd0;
             queue_status_consumer <= 16'd0;
+            queue_status_base <= 21'd0;
+            queue_status_size_log2 <= 4'd0;
+            queue_status_pd <= 10'd0;
+            queue_status_enable <= 1'b0;
+            queue_status_loaded <= 1'b0;
         end else begin
             s1_kind <= s0_kind;
             s1_queue <= s0_queue;
             s1_config <= config_row;
             s1_producer <= doorbell_fifo[doorbell_read_pointer][15:0];
+            s1_producer_less <= doorbell_fifo[doorbell_read_pointer][15:0] - 16'd1;
             last_write <= ram_write;
             last_queue <= s1_queue;
             last_row <= ram_write_data;
@@ -267,7 +315,13 @@ module fre_sched (
             if (s1_kind == OP_FETCH)
                 queued[s1_queue] <= fetch_more;
 
+            // the selected queue's row as left by every operation on it
+            queue_status_loaded <= s1_kind == OP_REFRESH && s1_queue == queue_status_index;
             if (s1_kind != OP_NONE && s1_queue == queue_status_index) begin
+                queue_status_base <= ram_write_data[20:0];
+                queue_status_size_log2 <= ram_write_data[24:21];
+                queue_status_pd <= ram_write_data[34:25];
+                queue_status_enable <= ram_write_data[35];
                 queue_status_producer <= ram_write_data[51:36];
                 queue_status_consumer <= ram_write_data[67:52];
             end
@@ -295,13 +349,14 @@ module fre_sched (
                 config_pending <= 1'b0;
             end
 
-            if (doorbell_valid) begin
+            // every queue is disabled while the sweep runs, so its doorbells are dropped
+            if (doorbell_push) begin
                 doorbell_fifo[doorbell_write_pointer] <= {doorbell_queue, doorbell_producer};
                 doorbell_write_pointer <= doorbell_write_pointer + 2'd1;
             end
             if (s0_kind == OP_DOORBELL)
                 doorbell_read_pointer <= doorbell_read_pointer + 2'd1;
-            doorbell_count <= doorbell_count + {2'd0, doorbell_valid} - {2'd0, s0_kind == OP_DOORBELL};
+            doorbell_count <= doorbell_count + {2'd0, doorbell_push} - {2'd0, s0_kind == OP_DOORBELL};
         end
     end
 
