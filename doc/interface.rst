@@ -266,9 +266,16 @@ carry one tag.
 Generators
 ----------
 
-Each generator draws entries from its 64-entry key table with an LFSR and issues one lookup every
-GEN_CONTROL interval cycles (two or more) while enabled and while the port is ready. The virtual
-address is the entry's start address plus a random offset below the entry's length.
+Each generator draws entries from its 64-entry key table with an LFSR and issues at most one lookup
+every interval cycles while it runs (Register Map), holding a lookup while the port is not ready.
+The interval is GEN_CONTROL bits 15:8, and the values 0 and 1 act as 2 but read back as written. The
+virtual address is the entry's start address plus a random offset below the entry's length. A
+generator that stops discards the lookups it has prepared.
+
+The generator draws only among entries 0 to k - 1, where k is one more than the highest entry index
+written since the engine reset, so the host writes every entry below the highest one it uses. An
+engine reset does not clear the key table. GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3 stage an
+entry, and reading them returns the values last written to them, not the key table.
 
 .. list-table:: Key table entry (128 bits, written through GEN_KEY_DATA0 to GEN_KEY_DATA3)
    :header-rows: 1
@@ -313,7 +320,7 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
      - P0 byte address (32-byte aligned, 128-byte aligned for 32 words), then 8 or 32 data words
    * - 0x02
      - DOORBELL
-     - P0: queue in bits 7:0, new producer index in bits 31:16
+     - P0: queue in bits 7:0, new producer index in bits 31:16 (Register Map, Queues)
    * - 0x03
      - REG_WRITE
      - P0 register address in bits 11:0, P1 data
@@ -395,8 +402,19 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
 Register Map
 ============
 
-Registers are 32 bits wide and addressed in bytes. Unlisted addresses read zero and ignore writes.
-RO registers ignore writes.
+Registers are 32 bits wide and addressed in bytes by bits 11:0 of the REG_WRITE or REG_READ address
+word. The host port ignores bits 31:12 of a REG_WRITE address word and bits 15:12 of a REG_READ
+address word. An address that the table does not list reads zero and ignores writes, and so does
+every address that is not a multiple of 4. RO registers ignore writes. Bits that the table does not
+name read zero and ignore writes. GEN_KEY_DATA3 is the exception, because it keeps all 32 bits
+although the generator ignores entry bits 127:118.
+
+An engine reset clears every register to zero except ID, VERSION and STATUS, the GEN_KEY_DATA words,
+which are undefined until written, and TRACE_DATA0 to TRACE_DATA8, which read the trace buffer that
+the reset does not clear. Resets of the SDRAM and bridge domains leave every register unchanged.
+After an engine reset the scheduler clears the 256 queue contexts, one a cycle, and the register bus
+completes no access until it is done, 256 engine cycles after the reset ends. Accesses that arrive
+meanwhile wait in the host port.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +434,7 @@ RO registers ignore writes.
    * - 0x008
      - CONTROL
      - RW
-     - bit 0 fetch enable, bit 1 generators enable (combined with each port's own enable)
+     - bit 0 fetch enable, bit 1 generators enable
    * - 0x00C
      - STATUS
      - RO
@@ -433,13 +451,11 @@ RO registers ignore writes.
    * - 0x018
      - QUEUE_CONFIG
      - RW
-     - bits 3:0 size log2 (1 to 12), bits 25:16 protection domain, bit 31 enable. A write commits
-       QUEUE_BASE and QUEUE_CONFIG to the selected queue and clears its producer and consumer
-       indices.
+     - bits 3:0 ring size n (2^n slots), bits 25:16 protection domain, bit 31 enable
    * - 0x01C
      - QUEUE_INDEX
      - RO
-     - bits 15:0 producer, bits 31:16 consumer of the selected queue
+     - bits 15:0 producer index, bits 31:16 consumer index of the selected queue
    * - 0x020
      - INJECT_CONTROL
      - RW
@@ -457,59 +473,19 @@ RO registers ignore writes.
      - INJECT_MASK_CHECK
      - RW
      - bits 7:0 check-bit mask
-   * - 0x040
-     - COUNT_REGISTERED
+   * - 0x040 to 0x064
+     - COUNT_REGISTERED to COUNT_TRANSLATION_FAULT
      - RO
-     - registrations completed
-   * - 0x044
-     - COUNT_INVALIDATED
-     - RO
-     - invalidates completed
-   * - 0x048
-     - COUNT_REFUSED
-     - RO
-     - requests refused
-   * - 0x04C
-     - COUNT_DESC_CORRECTED
-     - RO
-     - descriptor-cache read results with a corrected single-bit error and no uncorrectable word: one
-       for each lookup read and one for each lane state probe, reads of a line that is not valid
-       excluded; stops at 0xFFFFFFFF
-   * - 0x050
-     - COUNT_DESC_UNCORRECTABLE
-     - RO
-     - descriptor-cache read results with at least one uncorrectable word, counted like
-       COUNT_DESC_CORRECTED; stops at 0xFFFFFFFF
-   * - 0x054
-     - COUNT_XLAT_CORRECTED
-     - RO
-     - translation-cache lookup reads whose entry had a corrected single-bit error, one for each
-       read whatever index the entry holds; stops at 0xFFFFFFFF
-   * - 0x058
-     - COUNT_XLAT_UNCORRECTABLE
-     - RO
-     - translation-cache lookup reads whose entry was uncorrectable, counted like
-       COUNT_XLAT_CORRECTED; stops at 0xFFFFFFFF
-   * - 0x05C
-     - COUNT_DESC_REFILL
-     - RO
-     - descriptor refills issued
-   * - 0x060
-     - COUNT_XLAT_REFILL
-     - RO
-     - translation refills issued
-   * - 0x064
-     - COUNT_TRANSLATION_FAULT
-     - RO
-     - lookups answered with status 5
+     - event counters, listed under Counters
    * - 0x068
      - VISIBILITY_MAX
      - RW
-     - bits 15:0 largest fetch-to-commit cycles seen; a write clears it
+     - bits 15:0 largest fetch-to-commit latency, listed under Counters; a write of any value clears
+       it
    * - 0x080 + 0x20p
      - GEN_CONTROL
      - RW
-     - port p: bit 0 enable, bits 15:8 interval in cycles (2 or more)
+     - port p: bit 0 enable, bits 15:8 interval in cycles
    * - 0x084 + 0x20p
      - GEN_KEY_INDEX
      - RW
@@ -521,16 +497,16 @@ RO registers ignore writes.
    * - 0x098 + 0x20p
      - GEN_COUNT_ISSUED
      - RO
-     - lookups issued by port p
+     - lookups issued by port p, listed under Counters
    * - 0x09C + 0x20p
      - GEN_COUNT_DONE
      - RO
-     - responses received by port p
+     - responses received by port p, listed under Counters
    * - 0x100
      - TRACE_CONTROL
      - RW
      - bit 0 arm; bits 3:1 trigger source (0 manual, 1 commit on TRACE_REGION, 2 ECC error,
-       3 refusal, 4 translation fault); bit 4 manual trigger, self-clearing
+       3 refusal, 4 translation fault); bit 4 manual trigger, self-clearing and read as zero
    * - 0x104
      - TRACE_REGION
      - RW
@@ -551,6 +527,139 @@ RO registers ignore writes.
      - TRACE_DATA0 to TRACE_DATA8
      - RO
      - record bits 31:0 to 287:256
+
+CONTROL bit 0 lets the scheduler issue fetches. Doorbells are taken whether it is set or not.
+Generator p runs only while both CONTROL bit 1 and bit 0 of its own GEN_CONTROL are set, and
+clearing either stops it.
+
+Queues
+------
+
+QUEUE_SELECT chooses the queue that QUEUE_BASE, QUEUE_CONFIG and QUEUE_INDEX refer to. Every write to
+QUEUE_SELECT, including one that repeats the current value, loads QUEUE_BASE and QUEUE_CONFIG with
+the context of the selected queue before the next access. A write to QUEUE_BASE changes only the
+register. A write to QUEUE_CONFIG commits QUEUE_BASE and the written QUEUE_CONFIG to the selected
+queue and sets both of its indices to zero. QUEUE_BASE and QUEUE_CONFIG therefore read the selected
+queue's context, except that a QUEUE_BASE value written since the last write to QUEUE_SELECT or
+QUEUE_CONFIG is read back until QUEUE_CONFIG commits it. A QUEUE_BASE write followed by a
+QUEUE_SELECT write is lost. A queue is programmed by writing QUEUE_SELECT, QUEUE_BASE and
+QUEUE_CONFIG in that order, and a QUEUE_CONFIG write alone changes the enable and protection domain
+of the selected queue and keeps its base. After an engine reset every queue context is zero, which
+is a disabled queue with base 0 and size 0.
+
+The ring of a queue holds 2^n slots of 32 bytes, for every n from 0 to 15. Slot index i is at byte
+address base + 32 (i mod 2^n), modulo 2^26. The base needs only 32-byte alignment, and bits 4:0 of a
+QUEUE_BASE write are ignored. The ring must lie in bank 3 (Engine Specification, Address map), which
+the engine does not check, and a ring elsewhere is fetched from wherever it lies.
+
+The producer and consumer indices are 16-bit counts that wrap from 65,535 to 0, and only their
+values modulo 2^n name slots. The consumer index c counts the slots whose fetch has been issued.
+While CONTROL bit 0 is set, the scheduler fetches from every enabled queue whose producer index
+differs from c. A DOORBELL with index p is tested against c in the cycle in which it reaches the
+scheduler, and bits 15:8 of its payload word are ignored.
+
+.. list-table:: Doorbell outcome (d = (p - c) mod 65,536)
+   :header-rows: 1
+
+   * - Doorbell
+     - Outcome
+   * - queue enabled, d at most 2^n
+     - The producer index becomes p, and slots c to p - 1 are fetched in ring order. With p = c
+       nothing is fetched. A p below the earlier producer index, but not behind c, withdraws the
+       slots from p on until a later doorbell covers them again.
+   * - queue enabled, d above 2^n (every p behind c among them)
+     - ignored, both indices unchanged
+   * - queue disabled
+     - ignored, both indices unchanged
+   * - reaching the scheduler in the first 256 engine cycles after an engine reset
+     - ignored, because every queue is then disabled
+
+QUEUE_INDEX returns both indices as they stand in the engine cycle in which the read is performed.
+
+Counters
+--------
+
+Every counter is cleared by an engine reset and by nothing else, and a write to it is ignored, with
+VISIBILITY_MAX as the exception listed below. A counter that wraps goes from 0xFFFFFFFF to 0, and
+one that stops keeps 0xFFFFFFFF until the next engine reset. A request is counted once, when the
+completion record is queued to the host port. That is after its tracker entry has retired
+and before its COMPLETION packet starts on the bridge, and a resend of the packet is not counted
+again. A REG_READ of a request counter sent after the host has received a COMPLETION therefore
+returns a count that includes that request. A request abandoned by an engine reset is never
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Counts
+     - Limit
+   * - COUNT_REGISTERED
+     - 0x040
+     - completions with status 0 and opcode 0x01
+     - wraps
+   * - COUNT_INVALIDATED
+     - 0x044
+     - completions with status 0 and opcode 0x02
+     - wraps
+   * - COUNT_REFUSED
+     - 0x048
+     - completions with any other status, malformed requests among them
+     - wraps
+   * - COUNT_DESC_CORRECTED
+     - 0x04C
+     - descriptor-cache read results with a corrected single-bit error and no uncorrectable word,
+       one for each lookup read and one for each lane state probe, reads of a line that is not valid
+       excluded
+     - stops
+   * - COUNT_DESC_UNCORRECTABLE
+     - 0x050
+     - descriptor-cache read results with at least one uncorrectable word, counted like
+       COUNT_DESC_CORRECTED
+     - stops
+   * - COUNT_XLAT_CORRECTED
+     - 0x054
+     - translation-cache lookup reads whose entry had a corrected single-bit error, one for each read
+       whatever index the entry holds
+     - stops
+   * - COUNT_XLAT_UNCORRECTABLE
+     - 0x058
+     - translation-cache lookup reads whose entry was uncorrectable, counted like
+       COUNT_XLAT_CORRECTED
+     - stops
+   * - COUNT_DESC_REFILL
+     - 0x05C
+     - descriptor refills sent to the DMA; a refill merged into one in flight, and a read that the
+       DMA reissues after an SDRAM-domain reset, are not counted
+     - wraps
+   * - COUNT_XLAT_REFILL
+     - 0x060
+     - translation refills, counted like COUNT_DESC_REFILL
+     - wraps
+   * - COUNT_TRANSLATION_FAULT
+     - 0x064
+     - lookup responses with status 5
+     - wraps
+   * - VISIBILITY_MAX
+     - 0x068
+     - the largest latency of a commit, which is the value that word C3 of the request's completion
+       record carries (engine cycles from the first presentation of its fetch to its commit,
+       0xFFFF at most); registrations and invalidates that commit are included, refused requests
+       are not
+     - stops at 0xFFFF
+   * - GEN_COUNT_ISSUED
+     - 0x098 + 0x20p
+     - lookups that port p accepted from its generator
+     - wraps
+   * - GEN_COUNT_DONE
+     - 0x09C + 0x20p
+     - responses of port p
+     - wraps
+
+VISIBILITY_MAX includes a commit from the second engine cycle after it. A write of any value clears
+it, but a commit that it takes in the same engine cycle as the write is kept, so no commit is lost
+to the clear.
 
 Where Requests Meet
 ===================
@@ -592,10 +701,34 @@ Where Requests Meet
    * - a landing write to a ring slot or page list that the engine is reading
      - the order is free; the host must not rewrite a slot or a page list before the request's
        completion
-   * - a register write to CONTROL or a queue while traffic runs
-     - takes effect from the next engine cycle; clearing fetch enable stops new fetches, requests in
-       flight complete; QUEUE_CONFIG on a queue with requests in flight is not allowed
-       (the requests complete with their old queue number, and the ring indices restart at zero)
+   * - a landing write to the descriptor or translation table and a refill, state read or table
+       write of the same 32-byte unit
+     - Every command takes the unit whole, and the order is free until the MEM_WRITE packet has
+       been acknowledged, so a refill installs the unit as it stood before or after the write. A
+       refill issued after the acknowledgement reads the written data. The caches never take
+       landing data, so a line that is already cached, or installed from the old unit, keeps its
+       old contents until it is dropped or evicted. The host therefore writes these tables only to
+       initialize them, before it posts a request or starts a generator on the regions concerned.
+   * - a write to CONTROL while traffic runs
+     - Takes effect from the next engine cycle. Clearing bit 0 stops new fetches, requests in
+       flight complete, and doorbells are still taken. Clearing bit 1 stops every generator.
+   * - a QUEUE_CONFIG write to a queue with requests in flight
+     - Every request whose fetch was issued before the write takes effect completes as usual, with
+       the old queue number and slot index in its completion and the old protection domain. No
+       other slot of the old ring is fetched, and the new ring starts at index 0. Which of the
+       posted requests were fetched is free, and the completions show it.
+   * - a doorbell and a QUEUE_CONFIG write to its queue, the doorbell sent first
+     - The order is free. A doorbell that reaches the scheduler after the write is tested against
+       the new context (Doorbell outcome).
+   * - a doorbell and a fetch on its queue
+     - The order is free. The doorbell is tested against the consumer index of its own cycle.
+   * - a QUEUE_SELECT write and the next register access
+     - QUEUE_BASE, QUEUE_CONFIG and QUEUE_INDEX refer to the new queue from that access on.
+   * - a write to VISIBILITY_MAX and a commit
+     - The order is free, and a commit taken in the cycle of the write is kept.
+   * - a COMPLETION and a read of a request counter
+     - A read sent after the COMPLETION was received includes the request. A read sent earlier may
+       include it.
    * - a register write to GEN_KEY_DATA3 while its generator runs
      - the entry is replaced between two lookups; a lookup is never built from two entries
    * - an injection armed while writes run
@@ -606,3 +739,5 @@ Where Requests Meet
    * - a reset of one domain and traffic in flight
      - as in the Engine Specification, section Resets; no port accepts a transfer while the logic
        behind it is in reset, and the first transfer after a reset ends is accepted normally
+   * - register accesses and doorbells in the 256 engine cycles after an engine reset
+     - Register accesses wait until the queue contexts are cleared, and doorbells are ignored.

@@ -1331,6 +1331,17 @@ that completes the previous one, so a write takes two register-clock ticks. A re
 packet is accepted once it is queued, and later packets are decoded meanwhile. A register write is applied to the running engine in the cycle in which it
 completes, and the Interface Specification gives its effect on traffic in flight.
 
+The queue contexts are one block RAM, which a reset does not clear, so after an engine reset the
+scheduler writes a zero context into each of the 256 rows, one a cycle, ahead of every other
+operation. The register bus completes no access until the sweep is done, so that no QUEUE_CONFIG
+write can be overwritten by it, and doorbells that reach the scheduler meanwhile are ignored,
+because every queue is then disabled.
+
+A write to QUEUE_SELECT makes the scheduler read the new queue's context in the next cycle, ahead of
+configuration writes, doorbells and fetches. The registers hold its base and configuration from the
+fourth cycle after the write, which is the earliest cycle in which the next access can start, since
+an access takes two ticks of the register clock.
+
 Trace Capture
 =============
 
