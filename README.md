@@ -47,7 +47,7 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-3e9a0a5.
+ab3f2b7 (queue scheduler and registers), after the routed and full-length runs of 3e9a0a5.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
@@ -116,16 +116,13 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 10. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
    input path rest on an assumed alignment stage in the IDDRX1F input register, and the interface
    budgets use typical device figures, marked as assumed.
-11. **Interface Specification gaps.** The case `register_effects` was written from the Interface
-   Specification alone and passes, but its writing found what the document leaves open: a host
-   landing write meeting a refill of the same table unit; what QUEUE_BASE and QUEUE_CONFIG read
-   back (the design returns the last values written, not the selected queue's); the range and
-   meaning of QUEUE_INDEX and of a doorbell index that moves backwards or past the ring; which
-   requests VISIBILITY_MAX counts and whether it saturates; whether the other counters saturate or
-   clear at an engine reset, and when a counter includes a completed request; what reserved bits
-   read, GEN_CONTROL intervals below 2, QUEUE_CONFIG sizes outside 1 to 12, QUEUE_BASE alignment
-   and how CONTROL bit 1 combines with each generator's enable; addresses that are not a multiple
-   of 4; and whether QUEUE_CONFIG on a queue with requests in flight has a guaranteed outcome.
+11. **Register rules without a case.** The Interface Specification now answers what the writing of
+   `register_effects` left open (Register Map and Where Requests Meet), and the scheduler was
+   changed where it behaved otherwise: queue contexts are cleared after an engine reset,
+   doorbells behind the consumer index or past the ring are ignored, and QUEUE_BASE and
+   QUEUE_CONFIG read the selected queue. No committed case checks those answers yet. The doorbell
+   outcome needs a testbench command that sends a chosen producer index, and rings above 2^12 slots
+   need a testbench host that can post on them.
 12. **Not built:** remote-access window binding (second release).
 13. **Commit reservation terms not exercised by a case.** No case makes a probe drop meet a
    reservation, or holds a commit while another lane offers a different one; breaking either term
