@@ -94,13 +94,41 @@ NETLIST_TIMEOUT ?= 36000
 yosys_share = $(shell yosys-config --datdir)
 netlist_rtl = $(filter-out fpga/fre_top.v,$(tb_design))
 netlist_files = $(NETLIST_BUILD)/fre_top_netlist.v $(NETLIST_BUILD)/fre_top_shadow.v
+# the library's cell models, with the block ram model of tb/netlist in place of its black box
+netlist_cells = tb/netlist/ecp5_cells.v tb/netlist/DP16KD.v
 netlist_binary = $(NETLIST_BUILD)/$(NETLIST_SIM)/$(if $(filter icarus,$(NETLIST_SIM)),tb_top.vvp,tb_top)
 
 # the probes read an RTL copy of fre_top that runs beside the netlist, see tb/netlist_shadow.sv; the
 # netlist keeps the power-up hold of 65,536 oscillator cycles, so no parameter is passed
 NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_top.debug.shadow.core
 
-.PHONY: netlist-smoke tb-netlist
+# the block ram model against the ram wrappers: each wrapper shape that synthesis gives here,
+# synthesized and run beside its RTL in both simulators
+RAM_CHECK_BUILD = $(NETLIST_BUILD)/ram_check
+ram_check_rtl = rtl/fre_ram_tdp.v rtl/fre_ram_sdp.v rtl/fre_ram_dc.v
+ram_check_sources = tb/netlist/ram_check.sv tb/netlist/ram_shapes.v $(RAM_CHECK_BUILD)/ram_shapes_net.v \
+  $(netlist_cells) $(ram_check_rtl)
+
+$(RAM_CHECK_BUILD)/ram_shapes_net.v: tb/netlist/ram_shapes.v $(ram_check_rtl)
+	@mkdir -p $(RAM_CHECK_BUILD)
+	$(YOSYS) -q -l $(RAM_CHECK_BUILD)/synth.log -p "read_slang -v $(yosys_share)/ecp5/cells_bb.v $^ --top ram_shapes; \
+	  synth_ecp5 -nowidelut -top ram_shapes; rename ram_shapes ram_shapes_net; write_verilog -noattr $@"
+
+netlist-rams: $(RAM_CHECK_BUILD)/ram_shapes_net.v
+	$(IVERILOG) -g2012 -DNO_INCLUDES -I$(yosys_share)/ecp5 -s ram_check -o $(RAM_CHECK_BUILD)/ram_check.vvp \
+	  $(ram_check_sources)
+	vvp -n $(RAM_CHECK_BUILD)/ram_check.vvp > $(RAM_CHECK_BUILD)/icarus.log 2>&1 || true
+	$(VERILATOR) --binary --timing -O1 -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -I$(yosys_share)/ecp5 \
+	  -DNO_INCLUDES --top-module ram_check -Mdir $(RAM_CHECK_BUILD)/obj -o ../ram_check $(ram_check_sources) \
+	  > $(RAM_CHECK_BUILD)/build.log 2>&1 || (tail -30 $(RAM_CHECK_BUILD)/build.log; false)
+	$(RAM_CHECK_BUILD)/ram_check > $(RAM_CHECK_BUILD)/verilator.log 2>&1 || true
+	@for simulator in icarus verilator; do \
+	  grep -h 'ram_check: ' $(RAM_CHECK_BUILD)/$$simulator.log | sed "s/^/$$simulator: /"; \
+	  grep -q '^ram_check: PASS' $(RAM_CHECK_BUILD)/$$simulator.log || \
+	    { echo "netlist-rams: $$simulator run did not pass"; exit 1; }; \
+	done
+
+.PHONY: netlist-smoke tb-netlist netlist-rams
 
 # the I/O register models take no GSR parameter, which only selects the global set and reset, and
 # write_verilog leaves tristate buffers as cells, which are replaced by their own model
@@ -113,24 +141,24 @@ $(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
 	@mkdir -p $(NETLIST_BUILD)
 	sed 's/^module fre_top\b/module fre_top_shadow/' $< > $@
 
-$(NETLIST_BUILD)/icarus/tb_top.vvp: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+$(NETLIST_BUILD)/icarus/tb_top.vvp: $(netlist_files) $(netlist_cells) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
 	@mkdir -p $(NETLIST_BUILD)/icarus
 	$(IVERILOG) -g2012 -Itb -I$(yosys_share)/ecp5 $(NETLIST_DEFINES) -s tb_top -o $@ \
-	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  $(netlist_cells) $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
 	  > $(NETLIST_BUILD)/icarus/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/icarus/build.log; false)
 
-$(NETLIST_BUILD)/verilator/tb_top: $(netlist_files) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
+$(NETLIST_BUILD)/verilator/tb_top: $(netlist_files) $(netlist_cells) tb/netlist_shadow.sv $(tb_sources) $(tb_headers) $(netlist_rtl)
 	@mkdir -p $(NETLIST_BUILD)/verilator
 	$(VERILATOR) --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb -I$(yosys_share)/ecp5 \
 	  $(NETLIST_DEFINES) --top-module tb_top -Mdir $(NETLIST_BUILD)/verilator/obj -o ../tb_top \
-	  $(yosys_share)/ecp5/cells_sim.v $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
+	  $(netlist_cells) $(tb_sources) tb/netlist_shadow.sv $(netlist_files) $(netlist_rtl) \
 	  > $(NETLIST_BUILD)/verilator/build.log 2>&1 || (tail -30 $(NETLIST_BUILD)/verilator/build.log; false)
 
 tb-netlist: synth
 	$(MAKE) --no-print-directory $(netlist_binary)
 
 # the pin comparison must have run and found no difference
-netlist-smoke: tb-netlist
+netlist-smoke: netlist-rams tb-netlist
 	$(PYTHON) tb/run_cases.py --simulator $(NETLIST_SIM) --binary $(netlist_binary) --build $(NETLIST_BUILD) \
 	  --case $(NETLIST_CASE) --frame short --jobs 1 --timeout $(NETLIST_TIMEOUT)
 	@grep -E '^netlist: [1-9][0-9]* pin samples compared with the RTL, 0 differ' \
