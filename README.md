@@ -44,6 +44,38 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 | `make crossings-selftest` | the crossing check on a routed two-clock test design and on broken inputs |
 | `make bit SEED=n` | bitstream from the routed design |
 
+## Bring-up
+
+`make bit` writes `build/fpga/fre_top-4.bit` from the committed seed. It is loaded into the FPGA,
+or into its configuration flash, over JTAG with the board's programming tool. The pins, banks and
+I/O standards are in the Pin and Bank Plan.
+
+The 25 MHz oscillator must run when configuration ends. The reset controller then holds every
+domain in reset until both PLLs are locked and 65,536 oscillator cycles (2.6 ms) have passed since
+`reset_button_n` went high. The SDRAM domain leaves reset with the system reset and initializes
+the SDRAM (STATUS bit 1), and the engine domain leaves reset once the SDRAM controller reports
+itself idle. The bridge domain leaves reset 256 engine
+cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in before
+or after. The bridge chip's `RESET_N` follows the system reset only (Clock and Reset Plan). The LEDs
+show engine ready, SDRAM initialized, bridge link up and trace triggered.
+
+The host takes the engine from reset to serving requests and lookups in this order (Interface
+Specification, Bridge Packets and Register Map):
+
+| Step | Host action | Engine result |
+|---|---|---|
+| 1 | send SYNC, wait for SYNC_REPLY | link up (STATUS bit 2) |
+| 2 | read ID and VERSION | 0x46525752 and 0x00010000 |
+| 3 | wait for STATUS bit 0 | both caches swept; lookups are accepted from now on |
+| 4 | write every descriptor in bank 0 to zero with MEM_WRITE | every region free |
+| 5 | for each queue: QUEUE_SELECT, QUEUE_BASE, QUEUE_CONFIG (size, protection domain, enable) | rings defined, indices zero |
+| 6 | write CONTROL bit 0 | requests are fetched |
+| 7 | write a request slot (and its page list in bank 2) with MEM_WRITE, then a DOORBELL with the new producer index | the request runs; a COMPLETION packet returns, which the host acknowledges |
+| 8 | for each port: the key table through GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3, then GEN_CONTROL (enable, interval 2) and CONTROL bit 1 | each generator issues one lookup every two cycles; GEN_COUNT_ISSUED and GEN_COUNT_DONE count them |
+
+After an engine reset steps 1 to 6 are repeated, since the reset clears the queue contexts and
+restarts the link numbers. A pulled cable needs only step 1.
+
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
