@@ -733,13 +733,30 @@ so a lane writes four entries a cycle and a refill installs its four entries in 
 Lookup ports 0 and 1 read through port B and lookup ports 2 and 3 through port A, so each lookup
 port reads one fixed port of every bank. A write or a drop uses port B of a bank that no read of
 port 0 or 1 wants in that cycle, and port A otherwise, and the sweep uses port A. A read of port 2
-or 3 therefore waits only when a read of port 0 or 1 wants the same bank while it is written. When
-both ports of a pair want one bank in a cycle, the one that was not granted last on that bank goes
-first. A lookup read of an entry that a write or a drop presented
-in the same cycle addresses is not granted, whether or not the write or drop is granted. Banks k
-and k + 4 share one write-data register, so a drop in either waits while a write that holds an
-entry with index bits 1:0 equal to k is granted, and a drop that has waited goes before the write
-in the next cycle.
+or 3 therefore meets a write only when a read of port 0 or 1 wants the same bank while it is
+written. A lookup read of an entry that a write or a drop presented in the same cycle addresses is
+not granted, whether or not the write or drop is granted. Banks k and k + 4 share one write-data
+register, so a drop in either waits while a write that holds an entry with index bits 1:0 equal to
+k is granted, and a drop that has waited goes before the write in the next cycle.
+
+A lookup whose translation read was not granted presents its next translation read as a retry
+read (``read_retry``). When both ports of a pair want one bank in a cycle, a retry read goes before
+a read without one. Between two reads of the same kind, the port that lost the last contest
+between reads of that kind on that bank goes first. A grant without a contest changes nothing, so
+other reads of the winning port do not undo the order.
+
+A retry read therefore loses to its pair only to a retry read on the same bank, and only when its
+own port won the last contest between retry reads there. After such a loss its own port goes first
+in the next one. A lookup loses at most two translation reads in a row to the other port of its
+pair, its first read and one retry read, unless another retry read of its own port wins a contest
+on that bank between the lookup's two reads. Each such win allows one more loss.
+
+Writes are not held for retry reads. Holding a write for one cycle would let each of the up to
+eight groups ahead of a registration's last translation write wait, and the write phase of the
+Visibility bound has no cycle for that. A read of port 2 or 3 therefore also loses in every cycle
+in which a read of port 0 or 1 wants its bank while a write or a drop of that bank is granted, and
+a read of any port loses while a write or drop presents its own entry. Neither loss comes from the
+pair, and a lookup that meets one presents its next read as a retry read.
 
 After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
 lookup ports accept no lookup, until this sweep is done.

@@ -247,6 +247,7 @@ module fre_lookup_core #(
         .rst_n(rst_n),
         .read_valid(xlat_read_valid),
         .read_index(xlat_read_index),
+        .read_retry(4'b0),
         .read_grant(xlat_read_grant),
         .result_valid(xlat_result_valid),
         .result_hit(xlat_result_hit),

@@ -6,6 +6,7 @@ module fre_xlat_cache #(
 
     input  [3:0]   read_valid,
     input  [79:0]  read_index,
+    input  [3:0]   read_retry,
     output [3:0]   read_grant,
     output [3:0]   result_valid,
     output [3:0]   result_hit,
@@ -85,40 +86,50 @@ module fre_xlat_cache #(
 
     // reads: ports 0 and 1 use port b of each bank and ports 2 and 3 port a; a write or drop takes
     // port b of a bank that ports 0 and 1 leave free, so ports 2 and 3 lose a bank only when both
-    // pairs want it while it is written; the two ports of a pair alternate on a bank they both want,
-    // and a pending write or drop holds a read of its own entry even when not granted
-    reg [3:0]  eligible, grant;
+    // pairs want it while it is written, and a pending write or drop holds a read of its own entry
+    // even when not granted
+    reg [3:0]  eligible, grant, contest, ahead;
     reg [7:0]  b_taken, port_a_write, port_b_write;
-    reg [15:0] favour;
+    reg [15:0] favour, favour_retry;
 
+    // two ports of a pair on one bank: a retry read goes first, and between equals the port that
+    // lost the last contest between reads of that kind on the bank
     always @(*) begin : arbitration
         integer p;
         for (p = 0; p < 4; p = p + 1)
             eligible[p] = ready && read_valid[p] &&
                           !(write_valid && write_banks[read_bank[p]] && read_row[p] == write_index[12:3]) &&
                           !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]);
-        for (p = 0; p < 2; p = p + 1)
-            grant[p] = eligible[p] && !(eligible[p^1] && read_bank[p^1] == read_bank[p] &&
-                                        favour[{1'b0, read_bank[p]}] != p[0]);
         // an eligible port 0 or 1 read always gets port b of its bank
         b_taken      = (eligible[0] ? 8'b1 << read_bank[0] : 8'b0) | (eligible[1] ? 8'b1 << read_bank[1] : 8'b0);
         port_a_write = {8{sweeping}} | (bank_write & b_taken);
         port_b_write = bank_write & ~b_taken;
-        for (p = 2; p < 4; p = p + 1)
-            grant[p] = eligible[p] && !port_a_write[read_bank[p]] &&
-                       !(eligible[p^1] && !port_a_write[read_bank[p^1]] && read_bank[p^1] == read_bank[p] &&
-                         favour[{1'b1, read_bank[p]}] != p[0]);
+        for (p = 0; p < 4; p = p + 1) begin
+            contest[p] = eligible[p] && eligible[p^1] && read_bank[p^1] == read_bank[p] &&
+                         !(p >= 2 && port_a_write[read_bank[p]]);
+            ahead[p]   = read_retry[p] != read_retry[p^1] ? read_retry[p] :
+                         (read_retry[p] ? favour_retry[{p[1], read_bank[p]}] : favour[{p[1], read_bank[p]}]) == p[0];
+            grant[p]   = eligible[p] && !(p >= 2 && port_a_write[read_bank[p]]) && !(contest[p] && !ahead[p]);
+        end
     end
 
     assign read_grant = grant;
 
-    always @(posedge clk or negedge rst_n) begin
+    // a grant without a contest leaves the favour of its bank alone
+    always @(posedge clk or negedge rst_n) begin : favours
+        integer p;
         if (!rst_n) begin
-            favour    <= 16'b0;
-            drop_owed <= 1'b0;
+            favour       <= 16'b0;
+            favour_retry <= 16'b0;
+            drop_owed    <= 1'b0;
         end else begin
-            favour    <= (favour | (grant[0] ? 16'b1 << read_bank[0] : 16'b0) | (grant[2] ? 16'h100 << read_bank[2] : 16'b0))
-                                 & ~(grant[1] ? 16'b1 << read_bank[1] : 16'b0) & ~(grant[3] ? 16'h100 << read_bank[3] : 16'b0);
+            for (p = 0; p < 4; p = p + 2)
+                if (contest[p] && read_retry[p] == read_retry[p+1]) begin
+                    if (read_retry[p])
+                        favour_retry[{p[1], read_bank[p]}] <= grant[p];
+                    else
+                        favour[{p[1], read_bank[p]}] <= grant[p];
+                end
             drop_owed <= drop_valid && !drop_take;
         end
     end

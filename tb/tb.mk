@@ -33,8 +33,23 @@ $(tb_icarus): $(tb_sources) $(tb_headers) $(tb_design) $(TB_FILES)
 	@mkdir -p $(TB_BUILD)/icarus
 	$(IVERILOG) -g2012 -Itb $(TB_DEFINES) -s tb_top -o $@ $(tb_sources) $(tb_design)
 
+# unit testbench of the translation cache's read arbitration, run ahead of the short frames
+tb_unit_sources = tb/xlat_arbitration_tb.sv rtl/fre_xlat_cache.v rtl/fre_secded.v rtl/fre_ram_tdp.v
+tb_unit = $(TB_BUILD)/unit/xlat_arbitration
+
+$(tb_unit): $(tb_unit_sources)
+	@mkdir -p $(TB_BUILD)/unit
+	$(VERILATOR) --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module xlat_arbitration_tb \
+	  -Mdir $(TB_BUILD)/unit/obj -o ../xlat_arbitration $(tb_unit_sources) \
+	  > $(TB_BUILD)/unit/build.log 2>&1 || (tail -30 $(TB_BUILD)/unit/build.log; false)
+
+.PHONY: tb-unit
+tb-unit: $(tb_unit)
+	$(tb_unit) > $(TB_BUILD)/unit/xlat_arbitration.log 2>&1; grep -E '^(cycle|longest|PASS|FAIL)' $(TB_BUILD)/unit/xlat_arbitration.log
+	grep -q '^PASS' $(TB_BUILD)/unit/xlat_arbitration.log
+
 # short frames of every case in the list, Verilator
-sim: $(tb_verilator)
+sim: $(tb_verilator) tb-unit
 	$(PYTHON) tb/run_cases.py --simulator verilator --binary $(tb_verilator) --build $(TB_BUILD) \
 	  --list $(TB_CASES) --frame short --jobs $(TB_JOBS)
 
