@@ -372,3 +372,17 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - ``r7_rate`` (full frame): 0.500000 on every port, contended-cycle shares 0.588 to 0.590;
        ``miss_rate`` keeps its listed miss on the rate only. Found by bisecting the full frame over
        the commits of the change.
+   * - D17
+     - A translation read of port 2 or 3 that has lost before is granted over a write that needs
+       port A of its bank, and the write waits a cycle, at most once. A 16-entry registration A
+       whose four translation groups alternate in the front's queue with the four of the other
+       request R can then have each of the eight groups held once, while the write-phase
+       derivation of the Visibility bound allows one wait for each of A's four groups. A's last
+       translation write is four cycles later, the write phase takes 24 cycles against 20, and
+       the derived worst case of 147 cycles becomes 151 against 150.
+     - serious
+     - Writes are never held for reads. A retry read goes before a plain read of its pair, and a
+       read of port 2 or 3 still loses to a write on port A of its bank (Translation cache).
+     - The translation cache's unit testbench (``make tb-unit``) fails when a write is refused other
+       than for a drop that has waited; with a retry read holding the write it fails within
+       3,400 cycles.

@@ -752,11 +752,12 @@ pair, its first read and one retry read, unless another retry read of its own po
 on that bank between the lookup's two reads. Each such win allows one more loss.
 
 Writes are not held for retry reads. Holding a write for one cycle would let each of the up to
-eight groups ahead of a registration's last translation write wait, and the write phase of the
-Visibility bound has no cycle for that. A read of port 2 or 3 therefore also loses in every cycle
-in which a read of port 0 or 1 wants its bank while a write or a drop of that bank is granted, and
-a read of any port loses while a write or drop presents its own entry. Neither loss comes from the
-pair, and a lookup that meets one presents its next read as a retry read.
+eight groups ahead of a registration's last translation write wait, four cycles more than the
+write phase of the Visibility bound allows, and the bound has three cycles of margin (review row
+D17). A read of port 2 or 3 therefore also loses in every cycle in which a read of port 0 or 1
+wants its bank while a write or a drop of that bank is granted, and a read of any port loses
+while a write or drop presents its own entry. Neither loss comes from the pair, and a lookup that
+meets one presents its next read as a retry read.
 
 After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
 lookup ports accept no lookup, until this sweep is done.
