@@ -99,7 +99,8 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    (`live_region_refusals`, 10,704 cycles against the case's own limit of 5,750), two regions on one line looked up together evict each other, and in
    `cable_out_completions` clear lookups take about 22,000 cycles while the cable is out,
    because a translation read that loses to its pair port parks and replays into the same loss.
-   Both cases are listed misses; `cable_out_completions` passed at some commits of the timing
+   The translation cache puts a retry read ahead of its pair's plain reads, but the ports still
+   present every read as a plain one (`read_retry` is tied low). Both cases are listed misses; `cable_out_completions` passed at some commits of the timing
    change and failed at others, so its outcome follows the host traffic's timing.
 6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
