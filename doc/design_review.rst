@@ -36,10 +36,13 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - A translation refill issued before an invalidate and re-registration of its region returns
        after the new translation is written and installs the old-variant entry.
      - serious
-     - Allocation marks outstanding refills on the region or range for discard; a variant
-       mismatch drops and refetches, and a persistent one with no live entry is a translation
-       fault.
-     - ``r3_refill_reregistration``; ``model_refill_across_reregister``
+     - An entry that starts its write phase marks outstanding refills on its region or range for
+       discard, and no refill passes the gate while an entry on them is writing or committed; a
+       variant mismatch drops and refetches, and a persistent one with no live entry is a
+       translation fault.
+     - ``r3_refill_reregistration``; ``model_refill_across_reregister``;
+       ``refill_gate_write_start`` (fails when the gate ignores an entry that starts writing in the
+       gate cycle)
    * - R4
      - A corrected single-bit read is written back after an invalidate of the line commits, so the
        old valid descriptor returns.
@@ -154,7 +157,8 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - A translation refill passes the gate in the cycle in which a registration on its block is
        allocated, is not marked for discard, and installs the old translation over the new one.
      - serious
-     - The gate compares against the entry being allocated.
+     - The gate compares against the entry being allocated, and a refill that passes records it
+       in its match vector, so that entry's write start discards the refill.
      - pipeline model; ``model_refill_same_cycle_allocation``
    * - D1
      - Register A on block 5, invalidate A, register B on block 5, in different lanes. A's

@@ -577,8 +577,9 @@ Where Requests Meet
    * - a lookup on a translation block that a registration is writing
      - the lookup parks and replays after the commit
    * - a refill and a commit on one line
-     - a refill issued before the request's allocation is discarded; none is issued while the
-       request is live; a refill for another region on the same line only evicts
+     - a refill that has not installed when the request starts its write phase is discarded, and one
+       that has is overwritten by the commit; none is issued while the request is writing or
+       committed; a refill for another region on the same line only evicts
    * - a single-bit correction and a commit on one line
      - the correction never writes; the line is dropped, and a commit after the drop stays
    * - two refills of one line

@@ -305,7 +305,7 @@ Registration
    advances at fetch issue.
 2. **Dispatch.** The fetched slot is decoded and a tracker entry is allocated in fetch order with
    the region index, the new key variant and the translation block range. Allocation marks every
-   outstanding refill on that region or inside that range to be discarded on arrival. The request
+   outstanding refill on that region or inside that range as late (see Lookup Pipeline). The request
    goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
    allocation whether an older live entry has the same region.
 3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
@@ -317,12 +317,13 @@ Registration
    and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
    check is then final. A refused request records the state it read, retires its tracker entry at
    once and queues an error completion.
-5. **Translations.** The tracker entry enters the writing phase. The lane writes every translation
-   into the translation cache, four entries a cycle, tagged with the new key variant, through the
-   front's translation-write path (see Lane Paths), and queues the translation-table writes as
-   32-byte bursts. They go to the DMA after the commit, and only once every older registration
-   whose range overlaps has had all its translation-table writes acknowledged, because the DMA does
-   not order writes from different lanes.
+5. **Translations.** The tracker entry enters the writing phase, which marks every outstanding
+   refill on its region or range, and every late one, to be discarded on arrival. The lane writes
+   every translation into the translation cache, four entries a cycle, tagged with the new key
+   variant, through the front's translation-write path (see Lane Paths), and queues the
+   translation-table writes as 32-byte bursts. They go to the DMA after the commit, and only once
+   every older registration whose range overlaps has had all its translation-table writes
+   acknowledged, because the DMA does not order writes from different lanes.
 6. **Commit.** Once every translation write of the lane has reached the translation cache, the
    lane writes all four descriptor words into the descriptor cache in one cycle through the front's
    commit path, and in that same cycle the tracker entry becomes committed. The registration is
@@ -556,11 +557,15 @@ region counts.
    * - lookup region and block, stage T
      - entries in the writing phase, and every commit since the lookup's stage D
      - parking
-   * - lookup region and block, miss
-     - every live entry (block: live registrations)
-     - refill gate
+   * - refill region and block, in the cycle before the gate
+     - every entry, and the entry being allocated (block: registrations)
+     - refill gate, qualified in the gate cycle by the entries that are writing, committed or
+       starting to write, and the refill's match vector
    * - new entry region and range
      - every outstanding refill
+     - the refill's late bit
+   * - entry starting its write phase
+     - the match vector and late bit of every outstanding refill
      - discard marking
 
 Tracker queries
@@ -639,7 +644,8 @@ Mechanisms
        it through the refill gate; a mismatch that remains after one refetch while no entry on the
        region is live is answered as a translation fault
    * - refill older than a commit
-     - refill gate on live entries, and discard marking at allocation
+     - refill gate on entries that have started writing, and discard marking at the start of the
+       write phase (see Lookup Pipeline)
    * - corrected single-bit error written back over a commit
      - the corrected data is returned and counted, and the line is dropped, never rewritten
    * - host-table read overtaking a host-table write
@@ -710,11 +716,11 @@ A drop is sent by the lookup port or the probe path some cycles after the read t
 error, so a commit or a refill install of the same line can land in between. The drop then clears
 the valid bits of the new line. This causes a miss and nothing more. A drop never sets a line
 valid and never changes data, and the refetch goes through the refill gate (Lookup Pipeline),
-which holds a descriptor refill while any tracker entry on the region is live. The entry of a
-commit stays live until its descriptor-table write is acknowledged, so the refetch returns the
-committed descriptor or a later one. Ordering rule 3 is kept, because the lookup that misses is
-answered from a later instant of the committed tables, which still lies between its issue and its
-response.
+which holds a descriptor refill while a tracker entry on the region is writing or committed. An
+entry stays committed until its descriptor-table write is acknowledged, so the refetch returns the
+committed descriptor, or is discarded when a later entry on the region starts writing first.
+Ordering rule 3 is kept, because the lookup that misses is answered from a later instant of the
+committed tables, which still lies between its issue and its response.
 
 After an engine reset the cache clears the valid bits of every lookup row, two rows a bank a cycle,
 which takes 256 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants
@@ -886,17 +892,41 @@ The picked replay waits in a replay register for a free slot of the issue stage.
 to the input queue unless the replay register holds a lookup that has already lost a slot to a new
 lookup, so replays and new lookups alternate while both wait.
 
-A refill is issued for a parked miss only when the refill gate allows it. The gate compares
-against the entry being allocated in the same cycle as well as the live entries, so a refill can
-never slip past an allocation. A descriptor refill
-waits while any live entry has the lookup's region. A translation refill waits while any live entry
-has the lookup's region or any live registration's range holds the lookup's block. A region that
-always has a live entry holds its misses until it has none (see Lookup latency). A refill that
-returns marked for discard is not installed and its lookups replay.
+A refill is issued for a parked miss only when the refill gate allows it. The gate is closed by a
+tracker entry on the refill's line that has started writing. For a descriptor refill that is an
+entry on the lookup's region, and for a translation refill an entry on the lookup's region or a
+registration whose range holds the lookup's block. An entry closes the gate from the cycle in
+which it starts its write phase until it retires. Entries that are still staging leave the gate
+open, and so do refused requests, which never write.
+
+The refill unit compares the request with every entry in the cycle before the gate, and with the
+entry being allocated in that cycle, and qualifies the result in the gate cycle with the entries
+that are writing, committed or starting to write. A refill that passes keeps the result as the
+match vector of its slot, and an entry of the vector that starts its write phase marks the slot for
+discard. An allocation on the slot's line after the gate cycle sets the slot's late bit, and a late
+slot is marked for discard by the write start of any entry. Recording the entry in the vector
+instead would add about 130 LUT4 to the refill unit, and a refill rarely sees an allocation on its
+own line while it is in flight. A refill that returns marked for discard is not installed and its
+lookups replay.
+
+When a refill passes the gate, no entry on its line has started writing, and every entry that wrote
+before has retired, so its host-table writes have been acknowledged. The refill therefore reads the
+committed line, or a later one when an entry starts writing and commits before the read, and that
+write start discards it. The first entry on the line that starts writing after the gate meets the
+refill in one of two ways. If the refill has installed, the entry's translation writes or
+commit overwrite the line later, as for a line that was in the cache when the entry was allocated.
+Otherwise the refill is discarded. An install granted in the cycle of the write start lies ahead of
+the entry's first cache write, because a lane writes its first translations and its commit at least
+two cycles after its write start, and an install takes a write port only in a cycle without a lane
+write or commit. A lane's state check is not affected, because while no entry on the line has
+started writing the cache, host memory and the result state of a refused older entry all hold the
+committed state, which is also what the refill installs. An invalidate writes no translations, so
+one whose range is not yet known closes no translation gate. A registration that reuses its range
+starts writing only after the invalidate has committed, and meets the refill as above.
 
 The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
 beat. One loaded slot at a time is read back, a beat a cycle, into the 256-bit install line, and is
-offered to its cache seven cycles after its last beat. An allocation that marks the slot for
+offered to its cache seven cycles after its last beat. A write start that marks the slot for
 discard before the install is granted drops it.
 Descriptor read arbitration
 ---------------------------
@@ -1049,9 +1079,11 @@ translation line while it waits. A clear lookup is answered within 6,096 cycles.
 
 No bound holds for the other lookups, for two reasons.
 
-- A miss on a region that stays live waits at the gate until the region has no live entry. A commit
-  installs the line and wakes the lookup, but a refused request installs nothing, so a host that
-  keeps posting requests that are refused keeps the region live and the line missing.
+- A miss on a region waits at the gate while an entry on the region is writing or committed, and
+  a refill that passes is discarded when another entry on the region starts writing before the
+  install. Each such entry's commit installs the line and wakes the lookup, and refused requests
+  never close the gate, so these waits end with a commit, but the line can be replaced before the
+  lookup replays (below).
 - A line can be replaced before the lookups that its install woke have replayed. Two regions that
   share a descriptor or translation line and are looked up together evict each other this way, and
   ``random_mixed`` has lookups that wait 14,741 cycles. A line installed by a commit can be replaced
@@ -1714,7 +1746,8 @@ The models found three faults in the rules as first written, and the rules above
   entry a cycle.
 - A translation refill that passes the gate in the cycle in which a registration on its block is
   allocated is neither held nor marked for discard, and installs the old translation over the new
-  one. The gate compares against the entry being allocated.
+  one. A refill that passes records the entry being allocated in the gate cycle in its match
+  vector, so that entry's write start discards it.
 
 Where the rules were silent the models decided, and this specification follows them: a parked
 lookup replays from stage D once every entry it parked on has retired, or when its refill returns,

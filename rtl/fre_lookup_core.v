@@ -114,7 +114,7 @@ module fre_lookup_core #(
     genvar g;
 
     // tracker state seen by the ports and the refill unit
-    wire [15:0]  entry_live, entry_writing, entry_committed, entry_register, entry_range_known;
+    wire [15:0]  entry_live, entry_writing, entry_committed, entry_starting, entry_register, entry_range_known;
     wire [255:0] entry_region, entry_first_block, entry_last_block;
     wire [15:0]  commit_event, retire_event;
 
@@ -161,6 +161,7 @@ module fre_lookup_core #(
         .entry_live(entry_live),
         .entry_writing(entry_writing),
         .entry_committed(entry_committed),
+        .entry_starting(entry_starting),
         .entry_register(entry_register),
         .entry_range_known(entry_range_known),
         .entry_region(entry_region),
@@ -293,13 +294,16 @@ module fre_lookup_core #(
         .request_index(refill_request_index),
         .request_ready(refill_request_ready),
         .done(refill_done),
-        .tracker_live(entry_live),
+        .tracker_writing(entry_writing),
+        .tracker_committed(entry_committed),
+        .tracker_starting(entry_starting),
         .tracker_register(entry_register),
         .tracker_range_known(entry_range_known),
         .tracker_region(entry_region),
         .tracker_first_block(entry_first_block),
         .tracker_last_block(entry_last_block),
         .alloc_fire(alloc_fire),
+        .alloc_entry(alloc_entry),
         .alloc_op(alloc_op),
         .alloc_region(alloc_region),
         .alloc_range_known(alloc_range_known),

@@ -12,7 +12,9 @@ module fre_refill (
     output [3:0]       request_ready,
     output             done,
 
-    input  [15:0]      tracker_live,
+    input  [15:0]      tracker_writing,
+    input  [15:0]      tracker_committed,
+    input  [15:0]      tracker_starting,
     input  [15:0]      tracker_register,
     input  [15:0]      tracker_range_known,
     input  [255:0]     tracker_region,
@@ -20,6 +22,7 @@ module fre_refill (
     input  [255:0]     tracker_last_block,
 
     input              alloc_fire,
+    input  [3:0]       alloc_entry,
     input              alloc_op,
     input  [15:0]      alloc_region,
     input              alloc_range_known,
@@ -105,26 +108,26 @@ module fre_refill (
     wire [15:0] request_block = request_index_held[19:4];
     wire [17:0] request_key   = request_xlat ? request_index_held : {2'b0, request_region_held};
 
-    // compare with every tracker entry, registered bare and qualified at the gate
-    wire [15:0] check_equal, check_below, check_above;
+    // compare with every tracker entry, and with the allocation for the entry allocated now
+    wire [15:0] check_match;
     generate
         for (e = 0; e < 16; e = e + 1) begin : tracker_compare
-            assign check_equal[e] = tracker_region[16*e +: 16] == request_region_held;
-            assign check_below[e] = below(request_block, tracker_first_block[16*e +: 16]);
-            assign check_above[e] = below(tracker_last_block[16*e +: 16], request_block);
+            assign check_match[e] = tracker_region[16*e +: 16] == request_region_held ||
+                                    request_xlat && tracker_register[e] && tracker_range_known[e] &&
+                                    !below(request_block, tracker_first_block[16*e +: 16]) &&
+                                    !below(tracker_last_block[16*e +: 16], request_block);
         end
     endgenerate
 
-    // an allocation in the compare cycle or in the gate cycle closes the gate as well
-    wire alloc_match = alloc_fire && (alloc_region == request_region_held ||
-                       (request_xlat && !alloc_op && alloc_range_known &&
-                        !below(request_block, alloc_first_block) && !below(alloc_last_block, request_block)));
+    wire        alloc_match  = alloc_fire && (alloc_region == request_region_held ||
+                               (request_xlat && !alloc_op && alloc_range_known &&
+                                !below(request_block, alloc_first_block) && !below(alloc_last_block, request_block)));
+    wire [15:0] alloc_onehot = alloc_fire ? 16'b1 << alloc_entry : 16'b0;
+    wire [15:0] alloc_bit    = alloc_match ? alloc_onehot : 16'b0;
 
-    reg [15:0] gate_equal, gate_below, gate_above, gate_ranged;
-    reg        gate_alloc_hit;
-
-    wire [15:0] gate_match = gate_equal | (request_xlat ? gate_ranged & ~gate_below & ~gate_above : 16'b0);
-    wire        gate_open  = !(|(gate_match & tracker_live)) && !gate_alloc_hit && !alloc_match;
+    // gate closed by entries on the line that are writing, committed or starting to write
+    reg  [15:0] gate_match;
+    wire        gate_open = !(|(gate_match & (tracker_writing | tracker_committed | tracker_starting)));
 
     // slots do not change between the compare and the gate cycle, except by being freed
     reg  [3:0] gate_same;
@@ -212,15 +215,21 @@ module fre_refill (
 
     assign done = install_fire || |dropped;
 
-    // discard marking on every allocation
-    wire [3:0] alloc_hit;
+    // discard marking: a slot keeps the entries on its line at the gate, and an allocation on the
+    // line after the gate sets its late bit; a write start of one of those entries, or any write
+    // start while late, marks the slot. An install before the write start is overwritten later.
+    reg  [63:0] slot_match;
+    reg  [3:0]  late;
+    wire [3:0]  alloc_hit, start_hit;
+    wire        starting = |tracker_starting;
     generate
         for (e = 0; e < 4; e = e + 1) begin : slot_compare
             wire [15:0] block = key[18*e + 2 +: 16];
             assign alloc_hit[e] = alloc_fire && busy[e] &&
-                                  (xlat[e] ? alloc_range_known && !below(block, alloc_first_block) &&
+                                  (xlat[e] ? !alloc_op && alloc_range_known && !below(block, alloc_first_block) &&
                                              !below(alloc_last_block, block)
                                            : alloc_region == key[18*e +: 16]);
+            assign start_hit[e] = busy[e] && (|(slot_match[16*e +: 16] & tracker_starting) || late[e] && starting);
         end
     endgenerate
 
@@ -232,6 +241,7 @@ module fre_refill (
         if (!rst_n) begin
             busy             <= 4'b0;
             discard          <= 4'b0;
+            late             <= 4'b0;
             loaded           <= 4'b0;
             pointer          <= 2'd0;
             check_valid      <= 1'b0;
@@ -253,7 +263,8 @@ module fre_refill (
 
             // slots
             busy    <= (busy | allocate_bit) & ~install_bit & ~dropped;
-            discard <= (discard & ~allocate_bit) | alloc_hit;
+            discard <= (discard & ~allocate_bit) | start_hit;
+            late    <= (late & ~allocate_bit) | alloc_hit;
             loaded  <= (loaded & ~allocate_bit) | loaded_bit;
 
             if (gate_allocate)
@@ -286,7 +297,8 @@ module fre_refill (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : held
+        integer slot;
         if (intake) begin
             request_xlat <= request_kind[take_port];
             case (take_port)
@@ -297,12 +309,12 @@ module fre_refill (
             endcase
         end
 
-        gate_equal     <= check_equal;
-        gate_below     <= check_below;
-        gate_above     <= check_above;
-        gate_ranged    <= tracker_register & tracker_range_known;
-        gate_alloc_hit <= alloc_match;
-        gate_same      <= check_same;
+        gate_match <= (check_match & ~alloc_onehot) | alloc_bit;
+        gate_same  <= check_same;
+
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (gate_allocate && free_slot == slot[1:0])
+                slot_match[16*slot +: 16] <= (gate_match & ~alloc_onehot) | alloc_bit;
 
         if (gate_allocate) begin
             xlat[free_slot]           <= request_xlat;

@@ -44,6 +44,7 @@ module fre_tracker (
     output [15:0]      entry_live,
     output [15:0]      entry_writing,
     output [15:0]      entry_committed,
+    output [15:0]      entry_starting,
     output [15:0]      entry_register,
     output [15:0]      entry_range_known,
     output [255:0]     entry_region,
@@ -412,6 +413,7 @@ module fre_tracker (
     assign entry_live        = live;
     assign entry_writing     = writing_vector;
     assign entry_committed   = committed_vector;
+    assign entry_starting    = start_vector & live & ~writing_vector & ~committed_vector;
     assign entry_register    = ~invalidate;
     assign entry_range_known = range_known;
     assign entry_region      = region;

@@ -734,9 +734,10 @@ module tb_top;
   `TB_REPLAY_MONITOR(1, `TB_PORT1)
   `TB_REPLAY_MONITOR(2, `TB_PORT2)
   `TB_REPLAY_MONITOR(3, `TB_PORT3)
-  // refills against allocations: an allocation on a refill's region, or on a range that holds its
-  // block, after the refill's command was issued and before its install is granted must drop it, so
-  // every install matches an outstanding refill that no allocation has marked
+  // refills against write starts: a write start of an entry on a refill's region, or of a
+  // registration whose range holds its block, after the refill's command was issued and before its
+  // install is granted must drop it, so every install matches an outstanding refill that no write
+  // start has marked; the refill unit may drop more
   localparam integer REFILLS = 16;
   reg refill_open [0:REFILLS-1];
   reg refill_xlat [0:REFILLS-1];
@@ -774,14 +775,15 @@ module tb_top;
 
   // sampled mid-cycle, since a stall is released at the rising edge
   always @(negedge engine_clock) begin : refill_monitor
-    integer k;
+    integer k, e, lane, slot;
     integer oldest;
     reg [17:0] key;
+    reg [15:0] starting;
     if (`TB_CORE.rst_n !== 1'b1) begin
       for (k = 0; k < REFILLS; k = k + 1)
         refill_open[k] = 1'b0;
     end else begin
-      // an install granted in the cycle of an allocation goes ahead
+      // an install granted in the cycle of a write start goes ahead
       if (`TB_REFILL.desc_install_valid === 1'b1 && `TB_REFILL.desc_install_grant === 1'b1)
         refill_install(1'b0, {2'b00, `TB_REFILL.desc_install_region});
       if (`TB_REFILL.xlat_install_valid === 1'b1 && `TB_REFILL.xlat_install_grant === 1'b1)
@@ -802,20 +804,39 @@ module tb_top;
         end
       end
 
-      if (`TB_REFILL.alloc_fire === 1'b1)
-        for (k = 0; k < REFILLS; k = k + 1)
-          if (refill_open[k] && (refill_xlat[k] ?
-                `TB_REFILL.alloc_range_known === 1'b1 && `TB_REFILL.alloc_first_block <= refill_key[k][17:2] &&
-                refill_key[k][17:2] <= `TB_REFILL.alloc_last_block :
-                `TB_REFILL.alloc_region == refill_key[k][15:0])) begin
-            if (refill_returned[k]) begin
-              refill_late_marks = refill_late_marks + 1;
-              refill_open[k] = 1'b0;
-            end else if (!refill_marked[k]) begin
-              refill_marks = refill_marks + 1;
-              refill_marked[k] = 1'b1;
+      // a drop of a returned refill that no write start marked closes it as well
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (`TB_REFILL.dropped[slot] === 1'b1) begin
+          oldest = -1;
+          for (k = 0; k < REFILLS; k = k + 1)
+            if (refill_open[k] && refill_returned[k] && refill_xlat[k] == `TB_REFILL.xlat[slot] &&
+                refill_key[k] == `TB_REFILL.key[18*slot +: 18] && (oldest < 0 || refill_order[k] < refill_order[oldest]))
+              oldest = k;
+          if (oldest >= 0)
+            refill_open[oldest] = 1'b0;
+        end
+
+      // write starts as the lanes report them
+      starting = 16'b0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        if (`TB_CORE.write_start_valid[lane] === 1'b1)
+          starting[`TB_CORE.write_start_entry[4*lane +: 4]] = 1'b1;
+      for (e = 0; e < 16; e = e + 1)
+        if (starting[e])
+          for (k = 0; k < REFILLS; k = k + 1)
+            if (refill_open[k] && (refill_xlat[k] ?
+                  `TB_REFILL.tracker_register[e] === 1'b1 && `TB_REFILL.tracker_range_known[e] === 1'b1 &&
+                  `TB_REFILL.tracker_first_block[16*e +: 16] <= refill_key[k][17:2] &&
+                  refill_key[k][17:2] <= `TB_REFILL.tracker_last_block[16*e +: 16] :
+                  `TB_REFILL.tracker_region[16*e +: 16] == refill_key[k][15:0])) begin
+              if (refill_returned[k]) begin
+                refill_late_marks = refill_late_marks + 1;
+                refill_open[k] = 1'b0;
+              end else if (!refill_marked[k]) begin
+                refill_marks = refill_marks + 1;
+                refill_marked[k] = 1'b1;
+              end
             end
-          end
 
       if (`TB_REFILL.refill_cmd_valid === 1'b1 && `TB_REFILL.refill_cmd_ready === 1'b1) begin
         key = `TB_REFILL.refill_cmd_address[24] ? `TB_REFILL.refill_cmd_address[22:5] :

@@ -94,13 +94,12 @@ Figures name their run record, which gives the commit of each run. The RTL last 
    controller's take a cycle late and shows each new command to the bank look-ahead a cycle later
    (`runs/full-length-timing-cuts.md`); a second waiting-command register would undo that and
    needs a new visibility derivation.
-5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). A
-   region kept live by refused requests holds its misses at the refill gate
-   (`live_region_refusals`, 10,704 cycles against the case's own limit of 5,750), two regions on one line looked up together evict each other, and in
-   `cable_out_completions` clear lookups take about 22,000 cycles while the cable is out,
-   because a translation read that loses to its pair port parks and replays into the same loss.
-   The translation cache puts a retry read ahead of its pair's plain reads, but the ports still
-   present every read as a plain one (`read_retry` is tied low). Both cases are listed misses; `cable_out_completions` passed at some commits of the timing
+5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). Two
+   regions on one line looked up together evict each other, and in `cable_out_completions` clear
+   lookups take about 22,000 cycles while the cable is out, because a translation read that loses
+   to its pair port parks and replays into the same loss. The translation cache puts a retry read
+   ahead of its pair's plain reads, but the ports still present every read as a plain one
+   (`read_retry` is tied low). The case is a listed miss; it passed at some commits of the timing
    change and failed at others, so its outcome follows the host traffic's timing.
 6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
