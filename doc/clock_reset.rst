@@ -68,13 +68,38 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
 Each release passes through the two flops of ``fre_reset_sync`` in the domain it releases. The
 engine and SDRAM resets then pass through a ``DCCA`` (``fre_global_buffer``) onto a global
 network, because each reaches thousands of flops and on fabric routing its fan-out limited the
-SDRAM side to 196.7 MHz out of context. In the synthesized netlist the buffer's output does not
-reach the flops itself: the flip-flops clear on an active-high ``LSR``, and yosys inverts the
-active-low reset after the buffer with one LUT, which then drives the clear pins on fabric routing
-(5,961 engine flops from one LUT; 43 SDRAM-side flops, since the SDRAM side's data path has no
-reset). The routed runs meet every clock with this, but the global network carries only the
-buffer's output to three LUTs; buffering the reset in the polarity that the clear pins take would
-put the clear pins on it. Not done. The oscillator domain itself has no reset. Its few flops take their power-on state from
+SDRAM side to 196.7 MHz out of context.
+
+The RTL clears its flops on ``negedge rst_n``. Synthesis (``dfflegalize`` in ``synth_ecp5``)
+accepts only flops with an active-high reset, so it maps each of them to a ``TRELLIS_FF`` whose
+clear pin (``LSR``, ``LSRMUX`` ``LSR``, ``SRMODE`` ``ASYNC``) is active high and puts an inverter in
+front of that pin. The slice's own ``LSR`` inversion is not used. With the reset on the global
+network active low, this inverter was one LUT after the buffer, and that LUT drove the clear pins
+on fabric routing. ``fre_top`` therefore inverts each reset ahead of its buffer, so the global
+network carries it active high, and the inversion behind the buffer cancels the one that synthesis
+adds. The synthesized netlist has no LUT between either buffer and its flops:
+
+======  ================================  ================================  ==================================
+Reset   Clear pins at 3e9a0a5             Clear pins on the buffer output   Clear pins behind a LUT
+======  ================================  ================================  ==================================
+engine  5,961, behind one inverting LUT   5,965                             6, the link reset synchronizers of
+                                                                            the DMA (4) and the host port (2)
+SDRAM   43, behind one inverting LUT      42                                4, the DMA link reset synchronizer
+======  ================================  ================================  ==================================
+
+The LUTs that remain combine the reset with that of another domain, which a link reset needs. The
+SDRAM side has one flop fewer than before, because the read pipeline is a stage shorter (see
+*Interface Timing Budgets*, section *SDRAM*).
+
+nextpnr times the release on the clear pins. It treats ``LSR`` as a data input of the flop's own
+clock with a setup time (0.29 ns), launched at the second stage of ``fre_reset_sync``, and makes no
+recovery or removal check of its own. At 3e9a0a5 on seed 4 the routed report listed the 5,961
+engine clear pins as paths of ``clk`` arriving 1.99 to 7.76 ns after the clock edge. Both the
+reset's global network and the clocks' global networks count as zero delay in nextpnr, so the
+report shows the release up to the buffer input and not the network's own delay or its skew
+against the clock.
+
+The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
 on ``clk_osc``, and nothing else drives it low. The hold count is the parameter

@@ -94,12 +94,18 @@ module fre_top #(
 
     wire rst_n_local;
     wire sdr_rst_n_local;
+    wire rst;
+    wire sdr_rst;
 
-    // the engine and sdram resets reach thousands of flops, so they ride a global network
+    // the engine and sdram resets reach thousands of flops, so they ride a global network. the
+    // flop clear pins are active high and synthesis inverts an active-low reset in front of each,
+    // so the reset is inverted ahead of its buffer and the two inversions behind it cancel
     fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n_local));
-    fre_global_buffer engine_reset_buffer (.d(rst_n_local), .q(rst_n));
+    fre_global_buffer engine_reset_buffer (.d(!rst_n_local), .q(rst));
+    assign rst_n = !rst;
     fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n_local));
-    fre_global_buffer sdram_reset_buffer (.d(sdr_rst_n_local), .q(sdr_rst_n));
+    fre_global_buffer sdram_reset_buffer (.d(!sdr_rst_n_local), .q(sdr_rst));
+    assign sdr_rst_n = !sdr_rst;
     fre_reset_sync bridge_reset (.clk(brg_clk), .arst_n(system_rst_n && bridge_alive), .rst_n(brg_rst_n));
     fre_reset_sync monitor_reset (.clk(brg_clk), .arst_n(system_rst_n), .rst_n(brg_monitor_rst_n));
     fre_reset_sync oscillator_reset (.clk(clk_osc), .arst_n(system_rst_n), .rst_n(osc_rst_n));
