@@ -1,22 +1,31 @@
 Interface Timing Budgets
 ========================
 
-Both external interfaces are single data rate and every signal is registered in its I/O cell
-(ODDRX1F with both data inputs equal, IDDRX1F using its rising-edge output ``Q0``). Device
-figures that are not fixed by the design are assumptions, marked *(assumed)*. The SDRAM figures
-are those of a typical SDR SDRAM of speed grade -7, the bridge figures those of an FT601-class
-USB FIFO bridge, and the FPGA figures are estimates for LVCMOS33 on an ECP5 of speed grade 8.
+Both external interfaces are single data rate and every signal is registered in its I/O cell.
+The SDRAM data pins (DQ) have a plain flop in the I/O cell each way, which nextpnr packs there from
+a fabric flop marked ``syn_useioff``. Every other output is registered by ODDRX1F with both data
+inputs equal, and the bridge inputs by IDDRX1F, using its rising-edge output ``Q0``, behind a
+DELAYG. nextpnr packs an input flop into the I/O cell only where the pad drives it directly, so the
+bridge inputs cannot drop IDDRX1F while they need the delay line, and a DQ pin cannot mix an input
+flop with ODDRX1F in one I/O cell.
+
+Device figures that are not fixed by the design are assumptions, marked *(assumed)*. The SDRAM
+figures are those of a typical SDR SDRAM of speed grade -7, the bridge figures those of an
+FT601-class USB FIFO bridge, and the FPGA figures are estimates for LVCMOS33 on an ECP5 of speed
+grade 8.
 nextpnr does not time paths through the pads, so the FPGA figures have to be replaced by data
 sheet values, and the internal delays (clock insertion, enable flop to pad) by figures from the
-routed design. Those figures will be added by the place-and-route runs.
+routed design.
 
 SDRAM
 -----
 
 The controller runs on ``sdr_clk`` (142.857 MHz, T = 7.0 ns). The SDRAM clock is forwarded
 through an ODDRX1F clocked by ``sdr_clk_shifted``, which lags ``sdr_clk`` by the phase φ. The
-output registers of the clock and of the command, address, DQM and DQ pins have the same
-clock-to-pad path, so that path cancels except for its spread between pins.
+output registers of the clock and of the command, address, DQM and DQ pins all sit in the I/O
+cells of their pins and share the clock-to-pad path, so that path cancels except for its spread
+between pins. The spread figure also covers the difference between the DQ output flop and
+ODDRX1F.
 
 =====================================================  ================  ===========
 Figure                                                 Value             Source
@@ -72,19 +81,22 @@ Step                                                                   Cycle
 READ on ``sdram_*``                                                    0
 output register, SDRAM captures READ at its edge 1                     1
 data launched by SDRAM edge 1 + CL − 1 = 3, for edge 4                 3
-FPGA input register samples the word at edge 3 + 2                     5
-IDDRX1F presents ``Q0`` after its alignment stage (assumed)            6
+DQ input flop of the I/O cell samples the word at edge 3 + 2           5
 =====================================================================  =====
 
-``fre_top`` therefore sets ``SDRAM_READ_LATENCY`` to 6. The IDDRX1F aligns its rising-edge
-sample with the falling-edge sample of the same cycle and presents both one edge later. If the
-device documentation shows that ``Q0`` leaves straight from the sampling flop, the latency is 5.
-The simulation model of the input register in ``fre_pad_input`` has the alignment stage and
-so matches the value used.
+``fre_top`` sets ``SDRAM_READ_LATENCY`` to 5. The input flop presents its sample at the edge that
+takes it, so the latency rests on no internal stage of an I/O primitive, and the simulation
+model in ``fre_pad_input`` is the flop itself. The SDRAM model of the testbench takes the plusarg
+``+sdram_read_latency``, 5 by default. A value of 6 holds the read data back one cycle, as an
+input register with an alignment stage would. At 5 the 57 short cases pass. At 6 every short case
+fails at its first registration, whose request words are taken a cycle early, so the first
+decision names region 0.
 
-The DQ output enable is registered in a fabric flop next to each pad, because the I/O cell
-tristate register is not available for single-rate use here. Its clock-to-pad path is longer
-than t\ :sub:`OB`, so the controller must leave one idle cycle on DQ at every change of direction.
+The DQ output enable is registered in a fabric flop. The RTL keeps one flop for each pin, but
+synthesis merges the 32 into one, which reaches the tristate pins through two LUTs (the
+inversion of synthesis's tristate buffer and that of nextpnr's I/O packing). Its clock-to-pad
+path is longer than t\ :sub:`OB`, so the controller must leave one idle cycle on DQ at every
+change of direction.
 
 Bridge
 ------
@@ -121,4 +133,6 @@ keeps 2.4 ns with it, so no PLL is needed to deskew ``bridge_clk``. A deskew PLL
 needed if the clock-to-pad time exceeded 10.0 − 0.6 − 1.0 = 8.4 ns. The data and byte-enable
 output enable goes through a fabric flop as on the SDRAM, so the bridge PHY must leave a
 turnaround cycle after OE_N before the FPGA drives the bus. The I/O registers add one cycle on the
-way out and, with the IDDRX1F alignment stage, two cycles on the way in.
+way out and, with the IDDRX1F alignment stage *(assumed)*, two cycles on the way in
+(``BRIDGE_INPUT_LATENCY``).
+

@@ -1,7 +1,9 @@
 module fre_pad_bidir #(
     parameter WIDTH = 1,
     parameter ZERO_HOLD = 0,
-    parameter RESET_RELEASES = 1
+    parameter RESET_RELEASES = 1,
+    // plain I/O cell flops both ways, since an input flop cannot share its cell with ODDRX1F
+    parameter FLOP = 0
 ) (
     input clk,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -41,8 +43,8 @@ module fre_pad_bidir #(
         end
     endgenerate
 
-    fre_pad_output #(.WIDTH(WIDTH)) outputs (.clk(clk), .d(d), .pad(driven));
-    fre_pad_input #(.WIDTH(WIDTH), .ZERO_HOLD(ZERO_HOLD)) inputs (.clk(clk), .pad(received), .q(q));
+    fre_pad_output #(.WIDTH(WIDTH), .FLOP(FLOP)) outputs (.clk(clk), .d(d), .pad(driven));
+    fre_pad_input #(.WIDTH(WIDTH), .FLOP(FLOP), .ZERO_HOLD(ZERO_HOLD)) inputs (.clk(clk), .pad(received), .q(q));
 
     // synthesis turns the tristate into the bidirectional buffer of the pad
     genvar i;

@@ -1,5 +1,7 @@
 module fre_pad_output #(
-    parameter WIDTH = 1
+    parameter WIDTH = 1,
+    // one flop in the I/O cell instead of ODDRX1F
+    parameter FLOP = 0
 ) (
     input clk,
     input [WIDTH-1:0] d,
@@ -9,14 +11,24 @@ module fre_pad_output #(
     genvar i;
     generate
         for (i = 0; i < WIDTH; i = i + 1) begin : bits
+            if (FLOP) begin : flop
+                reg q;
+
+                (* syn_useioff = 1 *)
+                always @(posedge clk)
+                    q <= d[i];
+
+                assign pad[i] = q;
+            end else begin : double_rate
 `ifdef SYNTHESIS
-            ODDRX1F register (.SCLK(clk), .RST(1'b0), .D0(d[i]), .D1(d[i]), .Q(pad[i]));
+                ODDRX1F register (.SCLK(clk), .RST(1'b0), .D0(d[i]), .D1(d[i]), .Q(pad[i]));
 `else
-            reg q;
-            always @(posedge clk)
-                q <= d[i];
-            assign pad[i] = q;
+                reg q;
+                always @(posedge clk)
+                    q <= d[i];
+                assign pad[i] = q;
 `endif
+            end
         end
     endgenerate
 

@@ -1,6 +1,6 @@
 module fre_top #(
     parameter RESET_HOLD_CYCLES = 65536,
-    parameter SDRAM_READ_LATENCY = 6,
+    parameter SDRAM_READ_LATENCY = 5,
     parameter BRIDGE_INPUT_LATENCY = 2
 ) (
     input clk_osc,
@@ -143,7 +143,7 @@ module fre_top #(
     wire bridge_oe_n_out;
     wire [3:0] status_led;
 
-    // the input registers of the bridge pins take two cycles, as those of the sdram data
+    // the bridge inputs take two cycles through IDDRX1F, counting its assumed alignment stage
     fre_core #(
         .SDRAM_READ_LATENCY(SDRAM_READ_LATENCY),
         .BRIDGE_INPUT_LATENCY(BRIDGE_INPUT_LATENCY)
@@ -190,7 +190,8 @@ module fre_top #(
         .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
     );
 
-    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0)) sdram_data_pads (
+    // dq is sampled by one flop in each I/O cell, which fixes the read latency at 5
+    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0), .FLOP(1)) sdram_data_pads (
         .clk(sdr_clk),
         .rst_n(sdr_rst_n),
         .d(sdram_dq_out),

@@ -54,6 +54,8 @@ module sdram_model #(
   integer init_refreshes;
   reg mode_loaded;
   integer cas_latency;
+  integer read_latency;
+  integer read_delay;
   realtime last_refresh_time;
   realtime refresh_times [0:8191];
   integer refresh_count;
@@ -111,6 +113,11 @@ module sdram_model #(
     init_refreshes = 0;
     mode_loaded = 1'b0;
     cas_latency = 3;
+    // the read latency that the board presents to the controller: 5 with one capture flop at the
+    // FPGA, 6 as with a capture register of two stages, made by holding the data back a cycle
+    if (!$value$plusargs("sdram_read_latency=%d", read_latency))
+      read_latency = 5;
+    read_delay = read_latency - 5;
     refresh_count = 0;
     last_refresh_time = 0;
     refresh_gap_reported = 1'b0;
@@ -237,10 +244,10 @@ module sdram_model #(
     end else begin
       burst_write = 1'b0;
       for (k = 0; k < BURST; k = k + 1) begin
-        pipe_valid[(cycle + cas_latency + k) % 32] = 1'b1;
-        pipe_data[(cycle + cas_latency + k) % 32] = mem[word_index(b, bank_row[b], (column & ~(BURST - 1)) + ((column + k) % BURST))];
+        pipe_valid[(cycle + cas_latency + read_delay + k) % 32] = 1'b1;
+        pipe_data[(cycle + cas_latency + read_delay + k) % 32] = mem[word_index(b, bank_row[b], (column & ~(BURST - 1)) + ((column + k) % BURST))];
       end
-      read_busy_until = cycle + cas_latency + BURST - 1;
+      read_busy_until = cycle + cas_latency + read_delay + BURST - 1;
       read_done[b] = cycle + BURST;
       read_bytes[b] = read_bytes[b] + 4 * BURST;
     end
@@ -327,7 +334,7 @@ module sdram_model #(
     command = {cs_n, ras_n, cas_n, we_n};
 
     // read mask, two cycles of latency
-    pipe_mask[(cycle + 2) % 32] = dqm;
+    pipe_mask[(cycle + 2 + read_delay) % 32] = dqm;
 
     // control pins must be known once the board reset and PLL lock are over
     if (^{cke, cs_n} === 1'bx && $realtime > KNOWN_AFTER)
@@ -414,6 +421,10 @@ module sdram_model #(
     #1;
     if (RETURN_DELAY < 0.0 || RETURN_DELAY >= ACCESS_TIME - HOLD_TIME)
       violation($sformatf("return delay %0.2f ns outside 0 to %0.2f ns", RETURN_DELAY, ACCESS_TIME - HOLD_TIME));
+    if (read_delay < 0 || read_delay > 1)
+      violation($sformatf("read latency %0d, the model gives 5 or 6", read_latency));
+    else if (read_delay != 0)
+      $display("sdram: read data held back %0d cycle, read latency %0d", read_delay, read_latency);
   end
 
 endmodule
