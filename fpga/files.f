@@ -2,6 +2,7 @@ fpga/fre_clock_monitor.v
 fpga/fre_global_buffer.v
 fpga/fre_pad_bidir.v
 fpga/fre_pad_clock.v
+fpga/fre_pad_flop.v
 fpga/fre_pad_input.v
 fpga/fre_pad_output.v
 fpga/fre_pll.v

@@ -15,17 +15,10 @@ module fre_pad_input #(
 
     genvar i;
     generate
-        for (i = 0; i < WIDTH; i = i + 1) begin : bits
-            if (FLOP) begin : flop
-                reg sample;
-
-                // syn_useioff has nextpnr pack the flop into the I/O cell of its pin
-                (* syn_useioff = 1 *)
-                always @(posedge clk)
-                    sample <= pad[i];
-
-                assign q[i] = sample;
-            end else begin : double_rate
+        if (FLOP) begin : flop
+            fre_pad_flop #(.WIDTH(WIDTH)) register (.clk(clk), .d(pad), .q(q));
+        end else begin : double_rate
+            for (i = 0; i < WIDTH; i = i + 1) begin : bits
 `ifdef SYNTHESIS
                 wire delayed;
                 if (ZERO_HOLD) begin : hold

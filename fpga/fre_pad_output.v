@@ -10,16 +10,10 @@ module fre_pad_output #(
 
     genvar i;
     generate
-        for (i = 0; i < WIDTH; i = i + 1) begin : bits
-            if (FLOP) begin : flop
-                reg q;
-
-                (* syn_useioff = 1 *)
-                always @(posedge clk)
-                    q <= d[i];
-
-                assign pad[i] = q;
-            end else begin : double_rate
+        if (FLOP) begin : flop
+            fre_pad_flop #(.WIDTH(WIDTH)) register (.clk(clk), .d(d), .q(pad));
+        end else begin : double_rate
+            for (i = 0; i < WIDTH; i = i + 1) begin : bits
 `ifdef SYNTHESIS
                 ODDRX1F register (.SCLK(clk), .RST(1'b0), .D0(d[i]), .D1(d[i]), .Q(pad[i]));
 `else
