@@ -65,10 +65,10 @@ module fre_lookup_gen #(
     wire [5:0] draw_raw   = random[5:0] & count_mask;
     wire [5:0] draw_entry = {1'b0, draw_raw} >= key_count ? draw_raw - key_count[5:0] : draw_raw;
 
-    // key read, then the masked draw, then offset, then address and length
-    reg          key_valid, mask_valid, offset_valid, output_valid;
+    // key read, key register, then the masked draw, then offset, then address and length
+    reg          key_valid, drawn_valid, mask_valid, offset_valid, output_valid;
     wire [117:0] key_data;
-    reg  [117:0] mask_key, offset_key;
+    reg  [117:0] drawn_key, mask_key, offset_key;
     reg  [31:0]  mask_raw, offset;
     reg  [7:0]   timer;
 
@@ -78,7 +78,9 @@ module fre_lookup_gen #(
     wire offset_free  = !offset_valid || offset_move;
     wire mask_move    = mask_valid && offset_free;
     wire mask_free    = !mask_valid || mask_move;
-    wire key_move     = key_valid && mask_free;
+    wire drawn_move   = drawn_valid && mask_free;
+    wire drawn_free   = !drawn_valid || drawn_move;
+    wire key_move     = key_valid && drawn_free;
     // reading the entry written in the same cycle is undefined in the ram, so that draw waits a cycle
     wire key_clash    = key_write_valid && key_write_index == draw_entry;
     wire key_read     = enable && key_count != 7'd0 && (!key_valid || key_move) && !key_clash;
@@ -94,12 +96,12 @@ module fre_lookup_gen #(
     );
 
     // offset below the length, from random bits under the length's top bit less the length when
-    // they reach it; the mask and the subtraction sit in separate stages, because the key comes
-    // straight from block ram
+    // they reach it. The key table's block ram has no output register and a slow clock to output,
+    // so the key is registered before the mask, and the mask and the subtraction sit in separate
+    // stages.
     // span_mask bit i is set when the length has a bit at i or above. It is built as a tree of
-    // kept nibble and suffix terms, since the LUT mapper otherwise makes a chain of the shifts
-    // behind the block ram's output.
-    wire [31:0] key_length = key_data[113:82];
+    // kept nibble and suffix terms, since the LUT mapper otherwise makes a chain of the shifts.
+    wire [31:0] key_length = drawn_key[113:82];
     (* keep = "true" *) wire [7:1] nibble_any;
     (* keep = "true" *) wire [7:0] nibbles_above;
     (* keep = "true" *) wire [31:0] span_mask;
@@ -153,6 +155,7 @@ module fre_lookup_gen #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             key_valid    <= 1'b0;
+            drawn_valid  <= 1'b0;
             mask_valid   <= 1'b0;
             offset_valid <= 1'b0;
             output_valid <= 1'b0;
@@ -167,6 +170,11 @@ module fre_lookup_gen #(
                 key_valid <= 1'b0;
 
             if (key_move)
+                drawn_valid <= 1'b1;
+            else if (drawn_move)
+                drawn_valid <= 1'b0;
+
+            if (drawn_move)
                 mask_valid <= 1'b1;
             else if (mask_move)
                 mask_valid <= 1'b0;
@@ -195,6 +203,7 @@ module fre_lookup_gen #(
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin
                 key_valid    <= 1'b0;
+                drawn_valid  <= 1'b0;
                 mask_valid   <= 1'b0;
                 offset_valid <= 1'b0;
                 output_valid <= 1'b0;
@@ -203,8 +212,10 @@ module fre_lookup_gen #(
     end
 
     always @(posedge clk) begin
-        if (key_move) begin
-            mask_key <= key_data;
+        if (key_move)
+            drawn_key <= key_data;
+        if (drawn_move) begin
+            mask_key <= drawn_key;
             mask_raw <= offset_random & span_mask;
         end
         if (mask_move) begin
