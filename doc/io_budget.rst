@@ -12,10 +12,7 @@ flop with ODDRX1F in one I/O cell.
 Device figures that are not fixed by the design are assumptions, marked *(assumed)*. The SDRAM
 figures are those of a typical SDR SDRAM of speed grade -7, the bridge figures those of an
 FT601-class USB FIFO bridge, and the FPGA figures are estimates for LVCMOS33 on an ECP5 of speed
-grade 8.
-nextpnr does not time paths through the pads, so the FPGA figures have to be replaced by data
-sheet values, and the internal delays (clock insertion, enable flop to pad) by figures from the
-routed design.
+grade 8. The figures that the routed design gives are collected in `Routed figures`_.
 
 SDRAM
 -----
@@ -135,4 +132,42 @@ output enable goes through a fabric flop as on the SDRAM, so the bridge PHY must
 turnaround cycle after OE_N before the FPGA drives the bus. The I/O registers add one cycle on the
 way out and, with the IDDRX1F alignment stage *(assumed)*, two cycles on the way in
 (``BRIDGE_INPUT_LATENCY``).
+
+Routed figures
+--------------
+
+nextpnr times the fabric paths into and out of the I/O cells, and the enable path up to the
+tristate pin of the I/O cell. It carries every global network, the clocks' included, at zero
+delay, and it does not time the paths between an I/O cell and its pad. The figures below come
+from the routed report of commit 3e9a0a5 on the committed seed 4, as delays after the launching
+clock edge at the flop, without clock insertion.
+
+=========================================================  ====================  ===============
+Path                                                       Seed 4, 3e9a0a5       Limit
+=========================================================  ====================  ===============
+SDRAM DQ output enable flop to the tristate pins (32)      2.08 to 5.00 ns       none in nextpnr
+bridge data and BE output enable flop to the tristate      2.14 to 3.60 ns       none in nextpnr
+pins (36)
+fabric flops to the SDRAM output registers                 0.46 to 3.69 ns       7.0 ns
+fabric flops to the bridge output registers                0.85 to 2.11 ns       10.0 ns
+=========================================================  ====================  ===============
+
+The enable paths end at the I/O cell, where nextpnr stops. They are untimed paths in the report
+(``<async>``), so no constraint holds them, and the enable time of the output buffer comes on top
+of them. The controller registers the DQ enable in the same cycle as the first word of a write
+burst, so both leave their pad registers at the same ``sdr_clk`` edge. The SDRAM takes that word
+at its clock edge, which needs the bus driven t\ :sub:`IS` before φ + t\ :sub:`OB`, at most
+2.41 + 1.5 − 1.5 = 2.41 ns after the FPGA edge. The enable reaches the tristate pins 2.08 to
+5.00 ns after the edge, before the buffer's enable time, so the first word of every write burst
+is not on the bus in time at the slowest pins. The simulation has no such delay and does not show
+it. The enable must rise a cycle ahead of the first word, or move into the tristate register of
+the I/O cell.
+
+nextpnr cannot give the following, so they stay assumed:
+
+- the clock insertion delay from the clock pin or PLL output to the I/O cells, because the global
+  networks count as zero delay,
+- the clock-to-pad time of the output registers (t\ :sub:`OB`) and its spread between pins,
+- the pad-to-register time and the setup and hold of the input registers,
+- the enable and disable times of the output buffers.
 
