@@ -2,8 +2,10 @@ Interface Timing Budgets
 ========================
 
 Both external interfaces are single data rate and every signal is registered in its I/O cell.
-The SDRAM data pins (DQ) have a plain flop in the I/O cell each way, which nextpnr packs there from
-a fabric flop marked ``syn_useioff``. Every other output is registered by ODDRX1F with both data
+The SDRAM data pins (DQ) have plain flops in the I/O cell for the input, the output and the output
+enable, which nextpnr packs there from fabric flops marked ``syn_useioff``. Their pad buffers are
+instantiated (BB), because nextpnr drives the tristate pin of an inferred buffer through an
+inverter, which keeps the enable flop out of the cell. Every other output is registered by ODDRX1F with both data
 inputs equal, and the bridge inputs by IDDRX1F, using its rising-edge output ``Q0``, behind a
 DELAYG. nextpnr packs an input flop into the I/O cell only where the pad drives it directly, so the
 bridge inputs cannot drop IDDRX1F while they need the delay line, and a DQ pin cannot mix an input
@@ -89,11 +91,12 @@ input register with an alignment stage would. At 5 the 57 short cases pass. At 6
 fails at its first registration, whose request words are taken a cycle early, so the first
 decision names region 0.
 
-The DQ output enable is registered in a fabric flop. The RTL keeps one flop for each pin, but
-synthesis merges the 32 into one, which reaches the tristate pins through two LUTs (the
-inversion of synthesis's tristate buffer and that of nextpnr's I/O packing). Its clock-to-pad
-path is longer than t\ :sub:`OB`, so the controller must leave one idle cycle on DQ at every
-change of direction.
+The DQ output enable of each pin is registered in the tristate register of its I/O cell. The
+controller registers the enable in the same cycle as the first word of a write burst, so both
+leave their I/O cells at the same ``sdr_clk`` edge, and the first word is driven once the
+buffer's enable time has passed, which must stay within t\ :sub:`OB` plus the 0.31 ns of write
+setup margin *(assumed)*. The controller leaves one idle cycle on DQ at every change of direction,
+which covers the enable and disable times of the buffers.
 
 Bridge
 ------
@@ -128,8 +131,8 @@ the data changes 1.0 to 7.0 ns after the clock edge.
 The global-clock insertion delay is inside the FPGA clock-to-pad figure, and the output setup
 keeps 2.4 ns with it, so no PLL is needed to deskew ``bridge_clk``. A deskew PLL would be
 needed if the clock-to-pad time exceeded 10.0 − 0.6 − 1.0 = 8.4 ns. The data and byte-enable
-output enable goes through a fabric flop as on the SDRAM, so the bridge PHY must leave a
-turnaround cycle after OE_N before the FPGA drives the bus. The I/O registers add one cycle on the
+output enable goes through a fabric flop, which synthesis merges into one for the 36 pins, so
+the bridge PHY must leave a turnaround cycle after OE_N before the FPGA drives the bus. The I/O registers add one cycle on the
 way out and, with the IDDRX1F alignment stage *(assumed)*, two cycles on the way in
 (``BRIDGE_INPUT_LATENCY``).
 
@@ -154,14 +157,18 @@ fabric flops to the bridge output registers                0.85 to 2.11 ns      
 
 The enable paths end at the I/O cell, where nextpnr stops. They are untimed paths in the report
 (``<async>``), so no constraint holds them, and the enable time of the output buffer comes on top
-of them. The controller registers the DQ enable in the same cycle as the first word of a write
-burst, so both leave their pad registers at the same ``sdr_clk`` edge. The SDRAM takes that word
-at its clock edge, which needs the bus driven t\ :sub:`IS` before φ + t\ :sub:`OB`, at most
-2.41 + 1.5 − 1.5 = 2.41 ns after the FPGA edge. The enable reaches the tristate pins 2.08 to
-5.00 ns after the edge, before the buffer's enable time, so the first word of every write burst
-is not on the bus in time at the slowest pins. The simulation has no such delay and does not show
-it. The enable must rise a cycle ahead of the first word, or move into the tristate register of
-the I/O cell.
+of them. At 3e9a0a5 the 32 DQ enables came from one fabric flop through two LUTs (the inversion
+of synthesis's tristate buffer and that of nextpnr's I/O packing). The SDRAM takes the first word
+of a write burst at its clock edge, which needs the bus driven t\ :sub:`IS` before
+φ + t\ :sub:`OB`, at most 2.41 + 1.5 − 1.5 = 2.41 ns after the FPGA edge. That enable reached the
+tristate pins 2.08 to 5.00 ns after the edge, before the buffer's enable time, so the first word
+of every write burst was not on the bus in time at the slowest pins. The simulation has no such
+delay and did not show it. The enable now sits in the tristate register of each DQ cell (see
+`SDRAM`_), which no routed run has yet covered.
+
+On the bridge the chip takes a word at the edge after the one that launches it. The enable
+arrives at most 0.3 + 3.60 + 0.3 ns after the bridge edge, plus the clock insertion delay and the
+buffer's enable time, so those two may add up to 10.0 − 1.0 − 4.2 = 4.8 ns *(assumed)*.
 
 nextpnr cannot give the following, so they stay assumed:
 
