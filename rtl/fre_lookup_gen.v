@@ -65,10 +65,11 @@ module fre_lookup_gen #(
     wire [5:0] draw_raw   = random[5:0] & count_mask;
     wire [5:0] draw_entry = {1'b0, draw_raw} >= key_count ? draw_raw - key_count[5:0] : draw_raw;
 
-    // key read, key register, then the masked draw, then offset, then address and length
-    reg          key_valid, drawn_valid, mask_valid, offset_valid, output_valid;
-    wire [117:0] key_data;
-    reg  [117:0] drawn_key, mask_key, offset_key;
+    // key read, then the masked draw, then offset, then address and length
+    reg          key_valid, mask_valid, offset_valid, output_valid;
+    wire [123:0] key_entry;
+    wire [117:0] key_data = key_entry[117:0];
+    reg  [117:0] mask_key, offset_key;
     reg  [31:0]  mask_raw, offset;
     reg  [7:0]   timer;
 
@@ -78,47 +79,44 @@ module fre_lookup_gen #(
     wire offset_free  = !offset_valid || offset_move;
     wire mask_move    = mask_valid && offset_free;
     wire mask_free    = !mask_valid || mask_move;
-    wire drawn_move   = drawn_valid && mask_free;
-    wire drawn_free   = !drawn_valid || drawn_move;
-    wire key_move     = key_valid && drawn_free;
+    wire key_move     = key_valid && mask_free;
     // reading the entry written in the same cycle is undefined in the ram, so that draw waits a cycle
     wire key_clash    = key_write_valid && key_write_index == draw_entry;
     wire key_read     = enable && key_count != 7'd0 && (!key_valid || key_move) && !key_clash;
 
-    fre_ram_sdp #(.WIDTH(118), .DEPTH(64), .ADDR_WIDTH(6)) key_table (
+    // the top bit of each key's length is found as the key is written and stored beside it, so
+    // that the span mask behind the block ram, which has no output register, is a short decode
+    wire [31:0] write_length = key_write_data[113:82];
+    wire [4:0]  write_top;
+    wire [15:1] top_half    = write_top[4] ? write_length[31:17] : write_length[15:1];
+    wire [7:1]  top_byte    = write_top[3] ? top_half[15:9] : top_half[7:1];
+    wire [3:1]  top_nibble  = write_top[2] ? top_byte[7:5] : top_byte[3:1];
+    wire        top_odd     = write_top[1] ? top_nibble[3] : top_nibble[1];
+    assign write_top = {|write_length[31:16], |top_half[15:8], |top_byte[7:4], |top_nibble[3:2], top_odd};
+
+    fre_ram_sdp #(.WIDTH(124), .DEPTH(64), .ADDR_WIDTH(6)) key_table (
         .clk(clk),
         .write_enable(key_write_valid),
         .write_address(key_write_index),
-        .write_data(key_write_data[117:0]),
+        .write_data({|write_length, write_top, key_write_data[117:0]}),
         .read_enable(key_read),
         .read_address(draw_entry),
-        .read_data(key_data)
+        .read_data(key_entry)
     );
 
     // offset below the length, from random bits under the length's top bit less the length when
-    // they reach it. The key table's block ram has no output register and a slow clock to output,
-    // so the key is registered before the mask, and the mask and the subtraction sit in separate
-    // stages.
-    // span_mask bit i is set when the length has a bit at i or above. It is built as a tree of
-    // kept nibble and suffix terms, since the LUT mapper otherwise makes a chain of the shifts.
-    wire [31:0] key_length = drawn_key[113:82];
-    (* keep = "true" *) wire [7:1] nibble_any;
-    (* keep = "true" *) wire [7:0] nibbles_above;
-    (* keep = "true" *) wire [31:0] span_mask;
-    genvar nibble, bit_index;
+    // they reach it; the mask and the subtraction sit in separate stages, because the key comes
+    // straight from block ram. span_mask bit i is set when the length has a bit at i or above.
+    wire        key_any = key_entry[123];
+    wire [4:0]  key_top = key_entry[122:118];
+    wire [31:0] span_mask;
+    genvar bit_index;
     generate
-        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin : nibbles
-            if (nibble != 0) begin : any
-                assign nibble_any[nibble] = |key_length[4*nibble +: 4];
-            end
-            if (nibble == 7) begin : top
-                assign nibbles_above[nibble] = 1'b0;
-            end else begin : lower
-                assign nibbles_above[nibble] = |nibble_any[7:nibble+1];
-            end
-            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : bits
-                assign span_mask[4*nibble + bit_index] = |key_length[4*nibble + 3 : 4*nibble + bit_index] ||
-                                                         nibbles_above[nibble];
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : span
+            if (bit_index == 0) begin : lowest
+                assign span_mask[bit_index] = key_any;
+            end else begin : above
+                assign span_mask[bit_index] = key_any && key_top >= bit_index;
             end
         end
     endgenerate
@@ -155,7 +153,6 @@ module fre_lookup_gen #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             key_valid    <= 1'b0;
-            drawn_valid  <= 1'b0;
             mask_valid   <= 1'b0;
             offset_valid <= 1'b0;
             output_valid <= 1'b0;
@@ -170,11 +167,6 @@ module fre_lookup_gen #(
                 key_valid <= 1'b0;
 
             if (key_move)
-                drawn_valid <= 1'b1;
-            else if (drawn_move)
-                drawn_valid <= 1'b0;
-
-            if (drawn_move)
                 mask_valid <= 1'b1;
             else if (mask_move)
                 mask_valid <= 1'b0;
@@ -203,7 +195,6 @@ module fre_lookup_gen #(
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin
                 key_valid    <= 1'b0;
-                drawn_valid  <= 1'b0;
                 mask_valid   <= 1'b0;
                 offset_valid <= 1'b0;
                 output_valid <= 1'b0;
@@ -212,10 +203,8 @@ module fre_lookup_gen #(
     end
 
     always @(posedge clk) begin
-        if (key_move)
-            drawn_key <= key_data;
-        if (drawn_move) begin
-            mask_key <= drawn_key;
+        if (key_move) begin
+            mask_key <= key_data;
             mask_raw <= offset_random & span_mask;
         end
         if (mask_move) begin
