@@ -93,11 +93,22 @@ SDRAM side has one flop fewer than before, because the read pipeline is a stage 
 
 nextpnr times the release on the clear pins. It treats ``LSR`` as a data input of the flop's own
 clock with a setup time (0.29 ns), launched at the second stage of ``fre_reset_sync``, and makes no
-recovery or removal check of its own. At 3e9a0a5 on seed 4 the routed report listed the 5,961
-engine clear pins as paths of ``clk`` arriving 1.99 to 7.76 ns after the clock edge. Both the
-reset's global network and the clocks' global networks count as zero delay in nextpnr, so the
+recovery or removal check of its own. nextpnr promotes both buffered resets to global networks
+(``rst`` and ``sdr_rst``) and, like the clocks' global networks, counts them at zero delay, so the
 report shows the release up to the buffer input and not the network's own delay or its skew
-against the clock.
+against the clock. The routed reports of seed 4 give:
+
+======  =========================================  =========================================
+Reset   3e9a0a5, behind the inverting LUT          576eb21, on the buffer output
+======  =========================================  =========================================
+engine  5,961 pins, 1.99 to 7.76 ns after ``clk``  5,965 pins, 2.57 to 2.66 ns after ``clk``
+SDRAM   43 pins, 1.78 to 2.62 ns after             42 pins, 1.70 to 1.79 ns after
+        ``sdr_clk``                                ``sdr_clk``
+======  =========================================  =========================================
+
+The run of 576eb21 met every clock with no hold violation (engine 55.64 MHz, SDRAM 168.24 MHz,
+bridge 148.13 MHz), and the routed crossing check passed on it. Its netlist was synthesized before
+the pads' I/O cell flops moved into ``fre_pad_flop``, which changes their names and nothing else.
 
 The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run

@@ -142,33 +142,35 @@ Routed figures
 nextpnr times the fabric paths into and out of the I/O cells, and the enable path up to the
 tristate pin of the I/O cell. It carries every global network, the clocks' included, at zero
 delay, and it does not time the paths between an I/O cell and its pad. The figures below come
-from the routed report of commit 3e9a0a5 on the committed seed 4, as delays after the launching
-clock edge at the flop, without clock insertion.
+from the routed reports of the committed seed 4, at 3e9a0a5 and at 576eb21, which has the DQ input
+and output flops in the I/O cells but still the fabric DQ enable. They are delays after the
+launching clock edge at the flop, without clock insertion.
 
-=========================================================  ====================  ===============
-Path                                                       Seed 4, 3e9a0a5       Limit
-=========================================================  ====================  ===============
-SDRAM DQ output enable flop to the tristate pins (32)      2.08 to 5.00 ns       none in nextpnr
-bridge data and BE output enable flop to the tristate      2.14 to 3.60 ns       none in nextpnr
+=====================================================  ================  ================  ============
+Path                                                   3e9a0a5           576eb21           Limit
+=====================================================  ================  ================  ============
+SDRAM DQ output enable flop to the tristate pins (32)  2.08 to 5.00 ns   2.17 to 4.94 ns   none
+bridge data and BE output enable flop to the tristate  2.14 to 3.60 ns   2.30 to 3.77 ns   none
 pins (36)
-fabric flops to the SDRAM output registers                 0.46 to 3.69 ns       7.0 ns
-fabric flops to the bridge output registers                0.85 to 2.11 ns       10.0 ns
-=========================================================  ====================  ===============
+fabric flops to the SDRAM output registers             0.46 to 3.69 ns   0.87 to 3.49 ns   7.0 ns
+DQ input registers to the controller's read register   1.12 to 1.91 ns   1.06 to 1.87 ns   7.0 ns
+fabric flops to the bridge output registers            0.85 to 2.11 ns   0.99 to 1.98 ns   10.0 ns
+=====================================================  ================  ================  ============
 
 The enable paths end at the I/O cell, where nextpnr stops. They are untimed paths in the report
 (``<async>``), so no constraint holds them, and the enable time of the output buffer comes on top
-of them. At 3e9a0a5 the 32 DQ enables came from one fabric flop through two LUTs (the inversion
+of them. Up to 576eb21 the 32 DQ enables came from one fabric flop through two LUTs (the inversion
 of synthesis's tristate buffer and that of nextpnr's I/O packing). The SDRAM takes the first word
 of a write burst at its clock edge, which needs the bus driven t\ :sub:`IS` before
 φ + t\ :sub:`OB`, at most 2.41 + 1.5 − 1.5 = 2.41 ns after the FPGA edge. That enable reached the
-tristate pins 2.08 to 5.00 ns after the edge, before the buffer's enable time, so the first word
+tristate pins up to 5.00 ns after the edge, before the buffer's enable time, so the first word
 of every write burst was not on the bus in time at the slowest pins. The simulation has no such
 delay and did not show it. The enable now sits in the tristate register of each DQ cell (see
 `SDRAM`_), which no routed run has yet covered.
 
 On the bridge the chip takes a word at the edge after the one that launches it. The enable
-arrives at most 0.3 + 3.60 + 0.3 ns after the bridge edge, plus the clock insertion delay and the
-buffer's enable time, so those two may add up to 10.0 − 1.0 − 4.2 = 4.8 ns *(assumed)*.
+arrives at most 0.3 + 3.77 + 0.3 ns after the bridge edge, plus the clock insertion delay and the
+buffer's enable time, so those two may add up to 10.0 − 1.0 − 4.37 = 4.63 ns *(assumed)*.
 
 nextpnr cannot give the following, so they stay assumed:
 
