@@ -82,7 +82,7 @@ adds. The synthesized netlist has no LUT between either buffer and its flops:
 ======  ================================  ================================  ==================================
 Reset   Clear pins at 3e9a0a5             Clear pins on the buffer output   Clear pins behind a LUT
 ======  ================================  ================================  ==================================
-engine  5,961, behind one inverting LUT   5,965                             6, the link reset synchronizers of
+engine  5,961, behind one inverting LUT   5,961                             6, the link reset synchronizers of
                                                                             the DMA (4) and the host port (2)
 SDRAM   43, behind one inverting LUT      42                                4, the DMA link reset synchronizer
 ======  ================================  ================================  ==================================
@@ -108,7 +108,8 @@ SDRAM   43 pins, 1.78 to 2.62 ns after             42 pins, 1.70 to 1.79 ns afte
 
 The run of 576eb21 met every clock with no hold violation (engine 55.64 MHz, SDRAM 168.24 MHz,
 bridge 148.13 MHz), and the routed crossing check passed on it. Its netlist was synthesized before
-the pads' I/O cell flops moved into ``fre_pad_flop``, which changes their names and nothing else.
+the pads' I/O cell flops moved into ``fre_pad_flop``, which changes their names and nothing else,
+and its generators still had a key register stage with four cleared flops, since removed.
 
 The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
