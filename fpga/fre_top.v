@@ -1,6 +1,6 @@
 module fre_top #(
     parameter RESET_HOLD_CYCLES = 65536,
-    parameter SDRAM_READ_LATENCY = 6,
+    parameter SDRAM_READ_LATENCY = 5,
     parameter BRIDGE_INPUT_LATENCY = 2
 ) (
     input clk_osc,
@@ -94,12 +94,18 @@ module fre_top #(
 
     wire rst_n_local;
     wire sdr_rst_n_local;
+    wire rst;
+    wire sdr_rst;
 
-    // the engine and sdram resets reach thousands of flops, so they ride a global network
+    // the engine and sdram resets reach thousands of flops, so they ride a global network. the
+    // flop clear pins are active high and synthesis inverts an active-low reset in front of each,
+    // so the reset is inverted ahead of its buffer and the two inversions behind it cancel
     fre_reset_sync engine_reset (.clk(clk), .arst_n(engine_arst_n), .rst_n(rst_n_local));
-    fre_global_buffer engine_reset_buffer (.d(rst_n_local), .q(rst_n));
+    fre_global_buffer engine_reset_buffer (.d(!rst_n_local), .q(rst));
+    assign rst_n = !rst;
     fre_reset_sync sdram_reset (.clk(sdr_clk), .arst_n(sdram_arst_n), .rst_n(sdr_rst_n_local));
-    fre_global_buffer sdram_reset_buffer (.d(sdr_rst_n_local), .q(sdr_rst_n));
+    fre_global_buffer sdram_reset_buffer (.d(!sdr_rst_n_local), .q(sdr_rst));
+    assign sdr_rst_n = !sdr_rst;
     fre_reset_sync bridge_reset (.clk(brg_clk), .arst_n(system_rst_n && bridge_alive), .rst_n(brg_rst_n));
     fre_reset_sync monitor_reset (.clk(brg_clk), .arst_n(system_rst_n), .rst_n(brg_monitor_rst_n));
     fre_reset_sync oscillator_reset (.clk(clk_osc), .arst_n(system_rst_n), .rst_n(osc_rst_n));
@@ -137,7 +143,7 @@ module fre_top #(
     wire bridge_oe_n_out;
     wire [3:0] status_led;
 
-    // the input registers of the bridge pins take two cycles, as those of the sdram data
+    // the bridge inputs take two cycles through IDDRX1F, counting its assumed alignment stage
     fre_core #(
         .SDRAM_READ_LATENCY(SDRAM_READ_LATENCY),
         .BRIDGE_INPUT_LATENCY(BRIDGE_INPUT_LATENCY)
@@ -184,7 +190,8 @@ module fre_top #(
         .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
     );
 
-    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0)) sdram_data_pads (
+    // dq is sampled by one flop in each I/O cell, which fixes the read latency at 5
+    fre_pad_bidir #(.WIDTH(32), .RESET_RELEASES(0), .FLOP(1)) sdram_data_pads (
         .clk(sdr_clk),
         .rst_n(sdr_rst_n),
         .d(sdram_dq_out),
