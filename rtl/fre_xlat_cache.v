@@ -6,6 +6,10 @@ module fre_xlat_cache #(
 
     input  [3:0]   read_valid,
     input  [79:0]  read_index,
+    // a read that has lost its bank before; the grant does not use it yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  [3:0]   xlat_read_retry,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [3:0]   read_grant,
     output [3:0]   result_valid,
     output [3:0]   result_hit,
