@@ -229,7 +229,7 @@ module fre_lookup_core #(
     );
 
     // translation cache ports
-    wire [3:0]   xlat_read_valid, xlat_read_grant;
+    wire [3:0]   xlat_read_valid, xlat_read_retry, xlat_read_grant;
     wire [79:0]  xlat_read_index;
     wire [3:0]   xlat_result_valid, xlat_result_hit, xlat_result_corrected, xlat_result_uncorrectable;
     wire [255:0] xlat_result_entry;
@@ -247,6 +247,7 @@ module fre_lookup_core #(
         .rst_n(rst_n),
         .read_valid(xlat_read_valid),
         .read_index(xlat_read_index),
+        .xlat_read_retry(xlat_read_retry),
         .read_grant(xlat_read_grant),
         .result_valid(xlat_result_valid),
         .result_hit(xlat_result_hit),
@@ -276,7 +277,10 @@ module fre_lookup_core #(
     wire [3:0]   refill_request_valid, refill_request_kind, refill_request_ready;
     wire [63:0]  refill_request_region;
     wire [79:0]  refill_request_index;
-    wire         refill_done;
+    wire [3:0]   refill_answer_valid, refill_done;
+    wire         refill_answer_closed, refill_pin_valid;
+    wire [1:0]   refill_answer_slot, refill_pin_slot, refill_pin;
+    wire [15:0]  pin_hold;
     wire         desc_install_valid, xlat_install_valid;
     reg          desc_install_grant, xlat_install_grant;
     wire [15:0]  desc_install_region;
@@ -291,7 +295,14 @@ module fre_lookup_core #(
         .request_region(refill_request_region),
         .request_index(refill_request_index),
         .request_ready(refill_request_ready),
+        .answer_valid(refill_answer_valid),
+        .answer_closed(refill_answer_closed),
+        .answer_slot(refill_answer_slot),
         .done(refill_done),
+        .pin_valid(refill_pin_valid),
+        .pin_slot(refill_pin_slot),
+        .pin_index(refill_pin),
+        .pin_hold(pin_hold),
         .tracker_live(entry_live),
         .tracker_register(entry_register),
         .tracker_range_known(entry_range_known),
@@ -400,6 +411,7 @@ module fre_lookup_core #(
                 .desc_result_uncorrectable(desc_result_uncorrectable[g]),
                 .xlat_read_valid(xlat_read_valid[g]),
                 .xlat_read_index(xlat_read_index[20*g +: 20]),
+                .xlat_read_retry(xlat_read_retry[g]),
                 .xlat_read_grant(xlat_read_grant[g]),
                 .xlat_result_valid(xlat_result_valid[g]),
                 .xlat_result_hit(xlat_result_hit[g]),
@@ -417,7 +429,14 @@ module fre_lookup_core #(
                 .refill_request_region(refill_request_region[16*g +: 16]),
                 .refill_request_index(refill_request_index[20*g +: 20]),
                 .refill_request_ready(refill_request_ready[g]),
+                .refill_answer_valid(refill_answer_valid[g]),
+                .refill_answer_closed(refill_answer_closed),
+                .refill_answer_slot(refill_answer_slot),
                 .refill_done(refill_done),
+                .refill_pin_valid(refill_pin_valid),
+                .refill_pin_slot(refill_pin_slot),
+                .refill_pin(refill_pin),
+                .pin_hold(pin_hold[4*g +: 4]),
                 .tracker_live(entry_live),
                 .tracker_writing(entry_writing),
                 .tracker_committed(entry_committed),

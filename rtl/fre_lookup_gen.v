@@ -17,10 +17,7 @@ module fre_lookup_gen #(
     output             lookup_valid,
     input              lookup_ready,
     input              response_valid,
-    // only the low four bits pick the open flag
-    /* verilator lint_off UNUSEDSIGNAL */
     input  [7:0]       response_tag,
-    /* verilator lint_on UNUSEDSIGNAL */
     output reg [7:0]   lookup_tag,
     output reg [15:0]  lookup_region,
     output reg [7:0]   lookup_variant,
@@ -130,24 +127,31 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // the low four bits of a tag are the lowest that no open lookup holds, so open tags stay
-    // distinct and a lookup that waits long for its response never holds up the next one
-    reg  [15:0] tag_open;
-    wire        tag_busy = tag_open[lookup_tag[3:0]];
-    wire [15:0] tag_issued   = output_take ? 16'b1 << lookup_tag[3:0] : 16'b0;
-    wire [15:0] tag_answered = response_valid ? 16'b1 << response_tag[3:0] : 16'b0;
-    wire [15:0] tag_open_next = (tag_open & ~tag_answered) | tag_issued;
+    // up to 128 lookups are open, as many as a port holds. Tags never used since reset are handed
+    // out in order and answered ones come back through a ring, so open tags stay distinct and a
+    // lookup that waits long for its response never holds up the next one. The top bit turns over
+    // with each pass of the ring.
+    reg  [7:0]  tag_fresh;
+    reg  [7:0]  tag_write, tag_read;
+    reg         tag_valid, tag_front_valid;
+    wire [7:0]  tag_front;
 
-    reg  [3:0]  tag_free;
-    always @(*) begin : lowest_free
-        integer n;
-        tag_free = 4'd0;
-        for (n = 15; n >= 0; n = n - 1)
-            if (!tag_open_next[n])
-                tag_free = n[3:0];
-    end
+    wire tag_load  = !tag_valid || output_take;
+    wire tag_rows  = tag_write != tag_read;
+    wire tag_reuse = tag_load && tag_fresh[7] && tag_front_valid;
+    wire tag_pop   = tag_rows && (!tag_front_valid || tag_reuse);
 
-    assign lookup_valid = output_valid && timer == 8'd0 && enable && !tag_busy;
+    fre_ram_sdp #(.WIDTH(8), .DEPTH(128), .ADDR_WIDTH(7)) tag_ring (
+        .clk(clk),
+        .write_enable(response_valid),
+        .write_address(tag_write[6:0]),
+        .write_data({~response_tag[7], response_tag[6:0]}),
+        .read_enable(tag_pop),
+        .read_address(tag_read[6:0]),
+        .read_data(tag_front)
+    );
+
+    assign lookup_valid = output_valid && timer == 8'd0 && enable && tag_valid;
     assign issued       = output_take;
 
     always @(posedge clk or negedge rst_n) begin
@@ -159,7 +163,11 @@ module fre_lookup_gen #(
             lookup_tag   <= 8'd0;
             lookup_region <= 16'd0;
             timer        <= 8'd0;
-            tag_open     <= 16'b0;
+            tag_fresh    <= 8'd0;
+            tag_write    <= 8'd0;
+            tag_read     <= 8'd0;
+            tag_valid    <= 1'b0;
+            tag_front_valid <= 1'b0;
         end else begin
             if (key_read)
                 key_valid <= 1'b1;
@@ -183,14 +191,26 @@ module fre_lookup_gen #(
             end else if (output_take)
                 output_valid <= 1'b0;
 
-            if (output_take || tag_busy)
-                lookup_tag <= {lookup_tag[7:4] + 4'd1, tag_free};
+            if (tag_load) begin
+                tag_valid <= !tag_fresh[7] || tag_front_valid;
+                if (!tag_fresh[7]) begin
+                    lookup_tag <= {1'b0, tag_fresh[6:0]};
+                    tag_fresh  <= tag_fresh + 8'd1;
+                end else if (tag_front_valid)
+                    lookup_tag <= tag_front;
+            end
+            if (response_valid)
+                tag_write <= tag_write + 8'd1;
+            if (tag_pop) begin
+                tag_read        <= tag_read + 8'd1;
+                tag_front_valid <= 1'b1;
+            end else if (tag_reuse)
+                tag_front_valid <= 1'b0;
             if (output_take)
                 timer <= interval - 8'd1;
             else if (timer != 8'd0)
                 timer <= timer - 8'd1;
 
-            tag_open <= tag_open_next;
 
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin

@@ -32,6 +32,7 @@ module fre_lookup_port #(
 
     output             xlat_read_valid,
     output [19:0]      xlat_read_index,
+    output             xlat_read_retry,
     input              xlat_read_grant,
     input              xlat_result_valid,
     input              xlat_result_hit,
@@ -42,19 +43,26 @@ module fre_lookup_port #(
     input              xlat_result_corrected,
     input              xlat_result_uncorrectable,
 
-    output reg         desc_drop_valid,
-    output reg [15:0]  desc_drop_region,
+    output             desc_drop_valid,
+    output [15:0]      desc_drop_region,
     input              desc_drop_grant,
-    output reg         xlat_drop_valid,
-    output reg [19:0]  xlat_drop_index,
+    output             xlat_drop_valid,
+    output [19:0]      xlat_drop_index,
     input              xlat_drop_grant,
 
     output reg         refill_request_valid,
-    output             refill_request_kind,
-    output [15:0]      refill_request_region,
+    output reg         refill_request_kind,
+    output reg [15:0]  refill_request_region,
     output [19:0]      refill_request_index,
     input              refill_request_ready,
-    input              refill_done,
+    input              refill_answer_valid,
+    input              refill_answer_closed,
+    input  [1:0]       refill_answer_slot,
+    input  [3:0]       refill_done,
+    input              refill_pin_valid,
+    input  [1:0]       refill_pin_slot,
+    input  [1:0]       refill_pin,
+    output [3:0]       pin_hold,
 
     input  [15:0]      tracker_live,
     input  [15:0]      tracker_writing,
@@ -97,6 +105,21 @@ module fre_lookup_port #(
     localparam SEEN_REFILL  = 2;
     localparam LEFT_RETIRED = 3;
 
+    // miss entry states
+    localparam FREE    = 3'd0;
+    localparam REQUEST = 3'd1;
+    localparam ASKED   = 3'd2;
+    localparam WAIT    = 3'd3;
+    localparam CLOSED  = 3'd4;
+    localparam WAKE    = 3'd5;
+
+    // lists of parked lookups: four miss entries, the tracker list and the entry-wait list
+    localparam TRACKER_LIST = 4;
+    localparam ENTRY_WAIT   = 5;
+
+    // a pin also covers lookups that read the line before its install and leave the pipeline after it
+    localparam [4:0] COLLECT = DL + XL + 8;
+
     genvar e;
 
     // a below b, from the borrow of a - b, which maps onto one carry chain
@@ -113,61 +136,94 @@ module fre_lookup_port #(
 
     wire commit_any = |tracker_commit_event;
     wire retire_any = |tracker_retire_event;
-    wire [3:0] events_now = {1'b0, refill_done, retire_any, commit_any};
+    wire done_any   = |refill_done;
+    wire [3:0] events_now = {1'b0, done_any, retire_any, commit_any};
 
-    // at most 16 lookups are in the port, so each owns a store row from acceptance to response
-    // and only its identifier and region travel through the queues
-    reg  [15:0] in_use;
-    reg  [3:0]  free_id;
-    always @(*) begin : lowest_free
-        integer n;
-        free_id = 4'd0;
-        for (n = 15; n >= 0; n = n - 1)
-            if (!in_use[n])
-                free_id = n[3:0];
+    // identifiers never used since reset are handed out in order, and freed ones return through a ring
+    reg  [7:0]  fresh_count;
+    reg  [7:0]  free_write, free_read;
+    reg         free_front_valid;
+    wire [6:0]  free_front;
+    reg  [6:0]  response_id;
+
+    wire        fresh_left = !fresh_count[7];
+    wire [6:0]  free_id    = fresh_left ? fresh_count[6:0] : free_front;
+
+    assign lookup_ready = cache_ready && (fresh_left || free_front_valid);
+    wire   accept       = lookup_valid && lookup_ready;
+
+    wire free_take = accept && !fresh_left;
+    wire free_rows = free_write != free_read;
+    wire free_pop  = free_rows && (!free_front_valid || free_take);
+
+    fre_ram_sdp #(.WIDTH(7), .DEPTH(128), .ADDR_WIDTH(7)) free_ring (
+        .clk(clk),
+        .write_enable(response_valid),
+        .write_address(free_write[6:0]),
+        .write_data(response_id),
+        .read_enable(free_pop),
+        .read_address(free_read[6:0]),
+        .read_data(free_front)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh_count      <= 8'd0;
+            free_write       <= 8'd0;
+            free_read        <= 8'd0;
+            free_front_valid <= 1'b0;
+        end else begin
+            if (accept && fresh_left)
+                fresh_count <= fresh_count + 8'd1;
+            if (response_valid)
+                free_write <= free_write + 8'd1;
+            if (free_pop) begin
+                free_read        <= free_read + 8'd1;
+                free_front_valid <= 1'b1;
+            end else if (free_take)
+                free_front_valid <= 1'b0;
+        end
     end
 
-    // input queue: a head register for a lookup that finds nothing older queued, and up to 15 rows of
-    // distributed ram behind the ram's read register, so only the identifiers limit acceptance and
-    // the pointers need no wrap bit
-    reg  [3:0]  input_write, input_read;
+    // input queue: a head register for a lookup that finds nothing older queued, and up to 127 rows
+    // of block ram behind the ram's read register, so only the identifiers limit acceptance and the
+    // pointers need no wrap bit
+    reg  [6:0]  input_write, input_read;
     reg         head_valid, spare_valid;
-    reg  [19:0] input_head;
-    wire [19:0] input_spare;
-
-    assign lookup_ready = cache_ready && !(&in_use);
-    wire   accept       = lookup_valid && lookup_ready;
+    reg  [22:0] input_head;
+    wire [22:0] input_spare;
 
     wire [LW-1:0] lookup_record = {lookup_access, lookup_length, lookup_va, lookup_pd,
                                    lookup_variant, lookup_tag};
 
-    // replay, the parked lookup picked last
+    // replay, the lookup taken last from the woken list
     reg         replay_valid;
-    reg  [3:0]  replay_id;
+    reg  [6:0]  replay_id;
     wire [15:0] replay_region;
-    wire        replay_mismatch;
+    wire        replay_mismatch, replay_retry, replay_waiter;
 
     // issue stage, two entries so that a grant only moves the head
-    reg  [1:0]  issue_held;
-    reg  [41:0] issue_slots;
-    reg         issue_head;
+    localparam IW = 26;
+    reg  [1:0]    issue_held;
+    reg  [2*IW-1:0] issue_slots;
+    reg           issue_head;
 
-    wire        issue_valid = issue_held[issue_head];
-    wire [20:0] issue_entry = issue_head ? issue_slots[21 +: 21] : issue_slots[0 +: 21];
-    wire [3:0]  issue_id    = issue_entry[3:0];
-    wire [15:0] issue_region = issue_entry[19:4];
-    wire        issue_fire  = issue_valid && desc_read_grant;
+    wire          issue_valid  = issue_held[issue_head];
+    wire [IW-1:0] issue_entry  = issue_head ? issue_slots[IW +: IW] : issue_slots[0 +: IW];
+    wire [6:0]    issue_id     = issue_entry[6:0];
+    wire [15:0]   issue_region = issue_entry[22:7];
+    wire          issue_fire   = issue_valid && desc_read_grant;
 
     // a free slot takes the oldest queued lookup, and a replay that has lost a slot to a new lookup
     // gets the next
-    reg         replay_owed;
-    wire        input_valid = head_valid || spare_valid;
-    wire        issue_space = !(&issue_held);
-    wire        issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
-    wire        take_replay = issue_space && replay_valid && (!input_valid || replay_owed);
-    wire        take_input  = issue_space && input_valid && !take_replay;
-    wire [20:0] issue_load  = take_replay ? {replay_mismatch, replay_region, replay_id} :
-                              head_valid  ? {1'b0, input_head} : {1'b0, input_spare};
+    reg           replay_owed;
+    wire          input_valid = head_valid || spare_valid;
+    wire          issue_space = !(&issue_held);
+    wire          issue_into  = issue_held[issue_head] ? !issue_head : issue_head;
+    wire          take_replay = issue_space && replay_valid && (!input_valid || replay_owed);
+    wire          take_input  = issue_space && input_valid && !take_replay;
+    wire [IW-1:0] issue_load  = take_replay ? {replay_waiter, replay_retry, replay_mismatch, replay_region, replay_id} :
+                                head_valid  ? {3'b0, input_head} : {3'b0, input_spare};
 
     // the head register is older than the ram, and the issue stage takes the read register directly,
     // so a queue that has backed up into the ram drains and new lookups stop passing through it
@@ -178,7 +234,7 @@ module fre_lookup_port #(
     wire input_push  = accept && !accept_head;
     wire input_pop   = input_rows && (!spare_valid || take_spare);
 
-    fre_ram_sdp #(.WIDTH(20), .DEPTH(16), .ADDR_WIDTH(4)) input_queue (
+    fre_ram_sdp #(.WIDTH(23), .DEPTH(128), .ADDR_WIDTH(7)) input_queue (
         .clk(clk),
         .write_enable(input_push),
         .write_address(input_write),
@@ -201,8 +257,8 @@ module fre_lookup_port #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_write      <= 4'd0;
-            input_read       <= 4'd0;
+            input_write      <= 7'd0;
+            input_read       <= 7'd0;
             head_valid       <= 1'b0;
             spare_valid      <= 1'b0;
             replay_owed      <= 1'b0;
@@ -210,9 +266,9 @@ module fre_lookup_port #(
             issue_head       <= 1'b0;
         end else begin
             if (input_push)
-                input_write <= input_write + 4'd1;
+                input_write <= input_write + 7'd1;
             if (input_pop) begin
-                input_read  <= input_read + 4'd1;
+                input_read  <= input_read + 7'd1;
                 spare_valid <= 1'b1;
             end else if (take_spare)
                 spare_valid <= 1'b0;
@@ -237,17 +293,17 @@ module fre_lookup_port #(
             input_head <= {lookup_region, free_id};
         if (take_input || take_replay) begin
             if (issue_into)
-                issue_slots[21 +: 21] <= issue_load;
+                issue_slots[IW +: IW] <= issue_load;
             else
-                issue_slots[0 +: 21]  <= issue_load;
+                issue_slots[0 +: IW]  <= issue_load;
         end
     end
 
     // descriptor stages, the result arrives in the last one
     reg  [DL-1:0]    d_valid;
-    reg  [4*DL-1:0]  d_id;
+    reg  [7*DL-1:0]  d_id;
     reg  [16*DL-1:0] d_region;
-    reg  [DL-1:0]    d_mismatch;
+    reg  [DL-1:0]    d_mismatch, d_retry, d_waiter;
     reg  [16*DL-1:0] d_uncommitted;
     reg  [4*DL-1:0]  d_flags;
     reg  [DL-1:1]    d_park;
@@ -271,9 +327,11 @@ module fre_lookup_port #(
 
     // free entries count too, so an entry allocated and committed between the two reads parks the lookup
     always @(posedge clk) begin
-        d_id          <= {d_id[4*(DL-1)-1:0], issue_id};
+        d_id          <= {d_id[7*(DL-1)-1:0], issue_id};
         d_region      <= {d_region[16*(DL-1)-1:0], issue_region};
-        d_mismatch    <= {d_mismatch[DL-2:0], issue_entry[20]};
+        d_mismatch    <= {d_mismatch[DL-2:0], issue_entry[23]};
+        d_retry       <= {d_retry[DL-2:0], issue_entry[24]};
+        d_waiter      <= {d_waiter[DL-2:0], issue_entry[25]};
         d_uncommitted <= {d_uncommitted[16*(DL-1)-1:0], ~(tracker_live & tracker_committed)};
         d_flags       <= d_flags_next;
         d_park        <= {d_park[DL-2:1], |(d_equal & d_live & d_writing)};
@@ -285,25 +343,26 @@ module fre_lookup_port #(
     // lookup store, written at acceptance and read one cycle before the descriptor result
     wire [LW-1:0] dres_record;
 
-    fre_ram_sdp #(.WIDTH(LW), .DEPTH(16), .ADDR_WIDTH(4)) lookup_store (
+    fre_ram_sdp #(.WIDTH(LW), .DEPTH(128), .ADDR_WIDTH(7)) lookup_store (
         .clk(clk),
         .write_enable(accept),
         .write_address(free_id),
         .write_data(lookup_record),
         .read_enable(d_valid[DL-2]),
-        .read_address(d_id[4*(DL-2) +: 4]),
+        .read_address(d_id[7*(DL-2) +: 7]),
         .read_data(dres_record)
     );
 
     // descriptor checks
     wire          dres_valid       = d_valid[DL-1];
-    wire [3:0]    dres_id          = d_id[4*(DL-1) +: 4];
+    wire [6:0]    dres_id          = d_id[7*(DL-1) +: 7];
     wire [15:0]   dres_region      = d_region[16*(DL-1) +: 16];
     wire          dres_mismatch    = d_mismatch[DL-1];
+    wire          dres_retry       = d_retry[DL-1];
+    wire          dres_waiter      = d_waiter[DL-1];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
     wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
                                      {|(dres_uncommitted & tracker_retire_event), 3'b0};
-
     // the region tag in word 0 is checked by the cache
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] word0 = desc_result_data[63:0];
@@ -361,10 +420,26 @@ module fre_lookup_port #(
             dres_outcome = GO;
     end
 
+
+    // descriptor drops wait in the port, and a lookup whose drop finds the queue full replays instead
+    wire desc_drop_wanted = dres_valid && (desc_result_corrected || desc_result_uncorrectable);
+    wire desc_drop_refused;
+
+    fre_drop_queue #(.WIDTH(16)) desc_drops (
+        .clk(clk),
+        .rst_n(rst_n),
+        .offer(desc_drop_wanted),
+        .offer_key(dres_region),
+        .refused(desc_drop_refused),
+        .valid(desc_drop_valid),
+        .key(desc_drop_region),
+        .grant(desc_drop_grant)
+    );
+
     // translation issue stage, carrying only what the translation result, the response and a
     // refill request use
-    localparam CW = 56;
-    wire [CW-1:0] dres_carried = {dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
+    localparam CW = 61;
+    wire [CW-1:0] dres_carried = {dres_waiter, dres_retry, dres_mismatch, dres_record[VA +: 19], dres_record[VARIANT +: 8],
                                   dres_region, dres_record[TAG +: 8], dres_id};
 
     reg           t0_valid;
@@ -375,6 +450,7 @@ module fre_lookup_port #(
     reg [2:0]     t0_status;
     reg [19:0]    t0_index;
     reg [2:0]     t0_code;
+    reg           t0_again;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -391,12 +467,14 @@ module fre_lookup_port #(
         t0_status      <= dres_status;
         t0_index       <= index;
         t0_code        <= page_code;
+        t0_again       <= desc_drop_refused;
     end
 
-    assign xlat_read_valid = t0_valid && t0_outcome == GO;
+    assign xlat_read_valid = t0_valid && t0_outcome == GO && !t0_again;
     assign xlat_read_index = t0_index;
+    assign xlat_read_retry = xlat_read_valid && t0_carried[59];
 
-    wire [15:0] t0_region = t0_carried[12 +: 16];
+    wire [15:0] t0_region = t0_carried[15 +: 16];
     wire [15:0] t0_block  = t0_index[19:4];
     wire [15:0] t0_equal, t0_below, t0_above;
     generate
@@ -415,7 +493,7 @@ module fre_lookup_port #(
     reg  [3*XL-1:0]  t_status;
     reg  [20*XL-1:0] t_index;
     reg  [3*XL-1:0]  t_code;
-    reg  [XL-1:0]    t_granted;
+    reg  [XL-1:0]    t_granted, t_again;
     reg  [XL-1:1]    t_park, t_region_live;
     reg  [15:0]      t_uncommitted, t_writing, t_committed;
     reg  [15:0]      t_equal, t_below, t_above, t_live, t_known;
@@ -449,6 +527,7 @@ module fre_lookup_port #(
         t_index       <= {t_index[20*(XL-1)-1:0], t0_index};
         t_code        <= {t_code[3*(XL-1)-1:0], t0_code};
         t_granted     <= {t_granted[XL-2:0], xlat_read_grant};
+        t_again       <= {t_again[XL-2:0], t0_again};
         t_park        <= {t_park[XL-2:1], t_park_now};
         t_region_live <= {t_region_live[XL-2:1], |t_region_match};
         t_uncommitted <= t0_uncommitted;
@@ -464,18 +543,21 @@ module fre_lookup_port #(
     // translation result
     wire          tres_valid    = t_valid[XL-1];
     wire [CW-1:0] tres_carried  = t_carried[CW*(XL-1) +: CW];
-    wire [3:0]    tres_id       = tres_carried[3:0];
-    wire [7:0]    tres_tag      = tres_carried[4 +: 8];
-    wire [15:0]   tres_region   = tres_carried[12 +: 16];
-    wire [7:0]    tres_variant  = tres_carried[28 +: 8];
-    wire [18:0]   tres_va       = tres_carried[36 +: 19];
-    wire          tres_mismatch = tres_carried[CW-1];
+    wire [6:0]    tres_id       = tres_carried[6:0];
+    wire [7:0]    tres_tag      = tres_carried[7 +: 8];
+    wire [15:0]   tres_region   = tres_carried[15 +: 16];
+    wire [7:0]    tres_variant  = tres_carried[31 +: 8];
+    wire [18:0]   tres_va       = tres_carried[39 +: 19];
+    wire          tres_mismatch = tres_carried[58];
+    wire          tres_retry    = tres_carried[59];
+    wire          tres_waiter   = tres_carried[60];
     wire [3:0]    tres_flags    = t_flags[4*(XL-1) +: 4] | events_now;
     wire [1:0]    tres_outcome  = t_outcome[2*(XL-1) +: 2];
     wire [19:0]   tres_index    = t_index[20*(XL-1) +: 20];
     wire [2:0]    tres_code     = t_code[3*(XL-1) +: 3];
+    wire          tres_again    = t_again[XL-1];
     wire          tres_granted  = t_granted[XL-1];
-    wire          tres_read     = tres_valid && tres_outcome == GO && tres_granted;
+    wire          tres_read     = tres_valid && tres_outcome == GO && !tres_again && tres_granted;
     wire          tres_hit      = xlat_result_valid && xlat_result_hit;
     wire          mismatch      = xlat_result_entry[7:0] != tres_variant;
 
@@ -484,8 +566,23 @@ module fre_lookup_port #(
                            xlat_result_entry[18:12] | (tres_va[18:12] & offset_mask),
                            tres_va[11:0]};
 
-    // final decision
-    reg        final_respond, final_park, final_refill, final_woken, final_mismatch, final_kind;
+    wire xlat_drop_wanted = tres_read && (xlat_result_corrected || xlat_result_uncorrectable || (tres_hit && mismatch));
+    wire xlat_drop_refused;
+
+    fre_drop_queue #(.WIDTH(20)) xlat_drops (
+        .clk(clk),
+        .rst_n(rst_n),
+        .offer(xlat_drop_wanted),
+        .offer_key(tres_index),
+        .refused(xlat_drop_refused),
+        .valid(xlat_drop_valid),
+        .key(xlat_drop_index),
+        .grant(xlat_drop_grant)
+    );
+
+    // final decision; a lookup that lost its translation read, or whose drop found no room, goes
+    // straight back to the woken list
+    reg        final_respond, final_park, final_refill, final_woken, final_mismatch, final_kind, final_retry;
     reg [2:0]  final_status;
     always @(*) begin
         final_respond  = 1'b0;
@@ -494,45 +591,51 @@ module fre_lookup_port #(
         final_woken    = 1'b0;
         final_kind     = 1'b0;
         final_mismatch = tres_mismatch;
+        final_retry    = tres_retry;
         final_status   = t_status[3*(XL-1) +: 3];
         if (tres_valid) begin
-            case (tres_outcome)
-                RESPOND:
-                    final_respond = 1'b1;
-                PARK_TRACKER: begin
-                    final_park  = 1'b1;
-                    final_woken = tres_flags[SEEN_COMMIT] || tres_flags[SEEN_RETIRE];
-                end
-                PARK_REFILL: begin
-                    final_park   = 1'b1;
-                    final_refill = 1'b1;
-                    final_woken  = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
-                end
-                default: begin
-                    if (!tres_granted) begin
-                        final_park  = 1'b1;
-                        final_woken = 1'b1;
-                    end else if (t_park[XL-1]) begin
+            if (tres_again || xlat_drop_refused) begin
+                final_park  = 1'b1;
+                final_woken = 1'b1;
+            end else
+                case (tres_outcome)
+                    RESPOND:
+                        final_respond = 1'b1;
+                    PARK_TRACKER: begin
                         final_park  = 1'b1;
                         final_woken = tres_flags[SEEN_COMMIT] || tres_flags[SEEN_RETIRE];
-                    end else if (!tres_hit || (mismatch && !(tres_mismatch && !t_region_live[XL-1]))) begin
-                        final_park     = 1'b1;
-                        final_refill   = 1'b1;
-                        final_kind     = 1'b1;
-                        final_woken    = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
-                        final_mismatch = tres_mismatch || (tres_hit && mismatch);
-                    end else begin
-                        final_respond = 1'b1;
-                        final_status  = mismatch ? 3'd5 : 3'd0;
                     end
-                end
-            endcase
+                    PARK_REFILL: begin
+                        final_park   = 1'b1;
+                        final_refill = 1'b1;
+                        final_woken  = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
+                    end
+                    default: begin
+                        if (!tres_granted) begin
+                            final_park  = 1'b1;
+                            final_woken = 1'b1;
+                            final_retry = 1'b1;
+                        end else if (t_park[XL-1]) begin
+                            final_park  = 1'b1;
+                            final_woken = tres_flags[SEEN_COMMIT] || tres_flags[SEEN_RETIRE];
+                        end else if (!tres_hit || (mismatch && !(tres_mismatch && !t_region_live[XL-1]))) begin
+                            final_park     = 1'b1;
+                            final_refill   = 1'b1;
+                            final_kind     = 1'b1;
+                            final_woken    = |tres_flags[SEEN_REFILL:SEEN_COMMIT];
+                            final_mismatch = tres_mismatch || (tres_hit && mismatch);
+                        end else begin
+                            final_respond = 1'b1;
+                            final_status  = mismatch ? 3'd5 : 3'd0;
+                        end
+                    end
+                endcase
         end
     end
 
     // exit stage
-    reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch;
-    reg  [3:0]  exit_id, response_id;
+    reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch, exit_retry, exit_waiter;
+    reg  [6:0]  exit_id;
     // tag of a lookup leaving the pipeline, read only by the testbench's miss monitor
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [7:0]  exit_tag;
@@ -564,6 +667,8 @@ module fre_lookup_port #(
         exit_woken       <= final_woken;
         exit_kind        <= final_kind;
         exit_mismatch    <= final_mismatch;
+        exit_retry       <= final_retry;
+        exit_waiter      <= tres_waiter;
         exit_id          <= tres_id;
         exit_tag         <= tres_tag;
         exit_region      <= tres_region;
@@ -572,152 +677,457 @@ module fre_lookup_port #(
 
     assign fault_event = response_valid && response_status == 3'd5;
 
-    // parked lookups, one flag of each kind per identifier
-    reg [15:0] parked, woken, waits_refill, request_pending;
-    reg [4:0]  parked_count;
+    // a parked lookup keeps its region, whether it saw a translation mismatch, whether it has lost
+    // a translation read, and whether it waits for a miss entry
+    reg  replay_read;
+    wire [6:0] replay_pick;
+    reg  exit_waits;
 
-    wire wake_tracker = commit_any || retire_any;
-    // a commit also wakes a lookup that waits for a refill, because the commit may have installed its line
-    wire wake_refill  = refill_done || retire_any || commit_any;
-
-    // first set bit at or after the pointer, wrapping round
-    function [3:0] first_from;
-        input [15:0] candidates;
-        input [3:0]  pointer;
-        reg   [15:0] ahead;
-        integer      n;
-        begin
-            ahead      = candidates & ({16{1'b1}} << pointer);
-            first_from = 4'd0;
-            for (n = 15; n >= 0; n = n - 1)
-                if (candidates[n])
-                    first_from = n[3:0];
-            for (n = 15; n >= 0; n = n - 1)
-                if (ahead[n])
-                    first_from = n[3:0];
-        end
-    endfunction
-
-    // replays take the parked lookups in turn, so none waits for ever
-    reg  [3:0]  replay_pointer;
-    wire [15:0] replay_candidates = parked & woken & ~request_pending;
-    wire [3:0]  replay_pick = first_from(replay_candidates, replay_pointer);
-    wire        replay_read = |replay_candidates && (!replay_valid || take_replay);
-
-    // a parked lookup keeps its region and whether it saw a translation mismatch
-    fre_ram_sdp #(.WIDTH(17), .DEPTH(16), .ADDR_WIDTH(4)) park_store (
+    fre_ram_sdp #(.WIDTH(19), .DEPTH(128), .ADDR_WIDTH(7)) park_store (
         .clk(clk),
         .write_enable(exit_park),
         .write_address(exit_id),
-        .write_data({exit_mismatch, exit_region}),
+        .write_data({exit_waits, exit_retry, exit_mismatch, exit_region}),
         .read_enable(replay_read),
         .read_address(replay_pick),
-        .read_data({replay_mismatch, replay_region})
+        .read_data({replay_waiter, replay_retry, replay_mismatch, replay_region})
     );
 
-    // refill requests leave in the order the lookups parked, one at a time
-    reg  [4:0]  request_head, request_tail;
-    wire [3:0]  request_id;
-    wire        request_fire = refill_request_valid && refill_request_ready;
-    wire        request_read = request_head != request_tail && (!refill_request_valid || request_fire);
+    // miss entries, one refill request each; a refill that waits for a line joins its entry
+    reg  [11:0] entry_states;
+    wire [2:0]  entry_state [0:3];
+    reg         entry_kind   [0:3];
+    reg  [17:0] entry_key    [0:3];
+    reg  [15:0] entry_region [0:3];
+    reg  [1:0]  entry_slot   [0:3];
+    reg         entry_pinned [0:3];
+    reg  [1:0]  entry_pin    [0:3];
 
-    // a refill reads a whole line of four translations, so the low two index bits are not kept
-    wire [17:0] request_line;
+    // refill answers and dones, taken a cycle late
+    reg        answer_valid, answer_closed;
+    reg [1:0]  answer_slot;
+    reg [3:0]  done_seen;
+    reg        pin_seen;
+    reg [1:0]  pin_seen_slot, pin_seen_index;
+    reg        tracker_event_seen;
 
-    fre_ram_sdp #(.WIDTH(39), .DEPTH(16), .ADDR_WIDTH(4)) request_queue (
+    wire wake_tracker = commit_any || retire_any;
+
+    // lists: 0 to 3 belong to the miss entries, then the tracker list and the entry-wait list
+    reg  [5:0] list_held;
+    reg  [6:0] list_head [0:5];
+    reg  [6:0] list_tail [0:5];
+    reg        tracker_wake, wait_wake;
+
+    reg        woken_held;
+    reg  [6:0] woken_head, woken_tail;
+
+    wire [17:0] exit_key = exit_kind ? exit_index : {2'b0, exit_region};
+
+    reg [3:0] entry_match, entry_free, entry_asked, entry_asking;
+    reg [1:0] match_entry, free_entry, request_entry;
+    always @(*) begin : entry_compare
+        integer k;
+        match_entry   = 2'd0;
+        free_entry    = 2'd0;
+        request_entry = 2'd0;
+        for (k = 3; k >= 0; k = k - 1) begin
+            entry_match[k]  = entry_state[k] != FREE && entry_kind[k] == exit_kind && entry_key[k] == exit_key;
+            entry_free[k]   = entry_state[k] == FREE;
+            entry_asked[k]  = entry_state[k] == ASKED;
+            entry_asking[k] = entry_state[k] == REQUEST;
+            if (entry_match[k])
+                match_entry = k[1:0];
+            if (entry_free[k])
+                free_entry = k[1:0];
+            if (entry_asking[k])
+                request_entry = k[1:0];
+        end
+    end
+
+    // one list is spliced onto the woken list a cycle, entries first
+    reg [5:0] splice_want;
+    reg [2:0] splice_list;
+    always @(*) begin : splice_pick
+        integer k;
+        for (k = 0; k < 4; k = k + 1)
+            splice_want[k] = entry_state[k] == WAKE;
+        splice_want[TRACKER_LIST] = tracker_wake && list_held[TRACKER_LIST];
+        splice_want[ENTRY_WAIT]   = wait_wake && list_held[ENTRY_WAIT];
+        splice_list = TRACKER_LIST;
+        if (splice_want[ENTRY_WAIT])
+            splice_list = ENTRY_WAIT;
+        for (k = 3; k >= 0; k = k - 1)
+            if (splice_want[k])
+                splice_list = k[2:0];
+    end
+
+    // a splice onto a list that is not empty leaves its link in a queue that the replay side
+    // follows, so the next-pointer ram is written only by lookups leaving the pipeline. Every link
+    // ends on a woken lookup, so the queue never holds more than 127 and a splice never waits.
+    reg  [7:0] link_write, link_read;
+    reg        link_front_valid;
+    wire [6:0] link_from, link_to;
+    reg        link_pop, link_push;
+    reg  [6:0] link_push_from;
+
+    wire link_rows  = link_write != link_read;
+    wire link_fetch = link_rows && (!link_front_valid || link_pop);
+
+    wire       splice_fire = |splice_want;
+    wire [6:0] splice_head = list_head[splice_list];
+    wire [6:0] splice_tail = list_tail[splice_list];
+    wire       entry_spliced = splice_fire && !splice_list[2];
+
+    // lookups that wait for a miss entry are served before new misses: once the entry-wait list is
+    // woken, only its lookups take a free entry until the last of them has left the pipeline, and
+    // one that finds none goes back to the front of the list
+    reg       reserve_active;
+    reg [6:0] reserve_tail;
+    wire      entry_open = exit_waiter || !(reserve_active || list_held[ENTRY_WAIT] || wait_wake);
+
+    // where a lookup leaving the pipeline goes
+    wire exit_awake = exit_woken || done_any || wake_tracker;
+    reg       to_woken, to_list, allocate, prepend;
+    reg [2:0] exit_list;
+    always @(*) begin
+        to_woken   = 1'b0;
+        to_list    = 1'b0;
+        allocate   = 1'b0;
+        prepend    = 1'b0;
+        exit_waits = 1'b0;
+        exit_list  = TRACKER_LIST;
+        if (exit_park) begin
+            if (exit_woken || (exit_refill ? exit_awake : wake_tracker))
+                to_woken = 1'b1;
+            else if (!exit_refill) begin
+                to_woken = tracker_wake;
+                to_list  = !tracker_wake;
+            end else if (|entry_match) begin
+                to_woken  = entry_state[match_entry] == WAKE;
+                to_list   = entry_state[match_entry] != WAKE;
+                exit_list = {1'b0, match_entry};
+            end else if (|entry_free && entry_open) begin
+                to_list   = 1'b1;
+                allocate  = 1'b1;
+                exit_list = {1'b0, free_entry};
+            end else begin
+                to_woken   = wait_wake || entry_spliced;
+                to_list    = !(wait_wake || entry_spliced);
+                prepend    = exit_waiter && !(wait_wake || entry_spliced);
+                exit_waits = 1'b1;
+                exit_list  = ENTRY_WAIT;
+            end
+        end
+    end
+
+    // next-pointer ram; the read register always holds the successor of the woken list's head, and
+    // the last write is kept beside it because a read of the row being written is undefined
+    reg        next_write;
+    reg  [6:0] next_write_address, next_write_data;
+    wire [6:0] next_read_data;
+    reg        next_last_valid;
+    reg  [6:0] next_last_address, next_last_data;
+    wire [6:0] head_successor = next_last_valid && next_last_address == woken_head ? next_last_data : next_read_data;
+
+    reg        woken_held_next;
+    reg  [6:0] woken_head_next, woken_tail_next;
+
+    // a replay waits while the next link is still being read into the front
+    always @(*) begin
+        replay_read = woken_held && (!replay_valid || take_replay) && !(link_rows && !link_front_valid);
+
+        woken_held_next    = woken_held;
+        woken_head_next    = woken_head;
+        woken_tail_next    = woken_tail;
+        link_pop           = 1'b0;
+        link_push          = 1'b0;
+        link_push_from     = woken_tail;
+        next_write         = 1'b0;
+        next_write_address = list_tail[exit_list];
+        next_write_data    = exit_id;
+
+        // replay from the head
+        if (replay_read) begin
+            if (woken_head == woken_tail)
+                woken_held_next = 1'b0;
+            else if (link_front_valid && link_from == woken_head) begin
+                woken_head_next = link_to;
+                link_pop        = 1'b1;
+            end else
+                woken_head_next = head_successor;
+        end
+
+        // a woken list joins at the tail
+        if (splice_fire) begin
+            if (woken_held_next) begin
+                link_push      = 1'b1;
+                link_push_from = woken_tail_next;
+            end else begin
+                woken_head_next = splice_head;
+                woken_held_next = 1'b1;
+            end
+            woken_tail_next = splice_tail;
+        end
+
+        // and then the lookup leaving the pipeline
+        if (to_woken) begin
+            if (woken_held_next) begin
+                next_write         = 1'b1;
+                next_write_address = woken_tail_next;
+            end else begin
+                woken_head_next = exit_id;
+                woken_held_next = 1'b1;
+            end
+            woken_tail_next = exit_id;
+        end else if (to_list && list_held[exit_list] && !allocate) begin
+            next_write = 1'b1;
+            if (prepend) begin
+                next_write_address = exit_id;
+                next_write_data    = list_head[ENTRY_WAIT];
+            end
+        end
+    end
+
+    assign replay_pick = woken_head;
+
+    fre_ram_sdp #(.WIDTH(14), .DEPTH(128), .ADDR_WIDTH(7)) links (
         .clk(clk),
-        .write_enable(exit_park && exit_refill),
-        .write_address(request_tail[3:0]),
-        .write_data({exit_id, exit_kind, exit_region, exit_index[19:2]}),
-        .read_enable(request_read),
-        .read_address(request_head[3:0]),
-        .read_data({request_id, refill_request_kind, refill_request_region, request_line})
+        .write_enable(link_push),
+        .write_address(link_write[6:0]),
+        .write_data({link_push_from, splice_head}),
+        .read_enable(link_fetch),
+        .read_address(link_read[6:0]),
+        .read_data({link_from, link_to})
     );
 
-    assign refill_request_index = {request_line, 2'b00};
+    fre_ram_sdp #(.WIDTH(7), .DEPTH(128), .ADDR_WIDTH(7)) next_pointer (
+        .clk(clk),
+        .write_enable(next_write),
+        .write_address(next_write_address),
+        .write_data(next_write_data),
+        .read_enable(1'b1),
+        .read_address(woken_head_next),
+        .read_data(next_read_data)
+    );
 
-    wire [15:0] exit_bit     = exit_park ? 16'b1 << exit_id : 16'b0;
-    wire [15:0] replay_bit   = replay_read ? 16'b1 << replay_pick : 16'b0;
-    wire [15:0] fired_bit    = request_fire ? 16'b1 << request_id : 16'b0;
-    wire [15:0] accept_bit   = accept ? 16'b1 << free_id : 16'b0;
-    wire [15:0] response_bit = response_valid ? 16'b1 << response_id : 16'b0;
-    wire [15:0] wake         = parked & ((waits_refill & {16{wake_refill}}) | (~waits_refill & {16{wake_tracker}}));
-    wire        exit_awake   = exit_woken || (exit_refill ? wake_refill : wake_tracker);
+    // refill requests, one outstanding a port
+    reg [17:0] request_key;
+    wire request_fire    = refill_request_valid && refill_request_ready;
+    wire request_present = !refill_request_valid && !(|entry_asked) && |entry_asking;
 
-    always @(posedge clk or negedge rst_n) begin
+    assign refill_request_index = {request_key, 2'b00};
+
+    // pins held for the refill unit until the lookups that an install woke have left the pipeline
+    reg  [3:0] pin_armed;
+    reg  [6:0] pin_tail    [0:3];
+    reg  [19:0] pin_collects;
+    wire [4:0]  pin_collect [0:3];
+    reg  [7:0] parked_count;
+
+    wire exit_seen = exit_park || response_valid;
+
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : unpacked
+            localparam [1:0] PIN = e;
+            assign entry_state[e] = entry_states[3*e +: 3];
+            assign pin_collect[e] = pin_collects[5*e +: 5];
+            assign pin_hold[e] = pin_armed[e] || pin_collect[e] != 5'd0 ||
+                                 (entry_state[0] == WAKE && entry_pinned[0] && entry_pin[0] == PIN) ||
+                                 (entry_state[1] == WAKE && entry_pinned[1] && entry_pin[1] == PIN) ||
+                                 (entry_state[2] == WAKE && entry_pinned[2] && entry_pin[2] == PIN) ||
+                                 (entry_state[3] == WAKE && entry_pinned[3] && entry_pin[3] == PIN);
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin : lists
+        integer k;
         if (!rst_n) begin
-            in_use               <= 16'b0;
-            parked               <= 16'b0;
-            woken                <= 16'b0;
-            request_pending      <= 16'b0;
-            parked_count         <= 5'd0;
+            entry_states         <= {4{FREE}};
+            pin_collects         <= 20'd0;
+            list_held            <= 6'b0;
+            tracker_wake         <= 1'b0;
+            wait_wake            <= 1'b0;
+            woken_held           <= 1'b0;
+            woken_head           <= 7'd0;
+            woken_tail           <= 7'd0;
+            link_read            <= 8'd0;
+            link_write           <= 8'd0;
+            link_front_valid     <= 1'b0;
+            next_last_valid      <= 1'b0;
             replay_valid         <= 1'b0;
             refill_request_valid <= 1'b0;
-            replay_pointer       <= 4'd0;
-            request_head         <= 5'd0;
-            request_tail         <= 5'd0;
+            answer_valid         <= 1'b0;
+            done_seen            <= 4'b0;
+            pin_seen             <= 1'b0;
+            tracker_event_seen   <= 1'b0;
+            pin_armed            <= 4'b0;
+            parked_count         <= 8'd0;
+            reserve_active       <= 1'b0;
         end else begin
-            in_use <= (in_use | accept_bit) & ~response_bit;
-            parked <= (parked | exit_bit) & ~replay_bit;
-            woken  <= ((woken | wake) & ~replay_bit & ~exit_bit) | (exit_awake ? exit_bit : 16'b0);
-            request_pending <= (request_pending & ~fired_bit) | (exit_refill ? exit_bit : 16'b0);
-            parked_count <= parked_count + {4'd0, exit_park} - {4'd0, replay_read};
+            answer_valid       <= refill_answer_valid;
+            done_seen          <= refill_done;
+            pin_seen           <= refill_pin_valid;
+            tracker_event_seen <= wake_tracker;
 
-            if (replay_read) begin
-                replay_pointer <= replay_pick + 4'd1;
-                replay_valid   <= 1'b1;
-            end else if (take_replay)
-                replay_valid   <= 1'b0;
+            // woken list and links
+            woken_held <= woken_held_next;
+            woken_head <= woken_head_next;
+            woken_tail <= woken_tail_next;
+            if (link_push)
+                link_write <= link_write + 8'd1;
+            if (link_fetch) begin
+                link_read        <= link_read + 8'd1;
+                link_front_valid <= 1'b1;
+            end else if (link_pop)
+                link_front_valid <= 1'b0;
+            next_last_valid <= next_write;
 
-            if (exit_park && exit_refill)
-                request_tail <= request_tail + 5'd1;
-            if (request_read) begin
-                request_head         <= request_head + 5'd1;
+            if (replay_read)
+                replay_valid <= 1'b1;
+            else if (take_replay)
+                replay_valid <= 1'b0;
+            parked_count <= parked_count + {7'd0, exit_park} - {7'd0, replay_read};
+
+            // other lists
+            if (to_list) begin
+                list_held[exit_list] <= 1'b1;
+                if (!list_held[exit_list] || allocate || prepend)
+                    list_head[exit_list] <= exit_id;
+                if (!list_held[exit_list] || !prepend)
+                    list_tail[exit_list] <= exit_id;
+            end
+            if (splice_fire)
+                list_held[splice_list] <= 1'b0;
+
+            if (wake_tracker)
+                tracker_wake <= 1'b1;
+            else if (splice_fire && splice_list == TRACKER_LIST || !list_held[TRACKER_LIST])
+                tracker_wake <= 1'b0;
+            if (splice_fire && splice_list == ENTRY_WAIT)
+                reserve_active <= 1'b1;
+            else if (exit_seen && exit_id == reserve_tail)
+                reserve_active <= 1'b0;
+            // the entry-wait list is also woken when it holds lookups that a free entry could take
+            if (entry_spliced || list_held[ENTRY_WAIT] && |entry_free && !reserve_active)
+                wait_wake <= 1'b1;
+            else if (splice_fire && splice_list == ENTRY_WAIT || !list_held[ENTRY_WAIT])
+                wait_wake <= 1'b0;
+
+            // requests
+            if (request_present)
                 refill_request_valid <= 1'b1;
-            end else if (request_fire)
+            else if (request_fire)
                 refill_request_valid <= 1'b0;
+
+            // entries
+            for (k = 0; k < 4; k = k + 1)
+                case (entry_state[k])
+                    FREE:
+                        if (allocate && free_entry == k[1:0])
+                            entry_states[3*k +: 3] <= REQUEST;
+                    REQUEST:
+                        if (request_present && request_entry == k[1:0])
+                            entry_states[3*k +: 3] <= ASKED;
+                    ASKED:
+                        if (answer_valid) begin
+                            if (answer_closed)
+                                entry_states[3*k +: 3] <= wake_tracker || tracker_event_seen ? WAKE : CLOSED;
+                            else
+                                entry_states[3*k +: 3] <= done_seen[answer_slot] ? WAKE : WAIT;
+                        end
+                    WAIT:
+                        if (done_seen[entry_slot[k]])
+                            entry_states[3*k +: 3] <= WAKE;
+                    CLOSED:
+                        if (wake_tracker)
+                            entry_states[3*k +: 3] <= WAKE;
+                    default:
+                        if (splice_fire && splice_list == k[2:0])
+                            entry_states[3*k +: 3] <= FREE;
+                endcase
+
+            // pins
+            for (k = 0; k < 4; k = k + 1) begin
+                if (pin_collect[k] != 5'd0)
+                    pin_collects[5*k +: 5] <= pin_collect[k] - 5'd1;
+                if (exit_seen && pin_armed[k] && exit_id == pin_tail[k])
+                    pin_armed[k] <= 1'b0;
+            end
+            if (pin_seen)
+                pin_collects[5*pin_seen_index +: 5] <= COLLECT;
+            for (k = 0; k < 4; k = k + 1)
+                if (entry_spliced && splice_list[1:0] == k[1:0] && entry_pinned[k])
+                    pin_armed[entry_pin[k]] <= 1'b1;
+            if (to_woken)
+                for (k = 0; k < 4; k = k + 1)
+                    if (pin_collect[k] != 5'd0)
+                        pin_armed[k] <= 1'b1;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : list_data
+        integer k;
+        answer_closed  <= refill_answer_closed;
+        answer_slot    <= refill_answer_slot;
+        pin_seen_slot  <= refill_pin_slot;
+        pin_seen_index <= refill_pin;
+
+        next_last_address <= next_write_address;
+        next_last_data    <= next_write_data;
+
+        if (splice_fire && splice_list == ENTRY_WAIT)
+            reserve_tail <= splice_tail;
+
         if (replay_read)
             replay_id <= replay_pick;
-        if (exit_park)
-            waits_refill[exit_id] <= exit_refill;
-    end
 
-    // drops, a second drop while one waits is not kept
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            desc_drop_valid <= 1'b0;
-            xlat_drop_valid <= 1'b0;
-            ecc_event       <= 1'b0;
-        end else begin
-            if (desc_drop_valid && desc_drop_grant)
-                desc_drop_valid <= 1'b0;
-            if (dres_valid && (desc_result_corrected || desc_result_uncorrectable) &&
-                !(desc_drop_valid && !desc_drop_grant))
-                desc_drop_valid <= 1'b1;
-            if (xlat_drop_valid && xlat_drop_grant)
-                xlat_drop_valid <= 1'b0;
-            if (tres_read && (xlat_result_corrected || xlat_result_uncorrectable || (tres_hit && mismatch)) &&
-                !(xlat_drop_valid && !xlat_drop_grant))
-                xlat_drop_valid <= 1'b1;
-            ecc_event <= (dres_valid && (desc_result_corrected || desc_result_uncorrectable)) ||
-                         (tres_read && (xlat_result_corrected || xlat_result_uncorrectable));
+        if (request_present) begin
+            refill_request_kind   <= entry_kind[request_entry];
+            refill_request_region <= entry_region[request_entry];
+            request_key           <= entry_key[request_entry];
         end
+
+        for (k = 0; k < 4; k = k + 1) begin
+            if (allocate && free_entry == k[1:0]) begin
+                entry_kind[k]   <= exit_kind;
+                entry_key[k]    <= exit_key;
+                entry_region[k] <= exit_region;
+                entry_pinned[k] <= 1'b0;
+            end
+            if (entry_state[k] == ASKED && answer_valid)
+                entry_slot[k] <= answer_slot;
+            // a pin covers the entry whose slot installs, also when the answer and the done meet
+            if (pin_seen && (entry_state[k] == WAIT && entry_slot[k] == pin_seen_slot ||
+                             entry_state[k] == ASKED && answer_valid && !answer_closed && answer_slot == pin_seen_slot)) begin
+                entry_pinned[k] <= 1'b1;
+                entry_pin[k]    <= pin_seen_index;
+            end
+        end
+
+        for (k = 0; k < 4; k = k + 1)
+            if (entry_spliced && splice_list[1:0] == k[1:0] && entry_pinned[k])
+                pin_tail[entry_pin[k]] <= splice_tail;
+        if (to_woken)
+            for (k = 0; k < 4; k = k + 1)
+                if (pin_collect[k] != 5'd0)
+                    pin_tail[k] <= exit_id;
     end
 
-    always @(posedge clk) begin
-        if (!(desc_drop_valid && !desc_drop_grant))
-            desc_drop_region <= dres_carried[12 +: 16];
-        if (!(xlat_drop_valid && !xlat_drop_grant))
-            xlat_drop_index <= tres_index;
-    end
+    wire [4:0] parked_traced = |parked_count[7:5] ? 5'd31 : parked_count[4:0];
 
     assign trace = {accept, lookup_tag, lookup_region,
                     response_valid, response_tag, response_status,
-                    exit_park, replay_read, parked_count, lookup_ready,
+                    exit_park, replay_read, parked_traced, lookup_ready,
                     request_fire, refill_request_valid && refill_request_kind, ecc_event};
+
+    // error events
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ecc_event <= 1'b0;
+        else
+            ecc_event <= (dres_valid && (desc_result_corrected || desc_result_uncorrectable)) ||
+                         (tres_read && (xlat_result_corrected || xlat_result_uncorrectable));
+    end
 
 endmodule

@@ -10,7 +10,14 @@ module fre_refill (
     input  [79:0]      request_index,
     /* verilator lint_on UNUSEDSIGNAL */
     output [3:0]       request_ready,
-    output             done,
+    output [3:0]       answer_valid,
+    output             answer_closed,
+    output [1:0]       answer_slot,
+    output [3:0]       done,
+    output             pin_valid,
+    output [1:0]       pin_slot,
+    output [1:0]       pin_index,
+    input  [15:0]      pin_hold,
 
     input  [15:0]      tracker_live,
     input  [15:0]      tracker_register,
@@ -99,6 +106,7 @@ module fre_refill (
 
     // the request stays in one register through the compare and the gate, since intake waits for both
     reg        request_xlat;
+    reg [1:0]  request_port;
     reg [15:0] request_region_held;
     reg [19:2] request_index_held;
 
@@ -136,6 +144,15 @@ module fre_refill (
     endgenerate
     wire gate_merge = |(gate_same & busy);
 
+    reg [1:0] merge_slot;
+    always @(*) begin : lowest_same
+        integer s;
+        merge_slot = 2'd0;
+        for (s = 3; s >= 0; s = s - 1)
+            if (gate_same[s] && busy[s])
+                merge_slot = s[1:0];
+    end
+
     reg [1:0] free_slot;
     always @(*) begin : lowest_free
         integer s;
@@ -146,6 +163,11 @@ module fre_refill (
     end
 
     wire gate_allocate = gate_valid && gate_open && !gate_merge;
+
+    // every request taken is answered in its gate cycle, to the port that sent it
+    assign answer_valid  = gate_valid ? 4'b1 << request_port : 4'b0;
+    assign answer_closed = !gate_open;
+    assign answer_slot   = gate_merge ? merge_slot : free_slot;
 
     // command, formed when the slot is allocated
     reg        issue_xlat;
@@ -189,28 +211,90 @@ module fre_refill (
     wire [3:0] ready_slots = busy & loaded & ~discard;
     wire [3:0] dropped     = busy & loaded & discard;
 
+    // loaded lines are installed oldest first, so a line that waits for a pin is not passed by
+    // newer refills; row s of the age matrix holds the slots allocated before slot s
+    reg [15:0] older;
+
     reg [1:0] ready_slot;
-    always @(*) begin : lowest_ready
+    always @(*) begin : oldest_ready
         integer s;
         ready_slot = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
-            if (ready_slots[s])
+            if (ready_slots[s] && !(|(ready_slots & older[4*s +: 4])))
                 ready_slot = s[1:0];
     end
 
     wire stage_start = !stage_active && !staged && |ready_slots;
     wire stage_lost  = dropped[stage_slot] && (stage_active || staged);
 
-    assign desc_install_valid  = staged && !discard[stage_slot] && !stage_xlat;
+    // pins: an installed line keeps its cache position from other installs until the ports have
+    // seen again every lookup that the install woke; the ports' levels are ignored for two cycles
+    // while they take the install in
+    reg  [3:0]  pin_used, pin_xlat;
+    reg  [43:0] pin_position;
+    reg  [7:0]  pin_young;
+
+    wire [10:0] stage_position = stage_xlat ? stage_key[10:0] : {1'b0, stage_key[9:0]};
+    wire [3:0]  pin_blocks, pin_released;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : pins
+            assign pin_blocks[e]   = pin_used[e] && pin_xlat[e] == stage_xlat &&
+                                     pin_position[11*e +: 11] == stage_position;
+            assign pin_released[e] = pin_used[e] && pin_young[2*e +: 2] == 2'd0 &&
+                                     !(pin_hold[e] || pin_hold[4 + e] || pin_hold[8 + e] || pin_hold[12 + e]);
+        end
+    endgenerate
+
+    reg [1:0] free_pin;
+    always @(*) begin : lowest_free_pin
+        integer s;
+        free_pin = 2'd0;
+        for (s = 3; s >= 0; s = s - 1)
+            if (!pin_used[s])
+                free_pin = s[1:0];
+    end
+
+    wire install_open = !(&pin_used) && !(|pin_blocks);
+
+    assign desc_install_valid  = staged && !discard[stage_slot] && !stage_xlat && install_open;
     assign desc_install_region = stage_key[15:0];
     assign desc_install_data   = line;
-    assign xlat_install_valid  = staged && !discard[stage_slot] && stage_xlat;
+    assign xlat_install_valid  = staged && !discard[stage_slot] && stage_xlat && install_open;
     assign xlat_install_index  = stage_key;
     assign xlat_install_data   = line;
 
     wire install_fire = desc_install_valid && desc_install_grant || xlat_install_valid && xlat_install_grant;
 
-    assign done = install_fire || |dropped;
+    assign done      = (install_fire ? 4'b1 << stage_slot : 4'b0) | dropped;
+    assign pin_valid = install_fire;
+    assign pin_slot  = stage_slot;
+    assign pin_index = free_pin;
+
+    wire [3:0] pin_taken = install_fire ? 4'b1 << free_pin : 4'b0;
+
+    always @(posedge clk or negedge rst_n) begin : pin_table
+        integer s;
+        if (!rst_n) begin
+            pin_used  <= 4'b0;
+            pin_young <= 8'd0;
+        end else begin
+            pin_used <= (pin_used & ~pin_released) | pin_taken;
+            for (s = 0; s < 4; s = s + 1)
+                if (pin_taken[s])
+                    pin_young[2*s +: 2] <= 2'd2;
+                else if (pin_young[2*s +: 2] != 2'd0)
+                    pin_young[2*s +: 2] <= pin_young[2*s +: 2] - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin : pin_lines
+        integer s;
+        for (s = 0; s < 4; s = s + 1)
+            if (pin_taken[s]) begin
+                pin_xlat[s]               <= stage_xlat;
+                pin_position[11*s +: 11]  <= stage_position;
+            end
+    end
 
     // discard marking on every allocation
     wire [3:0] alloc_hit;
@@ -286,9 +370,11 @@ module fre_refill (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : slot_data
+        integer n;
         if (intake) begin
             request_xlat <= request_kind[take_port];
+            request_port <= take_port;
             case (take_port)
                 2'd0: begin request_region_held <= request_region[0 +: 16];  request_index_held <= request_index[2 +: 18];  end
                 2'd1: begin request_region_held <= request_region[16 +: 16]; request_index_held <= request_index[22 +: 18]; end
@@ -305,6 +391,9 @@ module fre_refill (
         gate_same      <= check_same;
 
         if (gate_allocate) begin
+            for (n = 0; n < 4; n = n + 1)
+                older[4*n + {30'd0, free_slot}] <= 1'b0;
+            older[4*free_slot +: 4]   <= busy;
             xlat[free_slot]           <= request_xlat;
             case (free_slot)
                 2'd0: key[0 +: 18]  <= request_key;
