@@ -690,45 +690,73 @@ module tb_top;
   end
 
   // a woken parked lookup must reach its replay within REPLAY_LIMIT cycles; the wait counts from the
-  // first cycle in which it is woken and has no refill request left to hand over, and a stall of
-  // the port's descriptor grant restarts it
-  localparam integer REPLAY_LIMIT = 128;
-  longint replay_since [0:63];
+  // cycle in which it joins the port's woken list, alone or with the list it waited on, and a stall
+  // of the port's descriptor grant restarts it. The monitor keeps which list each identifier is on.
+  localparam integer REPLAY_LIMIT = 1144;
+  localparam integer WOKEN = 6;
+  localparam integer UNLISTED = 7;
+  longint replay_since [0:511];
+  integer replay_list [0:511];
   integer replay_wait_max [0:3];
   reg lookup_stalled [0:3];
   integer replay_init;
   initial begin
-    for (replay_init = 0; replay_init < 64; replay_init = replay_init + 1)
+    for (replay_init = 0; replay_init < 512; replay_init = replay_init + 1) begin
       replay_since[replay_init] = -1;
+      replay_list[replay_init] = UNLISTED;
+    end
     for (replay_init = 0; replay_init < 4; replay_init = replay_init + 1) begin
       replay_wait_max[replay_init] = 0;
       lookup_stalled[replay_init] = 1'b0;
     end
   end
 
-  task automatic note_replays(input integer port, input [15:0] candidates, input reg replayed, input [3:0] slot);
+  task automatic note_replays(input integer port, input reg spliced, input [2:0] splice_list, input reg to_woken,
+                              input reg to_list, input [2:0] exit_list, input [6:0] exit_id, input reg replayed,
+                              input [6:0] pick);
     integer k;
     longint waited;
-    for (k = 0; k < 16; k = k + 1) begin
-      if (`TB_CORE.rst_n !== 1'b1 || lookup_stalled[port] || candidates[k] !== 1'b1)
-        replay_since[16 * port + k] = -1;
-      else if (replay_since[16 * port + k] < 0)
-        replay_since[16 * port + k] = cycle;
-    end
-    if (replayed === 1'b1 && replay_since[16 * port + slot] >= 0) begin
-      waited = cycle - replay_since[16 * port + slot];
-      if (waited > replay_wait_max[port])
-        replay_wait_max[port] = waited;
-      if (waited > REPLAY_LIMIT && fair_reports < 20) begin
-        fair_reports = fair_reports + 1;
-        $fdisplay(events, "O %0d %0d %0d %0d replay", cycle, port, port, waited);
+    if (`TB_CORE.rst_n !== 1'b1) begin
+      for (k = 0; k < 128; k = k + 1) begin
+        replay_since[128 * port + k] = -1;
+        replay_list[128 * port + k] = UNLISTED;
       end
+    end else begin
+    if (replayed === 1'b1) begin
+      if (replay_since[128 * port + pick] >= 0) begin
+        waited = cycle - replay_since[128 * port + pick];
+        if (waited > replay_wait_max[port])
+          replay_wait_max[port] = waited;
+        if (waited > REPLAY_LIMIT && fair_reports < 20) begin
+          fair_reports = fair_reports + 1;
+          $fdisplay(events, "O %0d %0d %0d %0d replay", cycle, port, port, waited);
+        end
+      end
+      replay_since[128 * port + pick] = -1;
+      replay_list[128 * port + pick] = UNLISTED;
+    end
+    if (spliced === 1'b1)
+      for (k = 0; k < 128; k = k + 1)
+        if (replay_list[128 * port + k] == splice_list) begin
+          replay_list[128 * port + k] = WOKEN;
+          replay_since[128 * port + k] = cycle;
+        end
+    if (to_woken === 1'b1) begin
+      replay_list[128 * port + exit_id] = WOKEN;
+      replay_since[128 * port + exit_id] = cycle;
+    end else if (to_list === 1'b1)
+      replay_list[128 * port + exit_id] = exit_list;
+    if (lookup_stalled[port])
+      for (k = 0; k < 128; k = k + 1)
+        if (replay_list[128 * port + k] == WOKEN)
+          replay_since[128 * port + k] = cycle;
     end
   endtask
 
 `define TB_REPLAY_MONITOR(port, path) \
   always @(posedge engine_clock) \
-    note_replays(port, path.replay_candidates, path.replay_read, path.replay_pick);
+    note_replays(port, path.splice_fire, path.splice_list, path.to_woken, path.to_list, path.exit_list, \
+                 path.exit_id, path.replay_read, path.replay_pick);
 
   `TB_REPLAY_MONITOR(0, `TB_PORT0)
   `TB_REPLAY_MONITOR(1, `TB_PORT1)

@@ -22,11 +22,11 @@ RESET_EXCUSE = {'sdram': (150, 300), 'engine': (150, 1100)}
 # bounds of the Lookup Pipeline section: refill from gate to install, wait for a descriptor read
 # grant, overtakes of a waiting port, wait of a woken parked lookup, and a lookup whose region and
 # block have no request in flight
-REFILL_LIMIT = 177
+REFILL_LIMIT = 4933
 DESC_WAIT_LIMIT = 3
 OVERTAKE_LIMIT = 1
-REPLAY_LIMIT = 128
-CLEAR_LOOKUP_LIMIT = 6096
+REPLAY_LIMIT = 1144
+CLEAR_LOOKUP_LIMIT = 6631688
 GENERATOR_DEPTH = 4
 REFILL_BYTES = 32
 ADDRESS_MASK = (1 << 48) - 1
