@@ -16,6 +16,7 @@ rtl/fre_desc_cache.v
 rtl/fre_dma.v
 rtl/fre_dma_sdram.v
 rtl/fre_drop_queue.v
+rtl/fre_free_ring.v
 rtl/fre_front.v
 rtl/fre_host_port.v
 rtl/fre_lane.v

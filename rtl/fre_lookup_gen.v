@@ -127,28 +127,22 @@ module fre_lookup_gen #(
     wire [15:0] length_next = remaining == 32'd0 ? 16'd1 :
                               length_cut ? {7'd0, remaining[8:0]} : {7'd0, length_raw};
 
-    // up to 128 lookups are open, as many as a port holds. Tags never used since reset are handed
-    // out in order and answered ones come back through a ring, so open tags stay distinct and a
-    // lookup that waits long for its response never holds up the next one. The top bit turns over
-    // with each pass of the ring.
-    reg  [7:0]  tag_fresh;
-    reg  [7:0]  tag_write, tag_read;
-    reg         tag_valid, tag_front_valid;
-    wire [7:0]  tag_front;
+    // up to 128 lookups are open, as many as a port holds, and open tags stay distinct, so a lookup
+    // that waits long for its response never holds up the next one. The top bit of a tag turns
+    // over each time it comes back.
+    reg        tag_valid;
+    wire       tag_available;
+    wire [7:0] tag_next;
+    wire       tag_load = !tag_valid || output_take;
 
-    wire tag_load  = !tag_valid || output_take;
-    wire tag_rows  = tag_write != tag_read;
-    wire tag_reuse = tag_load && tag_fresh[7] && tag_front_valid;
-    wire tag_pop   = tag_rows && (!tag_front_valid || tag_reuse);
-
-    fre_ram_sdp #(.WIDTH(8), .DEPTH(128), .ADDR_WIDTH(7)) tag_ring (
+    fre_free_ring #(.WIDTH(8)) tags (
         .clk(clk),
-        .write_enable(response_valid),
-        .write_address(tag_write[6:0]),
-        .write_data({~response_tag[7], response_tag[6:0]}),
-        .read_enable(tag_pop),
-        .read_address(tag_read[6:0]),
-        .read_data(tag_front)
+        .rst_n(rst_n),
+        .available(tag_available),
+        .value(tag_next),
+        .take(tag_load && tag_available),
+        .give(response_valid),
+        .given({~response_tag[7], response_tag[6:0]})
     );
 
     assign lookup_valid = output_valid && timer == 8'd0 && enable && tag_valid;
@@ -163,11 +157,7 @@ module fre_lookup_gen #(
             lookup_tag   <= 8'd0;
             lookup_region <= 16'd0;
             timer        <= 8'd0;
-            tag_fresh    <= 8'd0;
-            tag_write    <= 8'd0;
-            tag_read     <= 8'd0;
             tag_valid    <= 1'b0;
-            tag_front_valid <= 1'b0;
         end else begin
             if (key_read)
                 key_valid <= 1'b1;
@@ -192,25 +182,14 @@ module fre_lookup_gen #(
                 output_valid <= 1'b0;
 
             if (tag_load) begin
-                tag_valid <= !tag_fresh[7] || tag_front_valid;
-                if (!tag_fresh[7]) begin
-                    lookup_tag <= {1'b0, tag_fresh[6:0]};
-                    tag_fresh  <= tag_fresh + 8'd1;
-                end else if (tag_front_valid)
-                    lookup_tag <= tag_front;
+                tag_valid <= tag_available;
+                if (tag_available)
+                    lookup_tag <= tag_next;
             end
-            if (response_valid)
-                tag_write <= tag_write + 8'd1;
-            if (tag_pop) begin
-                tag_read        <= tag_read + 8'd1;
-                tag_front_valid <= 1'b1;
-            end else if (tag_reuse)
-                tag_front_valid <= 1'b0;
             if (output_take)
                 timer <= interval - 8'd1;
             else if (timer != 8'd0)
                 timer <= timer - 8'd1;
-
 
             // a stopped generator forgets its drawn keys, the table may change meanwhile
             if (!enable) begin

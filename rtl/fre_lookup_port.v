@@ -139,51 +139,23 @@ module fre_lookup_port #(
     wire done_any   = |refill_done;
     wire [3:0] events_now = {1'b0, done_any, retire_any, commit_any};
 
-    // identifiers never used since reset are handed out in order, and freed ones return through a ring
-    reg  [7:0]  fresh_count;
-    reg  [7:0]  free_write, free_read;
-    reg         free_front_valid;
-    wire [6:0]  free_front;
+    // identifiers, handed out in order after reset and then as they are freed
+    wire        id_available;
+    wire [6:0]  free_id;
     reg  [6:0]  response_id;
 
-    wire        fresh_left = !fresh_count[7];
-    wire [6:0]  free_id    = fresh_left ? fresh_count[6:0] : free_front;
-
-    assign lookup_ready = cache_ready && (fresh_left || free_front_valid);
+    assign lookup_ready = cache_ready && id_available;
     wire   accept       = lookup_valid && lookup_ready;
 
-    wire free_take = accept && !fresh_left;
-    wire free_rows = free_write != free_read;
-    wire free_pop  = free_rows && (!free_front_valid || free_take);
-
-    fre_ram_sdp #(.WIDTH(7), .DEPTH(128), .ADDR_WIDTH(7)) free_ring (
+    fre_free_ring #(.WIDTH(7)) identifiers (
         .clk(clk),
-        .write_enable(response_valid),
-        .write_address(free_write[6:0]),
-        .write_data(response_id),
-        .read_enable(free_pop),
-        .read_address(free_read[6:0]),
-        .read_data(free_front)
+        .rst_n(rst_n),
+        .available(id_available),
+        .value(free_id),
+        .take(accept),
+        .give(response_valid),
+        .given(response_id)
     );
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fresh_count      <= 8'd0;
-            free_write       <= 8'd0;
-            free_read        <= 8'd0;
-            free_front_valid <= 1'b0;
-        end else begin
-            if (accept && fresh_left)
-                fresh_count <= fresh_count + 8'd1;
-            if (response_valid)
-                free_write <= free_write + 8'd1;
-            if (free_pop) begin
-                free_read        <= free_read + 8'd1;
-                free_front_valid <= 1'b1;
-            end else if (free_take)
-                free_front_valid <= 1'b0;
-        end
-    end
 
     // input queue: a head register for a lookup that finds nothing older queued, and up to 127 rows
     // of block ram behind the ram's read register, so only the identifiers limit acceptance and the

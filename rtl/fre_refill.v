@@ -144,14 +144,15 @@ module fre_refill (
     endgenerate
     wire gate_merge = |(gate_same & busy);
 
-    reg [1:0] merge_slot;
-    always @(*) begin : lowest_same
-        integer s;
-        merge_slot = 2'd0;
-        for (s = 3; s >= 0; s = s - 1)
-            if (gate_same[s] && busy[s])
-                merge_slot = s[1:0];
-    end
+    // lowest set bit of four
+    function [1:0] lowest;
+        input [3:0] set;
+        begin
+            lowest = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : {2{set[3]}};
+        end
+    endfunction
+
+    wire [1:0] merge_slot = lowest(gate_same & busy);
 
     reg [1:0] free_slot;
     always @(*) begin : lowest_free
@@ -245,14 +246,7 @@ module fre_refill (
         end
     endgenerate
 
-    reg [1:0] free_pin;
-    always @(*) begin : lowest_free_pin
-        integer s;
-        free_pin = 2'd0;
-        for (s = 3; s >= 0; s = s - 1)
-            if (!pin_used[s])
-                free_pin = s[1:0];
-    end
+    wire [1:0] free_pin = lowest(~pin_used);
 
     wire install_open = !(&pin_used) && !(|pin_blocks);
 
