@@ -223,9 +223,9 @@ each port instance.
    * - ``lookup_ready``
      - out
      - 1
-     - lookup accepted in a cycle with both high; low while the port's input queue is full or it
-       holds 16 lookups between acceptance and response, during an engine reset and until the
-       translation-cache sweep is done
+     - lookup accepted in a cycle with both high; low while the port holds 128 lookups between
+       acceptance and response and for two cycles after the first of them is answered, during an
+       engine reset and until the translation-cache sweep is done
    * - ``lookup_tag``
      - in
      - 8

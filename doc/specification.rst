@@ -458,11 +458,13 @@ Refill
 ------
 
 A lookup that misses a cache, or that finds an uncorrectable word, leaves the pipeline and waits in
-the port's parked-lookup queue while the refill unit reads the line from host memory. A descriptor
-refill reads the whole descriptor (32 bytes). A translation refill reads the aligned 32 bytes that
-hold four entries and installs all four. Refill data is written with fresh check bits. The refill
-unit holds up to four refills, merges refills of one line, and wakes the parked lookups when the
-data is installed.
+its port while the refill unit reads the line from host memory. A descriptor refill reads the whole
+descriptor (32 bytes). A translation refill reads the aligned 32 bytes that hold four entries and
+installs all four. Refill data is written with fresh check bits. A port sends one request for each
+line that it misses, however many of its lookups wait for that line. The refill unit holds up to
+four refills, merges a request into a refill of the same line, answers every request at once, and
+wakes the waiting lookups when their line is installed or discarded. An installed line keeps its
+cache position until the lookups that its install woke have come back to their port's exit stage.
 
 Completion
 ----------
@@ -774,7 +776,7 @@ Each 64-bit word is protected by a (72,64) Hsiao SECDED code.
 Lookup Pipeline
 ===============
 
-Each port pipeline accepts one lookup a cycle from its generator or from its parked-lookup queue.
+Each port pipeline accepts one lookup a cycle from its generator or from its woken list.
 The generator issues at most one lookup every two cycles, so at least half the slots remain for
 replays, bank waits and cache writes.
 
@@ -802,28 +804,30 @@ Both caches answer four cycles after a granted read. A lookup that hits both cac
    * - r + 9
      - translation result: ECC, tag, variant
    * - r + 10
-     - response, or the lookup leaves for the parked-lookup queue
+     - response, or the lookup leaves the pipeline for one of the port's lists
 
 The sampled vector holds free entries as well as live uncommitted ones, so an entry that is
 allocated and commits between the two reads parks the lookup. An entry cannot retire within the
 five cycles after its commit, because retirement waits for a host write acknowledgement, so a
 committed entry still holds its region and range at stage T.
 
-A port holds at most 16 lookups from acceptance to response. Each lookup takes a free 4-bit
-identifier when it is accepted, and its record stays in the row of the lookup store that belongs
-to that identifier until its response. The input queue, the issue stage (two entries) and the
-parked-lookup queue therefore hold only identifiers and regions, the region travels with the
-identifier through the descriptor stages, and the translation stages carry only what the
-translation result, the response and a refill request use.
+A port holds at most 128 lookups from acceptance to response (see Lookup slots). Each lookup takes
+a free 7-bit identifier when it is accepted, and its record stays in the row of the lookup store
+that belongs to that identifier until its response. Identifiers not used since reset are handed
+out in order, and a freed identifier returns through a ring, so no selection over 128 flags is
+needed. The input queue, the issue stage (two entries) and the parked lists therefore hold only
+identifiers and regions, the region travels with the identifier through the descriptor stages, and
+the translation stages carry only what the translation result, the response and a refill request
+use.
 
-The input queue is a head register and a 16-row distributed RAM with its read register. A lookup
+The input queue is a head register and a 128-row block RAM with its read register. A lookup
 accepted while no older lookup is queued is written to the head register, and any other to the
 RAM, from which the oldest row is kept in the read register. A free slot of the issue stage takes
 the head register, or the read register when the head register is empty. Once a queue that has
 backed up has no rows left and its read register is taken, the next lookup takes the head register
-again, and a hit is answered 12 cycles after acceptance. The queue can hold every
-lookup of the port, so ``lookup_ready`` is low only while all 16 identifiers are in use, and the
-parked-lookup queue never overflows.
+again, and a hit is answered 12 cycles after acceptance. The queue can hold every lookup of the
+port, so no list overflows, and ``lookup_ready`` is low only while all 128 identifiers are in use
+and for the two cycles in which the first identifier freed after that passes through the ring.
 
 .. list-table:: Port storage
    :header-rows: 1
@@ -833,53 +837,197 @@ parked-lookup queue never overflows.
      - Written
      - Read
      - Contents
-   * - lookup store
-     - 16
+   * - lookup store (block RAM)
+     - 128
      - at acceptance
      - at r + 3, for the descriptor result
      - tag, key variant, protection domain, address, length, access
-   * - input queue
-     - 16
+   * - input queue (block RAM)
+     - 128
      - at acceptance, while an older lookup is queued
      - in acceptance order
      - region, identifier
-   * - park store
-     - 16
-     - when the lookup parks
-     - when the lookup is picked for replay
-     - region, translation mismatch seen
-   * - refill request queue
-     - 16
-     - when a miss parks
-     - in park order, one request at a time
-     - kind, region, translation index, identifier
+   * - free ring
+     - 128
+     - at the response
+     - at acceptance, once every identifier has been used
+     - identifier
+   * - park store (block RAM)
+     - 128
+     - when the lookup leaves the pipeline without a response
+     - when the lookup is taken for replay
+     - region, translation mismatch seen, translation read lost, waiting for a miss entry
+   * - next pointers
+     - 128
+     - when a lookup joins the tail of a list, or the front of the entry-wait list
+     - for the head of the woken list
+     - the next lookup on the same list
+   * - links (block RAM)
+     - 128
+     - when a list joins the woken list behind other lookups
+     - when the replay reaches the link
+     - last lookup before the join, first lookup of the joined list
 
-A parked lookup, a descriptor or translation miss, and a lookup hit by an uncorrectable word leave
-the pipeline for the parked-lookup queue. A lookup parked on the tracker is woken by any tracker
-commit or retirement, and a lookup that waits for a refill by any commit, retirement or refill
-return. An event between the lookup's stage D and its exit counts as well. The commit wakes a
-refill wait because it may have installed the line that the lookup missed. The replay is picked
-among the woken lookups by a round-robin pointer over the identifiers, starting after the lookup
-replayed last, so a woken lookup waits at most for the other 15 and a lookup that parks again comes
-after the others of the round. A miss replays only after its refill request has been taken. Later
-hits are not held back by parked lookups.
+The four block RAMs take six blocks a port (three for the 94-bit lookup store), and the free ring
+and the next pointers are distributed RAM. Everything else of the parked state is in registers: the head and tail of every list, four miss entries, four pins and two
+drop queues of two rows.
 
-The picked replay waits in a replay register for a free slot of the issue stage. A free slot goes
-to the input queue unless the replay register holds a lookup that has already lost a slot to a new
-lookup, so replays and new lookups alternate while both wait.
+Parked lookups
+--------------
 
-A refill is issued for a parked miss only when the refill gate allows it. The gate compares
-against the entry being allocated in the same cycle as well as the live entries, so a refill can
-never slip past an allocation. A descriptor refill
-waits while any live entry has the lookup's region. A translation refill waits while any live entry
-has the lookup's region or any live registration's range holds the lookup's block. A region that
-always has a live entry holds its misses until it has none (see Lookup latency). A refill that
-returns marked for discard is not installed and its lookups replay.
+A lookup that leaves the pipeline without a response is parked on one of the port's lists. The
+lists are singly linked through the next-pointer RAM, indexed by identifier, with a head and a tail
+register for each list.
+
+.. list-table:: Parked lists
+   :header-rows: 1
+
+   * - List
+     - Holds
+     - Woken by
+   * - miss entry 0 to 3
+     - misses on the entry's line
+     - the done of the entry's refill slot; after a closed answer, the next commit or retirement
+   * - tracker list
+     - lookups parked on the tracker
+     - any commit or retirement
+   * - entry-wait list
+     - misses that found no miss entry
+     - a miss entry freeing, or a free entry while the list holds lookups
+   * - woken list
+     - lookups waiting for their replay
+     -
+
+Waking a list splices it onto the tail of the woken list in one step, one list a cycle, the miss
+entries first. A splice writes no next pointer. When the woken list is not empty the join is kept
+as a link (its last lookup and the first lookup of the joined list) in the link queue, and the
+replay follows the oldest link when it reaches that lookup. Every link ends on a woken lookup, so
+the queue holds at most 127 links and a splice never waits. A replay waits one cycle when the next
+link is still being read into the queue's front register. The only writes to the next-pointer RAM
+come from the lookup leaving the pipeline in that cycle, which joins one list.
+
+Replays are taken from the head of the woken list, so a woken lookup waits only for those woken
+before it, and one that parks again goes to the back. Later hits are not held back by parked
+lookups.
+
+A lookup joins the woken list directly, without a wait, in these cases:
+
+- it was parked on the tracker and a commit or retirement came between its stage D and its exit;
+- it missed, and a commit, a retirement or a refill done came in that time (a commit may have
+  installed its line);
+- the list that it would join is being woken in the cycle of its exit;
+- its translation read was not granted;
+- its descriptor or translation drop found its queue full.
+
+A lookup whose translation read is not granted carries its retry bit from then to its response,
+through the park store and every replay, and presents it with each later translation read
+(``xlat_read_retry``).
+
+The replay waits in a replay register for a free slot of the issue stage. A free slot goes to the
+input queue unless the replay register holds a lookup that has already lost a slot to a new lookup,
+so replays and new lookups alternate while both wait.
+
+Miss entries
+------------
+
+Each port has four miss entries. An entry is keyed by a line: the kind and region for a descriptor
+line, the kind and translation index bits 19:2 for a translation line. A miss compares its line
+with the entries when it leaves the pipeline. On a match it joins the entry's list and sends no
+request. Otherwise it takes a free entry and joins its list, and the entry sends one refill request.
+When no entry is free it joins the entry-wait list.
+
+Lookups on the entry-wait list come before new misses. Once the list is woken no other miss takes
+a free entry until the last lookup woken with the list has left the pipeline again, and a lookup
+of that batch that still finds no free entry goes back to the front of the list, ahead of the
+misses that joined meanwhile.
+
+The port presents one request at a time, from the lowest entry that has one to send, and holds it
+until the refill unit takes it. The refill unit answers every request that it takes in its gate
+cycle:
+
+.. list-table:: Refill answers
+   :header-rows: 1
+
+   * - Answer
+     - Entry
+   * - slot s, allocated or merged into a busy slot of the same line
+     - waits for the done of slot s; its list is then spliced onto the woken list and the entry is
+       freed
+   * - closed, the gate shut
+     - waits for the next commit or retirement, or wakes at once if one came in the gate cycle or the
+       cycle after; its list is then spliced onto the woken list and the entry is freed
+
+The port takes answers and dones one cycle late, so an answer naming a slot whose done came in the
+gate cycle wakes its entry at once.
+
+A port keeps every descriptor and translation drop that it owes in a queue of two rows for each
+cache, and a drop equal to one already queued is not queued again. A lookup whose drop finds the
+queue full with other lines joins the woken list instead of going on. Its replay reads the line
+again and offers the drop again, so no drop is discarded and the issue stage is never held.
+
+Refill gate and pins
+--------------------
+
+A refill request passes only when the refill gate allows it. The gate compares against the entry
+being allocated in the same cycle as well as the live entries, so a refill can never slip past an
+allocation. A descriptor refill waits while any live entry has the lookup's region. A translation
+refill waits while any live entry has the lookup's region or any live registration's range holds
+the lookup's block. A region that always has a live entry holds its misses until it has none (see
+Lookup latency). A refill that returns marked for discard is not installed and its lookups replay.
 
 The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
-beat. One loaded slot at a time is read back, a beat a cycle, into the 256-bit install line, and is
-offered to its cache seven cycles after its last beat. An allocation that marks the slot for
-discard before the install is granted drops it.
+beat. One loaded slot at a time, the oldest, is read back, a beat a cycle, into the 256-bit install
+line, and is offered to its cache seven cycles after its last beat. An allocation that marks the
+slot for discard before the install is granted drops it.
+
+An install takes an entry of the refill unit's pin table (four entries), which keeps the line's
+cache position: region bits 9:0 for a descriptor line, translation index bits 12:2 for a
+translation line. No other refill install into a pinned position of the same cache is granted, and
+an install waits while every pin entry is taken. Commits and lane translation writes are never held
+by a pin.
+
+Each port answers with one level for each pin entry, held while a lookup that the install woke in
+that port has not yet come back to the exit stage, answered or parked again. The port records the
+last lookup of the entry list that the install wakes, and then any lookup that joins the woken list
+directly within 16 cycles of taking the done, which covers the lookups that read the line before
+the install and leave the pipeline after it. The pipeline is in order, so when the recorded lookup
+reaches the exit stage every earlier woken lookup has. The refill unit ignores the levels for the
+first two cycles of a pin, while the ports take the done in. A pin is released on the return to
+the exit stage, never on an answer, so a pin never waits for another refill and pins cannot
+deadlock.
+
+.. list-table:: Signals between the ports and the refill unit
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``refill_request_valid``, ``_kind``, ``_region``, ``_index``
+     - port
+     - 1, 1, 16, 20
+     - one request a port, held until taken
+   * - ``answer_valid``
+     - refill unit
+     - 1 a port
+     - the gate cycle of a request taken from that port
+   * - ``answer_closed``, ``answer_slot``
+     - refill unit
+     - 1, 2
+     - the gate was shut; otherwise the slot allocated or merged into
+   * - ``done``
+     - refill unit
+     - 4
+     - a slot installed its line or was discarded
+   * - ``pin_valid``, ``pin_slot``, ``pin_index``
+     - refill unit
+     - 1, 2, 2
+     - the install of slot ``pin_slot`` took pin entry ``pin_index``
+   * - ``pin_hold``
+     - port
+     - 4 a port
+     - the port holds lookups woken by the install of that pin entry
+
 Descriptor read arbitration
 ---------------------------
 
@@ -934,11 +1082,13 @@ bound is all that a port gets.
 Refill latency
 --------------
 
-A refill that passes the gate installs its line, or is discarded, within 177 cycles. A refill that
-merges joins a refill of its own line that passed the gate earlier, so it is inside the same bound,
-and a second refill of a line already in flight is an error. The figure assumes the page lists of
-at most 16 entries of the rate budget and the SDRAM figures of the visibility budget (a 32-byte
-command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an engine cycle).
+A refill that passes the gate installs its line, or is discarded, within 177 cycles when no pin
+holds its install, within 1,366 cycles when no other refill in flight shares its cache position,
+and within 4,933 cycles in any case. A refill that merges joins a refill of its own line that
+passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
+flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
+the SDRAM figures of the visibility budget (a 32-byte command 14 SDRAM cycles, a 128-byte read 38,
+a refresh 13, 2.857 SDRAM cycles an engine cycle).
 
 .. list-table:: Refill latency (engine cycles)
    :header-rows: 1
@@ -948,7 +1098,8 @@ command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an
      - Derivation
    * - gate to command
      - 1
-     - the slot is free, because the intake waits while all four are busy
+     - the slot is free, because the intake waits while all four are busy, and the command is formed
+       in the gate cycle that answers the port
    * - SDRAM domain ahead
      - 31
      - an executing and a waiting 128-byte read and a refresh, 89 SDRAM cycles
@@ -970,8 +1121,45 @@ command 14 SDRAM cycles, a 128-byte read 38, a refresh 13, 2.857 SDRAM cycles an
      - 17
      - seven cycles to read the line back from the beat store, then behind up to eight translation
        writes of two registrations, or two commits and the read cycles they owe
-   * - total
+   * - total without a pin wait
      - 177
+     -
+   * - pin wait
+     - 4,756
+     - four pin lifetimes of 1,189 (below): the line and the up to three older loaded lines
+       installed before it may each wait for the pin of the one before when all lie in one cache
+       position; with no other refill in flight in its position the whole wait is one lifetime,
+       because every pin that exists when a line is staged is released within one lifetime
+   * - total
+     - 4,933
+     -
+
+A pin is released within 1,189 cycles of its install.
+
+.. list-table:: Pin lifetime (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - last covered lookup joins the woken list
+     - 17
+     - the port takes the done one cycle late and covers direct joins for 16 cycles after; the entry
+       list is spliced within five cycles, behind up to three other entries
+   * - replay pick
+     - 1,144
+     - Replay wait
+   * - stage D
+     - 16
+     - Replay wait
+   * - exit stage
+     - 10
+     - stage D to the response or exit, r + 10
+   * - level falls, pin entry free
+     - 2
+     - the port drops its level the cycle after, and the refill unit frees the entry at the next edge
+   * - total
+     - 1,189
      -
 
 A registration of more than 16 pages keeps its lane presenting 128-byte reads, about one every 34
@@ -980,30 +1168,56 @@ cycles, so refills that overlap one are not held to the figure.
 Replay wait
 -----------
 
-A woken lookup is picked for replay within 120 cycles and reaches stage D within 16 cycles more.
-The pointer moves past every pick, so before a woken lookup is picked each of the other 15 lookups
-of the port is picked at most once, counting the one already in the replay register. A picked
-lookup leaves the replay register after at most one new lookup has taken a slot ahead of it, so the
-15 picks need at most 30 slots. A slot is freed by each descriptor grant, and a port that presents
-a read is granted within four cycles, so the 30 slots come within 120 cycles. After its pick the
-lookup waits for one new lookup and for the entry ahead of it in the issue stage, which is four
-grants at most.
+A lookup that joins the woken list is picked for replay within 1,144 cycles and reaches stage D
+within 16 cycles more. At most 127 lookups are ahead of it, counting the one in the replay register.
+A picked lookup leaves the replay register after at most one new lookup has taken a slot ahead of
+it, and a port that presents a read is granted within four cycles, so each lookup ahead takes at
+most eight cycles, and one cycle more when its pick waits for the link queue's front register. That
+gives 127 x 9 cycles, and one more for the lookup's own pick. After its pick the lookup waits for
+one new lookup and for the entry ahead of it in the issue stage, which is four grants at most.
 
-The testbench measures, for every replay, the cycles from the first cycle in which the lookup is
-woken and has no refill request left to hand over to its pick, and the reference model fails a
-wait above 128 cycles.
+The testbench measures, for every replay, the cycles from the lookup's join of the woken list,
+alone or with the list it waited on, to its pick, and the reference model fails a wait above 1,144
+cycles.
 
-While four ports share a descriptor bank, a port's grants can match its generator's rate
-exactly (Descriptor read arbitration). Each replay then holds a new lookup back, the input queue
-grows, and the port accepts fewer lookups until its replays are done. When all 16 identifiers are in
-use, ``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
+While four ports share a descriptor bank, a port's grants can match its generator's rate exactly
+(Descriptor read arbitration). Each replay then holds a new lookup back, the input queue grows, and
+the port accepts fewer lookups until its replays are done. When all 128 identifiers are in use,
+``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
 
 Lookup latency
 --------------
 
 A lookup is clear when no request on its region or on its translation block lies between fetch
-and completion during the lookup, and no other region's line is installed over its descriptor or
-translation line while it waits. A clear lookup is answered within 6,096 cycles.
+and completion during the lookup, and its region shares a cache line position with other regions
+that are looked up at the same time in at most one of the two caches. A clear lookup is answered
+within 6,630,668 cycles, and within 52,830 cycles when each of its misses finds a miss entry on its
+line or a free one. The figures follow from the refill bound with pins (R, 4,933 cycles) and the
+replay wait.
+
+.. list-table:: Miss entry cycle (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - request presented
+     - 14,844
+     - up to three lower entries of the port present first, each taken within R + 12 and answered
+       three cycles later
+   * - request at the gate
+     - 4,945
+     - the slots busy when it is presented are free within R, and each of the other three ports
+       takes at most one of them first, three cycles apart (R + 12)
+   * - install or discard
+     - 4,933
+     - R
+   * - list woken
+     - 5
+     - done taken, entry woken, splice behind up to three entries
+   * - total
+     - 24,727
+     -
 
 .. list-table:: Latency of a clear lookup (engine cycles)
    :header-rows: 1
@@ -1012,37 +1226,44 @@ translation line while it waits. A clear lookup is answered within 6,096 cycles.
      - Worst case
      - Derivation
    * - first pass
-     - 140
-     - behind the other 15 lookups of the port and a replay ahead of each of them and of itself,
-       32 grants with its own, each within four cycles, then 12
-   * - descriptor refill
-     - 2,832
-     - the port's other 15 lookups and the 48 of the other ports may each need a refill first;
-       four slots, each within 177 cycles, give 16 x 177
-   * - replay and second pass
-     - 146
-     - 120 to the pick, 16 to stage D and 10 to the response
-   * - translation refill, replay and third pass
-     - 2,978
+     - 1,036
+     - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
+       256 grants with its own, each within four cycles, then 12
+   * - waiting for a descriptor miss entry
+     - 3,288,919
+     - each wake of the entry-wait list gives at least one waiting line an entry, and waiting lookups
+       come before new misses, so at most 127 lines are served first, each within one entry cycle
+       and the batch's return to the exit stage (24,727 + 1,170)
+   * - descriptor refill, replay and second pass
+     - 25,897
+     - one entry cycle, then 1,144 to the pick, 16 to stage D and 10 to the response
+   * - translation miss entry, refill, replay and third pass
+     - 3,314,816
      - as above
    * - total
-     - 6,096
+     - 6,630,668
      -
 
-No bound holds for the other lookups, for two reasons.
+Without the two entry-wait steps the total is 1,036 + 2 x 25,897 = 52,830 cycles. The reference
+model applies the whole figure to every clear lookup.
 
+A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
+that share a line in one cache no longer evict each other. No bound holds for the other lookups:
+
+- A region that shares both its descriptor line and its translation line with another region that
+  is looked up at the same time can lose its descriptor line while its lookups wait for their
+  translation refill, since the descriptor pin is released when they leave for that refill. The
+  two regions can then take turns: the other region's descriptor install evicts the first line,
+  the first region's lookups miss it again after their translation install, and their descriptor
+  install evicts the other region's line in the same way. A line installed by a commit is not
+  pinned and can be replaced in the same way, although the lookups that it wakes replay within the
+  replay wait.
 - A miss on a region that stays live waits at the gate until the region has no live entry. A commit
   installs the line and wakes the lookup, but a refused request installs nothing, so a host that
   keeps posting requests that are refused keeps the region live and the line missing.
-- A line can be replaced before the lookups that its install woke have replayed. Two regions that
-  share a descriptor or translation line and are looked up together evict each other this way, and
-  ``random_mixed`` has lookups that wait 14,741 cycles. A line installed by a commit can be replaced
-  in the same way, although the lookups that it wakes replay within the replay wait.
 
 The reference model applies the clear bound, the refill bound and the replay bound, and reports
-the largest latency of the other lookups. A bound for every lookup on a region whose requests all
-commit would also need a line that stays installed until the lookups woken by its install have
-replayed.
+the largest latency of the other lookups.
 
 DMA
 ===
@@ -1569,6 +1790,41 @@ in the next read cycle. Four saturate it: the arbitration bound then gives each 
 two cycles, exactly its generator's rate, and at least one port gets no more, so its replays, which
 take every other slot while they wait, hold its new lookups back (see Replay wait).
 
+A port holds 128 lookups, so that its generator is never held back while one line that all its
+lookups use is refilled. A miss on that line keeps every later lookup of the line in the port until
+the refill's done wakes them, and new lookups keep arriving at one every two cycles.
+
+.. list-table:: Lookups held while one line is refilled (engine cycles)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Derivation
+   * - first miss accepted to its exit
+     - 12
+     - the hit latency
+   * - miss entry taken, request presented
+     - 2
+     -
+   * - intake, compare and gate
+     - 3
+     - the intake is idle at the budget's miss rate
+   * - gate to install
+     - 177
+     - Refill latency, no pin wait
+   * - done taken, entry woken, list spliced
+     - 3
+     -
+   * - total
+     - 197
+     -
+
+In 197 cycles the generator issues 99 lookups, and up to six more are in the input queue, the
+issue stage and the descriptor stages when the list is woken, so the port holds at most 105. From
+then on each replay alternates with a new lookup, which now hits, so two lookups leave for every
+one accepted and the count falls. The power of two above 105 is 128. Block RAM is 512 rows deep,
+so 128 rows cost no more blocks than 64 would.
+
 Refills at the budget
 ---------------------
 
@@ -1596,8 +1852,7 @@ waits there only when its previous request takes longer than the staging and wri
 next one. The translation-write queue in the front holds two groups, one waiting for the cache
 and one taken in the same cycle, which is what a lane that writes every cycle needs.
 At one completion a microsecond and an acknowledgement delay of about 10 us, the host port needs
-about 10 completion slots, and it has 32. The parked-lookup queue holds 16 lookups a port, which
-covers four refills of 30 to 60 cycles at the miss rate of the budget.
+about 10 completion slots, and it has 32. Each port holds 128 lookups (see Lookup slots).
 
 Logic Budget
 ============
@@ -1643,12 +1898,14 @@ costs its read selection once, not once for each entry.
      - 5,500
    * - lookup ports and generators
      - per port the compare of stages D and T against the 16 entries (about 860), protection,
-       access and bounds checks, the translation index, the parked-lookup queue in distributed RAM
-       (2,000); per generator the key selection and address arithmetic (500)
+       access and bounds checks, the translation index, the four miss entries with their line
+       compares, the list registers, pins and drop queues, the identifier ring and next pointers in
+       distributed RAM (3,000); per generator the key selection, address arithmetic and tag ring
+       (550)
      - 10,000
    * - refill unit
      - four slots with merge compares, the refill gate against 16 entries, beats streamed to the
-       caches
+       caches oldest first, an answer to each request, a pin table of four entries
      - 1,200
    * - lookup core glue
      - probe and drop routing between the lanes, the ports and the caches, fault counting
@@ -1780,8 +2037,8 @@ The plan was changed in these places. The requirements are unchanged.
        0.5 lookups a cycle on every port.
        Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
        on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
-   * - Lookup records kept in a 16-row store per port with identifiers in its queues, and refill
-       beats in a 16-row beat store
+   * - Lookup records kept in a 128-row store per port with identifiers in its queues and lists,
+       and refill beats in a 16-row beat store
      - Records in flip-flops behind wide selections made the four ports with their generators
        about 15,500 LUTs against the plan's 8,000, and the refill unit another 2,800. The stores
        bring them to about 9,500 and 1,500. The rest is mostly the tracker compares of every
@@ -1796,6 +2053,11 @@ The plan was changed in these places. The requirements are unchanged.
      - With a full selection per lane, and every entry's answers and forwarded state kept in
        parallel, the tracker needed about 9,000 LUTs, against about 5,300 with the shared query. The
        query adds two cycles and up to three of arbitration, outside the visibility budget.
+   * - Only lines installed by a refill are pinned, and a pin holds until the lookups that the
+       install woke come back to the exit stage, answered or parked again
+     - A line installed by a commit wakes lookups of a region that the commit changes, which the
+       clear-lookup bound leaves out. Holding a pin to each lookup's answer would make a pin wait
+       for the lookup's next refill, and pins could then wait for each other.
    * - Translation-table writes wait for every older overlapping registration, in the same lane too,
        to report its writes acknowledged to the tracker
      - The tracker already holds the ordering and overlap of every entry, which replaced twelve range
