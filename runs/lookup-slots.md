@@ -1,8 +1,9 @@
 # Lookup ports with 128 lookups, miss entries and pins
 
-Commit ba59f3a (RTL) with the testbench of cb7c4b4, Verilator 5.046, every run checked by the
-reference model. The figures before the change are from df2053f, run the same way, and for the
-full frame from `runs/full-length-timing-cuts.md` (508ee94, the same RTL on the lookup side).
+Commit ba59f3a (RTL) with the testbench and reference model of 382119c, Verilator 5.046, every run
+checked by the reference model. The figures before the change are from df2053f, run the same way,
+and for the full frame from `runs/full-length-timing-cuts.md` (508ee94, the same RTL on the lookup
+side).
 
 ## Full frame of `miss_rate`
 
