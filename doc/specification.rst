@@ -887,7 +887,8 @@ register for each list.
      - Woken by
    * - miss entry 0 to 3
      - misses on the entry's line
-     - the done of the entry's refill slot; after a closed answer, the next commit or retirement
+     - the done of the entry's refill slot; after a closed answer, the next commit or retirement,
+       until the list moves to the tracker list
    * - tracker list
      - lookups parked on the tracker
      - any commit or retirement
@@ -903,8 +904,9 @@ entries first. A splice writes no next pointer. When the woken list is not empty
 as a link (its last lookup and the first lookup of the joined list) in the link queue, and the
 replay follows the oldest link when it reaches that lookup. Every link ends on a woken lookup, so
 the queue holds at most 127 links and a splice never waits. A replay waits one cycle when the next
-link is still being read into the queue's front register. The only writes to the next-pointer RAM
-come from the lookup leaving the pipeline in that cycle, which joins one list.
+link is still being read into the queue's front register. The next-pointer RAM is written by the
+lookup leaving the pipeline in that cycle, which joins one list, or, in a cycle in which no lookup
+parks, by a closed miss entry whose list moves to the tracker list.
 
 Replays are taken from the head of the woken list, so a woken lookup waits only for those woken
 before it, and one that parks again goes to the back. Later hits are not held back by parked
@@ -954,8 +956,10 @@ cycle:
      - waits for the done of slot s; its list is then spliced onto the woken list and the entry is
        freed
    * - closed, the gate shut
-     - waits for the next commit or retirement, or wakes at once if one came in the gate cycle or the
-       cycle after; its list is then spliced onto the woken list and the entry is freed
+     - its list moves to the tail of the tracker list and the entry is freed, in the first cycle in
+       which no lookup parks and no commit, retirement or tracker-list wake is pending; a commit or
+       retirement before that wakes the entry instead, and so does one in the gate cycle or the
+       cycle after
 
 The port takes answers and dones one cycle late, so an answer naming a slot whose done came in the
 gate cycle wakes its entry at once.

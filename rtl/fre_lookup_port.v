@@ -696,26 +696,35 @@ module fre_lookup_port #(
 
     wire [17:0] exit_key = exit_kind ? exit_index : {2'b0, exit_region};
 
-    reg [3:0] entry_match, entry_free, entry_asked, entry_asking;
-    reg [1:0] match_entry, free_entry, request_entry;
+    reg [3:0] entry_match, entry_free, entry_asked, entry_asking, entry_closed;
+    reg [1:0] match_entry, free_entry, request_entry, closed_entry;
     always @(*) begin : entry_compare
         integer k;
         match_entry   = 2'd0;
         free_entry    = 2'd0;
         request_entry = 2'd0;
+        closed_entry  = 2'd0;
         for (k = 3; k >= 0; k = k - 1) begin
             entry_match[k]  = entry_state[k] != FREE && entry_kind[k] == exit_kind && entry_key[k] == exit_key;
             entry_free[k]   = entry_state[k] == FREE;
             entry_asked[k]  = entry_state[k] == ASKED;
             entry_asking[k] = entry_state[k] == REQUEST;
+            entry_closed[k] = entry_state[k] == CLOSED;
             if (entry_match[k])
                 match_entry = k[1:0];
             if (entry_free[k])
                 free_entry = k[1:0];
             if (entry_asking[k])
                 request_entry = k[1:0];
+            if (entry_closed[k])
+                closed_entry = k[1:0];
         end
     end
+
+    // a closed entry moves its list to the tail of the tracker list and frees, in a cycle in which no
+    // lookup parks, so that its write is the only one to the next-pointer ram; until then it waits
+    // for the same commit or retirement itself
+    wire closed_move = |entry_closed && !exit_park && !tracker_wake && !(commit_any || retire_any);
 
     // one list is spliced onto the woken list a cycle, entries first
     reg [5:0] splice_want;
@@ -858,6 +867,10 @@ module fre_lookup_port #(
                 next_write_address = exit_id;
                 next_write_data    = list_head[ENTRY_WAIT];
             end
+        end else if (closed_move && list_held[TRACKER_LIST]) begin
+            next_write         = 1'b1;
+            next_write_address = list_tail[TRACKER_LIST];
+            next_write_data    = list_head[{1'b0, closed_entry}];
         end
     end
 
@@ -971,6 +984,13 @@ module fre_lookup_port #(
             end
             if (splice_fire)
                 list_held[splice_list] <= 1'b0;
+            if (closed_move) begin
+                list_held[{1'b0, closed_entry}]  <= 1'b0;
+                list_held[TRACKER_LIST]  <= 1'b1;
+                if (!list_held[TRACKER_LIST])
+                    list_head[TRACKER_LIST] <= list_head[{1'b0, closed_entry}];
+                list_tail[TRACKER_LIST] <= list_tail[{1'b0, closed_entry}];
+            end
 
             if (wake_tracker)
                 tracker_wake <= 1'b1;
@@ -981,7 +1001,7 @@ module fre_lookup_port #(
             else if (exit_seen && exit_id == reserve_tail)
                 reserve_active <= 1'b0;
             // the entry-wait list is also woken when it holds lookups that a free entry could take
-            if (entry_spliced || list_held[ENTRY_WAIT] && |entry_free && !reserve_active)
+            if (entry_spliced || closed_move || list_held[ENTRY_WAIT] && |entry_free && !reserve_active)
                 wait_wake <= 1'b1;
             else if (splice_fire && splice_list == ENTRY_WAIT || !list_held[ENTRY_WAIT])
                 wait_wake <= 1'b0;
@@ -1014,6 +1034,8 @@ module fre_lookup_port #(
                     CLOSED:
                         if (wake_tracker)
                             entry_states[3*k +: 3] <= WAKE;
+                        else if (closed_move && closed_entry == k[1:0])
+                            entry_states[3*k +: 3] <= FREE;
                     default:
                         if (splice_fire && splice_list == k[2:0])
                             entry_states[3*k +: 3] <= FREE;

@@ -693,6 +693,7 @@ module tb_top;
   // cycle in which it joins the port's woken list, alone or with the list it waited on, and a stall
   // of the port's descriptor grant restarts it. The monitor keeps which list each identifier is on.
   localparam integer REPLAY_LIMIT = 1144;
+  localparam integer TRACKER_LIST = 4;
   localparam integer WOKEN = 6;
   localparam integer UNLISTED = 7;
   longint replay_since [0:511];
@@ -711,9 +712,9 @@ module tb_top;
     end
   end
 
-  task automatic note_replays(input integer port, input reg spliced, input [2:0] splice_list, input reg to_woken,
-                              input reg to_list, input [2:0] exit_list, input [6:0] exit_id, input reg replayed,
-                              input [6:0] pick);
+  task automatic note_replays(input integer port, input reg spliced, input [2:0] splice_list, input reg moved,
+                              input [1:0] moved_list, input reg to_woken, input reg to_list, input [2:0] exit_list,
+                              input [6:0] exit_id, input reg replayed, input [6:0] pick);
     integer k;
     longint waited;
     if (`TB_CORE.rst_n !== 1'b1) begin
@@ -741,6 +742,10 @@ module tb_top;
           replay_list[128 * port + k] = WOKEN;
           replay_since[128 * port + k] = cycle;
         end
+    if (moved === 1'b1)
+      for (k = 0; k < 128; k = k + 1)
+        if (replay_list[128 * port + k] == moved_list)
+          replay_list[128 * port + k] = TRACKER_LIST;
     if (to_woken === 1'b1) begin
       replay_list[128 * port + exit_id] = WOKEN;
       replay_since[128 * port + exit_id] = cycle;
@@ -755,8 +760,8 @@ module tb_top;
 
 `define TB_REPLAY_MONITOR(port, path) \
   always @(posedge engine_clock) \
-    note_replays(port, path.splice_fire, path.splice_list, path.to_woken, path.to_list, path.exit_list, \
-                 path.exit_id, path.replay_read, path.replay_pick);
+    note_replays(port, path.splice_fire, path.splice_list, path.closed_move, path.closed_entry, path.to_woken, \
+                 path.to_list, path.exit_list, path.exit_id, path.replay_read, path.replay_pick);
 
   `TB_REPLAY_MONITOR(0, `TB_PORT0)
   `TB_REPLAY_MONITOR(1, `TB_PORT1)
