@@ -666,8 +666,7 @@ module fre_lookup_port #(
     );
 
     // miss entries, one refill request each; a refill that waits for a line joins its entry
-    reg  [11:0] entry_states;
-    wire [2:0]  entry_state [0:3];
+    wire [2:0]  entry_state  [0:3];
     reg         entry_kind   [0:3];
     reg  [17:0] entry_key    [0:3];
     reg  [15:0] entry_region [0:3];
@@ -724,7 +723,7 @@ module fre_lookup_port #(
     // a closed entry moves its list to the tail of the tracker list and frees, in a cycle in which no
     // lookup parks, so that its write is the only one to the next-pointer ram; until then it waits
     // for the same commit or retirement itself
-    wire closed_move = |entry_closed && !exit_park && !tracker_wake && !(commit_any || retire_any);
+    wire closed_move = |entry_closed && !exit_park && !tracker_wake && !wake_tracker;
 
     // one list is spliced onto the woken list a cycle, entries first
     reg [5:0] splice_want;
@@ -904,10 +903,9 @@ module fre_lookup_port #(
     assign refill_request_index = {request_key, 2'b00};
 
     // pins held for the refill unit until the lookups that an install woke have left the pipeline
-    reg  [3:0] pin_armed;
+    wire [3:0] pin_armed;
     reg  [6:0] pin_tail    [0:3];
-    reg  [19:0] pin_collects;
-    wire [4:0]  pin_collect [0:3];
+    wire [4:0] pin_collect [0:3];
     reg  [7:0] parked_count;
 
     wire exit_seen = exit_park || response_valid;
@@ -915,8 +913,6 @@ module fre_lookup_port #(
     generate
         for (e = 0; e < 4; e = e + 1) begin : unpacked
             localparam [1:0] PIN = e;
-            assign entry_state[e] = entry_states[3*e +: 3];
-            assign pin_collect[e] = pin_collects[5*e +: 5];
             assign pin_hold[e] = pin_armed[e] || pin_collect[e] != 5'd0 ||
                                  (entry_state[0] == WAKE && entry_pinned[0] && entry_pin[0] == PIN) ||
                                  (entry_state[1] == WAKE && entry_pinned[1] && entry_pin[1] == PIN) ||
@@ -926,10 +922,7 @@ module fre_lookup_port #(
     endgenerate
 
     always @(posedge clk or negedge rst_n) begin : lists
-        integer k;
         if (!rst_n) begin
-            entry_states         <= {4{FREE}};
-            pin_collects         <= 20'd0;
             list_held            <= 6'b0;
             tracker_wake         <= 1'b0;
             wait_wake            <= 1'b0;
@@ -946,7 +939,6 @@ module fre_lookup_port #(
             done_seen            <= 4'b0;
             pin_seen             <= 1'b0;
             tracker_event_seen   <= 1'b0;
-            pin_armed            <= 4'b0;
             parked_count         <= 8'd0;
             reserve_active       <= 1'b0;
         end else begin
@@ -1011,54 +1003,71 @@ module fre_lookup_port #(
                 refill_request_valid <= 1'b1;
             else if (request_fire)
                 refill_request_valid <= 1'b0;
-
-            // entries
-            for (k = 0; k < 4; k = k + 1)
-                case (entry_state[k])
-                    FREE:
-                        if (allocate && free_entry == k[1:0])
-                            entry_states[3*k +: 3] <= REQUEST;
-                    REQUEST:
-                        if (request_present && request_entry == k[1:0])
-                            entry_states[3*k +: 3] <= ASKED;
-                    ASKED:
-                        if (answer_valid) begin
-                            if (answer_closed)
-                                entry_states[3*k +: 3] <= wake_tracker || tracker_event_seen ? WAKE : CLOSED;
-                            else
-                                entry_states[3*k +: 3] <= done_seen[answer_slot] ? WAKE : WAIT;
-                        end
-                    WAIT:
-                        if (done_seen[entry_slot[k]])
-                            entry_states[3*k +: 3] <= WAKE;
-                    CLOSED:
-                        if (wake_tracker)
-                            entry_states[3*k +: 3] <= WAKE;
-                        else if (closed_move && closed_entry == k[1:0])
-                            entry_states[3*k +: 3] <= FREE;
-                    default:
-                        if (splice_fire && splice_list == k[2:0])
-                            entry_states[3*k +: 3] <= FREE;
-                endcase
-
-            // pins
-            for (k = 0; k < 4; k = k + 1) begin
-                if (pin_collect[k] != 5'd0)
-                    pin_collects[5*k +: 5] <= pin_collect[k] - 5'd1;
-                if (exit_seen && pin_armed[k] && exit_id == pin_tail[k])
-                    pin_armed[k] <= 1'b0;
-            end
-            if (pin_seen)
-                pin_collects[5*pin_seen_index +: 5] <= COLLECT;
-            for (k = 0; k < 4; k = k + 1)
-                if (entry_spliced && splice_list[1:0] == k[1:0] && entry_pinned[k])
-                    pin_armed[entry_pin[k]] <= 1'b1;
-            if (to_woken)
-                for (k = 0; k < 4; k = k + 1)
-                    if (pin_collect[k] != 5'd0)
-                        pin_armed[k] <= 1'b1;
         end
     end
+
+    // each miss entry and each pin
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : slots
+            localparam [1:0] INDEX = e;
+            reg [2:0] state;
+            reg [4:0] collect;
+            reg       armed;
+
+            assign entry_state[e] = state;
+            assign pin_collect[e] = collect;
+            assign pin_armed[e]   = armed;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    state <= FREE;
+                else
+                    case (state)
+                        FREE:
+                            if (allocate && free_entry == INDEX)
+                                state <= REQUEST;
+                        REQUEST:
+                            if (request_present && request_entry == INDEX)
+                                state <= ASKED;
+                        ASKED:
+                            if (answer_valid) begin
+                                if (answer_closed)
+                                    state <= wake_tracker || tracker_event_seen ? WAKE : CLOSED;
+                                else
+                                    state <= done_seen[answer_slot] ? WAKE : WAIT;
+                            end
+                        WAIT:
+                            if (done_seen[entry_slot[e]])
+                                state <= WAKE;
+                        CLOSED:
+                            if (wake_tracker)
+                                state <= WAKE;
+                            else if (closed_move && closed_entry == INDEX)
+                                state <= FREE;
+                        default:
+                            if (splice_fire && splice_list == {1'b0, INDEX})
+                                state <= FREE;
+                    endcase
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    collect <= 5'd0;
+                    armed   <= 1'b0;
+                end else begin
+                    if (pin_seen && pin_seen_index == INDEX)
+                        collect <= COLLECT;
+                    else if (collect != 5'd0)
+                        collect <= collect - 5'd1;
+                    if (entry_spliced && entry_pinned[splice_list[1:0]] && entry_pin[splice_list[1:0]] == INDEX ||
+                        to_woken && collect != 5'd0)
+                        armed <= 1'b1;
+                    else if (exit_seen && armed && exit_id == pin_tail[e])
+                        armed <= 1'b0;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin : list_data
         integer k;

@@ -233,16 +233,27 @@ module fre_refill (
     // while they take the install in
     reg  [3:0]  pin_used, pin_xlat;
     reg  [43:0] pin_position;
-    reg  [7:0]  pin_young;
+    wire [3:0]  pin_taken;
 
     wire [10:0] stage_position = stage_xlat ? stage_key[10:0] : {1'b0, stage_key[9:0]};
     wire [3:0]  pin_blocks, pin_released;
     generate
         for (e = 0; e < 4; e = e + 1) begin : pins
+            reg [1:0] young;
+
             assign pin_blocks[e]   = pin_used[e] && pin_xlat[e] == stage_xlat &&
                                      pin_position[11*e +: 11] == stage_position;
-            assign pin_released[e] = pin_used[e] && pin_young[2*e +: 2] == 2'd0 &&
+            assign pin_released[e] = pin_used[e] && young == 2'd0 &&
                                      !(pin_hold[e] || pin_hold[4 + e] || pin_hold[8 + e] || pin_hold[12 + e]);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    young <= 2'd0;
+                else if (pin_taken[e])
+                    young <= 2'd2;
+                else if (young != 2'd0)
+                    young <= young - 2'd1;
+            end
         end
     endgenerate
 
@@ -264,21 +275,13 @@ module fre_refill (
     assign pin_slot  = stage_slot;
     assign pin_index = free_pin;
 
-    wire [3:0] pin_taken = install_fire ? 4'b1 << free_pin : 4'b0;
+    assign pin_taken = install_fire ? 4'b1 << free_pin : 4'b0;
 
-    always @(posedge clk or negedge rst_n) begin : pin_table
-        integer s;
-        if (!rst_n) begin
-            pin_used  <= 4'b0;
-            pin_young <= 8'd0;
-        end else begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pin_used <= 4'b0;
+        else
             pin_used <= (pin_used & ~pin_released) | pin_taken;
-            for (s = 0; s < 4; s = s + 1)
-                if (pin_taken[s])
-                    pin_young[2*s +: 2] <= 2'd2;
-                else if (pin_young[2*s +: 2] != 2'd0)
-                    pin_young[2*s +: 2] <= pin_young[2*s +: 2] - 2'd1;
-        end
     end
 
     always @(posedge clk) begin : pin_lines
