@@ -840,7 +840,7 @@ and for the two cycles in which the first identifier freed after that passes thr
    * - lookup store (block RAM)
      - 128
      - at acceptance
-     - at r + 3, for the descriptor result
+     - at r + 2, registered for the descriptor result
      - tag, key variant, protection domain, address, length, access
    * - input queue (block RAM)
      - 128

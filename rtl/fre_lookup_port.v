@@ -312,18 +312,24 @@ module fre_lookup_port #(
         d_writing     <= tracker_writing;
     end
 
-    // lookup store, written at acceptance and read one cycle before the descriptor result
-    wire [LW-1:0] dres_record;
+    // lookup store, written at acceptance and read two cycles before the descriptor result; the
+    // word is registered in flops because the block ram's output is too slow for the bounds
+    // arithmetic behind it
+    wire [LW-1:0] store_word;
+    reg  [LW-1:0] dres_record;
 
     fre_ram_sdp #(.WIDTH(LW), .DEPTH(128), .ADDR_WIDTH(7)) lookup_store (
         .clk(clk),
         .write_enable(accept),
         .write_address(free_id),
         .write_data(lookup_record),
-        .read_enable(d_valid[DL-2]),
-        .read_address(d_id[7*(DL-2) +: 7]),
-        .read_data(dres_record)
+        .read_enable(d_valid[DL-3]),
+        .read_address(d_id[7*(DL-3) +: 7]),
+        .read_data(store_word)
     );
+
+    always @(posedge clk)
+        dres_record <= store_word;
 
     // descriptor checks
     wire          dres_valid       = d_valid[DL-1];
