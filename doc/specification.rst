@@ -1823,10 +1823,10 @@ the refill's done wakes them, and new lookups keep arriving at one every two cyc
      - 197
      -
 
-In 197 cycles the generator issues 99 lookups, and up to six more are in the input queue, the
-issue stage and the descriptor stages when the list is woken, so the port holds at most 105. From
-then on each replay alternates with a new lookup, which now hits, so two lookups leave for every
-one accepted and the count falls. The power of two above 105 is 128. Block RAM is 512 rows deep,
+In 197 cycles the generator issues 99 lookups, all still in the port when the list is woken. The
+first replay and the new lookup after it leave about 12 cycles later, while six more arrive, so the
+port holds at most 105. From then on each replay alternates with a new lookup, which now hits, so
+two lookups leave for every one accepted and the count falls. The power of two above 105 is 128. Block RAM is 512 rows deep,
 so 128 rows cost no more blocks than 64 would.
 
 Refills at the budget

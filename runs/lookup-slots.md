@@ -1,16 +1,15 @@
 # Lookup ports with 128 lookups, miss entries and pins
 
-Commit ba59f3a (RTL) with the testbench and reference model of 382119c, Verilator 5.046, every run
-checked by the reference model. The figures before the change are from df2053f, run the same way,
-and for the full frame from `runs/full-length-timing-cuts.md` (508ee94, the same RTL on the lookup
-side).
+Commit 744e0bf, Verilator 5.046, every run checked by the reference model. The figures before the
+change are from df2053f, run the same way, and for the full frame from
+`runs/full-length-timing-cuts.md` (508ee94, the same RTL on the lookup side).
 
 ## Full frame of `miss_rate`
 
 `python3 tb/run_cases.py --binary build/tb/verilator/tb_top --case miss_rate --frame full`, run
-twice (at 95175e8 and at ba59f3a) with identical results.
+four times (at 95175e8, ba59f3a, e310bfc and 744e0bf) with identical results.
 
-| | 508ee94 | ba59f3a |
+| | 508ee94 | 744e0bf |
 |---|---|---|
 | result | listed miss (rate) | pass, every check; the listed miss now passes |
 | cycles | 2,010,581 | 1,902,791 |
@@ -26,7 +25,8 @@ twice (at 95175e8 and at ba59f3a) with identical results.
 
 The generator is never left without a tag, because a port now holds 128 lookups, and a line is
 requested once a port however many of its lookups miss it, so refill traffic falls by a third. The
-registration rate recovers with it, since fewer refills compete with the class-1 writes.
+registration rate rose as well; that cause was not traced, though refills share DMA class 1 with
+the registrations' writes.
 
 ## Short frames
 
@@ -36,7 +36,7 @@ but only because the derived clear-lookup bound grew to 6,630,668 cycles: its sl
 lookup still takes 22,214 cycles (22,076 before), since a translation read that loses to its pair
 port is not yet granted ahead by its retry bit.
 
-| case | figure | df2053f | ba59f3a |
+| case | figure | df2053f | 744e0bf |
 |---|---|---|---|
 | `reserve_bank_contention` | descriptor refills, merged | 72, 499 | 8, 24 |
 | `random_mixed` | refills (descriptor, translation, merged) | 740, 939, 1,965 | 120, 317, 145 |
@@ -61,18 +61,26 @@ check (1,158 cycles against 1,144) and leaves lookups unanswered in `random_mixe
 `yosys synth_ecp5 -nowidelut -noflatten` of `fre_lookup_core` alone, LUT4 with two for each
 CCU2C and six for each TRELLIS_DPR16X4:
 
-| unit | df2053f | ba59f3a | budget |
+| unit | df2053f | 744e0bf | budget |
 |---|---|---|---|
-| lookup ports and generators | 10,775 | 14,389 | 10,000 |
-| refill unit | 1,571 | 1,730 | 1,200 |
-| lookup core with caches and tracker | 26,846 | 30,592 | |
+| lookup ports and generators | 10,775 | 14,652 | 10,000 |
+| refill unit | 1,571 | 1,729 | 1,200 |
+| lookup core with caches and tracker | 26,846 | 30,854 | |
+| flip-flops in the lookup core | 12,510 | 13,956 | |
 | block RAM (DP16KD) in the lookup core | 66 | 90 | |
 
 Each port takes six blocks: three for the lookup store and one each for the input queue, the park
 store and the link queue. The design goes from 122 to 146 of 208 blocks. Held as distributed RAM,
 the park store and the link queue would cost about 640 LUT4 a port instead of two blocks.
 
+`fpga/ooc.sh fre_lookup_port 15` places and routes one port at 69.91 MHz against 66.7 (94.7 MHz
+at 7d13551). The worst path runs from the link queue's block RAM output through the woken-list
+head to the next-pointer read address. Before 744e0bf the port reached 68.45 MHz on a path from the
+lookup store's block RAM output through the bounds check, which a register behind the store
+removed.
+
 ## Not run
 
-Place and route, the lookup core out of context in nextpnr, the other full frames, the protocol
-models, the four-state run and coverage.
+Place and route of the device, the lookup core out of context in nextpnr, the other full frames,
+the protocol models, the four-state run and coverage. Icarus ran `smoke`,
+`lookup_identifiers_full` and `ecc_double` at e310bfc, all passing.
