@@ -286,8 +286,8 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
        of 150 cycles, with the lane's read-command register that timing closure added. The bound
        is met with no margin.
      - ``reregister_behind_invalidate_read`` (visibility bound; 69 cycles fetch to commit in
-       Icarus); the permission monitor of the testbench checks the 15-cycle query latency in
-       every case
+       Icarus), ``reregister_behind_invalidate_load`` (the order under load, at most 85 cycles);
+       the permission monitor of the testbench checks the 15-cycle query latency in every case
    * - D12
      - Four completions wait in the bridge chip's transmit buffer at a cable pull, so the host has
        none of them, and the chip keeps the first 11 words of a landing write ending in 0x00000005,

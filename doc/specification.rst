@@ -1887,8 +1887,12 @@ state is forwarded, and R's state read can return behind A's page list (review r
      - no margin
 
 The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
-bound is met with no cycle to spare in this derivation; the full-length runs have not produced this
-order under load.
+bound is met with no cycle to spare in this derivation. The case ``reregister_behind_invalidate_load``
+produces the order under load, with lookups hitting and missing on the same descriptor bank: of its
+200 re-registrations, 26 take this order and reach at most 85 cycles. The derivation counts about 17
+cycles that the order cannot contain, because the other request is an invalidate, which has only its
+32-byte fetch ahead of A's fetch and no command ahead of A's page-list read, and writes no
+translation groups.
 
 The chain of this order holds three 32-byte commands counted at 14 SDRAM cycles: the executing and
 the waiting write ahead of A's fetch, and the command of R ahead of A's page-list read. While the
