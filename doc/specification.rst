@@ -2155,8 +2155,9 @@ The plan was changed in these places. The requirements are unchanged.
      - Comparing all six read requesters with all thirteen waiting or unsent writes in every cycle
        took 78 compares and about 2,900 LUTs, half of the DMA. The check keeps the rule exact and
        leaves the visibility budget and the rate unchanged.
-   * - Descriptor-cache valid bits in a 1,024 x 2 RAM beside each bank, two copies of each bit, a
-       drop taking port B ahead of every other access, and a 256-cycle sweep after reset
+   * - Descriptor-cache valid bits in a 1,024 x 4 RAM beside each bank, four copies of each bit
+       decoded as a code of distance 4, a drop taking port B ahead of every other access, and a
+       256-cycle sweep after reset
      - The 1,024 valid flip-flops and their four 1,024-way read selections cost about 4,950 LUT4.
        A drop presented to the cache is never refused. A lookup port's drop waits in its port
        while a commit holds a reservation for its bank, and a drop from the probe path, which
