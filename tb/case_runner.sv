@@ -570,6 +570,23 @@ module case_runner (
     range_reports = 0;
   end
 
+  // spacing of accepted lookups, for lookup_gaps and lookups_quiet
+  longint accepted [0:3];
+  longint accepted_last [0:3];
+  integer gap_port;
+  integer gap_left;
+  longint gap_least;
+  longint gap_largest;
+  initial begin : gap_init
+    integer k;
+    for (k = 0; k < 4; k = k + 1) begin
+      accepted[k] = 0;
+      accepted_last[k] = -1;
+    end
+    gap_port = -1;
+    gap_left = 0;
+  end
+
   task automatic note_lookup(input integer port, input [15:0] region, input [7:0] variant, input [9:0] pd,
                              input [47:0] va, input [3:0] access);
     integer k;
@@ -577,6 +594,15 @@ module case_runner (
     reg [127:0] entry;
     longint span;
     longint offset;
+    if (port == gap_port && gap_left > 0 && accepted_last[port] >= 0) begin
+      if (gap_least < 0 || tb_top.cycle - accepted_last[port] < gap_least)
+        gap_least = tb_top.cycle - accepted_last[port];
+      if (tb_top.cycle - accepted_last[port] > gap_largest)
+        gap_largest = tb_top.cycle - accepted_last[port];
+      gap_left = gap_left - 1;
+    end
+    accepted[port] = accepted[port] + 1;
+    accepted_last[port] = tb_top.cycle;
     if (range_active && port == range_port && range_left > 0) begin
       found = 1'b0;
       for (k = 0; k < 64; k = k + 1) begin
@@ -605,6 +631,7 @@ module case_runner (
   // commands
   integer tag;
   longint value;
+  reg [31:0] saved [0:15];
 
   task automatic run_command;
     string command;
@@ -633,7 +660,7 @@ module case_runner (
     if (command == "") begin
     end else if (command == "queue") begin
       q = argument(1);
-      tb_top.host.configure_queue(q, option("size", 6), option("pd", q));
+      tb_top.host.configure_queue(q, option("size", 6), option("pd", q), option("base", -1));
     end else if (command == "register") begin
       q = argument(1);
       region = argument(2);
@@ -654,8 +681,14 @@ module case_runner (
       tb_top.host.post_request(q, option("opcode", 2), argument(2), argument(3), tag, 0, 0, 0, 0, 0, 0, -1, -1, 1'b0);
     end else if (command == "doorbell") begin
       q = argument(1);
-      tb_top.host.q_hold[q] = 1'b0;
-      tb_top.host.ring_doorbell(q);
+      if (has_option("index"))
+        tb_top.host.ring_doorbell_at(q, option("index", 0), option("spare", 0));
+      else if (has_option("spare"))
+        tb_top.host.ring_doorbell_at(q, tb_top.host.q_producer[q], option("spare", 0));
+      else begin
+        tb_top.host.q_hold[q] = 1'b0;
+        tb_top.host.ring_doorbell(q);
+      end
     end else if (command == "hold") begin
       tb_top.host.q_hold[argument(1)] = 1'b1;
     end else if (command == "keys") begin
@@ -718,6 +751,62 @@ module case_runner (
               case_error($sformatf("port %0d key entry %0d of length %0d drew offsets in %s half only", port, k,
                                    value, range_low[k] ? "the lower" : range_high[k] ? "the upper" : "neither"));
           end
+    end else if (command == "lookup_gaps") begin
+      port = argument(1) & 3;
+      k = argument(2);
+      value = argument(3);
+      gap_least = -1;
+      gap_largest = 0;
+      gap_left = k;
+      gap_port = port;
+      length = tb_top.cycle + option("limit", 100000);
+      while (gap_left > 0 && tb_top.cycle < length)
+        @(posedge engine_clock);
+      gap_port = -1;
+      $display("case: port %0d: %0d gaps between accepted lookups, %0d to %0d cycles", port, k - gap_left, gap_least,
+               gap_largest);
+      if (gap_left > 0)
+        case_error($sformatf("port %0d accepted %0d lookups of %0d", port, k - gap_left, k));
+      else if (gap_least != value)
+        case_error($sformatf("port %0d: the closest two lookups were %0d cycles apart, expected %0d", port, gap_least,
+                             value));
+    end else if (command == "lookups_quiet") begin
+      port = argument(1) & 3;
+      value = accepted[port];
+      repeat (argument(2)) @(posedge engine_clock);
+      if (accepted[port] != value)
+        case_error($sformatf("port %0d accepted %0d lookups in %0d cycles, expected none", port, accepted[port] - value,
+                             argument(2)));
+    end else if (command == "register_wait") begin
+      if (`TB_CORE.rst_n !== 1'b0)
+        case_error("register_wait needs an engine reset that still holds");
+      else begin
+        tb_top.host.reg_read(option("address", 0), data);
+        k = tb_top.host.last_read_tag;
+        value = tb_top.host.engine_release_cycle;
+        $display("case: read sent %0d cycles and answered %0d cycles after the engine reset ended",
+                 tb_top.host.read_pushed[k] - value, tb_top.host.read_arrived[k] - value);
+        if (tb_top.host.read_pushed[k] < 0 || tb_top.host.read_pushed[k] - value >= option("sent", 200))
+          case_error($sformatf("the read left the host %0d cycles after the reset ended, too late to meet the wait",
+                               tb_top.host.read_pushed[k] - value));
+        if (tb_top.host.read_arrived[k] - value < option("least", 256))
+          case_error($sformatf("the read was answered %0d cycles after the reset ended, before the queue contexts are cleared",
+                               tb_top.host.read_arrived[k] - value));
+        if (tb_top.host.read_arrived[k] - value > option("most", 400))
+          case_error($sformatf("the read was answered %0d cycles after the reset ended, later than %0d",
+                               tb_top.host.read_arrived[k] - value, option("most", 400)));
+        if (has_option("expect") && data !== option("expect", 0))
+          case_error($sformatf("register %h reads %h after the reset, expected %h", option("address", 0), data,
+                               option("expect", 0)));
+      end
+    end else if (command == "expect_visibility_max") begin
+      tb_top.host.reg_read(12'h068, data);
+      $display("case: VISIBILITY_MAX %h, completions give %h", data, tb_top.host.visibility_register);
+      if (!tb_top.host.visibility_known)
+        case_error("VISIBILITY_MAX was cleared while requests were in flight, so its value is not known");
+      else if (data !== tb_top.host.visibility_register)
+        case_error($sformatf("VISIBILITY_MAX is %h, the completions since its clear give %h", data,
+                             tb_top.host.visibility_register));
     end else if (command == "stall") begin
       if (words < 3)
         case_error("stall needs a point and a length");
@@ -869,6 +958,10 @@ module case_runner (
       value = option("mask", 32'hffffffff);
       if (has_option("expect") && (data & value) !== (option("expect", 0) & value))
         case_error($sformatf("register %h reads %h, expected %h under mask %h", argument(1), data, option("expect", 0), value));
+      if (has_option("save"))
+        saved[option("save", 0) & 15] = data;
+      if (has_option("same") && data !== saved[option("same", 0) & 15])
+        case_error($sformatf("register %h reads %h, earlier %h", argument(1), data, saved[option("same", 0) & 15]));
     end else if (command == "control") begin
       tb_top.host.set_control(argument(1));
     end else if (command == "traffic") begin
@@ -1053,6 +1146,9 @@ module case_runner (
           case_error($sformatf("COUNT_INVALIDATED %0d, host saw %0d", data, tb_top.host.epoch_invalidates));
         if (name == "COUNT_REFUSED" && data != tb_top.host.epoch_refusals)
           case_error($sformatf("COUNT_REFUSED %0d, host saw %0d", data, tb_top.host.epoch_refusals));
+        if (name == "VISIBILITY_MAX" && tb_top.host.visibility_known && data != tb_top.host.visibility_register)
+          case_error($sformatf("VISIBILITY_MAX %h, the completions since its last clear give %h", data,
+                               tb_top.host.visibility_register));
         if (k >= 11 && k <= 18) begin
           port = (k - 11) / 2;
           if (k % 2 == 1 && data != tb_top.lookups_issued[port][31:0])
@@ -1119,6 +1215,10 @@ module case_runner (
         metric = tb_top.refill_late_marks;
       else if (require_metric[k] == "reserved_drop_waits")
         metric = tb_top.reserved_drop_waits;
+      else if (require_metric[k] == "duplicates")
+        metric = tb_top.host.duplicates;
+      else if (require_metric[k] == "queue_drops")
+        metric = tb_top.host.queue_drops;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;

@@ -112,7 +112,11 @@ module host_driver (
   reg [31:0] read_data [0:255];
   reg read_done [0:255];
   reg [15:0] read_tag_of [0:255];
+  reg [11:0] read_address_of [0:255];
+  longint read_pushed [0:255];
+  longint read_arrived [0:255];
   integer read_tag;
+  integer last_read_tag;
 
   // transmit state
   reg tx_active;
@@ -281,8 +285,11 @@ module host_driver (
         tb_top.bridge.host_push(tx_word);
         words_sent = words_sent + 1;
         tx_position = tx_position + 1;
-        if (tx_position == tx_length)
+        if (tx_position == tx_length) begin
           tx_active = 1'b0;
+          if (tx_kind == 0 && packet_type[tx_seq & 16'hffff] == REG_READ)
+            read_pushed[ring[packet_start[tx_seq & 16'hffff] % RING_WORDS][23:16]] = tb_top.cycle;
+        end
       end
     end
   endtask
@@ -385,6 +392,10 @@ module host_driver (
         if (up_words[0][7:0] == COMPLETION)
           receive_completion(up_words[2], up_words[3], up_words[4], up_words[5]);
         else begin
+          if (up_words[2][11:0] != read_address_of[up_words[2][23:16]])
+            error($sformatf("REG_DATA of read tag %h names address %h, the read was of %h", up_words[2][31:16],
+                            up_words[2][11:0], read_address_of[up_words[2][23:16]]));
+          read_arrived[up_words[2][23:16]] = tb_top.cycle;
           read_data[up_words[2][23:16]] = up_words[3];
           read_tag_of[up_words[2][23:16]] = up_words[2][31:16];
           read_done[up_words[2][23:16]] = 1'b1;
@@ -459,9 +470,13 @@ module host_driver (
       error("no sync reply");
   endtask
 
-  // registers
-  task automatic reg_write(input [11:0] address, input [31:0] data);
-    send_packet(REG_WRITE, 2, {data, 20'd0, address});
+  // registers; the address word goes out whole, so a case can set the bits that the port ignores
+  task automatic reg_write(input [31:0] address, input [31:0] data);
+    if (address[11:0] == 12'h068) begin
+      visibility_register = 0;
+      visibility_known = outstanding == 0;
+    end
+    send_packet(REG_WRITE, 2, {data, address});
   endtask
 
   // one raw 32-byte landing write, outside the request flow
@@ -470,7 +485,7 @@ module host_driver (
     send_packet(MEM_WRITE, 9, {word3, word2, word1, word0, 6'd0, address});
   endtask
 
-  task automatic reg_read(input [11:0] address, output [31:0] data);
+  task automatic reg_read(input [15:0] address, output [31:0] data);
     integer start;
     integer tag;
     integer read_epoch;
@@ -480,8 +495,11 @@ module host_driver (
       tag = read_tag;
       read_tag = (read_tag + 1) & 16'hffff;
       read_done[tag & 255] = 1'b0;
+      read_address_of[tag & 255] = address[11:0];
+      read_pushed[tag & 255] = -1;
       read_epoch = epoch;
-      send_packet(REG_READ, 1, {tag[15:0], 4'd0, address});
+      last_read_tag = tag & 255;
+      send_packet(REG_READ, 1, {tag[15:0], address});
       start = tb_top.cycle;
       while (!(read_done[tag & 255] && read_tag_of[tag & 255] == tag[15:0]) && tb_top.cycle - start < READ_TIMEOUT && read_epoch == epoch)
         @(posedge engine_clock);

@@ -150,6 +150,13 @@
 
   reg recovering;
 
+  // VISIBILITY_MAX as the completions since its last clear give it, known while no clear met
+  // requests in flight
+  longint visibility_register;
+  reg visibility_known;
+  longint engine_release_cycle;
+  longint queue_drops;
+
   task automatic request_init;
     integer k;
     key_block_next = -1;
@@ -233,6 +240,10 @@
     list_pointer = 0;
     control_value = 32'h1;
     recovering = 1'b0;
+    visibility_register = 0;
+    visibility_known = 1'b1;
+    engine_release_cycle = -1;
+    queue_drops = 0;
     key_queue_count = 0;
     key_queue_head = 0;
     key_skipped = 0;
@@ -301,10 +312,23 @@
     descriptor_word = word;
   endfunction
 
-  // queue programming
-  task automatic configure_queue(input integer q, input integer size_log2, input integer pd);
+  // rings above 4,096 slots share entries, so two of their slots 4,096 apart are never in flight together
+  function automatic integer slot_entry(input integer q, input integer slot);
+    slot_entry = q * 4096 + (slot & ((1 << q_size_log2[q]) - 1) & 4095);
+  endfunction
+
+  // queue programming; a commit ends the old ring, so its requests not yet fetched are dropped once
+  // a read shows that the write has completed
+  task automatic configure_queue(input integer q, input integer size_log2, input integer pd, input integer base);
     integer bytes;
-    if (q_base[q] < 0 || q_size_log2[q] < size_log2) begin
+    integer id;
+    integer dropped;
+    reg [31:0] data;
+    if (q_outstanding[q] > 0 && size_log2 != q_size_log2[q])
+      error($sformatf("queue %0d programmed with another size while it has requests in flight", q));
+    if (base >= 0)
+      q_base[q] = base & 32'h3ffffe0;
+    else if (q_base[q] < 0 || q_size_log2[q] < size_log2) begin
       bytes = 32 << size_log2;
       ring_space = (ring_space + bytes - 1) / bytes * bytes;
       if (ring_space + bytes > 32'h4000000)
@@ -320,6 +344,21 @@
     reg_write(12'h010, q);
     reg_write(12'h014, q_base[q]);
     reg_write(12'h018, {1'b1, 5'h0, pd[9:0], 12'h0, size_log2[3:0]});
+    if (q_outstanding[q] > 0) begin
+      reg_read(12'h01c, data);
+      dropped = 0;
+      for (id = 0; id < REQUESTS; id = id + 1)
+        if (rq_state[id] == POSTED && rq_queue[id] == q && rq_fetch_cycle[id] < 0) begin
+          if (rq_opcode[id] == 1 && rq_traffic[id])
+            traffic_free_range(rq_block[id], blocks_of(rq_pages[id]));
+          retire_request(id);
+          dropped = dropped + 1;
+        end
+      queue_drops = queue_drops + dropped;
+      $fdisplay(tb_top.events, "H %0d %h", tb_top.cycle, q[7:0]);
+      $display("host: cycle %0d: queue %0d committed with %0d requests in flight, %0d of them not fetched and dropped",
+               tb_top.cycle, q, q_outstanding[q] + dropped, dropped);
+    end
   endtask
 
   task automatic set_control(input [31:0] value);
@@ -398,8 +437,7 @@
     if (!q_configured[q])
       error($sformatf("request posted on queue %0d, which is not programmed", q));
     // completions come out of ring order, so the slot itself must be free, not just the count
-    while (q_outstanding[q] >= (1 << q_size_log2[q]) || outstanding >= 1024 ||
-           slot_request[q * 4096 + (q_producer[q] & ((1 << q_size_log2[q]) - 1))] >= 0)
+    while (q_outstanding[q] >= (1 << q_size_log2[q]) || outstanding >= 1024 || slot_request[slot_entry(q, q_producer[q])] >= 0)
       @(posedge engine_clock);
 
     id = request_count % REQUESTS;
@@ -443,7 +481,7 @@
     rq_decision_commit[id] = -1;
     rq_epoch[id] = epoch;
     rq_traffic[id] = traffic;
-    slot_request[q * 4096 + (slot & ((1 << q_size_log2[q]) - 1))] = id;
+    slot_request[slot_entry(q, slot)] = id;
     tag_seen[tag] = 1'b0;
 
     // outcome known only when nothing else is in flight on the region
@@ -506,7 +544,7 @@
       end
     end
     words = {q3, q2, q1, q0, 32'h0};
-    words[31:0] = q_base[q] + 32 * (slot & ((1 << q_size_log2[q]) - 1));
+    words[31:0] = (q_base[q] + 32 * (slot & ((1 << q_size_log2[q]) - 1))) & 32'h3ffffff;
     send_packet(MEM_WRITE, 9, words);
     post_id = id;
     if (!q_hold[q])
@@ -525,11 +563,17 @@
     end
   endtask
 
+  // a doorbell with a chosen producer index and payload bits 15:8, outside the host's own ringing
+  task automatic ring_doorbell_at(input integer q, input integer producer, input integer spare);
+    send_packet(DOORBELL, 1, {producer[15:0], spare[7:0], q[7:0]});
+    q_rung[q] = producer & 16'hffff;
+  endtask
+
   function automatic integer find_request(input integer q, input integer slot);
     integer id;
     find_request = -1;
     if (q >= 0 && q < 256 && q_configured[q]) begin
-      id = slot_request[q * 4096 + (slot & ((1 << q_size_log2[q]) - 1))];
+      id = slot_request[slot_entry(q, slot)];
       if (id >= 0)
         if (rq_state[id] == POSTED && rq_slot[id] == slot)
           find_request = id;
@@ -615,6 +659,8 @@
           error($sformatf("queue %0d slot %0d: latency field %0d, probes give %0d", q, slot, c3[15:0],
                           rq_decision_cycle[id] - rq_fetch_cycle[id]));
       end
+      if (status == 0 && c3[15:0] > visibility_register)
+        visibility_register = c3[15:0];
       tag_status[rq_tag[id]] = status;
       tag_seen[rq_tag[id]] = 1'b1;
       if (tag_expected[rq_tag[id]] >= 0) begin
@@ -675,7 +721,7 @@
     integer k;
     region = rq_region[id];
     rq_state[id] = COMPLETED;
-    slot_request[rq_queue[id] * 4096 + (rq_slot[id] & ((1 << q_size_log2[rq_queue[id]]) - 1))] = -1;
+    slot_request[slot_entry(rq_queue[id], rq_slot[id])] = -1;
     q_outstanding[rq_queue[id]] = q_outstanding[rq_queue[id]] - 1;
     outstanding = outstanding - 1;
     rg_busy[region] = rg_busy[region] - 1;
@@ -831,6 +877,9 @@
     integer k;
     integer region;
     recovering = 1'b1;
+    engine_release_cycle = tb_top.cycle;
+    visibility_register = 0;
+    visibility_known = 1'b1;
 
     // link state restarts at zero
     down_top = 0;
@@ -889,7 +938,7 @@
     // program the engine again
     for (q = 0; q < 256; q = q + 1)
       if (q_configured[q])
-        configure_queue(q, q_size_log2[q], q_pd[q]);
+        configure_queue(q, q_size_log2[q], q_pd[q], -1);
     for (k = 0; k < 256; k = k + 1)
       if (key_written[k]) begin
         key_block_next = key_slot_block[k];
@@ -898,7 +947,9 @@
     for (k = 0; k < 4; k = k + 1)
       if (generator_interval[k] != 0)
         set_generator(k, generator_interval[k]);
-    set_control(control_value);
+    // CONTROL is zero after the reset, so a zero needs no write and a case can read the reset value
+    if (control_value != 0)
+      set_control(control_value);
     recovering = 1'b0;
   endtask
 

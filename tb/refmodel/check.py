@@ -36,6 +36,7 @@ FIELDS = {
     'L': [('hex', 8), ('hex', 16), ('hex', 10), ('hex', 64)],
     'D': [('hex', 8), ('hex', 16)],
     'F': [('hex', 8), ('hex', 16)],
+    'H': [('hex', 8)],
     'M': [('hex', 8), ('hex', 16), ('hex', 16)],
     'C': [('hex', 8), ('hex', 16), ('hex', 8), ('hex', 8), ('hex', 16), ('hex', 16), ('hex', 8), ('hex', 16)],
     'T': [('hex', 16), ('hex', 64), ('hex', 64), ('hex', 64), ('hex', 64)],
@@ -167,6 +168,9 @@ class Checker:
         self.abandoned_lookups = 0
         self.late_completions = 0
         self.unrung = 0
+        self.dropped_requests = 0
+        self.epoch_refills = collections.Counter()
+        self.faults_at_release = 0
 
         self.lookups = [0, 0, 0, 0]
         self.lookup_first = [None] * 4
@@ -232,7 +236,7 @@ class Checker:
         lookup_status = self.lookup_status
         lookup_result = engine.lookup_result
         initial = (engine.INITIAL,)
-        handlers = {'P': self.on_post, 'L': self.on_list, 'D': self.on_doorbell, 'F': self.on_fetch,
+        handlers = {'P': self.on_post, 'L': self.on_list, 'D': self.on_doorbell, 'F': self.on_fetch, 'H': self.on_commit,
                     'M': self.on_decision, 'C': self.on_completion, 'X': self.on_reset, 'I': self.on_inject,
                     'S': self.on_traffic, 'T': self.on_table, 'U': self.on_entry, 'K': self.on_counter,
                     'Y': self.on_stall, 'B': self.on_gate, 'N': self.on_install, 'W': self.on_miss,
@@ -427,6 +431,16 @@ class Checker:
             request = waiting.popleft()
             request.doorbell = cycle
             request.lines.append(line)
+
+    def on_commit(self, cycle, values, line, number):
+        # a QUEUE_CONFIG write has ended the old ring: its requests not yet fetched never will be
+        queue = values[0]
+        for request in self.posted[queue]:
+            self.dropped_requests += 1
+            if self.by_slot.get((queue, request.slot)) is request:
+                del self.by_slot[(queue, request.slot)]
+        self.posted[queue].clear()
+        self.uncovered[queue].clear()
 
     def on_fetch(self, cycle, values, line, number):
         queue, slot = values
@@ -630,6 +644,8 @@ class Checker:
             self.engine_in_reset = False
             self.last_release = cycle
             self.epoch_counts.clear()
+            self.epoch_refills.clear()
+            self.faults_at_release = self.lookup_status[5]
 
     def abandon(self, cycle, line):
         # requests in flight end without completion; their regions may hold the old or the new state
@@ -712,6 +728,7 @@ class Checker:
                       % (('descriptor', 'translation')[kind], key), [refill[1], line])
         else:
             self.refill_counts[('descriptor', 'translation')[kind]] += 1
+            self.epoch_refills[kind] += 1
             self.refills[(kind, key)] = (cycle, line)
 
     def on_install(self, cycle, values, line, number):
@@ -1014,6 +1031,13 @@ class Checker:
                 expected = sum(count for (kind, status), count in self.epoch_counts.items() if chosen(kind, status))
                 if self.counters[name] != expected & 0xFFFFFFFF:
                     self.fail('counter', '%s reads %d, completions give %d' % (name, self.counters[name], expected))
+        # refills that passed the gate unmerged, and status 5 responses, since the last engine reset
+        others = {'COUNT_DESC_REFILL': (self.epoch_refills[0], 'descriptor refills'),
+                  'COUNT_XLAT_REFILL': (self.epoch_refills[1], 'translation refills'),
+                  'COUNT_TRANSLATION_FAULT': (self.lookup_status[5] - self.faults_at_release, 'status 5 responses')}
+        for name, (expected, what) in others.items():
+            if name in self.counters and self.counters[name] != expected & 0xFFFFFFFF:
+                self.fail('counter', '%s reads %d, the log gives %d %s' % (name, self.counters[name], expected, what))
 
     def registration_rate(self):
         span = self.request_span()
@@ -1061,6 +1085,7 @@ class Checker:
         figures['requests_abandoned'] = self.abandoned_requests
         figures['requests_late_completions'] = self.late_completions
         figures['requests_unrung'] = self.unrung
+        figures['requests_dropped'] = self.dropped_requests
         span = self.request_span()
         figures['request_span_cycles'] = span
         figures['registrations_per_second'] = round(self.registration_rate())
