@@ -575,6 +575,7 @@ module case_runner (
   longint accepted_last [0:3];
   integer gap_port;
   integer gap_left;
+  reg gap_fresh;
   longint gap_least;
   longint gap_largest;
   initial begin : gap_init
@@ -594,7 +595,9 @@ module case_runner (
     reg [127:0] entry;
     longint span;
     longint offset;
-    if (port == gap_port && gap_left > 0 && accepted_last[port] >= 0) begin
+    if (port == gap_port && gap_left > 0 && gap_fresh)
+      gap_fresh = 1'b0;
+    else if (port == gap_port && gap_left > 0) begin
       if (gap_least < 0 || tb_top.cycle - accepted_last[port] < gap_least)
         gap_least = tb_top.cycle - accepted_last[port];
       if (tb_top.cycle - accepted_last[port] > gap_largest)
@@ -758,6 +761,7 @@ module case_runner (
       gap_least = -1;
       gap_largest = 0;
       gap_left = k;
+      gap_fresh = 1'b1;
       gap_port = port;
       length = tb_top.cycle + option("limit", 100000);
       while (gap_left > 0 && tb_top.cycle < length)
