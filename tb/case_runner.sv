@@ -909,6 +909,19 @@ module case_runner (
         case_error("mem_write needs a 32-byte aligned address below 0x4000000");
       else
         tb_top.host.mem_write(argument(1), argument(2), argument(3), argument(4), argument(5));
+    end else if (command == "wait_index") begin
+      tb_top.host.reg_write(12'h010, argument(1));
+      length = tb_top.cycle + option("limit", 5000);
+      data = 0;
+      tb_top.host.reg_read(12'h01c, data);
+      while (data[15:0] != argument(2) && tb_top.cycle < length)
+        tb_top.host.reg_read(12'h01c, data);
+      if (data[15:0] != argument(2))
+        case_error($sformatf("queue %0d producer index is %0d, never %0d", argument(1), data[15:0], argument(2)));
+    end else if (command == "mem_expect") begin
+      value = tb_top.sdram.backdoor_read64(argument(1));
+      if (value !== argument(2))
+        case_error($sformatf("host memory at %h holds %h, expected %h", argument(1), value, argument(2)));
     end else if (command == "expect_reset_misses") begin
       if (`TB_CORE.rst_n !== 1'b0)
         case_error("expect_reset_misses needs an engine reset that still holds");
