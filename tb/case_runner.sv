@@ -682,6 +682,14 @@ module case_runner (
       if (!has_option("tag"))
         tb_top.host.auto_tag = tb_top.host.auto_tag == 16'hffff ? 16'h8000 : tb_top.host.auto_tag + 1;
       tb_top.host.post_request(q, option("opcode", 2), argument(2), argument(3), tag, 0, 0, 0, 0, 0, 0, -1, -1, 1'b0);
+    end else if (command == "invalidate_run") begin
+      q = argument(1);
+      for (k = 0; k < argument(2); k = k + 1) begin
+        tag = tb_top.host.auto_tag;
+        tb_top.host.auto_tag = tb_top.host.auto_tag == 16'hffff ? 16'h8000 : tb_top.host.auto_tag + 1;
+        tb_top.host.post_request(q, 2, argument(3) + k % option("regions", 1), argument(4), tag, 0, 0, 0, 0, 0, 0, -1, -1,
+                                 1'b0);
+      end
     end else if (command == "doorbell") begin
       q = argument(1);
       if (has_option("index"))
@@ -1048,7 +1056,9 @@ module case_runner (
       $display("case:%s", text);
     end else
       case_error($sformatf("unknown command %s", command));
-    check_options();
+    // a command of the other frame is skipped whole, options included
+    if (command != "")
+      check_options();
     if (number_bad)
       case_error($sformatf("'%s' is not a number", number_text));
     number_bad = 1'b0;

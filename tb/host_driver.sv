@@ -118,6 +118,11 @@ module host_driver (
   integer read_tag;
   integer last_read_tag;
 
+  // VISIBILITY_MAX as the completions since its last clear give it, known while no clear met
+  // requests in flight
+  longint visibility_register;
+  reg visibility_known;
+
   // transmit state
   reg tx_active;
   integer tx_kind;
@@ -472,10 +477,8 @@ module host_driver (
 
   // registers; the address word goes out whole, so a case can set the bits that the port ignores
   task automatic reg_write(input [31:0] address, input [31:0] data);
-    if (address[11:0] == 12'h068) begin
-      visibility_register = 0;
-      visibility_known = outstanding == 0;
-    end
+    if (address[11:0] == 12'h068)
+      visibility_cleared();
     send_packet(REG_WRITE, 2, {data, address});
   endtask
 

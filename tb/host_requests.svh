@@ -150,10 +150,6 @@
 
   reg recovering;
 
-  // VISIBILITY_MAX as the completions since its last clear give it, known while no clear met
-  // requests in flight
-  longint visibility_register;
-  reg visibility_known;
   longint engine_release_cycle;
   longint queue_drops;
 
@@ -359,6 +355,12 @@
       $display("host: cycle %0d: queue %0d committed with %0d requests in flight, %0d of them not fetched and dropped",
                tb_top.cycle, q, q_outstanding[q] + dropped, dropped);
     end
+  endtask
+
+  // a clear that meets requests in flight may or may not keep their commits
+  task automatic visibility_cleared;
+    visibility_register = 0;
+    visibility_known = outstanding == 0;
   endtask
 
   task automatic set_control(input [31:0] value);

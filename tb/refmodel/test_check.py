@@ -104,6 +104,49 @@ class FailingLogs(unittest.TestCase):
         self.expect_failure('reset_wrong_table', 'final descriptor')
 
 
+class EditedLogs(unittest.TestCase):
+    def run_edited(self, lines_before_tables):
+        with open(case('clean')) as stream:
+            lines = stream.read().splitlines()
+        position = next(index for index, line in enumerate(lines) if line.startswith('K '))
+        lines[position:position] = lines_before_tables
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, 'edited.log')
+            with open(path, 'w') as out:
+                out.write('\n'.join(lines) + '\n')
+            return run(path)
+
+    posted = ['P 1010 05 0000 02 0009 01 0077 0000 000 005 0 0 000000000000 00000000', 'D 1011 05 0001']
+
+    def test_posted_never_fetched(self):
+        code, text = self.run_edited(self.posted)
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL missing completion:', text)
+
+    def test_queue_commit_drops(self):
+        code, text = self.run_edited(self.posted + ['H 1050 05'])
+        self.assertEqual(code, 0, text)
+        self.assertIn('requests_dropped=1', text)
+
+    def test_fetch_after_commit(self):
+        code, text = self.run_edited(self.posted + ['H 1050 05', 'F 1060 05 0000'])
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL fetch without request:', text)
+
+    def test_refill_counters(self):
+        code, text = self.run_edited(['K 1100 COUNT_DESC_REFILL 00000000', 'K 1100 COUNT_XLAT_REFILL 00000000',
+                                      'K 1100 COUNT_TRANSLATION_FAULT 00000000'])
+        self.assertEqual(code, 0, text)
+        code, text = self.run_edited(['B 1010 0 00123 0', 'N 1020 0 00123 0', 'K 1100 COUNT_DESC_REFILL 00000000'])
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL counter: COUNT_DESC_REFILL reads 0, the log gives 1', text)
+
+    def test_fault_counter(self):
+        code, text = self.run_edited(['K 1100 COUNT_TRANSLATION_FAULT 00000001'])
+        self.assertEqual(code, 1, text)
+        self.assertIn('FAIL counter: COUNT_TRANSLATION_FAULT', text)
+
+
 class BrokenLogs(unittest.TestCase):
     def expect_error(self, name, words):
         code, text = run(case(name))
