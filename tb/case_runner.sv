@@ -790,8 +790,9 @@ module case_runner (
         case_error($sformatf("port %0d accepted %0d lookups in %0d cycles, expected none", port, accepted[port] - value,
                              argument(2)));
     end else if (command == "register_wait") begin
-      if (`TB_CORE.rst_n !== 1'b0)
-        case_error("register_wait needs an engine reset that still holds");
+      if (`TB_CORE.rst_n === 1'b1 && (tb_top.host.engine_release_cycle < 0 ||
+                                      tb_top.cycle - tb_top.host.engine_release_cycle >= option("sent", 200)))
+        case_error("register_wait needs an engine reset that holds or has just ended");
       else begin
         tb_top.host.reg_read(option("address", 0), data);
         k = tb_top.host.last_read_tag;
