@@ -273,8 +273,9 @@ virtual address is the entry's start address plus a random offset below the entr
 generator that stops discards the lookups it has prepared.
 
 The generator draws only among entries 0 to k - 1, where k is one more than the highest entry index
-written since the engine reset, so the host writes every entry below the highest one it uses. An
-engine reset does not clear the key table. GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3 stage an
+written since the engine reset, so the host writes every entry below the highest one it uses. A
+generator with no entry written since the engine reset issues nothing while enabled. An engine
+reset does not clear the key table. GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3 stage an
 entry, and reading them returns the values last written to them, not the key table.
 
 .. list-table:: Key table entry (128 bits, written through GEN_KEY_DATA0 to GEN_KEY_DATA3)
@@ -317,7 +318,8 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
      - Payload
    * - 0x01
      - MEM_WRITE
-     - P0 byte address (32-byte aligned, 128-byte aligned for 32 words), then 8 or 32 data words
+     - P0 byte address in bits 25:0 (32-byte aligned, 128-byte aligned for 32 words; bits 31:26 and
+       4:0 are ignored), then 8 or 32 data words
    * - 0x02
      - DOORBELL
      - P0: queue in bits 7:0, new producer index in bits 31:16 (Register Map, Queues)
@@ -345,7 +347,7 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
      - the four words of the completion record
    * - 0x84
      - REG_DATA
-     - P0 register address in bits 11:0 and read tag in bits 31:16, P1 data
+     - P0 register address in bits 11:0, zero in bits 15:12 and read tag in bits 31:16, P1 data
    * - 0x85
      - SYNC_REPLY
      - P0: next expected downstream sequence in bits 15:0, oldest unacknowledged upstream
@@ -461,7 +463,8 @@ meanwhile wait in the host port.
      - RW
      - bit 0 arm, cleared when the injection is done; bit 1 cache, 0 descriptor cache,
        1 translation cache; bit 2 descriptor target, 0 word D0, 1 the line's valid word (Engine
-       Specification, Error handling), ignored with bit 1 set. Bits 2:1 read back as written.
+       Specification, Error handling), ignored with bit 1 set. Bits 2:1 read back as written. A
+       write with bit 0 clear before the injection is done cancels it.
    * - 0x024
      - INJECT_MASK_LOW
      - RW
@@ -508,7 +511,8 @@ meanwhile wait in the host port.
      - TRACE_CONTROL
      - RW
      - bit 0 arm; bits 3:1 trigger source (0 manual, 1 commit on TRACE_REGION, 2 ECC error,
-       3 refusal, 4 translation fault); bit 4 manual trigger, self-clearing and read as zero
+       3 refusal, 4 translation fault; 5 to 7 trigger on nothing); bit 4 manual trigger, under every
+       source, self-clearing and read as zero
    * - 0x104
      - TRACE_REGION
      - RW
@@ -545,7 +549,7 @@ queue and sets both of its indices to zero. QUEUE_BASE and QUEUE_CONFIG therefor
 queue's context, except that a QUEUE_BASE value written since the last write to QUEUE_SELECT or
 QUEUE_CONFIG is read back until QUEUE_CONFIG commits it. A QUEUE_BASE write followed by a
 QUEUE_SELECT write is lost. A queue is programmed by writing QUEUE_SELECT, QUEUE_BASE and
-QUEUE_CONFIG in that order, and a QUEUE_CONFIG write alone changes the enable and protection domain
+QUEUE_CONFIG in that order, and a QUEUE_CONFIG write alone changes the size, enable and protection domain
 of the selected queue and keeps its base. After an engine reset every queue context is zero, which
 is a disabled queue with base 0 and size 0.
 
@@ -699,6 +703,9 @@ Where Requests Meet
      - the doorbell takes effect only after every earlier landing write is in SDRAM
    * - a register write and a later doorbell or register read
      - the doorbell takes effect, and the read is performed, only after the write has completed
+   * - a doorbell and a later register read
+     - the order is free; QUEUE_INDEX can show the old producer index until the doorbell has
+       reached the scheduler, which the host sees only by polling QUEUE_INDEX
    * - two landing writes to one address
      - they land in packet order
    * - a landing write to a ring slot or page list that the engine is reading
@@ -722,7 +729,9 @@ Where Requests Meet
        posted requests were fetched is free, and the completions show it.
    * - a doorbell and a QUEUE_CONFIG write to its queue, the doorbell sent first
      - The order is free. A doorbell that reaches the scheduler after the write is tested against
-       the new context (Doorbell outcome).
+       the new context (Doorbell outcome), so with the base unchanged the new ring fetches the old
+       ring's slots again from index 0. The host waits until QUEUE_INDEX shows the doorbell's
+       index before it rewrites QUEUE_CONFIG.
    * - a doorbell and a fetch on its queue
      - The order is free. The doorbell is tested against the consumer index of its own cycle.
    * - a QUEUE_SELECT write and the next register access
