@@ -276,6 +276,8 @@ module case_runner (
   // expectations in read order, one queue for each lookup port and one for the probe
   reg desc_expect [0:4][0:15];
   reg [15:0] desc_expect_region [0:4][0:15];
+  reg [1:0] desc_expect_kind [0:4][0:15];
+  reg [1:0] desc_expect_hit [0:4][0:15];
   integer desc_head [0:4];
   integer desc_tail [0:4];
   reg xlat_expect [0:3][0:15];
@@ -293,12 +295,19 @@ module case_runner (
   integer stale_entries_read;
   integer reset_hits;
 
-  // injected errors as they stand in the rams, and the read results that find them
+  // injected errors as they stand in the rams, and the read results that find them. A line keeps
+  // its valid word as written, its data error in word D0 and the region whose tag it holds.
   reg [1:0] line_error [0:1023];
-  reg line_valid [0:1023];
+  reg [3:0] line_word [0:1023];
+  reg line_word_known [0:1023];
+  reg [15:0] line_region [0:1023];
   reg [1:0] entry_error [0:8191];
   reg desc_inject_used;
   reg xlat_inject_used;
+  longint desc_arm_cycle;
+  reg desc_arm_sweeping;
+  reg desc_arm_seen;
+  integer outcome_reports;
   longint tally_desc_corrected;
   longint tally_desc_uncorrectable;
   longint tally_xlat_corrected;
@@ -314,7 +323,9 @@ module case_runner (
       line_written[k] = -1;
       line_hit[k] = -1;
       line_error[k] = 2'd0;
-      line_valid[k] = 1'b0;
+      line_word[k] = 4'b0000;
+      line_word_known[k] = 1'b1;
+      line_region[k] = 16'd0;
     end
     for (k = 0; k < 8192; k = k + 1) begin
       entry_written[k] = -1;
@@ -338,6 +349,10 @@ module case_runner (
     reset_hits = 0;
     desc_inject_used = 1'b0;
     xlat_inject_used = 1'b0;
+    desc_arm_cycle = -1;
+    desc_arm_sweeping = 1'b0;
+    desc_arm_seen = 1'b0;
+    outcome_reports = 0;
     tally_desc_corrected = 0;
     tally_desc_uncorrectable = 0;
     tally_xlat_corrected = 0;
@@ -355,6 +370,34 @@ module case_runner (
     for (k = 0; k < 72; k = k + 1)
       weight = weight + mask[k];
     error_kind = weight > 2 ? 2'd3 : weight[1:0];
+  endfunction
+
+  // a valid word decodes by its weight: 3 or 4 valid, 2 uncorrectable, 1 corrected and not valid
+  function automatic integer word_weight(input [3:0] bits);
+    word_weight = bits[0] + bits[1] + bits[2] + bits[3];
+  endfunction
+
+  // the result of a descriptor read of a line: the error kind and whether it hits (2 unknown)
+  task automatic predict_read(input integer line, input [15:0] region, output reg [1:0] kind, output reg [1:0] hit);
+    integer weight;
+    weight = word_weight(line_word[line]);
+    kind = 2'd0;
+    hit = 2'd0;
+    if (!line_word_known[line]) begin
+      kind = 2'd3;
+      hit = 2'd2;
+    end else if (weight == 2)
+      kind = 2'd2;
+    else if (weight >= 3) begin
+      kind = line_error[line] != 2'd0 ? line_error[line] : weight == 3 ? 2'd1 : 2'd0;
+      hit = kind == 2'd3 ? 2'd2 : kind != 2'd2 && line_region[line][15:10] == region[15:10];
+    end else if (weight == 1)
+      kind = 2'd1;
+  endtask
+
+  function automatic string kind_name(input [1:0] kind);
+    kind_name = kind == 2'd0 ? "no error" : kind == 2'd1 ? "a corrected error" : kind == 2'd2 ? "an uncorrectable error" :
+                "an unknown error";
   endfunction
 
   task automatic reset_error(input string text);
@@ -378,6 +421,11 @@ module case_runner (
     reg [3:0] mask;
     reg injected;
     reg [3:0] lowest;
+    reg [1:0] predicted;
+    reg [1:0] expected_hit;
+    reg [1:0] answered;
+    reg pending;
+    reg write_taken;
     string reader;
     if (`TB_CORE.rst_n !== 1'b1) begin
       if (!engine_in_reset) begin
@@ -393,8 +441,10 @@ module case_runner (
           desc_tail[k] = desc_head[k];
         for (k = 0; k < 4; k = k + 1)
           xlat_tail[k] = xlat_head[k];
-        for (k = 0; k < 1024; k = k + 1)
-          line_valid[k] = 1'b0;
+        for (k = 0; k < 1024; k = k + 1) begin
+          line_word[k] = 4'b0000;
+          line_word_known[k] = 1'b1;
+        end
         for (k = 0; k < 8192; k = k + 1)
           entry_error[k] = 2'd0;
         desc_inject_used = 1'b0;
@@ -433,7 +483,6 @@ module case_runner (
           line = region[9:0];
           desc_expect[p][desc_tail[p] % 16] = line_written[line] < reset_epoch;
           desc_expect_region[p][desc_tail[p] % 16] = region;
-          desc_tail[p] = desc_tail[p] + 1;
           if (line_written[line] < reset_epoch && line_hit[line] >= 0 && line_hit[line] < reset_epoch &&
               line_hit_region[line] == region)
             stale_lines_read = stale_lines_read + 1;
@@ -442,11 +491,15 @@ module case_runner (
             first_read_stale[p] = line_written[line] < reset_epoch && line_hit[line] >= 0 &&
                                   line_hit[line] < reset_epoch && line_hit_region[line] == region;
           end
-          if (line_valid[line] && line_error[line] == 2'd1)
+          predict_read(line, region, predicted, expected_hit);
+          desc_expect_kind[p][desc_tail[p] % 16] = predicted;
+          desc_expect_hit[p][desc_tail[p] % 16] = expected_hit;
+          desc_tail[p] = desc_tail[p] + 1;
+          if (predicted == 2'd1)
             corrected_now = corrected_now + 1;
-          if (line_valid[line] && line_error[line] == 2'd2)
+          if (predicted == 2'd2)
             uncorrectable_now = uncorrectable_now + 1;
-          if (line_valid[line] && line_error[line] == 2'd3)
+          if (predicted == 2'd3)
             tally_unknown = tally_unknown + 1;
         end
         if (p < 4)
@@ -470,6 +523,23 @@ module case_runner (
             line_hit[region[9:0]] = reset_epoch;
             line_hit_region[region[9:0]] = region;
           end
+
+          // the answer against what the line held when the read was granted
+          if (p < 4)
+            answered = `RUNNER_DESC.result_uncorrectable[p] === 1'b1 ? 2'd2 : `RUNNER_DESC.result_corrected[p] === 1'b1 ? 2'd1 : 2'd0;
+          else
+            answered = `RUNNER_DESC.probe_uncorrectable === 1'b1 ? 2'd2 : `RUNNER_DESC.probe_corrected === 1'b1 ? 2'd1 : 2'd0;
+          predicted = desc_expect_kind[p][desc_head[p] % 16];
+          expected_hit = desc_expect_hit[p][desc_head[p] % 16];
+          if (predicted != 2'd3 && (answered != predicted || expected_hit != (k != 0)) && outcome_reports < 10) begin
+            outcome_reports = outcome_reports + 1;
+            reader = "the lane probe";
+            if (p < 4)
+              reader = $sformatf("lookup port %0d", p);
+            case_error($sformatf("%s read region %h in descriptor line %0d (valid word %b): expected %s with %s, the cache answered %s with %s",
+                                 reader, region, region[9:0], line_word[region[9:0]], expected_hit[0] ? "a hit" : "a miss",
+                                 kind_name(predicted), k != 0 ? "a hit" : "a miss", kind_name(answered)));
+          end
           desc_head[p] = desc_head[p] + 1;
         end
       end
@@ -480,20 +550,38 @@ module case_runner (
       if (uncorrectable_now > peak[1])
         peak[1] = uncorrectable_now;
 
-      // descriptor writes and drops
-      if (`RUNNER_DESC.inject_arm !== 1'b1)
+      // descriptor writes and drops. An injection into word D0 goes to the next write; one into the
+      // valid word goes to the next write or drop taken, the write first when both are taken in one
+      // cycle, and never to the sweep or to a drop discarded during it.
+      if (`RUNNER_DESC.inject_arm !== 1'b1) begin
         desc_inject_used = 1'b0;
-      if (`RUNNER_DESC.write_valid === 1'b1 && `RUNNER_DESC.write_grant === 1'b1) begin
+        desc_arm_seen = 1'b0;
+      end else if (!desc_arm_seen) begin
+        desc_arm_seen = 1'b1;
+        desc_arm_cycle = tb_top.cycle;
+        desc_arm_sweeping = `RUNNER_DESC.ready !== 1'b1;
+      end
+      pending = `RUNNER_DESC.inject_arm === 1'b1 && !desc_inject_used;
+      mask = `RUNNER_DESC.inject_valid === 1'b1 ? `RUNNER_DESC.inject_mask[3:0] : 4'b0000;
+      write_taken = `RUNNER_DESC.write_valid === 1'b1 && `RUNNER_DESC.write_grant === 1'b1;
+      if (write_taken) begin
         line = `RUNNER_DESC.write_region[9:0];
-        injected = `RUNNER_DESC.inject_arm === 1'b1 && !desc_inject_used;
         line_written[line] = reset_epoch;
-        line_valid[line] = 1'b1;
-        line_error[line] = injected ? error_kind(`RUNNER_DESC.inject_mask) : 2'd0;
+        line_region[line] = `RUNNER_DESC.write_region;
+        line_word[line] = 4'b1111 ^ (pending ? mask : 4'b0000);
+        line_word_known[line] = !pending || word_weight(mask) <= 2;
+        line_error[line] = pending && `RUNNER_DESC.inject_valid !== 1'b1 ? error_kind(`RUNNER_DESC.inject_mask) : 2'd0;
+        if (pending)
+          desc_inject_used = 1'b1;
+      end
+      if (`RUNNER_DESC.drop_valid === 1'b1 && `RUNNER_DESC.ready === 1'b1) begin
+        line = `RUNNER_DESC.drop_region[9:0];
+        injected = pending && !write_taken && `RUNNER_DESC.inject_valid === 1'b1;
+        line_word[line] = injected ? mask : 4'b0000;
+        line_word_known[line] = !injected || word_weight(mask) <= 2;
         if (injected)
           desc_inject_used = 1'b1;
       end
-      if (`RUNNER_DESC.drop_valid === 1'b1 && `RUNNER_DESC.ready === 1'b1)
-        line_valid[`RUNNER_DESC.drop_region[9:0]] = 1'b0;
 
       // translation reads and results
       corrected_now = 0;
@@ -619,6 +707,7 @@ module case_runner (
     reg [31:0] data;
     reg [71:0] mask;
     reg [127:0] key;
+    longint start;
     string text;
 
     command = word[0];
@@ -737,14 +826,38 @@ module case_runner (
       end
     end else if (command == "inject") begin
       value = argument(2);
-      if (words < 2 || (word[1] != "desc" && word[1] != "xlat"))
-        case_error("inject needs desc or xlat");
-      tb_top.host.reg_write(12'h024, value[31:0]);
-      tb_top.host.reg_write(12'h028, value[63:32]);
-      tb_top.host.reg_write(12'h02c, option("check", 0));
-      tb_top.host.reg_write(12'h020, word[1] == "xlat" ? 3 : 1);
-      mask = {option("check", 0) & 8'hff, value[63:0]};
+      start = tb_top.cycle;
+      if (words < 2 || (word[1] != "desc" && word[1] != "xlat" && word[1] != "valid"))
+        case_error("inject needs desc, xlat or valid");
+      if (word[1] == "valid") begin
+        if (value < 0 || value > 15)
+          case_error("inject valid takes a mask of four bits");
+        tb_top.host.reg_write(12'h024, value[3:0]);
+        tb_top.host.reg_write(12'h028, 0);
+        tb_top.host.reg_write(12'h02c, 0);
+        tb_top.host.reg_write(12'h020, 5);
+        mask = {68'd0, value[3:0]};
+      end else begin
+        tb_top.host.reg_write(12'h024, value[31:0]);
+        tb_top.host.reg_write(12'h028, value[63:32]);
+        tb_top.host.reg_write(12'h02c, option("check", 0));
+        tb_top.host.reg_write(12'h020, word[1] == "xlat" ? 3 : 1);
+        mask = {option("check", 0) & 8'hff, value[63:0]};
+      end
       $fdisplay(tb_top.events, "I %0d %s %h", tb_top.cycle, word[1], mask);
+
+      // with sweep the arm must reach the descriptor cache while its reset sweep runs
+      if (option("sweep", 0) != 0) begin
+        length = start + option("limit", 2000);
+        while (!(desc_arm_seen && desc_arm_cycle >= start) && tb_top.cycle < length)
+          @(posedge engine_clock);
+        if (!(desc_arm_seen && desc_arm_cycle >= start))
+          case_error("the injection never reached the descriptor cache");
+        else if (!desc_arm_sweeping)
+          case_error($sformatf("the injection reached the descriptor cache in cycle %0d, after its sweep", desc_arm_cycle));
+        else
+          $display("case: injection armed in cycle %0d, during the descriptor sweep", desc_arm_cycle);
+      end
     end else if (command == "reset") begin
       if (words < 2 || (word[1] != "engine" && word[1] != "sdram" && word[1] != "bridge"))
         case_error("reset needs engine, sdram or bridge");

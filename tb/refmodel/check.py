@@ -43,7 +43,7 @@ FIELDS = {
     'S': [('dec', 2), ('word', 'read', 'write'), ('hex', 64)],
     'K': [('name',), ('hex', 32)],
     'X': [('word', 'engine', 'sdram', 'bridge'), ('word', 'assert', 'release')],
-    'I': [('word', 'desc', 'xlat'), ('hex', 72)],
+    'I': [('word', 'desc', 'xlat', 'valid'), ('hex', 72)],
     'Y': [('name',), ('word', 'start', 'end')],
     'B': [('dec', 1), ('hex', 18), ('dec', 1)],
     'N': [('dec', 1), ('hex', 18), ('dec', 1)],
