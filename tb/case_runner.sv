@@ -308,6 +308,11 @@ module case_runner (
   reg desc_arm_sweeping;
   reg desc_arm_seen;
   integer outcome_reports;
+
+  // meetings of the commit reservation, for require
+  integer probe_drop_reservations;
+  integer held_commit_offers;
+  integer held_commits;
   longint tally_desc_corrected;
   longint tally_desc_uncorrectable;
   longint tally_xlat_corrected;
@@ -353,6 +358,9 @@ module case_runner (
     desc_arm_sweeping = 1'b0;
     desc_arm_seen = 1'b0;
     outcome_reports = 0;
+    probe_drop_reservations = 0;
+    held_commit_offers = 0;
+    held_commits = 0;
     tally_desc_corrected = 0;
     tally_desc_uncorrectable = 0;
     tally_xlat_corrected = 0;
@@ -540,6 +548,11 @@ module case_runner (
                                  reader, region, region[9:0], line_word[region[9:0]], expected_hit[0] ? "a hit" : "a miss",
                                  kind_name(predicted), k != 0 ? "a hit" : "a miss", kind_name(answered)));
           end
+
+          // a probe result with an error in the bank of the commit whose reservation is being made
+          if (p == 4 && answered != 2'd0 && `RUNNER_DESC.reserve_valid === 1'b1 &&
+              `RUNNER_DESC.reserve_line[0] === region[0])
+            probe_drop_reservations = probe_drop_reservations + 1;
           desc_head[p] = desc_head[p] + 1;
         end
       end
@@ -641,6 +654,22 @@ module case_runner (
       end
       if (`RUNNER_XLAT.drop_valid === 1'b1 && `RUNNER_XLAT.drop_grant === 1'b1)
         entry_error[`RUNNER_XLAT.drop_index[12:0]] = 2'd0;
+    end
+  end
+
+  // a commit presented without a reservation is held, and another lane offers a commit of another line
+  always @(posedge engine_clock) begin : commit_holds
+    integer l;
+    reg offered;
+    offered = 1'b0;
+    for (l = 0; l < 4; l = l + 1)
+      if (`TB_CORE.front.lane_commit_valid[l] === 1'b1 &&
+          `TB_CORE.front.lane_commit_region[16*l +: 10] !== `RUNNER_DESC.write_region[9:0])
+        offered = 1'b1;
+    if (`TB_CORE.rst_n === 1'b1 && `RUNNER_DESC.write_commit === 1'b1 && `RUNNER_DESC.reserved === 2'b00) begin
+      held_commits = held_commits + 1;
+      if (offered)
+        held_commit_offers = held_commit_offers + 1;
     end
   end
 
@@ -1209,6 +1238,8 @@ module case_runner (
     $display("tb: refills: %0d issued, %0d installed, %0d marked for discard before their data and %0d after",
              tb_top.refill_issued, tb_top.refill_installs, tb_top.refill_marks, tb_top.refill_late_marks);
     $display("tb: descriptor drops of lookup ports held by a reserved bank: %0d port-cycles", tb_top.reserved_drop_waits);
+    $display("tb: commit reservations: %0d met a probe result with an error in their bank; %0d commit-cycles held, %0d of them while another lane offered a commit",
+             probe_drop_reservations, held_commits, held_commit_offers);
     $display("tb: bridge: %0d words down, %0d up, %0d flushed; host saw %0d duplicates, %0d gaps",
              tb_top.bridge.words_down, tb_top.bridge.words_up, tb_top.bridge.flushed_words, tb_top.host.duplicates,
              tb_top.host.gaps);
@@ -1232,6 +1263,10 @@ module case_runner (
         metric = tb_top.refill_late_marks;
       else if (require_metric[k] == "reserved_drop_waits")
         metric = tb_top.reserved_drop_waits;
+      else if (require_metric[k] == "probe_drop_reservations")
+        metric = probe_drop_reservations;
+      else if (require_metric[k] == "held_commit_offers")
+        metric = held_commit_offers;
       else begin
         case_error($sformatf("unknown metric %s", require_metric[k]));
         metric = 0;
