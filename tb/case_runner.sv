@@ -403,9 +403,22 @@ module case_runner (
       kind = 2'd1;
   endtask
 
+  function automatic string outcome_name(input hit);
+    if (hit)
+      outcome_name = "a hit";
+    else
+      outcome_name = "a miss";
+  endfunction
+
   function automatic string kind_name(input [1:0] kind);
-    kind_name = kind == 2'd0 ? "no error" : kind == 2'd1 ? "a corrected error" : kind == 2'd2 ? "an uncorrectable error" :
-                "an unknown error";
+    if (kind == 2'd0)
+      kind_name = "no error";
+    else if (kind == 2'd1)
+      kind_name = "a corrected error";
+    else if (kind == 2'd2)
+      kind_name = "an uncorrectable error";
+    else
+      kind_name = "an unknown error";
   endfunction
 
   task automatic reset_error(input string text);
@@ -545,8 +558,8 @@ module case_runner (
             if (p < 4)
               reader = $sformatf("lookup port %0d", p);
             case_error($sformatf("%s read region %h in descriptor line %0d (valid word %b): expected %s with %s, the cache answered %s with %s",
-                                 reader, region, region[9:0], line_word[region[9:0]], expected_hit[0] ? "a hit" : "a miss",
-                                 kind_name(predicted), k != 0 ? "a hit" : "a miss", kind_name(answered)));
+                                 reader, region, region[9:0], line_word[region[9:0]], outcome_name(expected_hit[0]),
+                                 kind_name(predicted), outcome_name(k != 0), kind_name(answered)));
           end
 
           // a probe result with an error in the bank of the commit whose reservation is being made
@@ -1238,7 +1251,7 @@ module case_runner (
     $display("tb: refills: %0d issued, %0d installed, %0d marked for discard before their data and %0d after",
              tb_top.refill_issued, tb_top.refill_installs, tb_top.refill_marks, tb_top.refill_late_marks);
     $display("tb: descriptor drops of lookup ports held by a reserved bank: %0d port-cycles", tb_top.reserved_drop_waits);
-    $display("tb: commit reservations: %0d met a probe result with an error in their bank; %0d commit-cycles held, %0d of them while another lane offered a commit",
+    $display("tb: commit reservations: %0d met a probe result that drops a line of their bank; %0d commit-cycles held, %0d of them while another lane offered a commit",
              probe_drop_reservations, held_commits, held_commit_offers);
     $display("tb: bridge: %0d words down, %0d up, %0d flushed; host saw %0d duplicates, %0d gaps",
              tb_top.bridge.words_down, tb_top.bridge.words_up, tb_top.bridge.flushed_words, tb_top.host.duplicates,
