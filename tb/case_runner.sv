@@ -771,6 +771,8 @@ module case_runner (
       drops_waited = tb_top.bridge.dropped_words;
     end else if (command == "link_bound") begin
       tb_top.host.recovery_limit = argument(1);
+    end else if (command == "link_numbers") begin
+      tb_top.host.set_link_numbers(argument(1), argument(2));
     end else if (command == "drift") begin
       if (words < 2)
         case_error("drift needs a ppm value");

@@ -1,4 +1,9 @@
 `timescale 1ns/1ps
+
+`ifndef TB_CORE
+`define TB_CORE tb_top.dut.core
+`endif
+
 module host_driver (
   input engine_clock,
   input bridge_clock
@@ -435,6 +440,68 @@ module host_driver (
     drops_seen = tb_top.bridge.dropped_words;
     link_was_down = link_down;
   end
+
+  // link numbers after an engine reset
+  // set_link_numbers arms numbers other than 0 for the next engine reset. The host port's counters
+  // are forced to them while that reset holds and released on the first falling edge after it, so
+  // a wrap of the numbers is reached without a long run.
+  reg [15:0] down_start;
+  reg [15:0] up_start;
+  reg numbers_armed;
+  reg numbers_forced;
+  reg numbers_applied;
+
+  initial begin
+    down_start = 16'd0;
+    up_start = 16'd0;
+    numbers_armed = 1'b0;
+    numbers_forced = 1'b0;
+    numbers_applied = 1'b0;
+  end
+
+  task automatic set_link_numbers(input [15:0] down, input [15:0] up);
+    down_start = down;
+    up_start = up;
+    numbers_armed = 1'b1;
+  endtask
+
+  always @(negedge engine_clock) begin
+    if (numbers_armed && !numbers_forced && `TB_CORE.host.rst_n === 1'b0) begin
+      force `TB_CORE.host.sequence_expected = down_start;
+      force `TB_CORE.host.next_sequence = up_start;
+      force `TB_CORE.host.oldest = up_start;
+      force `TB_CORE.host.ack_target = up_start;
+      force `TB_CORE.host.send_pointer = up_start;
+      numbers_forced = 1'b1;
+      numbers_applied = 1'b1;
+    end else if (numbers_forced && `TB_CORE.host.rst_n === 1'b1) begin
+      release `TB_CORE.host.sequence_expected;
+      release `TB_CORE.host.next_sequence;
+      release `TB_CORE.host.oldest;
+      release `TB_CORE.host.ack_target;
+      release `TB_CORE.host.send_pointer;
+      numbers_forced = 1'b0;
+      numbers_armed = 1'b0;
+    end
+  end
+
+  // both directions restart after an engine reset, from 0 or from the armed numbers
+  task automatic link_restart;
+    integer down;
+    integer up;
+    down = numbers_applied ? down_start : 0;
+    up = numbers_applied ? up_start : 0;
+    numbers_applied = 1'b0;
+    down_top = down;
+    down_acked = down;
+    down_next = down;
+    last_ack_progress = tb_top.cycle;
+    ring_top = 0;
+    up_expected = up;
+    up_count = 0;
+    ack_pending = 1'b0;
+    acked_upstream = up[15:0] - 16'd1;
+  endtask
 
   task automatic link_lost;
     link_down = 1'b1;

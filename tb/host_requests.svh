@@ -832,15 +832,7 @@
     integer region;
     recovering = 1'b1;
 
-    // link state restarts at zero
-    down_top = 0;
-    down_acked = 0;
-    down_next = 0;
-    ring_top = 0;
-    up_expected = 0;
-    up_count = 0;
-    ack_pending = 1'b0;
-    acked_upstream = 16'hffff;
+    link_restart();
     epoch_registrations = 0;
     epoch_invalidates = 0;
     epoch_refusals = 0;
