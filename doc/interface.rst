@@ -294,13 +294,14 @@ Bridge Packets
 Packets are sequences of 32-bit words on the bridge FIFO. Word 0 holds the type in bits 7:0, zero in
 bits 15:8 and the payload length in words in bits 31:16. Word 1 holds the packet's sequence number
 in bits 15:0 and the acknowledged sequence number of the other direction in bits 31:16. The
-payload follows. Every downstream packet then ends with a check word, which the length does not
-count. Upstream packets have no check word.
+payload follows. Every packet in either direction then ends with a check word, which the length
+does not count.
 
 The check word is a rotating sum of the words before it (header, word 1 and payload). With
 c = 0 at the header, each word w in turn gives c = (c rotated left by one bit) + w, modulo 2^32,
 and the check word is the final c. A SYNC with acknowledgement word a therefore ends with
-0x0000000A + a, for example 0xFFFF000A after the host's first SYNC (a = 0xFFFF0000).
+0x0000000A + a, for example 0xFFFF000A after the host's first SYNC (a = 0xFFFF0000). The host drops
+an upstream packet whose check word does not match.
 
 .. list-table:: Downstream packets (host to engine)
    :header-rows: 1
@@ -383,7 +384,7 @@ and the check word is the final c. A SYNC with acknowledgement word a therefore 
        the host resends downstream from the reported number
    * - host duties
      - the host sends SYNC first after power-up, after every return of the link and after an engine
-       reset; on a NAK unless a SYNC is unanswered; when a numbered packet stays unacknowledged
+       reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered; when a numbered packet stays unacknowledged
        for its acknowledgement time-out; and again when a SYNC stays unanswered for its reply
        time-out. It starts no numbered packet while a SYNC is unanswered.
    * - upstream order

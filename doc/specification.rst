@@ -1191,7 +1191,9 @@ frames and checks packets, and passes only whole, checked packets into the cross
 Upstream it sends whole packets and sends again any word that the chip did not take.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
-doorbells, masters the register bus and sends completions and register data. The packet formats,
+doorbells, masters the register bus and sends completions and register data. It adds the check
+word to every upstream packet as the packet enters the crossing FIFO, so the PHY only counts each
+packet's header length plus three words. The packet formats,
 the check word and the sequence rules are in the Interface Specification.
 
 Downstream packets are numbered. The engine accepts a packet only when its number is the next
@@ -1435,8 +1437,11 @@ Bridge bandwidth
 
 Downstream the bridge carries the slot and page list of each registration (160 bytes plus the
 headers and check words of two packets and a doorbell, 208 bytes) and the slot and doorbell of each
-invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
-request, 24 MB/s. The bridge gives 400 MB/s raw each way, shared in time between the directions.
+invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 28-byte completion packet
+(header, sequence word, the 16-byte record and a check word) for each request, 28 MB/s. The bridge
+gives 400 MB/s raw, shared in time between the directions, so the 164 MB/s leave 236 MB/s for bus
+turnarounds, stalls of the chip and resends. The upstream check word costs 4 MB/s of that margin,
+so upstream packets carry one as downstream packets do.
 
 Visibility bound
 ----------------

@@ -411,7 +411,7 @@ module fre_bridge_phy #(
         end else if (packet_take) begin
             load_pointer <= load_pointer + 1'b1;
             if (load_left == 3'd0)
-                load_left <= up_read_data[18:16] + 3'd1;
+                load_left <= up_read_data[18:16] + 3'd2;
             else
                 load_left <= load_left - 3'd1;
             if (load_left == 3'd1)

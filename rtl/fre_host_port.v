@@ -84,7 +84,7 @@ module fre_host_port #(
     localparam [3:0] REPLY_SLOTS = 4'd8;
     localparam [15:0] RING_LIMIT = 16'd60;
     localparam [UP_ADDR_WIDTH:0] UP_DEPTH = 1 << UP_ADDR_WIDTH;
-    localparam [UP_ADDR_WIDTH:0] UP_PACKET = 6;
+    localparam [UP_ADDR_WIDTH:0] UP_PACKET = 7;
 
     // link reset
     // the engine end of both FIFOs is reset together with the bridge end, asynchronously,
@@ -611,6 +611,7 @@ module fre_host_port #(
     reg emit_nak;
     reg emit_register;
     reg [2:0] emit_index;
+    reg [31:0] emit_check;
     reg sync_pending;
 
     // one NAK for each expected number, and again after a SYNC
@@ -618,7 +619,7 @@ module fre_host_port #(
     reg nak_sent;
     reg [15:0] nak_sequence;
     wire nak_allowed = !nak_sent || nak_sequence != sequence_reported;
-    wire [2:0] emit_last = emit_sync ? 3'd2 : (emit_register ? 3'd3 : 3'd5);
+    wire [2:0] emit_last = emit_sync ? 3'd3 : (emit_register ? 3'd4 : 3'd6);
     wire emit_accept = emit_active && up_ready;
     wire emit_end = emit_accept && emit_index == emit_last;
     wire up_room = up_level <= UP_DEPTH - UP_PACKET;
@@ -626,16 +627,25 @@ module fre_host_port #(
     wire [15:0] send_span = next_sequence - ack_target;
 
     assign up_valid = emit_active;
-    assign emit_read = emit_accept && !emit_sync && emit_index != 3'd0 && emit_index != emit_last;
+    assign emit_read = emit_accept && !emit_sync && emit_index != 3'd0 && emit_index < emit_last - 3'd1;
     assign emit_read_address = {send_pointer[5:0], emit_index[1:0] - 2'd1};
 
     always @(*) begin
-        case (emit_index)
-            3'd0: up_data = emit_sync ? (emit_nak ? HEADER_NAK : HEADER_SYNC_REPLY) :
-                (emit_register ? HEADER_REG_DATA : HEADER_COMPLETION);
-            3'd1: up_data = {sequence_reported - 16'd1, emit_sync ? 16'd0 : send_pointer};
-            default: up_data = emit_sync ? {emit_nak ? 16'd0 : ack_target, sequence_reported} : ring_read_data;
-        endcase
+        if (emit_index == emit_last)
+            up_data = emit_check;
+        else
+            case (emit_index)
+                3'd0: up_data = emit_sync ? (emit_nak ? HEADER_NAK : HEADER_SYNC_REPLY) :
+                    (emit_register ? HEADER_REG_DATA : HEADER_COMPLETION);
+                3'd1: up_data = {sequence_reported - 16'd1, emit_sync ? 16'd0 : send_pointer};
+                default: up_data = emit_sync ? {emit_nak ? 16'd0 : ack_target, sequence_reported} : ring_read_data;
+            endcase
+    end
+
+    // check word, the same rotating sum as downstream
+    always @(posedge clk) begin
+        if (emit_accept)
+            emit_check <= emit_index == 3'd0 ? up_data : {emit_check[30:0], emit_check[31]} + up_data;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -76,6 +76,20 @@ module bridge_model #(
   reg hold_full;
   reg keep_receive;
 
+  // one changed upstream word: word corrupt_word of a packet of type corrupt_type, after skipping
+  // corrupt_skip matches, is stored with corrupt_mask inverted and marked for the host
+  integer up_left;
+  integer up_index;
+  reg [7:0] up_type;
+  reg up_mark [0:UP_DEPTH-1];
+  reg popped_marked;
+  reg corrupt_armed;
+  integer corrupt_type;
+  integer corrupt_word;
+  integer corrupt_skip;
+  reg [31:0] corrupt_mask;
+  longint corrupted_words;
+
   reg drive;
   reg [31:0] bus_data;
   reg [3:0] bus_be;
@@ -120,6 +134,16 @@ module bridge_model #(
     hold_reads = 1'b0;
     hold_full = 1'b0;
     keep_receive = 1'b0;
+    up_left = 0;
+    up_index = 0;
+    up_type = 8'h0;
+    popped_marked = 1'b0;
+    corrupt_armed = 1'b0;
+    corrupt_type = -1;
+    corrupt_word = -1;
+    corrupt_skip = 0;
+    corrupt_mask = 32'h1;
+    corrupted_words = 0;
     if ($value$plusargs("bridge_drop_word=%d", drop_skip)) begin
       if (drop_skip < 1)
         violation("+bridge_drop_word counts from 1");
@@ -174,6 +198,7 @@ module bridge_model #(
     flushed_words = flushed_words + down_count + up_count;
     down_count = 0;
     up_count = 0;
+    up_left = 0;
     drive = 1'b0;
     rxf_n = 1'b1;
     push_left = 0;
@@ -187,6 +212,7 @@ module bridge_model #(
                $realtime, down_count, held_words, push_type);
       flushed_words = flushed_words + up_count;
       up_count = 0;
+      up_left = 0;
       drive = 1'b0;
       push_left = 0;
     end else
@@ -208,6 +234,15 @@ module bridge_model #(
     drop_word = word_index;
     drop_skip = skip;
     drop_armed = 1'b1;
+  endtask
+
+  task automatic arm_corrupt(input integer packet_type, input integer word_index, input integer skip,
+                             input [31:0] mask);
+    corrupt_type = packet_type;
+    corrupt_word = word_index;
+    corrupt_skip = skip;
+    corrupt_mask = mask;
+    corrupt_armed = 1'b1;
   endtask
 
   // returns once the chip holds the first words of a packet and takes no more from the host
@@ -286,6 +321,7 @@ module bridge_model #(
 
   task automatic host_pop(output [31:0] word);
     word = up_data[up_head];
+    popped_marked = up_mark[up_head];
     up_head = (up_head + 1) % UP_DEPTH;
     up_count = up_count - 1;
   endtask
@@ -313,7 +349,28 @@ module bridge_model #(
         if (up_count >= UP_DEPTH)
           violation("write into a full transmit buffer");
         else begin
+          // the engine's packets are followed by their header length plus two words each
+          if (up_left == 0) begin
+            up_type = data[7:0];
+            up_left = data[31:16] + 3;
+            up_index = 0;
+          end
+          up_mark[(up_head + up_count) % UP_DEPTH] = 1'b0;
           up_data[(up_head + up_count) % UP_DEPTH] = data;
+          if (corrupt_armed && (corrupt_type < 0 || corrupt_type == up_type) &&
+              (corrupt_word < 0 || corrupt_word == up_index)) begin
+            if (corrupt_skip > 0)
+              corrupt_skip = corrupt_skip - 1;
+            else begin
+              corrupt_armed = 1'b0;
+              corrupted_words = corrupted_words + 1;
+              up_data[(up_head + up_count) % UP_DEPTH] = data ^ corrupt_mask;
+              up_mark[(up_head + up_count) % UP_DEPTH] = 1'b1;
+              $display("bridge: upstream word %0d of a packet of type %h changed at %0t ns", up_index, up_type, $realtime);
+            end
+          end
+          up_index = up_index + 1;
+          up_left = up_left - 1;
           up_count = up_count + 1;
           words_up = words_up + 1;
         end

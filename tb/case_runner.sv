@@ -23,6 +23,8 @@ module case_runner (
   // lost words already waited for
   longint drops_waited;
   initial drops_waited = 0;
+  longint failures_waited;
+  initial failures_waited = 0;
 
   // requirements checked at the end
   string require_metric [0:31];
@@ -771,6 +773,19 @@ module case_runner (
       drops_waited = tb_top.bridge.dropped_words;
     end else if (command == "link_bound") begin
       tb_top.host.recovery_limit = argument(1);
+    end else if (command == "corrupt_up") begin
+      if (option("word", 1) < 1)
+        case_error("corrupt_up changes a word after the header");
+      tb_top.bridge.arm_corrupt(option("type", -1), option("word", 1), option("skip", 0), option("mask", 1));
+    end else if (command == "wait_corrupt") begin
+      length = tb_top.cycle + option("limit", 100000);
+      while ((tb_top.bridge.corrupt_armed || tb_top.host.check_failures == failures_waited) && tb_top.cycle < length)
+        @(posedge engine_clock);
+      if (tb_top.bridge.corrupt_armed)
+        case_error("the armed corrupt_up never struck");
+      else if (tb_top.host.check_failures == failures_waited)
+        case_error("the changed upstream word failed no check word");
+      failures_waited = tb_top.host.check_failures;
     end else if (command == "link_numbers") begin
       tb_top.host.set_link_numbers(argument(1), argument(2));
     end else if (command == "drift") begin

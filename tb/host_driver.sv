@@ -80,6 +80,8 @@ module host_driver (
   reg [31:0] up_words [0:7];
   integer up_count;
   integer up_needed;
+  reg up_marked;
+  longint check_failures;
   longint duplicates;
   longint gaps;
   longint naks;
@@ -154,6 +156,8 @@ module host_driver (
     last_up_cycle = 0;
     up_count = 0;
     up_needed = 0;
+    up_marked = 1'b0;
+    check_failures = 0;
     duplicates = 0;
     gaps = 0;
     naks = 0;
@@ -322,16 +326,42 @@ module host_driver (
       end else begin
         up_words[0] = word;
         up_count = 1;
-        up_needed = word[31:16] + 2;
+        up_needed = word[31:16] + 3;
+        up_marked = tb_top.bridge.popped_marked;
       end
     end else begin
       up_words[up_count] = word;
       up_count = up_count + 1;
+      up_marked = up_marked || tb_top.bridge.popped_marked;
       if (up_count == up_needed) begin
         up_count = 0;
-        receive_packet();
+        receive_checked();
       end
     end
+  endtask
+
+  // a packet whose check word fails is dropped and answered with a SYNC. Only a word that the
+  // chip model changed on purpose may fail it, and such a word must never pass.
+  task automatic receive_checked;
+    integer k;
+    reg [31:0] check;
+    check = up_words[0];
+    for (k = 1; k < up_needed - 1; k = k + 1)
+      check = {check[30:0], check[31]} + up_words[k];
+    if (check != up_words[up_needed - 1]) begin
+      check_failures = check_failures + 1;
+      if (up_marked)
+        $display("host: cycle %0d: upstream packet %h %h with a changed word fails its check word and is dropped",
+                 tb_top.cycle, up_words[0], up_words[1]);
+      else
+        error($sformatf("upstream packet %h %h fails its check word", up_words[0], up_words[1]));
+      if (!sync_waiting)
+        sync_needed = 1'b1;
+    end else if (up_marked)
+      error($sformatf("upstream packet %h %h passes its check word with a changed word", up_words[0], up_words[1]));
+    else
+      receive_packet();
+    up_marked = 1'b0;
   endtask
 
   task automatic take_acknowledgement(input [15:0] value);
