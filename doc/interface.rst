@@ -384,9 +384,10 @@ an upstream packet whose check word does not match.
        the host resends downstream from the reported number
    * - host duties
      - the host sends SYNC first after power-up, after every return of the link and after an engine
-       reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered; when a numbered packet stays unacknowledged
-       for its acknowledgement time-out; and again when a SYNC stays unanswered for its reply
-       time-out. It starts no numbered packet while a SYNC is unanswered.
+       reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered;
+       when a numbered packet stays unacknowledged for its acknowledgement time-out; and again when
+       a SYNC stays unanswered for its reply time-out. It writes 35 zero words ahead of every SYNC
+       and starts no numbered packet while a SYNC is unanswered.
    * - upstream order
      - a waiting SYNC_REPLY is sent before a waiting NAK, and a NAK before any COMPLETION or
        REG_DATA that has not started

@@ -1294,12 +1294,16 @@ cycles. The engine accepts every packet exactly once and in number order in ever
        FIFO). The host sends SYNC, the PHY finds it behind the discarded words, and the host
        resends from the number in SYNC_REPLY, which is that of the damaged packet.
    * - one word of the last packet before the host falls silent
-     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose first word
-       completes and fails the frame, and the PHY then finds the SYNC from its own words. The NAK
-       for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
+     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose filler words
+       complete and fail the frame and are discarded by the hunt, and the PHY then finds the SYNC.
+       The NAK for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
        unanswered, and is ignored, or is cancelled by the SYNC.
    * - a header
-     - The next word is not a valid header; as for a lost word.
+     - The next word is usually not a valid header, and the recovery is that of a lost word. A
+       sequence word forms a valid header when its number is 1 to 6 and its acknowledgement field
+       is a length listed for that type, and it then opens a frame of up to 36 words (0x00210001, a
+       MEM_WRITE of 33 words). Later packets or the filler words of the host's next SYNC close it,
+       so the recovery is again that of a lost word.
    * - a whole packet
      - The next packet is ahead of the expected number and gets a NAK, then as above.
    * - part of a packet, or whole packets, left in the chip over a cable pull
@@ -1307,8 +1311,57 @@ cycles. The engine accepts every packet exactly once and in number order in ever
        packets among them after SYNC_REPLY. If three held words form a whole SYNC, the PHY frames
        from there, and a whole packet behind them is accepted only when its number is the next
        expected one.
-   * - a NAK or a SYNC_REPLY
+   * - an upstream packet with a changed word
+     - The host drops it on its check word and sends SYNC, or waits for its reply time-out while a
+       SYNC is unanswered, so a changed SYNC_REPLY costs one reply time-out.
+   * - a NAK or a SYNC_REPLY lost whole over a cable pull
      - The host's time-outs send another SYNC.
+
+The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
+is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, a
+PHY that expects a header drops it as a failed frame, and a frame left open by a lost word or by a
+sequence word taken for a header is completed and dropped within the filler. The SYNC that follows
+is therefore always found, unless a word of the SYNC itself is lost.
+
+The recovery time after a lost header follows from the table. With packets behind it, the open frame
+closes within them and the link is back as after a lost word, within the NAK, one SYNC exchange and
+the resend (the testbench bounds it by 4,000 cycles). With the host silent after it, the link is
+back within the acknowledgement time-out (6,000 cycles in the testbench, counted from the last
+acknowledgement) plus one SYNC exchange. The SYNC is 38 words, 19 engine cycles at 100 MHz, and the
+SYNC_REPLY and the resent packet take about 20 more, so ``link_lost_header_alias`` sees the
+SYNC_REPLY 40 cycles after the time-out and bounds the recovery by 7,000 cycles. Without the filler
+each further SYNC only adds its three words to a frame of up to 36 words, so that frame took eleven
+reply time-outs and the recovery 48,057 cycles in the same case.
+
+Link model
+----------
+
+The numbering, resend, hunt and cable-pull recovery are checked by a Murphi model (``model/link.m``)
+at the smallest size at which words collide. The host sends two numbered packets of one payload
+word each and the engine two completions, both numbered modulo 8 from 7 so that each direction
+wraps. Every word is modelled with its place in its packet and its acknowledgement value, and a
+frame passes its check only if it holds exactly the words of one packet as sent. The sequence word
+of either packet may form a valid header of an 8-word frame, longer than the rest of its packet and
+one SYNC together. One fault happens in each run, at any step: a word lost on the way down, a cable
+pull that flushes or keeps the chip's receive buffer, or an upstream packet dropped by the host on
+its check word. The host's time-outs fire only when nothing else moves, because they are far longer
+than any transfer.
+
+The model checks that each side accepts every packet exactly once and in order, that the engine
+acknowledges only packets that were sent, that SYNC_REPLY reports numbers within the packets sent,
+that from every state both directions can finish, and that no recovery needs more host time-outs
+than one plus the number of faults. Each of these variants must fail: a SYNC without filler (the
+recovery bound, through a lost header whose sequence word forms a header), a SYNC_REPLY that does
+not rewind the resend pointer (no way to finish), and a host that compares numbers without the
+wrap (a SYNC_REPLY outside the packets sent).
+
+Its first run found that the host's check of acknowledgements compared them with the next packet
+to send. Two SYNC_REPLYs in flight, the second answering a SYNC sent before the resend that the
+first one started, move that number back below a packet already resent, and the completion that
+acknowledges it then failed the check. The check now uses the highest number sent. The model leaves
+out three words of landing data that form a SYNC (case ``link_hold_sync_in_data``), the landing
+write that holds back the acknowledged number, the staging buffer's flow control, register reads
+and the completion-slot limit, and runs with two faults did not finish within 10 minutes.
 
 Bridge chip reset
 -----------------

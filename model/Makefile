@@ -6,6 +6,8 @@ LIMIT := 300
 
 messages_FLAGS := --deadlock-detection stuck
 pipeline_FLAGS := --deadlock-detection off
+link_FLAGS := --deadlock-detection stuck
+LINK_BROKEN := BUG_PADDING BUG_RESEND BUG_WRAP
 
 # model:variant pairs that must fail
 BROKEN := messages:LITERAL_O7 messages:BUG_O3 messages:BUG_O6 messages:BUG_O7 messages:BUG_O8 \
@@ -23,6 +25,8 @@ model:
 	mkdir -p $(BUILD)
 	./check.sh pass messages messages.m "$(messages_FLAGS)"
 	./check.sh pass pipeline pipeline.m "$(pipeline_FLAGS)"
+	./check.sh pass link link.m "$(link_FLAGS)"
+	for switch in $(LINK_BROKEN); do ./check.sh fail link_$$switch link.m "$(link_FLAGS)" $$switch || exit 1; done
 	for pair in $(EXTRA); do \
 	  name=$${pair%%:*}; switch=$${pair#*:}; \
 	  ./check.sh pass $${name}_$$switch $$name.m "$$( [ $$name = messages ] && echo '$(messages_FLAGS)' || echo '$(pipeline_FLAGS)')" $$switch || exit 1; \

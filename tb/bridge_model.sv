@@ -277,6 +277,16 @@ module bridge_model #(
 
   task automatic host_push(input [31:0] word);
     reg lost;
+    // a zero word between packets is filler ahead of a SYNC, a word of no packet
+    if (push_left == 0 && word == 32'd0) begin
+      if (down_count >= DOWN_DEPTH)
+        violation("host pushed into a full receive buffer");
+      else begin
+        down_data[(down_head + down_count) % DOWN_DEPTH] = word;
+        down_count = down_count + 1;
+      end
+      return;
+    end
     if (push_left == 0) begin
       push_type = word[7:0];
       push_left = word[31:16] + 3;

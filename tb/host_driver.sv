@@ -18,6 +18,9 @@ module host_driver (
   // numbered packets start only while the chip holds fewer words than this, as a driver that keeps
   // a bounded transfer in flight, so that acknowledgements never queue behind a full buffer
   localparam integer DOWN_WINDOW = 256;
+  // zero words ahead of every SYNC, one fewer than the longest frame, so that a frame left open by a
+  // lost header ends before the SYNC
+  localparam integer SYNC_FILLER = 35;
 
   localparam [7:0] MEM_WRITE = 8'h01;
   localparam [7:0] DOORBELL = 8'h02;
@@ -70,6 +73,7 @@ module host_driver (
   integer down_top;
   integer down_acked;
   integer down_next;
+  integer down_sent;
   integer last_ack_progress;
 
   // upstream
@@ -127,6 +131,7 @@ module host_driver (
   integer tx_seq;
   integer tx_position;
   integer tx_length;
+  integer tx_filler;
   reg [31:0] tx_header0;
   reg [31:0] tx_header1;
   reg [31:0] tx_word;
@@ -149,6 +154,7 @@ module host_driver (
     down_top = 0;
     down_acked = 0;
     down_next = 0;
+    down_sent = 0;
     last_ack_progress = 0;
     up_expected = 0;
     ack_pending = 1'b0;
@@ -242,7 +248,7 @@ module host_driver (
           tx_kind = 1;
           tx_header0 = {16'd0, 8'd0, SYNC};
           tx_header1 = ack_word();
-          tx_length = 3;
+          tx_length = SYNC_FILLER + 3;
           tx_active = 1'b1;
           sync_waiting = 1'b1;
           sync_needed = 1'b0;
@@ -255,6 +261,8 @@ module host_driver (
           tx_header1 = ack_word() | tx_seq[15:0];
           tx_active = 1'b1;
           down_next = down_next + 1;
+          if (down_next > down_sent)
+            down_sent = down_next;
           if (acks_enabled)
             ack_pending = 1'b0;
           if (packet_type[tx_seq & 16'hffff] == DOORBELL && !packet_logged[tx_seq & 16'hffff]) begin
@@ -273,20 +281,23 @@ module host_driver (
           ack_pending = 1'b0;
         end
         tx_position = 0;
+        tx_filler = tx_kind == 1 ? SYNC_FILLER : 0;
         if (tx_active && trace)
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
       // the check word closes every packet: each word is added to the check rotated left by one
       if (tx_active && tb_top.bridge.down_space() > 0 && link_below(100) >= down_gap_percent) begin
-        if (tx_position == 0)
+        if (tx_position < tx_filler)
+          tx_word = 32'd0;
+        else if (tx_position == tx_filler)
           tx_word = tx_header0;
-        else if (tx_position == 1)
+        else if (tx_position == tx_filler + 1)
           tx_word = tx_header1;
         else if (tx_position == tx_length - 1)
           tx_word = tx_check;
         else
           tx_word = ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS];
-        tx_check = tx_position == 0 ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
+        tx_check = tx_position == tx_filler ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
         tb_top.bridge.host_push(tx_word);
         words_sent = words_sent + 1;
         tx_position = tx_position + 1;
@@ -367,7 +378,7 @@ module host_driver (
   task automatic take_acknowledgement(input [15:0] value);
     integer acked;
     acked = unwrap(down_acked, value + 16'd1);
-    if (acked > down_next && acked > down_acked)
+    if (acked > down_sent && acked > down_acked)
       error($sformatf("acknowledgement %h of a packet not yet sent", value));
     else if (acked > down_acked) begin
       down_acked = acked;
@@ -525,6 +536,7 @@ module host_driver (
     down_top = down;
     down_acked = down;
     down_next = down;
+    down_sent = down;
     last_ack_progress = tb_top.cycle;
     ring_top = 0;
     up_expected = up;

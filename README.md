@@ -104,10 +104,12 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
    read-command register added a cycle; no run has produced that order under load.
-7. **Link.** Upstream packets carry no check word, so a word lost on the way to the host is caught
-   only by the host's own framing. No case runs the sequence numbers through a wrap. The link
-   protocol has no Murphi model. A lost header whose sequence word happens to form a valid
-   header can delay recovery by tens of thousands of cycles; this was not shown in a run.
+7. **Link model limits.** The link model (Engine Specification, Link model) has one fault in each
+   run; a run with two did not finish within 10 minutes. It leaves out landing data that forms a
+   SYNC, the landing write that holds back the acknowledged number, the staging buffer's flow
+   control, register reads and the completion-slot limit. Its first counterexample, a false
+   failure of the host driver's acknowledgement check while two SYNC_REPLYs are in flight, was
+   fixed in the driver, but no case reproduces that order.
 8. **Descriptor-cache valid bits are not protected.** Two flipped copies of one valid bit would
    make a line left from before an engine reset read as a hit; fault injection reaches only the
    data words.
