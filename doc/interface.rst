@@ -371,8 +371,8 @@ an upstream packet whose check word does not match.
      - a packet is accepted only if its frame was taken whole with a matching check word and its
        number is the next expected one; any other packet is dropped
    * - NAK
-     - sent for a dropped frame, and for a dropped packet whose number is 1 to 32,767 ahead of the
-       next expected one; after a NAK no other is sent until the reported next expected number
+     - sent for a dropped frame other than a zero word where a header is due, and for a dropped
+       packet whose number is 1 to 32,767 ahead of the next expected one; after a NAK no other is sent until the reported next expected number
        changes or a SYNC arrives, and a SYNC that arrives while a NAK waits cancels it
    * - upstream numbering
      - every packet except SYNC_REPLY and NAK, from 0

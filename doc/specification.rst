@@ -1243,7 +1243,8 @@ upstream packets, which the host discards as duplicates. The words after it are 
 rest of the landing write fails its check and is hunted through again.
 
 When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
-passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
+passed on, and the host port answers the marker with a NAK. For a zero word where a header is due
+the marker is a zero word, which the host port drops without a NAK (see Link recovery). The host port also sends a NAK when it
 drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
 whole. After a NAK the host port sends no other until the expected number that it reports has
 changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
@@ -1318,10 +1319,15 @@ cycles. The engine accepts every packet exactly once and in number order in ever
      - The host's time-outs send another SYNC.
 
 The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
-is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, a
-PHY that expects a header drops it as a failed frame, and a frame left open by a lost word or by a
-sequence word taken for a header is completed and dropped within the filler. The SYNC that follows
-is therefore always found, unless a word of the SYNC itself is lost.
+is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, and
+a frame left open by a lost word or by a sequence word taken for a header is completed and dropped
+within the filler. The SYNC that follows is therefore always found, unless a word of the SYNC
+itself is lost. A PHY that expects a header drops a zero word and hunts, as for any invalid
+header, but it passes a zero word in place of the error marker, and the host port sends no NAK
+for it. With a NAK for every filler, a reply that was still in flight when the host sent its next
+SYNC answered that SYNC early, the NAK for its filler then came while no SYNC was unanswered, and
+each such NAK brought another SYNC (case ``link_two_replies``). A lost header whose sequence word
+is zero is then recovered by the host's acknowledgement time-out instead of a NAK.
 
 The recovery time after a lost header follows from the table. With packets behind it, the open frame
 closes within them and the link is back as after a lost word, within the NAK, one SYNC exchange and
@@ -1342,10 +1348,11 @@ word each and the engine two completions, both numbered modulo 8 from 7 so that 
 wraps. Every word is modelled with its place in its packet and its acknowledgement value, and a
 frame passes its check only if it holds exactly the words of one packet as sent. The sequence word
 of either packet may form a valid header of an 8-word frame, longer than the rest of its packet and
-one SYNC together. One fault happens in each run, at any step: a word lost on the way down, a cable
-pull that flushes or keeps the chip's receive buffer, or an upstream packet dropped by the host on
-its check word. The host's time-outs fire only when nothing else moves, because they are far longer
-than any transfer.
+one SYNC together, and the host writes seven filler words ahead of each SYNC. One fault happens in
+each run, and two in a second run (``TWO_FAULTS``), each at any step: a word lost on the way down, a
+cable pull that flushes or keeps the chip's receive buffer, or an upstream packet dropped by the
+host on its check word. The host's time-outs fire only when nothing else moves, because they are
+far longer than any transfer.
 
 The model checks that each side accepts every packet exactly once and in order, that the engine
 acknowledges only packets that were sent, that SYNC_REPLY reports numbers within the packets sent,
@@ -1358,10 +1365,14 @@ wrap (a SYNC_REPLY outside the packets sent).
 Its first run found that the host's check of acknowledgements compared them with the next packet
 to send. Two SYNC_REPLYs in flight, the second answering a SYNC sent before the resend that the
 first one started, move that number back below a packet already resent, and the completion that
-acknowledges it then failed the check. The check now uses the highest number sent. The model leaves
-out three words of landing data that form a SYNC (case ``link_hold_sync_in_data``), the landing
-write that holds back the acknowledged number, the staging buffer's flow control, register reads
-and the completion-slot limit, and runs with two faults did not finish within 10 minutes.
+acknowledges it then failed the check. The check now uses the highest number sent. The case
+``link_two_replies`` puts two replies in flight in that order, but the completions behind the second
+reply were all sent before the resend arrived, so it does not reach the failing order. The model
+leaves out three words of landing data that form a SYNC (case ``link_hold_sync_in_data``), the
+landing write that holds back the acknowledged number, the staging buffer's flow control, register
+reads and the completion-slot limit. Its liveness check asks only that every state can still reach
+the end, so a chain of SYNCs that timing keeps going, as the NAKs for filler once did, is not found
+by it.
 
 Bridge chip reset
 -----------------

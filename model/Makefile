@@ -26,6 +26,7 @@ model:
 	./check.sh pass messages messages.m "$(messages_FLAGS)"
 	./check.sh pass pipeline pipeline.m "$(pipeline_FLAGS)"
 	./check.sh pass link link.m "$(link_FLAGS)"
+	./check.sh pass link_TWO_FAULTS link.m "$(link_FLAGS)" TWO_FAULTS
 	for switch in $(LINK_BROKEN); do ./check.sh fail link_$$switch link.m "$(link_FLAGS)" $$switch || exit 1; done
 	for pair in $(EXTRA); do \
 	  name=$${pair%%:*}; switch=$${pair#*:}; \

@@ -4,6 +4,9 @@ const
   BUG_RESEND : 0;
   BUG_WRAP : 0;
 
+  -- 1 allows a second fault in each run
+  TWO_FAULTS : 0;
+
   PACKETS : 2;
   COMPLETIONS : 2;
   MODULUS : 8;
@@ -17,7 +20,7 @@ const
   FRAME_MAX : 8;
   FILLER : FRAME_MAX - 1;
 
-  FAULTS : 1;
+  FAULTS : TWO_FAULTS + 1;
   TIMEOUT_LIMIT : FAULTS + 1;
 
   CHIP_DEPTH : 6;
@@ -239,6 +242,9 @@ begin
       frame := f_alias;
       frame_position := 1;
       frame_good := false;
+    elsif w.kind = w_filler then
+      -- filler is dropped and hunted through, with no NAK
+      start_hunt(w);
     else
       drop_frame(w);
     endif;

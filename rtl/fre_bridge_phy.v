@@ -147,6 +147,7 @@ module fre_bridge_phy #(
     (* keep = "true" *) wire header_above_fits;
     (* keep = "true" *) wire header_valid;
     (* keep = "true" *) wire sync_header;
+    (* keep = "true" *) wire zero_word;
 
     genvar part;
     generate
@@ -178,12 +179,16 @@ module fre_bridge_phy #(
     assign header_valid = header_zero_low && header_zero_high && header_odd_fits && header_above_fits;
     assign sync_header = header_zero_low && &header_zero_nibble[5:4] && !header_zero_bits[24] &&
                          header_length_zero && header_type == 3'd5;
+    assign zero_word = header_zero_low && &header_zero_nibble[5:4] && !header_zero_bits[24] &&
+                       header_length_zero && header_type == 3'd0;
 
     // decisions
     // word_test gives the test that the next word faces. A word that fails it is replaced by an
     // error word in the first uncommitted slot, and the last word of a SYNC puts the SYNC header
-    // there; both are marks below.
+    // there; both are marks below. A zero word where a header is due is the host's filler ahead of
+    // a SYNC, so its mark is a zero word, for which the host port sends no NAK.
     wire check_due = word_test == TEST_CHECK;
+    wire filler = word_test == TEST_HEADER && zero_word;
     (* keep = "true" *) wire commit_slot;
     wire frame_good;
     wire write_next;
@@ -213,7 +218,7 @@ module fre_bridge_phy #(
             stage_address <= stage_next;
         else
             stage_address <= stage_commit[STAGE_ADDR_WIDTH-1:0];
-        stage_data <= !commit_slot ? read_word : hunting ? SYNC_HEADER : LINK_ERROR;
+        stage_data <= !commit_slot ? read_word : hunting ? SYNC_HEADER : filler ? 32'd0 : LINK_ERROR;
     end
 
     // next test and pointers for either outcome

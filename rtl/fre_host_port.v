@@ -297,9 +297,10 @@ module fre_host_port #(
 
             case (decode_state)
                 DECODE_HEADER: begin
+                    // a zero word marks the host's filler, which needs no NAK
                     if (take && down_data == LINK_ERROR) begin
                         nak_request <= 1'b1;
-                    end else if (take) begin
+                    end else if (take && down_data != 32'd0) begin
                         packet_type <= header_type;
                         packet_length <= header_length;
                         packet_well_formed <= header_well_formed;

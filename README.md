@@ -58,7 +58,7 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases | exact counts in `ecc_exact_counts`, 18 of 18 and 6 of 6 | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
-| Protocol models | met | both models pass, every broken variant fails, at 5c00d45 | `runs/full-length-timing-cuts.md` |
+| Protocol models | met | both registration models pass, every broken variant fails, at 5c00d45; the link model passes with one and two faults and its three broken variants fail | `runs/full-length-timing-cuts.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | met in total, three units over their budgets | 50,082 of 53,300 budgeted LUT4 (hierarchy kept) at 508ee94; 49,857 combinational cells, 60 % of the device | `runs/area-reduction.md`, `runs/pnr-third.md` |
 | Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches, the tracker, ports and generators 64.52 MHz routed against 66.7 at 508ee94, on a generator path; every other unit meets on its recorded commit | `runs/ooc-units.md` |
@@ -104,12 +104,13 @@ Figures name their run record, which gives the commit of each run. The RTL last 
 6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
    read-command register added a cycle; no run has produced that order under load.
-7. **Link model limits.** The link model (Engine Specification, Link model) has one fault in each
-   run; a run with two did not finish within 10 minutes. It leaves out landing data that forms a
-   SYNC, the landing write that holds back the acknowledged number, the staging buffer's flow
-   control, register reads and the completion-slot limit. Its first counterexample, a false
-   failure of the host driver's acknowledgement check while two SYNC_REPLYs are in flight, was
-   fixed in the driver, but no case reproduces that order.
+7. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
+   two faults. It leaves out landing data that forms a SYNC, the landing write that holds back the
+   acknowledged number, the staging buffer's flow control, register reads and the completion-slot
+   limit, and its liveness check does not find a chain of SYNCs that timing keeps going. Its first
+   counterexample, a false failure of the host driver's acknowledgement check while two
+   SYNC_REPLYs are in flight, was fixed in the driver, but no case reaches that order
+   (`link_two_replies` comes closest).
 8. **Descriptor-cache valid bits are not protected.** Two flipped copies of one valid bit would
    make a line left from before an engine reset read as a hit; fault injection reaches only the
    data words.
