@@ -50,7 +50,9 @@ sends three SYNCs.
 Before filler words were dropped without a NAK, the one-fault run held 1,731,540 states (29 s), and a
 two-fault run did not finish within 600 s. The whole `make model` failed
 twice in this round because `pipeline` passed the 300 s limit while the machine's load average was
-near 40 (it takes about 80 s unloaded), and `messages` took 184 s and 267 s against 95 s.
+between 15 and 40, and `messages` took 110 s to 267 s against the 95 s of its record. With
+`make model LIMIT=900`, `pipeline` passed in 300 s (3,006,586 states) and every link run gave the
+result of the table, in the same times.
 
 ## Checks seen to fail
 
