@@ -51,8 +51,9 @@ Before filler words were dropped without a NAK, the one-fault run held 1,731,540
 two-fault run did not finish within 600 s. The whole `make model` failed
 twice in this round because `pipeline` passed the 300 s limit while the machine's load average was
 between 15 and 40, and `messages` took 110 s to 267 s against the 95 s of its record. With
-`make model LIMIT=900`, `pipeline` passed in 300 s (3,006,586 states) and every link run gave the
-result of the table, in the same times.
+`make model LIMIT=900` every run gave its expected result ("model: all results as expected", 31 min
+23 s in all): `pipeline` passed in 300 s (3,006,586 states), and the link runs gave the results of
+the table in the same times.
 
 ## Checks seen to fail
 
