@@ -1522,7 +1522,9 @@ frames and checks packets, and passes only whole, checked packets into the cross
 Upstream it sends whole packets and sends again any word that the chip did not take.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
-doorbells, masters the register bus and sends completions and register data. The packet formats,
+doorbells, masters the register bus and sends completions and register data. It adds the check
+word to every upstream packet as the packet enters the crossing FIFO, so the PHY only counts each
+packet's header length plus three words. The packet formats,
 the check word and the sequence rules are in the Interface Specification.
 
 Downstream packets are numbered. The engine accepts a packet only when its number is the next
@@ -1572,7 +1574,8 @@ upstream packets, which the host discards as duplicates. The words after it are 
 rest of the landing write fails its check and is hunted through again.
 
 When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
-passed on, and the host port answers the marker with a NAK. The host port also sends a NAK when it
+passed on, and the host port answers the marker with a NAK. For a zero word where a header is due
+the marker is a zero word, which the host port drops without a NAK (see Link recovery). The host port also sends a NAK when it
 drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
 whole. After a NAK the host port sends no other until the expected number that it reports has
 changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
@@ -1623,12 +1626,16 @@ cycles. The engine accepts every packet exactly once and in number order in ever
        FIFO). The host sends SYNC, the PHY finds it behind the discarded words, and the host
        resends from the number in SYNC_REPLY, which is that of the damaged packet.
    * - one word of the last packet before the host falls silent
-     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose first word
-       completes and fails the frame, and the PHY then finds the SYNC from its own words. The NAK
-       for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
+     - The frame stays open. The host's acknowledgement time-out sends a SYNC, whose filler words
+       complete and fail the frame and are discarded by the hunt, and the PHY then finds the SYNC.
+       The NAK for the dropped frame either leaves before the SYNC_REPLY, while the host's SYNC is
        unanswered, and is ignored, or is cancelled by the SYNC.
    * - a header
-     - The next word is not a valid header; as for a lost word.
+     - The next word is usually not a valid header, and the recovery is that of a lost word. A
+       sequence word forms a valid header when its number is 1 to 6 and its acknowledgement field
+       is a length listed for that type, and it then opens a frame of up to 36 words (0x00210001, a
+       MEM_WRITE of 33 words). Later packets or the filler words of the host's next SYNC close it,
+       so the recovery is again that of a lost word.
    * - a whole packet
      - The next packet is ahead of the expected number and gets a NAK, then as above.
    * - part of a packet, or whole packets, left in the chip over a cable pull
@@ -1636,8 +1643,67 @@ cycles. The engine accepts every packet exactly once and in number order in ever
        packets among them after SYNC_REPLY. If three held words form a whole SYNC, the PHY frames
        from there, and a whole packet behind them is accepted only when its number is the next
        expected one.
-   * - a NAK or a SYNC_REPLY
+   * - an upstream packet with a changed word
+     - The host drops it on its check word and sends SYNC, or waits for its reply time-out while a
+       SYNC is unanswered, so a changed SYNC_REPLY costs one reply time-out.
+   * - a NAK or a SYNC_REPLY lost whole over a cable pull
      - The host's time-outs send another SYNC.
+
+The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
+is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, and
+a frame left open by a lost word or by a sequence word taken for a header is completed and dropped
+within the filler. The SYNC that follows is therefore always found, unless a word of the SYNC
+itself is lost. A PHY that expects a header drops a zero word and hunts, as for any invalid
+header, but it passes a zero word in place of the error marker, and the host port sends no NAK
+for it. With a NAK for every filler, a reply that was still in flight when the host sent its next
+SYNC answered that SYNC early, the NAK for its filler then came while no SYNC was unanswered, and
+each such NAK brought another SYNC (case ``link_two_replies``). A lost header whose sequence word
+is zero is then recovered by the host's acknowledgement time-out instead of a NAK.
+
+The recovery time after a lost header follows from the table. With packets behind it, the open frame
+closes within them and the link is back as after a lost word, within the NAK, one SYNC exchange and
+the resend (the testbench bounds it by 4,000 cycles). With the host silent after it, the link is
+back within the acknowledgement time-out (6,000 cycles in the testbench, counted from the last
+acknowledgement) plus one SYNC exchange. The SYNC is 38 words, 19 engine cycles at 100 MHz, and the
+SYNC_REPLY and the resent packet take about 20 more, so ``link_lost_header_alias`` sees the
+SYNC_REPLY 40 cycles after the time-out and bounds the recovery by 7,000 cycles. Without the filler
+each further SYNC only adds its three words to a frame of up to 36 words, so that frame took eleven
+reply time-outs and the recovery 48,057 cycles in the same case.
+
+Link model
+----------
+
+The numbering, resend, hunt and cable-pull recovery are checked by a Murphi model (``model/link.m``)
+at the smallest size at which words collide. The host sends two numbered packets of one payload
+word each and the engine two completions, both numbered modulo 8 from 7 so that each direction
+wraps. Every word is modelled with its place in its packet and its acknowledgement value, and a
+frame passes its check only if it holds exactly the words of one packet as sent. The sequence word
+of either packet may form a valid header of an 8-word frame, longer than the rest of its packet and
+one SYNC together, and the host writes seven filler words ahead of each SYNC. One fault happens in
+each run, and two in a second run (``TWO_FAULTS``), each at any step: a word lost on the way down, a
+cable pull that flushes or keeps the chip's receive buffer, or an upstream packet dropped by the
+host on its check word. The host's time-outs fire only when nothing else moves, because they are
+far longer than any transfer.
+
+The model checks that each side accepts every packet exactly once and in order, that the engine
+acknowledges only packets that were sent, that SYNC_REPLY reports numbers within the packets sent,
+that from every state both directions can finish, and that no recovery needs more host time-outs
+than one plus the number of faults. Each of these variants must fail: a SYNC without filler (the
+recovery bound, through a lost header whose sequence word forms a header), a SYNC_REPLY that does
+not rewind the resend pointer (no way to finish), and a host that compares numbers without the
+wrap (a SYNC_REPLY outside the packets sent).
+
+Its first run found that the host's check of acknowledgements compared them with the next packet
+to send. Two SYNC_REPLYs in flight, the second answering a SYNC sent before the resend that the
+first one started, move that number back below a packet already resent, and the completion that
+acknowledges it then failed the check. The check now uses the highest number sent. The case
+``link_two_replies`` puts two replies in flight in that order, but the completions behind the second
+reply were all sent before the resend arrived, so it does not reach the failing order. The model
+leaves out three words of landing data that form a SYNC (case ``link_hold_sync_in_data``), the
+landing write that holds back the acknowledged number, the staging buffer's flow control, register
+reads and the completion-slot limit. Its liveness check asks only that every state can still reach
+the end, so a chain of SYNCs that timing keeps going, as the NAKs for filler once did, is not found
+by it.
 
 Bridge chip reset
 -----------------
@@ -1777,8 +1843,11 @@ Bridge bandwidth
 
 Downstream the bridge carries the slot and page list of each registration (160 bytes plus the
 headers and check words of two packets and a doorbell, 208 bytes) and the slot and doorbell of each
-invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 24-byte completion packet for each
-request, 24 MB/s. The bridge gives 400 MB/s raw each way, shared in time between the directions.
+invalidate (64 bytes), 136 MB/s at the target rate. Upstream it carries a 28-byte completion packet
+(header, sequence word, the 16-byte record and a check word) for each request, 28 MB/s. The bridge
+gives 400 MB/s raw, shared in time between the directions, so the 164 MB/s leave 236 MB/s for bus
+turnarounds, stalls of the chip and resends. The upstream check word costs 4 MB/s of that margin,
+so upstream packets carry one as downstream packets do.
 
 Visibility bound
 ----------------

@@ -1,4 +1,9 @@
 `timescale 1ns/1ps
+
+`ifndef TB_CORE
+`define TB_CORE tb_top.dut.core
+`endif
+
 module host_driver (
   input engine_clock,
   input bridge_clock
@@ -13,6 +18,9 @@ module host_driver (
   // numbered packets start only while the chip holds fewer words than this, as a driver that keeps
   // a bounded transfer in flight, so that acknowledgements never queue behind a full buffer
   localparam integer DOWN_WINDOW = 256;
+  // zero words ahead of every SYNC, one fewer than the longest frame, so that a frame left open by a
+  // lost header ends before the SYNC
+  localparam integer SYNC_FILLER = 35;
 
   localparam [7:0] MEM_WRITE = 8'h01;
   localparam [7:0] DOORBELL = 8'h02;
@@ -65,6 +73,7 @@ module host_driver (
   integer down_top;
   integer down_acked;
   integer down_next;
+  integer down_sent;
   integer last_ack_progress;
 
   // upstream
@@ -75,6 +84,8 @@ module host_driver (
   reg [31:0] up_words [0:7];
   integer up_count;
   integer up_needed;
+  reg up_marked;
+  longint check_failures;
   longint duplicates;
   longint gaps;
   longint naks;
@@ -129,6 +140,7 @@ module host_driver (
   integer tx_seq;
   integer tx_position;
   integer tx_length;
+  integer tx_filler;
   reg [31:0] tx_header0;
   reg [31:0] tx_header1;
   reg [31:0] tx_word;
@@ -151,6 +163,7 @@ module host_driver (
     down_top = 0;
     down_acked = 0;
     down_next = 0;
+    down_sent = 0;
     last_ack_progress = 0;
     up_expected = 0;
     ack_pending = 1'b0;
@@ -158,6 +171,8 @@ module host_driver (
     last_up_cycle = 0;
     up_count = 0;
     up_needed = 0;
+    up_marked = 1'b0;
+    check_failures = 0;
     duplicates = 0;
     gaps = 0;
     naks = 0;
@@ -242,7 +257,7 @@ module host_driver (
           tx_kind = 1;
           tx_header0 = {16'd0, 8'd0, SYNC};
           tx_header1 = ack_word();
-          tx_length = 3;
+          tx_length = SYNC_FILLER + 3;
           tx_active = 1'b1;
           sync_waiting = 1'b1;
           sync_needed = 1'b0;
@@ -255,6 +270,8 @@ module host_driver (
           tx_header1 = ack_word() | tx_seq[15:0];
           tx_active = 1'b1;
           down_next = down_next + 1;
+          if (down_next > down_sent)
+            down_sent = down_next;
           if (acks_enabled)
             ack_pending = 1'b0;
           if (packet_type[tx_seq & 16'hffff] == DOORBELL && !packet_logged[tx_seq & 16'hffff]) begin
@@ -273,20 +290,23 @@ module host_driver (
           ack_pending = 1'b0;
         end
         tx_position = 0;
+        tx_filler = tx_kind == 1 ? SYNC_FILLER : 0;
         if (tx_active && trace)
           $display("host: cycle %0d sends %h %h, %0d words", tb_top.cycle, tx_header0, tx_header1, tx_length);
       end
       // the check word closes every packet: each word is added to the check rotated left by one
       if (tx_active && tb_top.bridge.down_space() > 0 && link_below(100) >= down_gap_percent) begin
-        if (tx_position == 0)
+        if (tx_position < tx_filler)
+          tx_word = 32'd0;
+        else if (tx_position == tx_filler)
           tx_word = tx_header0;
-        else if (tx_position == 1)
+        else if (tx_position == tx_filler + 1)
           tx_word = tx_header1;
         else if (tx_position == tx_length - 1)
           tx_word = tx_check;
         else
           tx_word = ring[(packet_start[tx_seq & 16'hffff] + tx_position - 2) % RING_WORDS];
-        tx_check = tx_position == 0 ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
+        tx_check = tx_position == tx_filler ? tx_word : {tx_check[30:0], tx_check[31]} + tx_word;
         tb_top.bridge.host_push(tx_word);
         words_sent = words_sent + 1;
         tx_position = tx_position + 1;
@@ -329,22 +349,48 @@ module host_driver (
       end else begin
         up_words[0] = word;
         up_count = 1;
-        up_needed = word[31:16] + 2;
+        up_needed = word[31:16] + 3;
+        up_marked = tb_top.bridge.popped_marked;
       end
     end else begin
       up_words[up_count] = word;
       up_count = up_count + 1;
+      up_marked = up_marked || tb_top.bridge.popped_marked;
       if (up_count == up_needed) begin
         up_count = 0;
-        receive_packet();
+        receive_checked();
       end
     end
+  endtask
+
+  // a packet whose check word fails is dropped and answered with a SYNC. Only a word that the
+  // chip model changed on purpose may fail it, and such a word must never pass.
+  task automatic receive_checked;
+    integer k;
+    reg [31:0] check;
+    check = up_words[0];
+    for (k = 1; k < up_needed - 1; k = k + 1)
+      check = {check[30:0], check[31]} + up_words[k];
+    if (check != up_words[up_needed - 1]) begin
+      check_failures = check_failures + 1;
+      if (up_marked)
+        $display("host: cycle %0d: upstream packet %h %h with a changed word fails its check word and is dropped",
+                 tb_top.cycle, up_words[0], up_words[1]);
+      else
+        error($sformatf("upstream packet %h %h fails its check word", up_words[0], up_words[1]));
+      if (!sync_waiting)
+        sync_needed = 1'b1;
+    end else if (up_marked)
+      error($sformatf("upstream packet %h %h passes its check word with a changed word", up_words[0], up_words[1]));
+    else
+      receive_packet();
+    up_marked = 1'b0;
   endtask
 
   task automatic take_acknowledgement(input [15:0] value);
     integer acked;
     acked = unwrap(down_acked, value + 16'd1);
-    if (acked > down_next && acked > down_acked)
+    if (acked > down_sent && acked > down_acked)
       error($sformatf("acknowledgement %h of a packet not yet sent", value));
     else if (acked > down_acked) begin
       down_acked = acked;
@@ -451,6 +497,69 @@ module host_driver (
     drops_seen = tb_top.bridge.dropped_words;
     link_was_down = link_down;
   end
+
+  // link numbers after an engine reset
+  // set_link_numbers arms numbers other than 0 for the next engine reset. The host port's counters
+  // are forced to them while that reset holds and released on the first falling edge after it, so
+  // a wrap of the numbers is reached without a long run.
+  reg [15:0] down_start;
+  reg [15:0] up_start;
+  reg numbers_armed;
+  reg numbers_forced;
+  reg numbers_applied;
+
+  initial begin
+    down_start = 16'd0;
+    up_start = 16'd0;
+    numbers_armed = 1'b0;
+    numbers_forced = 1'b0;
+    numbers_applied = 1'b0;
+  end
+
+  task automatic set_link_numbers(input [15:0] down, input [15:0] up);
+    down_start = down;
+    up_start = up;
+    numbers_armed = 1'b1;
+  endtask
+
+  always @(negedge engine_clock) begin
+    if (numbers_armed && !numbers_forced && `TB_CORE.host.rst_n === 1'b0) begin
+      force `TB_CORE.host.sequence_expected = down_start;
+      force `TB_CORE.host.next_sequence = up_start;
+      force `TB_CORE.host.oldest = up_start;
+      force `TB_CORE.host.ack_target = up_start;
+      force `TB_CORE.host.send_pointer = up_start;
+      numbers_forced = 1'b1;
+      numbers_applied = 1'b1;
+    end else if (numbers_forced && `TB_CORE.host.rst_n === 1'b1) begin
+      release `TB_CORE.host.sequence_expected;
+      release `TB_CORE.host.next_sequence;
+      release `TB_CORE.host.oldest;
+      release `TB_CORE.host.ack_target;
+      release `TB_CORE.host.send_pointer;
+      numbers_forced = 1'b0;
+      numbers_armed = 1'b0;
+    end
+  end
+
+  // both directions restart after an engine reset, from 0 or from the armed numbers
+  task automatic link_restart;
+    integer down;
+    integer up;
+    down = numbers_applied ? down_start : 0;
+    up = numbers_applied ? up_start : 0;
+    numbers_applied = 1'b0;
+    down_top = down;
+    down_acked = down;
+    down_next = down;
+    down_sent = down;
+    last_ack_progress = tb_top.cycle;
+    ring_top = 0;
+    up_expected = up;
+    up_count = 0;
+    ack_pending = 1'b0;
+    acked_upstream = up[15:0] - 16'd1;
+  endtask
 
   task automatic link_lost;
     link_down = 1'b1;
