@@ -116,21 +116,29 @@ module fre_xlat_cache #(
     assign read_grant = grant;
 
     // a grant without a contest leaves the favour of its bank alone
-    always @(posedge clk or negedge rst_n) begin : favours
+    reg [15:0] favour_next, favour_retry_next;
+    always @(*) begin : favour_update
         integer p;
+        favour_next       = favour;
+        favour_retry_next = favour_retry;
+        for (p = 0; p < 4; p = p + 2)
+            if (contest[p] && read_retry[p] == read_retry[p+1]) begin
+                if (read_retry[p])
+                    favour_retry_next[{p[1], read_bank[p]}] = grant[p];
+                else
+                    favour_next[{p[1], read_bank[p]}] = grant[p];
+            end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             favour       <= 16'b0;
             favour_retry <= 16'b0;
             drop_owed    <= 1'b0;
         end else begin
-            for (p = 0; p < 4; p = p + 2)
-                if (contest[p] && read_retry[p] == read_retry[p+1]) begin
-                    if (read_retry[p])
-                        favour_retry[{p[1], read_bank[p]}] <= grant[p];
-                    else
-                        favour[{p[1], read_bank[p]}] <= grant[p];
-                end
-            drop_owed <= drop_valid && !drop_take;
+            favour       <= favour_next;
+            favour_retry <= favour_retry_next;
+            drop_owed    <= drop_valid && !drop_take;
         end
     end
 
