@@ -840,7 +840,9 @@ outside both codes.
   by the next commit, refill install or drop that the cache takes, which is 1111 for a commit or an
   install and 0000 for a drop. When a write and a drop on the other bank are taken in one cycle, the
   write takes the mask. A drop discarded during the sweep takes nothing, and the sweep itself is
-  never injected, since it writes the same word as a drop.
+  never injected, since it writes the same word as a drop. The register bus completes no access
+  for 256 cycles after an engine reset (Register Bus), so no injection is armed while the sweep
+  runs.
 
 Lookup Pipeline
 ===============
