@@ -1,20 +1,24 @@
 #!/bin/sh
-# usage: check.sh pass|fail <name> <model.m> "<rumur options>" [switch]
+# usage: check.sh pass|fail <name> <model.m> "<rumur options>" [switch[,NAME=value]...]
 set -u
 reason=""
-want=$1 name=$2 source=$3 options=$4 switch=${5:-}
+want=$1 name=$2 source=$3 options=$4 switches=${5:-}
 build=${BUILD:-../build/models}
 limit=${LIMIT:-300}
+threads=${THREADS:-4}
 mkdir -p "$build"
 
-if [ -n "$switch" ]; then
-  grep -q "^  $switch : 0;" "$source" || { echo "$name: switch $switch not found"; exit 1; }
-  sed "s/^  $switch : 0;/  $switch : 1;/" "$source" > "$build/$name.m"
-else
-  cp "$source" "$build/$name.m"
-fi
+cp "$source" "$build/$name.m"
+for switch in $(echo "$switches" | tr ',' ' '); do
+  case $switch in
+    *=*) constant=${switch%%=*} value=${switch#*=} ;;
+    *) constant=$switch value=1 ;;
+  esac
+  grep -q "^  $constant : [^;]*;" "$build/$name.m" || { echo "$name: switch $constant not found"; exit 1; }
+  sed -i "s/^  $constant : [^;]*;/  $constant : $value;/" "$build/$name.m"
+done
 
-rumur $options --output "$build/$name.c" "$build/$name.m" || { echo "$name: rumur failed"; exit 1; }
+rumur --threads "$threads" $options --output "$build/$name.c" "$build/$name.m" || { echo "$name: rumur failed"; exit 1; }
 cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c" || { echo "$name: compile failed"; exit 1; }
 
 start=$(date +%s)

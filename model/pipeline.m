@@ -9,12 +9,19 @@ const
   BUG_ROW : 0;
   BUG_ALLOCATE : 0;
   BUG_GATE : 0;
+  BUG_WRITING : 0;
+  BUG_CLOSED : 0;
+
+  -- 1 selects the refill gate closed by every live entry, with discard marking at allocation
+  TODAY_GATE : 0;
 
   -- 1 selects the stage t check as first written (entries uncommitted at stage d), 0 the commit flag
   LITERAL_O7 : 0;
 
   REQUESTS : 2;
   SCENARIOS : 5;
+  FIRST_SCENARIO : 0;
+  LAST_SCENARIO : SCENARIOS-1;
   DEPTH : 6;
   INBOX : 3;
   REPLAYS : 6;
@@ -109,7 +116,7 @@ type
     translation : translation_t;
   end;
 
-  lookup_state_t : enum { lookup_idle, stage_d, stage_t, lookup_parked, lookup_gated, lookup_refilling, lookup_done };
+  lookup_state_t : enum { lookup_idle, stage_d, stage_t, lookup_parked, lookup_gated, lookup_refilling, lookup_closed, lookup_done };
 
   lookup_record_t : record
     state : lookup_state_t;
@@ -191,12 +198,6 @@ end;
 procedure note_commit(s : seq_t);
 begin
   for p : port_t do
-    -- any commit wakes a lookup that waits for a refill, or that may still leave for one; the
-    -- lookup may replay in the next port cycle, and otherwise waits for its refill as before
-    if lookup[p].state = stage_d | lookup[p].state = stage_t |
-       lookup[p].state = lookup_gated | lookup[p].state = lookup_refilling then
-      lookup[p].woken := true;
-    endif;
     if lookup[p].state = stage_t then
       if script[s].region = lookup[p].region |
          (entry[s].range_valid & entry[s].first = lookup[p].descriptor.block) then
@@ -458,6 +459,18 @@ begin
   endforall;
 end;
 
+procedure mark_refill(s : seq_t);
+begin
+  if BUG_O8 = 0 & refill.busy then
+    if refill.kind = descriptor_refill & refill.target = script[s].region then
+      refill.discard := true;
+    endif;
+    if refill.kind = translation_refill & script[s].op = register & refill.target = script[s].block then
+      refill.discard := true;
+    endif;
+  endif;
+end;
+
 procedure start_write(l : lane_t);
 var s : seq_t; d : descriptor_t; source : seq_t; found : boolean; accept : boolean;
 begin
@@ -491,6 +504,7 @@ begin
       entry[s].result := free_descriptor(script[s].variant);
     endif;
     entry[s].phase := writing;
+    if TODAY_GATE = 0 then mark_refill(s); endif;
     lane[l].state := lane_writing;
   else
     entry[s].result := d;
@@ -519,15 +533,7 @@ begin
     entry[s].range_valid := false;
   endif;
 
-  -- discard marking
-  if BUG_O8 = 0 & refill.busy then
-    if refill.kind = descriptor_refill & refill.target = script[s].region then
-      refill.discard := true;
-    endif;
-    if refill.kind = translation_refill & script[s].op = register & refill.target = script[s].block then
-      refill.discard := true;
-    endif;
-  endif;
+  if TODAY_GATE = 1 then mark_refill(s); endif;
 
   lane[l].state := lane_staging;
   if script[s].op = register then
@@ -690,17 +696,9 @@ begin
   lookup[p].woken := false;
 end;
 
-function may_replay(p : port_t) : boolean;
+procedure refill_cycle(hold : boolean);
 begin
-  if lookup[p].state = lookup_gated | lookup[p].state = lookup_refilling then
-    return lookup[p].woken;
-  endif;
-  return false;
-end;
-
-procedure refill_cycle();
-begin
-  if !refill.busy | !refill.returned then return; endif;
+  if !refill.busy | !refill.returned | hold then return; endif;
   if !refill.discard then
     if refill.kind = descriptor_refill then
       if descriptor_row_written[refill.target] then return; endif;
@@ -895,8 +893,40 @@ begin
   endexists;
 end;
 
+-- the gate also sees an entry that starts writing in this cycle, for the same reason
+function writing_started(t : seq_t) : boolean;
+begin
+  return seen[t].phase = committed |
+    (BUG_WRITING = 0 & (seen[t].phase = writing |
+      (BUG_GATE = 0 & seen[t].phase = staging & entry[t].phase = writing)));
+end;
+
+function gate_closed(p : port_t) : boolean;
+var r : region_t; need : refill_kind_t;
+begin
+  r := lookup[p].region;
+  need := lookup[p].need;
+  if TODAY_GATE = 1 then
+    return region_live(r) |
+      (need = translation_refill & registration_holds(lookup[p].descriptor.block)) |
+      (BUG_GATE = 0 & allocating(r, need, lookup[p].descriptor));
+  endif;
+  return exists t : seq_t do
+    writing_started(t) &
+    (script[t].region = r |
+     (need = translation_refill & script[t].op = register & script[t].block = lookup[p].descriptor.block))
+  endexists;
+end;
+
+function tracker_event() : boolean;
+begin
+  return exists t : seq_t do
+    entry[t].phase != seen[t].phase & (entry[t].phase = committed | entry[t].phase = retired)
+  endexists;
+end;
+
 procedure port_cycle(p : port_t; fault : 0..2; issue : boolean);
-var c : command_t; r : region_t;
+var c : command_t; r : region_t; target : 0..1;
 begin
   switch lookup[p].state
   case lookup_idle:
@@ -918,44 +948,58 @@ begin
       replay(p);
       undefine lookup[p].parked_on;
     endif;
+
+  -- refill request, answered with the slot or closed in the gate cycle
   case lookup_gated:
-    if may_replay(p) & issue then
-      replay(p);
-      undefine lookup[p].need;
-      undefine lookup[p].descriptor;
+    if lookup[p].need = descriptor_refill then
+      target := lookup[p].region;
     else
-      lookup[p].woken := false;
+      target := lookup[p].descriptor.block;
     endif;
-    if lookup[p].state = lookup_gated & !refill.busy & !region_live(lookup[p].region) &
-       (lookup[p].need = descriptor_refill | !registration_holds(lookup[p].descriptor.block)) &
-       (BUG_GATE = 1 | !allocating(lookup[p].region, lookup[p].need, lookup[p].descriptor)) then
-      refill.busy := true;
-      refill.kind := lookup[p].need;
-      refill.discard := false;
-      refill.returned := false;
-      if lookup[p].need = descriptor_refill then
-        refill.target := lookup[p].region;
-      else
-        refill.target := lookup[p].descriptor.block;
-      endif;
-      undefine c;
-      c.purpose := refill_read; c.lane := 0; c.seq := 0; c.index := refill.target;
-      post(c);
+    if refill.busy & !(refill.kind = lookup[p].need & refill.target = target) then
+      return;
+    endif;
+
+    -- a request for the line in flight joins it without a gate check, as a port's miss entry does
+    if refill.busy then
       lookup[p].state := lookup_refilling;
       undefine lookup[p].descriptor;
+      return;
     endif;
-  case lookup_refilling:
-    if may_replay(p) & issue then
-      replay(p);
+
+    if gate_closed(p) then
+      -- a commit or retirement in the gate cycle is the next event for the tracker wait
+      lookup[p].state := lookup_closed;
+      lookup[p].woken := BUG_CLOSED = 0 & tracker_event();
       undefine lookup[p].need;
-    else
-      lookup[p].woken := false;
+      undefine lookup[p].descriptor;
+      return;
     endif;
+    refill.busy := true;
+    refill.kind := lookup[p].need;
+    refill.target := target;
+    refill.discard := false;
+    refill.returned := false;
+    undefine c;
+    c.purpose := refill_read; c.lane := 0; c.seq := 0; c.index := target;
+    post(c);
+    lookup[p].state := lookup_refilling;
+    undefine lookup[p].descriptor;
+
+  -- tracker wait, woken by any commit or retirement
+  case lookup_closed:
+    if tracker_event() then lookup[p].woken := true; endif;
+    if lookup[p].woken & issue then replay(p); endif;
   else
   endswitch;
 end;
 
 -- one engine cycle
+
+function waits_for_issue(p : port_t) : boolean;
+begin
+  return lookup[p].state = lookup_idle | (lookup[p].state = lookup_closed & lookup[p].woken);
+end;
 
 ruleset stall0 : boolean do
 ruleset stall1 : boolean do
@@ -964,12 +1008,14 @@ ruleset issue1 : boolean do
 ruleset memory : 0..DEPTH do
 ruleset fault : 0..2 do
 ruleset site : 0..2 do
+ruleset hold : boolean do
   rule "cycle"
     (memory = DEPTH | (memory < pending_count & may_execute(memory))) &
     (fault = 0 | (errors_left > 0 &
       ((site < 2 & (lookup[site].state = stage_d | lookup[site].state = stage_t)) |
        (site = 2 & exists l : lane_t do lane[l].probe = probe_sent endexists)))) &
     (fault != 0 | site = 0) &
+    (!hold | (refill.busy & refill.returned & !refill.discard)) &
     !all_done()
   ==>
   var picked : boolean; f : 0..2; unforced : boolean;
@@ -977,8 +1023,8 @@ ruleset site : 0..2 do
       lookup_before : array [port_t] of lookup_record_t; refill_before : refill_t; pending_before : count_t;
   begin
     -- a cycle with no stall, no idle port and the oldest runnable memory command must change something
-    unforced := !stall0 & !stall1 & fault = 0 &
-      (issue0 | lookup[0].state != lookup_idle) & (issue1 | lookup[1].state != lookup_idle) &
+    unforced := !stall0 & !stall1 & fault = 0 & !hold &
+      (issue0 | !waits_for_issue(0)) & (issue1 | !waits_for_issue(1)) &
       (memory < DEPTH | !exists i : slot_t do i < pending_count & may_execute(i) endexists);
     lane_before := lane; entry_before := entry; lookup_before := lookup;
     refill_before := refill; pending_before := pending_count;
@@ -989,7 +1035,8 @@ ruleset site : 0..2 do
     fetch_issued := false;
 
     -- cache writes other than commits
-    refill_cycle();
+    -- an install held by a pin
+    refill_cycle(hold);
     rewrite_cycle();
 
     -- state-check probes, one port per lane
@@ -1018,7 +1065,7 @@ ruleset site : 0..2 do
       error "no progress in a cycle without stalls";
     endif;
   end;
-end; end; end; end; end; end; end;
+end; end; end; end; end; end; end; end;
 
 -- scenarios
 
@@ -1030,7 +1077,7 @@ begin
   script[s].block := block;
 end;
 
-ruleset sc : scenario_t do
+ruleset sc : FIRST_SCENARIO..LAST_SCENARIO do
   ruleset warm : boolean do
   ruleset key0 : 0..3 do
   ruleset key1 : 0..3 do
