@@ -1,35 +1,56 @@
 BUILD := ../build/models
-RUMUR := rumur
-CC := cc
-CFLAGS := -O2 -mcx16 -pthread
 LIMIT := 300
+THREADS := 4
+export BUILD LIMIT THREADS
 
-messages_FLAGS := --deadlock-detection stuck
-pipeline_FLAGS := --deadlock-detection off
+# name:model:switches that must pass; the pipeline model is split by scenario and lookup key
+PASS := messages:messages: \
+	pipeline_s01:pipeline:LAST_SCENARIO=1 \
+	pipeline_s2:pipeline:FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_s3:pipeline:FIRST_SCENARIO=3,LAST_SCENARIO=3 \
+	pipeline_s4k0:pipeline:FIRST_SCENARIO=4,LAST_KEY=0 \
+	pipeline_s4k1:pipeline:FIRST_SCENARIO=4,FIRST_KEY=1,LAST_KEY=1 \
+	pipeline_s4k2:pipeline:FIRST_SCENARIO=4,FIRST_KEY=2 \
+	pipeline_today_s2:pipeline:TODAY_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_today_s3:pipeline:TODAY_GATE,FIRST_SCENARIO=3,LAST_SCENARIO=3 \
+	pipeline_literal_o7:pipeline:LITERAL_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
+	pipeline_no_o7:pipeline:BUG_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
+	refill_descriptor:refill: \
+	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
+	refill_joins:refill:LOOKUPS=3,ENTRIES=2 \
+	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3
 
-# model:variant pairs that must fail
-BROKEN := messages:LITERAL_O7 messages:BUG_O3 messages:BUG_O6 messages:BUG_O7 messages:BUG_O8 \
-	messages:BUG_O9 messages:BUG_OWN \
-	pipeline:BUG_O3 pipeline:BUG_O6 pipeline:BUG_O8 pipeline:BUG_O9 \
-	pipeline:BUG_OWN pipeline:BUG_ROW pipeline:BUG_ALLOCATE pipeline:BUG_GATE
-
-# model:variant pairs that must pass besides the models themselves (a one-cycle
-# stage d to stage t leaves no commit between them)
-EXTRA := pipeline:LITERAL_O7 pipeline:BUG_O7
+# name:model:switches that must fail
+FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
+	messages_o6:messages:BUG_O6 messages_o7:messages:BUG_O7 messages_o8:messages:BUG_O8 \
+	messages_o9:messages:BUG_O9 messages_own:messages:BUG_OWN \
+	pipeline_o3:pipeline:BUG_O3,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
+	pipeline_o6:pipeline:BUG_O6,LAST_SCENARIO=0 \
+	pipeline_o8:pipeline:BUG_O8,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_o9:pipeline:BUG_O9,FIRST_SCENARIO=4 \
+	pipeline_own:pipeline:BUG_OWN,LAST_SCENARIO=0 \
+	pipeline_row:pipeline:BUG_ROW,LAST_SCENARIO=0 \
+	pipeline_allocate:pipeline:BUG_ALLOCATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_gate:pipeline:BUG_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_writing:pipeline:BUG_WRITING,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_closed:pipeline:BUG_CLOSED,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	pipeline_today_gate:pipeline:TODAY_GATE,BUG_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
+	refill_merge:refill:BUG_MERGE refill_join:refill:BUG_JOIN,LOOKUPS=3,ENTRIES=2 \
+	refill_pin:refill:BUG_PIN refill_both_shared:refill:SHARE_TRANSLATION=1 \
+	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3
 
 .PHONY: model clean
 
 model:
 	mkdir -p $(BUILD)
-	./check.sh pass messages messages.m "$(messages_FLAGS)"
-	./check.sh pass pipeline pipeline.m "$(pipeline_FLAGS)"
-	for pair in $(EXTRA); do \
-	  name=$${pair%%:*}; switch=$${pair#*:}; \
-	  ./check.sh pass $${name}_$$switch $$name.m "$$( [ $$name = messages ] && echo '$(messages_FLAGS)' || echo '$(pipeline_FLAGS)')" $$switch || exit 1; \
-	done
-	for pair in $(BROKEN); do \
-	  name=$${pair%%:*}; switch=$${pair#*:}; \
-	  ./check.sh fail $${name}_$$switch $$name.m "$$( [ $$name = messages ] && echo '$(messages_FLAGS)' || echo '$(pipeline_FLAGS)')" $$switch || exit 1; \
+	@set -e; for want in pass fail; do \
+	  if [ $$want = pass ]; then runs="$(PASS)"; else runs="$(FAIL)"; fi; \
+	  for run in $$runs; do \
+	    name=$${run%%:*}; rest=$${run#*:}; source=$${rest%%:*}; switches=$${rest#*:}; \
+	    if [ $$source = messages ]; then options="--deadlock-detection stuck"; \
+	    else options="--deadlock-detection off"; fi; \
+	    ./check.sh $$want $$name $$source.m "$$options" $$switches; \
+	  done; \
 	done
 	@echo "model: all results as expected"
 

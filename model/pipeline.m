@@ -22,6 +22,8 @@ const
   SCENARIOS : 5;
   FIRST_SCENARIO : 0;
   LAST_SCENARIO : SCENARIOS-1;
+  FIRST_KEY : 0;
+  LAST_KEY : 3;
   DEPTH : 6;
   INBOX : 3;
   REPLAYS : 6;
@@ -1079,7 +1081,7 @@ end;
 
 ruleset sc : FIRST_SCENARIO..LAST_SCENARIO do
   ruleset warm : boolean do
-  ruleset key0 : 0..3 do
+  ruleset key0 : FIRST_KEY..LAST_KEY do
   ruleset key1 : 0..3 do
     startstate "scenario"
     var d : descriptor_t;
