@@ -1674,18 +1674,24 @@ block RAM, and the ports, generators and register block take that and 1,500 more
 Protocol Models
 ===============
 
-The registration ordering was model-checked in Murphi before its RTL was written, at the smallest
-size at which requests collide: two lanes, two lookup ports with one lookup each, one outstanding
-refill, two key variants, two region indices and two translation blocks of one entry each. The
-message model treats each message and cache access as one atomic step and checks deadlock as
-liveness. The pipeline model steps one engine cycle at a time with only the stalls and bypasses of
-this specification, and checks deadlock as a cycle without stalls that changes nothing, with a bound
-on replays. Both check ownership, data (every lookup result equals the committed tables at one
-instant between issue and response), order (fetch order per region, host descriptor writes in
-order) and deadlock, and each rule is shown to matter by a variant with that rule broken, which
-must fail. The Model Check run record gives the state counts and times.
+The registration ordering and the lookup side were model-checked in Murphi before their RTL was
+written, at the smallest size at which requests collide. Three models are kept. The message model
+treats each message and cache access as one atomic step and checks deadlock as liveness. The
+pipeline model steps one engine cycle at a time with only the stalls and bypasses of this
+specification, with two lanes, two lookup ports with one lookup each, one refill slot, two key
+variants, two region indices and two translation blocks of one entry each. It checks deadlock as a
+cycle without stalls that changes nothing, with a bound on replays. Both check ownership, data
+(every lookup result equals the committed tables at one instant between issue and response), order
+(fetch order per region, host descriptor writes in order) and deadlock. The refill model holds the
+lookup side alone: two ports with two or three lookups, miss entries with their lists, two refill
+slots, two pins, a descriptor and a translation line shared by regions A and B, and one request on
+region B that is refused or commits. It checks progress of every lookup on region A, one refill per
+line in flight, one miss entry per line in a port, and a bound on lost translation reads. Each rule
+is shown to matter by a variant with that rule broken, which must fail. The Model Check run record
+gives the state counts and times.
 
-The models found three faults in the rules as first written, and the rules above include the fixes.
+The models found three faults in the registration rules as first written, and the rules above
+include the fixes.
 
 - The stage T check against entries that were uncommitted at stage D depends on the delay between
   the two stages. With a longer delay, an invalidate of region A can be allocated and commit, and a
@@ -1698,18 +1704,101 @@ The models found three faults in the rules as first written, and the rules above
   allocated is neither held nor marked for discard, and installs the old translation over the new
   one. The gate compares against the entry being allocated.
 
+Refill gate
+-----------
+
+The pipeline model holds the refill gate closed only by entries that have started writing, with no
+stale, half-written or early result and no decision out of fetch order. The gate is closed by every
+entry on the region (for a translation refill, on the region or a registration whose range holds
+the block) that is writing or committed, or that starts writing in the gate cycle. An entry that
+starts writing marks the busy refill slots of its region or range for discard. A refused request
+never closes the gate. The model installs a returned refill after any number of cycles, as a pin
+can hold it, and a request for a line in flight joins it with no gate check, as a port's miss entry
+does. Marking at allocation is not needed: the model passes without it. The rule fails when the gate
+ignores writing entries, when it misses an entry that starts writing in the gate cycle, and when
+write-phase start marks nothing.
+
+A request answered closed moves its lookups to the tracker wait, so it must count a commit or
+retirement made in the gate cycle, or in any cycle between the gate compare and the move of the
+list, as the event that wakes them. Otherwise the entry that closed the gate can retire in that
+window, and with no later request the lookups wait forever. The model fails this way when the
+window is not counted.
+
+Miss entries and pins
+---------------------
+
+The refill model checks the miss entries, joins, slot answers and install pins of Lookup Pipeline.
+A lookup on a region that no committing request changes is answered, with no deadlock, while it
+shares its descriptor line or its translation line with a region that is looked up together. With
+the descriptor line shared it replays at most four times, and the derivation in Lookup latency can
+take that figure. With both lines shared a lookup on A can replay forever,
+even when the only request on B is refused. The model reaches the same state again after 16 cycles.
+
+.. list-table:: Livelock with both lines shared
+   :header-rows: 1
+
+   * - Step
+     - Lookup on A (port 1)
+     - Lookup on B (port 0)
+   * - 1
+     - waits for its translation refill
+     - waits for its descriptor refill
+   * - 2
+     - A's translation line is installed and pinned, the lookup is woken
+     - B's descriptor line is installed over A's and pinned, the lookup is woken
+   * - 3
+     - replays and misses its descriptor line
+     - replays, hits its descriptor line and misses its translation line
+   * - 4
+     - both leave the exit stage, which releases both pins
+     -
+   * - 5
+     - A's descriptor line is installed over B's, the lookup is woken
+     - B's translation line is installed over A's, the lookup is woken
+   * - 6
+     - replays, hits its descriptor line and misses its translation line
+     - replays and misses its descriptor line
+   * - 7
+     - requests its translation line again, and step 1 follows
+     - requests its descriptor line again
+
+A pin must hold its position until the port's level for it can be seen. With the done announcement
+and the port's level each registered once, the refill unit must ignore the levels in the first cycle
+of a pin, and the two cycles of Lookup Pipeline cover that. A pin that takes the level at once is
+released before the woken lookups replay, and the lookup on A then livelocks with only the
+descriptor line shared.
+
+The model also decided one point where the rules are silent. A refill slot is taken again only
+after its done has reached the ports. A slot freed at install and answered to a new request in the
+same cycle would otherwise let the new miss entry take the earlier done, and its lookups would
+replay before their line is installed.
+
+Translation read retry
+----------------------
+
+With the retry bit a lookup loses at most two translation reads in a row to its pair port. Two
+retry reads on one bank fall back to the alternation, so a retry read can lose once more to a
+retry read of the other port. With the alternation alone a lookup lost three in a row at the
+model's size (three lookups on two ports, all on one bank). Writes are not in the model, so the
+case of a retry read against a write on port A is not checked.
+
+Decisions and limits
+--------------------
+
 Where the rules were silent the models decided, and this specification follows them: a parked
 lookup replays from stage D once every entry it parked on has retired, or when its refill returns,
-installed or discarded, and a lookup that waits for a refill may also replay in the cycle after a
-commit made while it waited or while it was between stage D and its exit; a translation fault is answered only after one refetch with the descriptor
+installed or discarded; a translation fault is answered only after one refetch with the descriptor
 read again, while no entry on the region is live; an invalidate's range is known when its state is
 known, and a free old descriptor gives an empty range.
 
-The models leave out the lane double buffer, descriptor-cache conflict misses, the two descriptor
-halves as separate rows, tracker entry reuse, more than one lookup a port (so a lookup that a commit
-wakes replays in the next cycle or waits for its refill, and the replay wait is not modelled), resets, the visibility
-bound, the completion-slot limit, protection, access and bounds checks, and whole-burst translation
-writes. Those are covered by the testbench alone.
+The models leave out the lane double buffer, the two descriptor halves as separate rows, tracker
+entry reuse, resets, the visibility bound, the completion-slot limit, protection, access and bounds
+checks, and whole-burst translation writes. The pipeline model has one lookup a port and one refill
+slot, so the replay wait is not modelled there. The refill model leaves out data, ECC drops and the
+drop queues, the entry-wait list with more than one waiting lookup, more than one request on region
+B, and translation writes in the read arbitration. It checks joins with three lookups only when all
+three are on region A, and the retry bit only with the request on B refused. Those cases are
+covered by the testbench alone.
 
 Changes to the Plan
 ===================
