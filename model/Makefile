@@ -5,20 +5,22 @@ export BUILD LIMIT THREADS
 
 # name:model:switches that must pass; the pipeline model is split by scenario and lookup key
 PASS := messages:messages: \
-	pipeline_s01:pipeline:LAST_SCENARIO=1 \
+	pipeline_s0:pipeline:LAST_SCENARIO=0 \
+	pipeline_s1:pipeline:FIRST_SCENARIO=1,LAST_SCENARIO=1 \
 	pipeline_s2:pipeline:FIRST_SCENARIO=2,LAST_SCENARIO=2 \
 	pipeline_s3:pipeline:FIRST_SCENARIO=3,LAST_SCENARIO=3 \
 	pipeline_s4k0:pipeline:FIRST_SCENARIO=4,LAST_KEY=0 \
 	pipeline_s4k1:pipeline:FIRST_SCENARIO=4,FIRST_KEY=1,LAST_KEY=1 \
-	pipeline_s4k2:pipeline:FIRST_SCENARIO=4,FIRST_KEY=2 \
+	pipeline_s4k2:pipeline:FIRST_SCENARIO=4,FIRST_KEY=2,LAST_KEY=2 \
+	pipeline_s4k3:pipeline:FIRST_SCENARIO=4,FIRST_KEY=3 \
 	pipeline_today_s2:pipeline:TODAY_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
 	pipeline_today_s3:pipeline:TODAY_GATE,FIRST_SCENARIO=3,LAST_SCENARIO=3 \
 	pipeline_literal_o7:pipeline:LITERAL_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
 	pipeline_no_o7:pipeline:BUG_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
 	refill_descriptor:refill: \
 	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
-	refill_joins:refill:LOOKUPS=3,ENTRIES=2 \
-	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3
+	refill_joins:refill:LOOKUPS=3,LAST_REGIONS=0 \
+	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0
 
 # name:model:switches that must fail
 FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
@@ -37,7 +39,8 @@ FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	pipeline_today_gate:pipeline:TODAY_GATE,BUG_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
 	refill_merge:refill:BUG_MERGE refill_join:refill:BUG_JOIN,LOOKUPS=3,ENTRIES=2 \
 	refill_pin:refill:BUG_PIN refill_both_shared:refill:SHARE_TRANSLATION=1 \
-	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3
+	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
+	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1
 
 .PHONY: model clean
 
