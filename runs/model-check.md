@@ -100,3 +100,90 @@ The testbench has no stall point inside the lookup pipeline, so the first three 
 ## Left out
 
 Each lane holds one request at a time (no double buffer), and the page-list read is one message. The descriptor cache has one line per region (no conflict misses), and the two descriptor halves are one row. Each lookup port issues one lookup. Engine, SDRAM-domain and bridge resets, the 150-cycle bound, the fetch-slot and completion-slot limits other than K = 2, protection domain, access and bounds checks, and the translation-table writes in whole bursts are not modelled. In `messages.m` ECC errors occur only in scenario 4, with one error per run.
+
+# Model Check of the Lookup-Side Change
+
+The lookup-side change (miss entries with joins, refill answers of slot or closed, install pins,
+the refill gate closed only by entries that have started writing, and the translation read retry
+bit) was model-checked before its RTL. The pipeline model took the new gate and refill answer, and
+a third model, `refill.m`, holds the lookup side alone.
+
+| model | size | what it checks |
+|---|---|---|
+| `pipeline.m` | as above, one refill slot; a request for the line in flight joins it without a gate check; an install can be held any number of cycles, as by a pin | data, order and progress with the new gate; a miss answered closed waits on the tracker until the next commit or retirement |
+| `refill.m` | two ports, two lookups (three for joins and the retry bit), one miss entry a port (two for the join variant), two refill slots, two pins, regions A and B sharing the descriptor line, the translation line or both, one request on B that is refused, an invalidate or a registration | a lookup on A is answered within a bound on its replays (4 found), one refill per line in flight, one miss entry per line in a port, lost translation reads in a row (2 allowed) |
+
+## Refill gate verdict
+
+No counterexample was found. With the gate closed only by writing or committed entries on the region or range, and by an entry that starts writing in the gate cycle, and with discard marking at write-phase start instead of allocation, every pipeline scenario passes: no stale or half-written result, no result before a completion that misses it, no decision out of fetch order. The model passes without marking at allocation, so the argument does not need it.
+
+The model found one requirement on the closed answer. The gate reads the tracker phases of the start of its cycle, so the entry that closes it can retire in that same cycle. If the lookups answered closed wait only for a later commit or retirement, they wait for good once that was the last one. A commit or retirement in the gate cycle, or between the gate compare and the move of the list to the tracker list, must wake the list. Failing order (`BUG_CLOSED`, scenario 2: invalidate A.0, then register A.1 on block 0; warm caches; port 0 looks up A.0, port 1 B.0): port 1 misses B's descriptor line and its refill takes the one slot. Port 0 misses the translation line of block 0, and its request waits because the slot holds another line. The invalidate writes and commits, the refill returns, and its install is held (a pin) while the registration writes, commits and the invalidate retires. In the cycle in which the install frees the slot, the refill unit takes port 0's request, the gate sees the registration committed and answers closed, and the registration retires in that same cycle. That retirement was the last tracker event, so the lookup on A.0 waits in the tracker list for good.
+
+## Lookup side
+
+With one line shared, a lookup on A, which no request changes, replays at most four times (three fail). With both lines shared, the lookup on A replays without bound even when the only request on B is refused; in a run with twelve replays allowed, the error trace reaches the same state again after 16 cycles (the state after step 15 equals that after step 31, with the lookup on A at its first and third replay), which is the loop stated in the Engine Specification, Protocol Models. A pin whose refill unit reads the levels from the first cycle, before the port's registered level can arrive, lets B's install evict A before A replays, and progress fails with only the descriptor line shared. With the retry bit a lookup loses at most two translation reads in a row, because two retry reads tie and fall back to the alternation; the alternation alone allows three at this size (`BUG_RETRY` fails with two allowed and passes with three). The model at three lookups cannot reproduce the long loss chain behind `cable_out_completions`.
+
+The refill model also showed that a slot must not be taken again in the cycle its done is announced: while building it, a slot freed at install and answered to a new request in the same cycle let the new miss entry take the earlier done, and its lookups replayed before their line was installed.
+
+## Results
+
+Run with `make -C model model` (`THREADS=4`, `LIMIT=300`), on a machine shared with other jobs (load average 15 to 48). Each run must finish within 300 s; the pipeline model is split by scenario, and scenario 4 by the first lookup key, to fit. Times are wall clock.
+
+| run | result | states | time |
+|---|---|---|---|
+| `messages` | pass | 2,729,494 | 168 s |
+| `pipeline`, scenario 0 | pass | 154,509 | 46 s |
+| `pipeline`, scenario 1 | pass | 388,209 | 87 s |
+| `pipeline`, scenario 2 | pass | 248,081 | 60 s |
+| `pipeline`, scenario 3 | pass | 83,853 | 23 s |
+| `pipeline`, scenario 4, first key 0 | pass | 921,860 | 214 s |
+| `pipeline`, scenario 4, first key 1 | pass | 414,215 | 94 s |
+| `pipeline`, scenario 4, first key 2 | pass | 133,340 | 34 s |
+| `pipeline`, scenario 4, first key 3 | pass | 66,670 | 17 s |
+| `pipeline`, today's gate (`TODAY_GATE`), scenario 2 | pass | 238,781 | 48 s |
+| `pipeline`, today's gate, scenario 3 | pass | 115,293 | 23 s |
+| `pipeline`, `LITERAL_O7`, scenario 1 | pass | 365,762 | 78 s |
+| `pipeline`, `BUG_O7`, scenario 1 | pass | 365,762 | 80 s |
+| `refill`, descriptor line shared | pass | 242,287 | 11 s |
+| `refill`, translation line shared | pass | 135,158 | 6 s |
+| `refill`, three lookups on A (joins) | pass | 2,599,417 | 111 s |
+| `refill`, retry bit, three lookups on one bank | pass | 1,463,516 | 62 s |
+
+| gate | `pipeline` states, scenarios 0 to 4 | result |
+|---|---|---|
+| today's (every live entry, marking at allocation), earlier record | 1,415,340 | pass |
+| new (writing or committed entries, marking at write start), closed answers and held installs | 2,408,728 | pass |
+
+New broken variants, each of which must fail:
+
+| switch | rule broken | result |
+|---|---|---|
+| `pipeline` `BUG_GATE` (new meaning) | gate misses an entry that starts writing in the gate cycle | host tables differ from the serial result when idle (scenario 2), stale result (scenario 4) |
+| `pipeline` `BUG_WRITING` | gate closed by committed entries only | same |
+| `pipeline` `BUG_O8` (new meaning) | write-phase start marks no refill for discard | same |
+| `pipeline` `BUG_CLOSED` | a commit or retirement in the gate cycle does not wake a closed answer | no progress in a cycle without stalls (scenario 2) |
+| `pipeline` `TODAY_GATE`, `BUG_GATE` | today's gate misses the entry allocated in the gate cycle | host tables differ when idle (scenario 2) |
+| `refill` `BUG_MERGE` | refill unit allocates a second slot for a line in flight | one refill per line in flight |
+| `refill` `BUG_JOIN` | port takes a second miss entry for a line it already has | one miss entry per line in a port |
+| `refill` `BUG_PIN` | refill unit reads the levels in the first cycle of a pin | lookup on A replays without bound |
+| `refill`, both lines shared | none, the stated limit | lookup on A replays without bound |
+| `refill` `BUG_RETRY` | alternation only, no retry priority | three lost reads in a row |
+| `refill`, retry bit, one loss allowed | none, shows the bound of two is reached | two lost reads in a row |
+
+The broken `pipeline` variants are run on the one scenario where they fail first, to keep them within the limit.
+
+## Directed cases
+
+| case | order | current RTL |
+|---|---|---|
+| `model_closed_answer_retirement` | misses on region 60 answered closed while its requests commit and retire, region 1084 evicting its descriptor line | pass, 175 lookups missed, conflict latency at most 544 cycles |
+| `model_refill_across_write_start` | descriptor refill of region 70 held in the DMA across the write-phase start of its registration | pass; today's gate holds the refill, so no discard happens yet |
+| `model_shared_descriptor_line` | regions 800 and 1824 on one descriptor line, looked up together | pass, latency at most 2,987 cycles against 6,096 |
+| `model_shared_both_lines` | regions 800 and 1824 on one descriptor line and, blocks 100 and 612, on one translation line | pass with no bound; 81 lookups in 4,000 cycles, 738 descriptor misses, latency up to 4,768 cycles |
+| `model_translation_read_loss` | ports 0 and 1 on translation bank 0, two keys on port 0 | pass, but no read was lost (no replay) at the generators' phase; the testbench has no stall point to force one |
+
+Each case was run once with Verilator (`--jobs 3`). The bound check was seen to fail by lowering the bound of `model_shared_descriptor_line` to 1,000 (`lookup_latency_max 2987 above`).
+
+## Left out
+
+The refill model leaves out data, ECC drops and the drop queues, the entry-wait list with more than one waiting lookup, more than one request on B, and translation writes in the read arbitration (so the rule for a retry read against a write on port A is not checked). Joins run with three lookups only when all are on region A, and the retry bit only with the request on B refused. The pipeline model has one refill slot and one lookup a port, and today's gate was rerun on scenarios 2 and 3 only, the ones with refills across a re-registration and with refused requests.
