@@ -152,7 +152,7 @@ Run with `make -C model model` (`THREADS=4`, `LIMIT=300`), on a machine shared w
 | gate | `pipeline` states, scenarios 0 to 4 | result |
 |---|---|---|
 | today's (every live entry, marking at allocation), earlier record | 1,415,340 | pass |
-| new (writing or committed entries, marking at write start), closed answers and held installs | 2,408,728 | pass |
+| new (writing or committed entries, marking at write start), closed answers and held installs | 2,410,737 | pass |
 
 New broken variants, each of which must fail:
 
