@@ -5,7 +5,7 @@ const
   BUG_PIN : 0;
   BUG_RETRY : 0;
 
-  -- 1 puts the descriptor lines, the translation lines of regions a and b in one position
+  -- 1 puts the descriptor lines (translation lines) of regions a and b in one position
   SHARE_DESCRIPTOR : 1;
   SHARE_TRANSLATION : 0;
 
