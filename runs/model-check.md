@@ -158,11 +158,11 @@ New broken variants, each of which must fail:
 
 | switch | rule broken | result |
 |---|---|---|
-| `pipeline` `BUG_GATE` (new meaning) | gate misses an entry that starts writing in the gate cycle | host tables differ from the serial result when idle (scenario 2), stale result (scenario 4) |
-| `pipeline` `BUG_WRITING` | gate closed by committed entries only | same |
-| `pipeline` `BUG_O8` (new meaning) | write-phase start marks no refill for discard | same |
-| `pipeline` `BUG_CLOSED` | a commit or retirement in the gate cycle does not wake a closed answer | no progress in a cycle without stalls (scenario 2) |
-| `pipeline` `TODAY_GATE`, `BUG_GATE` | today's gate misses the entry allocated in the gate cycle | host tables differ when idle (scenario 2) |
+| `pipeline` `BUG_GATE` (new meaning) | gate misses an entry that starts writing in the gate cycle | host tables differ from the serial result when idle |
+| `pipeline` `BUG_WRITING` | gate closed by committed entries only | host tables differ from the serial result when idle |
+| `pipeline` `BUG_O8` (new meaning) | write-phase start marks no refill for discard | stale result |
+| `pipeline` `BUG_CLOSED` | a commit or retirement in the gate cycle does not wake a closed answer | no progress in a cycle without stalls |
+| `pipeline` `TODAY_GATE`, `BUG_GATE` | today's gate misses the entry allocated in the gate cycle | host tables differ from the serial result when idle |
 | `refill` `BUG_MERGE` | refill unit allocates a second slot for a line in flight | one refill per line in flight |
 | `refill` `BUG_JOIN` | port takes a second miss entry for a line it already has | one miss entry per line in a port |
 | `refill` `BUG_PIN` | refill unit reads the levels in the first cycle of a pin | lookup on A replays without bound |
@@ -170,7 +170,7 @@ New broken variants, each of which must fail:
 | `refill` `BUG_RETRY` | alternation only, no retry priority | three lost reads in a row |
 | `refill`, retry bit, one loss allowed | none, shows the bound of two is reached | two lost reads in a row |
 
-The broken `pipeline` variants are run on the one scenario where they fail first, to keep them within the limit.
+The broken `pipeline` variants are run on one scenario where they fail (scenario 2 for the gate variants), which keeps each under 60 s; run on the whole model before the split, `BUG_WRITING`, `BUG_GATE` and `BUG_O8` failed with a stale result in scenario 4. Every run of `make -C model model` gave the expected result (`model: all results as expected`); the last row of the table was added to the target afterwards and run on its own (594,613 states to the error).
 
 ## Directed cases
 
