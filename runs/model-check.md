@@ -170,7 +170,7 @@ New broken variants, each of which must fail:
 | `refill` `BUG_RETRY` | alternation only, no retry priority | three lost reads in a row |
 | `refill`, retry bit, one loss allowed | none, shows the bound of two is reached | two lost reads in a row |
 
-The broken `pipeline` variants are run on one scenario where they fail (scenario 2 for the gate variants), which keeps each under 60 s; run on the whole model before the split, `BUG_WRITING`, `BUG_GATE` and `BUG_O8` failed with a stale result in scenario 4. Every run of `make -C model model` gave the expected result (`model: all results as expected`); the last row of the table was added to the target afterwards and run on its own (594,613 states to the error).
+The broken `pipeline` variants are run on one scenario where they fail (scenario 2 for the gate variants), which keeps each under 60 s; run on the whole model before the split, `BUG_WRITING`, `BUG_GATE` and `BUG_O8` failed with a stale result in scenario 4. Every run of `make -C model model` gave the expected result (`model: all results as expected`); the last row of the table was added to the target afterwards and run on its own (591,807 states to the error, 20 s).
 
 ## Directed cases
 
