@@ -1180,13 +1180,29 @@ bound is all that a port gets.
 Refill latency
 --------------
 
-A refill that passes the gate installs its line, or is discarded, within 177 cycles when no pin
-holds its install, within 1,366 cycles when no other refill in flight shares its cache position,
-and within 4,933 cycles in any case. A refill that merges joins a refill of its own line that
+A refill that passes the gate installs its line, or is discarded, within 177 cycles plus its pin
+wait, and within 5,005 cycles in any case. A refill that merges joins a refill of its own line that
 passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
 flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
 the SDRAM figures of the visibility budget (a 32-byte command 14 SDRAM cycles, a 128-byte read 38,
 a refresh 13, 2.857 SDRAM cycles an engine cycle).
+
+The refill unit stages one loaded line at a time into the install line. It takes the oldest loaded
+line whose cache position holds no pin and for which more pin entries are free than there are older
+loaded lines. A line that waits for a pin therefore holds back no line of another position, and a
+younger line never takes the pin entry that an older one needs. The compare of the positions with
+the pin table is registered, and staging starts no earlier than the second cycle after an install,
+so the compare has seen the new pin.
+
+The pin wait of a line is the time from its load in which its own position holds a pin or no pin
+entry is left for it, the cycle after each such time, and the rest of a staging of another line that
+began meanwhile. Only two kinds of pin can hold a line: the pins that exist when it is loaded, which
+are released within one pin lifetime, and the pins of the up to three older refills in flight,
+each released within one lifetime of its install. A younger line of the same position is staged
+only after the line, and a younger line of another position leaves a free entry for it. The pin wait
+is therefore at most four waits of 1,207 cycles (a pin lifetime of 1,189, the registered compare
+and a staging of 17), and four occur only when four refills in flight share one cache position. A
+line whose position is pinned by nothing but one earlier install waits at most one of them.
 
 .. list-table:: Refill latency (engine cycles)
    :header-rows: 1
@@ -1223,14 +1239,15 @@ a refresh 13, 2.857 SDRAM cycles an engine cycle).
      - 177
      -
    * - pin wait
-     - 4,756
-     - four pin lifetimes of 1,189 (below): the line and the up to three older loaded lines
-       installed before it may each wait for the pin of the one before when all lie in one cache
-       position; with no other refill in flight in its position the whole wait is one lifetime,
-       because every pin that exists when a line is staged is released within one lifetime
+     - 4,828
+     - four waits of 1,207, one for the pins that exist at the load and one for each older refill in
+       flight
    * - total
-     - 4,933
+     - 5,005
      -
+
+The testbench logs the pin wait of every install, and the reference model fails a refill that takes
+more than 177 cycles beyond it or more than 5,005 in all.
 
 A pin is released within 1,189 cycles of its install.
 

@@ -219,23 +219,47 @@ module fre_refill (
     // newer refills; row s of the age matrix holds the slots allocated before slot s
     reg [15:0] older;
 
+    // a line is staged only while its own position holds no pin and a pin entry is free, so a line
+    // that waits for a pin holds back no other. A line leaves one free pin entry to each older
+    // loaded line, so younger lines never keep an older one from its pin entry. The position
+    // compare is registered, and staging waits one cycle after an install so that the compare has
+    // seen the new pin.
+    reg  [3:0]  pin_used, pin_xlat;
+    reg  [43:0] pin_position;
+    reg  [3:0]  position_pinned;
+    reg         install_seen;
+
+    function [2:0] count;
+        input [3:0] set;
+        begin
+            count = {2'b0, set[0]} + {2'b0, set[1]} + {2'b0, set[2]} + {2'b0, set[3]};
+        end
+    endfunction
+
+    wire [2:0] pins_free = count(~pin_used);
+
+    reg [3:0] stage_ready;
+    always @(*) begin : stage_eligible
+        integer s;
+        for (s = 0; s < 4; s = s + 1)
+            stage_ready[s] = ready_slots[s] && !position_pinned[s] && pins_free > count(ready_slots & older[4*s +: 4]);
+    end
+
     reg [1:0] ready_slot;
     always @(*) begin : oldest_ready
         integer s;
         ready_slot = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
-            if (ready_slots[s] && !(|(ready_slots & older[4*s +: 4])))
+            if (stage_ready[s] && !(|(stage_ready & older[4*s +: 4])))
                 ready_slot = s[1:0];
     end
 
-    wire stage_start = !stage_active && !staged && |ready_slots;
+    wire stage_start = !stage_active && !staged && !install_seen && |stage_ready;
     wire stage_lost  = dropped[stage_slot] && (stage_active || staged);
 
     // pins: an installed line keeps its cache position from other installs until the ports have
     // seen again every lookup that the install woke; the ports' levels are ignored for two cycles
     // while they take the install in
-    reg  [3:0]  pin_used, pin_xlat;
-    reg  [43:0] pin_position;
     wire [3:0]  pin_taken;
 
     wire [10:0] stage_position = stage_xlat ? stage_key[10:0] : {1'b0, stage_key[9:0]};
@@ -261,6 +285,24 @@ module fre_refill (
     endgenerate
 
     wire [1:0] free_pin = lowest(~pin_used);
+
+    // pinned positions, one compare of each slot against every pin
+    reg [3:0] slot_pinned;
+    always @(*) begin : slot_pin_compare
+        integer s, p;
+        reg [10:0] position;
+        for (s = 0; s < 4; s = s + 1) begin
+            position       = xlat[s] ? key[18*s +: 11] : {1'b0, key[18*s +: 10]};
+            slot_pinned[s] = 1'b0;
+            for (p = 0; p < 4; p = p + 1)
+                if (pin_used[p] && pin_xlat[p] == xlat[s] && pin_position[11*p +: 11] == position)
+                    slot_pinned[s] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        position_pinned <= slot_pinned;
+    end
 
     wire install_open = !(&pin_used) && !(|pin_blocks);
 
@@ -333,6 +375,7 @@ module fre_refill (
             beat             <= 2'd0;
             stage_active     <= 1'b0;
             staged           <= 1'b0;
+            install_seen     <= 1'b0;
             stat_desc_refill <= 1'b0;
             stat_xlat_refill <= 1'b0;
         end else begin
@@ -365,6 +408,7 @@ module fre_refill (
                 beat <= read_done ? 2'd0 : beat + 2'd1;
 
             // staging of one loaded line at a time
+            install_seen <= install_fire;
             if (stage_lost) begin
                 stage_active <= 1'b0;
                 staged       <= 1'b0;

@@ -498,16 +498,65 @@ module tb_top;
   `TB_KEY_MONITOR(3, `TB_GEN3)
 
   // refills that pass the gate, allocated or merged, and refills installed or discarded; within a
-  // cycle the gate is logged first, so a merge in the cycle of an install still sees its refill
+  // cycle the gate is logged first, so a merge in the cycle of an install still sees its refill.
+  // An install carries its pin wait: the cycles in which its loaded line found a pin on its own
+  // cache position or no pin entry that it may take, the cycle after each, in which the registered
+  // compare still holds the pin, and then the staging of another line that began meanwhile. A line
+  // finds no pin entry that it may take while the free entries are no more than its older loaded lines.
+  integer refill_pin_wait [0:3];
+  reg [3:0] refill_pinned_before;
+  initial refill_pinned_before = 4'b0;
+
+  function automatic integer refill_pins_used();
+    integer p;
+    refill_pins_used = 0;
+    for (p = 0; p < 4; p = p + 1)
+      if (`TB_REFILL.pin_used[p] === 1'b1)
+        refill_pins_used = refill_pins_used + 1;
+  endfunction
+
+  function automatic integer refill_older_ready(input integer slot);
+    integer s;
+    refill_older_ready = 0;
+    for (s = 0; s < 4; s = s + 1)
+      if (`TB_REFILL.older[4*slot + s] === 1'b1 && `TB_REFILL.busy[s] === 1'b1 && `TB_REFILL.loaded[s] === 1'b1 &&
+          `TB_REFILL.discard[s] !== 1'b1)
+        refill_older_ready = refill_older_ready + 1;
+  endfunction
+
+  function automatic reg refill_position_pinned(input integer slot);
+    integer p;
+    reg [10:0] position;
+    position = `TB_REFILL.xlat[slot] ? `TB_REFILL.key[18*slot +: 11] : {1'b0, `TB_REFILL.key[18*slot +: 10]};
+    refill_position_pinned = 1'b0;
+    for (p = 0; p < 4; p = p + 1)
+      if (`TB_REFILL.pin_used[p] === 1'b1 && `TB_REFILL.pin_xlat[p] == `TB_REFILL.xlat[slot] &&
+          `TB_REFILL.pin_position[11*p +: 11] == position)
+        refill_position_pinned = 1'b1;
+  endfunction
+
   always @(posedge engine_clock) begin : refills
     integer slot;
+    reg pinned, waiting, other_staging;
     if (`TB_REFILL.gate_valid === 1'b1 && `TB_REFILL.gate_open === 1'b1)
       $fdisplay(events, "B %0d %0d %h %0d", cycle, `TB_REFILL.request_xlat, `TB_REFILL.request_key, `TB_REFILL.gate_merge);
     for (slot = 0; slot < 4; slot = slot + 1) begin
       if (`TB_REFILL.install_fire === 1'b1 && `TB_REFILL.stage_slot == slot)
-        $fdisplay(events, "N %0d %0d %h 0", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+        $fdisplay(events, "N %0d %0d %h 0 %0d", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18],
+                  refill_pin_wait[slot]);
       if (`TB_REFILL.dropped[slot] === 1'b1)
-        $fdisplay(events, "N %0d %0d %h 1", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18]);
+        $fdisplay(events, "N %0d %0d %h 1 %0d", cycle, `TB_REFILL.xlat[slot], `TB_REFILL.key[18*slot +: 18],
+                  refill_pin_wait[slot]);
+      waiting = `TB_REFILL.busy[slot] === 1'b1 && `TB_REFILL.loaded[slot] === 1'b1 && `TB_REFILL.discard[slot] !== 1'b1 &&
+                !((`TB_REFILL.stage_active === 1'b1 || `TB_REFILL.staged === 1'b1) && `TB_REFILL.stage_slot == slot);
+      other_staging = `TB_REFILL.stage_active === 1'b1 || `TB_REFILL.staged === 1'b1;
+      pinned = waiting && (refill_position_pinned(slot) || 4 - refill_pins_used() <= refill_older_ready(slot));
+      if (`TB_REFILL.gate_allocate === 1'b1 && `TB_REFILL.free_slot == slot) begin
+        refill_pin_wait[slot] = 0;
+        pinned = 1'b0;
+      end else if (pinned || refill_pinned_before[slot] && waiting)
+        refill_pin_wait[slot] = refill_pin_wait[slot] + 1;
+      refill_pinned_before[slot] = pinned || refill_pinned_before[slot] && waiting && other_staging;
     end
   end
 
@@ -767,6 +816,44 @@ module tb_top;
   `TB_REPLAY_MONITOR(1, `TB_PORT1)
   `TB_REPLAY_MONITOR(2, `TB_PORT2)
   `TB_REPLAY_MONITOR(3, `TB_PORT3)
+
+  // a pin must be released within PIN_LIMIT cycles of its install, unless a port's descriptor grant
+  // is stalled meanwhile; the largest life seen is reported
+  localparam integer PIN_LIMIT = 1189;
+  longint pin_since [0:3];
+  reg [3:0] pin_excused;
+  integer pin_life_max;
+  integer pin_reports;
+  initial begin
+    pin_life_max = 0;
+    pin_reports = 0;
+    pin_excused = 4'b0;
+  end
+
+  always @(posedge engine_clock) begin : pin_lives
+    integer p;
+    longint life;
+    for (p = 0; p < 4; p = p + 1) begin
+      if (`TB_CORE.rst_n !== 1'b1)
+        pin_since[p] = -1;
+      else if (`TB_REFILL.pin_taken[p] === 1'b1) begin
+        pin_since[p] = cycle;
+        pin_excused[p] = 1'b0;
+      end else if (pin_since[p] >= 0) begin
+        life = cycle - pin_since[p];
+        if (!pin_excused[p] && life > pin_life_max)
+          pin_life_max = life;
+        if (!pin_excused[p] && life == PIN_LIMIT + 1 && pin_reports < 10) begin
+          pin_reports = pin_reports + 1;
+          error($sformatf("pin %0d still held %0d cycles after its install, limit %0d", p, life, PIN_LIMIT));
+        end
+        if (`TB_REFILL.pin_released[p] === 1'b1)
+          pin_since[p] = -1;
+      end
+      if (lookup_stalled[0] || lookup_stalled[1] || lookup_stalled[2] || lookup_stalled[3])
+        pin_excused[p] = 1'b1;
+    end
+  end
   // refills against write starts: a write start of an entry on a refill's region, or of a
   // registration whose range holds its block, after the refill's command was issued and before its
   // install is granted must drop it, so every install matches an outstanding refill that no write
@@ -1192,6 +1279,7 @@ module tb_top;
                host.words_sent, host.words_received, host.down_top, host.down_acked, host.up_expected,
                host.sync_waiting ? ", sync unanswered" : "", host.engine_down ? ", engine down" : "");
       $display("tb: write permission seen at most %0d cycles after it held", permission_latency_max);
+      $display("tb: pins released at most %0d cycles after their install", pin_life_max);
       $display("tb: errors: testbench %0d, host %0d, sdram %0d, bridge %0d, case %0d", errors, host.errors,
                sdram.errors, bridge.errors, runner.errors);
       for (port = 0; port < 4; port = port + 1)

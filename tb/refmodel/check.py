@@ -19,10 +19,11 @@ STREAMS = ('descriptors', 'translations', 'page_lists', 'rings')
 # excuse windows for the visibility bound around domain resets: (before assert, after release)
 RESET_EXCUSE = {'sdram': (150, 300), 'engine': (150, 1100)}
 
-# bounds of the Lookup Pipeline section: refill from gate to install, wait for a descriptor read
-# grant, overtakes of a waiting port, wait of a woken parked lookup, and a lookup whose region and
-# block have no request in flight
-REFILL_LIMIT = 4933
+# bounds of the Lookup Pipeline section: refill from gate to install without its pin wait and in
+# all, wait for a descriptor read grant, overtakes of a waiting port, wait of a woken parked lookup,
+# and a lookup whose region and block have no request in flight
+REFILL_UNPINNED_LIMIT = 177
+REFILL_LIMIT = 5005
 DESC_WAIT_LIMIT = 3
 OVERTAKE_LIMIT = 1
 REPLAY_LIMIT = 1144
@@ -46,7 +47,7 @@ FIELDS = {
     'I': [('word', 'desc', 'xlat'), ('hex', 72)],
     'Y': [('name',), ('word', 'start', 'end')],
     'B': [('dec', 1), ('hex', 18), ('dec', 1)],
-    'N': [('dec', 1), ('hex', 18), ('dec', 1)],
+    'N': [('dec', 1), ('hex', 18), ('dec', 1), ('dec', 32)],
     'W': [('dec', 2), ('hex', 8), ('dec', 1)],
     'G': [('dec', 2), ('hex', 6), ('hex', 118)],
     'A': [('dec', 2)] + [('hex', 64)] * 8,
@@ -134,6 +135,7 @@ class Checker:
         self.long_windows = []
         self.refill_counts = collections.Counter()
         self.refill_latency = collections.Counter()
+        self.refill_unpinned_max = 0
         self.refill_excused = 0
         self.missed = {}
         self.misses = collections.Counter()
@@ -715,7 +717,7 @@ class Checker:
             self.refills[(kind, key)] = (cycle, line)
 
     def on_install(self, cycle, values, line, number):
-        kind, key, dropped = values
+        kind, key, dropped, pin_wait = values
         if kind > 1 or dropped > 1:
             raise LogError(number, 'bad refill kind or drop flag', line)
         refill = self.refills.pop((kind, key), None)
@@ -728,7 +730,7 @@ class Checker:
             self.note_install(('translation', key & 0x7FF), key, cycle)
         else:
             self.note_install(('descriptor', key & 0x3FF), key, cycle)
-        self.check_refill(refill[0], cycle, [refill[1], line])
+        self.check_refill(refill[0], cycle, pin_wait, [refill[1], line])
 
     def long_list_active(self, first, last):
         # the bound assumes page lists of up to 16 entries; a longer list adds page-list reads
@@ -740,15 +742,17 @@ class Checker:
                 return True
         return False
 
-    def check_refill(self, start, finish, lines):
+    def check_refill(self, start, finish, pin_wait, lines):
         latency = finish - start
         self.refill_latency[latency] += 1
-        if latency > REFILL_LIMIT:
+        self.refill_unpinned_max = max(self.refill_unpinned_max, latency - pin_wait)
+        if latency > REFILL_LIMIT or latency - pin_wait > REFILL_UNPINNED_LIMIT:
             if self.disturbed(start, finish) or self.long_list_active(start, finish):
                 self.refill_excused += 1
             else:
-                self.fail('refill latency', 'refill took %d cycles from the gate, limit %d' % (latency, REFILL_LIMIT),
-                          lines)
+                self.fail('refill latency', 'refill took %d cycles from the gate, %d of them waiting for a pin on its '
+                          'position, limits %d without that wait and %d in all'
+                          % (latency, pin_wait, REFILL_UNPINNED_LIMIT, REFILL_LIMIT), lines)
 
     def disturbed(self, first, last):
         # a stall or a domain reset overlapping the span, as far as the log has shown it
@@ -1091,6 +1095,7 @@ class Checker:
         figures['refills_merged'] = self.refill_counts['merge']
         figures['refills_discarded'] = self.refill_counts['discarded']
         figures['refill_latency_max'] = max(self.refill_latency) if self.refill_latency else 0
+        figures['refill_unpinned_max'] = self.refill_unpinned_max
         figures['refill_latency_excused'] = self.refill_excused
         for port in range(4):
             values = self.arbitration.get(port)

@@ -226,7 +226,7 @@ class RefillChecks(unittest.TestCase):
 
     def test_refill_in_time(self):
         lines = insert_before(clean_lines(), 'Q 600', ['B 600 0 00900 0', 'B 600 0 00900 1'])
-        lines = insert_before(lines, 'M 710', ['N 700 0 00900 0'])
+        lines = insert_before(lines, 'M 710', ['N 700 0 00900 0 0'])
         code, text = self.run_edited(lines)
         self.assertEqual(code, 0, text)
         self.assertIn('refills_descriptor=1', text)
@@ -235,35 +235,43 @@ class RefillChecks(unittest.TestCase):
 
     def test_refill_too_slow(self):
         lines = insert_before(clean_lines(), 'Q 600', ['B 600 0 00900 0'])
-        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0'])
+        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0 0'])
         code, text = self.run_edited(lines)
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL refill latency:', text)
 
+    def test_refill_pin_wait(self):
+        lines = insert_before(clean_lines(), 'Q 600', ['B 600 0 00900 0'])
+        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0 10'])
+        code, text = self.run_edited(lines)
+        self.assertEqual(code, 0, text)
+        self.assertIn('refill_unpinned_max=170', text)
+
     def test_refill_stall_excused(self):
         lines = insert_before(clean_lines(), 'Q 600', ['Y 590 refill start', 'B 600 0 00900 0'])
         lines = insert_before(lines, 'Q 650', ['Y 645 refill end'])
-        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0'])
+        lines = insert_before(lines, 'C 800', ['N 780 0 00900 0 0'])
         code, text = self.run_edited(lines)
         self.assertEqual(code, 0, text)
         self.assertIn('refill_latency_excused=1', text)
 
     def test_refill_never_installed(self):
         lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0'])
+        lines = ['E %d end' % (601 + check.REFILL_LIMIT) if line.startswith('E ') else line for line in lines]
         code, text = self.run_edited(lines)
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL refill latency:', text)
 
     def test_merge_onto_other_line(self):
         lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0', 'B 600 1 04002 1'])
-        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0'])
+        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0 0'])
         code, text = self.run_edited(lines)
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL refill merge:', text)
 
     def test_second_refill_of_line(self):
         lines = insert_before(clean_lines(), 'Q 600', ['B 600 1 04001 0', 'B 600 1 04001 0'])
-        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0'])
+        lines = insert_before(lines, 'M 710', ['N 700 1 04001 0 0'])
         code, text = self.run_edited(lines)
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL refill merge:', text)
@@ -292,7 +300,8 @@ class ArbitrationChecks(unittest.TestCase):
         self.assertIn('FAIL port fairness:', text)
 
     def test_replay_too_late(self):
-        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0', 'A 1100 2 10 8 2 2 1 8 4 c8')
+        code, text = self.run_replaced('A 1100 2 0 0 0 0 0 0 0 0',
+                                       'A 1100 2 10 8 2 2 1 8 4 %x' % (check.REPLAY_LIMIT + 1))
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL replay wait:', text)
 
@@ -372,15 +381,17 @@ class LatencyChecks(unittest.TestCase):
             return run(write_log(folder, lines))
 
     def test_clear_lookup_too_slow(self):
-        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'R 6200 0 00 1 000000000000']
-        code, text = self.run_lines(small_log(body, end=6300))
+        late = 101 + check.CLEAR_LOOKUP_LIMIT
+        body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'R %d 0 00 1 000000000000' % late]
+        code, text = self.run_lines(small_log(body, end=late + 100))
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL lookup latency:', text)
 
     def test_clear_lookup_stalled(self):
+        late = 101 + check.CLEAR_LOOKUP_LIMIT
         body = ['Q 100 0 00 0007 01 001 000000010008 0008 1', 'Y 200 lookup_descriptor0 start',
-                'Y 300 lookup_descriptor0 end', 'R 6200 0 00 1 000000000000']
-        code, text = self.run_lines(small_log(body, end=6300))
+                'Y 300 lookup_descriptor0 end', 'R %d 0 00 1 000000000000' % late]
+        code, text = self.run_lines(small_log(body, end=late + 100))
         self.assertEqual(code, 0, text)
         self.assertIn('lookup_latency_excused=1', text)
 
