@@ -644,7 +644,8 @@ Mechanisms
    * - old descriptor combined with new translations
      - every translation carries its variant; a mismatch drops the translation line and refetches
        it through the refill gate; a mismatch that remains after one refetch while no entry on the
-       region is live is answered as a translation fault
+       region is live is answered as a translation fault, which drops nothing, since the line then
+       equals host memory
    * - refill older than a commit
      - refill gate on entries that have started writing, and discard marking at the start of the
        write phase (see Lookup Pipeline)
@@ -869,14 +870,16 @@ Both caches answer four cycles after a granted read. A lookup that hits both cac
      - stage T: translation read granted; region and block compared against every entry
    * - r + 7
      - park if the region or block matched an entry that is in the writing phase, or that was
-       sampled at r and has committed since, or if a sampled entry retired since r
+       sampled at r and has committed since, or if a sampled entry retired from the committed phase
+       since r
    * - r + 9
      - translation result: ECC, tag, variant
    * - r + 10
      - response, or the lookup leaves the pipeline for one of the port's lists
 
 The sampled vector holds free entries as well as live uncommitted ones, so an entry that is
-allocated and commits between the two reads parks the lookup. An entry cannot retire within the
+allocated and commits between the two reads parks the lookup. A refused entry retires without
+having written, so its retirement parks no lookup. An entry cannot retire within the
 five cycles after its commit, because retirement waits for a host write acknowledgement, so a
 committed entry still holds its region and range at stage T.
 
@@ -938,8 +941,9 @@ and for the two cycles in which the first identifier freed after that passes thr
      - last lookup before the join, first lookup of the joined list
 
 The four block RAMs take six blocks a port (three for the 94-bit lookup store), and the free ring
-and the next pointers are distributed RAM. Everything else of the parked state is in registers: the head and tail of every list, four miss entries, four pins and two
-drop queues of two rows.
+and the next pointers are distributed RAM. Everything else of the parked state is in registers: the head and tail of every list, four miss entries, four pins, two
+drop queues of two rows and one bit for each identifier that records a miss sent straight back to
+the woken list.
 
 Parked lookups
 --------------
@@ -985,7 +989,7 @@ A lookup joins the woken list directly, without a wait, in these cases:
 
 - it was parked on the tracker and a commit or retirement came between its stage D and its exit;
 - it missed, and a commit, a retirement or a refill done came in that time (a commit may have
-  installed its line);
+  installed its line), unless its last pass left this way too;
 - the list that it would join is being woken in the cycle of its exit;
 - its translation read was not granted;
 - its descriptor or translation drop found its queue full.
@@ -1012,8 +1016,9 @@ a free entry until the last lookup woken with the list has left the pipeline aga
 of that batch that still finds no free entry goes back to the front of the list, ahead of the
 misses that joined meanwhile.
 
-The port presents one request at a time, from the lowest entry that has one to send, and holds it
-until the refill unit takes it. The refill unit answers every request that it takes in its gate
+The port presents one request at a time and holds it until the refill unit takes it. The entries
+are served in turn, starting after the last one presented, so an entry whose answer is closed and
+that is taken again at once cannot keep a higher entry waiting. The refill unit answers every request that it takes in its gate
 cycle:
 
 .. list-table:: Refill answers
@@ -1304,11 +1309,26 @@ Lookup latency
 --------------
 
 A lookup is clear when no request on its region or on its translation block lies between fetch
-and completion during the lookup, and its region shares a cache line position with other regions
-that are looked up at the same time in at most one of the two caches. A clear lookup is answered
-within 6,630,668 cycles, and within 52,830 cycles when each of its misses finds a miss entry on its
-line or a free one. The figures follow from the refill bound with pins (R, 4,933 cycles) and the
-replay wait.
+and completion during the lookup, no line of another region is installed or committed over its
+descriptor or translation line while it waits, and its region shares a cache line position with
+other regions that are looked up at the same time in at most one of the two caches. A clear lookup
+is answered within 1,909,558 cycles, and within 58,870 cycles when each of its misses finds a miss
+entry on its line or a free one. The figures use the refill bound in any case (R, 5,005 cycles) and
+the replay of a woken lookup to its exit (1,170 cycles: 1,144 to the pick, 16 to stage D and 10 to
+the exit). A miss that saw a done, commit or retirement on its way to the exit goes back to the
+woken list once (Parked lookups), which costs one more replay a miss.
+
+The derivation assumes, beyond the assumptions of Refill latency, no stall of a port, no domain
+reset and no injected error while the lookup waits. It counts no translation read lost to a lane
+write. A read of port 2 or 3 loses in every cycle in which a lane write and a read of port 0 or 1
+want its bank (Translation cache), each loss costs a replay, and the engine does not bound their
+number.
+
+A port presents the requests of its miss entries in turn, one at a time, from the entry after the
+last one presented, and the refill unit takes the requests of the four ports round robin. A request
+is taken only while a refill slot is free, and the intake then waits until the command of an
+allocated slot has been taken by the DMA, which is at most 128 cycles after its intake (the steps of
+Refill latency up to the command).
 
 .. list-table:: Miss entry cycle (engine cycles)
    :header-rows: 1
@@ -1317,22 +1337,29 @@ replay wait.
      - Worst case
      - Derivation
    * - request presented
-     - 14,844
-     - up to three lower entries of the port present first, each taken within R + 12 and answered
-       three cycles later
+     - 16,176
+     - up to three other entries of the port present first, each reaching its gate within 5,391 (next
+       row) and answered a cycle later
    * - request at the gate
-     - 4,945
-     - the slots busy when it is presented are free within R, and each of the other three ports
-       takes at most one of them first, three cycles apart (R + 12)
+     - 5,391
+     - the slots busy when it is presented are free within R, and up to three requests of other
+       ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 2)
    * - install or discard
-     - 4,933
+     - 5,005
      - R
    * - list woken
      - 5
      - done taken, entry woken, splice behind up to three entries
    * - total
-     - 24,727
+     - 26,577
      -
+
+A miss that finds no entry on its line and no free one waits on the entry-wait list. Lookups on
+that list come before new misses (Miss entries), so every entry that frees is taken by a waiting
+lookup, which reaches the exit stage within two replays (2,340 cycles) of the free. Each entry frees
+at least once in every 26,577 cycles, so in every 28,917 cycles at least four waiting lookups take an
+entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
+so it takes or joins an entry within 32 such rounds.
 
 .. list-table:: Latency of a clear lookup (engine cycles)
    :header-rows: 1
@@ -1345,22 +1372,31 @@ replay wait.
      - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
        256 grants with its own, each within four cycles, then 12
    * - waiting for a descriptor miss entry
-     - 3,288,919
-     - each wake of the entry-wait list gives at least one waiting line an entry, and waiting lookups
-       come before new misses, so at most 127 lines are served first, each within one entry cycle
-       and the batch's return to the exit stage (24,727 + 1,170)
+     - 925,344
+     - 32 rounds of 28,917
    * - descriptor refill, replay and second pass
-     - 25,897
-     - one entry cycle, then 1,144 to the pick, 16 to stage D and 10 to the response
+     - 28,917
+     - one pass back to the woken list, one entry cycle and the replay to the exit
    * - translation miss entry, refill, replay and third pass
-     - 3,314,816
-     - as above
+     - 954,261
+     - as the two rows above
    * - total
-     - 6,630,668
+     - 1,909,558
      -
 
-Without the two entry-wait steps the total is 1,036 + 2 x 25,897 = 52,830 cycles. The reference
+Without the two entry-wait steps the total is 1,036 + 2 x 28,917 = 58,870 cycles. The reference
 model applies the whole figure to every clear lookup.
+
+No tighter bound is derived, because each step above can reach its worst case on its own and
+nothing in the port or the refill unit keeps them from meeting. The refill bound holds four pin
+lifetimes, which need four refills in flight on one cache position. A pin lifetime holds a whole
+replay wait of 127 lookups. The entry cycle holds four refills in turn, because the 16 miss entries
+of the four ports share four slots. The entry-wait step holds 127 lookups on distinct lines. A bound
+that a reader can use needs a limit that the engine does not enforce, such as the number of lines
+that a port's lookups wait on at a time or the number of regions that share one cache position. With
+at most two such regions on every position, for example, a refill waits at most twice, once for
+the pins at its load and once for the other region's install (R = 2,591), the entry cycle falls to
+14,507 cycles and a clear lookup whose misses find entries is answered within 34,730 cycles. The frames keep far below these figures (Lookup Pipeline run records).
 
 A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
 that share a line in one cache no longer evict each other. No bound holds for the other lookups:
@@ -1967,7 +2003,13 @@ the refill's done wakes them, and new lookups keep arriving at one every two cyc
 In 197 cycles the generator issues 99 lookups, all still in the port when the list is woken. The
 first replay and the new lookup after it leave about 12 cycles later, while six more arrive, so the
 port holds at most 105. From then on each replay alternates with a new lookup, which now hits, so
-two lookups leave for every one accepted and the count falls. The power of two above 105 is 128. Block RAM is 512 rows deep,
+two lookups leave for every one accepted and the count falls. The power of two above 105 is 128.
+
+The figure covers one missing line. When one key misses both its descriptor and its translation
+line, the translation miss is found only after the descriptor refill, about 210 cycles after the
+first lookup, and its refill takes about 190 more, so about 200 lookups gather and ``lookup_ready``
+falls for about 170 cycles. At the budget's miss rate one lookup in about 210 misses both caches,
+and the rate frames spread every port's lookups over many keys, so they do not meet this order. Block RAM is 512 rows deep,
 so 128 rows cost no more blocks than 64 would.
 
 Refills at the budget

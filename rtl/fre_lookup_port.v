@@ -136,6 +136,10 @@ module fre_lookup_port #(
 
     wire commit_any = |tracker_commit_event;
     wire retire_any = |tracker_retire_event;
+
+    // a refused entry retires without ever writing, so only a committed entry that retires can have
+    // changed what a lookup read between its two stages
+    wire [15:0] retired_committed = tracker_retire_event & tracker_committed;
     wire done_any   = |refill_done;
     wire [3:0] events_now = {1'b0, done_any, retire_any, commit_any};
 
@@ -286,7 +290,7 @@ module fre_lookup_port #(
     generate
         for (e = 1; e < DL; e = e + 1) begin : d_events
             assign d_flags_next[4*e +: 4] = d_flags[4*(e-1) +: 4] | events_now |
-                                            {|(d_uncommitted[16*(e-1) +: 16] & tracker_retire_event), 3'b0};
+                                            {|(d_uncommitted[16*(e-1) +: 16] & retired_committed), 3'b0};
         end
     endgenerate
 
@@ -340,7 +344,7 @@ module fre_lookup_port #(
     wire          dres_waiter      = d_waiter[DL-1];
     wire [15:0]   dres_uncommitted = d_uncommitted[16*(DL-1) +: 16];
     wire [3:0]    dres_flags       = d_flags[4*(DL-1) +: 4] | events_now |
-                                     {|(dres_uncommitted & tracker_retire_event), 3'b0};
+                                     {|(dres_uncommitted & retired_committed), 3'b0};
     // the region tag in word 0 is checked by the cache
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] word0 = desc_result_data[63:0];
@@ -481,7 +485,7 @@ module fre_lookup_port #(
     wire [15:0] t_match        = t_region_match | (t_live & t_known & ~t_below & ~t_above);
 
     wire [4*XL-1:0] t_flags_next;
-    assign t_flags_next[3:0] = t0_flags | events_now | {|(t0_uncommitted & tracker_retire_event), 3'b0};
+    assign t_flags_next[3:0] = t0_flags | events_now | {|(t0_uncommitted & retired_committed), 3'b0};
     generate
         for (e = 1; e < XL; e = e + 1) begin : t_events
             assign t_flags_next[4*e +: 4] = t_flags[4*(e-1) +: 4] | events_now;
@@ -544,7 +548,11 @@ module fre_lookup_port #(
                            xlat_result_entry[18:12] | (tres_va[18:12] & offset_mask),
                            tres_va[11:0]};
 
-    wire xlat_drop_wanted = tres_read && (xlat_result_corrected || xlat_result_uncorrectable || (tres_hit && mismatch));
+    // a mismatch that is answered as a translation fault drops nothing, because the line then equals
+    // host memory and a drop would only make the other woken lookups miss it
+    wire xlat_fault    = tres_hit && mismatch && tres_mismatch && !t_region_live[XL-1];
+    wire xlat_drop_wanted = tres_read && (xlat_result_corrected || xlat_result_uncorrectable ||
+                                          (tres_hit && mismatch && !xlat_fault));
     wire xlat_drop_refused;
 
     fre_drop_queue #(.WIDTH(20)) xlat_drops (
@@ -596,7 +604,7 @@ module fre_lookup_port #(
                         end else if (t_park[XL-1]) begin
                             final_park  = 1'b1;
                             final_woken = tres_flags[SEEN_COMMIT] || tres_flags[SEEN_RETIRE];
-                        end else if (!tres_hit || (mismatch && !(tres_mismatch && !t_region_live[XL-1]))) begin
+                        end else if (!tres_hit || (mismatch && !xlat_fault)) begin
                             final_park     = 1'b1;
                             final_refill   = 1'b1;
                             final_kind     = 1'b1;
@@ -612,7 +620,8 @@ module fre_lookup_port #(
     end
 
     // exit stage
-    reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch, exit_retry, exit_waiter;
+    reg         exit_park, exit_refill, exit_woken, exit_kind, exit_mismatch, exit_retry, exit_waiter, exit_bounced;
+    reg [127:0] bounced;
     reg  [6:0]  exit_id;
     // tag of a lookup leaving the pipeline, read only by the testbench's miss monitor
     /* verilator lint_off UNUSEDSIGNAL */
@@ -647,6 +656,7 @@ module fre_lookup_port #(
         exit_mismatch    <= final_mismatch;
         exit_retry       <= final_retry;
         exit_waiter      <= tres_waiter;
+        exit_bounced     <= bounced[tres_id];
         exit_id          <= tres_id;
         exit_tag         <= tres_tag;
         exit_region      <= tres_region;
@@ -702,12 +712,11 @@ module fre_lookup_port #(
     wire [17:0] exit_key = exit_kind ? exit_index : {2'b0, exit_region};
 
     reg [3:0] entry_match, entry_free, entry_asked, entry_asking, entry_closed;
-    reg [1:0] match_entry, free_entry, request_entry, closed_entry;
+    reg [1:0] match_entry, free_entry, closed_entry;
     always @(*) begin : entry_compare
         integer k;
         match_entry   = 2'd0;
         free_entry    = 2'd0;
-        request_entry = 2'd0;
         closed_entry  = 2'd0;
         for (k = 3; k >= 0; k = k - 1) begin
             entry_match[k]  = entry_state[k] != FREE && entry_kind[k] == exit_kind && entry_key[k] == exit_key;
@@ -719,8 +728,6 @@ module fre_lookup_port #(
                 match_entry = k[1:0];
             if (entry_free[k])
                 free_entry = k[1:0];
-            if (entry_asking[k])
-                request_entry = k[1:0];
             if (entry_closed[k])
                 closed_entry = k[1:0];
         end
@@ -772,8 +779,18 @@ module fre_lookup_port #(
     reg [6:0] reserve_tail;
     wire      entry_open = exit_waiter || !(reserve_active || list_held[ENTRY_WAIT] || wait_wake);
 
-    // where a lookup leaving the pipeline goes
-    wire exit_awake = exit_woken || done_any || wake_tracker;
+    // where a lookup leaving the pipeline goes. A miss that saw a done, commit or retirement
+    // between its stage D and its exit goes straight back to the woken list, but only once in a
+    // row, so that events of other lines cannot keep it from ever sending its request.
+    wire exit_awake  = exit_woken || done_any || wake_tracker;
+    wire exit_bounce = exit_refill && exit_awake && !exit_bounced;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bounced <= 128'b0;
+        else if (exit_park || response_valid)
+            bounced[exit_id] <= exit_park && exit_bounce;
+    end
     reg       to_woken, to_list, allocate, prepend;
     reg [2:0] exit_list;
     always @(*) begin
@@ -784,7 +801,7 @@ module fre_lookup_port #(
         exit_waits = 1'b0;
         exit_list  = TRACKER_LIST;
         if (exit_park) begin
-            if (exit_woken || (exit_refill ? exit_awake : wake_tracker))
+            if (exit_refill ? exit_bounce : exit_woken || wake_tracker)
                 to_woken = 1'b1;
             else if (!exit_refill) begin
                 to_woken = tracker_wake;
@@ -901,7 +918,24 @@ module fre_lookup_port #(
         .read_data(next_read_data)
     );
 
-    // refill requests, one outstanding a port
+    // refill requests, one outstanding a port, taken from the entries in turn so that an entry
+    // whose answer closes and frees it at once cannot present again ahead of a higher one
+    reg [1:0] request_pointer, request_entry;
+    always @(*) begin : request_pick
+        integer n;
+        reg [1:0] candidate;
+        reg       found;
+        found         = 1'b0;
+        request_entry = 2'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+            candidate = request_pointer + n[1:0];
+            if (!found && entry_asking[candidate]) begin
+                found         = 1'b1;
+                request_entry = candidate;
+            end
+        end
+    end
+
     reg [17:0] request_key;
     wire request_fire    = refill_request_valid && refill_request_ready;
     wire request_present = !refill_request_valid && !(|entry_asked) && |entry_asking;
@@ -947,6 +981,7 @@ module fre_lookup_port #(
             tracker_event_seen   <= 1'b0;
             parked_count         <= 8'd0;
             reserve_active       <= 1'b0;
+            request_pointer      <= 2'd0;
         end else begin
             answer_valid       <= refill_answer_valid;
             done_seen          <= refill_done;
@@ -1005,8 +1040,10 @@ module fre_lookup_port #(
                 wait_wake <= 1'b0;
 
             // requests
-            if (request_present)
+            if (request_present) begin
                 refill_request_valid <= 1'b1;
+                request_pointer      <= request_entry + 2'd1;
+            end
             else if (request_fire)
                 refill_request_valid <= 1'b0;
         end
