@@ -6,7 +6,10 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. Each row gives a fault that was shown with a failing case, its
 severity, the fix, and the test or run that would fail if the fault came back. Rows R1 to R12 come
 from the first review of the plan, rows S1 to S6 from a second review, and rows M1 onward from the
-protocol models. Test names are case files in ``tests/cases`` unless stated otherwise.
+protocol models. Rows D18 to D31 come from a review of the lookup-side change (lookup slots, miss
+entries, install pins, retry reads and the refill gate on writing entries) made against its design
+text before its RTL was written, and each was then checked against the RTL. Test names are case
+files in ``tests/cases`` unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +393,122 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - The translation cache's unit testbench (``make tb-unit``) fails when a write is refused other
        than for a drop that has waited; with a retry read holding the write it fails within
        3,400 cycles.
+   * - D18
+     - A miss's request reaches the gate in the cycle in which the last live entry of its region
+       retires, is answered closed, and its list moves to the tracker list after the retirement, so
+       no later commit or retirement wakes it. A lookup that joins the entry-wait list in the cycle
+       in which the last busy entry frees is never woken either.
+     - serious
+     - A closed answer wakes the entry at once when a commit or retirement came in the gate cycle
+       or after it. A lookup that finds no entry in a cycle in which an entry frees, or while the
+       entry-wait list is being woken, goes straight to the woken list.
+     - ``live_region_refusals``, ``random_mixed``; no case places the gate cycle exactly on the
+       retirement
+   * - D19
+     - A second port's request for line A merges into slot 1 in the cycle in which slot 1 installs
+       A, and then waits for a done of slot 1 that never comes. Two loaded slots dropped in one
+       cycle lose a done when done names one slot a cycle.
+     - serious
+     - Done is a vector of slots. The port takes answers and dones a cycle late together, so a merge
+       answer whose slot is done in the gate cycle wakes its entry at once.
+     - ``random_mixed`` and ``refill_discard_loaded``, through the reference model's merge and refill
+       checks
+   * - D20
+     - Discard marking at allocation starves a region kept live by refused requests, because a
+       refill installs only if no allocation on its line falls in its flight.
+     - serious
+     - Marking at the write start, and the gate closed only by writing or committed entries. An
+       allocation on a busy refill's line after its gate sets a late bit, and a late refill is
+       discarded by any write start, which the 126 LUT4 of a full match vector would avoid. Left so,
+       because it affects only a region with a request in flight, for which no bound is promised.
+     - ``live_region_refusals``, ``refill_gate_write_start``
+   * - D21
+     - A staged install that waits for a pin holds every other loaded slot. Ports 0 and 1 look up
+       regions 100 and 1124 on one descriptor line and port 2 misses region 7: port 2's refills wait
+       for the other position's pin, beyond the refill bound (343 cycles in ``random_mixed``).
+     - serious
+     - The refill unit stages the oldest loaded line whose position holds no pin and for which more
+       pin entries are free than there are older loaded lines. Refill latency counts only the pin
+       wait of the line's own position and pin entry, and the reference model limits each refill to
+       177 cycles beyond its logged pin wait.
+     - ``pin_three_ports``, which fails the refill check with the earlier staging, as do
+       ``random_mixed`` and ``engine_reset_cold_lookups``
+   * - D22
+     - A retry read that makes a lane translation write wait can hold it in most cycles, and R's
+       groups waiting as well take the Visibility bound to 151 cycles.
+     - serious
+     - As in D17, writes never wait for reads. Losses of a retry read to a lane write are not
+       bounded, and the Engine Specification (Lookup latency) leaves them out of the clear bound.
+     - ``make tb-unit``, ``xlat_pair_write_stream``
+   * - D23
+     - Splicing a list onto the woken list in one step needs a next-pointer write for every list
+       woken in the cycle, besides the write of the lookup leaving the pipeline.
+     - minor
+     - Only lookups leaving the pipeline write the next-pointer RAM. A splice onto a woken list that
+       is not empty leaves its link in a link queue that the replay side follows.
+     - ``lookup_identifiers_full`` and ``random_mixed``, through the replay-wait check
+   * - D24
+     - Holding the issue stage when a drop queue is full loses the drops already in the pipeline,
+       and the fixed drop priority among ports can starve port 3.
+     - minor
+     - A lookup whose drop finds its queue full goes to the woken list and offers the drop again on
+       its replay. The pick among ports stays fixed, because a port drops continuously only while
+       every lookup of it finds an error or a mismatch, and each line drops once per refetch.
+     - ``ecc_exact_counts``
+   * - D25
+     - A key whose descriptor and translation lines both miss gathers about 200 lookups, and 128
+       identifiers hold the generator about 170 cycles.
+     - minor
+     - Left. Lookup slots states the order and why the rate frames do not meet it.
+     - ``lookup_identifiers_full``
+   * - D26
+     - After an engine reset with many cold lines, a lookup on the entry-wait list is passed by
+       new misses that take each freed entry first.
+     - minor
+     - Waiting lookups come before new misses: once the list is woken only its lookups take a free
+       entry until the last of them has left the pipeline, and one that finds none goes back to the
+       front. A port also presents its entries' requests in turn, so a closed entry taken again at
+       once cannot keep a higher one waiting. Lookup latency derives the wait (32 rounds).
+     - ``engine_reset_cold_lookups``, which checks that every lookup is answered; it still passed
+       with new misses allowed to take entries ahead of waiting ones
+   * - D27
+     - The reference model's limits were derived for 16 lookups a port. With 128 a woken lookup
+       waits up to 1,016 cycles, and a refill whose line waits for pins has no bound without D21.
+     - minor
+     - Replay wait (1,144), Refill latency (177 beyond the pin wait, 5,005 in all) and Lookup latency
+       (1,909,558) are derived again for 128 lookups, and the reference model applies them. Lookup
+       latency states why no tighter bound is derived.
+     - every case, through the reference model's limits
+   * - D28
+     - With commits left out of the clear condition, a region whose line another region's commits
+       keep overwriting misses in every round while no request changes it.
+     - minor
+     - A lookup is clear only if no other region's line is installed or committed over its own while
+       it waits. The reference model records commits as installs on their lines.
+     - ``random_mixed``
+   * - D29
+     - Every refusal retires an entry that was uncommitted at each lookup's stage D, so the retired
+       flag parks every lookup in the window, whatever its region.
+     - minor
+     - The flag is set only by an entry that retires from the committed phase. A refused entry never
+       commits, and one that commits and retires between the two reads is still caught.
+     - ``refusals_beside_clear_region``, which fails its latency limit of 20 cycles with the earlier
+       flag
+   * - D30
+     - After an engine reset in the middle of a registration's host-table writes, every lookup that
+       reads a torn translation drops the refetched line again, including the one answered as a
+       translation fault, so each refetch answers only the first few lookups.
+     - minor
+     - A mismatch answered as a translation fault drops nothing. Lookups woken by the refetch still
+       carry no mismatch flag, so each needs at most one more refetch of its own.
+     - ``r5_engine_reset_tables``
+   * - D31
+     - A lookup that leaves for a refill goes straight back to the woken list, without a request,
+       when any done, commit or retirement falls between its stage D and its exit, and can do so on
+       every pass.
+     - serious
+     - A miss goes straight back this way only once in a row (one bit for each identifier), and
+       on its next pass takes or joins an entry however the flags are set. Waking only on a done of
+       its own line would need the line announced with every done.
+     - ``random_mixed``, which without the rule left three lookups on region 09dc cycling so for
+       116,000 cycles and without a response
