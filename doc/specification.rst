@@ -1206,8 +1206,10 @@ are released within one pin lifetime, and the pins of the up to three older refi
 each released within one lifetime of its install. A younger line of the same position is staged
 only after the line, and a younger line of another position leaves a free entry for it. The pin wait
 is therefore at most four waits of 1,207 cycles (a pin lifetime of 1,189, the registered compare
-and a staging of 17), and four occur only when four refills in flight share one cache position. A
-line whose position is pinned by nothing but one earlier install waits at most one of them.
+and a staging of 17). An older install of another position takes a pin entry and leaves one older
+line fewer, so it never leaves the line without an entry, and four waits occur only when three
+older refills in flight share the line's position. A line whose position is pinned by nothing but
+one earlier install waits at most one of them.
 
 .. list-table:: Refill latency (engine cycles)
    :header-rows: 1
