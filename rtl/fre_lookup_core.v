@@ -280,7 +280,7 @@ module fre_lookup_core #(
     wire [63:0]  refill_request_region;
     wire [79:0]  refill_request_index;
     wire [3:0]   refill_answer_valid, refill_done;
-    wire         refill_answer_closed, refill_pin_valid;
+    wire         refill_answer_closed, refill_pin_valid, refill_pin_translation;
     wire [1:0]   refill_answer_slot, refill_pin_slot, refill_pin;
     wire [15:0]  pin_hold;
     wire         desc_install_valid, xlat_install_valid;
@@ -304,6 +304,7 @@ module fre_lookup_core #(
         .pin_valid(refill_pin_valid),
         .pin_slot(refill_pin_slot),
         .pin_index(refill_pin),
+        .pin_translation(refill_pin_translation),
         .pin_hold(pin_hold),
         .tracker_writing(entry_writing),
         .tracker_committed(entry_committed),
@@ -441,6 +442,7 @@ module fre_lookup_core #(
                 .refill_pin_valid(refill_pin_valid),
                 .refill_pin_slot(refill_pin_slot),
                 .refill_pin(refill_pin),
+                .refill_pin_translation(refill_pin_translation),
                 .pin_hold(pin_hold[4*g +: 4]),
                 .tracker_live(entry_live),
                 .tracker_writing(entry_writing),

@@ -62,6 +62,7 @@ module fre_lookup_port #(
     input              refill_pin_valid,
     input  [1:0]       refill_pin_slot,
     input  [1:0]       refill_pin,
+    input              refill_pin_translation,
     output [3:0]       pin_hold,
 
     input  [15:0]      tracker_live,
@@ -696,6 +697,7 @@ module fre_lookup_port #(
     reg [3:0]  done_seen;
     reg        pin_seen;
     reg [1:0]  pin_seen_slot, pin_seen_index;
+    reg        pin_seen_translation;
     reg        tracker_event_seen;
 
     wire wake_tracker = commit_any || retire_any;
@@ -943,8 +945,9 @@ module fre_lookup_port #(
     assign refill_request_index = {request_key, 2'b00};
 
     // pins held for the refill unit until the lookups that an install woke have left the pipeline
-    wire [3:0] pin_armed;
+    wire [3:0] pin_armed, pin_crossing;
     reg  [6:0] pin_tail    [0:3];
+    reg  [1:0] crossing_entry [0:3];
     wire [4:0] pin_collect [0:3];
     reg  [7:0] parked_count;
 
@@ -953,7 +956,7 @@ module fre_lookup_port #(
     generate
         for (e = 0; e < 4; e = e + 1) begin : unpacked
             localparam [1:0] PIN = e;
-            assign pin_hold[e] = pin_armed[e] || pin_collect[e] != 5'd0 ||
+            assign pin_hold[e] = pin_armed[e] || pin_crossing[e] || pin_collect[e] != 5'd0 ||
                                  (entry_state[0] == WAKE && entry_pinned[0] && entry_pin[0] == PIN) ||
                                  (entry_state[1] == WAKE && entry_pinned[1] && entry_pin[1] == PIN) ||
                                  (entry_state[2] == WAKE && entry_pinned[2] && entry_pin[2] == PIN) ||
@@ -1055,11 +1058,19 @@ module fre_lookup_port #(
             localparam [1:0] INDEX = e;
             reg [2:0] state;
             reg [4:0] collect;
-            reg       armed;
+            reg       armed, descriptor, crossing;
 
             assign entry_state[e] = state;
             assign pin_collect[e] = collect;
             assign pin_armed[e]   = armed;
+            assign pin_crossing[e] = crossing;
+
+            // a descriptor pin whose last woken lookup leaves for a translation refill is held until
+            // that refill wakes it again, so that two regions sharing both their lines cannot take
+            // turns evicting each other. A translation pin never waits for a descriptor refill, so
+            // the holds cannot close a loop, and a closed answer releases the pin.
+            wire tail_exit  = exit_seen && armed && exit_id == pin_tail[e];
+            wire tail_cross = descriptor && exit_park && exit_refill && exit_kind;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -1095,18 +1106,28 @@ module fre_lookup_port #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    collect <= 5'd0;
-                    armed   <= 1'b0;
+                    collect    <= 5'd0;
+                    armed      <= 1'b0;
+                    descriptor <= 1'b0;
+                    crossing   <= 1'b0;
                 end else begin
                     if (pin_seen && pin_seen_index == INDEX)
                         collect <= COLLECT;
                     else if (collect != 5'd0)
                         collect <= collect - 5'd1;
+                    if (pin_seen && pin_seen_index == INDEX)
+                        descriptor <= !pin_seen_translation;
                     if (entry_spliced && entry_pinned[splice_list[1:0]] && entry_pin[splice_list[1:0]] == INDEX ||
-                        to_woken && collect != 5'd0)
+                        to_woken && collect != 5'd0 ||
+                        crossing && entry_spliced && splice_list[1:0] == crossing_entry[e])
                         armed <= 1'b1;
-                    else if (exit_seen && armed && exit_id == pin_tail[e])
+                    else if (tail_exit && !(tail_cross && to_woken))
                         armed <= 1'b0;
+                    if (tail_exit && tail_cross && to_list && !exit_list[2])
+                        crossing <= 1'b1;
+                    else if (crossing && (entry_spliced && splice_list[1:0] == crossing_entry[e] ||
+                                          entry_state[crossing_entry[e]] == CLOSED))
+                        crossing <= 1'b0;
                 end
             end
         end
@@ -1118,6 +1139,7 @@ module fre_lookup_port #(
         answer_slot    <= refill_answer_slot;
         pin_seen_slot  <= refill_pin_slot;
         pin_seen_index <= refill_pin;
+        pin_seen_translation <= refill_pin_translation;
 
         next_last_address <= next_write_address;
         next_last_data    <= next_write_data;
@@ -1154,6 +1176,12 @@ module fre_lookup_port #(
         for (k = 0; k < 4; k = k + 1)
             if (entry_spliced && splice_list[1:0] == k[1:0] && entry_pinned[k])
                 pin_tail[entry_pin[k]] <= splice_tail;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (exit_seen && pin_armed[k] && exit_id == pin_tail[k] && !pin_crossing[k])
+                crossing_entry[k] <= exit_list[1:0];
+            if (pin_crossing[k] && entry_spliced && splice_list[1:0] == crossing_entry[k])
+                pin_tail[k] <= splice_tail;
+        end
         if (to_woken)
             for (k = 0; k < 4; k = k + 1)
                 if (pin_collect[k] != 5'd0)

@@ -17,6 +17,7 @@ module fre_refill (
     output             pin_valid,
     output [1:0]       pin_slot,
     output [1:0]       pin_index,
+    output             pin_translation,
     input  [15:0]      pin_hold,
 
     input  [15:0]      tracker_writing,
@@ -319,6 +320,7 @@ module fre_refill (
     assign pin_valid = install_fire;
     assign pin_slot  = stage_slot;
     assign pin_index = free_pin;
+    assign pin_translation = stage_xlat;
 
     assign pin_taken = install_fire ? 4'b1 << free_pin : 4'b0;
 

@@ -820,14 +820,18 @@ module tb_top;
   // a pin must be released within PIN_LIMIT cycles of its install, unless a port's descriptor grant
   // is stalled meanwhile; the largest life seen is reported
   localparam integer PIN_LIMIT = 1189;
+  // a descriptor pin held across a translation refill of its last woken lookup may also take that
+  // refill's bound and a second pass
+  localparam integer CROSSING_PIN_LIMIT = 2 * PIN_LIMIT + 5005;
   longint pin_since [0:3];
-  reg [3:0] pin_excused;
+  reg [3:0] pin_excused, pin_crossed;
   integer pin_life_max;
   integer pin_reports;
   initial begin
     pin_life_max = 0;
     pin_reports = 0;
     pin_excused = 4'b0;
+    pin_crossed = 4'b0;
   end
 
   always @(posedge engine_clock) begin : pin_lives
@@ -839,13 +843,18 @@ module tb_top;
       else if (`TB_REFILL.pin_taken[p] === 1'b1) begin
         pin_since[p] = cycle;
         pin_excused[p] = 1'b0;
+        pin_crossed[p] = 1'b0;
       end else if (pin_since[p] >= 0) begin
         life = cycle - pin_since[p];
+        if (`TB_PORT0.pin_crossing[p] === 1'b1 || `TB_PORT1.pin_crossing[p] === 1'b1 ||
+            `TB_PORT2.pin_crossing[p] === 1'b1 || `TB_PORT3.pin_crossing[p] === 1'b1)
+          pin_crossed[p] = 1'b1;
         if (!pin_excused[p] && life > pin_life_max)
           pin_life_max = life;
-        if (!pin_excused[p] && life == PIN_LIMIT + 1 && pin_reports < 10) begin
+        if (!pin_excused[p] && life == (pin_crossed[p] ? CROSSING_PIN_LIMIT : PIN_LIMIT) + 1 && pin_reports < 10) begin
           pin_reports = pin_reports + 1;
-          error($sformatf("pin %0d still held %0d cycles after its install, limit %0d", p, life, PIN_LIMIT));
+          error($sformatf("pin %0d still held %0d cycles after its install, limit %0d", p, life,
+                          pin_crossed[p] ? CROSSING_PIN_LIMIT : PIN_LIMIT));
         end
         if (`TB_REFILL.pin_released[p] === 1'b1)
           pin_since[p] = -1;
