@@ -477,7 +477,7 @@ files in ``tests/cases`` unless stated otherwise.
      - minor
      - Replay wait (1,144), Refill latency (177 beyond the pin wait, 5,005 in all) and Lookup latency
        (1,909,558) are derived again for 128 lookups, and the reference model applies them. Lookup
-       latency states why no tighter bound is derived.
+       latency states why no tighter bound is derived. Row D32 raised them again.
      - every case, through the reference model's limits
    * - D28
      - With commits left out of the clear condition, a region whose line another region's commits
@@ -512,3 +512,18 @@ files in ``tests/cases`` unless stated otherwise.
        its own line would need the line announced with every done.
      - ``random_mixed``, which without the rule left three lookups on region 09dc cycling so for
        116,000 cycles and without a response
+   * - D32
+     - Regions 1500 and 2524 share their descriptor line and, 512 blocks apart, their translation
+       lines, and ports 0 and 1 look them up together (``random_mixed``). A descriptor install wakes
+       the lookups of one region, and its pin is released when they leave for their translation
+       refill. The other region's descriptor install then replaces the line, the first region's
+       lookups miss it again after their translation install, and the two take turns until the
+       frame ends with lookups unanswered. The pin model finds the same cycle.
+     - serious
+     - A descriptor pin whose last woken lookup leaves for a translation refill stays held until that
+       refill wakes it again, the refill is answered closed, or 8,192 cycles pass. Translation pins
+       never cross, so the holds close no loop between the caches. The time limit is needed because
+       the translation refill can wait at the intake for a slot while every slot holds a loaded
+       descriptor line that waits for a crossing pin. Refill latency and Lookup latency are derived
+       again with the longer pin (42,473 and 14,273,998 cycles).
+     - ``random_mixed``, ``model_shared_both_lines``; the pin model with and without the rule

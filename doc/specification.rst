@@ -1098,8 +1098,20 @@ directly within 16 cycles of taking the done, which covers the lookups that read
 the install and leave the pipeline after it. The pipeline is in order, so when the recorded lookup
 reaches the exit stage every earlier woken lookup has. The refill unit ignores the levels for the
 first two cycles of a pin, while the ports take the done in. A pin is released on the return to
-the exit stage, never on an answer, so a pin never waits for another refill and pins cannot
-deadlock.
+the exit stage, never on an answer.
+
+A descriptor pin is held longer in one case. When the recorded lookup leaves the pipeline for a
+translation refill and joins a miss entry's list, the port keeps the pin's level (the pin is
+crossing) until that entry is woken by its refill's done, and then records the last lookup of the
+woken list again. The crossing ends without a wake when the entry is answered closed, or after
+8,192 cycles. Without it, two regions that share both their descriptor line and their translation
+line and are looked up together take turns evicting each other: the other region's descriptor
+install replaces the line while the lookups wait for their translation install, and they miss it
+again on their replay (``random_mixed``, ``model_shared_both_lines``). A translation pin never
+crosses, so a translation install never waits for a descriptor refill. The crossing still has an
+end of its own, because the translation refill can wait at the intake for a refill slot, and every
+slot can hold a loaded descriptor line that waits for a crossing pin. The pin model checks the rule
+(Protocol Models).
 
 .. list-table:: Signals between the ports and the refill unit
    :header-rows: 1
@@ -1188,7 +1200,8 @@ Refill latency
 --------------
 
 A refill that passes the gate installs its line, or is discarded, within 177 cycles plus its pin
-wait, and within 5,005 cycles in any case. A refill that merges joins a refill of its own line that
+wait, and within 5,005 cycles for a translation line and 42,473 for a descriptor line in any case.
+A refill that merges joins a refill of its own line that
 passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
 flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
 the SDRAM figures of the visibility budget (a 32-byte command 14 SDRAM cycles, a 128-byte read 38,
@@ -1207,8 +1220,9 @@ began meanwhile. Only two kinds of pin can hold a line: the pins that exist when
 are released within one pin lifetime, and the pins of the up to three older refills in flight,
 each released within one lifetime of its install. A younger line of the same position is staged
 only after the line, and a younger line of another position leaves a free entry for it. The pin wait
-is therefore at most four waits of 1,207 cycles (a pin lifetime of 1,189, the registered compare
-and a staging of 17). An older install of another position takes a pin entry and leaves one older
+is therefore at most four waits of a pin lifetime and 18 cycles (the registered compare and a
+staging of 17): 1,207 cycles for a translation line, whose position only translation pins hold,
+and 10,574 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
 line fewer, so it never leaves the line without an entry, and four waits occur only when three
 older refills in flight share the line's position. A line whose position is pinned by nothing but
 one earlier install waits at most one of them.
@@ -1248,17 +1262,19 @@ one earlier install waits at most one of them.
      - 177
      -
    * - pin wait
-     - 4,828
-     - four waits of 1,207, one for the pins that exist at the load and one for each older refill in
-       flight
+     - 4,828 or 42,296
+     - four waits of 1,207 for a translation line or of 10,574 for a descriptor line, one for the
+       pins that exist at the load and one for each older refill in flight
    * - total
-     - 5,005
+     - 5,005 or 42,473
      -
 
 The testbench logs the pin wait of every install, and the reference model fails a refill that takes
-more than 177 cycles beyond it or more than 5,005 in all.
+more than 177 cycles beyond it or more than 42,473 in all.
 
-A pin is released within 1,189 cycles of its install.
+A pin is released within 1,189 cycles of its install, and a descriptor pin that crosses within
+10,556 (1,187 to the first return, 8,192 of crossing, the splice of the woken list, 1,170 to the
+second return and the 2 of the release).
 
 .. list-table:: Pin lifetime (engine cycles)
    :header-rows: 1
@@ -1316,8 +1332,9 @@ A lookup is clear when no request on its region or on its translation block lies
 and completion during the lookup, no line of another region is installed or committed over its
 descriptor or translation line while it waits, and its region shares a cache line position with
 other regions that are looked up at the same time in at most one of the two caches. A clear lookup
-is answered within 1,909,558 cycles, and within 58,870 cycles when each of its misses finds a miss
-entry on its line or a free one. The figures use the refill bound in any case (R, 5,005 cycles) and
+is answered within 14,273,998 cycles, and within 433,550 cycles when each of its misses finds a miss
+entry on its line or a free one. The figures use the larger refill bound in any case (R, 42,473
+cycles) and
 the replay of a woken lookup to its exit (1,170 cycles: 1,144 to the pick, 16 to stage D and 10 to
 the exit). A miss that saw a done, commit or retirement on its way to the exit goes back to the
 woken list once (Parked lookups), which costs one more replay a miss.
@@ -1341,28 +1358,28 @@ Refill latency up to the command).
      - Worst case
      - Derivation
    * - request presented
-     - 16,176
-     - up to three other entries of the port present first, each reaching its gate within 5,391 (next
-       row) and answered a cycle later
+     - 128,580
+     - up to three other entries of the port present first, each reaching its gate within 42,859
+       (next row) and answered a cycle later
    * - request at the gate
-     - 5,391
+     - 42,859
      - the slots busy when it is presented are free within R, and up to three requests of other
        ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 2)
    * - install or discard
-     - 5,005
+     - 42,473
      - R
    * - list woken
      - 5
      - done taken, entry woken, splice behind up to three entries
    * - total
-     - 26,577
+     - 213,917
      -
 
 A miss that finds no entry on its line and no free one waits on the entry-wait list. Lookups on
 that list come before new misses (Miss entries), so every entry that frees is taken by a waiting
 lookup, which reaches the exit stage within two replays (2,340 cycles) of the free. Each entry frees
-at least once in every 26,577 cycles, so in every 28,917 cycles at least four waiting lookups take an
-entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
+at least once in every 213,917 cycles, so in every 216,257 cycles at least four waiting lookups take
+an entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
 so it takes or joins an entry within 32 such rounds.
 
 .. list-table:: Latency of a clear lookup (engine cycles)
@@ -1376,42 +1393,44 @@ so it takes or joins an entry within 32 such rounds.
      - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
        256 grants with its own, each within four cycles, then 12
    * - waiting for a descriptor miss entry
-     - 925,344
-     - 32 rounds of 28,917
+     - 6,920,224
+     - 32 rounds of 216,257
    * - descriptor refill, replay and second pass
-     - 28,917
+     - 216,257
      - one pass back to the woken list, one entry cycle and the replay to the exit
    * - translation miss entry, refill, replay and third pass
-     - 954,261
+     - 7,136,481
      - as the two rows above
    * - total
-     - 1,909,558
+     - 14,273,998
      -
 
-Without the two entry-wait steps the total is 1,036 + 2 x 28,917 = 58,870 cycles. The reference
+Without the two entry-wait steps the total is 1,036 + 2 x 216,257 = 433,550 cycles. The reference
 model applies the whole figure to every clear lookup.
 
 No tighter bound is derived, because each step above can reach its worst case on its own and
 nothing in the port or the refill unit keeps them from meeting. The refill bound holds four pin
 lifetimes, which need four refills in flight on one cache position. A pin lifetime holds a whole
-replay wait of 127 lookups. The entry cycle holds four refills in turn, because the 16 miss entries
+replay wait of 127 lookups, and a crossing descriptor pin holds 8,192 cycles of a translation refill
+as well. The entry cycle holds four refills in turn, because the 16 miss entries
 of the four ports share four slots. The entry-wait step holds 127 lookups on distinct lines. A bound
 that a reader can use needs a limit that the engine does not enforce, such as the number of lines
 that a port's lookups wait on at a time or the number of regions that share one cache position. With
 at most two such regions on every position, for example, a refill waits at most twice, once for
-the pins at its load and once for the other region's install (R = 2,591), the entry cycle falls to
-14,507 cycles and a clear lookup whose misses find entries is answered within 34,730 cycles. The frames keep far below these figures (Lookup Pipeline run records).
+the pins at its load and once for the other region's install (R = 21,325 for a descriptor line),
+the entry cycle falls to 108,177 cycles and a clear lookup whose misses find entries is answered
+within 222,070 cycles. The frames keep far below these figures (Lookup Pipeline run records).
 
 A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
 that share a line in one cache no longer evict each other. No bound holds for the other lookups:
 
 - A region that shares both its descriptor line and its translation line with another region that
-  is looked up at the same time can lose its descriptor line while its lookups wait for their
-  translation refill, since the descriptor pin is released when they leave for that refill. The
-  two regions can then take turns: the other region's descriptor install evicts the first line,
-  the first region's lookups miss it again after their translation install, and their descriptor
-  install evicts the other region's line in the same way. A line installed by a commit is not
-  pinned and can be replaced in the same way, although the lookups that it wakes replay within the
+  is looked up at the same time keeps its descriptor line while its lookups wait for their
+  translation refill only for the 8,192 cycles of a crossing pin (Refill gate and pins). A
+  translation refill that takes longer lets the two regions take turns again, and the refill
+  bound allows that, so no bound is derived for these lookups; the frames answer them within a
+  few thousand cycles (Lookup Pipeline run records). A line installed by a commit is not pinned
+  and can be replaced in the same way, although the lookups that it wakes replay within the
   replay wait.
 - A miss on a region waits at the gate while an entry on the region is writing or committed, and
   a refill that passes is discarded when another entry on the region starts writing before the

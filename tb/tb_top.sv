@@ -820,9 +820,9 @@ module tb_top;
   // a pin must be released within PIN_LIMIT cycles of its install, unless a port's descriptor grant
   // is stalled meanwhile; the largest life seen is reported
   localparam integer PIN_LIMIT = 1189;
-  // a descriptor pin held across a translation refill of its last woken lookup may also take that
-  // refill's bound and a second pass
-  localparam integer CROSSING_PIN_LIMIT = 2 * PIN_LIMIT + 5005;
+  // a descriptor pin held across a translation refill of its last woken lookup lives longer
+  // (Engine Specification, Refill latency)
+  localparam integer CROSSING_PIN_LIMIT = 10556;
   longint pin_since [0:3];
   reg [3:0] pin_excused, pin_crossed;
   integer pin_life_max;
