@@ -137,7 +137,7 @@ class EditedLogs(unittest.TestCase):
         code, text = self.run_edited(['K 1100 COUNT_DESC_REFILL 00000000', 'K 1100 COUNT_XLAT_REFILL 00000000',
                                       'K 1100 COUNT_TRANSLATION_FAULT 00000000'])
         self.assertEqual(code, 0, text)
-        code, text = self.run_edited(['B 1010 0 00123 0', 'N 1020 0 00123 0', 'K 1100 COUNT_DESC_REFILL 00000000'])
+        code, text = self.run_edited(['B 1010 0 00123 0', 'N 1020 0 00123 0 0', 'K 1100 COUNT_DESC_REFILL 00000000'])
         self.assertEqual(code, 1, text)
         self.assertIn('FAIL counter: COUNT_DESC_REFILL reads 0, the log gives 1', text)
 
