@@ -521,9 +521,11 @@ files in ``tests/cases`` unless stated otherwise.
        frame ends with lookups unanswered. The pin model finds the same cycle.
      - serious
      - A descriptor pin whose last woken lookup leaves for a translation refill stays held until that
-       refill wakes it again, the refill is answered closed, or 8,192 cycles pass. Translation pins
-       never cross, so the holds close no loop between the caches. The time limit is needed because
-       the translation refill can wait at the intake for a slot while every slot holds a loaded
+       refill wakes it again, the refill is answered closed, or 2,048 cycles pass. Translation pins
+       never cross, and a translation line installs without a pin when crossing pins hold every pin
+       entry, so the holds close no loop between the caches (``engine_reset_first_lookup`` lost two
+       translation refills for 8,000 cycles before that). The time limit is needed because the
+       translation refill can wait at the intake for a slot while every slot holds a loaded
        descriptor line that waits for a crossing pin. Refill latency and Lookup latency are derived
-       again with the longer pin (42,473 and 14,273,998 cycles).
+       again with the longer pin (17,897 and 6,163,918 cycles).
      - ``random_mixed``, ``model_shared_both_lines``; the pin model with and without the rule

@@ -1104,14 +1104,16 @@ A descriptor pin is held longer in one case. When the recorded lookup leaves the
 translation refill and joins a miss entry's list, the port keeps the pin's level (the pin is
 crossing) until that entry is woken by its refill's done, and then records the last lookup of the
 woken list again. The crossing ends without a wake when the entry is answered closed, or after
-8,192 cycles. Without it, two regions that share both their descriptor line and their translation
+2,048 cycles. Without it, two regions that share both their descriptor line and their translation
 line and are looked up together take turns evicting each other: the other region's descriptor
 install replaces the line while the lookups wait for their translation install, and they miss it
 again on their replay (``random_mixed``, ``model_shared_both_lines``). A translation pin never
-crosses, so a translation install never waits for a descriptor refill. The crossing still has an
-end of its own, because the translation refill can wait at the intake for a refill slot, and every
-slot can hold a loaded descriptor line that waits for a crossing pin. The pin model checks the rule
-(Protocol Models).
+crosses, and a translation line installs without a pin when every pin entry is taken, so a
+translation install never waits for a descriptor refill or for a pin entry that crossing pins hold.
+The crossing still has an end of its own, because the translation refill can wait at the intake
+for a refill slot, and every slot can hold a loaded descriptor line that waits for a crossing pin;
+``engine_reset_cold_lookups`` reaches that order after an engine reset. The pin model checks the
+rule (Protocol Models).
 
 .. list-table:: Signals between the ports and the refill unit
    :header-rows: 1
@@ -1200,7 +1202,7 @@ Refill latency
 --------------
 
 A refill that passes the gate installs its line, or is discarded, within 177 cycles plus its pin
-wait, and within 5,005 cycles for a translation line and 42,473 for a descriptor line in any case.
+wait, and within 5,005 cycles for a translation line and 17,897 for a descriptor line in any case.
 A refill that merges joins a refill of its own line that
 passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
 flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
@@ -1222,7 +1224,7 @@ each released within one lifetime of its install. A younger line of the same pos
 only after the line, and a younger line of another position leaves a free entry for it. The pin wait
 is therefore at most four waits of a pin lifetime and 18 cycles (the registered compare and a
 staging of 17): 1,207 cycles for a translation line, whose position only translation pins hold,
-and 10,574 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
+and 4,430 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
 line fewer, so it never leaves the line without an entry, and four waits occur only when three
 older refills in flight share the line's position. A line whose position is pinned by nothing but
 one earlier install waits at most one of them.
@@ -1262,18 +1264,18 @@ one earlier install waits at most one of them.
      - 177
      -
    * - pin wait
-     - 4,828 or 42,296
-     - four waits of 1,207 for a translation line or of 10,574 for a descriptor line, one for the
+     - 4,828 or 17,720
+     - four waits of 1,207 for a translation line or of 4,430 for a descriptor line, one for the
        pins that exist at the load and one for each older refill in flight
    * - total
-     - 5,005 or 42,473
+     - 5,005 or 17,897
      -
 
 The testbench logs the pin wait of every install, and the reference model fails a refill that takes
-more than 177 cycles beyond it or more than 42,473 in all.
+more than 177 cycles beyond it or more than 17,897 in all.
 
 A pin is released within 1,189 cycles of its install, and a descriptor pin that crosses within
-10,556 (1,187 to the first return, 8,192 of crossing, the splice of the woken list, 1,170 to the
+4,412 (1,187 to the first return, 2,048 of crossing, the splice of the woken list, 1,170 to the
 second return and the 2 of the release).
 
 .. list-table:: Pin lifetime (engine cycles)
@@ -1332,8 +1334,8 @@ A lookup is clear when no request on its region or on its translation block lies
 and completion during the lookup, no line of another region is installed or committed over its
 descriptor or translation line while it waits, and its region shares a cache line position with
 other regions that are looked up at the same time in at most one of the two caches. A clear lookup
-is answered within 14,273,998 cycles, and within 433,550 cycles when each of its misses finds a miss
-entry on its line or a free one. The figures use the larger refill bound in any case (R, 42,473
+is answered within 6,163,918 cycles, and within 187,790 cycles when each of its misses finds a miss
+entry on its line or a free one. The figures use the larger refill bound in any case (R, 17,897
 cycles) and
 the replay of a woken lookup to its exit (1,170 cycles: 1,144 to the pick, 16 to stage D and 10 to
 the exit). A miss that saw a done, commit or retirement on its way to the exit goes back to the
@@ -1358,27 +1360,27 @@ Refill latency up to the command).
      - Worst case
      - Derivation
    * - request presented
-     - 128,580
-     - up to three other entries of the port present first, each reaching its gate within 42,859
+     - 54,852
+     - up to three other entries of the port present first, each reaching its gate within 18,283
        (next row) and answered a cycle later
    * - request at the gate
-     - 42,859
+     - 18,283
      - the slots busy when it is presented are free within R, and up to three requests of other
        ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 2)
    * - install or discard
-     - 42,473
+     - 17,897
      - R
    * - list woken
      - 5
      - done taken, entry woken, splice behind up to three entries
    * - total
-     - 213,917
+     - 91,037
      -
 
 A miss that finds no entry on its line and no free one waits on the entry-wait list. Lookups on
 that list come before new misses (Miss entries), so every entry that frees is taken by a waiting
 lookup, which reaches the exit stage within two replays (2,340 cycles) of the free. Each entry frees
-at least once in every 213,917 cycles, so in every 216,257 cycles at least four waiting lookups take
+at least once in every 91,037 cycles, so in every 93,377 cycles at least four waiting lookups take
 an entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
 so it takes or joins an entry within 32 such rounds.
 
@@ -1393,40 +1395,40 @@ so it takes or joins an entry within 32 such rounds.
      - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
        256 grants with its own, each within four cycles, then 12
    * - waiting for a descriptor miss entry
-     - 6,920,224
-     - 32 rounds of 216,257
+     - 2,988,064
+     - 32 rounds of 93,377
    * - descriptor refill, replay and second pass
-     - 216,257
+     - 93,377
      - one pass back to the woken list, one entry cycle and the replay to the exit
    * - translation miss entry, refill, replay and third pass
-     - 7,136,481
+     - 3,081,441
      - as the two rows above
    * - total
-     - 14,273,998
+     - 6,163,918
      -
 
-Without the two entry-wait steps the total is 1,036 + 2 x 216,257 = 433,550 cycles. The reference
+Without the two entry-wait steps the total is 1,036 + 2 x 93,377 = 187,790 cycles. The reference
 model applies the whole figure to every clear lookup.
 
 No tighter bound is derived, because each step above can reach its worst case on its own and
 nothing in the port or the refill unit keeps them from meeting. The refill bound holds four pin
 lifetimes, which need four refills in flight on one cache position. A pin lifetime holds a whole
-replay wait of 127 lookups, and a crossing descriptor pin holds 8,192 cycles of a translation refill
+replay wait of 127 lookups, and a crossing descriptor pin holds 2,048 cycles of a translation refill
 as well. The entry cycle holds four refills in turn, because the 16 miss entries
 of the four ports share four slots. The entry-wait step holds 127 lookups on distinct lines. A bound
 that a reader can use needs a limit that the engine does not enforce, such as the number of lines
 that a port's lookups wait on at a time or the number of regions that share one cache position. With
 at most two such regions on every position, for example, a refill waits at most twice, once for
-the pins at its load and once for the other region's install (R = 21,325 for a descriptor line),
-the entry cycle falls to 108,177 cycles and a clear lookup whose misses find entries is answered
-within 222,070 cycles. The frames keep far below these figures (Lookup Pipeline run records).
+the pins at its load and once for the other region's install (R = 9,037 for a descriptor line),
+the entry cycle falls to 46,737 cycles and a clear lookup whose misses find entries is answered
+within 99,190 cycles. The frames keep far below these figures (Lookup Pipeline run records).
 
 A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
 that share a line in one cache no longer evict each other. No bound holds for the other lookups:
 
 - A region that shares both its descriptor line and its translation line with another region that
   is looked up at the same time keeps its descriptor line while its lookups wait for their
-  translation refill only for the 8,192 cycles of a crossing pin (Refill gate and pins). A
+  translation refill only for the 2,048 cycles of a crossing pin (Refill gate and pins). A
   translation refill that takes longer lets the two regions take turns again, and the refill
   bound allows that, so no bound is derived for these lookups; the frames answer them within a
   few thousand cycles (Lookup Pipeline run records). A line installed by a commit is not pinned

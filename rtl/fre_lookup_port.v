@@ -1059,7 +1059,7 @@ module fre_lookup_port #(
             reg [2:0] state;
             reg [4:0] collect;
             reg       armed, descriptor, crossing;
-            reg [12:0] crossing_age;
+            reg [10:0] crossing_age;
 
             assign entry_state[e] = state;
             assign pin_collect[e] = collect;
@@ -1069,7 +1069,7 @@ module fre_lookup_port #(
             // a descriptor pin whose last woken lookup leaves for a translation refill is held until
             // that refill wakes it again, so that two regions sharing both their lines cannot take
             // turns evicting each other. A closed answer releases the pin, and so does the end of
-            // 8,192 cycles, because the translation refill may wait for a slot that descriptor
+            // 2,048 cycles, because the translation refill may wait for a slot that descriptor
             // lines held by such pins occupy.
             wire tail_exit  = exit_seen && armed && exit_id == pin_tail[e];
             wire tail_cross = descriptor && exit_park && exit_refill && exit_kind;
@@ -1112,7 +1112,7 @@ module fre_lookup_port #(
                     armed      <= 1'b0;
                     descriptor <= 1'b0;
                     crossing   <= 1'b0;
-                    crossing_age <= 13'd0;
+                    crossing_age <= 11'd0;
                 end else begin
                     if (pin_seen && pin_seen_index == INDEX)
                         collect <= COLLECT;
@@ -1128,12 +1128,12 @@ module fre_lookup_port #(
                         armed <= 1'b0;
                     if (tail_exit && tail_cross && to_list && !exit_list[2]) begin
                         crossing     <= 1'b1;
-                        crossing_age <= 13'd0;
+                        crossing_age <= 11'd0;
                     end else if (crossing && (entry_spliced && splice_list[1:0] == crossing_entry[e] ||
                                               entry_state[crossing_entry[e]] == CLOSED || &crossing_age))
                         crossing <= 1'b0;
                     else if (crossing)
-                        crossing_age <= crossing_age + 13'd1;
+                        crossing_age <= crossing_age + 11'd1;
                 end
             end
         end

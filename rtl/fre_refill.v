@@ -224,7 +224,9 @@ module fre_refill (
     // that waits for a pin holds back no other. A line leaves one free pin entry to each older
     // loaded line, so younger lines never keep an older one from its pin entry. The position
     // compare is registered, and staging waits one cycle after an install so that the compare has
-    // seen the new pin.
+    // seen the new pin. A translation line does not wait for a pin entry and installs without a
+    // pin when none is free, because crossing descriptor pins can hold every entry while they wait
+    // for a translation install.
     reg  [3:0]  pin_used, pin_xlat;
     reg  [43:0] pin_position;
     reg  [3:0]  position_pinned;
@@ -243,7 +245,8 @@ module fre_refill (
     always @(*) begin : stage_eligible
         integer s;
         for (s = 0; s < 4; s = s + 1)
-            stage_ready[s] = ready_slots[s] && !position_pinned[s] && pins_free > count(ready_slots & older[4*s +: 4]);
+            stage_ready[s] = ready_slots[s] && !position_pinned[s] &&
+                             (xlat[s] || pins_free > count(ready_slots & older[4*s +: 4]));
     end
 
     reg [1:0] ready_slot;
@@ -305,7 +308,8 @@ module fre_refill (
         position_pinned <= slot_pinned;
     end
 
-    wire install_open = !(&pin_used) && !(|pin_blocks);
+    wire pin_left     = !(&pin_used);
+    wire install_open = !(|pin_blocks) && (pin_left || stage_xlat);
 
     assign desc_install_valid  = staged && !discard[stage_slot] && !stage_xlat && install_open;
     assign desc_install_region = stage_key[15:0];
@@ -317,12 +321,12 @@ module fre_refill (
     wire install_fire = desc_install_valid && desc_install_grant || xlat_install_valid && xlat_install_grant;
 
     assign done      = (install_fire ? 4'b1 << stage_slot : 4'b0) | dropped;
-    assign pin_valid = install_fire;
+    assign pin_valid = install_fire && pin_left;
     assign pin_slot  = stage_slot;
     assign pin_index = free_pin;
     assign pin_translation = stage_xlat;
 
-    assign pin_taken = install_fire ? 4'b1 << free_pin : 4'b0;
+    assign pin_taken = pin_valid ? 4'b1 << free_pin : 4'b0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -822,7 +822,7 @@ module tb_top;
   localparam integer PIN_LIMIT = 1189;
   // a descriptor pin held across a translation refill of its last woken lookup lives longer
   // (Engine Specification, Refill latency)
-  localparam integer CROSSING_PIN_LIMIT = 10556;
+  localparam integer CROSSING_PIN_LIMIT = 4412;
   longint pin_since [0:3];
   reg [3:0] pin_excused, pin_crossed;
   integer pin_life_max;
