@@ -42,9 +42,9 @@ rows at 10, 34 and 58 are unused, because no unit uses multipliers.
        return FIFO and generators' key tables
    * - global networks
      - centre spines
-     - the five clocks and the engine and SDRAM resets (``DCCA``), seven of 16; the resets are
-       inverted by a LUT after their buffers, so their clear pins are on fabric routing (see the
-       Clock and Reset Plan, Reset domains)
+     - the five clocks and the engine and SDRAM resets (``DCCA``), seven of 16; each reset is
+       buffered in the polarity of the clear pins, which the global network reaches directly (see
+       the Clock and Reset Plan, Reset domains)
 
 Constraints
 -----------
