@@ -90,6 +90,16 @@ module bridge_model #(
   reg [31:0] corrupt_mask;
   longint corrupted_words;
 
+  // cut upstream packet over a cable pull: the chip takes the first up_hold_words words of the next
+  // COMPLETION, keeps them from the host and takes nothing more. The next pull keeps exactly these
+  // words, and the host reads them once it writes again after the return.
+  reg up_hold_armed;
+  integer up_hold_words;
+  integer up_held;
+  reg up_holding;
+  reg up_hold_full;
+  reg up_hidden;
+
   reg drive;
   reg [31:0] bus_data;
   reg [3:0] bus_be;
@@ -144,6 +154,12 @@ module bridge_model #(
     corrupt_skip = 0;
     corrupt_mask = 32'h1;
     corrupted_words = 0;
+    up_hold_armed = 1'b0;
+    up_hold_words = 0;
+    up_held = 0;
+    up_holding = 1'b0;
+    up_hold_full = 1'b0;
+    up_hidden = 1'b0;
     if ($value$plusargs("bridge_drop_word=%d", drop_skip)) begin
       if (drop_skip < 1)
         violation("+bridge_drop_word counts from 1");
@@ -202,21 +218,38 @@ module bridge_model #(
     drive = 1'b0;
     rxf_n = 1'b1;
     push_left = 0;
+    up_hold_armed = 1'b0;
+    up_holding = 1'b0;
+    up_hold_full = 1'b0;
+    up_hidden = 1'b0;
   endtask
 
   // the host starts afresh after a pull, so the framing of its writes restarts as well
   task automatic stop_clock;
+    integer kept;
     running = 1'b0;
-    if (keep_receive) begin
+    kept = up_hold_full ? up_held : 0;
+    if (keep_receive)
       $display("bridge: cable pulled at %0t ns holding %0d received words, the last %0d of them from a cut packet of type %h",
                $realtime, down_count, held_words, push_type);
-      flushed_words = flushed_words + up_count;
-      up_count = 0;
-      up_left = 0;
-      drive = 1'b0;
-      push_left = 0;
-    end else
-      flush();
+    if (kept > 0)
+      $display("bridge: cable pulled at %0t ns holding the first %0d words of a completion for the host", $realtime, kept);
+
+    // the held words are the last ones taken from the engine
+    flushed_words = flushed_words + up_count - kept;
+    up_head = (up_head + up_count - kept) % UP_DEPTH;
+    up_count = kept;
+    up_hidden = kept > 0;
+    if (!keep_receive) begin
+      flushed_words = flushed_words + down_count;
+      down_count = 0;
+    end
+    up_left = 0;
+    drive = 1'b0;
+    push_left = 0;
+    up_hold_armed = 1'b0;
+    up_holding = 1'b0;
+    up_hold_full = 1'b0;
     rxf_n = 1'b1;
     txe_n = 1'b1;
   endtask
@@ -265,6 +298,26 @@ module bridge_model #(
     end
   endtask
 
+  // returns once the chip holds the first words of a completion and takes no more from the engine
+  task automatic hold_up(input integer words);
+    integer waited;
+    up_hold_words = words;
+    up_held = 0;
+    up_holding = 1'b0;
+    up_hold_full = 1'b0;
+    up_hold_armed = 1'b1;
+    waited = 0;
+    while (!up_hold_full && waited < 1000000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (!up_hold_full) begin
+      violation("no completion was written while an upstream hold was armed");
+      up_hold_armed = 1'b0;
+      up_holding = 1'b0;
+    end
+  endtask
+
   task automatic set_stalls(input integer percent, input integer length);
     stall_percent = percent;
     stall_length = length;
@@ -277,6 +330,7 @@ module bridge_model #(
 
   task automatic host_push(input [31:0] word);
     reg lost;
+    up_hidden = 1'b0;
     // a zero word between packets is filler ahead of a SYNC, a word of no packet
     if (push_left == 0 && word == 32'd0) begin
       if (down_count >= DOWN_DEPTH)
@@ -326,7 +380,7 @@ module bridge_model #(
   endtask
 
   function automatic integer up_available;
-    up_available = up_count;
+    up_available = !running || up_hidden ? 0 : up_count - (up_holding ? up_held : 0);
   endfunction
 
   task automatic host_pop(output [31:0] word);
@@ -364,6 +418,14 @@ module bridge_model #(
             up_type = data[7:0];
             up_left = data[31:16] + 3;
             up_index = 0;
+            if (up_hold_armed && up_type == 8'h81) begin
+              up_hold_armed = 1'b0;
+              up_holding = 1'b1;
+            end
+          end
+          if (up_holding) begin
+            up_held = up_held + 1;
+            up_hold_full = up_held >= up_hold_words;
           end
           up_mark[(up_head + up_count) % UP_DEPTH] = 1'b0;
           up_data[(up_head + up_count) % UP_DEPTH] = data;
@@ -421,7 +483,7 @@ module bridge_model #(
     #(OUTPUT_DELAY);
     if (running) begin
       rxf_n = !(reset_n === 1'b1 && down_count > 0 && read_stall == 0 && !hold_reads);
-      txe_n = !(reset_n === 1'b1 && !full_hold && write_stall == 0);
+      txe_n = !(reset_n === 1'b1 && !full_hold && write_stall == 0 && !up_hold_full);
       drive = down_count > 0;
       bus_data = down_data[down_head];
       bus_be = 4'hf;

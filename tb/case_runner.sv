@@ -1017,6 +1017,11 @@ module case_runner (
           tb_top.bridge.hold_partial(option("hold", 0));
       end
       tb_top.start_action(9, argument(1));
+    end else if (command == "hold_up") begin
+      if (argument(1) < 1 || argument(1) > 6)
+        case_error("hold_up keeps 1 to 6 words of a completion");
+      else
+        tb_top.bridge.hold_up(argument(1));
     end else if (command == "drop_word") begin
       tb_top.bridge.arm_drop(option("type", -1), option("word", -1), option("skip", 0));
     end else if (command == "wait_drop") begin

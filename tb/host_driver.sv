@@ -82,18 +82,38 @@ module host_driver (
   reg acks_enabled;
   integer last_up_cycle;
   reg [31:0] up_words [0:7];
+  reg [7:0] up_word_marks;
   integer up_count;
   integer up_needed;
   reg up_marked;
   longint check_failures;
+  longint cut_frames;
   longint duplicates;
   longint gaps;
   longint naks;
+
+  // upstream hunt: after a failed frame the host takes nothing until the last four words read form
+  // a whole SYNC_REPLY or NAK
+  reg up_hunting;
+  reg [31:0] hunt_words [0:3];
+  reg [3:0] hunt_marks;
+  integer hunt_count;
+  longint hunts;
+
+  // words still to be framed, with those of a failed frame put back ahead of the rest
+  reg [31:0] pending_words [0:15];
+  reg [15:0] pending_marks;
+  integer pending_head;
+  integer pending_count;
+
+  // no upstream packet has passed its check since the link returned
+  reg up_returned;
 
   // link control
   reg sync_needed;
   reg sync_waiting;
   integer sync_sent_cycle;
+  longint unasked_replies;
   reg engine_down;
   reg link_down;
   integer epoch;
@@ -172,7 +192,18 @@ module host_driver (
     up_count = 0;
     up_needed = 0;
     up_marked = 1'b0;
+    up_word_marks = 8'h0;
     check_failures = 0;
+    cut_frames = 0;
+    up_hunting = 1'b0;
+    hunt_count = 0;
+    hunt_marks = 4'h0;
+    hunts = 0;
+    pending_head = 0;
+    pending_count = 0;
+    pending_marks = 16'h0;
+    up_returned = 1'b0;
+    unasked_replies = 0;
     duplicates = 0;
     gaps = 0;
     naks = 0;
@@ -328,12 +359,65 @@ module host_driver (
     end else if (tb_top.bridge.up_available() > 0 && !engine_down && link_below(100) >= up_gap_percent) begin
       tb_top.bridge.host_pop(word_in);
       words_received = words_received + 1;
-      receive_word(word_in);
+      pending_push(1'b0, word_in, tb_top.bridge.popped_marked);
+      while (pending_count > 0)
+        receive_word();
     end
   endtask
 
-  task automatic receive_word(input [31:0] word);
-    if (up_count == 0) begin
+  task automatic pending_push(input reg front, input [31:0] word, input reg mark);
+    integer slot;
+    if (pending_count >= 16)
+      error("upstream words to frame overflow");
+    else begin
+      if (front) begin
+        pending_head = (pending_head + 15) % 16;
+        slot = pending_head;
+      end else
+        slot = (pending_head + pending_count) % 16;
+      pending_words[slot] = word;
+      pending_marks[slot] = mark;
+      pending_count = pending_count + 1;
+    end
+  endtask
+
+  function automatic [31:0] check_of(input [31:0] header, input [31:0] second, input [31:0] third);
+    reg [31:0] check;
+    check = {header[30:0], header[31]} + second;
+    check_of = {check[30:0], check[31]} + third;
+  endfunction
+
+  task automatic receive_word;
+    reg [31:0] word;
+    reg mark;
+    word = pending_words[pending_head];
+    mark = pending_marks[pending_head];
+    pending_head = (pending_head + 1) % 16;
+    pending_count = pending_count - 1;
+
+    if (up_hunting) begin
+      if (hunt_count == 4)
+        words_discarded = words_discarded + 1;
+      else
+        hunt_count = hunt_count + 1;
+      hunt_words[0] = hunt_words[1];
+      hunt_words[1] = hunt_words[2];
+      hunt_words[2] = hunt_words[3];
+      hunt_words[3] = word;
+      hunt_marks = {mark, hunt_marks[3:1]};
+      if (hunt_count == 4 && (hunt_words[0] == {16'd1, 8'd0, SYNC_REPLY} || hunt_words[0] == {16'd1, 8'd0, NAK}) &&
+          hunt_words[1][15:0] == 16'h0 && check_of(hunt_words[0], hunt_words[1], hunt_words[2]) == hunt_words[3]) begin
+        up_hunting = 1'b0;
+        up_words[0] = hunt_words[0];
+        up_words[1] = hunt_words[1];
+        up_words[2] = hunt_words[2];
+        up_words[3] = hunt_words[3];
+        up_word_marks = {4'h0, hunt_marks};
+        up_marked = |hunt_marks;
+        up_needed = 4;
+        receive_checked();
+      end
+    end else if (up_count == 0) begin
       if (word[15:8] != 8'h0 ||
           !((word[7:0] == COMPLETION && word[31:16] == 16'd4) ||
             (word[7:0] == REG_DATA && word[31:16] == 16'd2) ||
@@ -346,16 +430,19 @@ module host_driver (
           error($sformatf("upstream word %h is not a packet header", word));
         if (!sync_waiting)
           sync_needed = 1'b1;
+        start_hunt();
       end else begin
         up_words[0] = word;
+        up_word_marks = {7'h0, mark};
         up_count = 1;
         up_needed = word[31:16] + 3;
-        up_marked = tb_top.bridge.popped_marked;
+        up_marked = mark;
       end
     end else begin
       up_words[up_count] = word;
+      up_word_marks[up_count] = mark;
       up_count = up_count + 1;
-      up_marked = up_marked || tb_top.bridge.popped_marked;
+      up_marked = up_marked || mark;
       if (up_count == up_needed) begin
         up_count = 0;
         receive_checked();
@@ -363,8 +450,15 @@ module host_driver (
     end
   endtask
 
+  task automatic start_hunt;
+    up_hunting = 1'b1;
+    hunt_count = 0;
+    hunts = hunts + 1;
+  endtask
+
   // a packet whose check word fails is dropped and answered with a SYNC. Only a word that the
-  // chip model changed on purpose may fail it, and such a word must never pass.
+  // chip model changed on purpose, or a packet cut over a cable pull, may fail it, and a changed
+  // word must never pass.
   task automatic receive_checked;
     integer k;
     reg [31:0] check;
@@ -376,14 +470,25 @@ module host_driver (
       if (up_marked)
         $display("host: cycle %0d: upstream packet %h %h with a changed word fails its check word and is dropped",
                  tb_top.cycle, up_words[0], up_words[1]);
-      else
+      else if (up_returned) begin
+        cut_frames = cut_frames + 1;
+        $display("host: cycle %0d: upstream frame %h %h after a return of the link fails its check word and is dropped",
+                 tb_top.cycle, up_words[0], up_words[1]);
+      end else
         error($sformatf("upstream packet %h %h fails its check word", up_words[0], up_words[1]));
       if (!sync_waiting)
         sync_needed = 1'b1;
+
+      // the frame may have taken the first words of the reply, so the hunt starts after its header
+      start_hunt();
+      for (k = up_needed - 1; k >= 1; k = k - 1)
+        pending_push(1'b1, up_words[k], up_word_marks[k]);
     end else if (up_marked)
       error($sformatf("upstream packet %h %h passes its check word with a changed word", up_words[0], up_words[1]));
-    else
+    else begin
+      up_returned = 1'b0;
       receive_packet();
+    end
     up_marked = 1'b0;
   endtask
 
@@ -415,12 +520,24 @@ module host_driver (
           down_acked = next_expected;
           last_ack_progress = tb_top.cycle;
         end
-        down_next = next_expected;
+        if (sync_waiting)
+          down_next = next_expected;
       end
       if (unwrap(up_expected, up_words[2][31:16]) > up_expected)
         error($sformatf("sync reply names upstream packet %h as unacknowledged, beyond the packets received", up_words[2][31:16]));
-      sync_waiting = 1'b0;
-      sync_replies = sync_replies + 1;
+
+      // a reply that no SYNC of ours awaits may answer a SYNC found in data by a hunting PHY, so the
+      // resend waits for the reply to a SYNC of our own, which goes with its filler
+      if (sync_waiting) begin
+        sync_waiting = 1'b0;
+        sync_replies = sync_replies + 1;
+      end else begin
+        unasked_replies = unasked_replies + 1;
+        sync_needed = 1'b1;
+        if (unasked_replies <= 20)
+          $display("host: cycle %0d: SYNC_REPLY %h with no SYNC unanswered, resend held for the reply to a new SYNC",
+                   tb_top.cycle, up_words[2]);
+      end
     end else if (up_words[0][7:0] == NAK) begin
       // a NAK only asks for a SYNC, whose reply then gives the number to resend from
       naks = naks + 1;
@@ -565,11 +682,16 @@ module host_driver (
     link_down = 1'b1;
     tx_active = 1'b0;
     up_count = 0;
+    up_hunting = 1'b0;
+    pending_count = 0;
   endtask
 
   task automatic link_restored;
     link_down = 1'b0;
     up_count = 0;
+    up_hunting = 1'b0;
+    pending_count = 0;
+    up_returned = 1'b1;
     sync_waiting = 1'b0;
     sync_needed = 1'b1;
     last_ack_progress = tb_top.cycle;
