@@ -42,7 +42,8 @@ FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	refill_pin:refill:BUG_PIN refill_both_shared:refill:SHARE_TRANSLATION=1 \
 	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
 	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1 \
-	link_padding:link:BUG_PADDING link_resend:link:BUG_RESEND link_wrap:link:BUG_WRAP
+	link_padding:link:BUG_PADDING link_resend:link:BUG_RESEND link_wrap:link:BUG_WRAP \
+	link_unasked:link:BUG_UNASKED
 
 .PHONY: model clean
 

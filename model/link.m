@@ -3,6 +3,7 @@ const
   BUG_PADDING : 0;
   BUG_RESEND : 0;
   BUG_WRAP : 0;
+  BUG_UNASKED : 0;
 
   -- 1 allows a second fault in each run
   TWO_FAULTS : 0;
@@ -22,6 +23,7 @@ const
 
   FAULTS : TWO_FAULTS + 1;
   TIMEOUT_LIMIT : FAULTS + 1;
+  REPLY_LIMIT : 4 * FAULTS + 2;
 
   CHIP_DEPTH : 6;
   CROSS_DEPTH : 2;
@@ -38,9 +40,15 @@ type
   tx_position_t : 0..FILLER+PAYLOAD+3;
   fault_count_t : 0..FAULTS;
   timeout_count_t : 0..TIMEOUT_LIMIT+1;
+  reply_count_t : 0..REPLY_LIMIT+1;
 
-  -- the acknowledgement word of SYNC and ACK is one value, so it is one kind
-  word_kind_t : enum { w_header, w_sequence, w_payload, w_check, w_sync_header, w_ack_header,
+  -- packet 0 may have a plain sequence word, one that forms a valid header, or landing data that
+  -- forms a SYNC followed by a zero word
+  first_packet_t : enum { p_plain, p_alias, p_sync_data };
+
+  -- the acknowledgement word of SYNC and ACK is one value, so it is one kind. A payload that forms a
+  -- SYNC and a zero word is one word of its own kind.
+  word_kind_t : enum { w_header, w_sequence, w_payload, w_sync_data, w_check, w_sync_header, w_ack_header,
                        w_acknowledge, w_sync_check, w_ack_check, w_filler };
 
   word_t : record
@@ -72,8 +80,10 @@ type
 
 var
   aliasing : array [packet_t] of boolean;
+  sync_data : boolean;
   faults : fault_count_t;
   timeouts : timeout_count_t;
+  replies : reply_count_t;
 
   -- chip receive buffer
   chip : array [0..CHIP_DEPTH-1] of word_t;
@@ -150,6 +160,7 @@ end;
 procedure progress();
 begin
   timeouts := 0;
+  replies := 0;
 end;
 
 -- PHY
@@ -216,9 +227,13 @@ end;
 procedure phy_word(w : word_t);
 var last : frame_position_t;
 begin
-  if hunting then
+  if hunting | (frame = f_idle & w.kind = w_sync_data) then
+    -- data that form a SYNC pass it on, and the zero word after it is hunted through with no NAK
+    if w.kind = w_sync_data then
+      push_item(i_sync, 0, 0);
+      start_hunt(w);
     -- a SYNC is its header, any word and that word plus 0x0000000a
-    if hunt_test & w.kind = w_sync_check & hunt_previous.kind = w_acknowledge & hunt_previous.ack = w.ack then
+    elsif hunt_test & w.kind = w_sync_check & hunt_previous.kind = w_acknowledge & hunt_previous.ack = w.ack then
       push_item(i_sync, 0, 0);
       end_hunt();
     else
@@ -260,7 +275,7 @@ begin
           frame_good := false;
         endif;
       elsif frame_position < last then
-        if !(w.kind = w_payload & w.packet = frame_packet & w.index = frame_position - 2) then
+        if !((w.kind = w_payload | w.kind = w_sync_data) & w.packet = frame_packet & w.index = frame_position - 2) then
           frame_good := false;
         endif;
       elsif !(frame_good & w.kind = w_check & w.packet = frame_packet & w.ack = frame_ack) then
@@ -349,12 +364,12 @@ procedure push_word(kind : word_kind_t; packet : packet_t; index : payload_t; ac
 begin
   assert chip_count < CHIP_DEPTH "receive buffer overflow";
   chip[chip_count].kind := kind;
-  if kind = w_header | kind = w_sequence | kind = w_payload | kind = w_check then
+  if kind = w_header | kind = w_sequence | kind = w_payload | kind = w_sync_data | kind = w_check then
     chip[chip_count].packet := packet;
   else
     undefine chip[chip_count].packet;
   endif;
-  if kind = w_payload then
+  if kind = w_payload | kind = w_sync_data then
     chip[chip_count].index := index;
   else
     undefine chip[chip_count].index;
@@ -390,7 +405,7 @@ begin
     elsif tx_position = PAYLOAD + 2 then
       kind := w_check;
     else
-      kind := w_payload;
+      kind := (tx_packet = 0 & sync_data) ? w_sync_data : w_payload;
       index := tx_position - 2;
     endif;
   else
@@ -551,6 +566,9 @@ begin
   pop_up();
 
   if packet.kind = u_reply then
+    if replies <= REPLY_LIMIT then
+      replies := replies + 1;
+    endif;
     number := down_acked + offset(down_number(packet.reported), down_number(down_acked));
     if number < down_acked | number > PACKETS then
       error "SYNC_REPLY reports a number outside the packets sent";
@@ -559,11 +577,18 @@ begin
       down_acked := number;
       progress();
     endif;
-    down_next := number;
     if offset(up_number(packet.oldest), up_number(up_expected)) > 0 then
       error "SYNC_REPLY names an upstream packet beyond those received";
     endif;
-    sync_waiting := false;
+
+    -- a reply that no SYNC of the host awaits may answer a SYNC found in landing data, so the host
+    -- resends only from the reply to a SYNC of its own
+    if sync_waiting | BUG_UNASKED = 1 then
+      down_next := number;
+      sync_waiting := false;
+    else
+      sync_needed := true;
+    endif;
 
   elsif packet.kind = u_nak then
     if !sync_waiting then
@@ -732,17 +757,22 @@ end;
 invariant "recovery within the time-outs allowed"
   timeouts <= TIMEOUT_LIMIT;
 
+invariant "no chain of SYNC_REPLYs without progress"
+  replies <= REPLY_LIMIT;
+
 liveness "every packet is accepted once in each direction and acknowledged"
   all_done();
 
-ruleset first : boolean do
+ruleset first : first_packet_t do
   ruleset second : boolean do
     startstate "link"
     begin
-      aliasing[0] := first;
+      aliasing[0] := first = p_alias;
       aliasing[1] := second;
+      sync_data := first = p_sync_data;
       faults := 0;
       timeouts := 0;
+      replies := 0;
       clear_chip();
       phy_reset();
       clear_cross();
