@@ -390,3 +390,40 @@ protocol models. Test names are case files in ``tests/cases`` unless stated othe
      - The translation cache's unit testbench (``make tb-unit``) fails when a write is refused other
        than for a drop that has waited; with a retry read holding the write it fails within
        3,400 cycles.
+   * - D18
+     - Packet 0x53 is a MEM_WRITE whose data words run 0x00000005, 0x00030000, 0x0003000A,
+       0x00000000, and the chip loses its header. The PHY drops the frame at the sequence word and
+       hunts, and the hunt takes the three words for a SYNC, which cancels the NAK for the dropped
+       frame while that NAK waits behind a completion. The zero word after the SYNC falls where a
+       header is due and draws no NAK. The SYNC_REPLY reaches the host while none of its SYNCs is
+       unanswered, the host resends from 0x53 to the PHY that is still hunting, and the order
+       repeats. In ``link_sync_in_resend`` the previous host driver sent 0x53 234 times, and only
+       the SYNC of its acknowledgement time-out, 6,026 cycles after the loss, ended the loop.
+     - serious
+     - The host resends only from a SYNC_REPLY that arrives while a SYNC of its own is unanswered,
+       and answers any other reply with a SYNC (Interface Specification, Sequence rules), so no
+       resend reaches a hunting PHY without a SYNC ahead of it. The engine is unchanged. Keeping a
+       NAK for a dropped frame across a SYNC in the host port would not close the entry through a
+       lost header whose sequence word is zero. The link model's first packet may carry data that
+       form a SYNC and a zero word.
+     - ``link_sync_in_resend``: six such losses, each behind a registration, within
+       ``link_bound 4000``. It recovers within 119 cycles and fails at every loss on the previous
+       host driver. The link model's ``BUG_UNASKED`` (resend from any reply) fails its reply bound.
+   * - D19
+     - The cable is pulled after the chip has taken the first three words of a COMPLETION. The
+       engine never resets the chip, so these words reach the host after the return, ahead of the
+       SYNC_REPLY that answers the host's SYNC. The host frames them by the header's length, takes
+       the first four words of the reply as the rest of the packet and drops the frame on its check
+       word. Its SYNC is still unanswered, so it sends no other until the reply time-out, and the
+       return misses its 4,000-cycle bound. A cut of one or two words also swallows the header of
+       the first resent packet. Neither specification said how the host finds the next upstream
+       header after a failed check.
+     - minor
+     - After a failed check word, or a word that is not a valid header where one is due, the host
+       hunts from the word after the failed header until the last four words read form a whole
+       SYNC_REPLY or NAK (Interface Specification, Sequence rules). The engine is unchanged. Six
+       zero words from the host port ahead of every SYNC_REPLY would also serve, but need an RTL
+       change. The bridge model keeps a cut completion over a pull on request (``hold_up``).
+     - ``link_cable_hold_up``: cuts of 1, 2, 3 and 6 words, alone and under traffic, within
+       ``link_bound 4000``. Alone they recover within 49 cycles. The previous host driver misses
+       the bound in three of the four returns alone.

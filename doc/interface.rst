@@ -390,13 +390,25 @@ an upstream packet whose check word does not match.
        packet up to that number; the host starts with 0xFFFF, meaning none
    * - resynchronization
      - after SYNC the engine sends SYNC_REPLY and then every unacknowledged upstream packet in order;
-       the host resends downstream from the reported number
+       the host resends downstream from the number in a SYNC_REPLY that arrives while a SYNC of its
+       own is unanswered
    * - host duties
      - the host sends SYNC first after power-up, after every return of the link and after an engine
        reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered;
        when a numbered packet stays unacknowledged for its acknowledgement time-out; and again when
        a SYNC stays unanswered for its reply time-out. It writes 35 zero words ahead of every SYNC
        and starts no numbered packet while a SYNC is unanswered.
+   * - unasked SYNC_REPLY
+     - a SYNC_REPLY that arrives while no SYNC of the host is unanswered may answer a SYNC that the
+       engine found in landing data. The host takes its acknowledgement but does not resend from it,
+       and sends a SYNC, from whose reply it resends.
+   * - upstream framing
+     - the host takes the word after each packet's check word as the next header and frames by its
+       length. After a frame whose check word fails, or a word that is not a valid header where one
+       is due, the host hunts. It discards words until the last four words read form a whole
+       SYNC_REPLY or NAK (header 0x00010085 or 0x00010086, sequence field zero, matching check
+       word), takes that packet and frames from the next word. The hunt starts at the word after the
+       failed frame's header, so a reply whose first words the frame took is still found.
    * - upstream order
      - a waiting SYNC_REPLY is sent before a waiting NAK, and a NAK before any COMPLETION or
        REG_DATA that has not started

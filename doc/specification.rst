@@ -1539,7 +1539,7 @@ synchronization reply stay below that packet. Upstream packets are numbered and 
 buffer until acknowledged. After a bridge reset the host sends a synchronization packet. The engine
 answers with the next expected downstream number and the oldest unacknowledged upstream number,
 then sends every unacknowledged upstream packet again. The host resends every downstream packet
-from the reported number and discards upstream duplicates. A packet that was lost in the crossing
+from the number in the reply to its own SYNC and discards upstream duplicates. A packet that was lost in the crossing
 FIFO is therefore sent again before anything that follows it is used.
 
 A doorbell is passed to the scheduler only after every earlier landing write has been acknowledged
@@ -1573,7 +1573,11 @@ Three words of a landing write can form a whole SYNC (0x00000005, any word, and 
 0x0000000A), and a hunt that reads them passes them on as a SYNC. The host port therefore takes no
 acknowledgement from a SYNC. Such a SYNC only brings a SYNC_REPLY and a resend of the unacknowledged
 upstream packets, which the host discards as duplicates. The words after it are framed, and the
-rest of the landing write fails its check and is hunted through again.
+rest of the landing write fails its check and is hunted through again. The reply reaches the host
+while none of its own SYNCs is unanswered, unless the host has sent one for the same loss. The host
+therefore resends only from the reply to a SYNC of its own and answers any other reply with a SYNC
+(Interface Specification, Sequence rules), so a resend never reaches a hunting PHY without a SYNC
+ahead of it.
 
 When the PHY drops a frame it places a marker in the crossing FIFO behind the packets already
 passed on, and the host port answers the marker with a NAK. For a zero word where a header is due
@@ -1650,6 +1654,15 @@ cycles. The engine accepts every packet exactly once and in number order in ever
        SYNC is unanswered, so a changed SYNC_REPLY costs one reply time-out.
    * - a NAK or a SYNC_REPLY lost whole over a cable pull
      - The host's time-outs send another SYNC.
+   * - a header, with landing data behind it that form a SYNC and a zero word
+     - The PHY drops the frame at the sequence word, finds the SYNC in the data and hunts again at
+       the zero word, which draws no NAK. The SYNC cancels the NAK for the dropped frame when that
+       NAK still waits behind a packet being sent. The reply to the false SYNC then arrives while
+       the host has no SYNC unanswered, and the host sends a SYNC and resends from its reply.
+   * - part of an upstream packet left in the chip over a cable pull
+     - The host frames the cut words by their header's length, so the frame takes the first words of
+       what follows, usually the SYNC_REPLY, and fails its check word. The host hunts from the word
+       after the cut header and finds the reply whole.
 
 The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
 is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, and
@@ -1672,28 +1685,51 @@ SYNC_REPLY 40 cycles after the time-out and bounds the recovery by 7,000 cycles.
 each further SYNC only adds its three words to a frame of up to 36 words, so that frame took eleven
 reply time-outs and the recovery 48,057 cycles in the same case.
 
+A lost header with landing data that form a SYNC behind it recovers as a lost word does, with the
+reply to the false SYNC in place of the NAK. That reply waits at most for the packet that the host
+port is sending, as the NAK would, because a SYNC_REPLY goes ahead of every packet not yet started.
+The host then finishes the packet it is writing, sends its SYNC and resends from the reply to it.
+The recovery is therefore again the delay of the NAK, one SYNC exchange and the resend, and
+``link_sync_in_resend`` bounds it by 4,000 cycles like a lost word. There each of its six losses
+recovered within 115 to 119 cycles. A host that resent from the unasked reply sent the packet again
+to the hunting PHY, which found the same SYNC in it, and so on until the host's acknowledgement
+time-out 6,026 cycles after the loss.
+
+A cut upstream packet adds only its own words to the recovery after a return, because the hunt
+finds the reply as soon as its four words have arrived. In ``link_cable_hold_up`` a return with no
+other traffic recovered within 43 to 49 cycles with cuts of 1, 2, 3 and 6 words. A host that framed
+on after the failed check lost the reply in three of the four returns and waited for its reply
+time-out.
+
 Link model
 ----------
 
 The numbering, resend, hunt and cable-pull recovery are checked by a Murphi model (``model/link.m``)
-at the smallest size at which words collide. The host sends two numbered packets of one payload
-word each and the engine two completions, both numbered modulo 8 from 7 so that each direction
-wraps. Every word is modelled with its place in its packet and its acknowledgement value, and a
-frame passes its check only if it holds exactly the words of one packet as sent. The sequence word
-of either packet may form a valid header of an 8-word frame, longer than the rest of its packet and
-one SYNC together, and the host writes seven filler words ahead of each SYNC. One fault happens in
-each run, and two in a second run (``TWO_FAULTS``), each at any step: a word lost on the way down, a
-cable pull that flushes or keeps the chip's receive buffer, or an upstream packet dropped by the
-host on its check word. The host's time-outs fire only when nothing else moves, because they are
-far longer than any transfer.
+at the smallest size at which words collide. The host sends two numbered packets of one payload word
+each and the engine two completions, both numbered modulo 8 from 7 so that each direction wraps.
+Every word is modelled with its place in its packet and its acknowledgement value, and a frame
+passes its check only if it holds exactly the words of one packet as sent. The sequence word of
+either packet may form a valid header of an 8-word frame, longer than the rest of its packet and one
+SYNC together, and the host writes seven filler words ahead of each SYNC. The payload of the first
+packet may instead form a SYNC followed by a zero word, which the model holds as one word that a
+hunting PHY, or a PHY that expects a header, passes on as a SYNC before it hunts again. One fault
+happens in each run, and two in a second run (``TWO_FAULTS``), each at any step: a word lost on the
+way down, a cable pull that flushes or keeps the chip's receive buffer, or an upstream packet
+dropped by the host on its check word. The host's time-outs fire only when nothing else moves,
+because they are far longer than any transfer.
 
 The model checks that each side accepts every packet exactly once and in order, that the engine
 acknowledges only packets that were sent, that SYNC_REPLY reports numbers within the packets sent,
-that from every state both directions can finish, and that no recovery needs more host time-outs
-than one plus the number of faults. Each of these variants must fail: a SYNC without filler (the
-recovery bound, through a lost header whose sequence word forms a header), a SYNC_REPLY that does
-not rewind the resend pointer (no way to finish), and a host that compares numbers without the
-wrap (a SYNC_REPLY outside the packets sent).
+that from every state both directions can finish, that no recovery needs more host time-outs
+than one plus the number of faults, and that the host receives at most 4F + 2 SYNC_REPLYs between
+two steps of progress, for F faults. The reply bound is not derived. A bound of 2F + 2 was passed
+in the two-fault run by two cable pulls that each kept data forming a SYNC in the chip (seven
+replies), 4F + 2 holds in both runs, and a host that resends from any reply exceeds every bound. Each
+of these variants must fail: a SYNC without filler (the recovery bound, through a lost header whose
+sequence word forms a header), a SYNC_REPLY that does not rewind the resend pointer (no way to
+finish), a host that compares numbers without the wrap (a SYNC_REPLY outside the packets sent), and
+a host that resends from any SYNC_REPLY (the reply bound, through a lost header of the packet
+whose data form a SYNC).
 
 Its first run found that the host's check of acknowledgements compared them with the next packet
 to send. Two SYNC_REPLYs in flight, the second answering a SYNC sent before the resend that the
@@ -1701,11 +1737,12 @@ first one started, move that number back below a packet already resent, and the 
 acknowledges it then failed the check. The check now uses the highest number sent. The case
 ``link_two_replies`` puts two replies in flight in that order, but the completions behind the second
 reply were all sent before the resend arrived, so it does not reach the failing order. The model
-leaves out three words of landing data that form a SYNC (case ``link_hold_sync_in_data``), the
+leaves out the acknowledgement word of a SYNC found in data (case ``link_hold_sync_in_data``), the
 landing write that holds back the acknowledged number, the staging buffer's flow control, register
-reads and the completion-slot limit. Its liveness check asks only that every state can still reach
-the end, so a chain of SYNCs that timing keeps going, as the NAKs for filler once did, is not found
-by it.
+reads, the completion-slot limit and upstream packets cut over a cable pull (case
+``link_cable_hold_up``), because the chip's transmit buffer holds whole packets. Its liveness check
+asks only that every state can still reach the end, so a chain of SYNCs that timing keeps going is
+found only through the reply bound.
 
 Bridge chip reset
 -----------------
