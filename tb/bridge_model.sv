@@ -278,19 +278,25 @@ module bridge_model #(
     corrupt_armed = 1'b1;
   endtask
 
+  task automatic wait_hold(input reg upstream, output reg filled);
+    integer waited;
+    waited = 0;
+    while (!(upstream ? up_hold_full : hold_full) && waited < 1000000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    filled = upstream ? up_hold_full : hold_full;
+  endtask
+
   // returns once the chip holds the first words of a packet and takes no more from the host
   task automatic hold_partial(input integer words);
-    integer waited;
+    reg filled;
     hold_words = words;
     held_words = 0;
     hold_armed = 1'b1;
     keep_receive = 1'b1;
-    waited = 0;
-    while (!hold_full && waited < 1000000) begin
-      @(posedge clk);
-      waited = waited + 1;
-    end
-    if (!hold_full) begin
+    wait_hold(1'b0, filled);
+    if (!filled) begin
       violation($sformatf("no packet longer than %0d words was written while a partial hold was armed", words));
       hold_armed = 1'b0;
       hold_reads = 1'b0;
@@ -300,18 +306,14 @@ module bridge_model #(
 
   // returns once the chip holds the first words of a completion and takes no more from the engine
   task automatic hold_up(input integer words);
-    integer waited;
+    reg filled;
     up_hold_words = words;
     up_held = 0;
     up_holding = 1'b0;
     up_hold_full = 1'b0;
     up_hold_armed = 1'b1;
-    waited = 0;
-    while (!up_hold_full && waited < 1000000) begin
-      @(posedge clk);
-      waited = waited + 1;
-    end
-    if (!up_hold_full) begin
+    wait_hold(1'b1, filled);
+    if (!filled) begin
       violation("no completion was written while an upstream hold was armed");
       up_hold_armed = 1'b0;
       up_holding = 1'b0;
