@@ -87,7 +87,6 @@ module host_driver (
   integer up_needed;
   reg up_marked;
   longint check_failures;
-  longint cut_frames;
   longint duplicates;
   longint gaps;
   longint naks;
@@ -98,7 +97,6 @@ module host_driver (
   reg [31:0] hunt_words [0:3];
   reg [3:0] hunt_marks;
   integer hunt_count;
-  longint hunts;
 
   // words still to be framed, with those of a failed frame put back ahead of the rest
   reg [31:0] pending_words [0:15];
@@ -194,11 +192,9 @@ module host_driver (
     up_marked = 1'b0;
     up_word_marks = 8'h0;
     check_failures = 0;
-    cut_frames = 0;
     up_hunting = 1'b0;
     hunt_count = 0;
     hunt_marks = 4'h0;
-    hunts = 0;
     pending_head = 0;
     pending_count = 0;
     pending_marks = 16'h0;
@@ -453,7 +449,6 @@ module host_driver (
   task automatic start_hunt;
     up_hunting = 1'b1;
     hunt_count = 0;
-    hunts = hunts + 1;
   endtask
 
   // a packet whose check word fails is dropped and answered with a SYNC. Only a word that the
@@ -470,11 +465,10 @@ module host_driver (
       if (up_marked)
         $display("host: cycle %0d: upstream packet %h %h with a changed word fails its check word and is dropped",
                  tb_top.cycle, up_words[0], up_words[1]);
-      else if (up_returned) begin
-        cut_frames = cut_frames + 1;
+      else if (up_returned)
         $display("host: cycle %0d: upstream frame %h %h after a return of the link fails its check word and is dropped",
                  tb_top.cycle, up_words[0], up_words[1]);
-      end else
+      else
         error($sformatf("upstream packet %h %h fails its check word", up_words[0], up_words[1]));
       if (!sync_waiting)
         sync_needed = 1'b1;
