@@ -1617,8 +1617,8 @@ Link recovery
 The link recovers from a lost, damaged or partial downstream packet without an engine reset,
 provided that the host keeps to its duties in the Interface Specification: it sends SYNC on a NAK,
 when a numbered packet stays unacknowledged for its acknowledgement time-out, and again when a
-SYNC stays unanswered for its reply time-out. The testbench host uses 6,000 and 4,000 engine
-cycles. The engine accepts every packet exactly once and in number order in every case below.
+SYNC stays unanswered for its reply time-out, and it resends only from the reply to a SYNC of its
+own. The testbench host uses 6,000 and 4,000 engine cycles. The engine accepts every packet exactly once and in number order in every case below.
 
 .. list-table::
    :header-rows: 1
