@@ -83,3 +83,96 @@ The bridge PHY's worst path is still the header test from `read_word`. The host 
 runs from the resend RAM's unregistered output (4.10 ns) through the word select into the new
 upstream check register (`emit_check`), 9.55 ns. Neither unit was placed in the whole device,
 and of the short cases only the new link cases were run in Icarus.
+
+# Unasked SYNC_REPLYs and cut upstream packets
+
+Two host-side faults of the link (design review rows D18 and D19) were fixed in the host driver, and
+the rules went into the Interface Specification (Sequence rules). The RTL is unchanged.
+
+## Reply to a SYNC found in data
+
+A MEM_WRITE whose data words run 0x00000005, 0x00030000, 0x0003000a, 0x00000000 loses its header.
+The PHY hunts from the sequence word and takes the three words for a SYNC, and that SYNC cancels the
+NAK for the dropped frame when the NAK waits behind a completion. The zero word draws no NAK, so the
+reply reaches the host while it has no SYNC unanswered. The previous driver resent from it to the
+PHY that was still hunting, which found the same SYNC again. The host now resends only from the
+reply to a SYNC of its own and answers any other reply with a SYNC.
+
+The window is a few cycles wide. Swept on the previous driver, the loop came with the MEM_WRITE 260
+to 265 cycles after the first registration and 246 to 252 after the later ones, and outside it the
+NAK left first and the loss recovered within 93 to 103 cycles. The review's 186 to 196 cycles were
+taken at an earlier RTL. `link_sync_in_resend` places six losses inside the window and reads a
+register after each, because with the host silent the acknowledgement of the resent packet waits
+for the next upstream packet, and every order then failed the bound on either driver.
+
+The first loss on the previous driver and on this one:
+
+```
+host: error at cycle 14666: link not recovered within 4000 cycles of a lost word at cycle 10665
+
+host: cycle 10692: SYNC_REPLY 004c0053 with no SYNC unanswered, resend held for the reply to a new SYNC
+host: cycle 10784: link recovered 119 cycles after a lost word
+```
+
+## Cut completion over a cable pull
+
+The bridge model's new `hold_up <n>` command makes the chip keep the first n words of the next
+COMPLETION from the host and take nothing more, and the next pull keeps exactly those words for the
+host, which reads them once it writes again. With no other traffic they are followed at once by the
+SYNC_REPLY, whose first words the frame of the cut header takes. The previous driver then framed on
+from the middle of the reply and waited for its reply time-out. The host now hunts from the word
+after a failed header until the last four words form a whole SYNC_REPLY or NAK, and it no longer
+counts a failed frame before the first good packet after a return as an error.
+
+| run | previous driver | this driver |
+|---|---|---|
+| `link_sync_in_resend`, six losses | every loss past 4,000 cycles, 0x53 sent 234 times after the first, 1,398 duplicates, 23,686 words sent | 115 to 119 cycles, 6 duplicates, 1,432 words sent |
+| `link_cable_hold_up`, cuts of 1, 2, 3, 6 words alone | first three past 4,000 cycles, the fourth 42 cycles | 49, 49, 43, 43 cycles |
+| `link_cable_hold_up`, the same under traffic | 475, 450, 403, 530 cycles, 13 gaps | 483, 423, 520, 540 cycles, no gap |
+
+The previous driver's runs used this branch's bridge model and case runner. It reported each of the
+eight cut frames as an upstream packet that fails its check word. Its fourth return alone recovered
+because its earlier failures had left acknowledgements behind, so a completion sent ahead of the
+reply filled the cut frame instead.
+
+## Link model
+
+Packet 0 may now carry a payload that forms a SYNC and a zero word, and the host resends only from
+the reply to its own SYNC. A new invariant bounds the SYNC_REPLYs between two steps of progress.
+With 2F + 2 the two-fault run failed (4,146,590 states, 9 s) through two cable pulls that each kept
+that payload in the chip and brought seven replies, so the bound is 4F + 2.
+
+| run | result | states | rules fired | time |
+|---|---|---|---|---|
+| `link` | no error | 746,136 | 2,172,706 | 11 s |
+| `link` with two faults (`TWO_FAULTS`) | no error | 6,710,736 | 21,878,835 | 145 s |
+| `BUG_UNASKED`, resend from any reply | no chain of SYNC_REPLYs without progress failed | 274,996 | 741,356 | 0 s |
+| `BUG_PADDING`, `BUG_RESEND`, `BUG_WRAP` | as before | 66,828, 106,704, 44,223 | | 0 s |
+
+The trace of `BUG_UNASKED` is the order of row D18: packet 0 loses its header, the host port takes
+the marker and then the SYNC, which cancels the NAK, and the host resends on every reply.
+
+## Checks seen to fail
+
+| check | bad input | result |
+|---|---|---|
+| `link_sync_in_resend` | host driver of the previous round | "link not recovered within 4000 cycles" at all six losses |
+| `link_cable_hold_up` | host driver of the previous round | the bound missed at three returns, eight cut frames reported as failing their check word |
+| reply bound of the link model | `BUG_UNASKED` | "no chain of SYNC_REPLYs without progress" |
+| `hold_up` range | `hold_up 7` | "hold_up keeps 1 to 6 words of a completion" |
+| `hold_up` with no completion written | `hold_up 3` with no request posted | the watchdog ("no progress for 300000 cycles") before the hold's own limit of 1,000,000 chip cycles |
+
+## Runs
+
+`make sim TB_JOBS=3`: 85 passed, 2 failed, with `valid_word_sweep_arm` a listed miss and
+`commit_hold_other_lane` a listed miss that now passes (4 min 54 s). The two failures,
+`random_mixed` and `model_shared_both_lines` ("lookups left without a response"), fail the same way
+at the same cycle (130,750 and 115,672) with the testbench of the previous round, whose list gave 83
+passed and 2 failed, so every entry kept its result. `make lint` passes. Both new cases pass in
+Icarus (31,336 and 36,992 cycles). No synthesis or place and route was run, because the RTL did not
+change.
+
+`make -C model model LIMIT=900` was run at the final model commit. Every run that had finished when
+this record was written gave its expected result, among them `link` (746,136 states, 13 s) and
+`link` with two faults (6,710,736 states, 133 s). The link variants come last in that target and
+had not been reached, so their figures above are from `model/check.sh` run one at a time.
