@@ -8,8 +8,10 @@ severity, the fix, and the test or run that would fail if the fault came back. R
 from the first review of the plan, rows S1 to S6 from a second review, and rows M1 onward from the
 protocol models. Rows D18 to D31 come from a review of the lookup-side change (lookup slots, miss
 entries, install pins, retry reads and the refill gate on writing entries) made against its design
-text before its RTL was written, and each was then checked against the RTL. Test names are case
-files in ``tests/cases`` unless stated otherwise.
+text before its RTL was written, and each was then checked against the RTL. Rows D33 and D34 come
+from a review of the link's check word and filler words, which found no fault in the valid words of
+the descriptor cache reviewed with it. Test names are case files in ``tests/cases`` unless stated
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +531,40 @@ files in ``tests/cases`` unless stated otherwise.
        descriptor line that waits for a crossing pin. Refill latency and Lookup latency are derived
        again with the longer pin (17,897 and 6,163,918 cycles).
      - ``random_mixed``, ``model_shared_both_lines``; the pin model with and without the rule
+   * - D33
+     - Packet 0x53 is a MEM_WRITE whose data words run 0x00000005, 0x00030000, 0x0003000A,
+       0x00000000, and the chip loses its header. The PHY drops the frame at the sequence word and
+       hunts, and the hunt takes the three words for a SYNC, which cancels the NAK for the dropped
+       frame while that NAK waits behind a completion. The zero word after the SYNC falls where a
+       header is due and draws no NAK. The SYNC_REPLY reaches the host while none of its SYNCs is
+       unanswered, the host resends from 0x53 to the PHY that is still hunting, and the order
+       repeats. In ``link_sync_in_resend`` the previous host driver sent 0x53 234 times, and only
+       the SYNC of its acknowledgement time-out, 6,026 cycles after the loss, ended the loop.
+     - serious
+     - The host resends only from a SYNC_REPLY that arrives while a SYNC of its own is unanswered,
+       and answers any other reply with a SYNC (Interface Specification, Sequence rules), so no
+       resend reaches a hunting PHY without a SYNC ahead of it. The engine is unchanged. Keeping a
+       NAK for a dropped frame across a SYNC in the host port would not close the entry through a
+       lost header whose sequence word is zero. The link model's first packet may carry data that
+       form a SYNC and a zero word.
+     - ``link_sync_in_resend``: six such losses, each behind a registration, within
+       ``link_bound 4000``. It recovers within 119 cycles and fails at every loss on the previous
+       host driver. The link model's ``BUG_UNASKED`` (resend from any reply) fails its reply bound.
+   * - D34
+     - The cable is pulled after the chip has taken the first three words of a COMPLETION. The
+       engine never resets the chip, so these words reach the host after the return, ahead of the
+       SYNC_REPLY that answers the host's SYNC. The host frames them by the header's length, takes
+       the first four words of the reply as the rest of the packet and drops the frame on its check
+       word. Its SYNC is still unanswered, so it sends no other until the reply time-out, and the
+       return misses its 4,000-cycle bound. A cut of one or two words also swallows the header of
+       the first resent packet. Neither specification said how the host finds the next upstream
+       header after a failed check.
+     - minor
+     - After a failed check word, or a word that is not a valid header where one is due, the host
+       hunts from the word after the failed header until the last four words read form a whole
+       SYNC_REPLY or NAK (Interface Specification, Sequence rules). The engine is unchanged. Six
+       zero words from the host port ahead of every SYNC_REPLY would also serve, but need an RTL
+       change. The bridge model keeps a cut completion over a pull on request (``hold_up``).
+     - ``link_cable_hold_up``: cuts of 1, 2, 3 and 6 words, alone and under traffic, within
+       ``link_bound 4000``. Alone they recover within 49 cycles. The previous host driver misses
+       the bound in three of the four returns alone.
