@@ -18,12 +18,13 @@ PASS := messages:messages: \
 	pipeline_literal_o7:pipeline:LITERAL_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
 	pipeline_no_o7:pipeline:BUG_O7,FIRST_SCENARIO=1,LAST_SCENARIO=1 \
 	refill_descriptor:refill: \
-	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
+	refill_both_shared:refill:SHARE_TRANSLATION=1 \
+	refill_translation_three_pins:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,PINS=3 \
 	refill_joins:refill:LOOKUPS=3,LAST_REGIONS=0 \
-	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
+	refill_pair_three_pins:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3 \
 	link:link: link_two_faults:link:TWO_FAULTS
 
-# name:model:switches that must fail
+# name:model:switches that must fail; refill_translation and refill_pair are misses of the pin hold
 FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	messages_o6:messages:BUG_O6 messages_o7:messages:BUG_O7 messages_o8:messages:BUG_O8 \
 	messages_o9:messages:BUG_O9 messages_own:messages:BUG_OWN \
@@ -39,9 +40,12 @@ FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	pipeline_closed:pipeline:BUG_CLOSED,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
 	pipeline_today_gate:pipeline:TODAY_GATE,BUG_GATE,FIRST_SCENARIO=2,LAST_SCENARIO=2 \
 	refill_merge:refill:BUG_MERGE refill_join:refill:BUG_JOIN,LOOKUPS=3,ENTRIES=2 \
-	refill_pin:refill:BUG_PIN refill_both_shared:refill:SHARE_TRANSLATION=1 \
-	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
-	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1 \
+	refill_pin:refill:BUG_PIN refill_no_crossing:refill:SHARE_TRANSLATION=1,CROSSING=0 \
+	refill_crossing_both:refill:BUG_CROSSING,SHARE_TRANSLATION=1,PINS=3 \
+	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3 \
+	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1,PINS=3 \
+	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
+	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
 	link_padding:link:BUG_PADDING link_resend:link:BUG_RESEND link_wrap:link:BUG_WRAP
 
 .PHONY: model clean

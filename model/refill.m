@@ -4,6 +4,10 @@ const
   BUG_JOIN : 0;
   BUG_PIN : 0;
   BUG_RETRY : 0;
+  BUG_CROSSING : 0;
+
+  -- 1 holds a descriptor pin while its last woken lookup waits for a translation refill
+  CROSSING : 1;
 
   -- 1 puts the descriptor lines (translation lines) of regions a and b in one position
   SHARE_DESCRIPTOR : 1;
@@ -88,6 +92,9 @@ type
     tail : array [pin_t] of id_t;
     level : array [pin_t] of boolean;
     level_register : array [pin_t] of boolean;
+    pin_kind : array [pin_t] of kind_t;
+    crossing : array [pin_t] of boolean;
+    crossing_entry : array [pin_t] of entry_index_t;
   end;
 
   slot_record_t : record
@@ -240,6 +247,41 @@ begin
   return line.region = 1 & (phase = phase_writing | phase = phase_committed);
 end;
 
+-- pins held across a refill
+
+function crosses(p : port_t; i : pin_t; kind : kind_t) : boolean;
+begin
+  if port[p].pin_kind[i] = descriptor_line then
+    return CROSSING = 1 & kind = translation_line;
+  endif;
+  return BUG_CROSSING = 1 & kind = descriptor_line;
+end;
+
+procedure release_level(p : port_t; i : pin_t);
+begin
+  port[p].level[i] := false;
+  undefine port[p].tail[i];
+  if !port[p].crossing[i] then undefine port[p].pin_kind[i]; endif;
+end;
+
+-- a woken entry arms its held pins again on the woken list, a closed answer releases them
+procedure end_crossing(p : port_t; e : entry_index_t; woken : boolean);
+begin
+  for i : pin_t do
+    if port[p].crossing[i] & port[p].crossing_entry[i] = e then
+      port[p].crossing[i] := false;
+      undefine port[p].crossing_entry[i];
+      if woken then
+        assert port[p].entry[e].list.count > 0 "held pin on an empty list";
+        port[p].level[i] := true;
+        port[p].tail[i] := port[p].entry[e].list.item[port[p].entry[e].list.count - 1];
+      else
+        undefine port[p].pin_kind[i];
+      endif;
+    endif;
+  endfor;
+end;
+
 -- refill unit
 
 procedure free_entry(p : port_t; e : entry_index_t);
@@ -256,6 +298,7 @@ var line : line_t; found : boolean; s : slot_t;
 begin
   line := port[p].entry[e].line;
   if gate_closed(line) then
+    end_crossing(p, e, false);
     for i : 0..LOOKUPS-1 do
       if i < port[p].entry[e].list.count then
         append(port[p].tracker, port[p].entry[e].list.item[i]);
@@ -376,20 +419,13 @@ begin
 end;
 
 procedure exit_stage(p : port_t);
-var id : id_t; x : stage_t; line : line_t;
+var id : id_t; x : stage_t; line : line_t; refill : boolean;
 begin
   x := port[p].stage_x;
   if !x.valid then return; endif;
   id := x.id;
 
-  -- levels drop when the recorded tail comes back to the exit stage
-  for i : pin_t do
-    if port[p].level[i] & port[p].tail[i] = id then
-      port[p].level[i] := false;
-      undefine port[p].tail[i];
-    endif;
-  endfor;
-
+  refill := false;
   if x.lost then
     append(port[p].woken, id);
     lookup[id].place := place_woken;
@@ -404,9 +440,11 @@ begin
   elsif !x.descriptor_hit then
     line.kind := descriptor_line; line.region := lookup[id].region;
     leave(p, id, line);
+    refill := true;
   elsif !x.translation_hit then
     line.kind := translation_line; line.region := lookup[id].region;
     leave(p, id, line);
+    refill := true;
   else
     lookup[id].place := place_done;
     undefine lookup[id].replays;
@@ -414,6 +452,22 @@ begin
     undefine lookup[id].losses;
     lookup[id].event := false;
   endif;
+
+  -- levels drop when the recorded tail comes back to the exit stage, unless it joins a miss entry
+  -- of the other kind, which holds the pin until that entry is woken or answered closed
+  for i : pin_t do
+    if port[p].level[i] & port[p].tail[i] = id then
+      if refill & lookup[id].place = place_entry & crosses(p, i, line.kind) then
+        port[p].crossing[i] := true;
+        for e : entry_index_t do
+          if port[p].entry[e].state != entry_free & port[p].entry[e].line = line then
+            port[p].crossing_entry[i] := e;
+          endif;
+        endfor;
+      endif;
+      release_level(p, i);
+    endif;
+  endfor;
   undefine port[p].stage_x;
   port[p].stage_x.valid := false;
 end;
@@ -507,7 +561,9 @@ begin
           if !isundefined(done_pin[s]) & port[p].entry[e].list.count > 0 then
             port[p].tail[done_pin[s]] := port[p].entry[e].list.item[port[p].entry[e].list.count - 1];
             port[p].level[done_pin[s]] := true;
+            port[p].pin_kind[done_pin[s]] := port[p].entry[e].line.kind;
           endif;
+          end_crossing(p, e, true);
           splice(p, port[p].entry[e].list);
           free_entry(p, e);
         endif;
@@ -581,7 +637,11 @@ ruleset issue1 : 0..2 do
     phase_before := phase;
 
     -- registered levels and done
-    for p : port_t do port[p].level_register := port[p].level; endfor;
+    for p : port_t do
+      for i : pin_t do
+        port[p].level_register[i] := port[p].level[i] | port[p].crossing[i];
+      endfor;
+    endfor;
     for s : slot_t do
       if done[s] then
         for p : port_t do port[p].done_seen[s] := true; endfor;
@@ -659,6 +719,7 @@ ruleset request : FIRST_REQUEST..LAST_REQUEST do
       for i : pin_t do
         port[p].level[i] := false;
         port[p].level_register[i] := false;
+        port[p].crossing[i] := false;
       endfor;
     endfor;
     for s : slot_t do
