@@ -2206,8 +2206,9 @@ cycle without stalls that changes nothing, with a bound on replays. Both check o
 (fetch order per region, host descriptor writes in order) and deadlock. The refill model holds the
 lookup side alone: two ports with two or three lookups, miss entries with their lists, two refill
 slots, two pins, a descriptor and a translation line shared by regions A and B, and one request on
-region B that is refused or commits. It checks progress of every lookup on region A, one refill per
-line in flight, one miss entry per line in a port, and a bound on lost translation reads. Each rule
+region B that is refused or commits. It checks progress of every lookup on region A, deadlock as in
+the pipeline model, one refill per line in flight, one miss entry per line in a port, and a bound on
+lost translation reads. Each rule
 is shown to matter by a variant with that rule broken, which must fail. The Model Check run record
 gives the state counts and times.
 
@@ -2251,12 +2252,20 @@ Miss entries and pins
 
 The refill model checks the miss entries, joins, slot answers and install pins of Lookup Pipeline.
 A lookup on a region that no committing request changes is answered, with no deadlock, while it
-shares its descriptor line or its translation line with a region that is looked up together. With
-the descriptor line shared it replays at most four times, and the derivation in Lookup latency can
-take that figure. With both lines shared a lookup on A can replay forever,
-even when the only request on B is refused. The model reaches the same state again after 16 cycles.
+shares its descriptor line, or both its lines, with a region that is looked up together. It
+replays at most three times with the descriptor line shared and at most five times with both lines
+shared (the model fails with two and four allowed). The derivation in Lookup latency takes four
+replays.
 
-.. list-table:: Livelock with both lines shared
+Two regions that share both their lines need the descriptor pin hold of the lookup port. A
+descriptor pin whose last woken lookup leaves the pipeline for a translation refill and joins a
+miss entry is held until that entry is woken by its refill's done, and the pin is then armed again
+on the woken list, or until the entry is answered closed, and the pin is then released. The hold
+was added to the RTL first, after testbench runs left lookups unanswered, and to the model
+afterwards. Without it (``CROSSING`` set to 0) a lookup on A can replay forever, even when the only
+request on B is refused, and the model reaches the same state again after 16 cycles.
+
+.. list-table:: Livelock with both lines shared and no hold
    :header-rows: 1
 
    * - Step
@@ -2284,11 +2293,26 @@ even when the only request on B is refused. The model reaches the same state aga
      - requests its translation line again, and step 1 follows
      - requests its descriptor line again
 
+A translation pin is never held across a descriptor refill. A variant that holds it
+(``BUG_CROSSING``) deadlocks with both lines shared, even with three pin entries: A's translation
+pin waits for A's descriptor refill, whose position B's descriptor pin holds, and that pin waits
+for B's translation refill into the position that A's pin holds.
+
+The hold can still deadlock through the pin table, and this fault is open. When every pin entry
+holds a descriptor line across a translation refill, no translation install finds a free entry,
+and no held entry is released. The model reaches this state with two pin entries and two lookups
+on regions whose descriptor lines lie apart, so the runs with the translation line shared alone
+and with the retry bit are kept as misses and are repeated with three pin entries, which pass. The
+RTL has four pin entries, so four lookups in that state at once are needed, for example cold
+lookups on four regions in separate descriptor positions.
+
 A pin must hold its position until the port's level for it can be seen. With the done announcement
 and the port's level each registered once, the refill unit must ignore the levels in the first cycle
 of a pin, and the two cycles of Lookup Pipeline cover that. A pin that takes the level at once is
-released before the woken lookups replay, and the lookup on A then livelocks with only the
-descriptor line shared.
+released before the woken lookups replay. Without the hold the lookup on A then livelocks with
+only the descriptor line shared. With the hold the entry goes to A's translation install while
+the port still counts it as a descriptor pin, and the port holds it across a refill of that same
+translation line, which then waits for good.
 
 The model also decided one point where the rules are silent. A refill slot is taken again only
 after its done has reached the ports. A slot freed at install and answered to a new request in the
@@ -2320,7 +2344,8 @@ slot, so the replay wait is not modelled there. The refill model leaves out data
 drop queues, the entry-wait list with more than one waiting lookup, more than one request on region
 B, and translation writes in the read arbitration. It checks joins with three lookups only when all
 three are on region A, and the retry bit only with the request on B refused. Those cases are
-covered by the testbench alone.
+covered by the testbench alone. A miss in the model never goes straight back to the woken list, so
+the rule that such a lookup keeps a held descriptor pin armed is not checked.
 
 Changes to the Plan
 ===================
