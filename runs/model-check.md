@@ -187,3 +187,72 @@ Each case was run once with Verilator (`--jobs 3`). The bound check was seen to 
 ## Left out
 
 The refill model leaves out data, ECC drops and the drop queues, the entry-wait list with more than one waiting lookup, more than one request on B, and translation writes in the read arbitration (so the rule for a retry read against a write on port A is not checked). Joins run with three lookups only when all are on region A, and the retry bit only with the request on B refused. The pipeline model has one refill slot and one lookup a port, and today's gate was rerun on scenarios 2 and 3 only, the ones with refills across a re-registration and with refused requests.
+
+# Model Check of the Descriptor Pin Hold
+
+The lookup port now holds a descriptor pin whose last woken lookup leaves for a translation refill and joins a miss entry. The pin stays held until that entry is woken by its refill's done, when it is armed again on the woken list, or until the entry is answered closed, when it is released. The hold went into the RTL first, because `random_mixed` and `model_shared_both_lines` left lookups unanswered, and into `refill.m` afterwards. In the model each port keeps, for each pin entry, whether it holds the entry across a refill and for which miss entry. The refill unit sees the level and the hold registered once, as before. `CROSSING` (1 by default) selects the hold, and `BUG_CROSSING` also holds a translation pin across a descriptor refill.
+
+## Both lines shared
+
+With the hold, a lookup on A is answered with both lines shared and no deadlock is found. It replays at most five times (four allowed fails). With the descriptor line shared alone the bound is now three, against four before. Without the hold (`refill_no_crossing`) the run fails as before, with the lookup on A replaying without bound.
+
+Holding a translation pin across a descriptor refill deadlocks, as expected. In the trace of `refill_crossing_both` (three pin entries, so the table is never full) A's descriptor pin is held for A's translation refill and B's translation pin for B's descriptor refill. Each refill has returned and waits for the position that the other pin holds, and the next cycle without stalls changes nothing.
+
+## Deadlock through the pin table
+
+The hold of the RTL is not free of deadlock. A held descriptor pin waits for a translation install, and that install needs a free pin entry. When every entry is held in this way, nothing is installed and nothing is released. The model finds this with two pin entries and regions whose descriptor lines lie apart: a cold start, both lookups miss their descriptor lines, both installs take a pin entry, both lookups replay, hit and miss their translation lines, and both entries are held. The two translation refills return and wait for an entry for good.
+
+```
+refill_translation: fail, 51003 states, 153503 rules, 3 s, no progress in a cycle without stalls
+refill_pair: fail, 158629 states, 455024 rules, 8 s, no progress in a cycle without stalls
+```
+
+The RTL has four pin entries, and the directed case `engine_reset_cold_lookups` (every port looks up 16 regions of its own on cold lines) reaches the state. It passes on the RTL before the hold and fails with it:
+
+| RTL | result | cycles | notes |
+|---|---|---|---|
+| before the hold | pass | 27,043 | |
+| with the hold | fail | 127,055 | 41 refills issued, 37 installed, lookups left without a response |
+
+```
+tb: error at cycle 26050: pin 0 still held 7384 cycles after its install, limit 7383
+tb: error at cycle 26669: pin 3 still held 7384 cycles after its install, limit 7383
+case: error in tests/cases/engine_reset_cold_lookups.case line 149: lookups left without a response
+```
+
+`refill_translation` and `refill_pair` stay in the list as misses, and each is repeated with three pin entries, where it passes. The broken variants `refill_retry` and `refill_two_losses` now run with three pin entries, so that they still fail on the lost-read bound and not on this deadlock first. Releasing a held pin whenever every entry is taken and a returned line waits for one was tried in a copy of the model outside the repository. It passes with the translation line shared and fails with both lines shared (the lookup on A replays without bound), so it is not a fix.
+
+`refill_pin` still fails, now by deadlock. The pin entry released in its first cycle goes to A's translation install while the port still counts it as a descriptor pin, and the port holds it across a refill of that same translation line.
+
+## Results
+
+Run with `make -C model model LIMIT=900` (`THREADS=4`) on a machine shared with other jobs (load average 10 to 24). Times are wall clock.
+
+| run | switches | expected | result | states | time |
+|---|---|---|---|---|---|
+| `refill_descriptor` | | pass | pass | 150,234 | 10 s |
+| `refill_both_shared` | `SHARE_TRANSLATION=1` | pass | pass | 179,052 | 7 s |
+| `refill_translation_three_pins` | `SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,PINS=3` | pass | pass | 147,810 | 17 s |
+| `refill_joins` | `LOOKUPS=3,LAST_REGIONS=0` | pass | pass | 1,757,139 | 106 s |
+| `refill_pair_three_pins` | `PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3` | pass | pass | 2,015,142 | 184 s |
+| `refill_no_crossing` | `SHARE_TRANSLATION=1,CROSSING=0` | fail | replays without bound | 278,565 | 16 s |
+| `refill_crossing_both` | `BUG_CROSSING,SHARE_TRANSLATION=1,PINS=3` | fail | no progress | 50,878 | 7 s |
+| `refill_pin` | `BUG_PIN` | fail | no progress | 153,163 | 16 s |
+| `refill_retry` | as before, `PINS=3` | fail | three lost reads in a row | 1,132,839 | 82 s |
+| `refill_two_losses` | as before, `PINS=3` | fail | two lost reads in a row | 622,175 | 51 s |
+| `refill_translation` | `SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1` | fail (miss) | no progress | 51,003 | 3 s |
+| `refill_pair` | `PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0` | fail (miss) | no progress | 158,629 | 8 s |
+
+| refill run | release at the exit stage | with the hold |
+|---|---|---|
+| descriptor line shared | pass, at most four replays | pass, at most three replays |
+| both lines shared | fail, replays without bound | pass, at most five replays |
+| translation line shared, two pin entries | pass | fail, deadlock in the pin table |
+| retry bit, two pin entries | pass | fail, deadlock in the pin table |
+| three lookups on A (joins) | pass, 2,599,417 states | pass, 1,757,139 states |
+
+The replay bounds were found by lowering `REPLAYS` with `model/check.sh`. The `make -C model model` run is reported below.
+
+## Left out
+
+The model never sends a miss straight back to the woken list, so the rule that such a lookup keeps a held descriptor pin armed is not checked. No rule that avoids the deadlock in the pin table has been found or checked. The Engine Specification, Lookup Pipeline still says that a pin never waits for another refill and that pins cannot deadlock, and Lookup latency still gives no bound with both lines shared; both sections belong to the RTL change and were left alone here. No other testbench case was run.
