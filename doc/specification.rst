@@ -2304,7 +2304,8 @@ and no held entry is released. The model reaches this state with two pin entries
 on regions whose descriptor lines lie apart, so the runs with the translation line shared alone
 and with the retry bit are kept as misses and are repeated with three pin entries, which pass. The
 RTL has four pin entries, so four lookups in that state at once are needed, for example cold
-lookups on four regions in separate descriptor positions.
+lookups on four regions in separate descriptor positions. The directed case
+``engine_reset_cold_lookups`` reaches it (Model Check run record).
 
 A pin must hold its position until the port's level for it can be seen. With the done announcement
 and the port's level each registered once, the refill unit must ignore the levels in the first cycle
