@@ -226,15 +226,15 @@ case: error in tests/cases/engine_reset_cold_lookups.case line 149: lookups left
 
 ## Results
 
-Run with `make -C model model LIMIT=900` (`THREADS=4`) on a machine shared with other jobs (load average 10 to 24). Times are wall clock.
+The pass rows come from `make -C model model LIMIT=900` (`THREADS=4`), and the fail rows from `model/check.sh` with the same switches (`THREADS=2` or 3), on a machine shared with other jobs (load average 10 to 24). Times are wall clock.
 
 | run | switches | expected | result | states | time |
 |---|---|---|---|---|---|
-| `refill_descriptor` | | pass | pass | 150,234 | 10 s |
+| `refill_descriptor` | | pass | pass | 150,234 | 6 s |
 | `refill_both_shared` | `SHARE_TRANSLATION=1` | pass | pass | 179,052 | 7 s |
-| `refill_translation_three_pins` | `SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,PINS=3` | pass | pass | 147,810 | 17 s |
-| `refill_joins` | `LOOKUPS=3,LAST_REGIONS=0` | pass | pass | 1,757,139 | 106 s |
-| `refill_pair_three_pins` | `PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3` | pass | pass | 2,015,142 | 184 s |
+| `refill_translation_three_pins` | `SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,PINS=3` | pass | pass | 147,810 | 7 s |
+| `refill_joins` | `LOOKUPS=3,LAST_REGIONS=0` | pass | pass | 1,757,139 | 79 s |
+| `refill_pair_three_pins` | `PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3` | pass | pass | 2,015,142 | 88 s |
 | `refill_no_crossing` | `SHARE_TRANSLATION=1,CROSSING=0` | fail | replays without bound | 278,565 | 16 s |
 | `refill_crossing_both` | `BUG_CROSSING,SHARE_TRANSLATION=1,PINS=3` | fail | no progress | 50,878 | 7 s |
 | `refill_pin` | `BUG_PIN` | fail | no progress | 153,163 | 16 s |
@@ -251,7 +251,7 @@ Run with `make -C model model LIMIT=900` (`THREADS=4`) on a machine shared with 
 | retry bit, two pin entries | pass | fail, deadlock in the pin table |
 | three lookups on A (joins) | pass, 2,599,417 states | pass, 1,757,139 states |
 
-The replay bounds were found by lowering `REPLAYS` with `model/check.sh`. The `make -C model model` run is reported below.
+The replay bounds were found by lowering `REPLAYS` with `model/check.sh`. When this record was written the full `make -C model model LIMIT=900` run had given the expected result for every pass run and for the broken variants up to `pipeline_writing`, and its refill broken variants had not yet run.
 
 ## Left out
 
