@@ -36,7 +36,8 @@ Icarus Verilog 13 and Python 3. `build/` holds every output and is not committed
 | `make sim-icarus` | the short frames in Icarus |
 | `make release` | every release check below from a clean checkout into `build/release-<commit>/`, with `release/summary.md` naming the commit |
 | `make coverage` | line coverage of the design over the short and full frames, by unit, at least 90 % |
-| `make netlist-smoke` | the smoke case on the synthesized netlist in Icarus, checked by the reference model |
+| `make netlist-rams` | the testbench's block RAM model against the RAM wrappers, synthesized, in both simulators |
+| `make netlist-smoke` | `make netlist-rams`, then the smoke case on the synthesized netlist in Verilator (Icarus with `NETLIST_SIM=icarus`), checked by the reference model and against the RTL at every pin |
 | `make fourstate` | the short frames in Icarus with no unknown control output after reset |
 | `make pnr-seeds` | place and route on seeds 1 to 4 side by side; the committed seed (4) and one other must meet every clock |
 | `make io-check` | every port of the packed design on its ball with its I/O standard |
@@ -79,90 +80,73 @@ restarts the link numbers. A pulled cable needs only step 1.
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-ab3f2b7 (queue scheduler and registers), after the routed and full-length runs of 3e9a0a5.
+f10d82c; the later commits change the testbench, the models and the documents.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 57 short cases pass the reference model in Verilator at 3e9a0a5, and the two listed misses fail other checks only; five full frames pass its ordering checks | `runs/full-length-timing-cuts.md` |
-| 500,000 registrations a second | met | 619,838 a second in the rate frame, 603,856 in the visibility frame, 500,213 in the miss-rate frame (0.04 % above the target, see known issue 4) | `runs/full-length-timing-cuts.md` |
-| Four ports at one lookup every two cycles | met without refills, missed by a few cycles with them | 0.500000 on every port of both rate frames; 0.499998, 0.499991 and 0.499995 on three ports of the miss-rate frame (1.03 % of lookups missing) | `runs/full-length-timing-cuts.md`, `runs/lookup-port-rate.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 147, and 150 in the order of review row D11 | `runs/full-length-timing-cuts.md`, Engine Specification, Visibility bound |
-| Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases | exact counts in `ecc_exact_counts`, 18 of 18 and 6 of 6 | `tb/README.rst`, Error counts |
+| Ordering: no stale, half-written or early result | met on every run | 87 of 89 short entries pass the reference model at f10d82c, and the two listed misses fail other checks only; six full frames pass its ordering checks | `runs/full-length-forward-progress.md` |
+| 500,000 registrations a second | met | 628,482 a second in the rate frame, 617,858 in the visibility frame, 571,117 in the miss-rate frame | `runs/full-length-forward-progress.md` |
+| Four ports at one lookup every two cycles | met, with and without refills | 0.500000 on every port of the rate frames and of the miss-rate frame (1.025 % of lookups missing, refills 27.8 MB/s against the 38 MB/s line) | `runs/full-length-forward-progress.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 100 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-forward-progress.md`, Engine Specification, Visibility bound |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,163,918 cycles (187,790 when every miss finds a miss entry); largest clear lookup 582 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-forward-progress.md` |
+| Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
-| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
-| Protocol models | met | both registration models pass, every broken variant fails, at 5c00d45; the link model passes with one and two faults and its three broken variants fail | `runs/full-length-timing-cuts.md`, `runs/link-model.md` |
+| Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
+| Protocol models | met | the registration models, the refill and pin model and the link model pass, and every broken variant fails (`make model` at 659cc37); the descriptor pins' crossing rule was added to the RTL before the refill model | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
-| Logic within the plan's estimate | met in total, three units over their budgets | 50,082 of 53,300 budgeted LUT4 (hierarchy kept) at 508ee94; 49,857 combinational cells, 60 % of the device | `runs/area-reduction.md`, `runs/pnr-third.md` |
-| Units a third faster than their clocks out of context | met except the lookup core | lookup core with both caches, the tracker, ports and generators 64.52 MHz routed against 66.7 at 508ee94, on a generator path; every other unit meets on its recorded commit | `runs/ooc-units.md` |
-| Every clock met after place and route, hold included | met on all four seeds | committed seed 4 at 3e9a0a5: engine 57.58 MHz (+2.63 ns), SDRAM 176.52 MHz (+1.33 ns), bridge 159.64 MHz (+3.74 ns), oscillator 202.10 MHz, no hold violation; seeds 1, 2 and 3 meet every clock as well (engine 57.98 to 60.35 MHz, SDRAM 173.16 to 184.67 MHz) | `runs/pnr-third.md` |
-| Release checks | built, partly passing | routed crossing check passes on all four seeds of 3e9a0a5 (largest synchronizer input delay 2.06 ns against 7.00 ns); bitstream packs from the routed configuration (not kept); line coverage 99.2 % at b007285; netlist smoke case fails | `runs/pnr-third.md`, `runs/release-checks-first.md` |
+| Logic within the plan's estimate | missed | 57,096 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs | `make area` at 89a4a70, known issue 3 |
+| Every clock met after place and route, hold included | @PNR_STATUS@ | @PNR_FIGURE@ | `runs/pnr-fourth.md` |
+| Release checks | built, partly run on the final RTL | netlist smoke case passes with no pin difference on the RTL of df2053f; routed crossing check @CROSS@; line coverage, the four-state run and `make release` not run on the final RTL | `runs/netlist-smoke.md`, `runs/pnr-fourth.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 15 caught, 4 shown equivalent, 3 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing weaknesses left after closure.** The committed seed was changed from 1 to 4 after the
-   run of 508ee94, in which seed 1 missed the SDRAM clock by 0.20 ns (fixed in 3e9a0a5). The lookup core alone (both caches,
-   the tracker, ports, generators and refill unit) routes at 64.52 MHz against the 66.7 MHz out-of-
-   context target, on a generator path from the key table's unregistered block-RAM output through
-   the span mask (`runs/ooc-units.md`). The engine and SDRAM resets pass through `DCCA` buffers,
-   but yosys inverts them after the buffer with one LUT, so their clear pins (5,961 engine flops)
-   are driven from fabric routing (Clock and Reset Plan, Reset domains). A seed takes 35 to 80
-   minutes of router1.
-2. **Release checks incomplete.** The smoke case on the synthesized netlist found
-   the SDRAM clock enable driven unknown (fixed in 49cd3ea); with that input forced, the netlist's
-   bridge strobes still differ from the RTL's once every domain is out of reset, and the link
-   never comes up. The cause, in the netlist or in the cell models, is not traced. Line coverage
-   (99.2 % at b007285) and the four-state run of every short case (7aa2cc3) were last run before
-   the final RTL changes. `make release` from a clean checkout was not run on 3e9a0a5.
-3. **Three units over their logic budgets:** lookup ports with generators 10,759 against 10,000,
-   refill unit 1,587 against 1,200, bridge, host port and registers 4,535 against 3,500 (508ee94).
-   The total is within its budget.
-4. **Rates with refills.** In the miss-rate frame a port that holds all 16 lookups while
-   they wait for translation refills leaves its generator no tag, so three ports lose a few
-   dozen cycles in 2 million (0.499998, 0.499991 and 0.499995 lookups a cycle). It is a listed miss
-   of the rate check. Refills there take 44.7 MB/s against the 38 MB/s line of the SDRAM budget,
-   with 1.03 % of lookups missing instead of 0.6 %. The same frame's registration rate fell from
-   535,086 to 500,213 a second, 0.04 % above the target, because the DMA now sees the SDRAM
-   controller's take a cycle late and shows each new command to the bank look-ahead a cycle later
-   (`runs/full-length-timing-cuts.md`); a second waiting-command register would undo that and
-   needs a new visibility derivation.
-5. **Lookup latency has no bound for every lookup** (Engine Specification, Lookup latency). Two
-   regions on one line looked up together evict each other, and in `cable_out_completions` clear
-   lookups take about 22,000 cycles while the cable is out, because a translation read that loses
-   to its pair port parks and replays into the same loss. The translation cache puts a retry read
-   ahead of its pair's plain reads, but the ports still present every read as a plain one
-   (`read_retry` is tied low). The case is a listed miss; it passed at some commits of the timing
-   change and failed at others, so its outcome follows the host traffic's timing.
-6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
-   from an invalidate that is still reading is 150 of 150 cycles (review row D11), since the lane
-   read-command register added a cycle; no run has produced that order under load.
-7. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
-   two faults. It leaves out landing data that forms a SYNC, the landing write that holds back the
-   acknowledged number, the staging buffer's flow control, register reads and the completion-slot
-   limit, and its liveness check does not find a chain of SYNCs that timing keeps going. Its first
-   counterexample, a false failure of the host driver's acknowledgement check while two
-   SYNC_REPLYs are in flight, was fixed in the driver, but no case reaches that order
-   (`link_two_replies` comes closest).
-8. **Descriptor-cache valid bits are not protected.** Two flipped copies of one valid bit would
-   make a line left from before an engine reset read as a hit; fault injection reaches only the
-   data words.
-9. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
+1. **Timing.** @PNR_ISSUE@ The out-of-context figures of the final units were not rerun: the
+   lookup port alone routed at 75.08 MHz before the descriptor pins' crossing rule
+   (`runs/refill-staging-misses.md`), and the lookup core at 73.39 MHz before the lookup change
+   (`runs/ooc-units.md`). A seed takes about an hour of router1.
+2. **Release checks incomplete.** Line coverage (99.2 % at b007285), the four-state run of the short
+   frames and the netlist smoke case were not run on the final RTL, and `make release` was not run
+   from a clean checkout. The netlist smoke case passes since the testbench gained a block RAM model
+   (`runs/netlist-smoke.md`). In Icarus, forcing the engine reset also resets the bridge clock
+   monitor, so the link returns about 280 cycles after the reset instead of about 25, and
+   `register_reset_wait` and `valid_word_sweep_arm` fail there; the four-state run will fail on
+   them until the testbench force is changed.
+3. **Logic over the plan's estimate.** `make area` gives 57,096 LUT4 against the 53,300 of the
+   Logic Budget (the requirements' units total about 51,800). Over their budgets are the lookup
+   ports and generators (16,473 of 10,000, from 128 lookups a port with miss entries, lists and
+   pins), the refill unit (2,137 of 1,200), the bridge, host port and registers (4,625 of 3,500)
+   and the translation cache (4,062 of 4,000). @COMB@
+4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,163,918
+   cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
+   lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
+   derived for a region that shares both its descriptor and its translation line with another
+   region looked up at the same time: its descriptor pin is held across its translation refill for
+   at most 2,048 cycles, and a longer refill lets the two regions take turns again. Translation
+   reads of ports 2 and 3 lost to lane writes are not bounded. After an engine reset
+   `engine_reset_cold_lookups` runs a crossing pin to its 2,048-cycle limit, because every refill
+   slot can hold a descriptor line that waits for a crossing pin while the translation refill waits
+   for a slot (Engine Specification, Refill gate and pins).
+5. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
+   from an invalidate that is still reading is 150 of 150 cycles (review row D11). The case that
+   produces the order under load reaches 85, and the derivation counts about 17 cycles that the
+   order cannot contain.
+6. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
+   two faults. It leaves out the landing write that holds back the acknowledged number, the
+   staging buffer's flow control, register reads and the completion-slot limit. Its bound of
+   4F + 2 SYNC_REPLYs between two steps of progress was found by trial, not derived. The host
+   driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case. The bridge
+   clock's input path still rests on the assumed alignment stage of `IDDRX1F`.
+7. **Listed misses.** `commit_hold_other_lane`: no case holds a commit while another lane offers a
+   different one, so breaking the front end's held-choice line leaves every case passing.
+   `valid_word_sweep_arm`: the register bus waits for the 256-cycle queue-context sweep after an
+   engine reset, so no injection can be armed while the descriptor sweep runs.
+8. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
    out-of-range part-select.
-10. **Assumed I/O figures.** The SDRAM read latency (6 controller cycles) and the two-cycle bridge
-   input path rest on an assumed alignment stage in the IDDRX1F input register, and the interface
-   budgets use typical device figures, marked as assumed.
-11. **Register rules without a case.** The Interface Specification now answers what the writing of
-   `register_effects` left open (Register Map and Where Requests Meet), and the scheduler was
-   changed where it behaved otherwise: queue contexts are cleared after an engine reset,
-   doorbells behind the consumer index or past the ring are ignored, and QUEUE_BASE and
-   QUEUE_CONFIG read the selected queue. No committed case checks those answers yet. The doorbell
-   outcome needs a testbench command that sends a chosen producer index, and rings above 2^12 slots
-   need a testbench host that can post on them.
-12. **Not built:** remote-access window binding (second release).
-13. **Commit reservation terms not exercised by a case.** No case makes a probe drop meet a
-   reservation, or holds a commit while another lane offers a different one; breaking either term
-   leaves every case passing (review of the commit reservation, rows D13 to D15). A lookup port
-   keeps one waiting descriptor drop and discards later ones, and drops now wait more often; in
-   `reserve_bank_contention` 24 were discarded, all for the same line. After one drop, that case's
-   region was refilled 9 times, 26 to 30 cycles apart, which may account for part of the refill
-   traffic above the budget in known issue 4. Neither was traced further.
+9. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and mark
+   the rest as assumed (clock insertion, clock-to-pad, pad-to-register, buffer enable times).
+10. **Interface rules without a case.** Counter wrap and saturation at 0xFFFFFFFF, a nonzero
+   COUNT_TRANSLATION_FAULT and a VISIBILITY_MAX write in the second cycle of a commit are not
+   tested. In Icarus, TRACE_DATA1 and TRACE_DATA2 of a record captured with no traffic hold unknown
+   bits.
+11. **Not built:** remote-access window binding (second release).
