@@ -21,10 +21,13 @@ PASS := messages:messages: \
 	refill_both_shared:refill:SHARE_TRANSLATION=1 \
 	refill_translation_three_pins:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,PINS=3 \
 	refill_joins:refill:LOOKUPS=3,LAST_REGIONS=0 \
+	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
 	refill_pair_three_pins:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3 \
 	link:link: link_two_faults:link:TWO_FAULTS
 
-# name:model:switches that must fail; refill_translation and refill_pair are misses of the pin hold
+# name:model:switches that must fail. refill_translation is a miss of the design, not a broken
+# variant: while crossing descriptor pins hold every pin entry, a translation line installs without
+# a pin, and two regions that share it take turns again
 FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	messages_o6:messages:BUG_O6 messages_o7:messages:BUG_O7 messages_o8:messages:BUG_O8 \
 	messages_o9:messages:BUG_O9 messages_own:messages:BUG_OWN \
@@ -45,7 +48,7 @@ FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3 \
 	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1,PINS=3 \
 	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
-	refill_pair:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0 \
+	refill_translation_pinned:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,UNPINNED_TRANSLATION=0 \
 	link_padding:link:BUG_PADDING link_resend:link:BUG_RESEND link_wrap:link:BUG_WRAP \
 	link_unasked:link:BUG_UNASKED
 

@@ -8,6 +8,8 @@ const
 
   -- 1 holds a descriptor pin while its last woken lookup waits for a translation refill
   CROSSING : 1;
+  -- a translation line installs without a pin when every pin entry is taken
+  UNPINNED_TRANSLATION : 1;
 
   -- 1 puts the descriptor lines (translation lines) of regions a and b in one position
   SHARE_DESCRIPTOR : 1;
@@ -342,7 +344,8 @@ begin
   return slot[s].busy & slot[s].returned &
     (slot[s].discard |
      (!pinned(slot[s].line.kind, position(slot[s].line.kind, slot[s].line.region)) &
-      exists i : pin_t do !pin[i].busy endexists));
+      ((exists i : pin_t do !pin[i].busy endexists) |
+       (UNPINNED_TRANSLATION = 1 & slot[s].line.kind = translation_line))));
 end;
 
 procedure install(s : slot_t);
@@ -353,12 +356,16 @@ begin
     for i : pin_t do
       if !taken & !pin[i].busy then taken := true; k := i; endif;
     endfor;
-    pin[k].busy := true;
-    pin[k].kind := slot[s].line.kind;
-    pin[k].position := position(slot[s].line.kind, slot[s].line.region);
-    pin[k].age := 0;
     write_line(slot[s].line.kind, slot[s].line.region);
-    done_pin[s] := k;
+    if taken then
+      pin[k].busy := true;
+      pin[k].kind := slot[s].line.kind;
+      pin[k].position := position(slot[s].line.kind, slot[s].line.region);
+      pin[k].age := 0;
+      done_pin[s] := k;
+    else
+      undefine done_pin[s];
+    endif;
   else
     undefine done_pin[s];
   endif;
