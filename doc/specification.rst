@@ -1110,7 +1110,9 @@ install replaces the line while the lookups wait for their translation install, 
 again on their replay (``random_mixed``, ``model_shared_both_lines``). A translation pin never
 crosses, and a translation line installs without a pin when every pin entry is taken, so a
 translation install never waits for a descriptor refill or for a pin entry that crossing pins hold.
-The crossing still has an end of its own, because the translation refill can wait at the intake
+A translation line installed without a pin is not kept for its woken lookups, so the refill model
+finds two regions that share only their translation line taking turns while crossing pins hold
+every entry (Protocol Models). The crossing still has an end of its own, because the translation refill can wait at the intake
 for a refill slot, and every slot can hold a loaded descriptor line that waits for a crossing pin;
 ``engine_reset_cold_lookups`` reaches that order after an engine reset. The pin model checks the
 rule (Protocol Models).
@@ -2356,14 +2358,18 @@ A translation pin is never held across a descriptor refill. A variant that holds
 pin waits for A's descriptor refill, whose position B's descriptor pin holds, and that pin waits
 for B's translation refill into the position that A's pin holds.
 
-The hold can still deadlock through the pin table, and this fault is open. When every pin entry
-holds a descriptor line across a translation refill, no translation install finds a free entry,
-and no held entry is released. The model reaches this state with two pin entries and two lookups
-on regions whose descriptor lines lie apart, so the runs with the translation line shared alone
-and with the retry bit are kept as misses and are repeated with three pin entries, which pass. The
-RTL has four pin entries, so four lookups in that state at once are needed, for example cold
-lookups on four regions in separate descriptor positions. The directed case
-``engine_reset_cold_lookups`` reaches it (Model Check run record).
+The hold deadlocks through the pin table when a translation install needs a free pin entry. When
+every pin entry holds a descriptor line across a translation refill, no translation install finds
+a free entry, and no held entry is released (``UNPINNED_TRANSLATION`` 0, which fails). The model
+reaches this state with two pin entries and two lookups on regions whose descriptor lines lie
+apart, and ``engine_reset_first_lookup`` reached it in the RTL. The RTL therefore installs a
+translation line without a pin when no entry is free, and so does the model. That leaves one fault
+open: while crossing pins hold every entry, a translation line installed without a pin is not kept,
+so two regions that share only their translation line take turns again, and the run with the
+translation line shared alone is kept as a listed miss (three pin entries pass). The model has no
+time limit, so the RTL's end of a crossing after 2,048 cycles is not checked. Reserving a pin entry
+for translation installs, by letting a descriptor pin cross only while another entry is free,
+would close the fault and is not built.
 
 A pin must hold its position until the port's level for it can be seen. With the done announcement
 and the port's level each registered once, the refill unit must ignore the levels in the first cycle
