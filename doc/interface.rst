@@ -35,7 +35,8 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - out
      - 4
      - engine
-     - status: engine ready, SDRAM initialized, bridge link up, trace triggered
+     - status, active high: bit 0 both caches swept, bit 1 SDRAM initialized, bit 2 bridge clock
+       steady and its domain out of reset, bit 3 trace triggered (STATUS bits 0 to 3)
    * - ``sdram_clk``
      - out
      - 1
@@ -94,13 +95,15 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
    * - ``bridge_wakeup_n``
      - out
      - 1
-     - async
-     - driven high, never low
+     - bridge
+     - an I/O register on the bridge clock that loads 1; its level before the bridge clock first
+       runs is not defined
    * - ``bridge_reset_n``
      - out
      - 1
-     - async
-     - chip reset, low only during the system reset (Clock and Reset Plan)
+     - oscillator
+     - chip reset, low only during the system reset, retimed on the oscillator clock (Clock and
+       Reset Plan)
 
 Engine Core
 ===========

@@ -87,9 +87,10 @@ DQ input flop of the I/O cell samples the word at edge 3 + 2           5
 takes it, so the latency rests on no internal stage of an I/O primitive, and the simulation
 model in ``fre_pad_input`` is the flop itself. The SDRAM model of the testbench takes the plusarg
 ``+sdram_read_latency``, 5 by default. A value of 6 holds the read data back one cycle, as an
-input register with an alignment stage would. At 5 the 57 short cases pass. At 6 all 59 short entries
-fail early, because every word of a read is taken a cycle early: 57 at their first decision,
-which names region 0, and two at a completion that does not match its request.
+input register with an alignment stage would. At commit cd7c166, with 5 every short case passed,
+and with 6 all 59 short entries of that list failed early, because every word of a read is taken
+a cycle early: 57 at their first decision, which names region 0, and two at a completion that does
+not match its request.
 
 The DQ output enable of each pin is registered in the tristate register of its I/O cell. The
 controller registers the enable in the same cycle as the first word of a write burst, so both

@@ -228,8 +228,8 @@ def write_doc(path, pins, assignment):
     text.append("")
     text.append("The database names the dedicated PLL input pads ``<corner>_GPLL<n>T_IN`` (the "
                 "corner names the PLL they feed) and the primary clock pads ``PCLKT<bank>_<n>``. "
-                "The oscillator is placed on a dedicated PLL pad, so PLL B takes it without "
-                "fabric routing and PLL A takes it through the clock network. The bridge clock is "
+                "The oscillator is placed on a dedicated PLL pad, so PLL A takes it without "
+                "fabric routing and PLL B takes it through the clock network. The bridge clock is "
                 "placed on a primary clock pad, which drives the global clock network directly "
                 "and can also serve as the reference of any PLL through that network. Pads "
                 "listed with a ``GPLL``, ``VREF`` or ``PCLKC`` function are kept free.")

@@ -52,30 +52,36 @@ or into its configuration flash, over JTAG with the board's programming tool. Th
 I/O standards are in the Pin and Bank Plan.
 
 The 25 MHz oscillator must run when configuration ends. The reset controller then holds every
-domain in reset until both PLLs are locked and 65,536 oscillator cycles (2.6 ms) have passed since
-`reset_button_n` went high. The SDRAM domain leaves reset with the system reset and initializes
+domain in reset until 65,536 oscillator cycles (2.6 ms) have passed since the later of the release
+of `reset_button_n` and the lock of both PLLs. No pin has a pull set in the constraints, so
+`reset_button_n` needs a pull-up on the board (known issue 12). The SDRAM domain leaves reset with the system reset and initializes
 the SDRAM (STATUS bit 1), and the engine domain leaves reset once the SDRAM controller reports
 itself idle. The bridge domain leaves reset 256 engine
 cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in before
-or after. The bridge chip's `RESET_N` follows the system reset only (Clock and Reset Plan). The LEDs
-show engine ready, SDRAM initialized, bridge link up and trace triggered.
+or after. The bridge chip's `RESET_N` follows the system reset only, so a press of the reset button
+resets the chip as well (Clock and Reset Plan). The LEDs are active high: `led[0]` both caches
+swept (STATUS bit 0), `led[1]` SDRAM initialized (bit 1), `led[2]` bridge clock steady and the
+bridge domain out of reset (bit 2), `led[3]` trace triggered (bit 3).
 
 The host takes the engine from reset to serving requests and lookups in this order (Interface
 Specification, Bridge Packets and Register Map):
 
 | Step | Host action | Engine result |
 |---|---|---|
-| 1 | send SYNC, wait for SYNC_REPLY | link up (STATUS bit 2) |
+| 1 | send SYNC (after its 35 zero filler words), wait for SYNC_REPLY | the link answers |
 | 2 | read ID and VERSION | 0x46525752 and 0x00010000 |
 | 3 | wait for STATUS bit 0 | both caches swept; lookups are accepted from now on |
 | 4 | write every descriptor in bank 0 to zero with MEM_WRITE | every region free |
-| 5 | for each queue: QUEUE_SELECT, QUEUE_BASE, QUEUE_CONFIG (size, protection domain, enable) | rings defined, indices zero |
-| 6 | write CONTROL bit 0 | requests are fetched |
+| 5 | for each queue: QUEUE_SELECT, QUEUE_BASE (a ring in bank 3, for example 0x3000000), QUEUE_CONFIG (for example 0x80010005: enabled, protection domain 1, 32 slots) | rings defined, indices zero |
+| 6 | write CONTROL = 0x1 | requests are fetched |
 | 7 | write a request slot (and its page list in bank 2) with MEM_WRITE, then a DOORBELL with the new producer index | the request runs; a COMPLETION packet returns, which the host acknowledges |
-| 8 | for each port: the key table through GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3, then GEN_CONTROL (enable, interval 2) and CONTROL bit 1 | each generator issues one lookup every two cycles; GEN_COUNT_ISSUED and GEN_COUNT_DONE count them |
+| 8 | for each port: the key table through GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3, then GEN_CONTROL = 0x201 (enable, interval 2), then CONTROL = 0x3 | each generator issues one lookup every two cycles; GEN_COUNT_ISSUED and GEN_COUNT_DONE count them |
 
-After an engine reset steps 1 to 6 are repeated, since the reset clears the queue contexts and
-restarts the link numbers. A pulled cable needs only step 1.
+A write to CONTROL replaces both bits, so fetching and the generators are enabled together with
+0x3. After an engine reset steps 1 to 3 and 5 to 8 are repeated, since the reset clears the
+registers, the queue contexts and the generators' entry counts and restarts the link numbers. Step
+4 is not repeated, because the host tables in SDRAM keep the registered regions. A pulled cable
+needs only step 1.
 
 ## Status
 
