@@ -132,7 +132,10 @@ f10d82c; the later commits change the testbench, the models and the documents.
    reads of ports 2 and 3 lost to lane writes are not bounded. After an engine reset
    `engine_reset_cold_lookups` runs a crossing pin to its 2,048-cycle limit, because every refill
    slot can hold a descriptor line that waits for a crossing pin while the translation refill waits
-   for a slot (Engine Specification, Refill gate and pins).
+   for a slot (Engine Specification, Refill gate and pins). While crossing pins hold every pin
+   entry a translation line installs without a pin, and the refill model shows two regions that
+   share only their translation line taking turns then (`refill_translation`, a listed miss of the
+   model); letting a descriptor pin cross only while another entry is free would close it.
 5. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11). The case that
    produces the order under load reaches 85, and the derivation counts about 17 cycles that the
@@ -156,3 +159,12 @@ f10d82c; the later commits change the testbench, the models and the documents.
    tested. In Icarus, TRACE_DATA1 and TRACE_DATA2 of a record captured with no traffic hold unknown
    bits.
 11. **Not built:** remote-access window binding (second release).
+12. **Hand-off gaps found on a board engineer's reading, not mended.** `bridge_rd_n`, `bridge_wr_n`,
+   `bridge_oe_n` and `bridge_wakeup_n` are I/O registers on the bridge clock with no reset, so
+   their level before the bridge clock first runs and after a pull is not defined; they need a
+   tristate cleared by the bridge reset and pull-ups. No pin has a pull, drive or slew setting in
+   the constraints, so the inputs get the device's weak pull-down and `reset_button_n`, `RXF_N` and
+   `TXE_N` need board pull-ups. The PLL sites are not constrained. The bridge clock is on a primary
+   clock pad, so the deskew PLL that the bridge budget names as its fallback would need a board
+   change. The documents do not give the supply order, the configuration pins, the SDRAM part
+   that the timing assumes, or a build identity in the bitstream (VERSION is a constant).
