@@ -104,7 +104,9 @@ module fre_refill (
         end
     end
 
-    wire intake = take_found && !check_valid && !gate_valid && !issue_valid && !(&busy);
+    // a slot stays out of allocation in the cycle in which its registered done goes to the ports
+    reg  [3:0] done_register;
+    wire intake = take_found && !check_valid && !gate_valid && !issue_valid && !(&(busy | done_register));
 
     assign request_ready = intake ? 4'b1 << take_port : 4'b0;
 
@@ -163,7 +165,7 @@ module fre_refill (
         integer s;
         free_slot = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
-            if (!busy[s])
+            if (!busy[s] && !done_register[s])
                 free_slot = s[1:0];
     end
 
@@ -262,7 +264,7 @@ module fre_refill (
     wire stage_lost  = dropped[stage_slot] && (stage_active || staged);
 
     // pins: an installed line keeps its cache position from other installs until the ports have
-    // seen again every lookup that the install woke; the ports' levels are ignored for two cycles
+    // seen again every lookup that the install woke; the ports' levels are ignored for three cycles
     // while they take the install in
     wire [3:0]  pin_taken;
 
@@ -281,7 +283,7 @@ module fre_refill (
                 if (!rst_n)
                     young <= 2'd0;
                 else if (pin_taken[e])
-                    young <= 2'd2;
+                    young <= 2'd3;
                 else if (young != 2'd0)
                     young <= young - 2'd1;
             end
@@ -320,13 +322,35 @@ module fre_refill (
 
     wire install_fire = desc_install_valid && desc_install_grant || xlat_install_valid && xlat_install_grant;
 
-    assign done      = (install_fire ? 4'b1 << stage_slot : 4'b0) | dropped;
-    assign pin_valid = install_fire && pin_left;
-    assign pin_slot  = stage_slot;
-    assign pin_index = free_pin;
-    assign pin_translation = stage_xlat;
+    // done and the pin announcement leave from registers, which keeps the install grant of the
+    // caches off the ports' exit logic
+    wire      pin_now = install_fire && pin_left;
+    reg       pin_valid_register, pin_translation_register;
+    reg [1:0] pin_slot_register, pin_index_register;
 
-    assign pin_taken = pin_valid ? 4'b1 << free_pin : 4'b0;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_register      <= 4'b0;
+            pin_valid_register <= 1'b0;
+        end else begin
+            done_register      <= (install_fire ? 4'b1 << stage_slot : 4'b0) | dropped;
+            pin_valid_register <= pin_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        pin_slot_register        <= stage_slot;
+        pin_index_register       <= free_pin;
+        pin_translation_register <= stage_xlat;
+    end
+
+    assign done            = done_register;
+    assign pin_valid       = pin_valid_register;
+    assign pin_slot        = pin_slot_register;
+    assign pin_index       = pin_index_register;
+    assign pin_translation = pin_translation_register;
+
+    assign pin_taken = pin_now ? 4'b1 << free_pin : 4'b0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
