@@ -1037,8 +1037,10 @@ cycle:
        retirement before that wakes the entry instead, and so does one in the gate cycle or the
        cycle after
 
-The port takes answers and dones one cycle late, so an answer naming a slot whose done came in the
-gate cycle wakes its entry at once.
+The port takes answers one cycle late. The refill unit sends each done from a register in the
+cycle after the install or discard, and the port takes it a cycle later again, so an answer that
+merges into a slot installing in the gate cycle is followed by that slot's done. A slot is not
+allocated again in the cycle in which its done goes out, so no new entry takes an old done.
 
 A port keeps every descriptor and translation drop that it owes in a queue of two rows for each
 cache, and a drop equal to one already queued is not queued again. A lookup whose drop finds the
@@ -1097,7 +1099,7 @@ last lookup of the entry list that the install wakes, and then any lookup that j
 directly within 16 cycles of taking the done, which covers the lookups that read the line before
 the install and leave the pipeline after it. The pipeline is in order, so when the recorded lookup
 reaches the exit stage every earlier woken lookup has. The refill unit ignores the levels for the
-first two cycles of a pin, while the ports take the done in. A pin is released on the return to
+first three cycles of a pin, while the ports take the done in. A pin is released on the return to
 the exit stage, never on an answer.
 
 A descriptor pin is held longer in one case. When the recorded lookup leaves the pipeline for a
@@ -1204,7 +1206,7 @@ Refill latency
 --------------
 
 A refill that passes the gate installs its line, or is discarded, within 177 cycles plus its pin
-wait, and within 5,005 cycles for a translation line and 17,897 for a descriptor line in any case.
+wait, and within 5,009 cycles for a translation line and 17,901 for a descriptor line in any case.
 A refill that merges joins a refill of its own line that
 passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
 flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
@@ -1225,8 +1227,8 @@ are released within one pin lifetime, and the pins of the up to three older refi
 each released within one lifetime of its install. A younger line of the same position is staged
 only after the line, and a younger line of another position leaves a free entry for it. The pin wait
 is therefore at most four waits of a pin lifetime and 18 cycles (the registered compare and a
-staging of 17): 1,207 cycles for a translation line, whose position only translation pins hold,
-and 4,430 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
+staging of 17): 1,208 cycles for a translation line, whose position only translation pins hold,
+and 4,431 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
 line fewer, so it never leaves the line without an entry, and four waits occur only when three
 older refills in flight share the line's position. A line whose position is pinned by nothing but
 one earlier install waits at most one of them.
@@ -1266,18 +1268,18 @@ one earlier install waits at most one of them.
      - 177
      -
    * - pin wait
-     - 4,828 or 17,720
-     - four waits of 1,207 for a translation line or of 4,430 for a descriptor line, one for the
+     - 4,832 or 17,724
+     - four waits of 1,208 for a translation line or of 4,431 for a descriptor line, one for the
        pins that exist at the load and one for each older refill in flight
    * - total
-     - 5,005 or 17,897
+     - 5,009 or 17,901
      -
 
 The testbench logs the pin wait of every install, and the reference model fails a refill that takes
-more than 177 cycles beyond it or more than 17,897 in all.
+more than 177 cycles beyond it or more than 17,901 in all.
 
-A pin is released within 1,189 cycles of its install, and a descriptor pin that crosses within
-4,412 (1,187 to the first return, 2,048 of crossing, the splice of the woken list, 1,170 to the
+A pin is released within 1,190 cycles of its install, and a descriptor pin that crosses within
+4,413 (1,188 to the first return, 2,048 of crossing, the splice of the woken list, 1,170 to the
 second return and the 2 of the release).
 
 .. list-table:: Pin lifetime (engine cycles)
@@ -1287,8 +1289,9 @@ second return and the 2 of the release).
      - Worst case
      - Derivation
    * - last covered lookup joins the woken list
-     - 17
-     - the port takes the done one cycle late and covers direct joins for 16 cycles after; the entry
+     - 18
+     - the port takes the done two cycles after the install and covers direct joins for 16 cycles
+       after; the entry
        list is spliced within five cycles, behind up to three other entries
    * - replay pick
      - 1,144
@@ -1303,7 +1306,7 @@ second return and the 2 of the release).
      - 2
      - the port drops its level the cycle after, and the refill unit frees the entry at the next edge
    * - total
-     - 1,189
+     - 1,190
      -
 
 A registration of more than 16 pages keeps its lane presenting 128-byte reads, about one every 34
@@ -1336,8 +1339,8 @@ A lookup is clear when no request on its region or on its translation block lies
 and completion during the lookup, no line of another region is installed or committed over its
 descriptor or translation line while it waits, and its region shares a cache line position with
 other regions that are looked up at the same time in at most one of the two caches. A clear lookup
-is answered within 6,163,918 cycles, and within 187,790 cycles when each of its misses finds a miss
-entry on its line or a free one. The figures use the larger refill bound in any case (R, 17,897
+is answered within 6,165,238 cycles, and within 187,830 cycles when each of its misses finds a miss
+entry on its line or a free one. The figures use the larger refill bound in any case (R, 17,901
 cycles) and
 the replay of a woken lookup to its exit (1,170 cycles: 1,144 to the pick, 16 to stage D and 10 to
 the exit). A miss that saw a done, commit or retirement on its way to the exit goes back to the
@@ -1362,27 +1365,27 @@ Refill latency up to the command).
      - Worst case
      - Derivation
    * - request presented
-     - 54,852
-     - up to three other entries of the port present first, each reaching its gate within 18,283
+     - 54,864
+     - up to three other entries of the port present first, each reaching its gate within 18,287
        (next row) and answered a cycle later
    * - request at the gate
-     - 18,283
+     - 18,287
      - the slots busy when it is presented are free within R, and up to three requests of other
        ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 2)
    * - install or discard
-     - 17,897
+     - 17,901
      - R
    * - list woken
      - 5
      - done taken, entry woken, splice behind up to three entries
    * - total
-     - 91,037
+     - 91,057
      -
 
 A miss that finds no entry on its line and no free one waits on the entry-wait list. Lookups on
 that list come before new misses (Miss entries), so every entry that frees is taken by a waiting
 lookup, which reaches the exit stage within two replays (2,340 cycles) of the free. Each entry frees
-at least once in every 91,037 cycles, so in every 93,377 cycles at least four waiting lookups take
+at least once in every 91,057 cycles, so in every 93,397 cycles at least four waiting lookups take
 an entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
 so it takes or joins an entry within 32 such rounds.
 
@@ -1397,19 +1400,19 @@ so it takes or joins an entry within 32 such rounds.
      - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
        256 grants with its own, each within four cycles, then 12
    * - waiting for a descriptor miss entry
-     - 2,988,064
-     - 32 rounds of 93,377
+     - 2,988,704
+     - 32 rounds of 93,397
    * - descriptor refill, replay and second pass
-     - 93,377
+     - 93,397
      - one pass back to the woken list, one entry cycle and the replay to the exit
    * - translation miss entry, refill, replay and third pass
-     - 3,081,441
+     - 3,082,101
      - as the two rows above
    * - total
-     - 6,163,918
+     - 6,165,238
      -
 
-Without the two entry-wait steps the total is 1,036 + 2 x 93,377 = 187,790 cycles. The reference
+Without the two entry-wait steps the total is 1,036 + 2 x 93,397 = 187,830 cycles. The reference
 model applies the whole figure to every clear lookup.
 
 No tighter bound is derived, because each step above can reach its worst case on its own and
@@ -1421,9 +1424,9 @@ of the four ports share four slots. The entry-wait step holds 127 lookups on dis
 that a reader can use needs a limit that the engine does not enforce, such as the number of lines
 that a port's lookups wait on at a time or the number of regions that share one cache position. With
 at most two such regions on every position, for example, a refill waits at most twice, once for
-the pins at its load and once for the other region's install (R = 9,037 for a descriptor line),
-the entry cycle falls to 46,737 cycles and a clear lookup whose misses find entries is answered
-within 99,190 cycles. The frames keep far below these figures (Lookup Pipeline run records).
+the pins at its load and once for the other region's install (R = 9,039 for a descriptor line),
+the entry cycle falls to 46,747 cycles and a clear lookup whose misses find entries is answered
+within 99,210 cycles. The frames keep far below these figures (Lookup Pipeline run records).
 
 A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
 that share a line in one cache no longer evict each other. No bound holds for the other lookups:

@@ -819,10 +819,10 @@ module tb_top;
 
   // a pin must be released within PIN_LIMIT cycles of its install, unless a port's descriptor grant
   // is stalled meanwhile; the largest life seen is reported
-  localparam integer PIN_LIMIT = 1189;
+  localparam integer PIN_LIMIT = 1190;
   // a descriptor pin held across a translation refill of its last woken lookup lives longer
   // (Engine Specification, Refill latency)
-  localparam integer CROSSING_PIN_LIMIT = 4412;
+  localparam integer CROSSING_PIN_LIMIT = 4413;
   longint pin_since [0:3];
   reg [3:0] pin_excused, pin_crossed;
   integer pin_life_max;
