@@ -86,15 +86,15 @@ needs only step 1.
 ## Status
 
 Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-f10d82c; the later commits change the testbench, the models and the documents.
+e22b244; the later commits change the testbench, the models and the documents.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 87 of 89 short entries pass the reference model at f10d82c, and the two listed misses fail other checks only; six full frames pass its ordering checks | `runs/full-length-forward-progress.md` |
-| 500,000 registrations a second | met | 628,482 a second in the rate frame, 617,858 in the visibility frame, 571,117 in the miss-rate frame | `runs/full-length-forward-progress.md` |
-| Four ports at one lookup every two cycles | met, with and without refills | 0.500000 on every port of the rate frames and of the miss-rate frame (1.025 % of lookups missing, refills 27.8 MB/s against the 38 MB/s line) | `runs/full-length-forward-progress.md` |
+| Ordering: no stale, half-written or early result | met on every run | 87 of 89 short entries pass the reference model at e22b244, and the two listed misses fail other checks only; six full frames pass its ordering checks | `runs/full-length-forward-progress.md` |
+| 500,000 registrations a second | met | 628,482 a second in the rate frame, 617,858 in the visibility frame, 566,085 in the miss-rate frame | `runs/full-length-forward-progress.md` |
+| Four ports at one lookup every two cycles | met, with and without refills | 0.500000 on every port of the rate frames and of the miss-rate frame (1.138 % of lookups missing, refills 30.6 MB/s against the 38 MB/s line) | `runs/full-length-forward-progress.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 100 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-forward-progress.md`, Engine Specification, Visibility bound |
-| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,165,238 cycles (187,830 when every miss finds a miss entry); largest clear lookup 582 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-forward-progress.md` |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,165,238 cycles (187,830 when every miss finds a miss entry); largest clear lookup 655 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-forward-progress.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
