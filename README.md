@@ -101,13 +101,20 @@ e22b244; the later commits change the testbench, the models and the documents.
 | Protocol models | met | the registration models, the refill and pin model and the link model pass, and every broken variant fails (`make model` at 659cc37); the descriptor pins' crossing rule was added to the RTL before the refill model | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | missed | 57,096 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs | `make area` at 89a4a70, known issue 3 |
-| Every clock met after place and route, hold included | @PNR_STATUS@ | @PNR_FIGURE@ | `runs/pnr-fourth.md` |
-| Release checks | built, partly run on the final RTL | netlist smoke case passes with no pin difference on the RTL of df2053f; routed crossing check @CROSS@; line coverage, the four-state run and `make release` not run on the final RTL | `runs/netlist-smoke.md`, `runs/pnr-fourth.md` |
+| Every clock met after place and route, hold included | missed on the final RTL | the placer estimates the engine clock of e22b244 at 39.37 to 42.78 MHz on seeds 1 to 4 against 50, and no routed run of it finished; f10d82c routed at 38.99 MHz on seed 2; the last design that met every clock is 3e9a0a5 (committed seed 4: engine 57.58 MHz, SDRAM 176.52 MHz, bridge 159.64 MHz, no hold violation) | `runs/pnr-fourth.md`, `runs/pnr-third.md` |
+| Release checks | built, partly run on the final RTL | netlist smoke case passes with no pin difference on the RTL of df2053f and does not build on the final RTL (known issue 2); no routed crossing check or bitstream of the final RTL; line coverage, the four-state run and `make release` not run on the final RTL | `runs/netlist-smoke.md`, `runs/pnr-fourth.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 15 caught, 4 shown equivalent, 3 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Timing.** @PNR_ISSUE@ The out-of-context figures of the final units were not rerun: the
+1. **Timing not closed on the final RTL.** The lookup change adds paths between the refill unit
+   and the descriptor cache: the placer estimates the engine clock of e22b244 at 39 to 43 MHz, and
+   the lookup core alone routes at 57.69 MHz against 66.7. The worst path runs from the refill
+   unit's staged line and pins through the descriptor cache's install arbitration to its grant and
+   back into the refill unit's pin registers; the next cut is to register the install grant before
+   it updates the refill unit (`runs/pnr-fourth.md`). At 667c666, before the lookup change, the
+   engine met 50 MHz by 0.79 ns on a path from the scheduler's context RAM through the doorbell
+   guard, which needs a cut of its own. The out-of-context figures of the final units were not rerun: the
    lookup port alone routed at 75.08 MHz before the descriptor pins' crossing rule
    (`runs/refill-staging-misses.md`), and the lookup core at 73.39 MHz before the lookup change
    (`runs/ooc-units.md`). A seed takes about an hour of router1.
@@ -122,7 +129,7 @@ e22b244; the later commits change the testbench, the models and the documents.
    Logic Budget (the requirements' units total about 51,800). Over their budgets are the lookup
    ports and generators (16,473 of 10,000, from 128 lookups a port with miss entries, lists and
    pins), the refill unit (2,137 of 1,200), the bridge, host port and registers (4,625 of 3,500)
-   and the translation cache (4,062 of 4,000). @COMB@
+   and the translation cache (4,062 of 4,000). The packed design of e22b244 takes 56,377 of the 83,640 combinational cells (67 %), against 49,694 at 3e9a0a5.
 4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,165,238
    cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
    lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
