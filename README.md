@@ -98,7 +98,7 @@ e22b244; the later commits change the testbench, the models and the documents.
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
-| Protocol models | met | the registration models, the refill and pin model and the link model pass, and every broken variant fails (`make model` at 659cc37); the descriptor pins' crossing rule was added to the RTL before the refill model | `runs/model-check.md`, `runs/link-model.md` |
+| Protocol models | met | the registration models, the refill and pin model and the link model pass, and every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 87740f3); the descriptor pins' crossing rule was added to the RTL before the refill model | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | missed | 57,096 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs | `make area` at 89a4a70, known issue 3 |
 | Every clock met after place and route, hold included | missed on the final RTL | the placer estimates the engine clock of e22b244 at 39.37 to 42.78 MHz on seeds 1 to 4 against 50, and no routed run of it finished; f10d82c routed at 38.99 MHz on seed 2; the last design that met every clock is 3e9a0a5 (committed seed 4: engine 57.58 MHz, SDRAM 176.52 MHz, bridge 159.64 MHz, no hold violation) | `runs/pnr-fourth.md`, `runs/pnr-third.md` |
@@ -118,10 +118,12 @@ e22b244; the later commits change the testbench, the models and the documents.
    lookup port alone routed at 75.08 MHz before the descriptor pins' crossing rule
    (`runs/refill-staging-misses.md`), and the lookup core at 73.39 MHz before the lookup change
    (`runs/ooc-units.md`). A seed takes about an hour of router1.
-2. **Release checks incomplete.** Line coverage (99.2 % at b007285), the four-state run of the short
-   frames and the netlist smoke case were not run on the final RTL, and `make release` was not run
-   from a clean checkout. The netlist smoke case passes since the testbench gained a block RAM model
-   (`runs/netlist-smoke.md`). In Icarus, forcing the engine reset also resets the bridge clock
+2. **Release checks incomplete.** Line coverage (99.2 % at b007285) and the four-state run of the
+   short frames were not run on the final RTL, and `make release` was not run from a clean
+   checkout. The netlist smoke case passes on the RTL of df2053f since the testbench gained a block
+   RAM model (`runs/netlist-smoke.md`), but it does not build on the final RTL: Verilator rejects
+   the SDRAM data pads, now instantiated `BB` cells with their output enable in the I/O cell, as
+   tristates in top-level I/O. In Icarus, forcing the engine reset also resets the bridge clock
    monitor, so the link returns about 280 cycles after the reset instead of about 25, and
    `register_reset_wait` and `valid_word_sweep_arm` fail there; the four-state run will fail on
    them until the testbench force is changed.
