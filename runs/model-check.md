@@ -256,3 +256,26 @@ The replay bounds were found by lowering `REPLAYS` with `model/check.sh`. When t
 ## Left out
 
 The model never sends a miss straight back to the woken list, so the rule that such a lookup keeps a held descriptor pin armed is not checked. No rule that avoids the deadlock in the pin table has been found or checked. The Engine Specification, Lookup Pipeline still says that a pin never waits for another refill and that pins cannot deadlock, and Lookup latency still gives no bound with both lines shared; both sections belong to the RTL change and were left alone here. No other testbench case was run.
+
+## Unpinned translation installs
+
+The deadlock in the pin table also stopped `engine_reset_first_lookup` in the RTL (two translation
+refills waited 8,187 and 8,222 cycles for a pin entry). From f10d82c a translation line installs
+without a pin when every entry is taken, and `refill.m` has the same rule (`UNPINNED_TRANSLATION`,
+on by default). `make model LIMIT=900` at 87740f3 gave every result as expected:
+
+| run | result | states | time |
+|---|---|---|---|
+| `refill_pair` | pass | 1,911,775 | 80 s |
+| `refill_pair_three_pins` | pass | 2,293,364 | 104 s |
+| `refill_translation` | fail (listed miss): lookup on region A replays without bound | 151,780 | 5 s |
+| `refill_translation_pinned` (`UNPINNED_TRANSLATION=0`) | fail: no progress, the pin-table deadlock | 52,637 | 2 s |
+| `link`, `link_two_faults` | pass | 746,136 and 6,710,736 | 12 s and 144 s |
+| `link_unasked` | fail: a chain of SYNC_REPLYs without progress | 294,462 | 1 s |
+
+With only the translation line shared and two pin entries, both descriptor pins cross and hold
+both entries, the translation line of A installs without a pin, B's install replaces it before A's
+lookups replay, and the two take turns. The RTL has four entries and ends a crossing after 2,048
+cycles, which the model does not have. Letting a descriptor pin cross only while another pin entry
+is free would keep an entry for translation installs; it is not built or modelled.
+
