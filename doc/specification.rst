@@ -1215,8 +1215,9 @@ a refresh 13, 2.857 SDRAM cycles an engine cycle).
 
 The refill unit stages one loaded line at a time into the install line. It takes the oldest loaded
 line whose cache position holds no pin and for which more pin entries are free than there are older
-loaded lines. A line that waits for a pin therefore holds back no line of another position, and a
-younger line never takes the pin entry that an older one needs. The compare of the positions with
+loaded lines; a translation line needs no free entry and installs without a pin when none is left
+(Refill gate and pins). A line that waits for a pin therefore holds back no line of another
+position, and a younger descriptor line never takes the pin entry that an older one needs. The compare of the positions with
 the pin table is registered, and staging starts no earlier than the second cycle after an install,
 so the compare has seen the new pin.
 
