@@ -153,8 +153,8 @@ e22b244; the later commits change the testbench, the models and the documents.
    two faults. It leaves out the landing write that holds back the acknowledged number, the
    staging buffer's flow control, register reads and the completion-slot limit. Its bound of
    4F + 2 SYNC_REPLYs between two steps of progress was found by trial, not derived. The host
-   driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case. The bridge
-   clock's input path still rests on the assumed alignment stage of `IDDRX1F`.
+   driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case. The bridge's
+   data inputs still rest on the assumed alignment stage of `IDDRX1F`.
 7. **Listed misses.** `commit_hold_other_lane`: no case holds a commit while another lane offers a
    different one, so breaking the front end's held-choice line leaves every case passing.
    `valid_word_sweep_arm`: the register bus waits for the 256-cycle queue-context sweep after an
