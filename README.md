@@ -111,8 +111,9 @@ e22b244; the later commits change the testbench, the models and the documents.
    and the descriptor cache: the placer estimates the engine clock of e22b244 at 39 to 43 MHz, and
    the lookup core alone routes at 57.69 MHz against 66.7. The worst path runs from the refill
    unit's staged line and pins through the descriptor cache's install arbitration to its grant and
-   back into the refill unit's pin registers; the next cut is to register the install grant before
-   it updates the refill unit (`runs/pnr-fourth.md`). At 667c666, before the lookup change, the
+   back into the refill unit's pin registers. A trial that registers the install grant moved the
+   lookup core's worst path to the translation cache's read arbitration with its retry priority
+   and left it at 57.47 MHz, so both need cuts (`runs/pnr-fourth.md`). At 667c666, before the lookup change, the
    engine met 50 MHz by 0.79 ns on a path from the scheduler's context RAM through the doorbell
    guard, which needs a cut of its own. The out-of-context figures of the final units were not rerun: the
    lookup port alone routed at 75.08 MHz before the descriptor pins' crossing rule

@@ -35,6 +35,14 @@ device the placer estimates this at 39 to 43 MHz. The next cut is to take the in
 register before it updates the pin table, slots and staging, and to present the install from
 registers only; the queue scheduler's doorbell guard needs its own cut as well.
 
+A trial of that cut, not kept, registered the install grant in the refill unit and took the
+install in the next cycle. Seven short cases passed with it (`smoke`, `random_mixed`, `miss_rate`,
+`refill_discard_loaded`, `refill_gate_write_start`, `engine_reset_first_lookup`,
+`pin_three_ports`), but the lookup core alone still routed at 57.47 MHz: the worst path (17.40 ns)
+moved to the translation cache's read arbitration, from the descriptor cache's owed reads through
+the ports' translation read requests and the retry priority, chained over the four ports, to a
+RAM bank's enable. The lookup core needs both cuts, and more, before the whole device can close.
+
 The routed runs of e22b244 were still in the router when the work stopped, so no routed figure, no
 crossing check and no bitstream exist for the final RTL, and the placement picture of the Floorplan
 is still that of 3e9a0a5.
