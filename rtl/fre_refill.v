@@ -160,14 +160,7 @@ module fre_refill (
 
     wire [1:0] merge_slot = lowest(gate_same & busy);
 
-    reg [1:0] free_slot;
-    always @(*) begin : lowest_free
-        integer s;
-        free_slot = 2'd0;
-        for (s = 3; s >= 0; s = s - 1)
-            if (!busy[s] && !done_register[s])
-                free_slot = s[1:0];
-    end
+    wire [1:0] free_slot = lowest(~(busy | done_register));
 
     wire gate_allocate = gate_valid && gate_open && !gate_merge;
 
