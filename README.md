@@ -85,8 +85,10 @@ needs only step 1.
 
 ## Status
 
-Figures name their run record, which gives the commit of each run. The RTL last changed in commit
-e22b244; the later commits change the testbench, the models and the documents.
+Figures name their run record, which gives the commit of each run. The figures are from commit
+e22b244. The RTL last changed in bd6997e, which computes the refill unit's free slot with a
+function that it already had instead of an equal loop; the short cases pass there (89 entries, the
+2 listed misses as before), and the other runs were not repeated.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
