@@ -322,8 +322,9 @@ an upstream packet whose check word does not match.
      - Payload
    * - 0x01
      - MEM_WRITE
-     - P0 byte address in bits 25:0 (32-byte aligned, 128-byte aligned for 32 words; bits 31:26 and
-       4:0 are ignored), then 8 or 32 data words
+     - P0 byte address in bits 25:0, then 8 or 32 data words; the words are written from the
+       32-byte unit of bits 25:5 on, one unit for 8 words and four consecutive units for 32 (after
+       the last unit of the SDRAM the next is unit 0), and bits 31:26 and 4:0 are ignored
    * - 0x02
      - DOORBELL
      - P0: queue in bits 7:0, new producer index in bits 31:16 (Register Map, Queues)

@@ -153,7 +153,6 @@ module fre_host_port #(
     wire sequence_ahead = packet_well_formed && packet_sequenced && sequence_offset != 16'd0 && !sequence_offset[15];
     wire packet_wanted = packet_well_formed && packet_sequenced && sequence_match &&
         !(packet_type == TYPE_REG_READ && reply_pool_full);
-    wire address_aligned = packet_length == 16'd9 ? down_data[4:0] == 5'd0 : down_data[6:0] == 7'd0;
 
     // landing bursts are assembled whole before their command, so the DMA collects four beats
     // in four cycles and a burst cut short by a lost link is dropped without a command
@@ -347,7 +346,7 @@ module fre_host_port #(
                         landing_address <= down_data[25:5];
                         words_left <= packet_length - 16'd1;
                         burst_words <= 3'd0;
-                        decode_state <= address_aligned ? DECODE_LANDING_DATA : DECODE_DISCARD;
+                        decode_state <= DECODE_LANDING_DATA;
                     end
                 end
 
