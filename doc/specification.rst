@@ -1666,7 +1666,8 @@ passed on, and the host port answers the marker with a NAK. For a zero word wher
 the marker is a zero word, which the host port drops without a NAK (see Link recovery). The host port also sends a NAK when it
 drops a packet whose number is 1 to 32,767 ahead of the next expected one, as after a packet lost
 whole. After a NAK the host port sends no other until the expected number that it reports has
-changed or a SYNC has arrived. The NAK reports the next expected number and waits behind a SYNC_REPLY, but
+changed or a SYNC has arrived. The NAK reports the next expected number of the cycle in which it
+starts, which is the number that this rule records, and waits behind a SYNC_REPLY, but
 goes before any completion or register data not yet started.
 
 Staging and flow control

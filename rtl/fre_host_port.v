@@ -618,6 +618,7 @@ module fre_host_port #(
     reg nak_pending;
     reg nak_sent;
     reg [15:0] nak_sequence;
+    reg [15:0] emit_sequence;
     wire nak_allowed = !nak_sent || nak_sequence != sequence_reported;
     wire [2:0] emit_last = emit_sync ? 3'd3 : (emit_register ? 3'd4 : 3'd6);
     wire emit_accept = emit_active && up_ready;
@@ -637,8 +638,8 @@ module fre_host_port #(
             case (emit_index)
                 3'd0: up_data = emit_sync ? (emit_nak ? HEADER_NAK : HEADER_SYNC_REPLY) :
                     (emit_register ? HEADER_REG_DATA : HEADER_COMPLETION);
-                3'd1: up_data = {sequence_reported - 16'd1, emit_sync ? 16'd0 : send_pointer};
-                default: up_data = emit_sync ? {emit_nak ? 16'd0 : ack_target, sequence_reported} : ring_read_data;
+                3'd1: up_data = {emit_sequence - 16'd1, emit_sync ? 16'd0 : send_pointer};
+                default: up_data = emit_sync ? {emit_nak ? 16'd0 : ack_target, emit_sequence} : ring_read_data;
             endcase
     end
 
@@ -659,6 +660,7 @@ module fre_host_port #(
             nak_pending <= 1'b0;
             nak_sent <= 1'b0;
             nak_sequence <= 16'd0;
+            emit_sequence <= 16'd0;
             send_pointer <= 16'd0;
         end else begin
             if (!link_live)
@@ -688,7 +690,10 @@ module fre_host_port #(
             end else if (send_offset > send_span) begin
                 send_pointer <= ack_target;
             end else if (link_live && up_room) begin
+                // a packet reports the expected number of its first cycle throughout, so a NAK
+                // carries the number that its rule recorded even when a landing closes meanwhile
                 emit_index <= 3'd0;
+                emit_sequence <= sequence_reported;
                 if (sync_pending) begin
                     emit_active <= 1'b1;
                     emit_sync <= 1'b1;
