@@ -530,7 +530,10 @@ meanwhile wait in the host port.
      - RW
      - bit 0 arm; bits 3:1 trigger source (0 manual, 1 commit on TRACE_REGION, 2 ECC error,
        3 refusal, 4 translation fault; 5 to 7 trigger on nothing); bit 4 manual trigger, under every
-       source, self-clearing and read as zero
+       source, self-clearing and read as zero. A write with bit 0 set starts a capture (ring address
+       0, TRACE_STATUS bits 16 and 17 cleared) when bit 0 was clear or the capture is done, and
+       otherwise keeps the running capture and only sets the source and bit 4. Clearing bit 0 stops
+       a capture and keeps both status bits.
    * - 0x104
      - TRACE_REGION
      - RW

@@ -193,7 +193,9 @@ module fre_regs (
                     ADDRESS_TRACE_CONTROL: begin
                         trace_arm <= reg_write_data[0];
                         trace_source <= reg_write_data[3:1];
-                        trace_start <= reg_write_data[0];
+                        // a capture already running is not restarted, so a manual trigger keeps
+                        // the records before it
+                        trace_start <= reg_write_data[0] && (!trace_arm || trace_done);
                         trace_manual <= reg_write_data[4];
                     end
                     ADDRESS_TRACE_REGION: trace_region <= reg_write_data[15:0];
