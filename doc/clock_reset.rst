@@ -59,7 +59,8 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
                                     either PLL                                      is released and both PLLs are locked
 ``rst_n``             ``clk``       system reset                                    after the system reset, once ``sdram_idle`` has
                                                                                     been seen high
-``sdr_rst_n``         ``sdr_clk``   system reset                                    with the system reset
+``sdr_rst_n``         ``sdr_clk``   configuration, loss of lock of either PLL,      65,536 oscillator cycles (2.6 ms) after both PLLs
+                                    never the reset button                          are locked (``sdram_ready``)
 ``brg_rst_n``         ``brg_clk``   system reset, or the clock monitor finding      after the monitor has seen the bridge clock
                                     ``brg_clk`` stopped                             toggle steadily for 256 engine cycles
 ``bridge_reset_n``    bridge chip   system reset only                               with the system reset, retimed on ``clk_osc``
@@ -114,18 +115,29 @@ and its generators still had a key register stage with four cleared flops, since
 The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
-on ``clk_osc``, and nothing else drives it low. The hold count is the parameter
-``RESET_HOLD_CYCLES`` of ``fre_top``, which a testbench can shorten.
+on ``clk_osc``, and nothing else drives it low.
+
+The reset controller counts two holds of the same length side by side, one for the system reset
+(``ready``) and one for the SDRAM reset (``sdram_ready``). Both start from zero at configuration
+and whenever the synchronized lock of either PLL is low, and only the system hold also restarts
+while the button is pressed. At power-up both counts therefore start in the same cycle and both
+resets are released together, and a press of the button restarts the system hold alone. The hold
+length is the parameter ``RESET_HOLD_CYCLES`` of ``fre_top``, which a testbench can shorten.
 
 At the top level the resets act as follows:
 
-- The system reset resets every domain and the bridge chip.
+- The system reset resets the oscillator, engine and bridge domains and the bridge chip, and
+  not the SDRAM domain.
 - The engine reset is only asserted together with the system reset. Its release waits for
   ``sdram_idle`` (synchronized to ``clk_osc``), so that no SDRAM command accepted before the
   reset can complete after the engine has restarted. It also resets the clock monitor, which
   then reports the bridge clock stopped and holds the bridge domain in reset until the clock
   has been seen steady again.
-- The SDRAM reset is only asserted together with the system reset.
+- The SDRAM reset is asserted only at configuration and at a loss of lock of either PLL, which
+  also assert the system reset. A press of the reset button does not reach the SDRAM domain, so
+  for the SDRAM side a press is an engine reset alone. The controller finishes the burst it has
+  taken, keeps refreshing through a press of any length and is not initialized again, and the
+  SDRAM keeps its contents.
 - The bridge reset is asserted alone when the bridge clock stops. The engine and SDRAM
   domains keep running. The bridge chip is not reset, neither then nor when the clock returns,
   because its clock need not run while it is in reset and the monitor would see a second pull.

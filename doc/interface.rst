@@ -36,7 +36,8 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - 4
      - engine
      - status, active high: bit 0 both caches swept, bit 1 SDRAM initialized, bit 2 bridge clock
-       steady and its domain out of reset, bit 3 trace triggered (STATUS bits 0 to 3)
+       steady and its domain out of reset, bit 3 trace triggered (STATUS bits 0 to 3), every bit
+       low while the engine domain is in reset
    * - ``sdram_clk``
      - out
      - 1
@@ -458,7 +459,10 @@ meanwhile wait in the host port.
      - STATUS
      - RO
      - bit 0 cache ready, bit 1 SDRAM initialized, bit 2 bridge link up, bit 3 trace triggered,
-       bit 4 trace done
+       bit 4 trace done. Bit 1 is the controller's initialized flag, synchronized into the engine
+       domain and cleared by the engine reset. The reset button does not reset the controller, so
+       after a press bit 1 is set again two engine cycles after the engine leaves reset, with no
+       new SDRAM initialization.
    * - 0x010
      - QUEUE_SELECT
      - RW

@@ -1581,7 +1581,8 @@ the initialization sequence runs, which precharges every bank and outlasts every
 data, row compares and the running sums of the return space carry no reset and are loaded or
 recomputed before they are used. The reset is asserted asynchronously and released through the
 synchronizer of the domain, and the DMA's SDRAM side takes it through its own synchronizer
-together with the engine reset.
+together with the engine reset. The reset button does not assert it (see Resets), so a press
+leaves the controller running.
 
 .. list-table:: State cleared by the SDRAM-domain reset
    :header-rows: 1
@@ -1875,6 +1876,11 @@ Resets
 The reset controller produces one reset for each domain. Each is asserted asynchronously and
 released through a synchronizer in its own domain. A crossing FIFO is held in reset while either of
 its sides is in reset, and no port accepts a transfer while the logic behind it is in reset.
+
+The reset button asserts the engine and bridge resets and not the SDRAM reset, so for the SDRAM
+side a press is the engine reset of the table below. The SDRAM reset is asserted only at
+configuration and at a loss of lock of either PLL, together with every other reset (Clock and
+Reset Plan, Reset domains).
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

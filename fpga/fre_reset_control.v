@@ -24,13 +24,16 @@ module fre_reset_control #(
     // power-on state comes from configuration, every other flop in the design is reset from here
     /* verilator lint_off PROCASSINIT */
     reg [COUNT_WIDTH-1:0] hold_count = {COUNT_WIDTH{1'b0}};
-    // ready is the root of every asynchronous reset
+    reg [COUNT_WIDTH-1:0] sdram_hold_count = {COUNT_WIDTH{1'b0}};
+    // ready and sdram_ready are the roots of every asynchronous reset
     /* verilator lint_off SYNCASYNCNET */
     reg ready = 1'b0;
+    reg sdram_ready = 1'b0;
     /* verilator lint_on SYNCASYNCNET */
     reg idle_seen = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
+    // system hold, restarted by the button and by a loss of lock
     always @(posedge clk_osc) begin
         if (!button_synced_n || !locked_synced) begin
             hold_count <= {COUNT_WIDTH{1'b0}};
@@ -39,6 +42,19 @@ module fre_reset_control #(
             hold_count <= hold_count + 1'b1;
         end else begin
             ready <= 1'b1;
+        end
+    end
+
+    // sdram hold, restarted by a loss of lock only. The button must not reach it, because a reset of
+    // the controller cuts the burst it is executing and stops refresh for the whole hold.
+    always @(posedge clk_osc) begin
+        if (!locked_synced) begin
+            sdram_hold_count <= {COUNT_WIDTH{1'b0}};
+            sdram_ready <= 1'b0;
+        end else if (sdram_hold_count != HOLD_CYCLES[COUNT_WIDTH-1:0]) begin
+            sdram_hold_count <= sdram_hold_count + 1'b1;
+        end else begin
+            sdram_ready <= 1'b1;
         end
     end
 
@@ -51,7 +67,7 @@ module fre_reset_control #(
     end
 
     assign system_rst_n = ready;
-    assign sdram_arst_n = ready;
+    assign sdram_arst_n = sdram_ready;
     assign engine_arst_n = ready && idle_seen;
 
 endmodule

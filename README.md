@@ -54,14 +54,22 @@ I/O standards are in the Pin and Bank Plan.
 The 25 MHz oscillator must run when configuration ends. The reset controller then holds every
 domain in reset until 65,536 oscillator cycles (2.6 ms) have passed since the later of the release
 of `reset_button_n` and the lock of both PLLs. No pin has a pull set in the constraints, so
-`reset_button_n` needs a pull-up on the board (known issue 12). The SDRAM domain leaves reset with the system reset and initializes
-the SDRAM (STATUS bit 1), and the engine domain leaves reset once the SDRAM controller reports
-itself idle. The bridge domain leaves reset 256 engine
-cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in before
-or after. The bridge chip's `RESET_N` follows the system reset only, so a press of the reset button
-resets the chip as well (Clock and Reset Plan). The LEDs are active high: `led[0]` both caches
-swept (STATUS bit 0), `led[1]` SDRAM initialized (bit 1), `led[2]` bridge clock steady and the
-bridge domain out of reset (bit 2), `led[3]` trace triggered (bit 3).
+`reset_button_n` needs a pull-up on the board (known issue 12). At power-up the SDRAM domain
+leaves reset with the system reset and initializes the SDRAM (STATUS bit 1), and the engine domain
+leaves reset once the SDRAM controller reports itself idle. The bridge domain leaves reset 256
+engine cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in
+before or after.
+
+A press of the reset button resets the engine and bridge domains for the press and a further
+2.6 ms, and not the SDRAM domain, which only configuration and a loss of PLL lock reset. The
+SDRAM controller finishes the burst it has taken and keeps refreshing through a press of any
+length, so the SDRAM keeps its contents and is not initialized again. The bridge chip's `RESET_N`
+follows the system reset only, so a press resets the chip as well (Clock and Reset Plan).
+
+The LEDs are active high: `led[0]` both caches swept (STATUS bit 0), `led[1]` SDRAM initialized
+(bit 1), `led[2]` bridge clock steady and the bridge domain out of reset (bit 2), `led[3]` trace
+triggered (bit 3). All four are dark while the engine domain is in reset. After a press `led[1]`
+lights again two engine cycles after the engine leaves reset, since the SDRAM stays initialized.
 
 The host takes the engine from reset to serving requests and lookups in this order (Interface
 Specification, Bridge Packets and Register Map):
@@ -78,10 +86,10 @@ Specification, Bridge Packets and Register Map):
 | 8 | for each port: the key table through GEN_KEY_INDEX and GEN_KEY_DATA0 to GEN_KEY_DATA3, then GEN_CONTROL = 0x201 (enable, interval 2), then CONTROL = 0x3 | each generator issues one lookup every two cycles; GEN_COUNT_ISSUED and GEN_COUNT_DONE count them |
 
 A write to CONTROL replaces both bits, so fetching and the generators are enabled together with
-0x3. After an engine reset steps 1 to 3 and 5 to 8 are repeated, since the reset clears the
-registers, the queue contexts and the generators' entry counts and restarts the link numbers. Step
-4 is not repeated, because the host tables in SDRAM keep the registered regions. A pulled cable
-needs only step 1.
+0x3. After an engine reset, which every press of the reset button makes, steps 1 to 3 and 5 to 8
+are repeated, since the reset clears the registers, the queue contexts and the generators' entry
+counts and restarts the link numbers. Step 4 is not repeated, because the host tables in SDRAM
+keep the registered regions. A pulled cable needs only step 1.
 
 ## Status
 
