@@ -183,6 +183,8 @@ DMA link alive                  ``sdr_clk``      ``clk``          ``fre_sync`` (
                                                                   ``link_alive``, which the link reset clears
 SDRAM initialized               ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.ready_sync``)
 DMA link reset, SDRAM end       ``clk``          ``sdr_clk``      ``fre_reset_sync`` (``core.dma.sdram_side.link_reset``)
+DMA link open, SDRAM end        ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.link_open_sync``) on
+                                                                  ``link_open``, which the link reset clears
 warm start                      ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.warm_sync``)
 return space taken, Gray        ``sdr_clk``      ``clk``          ``fre_sync``, three bits (``core.dma.taken_sync``)
 host link reset                 ``brg_clk``      ``clk``          ``fre_reset_sync`` (``core.host.link_reset``)
@@ -228,8 +230,9 @@ reset          the asynchronous input of ``fre_reset_sync``   structural, as bel
 
 One period of the faster clock is never longer than a destination period, and it also keeps the
 skew of a Gray-coded pointer within one source period, so at most one bit is in flight at a
-destination edge. The bounds are 7.0 ns for the crossings with ``sdr_clk``, 10.0 ns for the
-bridge crossings, 20.0 ns for the two link flags and 40.0 ns for the reset button.
+destination edge. The bounds are 7.0 ns for the crossings with ``sdr_clk`` (``link_open``
+among them), 10.0 ns for the bridge crossings, 20.0 ns for the link flags of ``clk`` and 40.0 ns
+for the reset button.
 
 A reset synchronizer has no routed bound, because its input is asserted asynchronously by design
 and only its release is retimed. It passes when both stages clear asynchronously (``SRMODE``
@@ -239,13 +242,14 @@ it are those of the From column, apart from the destination clock itself. The sy
 also reaches the synchronous clear of ``idle_seen``, a flop of ``clk_osc`` like ``ready``, which
 is an ordinary path of that clock.
 
-The link flags ``link_alive`` and ``link_ready`` are flops of ``clk``. They change asynchronously
-only when the link reset asserts, which comes from the SDRAM or bridge domain, so the report
-shows their synchronizers as paths of ``clk`` and the row names the clock that asserts the
-clear. The PLL lock outputs are untimed in nextpnr, since every port of ``EHXPLLL`` has the
-timing class ``TMG_IGNORE``, and the report has no entry for ``reset_control.locked_sync``.
-A lock changes only at power-up and at a loss of lock, so its routing has no bearing on the
-crossing, and the check confirms that nothing else feeds that synchronizer.
+The link flags ``link_alive`` and ``link_ready`` are flops of ``clk``, and ``link_open`` is a flop
+of ``sdr_clk``. Each changes asynchronously only when its link reset asserts from another domain
+(the SDRAM or bridge domain for the first two, the engine domain for ``link_open``), so the report
+shows their synchronizers as paths of their own clock and the row names the clock that asserts the
+clear. The PLL lock outputs are untimed in nextpnr, since every port of ``EHXPLLL`` has the timing
+class ``TMG_IGNORE``, and the report has no entry for ``reset_control.locked_sync``. A lock changes
+only at power-up and at a loss of lock, so its routing has no bearing on the crossing, and the
+check confirms that nothing else feeds that synchronizer.
 
 Three properties of the nextpnr report shape the check. The report names clocks after their
 global nets (``$glbnet$bridge_clk$TRELLIS_IO_IN``), which are mapped to the clock table through

@@ -1580,9 +1580,15 @@ listed below. Bank state, bank timers and the refresh request are cleared in eve
 the initialization sequence runs, which precharges every bank and outlasts every timer. Addresses,
 data, row compares and the running sums of the return space carry no reset and are loaded or
 recomputed before they are used. The reset is asserted asynchronously and released through the
-synchronizer of the domain, and the DMA's SDRAM side takes it through its own synchronizer
-together with the engine reset. The reset button does not assert it (see Resets), so a press
-leaves the controller running.
+synchronizer of the domain. The reset button does not assert it (see Resets), so a press leaves
+the controller running.
+
+The DMA's SDRAM side is cleared by the link reset, which a reset of either domain asserts. An
+SDRAM-domain reset clears it at once. An engine reset clears it on an SDRAM clock edge, two or
+three cycles later, through a synchronizer (``link_open_sync``), because the controller loads the
+waiting command in the cycle of the take, and a clear within the setup window of that edge could
+leave part of it loaded. A command that is whole in the waiting register may still be taken in
+those cycles, and the controller then runs it to its end.
 
 .. list-table:: State cleared by the SDRAM-domain reset
    :header-rows: 1

@@ -33,12 +33,31 @@ module fre_dma_sdram #(
     output sdram_idle
 );
 
+    wire link_released_n;
     wire sdr_link_rst_n;
 
     fre_reset_sync link_reset (
         .clk(sdr_clk),
         .arst_n(link_arst_n),
-        .rst_n(sdr_link_rst_n)
+        .rst_n(link_released_n)
+    );
+
+    // an engine reset clears this side only on an sdram clock edge, because the controller loads the
+    // waiting command on a combinational take and a clear within its setup window could load part of it
+    reg link_open;
+
+    always @(posedge sdr_clk or negedge link_released_n) begin
+        if (!link_released_n)
+            link_open <= 1'b0;
+        else
+            link_open <= 1'b1;
+    end
+
+    fre_sync link_open_sync (
+        .clk(sdr_clk),
+        .rst_n(sdr_rst_n),
+        .d(link_open),
+        .q(sdr_link_rst_n)
     );
 
     fre_sync warm_sync (
