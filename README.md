@@ -94,9 +94,10 @@ keep the registered regions. A pulled cable needs only step 1.
 ## Status
 
 Figures name their run record, which gives the commit of each run. The figures are from commit
-e22b244. The RTL last changed in bd6997e, which computes the refill unit's free slot with a
-function that it already had instead of an equal loop; the short cases pass there (89 entries, the
-2 listed misses as before), and the other runs were not repeated.
+e22b244. The RTL last changed in 8369972, after which the reset button no longer resets the SDRAM
+domain and an engine reset clears the DMA's SDRAM side on an SDRAM clock edge. The short cases
+pass there (89 entries, the 2 listed misses as before), `make crossings-static` passes with the
+new synchronizer in its row, and the other runs were not repeated.
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
