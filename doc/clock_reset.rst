@@ -59,7 +59,8 @@ system (``ready``)    ``clk_osc``   configuration, reset button, loss of lock of
                                     either PLL                                      is released and both PLLs are locked
 ``rst_n``             ``clk``       system reset                                    after the system reset, once ``sdram_idle`` has
                                                                                     been seen high
-``sdr_rst_n``         ``sdr_clk``   system reset                                    with the system reset
+``sdr_rst_n``         ``sdr_clk``   configuration, loss of lock of either PLL,      65,536 oscillator cycles (2.6 ms) after both PLLs
+                                    never the reset button                          are locked (``sdram_ready``)
 ``brg_rst_n``         ``brg_clk``   system reset, or the clock monitor finding      after the monitor has seen the bridge clock
                                     ``brg_clk`` stopped                             toggle steadily for 256 engine cycles
 ``bridge_reset_n``    bridge chip   system reset only                               with the system reset, retimed on ``clk_osc``
@@ -114,18 +115,29 @@ and its generators still had a key register stage with four cleared flops, since
 The oscillator domain itself has no reset. Its few flops take their power-on state from
 configuration, and its synchronizers for the button, the PLL lock and ``sdram_idle`` run
 without reset. The bridge chip reset pin (``bridge_reset_n``) follows the system reset, retimed
-on ``clk_osc``, and nothing else drives it low. The hold count is the parameter
-``RESET_HOLD_CYCLES`` of ``fre_top``, which a testbench can shorten.
+on ``clk_osc``, and nothing else drives it low.
+
+The reset controller counts two holds of the same length side by side, one for the system reset
+(``ready``) and one for the SDRAM reset (``sdram_ready``). Both start from zero at configuration
+and whenever the synchronized lock of either PLL is low, and only the system hold also restarts
+while the button is pressed. At power-up both counts therefore start in the same cycle and both
+resets are released together, and a press of the button restarts the system hold alone. The hold
+length is the parameter ``RESET_HOLD_CYCLES`` of ``fre_top``, which a testbench can shorten.
 
 At the top level the resets act as follows:
 
-- The system reset resets every domain and the bridge chip.
+- The system reset resets the oscillator, engine and bridge domains and the bridge chip, and
+  not the SDRAM domain.
 - The engine reset is only asserted together with the system reset. Its release waits for
   ``sdram_idle`` (synchronized to ``clk_osc``), so that no SDRAM command accepted before the
   reset can complete after the engine has restarted. It also resets the clock monitor, which
   then reports the bridge clock stopped and holds the bridge domain in reset until the clock
   has been seen steady again.
-- The SDRAM reset is only asserted together with the system reset.
+- The SDRAM reset is asserted only at configuration and at a loss of lock of either PLL, which
+  also assert the system reset. A press of the reset button does not reach the SDRAM domain, so
+  for the SDRAM side a press is an engine reset alone. The controller finishes the burst it has
+  taken, keeps refreshing through a press of any length and is not initialized again, and the
+  SDRAM keeps its contents.
 - The bridge reset is asserted alone when the bridge clock stops. The engine and SDRAM
   domains keep running. The bridge chip is not reset, neither then nor when the clock returns,
   because its clock need not run while it is in reset and the monitor would see a second pull.
@@ -171,6 +183,8 @@ DMA link alive                  ``sdr_clk``      ``clk``          ``fre_sync`` (
                                                                   ``link_alive``, which the link reset clears
 SDRAM initialized               ``sdr_clk``      ``clk``          ``fre_sync`` (``core.dma.ready_sync``)
 DMA link reset, SDRAM end       ``clk``          ``sdr_clk``      ``fre_reset_sync`` (``core.dma.sdram_side.link_reset``)
+DMA link open, SDRAM end        ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.link_open_sync``) on
+                                                                  ``link_open``, which the link reset clears
 warm start                      ``clk``          ``sdr_clk``      ``fre_sync`` (``core.dma.sdram_side.warm_sync``)
 return space taken, Gray        ``sdr_clk``      ``clk``          ``fre_sync``, three bits (``core.dma.taken_sync``)
 host link reset                 ``brg_clk``      ``clk``          ``fre_reset_sync`` (``core.host.link_reset``)
@@ -216,8 +230,9 @@ reset          the asynchronous input of ``fre_reset_sync``   structural, as bel
 
 One period of the faster clock is never longer than a destination period, and it also keeps the
 skew of a Gray-coded pointer within one source period, so at most one bit is in flight at a
-destination edge. The bounds are 7.0 ns for the crossings with ``sdr_clk``, 10.0 ns for the
-bridge crossings, 20.0 ns for the two link flags and 40.0 ns for the reset button.
+destination edge. The bounds are 7.0 ns for the crossings with ``sdr_clk`` (``link_open``
+among them), 10.0 ns for the bridge crossings, 20.0 ns for the link flags of ``clk`` and 40.0 ns
+for the reset button.
 
 A reset synchronizer has no routed bound, because its input is asserted asynchronously by design
 and only its release is retimed. It passes when both stages clear asynchronously (``SRMODE``
@@ -227,13 +242,14 @@ it are those of the From column, apart from the destination clock itself. The sy
 also reaches the synchronous clear of ``idle_seen``, a flop of ``clk_osc`` like ``ready``, which
 is an ordinary path of that clock.
 
-The link flags ``link_alive`` and ``link_ready`` are flops of ``clk``. They change asynchronously
-only when the link reset asserts, which comes from the SDRAM or bridge domain, so the report
-shows their synchronizers as paths of ``clk`` and the row names the clock that asserts the
-clear. The PLL lock outputs are untimed in nextpnr, since every port of ``EHXPLLL`` has the
-timing class ``TMG_IGNORE``, and the report has no entry for ``reset_control.locked_sync``.
-A lock changes only at power-up and at a loss of lock, so its routing has no bearing on the
-crossing, and the check confirms that nothing else feeds that synchronizer.
+The link flags ``link_alive`` and ``link_ready`` are flops of ``clk``, and ``link_open`` is a flop
+of ``sdr_clk``. Each changes asynchronously only when its link reset asserts from another domain
+(the SDRAM or bridge domain for the first two, the engine domain for ``link_open``), so the report
+shows their synchronizers as paths of their own clock and the row names the clock that asserts the
+clear. The PLL lock outputs are untimed in nextpnr, since every port of ``EHXPLLL`` has the timing
+class ``TMG_IGNORE``, and the report has no entry for ``reset_control.locked_sync``. A lock changes
+only at power-up and at a loss of lock, so its routing has no bearing on the crossing, and the
+check confirms that nothing else feeds that synchronizer.
 
 Three properties of the nextpnr report shape the check. The report names clocks after their
 global nets (``$glbnet$bridge_clk$TRELLIS_IO_IN``), which are mapped to the clock table through
