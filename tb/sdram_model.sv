@@ -60,6 +60,9 @@ module sdram_model #(
   realtime refresh_times [0:8191];
   integer refresh_count;
   reg refresh_gap_reported;
+  longint periodic_refreshes;
+  longint periodic_gap_max;
+  longint first_periodic_gap;
 
   // bursts
   longint burst_end;
@@ -121,6 +124,9 @@ module sdram_model #(
     refresh_count = 0;
     last_refresh_time = 0;
     refresh_gap_reported = 1'b0;
+    periodic_refreshes = 0;
+    periodic_gap_max = 0;
+    first_periodic_gap = 0;
     burst_end = -1;
     burst_write = 1'b0;
     write_left = 0;
@@ -287,6 +293,13 @@ module sdram_model #(
       init_refreshes = init_refreshes + 1;
     if (refresh_count >= REFRESH_ROWS && $realtime - refresh_times[refresh_count % REFRESH_ROWS] > REFRESH_WINDOW)
       violation($sformatf("fewer than %0d refreshes in %0.0f ns", REFRESH_ROWS, REFRESH_WINDOW));
+    if (init_state == 3) begin
+      if (periodic_refreshes == 0)
+        first_periodic_gap = cycle - last_refresh;
+      else if (cycle - last_refresh > periodic_gap_max)
+        periodic_gap_max = cycle - last_refresh;
+      periodic_refreshes = periodic_refreshes + 1;
+    end
     refresh_times[refresh_count % REFRESH_ROWS] = $realtime;
     refresh_count = refresh_count + 1;
     last_refresh = cycle;
@@ -426,5 +439,9 @@ module sdram_model #(
     else if (read_delay != 0)
       $display("sdram: read data held back %0d cycle, read latency %0d", read_delay, read_latency);
   end
+
+  final
+    $display("sdram: refresh gaps: largest %0d cycles between %0d periodic refreshes, %0d cycles from the last initialization refresh to the first periodic one",
+             periodic_gap_max, periodic_refreshes, first_periodic_gap);
 
 endmodule
