@@ -1567,7 +1567,12 @@ controller, so a reset of the engine domain cannot tear a burst.
    * - tMRD
      - 2
    * - refresh interval
-     - 1,092 (8,192 rows in 64 ms), never postponed, never batched
+     - limit 1,092 (8,192 rows in 64 ms), never batched. A refresh is requested 996 cycles after
+       the previous one and issued once the executing command is done, so refreshes come every 998
+       cycles on an idle bus and were at most 1,040 apart in the full frame of ``r7_rate``. The
+       first periodic refresh counts from the end of initialization, tMRD after the mode-register
+       load, and comes 1,010 cycles after the last initialization refresh on an idle bus and 1,013
+       in both frames of ``r7_rate`` (SDRAM Refresh Gaps run record).
 
 At power-up the controller waits 200 us, precharges all banks, issues eight auto-refreshes and
 loads the mode register (CAS latency 3, burst length 8, sequential). After a reset of the SDRAM
@@ -1956,8 +1961,9 @@ the tracker and need no state read, so 32 MB/s is the worst case.
 
 Of the 358 MB/s, 208 MB/s move in 128-byte runs within one row (page-list reads, translation
 writes, page-list landing), at about 85 % efficiency, and 150 MB/s in single bursts, at about 60 %
-in the worst bank state. The SDRAM is then busy about 87 % of the time, and refresh takes 1.2 %
-more. The rate runs report the traffic by stream and whether the rate was held.
+in the worst bank state. The SDRAM is then busy about 87 % of the time, and refresh takes 1.3 %
+more (13 cycles every 998). The rate runs report the traffic by stream and whether the rate was
+held.
 
 Bridge bandwidth
 ----------------
@@ -2017,9 +2023,9 @@ other fetch is presented.
      - 147
      - 3 cycles of margin
 
-The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
-(3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
-drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
+The refresh is counted once, because refreshes are at least 998 SDRAM cycles (7.0 us) apart,
+longer than the whole bound (3 us). With a descriptor-cache hit, or with the state forwarded from
+the tracker, the state read drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
 older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
 read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
 dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
