@@ -200,11 +200,13 @@ the top level registers in its I/O cells.
    * - ``SDRAM_READ_LATENCY``
      - 5
      - SDRAM cycles from a READ command at the core's outputs to its first word at ``sdram_dq_in``
-       (CAS latency 3, output register, input register). ``fre_top`` sets 6, because its input
-       register adds an alignment stage (Interface Timing Budgets, section SDRAM).
+       (CAS latency 3, output register, input register). ``fre_top`` sets 5, because its input
+       register is the plain flop in each DQ I/O cell (Interface Timing Budgets, section SDRAM).
    * - ``BRIDGE_INPUT_LATENCY``
      - 1
-     - bridge cycles from a pin to the core's bridge inputs; ``fre_top`` sets 2 for the same reason
+     - bridge cycles from a pin to the core's bridge inputs; ``fre_top`` sets 2, because the bridge
+       inputs pass IDDRX1F, whose alignment stage is assumed (Interface Timing Budgets, section
+       Bridge)
 
 Lookup Ports
 ============

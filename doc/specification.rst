@@ -308,11 +308,12 @@ Registration
    outstanding refill on that region or inside that range as late (see Lookup Pipeline). The request
    goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
    allocation whether an older live entry has the same region.
-3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
-   flight at a time, and checks each entry. If no older live entry had the same region at
-   allocation, the lane probes the descriptor cache at once, and on a miss it reads the descriptor
-   from host memory before the first page-list read. Otherwise the state comes from the tracker
-   at write phase start, and the page-list read starts at once.
+3. **Staging.** The lane reads into its buffer half only the 32-byte bursts that hold the n
+   entries of the page list, in reads of up to four bursts (one burst for n = 1, five for n = 18),
+   one read in flight at a time, and checks each entry. If no older live entry had the same region
+   at allocation, the lane probes the descriptor cache at once, and on a miss it reads the
+   descriptor from host memory before the first page-list read. Otherwise the state comes from the
+   tracker at write phase start, and the page-list read starts at once.
 4. **Write phase start.** The write phase starts when the page list is staged, the state is known,
    and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
    check is then final. A refused request records the state it read, retires its tracker entry at

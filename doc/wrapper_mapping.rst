@@ -25,8 +25,8 @@ Wrapper             FPGA prototype                                Silicon flow
 ``fre_sync``        chain of TRELLIS_FF, kept apart by the        library synchronizer cell, or flops marked
                     ``keep`` attribute                            don't-touch, with the MTBF of the library
 ``fre_reset_sync``  two TRELLIS_FF with asynchronous clear        library reset synchronizer
-``fre_clkdiv``      toggle flop, used as clock enable             the same toggle flop driving the clock enable,
-                    ``reg_tick`` on ``clk``                       or an integrated clock gate on ``clk``
+``fre_clkdiv``      toggle flop, used as clock enable             the same toggle flop driving the clock enable
+                    ``reg_tick`` on ``clk``
 ``fre_clkgate``     falling-edge TRELLIS_FF and a LUT AND         integrated clock-gating cell (latch and AND)
 ==================  ============================================  ==============================================
 
@@ -65,9 +65,10 @@ X propagation      X appears only in simulation. The FPGA returns a defined but 
                    and ``--x-initial`` options, so the four-state check runs in Icarus.
 synchronizers      Simulation shows no metastability. ``STAGES`` sets the depth, default 2, and must be 2
                    or more. A silicon library may need 3 stages at its clock rates.
-clock divider      ``reg_tick`` is high in every second ``clk`` cycle from the first cycle after reset. In
-                   silicon the register clock may be a gated ``clk``, and a block on it then sees the same
-                   rising edges as the enabled edges here.
+clock divider      ``reg_tick`` is high in every second ``clk`` cycle from the first cycle after reset. It
+                   stays a clock enable in silicon, because the register block counts the engine's event
+                   pulses and makes one-cycle strobes (``queue_config_write``, ``key_write_valid``) on
+                   every ``clk`` edge, so on a gated clock it would miss pulses and double strobes.
 clock gate         The simulation model is a latch that is transparent while ``clk`` is low. The FPGA
                    version replaces the latch with a falling-edge flop and sends the clock through a LUT,
                    which is not fit for a clock tree, so the wrapper is not used in this release.
