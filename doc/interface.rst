@@ -30,7 +30,9 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - in
      - 1
      - async
-     - board reset, active low
+     - board reset, active low; a press resets when held low for at least 100 ns, because the
+       button passes a two-flop synchronizer on the 25 MHz oscillator with no filter, and 100 ns
+       span at least two of its edges
    * - ``led``
      - out
      - 4

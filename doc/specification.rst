@@ -222,9 +222,9 @@ everything that a lookup checks or uses.
      - reserved for the remote-access window binding, zero
 
 Unlisted bits are zero. The host initializes every descriptor to zero, which is free with variant
-0. An invalidate writes a free descriptor that keeps the key variant and the tag and clears every
-other field. The protection domain comes from the queue context of the queue that posted the
-registration, never from the request itself.
+0. An invalidate writes a free descriptor that keeps the key variant and the region-index tag (D0
+bits 21:16) and clears every other field. The protection domain comes from the queue context of
+the queue that posted the registration, never from the request itself.
 
 Translation entry
 -----------------
@@ -272,8 +272,8 @@ A completion is 16 bytes and is sent upstream through the bridge.
      - 15:0
      - engine cycles from fetch issue to commit or refusal, saturating at 0xFFFF
 
-When several refusals apply, the status is 0x03 before 0x01 before 0x04. A length of zero is
-not malformed.
+Unlisted bits are zero. When several refusals apply, the status is 0x03 before 0x01 before 0x04.
+A length of zero is not malformed.
 
 .. list-table:: Completion status
    :header-rows: 1

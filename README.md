@@ -71,7 +71,7 @@ Specification, Bridge Packets and Register Map):
 | 1 | send SYNC (after its 35 zero filler words), wait for SYNC_REPLY | the link answers |
 | 2 | read ID and VERSION | 0x46525752 and 0x00010000 |
 | 3 | wait for STATUS bit 0 | both caches swept; lookups are accepted from now on |
-| 4 | write every descriptor in bank 0 to zero with MEM_WRITE | every region free |
+| 4 | write every descriptor in bank 0 to zero with MEM_WRITE | every region free; SDRAM commands, landing writes among them, wait until the SDRAM is initialized (STATUS bit 1), so the host need not wait for that bit |
 | 5 | for each queue: QUEUE_SELECT, QUEUE_BASE (a ring in bank 3, for example 0x3000000), QUEUE_CONFIG (for example 0x80010005: enabled, protection domain 1, 32 slots) | rings defined, indices zero |
 | 6 | write CONTROL = 0x1 | requests are fetched |
 | 7 | write a request slot (and its page list in bank 2) with MEM_WRITE, then a DOORBELL with the new producer index | the request runs; a COMPLETION packet returns, which the host acknowledges |
