@@ -688,6 +688,132 @@ VISIBILITY_MAX includes a commit from the second engine cycle after it. A write 
 it, but a commit that it takes in the same engine cycle as the write is kept, so no commit is lost
 to the clear.
 
+Trace record
+------------
+
+TRACE_DATAk reads bits 32k + 31 to 32k of the record at TRACE_READ_ADDRESS. A record holds the
+lookup-port fields of one engine cycle and the front fields (bits 95:0) of the cycle before, because
+the front fields pass one more register. A commit or refusal that fires trigger source 1 or 3 is
+therefore in the record after the trigger record, and with TRACE_POST zero it is not captured. A
+translation fault marks the record whose port field shows its response.
+
+.. list-table:: Trace record (288 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - fetch
+     - first cycle in which a request fetch is presented to the DMA
+   * - 8:1
+     - fetch queue
+     - queue of the fetch
+   * - 24:9
+     - fetch slot
+     - ring slot index of the fetch
+   * - 25
+     - dispatch
+     - a fetched request is dispatched to a lane
+   * - 27:26
+     - dispatch lane
+     - lane of the dispatch
+   * - 31:28
+     - dispatch entry
+     - tracker entry allocated at the dispatch
+   * - 35:32
+     - write start
+     - one bit a lane: a request passes its state check and starts its write phase
+   * - 39:36
+     - commit
+     - one bit a lane: the lane commits
+   * - 43:40
+     - retire
+     - one bit a lane: the lane retires a tracker entry
+   * - 47:44
+     - state known
+     - one bit a lane: a request that is not malformed reaches its decision
+   * - 48
+     - decision
+     - a commit or a refusal is decided
+   * - 49
+     - decision commit
+     - the decision is a commit
+   * - 51:50
+     - decision lane
+     - lane of the decision
+   * - 67:52
+     - decision region
+     - region index of the decision
+   * - 83:68
+     - decision latency
+     - engine cycles from the fetch to the decision, as in word C3 of the completion record
+   * - 84
+     - completion
+     - a completion record is queued to the host port
+   * - 92:85
+     - completion status
+     - status of that completion
+   * - 93
+     - allocation wait
+     - a fetched request waits for a tracker entry
+   * - 94
+     - translation write
+     - a lane is granted a translation-cache write
+   * - 95
+     - probe
+     - a lane is granted a descriptor-cache probe
+   * - 48p + 143 to 48p + 96
+     - port p
+     - lookup port p (0 to 3), as below
+
+.. list-table:: Lookup-port field of the trace record (48 bits, bit 0 at record bit 48p + 96)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ECC event
+     - a descriptor or translation read of the port returned a corrected or uncorrectable error in
+       the cycle before
+   * - 1
+     - translation refill
+     - the port presents a translation refill request
+   * - 2
+     - refill request
+     - the refill unit takes a refill request of the port
+   * - 3
+     - ready
+     - ``lookup_ready``
+   * - 8:4
+     - parked
+     - lookups parked in the port, 31 for 31 or more
+   * - 9
+     - replay
+     - a parked lookup is read for replay
+   * - 10
+     - park
+     - a lookup leaves the pipeline to park
+   * - 13:11
+     - response status
+     - ``response_status`` of the last response
+   * - 21:14
+     - response tag
+     - ``response_tag`` of the last response
+   * - 22
+     - response
+     - ``response_valid``
+   * - 38:23
+     - lookup region
+     - ``lookup_region``
+   * - 46:39
+     - lookup tag
+     - ``lookup_tag``
+   * - 47
+     - accept
+     - ``lookup_valid`` and ``lookup_ready`` both high
+
 Where Requests Meet
 ===================
 
