@@ -107,6 +107,30 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - chip reset, low only during the system reset, retimed on the oscillator clock (Clock and
        Reset Plan)
 
+The bridge pins follow the 245 synchronous FIFO mode of the FT600/FT601 data sheet, with every
+signal sampled at the rising edge of ``bridge_clk``.
+
+.. list-table:: Bridge pin rules
+   :header-rows: 1
+
+   * - Transfer
+     - Rule
+   * - read
+     - A word is read at an edge at which RD_N and RXF_N are both low. OE_N falls one edge ahead
+       of RD_N and rises with it. The BE that the chip drives are ignored, because every packet is
+       whole words.
+   * - write
+     - A word is written at an edge at which WR_N and TXE_N are both low, with BE all ones.
+   * - turnaround
+     - The FPGA drives DATA and BE no earlier than one cycle after OE_N rises and releases them
+       at least one cycle before OE_N falls.
+   * - flags seen late
+     - The PHY sees RXF_N and TXE_N ``BRIDGE_INPUT_LATENCY`` + 2 bridge cycles (four in
+       ``fre_top``) after the strobe that they answer, so it can hold RD_N or WR_N low while the
+       flag is high. Unlike the data sheet's cycles, this relies on the chip ignoring such an edge
+       *(assumed)*, and a word that the chip refuses is sent again (Engine Specification, Bridge
+       Port).
+
 Engine Core
 ===========
 
@@ -385,7 +409,10 @@ an upstream packet whose check word does not match.
        discards every word until a whole SYNC, and sends no NAK for them
    * - acceptance
      - a packet is accepted only if its frame was taken whole with a matching check word and its
-       number is the next expected one; any other packet is dropped
+       number is the next expected one; any other packet is dropped. A REG_READ that arrives while
+       all eight REG_DATA resend entries are unacknowledged is dropped in the same way, so the next
+       packet draws a NAK (or, with none behind it, the acknowledgement time-out sends a SYNC) and
+       the host resends the REG_READ after its SYNC.
    * - NAK
      - sent for a dropped frame other than a zero word where a header is due, and for a dropped
        packet whose number is 1 to 32,767 ahead of the next expected one; after a NAK no other is sent until the reported next expected number
@@ -402,9 +429,10 @@ an upstream packet whose check word does not match.
    * - host duties
      - the host sends SYNC first after power-up, after every return of the link and after an engine
        reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered;
-       when a numbered packet stays unacknowledged for its acknowledgement time-out; and again when
-       a SYNC stays unanswered for its reply time-out. It writes 35 zero words ahead of every SYNC
-       and starts no numbered packet while a SYNC is unanswered.
+       when a numbered packet stays unacknowledged for its acknowledgement time-out; again when
+       a SYNC stays unanswered for its reply time-out; and when an upstream frame stays incomplete
+       for its reply time-out. It writes 35 zero words ahead of every SYNC and starts no numbered
+       packet while a SYNC is unanswered.
    * - unasked SYNC_REPLY
      - a SYNC_REPLY that arrives while no SYNC of the host is unanswered may answer a SYNC that the
        engine found in landing data. The host takes its acknowledgement but does not resend from it,

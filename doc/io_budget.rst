@@ -112,6 +112,7 @@ Figure                                                     Value             Sou
 clock period                                               10.0 ns           design
 bridge output valid after CLK (DATA, BE, RXF_N, TXE_N)     1.0 to 7.0 ns     (assumed)
 bridge input setup / hold (DATA, BE, RD_N, WR_N, OE_N)     1.0 / 0.5 ns      (assumed)
+TXE_N high, shortest pulse                                 4 cycles          (assumed)
 FPGA clock pad to output pad                               2.5 to 6.0 ns     (assumed)
 FPGA input setup / hold at the pad, no input delay         0.0 / 2.7 ns      (assumed)
 FPGA input setup / hold at the pad, DELAYG SCLK_ZEROHOLD   1.5 / 0.0 ns      (assumed)

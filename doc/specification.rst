@@ -1609,7 +1609,11 @@ Bridge Port
 The bridge PHY runs the synchronous FIFO protocol of the bridge chip in the bridge clock domain,
 with every pin registered in its I/O cell. Downstream it reads words while the chip reports data,
 frames and checks packets, and passes only whole, checked packets into the crossing FIFO.
-Upstream it sends whole packets and sends again any word that the chip did not take.
+Upstream it sends whole packets and sends again any word that the chip did not take. It sees the
+TXE_N of a word INPUT_LATENCY + 2 bridge cycles (four in ``fre_top``) after its WR_N and then sends
+again every word from the first one not taken, so the chip must hold TXE_N high for at least four
+bridge cycles once it raises it (Interface Timing Budgets, section Bridge). A shorter pulse makes
+the PHY send again words that the chip took, and the host recovers through a SYNC.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
 doorbells, masters the register bus and sends completions and register data. It adds the check
@@ -1637,8 +1641,8 @@ reads find the data that the host wrote and the queue state that it programmed.
 The host port holds 32 completion slots. The scheduler reserves a slot before each fetch and the
 slot is released when the host acknowledges the completion. Every request in flight therefore has a
 slot, its tracker entry always retires, and lookups keep being served while the cable is out.
-Register read data use a separate pool of eight resend entries, and a register read is not
-accepted while that pool is full.
+Register read data use a separate pool of eight resend entries, and a register read that arrives
+while that pool is full is dropped (Interface Specification, Sequence rules).
 
 Framing and check
 -----------------
@@ -1704,9 +1708,17 @@ Link recovery
 
 The link recovers from a lost, damaged or partial downstream packet without an engine reset,
 provided that the host keeps to its duties in the Interface Specification: it sends SYNC on a NAK,
-when a numbered packet stays unacknowledged for its acknowledgement time-out, and again when a
-SYNC stays unanswered for its reply time-out, and it resends only from the reply to a SYNC of its
-own. The testbench host uses 6,000 and 4,000 engine cycles. The engine accepts every packet exactly once and in number order in every case below.
+when a numbered packet stays unacknowledged for its acknowledgement time-out, again when a
+SYNC stays unanswered for its reply time-out, and when an upstream frame stays incomplete for its
+reply time-out, and it resends only from the reply to a SYNC of its own. The testbench host uses
+6,000 and 4,000 engine cycles. Neither time-out may be shorter than the time in which the engine
+drains what can lie ahead of a SYNC, which is the chip's receive FIFO, the 128-word staging buffer
+and the 512-word crossing FIFO at one word an engine cycle at most, plus one SYNC exchange (about
+40 cycles, derived below). With the 1,024-word receive FIFO of the testbench's chip that is 1,704
+engine cycles, and landing writes that wait for the SDRAM drain more slowly. With shorter time-outs
+the host resends faster than the engine drops the stale copies, and the link does nothing but
+exchange SYNCs. The engine accepts every packet exactly once and in number order in every case
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1751,6 +1763,11 @@ own. The testbench host uses 6,000 and 4,000 engine cycles. The engine accepts e
      - The host frames the cut words by their header's length, so the frame takes the first words of
        what follows, usually the SYNC_REPLY, and fails its check word. The host hunts from the word
        after the cut header and finds the reply whole.
+   * - one word of the last upstream packet before the engine falls silent
+     - The host's frame stays open, so no other duty sends a SYNC. The reply time-out of the open
+       frame sends one, the words of the SYNC_REPLY complete and fail the frame, the hunt finds the
+       reply, and the engine then sends the packet again. The testbench loses no upstream word, and
+       its host has no such time-out.
 
 The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
 is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, and
