@@ -30,7 +30,9 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - in
      - 1
      - async
-     - board reset, active low
+     - board reset, active low; a press resets when held low for at least 100 ns, because the
+       button passes a two-flop synchronizer on the 25 MHz oscillator with no filter, and 100 ns
+       span at least two of its edges
    * - ``led``
      - out
      - 4
@@ -105,6 +107,30 @@ pin is LVCMOS33. Every SDRAM and bridge signal is registered in its I/O cell.
      - oscillator
      - chip reset, low only during the system reset, retimed on the oscillator clock (Clock and
        Reset Plan)
+
+The bridge pins follow the 245 synchronous FIFO mode of the FT600/FT601 data sheet, with every
+signal sampled at the rising edge of ``bridge_clk``.
+
+.. list-table:: Bridge pin rules
+   :header-rows: 1
+
+   * - Transfer
+     - Rule
+   * - read
+     - A word is read at an edge at which RD_N and RXF_N are both low. OE_N falls one edge ahead
+       of RD_N and rises with it. The BE that the chip drives are ignored, because every packet is
+       whole words.
+   * - write
+     - A word is written at an edge at which WR_N and TXE_N are both low, with BE all ones.
+   * - turnaround
+     - The FPGA drives DATA and BE no earlier than one cycle after OE_N rises and releases them
+       at least one cycle before OE_N falls.
+   * - flags seen late
+     - The PHY sees RXF_N and TXE_N ``BRIDGE_INPUT_LATENCY`` + 2 bridge cycles (four in
+       ``fre_top``) after the strobe that they answer, so it can hold RD_N or WR_N low while the
+       flag is high. Unlike the data sheet's cycles, this relies on the chip ignoring such an edge
+       *(assumed)*, and a word that the chip refuses is sent again (Engine Specification, Bridge
+       Port).
 
 Engine Core
 ===========
@@ -201,11 +227,13 @@ the top level registers in its I/O cells.
    * - ``SDRAM_READ_LATENCY``
      - 5
      - SDRAM cycles from a READ command at the core's outputs to its first word at ``sdram_dq_in``
-       (CAS latency 3, output register, input register). ``fre_top`` sets 6, because its input
-       register adds an alignment stage (Interface Timing Budgets, section SDRAM).
+       (CAS latency 3, output register, input register). ``fre_top`` sets 5, because its input
+       register is the plain flop in each DQ I/O cell (Interface Timing Budgets, section SDRAM).
    * - ``BRIDGE_INPUT_LATENCY``
      - 1
-     - bridge cycles from a pin to the core's bridge inputs; ``fre_top`` sets 2 for the same reason
+     - bridge cycles from a pin to the core's bridge inputs; ``fre_top`` sets 2, because the bridge
+       inputs pass IDDRX1F, whose alignment stage is assumed (Interface Timing Budgets, section
+       Bridge)
 
 Lookup Ports
 ============
@@ -383,7 +411,10 @@ an upstream packet whose check word does not match.
        discards every word until a whole SYNC, and sends no NAK for them
    * - acceptance
      - a packet is accepted only if its frame was taken whole with a matching check word and its
-       number is the next expected one; any other packet is dropped
+       number is the next expected one; any other packet is dropped. A REG_READ that arrives while
+       all eight REG_DATA resend entries are unacknowledged is dropped in the same way, so the next
+       packet draws a NAK (or, with none behind it, the acknowledgement time-out sends a SYNC) and
+       the host resends the REG_READ after its SYNC.
    * - NAK
      - sent for a dropped frame other than a zero word where a header is due, and for a dropped
        packet whose number is 1 to 32,767 ahead of the next expected one; after a NAK no other is sent until the reported next expected number
@@ -400,9 +431,10 @@ an upstream packet whose check word does not match.
    * - host duties
      - the host sends SYNC first after power-up, after every return of the link and after an engine
        reset; on a NAK or an upstream packet whose check word fails, unless a SYNC is unanswered;
-       when a numbered packet stays unacknowledged for its acknowledgement time-out; and again when
-       a SYNC stays unanswered for its reply time-out. It writes 35 zero words ahead of every SYNC
-       and starts no numbered packet while a SYNC is unanswered.
+       when a numbered packet stays unacknowledged for its acknowledgement time-out; again when
+       a SYNC stays unanswered for its reply time-out; and when an upstream frame stays incomplete
+       for its reply time-out. It writes 35 zero words ahead of every SYNC and starts no numbered
+       packet while a SYNC is unanswered.
    * - unasked SYNC_REPLY
      - a SYNC_REPLY that arrives while no SYNC of the host is unanswered may answer a SYNC that the
        engine found in landing data. The host takes its acknowledgement but does not resend from it,
@@ -691,6 +723,132 @@ counted.
 VISIBILITY_MAX includes a commit from the second engine cycle after it. A write of any value clears
 it, but a commit that it takes in the same engine cycle as the write is kept, so no commit is lost
 to the clear.
+
+Trace record
+------------
+
+TRACE_DATAk reads bits 32k + 31 to 32k of the record at TRACE_READ_ADDRESS. A record holds the
+lookup-port fields of one engine cycle and the front fields (bits 95:0) of the cycle before, because
+the front fields pass one more register. A commit or refusal that fires trigger source 1 or 3 is
+therefore in the record after the trigger record, and with TRACE_POST zero it is not captured. A
+translation fault marks the record whose port field shows its response.
+
+.. list-table:: Trace record (288 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - fetch
+     - first cycle in which a request fetch is presented to the DMA
+   * - 8:1
+     - fetch queue
+     - queue of the fetch
+   * - 24:9
+     - fetch slot
+     - ring slot index of the fetch
+   * - 25
+     - dispatch
+     - a fetched request is dispatched to a lane
+   * - 27:26
+     - dispatch lane
+     - lane of the dispatch
+   * - 31:28
+     - dispatch entry
+     - tracker entry allocated at the dispatch
+   * - 35:32
+     - write start
+     - one bit a lane: a request passes its state check and starts its write phase
+   * - 39:36
+     - commit
+     - one bit a lane: the lane commits
+   * - 43:40
+     - retire
+     - one bit a lane: the lane retires a tracker entry
+   * - 47:44
+     - state known
+     - one bit a lane: a request that is not malformed reaches its decision
+   * - 48
+     - decision
+     - a commit or a refusal is decided
+   * - 49
+     - decision commit
+     - the decision is a commit
+   * - 51:50
+     - decision lane
+     - lane of the decision
+   * - 67:52
+     - decision region
+     - region index of the decision
+   * - 83:68
+     - decision latency
+     - engine cycles from the fetch to the decision, as in word C3 of the completion record
+   * - 84
+     - completion
+     - a completion record is queued to the host port
+   * - 92:85
+     - completion status
+     - status of that completion
+   * - 93
+     - allocation wait
+     - a fetched request waits for a tracker entry
+   * - 94
+     - translation write
+     - a lane is granted a translation-cache write
+   * - 95
+     - probe
+     - a lane is granted a descriptor-cache probe
+   * - 48p + 143 to 48p + 96
+     - port p
+     - lookup port p (0 to 3), as below
+
+.. list-table:: Lookup-port field of the trace record (48 bits, bit 0 at record bit 48p + 96)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ECC event
+     - a descriptor or translation read of the port returned a corrected or uncorrectable error in
+       the cycle before
+   * - 1
+     - translation refill
+     - the port presents a translation refill request
+   * - 2
+     - refill request
+     - the refill unit takes a refill request of the port
+   * - 3
+     - ready
+     - ``lookup_ready``
+   * - 8:4
+     - parked
+     - lookups parked in the port, 31 for 31 or more
+   * - 9
+     - replay
+     - a parked lookup is read for replay
+   * - 10
+     - park
+     - a lookup leaves the pipeline to park
+   * - 13:11
+     - response status
+     - ``response_status`` of the last response
+   * - 21:14
+     - response tag
+     - ``response_tag`` of the last response
+   * - 22
+     - response
+     - ``response_valid``
+   * - 38:23
+     - lookup region
+     - ``lookup_region``
+   * - 46:39
+     - lookup tag
+     - ``lookup_tag``
+   * - 47
+     - accept
+     - ``lookup_valid`` and ``lookup_ready`` both high
 
 Where Requests Meet
 ===================

@@ -222,9 +222,9 @@ everything that a lookup checks or uses.
      - reserved for the remote-access window binding, zero
 
 Unlisted bits are zero. The host initializes every descriptor to zero, which is free with variant
-0. An invalidate writes a free descriptor that keeps the key variant and the tag and clears every
-other field. The protection domain comes from the queue context of the queue that posted the
-registration, never from the request itself.
+0. An invalidate writes a free descriptor that keeps the key variant and the region-index tag (D0
+bits 21:16) and clears every other field. The protection domain comes from the queue context of
+the queue that posted the registration, never from the request itself.
 
 Translation entry
 -----------------
@@ -272,8 +272,8 @@ A completion is 16 bytes and is sent upstream through the bridge.
      - 15:0
      - engine cycles from fetch issue to commit or refusal, saturating at 0xFFFF
 
-When several refusals apply, the status is 0x03 before 0x01 before 0x04. A length of zero is
-not malformed.
+Unlisted bits are zero. When several refusals apply, the status is 0x03 before 0x01 before 0x04.
+A length of zero is not malformed.
 
 .. list-table:: Completion status
    :header-rows: 1
@@ -308,11 +308,12 @@ Registration
    outstanding refill on that region or inside that range as late (see Lookup Pipeline). The request
    goes to the lane half that was reserved at fetch issue, together with the tracker's finding at
    allocation whether an older live entry has the same region.
-3. **Staging.** The lane reads the page list into its buffer half in 128-byte reads, one read in
-   flight at a time, and checks each entry. If no older live entry had the same region at
-   allocation, the lane probes the descriptor cache at once, and on a miss it reads the descriptor
-   from host memory before the first page-list read. Otherwise the state comes from the tracker
-   at write phase start, and the page-list read starts at once.
+3. **Staging.** The lane reads into its buffer half only the 32-byte bursts that hold the n
+   entries of the page list, in reads of up to four bursts (one burst for n = 1, five for n = 18),
+   one read in flight at a time, and checks each entry. If no older live entry had the same region
+   at allocation, the lane probes the descriptor cache at once, and on a miss it reads the
+   descriptor from host memory before the first page-list read. Otherwise the state comes from the
+   tracker at write phase start, and the page-list read starts at once.
 4. **Write phase start.** The write phase starts when the page list is staged, the state is known,
    and a query to the tracker reports that no older live entry blocks it (see Ordering). The state
    check is then final. A refused request records the state it read, retires its tracker entry at
@@ -1567,7 +1568,12 @@ controller, so a reset of the engine domain cannot tear a burst.
    * - tMRD
      - 2
    * - refresh interval
-     - 1,092 (8,192 rows in 64 ms), never postponed, never batched
+     - limit 1,092 (8,192 rows in 64 ms), never batched. A refresh is requested 996 cycles after
+       the previous one and issued once the executing command is done, so refreshes come every 998
+       cycles on an idle bus and were at most 1,040 apart in the full frame of ``r7_rate``. The
+       first periodic refresh counts from the end of initialization, tMRD after the mode-register
+       load, and comes 1,010 cycles after the last initialization refresh on an idle bus and 1,013
+       in both frames of ``r7_rate`` (SDRAM Refresh Gaps run record).
 
 At power-up the controller waits 200 us, precharges all banks, issues eight auto-refreshes and
 loads the mode register (CAS latency 3, burst length 8, sequential). After a reset of the SDRAM
@@ -1610,7 +1616,11 @@ Bridge Port
 The bridge PHY runs the synchronous FIFO protocol of the bridge chip in the bridge clock domain,
 with every pin registered in its I/O cell. Downstream it reads words while the chip reports data,
 frames and checks packets, and passes only whole, checked packets into the crossing FIFO.
-Upstream it sends whole packets and sends again any word that the chip did not take.
+Upstream it sends whole packets and sends again any word that the chip did not take. It sees the
+TXE_N of a word INPUT_LATENCY + 2 bridge cycles (four in ``fre_top``) after its WR_N and then sends
+again every word from the first one not taken, so the chip must hold TXE_N high for at least four
+bridge cycles once it raises it (Interface Timing Budgets, section Bridge). A shorter pulse makes
+the PHY send again words that the chip took, and the host recovers through a SYNC.
 
 The host port in the engine domain checks sequence numbers, performs landing writes, passes
 doorbells, masters the register bus and sends completions and register data. It adds the check
@@ -1638,8 +1648,8 @@ reads find the data that the host wrote and the queue state that it programmed.
 The host port holds 32 completion slots. The scheduler reserves a slot before each fetch and the
 slot is released when the host acknowledges the completion. Every request in flight therefore has a
 slot, its tracker entry always retires, and lookups keep being served while the cable is out.
-Register read data use a separate pool of eight resend entries, and a register read is not
-accepted while that pool is full.
+Register read data use a separate pool of eight resend entries, and a register read that arrives
+while that pool is full is dropped (Interface Specification, Sequence rules).
 
 Framing and check
 -----------------
@@ -1706,9 +1716,17 @@ Link recovery
 
 The link recovers from a lost, damaged or partial downstream packet without an engine reset,
 provided that the host keeps to its duties in the Interface Specification: it sends SYNC on a NAK,
-when a numbered packet stays unacknowledged for its acknowledgement time-out, and again when a
-SYNC stays unanswered for its reply time-out, and it resends only from the reply to a SYNC of its
-own. The testbench host uses 6,000 and 4,000 engine cycles. The engine accepts every packet exactly once and in number order in every case below.
+when a numbered packet stays unacknowledged for its acknowledgement time-out, again when a
+SYNC stays unanswered for its reply time-out, and when an upstream frame stays incomplete for its
+reply time-out, and it resends only from the reply to a SYNC of its own. The testbench host uses
+6,000 and 4,000 engine cycles. Neither time-out may be shorter than the time in which the engine
+drains what can lie ahead of a SYNC, which is the chip's receive FIFO, the 128-word staging buffer
+and the 512-word crossing FIFO at one word an engine cycle at most, plus one SYNC exchange (about
+40 cycles, derived below). With the 1,024-word receive FIFO of the testbench's chip that is 1,704
+engine cycles, and landing writes that wait for the SDRAM drain more slowly. With shorter time-outs
+the host resends faster than the engine drops the stale copies, and the link does nothing but
+exchange SYNCs. The engine accepts every packet exactly once and in number order in every case
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1753,6 +1771,11 @@ own. The testbench host uses 6,000 and 4,000 engine cycles. The engine accepts e
      - The host frames the cut words by their header's length, so the frame takes the first words of
        what follows, usually the SYNC_REPLY, and fails its check word. The host hunts from the word
        after the cut header and finds the reply whole.
+   * - one word of the last upstream packet before the engine falls silent
+     - The host's frame stays open, so no other duty sends a SYNC. The reply time-out of the open
+       frame sends one, the words of the SYNC_REPLY complete and fail the frame, the hunt finds the
+       reply, and the engine then sends the packet again. The testbench loses no upstream word, and
+       its host has no such time-out.
 
 The host writes 35 zero words ahead of every SYNC, one fewer than the longest frame. A zero word
 is never a valid header and never part of a SYNC, so a PHY that is hunting discards the filler, and
@@ -1969,8 +1992,9 @@ the tracker and need no state read, so 32 MB/s is the worst case.
 
 Of the 358 MB/s, 208 MB/s move in 128-byte runs within one row (page-list reads, translation
 writes, page-list landing), at about 85 % efficiency, and 150 MB/s in single bursts, at about 60 %
-in the worst bank state. The SDRAM is then busy about 87 % of the time, and refresh takes 1.2 %
-more. The rate runs report the traffic by stream and whether the rate was held.
+in the worst bank state. The SDRAM is then busy about 87 % of the time, and refresh takes 1.3 %
+more (13 cycles every 998). The rate runs report the traffic by stream and whether the rate was
+held.
 
 Bridge bandwidth
 ----------------
@@ -2030,9 +2054,9 @@ other fetch is presented.
      - 147
      - 3 cycles of margin
 
-The refresh is counted once, because the refresh interval (7.8 us) is longer than the whole bound
-(3 us). With a descriptor-cache hit, or with the state forwarded from the tracker, the state read
-drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
+The refresh is counted once, because refreshes are at least 998 SDRAM cycles (7.0 us) apart,
+longer than the whole bound (3 us). With a descriptor-cache hit, or with the state forwarded from
+the tracker, the state read drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
 older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
 read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
 dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
