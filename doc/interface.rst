@@ -729,9 +729,9 @@ Trace record
 
 TRACE_DATAk reads bits 32k + 31 to 32k of the record at TRACE_READ_ADDRESS. A record holds the
 lookup-port fields of one engine cycle and the front fields (bits 95:0) of the cycle before, because
-the front fields pass one more register. A commit or refusal that fires trigger source 1 or 3 is
-therefore in the record after the trigger record, and with TRACE_POST zero it is not captured. A
-translation fault marks the record whose port field shows its response.
+the front fields pass one more register. A commit or refusal that fires trigger source 1 or 3
+marks the record whose front fields show its decision, and a translation fault marks the record
+whose port field shows its response.
 
 .. list-table:: Trace record (288 bits)
    :header-rows: 1

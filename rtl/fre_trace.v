@@ -30,8 +30,11 @@ module fre_trace (
     localparam SOURCE_REFUSAL = 3'd3;
     localparam SOURCE_FAULT = 3'd4;
 
-    // record and events are registered together, so the trigger marks its own record
+    // record and events are registered together, so the trigger marks its own record; the front
+    // fields arrive a cycle after their commit or refusal, which waits a cycle to meet them
     reg [287:0] record;
+    reg commit_seen;
+    reg refusal_seen;
     reg event_commit;
     reg event_ecc;
     reg event_refusal;
@@ -41,6 +44,8 @@ module fre_trace (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record <= 288'd0;
+            commit_seen <= 1'b0;
+            refusal_seen <= 1'b0;
             event_commit <= 1'b0;
             event_ecc <= 1'b0;
             event_refusal <= 1'b0;
@@ -48,9 +53,11 @@ module fre_trace (
             event_manual <= 1'b0;
         end else begin
             record <= trace_record;
-            event_commit <= trigger_commit_valid && trigger_commit_region == trace_region;
+            commit_seen <= trigger_commit_valid && trigger_commit_region == trace_region;
+            refusal_seen <= trigger_refusal;
+            event_commit <= commit_seen;
             event_ecc <= trigger_ecc;
-            event_refusal <= trigger_refusal;
+            event_refusal <= refusal_seen;
             event_fault <= trigger_fault;
             event_manual <= trace_manual;
         end
