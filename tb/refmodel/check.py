@@ -1187,7 +1187,7 @@ class Checker:
             lines.append('  %3d..%3d  %d' % (low, low + 9, count))
         return lines
 
-    def report(self, out):
+    def report_failures(self, out):
         total = sum(self.failure_counts.values())
         for kind, text, lines in self.failures:
             print('FAIL %s: %s' % (kind, text), file=out)
@@ -1195,6 +1195,9 @@ class Checker:
                 print('    ' + line, file=out)
         if total > len(self.failures):
             print('... %d more failures' % (total - len(self.failures)), file=out)
+
+    def report(self, out):
+        self.report_failures(out)
         figures = self.figures()
         print('visibility tail (fetch to commit, cycles):', file=out)
         for line in self.histogram_tail():
@@ -1224,10 +1227,15 @@ def main(argv=None, out=None):
         with open(arguments.log, 'rb') as stream:
             checker.run(stream)
     except (LogError, UnicodeDecodeError, OSError) as error:
+        # the lines before the break are judged, and their failures are reported with the error
+        checker.report_failures(out)
         print('ERROR %s: %s' % (arguments.log, error), file=out)
         if arguments.summary:
             with open(arguments.summary, 'w') as summary:
                 summary.write('result=error\n')
+                summary.write('failures=%d\n' % sum(checker.failure_counts.values()))
+                for kind, count in sorted(checker.failure_counts.items()):
+                    summary.write('failures_%s=%d\n' % (kind.replace(' ', '_'), count))
         return 2
     figures = checker.report(out)
     if arguments.summary:

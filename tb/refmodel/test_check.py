@@ -165,6 +165,23 @@ class BrokenLogs(unittest.TestCase):
     def test_empty(self):
         self.expect_error('empty', 'empty log')
 
+    def test_truncated_keeps_failures(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, 'cut.log')
+            summary = os.path.join(folder, 'summary')
+            with open(case('region_order')) as stream:
+                lines = stream.read().splitlines()
+            with open(path, 'w') as out:
+                out.write('\n'.join(lines[:-1]) + '\n')
+            code, text = run(path, '--summary', summary)
+            with open(summary) as stream:
+                figures = dict(line.strip().split('=', 1) for line in stream)
+        self.assertEqual(code, 2, text)
+        self.assertIn('FAIL region order:', text)
+        self.assertIn('no end marker', text)
+        self.assertEqual(figures['result'], 'error')
+        self.assertEqual(figures['failures_region_order'], '1')
+
     def test_cycle_backwards(self):
         with tempfile.TemporaryDirectory() as folder:
             path = os.path.join(folder, 'backwards.log')
