@@ -48,8 +48,17 @@ tb-unit: $(tb_unit)
 	$(tb_unit) > $(TB_BUILD)/unit/xlat_arbitration.log 2>&1; grep -E '^(cycle|longest|PASS|FAIL)' $(TB_BUILD)/unit/xlat_arbitration.log
 	grep -q '^PASS' $(TB_BUILD)/unit/xlat_arbitration.log
 
+# the reference model's unit tests and the case runner's judging on a stand-in testbench, run ahead
+# of the short frames
+.PHONY: tb-runner
+tb-runner:
+	@mkdir -p $(TB_BUILD)/runner_test
+	$(PYTHON) -m unittest discover -s tb/refmodel > $(TB_BUILD)/runner_test/refmodel.log 2>&1; status=$$?; \
+	  tail -3 $(TB_BUILD)/runner_test/refmodel.log; exit $$status
+	$(PYTHON) tb/run_cases_test.py --build $(TB_BUILD)/runner_test
+
 # short frames of every case in the list, Verilator
-sim: $(tb_verilator) tb-unit
+sim: $(tb_verilator) tb-unit tb-runner
 	$(PYTHON) tb/run_cases.py --simulator verilator --binary $(tb_verilator) --build $(TB_BUILD) \
 	  --list $(TB_CASES) --frame short --jobs $(TB_JOBS)
 
