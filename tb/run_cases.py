@@ -37,15 +37,16 @@ def read_list(path):
             if options.get('rate', 'no') not in ('yes', 'no'):
                 raise SystemExit('%s line %d: rate= takes yes or no' % (path, number))
             # a known miss is pinned to what it fails: reference-model checks (check=a+b) and case-file
-            # lines with the exact message the testbench prints there (line=16:message+35:message, the
-            # message's spaces written as underscores); a failure of anything else fails the entry
+            # lines with the message the testbench prints there (line=16:message+35:message, the
+            # message's spaces written as underscores, * for a number); a failure of anything else
+            # fails the entry
             checks = [item for item in options.get('check', '').split('+') if item]
             lines = {}
             for item in [item for item in options.get('line', '').split('+') if item]:
                 case_line, _, message = item.partition(':')
                 if not case_line.isdigit() or not message or int(case_line) in lines:
                     raise SystemExit('%s line %d: line= takes <case line>:<message> pins joined by +' % (path, number))
-                lines[int(case_line)] = message
+                lines[int(case_line)] = re.compile(re.escape(message).replace(r'\*', r'[0-9]+'))
             if (checks or lines) and options['expect'] != 'miss':
                 raise SystemExit('%s line %d: check= and line= belong to a known miss' % (path, number))
             if options['expect'] == 'miss' and not (checks or lines):
@@ -124,7 +125,8 @@ def judge(entry, run, bench, reference):
         if (bench['verdict'] == 'PASS') != (sum(counts.values()) == 0):
             other.append('tb: %s with %d errors' % (bench['verdict'], sum(counts.values())))
     for number, message in bench['case_errors']:
-        if entry['lines'].get(number) == message.replace(' ', '_'):
+        pin = entry['lines'].get(number)
+        if pin and pin.fullmatch(message.replace(' ', '_')):
             met.append('line %d' % number)
         else:
             other.append('line %d: %s' % (number, message))
