@@ -92,7 +92,7 @@ function that it already had instead of an equal loop; the short cases pass ther
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | 87 of 89 short entries pass the reference model at e22b244, and the two listed misses fail other checks only; six full frames pass its ordering checks | `runs/full-length-forward-progress.md` |
+| Ordering: no stale, half-written or early result | met on every run | at 745174f the reference model passes the event logs of all 91 short entries, the two listed misses included, which fail only on their pinned testbench lines; six full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/full-length-forward-progress.md` |
 | 500,000 registrations a second | met | 628,482 a second in the rate frame, 617,858 in the visibility frame, 566,085 in the miss-rate frame | `runs/full-length-forward-progress.md` |
 | Four ports at one lookup every two cycles | met, with and without refills | 0.500000 on every port of the rate frames and of the miss-rate frame (1.138 % of lookups missing, refills 30.6 MB/s against the 38 MB/s line) | `runs/full-length-forward-progress.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 100 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-forward-progress.md`, Engine Specification, Visibility bound |
@@ -159,7 +159,8 @@ function that it already had instead of an equal loop; the short cases pass ther
    driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case. The bridge's
    data inputs still rest on the assumed alignment stage of `IDDRX1F`.
 7. **Listed misses.** `commit_hold_other_lane`: no case holds a commit while another lane offers a
-   different one, so breaking the front end's held-choice line leaves every case passing.
+   different one in Verilator, so breaking the front end's held-choice line leaves every case
+   passing; in Icarus the case reaches one such cycle and passes.
    `valid_word_sweep_arm`: the register bus waits for the 256-cycle queue-context sweep after an
    engine reset, so no injection can be armed while the descriptor sweep runs.
 8. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
