@@ -1009,6 +1009,29 @@ module case_runner (
         case_error("reset needs engine, sdram or bridge");
       else
         tb_top.start_action(word[1] == "engine" ? 6 : word[1] == "sdram" ? 7 : 8, option("cycles", 20));
+    end else if (command == "press") begin
+      if (argument(1) < 1)
+        case_error("press needs a hold of one nanosecond or more");
+      else begin
+        text = option_text("after", "");
+        if (text == "descriptor_write") begin
+          value = tb_top.descriptor_writes;
+          length = tb_top.cycle + option("limit", 100000);
+          while (tb_top.descriptor_writes == value && tb_top.cycle < length)
+            @(tb_top.descriptor_writes or posedge engine_clock);
+          if (tb_top.descriptor_writes == value)
+            case_error("no descriptor-table write came to time the press");
+          else if (tb_top.descriptor_write_time + option("delay", 0) > $realtime)
+            #(tb_top.descriptor_write_time + option("delay", 0) - $realtime);
+        end else if (text != "")
+          case_error($sformatf("after=%s is not a press trigger", text));
+        tb_top.start_action(14, argument(1));
+      end
+    end else if (command == "expect_press_hits") begin
+      $display("case: %0d of %0d presses landed during a descriptor-table write burst", tb_top.press_hits, tb_top.presses);
+      if (tb_top.press_hits < argument(1))
+        case_error($sformatf("%0d presses landed during a descriptor-table write burst, fewer than %0d", tb_top.press_hits,
+                             argument(1)));
     end else if (command == "cable") begin
       if (has_option("hold")) begin
         if (option("hold", 0) < 1)

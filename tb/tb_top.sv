@@ -1072,6 +1072,23 @@ module tb_top;
       error($sformatf("unknown reset domain %s", domain));
   endtask
 
+  // descriptor-table writes that the DMA takes from the lanes, which time a press of the button
+  longint descriptor_writes;
+  realtime descriptor_write_time;
+  initial descriptor_writes = 0;
+
+  wire [3:0] descriptor_write_taken = {
+    `TB_DMA.lane3_write_cmd_valid === 1'b1 && `TB_DMA.lane3_write_cmd_ready === 1'b1 && `TB_DMA.lane3_write_cmd_address[25:24] === 2'd0,
+    `TB_DMA.lane2_write_cmd_valid === 1'b1 && `TB_DMA.lane2_write_cmd_ready === 1'b1 && `TB_DMA.lane2_write_cmd_address[25:24] === 2'd0,
+    `TB_DMA.lane1_write_cmd_valid === 1'b1 && `TB_DMA.lane1_write_cmd_ready === 1'b1 && `TB_DMA.lane1_write_cmd_address[25:24] === 2'd0,
+    `TB_DMA.lane0_write_cmd_valid === 1'b1 && `TB_DMA.lane0_write_cmd_ready === 1'b1 && `TB_DMA.lane0_write_cmd_address[25:24] === 2'd0};
+
+  always @(posedge engine_clock)
+    if (descriptor_write_taken != 4'b0000) begin
+      descriptor_write_time = $realtime;
+      descriptor_writes = descriptor_writes + $countones(descriptor_write_taken);
+    end
+
   // cable pulled: the bridge clock stops and the chip loses its buffers
   task automatic pull_cable(input integer cycles);
     host.link_lost();
@@ -1176,7 +1193,7 @@ module tb_top;
   endtask
 
   // background actions started by the case runner
-  localparam integer ACTIONS = 14;
+  localparam integer ACTIONS = 15;
   integer action_cycles [0:ACTIONS-1];
   reg action_go [0:ACTIONS-1];
   reg action_started [0:ACTIONS-1];
@@ -1200,9 +1217,10 @@ module tb_top;
   task automatic perform(input integer action, input integer cycles);
     // an engine reset or a stall lands between two edges, so that no monitor sees a transfer in the cycle
     // it lands and the design sees it from a whole edge
-    if (action <= 6 || action >= 10)
+    if (action <= 6 || action >= 10 && action <= 13)
       @(negedge engine_clock);
-    action_started[action] = 1'b1;
+    if (action != 14)
+      action_started[action] = 1'b1;
     case (action)
       0: stall("refill", cycles);
       1: stall("fetch", cycles);
@@ -1214,6 +1232,7 @@ module tb_top;
       7: reset_domain("sdram", cycles);
       8: reset_domain("bridge", cycles);
       9: pull_cable(cycles);
+      14: press_button(cycles);
       default: stall($sformatf("lookup_descriptor%0d", action - 10), cycles);
     endcase
   endtask
@@ -1228,6 +1247,52 @@ module tb_top;
       end
     end
   endgenerate
+
+  // the button synchronizer samples on the rising oscillator edge, which a press or release avoids
+  task automatic clear_of_oscillator_edge;
+    real phase;
+    phase = $realtime - 40.0 * $floor($realtime / 40.0);
+    if (phase > 19.75 && phase < 20.25)
+      #0.5;
+  endtask
+
+  // a press of the reset button: the system reset lands a few oscillator cycles later, and the host
+  // takes it as an engine reset of the whole link. A press that lands while a descriptor-table write
+  // burst is on the SDRAM pins counts as a hit.
+  integer presses;
+  integer press_hits;
+  initial begin
+    presses = 0;
+    press_hits = 0;
+  end
+
+  task automatic press_button(input integer hold);
+    longint start;
+    realtime pressed;
+    start = cycle;
+    clear_of_oscillator_edge();
+    pressed = $realtime;
+    reset_button_n = 1'b0;
+    wait (`TB_CORE.rst_n === 1'b0);
+    host.engine_reset_begin();
+    abandon_lookups();
+    presses = presses + 1;
+    if (sdram.write_left > 0 && sdram.write_bank == 0) begin
+      press_hits = press_hits + 1;
+      $display("tb: press at cycle %0d landed %0.1f ns after it, with %0d of 8 beats of a descriptor-table write burst taken",
+               cycle, $realtime - pressed, 8 - sdram.write_left);
+    end else
+      $display("tb: press at cycle %0d landed %0.1f ns after it, outside every descriptor-table write burst", cycle,
+               $realtime - pressed);
+    action_started[14] = 1'b1;
+    if (pressed + hold > $realtime)
+      #(pressed + hold - $realtime);
+    clear_of_oscillator_edge();
+    reset_button_n = 1'b1;
+    wait (`TB_CORE.rst_n === 1'b1);
+    disturb(start, cycle + 2000);
+    host.engine_reset_end();
+  endtask
 
   // watchdog
   longint progress;
