@@ -94,11 +94,36 @@ module fre_desc_cache #(
     reg [1:0] found_first, found_second, found_third;
     reg [3:0] first, second, third;
     reg [1:0] slot;
-    reg [3:0] grant;
+    reg [3:0] grant, wanted, joins, owner_first, owner_second;
+    reg [1:0] place [0:3];
+    reg [15:0] owners;
+
+    // reads of one region share a ram port, and the first of them from the pointer leads
+    reg [15:0] same_region;
+
+    always @(*) begin : sharing
+        integer p, q;
+        same_region = 16'b0;
+        for (p = 0; p < 4; p = p + 1) begin
+            same_region[5*p] = 1'b1;
+            for (q = p + 1; q < 4; q = q + 1) begin
+                same_region[4*p+q] = read_region[16*p +: 16] == read_region[16*q +: 16];
+                same_region[4*q+p] = same_region[4*p+q];
+            end
+        end
+    end
 
     always @(*) begin : arbitration
-        integer b, p, k;
+        integer b, p, q, k;
         grant = 4'b0;
+        for (p = 0; p < 4; p = p + 1)
+            place[p] = p[1:0] - pointer[2*read_line[p][0] +: 2];
+        for (q = 0; q < 4; q = q + 1) begin
+            joins[q] = 1'b0;
+            for (p = 0; p < 4; p = p + 1)
+                if (p != q && read_valid[p] && same_region[4*p+q] && place[p] < place[q])
+                    joins[q] = 1'b1;
+        end
         for (b = 0; b < 2; b = b + 1) begin
             // a drop clears the valid bits of a lookup row through port b and is never refused
             write_here[b] = ready && write_valid && write_region[0] == b[0];
@@ -122,9 +147,12 @@ module fre_desc_cache #(
             first[2*b +: 2]  = 2'd0;
             second[2*b +: 2] = 2'd0;
             third[2*b +: 2]  = 2'd0;
+            for (p = 0; p < 4; p = p + 1)
+                wanted[p] = reads_first[b] ? reads_other[4*b+p] : !write_take[b] && !probe_take[b] && reads_here[4*b+p];
+
             for (k = 0; k < 4; k = k + 1) begin
                 slot = pointer[2*b +: 2] + k[1:0];
-                if (reads_first[b] ? reads_other[{b[0], slot}] : !write_take[b] && !probe_take[b] && reads_here[{b[0], slot}]) begin
+                if (wanted[slot] && !joins[slot]) begin
                     if (!found_first[b]) begin
                         found_first[b] = 1'b1;
                         first[2*b +: 2] = slot;
@@ -138,10 +166,12 @@ module fre_desc_cache #(
                 end
             end
 
-            if (found_first[b])
-                grant[first[2*b +: 2]] = 1'b1;
-            if (found_second[b])
-                grant[second[2*b +: 2]] = 1'b1;
+            for (q = 0; q < 4; q = q + 1) begin
+                owner_first[q]  = found_first[b] && wanted[q] && same_region[4*first[2*b +: 2]+q];
+                owner_second[q] = found_second[b] && wanted[q] && same_region[4*second[2*b +: 2]+q];
+            end
+            grant = grant | owner_first | owner_second;
+            owners[8*b +: 8] = {owner_second, owner_first};
         end
     end
 
@@ -364,8 +394,7 @@ module fre_desc_cache #(
             request_active <= {probe_take[1] | found_second[1], probe_take[1] | found_first[1],
                                probe_take[0] | found_second[0], probe_take[0] | found_first[0]};
             request_probe  <= probe_take;
-            request_owner  <= {found_second[1] ? 4'b1 << second[3:2] : 4'b0, found_first[1] ? 4'b1 << first[3:2] : 4'b0,
-                               found_second[0] ? 4'b1 << second[1:0] : 4'b0, found_first[0] ? 4'b1 << first[1:0] : 4'b0};
+            request_owner  <= owners;
 
             issued_active <= request_active;
             issued_probe  <= request_probe;
@@ -453,7 +482,7 @@ module fre_desc_cache #(
         next_probe_data          = next_probe_valid && stored_valid[probe_bank] ?
                                    {decoded[probe_bank+1], decoded[probe_bank]} : 256'b0;
 
-        // at most four results a cycle, a probe taking two of the four rows
+        // at most five results a cycle, four lookup reads on one bank and a probe on the other
         count_corrected     = {2'b0, next_probe_corrected};
         count_uncorrectable = {2'b0, next_probe_uncorrectable};
         for (p = 0; p < 4; p = p + 1) begin

@@ -92,10 +92,15 @@ module fre_xlat_cache #(
     reg [7:0]  b_taken, port_a_write, port_b_write;
     reg [15:0] favour, favour_retry;
 
-    // two ports of a pair on one bank: a retry read goes first, and between equals the port that
-    // lost the last contest between reads of that kind on the bank
+    // two ports of a pair on one row of a bank share the word of their ram port; on two rows of a
+    // bank a retry read goes first, and between equals the port that lost the last contest between
+    // reads of that kind on the bank
+    reg [3:0] other_row;
+
     always @(*) begin : arbitration
         integer p;
+        for (p = 0; p < 4; p = p + 1)
+            other_row[p] = read_bank[p^1] == read_bank[p] && read_row[p^1] != read_row[p];
         for (p = 0; p < 4; p = p + 1)
             eligible[p] = ready && read_valid[p] &&
                           !(write_valid && write_banks[read_bank[p]] && read_row[p] == write_index[12:3]) &&
@@ -105,8 +110,7 @@ module fre_xlat_cache #(
         port_a_write = {8{sweeping}} | (bank_write & b_taken);
         port_b_write = bank_write & ~b_taken;
         for (p = 0; p < 4; p = p + 1) begin
-            contest[p] = eligible[p] && eligible[p^1] && read_bank[p^1] == read_bank[p] &&
-                         !(p >= 2 && port_a_write[read_bank[p]]);
+            contest[p] = eligible[p] && eligible[p^1] && other_row[p] && !(p >= 2 && port_a_write[read_bank[p]]);
             ahead[p]   = read_retry[p] != read_retry[p^1] ? read_retry[p] :
                          (read_retry[p] ? favour_retry[{p[1], read_bank[p]}] : favour[{p[1], read_bank[p]}]) == p[0];
             grant[p]   = eligible[p] && !(p >= 2 && port_a_write[read_bank[p]]) && !(contest[p] && !ahead[p]);
