@@ -695,7 +695,7 @@ one block.
      - Port B
    * - lookup read
      - row 2j and its valid word
-     - row 2j and its valid word, for a second lookup
+     - row 2j and its valid word, for a second region
    * - commit or refill install
      - writes row 2j and writes 1111 to its valid word
      - writes row 2j + 1; the valid RAM is not written
@@ -752,11 +752,16 @@ not granted, whether or not the write or drop is granted. Banks k and k + 4 shar
 register, so a drop in either waits while a write that holds an entry with index bits 1:0 equal to
 k is granted, and a drop that has waited goes before the write in the next cycle.
 
+Both ports of a pair that read the same row of one bank in a cycle are granted together. The RAM
+port reads the row once, each port takes the word from it, and each checks the tag and the code on
+its own, so lookups of one translation entry never wait for each other. Only reads of two rows of
+one bank contest the RAM port of their pair.
+
 A lookup whose translation read was not granted presents its next translation read as a retry
-read (``read_retry``). When both ports of a pair want one bank in a cycle, a retry read goes before
-a read without one. Between two reads of the same kind, the port that lost the last contest
-between reads of that kind on that bank goes first. A grant without a contest changes nothing, so
-other reads of the winning port do not undo the order.
+read (``read_retry``). In a contest a retry read goes before a read without one. Between two reads
+of the same kind, the port that lost the last contest between reads of that kind on that bank goes
+first. A grant without a contest, shared or alone, changes nothing, so other reads of the winning
+port do not undo the order.
 
 A retry read therefore loses to its pair only to a retry read on the same bank, and only when its
 own port won the last contest between retry reads there. After such a loss its own port goes first
@@ -829,8 +834,12 @@ outside both codes.
   every descriptor read, and the data words count only when the valid word decodes as valid. Every
   translation read is counted, whether or not its entry matches the index. An error stays in the
   RAM until its line is dropped or rewritten, so every read that finds it before then counts again,
-  including reads by several ports in one cycle. Each cache passes its count of each kind to the
-  registers every cycle (up to four results), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
+  including reads by several ports in one cycle. A read that several ports share through one RAM
+  port (Translation cache, Descriptor read arbitration) is one result for every port that takes
+  it, so one error found in such a read counts once for each of them, and each of them sends its
+  own drop of the line. Each cache passes its count of each kind to the registers every cycle, up
+  to five results in the descriptor cache (four lookup reads and a probe of the other bank) and
+  four in the translation cache, and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
   COUNT_XLAT_CORRECTED and COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset
   clears them. The trace trigger on ECC errors fires in every cycle in which either count of either
   cache is not zero.
@@ -1154,13 +1163,19 @@ rule (Protocol Models).
 Descriptor read arbitration
 ---------------------------
 
-Each descriptor bank grants up to two lookup reads a cycle. The ports are taken in turn from a
-pointer for each bank. When a read is left waiting in a cycle that grants reads, the pointer moves
-to the first such read, so the ports left waiting come first in the next read cycle; otherwise it
-stays. A commit, a refill install or a lane
-probe takes both ports of the bank for one cycle, and in the cycle after it the waiting reads go
-first, so at most every other cycle is lost to writes while reads wait. A read of the row that a
-pending write holds waits for the write.
+Each descriptor bank reads two lookup rows a cycle, one through each RAM port. Lookup reads of one
+region (all 16 bits) share a RAM port: when one of them is granted, every other read of that region
+in the cycle is granted with it and owns the same row, so the tag compare of the RAM port serves
+them all and each port takes its own result. A bank therefore grants the reads of up to two
+regions a cycle, whatever their number.
+
+The regions are taken in turn from a pointer for each bank. The reads of one region count as one,
+placed where the first of them lies from the pointer. When a read is left waiting in a cycle that
+grants reads, the pointer moves to the first such read, so the ports left waiting come first in
+the next read cycle; otherwise it stays. A read granted with another of its region is never left
+waiting. A commit, a refill install or a lane probe takes both ports of the bank for one cycle, and
+in the cycle after it the waiting reads go first, so at most every other cycle is lost to writes
+while reads wait. A read of the row that a pending write holds waits for the write, shared or not.
 
 A commit is taken only in a cycle reserved for it one cycle earlier. The reservation for bank b is
 made when the commit to be presented next lies in bank b and, in the cycle of the reservation:
@@ -1192,15 +1207,16 @@ and follows only a read that found an error in the line. The testbench checks bo
 share of its contended cycles (more reads presented to a bank than it grants) in which it was
 granted.
 
-The bound guarantees a port one grant every two cycles while it presents reads. With three ports
-on one bank, a port that is left waiting when all three present is first in the next read cycle,
-so two ports that present in the same cycles cannot hold the third to exactly that rate. With the
-earlier rule, where the pointer moved past the last port granted, the lone port was granted alone
-in the cycles between, the pointer then put it last whenever all three presented, and its grants
-matched its generator's rate; every replay that it took then held a new lookup back in the input
-queue (see Replay wait), and the rate frames lost a few cycles on one port when the timing of the
-host traffic moved (review row D16). With four ports on one bank the bank is saturated, and the
-bound is all that a port gets.
+The bound guarantees a port one grant every two cycles while it presents reads. Ports that read
+one region never hold each other back, and ports on at most two regions of a bank are granted in
+every read cycle. With three ports on three regions of one bank, a port that is left waiting when
+all three present is first in the next read cycle, so two ports that present in the same cycles
+cannot hold the third to exactly that rate. With the earlier rule, where the pointer moved past the
+last port granted, the lone port was granted alone in the cycles between, the pointer then put it
+last whenever all three presented, and its grants matched its generator's rate; every replay that
+it took then held a new lookup back in the input queue (see Replay wait), and the rate frames lost
+a few cycles on one port when the timing of the host traffic moved (review row D16). With four
+ports on four regions of one bank the bank is saturated, and the bound is all that a port gets.
 
 Refill latency
 --------------
@@ -1328,10 +1344,15 @@ The testbench measures, for every replay, the cycles from the lookup's join of t
 alone or with the list it waited on, to its pick, and the reference model fails a wait above 1,144
 cycles.
 
-While four ports share a descriptor bank, a port's grants can match its generator's rate exactly
-(Descriptor read arbitration). Each replay then holds a new lookup back, the input queue grows, and
-the port accepts fewer lookups until its replays are done. When all 128 identifiers are in use,
-``lookup_ready`` falls. The rate frames spread their lookups over both banks and lose no cycle.
+While four ports read four distinct regions of one descriptor bank, a port's grants can match its
+generator's rate exactly (Descriptor read arbitration). Each replay then holds a new lookup back
+and the input queue grows. Replays come from misses and from translation reads lost to the other
+port of a pair, which recur for as long as the lookups do, so the port stays below its generator's
+rate, and ``lookup_ready`` falls when all 128 identifiers are in use. Ports on one region, or on two
+regions of a bank, share their descriptor reads and are granted in every read cycle, so their
+replays take the spare slots and each port accepts one lookup every two cycles once its refills
+are installed (Lookup Pipeline run records). The rate frames spread their lookups over both banks
+and lose no cycle.
 
 Lookup latency
 --------------
@@ -2103,14 +2124,21 @@ offers four port-cycles a cycle (two banks of two ports) and lookups use two. Th
 offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
 
-The half holds while the lookups spread over both descriptor banks. A bank grants two reads a
-cycle, less the cycles that commits, installs and probes take, which are at most every other cycle
-while reads wait. Two ports on a bank need one read a cycle and leave the rest. Three or four ports
-on one bank (lookups of one region, or of regions of one parity) need 1.5 or 2 reads a cycle.
-Three leave the bank half a read a cycle, less the write cycles, and a port left waiting goes first
-in the next read cycle. Four saturate it: the arbitration bound then gives each port one grant every
-two cycles, exactly its generator's rate, and at least one port gets no more, so its replays, which
-take every other slot while they wait, hold its new lookups back (see Replay wait).
+The half holds while the lookups spread over both descriptor banks or share regions. A bank reads
+two rows a cycle, less the cycles that commits, installs and probes take, which are at most every
+other cycle while reads wait, and the reads of one region in one cycle take one row (Descriptor
+read arbitration). Two ports on a bank need at most one row a cycle and leave the rest, and so do
+any number of ports on one region. Three or four ports on distinct regions of one parity need 1.5
+or 2 rows a cycle. Three leave the bank half a row a cycle, less the write cycles, and a port left
+waiting goes first in the next read cycle. Four saturate it: the arbitration bound then gives each
+port one grant every two cycles, exactly its generator's rate, and at least one port gets no more,
+so its replays, which take every other slot while they wait, hold its new lookups back (see Replay
+wait). The engine does not hold the rate for four ports on four distinct regions of one parity.
+
+In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
+and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any
+page, meet in a contest in about one of 16 cycles in which both ports of a pair read, and each loss
+costs its lookup one replay, which the spare half of the slots takes.
 
 A port holds 128 lookups, so that its generator is never held back while one line that all its
 lookups use is refilled. A miss on that line keeps every later lookup of the line in the port until
@@ -2394,8 +2422,10 @@ Translation read retry
 With the retry bit a lookup loses at most two translation reads in a row to its pair port. Two
 retry reads on one bank fall back to the alternation, so a retry read can lose once more to a
 retry read of the other port. With the alternation alone a lookup lost three in a row at the
-model's size (three lookups on two ports, all on one bank). Writes are not in the model, so the
-case of a retry read against a write on port A is not checked.
+model's size (three lookups on two ports, all on one bank). The model has no rows, so every two
+reads of a pair on one bank contest there; in the engine two reads of one row share the word and
+change no order, so they only remove contests. Writes are not in the model, so the case of a retry
+read against a write on port A is not checked.
 
 Decisions and limits
 --------------------
@@ -2483,7 +2513,9 @@ The plan was changed in these places. The requirements are unchanged.
      - With any lookup port on either port of a bank, each port's word came through a 16-way
        selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
        Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
-       0.5 lookups a cycle on every port.
+       0.5 lookups a cycle on every port. The two ports of a pair that read one row of a bank
+       share its word, because four ports on one region otherwise lost a translation read in
+       every cycle in which a pair met and fell to 0.25 lookups a cycle after a refill.
        Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
        on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
    * - Lookup records kept in a 128-row store per port with identifiers in its queues and lists,
