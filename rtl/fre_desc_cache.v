@@ -93,8 +93,7 @@ module fre_desc_cache #(
     reg [1:0] write_take, probe_take;
     reg [1:0] found_first, found_second, found_third;
     reg [3:0] first, second, third;
-    reg [1:0] slot;
-    reg [3:0] grant, wanted, joins, owner_first, owner_second;
+    reg [3:0] grant, joins;
     reg [1:0] place [0:3];
     reg [15:0] owners;
 
@@ -113,8 +112,50 @@ module fre_desc_cache #(
         end
     end
 
+    // first three leading reads from the pointer, each slot under its found flag
+    function [8:0] order;
+        input [3:0] leading;
+        input [1:0] start;
+        integer k;
+        reg [1:0] slot;
+        begin
+            order = 9'b0;
+            for (k = 0; k < 4; k = k + 1) begin
+                slot = start + k[1:0];
+                if (leading[slot]) begin
+                    if (!order[2])
+                        order[2:0] = {1'b1, slot};
+                    else if (!order[5])
+                        order[5:3] = {1'b1, slot};
+                    else if (!order[8])
+                        order[8:6] = {1'b1, slot};
+                end
+            end
+        end
+    endfunction
+
+    // owners of the two ram ports, {second, first}, each the reads of its leader's region
+    function [7:0] owners_of;
+        input [3:0]  wanted;
+        input [5:0]  chosen;
+        input [15:0] same;
+        integer q;
+        begin
+            for (q = 0; q < 4; q = q + 1) begin
+                owners_of[q]     = chosen[2] && wanted[q] && same[4*chosen[1:0]+q];
+                owners_of[4 + q] = chosen[5] && wanted[q] && same[4*chosen[4:3]+q];
+            end
+        end
+    endfunction
+
+    // both candidate sets are ordered in parallel with the write and probe decisions, which only
+    // choose between the results, to keep the ordering off the install and commit paths
+    reg [8:0] order_here [0:1];
+    reg [8:0] order_other [0:1];
+    reg [8:0] picked;
+
     always @(*) begin : arbitration
-        integer b, p, q, k;
+        integer b, p, q;
         grant = 4'b0;
         for (p = 0; p < 4; p = p + 1)
             place[p] = p[1:0] - pointer[2*read_line[p][0] +: 2];
@@ -141,37 +182,22 @@ module fre_desc_cache #(
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
             probe_take[b]  = probe_here[b] && !drop_here[b] && !reads_first[b] && !write_take[b];
 
-            found_first[b]  = 1'b0;
-            found_second[b] = 1'b0;
-            found_third[b]  = 1'b0;
-            first[2*b +: 2]  = 2'd0;
-            second[2*b +: 2] = 2'd0;
-            third[2*b +: 2]  = 2'd0;
-            for (p = 0; p < 4; p = p + 1)
-                wanted[p] = reads_first[b] ? reads_other[4*b+p] : !write_take[b] && !probe_take[b] && reads_here[4*b+p];
+            order_here[b]  = order(reads_here[4*b +: 4] & ~joins, pointer[2*b +: 2]);
+            order_other[b] = order(reads_other[4*b +: 4] & ~joins, pointer[2*b +: 2]);
 
-            for (k = 0; k < 4; k = k + 1) begin
-                slot = pointer[2*b +: 2] + k[1:0];
-                if (wanted[slot] && !joins[slot]) begin
-                    if (!found_first[b]) begin
-                        found_first[b] = 1'b1;
-                        first[2*b +: 2] = slot;
-                    end else if (!found_second[b]) begin
-                        found_second[b] = 1'b1;
-                        second[2*b +: 2] = slot;
-                    end else if (!found_third[b]) begin
-                        found_third[b] = 1'b1;
-                        third[2*b +: 2] = slot;
-                    end
-                end
+            if (reads_first[b]) begin
+                picked           = order_other[b];
+                owners[8*b +: 8] = owners_of(reads_other[4*b +: 4], order_other[b][5:0], same_region);
+            end else if (write_take[b] || probe_take[b]) begin
+                picked           = 9'b0;
+                owners[8*b +: 8] = 8'b0;
+            end else begin
+                picked           = order_here[b];
+                owners[8*b +: 8] = owners_of(reads_here[4*b +: 4], order_here[b][5:0], same_region);
             end
 
-            for (q = 0; q < 4; q = q + 1) begin
-                owner_first[q]  = found_first[b] && wanted[q] && same_region[4*first[2*b +: 2]+q];
-                owner_second[q] = found_second[b] && wanted[q] && same_region[4*second[2*b +: 2]+q];
-            end
-            grant = grant | owner_first | owner_second;
-            owners[8*b +: 8] = {owner_second, owner_first};
+            {found_third[b], third[2*b +: 2], found_second[b], second[2*b +: 2], found_first[b], first[2*b +: 2]} = picked;
+            grant = grant | owners[8*b +: 4] | owners[8*b+4 +: 4];
         end
     end
 
