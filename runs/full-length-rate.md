@@ -38,6 +38,80 @@ registrations a second with their invalidates.
   taken rose from 0.71 to 0.91 an engine cycle, and the host's offered rate (625,000 a second) is now
   the limit.
 
+## Four ports on one region
+
+The rate frames spread every port's keys over many regions. Four ports that look up one region, the
+way four data movers work on one registered buffer, fell to 0.25 lookups a cycle each after a refill
+of the region's lines and stayed there. Two ports of a translation pair at one lookup every two
+cycles on one bank fill that bank's RAM port exactly, so a read that loses costs its lookup a replay
+and a second descriptor read, and the four ports on one region also fill their descriptor bank at
+two reads a cycle. The ports kept colliding in the same phase, and each port answered 2,048 lookups
+in every 8,192 cycles while it sent as many back for a replay. A hot start avoided only the first
+collision.
+
+Reads of one translation entry by both ports of a pair, and reads of one region by any ports of a
+descriptor bank, now share a RAM port (Engine Specification, Translation cache and Descriptor read
+arbitration). The case files below were run outside the case list with Verilator 5.046, before the
+change at ead41f0 and after it at f6c27e2, and checked by the reference model. The model fails each
+run on the registration rate only, because each posts one or two requests.
+
+Region 100 has 16 pages in block 100. Every port's key 0 is region 100, either its first page
+(`length=8`) or the whole region (`length=65535`), and every port issues one lookup every two cycles
+for 40,000 cycles. In the refill run, region 1124 in block 612 takes region 100's descriptor and
+translation lines before the four generators are started in one CONTROL write. In the cold run an
+engine reset empties both caches after the registration, and in the hot run the commit leaves both
+lines cached; these two start the generators one after another (`generator <port> 2`).
+
+    queue 0 size=6 pd=1
+    register 0 100 0 100 16 tag=1
+    register 0 1124 0 612 16 tag=2
+    doorbell 0
+    wait_idle
+    keys 0 100 0 pd=1 va=0x100064000000 length=8
+    (the same key on ports 1 to 3)
+    control 1
+    reg_write 0x80 0x201
+    (0xa0, 0xc0 and 0xe0 the same)
+    control 3
+    wait 40000
+    control 1
+    wait_idle
+
+| run | ead41f0 lookups a cycle, ports 0 to 3 | f6c27e2 lookups a cycle | refills (descriptor, translation) | largest clear lookup, before and after |
+|---|---|---|---|---|
+| refill, first page | 0.2526, 0.2526, 0.2527, 0.2526 | 0.5000 on every port | 1, 1 | 40,397 and 137 cycles |
+| refill, whole region | 0.4691, 0.4693, 0.4703, 0.4702 | 0.5000 on every port | 1, 8 before and 1, 7 after | 313 and 223 cycles |
+| cold, first page | 0.2527 on every port | 0.5000 on every port | 1, 1 | 39,888 and 133 cycles |
+| cold, whole region | 0.4702, 0.4699, 0.4705, 0.4704 | 0.5000 on every port | 1, 7 | 319 and 201 cycles |
+| hot, first page | 0.5000 on every port | 0.5000 on every port | 0, 0 | 12 cycles after |
+
+Before the change every 8,192-cycle window after the first held 2,048 lookups a port with the first
+page and 3,813 to 3,860 with the whole region; after it every window holds 4,096. In every run the
+lookups that missed left for their refills within 112 cycles of the first lookup, and none did
+later.
+
+Four more cold runs at f6c27e2 bound the change, with each region in the block of its own number.
+Ports 0 and 2 on the first page of region 100 and ports 1 and 3 on that of region 102, both in
+descriptor bank 0, keep 0.5000 on every port. So do ports 0 to 3 on regions 100 to 103, whose first
+pages lie on four rows of translation
+bank 0, so that both pairs contest their RAM ports while each descriptor bank reads two regions.
+Ports 0 to 3 on regions 100, 102, 104 and 106, each on page p of its region so that their
+translation reads never meet, keep 0.5000 as well, although the four regions fill descriptor bank 0.
+On the first pages of those four regions, where both the descriptor bank is full and the pairs
+contest translation bank 0, the ports still fall to 0.2523 to 0.2527 a cycle, with 2,048 lookups a
+port in every window after the first: every lost translation read costs a replay, and the full bank
+leaves no slot for it (Engine Specification, Lookup slots). The requirements put no condition on the
+keys, so this remains a shortfall of the rate.
+
+`make lint` passes at f6c27e2. `make sim TB_JOBS=3` stops at the unit testbench of the translation
+read arbitration, which fails on the new rule: its reference grants a read only by the retry
+priority when both ports of a pair want one bank, so it reports "read grant differs from the rule"
+whenever the two reads share a row (16,510 errors in 200,000 cycles). A copy of it with the row
+compare added to its contest, not committed, passes 200,000 cycles with every result checked
+against its shadow. The short cases, run with the same `tb/run_cases.py` command that `make sim`
+uses, give "89 passed, 0 failed", with the two listed misses failing as listed. The case of this
+fault is not in the case list yet.
+
 ## Not covered
 
 The rate frames keep every key cached, so they run with no refills at all; refill traffic up to

@@ -103,3 +103,33 @@ the span mask into `mask_raw`, 15.50 ns. The span mask is built as a kept tree, 
 still chains the nibble terms. Registering the key or storing the span's top bit with the key
 would remove the path; neither was made. In the whole device the lookup core's paths are not the
 limit (Run B of the third routed attempt, 17.71 ns against 20 ns at worst).
+
+## After the shared reads
+
+The lookup core was timed with `fpga/ooc.sh fre_lookup_core 15` (seed 1, static placer, nextpnr
+0.11.1, yosys 0.69) before and after the shared reads of the caches (Engine Specification,
+Translation cache and Descriptor read arbitration), the runs side by side on a shared machine.
+`ooc.sh` stops when nextpnr reports the failed clock, so the figures and paths were read from each
+run's `report.json` with `fpga/pnr_report.py --out-of-context` and the report's critical path.
+
+| commit | Fmax | placer estimate | TRELLIS_COMB | TRELLIS_FF | worst path |
+|---|---|---|---|---|---|
+| ead41f0 | 60.39 MHz (-1.56 ns) | 50.45 MHz | 33,070 | 13,178 | refill staging, descriptor install and probe arbitration, read ordering, read grant, a port's `issue_fire`, 16.56 ns |
+| 912fbdc | 57.40 MHz (-2.42 ns) | 51.09 MHz | 33,284 | 13,178 | the same, with the shared grant after the read ordering, 17.42 ns |
+| f6c27e2 | 63.69 MHz (-1.04 ns) | 54.69 MHz | 33,312 | 13,178 | a port's `exit_kind` through its exit, list and bounce logic to the next-pointer RAM's read register, 15.70 ns |
+
+At ead41f0 the worst path took the descriptor cache's read ordering after the install and commit
+decision:
+
+    clk-to-q  0.40   0.40 refill.stage_key_TRELLIS_FF_Q_13
+    logic     0.18   7.82 probe_valid_LUT4_D_Z_LUT4_C_1_Z_LUT4_D_Z_LUT4_Z_2
+    logic     0.18  10.00 desc_cache.third_LUT4_Z_D_LUT4_Z_C_LUT4_Z_A_..._LUT4_Z_1
+    logic     0.18  13.85 desc_cache.request_active_TRELLIS_FF_Q_2_DI_LUT4_Z_D_LUT4_B_Z_LUT4_Z_2
+    logic     0.18  16.44 ports[0].port.issue_fire_LUT4_D
+
+At 912fbdc the owners of each RAM port, chosen by the region compares after the ordering, added two
+levels to it. At f6c27e2 the reads of each bank and the reads without the pending write's row are
+ordered in parallel, from registered inputs and the row compare, and owed reads, the write and the
+probe only select a result, so the path leaves the caches. The translation cache's row compare for
+a pair runs beside its bank compare and is not on the worst path of any run.
+
