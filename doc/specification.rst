@@ -1346,13 +1346,13 @@ cycles.
 
 While four ports read four distinct regions of one descriptor bank, a port's grants can match its
 generator's rate exactly (Descriptor read arbitration). Each replay then holds a new lookup back
-and the input queue grows. Replays come from misses and from translation reads lost to the other
-port of a pair, which recur for as long as the lookups do, so the port stays below its generator's
-rate, and ``lookup_ready`` falls when all 128 identifiers are in use. Ports on one region, or on two
-regions of a bank, share their descriptor reads and are granted in every read cycle, so their
-replays take the spare slots and each port accepts one lookup every two cycles once its refills
-are installed (Lookup Pipeline run records). The rate frames spread their lookups over both banks
-and lose no cycle.
+and the input queue grows. The replays of a miss end with its refill, but translation reads lost to
+the other port of a pair recur for as long as the two ports look up entries on two rows of one
+translation bank, so the port then stays below its generator's rate, and ``lookup_ready`` falls
+when all 128 identifiers are in use. Ports on one region, or on two regions of a bank, share their
+descriptor reads and are granted in every read cycle, so their replays take the spare slots and
+each port accepts one lookup every two cycles once its refills are installed (Lookup Pipeline run
+records). The rate frames spread their lookups over both banks and lose no cycle.
 
 Lookup latency
 --------------
@@ -2133,7 +2133,10 @@ or 2 rows a cycle. Three leave the bank half a row a cycle, less the write cycle
 waiting goes first in the next read cycle. Four saturate it: the arbitration bound then gives each
 port one grant every two cycles, exactly its generator's rate, and at least one port gets no more,
 so its replays, which take every other slot while they wait, hold its new lookups back (see Replay
-wait). The engine does not hold the rate for four ports on four distinct regions of one parity.
+wait). Four ports on four regions of one parity therefore keep the rate only while their lookups
+do not replay. When the translation entries of a pair lie on two rows of one bank, every lost
+translation read costs a replay, and the four ports fall to a quarter of a lookup a cycle each
+(Lookup Pipeline run records).
 
 In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
 and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any
