@@ -93,12 +93,78 @@ module fre_desc_cache #(
     reg [1:0] write_take, probe_take;
     reg [1:0] found_first, found_second, found_third;
     reg [3:0] first, second, third;
-    reg [1:0] slot;
-    reg [3:0] grant;
+    reg [3:0] grant, joins;
+    reg [1:0] place [0:3];
+    reg [15:0] owners;
+
+    // reads of one region share a ram port, and the first of them from the pointer leads
+    reg [15:0] same_region;
+
+    always @(*) begin : sharing
+        integer p, q;
+        same_region = 16'b0;
+        for (p = 0; p < 4; p = p + 1) begin
+            same_region[5*p] = 1'b1;
+            for (q = p + 1; q < 4; q = q + 1) begin
+                same_region[4*p+q] = read_region[16*p +: 16] == read_region[16*q +: 16];
+                same_region[4*q+p] = same_region[4*p+q];
+            end
+        end
+    end
+
+    // first three leading reads from the pointer, each slot under its found flag
+    function [8:0] order;
+        input [3:0] leading;
+        input [1:0] start;
+        integer k;
+        reg [1:0] slot;
+        begin
+            order = 9'b0;
+            for (k = 0; k < 4; k = k + 1) begin
+                slot = start + k[1:0];
+                if (leading[slot]) begin
+                    if (!order[2])
+                        order[2:0] = {1'b1, slot};
+                    else if (!order[5])
+                        order[5:3] = {1'b1, slot};
+                    else if (!order[8])
+                        order[8:6] = {1'b1, slot};
+                end
+            end
+        end
+    endfunction
+
+    // owners of the two ram ports, {second, first}, each the reads of its leader's region
+    function [7:0] owners_of;
+        input [3:0]  wanted;
+        input [5:0]  chosen;
+        input [15:0] same;
+        integer q;
+        begin
+            for (q = 0; q < 4; q = q + 1) begin
+                owners_of[q]     = chosen[2] && wanted[q] && same[4*chosen[1:0]+q];
+                owners_of[4 + q] = chosen[5] && wanted[q] && same[4*chosen[4:3]+q];
+            end
+        end
+    endfunction
+
+    // both candidate sets are ordered in parallel with the write and probe decisions, which only
+    // choose between the results, to keep the ordering off the install and commit paths
+    reg [8:0] order_here [0:1];
+    reg [8:0] order_other [0:1];
+    reg [8:0] picked;
 
     always @(*) begin : arbitration
-        integer b, p, k;
+        integer b, p, q;
         grant = 4'b0;
+        for (p = 0; p < 4; p = p + 1)
+            place[p] = p[1:0] - pointer[2*read_line[p][0] +: 2];
+        for (q = 0; q < 4; q = q + 1) begin
+            joins[q] = 1'b0;
+            for (p = 0; p < 4; p = p + 1)
+                if (p != q && read_valid[p] && same_region[4*p+q] && place[p] < place[q])
+                    joins[q] = 1'b1;
+        end
         for (b = 0; b < 2; b = b + 1) begin
             // a drop clears the valid bits of a lookup row through port b and is never refused
             write_here[b] = ready && write_valid && write_region[0] == b[0];
@@ -116,32 +182,22 @@ module fre_desc_cache #(
                              !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
             probe_take[b]  = probe_here[b] && !drop_here[b] && !reads_first[b] && !write_take[b];
 
-            found_first[b]  = 1'b0;
-            found_second[b] = 1'b0;
-            found_third[b]  = 1'b0;
-            first[2*b +: 2]  = 2'd0;
-            second[2*b +: 2] = 2'd0;
-            third[2*b +: 2]  = 2'd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                slot = pointer[2*b +: 2] + k[1:0];
-                if (reads_first[b] ? reads_other[{b[0], slot}] : !write_take[b] && !probe_take[b] && reads_here[{b[0], slot}]) begin
-                    if (!found_first[b]) begin
-                        found_first[b] = 1'b1;
-                        first[2*b +: 2] = slot;
-                    end else if (!found_second[b]) begin
-                        found_second[b] = 1'b1;
-                        second[2*b +: 2] = slot;
-                    end else if (!found_third[b]) begin
-                        found_third[b] = 1'b1;
-                        third[2*b +: 2] = slot;
-                    end
-                end
+            order_here[b]  = order(reads_here[4*b +: 4] & ~joins, pointer[2*b +: 2]);
+            order_other[b] = order(reads_other[4*b +: 4] & ~joins, pointer[2*b +: 2]);
+
+            if (reads_first[b]) begin
+                picked           = order_other[b];
+                owners[8*b +: 8] = owners_of(reads_other[4*b +: 4], order_other[b][5:0], same_region);
+            end else if (write_take[b] || probe_take[b]) begin
+                picked           = 9'b0;
+                owners[8*b +: 8] = 8'b0;
+            end else begin
+                picked           = order_here[b];
+                owners[8*b +: 8] = owners_of(reads_here[4*b +: 4], order_here[b][5:0], same_region);
             end
 
-            if (found_first[b])
-                grant[first[2*b +: 2]] = 1'b1;
-            if (found_second[b])
-                grant[second[2*b +: 2]] = 1'b1;
+            {found_third[b], third[2*b +: 2], found_second[b], second[2*b +: 2], found_first[b], first[2*b +: 2]} = picked;
+            grant = grant | owners[8*b +: 4] | owners[8*b+4 +: 4];
         end
     end
 
@@ -364,8 +420,7 @@ module fre_desc_cache #(
             request_active <= {probe_take[1] | found_second[1], probe_take[1] | found_first[1],
                                probe_take[0] | found_second[0], probe_take[0] | found_first[0]};
             request_probe  <= probe_take;
-            request_owner  <= {found_second[1] ? 4'b1 << second[3:2] : 4'b0, found_first[1] ? 4'b1 << first[3:2] : 4'b0,
-                               found_second[0] ? 4'b1 << second[1:0] : 4'b0, found_first[0] ? 4'b1 << first[1:0] : 4'b0};
+            request_owner  <= owners;
 
             issued_active <= request_active;
             issued_probe  <= request_probe;
@@ -453,7 +508,7 @@ module fre_desc_cache #(
         next_probe_data          = next_probe_valid && stored_valid[probe_bank] ?
                                    {decoded[probe_bank+1], decoded[probe_bank]} : 256'b0;
 
-        // at most four results a cycle, a probe taking two of the four rows
+        // at most five results a cycle, four lookup reads on one bank and a probe on the other
         count_corrected     = {2'b0, next_probe_corrected};
         count_uncorrectable = {2'b0, next_probe_uncorrectable};
         for (p = 0; p < 4; p = p + 1) begin
