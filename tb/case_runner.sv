@@ -705,6 +705,7 @@ module case_runner (
   // spacing of accepted lookups, for lookup_gaps and lookups_quiet
   longint accepted [0:3];
   longint accepted_last [0:3];
+  longint window_start [0:3];
   integer gap_port;
   integer gap_left;
   reg gap_fresh;
@@ -922,6 +923,20 @@ module case_runner (
       if (accepted[port] != value)
         case_error($sformatf("port %0d accepted %0d lookups in %0d cycles, expected none", port, accepted[port] - value,
                              argument(2)));
+    end else if (command == "lookup_rate") begin
+      value = argument(1);
+      k = option("per_mille", 500);
+      for (port = 0; port < 4; port = port + 1)
+        window_start[port] = accepted[port];
+      repeat (value) @(posedge engine_clock);
+      for (port = 0; port < 4; port = port + 1) begin
+        length = accepted[port] - window_start[port];
+        $display("case: port %0d: %0d lookups in %0d cycles, %0.6f a cycle", port, length, value,
+                 value > 0 ? 1.0 * length / value : 0.0);
+        if (length < value * k / 1000)
+          case_error($sformatf("port %0d accepted %0d lookups in %0d cycles, fewer than %0d", port, length, value,
+                               value * k / 1000));
+      end
     end else if (command == "register_wait") begin
       if (`TB_CORE.rst_n === 1'b1 && (tb_top.host.engine_release_cycle < 0 ||
                                       tb_top.cycle - tb_top.host.engine_release_cycle >= option("sent", 200)))
