@@ -50,6 +50,8 @@ module xlat_arbitration_tb;
     integer     losses [0:3];
     integer     longest [0:3];
     integer     retry_losses_to_write = 0;
+    integer     shared_reads = 0;
+    integer     contests = 0;
 
     // banks 0 to 3 of a few rows, so that pairs and writes meet often
     function automatic [19:0] pick_index;
@@ -90,6 +92,11 @@ module xlat_arbitration_tb;
                    !(drop_valid && drop_index[2:0] == bank_of(p) && row_of(p) == drop_index[12:3]);
     endfunction
 
+    // both ports of a pair on one row of a bank share the read, so only two rows contest
+    function automatic same_row(input integer p);
+        same_row = bank_of(p) == bank_of(p ^ 1) && row_of(p) == row_of(p ^ 1);
+    endfunction
+
     function automatic ahead(input integer p);
         integer q;
         reg bit_now;
@@ -128,7 +135,8 @@ module xlat_arbitration_tb;
                      (drop_grant ? b_taken & (8'b1 << drop_index[2:0]) : 8'b0);
             for (p = 0; p < 4; p = p + 1) begin
                 q = p ^ 1;
-                contest = eligible(p) && eligible(q) && bank_of(p) == bank_of(q) && !(p >= 2 && port_a[bank_of(p)]);
+                contest = eligible(p) && eligible(q) && bank_of(p) == bank_of(q) && !same_row(p) &&
+                          !(p >= 2 && port_a[bank_of(p)]);
                 grant_expect[p] = eligible(p) && !(contest && !ahead(p)) && !(p >= 2 && port_a[bank_of(p)]);
             end
             if (read_grant !== grant_expect)
@@ -136,8 +144,12 @@ module xlat_arbitration_tb;
 
             // reference state
             for (p = 0; p < 4; p = p + 2) begin
-                contest = eligible(p) && eligible(p + 1) && bank_of(p) == bank_of(p + 1) &&
+                contest = eligible(p) && eligible(p + 1) && bank_of(p) == bank_of(p + 1) && !same_row(p) &&
                           !(p == 2 && port_a[bank_of(p)]);
+                if (contest)
+                    contests = contests + 1;
+                if (read_grant[p] && read_grant[p + 1] && same_row(p))
+                    shared_reads = shared_reads + 1;
                 if (contest && read_retry[p] == read_retry[p + 1]) begin
                     if (read_retry[p])
                         favour_retry[p / 2][bank_of(p)] <= read_grant[p];
@@ -254,8 +266,10 @@ module xlat_arbitration_tb;
             @(posedge clk);
             cycle = cycle + 1;
         end
-        $display("longest run of lost reads by port: %0d %0d %0d %0d; retry reads lost to a write: %0d",
-                 longest[0], longest[1], longest[2], longest[3], retry_losses_to_write);
+        $display("longest run of lost reads by port: %0d %0d %0d %0d; retry reads lost to a write: %0d; shared reads: %0d; contests: %0d",
+                 longest[0], longest[1], longest[2], longest[3], retry_losses_to_write, shared_reads, contests);
+        if (shared_reads == 0 || contests == 0)
+            fail("no shared read or no contest of two rows in the run");
         if (errors == 0)
             $display("PASS xlat arbitration, %0d cycles", CYCLES);
         else
