@@ -30,6 +30,9 @@
 `ifndef TB_DESC
 `define TB_DESC `TB_CORE.lookup.desc_cache
 `endif
+`ifndef TB_XLAT
+`define TB_XLAT `TB_CORE.lookup.xlat_cache
+`endif
 
 module tb_top;
 
@@ -663,6 +666,34 @@ module tb_top;
               end
           end
         end
+  end
+
+  // shared reads: the two ports of a translation pair on one row of a bank, and any ports on one
+  // descriptor region, are granted together or not at all
+  integer shared_reports;
+  initial shared_reports = 0;
+  always @(posedge engine_clock) begin : shared_reads
+    integer p;
+    integer q;
+    if (`TB_CORE.rst_n === 1'b1 && shared_reports < 10) begin
+      for (p = 0; p < 4; p = p + 2)
+        if (`TB_XLAT.read_valid[p] === 1'b1 && `TB_XLAT.read_valid[p + 1] === 1'b1 &&
+            `TB_XLAT.read_index[20 * p +: 13] === `TB_XLAT.read_index[20 * p + 20 +: 13] &&
+            `TB_XLAT.read_grant[p] !== `TB_XLAT.read_grant[p + 1]) begin
+          shared_reports = shared_reports + 1;
+          error($sformatf("translation reads of ports %0d and %0d on one row of bank %0d granted apart", p, p + 1,
+                          `TB_XLAT.read_index[20 * p +: 3]));
+        end
+      for (p = 0; p < 4; p = p + 1)
+        for (q = p + 1; q < 4; q = q + 1)
+          if (`TB_DESC.read_valid[p] === 1'b1 && `TB_DESC.read_valid[q] === 1'b1 &&
+              `TB_DESC.read_region[16 * p +: 16] === `TB_DESC.read_region[16 * q +: 16] &&
+              `TB_DESC.read_grant[p] !== `TB_DESC.read_grant[q]) begin
+            shared_reports = shared_reports + 1;
+            error($sformatf("descriptor reads of ports %0d and %0d on region %h granted apart", p, q,
+                            `TB_DESC.read_region[16 * p +: 16]));
+          end
+    end
   end
 
   // the controller's write-done flag assumes that a write never starts while the previous burst is
