@@ -1614,8 +1614,10 @@ The DMA's SDRAM side is cleared by the link reset, which a reset of either domai
 SDRAM-domain reset clears it at once. An engine reset clears it on an SDRAM clock edge, two or
 three cycles later, through a synchronizer (``link_open_sync``), because the controller loads the
 waiting command in the cycle of the take, and a clear within the setup window of that edge could
-leave part of it loaded. A command that is whole in the waiting register may still be taken in
-those cycles, and the controller then runs it to its end.
+leave part of it loaded. In those cycles a command that is whole in the waiting register, or that
+leaves the crossing FIFO with its write beats already collected, may still be taken, and the
+controller then runs it to its end. The FIFO holds commands in order, so what runs is a prefix of
+what the engine issued, and no stale entry reaches the waiting register before the clear.
 
 .. list-table:: State cleared by the SDRAM-domain reset
    :header-rows: 1
