@@ -1037,10 +1037,12 @@ cycle:
        retirement before that wakes the entry instead, and so does one in the gate cycle or the
        cycle after
 
-The port takes answers one cycle late. The refill unit sends each done from a register in the
-cycle after the install or discard, and the port takes it a cycle later again, so an answer that
-merges into a slot installing in the gate cycle is followed by that slot's done. A slot is not
-allocated again in the cycle in which its done goes out, so no new entry takes an old done.
+The port takes answers one cycle late. The refill unit registers the install grant and frees the
+slot in the cycle after it, so it sends the done from a register two cycles after the grant, or in
+the cycle after a discard, and the port takes it a cycle later again. An answer that merges into a
+slot whose install is granted in the gate cycle is therefore followed by that slot's done, and a
+slot whose install was granted in the cycle before takes no merge. A slot is not allocated again
+in the cycle in which its done goes out, so no new entry takes an old done.
 
 A port keeps every descriptor and translation drop that it owes in a queue of two rows for each
 cache, and a drop equal to one already queued is not queued again. A lookup whose drop finds the
@@ -1084,12 +1086,13 @@ starts writing only after the invalidate has committed, and meets the refill as 
 
 The refill unit writes each 64-bit beat of a refill into a 16-row beat store addressed by slot and
 beat. One loaded slot at a time, the oldest, is read back, a beat a cycle, into the 256-bit install
-line, and is offered to its cache seven cycles after its last beat. A write start that marks the
-slot for discard before the install is granted drops it.
+line, and is offered to its cache seven cycles after its last beat. The offer leaves from
+registers and is withdrawn in the cycle after a write start that marks the slot, so a write start
+that marks the slot for discard before the install is granted drops it.
 
-An install takes an entry of the refill unit's pin table (four entries), which keeps the line's
-cache position: region bits 9:0 for a descriptor line, translation index bits 12:2 for a
-translation line. No other refill install into a pinned position of the same cache is granted, and
+An install takes an entry of the refill unit's pin table (four entries) in the cycle after its
+grant, which keeps the line's cache position: region bits 9:0 for a descriptor line, translation
+index bits 12:2 for a translation line. No other refill install into a pinned position of the same cache is granted, and
 an install waits while every pin entry is taken. Commits and lane translation writes are never held
 by a pin.
 
@@ -1205,8 +1208,8 @@ bound is all that a port gets.
 Refill latency
 --------------
 
-A refill that passes the gate installs its line, or is discarded, within 177 cycles plus its pin
-wait, and within 5,009 cycles for a translation line and 17,901 for a descriptor line in any case.
+A refill that passes the gate has its install granted, or is discarded, within 177 cycles plus its pin
+wait, and within 5,013 cycles for a translation line and 17,905 for a descriptor line in any case.
 A refill that merges joins a refill of its own line that
 passed the gate earlier, so it is inside the same bound, and a second refill of a line already in
 flight is an error. The figures assume the page lists of at most 16 entries of the rate budget and
@@ -1218,18 +1221,19 @@ line whose cache position holds no pin and for which more pin entries are free t
 loaded lines; a translation line needs no free entry and installs without a pin when none is left
 (Refill gate and pins). A line that waits for a pin therefore holds back no line of another
 position, and a younger descriptor line never takes the pin entry that an older one needs. The compare of the positions with
-the pin table is registered, and staging starts no earlier than the second cycle after an install,
-so the compare has seen the new pin.
+the pin table is registered, and staging starts no earlier than the third cycle after an install
+grant, so the compare has seen the new pin, which is taken in the cycle after the grant.
 
 The pin wait of a line is the time from its load in which its own position holds a pin or no pin
 entry is left for it, the cycle after each such time, and the rest of a staging of another line that
 began meanwhile. Only two kinds of pin can hold a line: the pins that exist when it is loaded, which
 are released within one pin lifetime, and the pins of the up to three older refills in flight,
-each released within one lifetime of its install. A younger line of the same position is staged
-only after the line, and a younger line of another position leaves a free entry for it. The pin wait
-is therefore at most four waits of a pin lifetime and 18 cycles (the registered compare and a
-staging of 17): 1,208 cycles for a translation line, whose position only translation pins hold,
-and 4,431 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
+each taken in the cycle after its install grant and released within one lifetime of that. A younger
+line of the same position is staged only after the line, and a younger line of another position
+leaves a free entry for it. The pin wait is therefore at most four waits of a pin lifetime and 19
+cycles (a staging of 17 up to the install grant, the cycle in which the grant is registered and
+the pin taken, and the registered compare): 1,209 cycles for a translation line, whose position
+only translation pins hold, and 4,432 for a descriptor line, whose position a crossing pin can hold. An older install of another position takes a pin entry and leaves one older
 line fewer, so it never leaves the line without an entry, and four waits occur only when three
 older refills in flight share the line's position. A line whose position is pinned by nothing but
 one earlier install waits at most one of them.
@@ -1269,18 +1273,18 @@ one earlier install waits at most one of them.
      - 177
      -
    * - pin wait
-     - 4,832 or 17,724
-     - four waits of 1,208 for a translation line or of 4,431 for a descriptor line, one for the
+     - 4,836 or 17,728
+     - four waits of 1,209 for a translation line or of 4,432 for a descriptor line, one for the
        pins that exist at the load and one for each older refill in flight
    * - total
-     - 5,009 or 17,901
+     - 5,013 or 17,905
      -
 
 The testbench logs the pin wait of every install, and the reference model fails a refill that takes
-more than 177 cycles beyond it or more than 17,901 in all.
+more than 177 cycles beyond it or more than 17,905 in all.
 
-A pin is released within 1,190 cycles of its install, and a descriptor pin that crosses within
-4,413 (1,188 to the first return, 2,048 of crossing, the splice of the woken list, 1,170 to the
+A pin is released within 1,190 cycles of being taken, in the cycle after its install grant, and a
+descriptor pin that crosses within 4,413 (1,188 to the first return, 2,048 of crossing, the splice of the woken list, 1,170 to the
 second return and the 2 of the release).
 
 .. list-table:: Pin lifetime (engine cycles)
@@ -1291,8 +1295,8 @@ second return and the 2 of the release).
      - Derivation
    * - last covered lookup joins the woken list
      - 18
-     - the port takes the done two cycles after the install and covers direct joins for 16 cycles
-       after; the entry
+     - the port takes the done two cycles after the pin is taken and covers direct joins for 16
+       cycles after; the entry
        list is spliced within five cycles, behind up to three other entries
    * - replay pick
      - 1,144
@@ -1340,8 +1344,8 @@ A lookup is clear when no request on its region or on its translation block lies
 and completion during the lookup, no line of another region is installed or committed over its
 descriptor or translation line while it waits, and its region shares a cache line position with
 other regions that are looked up at the same time in at most one of the two caches. A clear lookup
-is answered within 6,165,238 cycles, and within 187,830 cycles when each of its misses finds a miss
-entry on its line or a free one. The figures use the larger refill bound in any case (R, 17,901
+is answered within 6,166,888 cycles, and within 187,880 cycles when each of its misses finds a miss
+entry on its line or a free one. The figures use the larger refill bound in any case (R, 17,905
 cycles) and
 the replay of a woken lookup to its exit (1,170 cycles: 1,144 to the pick, 16 to stage D and 10 to
 the exit). A miss that saw a done, commit or retirement on its way to the exit goes back to the
@@ -1366,27 +1370,29 @@ Refill latency up to the command).
      - Worst case
      - Derivation
    * - request presented
-     - 54,864
-     - up to three other entries of the port present first, each reaching its gate within 18,287
+     - 54,879
+     - up to three other entries of the port present first, each reaching its gate within 18,292
        (next row) and answered a cycle later
    * - request at the gate
-     - 18,287
+     - 18,292
      - the slots busy when it is presented are free within R, and up to three requests of other
-       ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 2)
+       ports are taken first, each holding the intake for at most 128 cycles (R + 3 x 128 + 3, a slot
+       being free three cycles after its install grant)
    * - install or discard
-     - 17,901
+     - 17,905
      - R
    * - list woken
-     - 5
-     - done taken, entry woken, splice behind up to three entries
+     - 6
+     - done taken three cycles after the install grant, entry woken, splice behind up to three
+       entries
    * - total
-     - 91,057
+     - 91,082
      -
 
 A miss that finds no entry on its line and no free one waits on the entry-wait list. Lookups on
 that list come before new misses (Miss entries), so every entry that frees is taken by a waiting
 lookup, which reaches the exit stage within two replays (2,340 cycles) of the free. Each entry frees
-at least once in every 91,057 cycles, so in every 93,397 cycles at least four waiting lookups take
+at least once in every 91,082 cycles, so in every 93,422 cycles at least four waiting lookups take
 an entry or join one. The lookups ahead of a waiting lookup are only those that waited before it, at most 127,
 so it takes or joins an entry within 32 such rounds.
 
@@ -1401,19 +1407,19 @@ so it takes or joins an entry within 32 such rounds.
      - behind the other 127 lookups of the port and a replay ahead of each of them and of itself,
        256 grants with its own, each within four cycles, then 12
    * - waiting for a descriptor miss entry
-     - 2,988,704
-     - 32 rounds of 93,397
+     - 2,989,504
+     - 32 rounds of 93,422
    * - descriptor refill, replay and second pass
-     - 93,397
+     - 93,422
      - one pass back to the woken list, one entry cycle and the replay to the exit
    * - translation miss entry, refill, replay and third pass
-     - 3,082,101
+     - 3,082,926
      - as the two rows above
    * - total
-     - 6,165,238
+     - 6,166,888
      -
 
-Without the two entry-wait steps the total is 1,036 + 2 x 93,397 = 187,830 cycles. The reference
+Without the two entry-wait steps the total is 1,036 + 2 x 93,422 = 187,880 cycles. The reference
 model applies the whole figure to every clear lookup.
 
 No tighter bound is derived, because each step above can reach its worst case on its own and
@@ -1425,9 +1431,9 @@ of the four ports share four slots. The entry-wait step holds 127 lookups on dis
 that a reader can use needs a limit that the engine does not enforce, such as the number of lines
 that a port's lookups wait on at a time or the number of regions that share one cache position. With
 at most two such regions on every position, for example, a refill waits at most twice, once for
-the pins at its load and once for the other region's install (R = 9,039 for a descriptor line),
-the entry cycle falls to 46,747 cycles and a clear lookup whose misses find entries is answered
-within 99,210 cycles. The frames keep far below these figures (Lookup Pipeline run records).
+the pins at its load and once for the other region's install (R = 9,041 for a descriptor line),
+the entry cycle falls to 46,762 cycles and a clear lookup whose misses find entries is answered
+within 99,240 cycles. The frames keep far below these figures (Lookup Pipeline run records).
 
 A pin keeps a line in place until its woken lookups have passed the exit stage once, so two regions
 that share a line in one cache no longer evict each other. No bound holds for the other lookups:

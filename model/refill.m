@@ -101,6 +101,7 @@ type
 
   slot_record_t : record
     busy : boolean;
+    granted : boolean;
     line : line_t;
     returned : boolean;
     discard : boolean;
@@ -320,7 +321,8 @@ begin
   if !found then
     -- a slot is taken again only after its done has reached the ports
     for t : slot_t do
-      if !found & !slot[t].busy & !done[t] & !port[0].done_seen[t] & !port[1].done_seen[t] then
+      if !found & !slot[t].busy & !slot[t].granted & !done[t] & !port[0].done_seen[t] &
+         !port[1].done_seen[t] then
         found := true; s := t;
       endif;
     endfor;
@@ -339,41 +341,54 @@ begin
   return exists i : pin_t do pin[i].busy & pin[i].kind = kind & pin[i].position = where endexists;
 end;
 
+-- the next install waits until the registered grant of the last one has taken its pin
 function may_install(s : slot_t) : boolean;
 begin
   return slot[s].busy & slot[s].returned &
     (slot[s].discard |
-     (!pinned(slot[s].line.kind, position(slot[s].line.kind, slot[s].line.region)) &
+     (!(exists t : slot_t do slot[t].granted endexists) &
+      !pinned(slot[s].line.kind, position(slot[s].line.kind, slot[s].line.region)) &
       ((exists i : pin_t do !pin[i].busy endexists) |
        (UNPINNED_TRANSLATION = 1 & slot[s].line.kind = translation_line))));
 end;
 
+-- the grant writes the line, and the slot takes its pin and sends its done in the next cycle
 procedure install(s : slot_t);
-var taken : boolean; k : pin_t;
 begin
   if !slot[s].discard then
-    taken := false;
-    for i : pin_t do
-      if !taken & !pin[i].busy then taken := true; k := i; endif;
-    endfor;
     write_line(slot[s].line.kind, slot[s].line.region);
-    if taken then
-      pin[k].busy := true;
-      pin[k].kind := slot[s].line.kind;
-      pin[k].position := position(slot[s].line.kind, slot[s].line.region);
-      pin[k].age := 0;
-      done_pin[s] := k;
-    else
-      undefine done_pin[s];
-    endif;
+    slot[s].granted := true;
+    slot[s].busy := false;
+    slot[s].returned := false;
+  else
+    undefine done_pin[s];
+    done[s] := true;
+    slot[s].busy := false;
+    undefine slot[s].line;
+    slot[s].returned := false;
+    slot[s].discard := false;
+  endif;
+end;
+
+procedure take_install(s : slot_t);
+var taken : boolean; k : pin_t;
+begin
+  taken := false;
+  for i : pin_t do
+    if !taken & !pin[i].busy then taken := true; k := i; endif;
+  endfor;
+  if taken then
+    pin[k].busy := true;
+    pin[k].kind := slot[s].line.kind;
+    pin[k].position := position(slot[s].line.kind, slot[s].line.region);
+    pin[k].age := 0;
+    done_pin[s] := k;
   else
     undefine done_pin[s];
   endif;
   done[s] := true;
-  slot[s].busy := false;
+  slot[s].granted := false;
   undefine slot[s].line;
-  slot[s].returned := false;
-  slot[s].discard := false;
 end;
 
 -- levels are registered in the port, so a pin ignores them while they may still be low
@@ -585,7 +600,7 @@ function all_done() : boolean;
 begin
   return (forall i : id_t do lookup[i].place = place_done endforall) &
     (phase = phase_retired) &
-    (forall s : slot_t do !slot[s].busy endforall);
+    (forall s : slot_t do !slot[s].busy & !slot[s].granted endforall);
 end;
 
 invariant "one refill per line in flight"
@@ -656,9 +671,12 @@ ruleset issue1 : 0..2 do
       endif;
     endfor;
 
-    -- tracker, then pins, returns and one install
+    -- tracker, then pins, the install granted last cycle, returns and one install
     tracker_cycle(step);
     pin_cycle();
+    for s : slot_t do
+      if slot[s].granted then take_install(s); endif;
+    endfor;
     if arrive < SLOTS then slot[arrive].returned := true; endif;
     if pick < SLOTS then install(pick); endif;
 
@@ -731,6 +749,7 @@ ruleset request : FIRST_REQUEST..LAST_REQUEST do
     endfor;
     for s : slot_t do
       slot[s].busy := false;
+      slot[s].granted := false;
       slot[s].returned := false;
       slot[s].discard := false;
       done[s] := false;

@@ -82,6 +82,11 @@ module fre_refill (
 
     // slots, each keyed by translation index bits 19:2 or by the region
     reg [3:0]  busy, xlat, discard, loaded;
+    wire [3:0] start_hit;
+
+    // the install grant is registered, so the installing slot stays busy for one cycle after it
+    reg        installed;
+    wire [3:0] install_bit;
     reg [71:0] key;
 
     // intake, round robin over the ports
@@ -148,7 +153,7 @@ module fre_refill (
             assign check_same[e] = xlat[e] == request_xlat && key[18*e +: 18] == request_key;
         end
     endgenerate
-    wire gate_merge = |(gate_same & busy);
+    wire gate_merge = |(gate_same & busy & ~install_bit);
 
     // lowest set bit of four
     function [1:0] lowest;
@@ -158,7 +163,7 @@ module fre_refill (
         end
     endfunction
 
-    wire [1:0] merge_slot = lowest(gate_same & busy);
+    wire [1:0] merge_slot = lowest(gate_same & busy & ~install_bit);
 
     wire [1:0] free_slot = lowest(~(busy | done_register));
 
@@ -208,8 +213,10 @@ module fre_refill (
         .read_data(stage_data)
     );
 
+    assign install_bit = installed ? 4'b1 << stage_slot : 4'b0;
+
     wire [3:0] ready_slots = busy & loaded & ~discard;
-    wire [3:0] dropped     = busy & loaded & discard;
+    wire [3:0] dropped     = busy & loaded & discard & ~install_bit;
 
     // loaded lines are installed oldest first, so a line that waits for a pin is not passed by
     // newer refills; row s of the age matrix holds the slots allocated before slot s
@@ -306,18 +313,38 @@ module fre_refill (
     wire pin_left     = !(&pin_used);
     wire install_open = !(|pin_blocks) && (pin_left || stage_xlat);
 
-    assign desc_install_valid  = staged && !discard[stage_slot] && !stage_xlat && install_open;
+    // install offered from registers, set in the cycle in which the line becomes staged. The offer
+    // sees a write start of its own cycle through start_hit, as the discard bit would, and pins
+    // change only by releases while a line is staged, so install_open a cycle old is safe.
+    reg  desc_install_offer, xlat_install_offer;
+    wire install_fire = desc_install_offer && desc_install_grant || xlat_install_offer && xlat_install_grant;
+    wire stage_full   = stage_active && stage_count == 3'd4;
+    wire offer_next   = (staged && !installed || stage_full) && !stage_lost && !install_fire &&
+                        !discard[stage_slot] && !start_hit[stage_slot] && install_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_install_offer <= 1'b0;
+            xlat_install_offer <= 1'b0;
+            installed          <= 1'b0;
+        end else begin
+            desc_install_offer <= offer_next && !stage_xlat;
+            xlat_install_offer <= offer_next && stage_xlat;
+            installed          <= install_fire;
+        end
+    end
+
+    assign desc_install_valid  = desc_install_offer;
     assign desc_install_region = stage_key[15:0];
     assign desc_install_data   = line;
-    assign xlat_install_valid  = staged && !discard[stage_slot] && stage_xlat && install_open;
+    assign xlat_install_valid  = xlat_install_offer;
     assign xlat_install_index  = stage_key;
     assign xlat_install_data   = line;
 
-    wire install_fire = desc_install_valid && desc_install_grant || xlat_install_valid && xlat_install_grant;
-
-    // done and the pin announcement leave from registers, which keeps the install grant of the
-    // caches off the ports' exit logic
-    wire      pin_now = install_fire && pin_left;
+    // the registered grant updates the pins, the slots and the staging, and done and the pin
+    // announcement leave from registers a cycle later, which keeps the caches' install grants off
+    // the refill unit's enables and the ports' exit logic
+    wire      pin_now = installed && pin_left;
     reg       pin_valid_register, pin_translation_register;
     reg [1:0] pin_slot_register, pin_index_register;
 
@@ -326,7 +353,7 @@ module fre_refill (
             done_register      <= 4'b0;
             pin_valid_register <= 1'b0;
         end else begin
-            done_register      <= (install_fire ? 4'b1 << stage_slot : 4'b0) | dropped;
+            done_register      <= install_bit | dropped;
             pin_valid_register <= pin_now;
         end
     end
@@ -366,7 +393,7 @@ module fre_refill (
     // start while late, marks the slot. An install before the write start is overwritten later.
     reg  [63:0] slot_match;
     reg  [3:0]  late;
-    wire [3:0]  alloc_hit, start_hit;
+    wire [3:0]  alloc_hit;
     wire        starting = |tracker_starting;
     generate
         for (e = 0; e < 4; e = e + 1) begin : slot_compare
@@ -380,7 +407,6 @@ module fre_refill (
     endgenerate
 
     wire [3:0] allocate_bit = gate_allocate ? 4'b1 << free_slot : 4'b0;
-    wire [3:0] install_bit  = install_fire ? 4'b1 << stage_slot : 4'b0;
     wire [3:0] loaded_bit   = read_done ? 4'b1 << read_slot : 4'b0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -431,16 +457,16 @@ module fre_refill (
                 beat <= read_done ? 2'd0 : beat + 2'd1;
 
             // staging of one loaded line at a time
-            install_seen <= install_fire;
+            install_seen <= installed;
             if (stage_lost) begin
                 stage_active <= 1'b0;
                 staged       <= 1'b0;
             end else if (stage_start)
                 stage_active <= 1'b1;
-            else if (stage_active && stage_count == 3'd4) begin
+            else if (stage_full) begin
                 stage_active <= 1'b0;
                 staged       <= 1'b1;
-            end else if (install_fire)
+            end else if (installed)
                 staged       <= 1'b0;
         end
     end
