@@ -578,8 +578,9 @@ the engine does not check, and a ring elsewhere is fetched from wherever it lies
 The producer and consumer indices are 16-bit counts that wrap from 65,535 to 0, and only their
 values modulo 2^n name slots. The consumer index c counts the slots whose fetch has been issued.
 While CONTROL bit 0 is set, the scheduler fetches from every enabled queue whose producer index
-differs from c. A DOORBELL with index p is tested against c in the cycle in which it reaches the
-scheduler, and bits 15:8 of its payload word are ignored.
+differs from c. A DOORBELL with index p is tested against c in the cycle in which the scheduler
+takes it up, and it takes effect (producer index and fetches) one engine cycle later. Bits 15:8 of
+its payload word are ignored.
 
 .. list-table:: Doorbell outcome (d = (p - c) mod 65,536)
    :header-rows: 1
@@ -722,7 +723,7 @@ Where Requests Meet
      - the doorbell takes effect, and the read is performed, only after the write has completed
    * - a doorbell and a later register read
      - the order is free; QUEUE_INDEX can show the old producer index until the doorbell has
-       reached the scheduler, which the host sees only by polling QUEUE_INDEX
+       taken effect, which the host sees only by polling QUEUE_INDEX
    * - two landing writes to one address
      - they land in packet order
    * - a landing write to a ring slot or page list that the engine is reading
@@ -750,7 +751,8 @@ Where Requests Meet
        ring's slots again from index 0. The host waits until QUEUE_INDEX shows the doorbell's
        index before it rewrites QUEUE_CONFIG.
    * - a doorbell and a fetch on its queue
-     - The order is free. The doorbell is tested against the consumer index of its own cycle.
+     - The order is free. The doorbell is tested against the consumer index of its own cycle, and
+       no fetch of the queue is issued before it takes effect.
    * - a QUEUE_SELECT write and the next register access
      - QUEUE_BASE, QUEUE_CONFIG and QUEUE_INDEX refer to the new queue from that access on.
    * - a write to VISIBILITY_MAX and a commit

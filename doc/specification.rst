@@ -1866,6 +1866,14 @@ configuration writes, doorbells and fetches. The registers hold its base and con
 fourth cycle after the write, which is the earliest cycle in which the next access can start, since
 an access takes two ticks of the register clock.
 
+A doorbell is tested against its queue's context in the cycle after the context read, as every
+operation is, but its outcome is registered, and the producer index and the queue's place in the
+ready ring are written a cycle later. The doorbell therefore takes effect one cycle after its test
+(Interface Specification, Doorbell outcome). The operation chosen behind a doorbell writes nothing,
+so no configuration write, doorbell or fetch changes the context between the test and the write,
+and doorbells are taken at most every other cycle. This keeps the context block RAM, which has no
+output register, off the ready ring and the context write.
+
 Trace Capture
 =============
 

@@ -118,6 +118,10 @@ module fre_sched (
     reg last_write;
     reg [7:0] last_queue;
     reg [67:0] last_row;
+    reg s2_doorbell, s2_taken, s2_work;
+    reg [7:0] s2_queue;
+    reg [15:0] s2_producer;
+    reg [67:0] s2_row;
 
     reg [2:0] s0_kind;
     reg [7:0] s0_queue;
@@ -180,13 +184,18 @@ module fre_sched (
     wire fetch_allowed = fetch_enable && completion_slot_free && (inflight < 2'd2) && any_lane &&
                          !fetch_busy && pick_valid;
 
-    // stage 0 select
+    // stage 0 select; a doorbell writes its row from stage 2, so the operation behind it must not write
+    wire doorbell_hold = (s1_kind == OP_DOORBELL);
+
     always @(*) begin
         if (sweeping) begin
             s0_kind = OP_CLEAR;
             s0_queue = sweep_queue;
         end else if (queue_status_refresh) begin
             s0_kind = OP_REFRESH;
+            s0_queue = queue_status_index;
+        end else if (doorbell_hold) begin
+            s0_kind = OP_STATUS;
             s0_queue = queue_status_index;
         end else if (config_pending) begin
             s0_kind = OP_CONFIG;
@@ -203,10 +212,12 @@ module fre_sched (
         end
     end
 
+    wire [7:0] write_queue = s2_doorbell ? s2_queue : s1_queue;
+
     fre_ram_sdp #(.WIDTH(68), .DEPTH(256), .ADDR_WIDTH(8)) context_ram (
         .clk(clk),
         .write_enable(ram_write),
-        .write_address(s1_queue),
+        .write_address(write_queue),
         .write_data(ram_write_data),
         .read_enable(1'b1),
         .read_address(s0_queue),
@@ -226,12 +237,14 @@ module fre_sched (
     wire row_work = row_enable && (row_producer != row_consumer);
     wire fetch_go = (s1_kind == OP_FETCH) && row_work;
     // a doorbell is taken on an enabled queue when it leaves at most a ring of slots unfetched, so
-    // an index behind the consumer or past the ring is ignored instead of refetching old slots
+    // an index behind the consumer or past the ring is ignored instead of refetching old slots.
+    // The outcome is registered and written in stage 2, which keeps the context ram's output off
+    // the ring and the row write.
     wire [15:0] doorbell_distance_less = s1_producer_less - row_consumer;
     wire doorbell_taken = row_enable && (s1_producer == row_consumer || (doorbell_distance_less & ~size_mask) == 16'd0);
     wire doorbell_work = doorbell_taken && (s1_producer != row_consumer);
     wire fetch_more = row_work && (consumer_next != row_producer);
-    assign ring_push = (s1_kind == OP_DOORBELL && doorbell_work && !queued[s1_queue]) ||
+    assign ring_push = (s2_doorbell && s2_work && !queued[s2_queue]) ||
                        (s1_kind == OP_FETCH && fetch_more);
 
     // prefer an idle lane, then any lane with a free half
@@ -257,28 +270,30 @@ module fre_sched (
             end
     end
 
+    reg [67:0] s1_row_next;
     always @(*) begin
         ram_write = 1'b0;
-        ram_write_data = row;
+        s1_row_next = row;
         case (s1_kind)
             OP_CONFIG: begin
                 ram_write = 1'b1;
-                ram_write_data = {16'd0, 16'd0, s1_config};
-            end
-            OP_DOORBELL: begin
-                ram_write = 1'b1;
-                ram_write_data = {row_consumer, doorbell_taken ? s1_producer : row_producer, row[35:0]};
+                s1_row_next = {16'd0, 16'd0, s1_config};
             end
             OP_FETCH: begin
                 ram_write = row_work;
-                ram_write_data = {consumer_next, row[51:0]};
+                s1_row_next = {consumer_next, row[51:0]};
             end
             OP_CLEAR: begin
                 ram_write = 1'b1;
-                ram_write_data = 68'd0;
+                s1_row_next = 68'd0;
             end
             default: ;
         endcase
+        ram_write_data = s1_row_next;
+        if (s2_doorbell) begin
+            ram_write = 1'b1;
+            ram_write_data = {s2_row[67:52], s2_taken ? s2_producer : s2_row[51:36], s2_row[35:0]};
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -291,6 +306,12 @@ module fre_sched (
             last_write <= 1'b0;
             last_queue <= 8'd0;
             last_row <= 68'd0;
+            s2_doorbell <= 1'b0;
+            s2_taken <= 1'b0;
+            s2_work <= 1'b0;
+            s2_queue <= 8'd0;
+            s2_producer <= 16'd0;
+            s2_row <= 68'd0;
             queued <= 256'd0;
             queue_status_producer <= 16'd0;
             queue_status_consumer <= 16'd0;
@@ -306,24 +327,39 @@ module fre_sched (
             s1_producer <= doorbell_fifo[doorbell_read_pointer][15:0];
             s1_producer_less <= doorbell_fifo[doorbell_read_pointer][15:0] - 16'd1;
             last_write <= ram_write;
-            last_queue <= s1_queue;
+            last_queue <= write_queue;
             last_row <= ram_write_data;
 
+            s2_doorbell <= s1_kind == OP_DOORBELL;
+            s2_taken <= doorbell_taken;
+            s2_work <= doorbell_work;
+            s2_queue <= s1_queue;
+            s2_producer <= s1_producer;
+            s2_row <= row;
+
             // a configured queue keeps its place in the ring and is dropped when it comes up empty
-            if (s1_kind == OP_DOORBELL && doorbell_work)
-                queued[s1_queue] <= 1'b1;
+            if (s2_doorbell && s2_work)
+                queued[s2_queue] <= 1'b1;
             if (s1_kind == OP_FETCH)
                 queued[s1_queue] <= fetch_more;
 
-            // the selected queue's row as left by every operation on it
+            // the selected queue's row as left by every operation on it; a doorbell's row is newer
+            // than the row read by the operation beside it
             queue_status_loaded <= s1_kind == OP_REFRESH && s1_queue == queue_status_index;
-            if (s1_kind != OP_NONE && s1_queue == queue_status_index) begin
+            if (s2_doorbell && s2_queue == queue_status_index) begin
                 queue_status_base <= ram_write_data[20:0];
                 queue_status_size_log2 <= ram_write_data[24:21];
                 queue_status_pd <= ram_write_data[34:25];
                 queue_status_enable <= ram_write_data[35];
                 queue_status_producer <= ram_write_data[51:36];
                 queue_status_consumer <= ram_write_data[67:52];
+            end else if (s1_kind != OP_NONE && s1_kind != OP_DOORBELL && s1_queue == queue_status_index) begin
+                queue_status_base <= s1_row_next[20:0];
+                queue_status_size_log2 <= s1_row_next[24:21];
+                queue_status_pd <= s1_row_next[34:25];
+                queue_status_enable <= s1_row_next[35];
+                queue_status_producer <= s1_row_next[51:36];
+                queue_status_consumer <= s1_row_next[67:52];
             end
         end
     end
@@ -367,7 +403,7 @@ module fre_sched (
         .clk(clk),
         .write_enable(ring_push),
         .write_address(ring_write_pointer),
-        .write_data(s1_queue),
+        .write_data(write_queue),
         .read_enable(ring_load),
         .read_address(ring_read_pointer),
         .read_data(pick_queue)
