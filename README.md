@@ -86,9 +86,10 @@ needs only step 1.
 ## Status
 
 Figures name their run record, which gives the commit of each run. The figures are from commit
-e22b244. The RTL last changed in bd6997e, which computes the refill unit's free slot with a
-function that it already had instead of an equal loop; the short cases pass there (89 entries, the
-2 listed misses as before), and the other runs were not repeated.
+e22b244. The RTL last changed in 2bbc0e3, which registers the refill unit's install offer and
+install grant and the scheduler's doorbell guard; the short cases pass at be5456b (89 entries, the
+2 listed misses as before), `make model LIMIT=900` gives every result as expected, and the other
+runs were not repeated (`runs/ooc-install-doorbell-cuts.md`).
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
@@ -96,31 +97,28 @@ function that it already had instead of an equal loop; the short cases pass ther
 | 500,000 registrations a second | met | 628,482 a second in the rate frame, 617,858 in the visibility frame, 566,085 in the miss-rate frame | `runs/full-length-forward-progress.md` |
 | Four ports at one lookup every two cycles | met, with and without refills | 0.500000 on every port of the rate frames and of the miss-rate frame (1.138 % of lookups missing, refills 30.6 MB/s against the 38 MB/s line) | `runs/full-length-forward-progress.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 100 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-forward-progress.md`, Engine Specification, Visibility bound |
-| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,165,238 cycles (187,830 when every miss finds a miss entry); largest clear lookup 655 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-forward-progress.md` |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 655 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-forward-progress.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short case | `trace_window` | `runs/integration-bringup.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases | `doc/design_review.rst` |
 | Protocol models | met | the registration models, the refill and pin model and the link model pass, and every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 87740f3); the descriptor pins' crossing rule was added to the RTL before the refill model | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-first.md` |
 | Logic within the plan's estimate | missed | 57,096 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs | `make area` at 89a4a70, known issue 3 |
-| Every clock met after place and route, hold included | missed on the final RTL | the placer estimates the engine clock of e22b244 at 39.37 to 42.78 MHz on seeds 1 to 4 against 50, and no routed run of it finished; f10d82c routed at 38.99 MHz on seed 2; the last design that met every clock is 3e9a0a5 (committed seed 4: engine 57.58 MHz, SDRAM 176.52 MHz, bridge 159.64 MHz, no hold violation) | `runs/pnr-fourth.md`, `runs/pnr-third.md` |
+| Every clock met after place and route, hold included | missed on the final RTL | the lookup core of 2bbc0e3 routes out of context at 65.57 MHz against 66.7, and the whole device was not run on it; the placer estimates the engine clock of e22b244 at 39.37 to 42.78 MHz on seeds 1 to 4 against 50, and no routed run of it finished; f10d82c routed at 38.99 MHz on seed 2; the last design that met every clock is 3e9a0a5 (committed seed 4: engine 57.58 MHz, SDRAM 176.52 MHz, bridge 159.64 MHz, no hold violation) | `runs/ooc-install-doorbell-cuts.md`, `runs/pnr-fourth.md`, `runs/pnr-third.md` |
 | Release checks | built, partly run on the final RTL | netlist smoke case passes with no pin difference on the RTL of df2053f and does not build on the final RTL (known issue 2); no routed crossing check or bitstream of the final RTL; line coverage, the four-state run and `make release` not run on the final RTL | `runs/netlist-smoke.md`, `runs/pnr-fourth.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 19 and 22 caught in CI; 22 rows drawn, 15 caught, 4 shown equivalent, 3 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
 1. **Timing not closed on the final RTL.** The lookup change adds paths between the refill unit
-   and the descriptor cache: the placer estimates the engine clock of e22b244 at 39 to 43 MHz, and
-   the lookup core alone routes at 57.69 MHz against 66.7. The worst path runs from the refill
-   unit's staged line and pins through the descriptor cache's install arbitration to its grant and
-   back into the refill unit's pin registers. A trial that registers the install grant moved the
-   lookup core's worst path to the translation cache's read arbitration with its retry priority
-   and left it at 57.47 MHz, so both need cuts (`runs/pnr-fourth.md`). At 667c666, before the lookup change, the
-   engine met 50 MHz by 0.79 ns on a path from the scheduler's context RAM through the doorbell
-   guard, which needs a cut of its own. The out-of-context figures of the final units were not rerun: the
-   lookup port alone routed at 75.08 MHz before the descriptor pins' crossing rule
-   (`runs/refill-staging-misses.md`), and the lookup core at 73.39 MHz before the lookup change
-   (`runs/ooc-units.md`). A seed takes about an hour of router1.
+   and the descriptor cache: the placer estimates the engine clock of e22b244 at 39 to 43 MHz
+   (`runs/pnr-fourth.md`). The refill unit now offers its install from registers and registers the
+   caches' install grant, and the scheduler registers its doorbell guard. Out of context the lookup
+   core then routes at 65.57 MHz against 66.7 (60.39 MHz before), on a path from the install region
+   through the descriptor cache's row compare and read pick into a port's issue, and the front at
+   70.87 MHz with no scheduler path left on top (`runs/ooc-install-doorbell-cuts.md`). The whole
+   device has not been placed and routed since, and the translation cache's read arbitration,
+   which an earlier trial found next, is unchanged. A seed takes about an hour of router1.
 2. **Release checks incomplete.** Line coverage (99.2 % at b007285) and the four-state run of the
    short frames were not run on the final RTL, and `make release` was not run from a clean
    checkout. The netlist smoke case passes on the RTL of df2053f since the testbench gained a block
@@ -135,7 +133,7 @@ function that it already had instead of an equal loop; the short cases pass ther
    ports and generators (16,473 of 10,000, from 128 lookups a port with miss entries, lists and
    pins), the refill unit (2,137 of 1,200), the bridge, host port and registers (4,625 of 3,500)
    and the translation cache (4,062 of 4,000). The packed design of e22b244 takes 56,377 of the 83,640 combinational cells (67 %), against 49,694 at 3e9a0a5.
-4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,165,238
+4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
    cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
    lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
    derived for a region that shares both its descriptor and its translation line with another
