@@ -2397,6 +2397,10 @@ only the descriptor line shared. With the hold the entry goes to A's translation
 the port still counts it as a descriptor pin, and the port holds it across a refill of that same
 translation line, which then waits for good.
 
+The model writes the line in the cycle of the install grant and takes the pin and sends the done
+in the next cycle, as the refill unit does with its registered grant. No other install is granted
+and no request merges into the slot in that cycle.
+
 The model also decided one point where the rules are silent. A refill slot is taken again only
 after its done has reached the ports. A slot freed at install and answered to a new request in the
 same cycle would otherwise let the new miss entry take the earlier done, and its lookups would
