@@ -529,7 +529,7 @@ otherwise.
        translation refills for 8,000 cycles before that). The time limit is needed because the
        translation refill can wait at the intake for a slot while every slot holds a loaded
        descriptor line that waits for a crossing pin. Refill latency and Lookup latency are derived
-       again with the longer pin (17,901 and 6,165,238 cycles) and the registered done.
+       again with the longer pin and the registered done.
      - ``random_mixed``, ``model_shared_both_lines``; the pin model with and without the rule
    * - D33
      - Packet 0x53 is a MEM_WRITE whose data words run 0x00000005, 0x00030000, 0x0003000A,

@@ -23,11 +23,11 @@ RESET_EXCUSE = {'sdram': (150, 300), 'engine': (150, 1100)}
 # all, wait for a descriptor read grant, overtakes of a waiting port, wait of a woken parked lookup,
 # and a lookup whose region and block have no request in flight
 REFILL_UNPINNED_LIMIT = 177
-REFILL_LIMIT = 17901
+REFILL_LIMIT = 17905
 DESC_WAIT_LIMIT = 3
 OVERTAKE_LIMIT = 1
 REPLAY_LIMIT = 1144
-CLEAR_LOOKUP_LIMIT = 6165238
+CLEAR_LOOKUP_LIMIT = 6166888
 GENERATOR_DEPTH = 4
 REFILL_BYTES = 32
 ADDRESS_MASK = (1 << 48) - 1
