@@ -67,6 +67,14 @@ module bridge_model #(
   integer drop_skip;
   longint dropped_words;
 
+  // one downstream packet lost whole: the next packet of type packet_drop_type, after skipping
+  // packet_drop_skip matches
+  reg packet_drop_armed;
+  integer packet_drop_type;
+  integer packet_drop_skip;
+  reg packet_losing;
+  longint dropped_packets;
+
   // partial packet over a cable pull: the engine reads nothing once the chosen packet starts, the
   // host writes its first hold_words words, and the next pull keeps the receive buffer
   reg hold_armed;
@@ -138,6 +146,11 @@ module bridge_model #(
     drop_word = -1;
     drop_skip = 0;
     dropped_words = 0;
+    packet_drop_armed = 1'b0;
+    packet_drop_type = -1;
+    packet_drop_skip = 0;
+    packet_losing = 1'b0;
+    dropped_packets = 0;
     hold_armed = 1'b0;
     hold_words = 0;
     held_words = 0;
@@ -269,6 +282,12 @@ module bridge_model #(
     drop_armed = 1'b1;
   endtask
 
+  task automatic arm_packet_drop(input integer packet_type, input integer skip);
+    packet_drop_type = packet_type;
+    packet_drop_skip = skip;
+    packet_drop_armed = 1'b1;
+  endtask
+
   task automatic arm_corrupt(input integer packet_type, input integer word_index, input integer skip,
                              input [31:0] mask);
     corrupt_type = packet_type;
@@ -351,10 +370,23 @@ module bridge_model #(
         hold_armed = 1'b0;
         hold_reads = 1'b1;
       end
+      packet_losing = 1'b0;
+      if (packet_drop_armed && (packet_drop_type < 0 || packet_drop_type == push_type)) begin
+        if (packet_drop_skip > 0)
+          packet_drop_skip = packet_drop_skip - 1;
+        else begin
+          packet_losing = 1'b1;
+          packet_drop_armed = 1'b0;
+          dropped_packets = dropped_packets + 1;
+          $display("bridge: downstream packet %h %0d words lost whole at %0t ns", word, push_left, $realtime);
+        end
+      end
     end
 
-    lost = 1'b0;
-    if (drop_armed && (drop_type < 0 || drop_type == push_type) && (drop_word < 0 || drop_word == push_index)) begin
+    lost = packet_losing;
+    if (packet_losing)
+      dropped_words = dropped_words + 1;
+    if (!lost && drop_armed && (drop_type < 0 || drop_type == push_type) && (drop_word < 0 || drop_word == push_index)) begin
       if (drop_skip > 0)
         drop_skip = drop_skip - 1;
       else begin

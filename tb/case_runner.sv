@@ -768,6 +768,10 @@ module case_runner (
   longint value;
   reg [31:0] saved [0:15];
 
+  // last fetch-issue slot of each queue in a trace window, and the record that held it
+  reg [15:0] trace_slot [0:255];
+  integer trace_record [0:255];
+
   task automatic run_command;
     string command;
     integer q;
@@ -779,10 +783,15 @@ module case_runner (
     longint va;
     longint length;
     reg [31:0] data;
+    reg [31:0] record_data;
+    integer issues;
+    integer misplaced;
+    longint newest;
     reg [71:0] mask;
     reg [127:0] key;
     longint start;
     string text;
+    reg [1023:0] payload;
 
     command = word[0];
     if (has_option("frame")) begin
@@ -1024,12 +1033,16 @@ module case_runner (
         tb_top.bridge.hold_up(argument(1));
     end else if (command == "drop_word") begin
       tb_top.bridge.arm_drop(option("type", -1), option("word", -1), option("skip", 0));
+    end else if (command == "drop_packet") begin
+      tb_top.bridge.arm_packet_drop(option("type", -1), option("skip", 0));
     end else if (command == "wait_drop") begin
       length = tb_top.cycle + option("limit", 100000);
-      while (tb_top.bridge.drop_armed && tb_top.cycle < length)
+      while ((tb_top.bridge.drop_armed || tb_top.bridge.packet_drop_armed) && tb_top.cycle < length)
         @(posedge engine_clock);
       if (tb_top.bridge.drop_armed)
         case_error("the armed drop_word never struck");
+      else if (tb_top.bridge.packet_drop_armed)
+        case_error("the armed drop_packet never struck");
       else if (tb_top.bridge.dropped_words == drops_waited)
         case_error("wait_drop with no word lost since the last one");
       drops_waited = tb_top.bridge.dropped_words;
@@ -1089,12 +1102,16 @@ module case_runner (
           case_error($sformatf("%s is %0d, expected %0d", word[1], data, argument(2)));
       end
     end else if (command == "mem_write") begin
-      if (words < 6)
-        case_error("mem_write needs an address and four words");
-      else if (argument(1) % 32 != 0 || argument(1) < 0 || argument(1) >= 64'h4000000)
-        case_error("mem_write needs a 32-byte aligned address below 0x4000000");
-      else
-        tb_top.host.mem_write(argument(1), argument(2), argument(3), argument(4), argument(5));
+      if (words != 6 && words != 18)
+        case_error("mem_write needs an address word and 4 or 16 data words");
+      else if (argument(1) < 0 || argument(1) > 64'hffffffff)
+        case_error("mem_write needs an address word of 32 bits");
+      else begin
+        payload = 0;
+        for (k = 2; k < words; k = k + 1)
+          payload[64 * (k - 2) +: 64] = argument(k);
+        tb_top.host.mem_write(argument(1), 2 * (words - 2), payload);
+      end
     end else if (command == "wait_index") begin
       tb_top.host.reg_write(12'h010, argument(1));
       length = tb_top.cycle + option("limit", 5000);
@@ -1104,10 +1121,53 @@ module case_runner (
         tb_top.host.reg_read(12'h01c, data);
       if (data[15:0] != argument(2))
         case_error($sformatf("queue %0d producer index is %0d, never %0d", argument(1), data[15:0], argument(2)));
+    end else if (command == "trace_order") begin
+      tb_top.host.reg_read(12'h10c, data);
+      if (data[17:16] !== 2'b11)
+        case_error($sformatf("TRACE_STATUS reads %h, the capture is not done", data));
+      else begin
+        tb_top.host.reg_read(12'h108, record_data);
+        start = (data[10:0] + record_data[10:0] + 1) % 2048;
+        for (k = 0; k < 256; k = k + 1)
+          trace_record[k] = -1;
+        issues = 0;
+        misplaced = 0;
+        newest = -1;
+
+        // oldest record first; a fetch issue is record bit 0, its queue bits 8:1 and slot bits 24:9
+        for (k = 0; k < 2048; k = k + 1) begin
+          tb_top.host.reg_write(12'h110, (start + k) % 2048);
+          tb_top.host.reg_read(12'h114, record_data);
+          q = record_data[8:1];
+          if (record_data[0] === 1'b1) begin
+            if (trace_record[q] >= 0 && record_data[24:9] <= trace_slot[q]) begin
+              misplaced = misplaced + 1;
+              if (misplaced <= 5)
+                case_error($sformatf("trace record %0d, %0d records after the oldest, issues slot %0d of queue %0d after record %0d issued slot %0d: the window is out of time order",
+                                     (start + k) % 2048, k, record_data[24:9], q, trace_record[q], trace_slot[q]));
+            end
+            trace_slot[q] = record_data[24:9];
+            trace_record[q] = (start + k) % 2048;
+            issues = issues + 1;
+            newest = record_data[24:9];
+          end
+        end
+        $display("case: trace window of 2048 records from record %0d: %0d fetch issues, %0d out of order, the newest of slot %0d",
+                 start, issues, misplaced, newest);
+        if (issues < option("issues", 1))
+          case_error($sformatf("the trace window holds %0d fetch issues, expected at least %0d", issues, option("issues", 1)));
+        if (has_option("newest") && newest != option("newest", 0))
+          case_error($sformatf("the newest fetch issue in the trace window is of slot %0d, expected %0d", newest,
+                               option("newest", 0)));
+      end
     end else if (command == "mem_expect") begin
-      value = tb_top.sdram.backdoor_read64(argument(1));
-      if (value !== argument(2))
-        case_error($sformatf("host memory at %h holds %h, expected %h", argument(1), value, argument(2)));
+      if (words < 3)
+        case_error("mem_expect needs an address and a word");
+      for (k = 2; k < words; k = k + 1) begin
+        value = tb_top.sdram.backdoor_read64(argument(1) + 8 * (k - 2));
+        if (value !== argument(k))
+          case_error($sformatf("host memory at %h holds %h, expected %h", argument(1) + 8 * (k - 2), value, argument(k)));
+      end
     end else if (command == "expect_reset_misses") begin
       if (`TB_CORE.rst_n !== 1'b0)
         case_error("expect_reset_misses needs an engine reset that still holds");

@@ -15,6 +15,9 @@ module host_driver (
   localparam integer SYNC_REPLY_TIMEOUT = 4000;
   localparam integer ACK_TIMEOUT = 6000;
   localparam integer READ_TIMEOUT = 50000;
+  // replies to the host's own SYNCs in a row that may name one packet resent since the reply
+  // before, while acknowledgements flow, before the driver reports that every resend is dropped
+  localparam integer RESEND_LIMIT = 8;
   // numbered packets start only while the chip holds fewer words than this, as a driver that keeps
   // a bounded transfer in flight, so that acknowledgements never queue behind a full buffer
   localparam integer DOWN_WINDOW = 256;
@@ -90,6 +93,14 @@ module host_driver (
   longint duplicates;
   longint gaps;
   longint naks;
+
+  // the last NAK's number, while no SYNC_REPLY and no lost upstream frame has come since
+  reg nak_open;
+  reg [15:0] nak_number;
+
+  // the packet named by the last replies to the host's own SYNCs, and how many named it in a row
+  integer resend_number;
+  integer resend_repeats;
 
   // upstream hunt: after a failed frame the host takes nothing until the last four words read form
   // a whole SYNC_REPLY or NAK
@@ -203,6 +214,10 @@ module host_driver (
     duplicates = 0;
     gaps = 0;
     naks = 0;
+    nak_open = 1'b0;
+    nak_number = 16'h0;
+    resend_number = -1;
+    resend_repeats = 0;
     sync_needed = 1'b0;
     sync_waiting = 1'b0;
     sync_sent_cycle = 0;
@@ -446,9 +461,11 @@ module host_driver (
     end
   endtask
 
+  // a frame lost upstream may have been the SYNC_REPLY that ends a NAK's hold
   task automatic start_hunt;
     up_hunting = 1'b1;
     hunt_count = 0;
+    nak_open = 1'b0;
   endtask
 
   // a packet whose check word fails is dropped and answered with a SYNC. Only a word that the
@@ -507,6 +524,17 @@ module host_driver (
       if (up_words[1][15:0] != 16'h0)
         error("sync reply with a nonzero sequence field");
       next_expected = unwrap(down_acked, up_words[2][15:0]);
+
+      // an engine that drops an in-sequence packet on every resend never moves the link on
+      if (sync_waiting && acks_enabled && down_next > next_expected && next_expected == resend_number) begin
+        resend_repeats = resend_repeats + 1;
+        if (resend_repeats == RESEND_LIMIT)
+          error($sformatf("%0d SYNC_REPLYs in a row name downstream packet %h of type %h, resent after each: every resend of it is dropped",
+                          resend_repeats, next_expected[15:0], packet_type[next_expected & 16'hffff]));
+      end else if (sync_waiting) begin
+        resend_number = next_expected;
+        resend_repeats = 1;
+      end
       if (next_expected < down_acked || next_expected > down_top)
         error($sformatf("sync reply expects %h, outside the packets sent", up_words[2][15:0]));
       else begin
@@ -519,6 +547,9 @@ module host_driver (
       end
       if (unwrap(up_expected, up_words[2][31:16]) > up_expected)
         error($sformatf("sync reply names upstream packet %h as unacknowledged, beyond the packets received", up_words[2][31:16]));
+
+      // a SYNC has reached the engine
+      nak_open = 1'b0;
 
       // a reply that no SYNC of ours awaits may answer a SYNC found in data by a hunting PHY, so the
       // resend waits for the reply to a SYNC of our own, which goes with its filler
@@ -537,6 +568,11 @@ module host_driver (
       naks = naks + 1;
       if (up_words[1][15:0] != 16'h0 || up_words[2][31:16] != 16'h0)
         error("NAK with a nonzero sequence or reserved field");
+      if (nak_open && up_words[2][15:0] == nak_number)
+        error($sformatf("a second NAK names %h with no SYNC_REPLY since the first, so no SYNC reached the engine between them",
+                        nak_number));
+      nak_open = 1'b1;
+      nak_number = up_words[2][15:0];
       if (!sync_waiting)
         sync_needed = 1'b1;
     end else begin
@@ -669,11 +705,15 @@ module host_driver (
     up_expected = up;
     up_count = 0;
     ack_pending = 1'b0;
+    nak_open = 1'b0;
+    resend_number = -1;
+    resend_repeats = 0;
     acked_upstream = up[15:0] - 16'd1;
   endtask
 
   task automatic link_lost;
     link_down = 1'b1;
+    nak_open = 1'b0;
     tx_active = 1'b0;
     up_count = 0;
     up_hunting = 1'b0;
@@ -682,6 +722,7 @@ module host_driver (
 
   task automatic link_restored;
     link_down = 1'b0;
+    nak_open = 1'b0;
     up_count = 0;
     up_hunting = 1'b0;
     pending_count = 0;
@@ -707,10 +748,10 @@ module host_driver (
     send_packet(REG_WRITE, 2, {data, address});
   endtask
 
-  // one raw 32-byte landing write, outside the request flow
-  task automatic mem_write(input [25:0] address, input [63:0] word0, input [63:0] word1, input [63:0] word2,
-                           input [63:0] word3);
-    send_packet(MEM_WRITE, 9, {word3, word2, word1, word0, 6'd0, address});
+  // one raw landing write of 8 or 32 words, outside the request flow; the address word goes out
+  // whole, so a case can set the bits that the port ignores
+  task automatic mem_write(input [31:0] address, input integer count, input [1023:0] data);
+    send_packet(MEM_WRITE, count + 1, {data, address});
   endtask
 
   task automatic reg_read(input [15:0] address, output [31:0] data);
