@@ -1198,6 +1198,28 @@ module case_runner (
           case_error($sformatf("the newest fetch issue in the trace window is of slot %0d, expected %0d", newest,
                                option("newest", 0)));
       end
+    end else if (command == "trace_field") begin
+      tb_top.host.reg_read(12'h10c, data);
+      if (argument(2) < argument(1) || argument(2) > 287 || argument(2) - argument(1) > 31)
+        case_error("trace_field takes a first and a last record bit, at most 32 bits apart, below 288");
+      else if (data[17:16] !== 2'b11)
+        case_error($sformatf("TRACE_STATUS reads %h, the capture is not done", data));
+      else begin
+        // the field spans at most two TRACE_DATA words
+        tb_top.host.reg_write(12'h110, data[10:0]);
+        k = argument(1) / 32;
+        tb_top.host.reg_read(12'h114 + 4 * k, record_data);
+        value = record_data;
+        if (k < argument(2) / 32) begin
+          tb_top.host.reg_read(12'h118 + 4 * k, record_data);
+          value = value | (longint'(record_data) << 32);
+        end
+        value = (value >> (argument(1) % 32)) & ((longint'(1) << (argument(2) - argument(1) + 1)) - 1);
+        $display("case: trigger record %0d bits %0d:%0d hold %h", data[10:0], argument(2), argument(1), value);
+        if (value != argument(3))
+          case_error($sformatf("trigger record %0d bits %0d:%0d hold %h, expected %h", data[10:0], argument(2),
+                               argument(1), value, argument(3)));
+      end
     end else if (command == "mem_expect") begin
       if (words < 3)
         case_error("mem_expect needs an address and a word");

@@ -34,8 +34,9 @@ def read_list(path):
             if (name, frame) in seen:
                 raise SystemExit('%s line %d: %s %s is listed twice' % (path, number, name, frame))
             seen.add((name, frame))
-            if options.get('rate', 'no') not in ('yes', 'no'):
-                raise SystemExit('%s line %d: rate= takes yes or no' % (path, number))
+            for flag in ('rate', 'faults'):
+                if options.get(flag, 'no') not in ('yes', 'no'):
+                    raise SystemExit('%s line %d: %s= takes yes or no' % (path, number, flag))
             # a known miss is pinned to what it fails: reference-model checks (check=a+b) and case-file
             # lines with the message the testbench prints there (line=16:message+35:message, the
             # message's spaces written as underscores, * for a number); a failure of anything else
@@ -51,12 +52,13 @@ def read_list(path):
                 raise SystemExit('%s line %d: check= and line= belong to a known miss' % (path, number))
             if options['expect'] == 'miss' and not (checks or lines):
                 raise SystemExit('%s line %d: a known miss needs check=... or line=...' % (path, number))
-            unknown = set(options) - {'expect', 'reason', 'plusargs', 'rate', 'check', 'line'}
+            unknown = set(options) - {'expect', 'reason', 'plusargs', 'rate', 'faults', 'check', 'line'}
             if unknown:
                 raise SystemExit('%s line %d: unknown option %s' % (path, number, ', '.join(sorted(unknown))))
             entries.append({'name': name, 'frame': frame, 'expect': options['expect'],
                             'reason': options.get('reason', ''), 'plusargs': options.get('plusargs', ''),
-                            'rate': options.get('rate', 'no') == 'yes', 'checks': checks, 'lines': lines})
+                            'rate': options.get('rate', 'no') == 'yes', 'faults': options.get('faults', 'no') == 'yes',
+                            'checks': checks, 'lines': lines})
     return entries
 
 
@@ -200,8 +202,10 @@ def run_one(entry, simulator, binary, build, timeout):
         reference = 'missing'
         result['reference'] = 'missing'
     elif os.path.exists(events):
+        # a case that rewrites translations in host memory expects faults where a translation was due
         check = subprocess.run([sys.executable, CHECKER, events, '--frame', 'full' if entry.get('rate') else 'short',
-                                '--summary', summary], stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+                                '--summary', summary] + (['--expect-fault'] if entry.get('faults') else []),
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
         text = check.stdout.decode('utf-8', 'replace')
         with open(os.path.join(folder, 'check.log'), 'w') as handle:
             handle.write(text)
@@ -235,7 +239,7 @@ def main():
             listed = {(entry['name'], entry['frame']): entry for entry in read_list(arguments.list)}
         entries = [dict(listed.get((name, arguments.frame),
                                    {'name': name, 'frame': arguments.frame, 'expect': 'pass', 'reason': '',
-                                    'plusargs': '', 'rate': False, 'checks': [], 'lines': {}}))
+                                    'plusargs': '', 'rate': False, 'faults': False, 'checks': [], 'lines': {}}))
                    for name in arguments.case]
     else:
         entries = [entry for entry in read_list(arguments.list) if entry['frame'] == arguments.frame]
