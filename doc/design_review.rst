@@ -10,7 +10,9 @@ protocol models. Rows D18 to D31 come from a review of the lookup-side change (l
 entries, install pins, retry reads and the refill gate on writing entries) made against its design
 text before its RTL was written, and each was then checked against the RTL. Rows D33 and D34 come
 from a review of the link's check word and filler words, which found no fault in the valid words of
-the descriptor cache reviewed with it. Test names are case files in ``tests/cases`` unless stated
+the descriptor cache reviewed with it. Rows D35 to D39 come from faults reproduced at the pins of
+``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, and row D42 from a review of those fixes, which found no
+fault in the fixes themselves. Test names are case files in ``tests/cases`` unless stated
 otherwise.
 
 .. list-table::
@@ -568,3 +570,87 @@ otherwise.
      - ``link_cable_hold_up``: cuts of 1, 2, 3 and 6 words, alone and under traffic, within
        ``link_bound 4000``. Alone they recover within 49 cycles. The previous host driver misses
        the bound in three of the four returns alone.
+   * - D35
+     - A MEM_WRITE of 8 words to 0x2000006, or of 32 words whose address has bit 6 or 5 set, is
+       dropped by the host port without taking its number, because the port required bits 4:0 (6:0
+       for 32 words) to be zero. The REG_READ behind it draws a NAK, the SYNC_REPLY names the
+       MEM_WRITE again, and every resend is dropped the same way: 209 NAKs in 30,000 cycles and the
+       data never written.
+     - serious
+     - The port ignores bits 4:0 and writes 32 words to the four consecutive 32-byte units from
+       bits 25:5, wrapping at the end of the SDRAM (Interface Specification, MEM_WRITE). Every
+       landing command is one burst, so no alignment was needed.
+     - ``link_landing_address_bits``, ``link_landing_address_bits_long``; the host driver fails any
+       run in which eight SYNC_REPLYs in a row name a packet that it resent after each
+   * - D36
+     - A 300 ns press of the reset button about 130 ns into a descriptor-table write burst reset the
+       SDRAM controller with the engine, which cut the burst after a few beats and left a valid
+       descriptor with block 0 and page count 0, and a held press stopped refresh for the press,
+       the 2.6 ms hold and a second power-up wait.
+     - serious
+     - Only configuration and a loss of PLL lock reset the SDRAM domain, with a hold of its own that
+       runs beside the system hold (Clock and Reset Plan). A press resets the engine, bridge and
+       oscillator domains, and the controller finishes its burst and keeps refreshing.
+     - ``button_descriptor_write`` (17 presses timed from descriptor writes, at least four landing
+       in the burst), ``button_long_press`` (a 2 ms press, then refills from the host tables)
+   * - D37
+     - MEM_WRITE 139 has been taken but its last beat is not yet in the DMA when packet 141 arrives
+       after a lost 140. The NAK starts while the reported number is 139 and records it, and its
+       payload word, formed after the landing has closed, says 140. A packet ahead then draws a
+       second NAK that says 140 with no SYNC between them.
+     - minor
+     - A packet reports the expected number of its first cycle in every word, so the NAK carries the
+       number that its rule records.
+     - ``link_nak_after_landing`` (seven landing stalls); the host driver fails any run with a second
+       NAK of the same number and no SYNC_REPLY between them
+   * - D38
+     - A manual trigger is written with bit 0 set to stay armed, and every TRACE_CONTROL write with
+       bit 0 set restarted the ring at address 0 in the trigger's cycle, so the records before the
+       trigger were out of time order in the window.
+     - minor
+     - A write with bit 0 set starts a capture only when bit 0 was clear or the capture is done
+       (Register Map, TRACE_CONTROL).
+     - ``trace_manual_trigger``
+   * - D39
+     - Four ports look up one region after a refill of its lines, or from a cold start. Ports 0 and
+       1 read one translation row through port B of its bank at one lookup every two cycles each, so
+       a read that loses costs a replay with a descriptor read, the two ports stay in phase, and
+       every port falls to 0.25 lookups a cycle (0.47 with the key over the whole region). Four
+       descriptor reads of the one region fill their bank in the same way.
+     - serious
+     - Reads of one translation row by both ports of a pair in one cycle are granted together, and
+       descriptor reads of one region in one bank share a RAM port (Translation cache, Descriptor
+       read arbitration).
+     - ``one_region_four_ports``, short and full (0.500000 on every port); the unit testbench of the
+       translation arbitration; the testbench fails any cycle in which reads that share a RAM port
+       are granted apart
+   * - D40
+     - Trace records carry the front fields one register later than the trigger events, so a commit
+       or refusal trigger fixed the record one cycle before its decision, and with TRACE_POST zero
+       the decision was never captured.
+     - minor
+     - Commit and refusal events wait a cycle to meet their record (Register Map, Trace record).
+     - ``trace_trigger_record`` (sources 1, 3 and 4 with TRACE_POST zero)
+   * - D41
+     - An engine reset arrives while the SDRAM side of the DMA may be taking a command. The link
+       reset was asserted asynchronously on flops that decide the take and on the command registers
+       loaded by it, so a clear within the setup window of that edge could start a burst with part
+       of its data. Before D36 the controller was reset with the engine, so this could not matter.
+     - serious
+     - The SDRAM side is cleared on an SDRAM clock edge through a synchronizer
+       (``link_open_sync``), two or three cycles after the engine reset; what can still run then is
+       a whole command in issue order (Engine Specification, DMA).
+     - no simulation reaches a setup window; ``make crossings-static`` requires the synchronizer in
+       the crossing table and its routed delay is bounded
+   * - D42
+     - Four ports each look up the first page of one of regions 100, 102, 104 and 106 from a cold
+       start. The four regions fill descriptor bank 0 at two reads a cycle, and the first pages lie
+       on four rows of translation bank 0, so each pair contests its RAM port. A lost translation
+       read costs a replay with a descriptor read, which the full bank has no slot for, and every
+       port falls to 0.25 lookups a cycle.
+     - serious
+     - None yet. A translation read lost to the pair should be presented again from stage T with
+       the lookup's descriptor result instead of a replay, which changes the port pipeline and its
+       ordering argument. Four regions of mixed parity, or first pages in different translation
+       banks, keep 0.5.
+     - ``four_regions_one_parity``, a listed miss
