@@ -115,7 +115,8 @@ netlist_binary = $(NETLIST_BUILD)/$(NETLIST_SIM)/$(if $(filter icarus,$(NETLIST_
 
 # the probes read an RTL copy of fre_top that runs beside the netlist, see tb/netlist_shadow.sv; the
 # netlist keeps the power-up hold of 65,536 oscillator cycles, so no parameter is passed
-NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_top.debug.shadow.core
+NETLIST_DEFINES = -DNO_INCLUDES -DTB_DEBUG_MODULE=netlist_shadow -DTB_CORE=tb_top.debug.shadow.core \
+  -DTB_MONITOR=tb_top.debug.shadow.bridge_monitor
 
 # the block ram model against the ram wrappers: each wrapper shape that synthesis gives here,
 # synthesized and run beside its RTL in both simulators

@@ -30,6 +30,9 @@
 `ifndef TB_DESC
 `define TB_DESC `TB_CORE.lookup.desc_cache
 `endif
+`ifndef TB_MONITOR
+`define TB_MONITOR tb_top.dut.bridge_monitor
+`endif
 
 module tb_top;
 
@@ -1038,6 +1041,13 @@ module tb_top;
     start = cycle;
     if (domain == "engine") begin
       host.engine_reset_begin();
+
+      // Icarus joins the core's reset input with the net of fre_top that also resets the bridge
+      // clock monitor, so the monitor's verdict is held to keep the bridge domain out of the reset
+      if (`TB_MONITOR.alive_register === 1'b1)
+        force `TB_MONITOR.alive_register = 1'b1;
+      else
+        force `TB_MONITOR.alive_register = 1'b0;
       force `TB_CORE.rst_n = 1'b0;
       abandon_lookups();
       repeat (cycles) @(posedge sdram_clock);
@@ -1051,6 +1061,7 @@ module tb_top;
       @(posedge engine_clock);
       #1.5;
       release `TB_CORE.rst_n;
+      release `TB_MONITOR.alive_register;
       disturb(start, cycle + 2000);
       host.engine_reset_end();
     end else if (domain == "sdram") begin
