@@ -147,11 +147,16 @@ netlist-rams: $(RAM_CHECK_BUILD)/ram_shapes_net.v
 .PHONY: netlist-smoke tb-netlist netlist-rams
 
 # the I/O register models take no GSR parameter, which only selects the global set and reset, and
-# write_verilog leaves tristate buffers as cells, which are replaced by their own model
-$(NETLIST_BUILD)/fre_top_netlist.v: $(FPGA_BUILD)/fre_top.json
+# write_verilog leaves tristate buffers as cells, which are replaced by their own model. The
+# library model of TRELLIS_IO tests T for a floating value, which Verilator rejects as a tristate
+# in top-level I/O, so the bidirectional pads are mapped to the same tristate as the inferred ones.
+# opt_clean then merges each pad's inner net into its port, since write_verilog would join the two
+# with a one-way assign that hides the board's drive from the input flop.
+$(NETLIST_BUILD)/fre_top_netlist.v: $(FPGA_BUILD)/fre_top.json tb/netlist/io_map.v
 	@mkdir -p $(NETLIST_BUILD)
 	$(YOSYS) -q -l $(NETLIST_BUILD)/write.log -p "read_json $<; setparam -unset GSR t:IDDRX1F t:ODDRX1F; \
-	  techmap -map +/simcells.v t:\$$_TBUF_; write_verilog -noattr $@"
+	  techmap -map tb/netlist/io_map.v t:TRELLIS_IO; techmap -map +/simcells.v t:\$$_TBUF_; opt_clean; \
+	  write_verilog -noattr $@"
 
 $(NETLIST_BUILD)/fre_top_shadow.v: fpga/fre_top.v
 	@mkdir -p $(NETLIST_BUILD)
