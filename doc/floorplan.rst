@@ -63,10 +63,10 @@ sit in the I/O cells of their pins. nextpnr's ``set_false_path`` has no effect a
 Placement of the routed design
 ------------------------------
 
-.. image:: ../runs/img/pnr-third-placement.png
+.. image:: ../runs/img/pnr-fifth-placement.png
 
-The picture shows the committed seed (4) of commit 3e9a0a5, the last RTL change, which meets every clock
-(see the run record of the third routed attempt), drawn by ``fpga/placement_plot.py`` from the
+The picture shows the committed seed (4) of commit cd9cf72, which meets every clock (see the run
+record of the fifth place and route), drawn by ``fpga/placement_plot.py`` from the
 routed design, one colour a unit: scheduler orange, lanes and front end yellow, tracker vermilion,
 descriptor cache dark blue, translation cache light blue, refill pink, lookup ports and generators
 green, DMA purple, SDRAM controller and the DMA's SDRAM side red, bridge and host port dark grey,
@@ -78,6 +78,6 @@ lower left half around the page-list buffers, and the translation cache sits abo
 DMA. The lookup ports, their generators and the tracker take the top of the die and the right
 edge, the descriptor cache the right half across the middle block-RAM rows, and the host
 port and the bridge PHY lie near the bridge pins on the right edge, with the registers in the
-middle. The limiting engine paths of the routed seeds cross between these groups: the front's
-chosen commit region (left) into the descriptor cache's read arbitration (right), a lane's read
-command into the DMA, and a lane's decision through the front's decision selection.
+middle. The limiting engine paths of the routed seeds cross between these groups or stay in a lane: a
+port's issue through the descriptor cache's read grant into another port, a lane's dispatch into
+its commit grant, and a lane's retirement into a port's next-pointer RAM.
