@@ -185,7 +185,7 @@ def main():
     seeds = read(os.path.join(build, "fpga", "seeds.txt")).rstrip()
     crossings = read(os.path.join(build, "fpga", "crossings-%s.txt" % arguments.seed)).rstrip()
     pad_line = last(r"^io_check: .*$", release.log("io-check"))
-    static_line = last(r"^crossings: \d+ synchronizers in the netlist.*$", release.log("crossings-static"))
+    static_line = last(r"^\d+ synchronizers in \d+ rows.*$", release.log("crossings-static"))
     selftest_line = last(r"^\d+ of \d+ inputs behaved as expected$", release.log("crossings-selftest"))
     seeds_line = last(r"^committed seed .*$", seeds)
 
@@ -199,7 +199,7 @@ def main():
         ("Every port on its ball with its I/O standard", "io-check", pad_line),
         ("Every synchronizer in the crossing table", "crossings-static", static_line),
         ("Routed crossing delays, seed %s" % arguments.seed, "crossings",
-         last(r"^\d+ crossings in .*$", crossings)),
+         last(r"^\d+ synchronizers in \d+ rows.*$", crossings)),
         ("Crossing check on its test design and broken inputs", "crossings-selftest", selftest_line),
         ("Bitstream of seed %s" % arguments.seed, "bit",
          "built" if os.path.isfile(os.path.join(build, "fpga", "fre_top-%s.bit" % arguments.seed)) else "-"),

@@ -89,7 +89,8 @@ A write to CONTROL replaces both bits, so fetching and the generators are enable
 0x3. After an engine reset, which every press of the reset button makes, steps 1 to 3 and 5 to 8
 are repeated, since the reset clears the registers, the queue contexts and the generators' entry
 counts and restarts the link numbers. Step 4 is not repeated, because the host tables in SDRAM
-keep the registered regions. A pulled cable needs only step 1.
+keep the registered regions. A loss of PLL lock resets the SDRAM domain as well, and refresh may
+have stopped with the clock, so every step is repeated then. A pulled cable needs only step 1.
 
 ## Status
 
