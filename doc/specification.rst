@@ -561,7 +561,7 @@ region counts.
      - entries in the writing phase, and every commit since the lookup's stage D
      - parking
    * - refill region and block, in the cycle before the gate
-     - every entry, and the entry being allocated (block: registrations)
+     - every live entry, and the entry being allocated (block: registrations)
      - refill gate, qualified in the gate cycle by the entries that are writing, committed or
        starting to write, and the refill's match vector
    * - new entry region and range
@@ -1069,12 +1069,13 @@ registration whose range holds the lookup's block. An entry closes the gate from
 which it starts its write phase until it retires. Entries that are still staging leave the gate
 open, and so do refused requests, which never write.
 
-The refill unit compares the request with every entry in the cycle before the gate, and with the
-entry being allocated in that cycle, and qualifies the result in the gate cycle with the entries
+The refill unit compares the request with every live entry in the cycle before the gate, and with
+the entry being allocated in that cycle, and qualifies the result in the gate cycle with the entries
 that are writing, committed or starting to write. A refill that passes keeps the result as the
 match vector of its slot, and an entry of the vector that starts its write phase marks the slot for
-discard. An allocation on the slot's line after the gate cycle sets the slot's late bit, and a late
-slot is marked for discard by the write start of any entry. Recording the entry in the vector
+discard. A free entry is left out of the compare, because its fields are those of an earlier
+request or, having no reset, undefined. An allocation on the slot's line after the gate cycle sets
+the slot's late bit, and a late slot is marked for discard by the write start of any entry. Recording the entry in the vector
 instead would add about 130 LUT4 to the refill unit, and a refill rarely sees an allocation on its
 own line while it is in flight. A refill that returns marked for discard is not installed and its
 lookups replay.

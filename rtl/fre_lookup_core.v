@@ -306,6 +306,7 @@ module fre_lookup_core #(
         .pin_index(refill_pin),
         .pin_translation(refill_pin_translation),
         .pin_hold(pin_hold),
+        .tracker_live(entry_live),
         .tracker_writing(entry_writing),
         .tracker_committed(entry_committed),
         .tracker_starting(entry_starting),

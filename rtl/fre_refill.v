@@ -20,6 +20,7 @@ module fre_refill (
     output             pin_translation,
     input  [15:0]      pin_hold,
 
+    input  [15:0]      tracker_live,
     input  [15:0]      tracker_writing,
     input  [15:0]      tracker_committed,
     input  [15:0]      tracker_starting,
@@ -124,14 +125,17 @@ module fre_refill (
     wire [15:0] request_block = request_index_held[19:4];
     wire [17:0] request_key   = request_xlat ? request_index_held : {2'b0, request_region_held};
 
-    // compare with every tracker entry, and with the allocation for the entry allocated now
+    // compare with every live tracker entry, and with the allocation for the entry allocated now. A
+    // free entry's fields are stale, and have no reset, so it is left out; if it is allocated on
+    // the line later, its allocation sets the slot's late bit.
     wire [15:0] check_match;
     generate
         for (e = 0; e < 16; e = e + 1) begin : tracker_compare
-            assign check_match[e] = tracker_region[16*e +: 16] == request_region_held ||
-                                    request_xlat && tracker_register[e] && tracker_range_known[e] &&
-                                    !below(request_block, tracker_first_block[16*e +: 16]) &&
-                                    !below(tracker_last_block[16*e +: 16], request_block);
+            assign check_match[e] = tracker_live[e] &&
+                                    (tracker_region[16*e +: 16] == request_region_held ||
+                                     request_xlat && tracker_register[e] && tracker_range_known[e] &&
+                                     !below(request_block, tracker_first_block[16*e +: 16]) &&
+                                     !below(tracker_last_block[16*e +: 16], request_block));
         end
     endgenerate
 
