@@ -11,8 +11,8 @@ entries, install pins, retry reads and the refill gate on writing entries) made 
 text before its RTL was written, and each was then checked against the RTL. Rows D33 and D34 come
 from a review of the link's check word and filler words, which found no fault in the valid words of
 the descriptor cache reviewed with it. Rows D35 to D39 come from faults reproduced at the pins of
-``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, and row D42 from a review of those fixes, which found no
-fault in the fixes themselves. Test names are case files in ``tests/cases`` unless stated
+``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, row D42 from a review of those fixes, which found no fault
+in the fixes themselves, and row D43 from the four-state run of the release checks. Test names are case files in ``tests/cases`` unless stated
 otherwise.
 
 .. list-table::
@@ -654,3 +654,15 @@ otherwise.
        ordering argument. Four regions of mixed parity, or first pages in different translation
        banks, keep 0.5.
      - ``four_regions_one_parity``, a listed miss
+   * - D43
+     - The refill unit compared a request at its gate with every tracker entry, free ones included,
+       whose region and block fields have no reset. In the four-state run an entry never allocated
+       compared as unknown, and when it was later allocated on another line and started writing,
+       the slot's discard and busy bits became unknown, the slot was never freed and port 3 of
+       ``engine_reset_first_lookup`` ran out of lookups. On the board the stale compare gives 0 or
+       1, and a 1 only discards one refill needlessly.
+     - minor
+     - The compare leaves out entries that are not live; an entry allocated on the line later sets
+       the slot's late bit as before (Engine Specification, Refill gate and pins).
+     - ``make fourstate``: ``engine_reset_first_lookup``, ``random_mixed`` and
+       ``reregister_behind_invalidate_load`` in Icarus

@@ -54,7 +54,7 @@ I/O standards are in the Pin and Bank Plan.
 The 25 MHz oscillator must run when configuration ends. The reset controller then holds every
 domain in reset until 65,536 oscillator cycles (2.6 ms) have passed since the later of the release
 of `reset_button_n` and the lock of both PLLs. No pin has a pull set in the constraints, so
-`reset_button_n` needs a pull-up on the board (known issue 13). At power-up the SDRAM domain
+`reset_button_n` needs a pull-up on the board (known issue 12). At power-up the SDRAM domain
 leaves reset with the system reset and initializes the SDRAM (STATUS bit 1), and the engine domain
 leaves reset once the SDRAM controller reports itself idle. The bridge domain leaves reset 256
 engine cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in
@@ -94,31 +94,30 @@ have stopped with the clock, so every step is repeated then. A pulled cable need
 
 ## Status
 
-Figures name their run record, which gives the commit of each run. The RTL last changed in 7a40e53,
-and every figure below is of that RTL unless it names an older run. The release checks ran from a
-clean checkout of 9e887d8 (`runs/release-checks-second.md`).
+Figures name their run record, which gives the commit of each run. The RTL last changed in 677dad1,
+and every figure below is of that RTL or of RTL that differs from it only as its run record says.
+`make release` passed every check on a clean checkout of 677dad1 (`runs/release-checks-second.md`).
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 100 short entries at 9e887d8, the three listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/full-length-shared-reads.md` |
+| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 100 short entries at 677dad1, in Verilator and in Icarus, the three listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-second.md` |
 | 500,000 registrations a second | met | 628,562 a second in the rate frame, 617,552 in the visibility frame, 567,466 in the miss-rate frame | `runs/full-length-shared-reads.md` |
-| Four ports at one lookup every two cycles | met in every frame, missed for one key pattern | 0.500000 on every port of the rate frames and of the miss-rate frame (1.103 % of lookups missing, refills 29.8 MB/s against the 38 MB/s line), and in `one_region_four_ports` (four ports on one region after its refills and from a cold start); four ports on four regions of one descriptor bank whose first pages share a translation bank fall to 0.25 (known issue 2) | `runs/full-length-shared-reads.md`, `runs/four-ports-one-region.md` |
+| Four ports at one lookup every two cycles | met in every frame, missed for one key pattern | 0.500000 on every port of the rate frames and of the miss-rate frame (1.103 % of lookups missing, refills 29.8 MB/s against the 38 MB/s line), and in `one_region_four_ports` (four ports on one region after its refills and from a cold start); four ports on four regions of one descriptor bank whose first pages share a translation bank fall to 0.25 (known issue 1) | `runs/full-length-shared-reads.md`, `runs/four-ports-one-region.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-shared-reads.md`, Engine Specification, Visibility bound |
-| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 5 | Engine Specification, Lookup latency; `runs/full-length-shared-reads.md` |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-shared-reads.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short cases | `trace_window`, `trace_manual_trigger` (the window in time order across a manual trigger), `trace_trigger_record` | `runs/pin-level-faults.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases; a press of the reset button leaves every descriptor old or new and the SDRAM refreshed (`button_descriptor_write`, `button_long_press`) | `doc/design_review.rst`, `runs/pin-level-faults.md` |
-| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 7923efd) | `runs/model-check.md`, `runs/link-model.md` |
+| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 677dad1) | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-second.md` |
-| Logic within the plan's estimate | missed | 57,498 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 56,786 of 83,640 combinational cells (68 %) | `make area` at 7923efd, `runs/pnr-fifth.md`, known issue 4 |
-| Every clock met after place and route, hold included | met | seeds 1 to 4 all meet every clock with no hold violation; committed seed 4: engine 53.52 MHz, SDRAM 165.02 MHz, bridge 151.95 MHz, oscillator 181.52 MHz | `runs/pnr-fifth.md` |
-| Release checks | run from a clean checkout; the four-state run failed | `make release` at 9e887d8: line coverage 99.6 %, the netlist smoke case passes with no pin difference, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass; the four-state run shows no unknown control output after reset, but four cases fail in Icarus only (known issue 1) | `runs/release-checks-second.md` |
+| Logic within the plan's estimate | missed | 57,521 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 56,752 of 83,640 combinational cells (68 %) | `make area` at 677dad1, `runs/release-checks-second.md`, known issue 3 |
+| Every clock met after place and route, hold included | met | seeds 1 to 4 all meet every clock with no hold violation at 677dad1; committed seed 4: engine 52.18 MHz, SDRAM 180.60 MHz, bridge 155.28 MHz, oscillator 184.77 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
+| Release checks | met | `make release` from a clean checkout of 677dad1: line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 24 caught in CI; 24 rows drawn, 15 caught, 5 shown equivalent, 4 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Release checks.** `make release` from a clean checkout of 9e887d8 passed every check but the four-state run (`runs/release-checks-second.md`). That run found no unknown control output after reset, but `engine_reset_first_lookup`, `random_mixed` and `reregister_behind_invalidate_load` leave lookups without a response in Icarus, and `link_two_replies` misses its armed word loss, while all four pass in Verilator. The first shows two refills never installed after an engine reset, and the second and third fail the same way on the RTL of ead41f0. The cause is not traced, so a control decision on a flop or RAM word that is neither reset nor written, which the board would see as either value after an engine reset, is not ruled out.
-2. **Lookup rate for one key pattern.** Four ports, each on the first page of one of four regions
+1. **Lookup rate for one key pattern.** Four ports, each on the first page of one of four regions
    of one descriptor bank (regions 100, 102, 104 and 106), started together from a cold start,
    fall to 0.25 lookups a cycle (`four_regions_one_parity`, a listed miss; review row D42). The four
    regions fill the descriptor bank at its two reads a cycle, and the first pages lie on four rows
@@ -128,18 +127,19 @@ clean checkout of 9e887d8 (`runs/release-checks-second.md`).
    0.5. The fix would present a read lost to the pair again from stage T with the lookup's
    descriptor result instead of a replay, which changes the port pipeline and its ordering
    argument, and it is not built.
-3. **Unit timing margin.** The whole device meets every clock on all four seeds, but the lookup
-   core alone routes at 62.79 MHz against the 66.7 MHz that leaves a unit a third faster than its
-   clock (`runs/pnr-fifth.md`). Its worst path runs from a port's issue slots through the
-   descriptor cache's shared-read compare and pick to the owner bits and back into a port's issue.
-   The committed seed meets the engine clock by 1.31 ns.
-4. **Logic over the plan's estimate.** `make area` gives 57,498 LUT4 against the 53,300 of the
+2. **Unit timing margin.** The whole device meets every clock on all four seeds, but the lookup
+   core alone routed at 62.79 MHz at cd9cf72 against the 66.7 MHz that leaves a unit a third faster
+   than its clock (`runs/pnr-fifth.md`), and it was not timed alone again after 677dad1. Its worst
+   path runs from a port's issue slots through the descriptor cache's shared-read compare and pick
+   to the owner bits and back into a port's issue. The committed seed meets the engine clock by
+   0.84 ns at 677dad1.
+3. **Logic over the plan's estimate.** `make area` gives 57,521 LUT4 against the 53,300 of the
    Logic Budget (the requirements' units total about 51,800). Over their budgets are the lookup
-   ports and generators (16,662 of 10,000, from 128 lookups a port with miss entries, lists and
-   pins), the refill unit (2,174 of 1,200), the bridge, host port and registers (4,628 of 3,500)
-   and the translation cache (4,089 of 4,000). The packed design takes 56,786 of the 83,640
+   ports and generators (16,701 of 10,000, from 128 lookups a port with miss entries, lists and
+   pins), the refill unit (2,158 of 1,200), the bridge, host port and registers (4,628 of 3,500)
+   and the translation cache (4,089 of 4,000). The packed design takes 56,752 of the 83,640
    combinational cells (68 %).
-5. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
+4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
    cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
    lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
    derived for a region that shares both its descriptor and its translation line with another
@@ -155,31 +155,31 @@ clean checkout of 9e887d8 (`runs/release-checks-second.md`).
    177-cycle refill step does not count a line without a pin that waits behind another line's
    staging and install, which with four slots can exceed the 17 cycles of the install step; the
    largest seen is 153.
-6. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
+5. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11). The case that
    produces the order under load reaches 85, and the derivation counts about 17 cycles that the
    order cannot contain.
-7. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
+6. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
    two faults. It leaves out the landing write that holds back the acknowledged number, the
    staging buffer's flow control, register reads and the completion-slot limit. Its bound of
    4F + 2 SYNC_REPLYs between two steps of progress was found by trial, not derived. The host
    driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case.
-8. **Listed misses.** Each is pinned to the one line that it fails on, and any other failure of its
+7. **Listed misses.** Each is pinned to the one line that it fails on, and any other failure of its
    case, a reference-model check among them, fails the entry. `commit_hold_other_lane`: no case
    holds a commit while another lane offers a different one in Verilator, so breaking the front
    end's held-choice line leaves every case passing; in Icarus the case reaches one such cycle and
    passes. `valid_word_sweep_arm`: the register bus waits for the 256-cycle queue-context sweep
    after an engine reset, so no injection can be armed while the descriptor sweep runs.
-   `four_regions_one_parity`: known issue 2.
-9. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
+   `four_regions_one_parity`: known issue 1.
+8. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
    out-of-range part-select.
-10. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and
+9. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and
    mark the rest as assumed (clock insertion, clock-to-pad, pad-to-register, buffer enable times).
    The bridge's data inputs rest on the assumed alignment stage of `IDDRX1F`, and the bridge pin
    rules rest on the 245 synchronous FIFO mode as summarized, not on a full reading of the chip's
    data sheet; the chip ignoring a strobe while its flag is high, and a TXE_N pulse of at least four
    bridge cycles, are assumed.
-11. **Interface rules without a case.** Counter wrap and saturation at 0xFFFFFFFF, a nonzero
+10. **Interface rules without a case.** Counter wrap and saturation at 0xFFFFFFFF, a nonzero
    COUNT_TRANSLATION_FAULT and a VISIBILITY_MAX write in the second cycle of a commit are not
    tested. The host duty and recovery for a lost upstream word are not run, since the testbench
    host has no incomplete-frame time-out and the bridge model loses no upstream word. The lower
@@ -187,8 +187,8 @@ clean checkout of 9e887d8 (`runs/release-checks-second.md`).
    case sends commands before the SDRAM is initialized. No case writes a 32-word MEM_WRITE across
    the end of the SDRAM. In Icarus, TRACE_DATA1 and TRACE_DATA2 of a record captured with no
    traffic hold unknown bits.
-12. **Not built:** remote-access window binding (second release).
-13. **Hand-off gaps found on a board engineer's reading, not mended.** `bridge_rd_n`, `bridge_wr_n`,
+11. **Not built:** remote-access window binding (second release).
+12. **Hand-off gaps found on a board engineer's reading, not mended.** `bridge_rd_n`, `bridge_wr_n`,
    `bridge_oe_n` and `bridge_wakeup_n` are I/O registers on the bridge clock with no reset, so
    their level before the bridge clock first runs and after a pull is not defined; they need a
    tristate cleared by the bridge reset and pull-ups. No pin has a pull, drive or slew setting in
@@ -197,7 +197,7 @@ clean checkout of 9e887d8 (`runs/release-checks-second.md`).
    clock pad, so the deskew PLL that the bridge budget names as its fallback would need a board
    change. The documents do not give the supply order, the configuration pins, the SDRAM part
    that the timing assumes, or a build identity in the bitstream (VERSION is a constant).
-14. **Weaknesses of the checks.** `reserve_probe_drop` meets the commit reservation only for fetch
+13. **Weaknesses of the checks.** `reserve_probe_drop` meets the commit reservation only for fetch
    stall starts of 69 to 73 cycles, so a shift of the fetch timing by a few cycles makes it fail
    its require line. `link_nak_after_landing` hits its order in four of seven landing stalls, and
    a change of the DMA's latency could move that window. In the one-region and four-region cases a

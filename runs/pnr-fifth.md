@@ -1,7 +1,8 @@
 # Place and route after the shared reads and the install and doorbell cuts
 
-Commit cd9cf72 meets every clock on all four seeds, hold included. Its RTL is that of the later
-commits up to the release run. `make pnr-seeds` ran seeds 1 to 4 side by side (`synth_ecp5
+Commit cd9cf72 meets every clock on all four seeds, hold included. The release run repeated the
+place and route on 677dad1, whose RTL adds only the refill unit's live-entry compare, with every
+clock met again (`runs/release-checks-second.md`). `make pnr-seeds` ran seeds 1 to 4 side by side (`synth_ecp5
 -nowidelut`, `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static`, `fpga/fre_top.lpf`
 and the SDRAM-side region of `fpga/floorplan.py`), yosys 0.69 and nextpnr 0.11.1, in 33 min of
 wall time on a machine shared with simulations. Router1 took 1,410 s on seed 4.
