@@ -758,8 +758,9 @@ port reads the row once, each port takes the word from it, and each checks the t
 its own, so lookups of one translation entry never wait for each other. Only reads of two rows of
 one bank contest the RAM port of their pair.
 
-A lookup whose translation read was not granted presents its next translation read as a retry
-read (``read_retry``). In a contest a retry read goes before a read without one. Between two reads
+A lookup whose translation read is not granted presents it again in the next cycle when no lookup
+enters stage T behind it (Lookup Pipeline), and otherwise leaves for its replay, and from then on
+presents every translation read as a retry read (``read_retry``). In a contest a retry read goes before a read without one. Between two reads
 of the same kind, the port that lost the last contest between reads of that kind on that bank goes
 first. A grant without a contest, shared or alone, changes nothing, so other reads of the winning
 port do not undo the order.
@@ -879,7 +880,9 @@ Both caches answer four cycles after a granted read. A lookup that hits both cac
      - descriptor result: ECC, tag, state, variant, protection domain, access and bounds; the
        translation index is formed
    * - r + 5
-     - stage T: translation read granted; region and block compared against every entry
+     - stage T: translation read granted; region and block compared against every entry. A read
+       that is not granted is presented again in the next cycle while no lookup enters stage T
+       behind it, and the stages below then run a cycle later
    * - r + 7
      - park if the region or block matched an entry that is in the writing phase, or that was
        sampled at r and has committed since, or if a sampled entry retired from the committed phase
@@ -892,8 +895,11 @@ Both caches answer four cycles after a granted read. A lookup that hits both cac
 The sampled vector holds free entries as well as live uncommitted ones, so an entry that is
 allocated and commits between the two reads parks the lookup. A refused entry retires without
 having written, so its retirement parks no lookup. An entry cannot retire within the
-five cycles after its commit, because retirement waits for a host write acknowledgement, so a
-committed entry still holds its region and range at stage T.
+cycles between a lookup's stage D and its stage T after its commit, because retirement waits for a
+host write acknowledgement, which takes longer than any number of cycles that stage T keeps a
+lookup, so a committed entry still holds its region and range at stage T. A lookup that stage T
+keeps gathers the commits and retirements of every cycle it waits, and its compare and park use the
+tracker of the cycle in which its read is granted.
 
 A port holds at most 128 lookups from acceptance to response (see Lookup slots). Each lookup takes
 a free 7-bit identifier when it is accepted, and its record stays in the row of the lookup store
@@ -1003,7 +1009,7 @@ A lookup joins the woken list directly, without a wait, in these cases:
 - it missed, and a commit, a retirement or a refill done came in that time (a commit may have
   installed its line), unless its last pass left this way too;
 - the list that it would join is being woken in the cycle of its exit;
-- its translation read was not granted;
+- its translation read was not granted while another lookup entered stage T behind it;
 - its descriptor or translation drop found its queue full.
 
 A lookup whose translation read is not granted carries its retry bit from then to its response,
@@ -1377,8 +1383,8 @@ woken list once (Parked lookups), which costs one more replay a miss.
 The derivation assumes, beyond the assumptions of Refill latency, no stall of a port, no domain
 reset and no injected error while the lookup waits. It counts no translation read lost to a lane
 write. A read of port 2 or 3 loses in every cycle in which a lane write and a read of port 0 or 1
-want its bank (Translation cache), each loss costs a replay, and the engine does not bound their
-number.
+want its bank (Translation cache), a loss costs a replay when another lookup enters stage T
+behind it, and the engine does not bound their number.
 
 A port presents the requests of its miss entries in turn, one at a time, from the entry after the
 last one presented, and the refill unit takes the requests of the four ports round robin. A request
@@ -2188,14 +2194,14 @@ waiting goes first in the next read cycle. Four saturate it: the arbitration bou
 port one grant every two cycles, exactly its generator's rate, and at least one port gets no more,
 so its replays, which take every other slot while they wait, hold its new lookups back (see Replay
 wait). Four ports on four regions of one parity therefore keep the rate only while their lookups
-do not replay. When the translation entries of a pair lie on two rows of one bank, every lost
-translation read costs a replay, and the four ports fall to a quarter of a lookup a cycle each
-(Lookup Pipeline run records).
+do not replay. When the translation entries of a pair lie on two rows of one bank, a lost
+translation read is presented again in the next cycle, which is free because each port issues
+every other cycle, so the pair falls into alternate cycles and neither port replays.
 
 In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
 and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any
-page, meet in a contest in about one of 16 cycles in which both ports of a pair read, and each loss
-costs its lookup one replay, which the spare half of the slots takes.
+page, meet in a contest in about one of 16 cycles in which both ports of a pair read, and the loser
+presents its read again in the next cycle.
 
 A port holds 128 lookups, so that its generator is never held back while one line that all its
 lookups use is refilled. A miss on that line keeps every later lookup of the line in the port until
@@ -2486,7 +2492,9 @@ retry read of the other port. With the alternation alone a lookup lost three in 
 model's size (three lookups on two ports, all on one bank). The model has no rows, so every two
 reads of a pair on one bank contest there; in the engine two reads of one row share the word and
 change no order, so they only remove contests. Writes are not in the model, so the case of a retry
-read against a write on port A is not checked.
+read against a write on port A is not checked. The model presents a lost read again in the next
+cycle when no lookup enters stage T, as the port does; with that it finds no lookup that loses two
+reads in a row at its size, so the run that shows the bound of two reached leaves it out.
 
 Decisions and limits
 --------------------

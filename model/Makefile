@@ -46,7 +46,7 @@ FAIL := messages_literal_o7:messages:LITERAL_O7 messages_o3:messages:BUG_O3 \
 	refill_pin:refill:BUG_PIN refill_no_crossing:refill:SHARE_TRANSLATION=1,CROSSING=0 \
 	refill_crossing_both:refill:BUG_CROSSING,SHARE_TRANSLATION=1,PINS=3 \
 	refill_retry:refill:BUG_RETRY,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,PINS=3 \
-	refill_two_losses:refill:PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1,PINS=3 \
+	refill_two_losses:refill:AGAIN=0,PAIR=1,SHARE_DESCRIPTOR=0,LOOKUPS=3,LAST_REQUEST=0,LOSSES=1,PINS=3 \
 	refill_translation:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1 \
 	refill_translation_pinned:refill:SHARE_DESCRIPTOR=0,SHARE_TRANSLATION=1,UNPINNED_TRANSLATION=0 \
 	link_padding:link:BUG_PADDING link_resend:link:BUG_RESEND link_wrap:link:BUG_WRAP \

@@ -17,6 +17,8 @@ const
 
   -- 1 lets a translation read lose to the pair port's read of the same bank
   PAIR : 0;
+  -- 1 presents a lost translation read again in the next cycle when no lookup enters stage T
+  AGAIN : 1;
 
   LOOKUPS : 2;
   ENTRIES : 1;
@@ -700,10 +702,16 @@ ruleset issue1 : 0..2 do
     endfor;
     for p : port_t do
       exit_stage(p);
-      port[p].stage_x := port[p].stage_t;
-      port[p].stage_t := port[p].stage_d;
-      undefine port[p].stage_d;
-      port[p].stage_d.valid := false;
+      if AGAIN = 1 & port[p].stage_t.valid & port[p].stage_t.lost & !port[p].stage_d.valid then
+        undefine port[p].stage_x;
+        port[p].stage_x.valid := false;
+        port[p].stage_t.lost := false;
+      else
+        port[p].stage_x := port[p].stage_t;
+        port[p].stage_t := port[p].stage_d;
+        undefine port[p].stage_d;
+        port[p].stage_d.valid := false;
+      endif;
     endfor;
     translation_reads();
     issue(0, issue0);

@@ -435,27 +435,39 @@ module fre_lookup_port #(
     reg [2:0]     t0_code;
     reg           t0_again;
 
+    // a translation read that is not granted is presented again in the next cycle, as a retry read,
+    // when no lookup enters the stage behind it; the stage then keeps the lookup and gathers the
+    // cycle's events, and the attempt that lost leaves no entry in the stages after it
+    wire t0_hold;
+    wire [4*XL-1:0] t_flags_next;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             t0_valid <= 1'b0;
         else
-            t0_valid <= dres_valid;
+            t0_valid <= dres_valid || t0_hold;
     end
 
     always @(posedge clk) begin
-        t0_carried     <= dres_carried;
-        t0_uncommitted <= dres_uncommitted;
-        t0_flags       <= dres_flags;
-        t0_outcome     <= dres_outcome;
-        t0_status      <= dres_status;
-        t0_index       <= index;
-        t0_code        <= page_code;
-        t0_again       <= desc_drop_refused;
+        if (t0_hold) begin
+            t0_carried[59] <= 1'b1;
+            t0_flags       <= t_flags_next[3:0];
+        end else begin
+            t0_carried     <= dres_carried;
+            t0_uncommitted <= dres_uncommitted;
+            t0_flags       <= dres_flags;
+            t0_outcome     <= dres_outcome;
+            t0_status      <= dres_status;
+            t0_index       <= index;
+            t0_code        <= page_code;
+            t0_again       <= desc_drop_refused;
+        end
     end
 
     assign xlat_read_valid = t0_valid && t0_outcome == GO && !t0_again;
     assign xlat_read_index = t0_index;
     assign xlat_read_retry = xlat_read_valid && t0_carried[59];
+    assign t0_hold         = xlat_read_valid && !xlat_read_grant && !dres_valid;
 
     wire [15:0] t0_region = t0_carried[15 +: 16];
     wire [15:0] t0_block  = t0_index[19:4];
@@ -485,7 +497,6 @@ module fre_lookup_port #(
     wire [15:0] t_region_match = t_live & t_equal;
     wire [15:0] t_match        = t_region_match | (t_live & t_known & ~t_below & ~t_above);
 
-    wire [4*XL-1:0] t_flags_next;
     assign t_flags_next[3:0] = t0_flags | events_now | {|(t0_uncommitted & retired_committed), 3'b0};
     generate
         for (e = 1; e < XL; e = e + 1) begin : t_events
@@ -499,7 +510,7 @@ module fre_lookup_port #(
         if (!rst_n)
             t_valid <= {XL{1'b0}};
         else
-            t_valid <= {t_valid[XL-2:0], t0_valid};
+            t_valid <= {t_valid[XL-2:0], t0_valid && !t0_hold};
     end
 
     always @(posedge clk) begin
