@@ -894,12 +894,12 @@ Both caches answer four cycles after a granted read. A lookup that hits both cac
 
 The sampled vector holds free entries as well as live uncommitted ones, so an entry that is
 allocated and commits between the two reads parks the lookup. A refused entry retires without
-having written, so its retirement parks no lookup. An entry cannot retire within the
-cycles between a lookup's stage D and its stage T after its commit, because retirement waits for a
-host write acknowledgement, which takes longer than any number of cycles that stage T keeps a
-lookup, so a committed entry still holds its region and range at stage T. A lookup that stage T
-keeps gathers the commits and retirements of every cycle it waits, and its compare and park use the
-tracker of the cycle in which its read is granted.
+having written, so its retirement parks no lookup. An entry that commits between the two
+reads and retires before stage T parks the lookup through its retirement. A lookup that stage T
+keeps gathers the commits and retirements of every cycle it waits, and adds to its sampled vector
+in each such cycle every entry that is not committed then, so an entry that was committed at stage
+D and retires and is taken again while the lookup waits is compared like one sampled at r. Its
+compare and park use the tracker of the cycle in which its read is granted.
 
 A port holds at most 128 lookups from acceptance to response (see Lookup slots). Each lookup takes
 a free 7-bit identifier when it is accepted, and its record stays in the row of the lookup store
@@ -1358,10 +1358,10 @@ cycles.
 
 While four ports read four distinct regions of one descriptor bank, a port's grants can match its
 generator's rate exactly (Descriptor read arbitration). Each replay then holds a new lookup back
-and the input queue grows. The replays of a miss end with its refill, but translation reads lost to
-the other port of a pair recur for as long as the two ports look up entries on two rows of one
-translation bank, so the port then stays below its generator's rate, and ``lookup_ready`` falls
-when all 128 identifiers are in use. Ports on one region, or on two regions of a bank, share their
+and the input queue grows. The replays of a miss end with its refill, and a translation read lost
+to the other port of a pair is presented again in the next cycle instead of replaying, because the
+port issues every other cycle, so each port accepts one lookup every two cycles once its refills
+are installed; ``lookup_ready`` falls only when all 128 identifiers are in use. Ports on one region, or on two regions of a bank, share their
 descriptor reads and are granted in every read cycle, so their replays take the spare slots and
 each port accepts one lookup every two cycles once its refills are installed (Lookup Pipeline run
 records). The rate frames spread their lookups over both banks and lose no cycle.
@@ -2196,7 +2196,8 @@ so its replays, which take every other slot while they wait, hold its new lookup
 wait). Four ports on four regions of one parity therefore keep the rate only while their lookups
 do not replay. When the translation entries of a pair lie on two rows of one bank, a lost
 translation read is presented again in the next cycle, which is free because each port issues
-every other cycle, so the pair falls into alternate cycles and neither port replays.
+every other cycle, so the pair falls into alternate cycles, and a lookup replays only when a lost
+read has a lookup entering stage T behind it.
 
 In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
 and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any

@@ -449,9 +449,12 @@ module fre_lookup_port #(
     end
 
     always @(posedge clk) begin
+        // a held lookup also samples every entry that is not committed in the held cycle, so an
+        // entry committed at stage D that retires and is taken again while it waits still parks it
         if (t0_hold) begin
             t0_carried[59] <= 1'b1;
             t0_flags       <= t_flags_next[3:0];
+            t0_uncommitted <= t0_uncommitted | ~(tracker_live & tracker_committed);
         end else begin
             t0_carried     <= dres_carried;
             t0_uncommitted <= dres_uncommitted;
