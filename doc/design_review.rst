@@ -649,11 +649,13 @@ otherwise.
        read costs a replay with a descriptor read, which the full bank has no slot for, and every
        port falls to 0.25 lookups a cycle.
      - serious
-     - None yet. A translation read lost to the pair should be presented again from stage T with
-       the lookup's descriptor result instead of a replay, which changes the port pipeline and its
-       ordering argument. Four regions of mixed parity, or first pages in different translation
-       banks, keep 0.5.
-     - ``four_regions_one_parity``, a listed miss
+     - A translation read that is not granted is presented again in the next cycle, as a retry
+       read, while no lookup enters stage T behind it; stage T keeps the lookup and gathers the
+       tracker events of the cycle, and the lost attempt leaves no entry below. Each port issues
+       every other cycle, so the pair falls into alternate cycles and no lookup replays (Lookup
+       Pipeline). The refill model presents lost reads again the same way.
+     - ``four_regions_one_parity`` (0.500000 lookups a cycle on every port in a window after the
+       refills)
    * - D43
      - The refill unit compared a request at its gate with every tracker entry, free ones included,
        whose region and block fields have no reset. In the four-state run an entry never allocated

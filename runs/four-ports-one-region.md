@@ -59,6 +59,22 @@ so the rate check alone does not see pairs that still contest one row. The share
 testbench fails both trees, at cycle 11,157 (descriptor reads of one region granted apart) and at
 cycle 11,202 (translation reads of ports 0 and 1, and 2 and 3, on one row of bank 0).
 
+## Four regions of one descriptor bank
+
+`four_regions_one_parity` runs the four ports on the first pages of regions 100, 102, 104 and 106,
+from a cold start after an engine reset: the regions fill descriptor bank 0 and the first pages lie
+on four rows of translation bank 0. Shared reads do not help here, since no two reads share a row.
+Verilator 5.046, the case's own measure over the 20,000 cycles after the generators start, the
+refills included:
+
+| RTL | Lookups a cycle, ports 0 to 3 |
+|---|---|
+| 677dad1 (shared reads, a lost translation read replays) | 0.249, 0.248, 0.249, 0.248 |
+| 4601270 (a lost translation read is presented again in the next cycle) | 0.498, 0.497, 0.497, 0.497 |
+
+A copy of the case that waits 2,000 cycles for the refills and then counts lookups over 8,192
+cycles (not committed) gives 4,096 on every port at 4601270, 0.500000 a cycle.
+
 ## Short list
 
 `make sim TB_JOBS=3` with shared reads: the unit testbench passes with 13,849 shared reads and
