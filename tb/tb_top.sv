@@ -266,31 +266,58 @@ module tb_top;
     commit_next = (commit_next + 1) % COMMITS;
   endtask
 
-  // translation reads of the last eight cycles, per port
-  longint read_cycle [0:31];
-  reg [19:0] read_index [0:31];
+  // descriptor and translation read cycles of each lookup, by port and identifier; a lookup that
+  // stage T keeps is granted its translation read later than r + 5
+  longint desc_read_cycle [0:511];
+  longint stage_d_cycle [0:511];
+  longint stage_t_cycle [0:511];
+  reg [15:0] stage_t_block [0:511];
+  reg stage_t_writing [0:511];
   initial
-    for (commit_init = 0; commit_init < 32; commit_init = commit_init + 1)
-      read_cycle[commit_init] = -100;
+    for (commit_init = 0; commit_init < 512; commit_init = commit_init + 1) begin
+      desc_read_cycle[commit_init] = -100;
+      stage_t_cycle[commit_init] = -100;
+    end
 
-  task automatic note_translation_read(input integer port, input [19:0] index);
-    read_cycle[8 * port + cycle % 8] = cycle;
-    read_index[8 * port + cycle % 8] = index;
+  task automatic note_descriptor_read(input integer port, input [6:0] id);
+    desc_read_cycle[128 * port + id] = cycle;
   endtask
 
-  task automatic check_stage_t(input integer port, input [7:0] tag, input [15:0] region);
+  // an entry in the writing phase at the translation read parks the lookup whether or not it committed
+  task automatic note_stage_t(input integer port, input [6:0] id, input [19:0] index, input [15:0] region,
+                              input [15:0] live, input [15:0] writing, input [15:0] known,
+                              input [255:0] regions, input [255:0] first, input [255:0] last);
+    integer j;
+    stage_d_cycle[128 * port + id] = desc_read_cycle[128 * port + id];
+    stage_t_cycle[128 * port + id] = cycle;
+    stage_t_block[128 * port + id] = index[19:4];
+    stage_t_writing[128 * port + id] = 1'b0;
+    for (j = 0; j < 16; j = j + 1)
+      if (live[j] && writing[j] &&
+          (regions[16*j +: 16] == region ||
+           (known[j] && first[16*j +: 16] <= index[19:4] && index[19:4] <= last[16*j +: 16])))
+        stage_t_writing[128 * port + id] = 1'b1;
+  endtask
+
+  task automatic check_stage_t(input integer port, input [6:0] id, input [7:0] tag, input [15:0] region);
     integer k;
-    integer slot;
     integer block;
-    slot = 8 * port + (cycle - 5) % 8;
-    block = read_cycle[slot] == cycle - 5 ? read_index[slot][19:4] : -1;
-    if (block < 0)
+    longint first_cycle, last_cycle;
+    if (stage_t_cycle[128 * port + id] != cycle - 5) begin
       error($sformatf("port %0d answered tag %h from a translation read that was not granted 5 cycles before", port, tag));
+      return;
+    end
+    block = stage_t_block[128 * port + id];
+    first_cycle = stage_d_cycle[128 * port + id];
+    last_cycle = stage_t_cycle[128 * port + id] - 1;
+    if (stage_t_writing[128 * port + id])
+      error($sformatf("port %0d answered tag %h on region %h block %0h past an entry in the writing phase at its translation read in cycle %0d",
+                      port, tag, region, block, last_cycle + 1));
     for (k = 0; k < COMMITS; k = k + 1)
-      if (cycle - commit_cycle[k] >= 6 && cycle - commit_cycle[k] <= 10 &&
+      if (commit_cycle[k] >= first_cycle && commit_cycle[k] <= last_cycle &&
           (commit_region[k] == region || (commit_first[k] <= block && block <= commit_last[k])))
-        error($sformatf("port %0d answered tag %h on region %h block %0h across the commit at cycle %0d, %0d cycles after its descriptor read",
-                        port, tag, region, block, commit_cycle[k], commit_cycle[k] - (cycle - 10)));
+        error($sformatf("port %0d answered tag %h on region %h block %0h across the commit at cycle %0d, %0d cycles after its descriptor read and %0d before its translation read",
+                        port, tag, region, block, commit_cycle[k], commit_cycle[k] - first_cycle, last_cycle + 1 - commit_cycle[k]));
   endtask
 
   // decisions are taken per lane, so a commit is stamped in its grant cycle and several lanes may
@@ -436,13 +463,14 @@ module tb_top;
     port_last[port] = cycle;
   endtask
 
-  task automatic lookup_answered(input integer port, input [7:0] tag, input [2:0] status, input [47:0] address);
+  task automatic lookup_answered(input integer port, input [6:0] id, input [7:0] tag, input [2:0] status,
+                                 input [47:0] address);
     $fdisplay(events, "R %0d %0d %h %h %h", cycle, port, tag, status, address);
     if (!lookup_open[port * 256 + tag])
       error($sformatf("port %0d answered tag %h, which is not open", port, tag));
     else begin
       if (status == 3'd0 || status == 3'd5)
-        check_stage_t(port, tag, lookup_open_region[port * 256 + tag]);
+        check_stage_t(port, id, tag, lookup_open_region[port * 256 + tag]);
       if (cycle - lookup_open_cycle[port * 256 + tag] > lookup_latency_max)
         lookup_latency_max = cycle - lookup_open_cycle[port * 256 + tag];
     end
@@ -458,10 +486,14 @@ module tb_top;
     if (path.lookup_valid === 1'b1 && path.lookup_ready === 1'b1) \
       lookup_accepted(port, path.lookup_tag, path.lookup_region, path.lookup_variant, path.lookup_pd, \
                       path.lookup_va, path.lookup_length, path.lookup_access); \
+    if (path.desc_read_valid === 1'b1 && path.desc_read_grant === 1'b1) \
+      note_descriptor_read(port, path.issue_id); \
     if (path.xlat_read_valid === 1'b1 && path.xlat_read_grant === 1'b1) \
-      note_translation_read(port, path.xlat_read_index); \
+      note_stage_t(port, path.t0_carried[6:0], path.xlat_read_index, path.t0_carried[15 +: 16], \
+                   path.tracker_live, path.tracker_writing, path.tracker_range_known, \
+                   path.tracker_region, path.tracker_first_block, path.tracker_last_block); \
     if (path.response_valid === 1'b1) \
-      lookup_answered(port, path.response_tag, path.response_status, path.response_address); \
+      lookup_answered(port, path.response_id, path.response_tag, path.response_status, path.response_address); \
   end
 
   wire [3:0] port_ready = {`TB_PORT3.lookup_ready, `TB_PORT2.lookup_ready, `TB_PORT1.lookup_ready,
