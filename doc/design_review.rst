@@ -12,7 +12,8 @@ text before its RTL was written, and each was then checked against the RTL. Rows
 from a review of the link's check word and filler words, which found no fault in the valid words of
 the descriptor cache reviewed with it. Rows D35 to D39 come from faults reproduced at the pins of
 ``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, row D42 from a review of those fixes, which found no fault
-in the fixes themselves, and row D43 from the four-state run of the release checks. Test names are case files in ``tests/cases`` unless stated
+in the fixes themselves, row D43 from the four-state run of the release checks, and row D44 from a
+review of the fix of D42. Test names are case files in ``tests/cases`` unless stated
 otherwise.
 
 .. list-table::
@@ -668,3 +669,17 @@ otherwise.
        the slot's late bit as before (Engine Specification, Refill gate and pins).
      - ``make fourstate``: ``engine_reset_first_lookup``, ``random_mixed`` and
        ``reregister_behind_invalidate_load`` in Icarus
+   * - D44
+     - Stage T holds a lookup whose translation read lost. An entry that was committed at the
+       lookup's stage D is outside its sampled vector; if it retires, is taken again and commits
+       on the lookup's region while the lookup is held, the compare at the granted read does not
+       park it, and the lookup answers from a descriptor older than that commit. The testbench's
+       stage-T check also assumed a response ten cycles after the descriptor read, so it skipped
+       the cycles of a held lookup.
+     - serious
+     - A held lookup adds every entry that is not committed in a held cycle to its sampled vector.
+       The testbench records each lookup's descriptor and translation read cycles and checks the
+       commits between them.
+     - ``stage_t_hold_commit`` and the stage-T check, which fail on a copy whose hold replaces the
+       sampled vector and on one that drops the writing-phase park; no case holds a lookup long
+       enough for an entry to be taken again

@@ -54,7 +54,7 @@ I/O standards are in the Pin and Bank Plan.
 The 25 MHz oscillator must run when configuration ends. The reset controller then holds every
 domain in reset until 65,536 oscillator cycles (2.6 ms) have passed since the later of the release
 of `reset_button_n` and the lock of both PLLs. No pin has a pull set in the constraints, so
-`reset_button_n` needs a pull-up on the board (known issue 12). At power-up the SDRAM domain
+`reset_button_n` needs a pull-up on the board (known issue 11). At power-up the SDRAM domain
 leaves reset with the system reset and initializes the SDRAM (STATUS bit 1), and the engine domain
 leaves reset once the SDRAM controller reports itself idle. The bridge domain leaves reset 256
 engine cycles after the bridge clock has started to toggle steadily, so the cable can be plugged in
@@ -94,52 +94,46 @@ have stopped with the clock, so every step is repeated then. A pulled cable need
 
 ## Status
 
-Figures name their run record, which gives the commit of each run. The RTL last changed in 677dad1,
+Figures name their run record, which gives the commit of each run. The RTL last changed in cf3c54f,
 and every figure below is of that RTL or of RTL that differs from it only as its run record says.
-`make release` passed every check on a clean checkout of 677dad1 (`runs/release-checks-second.md`).
+`make release` on a clean checkout of e79ffc7 passed every check that it finished, and the place and
+route of the same synthesized netlist from the run on 9b0bb4f met every clock
+(`runs/release-checks-second.md`).
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 100 short entries at 677dad1, in Verilator and in Icarus, the three listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-second.md` |
-| 500,000 registrations a second | met | 628,562 a second in the rate frame, 617,552 in the visibility frame, 567,466 in the miss-rate frame | `runs/full-length-shared-reads.md` |
-| Four ports at one lookup every two cycles | met in every frame, missed for one key pattern | 0.500000 on every port of the rate frames and of the miss-rate frame (1.103 % of lookups missing, refills 29.8 MB/s against the 38 MB/s line), and in `one_region_four_ports` (four ports on one region after its refills and from a cold start); four ports on four regions of one descriptor bank whose first pages share a translation bank fall to 0.25 (known issue 1) | `runs/full-length-shared-reads.md`, `runs/four-ports-one-region.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/full-length-shared-reads.md`, Engine Specification, Visibility bound |
-| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 4 | Engine Specification, Lookup latency; `runs/full-length-shared-reads.md` |
+| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 101 short entries at e79ffc7, in Verilator and in Icarus, the listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-second.md` |
+| 500,000 registrations a second | met | 628,562 a second in the rate frame, 617,552 in the visibility frame, 566,007 in the miss-rate frame | `runs/release-checks-second.md` |
+| Four ports at one lookup every two cycles | met in every frame and case | 0.500000 on every port of the rate frames and of the miss-rate frame (1.128 % of lookups missing, refills 30.2 MB/s against the 38 MB/s line); four ports on one region after its refills and from a cold start (`one_region_four_ports`), and on four regions of one descriptor bank whose first pages share a translation bank (`four_regions_one_parity`), hold 0.500000 once the refills are installed | `runs/release-checks-second.md`, `runs/four-ports-one-region.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/release-checks-second.md`, Engine Specification, Visibility bound |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 3 | Engine Specification, Lookup latency; `runs/release-checks-second.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short cases | `trace_window`, `trace_manual_trigger` (the window in time order across a manual trigger), `trace_trigger_record` | `runs/pin-level-faults.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases; a press of the reset button leaves every descriptor old or new and the SDRAM refreshed (`button_descriptor_write`, `button_long_press`) | `doc/design_review.rst`, `runs/pin-level-faults.md` |
-| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 677dad1) | `runs/model-check.md`, `runs/link-model.md` |
+| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 4601270, whose models are those of e79ffc7) | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-second.md` |
-| Logic within the plan's estimate | missed | 57,521 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 56,752 of 83,640 combinational cells (68 %) | `make area` at 677dad1, `runs/release-checks-second.md`, known issue 3 |
-| Every clock met after place and route, hold included | met | seeds 1 to 4 all meet every clock with no hold violation at 677dad1; committed seed 4: engine 52.18 MHz, SDRAM 180.60 MHz, bridge 155.28 MHz, oscillator 184.77 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
-| Release checks | met | `make release` from a clean checkout of 677dad1: line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
+| Logic within the plan's estimate | missed | 57,604 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 57,105 of 83,640 combinational cells | `make area` at 9b0bb4f, `runs/release-checks-second.md`, known issue 2 |
+| Every clock met after place and route, hold included | met | at 9b0bb4f the committed seed 4 and seeds 1 and 2 meet every clock with no hold violation, and seed 3 was stopped while routing; committed seed 4: engine 55.85 MHz, SDRAM 163.99 MHz, bridge 154.15 MHz, oscillator 188.61 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
+| Release checks | met | `make release` from clean checkouts of 9b0bb4f and e79ffc7 (the same netlist): line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed misses, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 24 caught in CI; 24 rows drawn, 15 caught, 5 shown equivalent, 4 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Lookup rate for one key pattern.** Four ports, each on the first page of one of four regions
-   of one descriptor bank (regions 100, 102, 104 and 106), started together from a cold start,
-   fall to 0.25 lookups a cycle (`four_regions_one_parity`, a listed miss; review row D42). The four
-   regions fill the descriptor bank at its two reads a cycle, and the first pages lie on four rows
-   of one translation bank, so each translation pair contests its RAM port, and a lost
-   translation read costs a replay with a descriptor read for which the full bank has no slot. The
-   same regions with mixed parity, or with the ports on pages in different translation banks, keep
-   0.5. The fix would present a read lost to the pair again from stage T with the lookup's
-   descriptor result instead of a replay, which changes the port pipeline and its ordering
-   argument, and it is not built.
-2. **Unit timing margin.** The whole device meets every clock on all four seeds, but the lookup
-   core alone routed at 62.79 MHz at cd9cf72 against the 66.7 MHz that leaves a unit a third faster
-   than its clock (`runs/pnr-fifth.md`), and it was not timed alone again after 677dad1. Its worst
-   path runs from a port's issue slots through the descriptor cache's shared-read compare and pick
-   to the owner bits and back into a port's issue. The committed seed meets the engine clock by
-   0.84 ns at 677dad1.
-3. **Logic over the plan's estimate.** `make area` gives 57,521 LUT4 against the 53,300 of the
+1. **Unit timing margin.** The committed seed and seeds 1 and 2 meet every clock at 9b0bb4f, but
+   seed 3 was stopped while routing (51,804 arcs left after 2,880 s of router1), so not all four
+   seeds of the final netlist are reported. The lookup core alone routed at 62.79 MHz at cd9cf72
+   against the 66.7 MHz that leaves a unit a third faster than its clock (`runs/pnr-fifth.md`), and
+   it was not timed alone again after the live-entry compare and the re-presented translation read.
+   At cd9cf72 its worst path ran from a port's issue slots through the descriptor cache's
+   shared-read compare and pick to the owner bits and back into a port's issue. The committed seed
+   meets the engine clock by 2.09 ns at 9b0bb4f.
+2. **Logic over the plan's estimate.** `make area` gives 57,604 LUT4 against the 53,300 of the
    Logic Budget (the requirements' units total about 51,800). Over their budgets are the lookup
-   ports and generators (16,701 of 10,000, from 128 lookups a port with miss entries, lists and
-   pins), the refill unit (2,158 of 1,200), the bridge, host port and registers (4,628 of 3,500)
-   and the translation cache (4,089 of 4,000). The packed design takes 56,752 of the 83,640
-   combinational cells (68 %).
-4. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
+   ports and generators (16,785 of 10,000, from 128 lookups a port with miss entries, lists and
+   pins), the refill unit (2,158 of 1,200), the bridge, host port and registers (4,627 of 3,500)
+   and the translation cache (4,089 of 4,000). The packed design takes 57,105 of the 83,640
+   combinational cells.
+3. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
    cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
    lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
    derived for a region that shares both its descriptor and its translation line with another
@@ -155,31 +149,30 @@ and every figure below is of that RTL or of RTL that differs from it only as its
    177-cycle refill step does not count a line without a pin that waits behind another line's
    staging and install, which with four slots can exceed the 17 cycles of the install step; the
    largest seen is 153.
-5. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
+4. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
    from an invalidate that is still reading is 150 of 150 cycles (review row D11). The case that
    produces the order under load reaches 85, and the derivation counts about 17 cycles that the
    order cannot contain.
-6. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
+5. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
    two faults. It leaves out the landing write that holds back the acknowledged number, the
    staging buffer's flow control, register reads and the completion-slot limit. Its bound of
    4F + 2 SYNC_REPLYs between two steps of progress was found by trial, not derived. The host
    driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case.
-7. **Listed misses.** Each is pinned to the one line that it fails on, and any other failure of its
-   case, a reference-model check among them, fails the entry. `commit_hold_other_lane`: no case
-   holds a commit while another lane offers a different one in Verilator, so breaking the front
-   end's held-choice line leaves every case passing; in Icarus the case reaches one such cycle and
-   passes. `valid_word_sweep_arm`: the register bus waits for the 256-cycle queue-context sweep
-   after an engine reset, so no injection can be armed while the descriptor sweep runs.
-   `four_regions_one_parity`: known issue 1.
-8. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
+6. **Listed misses.** A listed miss is pinned to the one line that it fails on, and any other failure
+   of its case, a reference-model check among them, fails the entry. `valid_word_sweep_arm`: the
+   register bus waits for the 256-cycle queue-context sweep after an engine reset, so no injection
+   can be armed while the descriptor sweep runs. `commit_hold_other_lane`: in Icarus, whose random
+   stimulus differs, no commit is held while another lane offers a different one, so the case fails
+   its require line there; in Verilator, which CI runs, it reaches such a cycle and passes.
+7. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
    out-of-range part-select.
-9. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and
+8. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and
    mark the rest as assumed (clock insertion, clock-to-pad, pad-to-register, buffer enable times).
    The bridge's data inputs rest on the assumed alignment stage of `IDDRX1F`, and the bridge pin
    rules rest on the 245 synchronous FIFO mode as summarized, not on a full reading of the chip's
    data sheet; the chip ignoring a strobe while its flag is high, and a TXE_N pulse of at least four
    bridge cycles, are assumed.
-10. **Interface rules without a case.** Counter wrap and saturation at 0xFFFFFFFF, a nonzero
+9. **Interface rules without a case.** Counter wrap and saturation at 0xFFFFFFFF, a nonzero
    COUNT_TRANSLATION_FAULT and a VISIBILITY_MAX write in the second cycle of a commit are not
    tested. The host duty and recovery for a lost upstream word are not run, since the testbench
    host has no incomplete-frame time-out and the bridge model loses no upstream word. The lower
@@ -187,8 +180,8 @@ and every figure below is of that RTL or of RTL that differs from it only as its
    case sends commands before the SDRAM is initialized. No case writes a 32-word MEM_WRITE across
    the end of the SDRAM. In Icarus, TRACE_DATA1 and TRACE_DATA2 of a record captured with no
    traffic hold unknown bits.
-11. **Not built:** remote-access window binding (second release).
-12. **Hand-off gaps found on a board engineer's reading, not mended.** `bridge_rd_n`, `bridge_wr_n`,
+10. **Not built:** remote-access window binding (second release).
+11. **Hand-off gaps found on a board engineer's reading, not mended.** `bridge_rd_n`, `bridge_wr_n`,
    `bridge_oe_n` and `bridge_wakeup_n` are I/O registers on the bridge clock with no reset, so
    their level before the bridge clock first runs and after a pull is not defined; they need a
    tristate cleared by the bridge reset and pull-ups. No pin has a pull, drive or slew setting in
@@ -197,10 +190,12 @@ and every figure below is of that RTL or of RTL that differs from it only as its
    clock pad, so the deskew PLL that the bridge budget names as its fallback would need a board
    change. The documents do not give the supply order, the configuration pins, the SDRAM part
    that the timing assumes, or a build identity in the bitstream (VERSION is a constant).
-13. **Weaknesses of the checks.** `reserve_probe_drop` meets the commit reservation only for fetch
+12. **Weaknesses of the checks.** `reserve_probe_drop` meets the commit reservation only for fetch
    stall starts of 69 to 73 cycles, so a shift of the fetch timing by a few cycles makes it fail
    its require line. `link_nak_after_landing` hits its order in four of seven landing stalls, and
    a change of the DMA's latency could move that window. In the one-region and four-region cases a
    line is refilled again 10 to 16 cycles after its install, which costs refill traffic and was
    not traced. After an SDRAM-domain reset the SDRAM model counts the initialization refreshes as
-   periodic ones.
+   periodic ones. The pipeline model indexes its sampled vector by request, not by tracker entry,
+   so the rule that a held lookup samples every uncommitted entry (review row D44) is not
+   model-checked, and no case holds a lookup long enough to reach it.
