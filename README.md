@@ -114,7 +114,7 @@ route of the same synthesized netlist from the run on 9b0bb4f met every clock
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-second.md` |
 | Logic within the plan's estimate | missed | 57,604 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 57,105 of 83,640 combinational cells | `make area` at 9b0bb4f, `runs/release-checks-second.md`, known issue 2 |
 | Every clock met after place and route, hold included | met | at 9b0bb4f the committed seed 4 and seeds 1 and 2 meet every clock with no hold violation, and seed 3 was stopped while routing; committed seed 4: engine 55.85 MHz, SDRAM 163.99 MHz, bridge 154.15 MHz, oscillator 188.61 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
-| Release checks | met | `make release` from clean checkouts of 9b0bb4f and e79ffc7 (the same netlist): line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed misses, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
+| Release checks | met across two runs of one netlist | `make release` from clean checkouts of 9b0bb4f and e79ffc7 (the same netlist): line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed misses, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 24 caught in CI; 24 rows drawn, 15 caught, 5 shown equivalent, 4 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
