@@ -92,6 +92,7 @@ module bridge_model #(
   reg up_mark [0:UP_DEPTH-1];
   reg popped_marked;
   reg corrupt_armed;
+  reg corrupt_fires;
   integer corrupt_type;
   integer corrupt_word;
   integer corrupt_skip;
@@ -275,6 +276,19 @@ module bridge_model #(
     running = 1'b1;
   endtask
 
+  // an armed fault strikes the first match after skip further matches, and then disarms
+  task automatic strike(inout reg armed, inout integer skip, input reg hit, output reg fires);
+    fires = 1'b0;
+    if (armed && hit) begin
+      if (skip > 0)
+        skip = skip - 1;
+      else begin
+        fires = 1'b1;
+        armed = 1'b0;
+      end
+    end
+  endtask
+
   task automatic arm_drop(input integer packet_type, input integer word_index, input integer skip);
     drop_type = packet_type;
     drop_word = word_index;
@@ -351,6 +365,7 @@ module bridge_model #(
 
   task automatic host_push(input [31:0] word);
     reg lost;
+    reg fires;
     up_hidden = 1'b0;
     // a zero word between packets is filler ahead of a SYNC, a word of no packet
     if (push_left == 0 && word == 32'd0) begin
@@ -370,31 +385,23 @@ module bridge_model #(
         hold_armed = 1'b0;
         hold_reads = 1'b1;
       end
-      packet_losing = 1'b0;
-      if (packet_drop_armed && (packet_drop_type < 0 || packet_drop_type == push_type)) begin
-        if (packet_drop_skip > 0)
-          packet_drop_skip = packet_drop_skip - 1;
-        else begin
-          packet_losing = 1'b1;
-          packet_drop_armed = 1'b0;
-          dropped_packets = dropped_packets + 1;
-          $display("bridge: downstream packet %h %0d words lost whole at %0t ns", word, push_left, $realtime);
-        end
+      strike(packet_drop_armed, packet_drop_skip, packet_drop_type < 0 || packet_drop_type == push_type,
+             packet_losing);
+      if (packet_losing) begin
+        dropped_packets = dropped_packets + 1;
+        $display("bridge: downstream packet %h %0d words lost whole at %0t ns", word, push_left, $realtime);
       end
     end
 
     lost = packet_losing;
     if (packet_losing)
       dropped_words = dropped_words + 1;
-    if (!lost && drop_armed && (drop_type < 0 || drop_type == push_type) && (drop_word < 0 || drop_word == push_index)) begin
-      if (drop_skip > 0)
-        drop_skip = drop_skip - 1;
-      else begin
-        lost = 1'b1;
-        drop_armed = 1'b0;
-        dropped_words = dropped_words + 1;
-        $display("bridge: downstream word %0d of a packet of type %h lost at %0t ns", push_index, push_type, $realtime);
-      end
+    strike(drop_armed, drop_skip, !lost && (drop_type < 0 || drop_type == push_type) &&
+           (drop_word < 0 || drop_word == push_index), fires);
+    if (fires) begin
+      lost = 1'b1;
+      dropped_words = dropped_words + 1;
+      $display("bridge: downstream word %0d of a packet of type %h lost at %0t ns", push_index, push_type, $realtime);
     end
 
     if (lost) begin
@@ -463,17 +470,13 @@ module bridge_model #(
           end
           up_mark[(up_head + up_count) % UP_DEPTH] = 1'b0;
           up_data[(up_head + up_count) % UP_DEPTH] = data;
-          if (corrupt_armed && (corrupt_type < 0 || corrupt_type == up_type) &&
-              (corrupt_word < 0 || corrupt_word == up_index)) begin
-            if (corrupt_skip > 0)
-              corrupt_skip = corrupt_skip - 1;
-            else begin
-              corrupt_armed = 1'b0;
-              corrupted_words = corrupted_words + 1;
-              up_data[(up_head + up_count) % UP_DEPTH] = data ^ corrupt_mask;
-              up_mark[(up_head + up_count) % UP_DEPTH] = 1'b1;
-              $display("bridge: upstream word %0d of a packet of type %h changed at %0t ns", up_index, up_type, $realtime);
-            end
+          strike(corrupt_armed, corrupt_skip, (corrupt_type < 0 || corrupt_type == up_type) &&
+                 (corrupt_word < 0 || corrupt_word == up_index), corrupt_fires);
+          if (corrupt_fires) begin
+            corrupted_words = corrupted_words + 1;
+            up_data[(up_head + up_count) % UP_DEPTH] = data ^ corrupt_mask;
+            up_mark[(up_head + up_count) % UP_DEPTH] = 1'b1;
+            $display("bridge: upstream word %0d of a packet of type %h changed at %0t ns", up_index, up_type, $realtime);
           end
           up_index = up_index + 1;
           up_left = up_left - 1;
