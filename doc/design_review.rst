@@ -12,8 +12,9 @@ text before its RTL was written, and each was then checked against the RTL. Rows
 from a review of the link's check word and filler words, which found no fault in the valid words of
 the descriptor cache reviewed with it. Rows D35 to D39 come from faults reproduced at the pins of
 ``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, row D42 from a review of those fixes, which found no fault
-in the fixes themselves, row D43 from the four-state run of the release checks, and row D44 from a
-review of the fix of D42. Test names are case files in ``tests/cases`` unless stated
+in the fixes themselves, row D43 from the four-state run of the release checks, row D44 from a
+review of the fix of D42, and row D45 from a fault reproduced at the pins against the requirements'
+rate. Test names are case files in ``tests/cases`` unless stated
 otherwise.
 
 .. list-table::
@@ -683,3 +684,19 @@ otherwise.
      - ``stage_t_hold_commit`` and the stage-T check, which fail on a copy whose hold replaces the
        sampled vector and on one that drops the writing-phase park; no case holds a lookup long
        enough for an entry to be taken again
+   * - D45
+     - Four lookup ports on distinct even regions, each port on eight regions of its own and every
+       lookup hitting, under about 576,000 registrations and as many invalidates a second: every
+       port issues 0.488 lookups a cycle. All the reads fall in descriptor bank 0, whose two RAM
+       ports they fill, and every commit, install or probe on that bank took both ports for a cycle
+       and cost two reads that were never made up. The rate sections called the rate kept only
+       while such lookups do not replay.
+     - serious
+     - The cache has no banks. The lookup half is held in two copies of 1,024 rows, and the upper
+       half in a RAM of its own, so four read ports reach every line, a write takes two of them and
+       a probe one, and the reads left waiting are granted in the next cycles. A commit no longer
+       waits for reads, which takes three cycles from the write phase of the Visibility bound. The
+       cache takes 26 blocks instead of 18 (Engine Specification, Descriptor cache, Descriptor read
+       arbitration).
+     - new one-parity rate cases; the descriptor read bound and the commit reservation checks of
+       the testbench

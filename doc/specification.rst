@@ -374,7 +374,7 @@ needed this cut (see the place-and-route run records), and it adds one cycle to 
    * - commit
      - entry, region and descriptor
      - one lane with a commit on offer and no entry in the queue, chosen a cycle ahead
-     - the commit happens in the cycle for which the cache reserved its bank
+     - the commit happens in the cycle that the cache reserved for it
    * - tracker query
      - entry, tagged with the lane
      - one lane with a query
@@ -403,9 +403,9 @@ the descriptor cache. The chosen lane cannot have gained a group meanwhile, beca
 offers its commit offers no groups.
 
 The cache decides whether it takes the commit one cycle ahead. In the cycle in which the front
-chooses a lane, or keeps a choice that was not taken, it gives the cache the line of the commit
-that it will present next, and the cache reserves that line's bank for the next cycle when nothing
-can refuse the write there (see Descriptor read arbitration). The commit happens in the reserved
+chooses a lane, or keeps a choice that was not taken, it tells the cache that it will present a
+commit next, and the cache reserves the next cycle when nothing can refuse the write there (see
+Descriptor read arbitration). The commit happens in the reserved
 cycle, which is the cycle in which the tracker entry becomes committed and the lane reports its
 decision. Without a reservation the choice is kept for the next cycle. At most one commit happens a
 cycle. The grant that the lanes, the tracker and the lookup ports see therefore comes from a
@@ -673,52 +673,63 @@ Caches
 Descriptor cache
 ----------------
 
-The descriptor cache is direct-mapped on region index bits 9:0. Bank 0 holds even indices and bank
-1 odd ones. Each bank is 1,024 rows of 144 bits in true dual-port block RAM. Entry j of a bank
-occupies row 2j (the lookup half, words D0 and D1) and row 2j + 1 (words D2 and D3), each word with
-its check bits. The region-index tag lies in word D0, inside the protected data.
+The descriptor cache is direct-mapped on region index bits 9:0, and line j holds the region whose
+index bits 9:0 are j. The lookup half of a line (words D0 and D1, each with its check bits) is kept
+in two lookup copies, and the upper half (words D2 and D3) in one upper RAM. Each of the three is
+1,024 rows of 144 bits in true dual-port block RAM, and row j holds line j. The region-index tag
+lies in word D0, inside the protected data.
 
-The valid state lies in a second true dual-port RAM in each bank, 1,024 rows of 4 bits, which is
-enabled and addressed together with the data RAM. A read therefore returns the valid word of its
-row in the cycle in which it returns the data. Only the word of row 2j counts. It holds the line's
-valid bit four times, so a commit or a refill install writes 1111, and a drop or the sweep writes
-0000. Error handling gives the decoding. Every line has a word of its own, so each of these writes
-replaces the whole word in one port-cycle without reading it first, and no write can undo another
-line's write through the other port or by the sweep. A word shared by several lines under one
-check would need a read before every commit, install and drop. Each bank's valid RAM still fits
-one block.
+Each lookup copy reads two lookup rows a cycle, so four lookups on any four lines are read in one
+cycle. A single copy would read only two, and four ports on distinct regions at one lookup every two
+cycles need all of them, so every cycle taken by a write or a probe would cost reads that are never
+made up (review row D45). The second copy costs eight blocks.
 
-.. list-table:: Port use of a descriptor bank
+The valid state lies in a true dual-port RAM beside each lookup copy, 1,024 rows of 4 bits, which is
+enabled and addressed together with its copy. A read therefore returns the valid word of its row in
+the cycle in which it returns the data. The word holds the line's valid bit four times, so a commit
+or a refill install writes 1111, and a drop or the sweep writes 0000. Error handling gives the
+decoding. Every line has a word of its own, so each of these writes replaces the whole word in one
+port-cycle without reading it first, and no write can undo another line's write through the other
+port or by the sweep. A word shared by several lines under one check would need a read before
+every commit, install and drop. Both copies' valid words are written together and always hold the
+same value.
+
+.. list-table:: Port use of the descriptor cache
    :header-rows: 1
 
    * - Access
-     - Port A
-     - Port B
+     - Lookup copy 0
+     - Lookup copy 1
+     - Upper RAM
    * - lookup read
-     - row 2j and its valid word
-     - row 2j and its valid word, for a second region
-   * - commit or refill install
-     - writes row 2j and writes 1111 to its valid word
-     - writes row 2j + 1; the valid RAM is not written
-   * - lane state probe
-     - reads row 2j and its valid word
-     - reads row 2j + 1
-   * - drop
+     - read port 0 (port A) or 1 (port B): row j and its valid word
+     - read port 2 (port A) or 3 (port B): row j and its valid word
      -
-     - writes 0000 to the valid word of row 2j; the data RAM is not enabled
-   * - sweep, step i from 0 to 255
-     - writes 0000 to the valid word of row 4i
-     - writes 0000 to the valid word of row 4i + 2
+   * - commit or refill install
+     - port A writes row j and 1111 to its valid word
+     - port A writes row j and 1111 to its valid word
+     - port A writes row j
+   * - lane state probe
+     - port B reads row j and its valid word
+     -
+     - port B reads row j
+   * - drop
+     - port B writes 0000 to the valid word of row j; the data RAM is not enabled
+     - as copy 0
+     -
+   * - sweep, step i from 0 to 511
+     - ports A and B write 0000 to the valid words of rows 2i and 2i + 1
+     - as copy 0
+     -
 
-A drop takes port B of its bank in the cycle in which it is presented and is never refused. A
-drop from a lookup port is presented only when no commit holds a reservation for its bank, and
-otherwise waits a cycle in its port; a drop from the probe path is never held, and no reservation is
-made for the bank that it takes in the next cycle. In a drop's cycle an install, a probe and every
-lookup read of the bank wait; granting no read there keeps the drop's region compare off the read
-grants, which limited the lookup core out of context, and drops follow only errors. A lookup read
-of a row that is written in the same cycle is not granted. A read granted in an earlier cycle than
-a drop still finds the line as it was, and a read granted in a later cycle finds it invalid. A drop
-and a write never share a cycle on one bank.
+A drop takes the cache in the cycle in which it is presented and is never refused. A drop from a
+lookup port is presented only when no commit holds the reservation, and otherwise waits a cycle in
+its port; a drop from the probe path is never held, and no reservation is made for the cycle that
+it takes. In a drop's cycle an install, a probe and every lookup read wait; granting no read there
+keeps the drop's region compare off the read grants, and drops follow only errors. A lookup read of
+a row that is written in the same cycle is not granted. A read granted in an earlier cycle than a
+drop still finds the line as it was, and a read granted in a later cycle finds it invalid. A drop
+and a write never share a cycle.
 
 A drop is sent by the lookup port or the probe path some cycles after the read that found the
 error, so a commit or a refill install of the same line can land in between. The drop then clears
@@ -730,12 +741,13 @@ committed descriptor, or is discarded when a later entry on the region starts wr
 Ordering rule 3 is kept, because the lookup that misses is answered from a later instant of the
 committed tables, which still lies between its issue and its response.
 
-After an engine reset the cache clears the valid word of every lookup row, two rows a bank a cycle,
-which takes 256 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants
-no lookup read, probe, commit or install, and discards drops, since every line is invalid at the
-end of the sweep anyway. A lane state probe presented during the sweep waits and is granted in the
+After an engine reset the cache clears the valid word of every line, two rows a copy a cycle, which
+takes 512 cycles. Until this sweep is done the cache holds its ``ready`` output low, grants no
+lookup read, probe, commit or install, and discards drops, since every line is invalid at the end
+of the sweep anyway. A lane state probe presented during the sweep waits and is granted in the
 first cycle after it, so a probe only ever reads swept rows. The lookup ports accept no lookup
-while either cache is not ready (``cache_ready``, STATUS bit 0).
+while either cache is not ready (``cache_ready``, STATUS bit 0), and the translation cache's sweep
+is the longer of the two.
 
 Translation cache
 -----------------
@@ -773,8 +785,8 @@ on that bank between the lookup's two reads. Each such win allows one more loss.
 
 Writes are not held for retry reads. Holding a write for one cycle would let each of the up to
 eight groups ahead of a registration's last translation write wait, four cycles more than the
-write phase of the Visibility bound allows, and the bound has three cycles of margin (review row
-D17). A read of port 2 or 3 therefore also loses in every cycle in which a read of port 0 or 1
+write phase of the Visibility bound allows, and the re-registration order of that bound has three
+cycles of margin (review row D17). A read of port 2 or 3 therefore also loses in every cycle in which a read of port 0 or 1
 wants its bank while a write or a drop of that bank is granted, and a read of any port loses
 while a write or drop presents its own entry. Neither loss comes from the pair, and a lookup that
 meets one presents its next read as a retry read.
@@ -840,8 +852,7 @@ outside both codes.
   port (Translation cache, Descriptor read arbitration) is one result for every port that takes
   it, so one error found in such a read counts once for each of them, and each of them sends its
   own drop of the line. Each cache passes its count of each kind to the registers every cycle, up
-  to five results in the descriptor cache (four lookup reads and a probe of the other bank) and
-  four in the translation cache, and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
+  to four results in each cache (a probe takes one of the descriptor cache's read ports), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
   COUNT_XLAT_CORRECTED and COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset
   clears them. The trace trigger on ECC errors fires in every cycle in which either count of either
   cache is not zero.
@@ -850,11 +861,11 @@ outside both codes.
   has 72 bits and goes to the next write into that cache, in the translation cache to the lowest
   entry of the write. For the descriptor valid word, mask bits 3:0 are XORed into the word written
   by the next commit, refill install or drop that the cache takes, which is 1111 for a commit or an
-  install and 0000 for a drop. When a write and a drop on the other bank are taken in one cycle, the
-  write takes the mask. A drop discarded during the sweep takes nothing, and the sweep itself is
-  never injected, since it writes the same word as a drop. The register bus completes no access
-  for 256 cycles after an engine reset (Register Bus), so no injection is armed while the sweep
-  runs.
+  install and 0000 for a drop. A drop discarded during the sweep takes nothing, and the sweep
+  itself is never injected, since it writes the same word as a drop. The register bus completes no
+  access for 256 cycles after an engine reset (Register Bus), so an injection can be armed in the
+  second half of the descriptor sweep, and the first commit, install or drop after the sweep takes
+  it.
 
 Lookup Pipeline
 ===============
@@ -1174,60 +1185,48 @@ rule (Protocol Models).
 Descriptor read arbitration
 ---------------------------
 
-Each descriptor bank reads two lookup rows a cycle, one through each RAM port. Lookup reads of one
-region (all 16 bits) share a RAM port: when one of them is granted, every other read of that region
-in the cycle is granted with it and owns the same row, so the tag compare of the RAM port serves
-them all and each port takes its own result. A bank therefore grants the reads of up to two
-regions a cycle, whatever their number.
+The descriptor cache has four read ports (Descriptor cache). A commit or a refill install takes
+read ports 0 and 2, and a lane state probe takes read port 1, each for one cycle, and the lookup
+reads share the ports left free: four in a cycle without a write or a probe, three with a probe,
+two with a write and one with both. A drop takes every port. Lookup reads of one region (all 16
+bits) share a read port: when one of them is granted, every other read of that region in the cycle
+is granted with it and owns the same row, so the tag compare of the read port serves them all and
+each lookup port takes its own result. The cache therefore grants the reads of as many regions a
+cycle as it has free read ports.
 
-The regions are taken in turn from a pointer for each bank. The reads of one region count as one,
-placed where the first of them lies from the pointer. When a read is left waiting in a cycle that
-grants reads, the pointer moves to the first such read, so the ports left waiting come first in
-the next read cycle; otherwise it stays. A read granted with another of its region is never left
-waiting. A commit, a refill install or a lane probe takes both ports of the bank for one cycle, and
-in the cycle after it the waiting reads go first, so at most every other cycle is lost to writes
-while reads wait. A read of the row that a pending write holds waits for the write, shared or not.
+The regions are taken in turn from one pointer. The reads of one region count as one, placed where
+the first of them lies from the pointer, and the free read ports take them in that order, the
+lowest-numbered free port first. When a read is left waiting in a cycle that grants reads, the
+pointer moves to the first such read, so the ports left waiting come first in the next cycle;
+otherwise it stays. A read granted with another of its region is never left waiting. A read of the
+row that a pending write holds waits for the write, shared or not.
 
-A commit is taken only in a cycle reserved for it one cycle earlier. The reservation for bank b is
-made when the commit to be presented next lies in bank b and, in the cycle of the reservation:
+A write is never held for reads, because every cycle without a drop keeps read port 3 for them. A
+probe is taken in the cycle in which it is presented unless a drop takes the cycle or a write
+presents the probe's own line; it then waits one cycle and reads the line that the write left.
 
-- the cache is ready;
-- no write or probe takes bank b while reads of bank b wait (the reads would be owed the next
-  cycle);
-- no probe waits on another line of bank b without being granted (it would be owed the next cycle);
-- no probe result with a corrected or uncorrectable error is returned from bank b (its drop takes
-  the bank the next cycle).
+A commit is taken only in a cycle reserved for it one cycle earlier. The reservation is made when
+the front will present a commit in the next cycle, the cache is ready, and no probe result with a
+corrected or uncorrectable error is returned (its drop takes the next cycle). A drop from a lookup
+port waits for the commit instead of holding it. Without errors a commit is therefore taken in the
+cycle after its choice, with no wait. Installs are taken in their own cycle unless a drop takes it,
+and none is presented while a commit is chosen.
 
-These are the conditions that refused a commit in its own cycle before, evaluated one cycle
-earlier, with two differences. Owed reads hold the commit even when the only read waiting is of the
-commit's own row, which did not count before; that read is then granted first and the commit is
-taken a cycle later (review row D14). A drop from a lookup port waits for the commit instead of
-holding it. In a cycle in which a commit is presented without a reservation only a probe can take
-the bank, and the one other request between fetch and commit has one probe, so without errors a
-commit still waits at most three cycles, as the write-phase derivation of the Visibility bound
-allows. Installs keep the arbitration in their own cycle, and none is presented while a commit is
-chosen.
+A port that presents a read is granted within four cycles, and while it waits no other port is
+granted twice. In the worst case every cycle has a write and a probe and leaves one read port, the
+four ports read four regions, and each cycle grants the first of them from the pointer, which then
+moves to the next one left waiting. A read held by a write to its own row is outside the bound,
+since the pointer can move past it while it is held, and its wait counts afresh from the next
+cycle; so is a cycle in which a drop takes the cache, because a drop is never refused and follows
+only a read that found an error in the line. The testbench checks both figures on every descriptor
+read and reports, for each port, the share of its contended cycles (more regions presented than
+free read ports) in which it was granted.
 
-A port that presents a read is therefore granted within four cycles, and while it waits no other
-port is granted twice on that bank. In the worst case the first and third cycles are writes, the
-second grants two other ports, and the fourth grants the waiting port, because the pointer has
-moved to it as the first read left waiting in the second. A read held by a write to its own row is outside the
-bound, since the pointer can move past it while it is held, and its wait counts afresh from the
-next cycle; so is a cycle in which a drop takes the bank, because a drop is never refused
-and follows only a read that found an error in the line. The testbench checks both figures on every descriptor read and reports, for each port, the
-share of its contended cycles (more reads presented to a bank than it grants) in which it was
-granted.
-
-The bound guarantees a port one grant every two cycles while it presents reads. Ports that read
-one region never hold each other back, and ports on at most two regions of a bank are granted in
-every read cycle. With three ports on three regions of one bank, a port that is left waiting when
-all three present is first in the next read cycle, so two ports that present in the same cycles
-cannot hold the third to exactly that rate. With the earlier rule, where the pointer moved past the
-last port granted, the lone port was granted alone in the cycles between, the pointer then put it
-last whenever all three presented, and its grants matched its generator's rate; every replay that
-it took then held a new lookup back in the input queue (see Replay wait), and the rate frames lost
-a few cycles on one port when the timing of the host traffic moved (review row D16). With four
-ports on four regions of one bank the bank is saturated, and the bound is all that a port gets.
+Four ports at one lookup every two cycles present two reads a cycle on average, whatever regions
+they name. The free read ports number at least two in every cycle without both a write and a
+probe, and four in most cycles, so the reads that a write or a probe leaves waiting are granted in
+the cycles after it and the ports lose no rate to writes. Commits, installs and probes together take a few
+percent of the cycles at the requirements' rates.
 
 Refill latency
 --------------
@@ -1356,15 +1355,12 @@ The testbench measures, for every replay, the cycles from the lookup's join of t
 alone or with the list it waited on, to its pick, and the reference model fails a wait above 1,144
 cycles.
 
-While four ports read four distinct regions of one descriptor bank, a port's grants can match its
-generator's rate exactly (Descriptor read arbitration). Each replay then holds a new lookup back
-and the input queue grows. The replays of a miss end with its refill, and a translation read lost
-to the other port of a pair is presented again in the next cycle instead of replaying, because the
-port issues every other cycle, so each port accepts one lookup every two cycles once its refills
-are installed; ``lookup_ready`` falls only when all 128 identifiers are in use. Ports on one region, or on two regions of a bank, share their
-descriptor reads and are granted in every read cycle, so their replays take the spare slots and
-each port accepts one lookup every two cycles once its refills are installed (Lookup Pipeline run
-records). The rate frames spread their lookups over both banks and lose no cycle.
+A port is granted more descriptor reads than its generator issues, whatever regions the ports
+read (Descriptor read arbitration), so its replays take the spare slots. The replays of a miss end
+with its refill, and a translation read lost to the other port of a pair is presented again in the
+next cycle instead of replaying, because the port issues every other cycle, so each port accepts
+one lookup every two cycles once its refills are installed; ``lookup_ready`` falls only when all
+128 identifiers are in use.
 
 Lookup latency
 --------------
@@ -2088,19 +2084,19 @@ other fetch is presented.
        16 beats of the page list drained at one a cycle; each command leaves the lane's command
        register one cycle after it is chosen
    * - write phase
-     - 20
+     - 17
      - decision, four translation-cache writes through the queue, commit choice (9); R's groups in
-       the queue, writes refused for pending drops, owed descriptor reads (11)
+       the queue, writes refused for pending drops (8)
    * - commit
      - 1
      -
    * - total
-     - 147
-     - 3 cycles of margin
+     - 144
+     - 6 cycles of margin
 
 The refresh is counted once, because refreshes are at least 998 SDRAM cycles (7.0 us) apart,
 longer than the whole bound (3 us). With a descriptor-cache hit, or with the state forwarded from
-the tracker, the state read drops out and the page-list phase is 61, for a total of 128. A request that conflicts with A is
+the tracker, the state read drops out and the page-list phase is 61, for a total of 125. A request that conflicts with A is
 older, so it is R, and A's write phase waits for R's commit. When R is an invalidate whose state
 read misses and A has its state forwarded, A's page-list read can be issued first (A starts it at
 dispatch), and R's state read then returns behind it. That order is budgeted below. A registration that waits on a long
@@ -2114,8 +2110,8 @@ From A's last page-list beat, the decision takes one cycle, the lane offers its 
 cycle later, the front takes the four groups in four cycles, the last group reaches the cache in
 the cycle after, the commit is chosen in the next cycle and happens in the one after that, nine
 cycles in all. R's groups alternating with A's in the translation-write queue add at most four
-cycles, a write refused because a pending drop conflicts with it at most one cycle a group, and
-reads owed at the descriptor write port at most three cycles, for 20.
+cycles, and a write refused because a pending drop conflicts with it at most one cycle a group,
+for 17. The commit waits for no descriptor read (Descriptor read arbitration).
 
 A's write permission comes from a tracker query (see Tracker queries). Compared with a selection
 per lane answered in the cycle after the query, the shared query answers two cycles later, and its
@@ -2151,15 +2147,15 @@ state is forwarded, and R's state read can return behind A's page list (review r
      - 15
      - the shared tracker query
    * - A's write phase and commit
-     - 21
+     - 18
      - as above
    * - total
-     - 150
-     - no margin
+     - 147
+     - 3 cycles of margin
 
 The case ``reregister_behind_invalidate_read`` runs this order (69 cycles without contention). The
-bound is met with no cycle to spare in this derivation. The case ``reregister_behind_invalidate_load``
-produces the order under load, with lookups hitting and missing on the same descriptor bank: of its
+bound is met with three cycles to spare in this derivation. The case ``reregister_behind_invalidate_load``
+produces the order under load, with lookups hitting and missing in the descriptor cache: of its
 200 re-registrations, 26 take this order and reach at most 85 cycles. The derivation counts about 17
 cycles that the order cannot contain, because the other request is an invalidate, which has only its
 32-byte fetch ahead of A's fetch and no command ahead of A's page-list read, and writes no
@@ -2170,7 +2166,8 @@ the waiting write ahead of A's fetch, and the command of R ahead of A's page-lis
 DMA's count of taken commands moved a cycle after the take, each of these loops could last 15
 cycles, 3 SDRAM cycles (1.05 engine cycles) more than the derivation counts, which this order had no
 margin to absorb. With the count moved in the take cycle the loop is again at
-most 14 cycles, and the order stays at 150 of 150 cycles with no margin.
+most 14 cycles. Since commits no longer wait for descriptor reads, the order takes at most 147
+cycles.
 
 The limit of two requests does not limit the rate. A 16-entry registration takes about 75 cycles
 from fetch to commit in the typical case and an invalidate about 45, so two requests in flight
@@ -2180,24 +2177,18 @@ Lookup slots
 ------------
 
 Four ports at one lookup every two cycles make 100 million lookups a second. The descriptor cache
-offers four port-cycles a cycle (two banks of two ports) and lookups use two. The translation cache
+offers four read ports a cycle on every line and lookups use two. The translation cache
 offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
 
-The half holds while the lookups spread over both descriptor banks or share regions. A bank reads
-two rows a cycle, less the cycles that commits, installs and probes take, which are at most every
-other cycle while reads wait, and the reads of one region in one cycle take one row (Descriptor
-read arbitration). Two ports on a bank need at most one row a cycle and leave the rest, and so do
-any number of ports on one region. Three or four ports on distinct regions of one parity need 1.5
-or 2 rows a cycle. Three leave the bank half a row a cycle, less the write cycles, and a port left
-waiting goes first in the next read cycle. Four saturate it: the arbitration bound then gives each
-port one grant every two cycles, exactly its generator's rate, and at least one port gets no more,
-so its replays, which take every other slot while they wait, hold its new lookups back (see Replay
-wait). Four ports on four regions of one parity therefore keep the rate only while their lookups
-do not replay. When the translation entries of a pair lie on two rows of one bank, a lost
-translation read is presented again in the next cycle, which is free because each port issues
-every other cycle, so the pair falls into alternate cycles, and a lookup replays only when a lost
-read has a lookup entering stage T behind it.
+The half holds whatever regions the ports read. The descriptor cache reads four lookup rows in a
+cycle without a write or a probe, and at least two in every cycle without both, and the reads of
+one region in one cycle take one row (Descriptor read arbitration). Commits, installs and probes
+take a few percent of the cycles, so a port left waiting by one is granted in the cycles after it,
+and its replays take the spare slots. When the translation entries of a pair lie on two rows of
+one bank, a lost translation read is presented again in the next cycle, which is free because each
+port issues every other cycle, so the pair falls into alternate cycles, and a lookup replays only
+when a lost read has a lookup entering stage T behind it.
 
 In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
 and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any
@@ -2305,7 +2296,7 @@ costs its read selection once, not once for each entry.
        translation-write path selected between the lanes (800)
      - 12,000
    * - descriptor cache
-     - eight decoders and four encoders (1,600), arbitration of two banks between four reads, a
+     - ten decoders and four encoders (1,900), arbitration of four read ports between four reads, a
        probe, a write and a drop, four 128-bit result selections, the valid bits in block RAM
      - 5,000
    * - translation cache
@@ -2570,14 +2561,21 @@ The plan was changed in these places. The requirements are unchanged.
      - Comparing all six read requesters with all thirteen waiting or unsent writes in every cycle
        took 78 compares and about 2,900 LUTs, half of the DMA. The check keeps the rule exact and
        leaves the visibility budget and the rate unchanged.
-   * - Descriptor-cache valid bits in a 1,024 x 4 RAM beside each bank, four copies of each bit
-       decoded as a code of distance 4, a drop taking port B ahead of every other access, and a
-       256-cycle sweep after reset
+   * - Descriptor-cache valid bits in a 1,024 x 4 RAM beside each lookup copy, four copies of each
+       bit decoded as a code of distance 4, a drop taking the cache ahead of every other access,
+       and a 512-cycle sweep after reset
      - The 1,024 valid flip-flops and their four 1,024-way read selections cost about 4,950 LUT4.
        A drop presented to the cache is never refused. A lookup port's drop waits in its port
-       while a commit holds a reservation for its bank, and a drop from the probe path, which
-       cannot wait, refuses the reservation for the next cycle instead; a commit that it delays
-       by one cycle loses nothing.
+       while a commit holds the reservation, and a drop from the probe path, which cannot wait,
+       refuses the reservation for the next cycle instead; a commit that it delays by one cycle
+       loses nothing.
+   * - Descriptor cache without banks, its lookup half held in two copies and its upper half in a
+       RAM of its own (26 blocks against the plan's 18)
+     - Two banks of two ports read two lookup rows a cycle for all regions of one parity, which four
+       ports on distinct regions at one lookup every two cycles fill, so each commit, install or
+       probe on that bank cost two reads that were never made up (review row D45). Four read ports
+       on every line leave at least one read a cycle to the lookups, and two in every cycle without
+       both a write and a probe.
    * - Translation-cache lookup ports in fixed pairs, ports 0 and 1 on port B and ports 2 and 3 on
        port A of every bank
      - With any lookup port on either port of a bank, each port's word came through a 16-way

@@ -75,7 +75,6 @@ module fre_core #(
     wire [255:0] commit_data;
     wire commit_grant;
     wire commit_next_valid;
-    wire [9:0] commit_next_line;
     wire xlat_write_valid;
     wire [19:2] xlat_write_index;
     wire [3:0] xlat_write_mask;
@@ -416,7 +415,6 @@ module fre_core #(
         .commit_data(commit_data),
         .commit_grant(commit_grant),
         .commit_next_valid(commit_next_valid),
-        .commit_next_line(commit_next_line),
         .xlat_write_valid(xlat_write_valid),
         .xlat_write_index(xlat_write_index),
         .xlat_write_mask(xlat_write_mask),
@@ -592,7 +590,6 @@ module fre_core #(
         .commit_data(commit_data),
         .commit_grant(commit_grant),
         .commit_next_valid(commit_next_valid),
-        .commit_next_line(commit_next_line),
         .xlat_write_valid(xlat_write_valid),
         .xlat_write_index(xlat_write_index),
         .xlat_write_mask(xlat_write_mask),

@@ -33,12 +33,11 @@ module fre_desc_cache #(
     input  [15:0]  drop_region,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // a commit is taken only on a bank reserved for it in the cycle before
+    // a commit is taken only in a cycle reserved for it in the cycle before
     input          write_commit,
     input          reserve_valid,
-    input  [9:0]   reserve_line,
-    input  [1:0]   drop_next,
-    output reg [1:0] reserved,
+    input          drop_next,
+    output reg     reserved,
 
     input          inject_arm,
     input          inject_valid,
@@ -66,16 +65,16 @@ module fre_desc_cache #(
         end
     endgenerate
 
-    // valid bits cleared after reset, two lookup rows a bank a cycle
+    // valid bits cleared after reset, two rows a cycle in both copies
     reg       sweeping;
-    reg [7:0] sweep_row;
+    reg [8:0] sweep_row;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweeping  <= 1'b1;
-            sweep_row <= 8'd0;
+            sweep_row <= 9'd0;
         end else if (sweeping) begin
-            sweep_row <= sweep_row + 8'd1;
+            sweep_row <= sweep_row + 9'd1;
             if (&sweep_row)
                 sweeping <= 1'b0;
         end
@@ -83,19 +82,19 @@ module fre_desc_cache #(
 
     assign ready = !sweeping;
 
-    // bank arbitration
-    reg [1:0] reads_owed;
-    reg       probe_owed;
-    reg [3:0] pointer;
-
-    reg [7:0] reads_here, reads_other;
-    reg [1:0] write_here, probe_here, drop_here, reads_first;
-    reg [1:0] write_take, probe_take;
-    reg [1:0] found_first, found_second, found_third;
-    reg [3:0] first, second, third;
-    reg [3:0] grant, joins;
+    // read ports 0 and 1 are ports A and B of lookup copy 0, ports 2 and 3 those of copy 1. A write
+    // takes port A of both copies and a probe port B of copy 0, so every cycle without a drop keeps
+    // at least read port 3.
+    reg [1:0] pointer;
+    reg       write_take, probe_take;
+    reg [3:0] eligible, joins, port_active, grant;
     reg [1:0] place [0:3];
+    reg [1:0] port_rank [0:3];
+    reg [1:0] port_slot [0:3];
+    reg [11:0] leaders;
     reg [15:0] owners;
+    reg       left_found;
+    reg [1:0] left_slot;
 
     // reads of one region share a ram port, and the first of them from the pointer leads
     reg [15:0] same_region;
@@ -112,14 +111,14 @@ module fre_desc_cache #(
         end
     end
 
-    // first three leading reads from the pointer, each slot under its found flag
-    function [8:0] order;
+    // leading reads in order from the pointer, each slot under its found flag
+    function [11:0] order;
         input [3:0] leading;
         input [1:0] start;
         integer k;
         reg [1:0] slot;
         begin
-            order = 9'b0;
+            order = 12'b0;
             for (k = 0; k < 4; k = k + 1) begin
                 slot = start + k[1:0];
                 if (leading[slot]) begin
@@ -129,122 +128,76 @@ module fre_desc_cache #(
                         order[5:3] = {1'b1, slot};
                     else if (!order[8])
                         order[8:6] = {1'b1, slot};
+                    else
+                        order[11:9] = {1'b1, slot};
                 end
             end
         end
     endfunction
 
-    // owners of the two ram ports, {second, first}, each the reads of its leader's region
-    function [7:0] owners_of;
-        input [3:0]  wanted;
-        input [5:0]  chosen;
-        input [15:0] same;
-        integer q;
-        begin
-            for (q = 0; q < 4; q = q + 1) begin
-                owners_of[q]     = chosen[2] && wanted[q] && same[4*chosen[1:0]+q];
-                owners_of[4 + q] = chosen[5] && wanted[q] && same[4*chosen[4:3]+q];
-            end
-        end
-    endfunction
-
-    // both candidate sets are ordered in parallel with the write and probe decisions, which only
-    // choose between the results, to keep the ordering off the install and commit paths
-    reg [8:0] order_here [0:1];
-    reg [8:0] order_other [0:1];
-    reg [8:0] picked;
-
     always @(*) begin : arbitration
-        integer b, p, q;
-        grant = 4'b0;
-        for (p = 0; p < 4; p = p + 1)
-            place[p] = p[1:0] - pointer[2*read_line[p][0] +: 2];
+        integer p, q, k;
+        reg [2:0] leader;
+
+        // a drop takes the cycle and is never refused
+        write_take = write_commit ? reserved : ready && write_valid && !drop_valid;
+        probe_take = ready && probe_valid && !drop_valid && !(write_valid && probe_region[9:0] == write_region[9:0]);
+
+        for (p = 0; p < 4; p = p + 1) begin
+            place[p]    = p[1:0] - pointer;
+            eligible[p] = ready && read_valid[p] && !drop_valid &&
+                          !(write_valid && read_line[p] == write_region[9:0]);
+        end
         for (q = 0; q < 4; q = q + 1) begin
             joins[q] = 1'b0;
             for (p = 0; p < 4; p = p + 1)
                 if (p != q && read_valid[p] && same_region[4*p+q] && place[p] < place[q])
                     joins[q] = 1'b1;
         end
-        for (b = 0; b < 2; b = b + 1) begin
-            // a drop clears the valid bits of a lookup row through port b and is never refused
-            write_here[b] = ready && write_valid && write_region[0] == b[0];
-            probe_here[b] = ready && probe_valid && probe_region[0] == b[0];
-            drop_here[b]  = ready && drop_valid && drop_region[0] == b[0];
-            for (p = 0; p < 4; p = p + 1) begin
-                // a drop's bank grants no read, which keeps its region compare off the read grants
-                reads_here[4*b+p]  = ready && read_valid[p] && read_line[p][0] == b[0] && !drop_here[b];
-                reads_other[4*b+p] = reads_here[4*b+p] && !(write_here[b] && read_line[p] == write_region[9:0]);
-            end
+        leaders = order(eligible & ~joins, pointer);
 
-            reads_first[b] = reads_owed[b] && |reads_other[4*b +: 4];
-            write_take[b]  = write_commit ? reserved[b] :
-                             write_here[b] && !drop_here[b] && !reads_first[b] &&
-                             !(probe_here[b] && probe_owed && probe_region[9:0] != write_region[9:0]);
-            probe_take[b]  = probe_here[b] && !drop_here[b] && !reads_first[b] && !write_take[b];
-
-            order_here[b]  = order(reads_here[4*b +: 4] & ~joins, pointer[2*b +: 2]);
-            order_other[b] = order(reads_other[4*b +: 4] & ~joins, pointer[2*b +: 2]);
-
-            if (reads_first[b]) begin
-                picked           = order_other[b];
-                owners[8*b +: 8] = owners_of(reads_other[4*b +: 4], order_other[b][5:0], same_region);
-            end else if (write_take[b] || probe_take[b]) begin
-                picked           = 9'b0;
-                owners[8*b +: 8] = 8'b0;
-            end else begin
-                picked           = order_here[b];
-                owners[8*b +: 8] = owners_of(reads_here[4*b +: 4], order_here[b][5:0], same_region);
-            end
-
-            {found_third[b], third[2*b +: 2], found_second[b], second[2*b +: 2], found_first[b], first[2*b +: 2]} = picked;
-            grant = grant | owners[8*b +: 4] | owners[8*b+4 +: 4];
+        // each free read port takes the leader of its rank among the free ports
+        port_rank[0] = 2'd0;
+        port_rank[1] = {1'b0, !write_take};
+        port_rank[2] = {1'b0, !probe_take} + 2'd1;
+        port_rank[3] = {!write_take, !probe_take};
+        grant  = 4'b0;
+        owners = 16'b0;
+        for (k = 0; k < 4; k = k + 1) begin
+            leader         = leaders[3*port_rank[k] +: 3];
+            port_slot[k]   = leader[1:0];
+            port_active[k] = leader[2] && (k == 3 || (k == 1 ? !probe_take : !write_take));
+            for (q = 0; q < 4; q = q + 1)
+                owners[4*k+q] = port_active[k] && eligible[q] && same_region[4*leader[1:0]+q];
+            grant = grant | owners[4*k +: 4];
         end
+
+        // the first leader that no free port takes
+        leader     = write_take ? (probe_take ? leaders[5:3] : leaders[8:6]) :
+                                  (probe_take ? leaders[11:9] : 3'b0);
+        left_found = leader[2];
+        left_slot  = leader[1:0];
     end
 
     assign read_grant  = grant;
-    assign write_grant = |write_take;
-    assign probe_grant = |probe_take;
+    assign write_grant = write_take;
+    assign probe_grant = probe_take;
 
-    genvar b;
-    generate
-        for (b = 0; b < 2; b = b + 1) begin : arbiter_state
-            // the pointer goes to the first read left waiting and stays while none is, so a port
-            // that loses a read cycle is first in the next one
-            always @(posedge clk or negedge rst_n)
-                if (!rst_n)
-                    pointer[2*b +: 2] <= 2'd0;
-                else if (found_third[b])
-                    pointer[2*b +: 2] <= third[2*b +: 2];
-        end
-    endgenerate
+    // the pointer goes to the first read left waiting and stays while none is, so a port that
+    // loses a read cycle is first in the next one
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pointer <= 2'd0;
+        else if (left_found)
+            pointer <= left_slot;
 
-    wire [1:0] reads_owed_next = {(write_take[1] || probe_take[1]) && |reads_here[7:4],
-                                  (write_take[0] || probe_take[0]) && |reads_here[3:0]};
-    wire       probe_owed_next = probe_valid && !probe_grant;
-
-    // commit reservation for the next cycle. Everything that could refuse the commit then is known
-    // now: reads owed, a probe owed on another line of the bank, and a drop from the probe path.
-    // A drop from a lookup port waits instead, outside the cache.
-    reg [1:0] reserve_ok;
-    always @(*) begin : reservation
-        integer n;
-        for (n = 0; n < 2; n = n + 1)
-            reserve_ok[n] = ready && reserve_valid && reserve_line[0] == n[0] && !reads_owed_next[n] &&
-                            !drop_next[n] &&
-                            !(probe_owed_next && probe_region[0] == n[0] && probe_region[9:0] != reserve_line);
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reads_owed <= 2'b0;
-            probe_owed <= 1'b0;
-            reserved   <= 2'b0;
-        end else begin
-            reads_owed <= reads_owed_next;
-            probe_owed <= probe_owed_next;
-            reserved   <= reserve_ok;
-        end
-    end
+    // commit reservation for the next cycle; only a drop from the probe path can take that cycle,
+    // and a drop from a lookup port waits instead, outside the cache
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            reserved <= 1'b0;
+        else
+            reserved <= ready && reserve_valid && !drop_next;
 
     // write encode and injection
     wire [63:0] word [0:3];
@@ -253,7 +206,8 @@ module fre_desc_cache #(
     wire        inject_pending = inject_arm && !inject_used;
     wire        inject_data    = inject_pending && !inject_valid;
     wire        inject_word    = inject_pending && inject_valid;
-    wire        inject_taken   = write_grant || (inject_valid && |drop_here);
+    wire        drop_take      = ready && drop_valid;
+    wire        inject_taken   = write_take || (inject_valid && drop_take);
 
     assign word[0] = {write_data[63:22], write_region[15:10], write_data[15:0]};
     assign word[1] = write_data[127:64];
@@ -279,146 +233,147 @@ module fre_desc_cache #(
         end
     end
 
-    // ram commands registered to keep the arbiter off the block ram inputs; port a takes the
-    // lookup row of writes and probes, port b the other row or a drop
-    reg [1:0]   command_a, command_b, command_write, command_clear;
-    reg         command_sweep;
-    reg [19:0]  command_address_a, command_address_b;
-    reg [143:0] command_lookup_row, command_other_row;
+    // ram commands registered to keep the arbiter off the block ram inputs. Port A of both lookup
+    // copies takes a write's lookup row, port B of copy 0 a probe, port B of both copies a drop.
+    reg [3:0]   command_read;
+    reg         command_write, command_probe, command_clear, command_sweep;
+    reg [9:0]   command_address [0:3];
+    reg [9:0]   command_write_line, command_probe_line;
+    reg [143:0] command_lookup_row, command_upper_row;
     reg [3:0]   command_valid_set, command_valid_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            command_a     <= 2'b0;
-            command_b     <= 2'b0;
-            command_write <= 2'b0;
-            command_clear <= 2'b0;
+            command_read  <= 4'b0;
+            command_write <= 1'b0;
+            command_probe <= 1'b0;
+            command_clear <= 1'b0;
             command_sweep <= 1'b0;
         end else begin
-            command_a     <= write_take | probe_take | found_first;
-            command_b     <= write_take | probe_take | found_second;
+            command_read  <= port_active;
             command_write <= write_take;
-            command_clear <= drop_here;
+            command_probe <= probe_take;
+            command_clear <= drop_take;
             command_sweep <= sweeping;
         end
     end
 
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : addresses
-            always @(posedge clk) begin
-                if (sweeping)
-                    command_address_a[10*g +: 10] <= {sweep_row, 2'b00};
-                else if (write_take[g])
-                    command_address_a[10*g +: 10] <= {write_region[9:1], 1'b0};
-                else if (probe_take[g])
-                    command_address_a[10*g +: 10] <= {probe_region[9:1], 1'b0};
-                else
-                    command_address_a[10*g +: 10] <= {read_line[first[2*g +: 2]][9:1], 1'b0};
-
-                if (sweeping)
-                    command_address_b[10*g +: 10] <= {sweep_row, 2'b10};
-                else if (write_take[g])
-                    command_address_b[10*g +: 10] <= {write_region[9:1], 1'b1};
-                else if (probe_take[g])
-                    command_address_b[10*g +: 10] <= {probe_region[9:1], 1'b1};
-                else if (drop_here[g])
-                    command_address_b[10*g +: 10] <= {drop_region[9:1], 1'b0};
-                else
-                    command_address_b[10*g +: 10] <= {read_line[second[2*g +: 2]][9:1], 1'b0};
-            end
-        end
-    endgenerate
-
-    // a write takes the valid injection before a drop on the other bank in the same cycle
-    always @(posedge clk) begin
-        command_lookup_row  <= {check[1], word[1], {check[0], word[0]} ^ (inject_data ? inject_mask : 72'd0)};
-        command_other_row   <= {check[3], word[3], check[2], word[2]};
-        command_valid_set   <= sweeping ? 4'b0000 : 4'b1111 ^ (inject_word ? inject_mask[3:0] : 4'b0000);
-        command_valid_clear <= inject_word && ready && !write_grant ? inject_mask[3:0] : 4'b0000;
+    always @(posedge clk) begin : addresses
+        integer k;
+        for (k = 0; k < 4; k = k + 1)
+            if (sweeping)
+                command_address[k] <= {sweep_row, k[0]};
+            else if (k[0] == 1'b0 && write_take)
+                command_address[k] <= write_region[9:0];
+            else if (k[0] == 1'b1 && drop_valid)
+                command_address[k] <= drop_region[9:0];
+            else if (k == 1 && probe_take)
+                command_address[k] <= probe_region[9:0];
+            else
+                command_address[k] <= read_line[port_slot[k]];
+        command_write_line <= write_region[9:0];
+        command_probe_line <= probe_region[9:0];
     end
 
+    always @(posedge clk) begin
+        command_lookup_row  <= {check[1], word[1], {check[0], word[0]} ^ (inject_data ? inject_mask : 72'd0)};
+        command_upper_row   <= {check[3], word[3], check[2], word[2]};
+        command_valid_set   <= sweeping ? 4'b0000 : 4'b1111 ^ (inject_word ? inject_mask[3:0] : 4'b0000);
+        command_valid_clear <= inject_word && drop_take ? inject_mask[3:0] : 4'b0000;
+    end
+
+    // lookup copies, each with its valid ram, and the upper rows
     wire [143:0] read_data [0:3];
     wire [3:0]   read_valid_bits [0:3];
+    wire [143:0] upper_data;
 
     generate
-        for (g = 0; g < 2; g = g + 1) begin : banks
+        for (g = 0; g < 2; g = g + 1) begin : copies
             fre_ram_tdp #(.WIDTH(4), .DEPTH(1024), .ADDR_WIDTH(10)) valid_ram (
                 .clk(clk),
-                .a_enable(command_a[g] || command_sweep),
-                .a_write(command_write[g] || command_sweep),
-                .a_address(command_address_a[10*g +: 10]),
+                .a_enable(command_read[2*g] || command_write || command_sweep),
+                .a_write(command_write || command_sweep),
+                .a_address(command_address[2*g]),
                 .a_write_data(command_valid_set),
                 .a_read_data(read_valid_bits[2*g]),
-                .b_enable(command_b[g] || command_clear[g] || command_sweep),
-                .b_write(command_clear[g] || command_sweep),
-                .b_address(command_address_b[10*g +: 10]),
+                .b_enable(command_read[2*g+1] || (g == 0 && command_probe) || command_clear || command_sweep),
+                .b_write(command_clear || command_sweep),
+                .b_address(command_address[2*g+1]),
                 .b_write_data(command_valid_clear),
                 .b_read_data(read_valid_bits[2*g+1])
             );
 
-            fre_ram_tdp #(.WIDTH(144), .DEPTH(1024), .ADDR_WIDTH(10)) ram (
+            fre_ram_tdp #(.WIDTH(144), .DEPTH(1024), .ADDR_WIDTH(10)) lookup_ram (
                 .clk(clk),
-                .a_enable(command_a[g]),
-                .a_write(command_write[g]),
-                .a_address(command_address_a[10*g +: 10]),
+                .a_enable(command_read[2*g] || command_write),
+                .a_write(command_write),
+                .a_address(command_address[2*g]),
                 .a_write_data(command_lookup_row),
                 .a_read_data(read_data[2*g]),
-                .b_enable(command_b[g]),
-                .b_write(command_write[g]),
-                .b_address(command_address_b[10*g +: 10]),
-                .b_write_data(command_other_row),
+                .b_enable(command_read[2*g+1] || (g == 0 && command_probe)),
+                .b_write(1'b0),
+                .b_address(command_address[2*g+1]),
+                .b_write_data(144'd0),
                 .b_read_data(read_data[2*g+1])
             );
         end
     endgenerate
 
-    // granted reads through the ram, row 2b on port a and 2b + 1 on port b of bank b; owner bit
-    // 4k + p marks row k as the read of lookup port p
+    /* verilator lint_off PINCONNECTEMPTY */
+    fre_ram_tdp #(.WIDTH(144), .DEPTH(1024), .ADDR_WIDTH(10)) upper_ram (
+        .clk(clk),
+        .a_enable(command_write),
+        .a_write(1'b1),
+        .a_address(command_write_line),
+        .a_write_data(command_upper_row),
+        .a_read_data(),
+        .b_enable(command_probe),
+        .b_write(1'b0),
+        .b_address(command_probe_line),
+        .b_write_data(144'd0),
+        .b_read_data(upper_data)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // granted reads through the rams; owner bit 4k + p marks read port k as the read of lookup
+    // port p, and a probe reads port 1 and the upper row
     reg [3:0]  request_active, issued_active, stored_valid, stored_valid_corrected, stored_valid_failed;
-    reg [1:0]  request_probe, issued_probe, stored_probe;
+    reg        request_probe, issued_probe, stored_probe;
     reg [15:0] request_owner, issued_owner, stored_owner;
     reg [23:0] request_tag, issued_tag, stored_tag;
     reg [575:0] stored_data;
+    reg [143:0] stored_upper;
 
     // a valid word holds its line's valid bit four times, a code of distance 4: weight 3 or 4 reads
-    // as valid, 0 or 1 as not valid, and 2 is uncorrectable. A probe takes the word of its lookup
-    // row for both rows.
-    wire [3:0] port_set, port_corrected, port_failed;
+    // as valid, 0 or 1 as not valid, and 2 is uncorrectable
+    wire [3:0] valid_set, valid_corrected, valid_failed;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : valid_decoders
             wire [3:0] bits   = read_valid_bits[g];
             wire [2:0] weight = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
 
-            assign port_set[g]       = weight[2] || weight == 3'd3;
-            assign port_corrected[g] = weight[0];
-            assign port_failed[g]    = weight == 3'd2;
+            assign valid_set[g]       = weight[2] || weight == 3'd3;
+            assign valid_corrected[g] = weight[0];
+            assign valid_failed[g]    = weight == 3'd2;
         end
     endgenerate
-
-    wire [3:0] valid_set       = {issued_probe[1] ? port_set[2] : port_set[3], port_set[2],
-                                  issued_probe[0] ? port_set[0] : port_set[1], port_set[0]};
-    wire [3:0] valid_corrected = {issued_probe[1] ? port_corrected[2] : port_corrected[3], port_corrected[2],
-                                  issued_probe[0] ? port_corrected[0] : port_corrected[1], port_corrected[0]};
-    wire [3:0] valid_failed    = {issued_probe[1] ? port_failed[2] : port_failed[3], port_failed[2],
-                                  issued_probe[0] ? port_failed[0] : port_failed[1], port_failed[0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_active <= 4'b0;
-            request_probe  <= 2'b0;
+            request_probe  <= 1'b0;
             request_owner  <= 16'b0;
             issued_active  <= 4'b0;
-            issued_probe   <= 2'b0;
+            issued_probe   <= 1'b0;
             issued_owner   <= 16'b0;
             stored_valid   <= 4'b0;
             stored_valid_corrected <= 4'b0;
             stored_valid_failed    <= 4'b0;
-            stored_probe   <= 2'b0;
+            stored_probe   <= 1'b0;
             stored_owner   <= 16'b0;
         end else begin
-            request_active <= {probe_take[1] | found_second[1], probe_take[1] | found_first[1],
-                               probe_take[0] | found_second[0], probe_take[0] | found_first[0]};
+            request_active <= port_active | {2'b0, probe_take, 1'b0};
             request_probe  <= probe_take;
             request_owner  <= owners;
 
@@ -434,24 +389,24 @@ module fre_desc_cache #(
         end
     end
 
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : request_tags
-            always @(posedge clk) begin
-                request_tag[12*g +: 6]   <= probe_take[g] ? probe_region[15:10] : read_tag[first[2*g +: 2]];
-                request_tag[12*g+6 +: 6] <= read_tag[second[2*g +: 2]];
-            end
-        end
-    endgenerate
+    always @(posedge clk) begin : request_tags
+        integer k;
+        for (k = 0; k < 4; k = k + 1)
+            request_tag[6*k +: 6] <= k == 1 && probe_take ? probe_region[15:10] : read_tag[port_slot[k]];
+    end
 
     always @(posedge clk) begin
-        issued_tag  <= request_tag;
-        stored_tag  <= issued_tag;
-        stored_data <= {read_data[3], read_data[2], read_data[1], read_data[0]};
+        issued_tag   <= request_tag;
+        stored_tag   <= issued_tag;
+        stored_data  <= {read_data[3], read_data[2], read_data[1], read_data[0]};
+        stored_upper <= upper_data;
     end
 
     // decode, tag check and steering
     wire [127:0] decoded [0:3];
     wire [3:0]   corrected_here, failed_here, tag_match;
+    wire [127:0] upper_decoded;
+    wire [1:0]   upper_single, upper_double;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : decoders
@@ -472,6 +427,15 @@ module fre_desc_cache #(
         end
     endgenerate
 
+    fre_secded_decode upper_low (
+        .data(stored_upper[63:0]), .check(stored_upper[71:64]),
+        .corrected(upper_decoded[63:0]), .single_error(upper_single[0]), .double_error(upper_double[0])
+    );
+    fre_secded_decode upper_high (
+        .data(stored_upper[135:72]), .check(stored_upper[143:136]),
+        .corrected(upper_decoded[127:64]), .single_error(upper_single[1]), .double_error(upper_double[1])
+    );
+
     reg [3:0]   next_valid, next_hit, next_corrected, next_uncorrectable;
     reg [511:0] next_data;
     reg         next_probe_valid, next_probe_hit, next_probe_corrected, next_probe_uncorrectable;
@@ -480,8 +444,7 @@ module fre_desc_cache #(
 
     always @(*) begin : steering
         integer p, k;
-        reg [1:0] probe_bank;
-        reg       probe_failed;
+        reg probe_failed;
         next_valid         = 4'b0;
         next_hit           = 4'b0;
         next_corrected     = 4'b0;
@@ -497,18 +460,16 @@ module fre_desc_cache #(
             end
         end
 
-        // the lookup row's valid bits qualify the whole probe, so both rows count together
-        probe_bank               = stored_probe[1] ? 2'd2 : 2'd0;
-        probe_failed             = failed_here[probe_bank] || failed_here[probe_bank+1];
-        next_probe_valid         = |stored_probe;
-        next_probe_hit           = next_probe_valid && stored_valid[probe_bank] && tag_match[probe_bank] && !probe_failed;
-        next_probe_corrected     = next_probe_valid && (corrected_here[probe_bank] || corrected_here[probe_bank+1]) &&
+        // the valid word of the lookup row qualifies the whole probe, so both rows count together
+        probe_failed             = failed_here[1] || (stored_valid[1] && |upper_double);
+        next_probe_valid         = stored_probe;
+        next_probe_hit           = stored_probe && stored_valid[1] && tag_match[1] && !probe_failed;
+        next_probe_corrected     = stored_probe && (corrected_here[1] || (stored_valid[1] && |upper_single)) &&
                                    !probe_failed;
-        next_probe_uncorrectable = next_probe_valid && probe_failed;
-        next_probe_data          = next_probe_valid && stored_valid[probe_bank] ?
-                                   {decoded[probe_bank+1], decoded[probe_bank]} : 256'b0;
+        next_probe_uncorrectable = stored_probe && probe_failed;
+        next_probe_data          = stored_probe && stored_valid[1] ? {upper_decoded, decoded[1]} : 256'b0;
 
-        // at most five results a cycle, four lookup reads on one bank and a probe on the other
+        // at most four results a cycle, since a probe takes a read port
         count_corrected     = {2'b0, next_probe_corrected};
         count_uncorrectable = {2'b0, next_probe_uncorrectable};
         for (p = 0; p < 4; p = p + 1) begin

@@ -93,7 +93,6 @@ module fre_front (
     output [255:0] commit_data,
     input commit_grant,
     output commit_next_valid,
-    output [9:0] commit_next_line,
     output xlat_write_valid,
     output [19:2] xlat_write_index,
     output [3:0] xlat_write_mask,
@@ -611,7 +610,6 @@ module fre_front (
     wire commit_hold = commit_go && !commit_grant;
     wire [15:0] commit_found_region = lane_commit_region[16*commit_lane +: 16];
     assign commit_next_valid = commit_hold || commit_found;
-    assign commit_next_line = commit_hold ? pick_region[9:0] : commit_found_region[9:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -62,7 +62,6 @@ module fre_lookup_core #(
     input  [255:0]     commit_data,
     output             commit_grant,
     input              commit_next_valid,
-    input  [9:0]       commit_next_line,
 
     input              xlat_write_valid,
     input  [19:2]      xlat_write_index,
@@ -189,7 +188,7 @@ module fre_lookup_core #(
     reg  [15:0]  desc_drop_region;
     wire         desc_inject_done, xlat_inject_done;
     wire         desc_ready, xlat_ready;
-    wire [1:0]   desc_reserved, probe_drop_next;
+    wire         desc_reserved, probe_drop_next;
 
     fre_desc_cache #(.READ_LATENCY(DESC_LATENCY)) desc_cache (
         .clk(clk),
@@ -218,7 +217,6 @@ module fre_lookup_core #(
         .drop_region(desc_drop_region),
         .write_commit(commit_valid),
         .reserve_valid(commit_next_valid),
-        .reserve_line(commit_next_line),
         .drop_next(probe_drop_next),
         .reserved(desc_reserved),
         .inject_arm(inject_arm && !inject_target[0]),
@@ -486,13 +484,8 @@ module fre_lookup_core #(
     assign probe_result_hit   = desc_probe_hit;
     assign probe_result_data  = desc_probe_data;
 
-    // descriptor drops, the probe first; a port's drop waits while a commit holds its bank
-    wire [3:0] port_desc_drop_open;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : drop_banks
-            assign port_desc_drop_open[g] = port_desc_drop_valid[g] && !desc_reserved[port_desc_drop_region[16*g]];
-        end
-    endgenerate
+    // descriptor drops, the probe first; a port's drop waits while a commit holds the reservation
+    wire [3:0] port_desc_drop_open = desc_reserved ? 4'b0 : port_desc_drop_valid;
 
     always @(*) begin : desc_drops
         integer p;
@@ -510,7 +503,7 @@ module fre_lookup_core #(
     end
 
     wire probe_drop_now = desc_probe_result_valid && (desc_probe_corrected || desc_probe_uncorrectable);
-    assign probe_drop_next = probe_drop_now ? 2'b1 << probe_owner_region[16*(DESC_LATENCY-1)] : 2'b00;
+    assign probe_drop_next = probe_drop_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -555,8 +548,8 @@ module fre_lookup_core #(
         desc_install_grant = !commit_valid && desc_write_grant;
     end
 
-    // a commit is taken exactly when its bank was reserved, so its grant skips the install arbitration
-    assign commit_grant = commit_valid && |desc_reserved;
+    // a commit is taken exactly when the cycle was reserved, so its grant skips the install arbitration
+    assign commit_grant = commit_valid && desc_reserved;
 
     // fault count, one pulse per fault even when ports fault together
     reg [3:0] fault_owed;
