@@ -39,7 +39,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
        queue
    * - Descriptor cache
      - ``fre_desc_cache``
-     - 1,024 x 288 with SECDED, two banks
+     - 1,024 x 288 with SECDED, lookup half in two copies
    * - Translation cache
      - ``fre_xlat_cache``
      - 8,192 x 72 with SECDED, eight banks
@@ -844,7 +844,7 @@ outside both codes.
   is one result, and it counts once at most: as uncorrectable when the valid word or any data word
   that it reads is uncorrectable, otherwise as corrected when the valid word or any data word holds
   a single-bit error. A descriptor lookup read reads the valid word and words D0 and D1, and a
-  probe reads the valid word of row 2j and all four words of the line. The valid word counts in
+  probe reads the line's valid word and all four words of the line. The valid word counts in
   every descriptor read, and the data words count only when the valid word decodes as valid. Every
   translation read is counted, whether or not its entry matches the index. An error stays in the
   RAM until its line is dropped or rewritten, so every read that finds it before then counts again,
@@ -852,7 +852,8 @@ outside both codes.
   port (Translation cache, Descriptor read arbitration) is one result for every port that takes
   it, so one error found in such a read counts once for each of them, and each of them sends its
   own drop of the line. Each cache passes its count of each kind to the registers every cycle, up
-  to four results in each cache (a probe takes one of the descriptor cache's read ports), and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
+  to five results in the descriptor cache (four lookup reads, some of them sharing a read port, and
+  a probe) and four in the translation cache, and COUNT_DESC_CORRECTED, COUNT_DESC_UNCORRECTABLE,
   COUNT_XLAT_CORRECTED and COUNT_XLAT_UNCORRECTABLE add it and stop at 0xFFFFFFFF. An engine reset
   clears them. The trace trigger on ECC errors fires in every cycle in which either count of either
   cache is not zero.
@@ -1203,7 +1204,7 @@ row that a pending write holds waits for the write, shared or not.
 
 A write is never held for reads, because every cycle without a drop keeps read port 3 for them. A
 probe is taken in the cycle in which it is presented unless a drop takes the cycle or a write
-presents the probe's own line; it then waits one cycle and reads the line that the write left.
+presents the probe's own line; it then waits, and reads the line that the write left.
 
 A commit is taken only in a cycle reserved for it one cycle earlier. The reservation is made when
 the front will present a commit in the next cycle, the cache is ready, and no probe result with a
@@ -1212,8 +1213,8 @@ port waits for the commit instead of holding it. Without errors a commit is ther
 cycle after its choice, with no wait. Installs are taken in their own cycle unless a drop takes it,
 and none is presented while a commit is chosen.
 
-A port that presents a read is granted within four cycles, and while it waits no other port is
-granted twice. In the worst case every cycle has a write and a probe and leaves one read port, the
+A port that presents a read is granted within four cycles, and while it waits no other port leads
+a grant twice (a read granted with another of its region does not lead). In the worst case every cycle has a write and a probe and leaves one read port, the
 four ports read four regions, and each cycle grants the first of them from the pointer, which then
 moves to the next one left waiting. A read held by a write to its own row is outside the bound,
 since the pointer can move past it while it is held, and its wait counts afresh from the next

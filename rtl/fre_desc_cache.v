@@ -469,7 +469,7 @@ module fre_desc_cache #(
         next_probe_uncorrectable = stored_probe && probe_failed;
         next_probe_data          = stored_probe && stored_valid[1] ? {upper_decoded, decoded[1]} : 256'b0;
 
-        // at most four results a cycle, since a probe takes a read port
+        // at most five results a cycle, four lookup reads and a probe
         count_corrected     = {2'b0, next_probe_corrected};
         count_uncorrectable = {2'b0, next_probe_uncorrectable};
         for (p = 0; p < 4; p = p + 1) begin

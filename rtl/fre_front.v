@@ -575,7 +575,7 @@ module fre_front (
 
     // commits share the descriptor write port with refill installs. A lane commits only once
     // its translation writes have reached the cache. The lane is chosen a cycle ahead, and in that
-    // cycle the cache reserves its bank for the next one, so the grant comes from a register on
+    // cycle the cache reserves the next one, so the grant comes from a register on
     // both sides. The chosen lane drives its commit fields only when chosen; its region is kept
     // here from the choice.
     reg [1:0] commit_pointer;
