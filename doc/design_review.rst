@@ -13,8 +13,8 @@ from a review of the link's check word and filler words, which found no fault in
 the descriptor cache reviewed with it. Rows D35 to D39 come from faults reproduced at the pins of
 ``fre_top``, row D40 from writing out the trace record's fields, row D41 from the fix of D36, row D42 from a review of those fixes, which found no fault
 in the fixes themselves, row D43 from the four-state run of the release checks, row D44 from a
-review of the fix of D42, and row D45 from a fault reproduced at the pins against the requirements'
-rate. Test names are case files in ``tests/cases`` unless stated
+review of the fix of D42, row D45 from a fault reproduced at the pins against the requirements'
+rate, and row D46 from a search for the same fault in the translation cache. Test names are case files in ``tests/cases`` unless stated
 otherwise.
 
 .. list-table::
@@ -700,3 +700,15 @@ otherwise.
        arbitration).
      - new one-parity rate cases; the descriptor read bound and the commit reservation checks of
        the testbench
+   * - D46
+     - Four lookup ports on the first page of four regions whose blocks put every page 0 in
+       translation bank 0, on four rows, under about 536,000 registrations a second: ports 0 and 1
+       keep 0.500 lookups a cycle, ports 2 and 3 fall to 0.489 and 0.490. Both pairs fill their
+       RAM port of bank 0, and every translation write to that bank took port A, which ports 2
+       and 3 read through, so each write cost a read that was never made up.
+     - serious
+     - The translation cache is held in two copies, one for each pair, each lookup port on a RAM
+       port of its own. A write or drop goes to both copies and takes the free port of its bank in
+       each, so a lost read is presented again in the next cycle and finds its port free (Engine
+       Specification, Translation cache). The cache takes 64 blocks instead of 32.
+     - new one-bank translation rate case; ``xlat_arbitration_tb``

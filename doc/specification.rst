@@ -42,7 +42,7 @@ Bank Plan. Ports and registers are listed in the Interface Specification.
      - 1,024 x 288 with SECDED, lookup half in two copies
    * - Translation cache
      - ``fre_xlat_cache``
-     - 8,192 x 72 with SECDED, eight banks
+     - 8,192 x 72 with SECDED, eight banks in two copies
    * - In-flight key tracker
      - ``fre_tracker``
      - 16 entries in flip-flops, result store in distributed RAM
@@ -754,45 +754,37 @@ Translation cache
 
 The translation cache is direct-mapped on translation index bits 12:0. Index bits 2:0 select one of
 eight banks of 1,024 x 72 in true dual-port block RAM. Four consecutive entries lie in four banks,
-so a lane writes four entries a cycle and a refill installs its four entries in one cycle.
+so a lane writes four entries a cycle and a refill installs its four entries in one cycle. The
+cache is held in two copies, and every write and drop goes to both in the same cycle. Copy 0
+serves lookup ports 0 and 1 and copy 1 lookup ports 2 and 3, each lookup port through one fixed RAM
+port of every bank of its copy (port A for ports 0 and 2, port B for ports 1 and 3), so no lookup
+port waits for another. With one copy the two ports of a pair shared a RAM port, four ports on
+entries of one bank filled both RAM ports, and each write to that bank cost a read that was never
+made up (review row D46). The second copy costs 32 blocks.
 
-Lookup ports 0 and 1 read through port B and lookup ports 2 and 3 through port A, so each lookup
-port reads one fixed port of every bank. A write or a drop uses port B of a bank that no read of
-port 0 or 1 wants in that cycle, and port A otherwise, and the sweep uses port A. A read of port 2
-or 3 therefore meets a write only when a read of port 0 or 1 wants the same bank while it is
-written. A lookup read of an entry that a write or a drop presented in the same cycle addresses is
-not granted, whether or not the write or drop is granted. Banks k and k + 4 share one write-data
-register, so a drop in either waits while a write that holds an entry with index bits 1:0 equal to
-k is granted, and a drop that has waited goes before the write in the next cycle.
-
-Both ports of a pair that read the same row of one bank in a cycle are granted together. The RAM
-port reads the row once, each port takes the word from it, and each checks the tag and the code on
-its own, so lookups of one translation entry never wait for each other. Only reads of two rows of
-one bank contest the RAM port of their pair.
+In each copy a write or a drop uses port B of a bank that no read wants in that cycle, the free
+port when one read wants the bank, and port B when both do, unless only the read of port B is a
+retry read, which then keeps its port. The sweep uses port A. A lookup read of an entry that a
+write or a drop presented in the same cycle addresses is not granted, whether or not the write or
+drop is granted. Banks k and k + 4 share one write-data register, so a drop in either waits while a
+write that holds an entry with index bits 1:0 equal to k is granted, and a drop that has waited
+goes before the write in the next cycle.
 
 A lookup whose translation read is not granted presents it again in the next cycle when no lookup
 enters stage T behind it (Lookup Pipeline), and otherwise leaves for its replay, and from then on
-presents every translation read as a retry read (``read_retry``). In a contest a retry read goes before a read without one. Between two reads
-of the same kind, the port that lost the last contest between reads of that kind on that bank goes
-first. A grant without a contest, shared or alone, changes nothing, so other reads of the winning
-port do not undo the order.
+presents every translation read as a retry read (``read_retry``). A read therefore loses only to a
+write or a drop of its bank, or to a write or drop of its own entry, and a retry read loses to a
+write or drop of another entry only when the other read of its copy on that bank is a retry read
+too. A lookup port issues at most every other cycle, so a read presented again in the next cycle
+finds its RAM port free unless the bank is written again.
 
-A retry read therefore loses to its pair only to a retry read on the same bank, and only when its
-own port won the last contest between retry reads there. After such a loss its own port goes first
-in the next one. A lookup loses at most two translation reads in a row to the other port of its
-pair, its first read and one retry read, unless another retry read of its own port wins a contest
-on that bank between the lookup's two reads. Each such win allows one more loss.
+Writes are not held for reads. Holding a write for one cycle would let each of the up to eight
+groups ahead of a registration's last translation write wait, four cycles more than the write phase
+of the Visibility bound allows, and the re-registration order of that bound has three cycles of
+margin (review row D17).
 
-Writes are not held for retry reads. Holding a write for one cycle would let each of the up to
-eight groups ahead of a registration's last translation write wait, four cycles more than the
-write phase of the Visibility bound allows, and the re-registration order of that bound has three
-cycles of margin (review row D17). A read of port 2 or 3 therefore also loses in every cycle in which a read of port 0 or 1
-wants its bank while a write or a drop of that bank is granted, and a read of any port loses
-while a write or drop presents its own entry. Neither loss comes from the pair, and a lookup that
-meets one presents its next read as a retry read.
-
-After an engine reset every row is written empty (1,024 cycles). Writes and drops wait, and the
-lookup ports accept no lookup, until this sweep is done.
+After an engine reset every row of both copies is written empty (1,024 cycles). Writes and drops
+wait, and the lookup ports accept no lookup, until this sweep is done.
 
 Both caches are write-through and write-allocate. Nothing in a cache is newer than host memory
 once the writes that put it there have been acknowledged, so any line can be dropped and refetched.
@@ -849,7 +841,7 @@ outside both codes.
   translation read is counted, whether or not its entry matches the index. An error stays in the
   RAM until its line is dropped or rewritten, so every read that finds it before then counts again,
   including reads by several ports in one cycle. A read that several ports share through one RAM
-  port (Translation cache, Descriptor read arbitration) is one result for every port that takes
+  port (Descriptor read arbitration) is one result for every port that takes
   it, so one error found in such a read counts once for each of them, and each of them sends its
   own drop of the line. Each cache passes its count of each kind to the registers every cycle, up
   to five results in the descriptor cache (four lookup reads, some of them sharing a read port, and
@@ -1358,8 +1350,8 @@ cycles.
 
 A port is granted more descriptor reads than its generator issues, whatever regions the ports
 read (Descriptor read arbitration), so its replays take the spare slots. The replays of a miss end
-with its refill, and a translation read lost to the other port of a pair is presented again in the
-next cycle instead of replaying, because the port issues every other cycle, so each port accepts
+with its refill, and a translation read lost to a write is presented again in the next cycle
+instead of replaying, because the port issues every other cycle, so each port accepts
 one lookup every two cycles once its refills are installed; ``lookup_ready`` falls only when all
 128 identifiers are in use.
 
@@ -2179,22 +2171,17 @@ Lookup slots
 
 Four ports at one lookup every two cycles make 100 million lookups a second. The descriptor cache
 offers four read ports a cycle on every line and lookups use two. The translation cache
-offers sixteen and lookups use two. Each port pipeline accepts one lookup a cycle, so half its slots
+offers each lookup port a RAM port of its own on every bank. Each port pipeline accepts one lookup a cycle, so half its slots
 remain for replays and bank waits.
 
 The half holds whatever regions the ports read. The descriptor cache reads four lookup rows in a
 cycle without a write or a probe, and at least two in every cycle without both, and the reads of
 one region in one cycle take one row (Descriptor read arbitration). Commits, installs and probes
 take a few percent of the cycles, so a port left waiting by one is granted in the cycles after it,
-and its replays take the spare slots. When the translation entries of a pair lie on two rows of
-one bank, a lost translation read is presented again in the next cycle, which is free because each
-port issues every other cycle, so the pair falls into alternate cycles, and a lookup replays only
-when a lost read has a lookup entering stage T behind it.
-
-In the translation cache the two ports of a pair share a RAM port when they read one row of a bank
-and contest it only on two rows of one bank. Four ports on one region of 16 pages, each port on any
-page, meet in a contest in about one of 16 cycles in which both ports of a pair read, and the loser
-presents its read again in the next cycle.
+and its replays take the spare slots. A translation read loses only to a write or drop of its
+bank in its copy (Translation cache). It is presented again in the next cycle, which is free
+because each port issues every other cycle, and a lookup replays only when a lost read has a
+lookup entering stage T behind it.
 
 A port holds 128 lookups, so that its generator is never held back while one line that all its
 lookups use is refilled. A miss on that line keeps every later lookup of the line in the port until
@@ -2479,13 +2466,17 @@ replay before their line is installed.
 Translation read retry
 ----------------------
 
-With the retry bit a lookup loses at most two translation reads in a row to its pair port. Two
+The model was written when the two ports of a pair shared one RAM port of each translation bank.
+Since the cache holds two copies (Translation cache), reads no longer contest each other and lose
+only to writes and drops, which the model leaves out, so its pair contest now stands for a lost
+read of any cause. With the retry bit a lookup loses at most two translation reads in a row to its
+pair port. Two
 retry reads on one bank fall back to the alternation, so a retry read can lose once more to a
 retry read of the other port. With the alternation alone a lookup lost three in a row at the
 model's size (three lookups on two ports, all on one bank). The model has no rows, so every two
-reads of a pair on one bank contest there; in the engine two reads of one row share the word and
-change no order, so they only remove contests. Writes are not in the model, so the case of a retry
-read against a write on port A is not checked. The model presents a lost read again in the next
+reads of a pair on one bank contest there. Writes are not in the model, so the rule that a retry
+read keeps its RAM port against a write unless the other read of its copy is a retry too is not
+checked there. The model presents a lost read again in the next
 cycle when no lookup enters stage T, as the port does; with that it finds no lookup that loses two
 reads in a row at its size, so the run that shows the bound of two reached leaves it out.
 
@@ -2577,16 +2568,13 @@ The plan was changed in these places. The requirements are unchanged.
        probe on that bank cost two reads that were never made up (review row D45). Four read ports
        on every line leave at least one read a cycle to the lookups, and two in every cycle without
        both a write and a probe.
-   * - Translation-cache lookup ports in fixed pairs, ports 0 and 1 on port B and ports 2 and 3 on
-       port A of every bank
+   * - Translation cache in two copies, each lookup port on one fixed RAM port of every bank of
+       its copy (64 blocks against the plan's 40)
      - With any lookup port on either port of a bank, each port's word came through a 16-way
-       selection of 72 bits, about 3,300 LUT4 in all. The fixed pairs need an 8-way selection.
-       Lookups use 2 of the 16 port-cycles, so the added waits are rare, and the rate runs keep
-       0.5 lookups a cycle on every port. The two ports of a pair that read one row of a bank
-       share its word, because four ports on one region otherwise lost a translation read in
-       every cycle in which a pair met and fell to 0.25 lookups a cycle after a refill.
-       Writes take whichever port of a bank ports 0 and 1 leave free, because with writes fixed
-       on port A a long write phase held ports 2 and 3 below 0.5 lookups a cycle.
+       selection of 72 bits, about 3,300 LUT4 in all. A fixed port needs an 8-way selection. With
+       one copy the two ports of a pair shared a RAM port, and four ports on entries of one bank
+       filled both RAM ports of that bank, so each write to it cost a read that was never made up
+       (review row D46). Writes take whichever port of a bank the reads of a copy leave free.
    * - Lookup records kept in a 128-row store per port with identifiers in its queues and lists,
        and refill beats in a 16-row beat store
      - Records in flip-flops behind wide selections made the four ports with their generators

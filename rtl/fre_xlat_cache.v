@@ -84,66 +84,44 @@ module fre_xlat_cache #(
     assign write_grant = write_take;
     assign drop_grant  = drop_take;
 
-    // reads: ports 0 and 1 use port b of each bank and ports 2 and 3 port a; a write or drop takes
-    // port b of a bank that ports 0 and 1 leave free, so ports 2 and 3 lose a bank only when both
-    // pairs want it while it is written, and a pending write or drop holds a read of its own entry
-    // even when not granted
-    reg [3:0]  eligible, grant, contest, ahead;
-    reg [7:0]  b_taken, port_a_write, port_b_write;
-    reg [15:0] favour, favour_retry;
-
-    // two ports of a pair on one row of a bank share the word of their ram port; on two rows of a
-    // bank a retry read goes first, and between equals the port that lost the last contest between
-    // reads of that kind on the bank
-    reg [3:0] other_row;
+    // reads: port 2c reads port a and port 2c + 1 port b of every bank of copy c. A write or drop
+    // goes to both copies and in each takes the port of its bank that no read wants, port b when
+    // both are free, and port a when both are wanted and only the port b read is a retry, so a
+    // retry read loses only to a write that meets two retry reads. A pending write or drop holds a
+    // read of its own entry even when not granted.
+    reg [3:0]  eligible, grant;
+    reg [7:0]  wanted_a [0:1];
+    reg [7:0]  wanted_b [0:1];
+    reg [7:0]  retry_a [0:1];
+    reg [7:0]  retry_b [0:1];
+    reg [7:0]  port_a_write [0:1];
+    reg [7:0]  port_b_write [0:1];
 
     always @(*) begin : arbitration
-        integer p;
-        for (p = 0; p < 4; p = p + 1)
-            other_row[p] = read_bank[p^1] == read_bank[p] && read_row[p^1] != read_row[p];
+        integer p, c;
         for (p = 0; p < 4; p = p + 1)
             eligible[p] = ready && read_valid[p] &&
                           !(write_valid && write_banks[read_bank[p]] && read_row[p] == write_index[12:3]) &&
                           !(drop_valid && drop_index[2:0] == read_bank[p] && read_row[p] == drop_index[12:3]);
-        // an eligible port 0 or 1 read always gets port b of its bank
-        b_taken      = (eligible[0] ? 8'b1 << read_bank[0] : 8'b0) | (eligible[1] ? 8'b1 << read_bank[1] : 8'b0);
-        port_a_write = {8{sweeping}} | (bank_write & b_taken);
-        port_b_write = bank_write & ~b_taken;
-        for (p = 0; p < 4; p = p + 1) begin
-            contest[p] = eligible[p] && eligible[p^1] && other_row[p] && !(p >= 2 && port_a_write[read_bank[p]]);
-            ahead[p]   = read_retry[p] != read_retry[p^1] ? read_retry[p] :
-                         (read_retry[p] ? favour_retry[{p[1], read_bank[p]}] : favour[{p[1], read_bank[p]}]) == p[0];
-            grant[p]   = eligible[p] && !(p >= 2 && port_a_write[read_bank[p]]) && !(contest[p] && !ahead[p]);
+        for (c = 0; c < 2; c = c + 1) begin
+            wanted_a[c] = eligible[2*c] ? 8'b1 << read_bank[2*c] : 8'b0;
+            wanted_b[c] = eligible[2*c+1] ? 8'b1 << read_bank[2*c+1] : 8'b0;
+            retry_a[c]  = read_retry[2*c] ? wanted_a[c] : 8'b0;
+            retry_b[c]  = read_retry[2*c+1] ? wanted_b[c] : 8'b0;
+            port_a_write[c] = {8{sweeping}} | (bank_write & wanted_b[c] & (~wanted_a[c] | (retry_b[c] & ~retry_a[c])));
+            port_b_write[c] = bank_write & ~port_a_write[c];
         end
+        for (p = 0; p < 4; p = p + 1)
+            grant[p] = eligible[p] && !(p[0] ? port_b_write[p/2][read_bank[p]] : port_a_write[p/2][read_bank[p]]);
     end
 
     assign read_grant = grant;
 
-    // a grant without a contest leaves the favour of its bank alone
-    reg [15:0] favour_next, favour_retry_next;
-    always @(*) begin : favour_update
-        integer p;
-        favour_next       = favour;
-        favour_retry_next = favour_retry;
-        for (p = 0; p < 4; p = p + 2)
-            if (contest[p] && read_retry[p] == read_retry[p+1]) begin
-                if (read_retry[p])
-                    favour_retry_next[{p[1], read_bank[p]}] = grant[p];
-                else
-                    favour_next[{p[1], read_bank[p]}] = grant[p];
-            end
-    end
-
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            favour       <= 16'b0;
-            favour_retry <= 16'b0;
-            drop_owed    <= 1'b0;
-        end else begin
-            favour       <= favour_next;
-            favour_retry <= favour_retry_next;
-            drop_owed    <= drop_valid && !drop_take;
-        end
+        if (!rst_n)
+            drop_owed <= 1'b0;
+        else
+            drop_owed <= drop_valid && !drop_take;
     end
 
     // write encode and injection
@@ -175,41 +153,64 @@ module fre_xlat_cache #(
 
     // ram commands registered to keep the arbiter off the block ram inputs; an entry that is
     // not written holds zero, which is what a drop and the sweep write
-    reg [7:0]   command_a, command_b, command_write, command_write_b;
-    reg [79:0]  command_row_a, command_row_b;
+    reg [7:0]   command_a [0:1];
+    reg [7:0]   command_b [0:1];
+    reg [7:0]   command_write [0:1];
+    reg [7:0]   command_write_b [0:1];
+    reg [79:0]  command_row_a [0:1];
+    reg [79:0]  command_row_b [0:1];
     reg [287:0] command_data;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            command_write   <= 8'b0;
-            command_write_b <= 8'b0;
-        end else begin
-            command_write   <= port_a_write;
-            command_write_b <= port_b_write;
-        end
-    end
+    wire [71:0] read_data_a [0:15];
+    wire [71:0] read_data_b [0:15];
 
+    genvar c;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : commands
-            wire read_a = grant[2] && read_bank[2] == g || grant[3] && read_bank[3] == g;
-            wire read_b = grant[0] && read_bank[0] == g || grant[1] && read_bank[1] == g;
-
+        for (c = 0; c < 2; c = c + 1) begin : copies
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    command_a[g] <= 1'b0;
-                    command_b[g] <= 1'b0;
+                    command_write[c]   <= 8'b0;
+                    command_write_b[c] <= 8'b0;
                 end else begin
-                    command_a[g] <= port_a_write[g] || read_a;
-                    command_b[g] <= port_b_write[g] || read_b;
+                    command_write[c]   <= port_a_write[c];
+                    command_write_b[c] <= port_b_write[c];
                 end
             end
 
-            always @(posedge clk) begin
-                command_row_a[10*g +: 10] <= sweeping ? sweep_row : !port_a_write[g] ?
-                                             (grant[3] && read_bank[3] == g ? read_row[3] : read_row[2]) :
-                                             drop_banks[g] ? drop_index[12:3] : write_index[12:3];
-                command_row_b[10*g +: 10] <= !port_b_write[g] ? (grant[1] && read_bank[1] == g ? read_row[1] : read_row[0]) :
-                                             drop_banks[g] ? drop_index[12:3] : write_index[12:3];
+            for (g = 0; g < 8; g = g + 1) begin : banks
+                wire read_a = grant[2*c] && read_bank[2*c] == g;
+                wire read_b = grant[2*c+1] && read_bank[2*c+1] == g;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        command_a[c][g] <= 1'b0;
+                        command_b[c][g] <= 1'b0;
+                    end else begin
+                        command_a[c][g] <= port_a_write[c][g] || read_a;
+                        command_b[c][g] <= port_b_write[c][g] || read_b;
+                    end
+                end
+
+                always @(posedge clk) begin
+                    command_row_a[c][10*g +: 10] <= sweeping ? sweep_row : !port_a_write[c][g] ? read_row[2*c] :
+                                                    drop_banks[g] ? drop_index[12:3] : write_index[12:3];
+                    command_row_b[c][10*g +: 10] <= !port_b_write[c][g] ? read_row[2*c+1] :
+                                                    drop_banks[g] ? drop_index[12:3] : write_index[12:3];
+                end
+
+                fre_ram_tdp #(.WIDTH(72), .DEPTH(1024), .ADDR_WIDTH(10)) ram (
+                    .clk(clk),
+                    .a_enable(command_a[c][g]),
+                    .a_write(command_write[c][g]),
+                    .a_address(command_row_a[c][10*g +: 10]),
+                    .a_write_data(command_data[72*(g % 4) +: 72]),
+                    .a_read_data(read_data_a[8*c+g]),
+                    .b_enable(command_b[c][g]),
+                    .b_write(command_write_b[c][g]),
+                    .b_address(command_row_b[c][10*g +: 10]),
+                    .b_write_data(command_data[72*(g % 4) +: 72]),
+                    .b_read_data(read_data_b[8*c+g])
+                );
             end
         end
 
@@ -220,28 +221,7 @@ module fre_xlat_cache #(
         end
     endgenerate
 
-    wire [71:0] read_data_a [0:7];
-    wire [71:0] read_data_b [0:7];
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : banks
-            fre_ram_tdp #(.WIDTH(72), .DEPTH(1024), .ADDR_WIDTH(10)) ram (
-                .clk(clk),
-                .a_enable(command_a[g]),
-                .a_write(command_write[g]),
-                .a_address(command_row_a[10*g +: 10]),
-                .a_write_data(command_data[72*(g % 4) +: 72]),
-                .a_read_data(read_data_a[g]),
-                .b_enable(command_b[g]),
-                .b_write(command_write_b[g]),
-                .b_address(command_row_b[10*g +: 10]),
-                .b_write_data(command_data[72*(g % 4) +: 72]),
-                .b_read_data(read_data_b[g])
-            );
-        end
-    endgenerate
-
-    // granted reads through the ram, each port's word taken from its own ram port
+    // granted reads through the ram, each port's word taken from its own ram port of its copy
     reg [3:0]   request_valid, issued_valid, stored_valid;
     reg [11:0]  request_bank, issued_bank;
     reg [27:0]  request_tag, issued_tag, stored_tag;
@@ -265,8 +245,8 @@ module fre_xlat_cache #(
         issued_bank  <= request_bank;
         issued_tag   <= request_tag;
         stored_tag   <= issued_tag;
-        stored_word  <= {read_data_a[issued_bank[9 +: 3]], read_data_a[issued_bank[6 +: 3]],
-                         read_data_b[issued_bank[3 +: 3]], read_data_b[issued_bank[0 +: 3]]};
+        stored_word  <= {read_data_b[{1'b1, issued_bank[9 +: 3]}], read_data_a[{1'b1, issued_bank[6 +: 3]}],
+                         read_data_b[{1'b0, issued_bank[3 +: 3]}], read_data_a[{1'b0, issued_bank[0 +: 3]}]};
     end
 
     // decode and tag check
