@@ -1311,6 +1311,10 @@ module case_runner (
       tb_top.host.tr_stale_percent = option("stale", 100);
       tb_top.host.tr_exclusive = option("exclusive", 0);
       tb_top.host.tr_key_span = option("key_span", 0);
+      tb_top.host.tr_key_parity = option("key_parity", -1);
+      tb_top.host.tr_own_keys = option("own_keys", 0);
+      if (has_option("key_parity") && option("key_parity", 0) != 0 && option("key_parity", 0) != 1)
+        case_error("key_parity takes 0 or 1");
       tb_top.host.live_head = 0;
       tb_top.host.live_tail = 0;
       tb_top.host.random_seed = option("seed", tb_top.host.random_seed);

@@ -1,3 +1,6 @@
+  integer tr_key_parity;
+  integer tr_own_keys;
+
   initial begin
     traffic_running = 1'b0;
     tr_count = 0;
@@ -19,6 +22,8 @@
     tr_stale_percent = 100;
     tr_exclusive = 0;
     tr_key_span = 0;
+    tr_key_parity = -1;
+    tr_own_keys = 0;
     live_head = 0;
     live_tail = 0;
     tr_posted = 0;
@@ -80,7 +85,9 @@
   task automatic queue_key(input [127:0] entry, input integer block);
     integer region;
     region = entry[15:0];
-    if (tr_exclusive != 0 && ((key_line_count[region % 1024] > 0 && key_line_region[region % 1024] != region) ||
+    if (tr_key_parity >= 0 && region % 2 != tr_key_parity)
+      key_skipped = key_skipped + 1;
+    else if (tr_exclusive != 0 && ((key_line_count[region % 1024] > 0 && key_line_region[region % 1024] != region) ||
         (block >= 0 && key_block_count[block % 512] > 0 && key_block_region[block % 512] != region)))
       key_skipped = key_skipped + 1;
     else if (key_queue_count < 256) begin
@@ -148,8 +155,12 @@
         key_block_next = key_queue_block[key_queue_head];
         key_queue_head = (key_queue_head + 1) % 256;
         key_queue_count = key_queue_count - 1;
-        append_key(key_port, entry);
-        key_port = (key_port + 1) % 4;
+        if (tr_own_keys != 0)
+          append_key((entry[15:0] / 2) % 4, entry);
+        else begin
+          append_key(key_port, entry);
+          key_port = (key_port + 1) % 4;
+        end
         key_updates = key_updates + 1;
       end
     end
