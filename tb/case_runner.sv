@@ -564,9 +564,8 @@ module case_runner (
                                  kind_name(predicted), outcome_name(k != 0), kind_name(answered)));
           end
 
-          // a probe result with an error in the bank of the commit whose reservation is being made
-          if (p == 4 && answered != 2'd0 && `RUNNER_DESC.reserve_valid === 1'b1 &&
-              `RUNNER_DESC.reserve_line[0] === region[0])
+          // a probe result with an error, whose drop refuses the reservation being asked for
+          if (p == 4 && answered != 2'd0 && `RUNNER_DESC.reserve_valid === 1'b1)
             probe_drop_reservations = probe_drop_reservations + 1;
           desc_head[p] = desc_head[p] + 1;
         end
@@ -681,7 +680,7 @@ module case_runner (
       if (`TB_CORE.front.lane_commit_valid[l] === 1'b1 &&
           `TB_CORE.front.lane_commit_region[16*l +: 10] !== `RUNNER_DESC.write_region[9:0])
         offered = 1'b1;
-    if (`TB_CORE.rst_n === 1'b1 && `RUNNER_DESC.write_commit === 1'b1 && `RUNNER_DESC.reserved === 2'b00) begin
+    if (`TB_CORE.rst_n === 1'b1 && `RUNNER_DESC.write_commit === 1'b1 && `RUNNER_DESC.reserved !== 1'b1) begin
       held_commits = held_commits + 1;
       if (offered)
         held_commit_offers = held_commit_offers + 1;
@@ -1516,8 +1515,8 @@ module case_runner (
                tb_top.sdram.write_bytes[k]);
     $display("tb: refills: %0d issued, %0d installed, %0d marked for discard before their data and %0d after",
              tb_top.refill_issued, tb_top.refill_installs, tb_top.refill_marks, tb_top.refill_late_marks);
-    $display("tb: descriptor drops of lookup ports held by a reserved bank: %0d port-cycles", tb_top.reserved_drop_waits);
-    $display("tb: commit reservations: %0d met a probe result that drops a line of their bank; %0d commit-cycles held, %0d of them while another lane offered a commit",
+    $display("tb: descriptor drops of lookup ports held by the commit reservation: %0d port-cycles", tb_top.reserved_drop_waits);
+    $display("tb: commit reservations: %0d refused for a probe result that drops a line; %0d commit-cycles held, %0d of them while another lane offered a commit",
              probe_drop_reservations, held_commits, held_commit_offers);
     $display("tb: bridge: %0d words down, %0d up, %0d flushed; host saw %0d duplicates, %0d gaps",
              tb_top.bridge.words_down, tb_top.bridge.words_up, tb_top.bridge.flushed_words, tb_top.host.duplicates,

@@ -598,10 +598,10 @@ module tb_top;
     end
   end
 
-  // descriptor read arbitration between the ports: while a port waits for a bank, every other port
-  // is granted on that bank at most once, and no wait is longer than DESC_WAIT_LIMIT cycles. A
-  // cycle in which a write to the waiting port's own line is pending does not count, because the
-  // write wins that row, and neither does a cycle in which a drop takes the bank.
+  // descriptor read arbitration between the ports: a read is granted within DESC_WAIT_LIMIT + 1
+  // cycles of its first presentation, and while it waits no other port is granted twice. A read held
+  // by a write of its own row starts its wait afresh, and a cycle in which a drop takes the cache
+  // does not count.
   localparam integer DESC_WAIT_LIMIT = 3;
   longint fair_requests [0:3];
   longint fair_grants [0:3];
@@ -630,31 +630,51 @@ module tb_top;
     fair_reports = 0;
   end
 
+  // read ports left to the lookups: 4, less 2 for a write taken and 1 for a probe taken, and none
+  // in a drop's cycle or during the sweep
+  function automatic integer desc_free_ports();
+    if (`TB_DESC.ready !== 1'b1 || `TB_DESC.drop_valid === 1'b1)
+      return 0;
+    return 4 - (`TB_DESC.write_valid === 1'b1 && `TB_DESC.write_grant === 1'b1 ? 2 : 0) -
+           (`TB_DESC.probe_valid === 1'b1 && `TB_DESC.probe_grant === 1'b1 ? 1 : 0);
+  endfunction
+
+  // reads of one region count once; mask picks the reads counted
+  function automatic integer desc_regions(input [3:0] mask);
+    integer p, q;
+    reg first;
+    desc_regions = 0;
+    for (p = 0; p < 4; p = p + 1)
+      if (mask[p]) begin
+        first = 1'b1;
+        for (q = 0; q < p; q = q + 1)
+          if (mask[q] && `TB_DESC.read_region[16*q +: 16] === `TB_DESC.read_region[16*p +: 16])
+            first = 1'b0;
+        if (first)
+          desc_regions = desc_regions + 1;
+      end
+  endfunction
+
   always @(posedge engine_clock) begin : fairness
     integer p;
     integer q;
-    integer bank;
-    integer wanting [0:1];
-    integer granted [0:1];
+    integer free;
+    integer presented;
     reg [3:0] valid;
     reg [3:0] grant;
     reg [9:0] line [0:3];
-    reg own_write;
+    reg dropping;
     reg own_row;
     valid = `TB_DESC.read_valid;
     grant = `TB_DESC.read_grant;
-    wanting[0] = 0;
-    wanting[1] = 0;
-    granted[0] = 0;
-    granted[1] = 0;
     for (p = 0; p < 4; p = p + 1) begin
       line[p] = `TB_DESC.read_region[16*p +: 10];
-      if (valid[p] === 1'b1) begin
-        wanting[line[p][0]] = wanting[line[p][0]] + 1;
-        if (grant[p] === 1'b1)
-          granted[line[p][0]] = granted[line[p][0]] + 1;
-      end
+      valid[p] = valid[p] === 1'b1;
+      grant[p] = valid[p] && grant[p] === 1'b1;
     end
+    free = desc_free_ports();
+    presented = desc_regions(valid);
+    dropping = `TB_DESC.drop_valid === 1'b1;
     if (`TB_CORE.rst_n !== 1'b1) begin
       for (p = 0; p < 4; p = p + 1) begin
         fair_waited[p] = 0;
@@ -663,44 +683,91 @@ module tb_top;
       end
     end else
       for (p = 0; p < 4; p = p + 1)
-        if (valid[p] === 1'b1) begin
-          bank = line[p][0];
+        if (valid[p]) begin
           fair_requests[p] = fair_requests[p] + 1;
-          if (wanting[bank] > granted[bank]) begin
+          if (presented > free) begin
             fair_contended[p] = fair_contended[p] + 1;
-            if (grant[p] === 1'b1)
+            if (grant[p])
               fair_won[p] = fair_won[p] + 1;
           end
           own_row = `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == line[p];
-          own_write = own_row || `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] == bank[0];
+
           // a read held by a write of its own row leaves the bound, and its wait counts afresh
-          if (grant[p] === 1'b1 || own_row) begin
-            if (grant[p] === 1'b1)
+          if (grant[p] || own_row) begin
+            if (grant[p])
               fair_grants[p] = fair_grants[p] + 1;
             fair_waited[p] = 0;
             for (q = 0; q < 4; q = q + 1)
               fair_overtaken[4 * p + q] = 0;
-          end else if (!own_write) begin
+          end else if (!dropping) begin
             fair_waits[p] = fair_waits[p] + 1;
             fair_waited[p] = fair_waited[p] + 1;
             if (fair_waited[p] > fair_wait_max[p])
               fair_wait_max[p] = fair_waited[p];
             if (fair_waited[p] == DESC_WAIT_LIMIT + 1 && fair_reports < 20) begin
               fair_reports = fair_reports + 1;
-              $fdisplay(events, "O %0d %0d %0d %0d wait", cycle, p, p, bank);
+              $fdisplay(events, "O %0d %0d %0d %0d wait", cycle, p, p, line[p]);
             end
             for (q = 0; q < 4; q = q + 1)
-              if (q != p && valid[q] === 1'b1 && grant[q] === 1'b1 && line[q][0] == bank) begin
+              if (q != p && grant[q]) begin
                 fair_overtaken[4 * p + q] = fair_overtaken[4 * p + q] + 1;
                 if (fair_overtaken[4 * p + q] > fair_overtake_max[p])
                   fair_overtake_max[p] = fair_overtaken[4 * p + q];
                 if (fair_overtaken[4 * p + q] == 2 && fair_reports < 20) begin
                   fair_reports = fair_reports + 1;
-                  $fdisplay(events, "O %0d %0d %0d %0d overtaken", cycle, p, q, bank);
+                  $fdisplay(events, "O %0d %0d %0d %0d overtaken", cycle, p, q, line[p]);
                 end
               end
           end
         end
+  end
+
+  // read ports never idle while an eligible read waits: every cycle grants the reads of
+  // min(eligible regions, free ports) regions and never more than the free ports. A read is eligible
+  // unless a write presents its own row. A probe is taken unless a drop takes the cycle or a write
+  // presents its line, and an install unless a drop takes the cycle.
+  integer desc_port_reports;
+  initial desc_port_reports = 0;
+  always @(posedge engine_clock) begin : read_ports
+    integer p;
+    integer free;
+    integer wanted;
+    integer granted;
+    reg [3:0] valid;
+    reg [3:0] eligible;
+    reg [3:0] grant;
+    reg probe_due;
+    reg install_due;
+    if (`TB_CORE.rst_n === 1'b1 && desc_port_reports < 10) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        valid[p] = `TB_DESC.read_valid[p] === 1'b1;
+        eligible[p] = valid[p] && !(`TB_DESC.write_valid === 1'b1 &&
+                                    `TB_DESC.write_region[9:0] == `TB_DESC.read_region[16*p +: 10]);
+        grant[p] = `TB_DESC.read_grant[p] === 1'b1;
+      end
+      free = desc_free_ports();
+      wanted = desc_regions(eligible);
+      granted = desc_regions(grant);
+      if (wanted > free)
+        wanted = free;
+      if ((grant & ~eligible) != 4'b0000 || granted < wanted || granted > free) begin
+        desc_port_reports = desc_port_reports + 1;
+        error($sformatf("descriptor reads %b (eligible %b) granted %b on %0d regions with %0d read ports free, write %b/%b, probe %b/%b, drop %b",
+                        valid, eligible, grant, granted, free, `TB_DESC.write_valid, `TB_DESC.write_grant,
+                        `TB_DESC.probe_valid, `TB_DESC.probe_grant, `TB_DESC.drop_valid));
+      end
+      probe_due = `TB_DESC.ready === 1'b1 && `TB_DESC.probe_valid === 1'b1 && `TB_DESC.drop_valid !== 1'b1 &&
+                  !(`TB_DESC.write_valid === 1'b1 && `TB_DESC.write_region[9:0] == `TB_DESC.probe_region[9:0]);
+      install_due = `TB_DESC.ready === 1'b1 && `TB_DESC.write_valid === 1'b1 && `TB_DESC.write_commit !== 1'b1 &&
+                    `TB_DESC.drop_valid !== 1'b1;
+      if ((`TB_DESC.probe_grant === 1'b1) !== probe_due ||
+          `TB_DESC.write_commit !== 1'b1 && (`TB_DESC.write_grant === 1'b1) !== install_due) begin
+        desc_port_reports = desc_port_reports + 1;
+        error($sformatf("descriptor probe %b granted %b, install %b granted %b, with drop %b and ready %b",
+                        `TB_DESC.probe_valid, `TB_DESC.probe_grant, `TB_DESC.write_valid && !`TB_DESC.write_commit,
+                        `TB_DESC.write_grant, `TB_DESC.drop_valid, `TB_DESC.ready));
+      end
+    end
   end
 
   // shared reads: the two ports of a translation pair on one row of a bank, and any ports on one
@@ -747,60 +814,54 @@ module tb_top;
       end
     end
 
-  // a bank reserved for a commit is written by the commit presented in the next cycle, on the line
-  // reserved, and no drop takes it. The reservation itself is refused while a write or probe takes
-  // the bank with lookup reads of it presented, or while a probe of another line of the bank waits.
-  reg [9:0] reserve_line_seen;
-  reg reserve_asked;
-  reg [1:0] reserve_refused = 2'b00;
+  // a reserved cycle presents the commit and takes it, and no drop is presented in it. The
+  // reservation is made exactly when the front asked for it in the cycle before, the cache was
+  // ready, and no probe result with a corrected or uncorrectable error came back (its drop takes
+  // the reserved cycle). A commit is never taken without a reservation.
+  reg reserve_due = 1'b0;
+  reg [2:0] reserve_cause = 3'b000;
   integer reserve_reports;
   initial reserve_reports = 0;
   always @(posedge engine_clock) begin : commit_reservation
-    integer p;
-    reg [1:0] held, taken, reading, probe_waiting;
-    held = `TB_DESC.reserved;
-    if (`TB_CORE.rst_n === 1'b1 && held !== 2'b00 && reserve_reports < 10) begin
-      if (!reserve_asked || held !== 2'b01 << reserve_line_seen[0] || `TB_DESC.write_commit !== 1'b1 ||
-          `TB_DESC.write_region[9:0] !== reserve_line_seen || `TB_DESC.write_grant !== 1'b1 ||
-          `TB_DESC.drop_valid === 1'b1 && `TB_DESC.drop_region[0] === reserve_line_seen[0]) begin
+    reg held;
+    reg probe_drop;
+    held = `TB_DESC.reserved === 1'b1;
+    probe_drop = `TB_DESC.probe_result_valid === 1'b1 &&
+                 (`TB_DESC.probe_corrected === 1'b1 || `TB_DESC.probe_uncorrectable === 1'b1);
+    if (`TB_CORE.rst_n === 1'b1 && reserve_reports < 10) begin
+      if (held && (`TB_DESC.write_commit !== 1'b1 || `TB_DESC.write_grant !== 1'b1 || `TB_DESC.drop_valid === 1'b1)) begin
         reserve_reports = reserve_reports + 1;
-        error($sformatf("descriptor bank reserved for line %0d but the next cycle presents commit %b line %0d, drop %b",
-                        reserve_line_seen, `TB_DESC.write_commit, `TB_DESC.write_region[9:0], `TB_DESC.drop_valid));
-      end else if ((held & reserve_refused) != 2'b00) begin
+        error($sformatf("descriptor cycle reserved for a commit, but it presents commit %b granted %b, drop %b",
+                        `TB_DESC.write_commit, `TB_DESC.write_grant, `TB_DESC.drop_valid));
+      end
+      if (held !== reserve_due) begin
         reserve_reports = reserve_reports + 1;
-        error($sformatf("descriptor bank reserved for line %0d in a cycle in which reads of the bank waited behind a write or probe, or a probe of another line waited",
-                        reserve_line_seen));
+        error($sformatf("descriptor reservation %b, but the cycle before had commit asked %b, ready %b, probe drop %b",
+                        held, reserve_cause[2], reserve_cause[1], reserve_cause[0]));
+      end
+      if (!held && `TB_DESC.write_commit === 1'b1 && `TB_DESC.write_grant === 1'b1) begin
+        reserve_reports = reserve_reports + 1;
+        error("descriptor commit taken in a cycle that was not reserved for it");
+      end
+      if (`TB_DESC.drop_next !== probe_drop) begin
+        reserve_reports = reserve_reports + 1;
+        error($sformatf("descriptor drop_next %b with probe result %b, corrected %b, uncorrectable %b",
+                        `TB_DESC.drop_next, `TB_DESC.probe_result_valid, `TB_DESC.probe_corrected,
+                        `TB_DESC.probe_uncorrectable));
       end
     end
-    taken = 2'b00;
-    reading = 2'b00;
-    probe_waiting = 2'b00;
-    if (`TB_DESC.write_valid === 1'b1 && `TB_DESC.write_grant === 1'b1)
-      taken[`TB_DESC.write_region[0]] = 1'b1;
-    if (`TB_DESC.probe_valid === 1'b1 && `TB_DESC.probe_grant === 1'b1)
-      taken[`TB_DESC.probe_region[0]] = 1'b1;
-    if (`TB_DESC.probe_valid === 1'b1 && `TB_DESC.probe_grant !== 1'b1 &&
-        `TB_DESC.probe_region[9:0] !== `TB_DESC.reserve_line)
-      probe_waiting[`TB_DESC.probe_region[0]] = 1'b1;
-    for (p = 0; p < 4; p = p + 1)
-      if (`TB_DESC.read_valid[p] === 1'b1)
-        reading[`TB_DESC.read_region[16*p]] = 1'b1;
-    reserve_refused <= taken & reading | probe_waiting;
-    reserve_line_seen <= `TB_DESC.reserve_line;
-    reserve_asked <= `TB_DESC.reserve_valid === 1'b1;
+    reserve_cause <= {`TB_DESC.reserve_valid === 1'b1, `TB_DESC.ready === 1'b1, probe_drop};
+    reserve_due <= `TB_CORE.rst_n === 1'b1 && `TB_DESC.reserve_valid === 1'b1 && `TB_DESC.ready === 1'b1 && !probe_drop;
   end
 
-  // lookup-port drops held in their port by a reserved bank, for require reserved_drop_waits
+  // lookup-port drops held in their port by the reservation, for require reserved_drop_waits
   integer reserved_drop_waits;
   initial reserved_drop_waits = 0;
   always @(posedge engine_clock) begin : reserved_drops
     integer p;
-    reg [1:0] held;
-    held = `TB_DESC.reserved;
-    if (`TB_CORE.rst_n === 1'b1)
+    if (`TB_CORE.rst_n === 1'b1 && `TB_DESC.reserved === 1'b1)
       for (p = 0; p < 4; p = p + 1)
-        if (`TB_CORE.lookup.port_desc_drop_valid[p] === 1'b1 &&
-            held[`TB_CORE.lookup.port_desc_drop_region[16*p]] === 1'b1)
+        if (`TB_CORE.lookup.port_desc_drop_valid[p] === 1'b1)
           reserved_drop_waits = reserved_drop_waits + 1;
   end
 

@@ -924,10 +924,10 @@ class Checker:
     def on_overrun(self, cycle, values, line, number):
         port, other, amount, kind = values
         if kind == 'overtaken':
-            self.fail('port fairness', 'port %d overtaken twice by port %d on bank %d while it waited'
+            self.fail('port fairness', 'port %d overtaken twice by port %d while it waited on line %d'
                       % (port, other, amount), [line])
         elif kind == 'wait':
-            self.fail('port fairness', 'port %d waited more than %d cycles on bank %d' % (port, DESC_WAIT_LIMIT, amount),
+            self.fail('port fairness', 'port %d waited more than %d cycles on line %d' % (port, DESC_WAIT_LIMIT, amount),
                       [line])
         else:
             self.fail('replay wait', 'a woken lookup on port %d waited %d cycles for its replay' % (port, amount),
