@@ -45,7 +45,7 @@ $(tb_unit): $(tb_unit_sources)
 
 .PHONY: tb-unit
 tb-unit: $(tb_unit)
-	$(tb_unit) > $(TB_BUILD)/unit/xlat_arbitration.log 2>&1; grep -E '^(cycle|longest|PASS|FAIL)' $(TB_BUILD)/unit/xlat_arbitration.log
+	$(tb_unit) > $(TB_BUILD)/unit/xlat_arbitration.log 2>&1; grep -E '^(cycle|longest|copy|reads held|PASS|FAIL)' $(TB_BUILD)/unit/xlat_arbitration.log
 	grep -q '^PASS' $(TB_BUILD)/unit/xlat_arbitration.log
 
 # the reference model's unit tests and the case runner's judging on a stand-in testbench, run ahead
