@@ -770,22 +770,13 @@ module tb_top;
     end
   end
 
-  // shared reads: the two ports of a translation pair on one row of a bank, and any ports on one
-  // descriptor region, are granted together or not at all
+  // shared reads: any ports on one descriptor region are granted together or not at all
   integer shared_reports;
   initial shared_reports = 0;
   always @(posedge engine_clock) begin : shared_reads
     integer p;
     integer q;
     if (`TB_CORE.rst_n === 1'b1 && shared_reports < 10) begin
-      for (p = 0; p < 4; p = p + 2)
-        if (`TB_XLAT.read_valid[p] === 1'b1 && `TB_XLAT.read_valid[p + 1] === 1'b1 &&
-            `TB_XLAT.read_index[20 * p +: 13] === `TB_XLAT.read_index[20 * p + 20 +: 13] &&
-            `TB_XLAT.read_grant[p] !== `TB_XLAT.read_grant[p + 1]) begin
-          shared_reports = shared_reports + 1;
-          error($sformatf("translation reads of ports %0d and %0d on one row of bank %0d granted apart", p, p + 1,
-                          `TB_XLAT.read_index[20 * p +: 3]));
-        end
       for (p = 0; p < 4; p = p + 1)
         for (q = p + 1; q < 4; q = q + 1)
           if (`TB_DESC.read_valid[p] === 1'b1 && `TB_DESC.read_valid[q] === 1'b1 &&
@@ -795,6 +786,63 @@ module tb_top;
             error($sformatf("descriptor reads of ports %0d and %0d on region %h granted apart", p, q,
                             `TB_DESC.read_region[16 * p +: 16]));
           end
+    end
+  end
+
+  // a translation read is granted exactly when the cache is ready, no write or drop presents its
+  // own entry, and no granted write or drop takes its RAM port. In each copy a write or drop takes
+  // port B of a bank unless only the port B read wants it, or both reads want it and only the
+  // port B read is a retry read.
+  integer xlat_read_reports;
+  integer xlat_reads_lost [0:3];
+  initial begin
+    xlat_read_reports = 0;
+    for (int port = 0; port < 4; port = port + 1)
+      xlat_reads_lost[port] = 0;
+  end
+  always @(posedge engine_clock) begin : xlat_reads
+    integer p;
+    integer copy;
+    reg [7:0] write_banks;
+    reg [7:0] taken;
+    reg [2:0] bank [0:3];
+    reg [9:0] row [0:3];
+    reg [3:0] eligible;
+    reg [3:0] grant;
+    reg [3:0] grant_due;
+    reg [3:0] retry;
+    reg port_b_taken;
+    if (`TB_CORE.rst_n === 1'b1 && xlat_read_reports < 10) begin
+      write_banks = `TB_XLAT.write_index[2] ? {`TB_XLAT.write_mask, 4'b0000} : {4'b0000, `TB_XLAT.write_mask};
+      taken = (`TB_XLAT.write_grant === 1'b1 ? write_banks : 8'h00) |
+              (`TB_XLAT.drop_grant === 1'b1 ? 8'h01 << `TB_XLAT.drop_index[2:0] : 8'h00);
+      for (p = 0; p < 4; p = p + 1) begin
+        bank[p] = `TB_XLAT.read_index[20 * p +: 3];
+        row[p] = `TB_XLAT.read_index[20 * p + 3 +: 10];
+        retry[p] = `TB_XLAT.read_retry[p] === 1'b1;
+        grant[p] = `TB_XLAT.read_grant[p] === 1'b1;
+        eligible[p] = `TB_XLAT.ready === 1'b1 && `TB_XLAT.read_valid[p] === 1'b1 &&
+                      !(`TB_XLAT.write_valid === 1'b1 && write_banks[bank[p]] && row[p] == `TB_XLAT.write_index[12:3]) &&
+                      !(`TB_XLAT.drop_valid === 1'b1 && `TB_XLAT.drop_index[2:0] == bank[p] &&
+                        row[p] == `TB_XLAT.drop_index[12:3]);
+      end
+      for (p = 0; p < 4; p = p + 1) begin
+        copy = p / 2;
+        if (eligible[2 * copy] && eligible[2 * copy + 1] && bank[2 * copy] == bank[2 * copy + 1])
+          port_b_taken = !(retry[2 * copy + 1] && !retry[2 * copy]);
+        else
+          port_b_taken = !(eligible[2 * copy + 1] && bank[2 * copy + 1] == bank[p]);
+        grant_due[p] = eligible[p] && !(taken[bank[p]] && port_b_taken == p[0]);
+        if (eligible[p] && !grant[p])
+          xlat_reads_lost[p] = xlat_reads_lost[p] + 1;
+      end
+      if (grant !== grant_due) begin
+        xlat_read_reports = xlat_read_reports + 1;
+        error($sformatf("translation reads %b (retry %b, eligible %b, banks %0d %0d %0d %0d) granted %b, due %b, with write %b/%b on banks %b and drop %b/%b on bank %0d, ready %b",
+                        `TB_XLAT.read_valid, `TB_XLAT.read_retry, eligible, bank[0], bank[1], bank[2], bank[3],
+                        grant, grant_due, `TB_XLAT.write_valid, `TB_XLAT.write_grant, write_banks,
+                        `TB_XLAT.drop_valid, `TB_XLAT.drop_grant, `TB_XLAT.drop_index[2:0], `TB_XLAT.ready));
+      end
     end
   end
 
@@ -1489,6 +1537,8 @@ module tb_top;
                host.sync_waiting ? ", sync unanswered" : "", host.engine_down ? ", engine down" : "");
       $display("tb: write permission seen at most %0d cycles after it held", permission_latency_max);
       $display("tb: pins released at most %0d cycles after their install", pin_life_max);
+      $display("tb: translation reads lost to a write or drop by port: %0d %0d %0d %0d", xlat_reads_lost[0],
+               xlat_reads_lost[1], xlat_reads_lost[2], xlat_reads_lost[3]);
       $display("tb: errors: testbench %0d, host %0d, sdram %0d, bridge %0d, case %0d", errors, host.errors,
                sdram.errors, bridge.errors, runner.errors);
       for (port = 0; port < 4; port = port + 1)
