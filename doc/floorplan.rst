@@ -38,7 +38,7 @@ rows at 10, 34 and 58 are unused, because no unit uses multipliers.
      - ``sdr_clk`` and ``sdr_clk_shifted`` (142.857 MHz)
    * - block-RAM rows
      - rows 22, 46, 70, 82
-     - caches (66 blocks), lane page-list buffers (16), trace (32), scheduler, host port, DMA
+     - caches (90 blocks), lane page-list buffers (16), trace (32), scheduler, host port, DMA
        return FIFO and generators' key tables
    * - global networks
      - centre spines
