@@ -698,8 +698,9 @@ otherwise.
        waits for reads, which takes three cycles from the write phase of the Visibility bound. The
        cache takes 26 blocks instead of 18 (Engine Specification, Descriptor cache, Descriptor read
        arbitration).
-     - new one-parity rate cases; the descriptor read bound and the commit reservation checks of
-       the testbench
+     - ``one_parity_four_ports_load`` (0.490 lookups a cycle on every port before), and the full
+       frames ``r7_rate_one_parity`` and ``miss_rate_one_parity``; the testbench's descriptor read
+       bound, read-port and commit reservation checks
    * - D46
      - Four lookup ports on the first page of four regions whose blocks put every page 0 in
        translation bank 0, on four rows, under about 536,000 registrations a second: ports 0 and 1
@@ -711,4 +712,5 @@ otherwise.
        port of its own. A write or drop goes to both copies and takes the free port of its bank in
        each, so a lost read is presented again in the next cycle and finds its port free (Engine
        Specification, Translation cache). The cache takes 64 blocks instead of 32.
-     - new one-bank translation rate case; ``xlat_arbitration_tb``
+     - ``xlat_one_bank_load``, short and full (ports 2 and 3 at 0.489 before);
+       ``xlat_arbitration_tb`` and the testbench's translation read check

@@ -104,18 +104,18 @@ route of the same synthesized netlist from the run on 9b0bb4f met every clock
 |---|---|---|---|
 | Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 101 short entries at e79ffc7, in Verilator and in Icarus, the listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-second.md` |
 | 500,000 registrations a second | met | 628,562 a second in the rate frame, 617,552 in the visibility frame, 566,007 in the miss-rate frame | `runs/release-checks-second.md` |
-| Four ports at one lookup every two cycles | met in every frame and case | 0.500000 on every port of the rate frames and of the miss-rate frame (1.128 % of lookups missing, refills 30.2 MB/s against the 38 MB/s line); four ports on one region after its refills and from a cold start (`one_region_four_ports`), and on four regions of one descriptor bank whose first pages share a translation bank (`four_regions_one_parity`), hold 0.500000 once the refills are installed | `runs/release-checks-second.md`, `runs/four-ports-one-region.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 150 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85 | `runs/release-checks-second.md`, Engine Specification, Visibility bound |
+| Four ports at one lookup every two cycles | met in every frame and case | RELEASE_LOOKUPS; with every looked-up region of one parity under registration load (`one_parity_four_ports_load`, `r7_rate_one_parity`, `miss_rate_one_parity`) and with every lookup on rows of one translation bank (`xlat_one_bank_load`), 0.500000 on every port; four ports on one region after its refills and from a cold start (`one_region_four_ports`) hold 0.500000 once the refills are installed | RELEASE_RECORD, `runs/one-bank-rate.md`, `runs/four-ports-one-region.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | RELEASE_VISIBILITY; derived worst case 147 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85, and 144 in any other order | RELEASE_RECORD, Engine Specification, Visibility bound |
 | Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 3 | Engine Specification, Lookup latency; `runs/release-checks-second.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short cases | `trace_window`, `trace_manual_trigger` (the window in time order across a manual trigger), `trace_trigger_record` | `runs/pin-level-faults.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases; a press of the reset button leaves every descriptor old or new and the SDRAM refreshed (`button_descriptor_write`, `button_long_press`) | `doc/design_review.rst`, `runs/pin-level-faults.md` |
 | Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 4601270, whose models are those of e79ffc7) | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-second.md` |
-| Logic within the plan's estimate | missed | 57,604 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 146 of 208 block RAMs; the packed design takes 57,105 of 83,640 combinational cells | `make area` at 9b0bb4f, `runs/release-checks-second.md`, known issue 2 |
+| Logic and block RAM within the plan's estimate | missed | 57,230 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 186 of 208 block RAMs against the requirements' 146, because both caches hold their lookup data twice; the packed design takes 57,095 of 83,640 combinational cells | `make area` at 720544c, `runs/one-bank-rate.md`, known issue 2 |
 | Every clock met after place and route, hold included | met | at 9b0bb4f the committed seed 4 and seeds 1 and 2 meet every clock with no hold violation, and seed 3 was stopped while routing; committed seed 4: engine 55.85 MHz, SDRAM 163.99 MHz, bridge 154.15 MHz, oscillator 188.61 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
 | Release checks | met across two runs of one netlist | `make release` from clean checkouts of 9b0bb4f and e79ffc7 (the same netlist): line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed misses, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
-| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 24 caught in CI; 24 rows drawn, 15 caught, 5 shown equivalent, 4 removed (line gone) | `faults/table.csv` |
+| Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 25 caught in CI; 25 rows drawn, 15 caught, 5 shown equivalent, 5 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
@@ -127,19 +127,22 @@ route of the same synthesized netlist from the run on 9b0bb4f met every clock
    At cd9cf72 its worst path ran from a port's issue slots through the descriptor cache's
    shared-read compare and pick to the owner bits and back into a port's issue. The committed seed
    meets the engine clock by 2.09 ns at 9b0bb4f.
-2. **Logic over the plan's estimate.** `make area` gives 57,604 LUT4 against the 53,300 of the
-   Logic Budget (the requirements' units total about 51,800). Over their budgets are the lookup
-   ports and generators (16,785 of 10,000, from 128 lookups a port with miss entries, lists and
-   pins), the refill unit (2,158 of 1,200), the bridge, host port and registers (4,627 of 3,500)
-   and the translation cache (4,089 of 4,000). The packed design takes 57,105 of the 83,640
-   combinational cells.
+2. **Logic and block RAM over the plan's estimate.** `make area` gives 57,230 LUT4 against the
+   53,300 of the Logic Budget (the requirements' units total about 51,800). Over their budgets are
+   the lookup ports and generators (16,649 of 10,000, from 128 lookups a port with miss entries,
+   lists and pins), the refill unit (2,150 of 1,200), the bridge, host port and registers (4,633
+   of 3,500) and the translation cache (4,095 of 4,000). The design takes 186 of the 208 block
+   RAMs against the requirements' estimate of 146: the descriptor cache holds its lookup half
+   twice (26 blocks) and the translation cache is held twice (64 blocks), so that four ports keep
+   their rate whatever regions and pages they read (review rows D45 and D46). The packed design
+   takes 57,095 of the 83,640 combinational cells.
 3. **Lookup latency bounds are too large to use.** The derived clear-lookup bound is 6,166,888
    cycles, because each step can reach its worst case on its own (four pin waits a refill, 127
    lookups in a replay wait, four ports sharing four refill slots, 127 waiting lines). No bound is
    derived for a region that shares both its descriptor and its translation line with another
    region looked up at the same time: its descriptor pin is held across its translation refill for
    at most 2,048 cycles, and a longer refill lets the two regions take turns again. Translation
-   reads of ports 2 and 3 lost to lane writes are not bounded. After an engine reset
+   reads lost to lane writes are not bounded. After an engine reset
    `engine_reset_cold_lookups` runs a crossing pin to its 2,048-cycle limit, because every refill
    slot can hold a descriptor line that waits for a crossing pin while the translation refill waits
    for a slot (Engine Specification, Refill gate and pins). While crossing pins hold every pin
@@ -150,20 +153,20 @@ route of the same synthesized netlist from the run on 9b0bb4f met every clock
    staging and install, which with four slots can exceed the 17 cycles of the install step; the
    largest seen is 153.
 4. **Visibility margin.** The derived worst case for a re-registration whose state is forwarded
-   from an invalidate that is still reading is 150 of 150 cycles (review row D11). The case that
-   produces the order under load reaches 85, and the derivation counts about 17 cycles that the
-   order cannot contain.
+   from an invalidate that is still reading is 147 of 150 cycles (review row D11), three cycles
+   of margin since commits no longer wait for descriptor reads. The case that produces the order
+   under load reaches 85, and the derivation counts about 17 cycles that the order cannot
+   contain.
 5. **Link model limits.** The link model (Engine Specification, Link model) runs with one and with
    two faults. It leaves out the landing write that holds back the acknowledged number, the
    staging buffer's flow control, register reads and the completion-slot limit. Its bound of
    4F + 2 SYNC_REPLYs between two steps of progress was found by trial, not derived. The host
    driver's acknowledgement check with two SYNC_REPLYs in flight is reached by no case.
-6. **Listed misses.** A listed miss is pinned to the one line that it fails on, and any other failure
-   of its case, a reference-model check among them, fails the entry. `valid_word_sweep_arm`: the
-   register bus waits for the 256-cycle queue-context sweep after an engine reset, so no injection
-   can be armed while the descriptor sweep runs. `commit_hold_other_lane`: in Icarus, whose random
-   stimulus differs, no commit is held while another lane offers a different one, so the case fails
-   its require line there; in Verilator, which CI runs, it reaches such a cycle and passes.
+6. **Listed miss.** A listed miss is pinned to the one line that it fails on, and any other failure
+   of its case, a reference-model check among them, fails the entry. `commit_hold_other_lane`
+   requires a cycle in which a commit is held while another lane offers a different one. Only a
+   drop from the probe path refuses a commit reservation now, and the case injects no error, so no
+   commit is held in either simulator and the case fails its require line.
 7. **Planted fault row 3** is caught only in the four-state run, because Verilator wraps an
    out-of-range part-select.
 8. **Assumed I/O figures.** The interface budgets take the routed figures that nextpnr gives and
@@ -190,9 +193,12 @@ route of the same synthesized netlist from the run on 9b0bb4f met every clock
    clock pad, so the deskew PLL that the bridge budget names as its fallback would need a board
    change. The documents do not give the supply order, the configuration pins, the SDRAM part
    that the timing assumes, or a build identity in the bitstream (VERSION is a constant).
-12. **Weaknesses of the checks.** `reserve_probe_drop` meets the commit reservation only for fetch
-   stall starts of 69 to 73 cycles, so a shift of the fetch timing by a few cycles makes it fail
-   its require line. `link_nak_after_landing` hits its order in four of seven landing stalls, and
+12. **Weaknesses of the checks.** `reserve_probe_drop` met the commit reservation only for fetch
+   stall starts of 69 to 73 cycles with the banked descriptor cache, so a shift of the fetch timing
+   by a few cycles can make it fail its require line; the window was not measured again after the
+   cache lost its banks, where the case sees four refused reservations against the two it
+   requires. No check at the descriptor cache's ports sees a read port that serves a read twice
+   in a write cycle without granting an extra region; that planted fault passed every check. `link_nak_after_landing` hits its order in four of seven landing stalls, and
    a change of the DMA's latency could move that window. In the one-region and four-region cases a
    line is refilled again 10 to 16 cycles after its install, which costs refill traffic and was
    not traced. After an SDRAM-domain reset the SDRAM model counts the initialization refreshes as
