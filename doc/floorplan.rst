@@ -63,21 +63,22 @@ sit in the I/O cells of their pins. nextpnr's ``set_false_path`` has no effect a
 Placement of the routed design
 ------------------------------
 
-.. image:: ../runs/img/pnr-fifth-placement.png
+.. image:: ../runs/img/pnr-sixth-placement.png
 
-The picture shows the committed seed (4) of commit cd9cf72, which meets every clock (see the run
-record of the fifth place and route), drawn by ``fpga/placement_plot.py`` from the
+The picture shows the committed seed (4) of commit c5704b1, which meets every clock (see the run
+record of the third release checks), drawn by ``fpga/placement_plot.py`` from the
 routed design, one colour a unit: scheduler orange, lanes and front end yellow, tracker vermilion,
 descriptor cache dark blue, translation cache light blue, refill pink, lookup ports and generators
 green, DMA purple, SDRAM controller and the DMA's SDRAM side red, bridge and host port dark grey,
 registers light grey, trace brown. The white lines are the block-RAM rows.
 
 The SDRAM controller and the DMA's SDRAM side hold their region on the left edge, between the
-SDRAM pins, with the engine side of the DMA beside them. The lanes and the scheduler fill the
-lower left half around the page-list buffers, and the translation cache sits above them beside the
-DMA. The lookup ports, their generators and the tracker take the top of the die and the right
-edge, the descriptor cache the right half across the middle block-RAM rows, and the host
-port and the bridge PHY lie near the bridge pins on the right edge, with the registers in the
-middle. The limiting engine paths of the routed seeds cross between these groups or stay in a lane: a
-port's issue through the descriptor cache's read grant into another port, a lane's dispatch into
-its commit grant, and a lane's retirement into a port's next-pointer RAM.
+SDRAM pins, with the engine side of the DMA beside them. The lanes fill the lower half around the
+page-list buffers, with the scheduler below them. The lookup ports and their generators take the
+top of the die and the right edge, and the tracker the middle of the upper half. The two copies
+of the translation cache take the block-RAM rows of the upper left and of the middle right, and
+the descriptor cache the middle block-RAM rows. The host port and the bridge PHY lie near the
+bridge pins on the lower right, with the registers beside them. The limiting engine path of the
+committed seed runs from the front's translation-write queue through the translation cache's
+own-entry compare and write-port choice, the refill unit's install and a port's retry state into
+another port's stage-T hold: 3.28 ns of logic and 16.05 ns of routing.
