@@ -94,39 +94,39 @@ have stopped with the clock, so every step is repeated then. A pulled cable need
 
 ## Status
 
-Figures name their run record, which gives the commit of each run. The RTL last changed in cf3c54f,
+Figures name their run record, which gives the commit of each run. The RTL last changed in 5d5979d,
 and every figure below is of that RTL or of RTL that differs from it only as its run record says.
-`make release` on a clean checkout of e79ffc7 passed every check that it finished, and the place and
-route of the same synthesized netlist from the run on 9b0bb4f met every clock
-(`runs/release-checks-second.md`).
+`make release` on a clean checkout of c5704b1 passed every check, with the committed seed and seed 3
+meeting every clock and seeds 1 and 2 missing the engine clock (`runs/release-checks-third.md`).
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 101 short entries at e79ffc7, in Verilator and in Icarus, the listed misses included, which fail only on their pinned lines; seven full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-second.md` |
-| 500,000 registrations a second | met | 628,562 a second in the rate frame, 617,552 in the visibility frame, 566,007 in the miss-rate frame | `runs/release-checks-second.md` |
-| Four ports at one lookup every two cycles | met in every frame and case | RELEASE_LOOKUPS; with every looked-up region of one parity under registration load (`one_parity_four_ports_load`, `r7_rate_one_parity`, `miss_rate_one_parity`) and with every lookup on rows of one translation bank (`xlat_one_bank_load`), 0.500000 on every port; four ports on one region after its refills and from a cold start (`one_region_four_ports`) hold 0.500000 once the refills are installed | RELEASE_RECORD, `runs/one-bank-rate.md`, `runs/four-ports-one-region.md` |
-| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | RELEASE_VISIBILITY; derived worst case 147 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85, and 144 in any other order | RELEASE_RECORD, Engine Specification, Visibility bound |
-| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 516 cycles in `random_mixed`; see known issue 3 | Engine Specification, Lookup latency; `runs/release-checks-second.md` |
+| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 103 short entries at c5704b1, in Verilator and in Icarus, the listed miss included, which fails only on its pinned line; ten full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-third.md` |
+| 500,000 registrations a second | met | 628,562 a second in the rate frame, 618,261 in the visibility frame, 568,391 in the miss-rate frame, 589,483 to 628,631 in the one-bank frames | `runs/release-checks-third.md` |
+| Four ports at one lookup every two cycles | met in every frame and case | 0.500000 on every port of the rate frames and of the miss-rate frame (1.078 % of lookups missing, refills 29.3 MB/s against the 38 MB/s line); with every looked-up region of one parity under registration load (`one_parity_four_ports_load`, `r7_rate_one_parity`, `miss_rate_one_parity`) and with every lookup on rows of one translation bank (`xlat_one_bank_load`), 0.500000 on every port; four ports on one region after its refills and from a cold start (`one_region_four_ports`) hold 0.500000 once the refills are installed | `runs/release-checks-third.md`, `runs/one-bank-rate.md`, `runs/four-ports-one-region.md` |
+| Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 147 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85, and 144 in any other order | `runs/release-checks-third.md`, Engine Specification, Visibility bound |
+| Lookup latency on a region that no committing request changes | bounded by the derivation, far below it in every run | derived 6,166,888 cycles (187,880 when every miss finds a miss entry); largest clear lookup 493 cycles in `random_mixed`; see known issue 3 | Engine Specification, Lookup latency; `runs/release-checks-third.md` |
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short cases | `trace_window`, `trace_manual_trigger` (the window in time order across a manual trigger), `trace_trigger_record` | `runs/pin-level-faults.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases; a press of the reset button leaves every descriptor old or new and the SDRAM refreshed (`button_descriptor_write`, `button_long_press`) | `doc/design_review.rst`, `runs/pin-level-faults.md` |
 | Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at 4601270, whose models are those of e79ffc7) | `runs/model-check.md`, `runs/link-model.md` |
-| Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-second.md` |
+| Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-third.md` |
 | Logic and block RAM within the plan's estimate | missed | 57,230 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 186 of 208 block RAMs against the requirements' 146, because both caches hold their lookup data twice; the packed design takes 57,095 of 83,640 combinational cells | `make area` at 720544c, `runs/one-bank-rate.md`, known issue 2 |
-| Every clock met after place and route, hold included | met | at 9b0bb4f the committed seed 4 and seeds 1 and 2 meet every clock with no hold violation, and seed 3 was stopped while routing; committed seed 4: engine 55.85 MHz, SDRAM 163.99 MHz, bridge 154.15 MHz, oscillator 188.61 MHz | `runs/release-checks-second.md`, `runs/pnr-fifth.md` |
-| Release checks | met across two runs of one netlist | `make release` from clean checkouts of 9b0bb4f and e79ffc7 (the same netlist): line coverage 99.6 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed misses, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, seven full frames pass | `runs/release-checks-second.md` |
+| Every clock met after place and route, hold included | met on the committed seed and one other | at c5704b1 the committed seed 4 and seed 3 meet every clock with no hold violation, and seeds 1 and 2 miss the engine clock (49.22 and 48.86 MHz); committed seed 4: engine 51.75 MHz (slack 0.68 ns), SDRAM 168.15 MHz, bridge 160.23 MHz, oscillator 153.54 MHz; see known issue 1 | `runs/release-checks-third.md` |
+| Release checks | met | `make release` from a clean checkout of c5704b1: line coverage 99.5 %, the netlist smoke case passes with no pin difference, the four-state run shows no unknown control output after reset and passes every entry but the listed miss, every port on its ball with its standard, every crossing synchronized and within its routed bound, bitstream built, ten full frames pass | `runs/release-checks-third.md` |
 | Planted faults caught by the checks | met | rows 7 (constraints), 10 (flow), 22 and 25 caught in CI; 25 rows drawn, 15 caught, 5 shown equivalent, 5 removed (line gone) | `faults/table.csv` |
 
 ## Known issues
 
-1. **Unit timing margin.** The committed seed and seeds 1 and 2 meet every clock at 9b0bb4f, but
-   seed 3 was stopped while routing (51,804 arcs left after 2,880 s of router1), so not all four
-   seeds of the final netlist are reported. The lookup core alone routed at 62.79 MHz at cd9cf72
-   against the 66.7 MHz that leaves a unit a third faster than its clock (`runs/pnr-fifth.md`), and
-   it was not timed alone again after the live-entry compare and the re-presented translation read.
-   At cd9cf72 its worst path ran from a port's issue slots through the descriptor cache's
-   shared-read compare and pick to the owner bits and back into a port's issue. The committed seed
-   meets the engine clock by 2.09 ns at 9b0bb4f.
+1. **Timing margin.** At c5704b1 the committed seed meets the engine clock by 0.68 ns and seed 3
+   by 1.58 ns, while seeds 1 and 2 miss it by 0.32 and 0.47 ns (`runs/release-checks-third.md`);
+   at 9b0bb4f, before both caches held their lookup data twice, three seeds met it with up to
+   2.09 ns. The 186 block RAMs spread the caches over more of the block-RAM rows, and the limiting
+   path of the committed seed runs from the front's translation-write queue through the
+   translation cache's own-entry compare and write-port choice, the refill unit's install and a
+   port's retry state into another port's stage-T hold, 16.05 of its 19.3 ns in routing. The
+   lookup core alone gave 61.44 MHz on seed 1 (`runs/one-bank-rate.md`), against the 66.7 MHz
+   that leaves a unit a third faster than its clock.
 2. **Logic and block RAM over the plan's estimate.** `make area` gives 57,230 LUT4 against the
    53,300 of the Logic Budget (the requirements' units total about 51,800). Over their budgets are
    the lookup ports and generators (16,649 of 10,000, from 128 lookups a port with miss entries,
