@@ -101,7 +101,7 @@ meeting every clock and seeds 1 and 2 missing the engine clock (`runs/release-ch
 
 | Target | Status | Figure | Run |
 |---|---|---|---|
-| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 103 short entries at c5704b1, in Verilator and in Icarus, the listed miss included, which fails only on its pinned line; ten full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-third.md` |
+| Ordering: no stale, half-written or early result | met on every run | the reference model passes the event logs of all 103 short entries in Icarus at c5704b1 and in Verilator at 29d14a6 (the same RTL and testbench), the listed miss included, which fails only on its pinned line; ten full frames pass its ordering checks | `runs/listed-miss-pins.md`, `runs/release-checks-third.md` |
 | 500,000 registrations a second | met | 628,562 a second in the rate frame, 618,261 in the visibility frame, 568,391 in the miss-rate frame, 589,483 to 628,631 in the one-bank frames | `runs/release-checks-third.md` |
 | Four ports at one lookup every two cycles | met in every frame and case | 0.500000 on every port of the rate frames and of the miss-rate frame (1.078 % of lookups missing, refills 29.3 MB/s against the 38 MB/s line); with every looked-up region of one parity under registration load (`one_parity_four_ports_load`, `r7_rate_one_parity`, `miss_rate_one_parity`) and with every lookup on rows of one translation bank (`xlat_one_bank_load`), 0.500000 on every port; four ports on one region after its refills and from a cold start (`one_region_four_ports`) hold 0.500000 once the refills are installed | `runs/release-checks-third.md`, `runs/one-bank-rate.md`, `runs/four-ports-one-region.md` |
 | Every 16-page registration visible within 150 cycles of its fetch | met in every frame | largest 99 cycles; derived worst case 147 in the order of review row D11, which `reregister_behind_invalidate_load` produces under load at 85, and 144 in any other order | `runs/release-checks-third.md`, Engine Specification, Visibility bound |
@@ -109,7 +109,7 @@ meeting every clock and seeds 1 and 2 missing the engine clock (`runs/release-ch
 | Single-bit errors corrected and counted, double-bit errors refetched | met in the short cases, valid bits included | exact counts in `ecc_exact_counts` and the `valid_word_*` cases | `tb/README.rst`, Error counts |
 | Trace window read back through the host port | met in the short cases | `trace_window`, `trace_manual_trigger` (the window in time order across a manual trigger), `trace_trigger_record` | `runs/pin-level-faults.md` |
 | Each domain reset alone, in mid-traffic, and an access in the first cycle after it | met in the short cases | `domain_resets`, `engine_reset_first_lookup`, `register_reset_wait`, `cable_pull_page_list`, the `link_*` cases; a press of the reset button leaves every descriptor old or new and the SDRAM refreshed (`button_descriptor_write`, `button_long_press`) | `doc/design_review.rst`, `runs/pin-level-faults.md` |
-| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` on the models of c5704b1, unchanged since 4601270, rerun this session) | `runs/model-check.md`, `runs/link-model.md` |
+| Protocol models | met | the registration models, the refill and pin model and the link model pass, every broken variant fails, and the refill model's run with only a translation line shared is a listed miss (`make model` at c5704b1, whose models are unchanged since 4601270) | `runs/model-check.md`, `runs/link-model.md` |
 | Pin and bank plan, 3.3 V banks, LVCMOS33 | met | 107 ports checked against the package database and in the packed design | `doc/pin_plan.rst`, `runs/release-checks-third.md` |
 | Logic and block RAM within the plan's estimate | missed | 57,230 of 53,300 budgeted LUT4 with the hierarchy kept, four units over their budgets; 186 of 208 block RAMs against the requirements' 146, because both caches hold their lookup data twice; the packed design takes 57,095 of 83,640 combinational cells | `make area` at 720544c, `runs/one-bank-rate.md`, known issue 2 |
 | Every clock met after place and route, hold included | met on the committed seed and one other | at c5704b1 the committed seed 4 and seed 3 meet every clock with no hold violation, and seeds 1 and 2 miss the engine clock (49.22 and 48.86 MHz); committed seed 4: engine 51.75 MHz (slack 0.68 ns), SDRAM 168.15 MHz, bridge 160.23 MHz, oscillator 153.54 MHz; see known issue 1 | `runs/release-checks-third.md` |
